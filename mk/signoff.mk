@@ -94,14 +94,19 @@ $(NETLIST_DIR)/tb_monitors_unbound.sv: tests/top/tb_monitors.sv
 	@mkdir -p $(@D)
 	grep -v '^bind ' $< >$@
 
+# TB_NETLIST leaves out the bound checks and the force of dr19_overrun for the
+# same reason. The register scenarios reach into the units as well, so their
+# include file is replaced by the stand-in of tests/signoff/netlist, which
+# comes first on the include path.
 $(NETLIST_BIN): $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_unbound.sv $(wildcard sim/ecp5/*.v) \
                 $(wildcard tests/top/*) tests/signoff/ecp5_cells.v tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v \
-                model/admission/admission_model.h mk/signoff.mk
+                tests/signoff/netlist/tb_scenarios_regs.svh model/admission/admission_model.h mk/signoff.mk
 	@mkdir -p $(NETLIST_DIR)/obj
 	test -f $(NETLIST_CELLS)/common_sim.vh && test -f $(NETLIST_CELLS)/ccu2c_sim.vh
 	@date +%s >$(NETLIST_DIR)/build_start
 	verilator --binary --timing --timescale 1ps/1ps -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-	  --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top -Itests/top -I$(NETLIST_CELLS) \
+	  --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top +define+TB_NETLIST \
+	  -Itests/signoff/netlist -Itests/top -I$(NETLIST_CELLS) \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/admission" \
 	  $(RTL_PKG) $(NETLIST_DIR)/marettimo_netlist.v tests/signoff/ecp5_cells.v $(TBTOP_SIM) \
 	  tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v $(NETLIST_DIR)/tb_monitors_unbound.sv \

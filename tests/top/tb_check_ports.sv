@@ -249,6 +249,9 @@ module tb_check_fifo_reset (
 
 endmodule
 
+// unit hierarchy, flattened away in the netlist
+`ifndef TB_NETLIST
 bind marettimo_top tb_check_ports port_check (.*);
 
 bind async_fifo tb_check_fifo_reset reset_check (.wr_clk, .wr_rst_n, .wr_en, .rd_clk, .rd_rst_n, .rd_valid);
+`endif

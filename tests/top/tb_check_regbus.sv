@@ -46,4 +46,7 @@ module tb_check_sticky (
 
 endmodule
 
+// unit hierarchy, flattened away in the netlist
+`ifndef TB_NETLIST
 bind spi_regbus tb_check_sticky sticky_check (.*);
+`endif

@@ -244,4 +244,7 @@ module tb_check_stats
 
 endmodule
 
+// unit hierarchy, flattened away in the netlist
+`ifndef TB_NETLIST
 bind statistics tb_check_stats stats_check (.*);
+`endif

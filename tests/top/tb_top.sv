@@ -815,7 +815,12 @@ module tb_top;
     wait_sent(50 * US);
     #(5 * US);
 
+    // The flat netlist keeps no pay_valid net to force, so the scenario fails there.
+`ifdef TB_NETLIST
+    tb_note_error("dr19_overrun forces pay_valid, which the netlist does not keep");
+`else
     force dut.pay_valid[2] = 1'b0;
+`endif
     frame = tb_queue_frame(2, port_id_of(2, 0), 2500);
     tb_frame_plan(frame, 1000);
     tb_frame_plan(frame, 1500);
@@ -823,7 +828,9 @@ module tb_top;
     while (tb_frame_sent(frame) != 2) #(8 * NS);
     tb_port_hold(2, 1);
     #(10 * US);
+`ifndef TB_NETLIST
     release dut.pay_valid[2];
+`endif
     #(2 * US);
     wait_status(4'b0010, 400 * US, "port 2 back in SYNC");
     #(1 * US);
