@@ -4,7 +4,6 @@ import argparse
 import json
 import re
 import sys
-from functools import lru_cache
 
 
 def load_rules(path):
@@ -60,32 +59,8 @@ def main():
         raise SystemExit("%s: no detailed net timings (run nextpnr with --detailed-timing-report)" % args.report)
     rules = load_rules(args.rules)
 
-    # step delays from the critical paths, used as the bound of every cell on a crossing path
-    clock_to_out = max((step["delay"] for path in report["critical_paths"] for step in path["path"]
-                        if step["type"] == "clk-to-q"), default=None)
-    logic = max((step["delay"] for path in report["critical_paths"] for step in path["path"]
-                 if step["type"] == "logic"), default=None)
-    if clock_to_out is None or logic is None:
-        raise SystemExit("%s: critical paths give no clk-to-q or logic step" % args.report)
-
-    # nets by (driver cell, event), and the inputs of each cell by event
-    drivers = {}
-    inputs = {}
-    for net in report["detailed_net_timings"]:
-        drivers.setdefault((net["driver"], net["port"], net["event"]), net)
-        for end in net["endpoints"]:
-            if end["event"] == net["event"]:
-                inputs.setdefault((end["cell"], net["event"]), []).append((net, end["delay"][1]))
-
-    @lru_cache(maxsize=None)
-    def arrival(cell, port, event):
-        feeding = [(net, delay) for net, delay in inputs.get((cell, event), [])
-                   if net["driver"] != cell]
-        if port == "Q" or not feeding:
-            return clock_to_out
-        return logic + max(arrival(net["driver"], net["port"], event) + delay for net, delay in feeding)
-
-    sys.setrecursionlimit(100000)
+    # The delay of a sink in the detailed net timings is nextpnr's arrival time at that sink for
+    # paths launched by the net's event, clock-to-out and every logic step included.
     crossings = []
     for net in report["detailed_net_timings"]:
         source = clock_of(net["event"])
@@ -93,9 +68,8 @@ def main():
             if end["event"] == net["event"]:
                 continue
             target = clock_of(end["event"])
-            start = 0.0 if source == "async" else arrival(net["driver"], net["port"], net["event"])
             from_flop = source == "async" or net["port"] == "Q"
-            crossings.append((source, target, end["cell"], end["port"], net["net"], start + end["delay"][1],
+            crossings.append((source, target, end["cell"], end["port"], net["net"], end["delay"][1],
                               from_flop, net["driver"]))
 
     failures = []
@@ -122,7 +96,6 @@ def main():
             failures.append("%s: %s -> %s %s takes %.2f ns, bound %.2f ns" % (rule["name"], source, target,
                                                                               endpoint, delay, bound))
 
-    lines.append("cell delays taken as bounds: clk-to-q %.3f ns, logic %.3f ns" % (clock_to_out, logic))
     lines.append("%-28s %6s %9s %9s  %s" % ("crossing", "paths", "worst ns", "bound ns", "worst endpoint"))
     for rule in rules:
         if rule["worst"] is None:
