@@ -612,20 +612,77 @@ task automatic run_collide_queue();
   if (tb_check_shared::queue_meetings == 0) tb_note_error("no enqueue met a done of its queue");
 endtask
 
-// Frames of 65 bytes in a 5-byte first fragment and a 60-byte end fragment:
-// both fragments are admission events, so two ports give events of one
-// T-CONT and of one context at the closest spacing the classifier allows.
+// The 5-byte end fragment of a frame that crosses a cell boundary and the
+// first fragment of the next frame are two events of one context 80 ns apart
+// at the pins, six adm cycles in admission. A T-CONT write stops the intake
+// of events until the pipeline ahead of stage E is empty. When the write
+// arrives just behind an event of port 1 and no later than the end
+// fragment's event, that event waits up to five cycles and the pair leaves
+// one or two cycles apart. Port 1 sends its event three bytes ahead of the
+// pair, and the last SPI edge moves in 2 ns steps across the pair.
+localparam int     COLLIDE_STEPS = 60;
+localparam longint COLLIDE_FIRST_PS = 200_000, COLLIDE_STEP_PS = 2_000;
+
+function automatic int close_pairs();
+  return tb_check_shared::context_spacing[1] + tb_check_shared::context_spacing[2];
+endfunction
+
 task automatic run_collide_events();
+  int          port_id = port_id_of(0, 0);
+  int          lead_id = port_id_of(1, 0);
+  int          tcont = tcont_of(0, 0);
+  logic [31:0] word = tcont_word(tcont, 4095, 0);
+  int          first, second, lead, pairs_before, hits = 0;
+  longint      fire_ps;
+  bit          ok, sent;
+
+  // the first frame of each context is discarded after reset
   setup_all(0, 5, 40, 1);
-  for (int p = 0; p < 2; p++) begin
-    tb_port_setup(p, 1000, 5, 5, 1);
-    for (int i = 0; i < 200; i++) void'(tb_queue_frame(p, port_id_of(p, 0), 65));
+  tb_port_setup(0, 1000, 4095, 4095, 1);
+  tb_port_setup(1, 1000, 4095, 4095, 1);
+  void'(tb_queue_frame(0, port_id, 65));
+  void'(tb_queue_frame(1, lead_id, 65));
+  wait_sent(20 * US);
+  #(2 * US);
+
+  for (int i = 0; i < COLLIDE_STEPS; i++) begin
+    pairs_before = close_pairs();
+    arm_spi(-1);
+    sent = 1'b0;
+    fork begin
+      spi.write_at(16'h1800 + 16'(tcont), word, ok);
+      sent = 1'b1;
+    end join_none
+
+    // Both ports have sent only whole units of five bytes, so the frames
+    // start on the same byte.
+    #(2200 * NS);
+    first = tb_queue_frame(0, port_id, 65);
+    tb_frame_plan(first, 60);
+    tb_frame_plan(first, 5);
+    second = tb_queue_frame(0, port_id, 65);
+    tb_frame_plan(second, 5);
+    tb_frame_plan(second, 60);
+    lead = tb_queue_frame(1, lead_id, 65);
+    tb_frame_plan(lead, 57);
+    tb_frame_plan(lead, 8);
+    while (tb_frame_first_ps(first) < 0 || tb_frame_first_ps(lead) < 0) #(1 * NS);
+    if (tb_frame_first_ps(first) != tb_frame_first_ps(lead))
+      tb_note_error($sformatf("collide_events step %0d: ports 0 and 1 start %0d ps apart", i,
+                              tb_frame_first_ps(first) - tb_frame_first_ps(lead)));
+
+    // the end fragment's header starts 65 bytes after the first fragment's
+    fire_ps = tb_frame_first_ps(first) + 65 * 8 * NS + COLLIDE_FIRST_PS + longint'(i) * COLLIDE_STEP_PS;
+    arm_spi(fire_ps);
+    wait (sent);
+    tb_cfg_write(32'h1800 + tcont, int'(word), fire_ps);
+    while (tb_frame_sent(second) != 2) #(100 * NS);
+    #(1 * US);
+    if (close_pairs() > pairs_before) hits++;
   end
-  for (int p = 2; p < 8; p++) begin
-    tb_port_setup(p, 1000, 5, 60, 3);
-    queue_random(p, 100, 64, 200);
-  end
-  wait_sent(400 * US);
+  check_access_status("T-CONT writes across the event pairs");
+
+  $display("collide_events: %0d of %0d steps brought the pair within two adm cycles", hits, COLLIDE_STEPS);
   if (tb_check_shared::tcont_spacing[1] + tb_check_shared::tcont_spacing[2] == 0)
     tb_note_error("no two operations of one T-CONT came within two adm cycles");
   if (tb_check_shared::context_spacing[1] + tb_check_shared::context_spacing[2] == 0)
