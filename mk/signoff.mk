@@ -115,6 +115,23 @@ $(NETLIST_BIN): $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_un
 	@echo "netlist testbench build took $$(( $$(date +%s) - $$(cat $(NETLIST_DIR)/build_start) )) s" \
 	  | tee $(NETLIST_DIR)/build_time.txt
 
+# In CI, a check that the netlist build reaches through dut only names the
+# netlist keeps and binds only to the top level. The RTL build of the same
+# files must fail it, which shows that the check sees the references.
+NETLIST_TB = $(filter-out tests/top/tb_monitors.sv,$(TBTOP_TB))
+
+$(NETLIST_DIR)/refs.ok: $(NETLIST_JSON) $(wildcard tests/top/*) tests/signoff/netlist/tb_scenarios_regs.svh \
+                        tests/signoff/netlist_refs.py mk/signoff.mk
+	@mkdir -p $(@D)
+	verilator -E -P +define+TB_NETLIST -Itests/signoff/netlist -Itests/top $(NETLIST_TB) >$(@D)/tb_netlist.E
+	verilator -E -P -Itests/top $(NETLIST_TB) >$(@D)/tb_rtl.E
+	python3 tests/signoff/netlist_refs.py $(NETLIST_JSON) $(@D)/tb_netlist.E
+	! python3 tests/signoff/netlist_refs.py $(NETLIST_JSON) $(@D)/tb_rtl.E >$(@D)/refs_rtl.txt
+	grep -q "^FAIL dut\.pay_valid is not a port or net of the netlist" $(@D)/refs_rtl.txt
+	touch $@
+
+TEST_TARGETS += $(NETLIST_DIR)/refs.ok
+
 $(NETLIST_DIR)/%.smoke: $(NETLIST_BIN) $(COV_CASES)
 	$(call signoff_case,$(COV_CASES)); \
 	start=$$(date +%s); \
