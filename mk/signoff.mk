@@ -26,18 +26,22 @@ endef
 signoff_cases = $(shell sed -e 's/\#.*//' -e '/^ *$$/d' $(1) | awk '{print $$1"-"$$2}')
 
 # full-length rate runs
-RATES_DIR   := $(SIGNOFF_DIR)/rates
-RATES_BIN   := $(RATES_DIR)/obj/tb_top
-RATES_CASES := tests/cases/top/rates.txt
+RATES_DIR      := $(SIGNOFF_DIR)/rates
+RATES_BIN      := $(RATES_DIR)/obj/tb_top
+RATES_CASES    := tests/cases/top/rates.txt
+RATES_MONITORS := tests/signoff/slot_monitor.sv tests/signoff/read_monitor.sv
 
-$(RATES_BIN): $(SIGNOFF_TB_DEPS) tests/signoff/slot_monitor.sv
-	$(call signoff_verilator,$(RATES_DIR),,tests/signoff/slot_monitor.sv)
+$(RATES_BIN): $(SIGNOFF_TB_DEPS) $(RATES_MONITORS)
+	$(call signoff_verilator,$(RATES_DIR),,$(RATES_MONITORS))
 
+# The summary fails on a read that the read monitor cannot charge to a word
+# of its frame, as well as on a log without totals.
 $(RATES_DIR)/%.ok: $(RATES_BIN) $(RATES_CASES) tests/signoff/rate_summary.py
 	$(call signoff_case,$(RATES_CASES)); \
 	$(RATES_BIN) +scenario=$$name +seed=$$seed +timeout_us=$$limit >$(RATES_DIR)/$*.log 2>&1 || true; \
-	python3 tests/signoff/rate_summary.py $(RATES_DIR)/$*.log | tee $(RATES_DIR)/$*.summary; \
-	grep -q "^tb_top $$name PASSED" $(RATES_DIR)/$*.log
+	python3 tests/signoff/rate_summary.py $(RATES_DIR)/$*.log >$(RATES_DIR)/$*.summary; summary=$$?; \
+	cat $(RATES_DIR)/$*.summary; \
+	grep -q "^tb_top $$name PASSED" $(RATES_DIR)/$*.log && test $$summary -eq 0
 	touch $@
 
 .PHONY: tb-rates
