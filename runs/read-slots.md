@@ -89,8 +89,8 @@ at -O0), and the final RTL in `make tb-rates`:
 For the 65-byte drain on the earlier RTL the frames that left need
 5 x 3,289 reads in 25,000 cycles, 65.8 %, which is the budget, and the other
 445 reads filled both egress FIFOs. The `dr8_rates` window is 10 us long
-and opens at the release, so it covers the first third of the refill and
-most of its figure is refill. Its frames leave at 58 to 59 %, below the
+and opens at the release, so it covers the first third of the refill, and
+17 of its 74.9 points are refill. Its frames leave at 58 to 59 %, below the
 62.5 % of full links, because the links start only once the release has
 crossed the synchronizers and the first frames have been read (8 frames in
 each of the first two microseconds, 12 to 14 in each later one). The 1 Gb/s
