@@ -80,11 +80,24 @@ with full links on the same RTL (`runs/read-slots.md`).
 
 ## Fix
 
-No RTL change was made. The scheduler should park a queue after every frame
-when another queue waits, also when its round is not spent, and keep the
-round open so that the queue gets no new quantum when it comes back. The
-specification says that two or more queues per link keep the link full,
-which holds only while each frame ends its queue's round.
+No RTL change was made, and the obvious one does not do. We tried it on a
+copy of the RTL outside the repository: `egress_link` parks a queue after
+every frame whenever another queue waits, and a bit in the active list entry
+keeps its round open, so that it gets no new quantum when it comes back. This
+run then passed at 6.84 Gb/s with 67.4 % of the read slots, but the egress
+unit testbench failed its DRR share check (queue 20, quantum 4 against 12,
+sent 24 of the first 48 frames, where 10 to 14 are required). Serving one
+frame per visit makes every backlogged queue equal.
+
+A fix must keep each queue's round whole and still use the wait for the done
+answer. One way is to let the scheduler hold two rounds at once, the current
+queue's and the next one from the list, taking a frame of whichever has its
+head answer, and to pop no further queue while the older round is open. The
+other is to shorten the loop itself, for example by returning the new head
+cell and descriptor with the done answer, which changes the cell manager's
+port list. Neither was tried. The specification says that two or more queues
+per link keep the link full, which holds only while each frame ends its
+queue's round.
 
 ## Not checked
 
