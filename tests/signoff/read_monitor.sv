@@ -23,10 +23,12 @@ package signoff_reads;
   longint head_requests [2], next_requests [2], next_expected [2];
   longint tx_cycles [2];
 
+  // link number from the instance path, -1 if the path names no link
   function automatic int link_of(input string path);
     for (int i = 0; i + 7 <= path.len(); i++)
-      if (path.substr(i, i + 6) == "link[1]") return 1;
-    return 0;
+      if (path.substr(i, i + 4) == "link[" && path.substr(i + 6, i + 6) == "]")
+        return path.substr(i + 5, i + 5).atoi();
+    return -1;
   endfunction
 
 endpackage
@@ -52,7 +54,10 @@ module signoff_read_monitor
   cell_t  cells [$];
   int     abandoned_heads [$];
 
-  initial link = link_of($sformatf("%m"));
+  initial begin
+    link = link_of($sformatf("%m"));
+    if (link != 0 && link != 1) $fatal(1, "read monitor outside a link: %m");
+  end
 
   always @(posedge core_clk)
     if (!core_rst_n) begin
@@ -131,7 +136,10 @@ module signoff_frame_out_monitor
 
   int link;
 
-  initial link = link_of($sformatf("%m"));
+  initial begin
+    link = link_of($sformatf("%m"));
+    if (link != 0 && link != 1) $fatal(1, "frame output monitor outside a link: %m");
+  end
 
   always @(posedge tx_clk) begin
     tx_cycles[link]++;
