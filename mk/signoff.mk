@@ -29,7 +29,7 @@ signoff_cases = $(shell sed -e 's/\#.*//' -e '/^ *$$/d' $(1) | awk '{print $$1"-
 RATES_DIR      := $(SIGNOFF_DIR)/rates
 RATES_BIN      := $(RATES_DIR)/obj/tb_top
 RATES_CASES    := tests/cases/top/rates.txt
-RATES_MONITORS := tests/signoff/slot_monitor.sv tests/signoff/read_monitor.sv
+RATES_MONITORS := tests/signoff/slot_monitor.sv tests/signoff/read_monitor.sv tests/signoff/fifo_peaks.sv
 
 $(RATES_BIN): $(SIGNOFF_TB_DEPS) $(RATES_MONITORS)
 	$(call signoff_verilator,$(RATES_DIR),,$(RATES_MONITORS))

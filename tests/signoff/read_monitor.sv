@@ -214,24 +214,6 @@ module signoff_read_sampler #(
 
 endmodule
 
-// The egress FIFOs have no full flag, so only their registered level is kept.
-module signoff_egress_fifo_monitor #(
-  parameter int AW = 9
-) (
-  input logic        wr_clk,
-  input logic        wr_rst_n,
-  input logic [AW:0] wr_level
-);
-
-  int peak = 0;
-
-  always @(posedge wr_clk)
-    if (wr_rst_n && int'(wr_level) > peak) peak = int'(wr_level);
-
-  final if (peak > 0) $display("fifo peak %0d of %0d: %m", peak, 1 << AW);
-
-endmodule
-
 bind egress_link signoff_read_monitor read_monitor (
   .core_clk, .core_rst_n, .job_take, .take_desc, .take_cell, .rd_grant, .rd_addr, .frame_abandon, .hd_req, .nx_req
 );
@@ -239,5 +221,3 @@ bind egress_link signoff_read_monitor read_monitor (
 bind egress_tx signoff_frame_out_monitor frame_out_monitor (.tx_clk, .stat_wr, .stat_event);
 
 bind marettimo_top signoff_read_sampler read_sampler (.sw_pause);
-
-bind egress_fifo signoff_egress_fifo_monitor #(.AW(AW)) fifo_monitor (.wr_clk, .wr_rst_n, .wr_level);
