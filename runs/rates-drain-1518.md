@@ -1,7 +1,7 @@
 # Rate run: drain of 1,518-byte frames after a pause
 
 This is scenario `rate_drain_1518` (seed 32) of `make -j2 -k tb-rates`, run at
-commit c8a6245, whose RTL is that of commit e0c5509 (the final RTL). The
+commit a7290e3, whose RTL is that of commit e0c5509 (the final RTL). The
 build and the summary are those of the fragment run
 (`runs/rates-fragments.md`).
 
@@ -54,12 +54,18 @@ context, which are dropped after reset, still fall into it.
 |---|---|---|
 | header FIFO, each of the 8 ports | 1 | 512 |
 | payload FIFO, per port | 7 to 56 | 512 |
+| fragment queue, decision queue and cell FIFO of each port engine | 1, 1, 16 | 16 each |
+| classifier event FIFO, enqueue and statistics output queues | 1, 5, 2 | 16 each |
 | admission event, decision and freed-count FIFOs | 7, 5, 2 | 16 each |
 | egress FIFO, link 0 and link 1 | 493 | 512 |
 | egress statistics FIFO, each link | 1 | 16 |
 
-No `async_fifo` was written while full. The egress FIFO peaks are the
-registered write level. The run took 26 s of wall time.
+No `async_fifo` was written while full, and no small FIFO of the core
+overflowed or underflowed. The cell FIFOs of the port engines ran full,
+because a 1,518-byte fragment is granted 24 cells at once, the engine takes
+them from the free list ahead of the words that fill them, and the full flag
+holds back its next request. The egress FIFO peaks are the registered write
+level. The run took 27 s of wall time.
 
 ## Not checked
 

@@ -1,7 +1,7 @@
 # Rate run: drain of 65-byte frames after a pause
 
 This is scenario `rate_drain_65` (seed 33) of `make -j2 -k tb-rates`, run at
-commit c8a6245, whose RTL is that of commit e0c5509 (the final RTL). It is the
+commit a7290e3, whose RTL is that of commit e0c5509 (the final RTL). It is the
 drain run of `runs/rates-drain-1518.md` with 65-byte frames, the worst in-spec
 case of the buffer budget: each frame takes two cells and five buffer words,
 70 link bytes in and 76 out.
@@ -42,11 +42,14 @@ against about 1,070 that came in, and at the end of the pause the buffer held
 |---|---|---|
 | header FIFO, each of the 8 ports | 1 | 512 |
 | payload FIFO, per port | 7 to 11 | 512 |
+| fragment queue, decision queue and cell FIFO of each port engine | 1, 1, 1 to 2 | 16 each |
+| classifier event FIFO, enqueue and statistics output queues | 1, 4, 3 | 16 each |
 | admission event, decision and freed-count FIFOs | 7, 5, 2 | 16 each |
 | egress FIFO, link 0 and link 1 | 13 and 6 | 512 |
 | egress statistics FIFO, each link | 1 | 16 |
 
-No `async_fifo` was written while full. The run took 24 s of wall time.
+No `async_fifo` was written while full, and no small FIFO of the core
+overflowed or underflowed. The run took 28 s of wall time.
 
 ## Cause
 

@@ -1,12 +1,14 @@
 # Rate run: eight ports of fragments at 750 Mb/s with 1 Gb/s bursts
 
 This is scenario `rate_fragments` of `make -j2 -k tb-rates`, run at commit
-c8a6245, whose RTL is that of commit e0c5509 (the final RTL). The target
+a7290e3, whose RTL is that of commit e0c5509 (the final RTL). The target
 builds the top-level testbench at -O2 on its own, with the slot monitor
 (`tests/signoff/slot_monitor.sv`) bound to the shared buffer and the read
 monitor (`tests/signoff/read_monitor.sv`) bound to both egress links, runs
 every line of `tests/cases/top/rates.txt` and prints the tables below from the
-log (`tests/signoff/rate_summary.py`). The build took 1,150 s.
+log (`tests/signoff/rate_summary.py`). A third file
+(`tests/signoff/fifo_peaks.sv`) keeps the peak fill of the egress FIFOs and of
+the small FIFOs of the core. The build took 1,088 s.
 
 Every port sends frames of 64 to 1,518 bytes, cut into fragments of 5 to 60
 payload bytes and interleaved over three GEM ports. The ports run 500 us at
@@ -18,7 +20,9 @@ drops. Phases are measured from 60 us after the links train.
 
 ## Result
 
-Seed 31, the row the earlier record used, failed at its time limit of
+Of the five rows, `rate_fragments` seed 34, `rate_drain_1518` and `dr8_rates`
+passed, and `rate_fragments` seed 31 and `rate_drain_65` failed, so the target
+ended with an error, as it must. Seed 31, the row the earlier record used, failed at its time limit of
 3,000 us. Every frame had been delivered and checked by then, and the run was
 reading the statistics counters at the end (136 of 160 read, all exact). The
 same scenario needs about 3,200 us of simulated time on the current
@@ -59,12 +63,16 @@ The read monitor charged every buffer read to a word of its frame:
 |---|---|---|
 | header FIFO, each of the 8 ports | 1 | 512 |
 | payload FIFO, per port | 9 to 10 | 512 |
+| fragment queue, decision queue and cell FIFO of each port engine | 2 to 3, 1, 1 | 16 each |
+| classifier event FIFO, enqueue and statistics output queues | 1, 2, 1 | 16 each |
 | admission event, decision and freed-count FIFOs | 6, 5, 2 | 16 each |
 | egress FIFO, link 0 and link 1 | 493 | 512 |
 | egress statistics FIFO, each link | 1 | 16 |
 
 The egress FIFO peaks are the registered write level, because that FIFO has
-no full flag. No `async_fifo` was written while full.
+no full flag. No `async_fifo` was written while full, and no small FIFO of
+the core overflowed or underflowed. The abort-free output queue of the core
+stayed empty, since nothing was aborted.
 
 The worst first byte with the link idle left 1.010 us after the last
 fragment of its frame reached the pins (seed 34, 0.947 us with seed 31),
@@ -72,7 +80,7 @@ against the 2 us budget, which the scenario checks. The earlier RTL gave
 0.859 us. Counted without excluding the time a frame waits behind others on
 its link, the worst was 12.9 us.
 
-Each run took 33 s of wall time, at about 97 us of simulated time per second.
+The runs took 33 s (seed 34) and 39 s (seed 31) of wall time, at about 97 us of simulated time per second.
 
 ## Not checked
 

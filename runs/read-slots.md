@@ -37,7 +37,7 @@ every granted read to the frame in the reader, checks the word index against
 the address and the head cell, checks that no cell is read twice in a frame,
 and follows each frame to its statistics event at the link output, where a
 frame is counted as forwarded or dropped. In every run of `make -j2 -k
-tb-rates` at commit c8a6245 (RTL of commit e0c5509) each read was a word of
+tb-rates` at commit a7290e3 (RTL of commit e0c5509) each read was a word of
 its frame:
 
 | Scenario and seed | Frames | Reads granted | Words of the frames taken | Extra, misaddressed, repeated, stray or abandoned |
