@@ -5,7 +5,7 @@ Each row is a fault that a concrete case shows in the plan or the design, with
 its fix and the test or run that covers it. Rows DR-1 to DR-8 come from the
 review of the plan before any design work. Rows DR-9 to DR-14 come from a
 second reading of the plan against the requirements, in which nothing was run.
-Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, and DR-21 from the crossing check of a routed run.
+Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, and DR-22 from the full-length rate runs.
 A later fault gets a new row.
 
 .. list-table::
@@ -101,6 +101,9 @@ A later fault gets a new row.
      - Top-level scenarios ``dr8_short`` (in CI) and ``dr8_rates`` (long
        set): 65 and 73 byte frames at 6 Gb/s in, a drain at 8 Gb/s out and
        a 93.75 us burst at 1 Gb/s, reporting slot use and peak FIFO fill.
+       The rate runs charge every buffer read to a word of its frame and
+       found no extra read. The slots above the budget right after a pause
+       are the refill of the egress FIFOs.
    * - DR-9
      - A committed frame of Port-ID 0x105 waits behind a pause, and the CPU
        changes the context's Port-ID nibble to 2. If the link header took the
@@ -269,3 +272,21 @@ A later fault gets a new row.
      - The acknowledge now leaves a tx_clk register, one tx cycle later.
      - The crossing check of the full-chip flow, which failed on both links'
        ``flush_sync`` inputs in runs 5 and 6 and passes from run 7 on.
+   * - DR-22
+     - All ports send 65-byte frames at 6 Gb/s and every T-CONT has a DRR
+       quantum of 1,536 bytes. A queue keeps deficit after each frame, so it
+       stays in its round, and each frame waits for the done answer of the
+       one before and then for a head answer: 20.6 core cycles per frame
+       against 15.2 of link time. Each link drains at 74 % of its rate, the
+       output falls behind even the 6 Gb/s input, and the drain after a pause
+       reaches 5.05 Gb/s where 6.84 Gb/s is needed. The registered cell
+       manager answers and egress requests of the core clock closure made
+       this loop longer, and the earlier RTL kept the links full.
+     - high
+     - None yet. Parking a queue after every frame with its round kept open
+       fills the links but breaks the DRR shares of the egress unit
+       testbench. Two fixes remain untried: a second open round, so that the
+       scheduler serves another queue while one waits for its done, or the
+       new head cell and descriptor returned with the done answer.
+     - Top-level rate run ``rate_drain_65`` (``make tb-rates``), which fails;
+       the same run with a quantum of 64 bytes passes at 6.84 Gb/s.

@@ -902,15 +902,29 @@ takes at most max(8 cycles, next-pointer latency + 2) against 128 ns of link
 time, which holds while the cell manager answers a next-pointer request within
 10 core cycles. It answers in 3 when its read port is free.
 
-A queue alone on its link drains at the pace of its own handshakes, because
-each head request must wait for the done answer of the frame before. A 65-byte
-frame then takes the reads of its five words, the done answer, the head
-request register, the head answer and the answer register. The egress unit
-testbench at commit b89e145, whose cell manager model answers one to three
-cycles later than the idle cell manager, measured 21.6 core cycles per frame
-against the 15.2 cycles of link time, so such a queue drains at about 70 % of
-its link. Two or more queues per link, or 1,518-byte frames, keep the link
-full in the same run.
+A queue that stays in its round drains at the pace of its own handshakes,
+because each head request must wait for the done answer of the frame before.
+A 65-byte frame then takes the reads of its five words, the done answer, the
+head request register, the head answer and the answer register, about 20.6
+core cycles against the 15.2 cycles of its 19 link words. The egress unit
+testbench at commit b89e145 measured 21.6 cycles per frame for a lone queue,
+and the top-level run ``rate_drain_65`` measured 20.6 cycles per frame on each
+link, so such frames leave at about 74 % of the link rate. This holds for a
+lone queue and equally for every queue whose quantum covers more than one
+frame, because the other queues of the link wait for the end of its round.
+The link is kept full only where each frame ends its queue's round (a quantum
+under the frame length, so that the queue is parked while its done is
+answered and another queue is served) or where frames are long (1,518 bytes).
+This is a listed fault of the design (DR-22).
+
+The read slot figures of the budget are steady-state figures. After a pause
+is released both readers refill their egress FIFOs, up to about 470 reads
+each, and over that refill they take 75 to 90 % of the read slots in windows
+of 1,000 core cycles before they settle at the budget of the frame mix. In
+``dr8_rates`` the first 1,000 cycles after the release read 74.9 %, of which
+58.1 points were words of frames that left in that window and the rest the
+refill. Like the write burst, the refill is carried because the read port can
+take a read in every cycle, and it ends when the egress FIFOs are full.
 
 Switch link
 ~~~~~~~~~~~
@@ -1082,8 +1096,10 @@ into adm_clk). A core reset runs these steps:
    DISCARD and counts every context that was active as a CORE_RESET drop, the
    cell manager links every cell into the free list and empties the queues,
    and admission clears its T-CONT state, mirror and drop bits (2,048 adm
-   cycles, 27 us). The LFSR returns to 0xACE1. The cell manager's sweep of
-   3,072 cells (31 us) is the longest.
+   cycles, 27 us). The LFSR returns to 0xACE1. The classifier's sweep ends
+   last. In the ``reset_core`` scenario (seed 40, commit 3c9283e) admission
+   ended 27.35 us after the release, the cell manager 30.72 us and the
+   classifier 41.12 us, about two core cycles per context.
 5. When all three are done, STATUS.init_done rises, unit accesses are
    accepted again, and the receive devices come back up.
 
@@ -1674,8 +1690,8 @@ Egress and register bus
 Known weakness of egress, from its unit testbench: if
 ``tx_flush_req`` fell without a core reset, the interrupted frame would be read
 again and counted twice. The reset controller always follows a flush with a
-core reset, so that cannot happen. A lone queue of 65-byte frames does not
-fill its link (see Reading).
+core reset, so that cannot happen. A queue of 65-byte frames whose quantum
+covers more than one frame does not fill its link (see Reading).
 
 Model checks
 ------------

@@ -26,8 +26,15 @@ ended with an error, as it must. Seed 31, the row the earlier record used, faile
 3,000 us. Every frame had been delivered and checked by then, and the run was
 reading the statistics counters at the end (136 of 160 read, all exact). The
 same scenario needs about 3,200 us of simulated time on the current
-testbench, so seed 34 was added with a limit of 4,000 us, and it passed. The
-seed 31 row stays in the set as a failing row.
+testbench, whose end-of-run counter reads were added after the earlier
+record, so seed 34 was added with a limit of 4,000 us, and it passed.
+
+The time limit of seed 31 was then raised to 4,000 us as well, because the
+failure was the testbench's own time budget and not a check. The same
+binary (commit a7290e3) then passed seed 31: all 15,628 admission events
+matched the bit-exact model, every counter was exact, and the summary found
+no read it could not charge. Its slot figures are those of the table below,
+which stop at the last drain phase.
 
 ```
 rate_fragments: 1193 frames queued, 1193 started, 30559 fragments, 1169 delivered, 24 predicted drops, 0 optional not seen, 0 missing, 0 unexpected, 0 cut by a reset
