@@ -43,25 +43,36 @@ $(RATES_DIR)/%.ok: $(RATES_BIN) $(RATES_CASES) tests/signoff/rate_summary.py
 .PHONY: tb-rates
 tb-rates: $(addprefix $(RATES_DIR)/,$(addsuffix .ok,$(call signoff_cases,$(RATES_CASES))))
 
-# line coverage of the CI scenario set
+# Line coverage of the CI scenario set and the register scenarios, with the
+# scenarios written for coverage alone. The known failures of
+# tests/known_failures.txt are left out, because a failing scenario stops the
+# target. make coverage-top (mk/tbtop.mk) passes a COV_CASES of its own with
+# two long cases added.
 COV_DIR   := $(SIGNOFF_DIR)/coverage
 COV_BIN   := $(COV_DIR)/obj/tb_top
 COV_CASES := tests/cases/top/ci.txt
-COV_RUNS  := $(call signoff_cases,$(COV_CASES))
+COV_LISTS  = $(COV_CASES) tests/cases/top/regs.txt tests/cases/top/cover.txt
+COV_KNOWN := $(basename $(notdir $(shell sed -e 's/\#.*//' -e 's/ .*//' tests/known_failures.txt)))
+COV_RUNS   = $(filter-out $(COV_KNOWN),$(call signoff_cases,$(COV_LISTS)))
 
 $(COV_BIN): $(SIGNOFF_TB_DEPS)
 	$(call signoff_verilator,$(COV_DIR),--coverage-line,)
 
-$(COV_DIR)/%.dat: $(COV_BIN) $(COV_CASES)
-	$(call signoff_case,$(COV_CASES)); \
+$(COV_DIR)/%.dat: $(COV_BIN) $(COV_LISTS)
+	$(call signoff_case,$(COV_LISTS)); \
 	$(COV_BIN) +scenario=$$name +seed=$$seed +timeout_us=$$limit +verilator+coverage+file+$@.new \
 	  >$(COV_DIR)/$*.log 2>&1 || true; \
 	tail -4 $(COV_DIR)/$*.log; \
 	grep -q "^tb_top $$name PASSED" $(COV_DIR)/$*.log
 	mv $@.new $@
 
-$(COV_DIR)/merged.dat: $(addprefix $(COV_DIR)/,$(addsuffix .dat,$(COV_RUNS)))
-	verilator_coverage --write $@ $^
+$(COV_DIR)/cases.txt: $(COV_LISTS) tests/known_failures.txt mk/signoff.mk
+	@mkdir -p $(@D)
+	printf '%s\n' $(COV_RUNS) >$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(COV_DIR)/merged.dat: $(addprefix $(COV_DIR)/,$(addsuffix .dat,$(COV_RUNS))) $(COV_DIR)/cases.txt
+	verilator_coverage --write $@ $(filter %.dat,$^)
 
 $(COV_DIR)/report.txt: $(COV_DIR)/merged.dat tests/signoff/coverage_report.py
 	rm -rf $(COV_DIR)/annotated
