@@ -1256,6 +1256,9 @@ module tb_top;
   // full-length rate runs
   `include "tb_scenarios_rates.svh"
 
+  // register bus and reset cases for line coverage
+  `include "tb_scenarios_cover.svh"
+
   longint timeout_us = 3000;
 
   initial begin
@@ -1309,6 +1312,7 @@ module tb_top;
         bit found;
         run_extra_scenario(scenario, found);
         if (!found) run_rate_scenario(scenario, found);
+        if (!found) run_cover_scenario(scenario, found);
         if (!found) tb_note_error($sformatf("no scenario named '%s'", scenario));
       end
     endcase
