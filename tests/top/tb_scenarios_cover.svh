@@ -115,10 +115,210 @@ task automatic run_pll_lock_loss();
   expect_read(32'h0014, 3072, '1, "FREE_CELLS after traffic");
 endtask
 
+// Core resets while both links drain a backlog, so the reader, the scheduler
+// and the egress FIFO are busy when the tx flush arrives. The offsets into
+// the drain differ, so the flush meets the egress state machines in several
+// states.
+task automatic run_drain_core_reset();
+  int     offsets [] = '{12, 27, 41};
+  longint start, drops_before, drops_after;
+
+  setup_all(750, 100, 1500, 2);
+  for (int p = 0; p < 8; p++)
+    for (int k = 0; k < CONTEXTS_PER_PORT; k++) void'(tb_queue_frame(p, port_id_of(p, k), 64));
+  wait_sent(50 * US);
+  wait_quiet(5 * US, 50 * US);
+
+  foreach (offsets[i]) begin
+    set_pause(0, 1'b1);
+    set_pause(1, 1'b1);
+    queue_all(10, 300, 2000);
+    wait_sent(300 * US);
+    #(5 * US);
+    read_drops(RSN_CODE_CORE_RESET, drops_before);
+    clear_irq();
+    set_pause(0, 1'b0);
+    set_pause(1, 1'b0);
+    #(longint'(offsets[i]) * US);
+
+    start = $time;
+    pulse_reset(5'b10000, 100);
+    device_outage(8'hFF, EV_CORE_RESET, start, 2 * US, 4'b0111);
+
+    // The links stay trained through a core reset, and the queues are empty after it.
+    expect_irq(16'h0088, 16'h0076, "core reset in a drain");
+    expect_read(32'h0014, 3072, '1, "FREE_CELLS after a core reset in a drain");
+    read_drops(RSN_CODE_CORE_RESET, drops_after);
+    if (drops_after <= drops_before)
+      tb_note_error($sformatf("core reset %0d us into a drain counted no CORE_RESET drop", offsets[i]));
+    $display("drain_core_reset: reset %0d us into the drain, %0d CORE_RESET drops", offsets[i],
+             drops_after - drops_before);
+    clear_irq();
+  end
+
+  queue_all(6, 64, 600);
+  wait_sent(300 * US);
+endtask
+
+// Corners of the classifier, egress and the cell manager at the pins: a frame
+// that passes 9,216 bytes before its end fragment, a remap of a context whose
+// port has resynced since its frame started, T-CONT writes during quantum
+// reads, and a buffer filled to its last cell with RESERVE 0.
+localparam int RSN_CODE_RESYNC = 6, RSN_CODE_OVERSIZE = 11;
+
+task automatic check_oversize_early();
+  int     ctx = 4 * 256 + int'(LOW_BYTE[0]);
+  int     frame;
+  longint dropped, discarded, oversize, value;
+
+  read_counter(32'h4000 + 8 * ctx + 2 * 2, dropped);
+  read_counter(32'h4000 + 8 * ctx + 2 * 3, discarded);
+  read_global(RSN_CODE_OVERSIZE, oversize);
+
+  // 12,000 bytes in fragments of 4,000, 4,000, 2,000 and 2,000: the third passes the limit
+  tb_port_setup(4, 750, 1000, 3000, 1);
+  frame = tb_queue_frame(4, port_id_of(4, 0), 12000);
+  tb_frame_plan(frame, 4000);
+  tb_frame_plan(frame, 4000);
+  tb_frame_plan(frame, 2000);
+  tb_frame_plan(frame, 2000);
+  void'(tb_queue_frame(4, port_id_of(4, 0), 700));
+  wait_sent(300 * US);
+  #(5 * US);
+
+  read_counter(32'h4000 + 8 * ctx + 2 * 2, value);
+  if (value != dropped + 1) tb_note_error($sformatf("oversize frame: frames dropped %0d, %0d expected", value, dropped + 1));
+  read_counter(32'h4000 + 8 * ctx + 2 * 3, value);
+  if (value != discarded + 1)
+    tb_note_error($sformatf("oversize frame: fragments discarded %0d, %0d expected", value, discarded + 1));
+  read_global(RSN_CODE_OVERSIZE, value);
+  if (value != oversize + 1) tb_note_error($sformatf("green OVERSIZE drops %0d, %0d expected", value, oversize + 1));
+endtask
+
+task automatic check_remap_stale();
+  int     port = 7;
+  int     low = 8'hF0;
+  int     ctx = port * 256 + low;
+  int     frame;
+  longint dropped, resyncs, remaps, value;
+
+  write_context(port, low, 12'h7F0, 0, 0, 1'b1);
+  tb_port_setup(port, 500, 200, 200, 1);
+  void'(tb_queue_frame(port, 12'h7F0, 64));
+  wait_sent(20 * US);
+  #(2 * US);
+  read_counter(32'h4000 + 8 * ctx + 2 * 2, dropped);
+  read_global(RSN_CODE_RESYNC, resyncs);
+  read_global(RSN_CODE_REMAP, remaps);
+
+  // The second fragment of the frame carries an uncorrectable header, and
+  // the remap follows at once. Context 0x7F0 is among the last of a sweep lap,
+  // so the remap finds it active with a stale epoch.
+  frame = tb_queue_frame(port, 12'h7F0, 1200);
+  while (tb_frame_progress(frame) == 0) #(8 * NS);
+  tb_port_hold(port, 1);
+  while (tb_port_in_fragment(port)) #(8 * NS);
+  tb_inject_mode(port, 0, 12, 0);
+  tb_inject_hec(port, 3);
+  tb_port_hold(port, 0);
+  while (tb_frame_progress(frame) <= 200) #(8 * NS);
+  tb_port_hold(port, 1);
+  while (tb_port_in_fragment(port)) #(8 * NS);
+  write_context(port, low, 12'h6F0, 0, 0, 1'b1);
+  #(30 * US);
+
+  // The frame counts once, with the reason of the resync.
+  read_counter(32'h4000 + 8 * ctx + 2 * 2, value);
+  if (value != dropped + 1) tb_note_error($sformatf("stale remap: frames dropped %0d, %0d expected", value, dropped + 1));
+  read_global(RSN_CODE_RESYNC, value);
+  if (value != resyncs + 1) tb_note_error($sformatf("stale remap: green RESYNC drops %0d, %0d expected", value, resyncs + 1));
+  read_global(RSN_CODE_REMAP, value);
+  if (value != remaps) tb_note_error($sformatf("stale remap: green REMAP drops %0d, %0d expected", value, remaps));
+
+  // The rest of the frame misses the table, and the new Port-ID discards up
+  // to its first end. The resync left the other contexts of the port stale,
+  // so their next frames are discarded as well.
+  tb_port_hold(port, 0);
+  void'(tb_queue_frame(port, 12'h6F0, 150));
+  void'(tb_queue_frame(port, 12'h6F0, 150));
+  for (int k = 0; k < CONTEXTS_PER_PORT; k++) void'(tb_queue_frame(port, port_id_of(port, k), 64));
+  wait_sent(50 * US);
+  #(5 * US);
+endtask
+
+task automatic check_buffer_full();
+  logic [31:0] value;
+
+  // 48 frames of 4,096 bytes take all 3,072 cells behind a pause.
+  reg_write(32'h0013, 0);
+  set_pause(0, 1'b1);
+  set_pause(1, 1'b1);
+  setup_all(750, 1000, 3000, 1);
+  for (int p = 0; p < 8; p++)
+    for (int i = 0; i < 6; i++) void'(tb_queue_frame(p, port_id_of(p, i % CONTEXTS_PER_PORT), 4096));
+  wait_sent(400 * US);
+  #(5 * US);
+  expect_read(32'h0014, 0, '1, "FREE_CELLS with 48 frames of 64 cells waiting");
+
+  set_pause(0, 1'b0);
+  set_pause(1, 1'b0);
+  wait_quiet(20 * US, 400 * US);
+  expect_read(32'h0014, 3072, '1, "FREE_CELLS after the full buffer drained");
+  reg_write(32'h0013, 64);
+  read_value(32'h0007, value);
+  if (value[3:0] != 0) tb_note_error($sformatf("ACCESS_STATUS %08x after the full buffer", value));
+endtask
+
+// T-CONT writes that land while a lone queue tops up its deficit by one
+// quantum every second cycle, so that a write meets a quantum read of its
+// word. Only the spare bits change, and they must read back.
+task automatic check_quantum_write();
+  int          tcont = 2 * 64;
+  int          frame;
+  longint      at;
+  logic [31:0] word;
+  bit          sent, ok;
+
+  tb_port_setup(2, 750, 1000, 3000, 1);
+  for (int i = 0; i < 4; i++) begin
+    word = tcont_word(tcont, 4095, 0) | (32'(i + 1) << 28);
+    frame = tb_queue_frame(2, port_id_of(2, 0), 9000);
+    arm_spi(-1);
+    sent = 1'b0;
+    fork begin
+      spi.write_at(16'(32'h1800 + tcont), word, ok);
+      sent = 1'b1;
+    end join_none
+    while (tb_frame_sent(frame) != 2) #(10 * NS);
+    at = tb_frame_last_ps(frame) + 1500 * NS + longint'(i) * 10 * NS;
+    arm_spi(at);
+    wait (sent);
+    tb_cfg_write(32'h1800 + tcont, int'(word), at);
+    wait_quiet(5 * US, 100 * US);
+  end
+  expect_read(32'h1800 + tcont, word, '1, "T-CONT word written during quantum reads");
+  write_tcont(tcont, 4095, 0);
+  check_access_status("T-CONT writes during quantum reads");
+endtask
+
+task automatic run_traffic_corners();
+  setup_all(500, 100, 300, 1);
+  for (int p = 0; p < 8; p++)
+    for (int k = 0; k < CONTEXTS_PER_PORT; k++) void'(tb_queue_frame(p, port_id_of(p, k), 64));
+  wait_sent(50 * US);
+  #(5 * US);
+  check_oversize_early();
+  check_remap_stale();
+  check_quantum_write();
+  check_buffer_full();
+endtask
+
 task automatic run_cover_scenario(input string name, output bit found);
   found = 1'b1;
   case (name)
-    "pll_lock_loss": run_pll_lock_loss();
-    default:         found = 1'b0;
+    "pll_lock_loss":    run_pll_lock_loss();
+    "drain_core_reset": run_drain_core_reset();
+    "traffic_corners":  run_traffic_corners();
+    default:            found = 1'b0;
   endcase
 endtask
