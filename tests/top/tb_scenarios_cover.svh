@@ -248,6 +248,8 @@ endtask
 
 task automatic check_buffer_full();
   logic [31:0] value;
+  int          received;
+  longint      limit;
 
   // 48 frames of 4,096 bytes take all 3,072 cells behind a pause.
   reg_write(32'h0013, 0);
@@ -260,9 +262,16 @@ task automatic check_buffer_full();
   #(5 * US);
   expect_read(32'h0014, 0, '1, "FREE_CELLS with 48 frames of 64 cells waiting");
 
+  // With the quantum at 64 bytes and eight queues per link, every queue takes
+  // 64 rounds before its first frame fits, so the drain starts about 50 us late.
+  received = tb_received_count();
+  limit = $time + 600 * US;
   set_pause(0, 1'b0);
   set_pause(1, 1'b0);
-  wait_quiet(20 * US, 400 * US);
+  while (tb_received_count() < received + 48 && $time < limit) #(1 * US);
+  if (tb_received_count() < received + 48)
+    tb_note_error($sformatf("%0d of the 48 frames of the full buffer left", tb_received_count() - received));
+  #(2 * US);
   expect_read(32'h0014, 3072, '1, "FREE_CELLS after the full buffer drained");
   reg_write(32'h0013, 64);
   read_value(32'h0007, value);
