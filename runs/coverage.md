@@ -1,137 +1,143 @@
 # Line coverage of the top-level testbench
 
 `make coverage` builds the top-level testbench a second time with Verilator's
-`--coverage-line` under `build/signoff/coverage`, runs the scenarios of its
-case list with their seeds and time limits, each into its own coverage file,
-and merges them with `verilator_coverage --write`.
+`--coverage-line` under `build/signoff/coverage` (C++ at -O2), runs every
+scenario of its case lists with its seed and time limit, each into its own
+coverage file, and merges them with `verilator_coverage --write`.
 `tests/signoff/coverage_report.py` then sums the points over every instance of
 a module, so a point counts as reached when any instance reached it, and
 reports each file under `rtl/`. The target fails when a scenario fails or the
 total is under 90 %.
 
-The case list is `tests/cases/top/ci.txt` unless `COV_CASES` names another.
-`ci.txt` holds `dr19_overrun`, a known failure, and the target stops at it, so
-we run `make coverage-top`. It writes `build/tbtop/coverage_cases.txt`, which
-is `ci.txt` less the cases listed in `tests/known_failures.txt` plus the long
-cases named in `TBTOP_COV_LONG` of `mk/tbtop.mk` (`rx_overload` and
-`rx_recovery_sweep`), and calls `make coverage` with it. The coverage of
-`dr19_overrun` is therefore not counted.
+The case lists are `COV_CASES` (`tests/cases/top/ci.txt` unless given),
+`tests/cases/top/regs.txt` and `tests/cases/top/cover.txt`. The scenarios of
+`tests/known_failures.txt` are left out, because the target stops at a
+failing scenario, so the coverage of `collide_events` is not counted. We run
+`make coverage-top`, which passes as `COV_CASES` the list
+`build/tbtop/coverage_cases.txt`: `ci.txt` less its known failures plus
+`rx_overload` and `rx_recovery_sweep` of `long.txt` (`TBTOP_COV_LONG` in
+`mk/tbtop.mk`). `build/signoff/coverage/cases.txt` names the cases of the
+last run.
+
+`cover.txt` holds scenarios written for coverage alone, in
+`tests/top/tb_scenarios_cover.svh`. Each takes over 60 s of wall time in the
+CI build at -O0, so none of them went into `regs.txt`.
 
 A point is what `--coverage-line` counts: one per block of statements and one
 per arm of every `if`, `case` item and conditional operator.
-
-## Run of record
-
-The run is of commit 4c61628, whose RTL is that of commit 472ef67. It
-ran the 24 passing cases of `ci.txt` and `rx_overload` and
-`rx_recovery_sweep` of `long.txt` with `make -j2 coverage-top`, and all
-passed. The target took 4 min 6 s on two cores with the build. At the
-same commit `make -k -j2 tb-top` took 5 min 9 s with its own build, for the
-24 passing CI cases and `dr19_overrun`.
-The total was 1,639 of 1,698 points, 96.5 %. `rx_port.sv`, `egress_tx.sv`,
-`statistics.sv` and `rx_monitor.sv` are now at 90 % or more, and
-`spi_regbus.sv` is still at 87.9 %.
 `verilator_coverage` itself gives a lower figure, because it also counts the
 testbench and the primitive models.
 
-The earlier record (commit 47285a5, 14 scenarios) gave 92.4 % in total. At
-commit 472ef67, with the 21 cases that `ci.txt` then held, `make coverage`
-stops at `dr19_overrun`. Merged by hand from the 20 cases that pass, the same
-report gave 1,602 of 1,698 points (94.3 %). Its `dr19_overrun` file would add
-6 points of `rx_port.sv`.
+## Run of record
 
-| File | Points | Before (472ef67, 20 cases) | After (4c61628, 26 cases) |
-|---|---|---|---|
-| rtl/adm/admission.sv | 16 | 16 (100.0 %) | 16 (100.0 %) |
-| rtl/adm/admission_loop.sv | 140 | 137 (97.9 %) | 137 (97.9 %) |
-| rtl/buf/buffer_ram.sv | 6 | 6 (100.0 %) | 6 (100.0 %) |
-| rtl/buf/shared_buffer.sv | 50 | 50 (100.0 %) | 50 (100.0 %) |
-| rtl/cellmgr/cell_manager.sv | 229 | 225 (98.3 %) | 225 (98.3 %) |
-| rtl/cellmgr/cell_manager_ram.sv | 8 | 8 (100.0 %) | 8 (100.0 %) |
-| rtl/common/async_fifo.sv | 30 | 30 (100.0 %) | 30 (100.0 %) |
-| rtl/common/ram_sdp.sv | 6 | 6 (100.0 %) | 6 (100.0 %) |
-| rtl/common/reset_sync.sv | 3 | 3 (100.0 %) | 3 (100.0 %) |
-| rtl/common/sync_bit.sv | 3 | 3 (100.0 %) | 3 (100.0 %) |
-| rtl/core/core_classifier.sv | 160 | 156 (97.5 %) | 156 (97.5 %) |
-| rtl/core/core_grant.sv | 3 | 3 (100.0 %) | 3 (100.0 %) |
-| rtl/core/core_port_engine.sv | 127 | 124 (97.6 %) | 124 (97.6 %) |
-| rtl/core/core_rr_arbiter.sv | 11 | 11 (100.0 %) | 11 (100.0 %) |
-| rtl/core/core_small_fifo.sv | 11 | 11 (100.0 %) | 11 (100.0 %) |
-| rtl/core/core_write_engine.sv | 43 | 43 (100.0 %) | 43 (100.0 %) |
-| rtl/egress/egress.sv | 62 | 56 (90.3 %) | 56 (90.3 %) |
-| rtl/egress/egress_fifo.sv | 36 | 36 (100.0 %) | 36 (100.0 %) |
-| rtl/egress/egress_link.sv | 248 | 230 (92.7 %) | 235 (94.8 %) |
-| rtl/egress/egress_tx.sv | 96 | 85 (88.5 %) | 89 (92.7 %) |
-| rtl/regbus/spi_regbus.sv | 99 | 86 (86.9 %) | 87 (87.9 %) |
-| rtl/rx/rx_device.sv | 5 | 5 (100.0 %) | 5 (100.0 %) |
-| rtl/rx/rx_hec_decoder.sv | 23 | 23 (100.0 %) | 23 (100.0 %) |
-| rtl/rx/rx_port.sv | 58 | 48 (82.8 %) | 57 (98.3 %) |
-| rtl/stats/counter_ram.sv | 4 | 4 (100.0 %) | 4 (100.0 %) |
-| rtl/stats/statistics.sv | 86 | 75 (87.2 %) | 85 (98.8 %) |
-| rtl/top/marettimo_top.sv | 3 | 3 (100.0 %) | 3 (100.0 %) |
-| rtl/top/reset_ctrl.sv | 43 | 41 (95.3 %) | 41 (95.3 %) |
-| rtl/top/rx_gearbox.sv | 2 | 2 (100.0 %) | 2 (100.0 %) |
-| rtl/top/rx_monitor.sv | 87 | 76 (87.4 %) | 84 (96.6 %) |
-| Total | 1,698 | 1,602 (94.3 %) | 1,639 (96.5 %) |
+The run is of commit aea8908, whose RTL is that of commit e0c5509 (the
+final RTL). `make -k -j2 coverage-top` ran 40 cases: the 25 of `ci.txt`
+(`dr19_overrun` included, which passes on this RTL), `rx_overload` and
+`rx_recovery_sweep`, the 10 of `regs.txt` other than `collide_events`, and
+the 3 of `cover.txt`. All 40 passed. The cases took 9 min 44 s on two cores
+after a build of 35 minutes on a loaded machine (21 minutes in the first
+run).
 
-Five scenarios were added, four to `ci.txt` and `rx_overload` to `long.txt`,
-because its traffic lies outside the contract and it takes 27 s. Each checks
-at the pins against the reference model, and the statistics port monitor
-checks every counter read.
+The total is 1,711 of 1,742 points, 98.2 %, and every file is at 93.8 % or
+more. `spi_regbus.sv` is at 98.0 %.
+
+The first column is the CI and long cases alone, merged from the coverage
+files of the same run. The second is the first run of this work (commit
+8546737), which added the register scenarios. The third is the run of
+record, with the three new scenarios.
+
+| File | Points | CI and long (27 cases) | With `regs.txt` (37 cases) | With `cover.txt` (40 cases) |
+|---|---|---|---|---|
+| rtl/adm/admission.sv | 16 | 16 (100.0 %) | 16 (100.0 %) | 16 (100.0 %) |
+| rtl/adm/admission_loop.sv | 140 | 137 (97.9 %) | 139 (99.3 %) | 139 (99.3 %) |
+| rtl/buf/shared_buffer.sv | 50 | 50 (100.0 %) | 50 (100.0 %) | 50 (100.0 %) |
+| rtl/cellmgr/cell_manager.sv | 229 | 225 (98.3 %) | 225 (98.3 %) | 226 (98.7 %) |
+| rtl/common/async_fifo.sv | 30 | 30 (100.0 %) | 30 (100.0 %) | 30 (100.0 %) |
+| rtl/common/ram_sdp.sv | 6 | 6 (100.0 %) | 6 (100.0 %) | 6 (100.0 %) |
+| rtl/common/ram_sdp_nocheck.sv | 8 | 8 (100.0 %) | 8 (100.0 %) | 8 (100.0 %) |
+| rtl/common/reset_sync.sv | 3 | 3 (100.0 %) | 3 (100.0 %) | 3 (100.0 %) |
+| rtl/common/sync_bit.sv | 3 | 3 (100.0 %) | 3 (100.0 %) | 3 (100.0 %) |
+| rtl/core/core_classifier.sv | 163 | 159 (97.5 %) | 160 (98.2 %) | 162 (99.4 %) |
+| rtl/core/core_grant.sv | 3 | 3 (100.0 %) | 3 (100.0 %) | 3 (100.0 %) |
+| rtl/core/core_port_engine.sv | 174 | 170 (97.7 %) | 170 (97.7 %) | 170 (97.7 %) |
+| rtl/core/core_rr_arbiter.sv | 11 | 11 (100.0 %) | 11 (100.0 %) | 11 (100.0 %) |
+| rtl/core/core_small_fifo.sv | 11 | 11 (100.0 %) | 11 (100.0 %) | 11 (100.0 %) |
+| rtl/core/core_write_engine.sv | 43 | 43 (100.0 %) | 43 (100.0 %) | 43 (100.0 %) |
+| rtl/egress/egress.sv | 62 | 56 (90.3 %) | 61 (98.4 %) | 61 (98.4 %) |
+| rtl/egress/egress_fifo.sv | 36 | 36 (100.0 %) | 36 (100.0 %) | 36 (100.0 %) |
+| rtl/egress/egress_link.sv | 248 | 236 (95.2 %) | 236 (95.2 %) | 240 (96.8 %) |
+| rtl/egress/egress_tx.sv | 96 | 89 (92.7 %) | 89 (92.7 %) | 90 (93.8 %) |
+| rtl/regbus/spi_regbus.sv | 99 | 87 (87.9 %) | 96 (97.0 %) | 97 (98.0 %) |
+| rtl/rx/rx_device.sv | 5 | 5 (100.0 %) | 5 (100.0 %) | 5 (100.0 %) |
+| rtl/rx/rx_hec_decoder.sv | 23 | 23 (100.0 %) | 23 (100.0 %) | 23 (100.0 %) |
+| rtl/rx/rx_port.sv | 58 | 58 (100.0 %) | 58 (100.0 %) | 58 (100.0 %) |
+| rtl/stats/counter_ram.sv | 4 | 4 (100.0 %) | 4 (100.0 %) | 4 (100.0 %) |
+| rtl/stats/statistics.sv | 86 | 85 (98.8 %) | 85 (98.8 %) | 85 (98.8 %) |
+| rtl/top/marettimo_top.sv | 3 | 3 (100.0 %) | 3 (100.0 %) | 3 (100.0 %) |
+| rtl/top/reset_ctrl.sv | 43 | 41 (95.3 %) | 41 (95.3 %) | 42 (97.7 %) |
+| rtl/top/rx_gearbox.sv | 2 | 2 (100.0 %) | 2 (100.0 %) | 2 (100.0 %) |
+| rtl/top/rx_monitor.sv | 87 | 84 (96.6 %) | 84 (96.6 %) | 84 (96.6 %) |
+| Total | 1,742 | 1,684 (96.7 %) | 1,701 (97.6 %) | 1,711 (98.2 %) |
+
+The register scenarios raise `spi_regbus.sv` from 87.9 % to 97.0 %, and
+`egress.sv` from 90.3 % to 98.4 % through the T-CONT table reads and writes of
+`regs_map`. The earlier record (commit 4c61628, RTL of commit 472ef67, 26
+cases without the register scenarios) gave 1,639 of 1,698 points, 96.5 %.
+The final RTL has 44 points more, most of them in `core_port_engine.sv`.
+
+## New scenarios
+
+Each checks at the pins against the reference model, and the statistics
+port monitor checks every counter read, as in every scenario. The explicit
+checks come from Marettimo ports and registers (Global registers,
+Interrupts, Context table, T-CONT table, Meeting requests) and the
+specification (Contexts, Remap, Resets).
 
 | Scenario | What it reaches | What is checked |
 |---|---|---|
-| `stats_clear` | the COUNTER_CLEAR sweep, its restart, the clear of one counter by its low word, a write to a high word | every counter read equals the events taken up to its request, or lies between the counts from either end of a sweep; COUNTER_CLEAR shows each sweep running for at least its words and idle after 8 x 2,048 cycles |
-| `tx_backlog` | frames discarded from the egress FIFO at a tx reset, pause edges in training, a cut frame padded and then hit by a tx reset | frames and counters by the reference, the ECC-marked frame bad if it leaves, no frame started in a pause |
-| `rx_corners` | skew codes 1 and 2, the wrap after candidate 47, a bad header at the PRESYNC position | all ports reach SYNC, port 3 again after 80 us with no candidate, every frame exact |
-| `rx_overload` | header FIFOs full, RECOVER, the resync that follows | RESYNC drops counted, no FIFO written while full, traffic inside the contract passes after the backlog |
-| `rx_recovery` | a request in each state of the clock monitor recovery, S_STOP to S_RESUME | the device comes back in SYNC every step, MAC B untouched, frames and counters by the reference |
+| `pll_lock_loss` | a RESET_PULSE of length 0 (`reset_ctrl.sv` 60), a loss of both PLL locks from an oscillator stopped for 10 us (`spi_regbus.sv` 347), then a board reset from `reset_n` | link 0 retrains after the one-cycle pulse (IRQ bit 4, 1,016 TRAIN words or more, pairs aligned); during the loss the status pins read 0000, `irq_n` is high and a read gets no answer; after it IRQ_STATUS reads exactly 0x00C0, STATUS 2:0 read 111, every global register its reset value, RESERVE keeps the 100 written before; `irq_n` follows bit 6 only once mask bit 6 is set; a write of 0xFFBF leaves 0x0040; `reset_n` keeps bit 6; both links retrain with their pairs aligned; frames pass after the restarts |
+| `drain_core_reset` | core resets 12, 27 and 41 us into a drain of both links after a pause (`egress_link.sv` 193, 208, 302, 303, `egress_tx.sv` 239) | IRQ bits 3 and 7 set and 1, 2, 4, 5, 6 clear (the links stay trained), FREE_CELLS 3,072 after each reset, CORE_RESET drops counted at each, frames by the reference windows |
+| `traffic_corners` | a 12,000-byte frame whose third fragment passes 9,216 bytes (`core_classifier.sv` 525); a remap of context (7, 0xF0) right after an uncorrectable header on its active frame, ahead of the sweep visit (`core_classifier.sv` 593); four T-CONT writes timed after the last fragment of a 9,000-byte frame; 48 frames of 4,096 bytes behind a pause with RESERVE 0 (`cell_manager.sv` 703) | OVERSIZE counted once, the end fragment discarded, the next frame delivered; the remapped frame dropped once with RESYNC and no REMAP; the spare bits of the T-CONT word read back; FREE_CELLS 0 with the buffer full and 3,072 after all 48 frames left |
 
-Lines from the logs of the new cases in that run:
+Lines from the logs of the run of record:
 
 ```
-stats_clear: statistics unit took 822 events, 0 lost at 0 core resets; 184 counter reads exact, 3 within a clear, 6 clears, 6 COUNTER_CLEAR reads
-tx_backlog: 251 frames queued, 251 started, 464 fragments, 150 delivered, 72 predicted drops, 29 optional not seen, 0 missing, 0 unexpected, 0 cut by a reset
-rx_overload: 36 frames dropped with RESYNC
-rx_overload: window from 172.2 to 728.2 us
-rx_recovery: 384 frames queued, 384 started, 1469 fragments, 184 delivered, 186 predicted drops, 14 optional not seen, 0 missing, 0 unexpected, 0 cut by a reset
+drain_core_reset: reset 12 us into the drain, 3 CORE_RESET drops
+drain_core_reset: reset 27 us into the drain, 6 CORE_RESET drops
+drain_core_reset: reset 41 us into the drain, 5 CORE_RESET drops
+drain_core_reset: 312 frames queued, 312 started, 599 fragments, 79 delivered, 94 predicted drops, 139 optional not seen, 0 missing, 0 unexpected, 6 cut by a reset
+pll_lock_loss: 64 frames queued, 64 started, 377 fragments, 40 delivered, 24 predicted drops, 0 optional not seen, 0 missing, 0 unexpected, 0 cut by a reset
+traffic_corners: 85 frames queued, 85 started, 185 fragments, 54 delivered, 31 predicted drops, 0 optional not seen, 0 missing, 0 unexpected, 0 cut by a reset
 ```
+
+In the CI build at -O0 the three took 136 s (`pll_lock_loss`), 206 s
+(`drain_core_reset`) and 193 s (`traffic_corners`) of wall time, run with
+the binary of `make build/tbtop/obj/tb_top`, and 24, 32 and 37 s in the
+coverage build. A scenario that boots and reads every counter at the end
+already takes about 2 ms of simulated time, about 150 s at -O0, so no
+scenario of this kind fits the 60 s that a new row of `regs.txt` may cost.
 
 ## Points still not reached
 
-Line numbers are those of commit 472ef67.
+Line numbers are those of the final RTL (commit e0c5509).
 
-### egress_tx.sv
+### spi_regbus.sv
 
-* 239, CORE_RESET arm of a discard (1 point). It needs a frame waiting in
-  the egress FIFO when a flush arrives. In `tx_backlog` the frames of link 0
-  wait in their queues at the core reset, and the queues are emptied without
-  a count. A variant that let link 0 drain for 15 us before the second pause
-  still did not reach it.
-* 235, the discard waiting for statistics room (1 point). It needs the
-  egress statistics FIFO within six entries of full, which the statistics
-  unit, taking egress events at least every other cycle, does not allow.
-* 267, an end entry marked cut with the flush not yet seen (1 point). The
-  flush reaches the transmitter through its synchronizer before the cut end
-  entry has crossed the FIFO, so the flush arm at 257 takes the frame first.
-* 310, a cut with no data word left (1 point). A flush or an underflow must
-  land in the tx cycle of the END word. Only a sweep of core resets across
-  the END, each about 100 us long, could place it, and none was written.
-* 261 and 351, the FIFO running dry inside a frame (2 points), which the
-  reader's space reservation rules out.
-* 304, the default arm of the frame state machine (1 point), whose fourth
-  code is never used.
+* 144, the status byte of a read whose access is still running (1 point).
+  At the stated 10 MHz the turnaround lasts 85 core cycles and every access
+  ends within 67, by its answer or by the 64-cycle time-out. Even a
+  turnaround clocked at the 20 ns levels of a write (34 cycles) outlasts the
+  slowest unit, the classifier at about 8 cycles plus the register bus and
+  synchronizers. Only a unit that does not answer, as `regs_map` forces for
+  its time-out case, combined with a turnaround faster than the stated limit
+  would reach it, so no scenario was written.
+* 297, the default arm of the access engine (1 point), whose fourth code is
+  never used.
 
-### rx_port.sv
+### reset_ctrl.sv
 
-* 286, the last pad word of a cut fragment (1 point). Only a payload FIFO
-  that fills in mid-fragment reaches it, which `dr19_overrun` does by forcing
-  the core's `pay_valid` low. That scenario fails (DR-19) and is not counted.
-
-### statistics.sv
-
-* 102, the default arm of the event kind decode (1 point), reached only by
-  event kinds 5 to 7, which no unit sends.
+* 109, the default arm of the core sequence (1 point), for the three unused
+  codes of its 3-bit state.
 
 ### rx_monitor.sv
 
@@ -140,37 +146,136 @@ Line numbers are those of commit 472ef67.
 * 125 and 163, the default arms of the sequencer and its output decode
   (2 points), for the three unused codes of its 4-bit state.
 
-### spi_regbus.sv
+### statistics.sv
 
-Not worked on here. The register-map scenarios of `tb_scenarios_regs.svh`
-are meant to raise it.
+* 102, the default arm of the event kind decode (1 point), reached only by
+  event kinds 5 to 7, which no unit sends.
+
+### admission_loop.sv
+
+* 333, the drop bit forwarded from W into E (1 point), for two events of one
+  context in consecutive adm cycles. At the pins a port's events reach
+  admission at least three adm cycles apart, because the header pop is
+  registered. This is the meeting that `collide_events` (a listed known
+  failure) no longer produces. The admission unit testbench drives such
+  events directly.
+
+### cell_manager.sv
+
+* 778, the spare freed-count register (2 points). It holds an update only
+  while admission's freed-count FIFO refuses one. Admission pops that FIFO
+  in every adm cycle, 75 M/s, and the frees that traffic gives, one per
+  departing or aborted frame, come far slower, so the FIFO never held more
+  than a few entries (peak 2 of 16 in `traffic_corners`).
+* 806, a head request that takes the head descriptor copy written in its
+  own cycle (1 point). The copy is written by the enqueue or done that
+  changes a queue's head, and egress asks for that head only after the
+  activation or done answer of that operation, which leaves the pipeline
+  after the write.
+
+### core_classifier.sv
+
+* 126, the default arm of the flush state (1 point). All four codes of its
+  2-bit state are named, so the arm cannot be taken.
+
+### core_port_engine.sv
+
+* 159, a push into a full skid (1 point), which the pop condition rules out
+  (no pop at skid level 2).
+* 476, the default arm of the engine state (1 point), four states in 3 bits.
+* 538, cells granted to a later fragment of a frame that already carries
+  the reserved head cell (1 point). Only an OVERRUN abort on a fragment that
+  is not the end fragment leaves the classifier active while the engine has
+  given the frame up. A cut needs a payload FIFO that fills in mid-fragment,
+  which the pins cannot cause because the core drains faster than the line
+  fills. `dr19_overrun` forces it by holding the core's `pay_valid` low, and
+  it cuts the end fragment.
+* 549, a later fragment whose verdict is DISCARD or DROP while the engine
+  still holds the frame's chain (1 point). Admission answers DISCARD only
+  after it has set the context's drop bit, which it does only with a
+  first-fragment DROP or a NO_BUFFER abort of the same frame, and the engine
+  stores the reserved head cell at both.
+
+### egress_link.sv
+
+* 469, the reader waiting in R_DONE for the cell manager (1 point). The done
+  ready is low only in the cycle after an accepted request, and a reader's
+  dones are at least a frame's reads apart.
+* 471, the reader leaving R_HALT (1 point), which needs the tx flush to fall
+  without a core reset. The reset controller always follows a flush with a
+  core reset, as the specification states under its known weakness of
+  egress.
+* 215, 472, 671 and 702, default arms (4 points), for unused codes of the
+  scheduler, reader and packer states. The packer names all four codes of
+  its 2-bit state.
+
+### egress_tx.sv
+
+* 235, the discard waiting for statistics room (1 point). It needs the
+  egress statistics FIFO within six entries of full, which the statistics
+  unit, taking egress events at least every other cycle, does not allow.
+* 267, an end entry marked cut with the flush not yet seen (1 point). The
+  flush reaches the transmitter through its synchronizer before the cut end
+  entry has crossed the FIFO, so the flush arm takes the frame first.
+* 310, a cut with no data word left (1 point). A flush or an underflow must
+  land in the tx cycle of the END word, which none of the core resets of the
+  scenarios did.
+* 261 and 351, the FIFO running dry inside a frame (2 points), which the
+  reader's space reservation rules out.
+* 304, the default arm of the frame state machine (1 point), whose fourth
+  code is never used.
 
 ## What failed or was not checked
 
-* `tx_backlog` with link 0 drained for 15 us before its second pause, seed
-  42, first read 4 green CLOCK_LOSS drops in global counter 7 where the
-  reference allowed 3. A 1,298-byte frame of one fragment had its header
-  and event before the core reset window and its last byte inside it, and
-  the write engine aborted it with CLOCK_LOSS while the fragment waited for
-  its payload, as the specification says for entries queued at a device
-  flush. The reference had no branch for that abort, and since commit
-  4c61628 it has one. That variant then passed, and it is not in `ci.txt`.
-* After `rx_overload` the first byte of a frame left up to 345 us after its
-  last fragment. Resync records wait for sweep laps once more than ten
-  advances are outstanding, as the specification says, and the traffic is
-  outside the contract, so no latency is checked there.
-* The 40 ns steps of `rx_recovery` do not place the request at the same
-  state in every build, because the recovery starts up to one 9-cycle step
-  late and the restart meets the activity toggle at any phase. One run of
-  the CI set missed the request in S_START (rx_monitor at 95.4 %), so the
-  coverage run takes `rx_recovery_sweep` (100 steps of 10 ns, 44 s) as well.
+* The four T-CONT writes of `traffic_corners` were meant to meet a quantum
+  read of their word (`egress.sv` 108, a write and a read of one table word
+  in one cycle). They did not. The link reads the quantum from the table
+  once per DRR round and adds the registered value at every top-up, so a
+  lone queue reads its word once per frame, not every second cycle. Placing
+  a write in that one cycle needs a sweep like `collide_context`, which was
+  not written. The read-back of the spare bits is checked all the same.
+* `egress_link.sv` 462 and 650, a flush while the reader waits for the last
+  grant of a frame and while the packer holds words in its return skid
+  (2 points), were not reached by the three resets of `drain_core_reset`.
+  Both are reachable from the pins with a core reset at the right cycle of a
+  drain, and a finer sweep of the reset was not written.
+* The first run of `traffic_corners` read FREE_CELLS 192 with the buffer
+  full: the uncorrectable header of the remap case had left the other
+  contexts of port 7 stale, so the first frame on each was discarded, as the
+  specification says. The scenario now sends one frame on each of them
+  first. Its second run read FREE_CELLS 0 at the end of the drain, because
+  with a quantum of 64 bytes and eight queues on each link every queue takes
+  64 rounds before its first 4,096-byte frame fits, and the drain started
+  about 50 us after the pause ended. It now waits for the 48 frames.
+* Whether the remap in `traffic_corners` reached the classifier before the
+  sweep visit is not visible at the pins. Both orders give one RESYNC drop.
+  The coverage of line 593 and the broken copy below show that it did in
+  this run.
 * The reached points show where a scenario went, not that the outcome there
-  was checked. The checks are those of the table above.
+  was checked. The checks are those of the table above and of the
+  reference model.
 
 ## Failing on a bad input
 
+The new scenarios were each run on a broken copy of the RTL, built like the
+copies of `make tb-regs-bad` (C++ at -O0), by hand outside the make targets.
+
+| Copy | Fault | Scenario | Result |
+|---|---|---|---|
+| lock flag never set | `spi_regbus.sv` 347 never sets IRQ_STATUS bit 6 | `pll_lock_loss` | FAILED with 5 errors, first `after the loss of lock: IRQ_STATUS 0080, bits 00c0 expected set` |
+| remap reason | `core_classifier.sv` 593 always gives REMAP | `traffic_corners` | `stale remap: green RESYNC drops 0, 1 expected`, `stale remap: green REMAP drops 1, 0 expected`, and the reference's end check of global counters 6 and 9 |
+| flush discard reason | `egress_tx.sv` 239 counts a frame discarded from the egress FIFO at a flush as TX_RESET | `drain_core_reset` | the reference's end check: `global 13, green reason 13 (011a) reads 4, expected 0`, and 2 each for yellow and red |
+
+The explicit CORE_RESET check of `drain_core_reset` did not fail on the
+flush copy, because the frames cut on the wire still count as CORE_RESET.
+The copy of the remap reason was built before the wait for the full buffer
+was fixed, so it also showed the FREE_CELLS error of the second run.
+
 At commit 47285a5 the report was run on the coverage file of
-`short_interleave` alone, which reaches 1,389 of 1,589 points (87.4 %). It printed
-`total 1389 of 1589 points 87.4% FAIL, under 90 %`, so `make coverage` fails
-on it. A coverage file cut in the middle of a line stops the report with an
-unparsed-line error, and one without points under `rtl/` is refused.
+`short_interleave` alone, which reaches 1,389 of 1,589 points (87.4 %). It
+printed `total 1389 of 1589 points 87.4% FAIL, under 90 %`, so `make
+coverage` fails on it. A coverage file cut in the middle of a line stops the
+report with an unparsed-line error, and one without points under `rtl/` is
+refused. A run of a scenario name that does not exist prints `no scenario
+named` and `FAILED` (tried with the CI binary), so a wrong row of
+`cover.txt` stops the target.
