@@ -1,4 +1,4 @@
-// scenarios for register bus and reset cases that no other scenario reaches
+// scenarios for cases of the register bus, resets and traffic that no other scenario reaches
 
 // A RESET_PULSE of length 0 still gives one cycle, which retrains link 0.
 task automatic check_pulse_of_zero();
@@ -120,8 +120,15 @@ endtask
 // the drain differ, so the flush meets the egress state machines in several
 // states.
 task automatic run_drain_core_reset();
-  int     offsets [] = '{12, 27, 41};
+  int     offsets [] = '{12, 27, 41, 3, 6, 9};
   longint start, drops_before, drops_after;
+
+  // A quantum of 2,048 bytes lets every queue send in its first round, so the
+  // readers are busy from the start of each drain. With the configured
+  // quantum of 64 bytes nothing reached egress in the first 6 us.
+  for (int p = 0; p < 8; p++)
+    for (int k = 0; k < 2; k++)
+      reg_write(32'h1800 + p * 64 + k, int'(tcont_word(p * 64 + k, 4095, 0) | (32'd32 << 16)));
 
   setup_all(750, 100, 1500, 2);
   for (int p = 0; p < 8; p++)
@@ -162,8 +169,9 @@ endtask
 
 // Corners of the classifier, egress and the cell manager at the pins: a frame
 // that passes 9,216 bytes before its end fragment, a remap of a context whose
-// port has resynced since its frame started, T-CONT writes during quantum
-// reads, and a buffer filled to its last cell with RESERVE 0.
+// port has resynced since its frame started, T-CONT writes across the
+// activations of their queue, and a buffer filled to its last cell with
+// RESERVE 0.
 localparam int RSN_CODE_RESYNC = 6, RSN_CODE_OVERSIZE = 11;
 
 task automatic check_oversize_early();
@@ -278,10 +286,11 @@ task automatic check_buffer_full();
   if (value[3:0] != 0) tb_note_error($sformatf("ACCESS_STATUS %08x after the full buffer", value));
 endtask
 
-// T-CONT writes that land while a lone queue tops up its deficit by one
-// quantum every second cycle, so that a write meets a quantum read of its
-// word. Only the spare bits change, and they must read back.
-task automatic check_quantum_write();
+// T-CONT writes swept in 10 ns steps across the activation of a lone queue,
+// so that one lands in the cycle in which egress reads the queue's word for
+// the activation or for the quantum of its round. Only the spare bits
+// change, and they must read back.
+task automatic check_table_write_sweep();
   int          tcont = 2 * 64;
   int          frame;
   longint      at;
@@ -289,25 +298,28 @@ task automatic check_quantum_write();
   bit          sent, ok;
 
   tb_port_setup(2, 750, 1000, 3000, 1);
-  for (int i = 0; i < 4; i++) begin
-    word = tcont_word(tcont, 4095, 0) | (32'(i + 1) << 28);
-    frame = tb_queue_frame(2, port_id_of(2, 0), 9000);
+  for (int i = 0; i < 64; i++) begin
+    word = tcont_word(tcont, 4095, 0) | (32'(i % 15 + 1) << 28);
     arm_spi(-1);
     sent = 1'b0;
     fork begin
       spi.write_at(16'(32'h1800 + tcont), word, ok);
       sent = 1'b1;
     end join_none
+
+    // The SPI word is shifted in while the frame arrives, and its last edge waits.
+    #(1500 * NS);
+    frame = tb_queue_frame(2, port_id_of(2, 0), 200);
     while (tb_frame_sent(frame) != 2) #(10 * NS);
-    at = tb_frame_last_ps(frame) + 1500 * NS + longint'(i) * 10 * NS;
+    at = tb_frame_last_ps(frame) + 300 * NS + longint'(i) * 10 * NS;
     arm_spi(at);
     wait (sent);
     tb_cfg_write(32'h1800 + tcont, int'(word), at);
-    wait_quiet(5 * US, 100 * US);
+    wait_quiet(2 * US, 50 * US);
   end
-  expect_read(32'h1800 + tcont, word, '1, "T-CONT word written during quantum reads");
+  expect_read(32'h1800 + tcont, word, '1, "T-CONT word after the writes across activations");
   write_tcont(tcont, 4095, 0);
-  check_access_status("T-CONT writes during quantum reads");
+  check_access_status("T-CONT writes across activations");
 endtask
 
 task automatic run_traffic_corners();
@@ -318,7 +330,7 @@ task automatic run_traffic_corners();
   #(5 * US);
   check_oversize_early();
   check_remap_stale();
-  check_quantum_write();
+  check_table_write_sweep();
   check_buffer_full();
 endtask
 
