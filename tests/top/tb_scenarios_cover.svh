@@ -123,13 +123,6 @@ task automatic run_drain_core_reset();
   int     offsets [] = '{12, 27, 41, 3, 6, 9};
   longint start, drops_before, drops_after;
 
-  // A quantum of 2,048 bytes lets every queue send in its first round, so the
-  // readers are busy from the start of each drain. With the configured
-  // quantum of 64 bytes nothing reached egress in the first 6 us.
-  for (int p = 0; p < 8; p++)
-    for (int k = 0; k < 2; k++)
-      reg_write(32'h1800 + p * 64 + k, int'(tcont_word(p * 64 + k, 4095, 0) | (32'd32 << 16)));
-
   setup_all(750, 100, 1500, 2);
   for (int p = 0; p < 8; p++)
     for (int k = 0; k < CONTEXTS_PER_PORT; k++) void'(tb_queue_frame(p, port_id_of(p, k), 64));
@@ -137,6 +130,15 @@ task automatic run_drain_core_reset();
   wait_quiet(5 * US, 50 * US);
 
   foreach (offsets[i]) begin
+    // The first drains run with the configured quantum of 64 bytes. For the
+    // early resets it is 2,048 bytes, so that every queue sends in its first
+    // round and the readers are busy at once. With 64 bytes nothing reached
+    // egress in the first 6 us.
+    if (i == 3)
+      for (int p = 0; p < 8; p++)
+        for (int k = 0; k < 2; k++)
+          reg_write(32'h1800 + p * 64 + k, int'(tcont_word(p * 64 + k, 4095, 0) | (32'd32 << 16)));
+
     set_pause(0, 1'b1);
     set_pause(1, 1'b1);
     queue_all(10, 300, 2000);
