@@ -30,15 +30,15 @@ testbench and the primitive models.
 
 ## Run of record
 
-The run is of commit f67fa03, whose RTL is that of commit e0c5509 (the
+The run is of commit df1ef66, whose RTL is that of commit e0c5509 (the
 final RTL). `make -k -j2 coverage-top` ran 40 cases: the 25 of `ci.txt`
 (`dr19_overrun` included, which passes on this RTL), `rx_overload` and
 `rx_recovery_sweep`, the 10 of `regs.txt` other than `collide_events`, and
-the 3 of `cover.txt`. All 40 passed. The cases took 8 min 17 s on two cores,
-after a build of 31 minutes on a loaded machine (21 minutes in the first
+the 3 of `cover.txt`. All 40 passed. The cases took 10 min 48 s on two cores,
+after a build of 36 minutes on a loaded machine (21 minutes in the first
 run of this work).
 
-The total is 1,710 of 1,742 points, 98.2 %, and every file is at 93.8 % or
+The total is 1,712 of 1,742 points, 98.3 %, and every file is at 93.8 % or
 more. `spi_regbus.sv` is at 98.0 %.
 
 The first column is the CI and long cases alone, merged from the coverage
@@ -65,7 +65,7 @@ record, with the three new scenarios.
 | rtl/core/core_write_engine.sv | 43 | 43 (100.0 %) | 43 (100.0 %) | 43 (100.0 %) |
 | rtl/egress/egress.sv | 62 | 56 (90.3 %) | 61 (98.4 %) | 62 (100.0 %) |
 | rtl/egress/egress_fifo.sv | 36 | 36 (100.0 %) | 36 (100.0 %) | 36 (100.0 %) |
-| rtl/egress/egress_link.sv | 248 | 236 (95.2 %) | 236 (95.2 %) | 238 (96.0 %) |
+| rtl/egress/egress_link.sv | 248 | 236 (95.2 %) | 236 (95.2 %) | 240 (96.8 %) |
 | rtl/egress/egress_tx.sv | 96 | 89 (92.7 %) | 89 (92.7 %) | 90 (93.8 %) |
 | rtl/regbus/spi_regbus.sv | 99 | 87 (87.9 %) | 96 (97.0 %) | 97 (98.0 %) |
 | rtl/rx/rx_device.sv | 5 | 5 (100.0 %) | 5 (100.0 %) | 5 (100.0 %) |
@@ -77,7 +77,7 @@ record, with the three new scenarios.
 | rtl/top/reset_ctrl.sv | 43 | 41 (95.3 %) | 41 (95.3 %) | 42 (97.7 %) |
 | rtl/top/rx_gearbox.sv | 2 | 2 (100.0 %) | 2 (100.0 %) | 2 (100.0 %) |
 | rtl/top/rx_monitor.sv | 87 | 84 (96.6 %) | 84 (96.6 %) | 84 (96.6 %) |
-| Total | 1,742 | 1,684 (96.7 %) | 1,701 (97.6 %) | 1,710 (98.2 %) |
+| Total | 1,742 | 1,684 (96.7 %) | 1,701 (97.6 %) | 1,712 (98.3 %) |
 
 The register scenarios raise `spi_regbus.sv` from 87.9 % to 97.0 %, and
 `egress.sv` from 90.3 % to 98.4 % through the T-CONT table reads and writes of
@@ -98,27 +98,28 @@ specification (Contexts, Remap, Resets).
 | Scenario | What it reaches | What is checked |
 |---|---|---|
 | `pll_lock_loss` | a RESET_PULSE of length 0 (`reset_ctrl.sv` 60), a loss of both PLL locks from an oscillator stopped for 10 us (`spi_regbus.sv` 347), then a board reset from `reset_n` | link 0 retrains after the one-cycle pulse (IRQ bit 4, 1,016 TRAIN words or more, pairs aligned); during the loss the status pins read 0000, `irq_n` is high and a read gets no answer; after it IRQ_STATUS reads exactly 0x00C0, STATUS 2:0 read 111, every global register its reset value, RESERVE keeps the 100 written before; `irq_n` follows bit 6 only once mask bit 6 is set; a write of 0xFFBF leaves 0x0040; `reset_n` keeps bit 6; both links retrain with their pairs aligned; frames pass after the restarts |
-| `drain_core_reset` | core resets 3, 6, 9, 12, 27 and 41 us into a drain of both links after a pause, with every queue's quantum set to 2,048 bytes first (`egress_link.sv` 193 and 650, `egress_tx.sv` 239) | IRQ bits 3 and 7 set and 1, 2, 4, 5, 6 clear (the links stay trained), FREE_CELLS 3,072 after each reset, CORE_RESET drops counted at each, frames by the reference windows |
+| `drain_core_reset` | core resets 3, 6, 9, 12, 27 and 41 us into a drain of both links after a pause, the first three with the configured quantum of 64 bytes and the last three with 2,048 bytes (`egress_link.sv` 193, 208, 302, 303, `egress_tx.sv` 239) | IRQ bits 3 and 7 set and 1, 2, 4, 5, 6 clear (the links stay trained), FREE_CELLS 3,072 after each reset, CORE_RESET drops counted at each, frames by the reference windows |
 | `traffic_corners` | a 12,000-byte frame whose third fragment passes 9,216 bytes (`core_classifier.sv` 525); a remap of context (7, 0xF0) right after an uncorrectable header on its active frame, ahead of the sweep visit (`core_classifier.sv` 593); 64 T-CONT writes swept in 10 ns steps from 300 ns after the last fragment of a lone queue's frame, across its activation (`egress.sv` 108); 48 frames of 4,096 bytes behind a pause with RESERVE 0 (`cell_manager.sv` 703) | OVERSIZE counted once, the end fragment discarded, the next frame delivered; the remapped frame dropped once with RESYNC and no REMAP; the spare bits of the last T-CONT write read back; FREE_CELLS 0 with the buffer full and 3,072 after all 48 frames left |
 
 Lines from the logs of the run of record:
 
 ```
-drain_core_reset: reset 12 us into the drain, 9 CORE_RESET drops
-drain_core_reset: reset 27 us into the drain, 8 CORE_RESET drops
-drain_core_reset: reset 41 us into the drain, 9 CORE_RESET drops
+drain_core_reset: reset 12 us into the drain, 3 CORE_RESET drops
+drain_core_reset: reset 27 us into the drain, 6 CORE_RESET drops
+drain_core_reset: reset 41 us into the drain, 5 CORE_RESET drops
 drain_core_reset: reset 3 us into the drain, 6 CORE_RESET drops
 drain_core_reset: reset 6 us into the drain, 4 CORE_RESET drops
 drain_core_reset: reset 9 us into the drain, 6 CORE_RESET drops
-drain_core_reset: 552 frames queued, 552 started, 1113 fragments, 136 delivered, 162 predicted drops, 254 optional not seen, 0 missing, 0 unexpected, 12 cut by a reset
+drain_core_reset: 552 frames queued, 552 started, 1113 fragments, 108 delivered, 162 predicted drops, 282 optional not seen, 0 missing, 0 unexpected, 12 cut by a reset
 pll_lock_loss: 64 frames queued, 64 started, 377 fragments, 40 delivered, 24 predicted drops, 0 optional not seen, 0 missing, 0 unexpected, 0 cut by a reset
 traffic_corners: 145 frames queued, 145 started, 231 fragments, 114 delivered, 31 predicted drops, 0 optional not seen, 0 missing, 0 unexpected, 0 cut by a reset
 ```
 
-In the CI build at -O0 the three took 136 s (`pll_lock_loss`), 236 s
-(`drain_core_reset`) and 238 s (`traffic_corners`) of wall time, run with
-the binary of `make build/tbtop/obj/tb_top`, and 21, 44 and 35 s in the
-coverage build. A scenario that boots and reads every counter at the end
+In the CI build at -O0 `pll_lock_loss` took 136 s and `traffic_corners`
+238 s of wall time, run with the binary of `make build/tbtop/obj/tb_top`.
+`drain_core_reset` took 236 s at commit f67fa03, all six resets with 2,048
+bytes, and its final form was run only in the coverage build. There the
+three took 21, 47 and 35 s. A scenario that boots and reads every counter at the end
 already takes about 2 ms of simulated time, about 150 s at -O0, so no
 scenario of this kind fits the 60 s that a new row of `regs.txt` may cost.
 
@@ -203,13 +204,10 @@ Line numbers are those of the final RTL (commit e0c5509).
 
 ### egress_link.sv
 
-* 208, 302 and 303, a flush that meets the scheduler waiting for the reader
-  to take a job, and one that abandons a frame of a parked queue (3 points).
-  The three resets of the version of `drain_core_reset` at commit aea8908,
-  made with the configured quantum of 64 bytes, reached all three, and the
-  six resets of the run of record, made with 2,048 bytes, did not. They are
-  reachable from the pins, and which of them a reset meets depends on the
-  quantum and the reset's cycle.
+* 650, a flush while the packer holds words in its return skid (1 point).
+  The run of commit f67fa03, with all six resets at a quantum of 2,048
+  bytes, reached it, and the run of record did not. It is reachable from the
+  pins, and whether a reset meets it depends on the reset's cycle.
 * 462, a flush while the reader waits for the last grant of a frame
   (1 point), a state of one or two cycles per frame that none of the resets
   met.
@@ -258,8 +256,10 @@ Line numbers are those of the final RTL (commit e0c5509).
   rounds of 64 bytes before its first frame fits, so nothing had reached
   egress yet, and the queued frames were lost uncounted as the specification
   says (DR-17). With the quantum set to 2,048 bytes every reset found the
-  readers busy, and the run reached line 650 but lost 208, 302 and 303. A
-  scenario with both quanta was not run.
+  readers busy, and that run (commit f67fa03, 1,710 points) reached line
+  650 but lost 208, 302 and 303. The run of record takes the first three
+  resets at 64 bytes and the last three at 2,048, which reached 208, 302 and
+  303 again, but not 650.
 * The first run of `traffic_corners` read FREE_CELLS 192 with the buffer
   full: the uncorrectable header of the remap case had left the other
   contexts of port 7 stale, so the first frame on each was discarded, as the
