@@ -1654,7 +1654,9 @@ Egress and register bus
 * The next pointer of a frame's head cell is requested in the cycle after the
   frame is taken, and every later one two cycles after the last read of the
   cell before it is issued. A lone queue whose head does not fit adds one
-  quantum every second cycle until it does.
+  quantum every second cycle until it does. The quantum is read from the
+  table at the start of each round and a top-up adds that copy, so a T-CONT
+  write changes a queue's quantum at its next round.
 * The T-CONT table answers a register read 3 cycles after the request when
   no activation or quantum read takes its read port, and a write 1 cycle
   after the request. The table word is registered after the RAM.

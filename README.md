@@ -80,7 +80,7 @@ The figures below come from the commits and runs named in each row. The RTL of t
 | Full chip, grade 7 | not met on the committed seed: core_clk 99.17 MHz (seed 1) and 99.84 MHz (seed 2) against 100, met on seeds 3 and 4 (100.12 and 103.27 MHz); every other clock met on all four seeds (tx_clk 144.07 to 152.56, adm_clk 92.04 to 98.57, rx_a_clk 144.01 to 151.01, rx_b_clk 143.47 to 156.86 MHz); no hold violation; commit 68d21a7, after three RTL attempts and a fourth with the heap placer and router2 (known issue 1) | `runs/full-run7.md`, `runs/full-run8.md`, `runs/full-run9.md`, `runs/g7-flow-variants.md` |
 | Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink | `runs/crossing-check-arrival.md` (grade 7 seed 1 of the run 7 netlist at commit 4313f31: 3,730 paths, no failure); `runs/full-run7.md` (no failure on all eight runs, with figures then 0.46 ns or more too high); the check itself is tested in CI |
 | Rates at the pins | at commit a7290e3 (final RTL): eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34, write slots at most 54.3 %, read slots at most 56.8 %, first byte 1.010 us with the link idle; the drain of 1,518-byte frames after a pause passes at 7.93 Gb/s (63.0 % of read slots); `dr8_rates` passes; the drain of 65-byte frames fails at 5.05 Gb/s against 6.16 Gb/s (DR-22, known issue 4). Every buffer read was charged to a word of its frame, and the read slots above the budget after a pause are the refill of the egress FIFOs | `runs/rates-*.md`, `runs/read-slots.md` |
-| Line coverage | 98.2 % (1,710 of 1,742 line points) over 40 scenarios: the CI scenarios of `tests/cases/top/ci.txt` with two long ones, the register scenarios of `tests/cases/top/regs.txt` other than `collide_events` (then a listed failure), and the three coverage scenarios of `tests/cases/top/cover.txt`; every file at 93.8 % or more, `spi_regbus` 98.0 %; run of commit f67fa03 with the final RTL (`make coverage-top`) | `runs/coverage.md` |
+| Line coverage | 98.3 % (1,712 of 1,742 line points) over 40 scenarios: the CI scenarios of `tests/cases/top/ci.txt` with two long ones, the register scenarios of `tests/cases/top/regs.txt` other than `collide_events` (then a listed failure), and the three coverage scenarios of `tests/cases/top/cover.txt`; every file at 93.8 % or more, `spi_regbus` 98.0 %; run of commit df1ef66 with the final RTL (`make coverage-top`) | `runs/coverage.md` |
 | Netlist smoke test | `short_interleave` passes on the synthesized netlist with the same 232 frames, latencies and counters as the RTL run, at commit 40d1141 (final RTL); CI checks that the netlist build of the testbench names only what the netlist keeps | `runs/netlist-smoke.md` |
 | Four-state run of the top level | no unknown value on any pin or on 51 internal signals from 43.4 to 99.5 us, after the reset sequence, at commit 534e530 (final RTL) | `runs/four-state-top.md` |
 | Per-T-CONT maximum frame length | not started; it follows closure on both grades | |
@@ -95,10 +95,10 @@ Each item is open. The record of the run or test that shows it is named.
 4. DR-22, high: 65-byte frames of a queue whose DRR quantum covers more than one frame leave at about 74 % of the link rate, so the drain of `rate_drain_65` (`make tb-rates`, every quantum 1,536 bytes) reaches 5.05 Gb/s against the 6.16 Gb/s it requires, and even the 6 Gb/s input phase falls behind (`runs/rates-drain-65.md`, commit a7290e3 with the final RTL). Each frame waits for the done answer of the frame before and then for a head answer, 20.6 core cycles against 15.2 of link time. The registered answers of the core clock closure made this loop longer; the RTL of commit 0433b73 kept the links full. With a quantum of 64 bytes the same run passes at 6.84 Gb/s. Parking the queue after every frame with its round kept open fills the links but breaks the DRR shares of the egress unit testbench; a second open round, or the new head returned with the done answer, are not tried.
 5. `collide_events` reaches back-to-back events of one T-CONT and one context only in a window of one or two adm cycles: a T-CONT write, swept in 60 steps of 2 ns across an event pair, holds admission's intake, and 10 of the 60 steps close the pair. A change of SPI, register bus, receive or admission latency can move the window out of the sweep, and the scenario then fails rather than passes (`tests/top/README_regs.rst`).
 6. The top-level testbench's own slot figures (`rate_phase` and `slot_report`) count buffer reads when they are issued and frames when they leave, so a window that starts at a pause release includes the refill of the egress FIFOs: 74.9 % of read slots in the first 1,000 cycles of `dr8_rates`, of which 58.1 points are reads of frames that left (`runs/read-slots.md`). The rate summary splits the two, the testbench figures do not.
-7. The line coverage run and the netlist smoke test are outside CI, and both need the -O2 or -O1 testbench builds (15 to 20 minutes each). CI checks only that the netlist build names what the netlist keeps (`build/signoff/netlist/refs.ok`), and the netlist runs one scenario, without the register scenarios, `dr19_overrun` or any check bound to a unit port. The rate monitors bind to internal names of `egress_link` and `egress_tx`.
+7. The line coverage run and the netlist smoke test are outside CI, and both need the -O2 or -O1 testbench builds (15 to 36 minutes each on a loaded machine). Three line groups of egress (a flush in a one- or two-cycle reader or packer state, or in the tx cycle of an END word) are reachable from the pins but no scenario reaches them (`runs/coverage.md`). CI checks only that the netlist build names what the netlist keeps (`build/signoff/netlist/refs.ok`), and the netlist runs one scenario, without the register scenarios, `dr19_overrun` or any check bound to a unit port. The rate monitors bind to internal names of `egress_link` and `egress_tx`.
 8. The design uses 174 EBRs, against 170 in the plan and 152 in the requirements' estimate (admission 5 instead of 3, egress 7 instead of 5, and the cell manager's head descriptor table).
 9. The crossing check's pin-output bound of one core cycle is a sanity bound: the interface budgets of the pins are in `doc/interface.rst` with assumed figures. nextpnr does not time the LVDS pins against the forwarded clocks, and MAC B's forwarded clock passes one more edge-clock buffer than MAC A's.
-10. The top-level reference treats TRAIN inside a frame at a tx reset as an error, so the tx reset scenarios pause the link before the reset; a double-bit ECC injection outside a reset window cannot be checked by the reference; and several bound checks and monitors name internal signals, so renaming them breaks the testbench build. The statistics event check at the unit ports was never seen to fail on a realistic broken copy, because both of its sources are cleared by the same reset as the statistics unit; an artificial copy with both faults made it fail (`tests/top/README_regs.rst`). The five new broken copies depend on the sweep timing of `reset_core` seed 40, with about 6 us of margin at most.
+10. The top-level reference treats TRAIN inside a frame at a tx reset as an error, so the tx reset scenarios pause the link before the reset; a double-bit ECC injection outside a reset window cannot be checked by the reference; and several bound checks and monitors name internal signals, so renaming them breaks the testbench build. The statistics event check at the unit ports was never seen to fail on a realistic broken copy, because both of its sources are cleared by the same reset as the statistics unit; an artificial copy with both faults made it fail (`tests/top/README_regs.rst`). The five new broken copies depend on the sweep timing of `reset_core` seed 40, with about 6 us of margin at most. The coverage scenario `pll_lock_loss` relies on the lock-loss and relock timing of the simulation PLL model (loss after 1.5 reference periods, relock after 32 edges), not on device data.
 11. Frames queued at a core reset stay counted as committed and are never counted as dropped or forwarded (DR-17, stated in the specification and checked by `dr17_queued`).
 12. The Murphi models are cut down: the ownership model checks one port, one T-CONT and one link in three cuts, and the admission loop model leaves out decision-FIFO back-pressure, configuration writes and resets (`model/murphi/*.md`). The admission model's tests were written from the specification, but the model is a header-only file, so its code was visible through the API.
 13. The first initialization of the classifier after configuration relies on its context RAM holding zero, as the configured device does; a four-state run with unknown memories fails (`runs/four-state-top.md`).
