@@ -26,7 +26,7 @@ bash .ci/run
 
 `.ci/run` installs the Debian packages it uses (and docutils from PyPI if the image lacks it), checks that the tools of the machine image are present and runs `python3 tests/run_checks.py`. That script makes every lint and test target of the Makefile, `CHECK_JOBS` at a time (every core by default), building the prerequisites that several targets share once first. It prints `PASS` or `FAIL` for each target and the slowest targets, and ends with `N passed, N failed`. A target listed in `tests/known_failures.txt` is run and reported as a known failure, and an unexpected pass of such a target, a listed name that is no check, a missing target and a time-out each fail the run. `make test` makes the same targets without the summary.
 
-A run of `.ci/run` at commit 4aa329e, from a fresh clone with an empty HOME, took 16 min 25 s and ended with `84 passed, 0 failed` and no known failure. A broken-copy build of the testbench ran beside it. The slowest targets were the register-map scenario (561 s, the testbench runs about six times slower at -O0), whole-design synthesis (322 s) and the planted-fault run (304 s). The commits after it change only documents and the list of broken copies, which CI does not run. At commit 1f02485, with the testbench compiled at -O2, a run took 22 min 34 s, of which 1,251 s went into the testbench build.
+A run of `.ci/run` at commit b1a8ace, from a fresh clone with an empty HOME, took 16 min 11 s and ended with `84 passed, 0 failed` and no known failure, while a testbench build ran beside it. The slowest targets were the register-map scenario (526 s, the testbench runs about six times slower at -O0), whole-design synthesis (348 s) and the planted-fault run (294 s). At commit 1f02485, with the testbench compiled at -O2, a run took 22 min 34 s, of which 1,251 s went into the testbench build.
 
 What CI runs:
 
@@ -69,7 +69,7 @@ The figures below come from the commits and runs named in each row. The RTL of t
 | Murphi models | ownership protocol and admission loop pass `make model`, both cut down to stay under five minutes (what each leaves out is in its document); the ownership model was rerun for the registered cell manager (three cuts in 21, 105 and 122 s) and the loop model for the reserved sweep slot (10.8 M states, 137 s) | `model/murphi/*.md` |
 | Bit-exact admission model | 35 unit tests written from the specification pass and catch all 7 planted faults; drop curves and load runs generated with the reserved sweep slot | `model/admission/tests/`, `doc/figures/` |
 | Main path RTL | every unit at full size: 8 receivers, classifier and write engine with 2,048 contexts, admission for 512 T-CONTs, 12-bank buffer with SECDED, cell manager for 3,072 cells and 512 queues, two egress links, statistics, SPI register bus, clocking and resets | `rtl/` |
-| Top-level testbench | 36 CI scenarios at the pins (25 in `tests/cases/top/ci.txt`, 11 register, collision, reset and DR-14 scenarios in `tests/cases/top/regs.txt`) and 11 long ones, every admission decision checked against the bit-exact model, every statistics counter read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; all pass in the CI run of commit 4aa329e. The collision of back-to-back events of one T-CONT and one context is reached at the pins at one and two adm cycles (`collide_events`). Every port check was seen to fail on a broken copy of the RTL (`make tb-regs-bad`, 16 copies), the statistics event check only on an artificial pair of faults, because no single realistic fault reaches it | `tests/top/README.rst`, `tests/cases/top/` |
+| Top-level testbench | 36 CI scenarios at the pins (25 in `tests/cases/top/ci.txt`, 11 register, collision, reset and DR-14 scenarios in `tests/cases/top/regs.txt`) and 11 long ones, every admission decision checked against the bit-exact model, every statistics counter read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; all pass in the CI run of commit b1a8ace. The collision of back-to-back events of one T-CONT and one context is reached at the pins at one and two adm cycles (`collide_events`). Every port check was seen to fail on a broken copy of the RTL (`make tb-regs-bad`, 16 copies), the statistics event check only on an artificial pair of faults, because no single realistic fault reaches it | `tests/top/README.rst`, `tests/cases/top/` |
 | Admission alone, grade 7 | met on five of six seeds, missed on the committed seed: 98.42 MHz (seed 1), 102.98 to 105.99 MHz (seeds 2 to 6) against 100 MHz, at commit 793b180 | `runs/ooc-admission.md` |
 | Shared buffer alone, grade 7 | met: 148.9 to 153.8 MHz (seeds 1 to 4) against 133 MHz, with its floorplan | `runs/ooc-buffer.md` |
 | Receivers alone, grade 7 | met: rx_clk 188.54, 172.56, 185.08 and 179.79 MHz (seeds 1 to 4) against 166 MHz, core_clk 139.7 to 144.2 MHz | `runs/ooc-rx.md` |
