@@ -54,7 +54,7 @@ Full-size runs are make targets outside CI:
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 20 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 16 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`, about 43 minutes on two cores) |
+| `make tb-regs-bad` | 16 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`; all 16 caught at commit 6887ee6 in 20 minutes with `-j8`) |
 | `make egress-drain` | the egress unit's one-queue drain bound (a listed miss) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |
