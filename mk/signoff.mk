@@ -113,6 +113,9 @@ $(NETLIST_DIR)/tb_monitors_unbound.sv: tests/top/tb_monitors.sv
 # same reason. The register scenarios reach into the units as well, so their
 # include file is replaced by the stand-in of tests/signoff/netlist, which
 # comes first on the include path.
+NETLIST_TB       = $(filter-out tests/top/tb_monitors.sv,$(TBTOP_TB))
+NETLIST_TB_FLAGS = +define+TB_NETLIST -Itests/signoff/netlist -Itests/top
+
 $(NETLIST_BIN): $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_unbound.sv $(wildcard sim/ecp5/*.v) \
                 $(wildcard tests/top/*) tests/signoff/ecp5_cells.v tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v \
                 tests/signoff/netlist/tb_scenarios_regs.svh model/admission/admission_model.h mk/signoff.mk
@@ -120,12 +123,11 @@ $(NETLIST_BIN): $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_un
 	test -f $(NETLIST_CELLS)/common_sim.vh && test -f $(NETLIST_CELLS)/ccu2c_sim.vh
 	@date +%s >$(NETLIST_DIR)/build_start
 	verilator --binary --timing --timescale 1ps/1ps -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-	  --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top +define+TB_NETLIST \
-	  -Itests/signoff/netlist -Itests/top -I$(NETLIST_CELLS) \
+	  --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top $(NETLIST_TB_FLAGS) -I$(NETLIST_CELLS) \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/admission" \
 	  $(RTL_PKG) $(NETLIST_DIR)/marettimo_netlist.v tests/signoff/ecp5_cells.v $(TBTOP_SIM) \
 	  tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v $(NETLIST_DIR)/tb_monitors_unbound.sv \
-	  $(filter-out tests/top/tb_monitors.sv,$(TBTOP_TB)) $(CURDIR)/$(TBTOP_CPP) \
+	  $(NETLIST_TB) $(CURDIR)/$(TBTOP_CPP) \
 	  >$(NETLIST_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_DIR)/build.log; exit 1; }
 	@echo "netlist testbench build took $$(( $$(date +%s) - $$(cat $(NETLIST_DIR)/build_start) )) s" \
 	  | tee $(NETLIST_DIR)/build_time.txt
@@ -133,12 +135,10 @@ $(NETLIST_BIN): $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_un
 # In CI, a check that the netlist build reaches through dut only names the
 # netlist keeps and binds only to the top level. The RTL build of the same
 # files must fail it, which shows that the check sees the references.
-NETLIST_TB = $(filter-out tests/top/tb_monitors.sv,$(TBTOP_TB))
-
 $(NETLIST_DIR)/refs.ok: $(NETLIST_JSON) $(wildcard tests/top/*) tests/signoff/netlist/tb_scenarios_regs.svh \
                         tests/signoff/netlist_refs.py mk/signoff.mk
 	@mkdir -p $(@D)
-	verilator -E -P +define+TB_NETLIST -Itests/signoff/netlist -Itests/top $(NETLIST_TB) >$(@D)/tb_netlist.E
+	verilator -E -P $(NETLIST_TB_FLAGS) $(NETLIST_TB) >$(@D)/tb_netlist.E
 	verilator -E -P -Itests/top $(NETLIST_TB) >$(@D)/tb_rtl.E
 	python3 tests/signoff/netlist_refs.py $(NETLIST_JSON) $(@D)/tb_netlist.E
 	! python3 tests/signoff/netlist_refs.py $(NETLIST_JSON) $(@D)/tb_rtl.E >$(@D)/refs_rtl.txt

@@ -1263,7 +1263,7 @@ module tb_top;
   // full-length rate runs
   `include "tb_scenarios_rates.svh"
 
-  // register bus and reset cases for line coverage
+  // scenarios for line coverage alone
   `include "tb_scenarios_cover.svh"
 
   longint timeout_us = 3000;
