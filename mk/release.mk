@@ -1,7 +1,7 @@
 # Release: the bitstreams of both grades on the committed seed, and the record of the runs
 RELEASE_DIR  := $(BUILD)/release
-RELEASE_RUNS := g8_s$(PNR_SEED) g7_s$(PNR_SEED)
-ALL_RUNS     := $(foreach grade,8 7,$(foreach seed,$(PNR_SEEDS),g$(grade)_s$(seed)))
+RELEASE_RUNS  = g8_s$(PNR_SEED) g7_s$(PNR_SEED)
+ALL_RUNS      = $(foreach grade,8 7,$(foreach seed,$(PNR_SEEDS),g$(grade)_s$(seed)))
 RELEASE_JOBS ?= 8
 
 .PHONY: release release-all
