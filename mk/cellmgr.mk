@@ -7,41 +7,60 @@ CELLMGR_MURPHI    := model/murphi/ownership.m
 CELLMGR_MODEL_DIR := $(CELLMGR_BUILD)/murphi
 CELLMGR_MODEL     := $(CELLMGR_MODEL_DIR)/model.ok
 
+# The two larger cuts also shorten the egress side: answers and the reader's
+# free take effect at once, the reader holds one frame and rounds never end early.
+CELLMGR_SHORT_EGRESS := -e 's/^  ANSWER_LATENCY: true;/  ANSWER_LATENCY: false;/' \
+  -e 's/^  FREE_LATENCY: true;/  FREE_LATENCY: false;/' -e 's/^  READER_FRAMES: 2;/  READER_FRAMES: 1;/' \
+  -e 's/^  ROUND_END: true;/  ROUND_END: false;/'
+
 CELLMGR_CUT_ONE_CONTEXT := -e 's/^  NCTX: 2;/  NCTX: 1;/' -e 's/^  QLEN: 3;/  QLEN: 2;/' -e 's/^  CH: 2;/  CH: 1;/'
 CELLMGR_CUT_TWO_CONTEXTS := -e 's/^  MAXN: 2;/  MAXN: 1;/' -e 's/^  QLEN: 3;/  QLEN: 2;/' -e 's/^  CH: 2;/  CH: 1;/' \
   -e 's/^  CLOCK_LOSS: true;/  CLOCK_LOSS: false;/' -e 's/^  AGEING: true;/  AGEING: false;/' \
-  -e 's/^  RANDOM_DROP: true;/  RANDOM_DROP: false;/'
+  -e 's/^  RANDOM_DROP: true;/  RANDOM_DROP: false;/' $(CELLMGR_SHORT_EGRESS)
 CELLMGR_CUT_CLOCK_LOSS := -e 's/^  NCELL: 4;/  NCELL: 3;/' -e 's/^  PF: 2;/  PF: 1;/' -e 's/^  MAXN: 2;/  MAXN: 1;/' -e 's/^  QLEN: 3;/  QLEN: 2;/' \
-  -e 's/^  CH: 2;/  CH: 1;/' -e 's/^  AGEING: true;/  AGEING: false;/' -e 's/^  RANDOM_DROP: true;/  RANDOM_DROP: false;/'
-CELLMGR_NO_FORWARD := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  FORWARD: true;/  FORWARD: false;/'
+  -e 's/^  CH: 2;/  CH: 1;/' -e 's/^  AGEING: true;/  AGEING: false;/' -e 's/^  RANDOM_DROP: true;/  RANDOM_DROP: false;/' \
+  $(CELLMGR_SHORT_EGRESS)
 
-# $(1) is the cut and $(2) its sed arguments, and the copy must differ from the source
+# broken copies of the one-context cut, each of which must fail
+CELLMGR_NO_FORWARD   := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  FORWARD: true;/  FORWARD: false;/'
+CELLMGR_EARLY_FREE   := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  FREE_AFTER_POP: true;/  FREE_AFTER_POP: false;/'
+CELLMGR_EARLY_ACTIVE := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  ANSWER_ORDER: true;/  ANSWER_ORDER: false;/'
+
+# $(1) is the cut, $(2) its sed arguments and $(3) the threads, and the copy
+# must differ from the source
 define cellmgr_murphi
 	sed $(2) $(CELLMGR_MURPHI) > $(CELLMGR_MODEL_DIR)/$(1).m
 	! cmp -s $(CELLMGR_MURPHI) $(CELLMGR_MODEL_DIR)/$(1).m
-	rumur --quiet --threads 2 --deadlock-detection stuck --pack-state off \
+	rumur --quiet --threads $(3) --deadlock-detection stuck --pack-state off \
 	  --output $(CELLMGR_MODEL_DIR)/$(1).c $(CELLMGR_MODEL_DIR)/$(1).m
 	cc -O2 -mcx16 -o $(CELLMGR_MODEL_DIR)/$(1) $(CELLMGR_MODEL_DIR)/$(1).c -lpthread
 endef
 
+# a cut that must pass, with every cover reached
+define cellmgr_pass
+	$(call cellmgr_murphi,$(1),$(2),2)
+	timeout 300 $(CELLMGR_MODEL_DIR)/$(1) > $(CELLMGR_MODEL_DIR)/$(1).log
+	grep -q "No error found" $(CELLMGR_MODEL_DIR)/$(1).log
+	grep -E "states, .* rules fired|cover .* hit" $(CELLMGR_MODEL_DIR)/$(1).log
+endef
+
+# A broken copy runs on one thread, so its trace is a shortest one. It must
+# fail on one of the checks in $(3).
+define cellmgr_fail
+	$(call cellmgr_murphi,$(1),$(2),1)
+	! timeout 300 $(CELLMGR_MODEL_DIR)/$(1) > $(CELLMGR_MODEL_DIR)/$(1).log
+	grep -E "$(3)" $(CELLMGR_MODEL_DIR)/$(1).log
+	echo "$(1): trace of $$(grep -c '^Rule' $(CELLMGR_MODEL_DIR)/$(1).log) rules"
+endef
+
 $(CELLMGR_MODEL): $(CELLMGR_MURPHI) mk/cellmgr.mk
 	@mkdir -p $(CELLMGR_MODEL_DIR)
-	$(call cellmgr_murphi,one_context,$(CELLMGR_CUT_ONE_CONTEXT))
-	timeout 300 $(CELLMGR_MODEL_DIR)/one_context > $(CELLMGR_MODEL_DIR)/one_context.log
-	grep -q "No error found" $(CELLMGR_MODEL_DIR)/one_context.log
-	grep -E "states, .* rules fired" $(CELLMGR_MODEL_DIR)/one_context.log
-	$(call cellmgr_murphi,two_contexts,$(CELLMGR_CUT_TWO_CONTEXTS))
-	timeout 300 $(CELLMGR_MODEL_DIR)/two_contexts > $(CELLMGR_MODEL_DIR)/two_contexts.log
-	grep -q "No error found" $(CELLMGR_MODEL_DIR)/two_contexts.log
-	grep -E "states, .* rules fired" $(CELLMGR_MODEL_DIR)/two_contexts.log
-	$(call cellmgr_murphi,clock_loss,$(CELLMGR_CUT_CLOCK_LOSS))
-	timeout 300 $(CELLMGR_MODEL_DIR)/clock_loss > $(CELLMGR_MODEL_DIR)/clock_loss.log
-	grep -q "No error found" $(CELLMGR_MODEL_DIR)/clock_loss.log
-	grep -E "states, .* rules fired" $(CELLMGR_MODEL_DIR)/clock_loss.log
-	$(call cellmgr_murphi,no_forwarding,$(CELLMGR_NO_FORWARD))
-	! timeout 300 $(CELLMGR_MODEL_DIR)/no_forwarding > $(CELLMGR_MODEL_DIR)/no_forwarding.log
-	grep -E "Assertion failed: .*(allocated minus freed|no owner|unlinked next pointer)" \
-	  $(CELLMGR_MODEL_DIR)/no_forwarding.log
+	$(call cellmgr_pass,one_context,$(CELLMGR_CUT_ONE_CONTEXT))
+	$(call cellmgr_pass,two_contexts,$(CELLMGR_CUT_TWO_CONTEXTS))
+	$(call cellmgr_pass,clock_loss,$(CELLMGR_CUT_CLOCK_LOSS))
+	$(call cellmgr_fail,no_forwarding,$(CELLMGR_NO_FORWARD),Assertion failed: .*(allocated minus freed|no owner|unlinked next pointer))
+	$(call cellmgr_fail,early_free,$(CELLMGR_EARLY_FREE),Assertion failed: .*more than one owner)
+	$(call cellmgr_fail,early_activation,$(CELLMGR_EARLY_ACTIVE),activation of a queue that is already active)
 	touch $@
 
 MODEL_TARGETS += $(CELLMGR_MODEL)

@@ -11,13 +11,25 @@ const
   CH: 2;
   NDEC: NPORT * QLEN;
 
+  -- popped frames a link reader holds, and answers in flight to egress
+  READER_FRAMES: 2;
+  ANSWERS: 2;
+
   -- abort sources and random drops that can be switched off to cut the state space
   CLOCK_LOSS: true;
   AGEING: true;
   RANDOM_DROP: true;
+  ROUND_END: true;
+  ANSWER_LATENCY: true;
+  FREE_LATENCY: true;
 
   -- set to false to remove forwarding from the queue table pipeline
   FORWARD: true;
+
+  -- broken copies: a free sent before its pop has written the queue entry,
+  -- and activations that overtake pop answers
+  FREE_AFTER_POP: true;
+  ANSWER_ORDER: true;
 
 type
   port_t: 0..NPORT-1;
@@ -35,7 +47,8 @@ type
   verdict_t: enum { V_ADMIT, V_DROP, V_ABORT, V_DISCARD };
   kind_t: enum { E_FRAG, E_ABORT };
   stage_t: enum { S_NEW, S_PAYLOAD };
-  rstate_t: enum { R_IDLE, R_DONEREQ, R_DONEWAIT };
+  sstate_t: enum { S_IDLE, S_HEAD, S_POPREQ, S_POPWAIT };
+  answer_kind_t: enum { A_ACTIVATE, A_POP };
 
   entry_t: record
     kind: kind_t;
@@ -90,6 +103,28 @@ type
     cseq: seq_t;
     qseq: seq_t;
     cells: count_t;
+    last: cell_t;
+  end;
+
+  -- a head frame as egress sees it in an answer
+  frame_t: record
+    head: cell_t;
+    last: cell_t;
+    cells: count_t;
+    ctx: ctx_t;
+  end;
+
+  answer_t: record
+    kind: answer_kind_t;
+    q: q_t;
+    empty: boolean;
+    frame: frame_t;
+  end;
+
+  held_t: record
+    q: q_t;
+    frame: frame_t;
+    popped: boolean;
   end;
 
   tag_t: record
@@ -147,22 +182,25 @@ var
     q: q_t;
     head: cell_t;
     last: cell_t;
-    cells: count_t;
     qsnap: queue_entry_t;
     nsnap: cell_t;
   end;
   frdq: record n: 0..CH; e: array [0..CH-1] of frd_t; end;
 
-  -- reader
-  r: record
-    state: rstate_t;
+  -- cell manager to egress, activations and pop answers in pipeline order
+  ansq: record n: 0..ANSWERS; e: array [0..ANSWERS-1] of answer_t; end;
+
+  -- egress scheduler, one request outstanding at a time
+  sched: record
+    state: sstate_t;
     q: q_t;
-    head: cell_t;
-    last: cell_t;
-    cells: count_t;
-    ctx: ctx_t;
+    held: frame_t;
   end;
   active: array [q_t] of boolean;
+
+  -- link reader, oldest frame first, and its frees to the cell manager
+  reader: record n: 0..READER_FRAMES; f: array [0..READER_FRAMES-1] of held_t; end;
+  dfq: record n: 0..CH; e: array [0..CH-1] of afree_t; end;
 
 -- mappings
 function port_of(c: ctx_t): port_t;
@@ -261,20 +299,55 @@ begin
   end;
 end;
 
--- activation and done acknowledge reach the reader in pipeline order
+-- egress side of an activation
 procedure note_activate(q: q_t);
 begin
   if active[q] then error "activation of a queue that is already active"; end;
   active[q] := true;
 end;
 
-procedure note_done(q: q_t; empty: boolean);
+-- egress takes the oldest answer
+procedure take_answer();
 begin
-  if r.state != R_DONEWAIT then error "done acknowledge with no done outstanding"; end;
-  if r.q != q then error "done acknowledge for another queue"; end;
-  active[q] := !empty;
-  r.state := R_IDLE;
-  undefine r.q; undefine r.head; undefine r.last; undefine r.cells; undefine r.ctx;
+  alias a: ansq.e[0] do
+    if a.kind = A_ACTIVATE then
+      note_activate(a.q);
+    else
+      if sched.state != S_POPWAIT then error "pop answer with no pop outstanding"; end;
+      if sched.q != a.q then error "pop answer for another queue"; end;
+      if a.empty then
+        active[a.q] := false;
+        sched.state := S_IDLE;
+        undefine sched.q;
+      else
+        sched.state := S_HEAD;
+        sched.held := a.frame;
+      end;
+    end;
+  end;
+  for i: 0..ANSWERS-1 do
+    if i + 1 < ansq.n then ansq.e[i] := ansq.e[i + 1]; end;
+  end;
+  ansq.n := ansq.n - 1;
+  undefine ansq.e[ansq.n];
+end;
+
+procedure push_answer(k: answer_kind_t; q: q_t; empty: boolean);
+begin
+  ansq.e[ansq.n].kind := k;
+  ansq.e[ansq.n].q := q;
+  if k = A_POP then ansq.e[ansq.n].empty := empty; end;
+  ansq.n := ansq.n + 1;
+end;
+
+-- a head frame with what its descriptor stores
+procedure read_frame(var f: frame_t; head: cell_t);
+begin
+  assert !isundefined(desc[head].cells) "head frame with no descriptor";
+  f.head := head;
+  f.last := desc[head].last;
+  f.cells := desc[head].cells;
+  f.ctx := desc[head].ctx;
 end;
 
 -- cell manager: free a chain
@@ -320,7 +393,7 @@ end;
 procedure consume(c: ctx_t; q: q_t; head: cell_t);
 begin
   for cell: cell_t do
-    if cell != head & !isundefined(desc[cell].ctx) then
+    if cell != head & !isundefined(desc[cell].cseq) then
       if desc[cell].ctx = c then desc[cell].cseq := desc[cell].cseq - 1; end;
       if queue_of(desc[cell].ctx) = q then desc[cell].qseq := desc[cell].qseq - 1; end;
     end;
@@ -393,6 +466,16 @@ begin
     end;
     if i < afq.n then
       if afq.e[i].q = q then count_chain(seen, afq.e[i].chain.head, afq.e[i].chain.cells, ok); end;
+    end;
+    if i < dfq.n then
+      if dfq.e[i].q = q then count_chain(seen, dfq.e[i].chain.head, dfq.e[i].chain.cells, ok); end;
+    end;
+  end;
+  for i: 0..READER_FRAMES-1 do
+    if i < reader.n then
+      if reader.f[i].q = q & reader.f[i].popped then
+        count_chain(seen, reader.f[i].frame.head, reader.f[i].frame.cells, ok);
+      end;
     end;
   end;
   count_queue(seen, q, ok);
@@ -501,8 +584,8 @@ begin
   for q: q_t do
     if qt[q].frames > 0 then return false; end;
   end;
-  return decq.n = 0 & enqq.n = 0 & afq.n = 0 & frdq.n = 0
-       & !pipe.busy & r.state = R_IDLE & fl.count + pf.n = NCELL;
+  return decq.n = 0 & enqq.n = 0 & afq.n = 0 & dfq.n = 0 & frdq.n = 0 & ansq.n = 0
+       & !pipe.busy & sched.state = S_IDLE & reader.n = 0 & fl.count + pf.n = NCELL;
 end;
 
 -- classifier: which fragments can arrive on context c now
@@ -537,6 +620,8 @@ begin
   enqq.n := 0; undefine enqq.e;
   afq.n := 0; undefine afq.e;
   frdq.n := 0; undefine frdq.e;
+  dfq.n := 0; undefine dfq.e;
+  ansq.n := 0; undefine ansq.e;
   total_alloc := 0;
   total_freed := 0;
   for q: q_t do
@@ -565,10 +650,12 @@ begin
   pf.n := 0;
   undefine pf.c;
   pipe.busy := false;
-  undefine pipe.q; undefine pipe.head; undefine pipe.last; undefine pipe.cells;
+  undefine pipe.q; undefine pipe.head; undefine pipe.last;
   undefine pipe.qsnap; undefine pipe.nsnap;
-  r.state := R_IDLE;
-  undefine r.q; undefine r.head; undefine r.last; undefine r.cells; undefine r.ctx;
+  sched.state := S_IDLE;
+  undefine sched.q; undefine sched.held;
+  reader.n := 0;
+  undefine reader.f;
 end;
 
 -- classifier
@@ -799,7 +886,7 @@ begin
 end;
 
 rule "enqueue"
-  enqq.n > 0
+  enqq.n > 0 & (qt[enqq.e[0].q].frames > 0 | ansq.n < ANSWERS)
 ==>
 var q: q_t;
 begin
@@ -809,13 +896,19 @@ begin
     desc[m.chain.head].cseq := m.cseq;
     desc[m.chain.head].qseq := queue_seq[q];
     desc[m.chain.head].cells := m.chain.cells;
+    desc[m.chain.head].last := m.chain.tail;
     queue_seq[q] := queue_seq[q] + 1;
 
     if qt[q].frames = 0 then
       qt[q].head := m.chain.head;
       qt[q].tail := m.chain.tail;
       qt[q].frames := 1;
-      note_activate(q);
+      if ANSWER_ORDER then
+        push_answer(A_ACTIVATE, q, false);
+        if !ANSWER_LATENCY then take_answer(); end;
+      else
+        note_activate(q);
+      end;
     else
       assert isundefined(nxt[qt[q].tail]) "enqueue overwrites a live next pointer";
       nxt[qt[q].tail] := m.chain.head;
@@ -842,26 +935,80 @@ begin
   undefine afq.e[afq.n];
 end;
 
--- done, first half: queue entry and next[last] are read
-rule "done accept"
-  r.state = R_DONEREQ & !pipe.busy
+procedure splice_free();
+begin
+  splice(dfq.e[0].q, dfq.e[0].chain);
+  for i: 0..CH-1 do
+    if i + 1 < dfq.n then dfq.e[i] := dfq.e[i + 1]; end;
+  end;
+  dfq.n := dfq.n - 1;
+  undefine dfq.e[dfq.n];
+end;
+
+-- egress: peek, take and pop, answers in pipeline order
+ruleset q: q_t do
+  rule "scheduler peeks head"
+    sched.state = S_IDLE & active[q]
+  ==>
+  begin
+    if qt[q].frames = 0 then error "head request on an empty queue"; end;
+    sched.state := S_HEAD;
+    sched.q := q;
+    read_frame(sched.held, qt[q].head);
+  end;
+end;
+
+-- A head that does not fit the deficit ends the round, and the next round
+-- asks for it again.
+rule "scheduler ends round"
+  ROUND_END & sched.state = S_HEAD
+==>
+begin
+  sched.state := S_IDLE;
+  undefine sched.q;
+  undefine sched.held;
+end;
+
+rule "scheduler takes head and pops it"
+  sched.state = S_HEAD & reader.n < READER_FRAMES
+==>
+begin
+  alias f: sched.held do
+    -- frame order per context and per queue
+    assert desc[f.head].cseq = 0 "frame out of order within its context";
+    assert desc[f.head].qseq = 0 "frame out of order within its queue";
+    consume(f.ctx, sched.q, f.head);
+    undefine desc[f.head].cseq;
+    undefine desc[f.head].qseq;
+
+    reader.f[reader.n].q := sched.q;
+    reader.f[reader.n].frame := f;
+    reader.f[reader.n].popped := false;
+    reader.n := reader.n + 1;
+  end;
+  sched.state := S_POPREQ;
+end;
+
+-- pop, first half: queue entry and next[last] are read
+rule "pop accept"
+  sched.state = S_POPREQ & !pipe.busy
 ==>
 begin
   pipe.busy := true;
-  pipe.q := r.q;
-  pipe.head := r.head;
-  pipe.last := r.last;
-  pipe.cells := r.cells;
-  pipe.qsnap := qt[r.q];
-  if isundefined(nxt[r.last]) then undefine pipe.nsnap; else pipe.nsnap := nxt[r.last]; end;
-  r.state := R_DONEWAIT;
+  pipe.q := sched.q;
+  pipe.head := sched.held.head;
+  pipe.last := sched.held.last;
+  pipe.qsnap := qt[pipe.q];
+  if isundefined(nxt[pipe.last]) then undefine pipe.nsnap; else pipe.nsnap := nxt[pipe.last]; end;
+  sched.state := S_POPWAIT;
+  undefine sched.held;
 end;
 
--- done, second half: queue advance and chain free in one write
-rule "done write"
-  pipe.busy & frdq.n < CH
+-- pop, second half: queue entry written, new head or empty answered
+rule "pop write"
+  pipe.busy & ansq.n < ANSWERS
 ==>
-var q: q_t; entry: queue_entry_t; next_head: cell_t; empty: boolean; chain: chain_t;
+var q: q_t; entry: queue_entry_t; next_head: cell_t;
 begin
   q := pipe.q;
   if FORWARD then
@@ -872,64 +1019,84 @@ begin
     if !isundefined(pipe.nsnap) then next_head := pipe.nsnap; end;
   end;
 
-  assert entry.frames > 0 "done on an empty queue";
-  assert entry.head = pipe.head "done for a frame that is not at the head of its queue";
+  assert entry.frames > 0 "pop on an empty queue";
+  assert entry.head = pipe.head "pop of a frame that is not at the head of its queue";
   if entry.frames = 1 then
     qt[q].frames := 0;
     undefine qt[q].head;
     undefine qt[q].tail;
-    empty := true;
+    push_answer(A_POP, q, true);
   else
     assert !isundefined(next_head) "queue advance reads an unlinked next pointer";
     qt[q].head := next_head;
     qt[q].tail := entry.tail;
     qt[q].frames := entry.frames - 1;
-    empty := false;
+    push_answer(A_POP, q, false);
+    read_frame(ansq.e[ansq.n - 1].frame, next_head);
+  end;
+  if !ANSWER_LATENCY then take_answer(); end;
+
+  -- from here on the frame belongs to the reader
+  for i: 0..READER_FRAMES-1 do
+    if i < reader.n then
+      if reader.f[i].frame.head = pipe.head then reader.f[i].popped := true; end;
+    end;
   end;
 
-  chain.head := pipe.head;
-  chain.tail := pipe.last;
-  chain.cells := pipe.cells;
-  splice(q, chain);
-
   pipe.busy := false;
-  undefine pipe.q; undefine pipe.head; undefine pipe.last; undefine pipe.cells;
+  undefine pipe.q; undefine pipe.head; undefine pipe.last;
   undefine pipe.qsnap; undefine pipe.nsnap;
-  note_done(q, empty);
 end;
 
--- reader: head request, chain walk up to the last read
-ruleset q: q_t do
-  rule "reader takes head frame"
-    r.state = R_IDLE & active[q]
-  ==>
-  var cell: cell_t;
-  begin
-    if qt[q].frames = 0 then error "head request on an empty queue"; end;
-    r.q := q;
-    r.head := qt[q].head;
-    r.cells := desc[r.head].cells;
-    r.ctx := desc[r.head].ctx;
+rule "egress takes answer"
+  ansq.n > 0
+==>
+begin
+  take_answer();
+end;
 
-    -- frame order per context and per queue, then the data of every cell
-    assert desc[r.head].cseq = 0 "frame out of order within its context";
-    assert desc[r.head].qseq = 0 "frame out of order within its queue";
-    consume(r.ctx, q, r.head);
-
-    cell := r.head;
+-- reader: chain walk up to the last read, then the free
+-- The reader holds the free of a frame until the pop of that frame has
+-- written the queue entry, because a free that overtakes its pop in the
+-- arbiter would splice cells that the queue still holds.
+rule "reader frees frame"
+  reader.n > 0 & dfq.n < CH & (FREE_LATENCY | frdq.n < CH) & (reader.f[0].popped | !FREE_AFTER_POP)
+==>
+var cell: cell_t;
+begin
+  alias f: reader.f[0].frame do
+    cell := f.head;
     for i: 0..NCELL-1 do
-      if i < r.cells then
+      if i < f.cells then
         if i > 0 then
           assert !isundefined(nxt[cell]) "chain walk reads an unlinked next pointer";
           cell := nxt[cell];
         end;
         assert !isundefined(tag[cell].ctx) "chain walk reaches a cell with no data";
-        assert tag[cell].ctx = r.ctx & tag[cell].idx = i "chain walk reaches another frame's cell";
+        assert tag[cell].ctx = f.ctx & tag[cell].idx = i "chain walk reaches another frame's cell";
       end;
     end;
-    r.last := cell;
-    r.state := R_DONEREQ;
+    assert cell = f.last "chain walk does not end at the frame's last cell";
+
+    dfq.e[dfq.n].q := reader.f[0].q;
+    dfq.e[dfq.n].chain.head := f.head;
+    dfq.e[dfq.n].chain.tail := f.last;
+    dfq.e[dfq.n].chain.cells := f.cells;
+    dfq.n := dfq.n + 1;
   end;
+  for i: 0..READER_FRAMES-1 do
+    if i + 1 < reader.n then reader.f[i] := reader.f[i + 1]; end;
+  end;
+  reader.n := reader.n - 1;
+  undefine reader.f[reader.n];
+  if !FREE_LATENCY then splice_free(); end;
+end;
+
+rule "free"
+  dfq.n > 0 & frdq.n < CH
+==>
+begin
+  splice_free();
 end;
 
 -- checks, in one pass over every structure that can hold a cell
@@ -974,3 +1141,13 @@ invariant "cell accounting"
 
 liveness "every state can drain"
   drained();
+
+-- collisions that the cuts must reach
+cover "pop meets an enqueue between its read and its write"
+  pipe.busy & qt[pipe.q].frames > pipe.qsnap.frames;
+
+cover "reader holds two popped frames"
+  READER_FRAMES < 2 | (reader.n = 2 & reader.f[1].popped);
+
+cover "activation waits behind the empty pop answer of its queue"
+  !ANSWER_LATENCY | ansq.n = ANSWERS;
