@@ -1757,59 +1757,92 @@ Frame and cell ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``model/murphi/ownership.m`` models the messages that move frames and cells
-between the classifier, admission, the write engine, the cell manager and the
-egress reader. Every unit is a set of rules and every message a bounded FIFO
+between the classifier, admission, the write engine, the cell manager and one
+egress link. Every unit is a set of rules and every message a bounded FIFO
 or handshake, and a message that a state does not expect is an error. It has
-no clock, so it checks the protocol and two read-then-write hazards: a done
-that reads the queue entry and ``next[last]`` and writes later while an
-enqueue links ``next[tail]``, and a free-list refill that reads
-``next[head]`` and loads the new head later while a splice appends a chain.
+no clock, so it checks the protocol and two read-then-write hazards: a pop
+that reads the queue entry and ``next[last]`` when it is accepted and writes
+the entry later while an enqueue links ``next[tail]``, and a free-list refill
+that reads ``next[head]`` and loads the new head later while a splice appends
+a chain. Any answer latency of the RTL is one of its interleavings.
+
+On the egress side the scheduler peeks the head of a queue that it sees as
+active, hands the frame to the reader and pops it. The pop answers with the
+new head, its descriptor and last cell, or with empty, and the scheduler may
+take that head at once or drop it and peek again. A frame belongs to its
+queue until the pop writes the queue entry and to the reader from then until
+its free. The reader holds at most two frames, the one it reads and the one
+taken next. It walks each chain and then sends the free, which splices the
+chain onto the free list and sends the freed counts after the splice.
+Activations and pop answers reach egress through one FIFO in pipeline order.
 
 It checks that every cell has exactly one owner (free list or prefetch, one
-open chain, one queued frame or one free in flight), that free plus chained
-cells equal the total, that allocated minus freed equals cells in use plus
-cells granted and not yet taken per T-CONT, that admission never counts more
-cells in use than exist, that every decision in flight has a waiting entry,
-that frames leave in commit order per context and per queue with every cell
-holding its own frame's data, that no link overwrites a live next pointer and
-no walk reads an unlinked one, and that every state can drain to an empty
-system with all cells free.
+open chain, one queued frame, one frame popped and held by the reader, or one
+free in flight), that free plus chained cells equal the total, that
+allocated minus freed equals cells in use plus cells granted and not yet
+taken per T-CONT, that admission never counts more cells in use than exist,
+that every decision in flight has a waiting entry, that a pop removes the
+head of its queue, that egress never gets an activation of a queue it holds
+as active or a pop answer with no pop outstanding, that frames leave in
+commit order per context and per queue with every cell holding its own
+frame's data and every chain ending at the last cell of its answer, that no
+link overwrites a live next pointer and no walk reads an unlinked one, and
+that every state can drain to an empty system with all cells free. Cover
+properties show that each cut reaches a pop meeting an enqueue between its
+read and its write, a reader holding two popped frames, and an activation
+waiting behind the empty pop answer of its queue.
 
 The full model does not finish in five minutes, so ``make model`` checks three
 cuts, each with one port, one T-CONT, fragment queues of 2 and one slot per
-channel. The prefetch holds 2 cells, and 1 in the clock-loss cut. No cut found
-an error. With two threads the cuts take 17, 95 and 114 s, and the whole
-target about 5 minutes with compiling. The model has no clock, so the later
-answers of the cell manager with registered requests and grant are among its
-interleavings, and a rerun on that design gave the same states and results.
+channel. The prefetch holds 2 cells, and 1 in the clock-loss cut. The
+one-context cut has the whole egress side. The two larger cuts shorten it,
+because the pop and free split made every cut several times larger: answers
+reach egress in the step of the write that makes them, the reader's free is
+spliced when it is sent, the reader holds one frame, and a round never ends
+before its head is taken. No cut found an error. The figures come from
+``make build/cellmgr/murphi/model.ok`` at commit af3b50f with two threads per
+cut, and the whole target took 9 min 17 s with compiling and the broken
+copies.
 
-=============  ========  =====  ==================  ====================================  ==========
-Cut            Contexts  Cells  Cells per fragment  Abort sources                         States
-=============  ========  =====  ==================  ====================================  ==========
-one context    1         4      1 to 2              head-drop, ageing or remap, clock     276,159
-                                                    loss, random drop
-two contexts   2         4      1                   head-drop                             1,201,294
-clock loss     2         3      1                   head-drop, clock loss                 2,037,245
-=============  ========  =====  ==================  ====================================  ==========
+=============  ========  =====  ==================  ==============================  =========  ==========  ======
+Cut            Contexts  Cells  Cells per fragment  Abort sources                   Egress     States      Time
+=============  ========  =====  ==================  ==============================  =========  ==========  ======
+one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,752,423   115 s
+                                                    clock loss, random drop
+two contexts   2         4      1                   head-drop                       shortened  2,123,526   156 s
+clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   178 s
+=============  ========  =====  ==================  ==============================  =========  ==========  ======
 
 The cuts leave out two contexts together with ageing aborts or random drops,
-grants of more than one cell while two contexts compete, more than one port
-or T-CONT, the second link, a stale context met by a fragment before the
-sweep, discarded fragments, admission latency with the hard limit and the
-reserve, payload beyond one data tag per cell, and counter wrap.
+grants of more than one cell while two contexts compete, two contexts with a
+two-frame reader or with answers and frees in flight, more than one port or
+T-CONT, the second link, peek answers in flight, a stale context met by a
+fragment before the sweep, discarded fragments, admission latency with the
+hard limit and the reserve, core and tx resets, payload beyond one data tag
+per cell, and counter wrap.
 
-What the model found: with the queue-table forwarding removed, the done writes
-back the queue entry it read at accept, and the one-context cut fails after 14
-rules. Two single-cell frames of one context are admitted, the first is
-enqueued and taken by the reader, its done is accepted, the second enqueue
-links ``next[last]`` and raises the frame count to 2, and the done then
-writes a count of 0, losing the second frame and its cell. ``make model``
-requires this copy to fail, and the cell manager testbench turns it into a
-directed case. An enqueue and an abort free of the same queue are each
-presented at every offset from 9 cycles before the done of its only frame to
-7 cycles after it, in all 289 combinations, and each of them also meets the
-done while the other comes after the window. A second case splices chains into a nearly empty free list at
-every offset around the refill of its last cell.
+What the model found. ``make model`` runs three broken copies of the
+one-context cut on one thread, so that each trace is a shortest one, and
+requires each to fail on its check.
+
+* With the queue-table forwarding removed, the pop writes back the entry it
+  read at accept, and the copy fails after 16 rules. Frames A and B of one
+  cell are committed, A activates its queue and is peeked, taken and popped,
+  the pop is accepted, B's enqueue links ``next[last]`` of A and raises the
+  count to 2, and the pop writes a count of 0. B is lost with its cell.
+* With the free sent as soon as the reader holds the frame, the copy fails
+  after 9 rules. A one-cell frame is peeked, taken and popped, and its free is
+  sent before the pop is accepted, so the queue and the free both own the
+  cell. We had first taken the free to need no order against pops, because
+  it does not touch the queue table. If the free is spliced first, the next
+  splice writes ``next[last]`` of the popped frame, and the pop makes a free
+  cell the head of the queue.
+* With activations that overtake pop answers, the copy fails after 15 rules.
+  A's pop empties the queue and its answer waits, and B's enqueue raises an
+  activation that egress receives while it still holds the queue as active.
+
+The three sequences are directed cases for the cell manager testbench in
+``tests/cases/cellmgr/``, with the requests and their cycle offsets.
 
 The rules its writer had to decide, which the cell manager and its neighbours
 keep:
@@ -1828,11 +1861,26 @@ keep:
    list, with absolute counts, so admission's free count never exceeds the
    free list.
 7. An enqueue to an empty queue sets head and tail and raises an activation.
-   Otherwise it writes ``next[tail]``.
-8. Done takes its queue entry and ``next[last]`` through the same forwarding,
-   so the new head reflects any earlier enqueue of the same queue.
-9. Activations and done acknowledges leave in pipeline order. Egress keeps
-   one non-empty bit per queue and requests the head only of a queue it sees
-   as non-empty, and only after the done acknowledge of the frame before.
-10. Freed chains are appended at the free list tail, and a splice into an
+   Otherwise it writes ``next[tail]``. The enqueue stores the frame's last
+   cell beside its descriptor.
+8. A pop takes its queue entry and ``next[last]`` through the same forwarding
+   as the other operations, so the new head reflects every enqueue ahead of
+   it. The answer carries that head's descriptor and the last cell stored by
+   its enqueue.
+9. Activations and pop answers leave in pipeline order, and an activation of
+   a queue leaves in a later cycle than the answer of a pop ahead of it.
+   Egress keeps one non-empty bit per queue, set by an activation and cleared
+   by a pop answer that reports empty.
+10. Egress has one request outstanding per link. It peeks only a queue that
+    it sees as non-empty, pops only the head frame of its latest answer for
+    that queue, and sends nothing else on that link until the pop is
+    answered.
+11. The free of a frame reaches the queue-table pipeline only after the pop
+    of that frame. Either egress holds the free until the pop answer, or the
+    arbiter never grants a link's free while a pop of that link waits in its
+    request register. Once the pop is in the grant register or the pipeline,
+    pipeline order keeps the free behind it.
+12. A reader holds at most two popped frames, and the scheduler takes a head
+    only when the reader has room.
+13. Freed chains are appended at the free list tail, and a splice into an
     empty list wins over a refill of the last cell (see Cell manager).

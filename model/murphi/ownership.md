@@ -1,8 +1,8 @@
 # Frame and cell ownership model
 
-`ownership.m` is a Murphi model of the messages that move frames and cells between the classifier, admission, the write engine, the cell manager and the egress reader. Every unit is a set of rules, and every message between units is a bounded FIFO or a handshake. A rule that receives a message its state does not expect raises an error, so a stray decision, a done for the wrong frame or an activation of a queue that is already active all show up as counterexamples.
+`ownership.m` is a Murphi model of the messages that move frames and cells between the classifier, admission, the write engine, the cell manager and one egress link. Every unit is a set of rules, and every message between units is a bounded FIFO or a handshake. A rule that receives a message its state does not expect raises an error, so a stray decision, a pop answer with no pop outstanding or an activation of a queue that egress still holds as active all show up as counterexamples.
 
-We wrote it before the cell manager RTL, and the RTL follows the rules below. The model has no clock, so it checks the protocol and two read-then-write hazards, not the cycle timing of the pipelines.
+The model has no clock, so it checks the protocol and two read-then-write hazards, not the cycle timing of the pipelines. Any answer latency of the RTL is one of its interleavings, and the registers in front of the cell manager's pipeline only delay messages.
 
 ## What is modelled
 
@@ -10,66 +10,78 @@ The classifier takes fragments on each context. A fragment on an idle context is
 
 Admission answers each event in order with one decision (ADMIT, DROP, ABORT, DISCARD) that carries the port. The random WRED drop is a free choice at every first fragment. The free-cell test uses admission's own view, which is the total allocated minus the mirrored freed count.
 
-The write engine takes the head entry of a port once its decision is in. An ADMIT takes exactly the granted cells from the prefetch and links each one behind the context's chain (`fl_pop` and `link_wr`). A second step writes the payload and, at an end fragment, sends the enqueue. Head-drop (ABORT) and abort entries send the chain to the cell manager as an abort free.
+The write engine takes the head entry of a port once its decision is in. An ADMIT takes exactly the granted cells from the prefetch and links each one behind the context's chain (`fl_pop` and `link_wr`). A second step writes the payload and, at an end fragment, sends the enqueue with the chain's head and last cell. Head-drop (ABORT) and abort entries send the chain to the cell manager as an abort free.
 
 The clock monitor can take a port down at any time. Every fragment entry then queued on that port, the one in progress included, is marked as having lost its payload, and every context of the port gets a stale flush epoch. The flush sweep cleans stale contexts one at a time and aborts any partial frame with an abort entry. The port comes back when no marked entry is left.
 
-The cell manager holds the next pointers, the free list with its prefetch, the queue table, the descriptors and the freed counters. The reader takes the head frame of an active queue, walks its chain and sends done, which advances the queue and frees the chain in one operation.
+The cell manager holds the next pointers, the free list with its prefetch, the queue table, the descriptors with each frame's last cell, and the freed counters. An enqueue stores the descriptor and last cell at the head cell and appends the frame to its queue.
+
+Egress is one link with its DRR scheduler and frame reader. The scheduler peeks the head of a queue that it sees as active and holds the answer (head cell, last cell, cells and context). When the reader has room it hands the frame over and pops it, naming the frame's last cell. The pop answers with the queue's new head, its descriptor and last cell, or with empty. The scheduler can take that new head at once, or end the round, drop the answer and peek the queue again later. The reader holds at most two frames, the one it reads and the one taken next. Once its oldest frame has been popped it walks the chain, checks every cell's data tag and that the walk ends at the frame's last cell, and sends the free. The free splices the chain onto the free list and sends the freed counts after the splice. Activations and pop answers reach egress through one FIFO, in the order in which the pipeline produced them.
 
 Two hazards are modelled with a read step and a later write step, with other rules allowed in between:
 
-* done reads the queue entry and `next[last]` when it is accepted and writes the queue entry later, while an enqueue can link `next[tail]` in between;
+* a pop reads the queue entry and `next[last]` when it is accepted and writes the queue entry later, while an enqueue can link `next[tail]` in between;
 * a free-list refill reads `next[head]` when it takes the head cell and loads the new head later, while a splice can append a chain in between.
 
 ## Checks
 
 | Check | Where |
 |---|---|
-| Every cell has exactly one owner: the free list or prefetch, one open chain, one queued frame, or one free in flight | invariant, walks every structure through the next pointers |
+| Every cell has exactly one owner: the free list or prefetch, one open chain, one queued frame, one frame popped and held by the reader, or one free in flight | invariant, walks every structure through the next pointers |
 | Free cells plus chained cells equal the total | invariant |
 | Allocated minus freed equals cells in use plus cells granted and not yet taken, per T-CONT | invariant |
 | Admission never counts more cells in use than exist, and its free cells never exceed what the free list holds less the grants not yet taken | invariant and in admission |
 | Every decision in flight has a waiting entry of its port | invariant |
-| Frames leave in commit order per context and per queue | reader, from sequence numbers in the descriptor |
-| Every cell of a frame holds that frame's data, in order | reader, from a data tag per cell |
+| A pop removes the head frame of its queue and moves the head through a linked next pointer | pop write |
+| Egress gets no activation for a queue it holds as active, no pop answer without a pop, and no peek answer from an empty queue | egress rules |
+| Frames leave in commit order per context and per queue | scheduler, from sequence numbers in the descriptor |
+| Every cell of a frame holds that frame's data, in order, and the chain ends at the last cell of the answer | reader, from a data tag per cell |
 | No link or enqueue overwrites a live next pointer, and no walk reads an unlinked one | asserts, and reads of undefined values |
 | No deadlock, and every state can drain to an empty system with all cells free | deadlock detection (stuck) and a liveness property |
+| The cut reaches a pop that meets an enqueue between its read and its write, a reader holding two popped frames, and an activation waiting behind the empty pop answer of its queue | cover properties, where the cut has them |
 
-Fields that hold no information are undefined (free cells' tags and descriptors, stale next pointers, empty channel slots, idle pipeline registers). This keeps equal states equal, and any read of such a field is an error in rumur. Cells are a scalarset, so states that differ only by cell numbering are merged.
+Fields that hold no information are undefined (free cells' tags and descriptors, stale next pointers, empty channel slots, idle pipeline registers, the sequence numbers of a frame once taken). This keeps equal states equal, and any read of such a field is an error in rumur. Cells are a scalarset, so states that differ only by cell numbering are merged.
 
 ## Cuts and results
 
-The model as written (2 contexts, 4 cells, up to 2 cells per fragment, fragment queues of 3, every abort source) does not finish in five minutes. `make model` checks three cuts of it, each set by overriding constants.
+The model as written (2 contexts, 4 cells, up to 2 cells per fragment, fragment queues of 3, every abort source, the whole egress side) does not finish in five minutes. `make model` checks three cuts of it, each set by overriding constants in `mk/cellmgr.mk`. Every cut has one port, one T-CONT, fragment queues of 2 entries and one slot in every channel between the write engine, the cell manager and admission. The prefetch holds 2 cells, except in the clock-loss cut where it holds one.
 
-| Cut | Contexts | Cells | Cells per fragment | Abort sources | States | Time |
-|---|---|---|---|---|---|---|
-| one context | 1 | 4 | 1 to 2 | head-drop, ageing or remap, clock loss, random drop | 276,159 | 17 s |
-| two contexts | 2 | 4 | 1 | head-drop only | 1,201,294 | 95 s |
-| clock loss | 2 | 3 | 1 | head-drop, clock loss | 2,037,245 | 114 s |
+The pop and free split made every cut larger, the one-context cut from 276,159 to 1,752,423 states. In a trial run of the same model before the covers were added, the two-context cut with a one-frame reader, answers without latency and no early round end still took 338 s for 4,155,994 states, because the reader's free stayed in flight. The two larger cuts therefore shorten the egress side further. In them an answer reaches egress in the same step as the pipeline write that makes it, the reader's free is spliced in the step that sends it, the reader holds one frame, and a round never ends before its head is taken. The one-context cut keeps the egress side in full.
 
-Each cut has one port, one T-CONT, fragment queues of 2 entries and one slot in every channel between the write engine, the cell manager and admission. The prefetch holds 2 cells, except in the clock-loss cut where it holds one. The times are with two threads while other jobs ran on the machine, and the whole target took 5 min 19 s including about 90 s of compiling the four verifiers. No cut found an error.
+| Cut | Contexts | Cells | Cells per fragment | Abort sources | Egress side | States | Time |
+|---|---|---|---|---|---|---|---|
+| one context | 1 | 4 | 1 to 2 | head-drop, ageing or remap, clock loss, random drop | full | 1,752,423 | 115 s |
+| two contexts | 2 | 4 | 1 | head-drop | shortened | 2,123,526 | 156 s |
+| clock loss | 2 | 3 | 1 | head-drop, clock loss | shortened | 3,490,333 | 178 s |
+
+The figures come from `make build/cellmgr/murphi/model.ok` at commit af3b50f, with two threads per cut. No cut found an error, and every cover was reached (a pop met an enqueue between its read and its write in 58,739, 238,536 and 246,812 states). In the shortened cuts the covers of a two-frame reader and of a waiting activation hold trivially, because those cuts have neither. The whole target took 9 min 17 s, including the compiling of six verifiers and the three broken copies. Before the pop and free split, the same cuts had 276,159, 1,201,294 and 2,037,245 states.
 
 What the cuts leave out:
 
 * two contexts together with ageing aborts or random drops;
 * grants of more than one cell while two contexts compete for the free list;
+* two contexts together with a reader that holds two frames, answers in flight, a reader's free in flight, or a round that ends early;
 * more than one port or T-CONT, so per-port decision matching is checked only in the sense that decisions of one port fill its entries in order;
-* the second egress link, since each queue belongs to one link;
+* the second egress link, since each queue belongs to one link, and with it the order of the two links' requests in the arbiter;
+* peek answers in flight (a peek is answered in the step that sends it, which is safe because nothing but egress removes a frame and egress has one request outstanding);
 * a stale context met by a fragment before the sweep reaches it, which gives the same entries in the same order as the sweep followed by a discarded fragment;
 * discarded fragments, which hold no cells and are not modelled;
 * admission latency (admission answers when the event is sent, so only the decision channel is modelled), the hard limit and the reserve;
+* core and tx resets, and frames lost with them;
 * payload, except one data tag per cell;
 * wrap of the 16-bit counters (counts are kept relative to the mirror).
 
-## Rerun after the cell manager registered its requests
+## Broken copies
 
-The cell manager now registers every request as it arrives and registers the arbiter's choice, so head requests, dones and activations are answered two cycles later and next-pointer reads one cycle later. A freed-count update can wait behind another one, and link writes land one cycle after `link_wr`. None of this changes what the model represents. It has no clock, so any answer latency is one of its interleavings. The registers in front of the pipeline only delay messages and read no protocol state. The done still reads its queue entry and `next[last]` at accept and writes two operations later with the same forwarding, and frees and updates leave in the same order. A link write lands before the enqueue that follows it can reach the queue table, and nothing reads the next pointer of an open chain meanwhile. The model was therefore left as it is and run again with `make build/cellmgr/murphi/model.ok` after the change. The three cuts found no error with the same state counts as before (276,159, 1,201,294 and 2,037,245 states, in 21, 105 and 122 s on two threads), the copy without forwarding failed again on the check of allocated minus freed, and the target took 5 min 40 s.
+`make model` runs three broken copies of the one-context cut on one thread, so that each trace is a shortest one, and fails unless each of them fails on the expected check.
 
-## Broken rule
+With `FORWARD` set to false, the pop writes back the queue entry it read at accept. The copy fails after 16 rules. Two single-cell frames A and B of one context are admitted and committed, A is enqueued and activates the queue, egress peeks A, takes it and pops it, and the pop is accepted. B's enqueue then links `next[last of A]` and raises the frame count to 2, and the pop writes back a count of 0 and answers empty. B is lost with its cell, and the check of allocated minus freed fails.
 
-With `FORWARD` set to false, done writes back the queue entry it read at accept. The one-context cut then fails after 14 rules: two single-cell frames of one context are admitted, the first is enqueued, the reader takes it and its done is accepted, the second enqueue links `next[last]` and raises the frame count to 2, and the done writes back a frame count of 0. The second frame is lost with its cell, and the check of allocated minus freed fails. `make model` runs this copy too and requires it to fail.
+With `FREE_AFTER_POP` set to false, the reader may send the free of a frame as soon as it holds it. The copy fails after 9 rules on a cell with more than one owner. One single-cell frame is committed and enqueued, egress takes the activation, peeks the frame, takes it and pops it, and the reader sends the free before the pop is accepted. Both the queue and the free in flight then own the cell. If the free reaches the pipeline first, the cell returns to the free list while it is still the head of its queue, and a later splice or refill can write the `next[last]` that the pop is about to read.
 
-The unit testbench turns the counterexample into a directed case. While the reader's done for the only frame of a queue is offered, an enqueue to that queue and an abort free of the same T-CONT are each presented at every offset from 9 cycles before the done to 7 cycles after it, in all 289 combinations, and each also meets the done while the other comes after the window. A second directed case splices chains into a nearly empty free list at every offset around the refill of its last cell.
+With `ANSWER_ORDER` set to false, an activation reaches egress as soon as its enqueue writes the queue table, while pop answers wait in the answer FIFO. The copy fails after 15 rules: A and B are committed as above, A's enqueue activates the queue, egress peeks A, takes it and pops it, the pop empties the queue and its answer waits, and B's enqueue finds the queue empty and raises an activation that egress receives while it still holds the queue as active.
+
+The three sequences are written out as directed cases for the cell manager testbench in `tests/cases/cellmgr/`.
 
 ## Rules we had to decide
 
@@ -81,7 +93,10 @@ These rules are needed for the checks to pass, and the cell manager and its neig
 4. Abort entries (stale epoch, ageing, remap) travel in the fragment queue in order with the fragments. They free the context's chain if one is open and do nothing otherwise. Abort entries that were queued when the port went down are processed as usual.
 5. The port's flush handshake completes only when no entry that lost its payload is left in its fragment queue.
 6. A freed-count update is sent only after the chain is back in the free list, and it carries absolute counts. Admission's free count therefore lags the free list and never exceeds it.
-7. An enqueue to an empty queue sets its head and tail and asserts an activation. Otherwise it writes `next[tail]` with the new head.
-8. Done takes its queue entry and `next[last]` through the same forwarding as the other operations. When frames remain, the new head is `next[last]` as it stands after any earlier enqueue of the same queue.
-9. Activations and done acknowledges leave the cell manager in pipeline order, and egress keeps one non-empty bit per queue, set by activation and cleared by a done acknowledge that reports empty. Egress requests the head only of a queue it sees as non-empty and waits for the done acknowledge before it requests that queue again.
-10. The free list appends freed chains at its tail. When a splice finds the list empty, counting the cell a refill takes in the same cycle, the chain's head becomes the list head and the refill's returning read is dropped.
+7. An enqueue to an empty queue sets its head and tail and raises an activation. Otherwise it writes `next[tail]` with the new head. The enqueue stores the frame's last cell beside its descriptor.
+8. A pop takes its queue entry and `next[last]` through the same forwarding as the other operations. When frames remain, the new head is `next[last]` as it stands after every enqueue ahead of the pop, and the answer carries that head's descriptor and the last cell stored by its enqueue.
+9. Activations and pop answers leave the cell manager in pipeline order. Because they are separate strobes, an activation leaves in a later cycle than the answer of a pop ahead of it, never in the same cycle. Egress keeps one non-empty bit per queue, set by an activation and cleared by a pop answer that reports empty, and an activation of a queue whose bit is set is an error.
+10. Egress has one request outstanding per link. It peeks only a queue that it sees as non-empty, pops only the head frame of its latest answer for that queue, and sends no other request on that link until the pop is answered. It may take the new head of a pop answer at once, or drop it and peek again.
+11. A frame belongs to its queue until the pop writes the queue entry, and to its reader from then until its free is spliced. The free of a frame must therefore reach the pipeline after the pop of that frame. Either egress holds the free until the pop answer, or the cell manager's arbiter never grants a link's free while a pop of that link waits in its request register. Once the pop is in the grant register or the pipeline, the pipeline order keeps the free behind it.
+12. A reader holds at most two popped frames, and the scheduler takes a head only when the reader has room. More frames per reader are not checked.
+13. The free list appends freed chains at its tail. When a splice finds the list empty, counting the cell a refill takes in the same cycle, the chain's head becomes the list head and the refill's returning read is dropped.
