@@ -1,7 +1,7 @@
 # Cell manager: Murphi model of frame and cell ownership, lint, unit testbench
 CELLMGR_BUILD := $(BUILD)/cellmgr
 
-# The full model does not finish in five minutes, so it is checked in three
+# The full model does not finish in five minutes, so it is checked in four
 # cuts. Each cut overrides constants of the model source with sed.
 CELLMGR_MURPHI    := model/murphi/ownership.m
 CELLMGR_MODEL_DIR := $(CELLMGR_BUILD)/murphi
@@ -20,6 +20,9 @@ CELLMGR_CUT_TWO_CONTEXTS := -e 's/^  MAXN: 2;/  MAXN: 1;/' -e 's/^  QLEN: 3;/  Q
 CELLMGR_CUT_CLOCK_LOSS := -e 's/^  NCELL: 4;/  NCELL: 3;/' -e 's/^  PF: 2;/  PF: 1;/' -e 's/^  MAXN: 2;/  MAXN: 1;/' -e 's/^  QLEN: 3;/  QLEN: 2;/' \
   -e 's/^  CH: 2;/  CH: 1;/' -e 's/^  AGEING: true;/  AGEING: false;/' -e 's/^  RANDOM_DROP: true;/  RANDOM_DROP: false;/' \
   $(CELLMGR_SHORT_EGRESS)
+CELLMGR_CUT_EGRESS := -e 's/^  NCELL: 4;/  NCELL: 3;/' -e 's/^  PF: 2;/  PF: 1;/' -e 's/^  MAXN: 2;/  MAXN: 1;/' -e 's/^  QLEN: 3;/  QLEN: 2;/' \
+  -e 's/^  CH: 2;/  CH: 1;/' -e 's/^  CLOCK_LOSS: true;/  CLOCK_LOSS: false;/' -e 's/^  AGEING: true;/  AGEING: false;/' \
+  -e 's/^  RANDOM_DROP: true;/  RANDOM_DROP: false;/'
 
 # broken copies of the one-context cut, each of which must fail
 CELLMGR_NO_FORWARD   := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  FORWARD: true;/  FORWARD: false;/'
@@ -58,6 +61,7 @@ $(CELLMGR_MODEL): $(CELLMGR_MURPHI) mk/cellmgr.mk
 	$(call cellmgr_pass,one_context,$(CELLMGR_CUT_ONE_CONTEXT))
 	$(call cellmgr_pass,two_contexts,$(CELLMGR_CUT_TWO_CONTEXTS))
 	$(call cellmgr_pass,clock_loss,$(CELLMGR_CUT_CLOCK_LOSS))
+	$(call cellmgr_pass,egress,$(CELLMGR_CUT_EGRESS))
 	$(call cellmgr_fail,no_forwarding,$(CELLMGR_NO_FORWARD),Assertion failed: .*(allocated minus freed|no owner|unlinked next pointer))
 	$(call cellmgr_fail,early_free,$(CELLMGR_EARLY_FREE),Assertion failed: .*more than one owner)
 	$(call cellmgr_fail,early_activation,$(CELLMGR_EARLY_ACTIVE),activation of a queue that is already active)

@@ -1,4 +1,4 @@
--- Frame and cell ownership protocol between classifier, admission, write engine, cell manager and reader
+-- Frame and cell ownership protocol between classifier, admission, write engine, cell manager and egress
 
 const
   NPORT: 1;
@@ -19,6 +19,8 @@ const
   CLOCK_LOSS: true;
   AGEING: true;
   RANDOM_DROP: true;
+
+  -- egress behaviour that the larger cuts leave out
   ROUND_END: true;
   ANSWER_LATENCY: true;
   FREE_LATENCY: true;
