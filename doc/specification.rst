@@ -1792,34 +1792,36 @@ properties show that each cut reaches a pop meeting an enqueue between its
 read and its write, a reader holding two popped frames, and an activation
 waiting behind the empty pop answer of its queue.
 
-The full model does not finish in five minutes, so ``make model`` checks three
+The full model does not finish in five minutes, so ``make model`` checks four
 cuts, each with one port, one T-CONT, fragment queues of 2 and one slot per
-channel. The prefetch holds 2 cells, and 1 in the clock-loss cut. The
-one-context cut has the whole egress side. The two larger cuts shorten it,
-because the pop and free split made every cut several times larger: answers
-reach egress in the step of the write that makes them, the reader's free is
-spliced when it is sent, the reader holds one frame, and a round never ends
-before its head is taken. No cut found an error. The figures come from
-``make build/cellmgr/murphi/model.ok`` at commit af3b50f with two threads per
-cut, and the whole target took 9 min 17 s with compiling and the broken
-copies.
+channel. The prefetch holds 2 cells, and 1 in the clock-loss and egress cuts.
+The one-context and egress cuts have the whole egress side. The two-context
+and clock-loss cuts shorten it, because the pop and free split made every cut
+several times larger: answers reach egress in the step of the write that
+makes them, the reader's free is spliced when it is sent, the reader holds one
+frame, and a round never ends before its head is taken. No cut found an
+error. The figures come from ``make build/cellmgr/murphi/model.ok`` at commit
+e6cd433 with two threads per cut, and the whole target took 12 min 17 s with
+compiling and the broken copies.
 
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
 Cut            Contexts  Cells  Cells per fragment  Abort sources                   Egress     States      Time
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
-one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,752,423   115 s
+one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,752,423   123 s
                                                     clock loss, random drop
-two contexts   2         4      1                   head-drop                       shortened  2,123,526   156 s
-clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   178 s
+two contexts   2         4      1                   head-drop                       shortened  2,123,526   164 s
+clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   206 s
+egress         2         3      1                   head-drop                       full       1,731,976   103 s
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
 
 The cuts leave out two contexts together with ageing aborts or random drops,
-grants of more than one cell while two contexts compete, two contexts with a
-two-frame reader or with answers and frees in flight, more than one port or
-T-CONT, the second link, peek answers in flight, a stale context met by a
-fragment before the sweep, discarded fragments, admission latency with the
-hard limit and the reserve, core and tx resets, payload beyond one data tag
-per cell, and counter wrap.
+grants of more than one cell while two contexts compete, four cells or clock
+loss together with two contexts and the whole egress side, more than one
+port or T-CONT, the second link, peek answers in flight and the per-queue
+copy of the head descriptor, a stale context met by a fragment before the
+sweep, discarded fragments, admission latency with the hard limit and the
+reserve, core and tx resets, payload beyond one data tag per cell, and
+counter wrap.
 
 What the model found. ``make model`` runs three broken copies of the
 one-context cut on one thread, so that each trace is a shortest one, and

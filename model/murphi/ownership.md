@@ -44,26 +44,27 @@ Fields that hold no information are undefined (free cells' tags and descriptors,
 
 ## Cuts and results
 
-The model as written (2 contexts, 4 cells, up to 2 cells per fragment, fragment queues of 3, every abort source, the whole egress side) does not finish in five minutes. `make model` checks three cuts of it, each set by overriding constants in `mk/cellmgr.mk`. Every cut has one port, one T-CONT, fragment queues of 2 entries and one slot in every channel between the write engine, the cell manager and admission. The prefetch holds 2 cells, except in the clock-loss cut where it holds one.
+The model as written (2 contexts, 4 cells, up to 2 cells per fragment, fragment queues of 3, every abort source, the whole egress side) does not finish in five minutes. `make model` checks four cuts of it, each set by overriding constants in `mk/cellmgr.mk`. Every cut has one port, one T-CONT, fragment queues of 2 entries and one slot in every channel between the write engine, the cell manager and admission. The prefetch holds 2 cells, except in the clock-loss and egress cuts where it holds one.
 
-The pop and free split made every cut larger, the one-context cut from 276,159 to 1,752,423 states. In a trial run of the same model before the covers were added, the two-context cut with a one-frame reader, answers without latency and no early round end still took 338 s for 4,155,994 states, because the reader's free stayed in flight. The two larger cuts therefore shorten the egress side further. In them an answer reaches egress in the same step as the pipeline write that makes it, the reader's free is spliced in the step that sends it, the reader holds one frame, and a round never ends before its head is taken. The one-context cut keeps the egress side in full.
+The pop and free split made every cut larger, the one-context cut from 276,159 to 1,752,423 states. In a trial run of the same model before the covers were added, the two-context cut with a one-frame reader, answers without latency and no early round end still took 338 s for 4,155,994 states, because the reader's free stayed in flight. The two-context and clock-loss cuts therefore shorten the egress side further. In them an answer reaches egress in the same step as the pipeline write that makes it, the reader's free is spliced in the step that sends it, the reader holds one frame, and a round never ends before its head is taken. The one-context cut keeps the egress side in full, and so does the egress cut, which pays for it with 3 cells.
 
 | Cut | Contexts | Cells | Cells per fragment | Abort sources | Egress side | States | Time |
 |---|---|---|---|---|---|---|---|
-| one context | 1 | 4 | 1 to 2 | head-drop, ageing or remap, clock loss, random drop | full | 1,752,423 | 115 s |
-| two contexts | 2 | 4 | 1 | head-drop | shortened | 2,123,526 | 156 s |
-| clock loss | 2 | 3 | 1 | head-drop, clock loss | shortened | 3,490,333 | 178 s |
+| one context | 1 | 4 | 1 to 2 | head-drop, ageing or remap, clock loss, random drop | full | 1,752,423 | 123 s |
+| two contexts | 2 | 4 | 1 | head-drop | shortened | 2,123,526 | 164 s |
+| clock loss | 2 | 3 | 1 | head-drop, clock loss | shortened | 3,490,333 | 206 s |
+| egress | 2 | 3 | 1 | head-drop | full | 1,731,976 | 103 s |
 
-The figures come from `make build/cellmgr/murphi/model.ok` at commit af3b50f, with two threads per cut. No cut found an error, and every cover was reached (a pop met an enqueue between its read and its write in 58,739, 238,536 and 246,812 states). In the shortened cuts the covers of a two-frame reader and of a waiting activation hold trivially, because those cuts have neither. The whole target took 9 min 17 s, including the compiling of six verifiers and the three broken copies. Before the pop and free split, the same cuts had 276,159, 1,201,294 and 2,037,245 states.
+The figures come from `make build/cellmgr/murphi/model.ok` at commit e6cd433, with two threads per cut. No cut found an error, and every cover was reached (a pop met an enqueue between its read and its write in 58,739, 238,536, 246,812 and 52,768 states). In the shortened cuts the covers of a two-frame reader and of a waiting activation hold trivially, because those cuts have neither. The whole target took 12 min 17 s, including the compiling of seven verifiers and the three broken copies. The clock-loss cut is the closest to its five-minute limit. Before the pop and free split, the first three cuts had 276,159, 1,201,294 and 2,037,245 states.
 
 What the cuts leave out:
 
 * two contexts together with ageing aborts or random drops;
 * grants of more than one cell while two contexts compete for the free list;
-* two contexts together with a reader that holds two frames, answers in flight, a reader's free in flight, or a round that ends early;
+* four cells or clock loss together with two contexts and the whole egress side (a reader that holds two frames, answers and frees in flight, rounds that end early);
 * more than one port or T-CONT, so per-port decision matching is checked only in the sense that decisions of one port fill its entries in order;
 * the second egress link, since each queue belongs to one link, and with it the order of the two links' requests in the arbiter;
-* peek answers in flight (a peek is answered in the step that sends it, which is safe because nothing but egress removes a frame and egress has one request outstanding);
+* peek answers in flight (a peek is answered in the step that sends it, which is safe because nothing but egress removes a frame and egress has one request outstanding), and the per-queue copy of the head descriptor, since a peek reads the descriptor at the head cell;
 * a stale context met by a fragment before the sweep reaches it, which gives the same entries in the same order as the sweep followed by a discarded fragment;
 * discarded fragments, which hold no cells and are not modelled;
 * admission latency (admission answers when the event is sent, so only the decision channel is modelled), the hard limit and the reserve;
