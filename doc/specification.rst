@@ -1836,9 +1836,9 @@ requires each to fail on its check.
   after 9 rules. A one-cell frame is peeked, taken and popped, and its free is
   sent before the pop is accepted, so the queue and the free both own the
   cell. We had first taken the free to need no order against pops, because
-  it does not touch the queue table. If the free is spliced first, the next
-  splice writes ``next[last]`` of the popped frame, and the pop makes a free
-  cell the head of the queue.
+  it does not touch the queue table. If the free is spliced first while
+  another frame waits behind it, the next splice writes ``next[last]`` of the
+  popped frame, and the pop then makes a free cell the head of the queue.
 * With activations that overtake pop answers, the copy fails after 15 rules.
   A's pop empties the queue and its answer waits, and B's enqueue raises an
   activation that egress receives while it still holds the queue as active.
