@@ -4,7 +4,9 @@
 // and a round-robin arbiter picks one into a grant register, from which it
 // enters a three-stage pipeline on the queue table and freed counters (read,
 // register the RAM data, modify and write) with two-deep forwarding, so an
-// enqueue can meet the done of the same queue's only frame. Every answer
+// enqueue can meet the pop of the same queue's only frame. A pop is answered
+// with the new head frame once its descriptor and last cell are read, and
+// activations wait as long, so both leave in pipeline order. Every answer
 // leaves from a flop or one gate behind it.
 module cell_manager
   import olt_pkg::*;
@@ -40,10 +42,14 @@ module cell_manager
   output tcont_t                act_queue,
 
   input  logic [1:0]            hd_req,
+  input  logic [1:0]            hd_pop,
   input  tcont_t [1:0]          hd_queue,
+  input  cell_t [1:0]           hd_pop_last,
   output logic [1:0]            hd_ack,
+  output logic [1:0]            hd_empty,
   output cell_t [1:0]           hd_cell,
   output descriptor_t [1:0]     hd_desc,
+  output cell_t [1:0]           hd_last,
 
   input  logic [1:0]            nx_req,
   input  cell_t [1:0]           nx_cell,
@@ -56,8 +62,6 @@ module cell_manager
   input  cell_t [1:0]           done_head,
   input  cell_t [1:0]           done_last,
   input  logic [1:0][7:0]       done_count,
-  output logic [1:0]            done_ack,
-  output logic [1:0]            done_empty,
 
   output logic                  frd_valid,
   input  logic                  frd_ready,
@@ -73,10 +77,16 @@ module cell_manager
     cell_t       head;
   } queue_entry_t;
 
+  // descriptor with the frame's last cell, as stored by head cell and by queue
+  typedef struct packed {
+    cell_t       last;
+    descriptor_t desc;
+  } frame_info_t;
+
   typedef enum logic [1:0] {
     OP_ENQ,
     OP_FREE,
-    OP_DONE,
+    OP_POP,
     OP_HEAD
   } op_t;
 
@@ -133,8 +143,9 @@ module cell_manager
   cell_t [1:0]      done_head_r, done_last_r;
   logic [1:0][7:0]  done_count_r;
 
-  logic [1:0]   head_pending;
+  logic [1:0]   head_pending, head_pop_r;
   tcont_t [1:0] head_queue_r;
+  cell_t [1:0]  head_last_r;
 
   logic [1:0]   nx_pending;
   cell_t [1:0]  nx_cell_r;
@@ -185,7 +196,11 @@ module cell_manager
         done_last_r[l]  <= done_last[l];
         done_count_r[l] <= done_count[l];
       end
-      if (!head_pending[l]) head_queue_r[l] <= hd_queue[l];
+      if (!head_pending[l]) begin
+        head_queue_r[l] <= hd_queue[l];
+        head_pop_r[l]   <= hd_pop[l];
+        head_last_r[l]  <= hd_pop_last[l];
+      end
       if (!nx_pending[l])   nx_cell_r[l]    <= nx_cell[l];
     end
     link_from_r <= link_from;
@@ -234,10 +249,10 @@ module cell_manager
 
   always_comb begin
     unique case (1'b1)
-      grant[1]:             chosen.op = OP_FREE;
-      grant[2], grant[3]:   chosen.op = OP_DONE;
-      grant[4], grant[5]:   chosen.op = OP_HEAD;
-      default:              chosen.op = OP_ENQ;
+      grant[1], grant[2], grant[3]: chosen.op = OP_FREE;
+      grant[4]:                     chosen.op = head_pop_r[0] ? OP_POP : OP_HEAD;
+      grant[5]:                     chosen.op = head_pop_r[1] ? OP_POP : OP_HEAD;
+      default:                      chosen.op = OP_ENQ;
     endcase
     chosen.link  = grant[3] || grant[5];
     chosen.tcont = ({9{grant[0]}} & enq_queue_r) | ({9{grant[1]}} & free_tcont_r) |
@@ -246,7 +261,8 @@ module cell_manager
     chosen.head  = ({12{grant[0]}} & enq_head_r) | ({12{grant[1]}} & free_head_r) |
                    ({12{grant[2]}} & done_head_r[0]) | ({12{grant[3]}} & done_head_r[1]);
     chosen.tail  = ({12{grant[0]}} & enq_tail_r) | ({12{grant[1]}} & free_tail_r) |
-                   ({12{grant[2]}} & done_last_r[0]) | ({12{grant[3]}} & done_last_r[1]);
+                   ({12{grant[2]}} & done_last_r[0]) | ({12{grant[3]}} & done_last_r[1]) |
+                   ({12{grant[4]}} & head_last_r[0]) | ({12{grant[5]}} & head_last_r[1]);
     chosen.count = ({8{grant[1]}} & free_count_r) |
                    ({8{grant[2]}} & done_count_r[0]) | ({8{grant[3]}} & done_count_r[1]);
   end
@@ -270,12 +286,12 @@ module cell_manager
   end
 
   // stage A: the granted register issues its reads
-  // A refill owns the next-pointer read port in its cycle, so a done waits.
+  // A refill owns the next-pointer read port in its cycle, so a pop waits.
   logic   b_valid, b_advance;
   logic   c_valid, c_complete, c_frees;
   logic   refill_issue;
 
-  assign accept = granted_valid && (!b_valid || b_advance) && !(granted.op == OP_DONE && refill_issue);
+  assign accept = granted_valid && (!b_valid || b_advance) && !(granted.op == OP_POP && refill_issue);
 
   // memories
   // Every RAM is a ram_sdp_nocheck, whose read of a word written at the same
@@ -313,46 +329,48 @@ module cell_manager
 
   logic              desc_re;
   cell_t             desc_raddr;
-  descriptor_t [2:0] desc_rdata, desc_bank_q;
+  frame_info_t [2:0] desc_rdata, desc_bank_q;
   logic [1:0]        desc_bank, desc_bank_q_sel;
 
-  // Descriptors in three banks of 1,024, each with its own output flops, so
-  // the bank multiplexer comes after a flop and not after the EBR. A
-  // descriptor is written in every cycle in which its enqueue waits in the
-  // request register. The head cell stays with the write engine until the
-  // enqueue completes, so nothing reads it meanwhile.
+  // Descriptors and last cells in three banks of 1,024, each with its own
+  // output flops, so the bank multiplexer comes after a flop and not after
+  // the EBR. A descriptor is written in every cycle in which its enqueue
+  // waits in the request register. The head cell stays with the write engine
+  // until the enqueue completes, so nothing reads it meanwhile.
   for (genvar bank = 0; bank < 3; bank++) begin : desc_ram
-    ram_sdp_nocheck #(.WIDTH(36), .DEPTH(1024)) bank_ram (
+    ram_sdp_nocheck #(.WIDTH($bits(frame_info_t)), .DEPTH(1024)) bank_ram (
       .clk(core_clk), .we(enq_full && enq_head_r[11:10] == 2'(bank)), .waddr(enq_head_r[9:0]),
-      .wdata(enq_desc_r), .re(desc_re && desc_raddr[11:10] == 2'(bank)), .raddr(desc_raddr[9:0]),
-      .rdata(desc_rdata[bank])
+      .wdata({enq_tail_r, enq_desc_r}), .re(desc_re && desc_raddr[11:10] == 2'(bank)),
+      .raddr(desc_raddr[9:0]), .rdata(desc_rdata[bank])
     );
   end
 
-  // Descriptor of every queue's head frame, so a head request reads it in
-  // stage A by queue instead of after the queue table by head cell.
+  // Descriptor and last cell of every queue's head frame, so a head request
+  // reads them in stage A by queue instead of after the queue table by head
+  // cell. A pop reads them too, for the simulation check of its last cell.
   logic        head_desc_we;
   tcont_t      head_desc_waddr;
   logic        head_copy;
   tcont_t      head_copy_queue;
-  descriptor_t desc_q;
-  descriptor_t head_desc_rdata;
+  frame_info_t desc_q;
+  frame_info_t head_desc_rdata;
 
-  ram_sdp_nocheck #(.WIDTH(36), .DEPTH(TCONTS)) head_desc_ram (
+  ram_sdp_nocheck #(.WIDTH($bits(frame_info_t)), .DEPTH(TCONTS)) head_desc_ram (
     .clk(core_clk), .we(head_desc_we), .waddr(head_desc_waddr), .wdata(desc_q),
-    .re(accept && granted.op == OP_HEAD), .raddr(granted.tcont), .rdata(head_desc_rdata)
+    .re(accept && (granted.op == OP_HEAD || granted.op == OP_POP)), .raddr(granted.tcont),
+    .rdata(head_desc_rdata)
   );
 
   assign queue_re    = accept && granted.op != OP_FREE;
   assign queue_raddr = granted.tcont;
-  assign freed_re    = accept && (granted.op == OP_FREE || granted.op == OP_DONE);
+  assign freed_re    = accept && granted.op == OP_FREE;
   assign freed_raddr = granted.tcont;
 
-  // next-pointer read port: refill, then a done, then chain walks
-  // A done in the grant register reads next[last] in every cycle until it is
+  // next-pointer read port: refill, then a pop, then chain walks
+  // A pop in the grant register reads next[last] in every cycle until it is
   // accepted, so the port choice does not wait for the stall decision.
   logic       nx_last_link;
-  wire        read_for_done = granted_valid && granted.op == OP_DONE && !refill_issue;
+  wire        read_for_pop = granted_valid && granted.op == OP_POP && !refill_issue;
 
   always_comb begin
     nx_link = 1'b0;
@@ -360,16 +378,16 @@ module cell_manager
     else if (nx_pending[nx_last_link]) nx_link = nx_last_link;
   end
 
-  assign nx_issue = !read_for_done && !refill_issue && (nx_pending != '0);
+  assign nx_issue = !read_for_pop && !refill_issue && (nx_pending != '0);
 
   always_comb begin
-    next_re    = read_for_done || refill_issue || nx_issue;
+    next_re    = read_for_pop || refill_issue || nx_issue;
     next_raddr = nx_cell_r[nx_link];
     if (refill_issue)       next_raddr = fl_head;
-    else if (read_for_done) next_raddr = granted.tail;
+    else if (read_for_pop) next_raddr = granted.tail;
   end
 
-  // Every next-pointer read is registered here, for walks and dones alike.
+  // Every next-pointer read is registered here, for walks and pops alike.
   cell_t      next_q;
   logic [1:0] nx_answer;
   logic [1:0] nx_answer_link;
@@ -399,17 +417,6 @@ module cell_manager
   logic [1:0] b_age;
   logic       b_missed_one;
   cell_t      b_next_hold;
-  logic        b_head_copied;
-  descriptor_t b_head_copy;
-
-  // A head request reads the head table no earlier than the edge of the copy
-  // write for its queue (see the head descriptor update), and at that edge it
-  // reads the old word, so it takes the copy in its first cycle of stage B.
-  logic        copied;
-  tcont_t      copied_queue;
-  descriptor_t copied_desc;
-
-  wire copied_for_b = b_age == 2'd0 && copied && copied_queue == b_queue;
 
   assign b_advance = b_valid && (!c_valid || c_complete);
 
@@ -435,10 +442,6 @@ module cell_manager
       b_missed_one <= c_complete;
     end
     if (b_age == 2'd1) b_next_hold <= next_q;
-
-    if (accept)            b_head_copied <= 1'b0;
-    else if (copied_for_b) b_head_copied <= 1'b1;
-    if (copied_for_b) b_head_copy <= copied_desc;
   end
 
   // stage C registers
@@ -450,9 +453,7 @@ module cell_manager
   logic [1:0]   c_queue_hit, c_freed_hit, c_next_hit;
   queue_entry_t c_queue_raw;
   count16_t     c_freed_raw;
-  descriptor_t  c_head_desc_raw;
-  logic         c_head_copied;
-  descriptor_t  c_head_copy;
+  frame_info_t  c_head_desc_raw;
   logic         c_next_live;
   cell_t        c_next_raw;
 
@@ -507,8 +508,6 @@ module cell_manager
       c_queue_raw     <= queue_rdata;
       c_freed_raw     <= freed_rdata;
       c_head_desc_raw <= head_desc_rdata;
-      c_head_copied   <= b_head_copied || copied_for_b;
-      c_head_copy     <= copied_for_b ? copied_desc : b_head_copy;
       c_next_raw      <= b_age == 2'd1 ? next_q : b_next_hold;
     end else if (c_next_live) begin
       c_next_raw <= next_q;
@@ -533,7 +532,7 @@ module cell_manager
   end
 
   // free list refill
-  assign      c_frees      = c_op == OP_FREE || c_op == OP_DONE;
+  assign      c_frees      = c_op == OP_FREE;
   // fl_one and fl_many mirror fl_count, so the empty test needs no subtraction.
   // A freed chain always holds at least one cell.
   wire [11:0] list_cells   = fl_count - 12'(refill_issue);
@@ -547,8 +546,9 @@ module cell_manager
   logic         c_head_moves;
   cell_t        c_next_data;
 
-  // Only an enqueue link can meet a later done's read of next[last]. A splice
-  // writes next[] of a listed free cell, which no queued frame ends in.
+  // Only an enqueue link can meet a later pop's read of next[last]. A splice
+  // writes next[] of a listed free cell, which no queued frame ends in, and
+  // egress frees a frame only after its pop is answered.
   assign c_link_write = c_op == OP_ENQ && !c_empty;
 
   always_comb begin
@@ -571,15 +571,13 @@ module cell_manager
         c_new_entry.tail   = c_tail;
         c_new_entry.frames = c_entry.frames + 1'b1;
       end
-      OP_DONE: begin
+      OP_POP: begin
         c_queue_write      = 1'b1;
         c_new_entry.frames = c_entry.frames - 1'b1;
         if (!c_single) begin
           c_new_entry.head = c_next;
           c_head_moves     = 1'b1;
         end
-        c_next_write = list_left;
-        c_next_addr  = fl_tail;
       end
       OP_FREE: begin
         c_next_write = list_left;
@@ -589,12 +587,12 @@ module cell_manager
     endcase
   end
 
-  // Stage C waits in every link write cycle unless it is a head request, even
-  // if it needs no next-pointer write, so the stall never depends on RAM data.
-  // A free also waits while the second freed-update register is full.
+  // An enqueue or a free waits in every link write cycle, even if it needs no
+  // next-pointer write, so the stall never depends on RAM data. A free also
+  // waits while the second freed-update register is full.
   logic frd_spare_valid;
 
-  assign c_complete = c_valid && !(c_op != OP_HEAD && link_wr_r) && !(c_frees && frd_spare_valid);
+  assign c_complete = c_valid && !((c_op == OP_ENQ || c_frees) && link_wr_r) && !(c_frees && frd_spare_valid);
 
   // next-pointer write port, link_wr first
   always_comb begin
@@ -636,23 +634,31 @@ module cell_manager
     if (c_complete) begin
       fwd_queue       <= c_queue;
       fwd_queue_entry <= {fwd_queue_entry[0], c_new_entry};
-      fwd_empty       <= {fwd_empty[0], c_op == OP_DONE && c_single};
+      fwd_empty       <= {fwd_empty[0], c_op == OP_POP && c_single};
       fwd_single      <= {fwd_single[0], c_op == OP_ENQ ? c_empty : c_entry.frames == 12'd2};
       fwd_freed_value <= {fwd_freed_value[0], freed_wdata};
       fwd_next_addr   <= c_entry.tail;
       fwd_next_data   <= {fwd_next_data[0], c_next_data};
     end
 
-  // head descriptor update
+  // head descriptor update and answers
   // A completion that gives a queue a new head frame reads that frame's
-  // descriptor by registered address, registers the data, and writes it into
-  // the head table three cycles after the completion. A head request sent in
-  // the cycle of the done or activation answer reaches stage A in that write
-  // cycle at the earliest, and reads the old word, so stage B takes the copy
-  // from the registers.
+  // descriptor and last cell by registered address, registers the data, and
+  // writes it into the head table three cycles after the completion. Pop
+  // answers and activations travel beside it and leave one cycle later, so
+  // egress learns of a new head only after its copy is written.
   logic   copy_read, copy_wait;
-  cell_t  copy_cell;
+  cell_t  copy_cell, copy_wait_cell, head_copy_cell;
   tcont_t copy_queue, copy_wait_queue;
+
+  typedef struct packed {
+    logic   act;
+    logic   pop;
+    logic   link;
+    logic   empty;
+  } answer_t;
+
+  answer_t [2:0] answer_stage;
 
   assign desc_re    = copy_read;
   assign desc_raddr = copy_cell;
@@ -663,27 +669,28 @@ module cell_manager
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      copy_read <= 1'b0;
-      copy_wait <= 1'b0;
-      head_copy <= 1'b0;
-      copied    <= 1'b0;
+      copy_read    <= 1'b0;
+      copy_wait    <= 1'b0;
+      head_copy    <= 1'b0;
+      answer_stage <= '0;
     end else begin
-      copy_read <= c_complete && c_head_moves;
-      copy_wait <= copy_read;
-      head_copy <= copy_wait;
-      copied    <= head_copy;
+      copy_read    <= c_complete && c_head_moves;
+      copy_wait    <= copy_read;
+      head_copy    <= copy_wait;
+      answer_stage <= {answer_stage[1:0], {c_complete && c_op == OP_ENQ && c_empty,
+                                           c_complete && c_op == OP_POP, c_link, c_single}};
     end
 
   always_ff @(posedge core_clk) begin
     copy_cell       <= c_new_entry.head;
     copy_queue      <= c_queue;
+    copy_wait_cell  <= copy_cell;
     copy_wait_queue <= copy_queue;
+    head_copy_cell  <= copy_wait_cell;
     head_copy_queue <= copy_wait_queue;
-    copied_queue    <= head_copy_queue;
     desc_bank       <= copy_cell[11:10];
     desc_bank_q_sel <= desc_bank;
     desc_bank_q     <= desc_rdata;
-    if (head_copy) copied_desc <= desc_q;
   end
 
   // free list update
@@ -780,51 +787,58 @@ module cell_manager
   end
 
   // results
-  logic        head_answer;
-  logic        head_answer_link;
-  cell_t       head_answer_cell;
-  descriptor_t head_answer_desc;
-  wire         head_done = c_complete && c_op == OP_HEAD;
+  // A head request is answered in the cycle after stage C, a pop and an
+  // activation with the head copy. One link has one request at a time, so a
+  // link's answer registers never take both in one cycle.
+  wire     head_done = c_complete && c_op == OP_HEAD;
+  answer_t pop_answer;
+
+  assign pop_answer = answer_stage[2];
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      act_valid   <= 1'b0;
-      done_ack    <= '0;
-      head_answer <= 1'b0;
+      act_valid <= 1'b0;
+      hd_ack    <= '0;
     end else begin
-      act_valid   <= c_complete && c_op == OP_ENQ && c_empty;
-      done_ack    <= {c_complete && c_op == OP_DONE && c_link, c_complete && c_op == OP_DONE && !c_link};
-      head_answer <= head_done;
+      act_valid <= pop_answer.act;
+      for (int l = 0; l < LINKS; l++)
+        hd_ack[l] <= (head_done && c_link == 1'(l)) || (pop_answer.pop && pop_answer.link == 1'(l));
     end
 
   always_ff @(posedge core_clk) begin
-    act_queue  <= c_queue;
-    done_empty <= {2{c_single}};
-    if (head_done) begin
-      head_answer_link <= c_link;
-      head_answer_cell <= c_entry.head;
-      head_answer_desc <= c_head_copied ? c_head_copy : c_head_desc_raw;
-    end
+    act_queue <= head_copy_queue;
+    for (int l = 0; l < LINKS; l++)
+      if (pop_answer.pop && pop_answer.link == 1'(l)) begin
+        hd_empty[l] <= pop_answer.empty;
+        hd_cell[l]  <= head_copy_cell;
+        hd_desc[l]  <= desc_q.desc;
+        hd_last[l]  <= desc_q.last;
+      end else if (head_done && c_link == 1'(l)) begin
+        hd_empty[l] <= 1'b0;
+        hd_cell[l]  <= c_entry.head;
+        hd_desc[l]  <= c_head_desc_raw.desc;
+        hd_last[l]  <= c_head_desc_raw.last;
+      end
   end
-
-  assign hd_ack  = {head_answer && head_answer_link, head_answer && !head_answer_link};
-  assign hd_cell = {head_answer_cell, head_answer_cell};
-  assign hd_desc = {head_answer_desc, head_answer_desc};
 
 `ifndef SYNTHESIS
   // protocol checks
   always_ff @(posedge core_clk)
     if (c_complete) begin
-      if (c_op == OP_DONE && (c_empty || c_entry.head != c_head))
-        $error("cell_manager: done for queue %0d whose head is %0d, not %0d", c_queue, c_entry.head, c_head);
+      if (c_op == OP_POP && c_empty)
+        $error("cell_manager: pop on empty queue %0d", c_queue);
+      else if (c_op == OP_POP && c_head_desc_raw.last != c_tail)
+        $error("cell_manager: pop of queue %0d names last cell %0d, the head frame ends in %0d",
+               c_queue, c_tail, c_head_desc_raw.last);
       if (c_op == OP_HEAD && c_empty)
         $error("cell_manager: head request on empty queue %0d", c_queue);
     end
 
   always_ff @(posedge core_clk)
-    if (accept && granted.op == OP_HEAD &&
-        ((copy_read && copy_queue == granted.tcont) || (copy_wait && copy_wait_queue == granted.tcont)))
-      $error("cell_manager: head request on queue %0d misses its head descriptor copy", granted.tcont);
+    if (accept && (granted.op == OP_HEAD || granted.op == OP_POP) &&
+        ((copy_read && copy_queue == granted.tcont) || (copy_wait && copy_wait_queue == granted.tcont) ||
+         (head_copy && head_copy_queue == granted.tcont)))
+      $error("cell_manager: request on queue %0d meets the write of its head copy", granted.tcont);
 `endif
 
 endmodule

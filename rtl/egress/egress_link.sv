@@ -1,11 +1,13 @@
 // Core side of one switch link: DRR over the link's active T-CONT queues, the
 // frame reader that walks the cell chain, and the packer that turns buffer
-// words into egress FIFO entries. The scheduler hands one frame at a time to
-// the reader. A queue whose deficit is spent by that frame is parked until the
-// cell manager answers the frame's done, and the scheduler goes on to the next
-// queue meanwhile, so a queue's head is never asked for while its frame is in
-// flight. Every request to the cell manager and to the read arbiter leaves
-// from a flop, and reads wait in a short command queue for their grant.
+// words into egress FIFO entries. The scheduler hands a head frame to the
+// reader and pops it from its queue in the next cycle, and the pop answer
+// names the queue's new head, which the scheduler takes at once while the
+// round lasts. A queue whose round ends waits beside the list for its pop
+// answer, and the active list keeps each queue's head frame, so a queue needs
+// a head request only after its activation. Every request to the cell manager
+// and to the read arbiter leaves from a flop, and reads wait in a short
+// command queue for their grant.
 module egress_link
   import olt_pkg::*;
   import egress_pkg::*;
@@ -25,10 +27,14 @@ module egress_link
   input  logic [11:0]  quantum,
 
   output logic         hd_req,
+  output logic         hd_pop,
   output tcont_t       hd_queue,
+  output cell_t        hd_pop_last,
   input  logic         hd_ack,
+  input  logic         hd_empty,
   input  cell_t        hd_cell,
   input  descriptor_t  hd_desc,
+  input  cell_t        hd_last,
 
   output logic         nx_req,
   output cell_t        nx_cell,
@@ -41,8 +47,6 @@ module egress_link
   output cell_t        done_head,
   output cell_t        done_last,
   output logic [7:0]   done_count,
-  input  logic         done_ack,
-  input  logic         done_empty,
 
   output logic         rd_req,
   output buf_addr_t    rd_addr,
@@ -61,30 +65,76 @@ module egress_link
 );
 
   localparam int DEFICIT_BITS = 20;
-  localparam int LIST_BITS    = 9 + DEFICIT_BITS;
   localparam int CMD_DEPTH    = 4;
   localparam int FIFO_MARGIN  = 4;
+
+  // A head frame as the cell manager named it, with only the descriptor
+  // fields that the fit, the reader and the packer use
+  typedef struct packed {
+    cell_t       head_cell;
+    cell_t       last_cell;
+    color_t      color;
+    port_t       src_port;
+    logic [11:0] port_id;
+    frame_len_t  length;
+  } head_t;
+
+  typedef struct packed {
+    tcont_t                  tcont;
+    logic [DEFICIT_BITS-1:0] deficit;
+    logic                    known;
+    head_t                   head;
+  } list_entry_t;
+
+  localparam int LIST_BITS = $bits(list_entry_t);
+
+  // Spare and bad are zero in every stored descriptor, so they are neither
+  // kept nor used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic head_t head_of(input cell_t head_cell, input cell_t last_cell, input descriptor_t desc);
+    head_t h;
+    h.head_cell = head_cell;
+    h.last_cell = last_cell;
+    h.color    = desc.color;
+    h.src_port = desc.src_port;
+    h.port_id  = desc.port_id;
+    h.length   = desc.length;
+    return h;
+  endfunction
+
+  function automatic descriptor_t desc_of(input head_t h);
+    descriptor_t d;
+    d          = '0;
+    d.color    = h.color;
+    d.src_port = h.src_port;
+    d.port_id  = h.port_id;
+    d.length   = h.length;
+    return d;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Active list
   logic                 list_we, list_re;
   logic [8:0]           list_head, list_tail;
   logic [9:0]           list_count;
-  logic [LIST_BITS-1:0] list_wdata, list_rdata;
+  list_entry_t          list_wdata, list_rdata;
 
-  logic                    requeue_valid;
+  logic                    requeue_write, pend_write;
   logic [DEFICIT_BITS-1:0] deficit;
   tcont_t                  queue;
+  head_t                   job;
 
-  logic                    park_write;
-  tcont_t                  park_out_queue;
-  logic [DEFICIT_BITS-1:0] park_out_deficit;
+  logic                    pend_valid, pend_answered, pend_empty;
+  tcont_t                  pend_queue;
+  logic [DEFICIT_BITS-1:0] pend_deficit;
+  head_t                   pend_head;
 
-  assign list_we = act_push || requeue_valid || park_write;
+  assign list_we = act_push || requeue_write || pend_write;
 
   always_comb begin
-    if (act_push)           list_wdata = {act_queue, {DEFICIT_BITS{1'b0}}};
-    else if (requeue_valid) list_wdata = {queue, deficit};
-    else                    list_wdata = {park_out_queue, park_out_deficit};
+    if (act_push)        list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, head: '0};
+    else if (pend_write) list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, head: pend_head};
+    else                 list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, head: job};
   end
 
   ram_sdp #(.WIDTH(LIST_BITS), .DEPTH(512)) active_list (
@@ -109,19 +159,31 @@ module egress_link
     end
 
   // Scheduler
-  typedef enum logic [3:0] {
-    S_IDLE, S_POP, S_LOAD, S_HEAD, S_HEAD_WAIT, S_TOP_UP, S_REQUEUE, S_JOB, S_DONE
+  typedef enum logic [2:0] {
+    S_IDLE, S_POP, S_LOAD, S_HEAD, S_WAIT, S_TOP_UP, S_REQUEUE, S_JOB
   } sched_state_t;
 
   sched_state_t sched_state;
-  cell_t        job_head;
-  descriptor_t  job_desc;
-  logic         job_take, frame_abandon;
+  logic         job_take;
 
-  // The quantum is read from the table while the head request is out. The
-  // head answer is always registered first, so the cell manager's answer
-  // flops reach none of the decisions below.
-  logic        quantum_due, quantum_read, quantum_add, head_known;
+  // The flush of a frame in the reader is watched by the read monitor.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         frame_abandon;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Both RAM outputs are registered once before any logic, because the EBR
+  // clock-to-output time alone takes most of a core cycle on grade 7.
+  list_entry_t  list_q;
+
+  // the frame being taken, also watched by the read monitor
+  wire cell_t       take_cell = job.head_cell;
+  wire descriptor_t take_desc = desc_of(job);
+  logic         head_known, head_empty;
+  logic         request_open, request_pending, request_pop, popped, round_restart;
+
+  // The quantum is read from the table at the start of each visit. Answers
+  // are registered into the job before any decision uses them.
+  logic        quantum_due, quantum_read, quantum_add;
   logic [17:0] quantum_bytes;
 
   // The fit of the head frame and the deficit it leaves are compared a cycle
@@ -130,189 +192,177 @@ module egress_link
   logic fits_q, short_after_q, fits_valid;
 
   wire deficit_ready = !quantum_due && !quantum_read && !quantum_add;
-  wire head_here     = sched_state == S_HEAD_WAIT && head_known;
+  wire head_here     = sched_state == S_WAIT && head_known;
   wire decide        = head_here && deficit_ready && fits_valid && !flush;
-  wire cell_t       take_cell = job_head;
-  wire descriptor_t take_desc = job_desc;
-  wire head_fits     = fits_q;
-
-  // A head that fits the deficit is taken at once when the reader is free,
-  // otherwise from S_JOB.
-  wire direct_take = decide && head_fits;
-
-  // Parked queues
-  localparam int PARK_DEPTH = 4;
-
-  tcont_t                  park_queue   [PARK_DEPTH];
-  logic [DEFICIT_BITS-1:0] park_deficit [PARK_DEPTH];
-  logic [PARK_DEPTH-1:0]   park_empty;
-  logic                    abandon_pending;
-  logic [1:0]              park_wptr, park_rptr, park_aptr;
-  logic [2:0]              park_count, park_unacked;
-  logic                    reader_parked;
 
   // With no other queue waiting, a queue short of deficit gets its next
-  // rounds back to back here instead of going round the list.
-  wire lone = list_count == 0 && !act_push && park_count == 0;
+  // rounds back to back instead of going round the list.
+  wire lone = list_count == 0 && !act_push && !pend_valid;
 
   // A frame that leaves less than a minimum frame of deficit ends its queue's
-  // round, so the queue is parked instead of waiting here for the done answer.
-  wire [DEFICIT_BITS-1:0] deficit_after = deficit - DEFICIT_BITS'(take_desc.length);
-  wire park_now = short_after_q && !lone && park_count != 3'(PARK_DEPTH);
+  // round. Unless the queue is alone, it then waits in the pending register
+  // for its pop answer, and the scheduler goes on to the next queue.
+  wire [DEFICIT_BITS-1:0] deficit_after = deficit - DEFICIT_BITS'(job.length);
+  wire to_pending = short_after_q && !lone;
 
-  // Done answers come back in order, so one for a parked frame arrives while
-  // parked frames are still unanswered.
-  wire own_ack = done_ack && park_unacked == 0;
+  wire pend_drop = pend_valid && pend_answered && pend_empty;
+  assign pend_write    = pend_valid && pend_answered && !pend_empty && !act_push;
+  assign requeue_write = sched_state == S_REQUEUE && !act_push && !pend_write;
 
   // A queue going back to the list lets the next one be popped in the same cycle.
-  assign list_re       = (sched_state == S_IDLE || (sched_state == S_REQUEUE && !act_push)) &&
-                         list_count != 0 && link_ready && !flush;
+  assign list_re       = (sched_state == S_IDLE || requeue_write) && list_count != 0 && link_ready && !flush;
   assign quantum_req   = quantum_due;
   assign quantum_queue = queue;
-  // The next head request is registered in the cycle the done is answered.
-  wire next_head = sched_state == S_DONE && own_ack && !done_empty;
-  wire hd_issue  = (sched_state == S_HEAD || next_head) && link_ready && !flush;
+
+  // One request is open at a time. The pop of a taken frame goes out in the
+  // next cycle, and a head request may be registered in the cycle in which
+  // the open request is answered.
+  wire answer_here = hd_ack && !request_pending;
+  wire answer_pend = hd_ack && request_pending;
+  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && link_ready && !flush;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) hd_req <= 1'b0;
-    else             hd_req <= hd_issue;
+    if (!core_rst_n) begin
+      hd_req          <= 1'b0;
+      hd_pop          <= 1'b0;
+      request_open    <= 1'b0;
+      request_pending <= 1'b0;
+      request_pop     <= 1'b0;
+      popped          <= 1'b0;
+    end else begin
+      hd_req       <= peek_issue || job_take;
+      hd_pop       <= job_take;
+      request_open <= peek_issue || job_take || (request_open && !hd_ack);
+      if (job_take) begin
+        request_pending <= to_pending;
+        request_pop     <= 1'b1;
+      end else if (peek_issue) begin
+        request_pending <= 1'b0;
+        request_pop     <= 1'b0;
+      end
+      // the reader frees its frame only after the frame's pop is answered
+      if (job_take)                   popped <= 1'b0;
+      else if (hd_ack && request_pop) popped <= 1'b1;
+    end
 
-  assign hd_queue      = queue;
-  assign requeue_valid = sched_state == S_REQUEUE;
+  always_ff @(posedge core_clk) begin
+    if (peek_issue || job_take) hd_queue <= queue;
+    if (job_take) hd_pop_last <= job.last_cell;
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       sched_state <= S_IDLE;
     end else begin
       case (sched_state)
-        S_IDLE:      if (list_re) sched_state <= S_POP;
-        S_POP:       sched_state <= S_LOAD;
-        S_LOAD:      sched_state <= S_HEAD;
-        S_HEAD:      if (hd_issue) sched_state <= S_HEAD_WAIT;
-        S_HEAD_WAIT:
-          if (head_here && flush)        sched_state <= S_HEAD;
+        S_IDLE:    if (list_re) sched_state <= S_POP;
+        S_POP:     sched_state <= S_LOAD;
+        S_LOAD:    sched_state <= list_q.known ? S_WAIT : S_HEAD;
+        S_HEAD:    if (peek_issue) sched_state <= S_WAIT;
+        S_WAIT:
+          if (head_empty)                sched_state <= S_IDLE;
           else if (decide) begin
-            if (!head_fits && lone)      sched_state <= S_TOP_UP;
-            else if (!head_fits)         sched_state <= S_REQUEUE;
-            else if (job_take && park_now) sched_state <= S_IDLE;
-            else if (job_take)           sched_state <= S_DONE;
+            if (!fits_q && lone)         sched_state <= S_TOP_UP;
+            else if (!fits_q)            sched_state <= S_REQUEUE;
+            else if (job_take)           sched_state <= to_pending ? S_IDLE : S_WAIT;
             else                         sched_state <= S_JOB;
           end
         S_TOP_UP:
-          if (fits_valid && fits_q)    sched_state <= S_JOB;
+          if (fits_valid && fits_q)     sched_state <= S_JOB;
           else if (fits_valid && !lone) sched_state <= S_REQUEUE;
         S_REQUEUE:
-          if (list_re)        sched_state <= S_POP;
-          else if (!act_push) sched_state <= S_IDLE;
+          if (requeue_write) sched_state <= list_re ? S_POP : S_IDLE;
         S_JOB:
-          if (flush)                     sched_state <= S_HEAD;
-          else if (job_take && park_now) sched_state <= S_IDLE;
-          else if (job_take)             sched_state <= S_DONE;
-        S_DONE:
-          if (own_ack && done_empty) sched_state <= S_IDLE;
-          else if (own_ack && hd_issue) sched_state <= S_HEAD_WAIT;
-          else if (own_ack || frame_abandon) sched_state <= S_HEAD;
-        default:     sched_state <= S_IDLE;
+          if (job_take) sched_state <= to_pending ? S_IDLE : S_WAIT;
+        default:   sched_state <= S_IDLE;
       endcase
     end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      quantum_due <= 1'b0;
-      quantum_read <= 1'b0;
-      quantum_add  <= 1'b0;
-      head_known   <= 1'b0;
+      quantum_due   <= 1'b0;
+      quantum_read  <= 1'b0;
+      quantum_add   <= 1'b0;
+      head_known    <= 1'b0;
+      head_empty    <= 1'b0;
+      round_restart <= 1'b0;
     end else begin
       if (sched_state == S_LOAD) quantum_due <= 1'b1;
       else if (quantum_grant)    quantum_due <= 1'b0;
       quantum_read <= quantum_grant;
       quantum_add  <= quantum_read;
-      if (sched_state == S_HEAD_WAIT && hd_ack) head_known <= 1'b1;
-      else if (decide || (head_here && flush))  head_known <= 1'b0;
+      if (job_take)                   head_known <= 1'b0;
+      else if (answer_here)           head_known <= !hd_empty;
+      else if (sched_state == S_LOAD) head_known <= list_q.known;
+      else if (requeue_write)         head_known <= 1'b0;
+      if (answer_here)                head_empty <= hd_empty;
+      else if (sched_state == S_WAIT) head_empty <= 1'b0;
+      round_restart <= job_take && short_after_q && lone;
     end
 
-  wire        top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && lone;
-  wire        deficit_moves = sched_state == S_LOAD || quantum_add || top_up || job_take;
-  wire        from_answer   = sched_state == S_HEAD_WAIT && hd_ack;
+  // A lone queue whose round ends starts its next round while its pop is
+  // answered, so the new head can be taken as soon as the answer is in.
+  wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && lone;
+  wire deficit_moves = sched_state == S_LOAD || quantum_add || top_up || job_take || round_restart;
 
   // compared for the answer and the job registers alike, then picked
   wire fits_answer  = 20'(hd_desc.length) <= deficit;
-  wire fits_job     = 20'(job_desc.length) <= deficit;
+  wire fits_job     = 20'(job.length) <= deficit;
   wire short_answer = deficit - 20'(hd_desc.length) < 20'(MIN_FRAME_BYTES);
-  wire short_job    = deficit - 20'(job_desc.length) < 20'(MIN_FRAME_BYTES);
+  wire short_job    = deficit - 20'(job.length) < 20'(MIN_FRAME_BYTES);
 
   always_ff @(posedge core_clk) begin
-    fits_q        <= from_answer ? fits_answer : fits_job;
-    short_after_q <= from_answer ? short_answer : short_job;
+    fits_q        <= answer_here ? fits_answer : fits_job;
+    short_after_q <= answer_here ? short_answer : short_job;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) fits_valid <= 1'b0;
     else             fits_valid <= !deficit_moves;
 
-  // Both RAM outputs are registered once before any logic, because the EBR
-  // clock-to-output time alone takes most of a core cycle on grade 7.
-  logic [LIST_BITS-1:0] list_q;
-
   always_ff @(posedge core_clk) begin
     list_q <= list_rdata;
     if (sched_state == S_LOAD) begin
-      queue   <= list_q[LIST_BITS-1 -: 9];
-      deficit <= list_q[DEFICIT_BITS-1:0];
+      queue   <= list_q.tcont;
+      deficit <= list_q.deficit;
+      job     <= list_q.head;
     end
     if (quantum_add) begin
       quantum_bytes <= {(quantum == 12'd0) ? 12'd1 : quantum, 6'd0};
       deficit       <= deficit + DEFICIT_BITS'({(quantum == 12'd0) ? 12'd1 : quantum, 6'd0});
     end
-    if (top_up)
+    if (top_up || round_restart)
       deficit <= deficit + DEFICIT_BITS'(quantum_bytes);
-    if (sched_state == S_HEAD_WAIT && hd_ack) begin
-      job_head <= hd_cell;
-      job_desc <= hd_desc;
-    end
+    if (answer_here) job <= head_of(hd_cell, hd_last, hd_desc);
     if (job_take) deficit <= deficit_after;
   end
 
-  // Park queue. A parked frame cut by a flush gets no done, so its entry is
-  // answered here as not empty once the dones ahead of it are answered, and
-  // the queue goes back to the list. Nothing is taken until then.
-  wire park_push   = job_take && park_now;
-  wire park_head   = park_count != park_unacked;
-  wire park_drop   = park_head && park_empty[park_rptr];
-  wire auto_ack    = abandon_pending && park_unacked == 3'd1;
-  wire park_ack    = (done_ack && park_unacked != 0) || auto_ack;
-  wire park_pop    = park_drop || park_write;
-
-  assign park_write       = park_head && !park_empty[park_rptr] && !act_push && !requeue_valid;
-  assign park_out_queue   = park_queue[park_rptr];
-  assign park_out_deficit = park_deficit[park_rptr];
-
+  // Pending queue. Its pop answer decides whether it goes back to the list
+  // with the new head or leaves it, and a take waits while the register is
+  // held by a queue that cannot leave in that cycle.
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      park_wptr       <= '0;
-      park_rptr       <= '0;
-      park_aptr       <= '0;
-      park_count      <= '0;
-      park_unacked    <= '0;
-      abandon_pending <= 1'b0;
-      reader_parked   <= 1'b0;
+      pend_valid    <= 1'b0;
+      pend_answered <= 1'b0;
     end else begin
-      if (job_take) reader_parked <= park_now;
-      if (park_push) park_wptr <= park_wptr + 1'b1;
-      if (frame_abandon && reader_parked) abandon_pending <= 1'b1;
-      else if (auto_ack)                  abandon_pending <= 1'b0;
-      if (park_ack)  park_aptr <= park_aptr + 1'b1;
-      if (park_pop)  park_rptr <= park_rptr + 1'b1;
-      park_count   <= park_count + 3'(park_push) - 3'(park_pop);
-      park_unacked <= park_unacked + 3'(park_push) - 3'(park_ack);
+      if (job_take && to_pending) begin
+        pend_valid    <= 1'b1;
+        pend_answered <= 1'b0;
+      end else if (pend_write || pend_drop) begin
+        pend_valid <= 1'b0;
+      end
+      if (answer_pend) pend_answered <= 1'b1;
     end
 
   always_ff @(posedge core_clk) begin
-    if (park_push) begin
-      park_queue[park_wptr]   <= queue;
-      park_deficit[park_wptr] <= deficit_after;
+    if (job_take && to_pending) begin
+      pend_queue   <= queue;
+      pend_deficit <= deficit_after;
     end
-    if (park_ack) park_empty[park_aptr] <= done_empty && !auto_ack;
+    if (answer_pend) begin
+      pend_empty <= hd_empty;
+      pend_head  <= head_of(hd_cell, hd_last, hd_desc);
+    end
   end
 
   // Frame reader
@@ -349,8 +399,14 @@ module egress_link
       room_ok      <= 11'(fifo_level_q) + reserved <= 11'(ROOM_LIMIT);
     end
 
-  assign job_take = (sched_state == S_JOB || direct_take) && read_state == R_IDLE && !flush &&
-                    !abandon_pending && cmd_count < 3'(CMD_DEPTH) && room_ok;
+  // A head that fits the deficit is taken at once when the reader is free,
+  // otherwise from S_JOB, and only while no request is open, so that its pop
+  // can leave in the next cycle. Nothing is started while the link is paused.
+  wire pend_free   = !pend_valid || pend_write || pend_drop;
+  wire direct_take = decide && fits_q;
+
+  assign job_take = (sched_state == S_JOB || direct_take) && read_state == R_IDLE && !flush && link_ready &&
+                    !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
 
   // Read command queue
   // Word reads are queued here and offered to the arbiter from flops. The
@@ -422,7 +478,7 @@ module egress_link
   cell_t      read_head;
   logic [7:0] read_cells;
 
-  assign done_valid = read_state == R_DONE;
+  assign done_valid = read_state == R_DONE && popped;
   assign done_queue = read_queue;
   assign done_head  = read_head;
   assign done_last  = last_cell;
@@ -466,7 +522,7 @@ module egress_link
             read_state <= R_DONE;
           end
         R_DONE:
-          if (done_ready) read_state <= R_IDLE;
+          if (popped && done_ready) read_state <= R_IDLE;
         R_HALT:
           if (!flush && !nx_busy && !nx_req && outstanding == 0) read_state <= R_IDLE;
         default: read_state <= R_IDLE;
@@ -720,8 +776,7 @@ module egress_link
   end
 
   // Quiet once every request to the cell manager and the buffer is answered.
-  assign quiet = flush && park_count == 0 &&
-                 sched_state != S_HEAD_WAIT && sched_state != S_DONE && sched_state != S_JOB &&
+  assign quiet = flush && !request_open && !pend_valid && sched_state != S_REQUEUE &&
                  (read_state == R_IDLE || read_state == R_HALT) && !nx_busy && !nx_req && outstanding == 0 &&
                  queue_count == 0 &&
                  pack_state == P_IDLE && !skid_any && cmd_count == 0 && !fifo_wr;

@@ -268,10 +268,10 @@ module marettimo_top
   logic [11:0]              free_cells;
   logic                     act_valid;
   tcont_t                   act_queue;
-  logic [1:0]               hd_req, hd_ack, nx_req, nx_ack;
-  logic [1:0]               done_valid, done_ready, done_ack, done_empty;
+  logic [1:0]               hd_req, hd_pop, hd_ack, hd_empty, nx_req, nx_ack;
+  logic [1:0]               done_valid, done_ready;
   tcont_t [1:0]             hd_queue, done_queue;
-  cell_t [1:0]              hd_cell, nx_cell, nx_next, done_head, done_last;
+  cell_t [1:0]              hd_pop_last, hd_cell, hd_last, nx_cell, nx_next, done_head, done_last;
   descriptor_t [1:0]        hd_desc;
   logic [1:0][7:0]          done_count;
 
@@ -301,10 +301,14 @@ module marettimo_top
     .act_valid,
     .act_queue,
     .hd_req,
+    .hd_pop,
     .hd_queue,
+    .hd_pop_last,
     .hd_ack,
+    .hd_empty,
     .hd_cell,
     .hd_desc,
+    .hd_last,
     .nx_req,
     .nx_cell,
     .nx_ack,
@@ -315,8 +319,6 @@ module marettimo_top
     .done_head,
     .done_last,
     .done_count,
-    .done_ack,
-    .done_empty,
     .frd_valid,
     .frd_ready,
     .frd
@@ -363,10 +365,14 @@ module marettimo_top
     .act_valid,
     .act_queue,
     .hd_req,
+    .hd_pop,
     .hd_queue,
+    .hd_pop_last,
     .hd_ack,
+    .hd_empty,
     .hd_cell,
     .hd_desc,
+    .hd_last,
     .nx_req,
     .nx_cell,
     .nx_ack,
@@ -377,8 +383,6 @@ module marettimo_top
     .done_head,
     .done_last,
     .done_count,
-    .done_ack,
-    .done_empty,
     .buf_rd_en,
     .buf_rd_addr,
     .buf_rd_tag,

@@ -207,7 +207,7 @@ module signoff_read_sampler #(
                taken_again[l], dropped_reads[l]);
       $display("read output link %0d: short %0d, long %0d, unmatched %0d, length mismatch %0d",
                l, out_short[l], out_long[l], out_unmatched[l], out_mismatch[l]);
-      $display("read requests link %0d: head %0d, next pointer %0d for %0d cells after the head",
+      $display("read requests link %0d: head and pop %0d, next pointer %0d for %0d cells after the head",
                l, head_requests[l], next_requests[l], next_expected[l]);
       $display("read clocks link %0d: %0d tx cycles, %0d core cycles", l, tx_cycles[l], tb_shared::core_cycles);
     end

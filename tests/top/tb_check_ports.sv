@@ -43,7 +43,6 @@ module tb_check_ports
   input logic [1:0]       nx_ack,
   input logic [1:0]       done_valid,
   input logic [1:0]       done_ready,
-  input logic [1:0]       done_ack,
   input logic             buf_wr_en,
   input logic             buf_rd_en,
   input logic             core_stat_valid,
@@ -164,12 +163,12 @@ module tb_check_ports
       end
 
       if ((fl_valid && fl_pop) || link_wr || (enq_valid && enq_ready) || (afree_valid && afree_ready) ||
-          act_valid || |hd_req || |hd_ack || |nx_req || |nx_ack || |(done_valid & done_ready) || |done_ack) begin
+          act_valid || |hd_req || |hd_ack || |nx_req || |nx_ack || |(done_valid & done_ready)) begin
         transfers[CELLS]++;
         if (cells_sweeping)
-          fail(CELLS, $sformatf("transfer during the cell sweep (pop %b link %b enq %b free %b act %b hd %b/%b nx %b/%b done %b/%b)",
+          fail(CELLS, $sformatf("transfer during the cell sweep (pop %b link %b enq %b free %b act %b hd %b/%b nx %b/%b done %b)",
                                 fl_valid && fl_pop, link_wr, enq_valid && enq_ready, afree_valid && afree_ready,
-                                act_valid, hd_req, hd_ack, nx_req, nx_ack, done_valid & done_ready, done_ack));
+                                act_valid, hd_req, hd_ack, nx_req, nx_ack, done_valid & done_ready));
       end
       if ((enq_valid || afree_valid || |done_valid) && cells_sweeping) tb_check_shared::blocked_offers++;
 

@@ -1,4 +1,4 @@
-// Enqueue and done of one queue at the cell manager ports: the outcome must be one of the two allowed orders
+// Enqueue, pop and free of one queue at the cell manager ports: the outcome must be one of the two allowed orders
 `timescale 1ps / 1ps
 
 module tb_check_queues
@@ -12,35 +12,41 @@ module tb_check_queues
   input logic             act_valid,
   input tcont_t           act_queue,
   input logic [1:0]       hd_req,
+  input logic [1:0]       hd_pop,
   input tcont_t [1:0]     hd_queue,
+  input logic [1:0]       hd_ack,
+  input logic [1:0]       hd_empty,
   input logic [1:0]       done_valid,
   input logic [1:0]       done_ready,
-  input tcont_t [1:0]     done_queue,
-  input logic [1:0]       done_ack,
-  input logic [1:0]       done_empty
+  input tcont_t [1:0]     done_queue
 );
 
   import "DPI-C" function void tb_note_error(input string text);
 
   // Requests sit in request registers and meet in a round-robin pipeline, so
-  // an enqueue and a done of one queue taken this close may pass in either order.
+  // an enqueue and a pop of one queue taken this close may pass in either order.
   localparam int MEET = 8;
   localparam int ACT_DEADLINE = 40;
 
   int     frames [512];
   longint last_enq [512];
-  bit     done_open [512];
+  bit     pop_open [512];
   longint cycle = 0;
   int     failures = 0;
 
+  // the open request of each link, one at a time
   typedef struct {
+    bit     open;
+    bit     pop;
     int     queue;
     int     after;       // frames left by acceptance order
     bit     enq_before;  // an enqueue of the queue taken up to MEET cycles before, or with it
     longint taken;
-    bit     must_empty;
-  } done_t;
-  done_t dones [2][$];
+  } request_t;
+  request_t requests [2];
+
+  // queues of the frames popped and answered, not yet freed, per link
+  int popped [2][$];
 
   typedef struct {
     int     queue;
@@ -50,9 +56,9 @@ module tb_check_queues
 
   initial
     for (int q = 0; q < 512; q++) begin
-      frames[q]    = 0;
-      last_enq[q]  = -100;
-      done_open[q] = 1'b0;
+      frames[q]   = 0;
+      last_enq[q] = -100;
+      pop_open[q] = 1'b0;
     end
 
   function automatic void fail(input string text);
@@ -76,59 +82,61 @@ module tb_check_queues
     return 1'b0;
   endfunction
 
+  function automatic void pop_answer(input int l);
+    automatic request_t r = requests[l];
+    automatic bit enq_after = last_enq[r.queue] > r.taken && last_enq[r.queue] - r.taken <= MEET;
+    pop_open[r.queue] = 1'b0;
+    popped[l].push_back(r.queue);
+    if (r.enq_before || enq_after) tb_check_shared::queue_meetings++;
+    if (hd_empty[l]) begin
+      if (r.after == 1 && r.enq_before) begin
+        // pop first: the enqueue found the queue empty and raises an activation
+        tb_check_shared::queue_meetings_done_first++;
+        expect_act(r.queue);
+      end else if (r.after != 0) begin
+        fail($sformatf("pop of queue %0d reports empty with %0d frames left", r.queue, r.after));
+      end
+    end else begin
+      if (r.after == 0 && enq_after) begin
+        // enqueue first: it found the frame still queued, so no activation
+        tb_check_shared::queue_meetings_enqueue_first++;
+        if (!drop_expected_act(r.queue))
+          fail($sformatf("queue %0d activated although its pop reports a new head", r.queue));
+      end else if (r.after == 0) begin
+        fail($sformatf("pop of queue %0d reports a new head in an empty queue", r.queue));
+      end else if (r.enq_before && r.after == 1) begin
+        tb_check_shared::queue_meetings_enqueue_first++;
+      end
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     cycle++;
     if (!core_rst_n) begin
       for (int q = 0; q < 512; q++) begin
-        frames[q]    = 0;
-        done_open[q] = 1'b0;
+        frames[q]   = 0;
+        pop_open[q] = 1'b0;
       end
-      dones[0].delete();
-      dones[1].delete();
+      for (int l = 0; l < 2; l++) begin
+        requests[l].open = 1'b0;
+        popped[l].delete();
+      end
       acts.delete();
     end else begin
-      // answers of the pipeline
+      // answers of the pipeline, which leave activations behind earlier pop answers
       if (act_valid) begin
         automatic int q = int'(act_queue);
-        automatic bit found = drop_expected_act(q);
-        for (int l = 0; l < 2 && !found; l++)
-          foreach (dones[l][i])
-            if (!found && dones[l][i].queue == q && dones[l][i].enq_before && dones[l][i].after == 1) begin
-              dones[l][i].must_empty = 1'b1;
-              found = 1'b1;
-            end
-        if (!found) fail($sformatf("activation of queue %0d without an enqueue into an empty queue", q));
+        if (pop_open[q]) fail($sformatf("activation of queue %0d ahead of its pop answer", q));
+        if (!drop_expected_act(q)) fail($sformatf("activation of queue %0d without an enqueue into an empty queue", q));
       end
       for (int l = 0; l < 2; l++)
-        if (done_ack[l]) begin
-          if (dones[l].size() == 0) begin
-            fail($sformatf("done answer on link %0d without a done", l));
+        if (hd_ack[l]) begin
+          if (!requests[l].open) begin
+            fail($sformatf("head answer on link %0d without a request", l));
           end else begin
-            automatic done_t d = dones[l].pop_front();
-            automatic bit enq_after = last_enq[d.queue] > d.taken && last_enq[d.queue] - d.taken <= MEET;
-            done_open[d.queue] = 1'b0;
-            if (d.enq_before || enq_after) tb_check_shared::queue_meetings++;
-            if (done_empty[l]) begin
-              if (d.after == 1 && d.enq_before) begin
-                // done first: the enqueue found the queue empty and raises an activation
-                tb_check_shared::queue_meetings_done_first++;
-                if (!d.must_empty) expect_act(d.queue);
-              end else if (d.after != 0) begin
-                fail($sformatf("done of queue %0d reports empty with %0d frames left", d.queue, d.after));
-              end
-            end else begin
-              if (d.must_empty) fail($sformatf("queue %0d raised an activation but its done reports not empty", d.queue));
-              if (d.after == 0 && enq_after) begin
-                // enqueue first: it found the frame still queued, so no activation
-                tb_check_shared::queue_meetings_enqueue_first++;
-                if (!drop_expected_act(d.queue))
-                  fail($sformatf("queue %0d activated although its done reports not empty", d.queue));
-              end else if (d.after == 0) begin
-                fail($sformatf("done of queue %0d reports frames left in an empty queue", d.queue));
-              end else if (d.enq_before && d.after == 1) begin
-                tb_check_shared::queue_meetings_enqueue_first++;
-              end
-            end
+            requests[l].open = 1'b0;
+            if (requests[l].pop) pop_answer(l);
+            else if (hd_empty[l]) fail($sformatf("head request of queue %0d answered empty", requests[l].queue));
           end
         end
       foreach (acts[i])
@@ -138,7 +146,7 @@ module tb_check_queues
           break;
         end
 
-      // requests taken this cycle, enqueue before done
+      // requests taken this cycle, enqueue before pop
       if (enq_valid && enq_ready) begin
         automatic int q = int'(enq_queue);
         if (frames[q] == 0) expect_act(q);
@@ -146,25 +154,32 @@ module tb_check_queues
         last_enq[q] = cycle;
       end
       for (int l = 0; l < 2; l++) begin
-        if (hd_req[l] && done_open[hd_queue[l]])
-          fail($sformatf("head request of queue %0d before its done was answered", hd_queue[l]));
+        if (hd_req[l]) begin
+          automatic request_t r;
+          r.open       = 1'b1;
+          r.pop        = hd_pop[l];
+          r.queue      = int'(hd_queue[l]);
+          r.enq_before = cycle - last_enq[r.queue] <= MEET;
+          r.taken      = cycle;
+          if (requests[l].open) fail($sformatf("request on link %0d while its last one is unanswered", l));
+          if (frames[r.queue] == 0) fail($sformatf("%s of queue %0d, which holds no frame", r.pop ? "pop" : "head request",
+                                                    r.queue));
+          else if (r.pop) frames[r.queue]--;
+          r.after = frames[r.queue];
+          if (r.pop) pop_open[r.queue] = 1'b1;
+          requests[l] = r;
+        end
         if (done_valid[l] && done_ready[l]) begin
-          done_t d;
-          d.queue      = int'(done_queue[l]);
-          d.enq_before = cycle - last_enq[d.queue] <= MEET;
-          d.taken      = cycle;
-          d.must_empty = 1'b0;
-          if (frames[d.queue] == 0) fail($sformatf("done of queue %0d, which holds no frame", d.queue));
-          else frames[d.queue]--;
-          d.after = frames[d.queue];
-          done_open[d.queue] = 1'b1;
-          dones[l].push_back(d);
+          if (popped[l].size() == 0)
+            fail($sformatf("free of queue %0d on link %0d before its pop is answered", done_queue[l], l));
+          else if (popped[l].pop_front() != int'(done_queue[l]))
+            fail($sformatf("free of queue %0d on link %0d out of pop order", done_queue[l], l));
         end
       end
     end
   end
 
-  final $display("queue check: %0d meetings of an enqueue and a done of one queue (done first %0d, enqueue first %0d), %0d failures",
+  final $display("queue check: %0d meetings of an enqueue and a pop of one queue (pop first %0d, enqueue first %0d), %0d failures",
                  tb_check_shared::queue_meetings, tb_check_shared::queue_meetings_done_first,
                  tb_check_shared::queue_meetings_enqueue_first, failures);
 

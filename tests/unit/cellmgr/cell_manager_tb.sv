@@ -23,10 +23,11 @@ module cell_manager_tb;
   tcont_t               afree_tcont = '0;
   logic                 act_valid;
   tcont_t               act_queue;
-  logic [1:0]           hd_req = '0;
+  logic [1:0]           hd_req = '0, hd_pop = '0;
   tcont_t [1:0]         hd_queue = '0;
-  logic [1:0]           hd_ack;
-  cell_t [1:0]          hd_cell;
+  cell_t [1:0]          hd_pop_last = '0;
+  logic [1:0]           hd_ack, hd_empty;
+  cell_t [1:0]          hd_cell, hd_last;
   descriptor_t [1:0]    hd_desc;
   logic [1:0]           nx_req = '0;
   cell_t [1:0]          nx_cell = '0;
@@ -36,7 +37,6 @@ module cell_manager_tb;
   tcont_t [1:0]         done_queue = '0;
   cell_t [1:0]          done_head = '0, done_last = '0;
   logic [1:0][7:0]      done_count = '0;
-  logic [1:0]           done_ack, done_empty;
   logic                 frd_valid, frd_ready = 1'b0;
   freed_update_t        frd;
 
@@ -66,15 +66,16 @@ module cell_manager_tb;
   int frames_enqueued, frames_read, chains_aborted, cells_popped, frd_updates;
 
   // answer latencies with the cell manager otherwise idle, in cycles from the
-  // cycle of the request (or of the accepted enqueue or done) to the answer
-  localparam int ACT_LATENCY  = 5;
+  // cycle of the request (or of the accepted enqueue) to the answer
+  localparam int ACT_LATENCY  = 8;
   localparam int HEAD_LATENCY = 5;
+  localparam int POP_LATENCY  = 8;
   localparam int NEXT_LATENCY = 3;
-  localparam int DONE_LATENCY = 5;
+  localparam longint CYCLE_LIMIT = 1_000_000;
 
   longint enq_fired_at, act_seen_at;
   longint head_sent_at[2], head_seen_at[2], next_sent_at[2], next_seen_at[2];
-  longint done_fired_at[2], done_seen_at[2];
+  longint pop_sent_at[2], pop_seen_at[2];
 
   function automatic void fail(string message);
     errors++;
@@ -204,15 +205,44 @@ module cell_manager_tb;
   endfunction
 
   // readers, one per link
-  typedef enum { R_IDLE, R_HEAD, R_WALK, R_DONE, R_DONE_WAIT } reader_state_t;
+  // A reader peeks the head of an active queue, takes it and pops it, walks
+  // the popped chain and frees it. A pop answer that names a new head lets
+  // the reader take that frame without another peek.
+  typedef enum { R_IDLE, R_HEAD, R_TAKE, R_POP, R_WALK, R_DONE } reader_state_t;
 
   reader_state_t reader_state[2];
   bit            reader_on[2];
   bit            reader_hold[2];
   Frame          reader_frame[2];
+  Frame          reader_next[2];
   tcont_t        reader_queue[2];
   int            reader_index[2];
   bit            reader_waiting[2];
+
+  function automatic void check_head(int l, Frame f, string what);
+    if (hd_cell[l] != f.cells[0])
+      fail($sformatf("%s of queue %0d: head cell %0d, expected %0d", what, reader_queue[l], hd_cell[l], f.cells[0]));
+    if (hd_desc[l] != f.desc)
+      fail($sformatf("%s of queue %0d: descriptor %h, expected %h", what, reader_queue[l], hd_desc[l], f.desc));
+    if (hd_last[l] != f.cells[$])
+      fail($sformatf("%s of queue %0d: last cell %0d, expected %0d", what, reader_queue[l], hd_last[l], f.cells[$]));
+    if (int'(cells_for(hd_desc[l].length)) != f.cells.size())
+      fail("descriptor length does not match the chain");
+  endfunction
+
+  // The frame leaves the model's queue when its pop is presented.
+  function automatic void issue_pop(int l);
+    Frame f = queued[reader_queue[l]].pop_front();
+    if (f != reader_next[l]) fail("pop of a frame that is not at the head of its queue");
+    hd_req[l]       = 1'b1;
+    hd_pop[l]       = 1'b1;
+    hd_queue[l]     = reader_queue[l];
+    hd_pop_last[l]  = reader_next[l].cells[$];
+    pop_sent_at[l]  = cycles;
+    reader_frame[l] = reader_next[l];
+    reader_next[l]  = null;
+    reader_state[l] = R_POP;
+  endfunction
 
   function automatic void reader_step(int l);
     case (reader_state[l])
@@ -220,12 +250,15 @@ module cell_manager_tb;
         tcont_t q = queue_set[$urandom_range(0, 5)];
         if (q[0] == 1'(l) && active[q] && $urandom_range(0, 1) == 0) begin
           hd_req[l]       = 1'b1;
+          hd_pop[l]       = 1'b0;
           hd_queue[l]     = q;
           head_sent_at[l] = cycles;
           reader_queue[l] = q;
           reader_state[l] = R_HEAD;
         end
       end
+      R_TAKE:
+        if (!reader_hold[l] && $urandom_range(0, 3) != 0) issue_pop(l);
       R_WALK:
         if (!reader_waiting[l] && $urandom_range(0, 2) != 0) begin
           nx_req[l]         = 1'b1;
@@ -234,7 +267,7 @@ module cell_manager_tb;
           reader_waiting[l] = 1'b1;
         end
       R_DONE:
-        if (!reader_hold[l] && !done_valid[l]) begin
+        if (!done_valid[l]) begin
           done_valid[l] = 1'b1;
           done_queue[l] = reader_queue[l];
           done_head[l]  = reader_frame[l].cells[0];
@@ -257,21 +290,32 @@ module cell_manager_tb;
     for (int l = 0; l < 2; l++) begin
       if (hd_ack[l]) begin
         tcont_t q = reader_queue[l];
-        head_seen_at[l] = cycles;
-        if (reader_state[l] != R_HEAD) fail("head answer with no request");
-        else if (queued[q].size() == 0) fail($sformatf("head answer for queue %0d, which is empty", q));
-        else begin
-          Frame f = queued[q][0];
-          if (hd_cell[l] != f.cells[0])
-            fail($sformatf("queue %0d head cell %0d, expected %0d", q, hd_cell[l], f.cells[0]));
-          if (hd_desc[l] != f.desc)
-            fail($sformatf("queue %0d descriptor %h, expected %h", q, hd_desc[l], f.desc));
-          if (int'(cells_for(hd_desc[l].length)) != f.cells.size())
-            fail("descriptor length does not match the chain");
-          reader_frame[l]   = f;
+        if (reader_state[l] == R_HEAD) begin
+          head_seen_at[l] = cycles;
+          if (hd_empty[l]) fail($sformatf("head answer for queue %0d reports empty", q));
+          if (queued[q].size() == 0) fail($sformatf("head answer for queue %0d, which is empty", q));
+          else begin
+            check_head(l, queued[q][0], "head answer");
+            reader_next[l]  = queued[q][0];
+            reader_state[l] = R_TAKE;
+          end
+        end else if (reader_state[l] == R_POP) begin
+          pop_seen_at[l] = cycles;
+          // An enqueue that the pipeline took after the pop finds the queue
+          // empty and raises an activation, so the queue may hold frames here.
+          if (hd_empty[l]) begin
+            active[q] = 1'b0;
+          end else if (queued[q].size() == 0) begin
+            fail($sformatf("pop of queue %0d reports a new head with no frame left", q));
+          end else begin
+            check_head(l, queued[q][0], "pop answer");
+            reader_next[l] = queued[q][0];
+          end
           reader_index[l]   = 0;
           reader_waiting[l] = 1'b0;
-          reader_state[l]   = f.cells.size() == 1 ? R_DONE : R_WALK;
+          reader_state[l]   = reader_frame[l].cells.size() == 1 ? R_DONE : R_WALK;
+        end else begin
+          fail("head answer with no request");
         end
       end
 
@@ -286,16 +330,6 @@ module cell_manager_tb;
           reader_waiting[l] = 1'b0;
           if (reader_index[l] == reader_frame[l].cells.size() - 1) reader_state[l] = R_DONE;
         end
-      end
-
-      if (done_ack[l]) begin
-        tcont_t q = reader_queue[l];
-        done_seen_at[l] = cycles;
-        if (reader_state[l] != R_DONE_WAIT) fail("done acknowledge with no done");
-        if (!done_empty[l] && queued[q].size() == 0)
-          fail($sformatf("queue %0d reported non-empty after its last frame", q));
-        active[q]       = !done_empty[l];
-        reader_state[l] = R_IDLE;
       end
     end
   endfunction
@@ -312,12 +346,12 @@ module cell_manager_tb;
     frd_word  = frd;
 
     if (enq_fire) enq_fired_at = cycles;
-    for (int l = 0; l < 2; l++)
-      if (done_fire[l]) done_fired_at[l] = cycles;
 
     @(posedge clk);
     #1;
     cycles++;
+    // every wait of the testbench ends here if the design stops answering
+    if (cycles > CYCLE_LIMIT) $fatal(1, "FAIL: time-out after %0d cycles, %0d errors", cycles, errors);
 
     if (enq_fire) begin
       queued[enq_frame.queue].push_back(enq_frame);
@@ -331,14 +365,16 @@ module cell_manager_tb;
       free_frame  = null;
       afree_valid = 1'b0;
     end
+    // After the free the reader takes the new head from its pop answer, or
+    // goes back to peeking.
     for (int l = 0; l < 2; l++)
       if (done_fire[l]) begin
-        Frame f = queued[reader_queue[l]].pop_front();
-        if (f != reader_frame[l]) fail("done for a frame that is not at the head of its queue");
-        release_chain(f);
+        release_chain(reader_frame[l]);
         frames_read++;
         done_valid[l]   = 1'b0;
-        reader_state[l] = R_DONE_WAIT;
+        reader_frame[l] = null;
+        reader_state[l] = reader_next[l] != null && $urandom_range(0, 3) != 0 ? R_TAKE : R_IDLE;
+        if (reader_state[l] == R_IDLE) reader_next[l] = null;
       end
     if (frd_fire) check_frd(frd_word);
 
@@ -347,6 +383,7 @@ module cell_manager_tb;
     fl_pop  = 1'b0;
     link_wr = 1'b0;
     hd_req  = '0;
+    hd_pop  = '0;
     nx_req  = '0;
     frd_ready = $urandom_range(0, 3) != 0;
     if (writer_on) writer_step();
@@ -380,10 +417,10 @@ module cell_manager_tb;
     f.desc = make_desc(f);
   endtask
 
-  // An enqueue and an abort free of queue q meet the done of q's only frame.
-  // Each offset counts the cycles from the release of the done to the other
-  // request, and an offset past the window offers that request only after
-  // the window, so the other two meet alone.
+  // An enqueue and an abort free of queue q meet the pop of q's only frame.
+  // Each offset counts the cycles from the pop to the other request, and an
+  // offset past the window offers that request only after the window, so the
+  // other two meet alone.
   localparam int RACE_WINDOW = 8;
 
   task automatic race_case(int enq_offset, int free_offset);
@@ -405,12 +442,16 @@ module cell_manager_tb;
     reader_hold[0] = 1'b1;
     reader_on[0]   = 1'b1;
     waited = 0;
-    while (reader_state[0] != R_DONE && waited < 200) begin cycle(); waited++; end
+    while (reader_state[0] != R_TAKE && waited < 200) begin cycle(); waited++; end
+    if (reader_state[0] != R_TAKE) fail("race case: no head answer for the only frame");
 
     for (int t = -RACE_WINDOW; t <= RACE_WINDOW; t++) begin
       if (with_enq && t == enq_offset) offer_enq(second);
       if (with_free && t == free_offset) offer_free(aborted);
-      if (t == 0) reader_hold[0] = 1'b0;
+      if (t == 0) begin
+        reader_hold[0] = 1'b0;
+        issue_pop(0);
+      end
       cycle();
     end
     if (!with_enq) begin
@@ -440,12 +481,14 @@ module cell_manager_tb;
     reader_on[0] = 1'b1;
     wait_until_idle(500);
     reader_on[0] = 1'b0;
+    $display("answers: activation %0d, head %0d, pop %0d, next pointer %0d cycles", act_seen_at - enq_fired_at,
+             head_seen_at[0] - head_sent_at[0], pop_seen_at[0] - pop_sent_at[0], next_seen_at[0] - next_sent_at[0]);
     if (head_seen_at[0] - head_sent_at[0] != HEAD_LATENCY)
       fail($sformatf("head answer after %0d cycles, expected %0d", head_seen_at[0] - head_sent_at[0], HEAD_LATENCY));
+    if (pop_seen_at[0] - pop_sent_at[0] != POP_LATENCY)
+      fail($sformatf("pop answer after %0d cycles, expected %0d", pop_seen_at[0] - pop_sent_at[0], POP_LATENCY));
     if (next_seen_at[0] - next_sent_at[0] != NEXT_LATENCY)
       fail($sformatf("next-pointer answer after %0d cycles, expected %0d", next_seen_at[0] - next_sent_at[0], NEXT_LATENCY));
-    if (done_seen_at[0] - done_fired_at[0] != DONE_LATENCY)
-      fail($sformatf("done answer after %0d cycles, expected %0d", done_seen_at[0] - done_fired_at[0], DONE_LATENCY));
   endtask
 
   // a splice into the free list meets the refill of its last cell

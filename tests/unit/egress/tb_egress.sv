@@ -4,7 +4,7 @@
 module tb_egress;
   import olt_pkg::*;
 
-  localparam int MAX_FRAMES = 2048;
+  localparam int MAX_FRAMES = 4096;
   localparam int RD_LATENCY = 4;
   localparam int MAX_CELLS  = 144;
 
@@ -25,13 +25,13 @@ module tb_egress;
   logic [31:0]       cfg_wdata = '0, cfg_rdata;
   logic              act_valid = 1'b0;
   tcont_t            act_queue = '0;
-  logic [1:0]        hd_req, hd_ack = '0;
+  logic [1:0]        hd_req, hd_pop, hd_ack = '0, hd_empty = '0;
   tcont_t [1:0]      hd_queue;
-  cell_t [1:0]       hd_cell = '0;
+  cell_t [1:0]       hd_pop_last, hd_cell = '0, hd_last = '0;
   descriptor_t [1:0] hd_desc = '0;
   logic [1:0]        nx_req, nx_ack = '0;
   cell_t [1:0]       nx_cell, nx_next = '0;
-  logic [1:0]        done_valid, done_ready = '0, done_ack = '0, done_empty = '0;
+  logic [1:0]        done_valid, done_ready = '0;
   tcont_t [1:0]      done_queue;
   cell_t [1:0]       done_head, done_last;
   logic [1:0][7:0]   done_count;
@@ -65,6 +65,7 @@ module tb_egress;
   bit     frame_done  [MAX_FRAMES];
   int     frame_rx    [MAX_FRAMES];   // 0 not seen, 1 good END, 2 bad END, 3 cut
   int     frame_next  [MAX_FRAMES];
+  bit     frame_popped [MAX_FRAMES];
   int     header_count [MAX_FRAMES];
   int     next_id = 1;
 
@@ -83,8 +84,12 @@ module tb_egress;
     return 8'((id * 13 + k) & 255);
   endfunction
 
-  // Activations leave one per cycle in enqueue order
+  // Activations leave one per cycle in enqueue order. An enqueue into a
+  // queue whose pop is still unanswered raises its activation only after the
+  // pop answer, as the cell manager keeps them in pipeline order.
   int act_fifo [$];
+  bit pop_open [TCONTS];
+  bit act_held [TCONTS];
 
   always @(posedge core_clk) begin
     act_valid <= 1'b0;
@@ -108,6 +113,7 @@ module tb_egress;
     frame_done[id]  = 1'b0;
     frame_rx[id]    = 0;
     frame_next[id]  = 0;
+    frame_popped[id] = 1'b0;
     for (int c = 0; c < ncells; c++) frame_cell[id][c] = free_cells.pop_front();
     for (int c = 0; c + 1 < ncells; c++) next_ptr[frame_cell[id][c]] = frame_cell[id][c+1];
     for (int w = 0; w < ncells * 4; w++) begin
@@ -119,7 +125,8 @@ module tb_egress;
     if (bad_word >= 0) bad_address = int'({frame_cell[id][bad_word/4], 2'(bad_word%4)});
     if (queue_count[q] == 0) begin
       queue_head[q] = id;
-      act_fifo.push_back(q);
+      if (pop_open[q]) act_held[q] = 1'b1;
+      else             act_fifo.push_back(q);
     end else begin
       frame_next[queue_tail[q]] = id;
     end
@@ -128,13 +135,18 @@ module tb_egress;
     queue_order[q].push_back(id);
   endtask
 
-  // Cell manager: head, chain and done answers one cycle slower than the
-  // cell manager's own pipeline when idle (4, 3 and 4 cycles), plus up to two
-  // or three cycles at random
-  int    hd_timer [2], nx_timer [2], done_timer [2];
+  // Cell manager: head, pop and chain answers 5, 8 and 3 cycles after the
+  // request as in the cell manager when idle, plus up to two or three cycles
+  // at random. A pop takes the head frame off its queue when it is presented
+  // and answers the new head or empty. A free must name a popped frame of its
+  // link whose pop was answered, and it has no answer.
+  int     hd_timer [2], nx_timer [2];
   tcont_t hd_q [2];
+  bit     hd_is_pop [2];
+  bit     hd_was_empty [2];
+  int     hd_next_id [2];
   cell_t  nx_c [2];
-  bit     done_was_empty [2];
+  int     popped_frames [2][$];
 
   function automatic descriptor_t describe(input int id);
     descriptor_t d;
@@ -150,24 +162,53 @@ module tb_egress;
 
   for (genvar l = 0; l < 2; l++) begin : manager
     always @(posedge core_clk) begin
-      hd_ack[l]   <= 1'b0;
-      nx_ack[l]   <= 1'b0;
-      done_ack[l] <= 1'b0;
+      hd_ack[l]     <= 1'b0;
+      nx_ack[l]     <= 1'b0;
       done_ready[l] <= ($urandom % 4) != 0;
 
       if (hd_req[l]) begin
+        int q;
+        q = hd_queue[l];
         if (hd_timer[l] != 0) fail($sformatf("link %0d second head request", l));
-        hd_timer[l] = 3 + $urandom % 3;
-        hd_q[l]     = hd_queue[l];
+        hd_q[l]      = hd_queue[l];
+        hd_is_pop[l] = hd_pop[l];
+        if (queue_count[q] == 0 || queue_link[q] != l) begin
+          fail($sformatf("link %0d %s for queue %0d", l, hd_pop[l] ? "pop" : "head request", q));
+          hd_timer[l] = 0;
+        end else if (hd_pop[l]) begin
+          int id;
+          id = queue_head[q];
+          if (hd_pop_last[l] != frame_cell[id][frame_cells[id]-1])
+            fail($sformatf("link %0d pop of frame %0d names last cell %0d", l, id, hd_pop_last[l]));
+          frame_popped[id] = 1'b1;
+          popped_frames[l].push_back(id);
+          queue_head[q] = frame_next[id];
+          queue_count[q]--;
+          hd_was_empty[l] = queue_count[q] == 0;
+          hd_next_id[l]   = queue_head[q];
+          pop_open[q]     = 1'b1;
+          hd_timer[l]     = 7 + $urandom % 3;
+        end else begin
+          hd_was_empty[l] = 1'b0;
+          hd_next_id[l]   = queue_head[q];
+          hd_timer[l]     = 4 + $urandom % 3;
+        end
       end else if (hd_timer[l] != 0) begin
         hd_timer[l] = hd_timer[l] - 1;
         if (hd_timer[l] == 0) begin
-          if (queue_count[hd_q[l]] == 0) begin
-            fail($sformatf("link %0d head request for empty queue %0d", l, hd_q[l]));
-          end else begin
-            hd_ack[l]  <= 1'b1;
-            hd_cell[l] <= frame_cell[queue_head[hd_q[l]]][0];
-            hd_desc[l] <= describe(queue_head[hd_q[l]]);
+          int id;
+          id = hd_next_id[l];
+          hd_ack[l]   <= 1'b1;
+          hd_empty[l] <= hd_was_empty[l];
+          hd_cell[l]  <= hd_was_empty[l] ? cell_t'($urandom) : frame_cell[id][0];
+          hd_last[l]  <= hd_was_empty[l] ? cell_t'($urandom) : frame_cell[id][frame_cells[id]-1];
+          hd_desc[l]  <= hd_was_empty[l] ? descriptor_t'($urandom) : describe(id);
+          if (hd_is_pop[l]) begin
+            pop_open[hd_q[l]] = 1'b0;
+            if (act_held[hd_q[l]]) begin
+              act_held[hd_q[l]] = 1'b0;
+              act_fifo.push_back(hd_q[l]);
+            end
           end
         end
       end
@@ -188,25 +229,18 @@ module tb_egress;
         int q;
         int id;
         q = done_queue[l];
-        id = queue_head[q];
-        if (queue_count[q] == 0 || queue_link[q] != l) begin
-          fail($sformatf("link %0d done for queue %0d", l, q));
+        id = popped_frames[l].size() > 0 ? popped_frames[l][0] : 0;
+        if (id == 0 || frame_queue[id] != q) begin
+          fail($sformatf("link %0d free for queue %0d with no popped frame", l, q));
+        end else if (hd_is_pop[l] && hd_timer[l] != 0 && popped_frames[l].size() == 1) begin
+          fail($sformatf("link %0d free of frame %0d before its pop is answered", l, id));
         end else begin
           if (done_head[l] != frame_cell[id][0] || done_last[l] != frame_cell[id][frame_cells[id]-1] ||
               done_count[l] != 8'(frame_cells[id]))
-            fail($sformatf("link %0d done fields of frame %0d", l, id));
+            fail($sformatf("link %0d free fields of frame %0d", l, id));
+          void'(popped_frames[l].pop_front());
           frame_done[id] = 1'b1;
           for (int c = 0; c < frame_cells[id]; c++) free_cells.push_back(frame_cell[id][c]);
-          queue_head[q] = frame_next[id];
-          queue_count[q]--;
-          done_was_empty[l] = queue_count[q] == 0;
-          done_timer[l] = 3 + $urandom % 3;
-        end
-      end else if (done_timer[l] != 0) begin
-        done_timer[l] = done_timer[l] - 1;
-        if (done_timer[l] == 0) begin
-          done_ack[l]   <= 1'b1;
-          done_empty[l] <= done_was_empty[l];
         end
       end
     end
@@ -426,6 +460,8 @@ module tb_egress;
                real'(busy_words[l]) * 32.0 / 24000.0, 2400.0 / real'(takes[l]));
   endtask
 
+  int lone_quanta [3] = '{1, 24, 4095};
+
   initial begin
     logic [31:0] rdata;
     int mark, from_low, from_high, count20;
@@ -512,28 +548,27 @@ module tb_egress;
     end
     wait_idle(200);
 
-    // The same with one queue per link and a large quantum, so that every
-    // next frame waits for the done answer of the one before
-    $display("%t short frames, one queue per link", $time);
-    set_tcont(40, 0, 24);
-    set_tcont(44, 1, 24);
-    for (int i = 0; i < 280; i++) begin
-      enqueue(40, 65);
-      enqueue(44, 65);
-    end
-    // This bound has its own result line. A lone queue waits for a done answer
-    // and then a head answer for every frame, and with the reads that takes
-    // longer than a 65-byte frame's link time once each answer is a cycle
-    // slower.
-    measure_drain("65-byte frames, one queue per link");
-    for (int l = 0; l < 2; l++) begin
-      if (queue_count[40 + 4*l] == 0) fail("single-queue backlog ran out");
-      if (busy_words[l] < 2700) begin
-        drain_misses++;
-        $display("%t MISS link %0d busy for only %0d of 3000 words with one queue", $time, l, busy_words[l]);
+    // The same with one queue per link, so that every next frame comes from
+    // the pop answer of the one before, with quanta of 64 bytes, 1,536 bytes
+    // and the largest the register allows. This bound has its own result line.
+    foreach (lone_quanta[k]) begin
+      $display("%t short frames, one queue per link, quantum %0d", $time, lone_quanta[k]);
+      set_tcont(40, 0, lone_quanta[k]);
+      set_tcont(44, 1, lone_quanta[k]);
+      for (int i = 0; i < 280; i++) begin
+        enqueue(40, 65);
+        enqueue(44, 65);
       end
+      measure_drain($sformatf("65-byte frames, one queue per link, quantum %0d", lone_quanta[k]));
+      for (int l = 0; l < 2; l++) begin
+        if (queue_count[40 + 4*l] == 0) fail("single-queue backlog ran out");
+        if (busy_words[l] < 2700) begin
+          drain_misses++;
+          $display("%t MISS link %0d busy for only %0d of 3000 words with one queue", $time, l, busy_words[l]);
+        end
+      end
+      wait_idle(200);
     end
-    wait_idle(200);
 
     // Full-size frames, two queues per link with a quantum of one frame
     $display("%t 1,518-byte frames", $time);
@@ -659,7 +694,10 @@ module tb_egress;
     for (int q = 0; q < TCONTS; q++) begin
       queue_count[q] = 0;
       queue_order[q].delete();
+      pop_open[q] = 1'b0;
+      act_held[q] = 1'b0;
     end
+    for (int l = 0; l < 2; l++) popped_frames[l].delete();
     free_cells.delete();
     for (int c = 0; c < CELLS; c++) free_cells.push_back(cell_t'((c * 5) % CELLS));
     repeat (10) @(posedge core_clk);
