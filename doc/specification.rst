@@ -770,29 +770,60 @@ Cell manager
 
 The cell manager owns every cell that is not in a frame under construction.
 It holds one next pointer per cell (3,072 x 12), the free list linked through
-those pointers with four cells prefetched for the write engine, the descriptor
-table (3,072 x 36, indexed by the head cell), the queue table with the head,
-tail and frame count of each of the 512 T-CONT queues, a copy of the
-descriptor of every queue's head frame (512 x 36, indexed by queue), and a
-16-bit freed count per T-CONT. Frames of one queue are chained through their last cells:
-the next pointer of frame N's last cell is frame N+1's head.
+those pointers with four cells prefetched for the write engine, the frame
+table (3,072 x 48, indexed by the head cell) with each frame's descriptor and
+last cell, the queue table with the head, tail and frame count of each of the
+512 T-CONT queues, a copy of the descriptor and last cell of every queue's
+head frame (512 x 48, indexed by queue), and a 16-bit freed count per T-CONT.
+Frames of one queue are chained through their last cells: the next pointer of
+frame N's last cell is frame N+1's head.
+
+Egress works on a queue with three operations. A head request reads the head
+frame of a queue and changes nothing. A pop removes the head frame and is
+answered with the queue's new head frame (head cell, descriptor and last cell)
+or with empty. It frees nothing, and from the pop on the frame's cells belong
+to the link reader. The pop carries the last cell of the frame it removes
+(``hd_pop_last``, taken from the answer that named the frame), so it reads the
+next pointer of that cell at once. A free (``done``) is sent by the reader
+after the last read of the frame. It splices the chain from its head to its
+last cell onto the tail of the free list and adds the cells to the freed count
+of its T-CONT, exactly like an abort free of the write engine, and it has no
+answer and no effect on the queue table. Head requests and pops share one
+request register per link, and egress keeps one of them open at a time.
 
 Every request is registered as it arrives, because on the full chip the
 write engine and the egress readers sit across the die. A round-robin arbiter
-over the six request registers (enqueue, abort free, the done of each link and
-the head request of each link) picks one into a grant register, from which it
-enters a three-stage pipeline on the queue table and the freed counts: read,
-register the RAM data, then modify and write. When the pipeline stalls, the
-next choice waits in a second register behind the grant, so the arbiter never
-waits for the stall decision. Every answer leaves from a flop or through one
-gate, and every input reaches a flop through at most one gate. The two
-operations ahead are forwarded into the one behind, so an enqueue can meet the
-done of the same queue's only frame. A head request reads the head descriptor
-by queue in its first stage. Either order gives a consistent queue. If the
-done goes first and empties the queue, the enqueue finds it empty, sets head
-and tail and raises an activation. If the enqueue goes first, it links the
-next pointer of the old tail, the done then moves the head to that frame, and
-``done_empty`` is 0.
+over the six request registers (enqueue, abort free, the free of each link and
+the head request or pop of each link) picks one into a grant register, from
+which it enters a three-stage pipeline on the queue table and the freed
+counts: read, register the RAM data, then modify and write. When the pipeline
+stalls, the next choice waits in a second register behind the grant, so the
+arbiter never waits for the stall decision. Every answer leaves from a flop,
+and every input reaches a flop through at most one gate. The two operations
+ahead are forwarded into the one behind, so an enqueue can meet the pop of the
+same queue's only frame. Either order gives a consistent queue. If the pop
+goes first and empties the queue, the enqueue finds it empty, sets head and
+tail and raises an activation. If the enqueue goes first, it links the next
+pointer of the old tail, and the pop then moves the head to that frame and
+answers it with ``hd_empty`` 0. A head request reads the head copy by queue in
+its first stage.
+
+An operation that gives its queue a new head frame (a pop that leaves frames,
+or an enqueue into an empty queue) reads that frame's descriptor and last cell
+from the frame table after stage C and writes them into the head copy three
+cycles later. Every pop answer and every activation leaves in the cycle after
+that write, whether the head moved or not. Activations and pop answers thus
+leave in pipeline order and never share a cycle. When a pop empties a queue
+and an enqueue of the same queue follows it in the pipeline, egress sees
+``hd_empty`` before the activation, so it never sees an activation of a queue
+that it still holds. No head request or pop can reach the head copy of its
+queue while it is being written, because egress learns of a new head only
+from the answer or activation behind the write.
+
+The free of a frame must follow the answer to its pop, because the pop reads
+the next pointer of the frame's last cell, and once the chain is in the free
+list the next splice rewrites that pointer. Egress holds the free until the
+pop is answered.
 
 Egress and the write engine must rely on the handshakes alone. The answer
 times below are exact when the cell manager is otherwise idle, and the unit
@@ -803,13 +834,15 @@ answer is the cycle in which its strobe is high.
 =============  ====================================================  ============
 Operation      Work                                                  Answer after
 =============  ====================================================  ============
-enqueue        writes the descriptor, appends the frame to its       5 cycles
-               queue, raises an activation if the queue was empty    (activation)
-done           removes the head frame, frees its chain at the free   5 cycles
-               list tail, adds its cells to the freed counts         (done_ack)
-abort free     frees the chain at the free list tail, adds to the    none
-               freed counts
-head request   reads the head cell and its descriptor                5 cycles
+enqueue        writes the descriptor and last cell, appends the      8 cycles
+               frame to its queue, raises an activation if the       (activation)
+               queue was empty
+head request   reads the head cell, its descriptor and last cell     5 cycles
+pop            removes the head frame, answers the new head frame    8 cycles
+               or empty
+free           frees the chain at the free list tail, adds its       none
+               cells to the freed counts
+abort free     the same, from the write engine                       none
 next pointer   reads one next pointer for a chain walk               3 cycles
 =============  ====================================================  ============
 
@@ -820,17 +853,20 @@ request every two cycles, and the pipeline takes one operation per cycle from
 all sources together.
 
 Link writes from the write engine are registered too, and they then have the
-next-pointer write port first, so the write stage waits in the cycle after
-every link write, except for a head request. A done also waits while a refill
-of the prefetch uses the next-pointer read port. Every free sends the new
-absolute pair of freed counts to admission after the chain is back in the
-free list. A splice that finds the list empty, counting a refill that takes
-the last cell in the same cycle, makes the chain's head the list head and
-drops the refill's returning read. After a reset the initialization sweep
-links all 3,072 cells into the free list, one per cycle (next[i] = i + 1,
-head 0, tail 3,071), and clears the queue table and the freed counts. Until it
-ends every ready output is low and head and next-pointer requests are
-ignored.
+next-pointer write port first, so an enqueue or a free waits in the cycle
+after every link write. A pop waits while a refill of the prefetch uses the
+next-pointer read port. Every free sends the new absolute pair of freed counts
+to admission after the chain is back in the free list. A splice that finds the
+list empty, counting a refill that takes the last cell in the same cycle,
+makes the chain's head the list head and drops the refill's returning read.
+After a reset the initialization sweep links all 3,072 cells into the free
+list, one per cycle (next[i] = i + 1, head 0, tail 3,071), and clears the
+queue table and the freed counts. Until it ends every ready output is low and
+head, pop and next-pointer requests are ignored.
+
+The frame table costs 9 EBRs, three banks of 1,024 x 48 with three 1,024 x 18
+EBRs each, where the descriptors alone took 6, and the head copy 2 in place of
+1. The last cells thus add 4 EBRs, and the cell manager takes 16.
 
 Egress
 ------
@@ -843,32 +879,64 @@ Scheduling
 
 An activation from the cell manager reads the queue's T-CONT word in the egress
 copy of the table, and the link bit picks the link whose active list (512
-entries) the queue joins. The scheduler takes the queue at the head of the
-list and asks the cell manager for its head frame, and meanwhile reads the
-quantum (in units of 64 bytes, 0 counts as 1) and adds it to the queue's
-deficit (20 bits, bytes). A head frame that fits the deficit is handed to the
-reader and its length taken off the deficit. A queue whose head does not fit
-goes to the back of the list with its deficit, and a queue alone on its link
-gets its rounds back to back.
+entries) the queue joins. An entry holds the queue, its deficit (20 bits,
+bytes) and, once known, its head frame: head cell, last cell and the
+descriptor fields that the fit, the reader and the packer use (color, source
+port, Port-ID and length). That is 85 bits, three EBRs per link. A queue joins
+at its activation with a deficit of zero and no head frame.
 
-A queue's head is never asked for while its frame is in flight. When the frame
-handed to the reader leaves less than 64 bytes of deficit, the queue's round
-is over. The queue is then parked (up to four queues) until the cell manager
-answers the frame's done, and the scheduler goes on to the next queue
-meanwhile. A parked queue that is not empty after its done returns to the
-list with its deficit, and one that ran empty leaves it. Otherwise the
-scheduler waits for the done answer and registers the next head request of
-the same queue in the cycle the answer comes. Nothing is started while the
-link is paused or untrained, as seen in core_clk.
+The scheduler takes the queue at the head of the list, reads the quantum (in
+units of 64 bytes, 0 counts as 1) and adds it to the deficit. If the entry
+holds no head frame, it asks the cell manager for it with a head request. A
+head frame that fits the deficit is handed to the reader and its length taken
+off the deficit, and in the next cycle the scheduler pops it. The pop answer
+names the queue's new head frame, which is taken at once if it fits the
+deficit, popped in turn, and so on, so a queue in its round needs no further
+head request. A head frame that does not fit ends the round, and the queue
+goes to the back of the list with its deficit and its head frame. A queue
+alone on its link gets its rounds back to back instead. A pop answer of empty
+takes the queue off the list, and its deficit is dropped.
+
+A taken frame that leaves less than 64 bytes of deficit ends its queue's
+round, since no frame is shorter. Unless the queue is alone, it then waits in
+a pending register for the frame's pop answer, and the scheduler goes on to
+the next queue of the list. The answer puts the pending queue back at the tail
+of the list with its new head frame, or drops it if the queue ran empty. A
+queue alone on its link stays with the scheduler and starts its next round in
+the cycle after the take, by adding its quantum while the pop is answered.
+Nothing waits for a free, so no queue is parked.
+
+Each link keeps one request to the cell manager open at a time, a head
+request or a pop. A take waits until the open request is answered, so that its
+pop can leave in the next cycle, and while the pending register holds a queue
+that cannot leave the register in that cycle. Nothing is taken and no head is
+asked for while the link is paused or untrained, as seen in core_clk. A head
+frame that is known then waits with the scheduler, still in its queue.
+
+For a queue in its round the loop is the take, the pop request from its flop
+(1 cycle), the pop answer (8 cycles) and the answer register, where the fit
+is compared (1 cycle). The reader has the five reads of a 65-byte frame
+granted by then, but it holds the free until the pop is answered, so the next
+take comes 11 core cycles after the one before when the cell manager is
+otherwise idle, against the 15.2 cycles of the frame's 19 link words. The same
+holds for a queue whose every frame ends its round, because its successor's
+head frame comes from the list. In the egress unit testbench with exact answer
+times (``+exact``), the shortest take interval of a lone queue of 65-byte
+frames was 11 cycles at quanta of 1, 24 and 4,095. With the answers up to two
+or three cycles late at random (the unit test as run by ``make egress-drain``),
+both links were busy for 99.9 to 100 % of their words in every 65-byte drain,
+with one queue per link at those three quanta and with four queues per link
+at quantum 0.
 
 Every request to the cell manager leaves from a flop, and every answer is
 registered before it steers anything, so no path runs from the cell manager
-back into it within a cycle. The scheduler relies on the handshakes alone and
-works with any answer latency. Both block RAM outputs (the T-CONT table and
-the active list) are registered before they reach an adder, and the fit of a
-head frame and the deficit it leaves are compared in the cycle its answer
-arrives. A fit counts only if the deficit did not change in that cycle, and it
-is compared again otherwise.
+back into it within a cycle. Only the answer strobe is used in its own cycle,
+to close the open request and to let a waiting head request load its flop. The
+scheduler relies on the handshakes alone and works with any answer latency.
+Both block RAM outputs (the T-CONT table and the active list) are registered
+before they reach an adder, and the fit of a head frame and the deficit it
+leaves are compared in the cycle its answer arrives. A fit counts only if the
+deficit did not change in that cycle, and it is compared again otherwise.
 
 Reading
 ~~~~~~~
@@ -878,9 +946,11 @@ cell ahead, and issues ``ceil(length / 16)`` word reads, at most one per cycle,
 into a command queue of four entries. The read arbiter sees only the heads of
 the two command queues, which are flops, and grants one of them per cycle, in
 turn when both wait, so the two links together can keep one buffer read in
-every core cycle. The grant only advances the queue. The reader raises its
-done in the cycle after the last read of the frame was granted, so the cells
-of a frame return to the free list after its last read has been issued. The
+every core cycle. The grant only advances the queue. The reader raises the
+free (``done``) in the cycle after the last read of the frame was granted, or
+in the cycle after the frame's pop is answered if that comes later, so the
+cells of a frame return to the free list only after its last read has been
+issued and after its pop has read the next pointer of its last cell. The
 packer writes a header entry once the frame's first two words have returned,
 then the data and an end entry, into the egress FIFO (512 x 72). A frame with
 an uncorrectable word is ended bad. A single-bit error is corrected, and each
@@ -901,21 +971,6 @@ and under contention each reader still gets one read every two cycles. A cell
 takes at most max(8 cycles, next-pointer latency + 2) against 128 ns of link
 time, which holds while the cell manager answers a next-pointer request within
 10 core cycles. It answers in 3 when its read port is free.
-
-A queue that stays in its round drains at the pace of its own handshakes,
-because each head request must wait for the done answer of the frame before.
-A 65-byte frame then takes the reads of its five words, the done answer, the
-head request register, the head answer and the answer register, about 20.6
-core cycles against the 15.2 cycles of its 19 link words. The egress unit
-testbench at commit b89e145 measured 21.6 cycles per frame for a lone queue,
-and the top-level run ``rate_drain_65`` measured 20.6 cycles per frame on each
-link, so such frames leave at about 74 % of the link rate. This holds for a
-lone queue and equally for every queue whose quantum covers more than one
-frame, because the other queues of the link wait for the end of its round.
-The link is kept full only where each frame ends its queue's round (a quantum
-under the frame length, so that the queue is parked while its done is
-answered and another queue is served) or where frames are long (1,518 bytes).
-This is a listed fault of the design (DR-22).
 
 The read slot figures of the budget are steady-state figures. After a pause
 is released both readers refill their egress FIFOs, up to about 470 reads
@@ -1573,41 +1628,50 @@ Cell manager
   the plan, because the port list has no error output and the frame end
   follows from the descriptor length. They sit in three slices of 3,072 x 4,
   one EBR each, so the read data needs no depth multiplexer.
-* The descriptor table is three banks of 1,024 x 36 (two EBRs each), and each
-  bank's read word is registered before the bank multiplexer. A descriptor is
-  written in every cycle in which its enqueue waits in the request register.
+* The frame table is three banks of 1,024 x 48 (three EBRs each), with the
+  last cell in bits 47:36 and the descriptor in 35:0, and each bank's read
+  word is registered before the bank multiplexer. A frame's word is written
+  in every cycle in which its enqueue waits in the request register, from
+  ``enq_tail`` and ``enq_desc``. The head copy has the same layout.
 * Queue table word: frames[35:24], tail[23:12], head[11:0]. Zero frames means
   empty.
 * The freed counts are a 512 x 16 RAM and a 16-bit total register, modulo
   2^16 and zero after reset.
 * No RAM defines a read of the word written at the same edge. The forwarding
   registers cover every such read of the queue table, the freed counts and
-  ``next[last]``, a head request that reads its queue's head descriptor at the
-  edge of its copy write takes the copy, and no other pair can collide. The
-  RAM model of the unit returns the inverted word in simulation to expose a
-  read that relies on it.
+  ``next[last]``. A head request or pop cannot read its queue's head copy at
+  the edge of its write, because the answer that names a new head leaves a
+  cycle after that write, and a simulation check flags such a read. No other
+  pair can collide. The RAM model of the unit returns the inverted word in
+  simulation to expose a read that relies on it.
 * Each ready is ``init_done`` and that source's request register empty.
   ``link_wr``, ``link_from`` and ``link_to`` are registered, and the write
   lands one cycle after the request.
 * Next-pointer writes go to the registered link write first, then the
   initialization sweep, then stage C. Reads go to the refill first, then a
-  done in the grant register, then chain walks alternating between the links.
-  A done in the grant register reads ``next[last]`` in every cycle without a
-  refill and is accepted only in such a cycle.
-* The write stage waits in the cycle after every ``link_wr`` cycle except for
-  a head request, and a free waits while the spare freed-count register is
-  full.
-* Operations from different sources take effect in pipeline order, and
-  ``act_valid`` and ``done_ack`` never share a cycle. A freed-count update is
+  pop in the grant register, then chain walks alternating between the links.
+  A pop in the grant register reads ``next[last]`` at ``hd_pop_last`` in
+  every cycle without a refill and is accepted only in such a cycle.
+* An enqueue or a free waits in stage C in the cycle after every ``link_wr``
+  cycle, and a free waits while the spare freed-count register is full.
+  Head requests and pops never wait there.
+* Operations from different sources take effect in pipeline order. An
+  activation and a pop answer both leave four cycles after their operation
+  completes stage C, a head answer one cycle after, so ``act_valid`` and a
+  pop's ``hd_ack`` never share a cycle, while a head answer of one link may
+  share a cycle with a pop answer of the other. A freed-count update is
   sent after the splice edge and held until ``frd_ready``, with one more
   waiting behind it. ``free_cells`` counts the list and the prefetch and lags
   one cycle.
 * The prefetch is a shift register of four cells with the oldest in slot 0,
   so ``fl_valid`` and ``fl_cell`` are flops. The free list refills it at most
   one cell every other cycle (50 M cells/s).
-* A head request on an empty queue returns garbage, flagged only by a
-  simulation check. ``hd_cell``, ``hd_desc`` and ``nx_next`` are valid only in
-  the cycle of their acknowledge.
+* A head request or pop on an empty queue returns garbage, flagged only by a
+  simulation check, and so is a pop whose ``hd_pop_last`` is not the last
+  cell of the head frame. ``hd_empty`` is 0 in a head answer. ``hd_cell``,
+  ``hd_desc`` and ``hd_last`` are don't care in a pop answer with
+  ``hd_empty`` 1, and they and ``nx_next`` are valid only in the cycle of
+  their acknowledge.
 * The first version reached 84.4 MHz on grade 7 out of context, limited by
   the path from the queue table RAM output through the forwarding back to
   its write data. Registering the RAM data, forwarding two deep and keeping
@@ -1617,6 +1681,9 @@ Cell manager
   placer, at two more cycles of head, done and activation latency and one
   more of next-pointer latency (out-of-context run record of the cell
   manager, run 16).
+* The split of the done into a pop and a free kept the pipeline and added the
+  frame table's last cells, the wider head copy, and three answer stages for
+  pops and activations beside the head copy read.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -1649,14 +1716,16 @@ Egress and register bus
 * The two readers share the buffer read port in turn, one read per cycle, with
   ``buf_rd_tag = {0, link}``. The arbiter grants from the heads of the two
   four-entry command queues, and ``buf_rd_en`` follows the grant by one cycle.
-  The chain is fetched one cell ahead, and done is raised in the cycle after
-  the last read is granted.
+  The chain is fetched one cell ahead, and the free is raised in the cycle
+  after the last read is granted, but not before the frame's pop is answered.
 * The next pointer of a frame's head cell is requested in the cycle after the
   frame is taken, and every later one two cycles after the last read of the
   cell before it is issued. A lone queue whose head does not fit adds one
-  quantum every second cycle until it does. The quantum is read from the
-  table at the start of each round and a top-up adds that copy, so a T-CONT
-  write changes a queue's quantum at its next round.
+  quantum every second cycle until it does, and a lone queue whose taken
+  frame ends its round adds one quantum in the cycle after the take. The
+  quantum is read from the table each time a queue comes off the list, and
+  both additions use that copy, so a T-CONT write changes a queue's quantum
+  at its next visit.
 * The T-CONT table answers a register read 3 cycles after the request when
   no activation or quantum read takes its read port, and a write 1 cycle
   after the request. The table word is registered after the RAM.
@@ -1664,10 +1733,15 @@ Egress and register bus
   buffer words are in the 16-word return skid. The transmitter starts a frame
   once the entry behind its header has crossed (an earlier version held every
   header for a fixed 3 tx cycles).
-* A queue whose round is spent by the frame in flight is parked, up to four,
-  until the frame's done is answered, and the quantum is read while the head
-  request is out. With this the egress unit testbench drains 65-byte frames
-  at 100 % of the link words, against 60 % before.
+* A pop is registered in the cycle after its take, with the queue and the
+  frame's last cell. A queue whose round the taken frame ends waits for the
+  pop answer in one pending register, whose write to the list goes after an
+  activation and before a requeue in the same cycle. A requeued or pending
+  queue keeps its head frame in the list entry (``known`` set), so only a
+  queue that comes off the list for the first time after its activation
+  needs a head request. A head frame taken from the list or a pop answer is
+  still in its queue until its own pop, so a flush or a pause leaves it
+  there.
 * After a tx reset TRAIN runs until 1,024 cycles after the internal release,
   3 tx cycles after ``tx_rst_n`` rises. A core reset keeps the training and the
   table copy. ``tx_flush_ack`` rises once the unit is quiet, the FIFO empty,
@@ -1689,11 +1763,11 @@ Egress and register bus
 * A T-CONT write goes to admission and egress in the same cycle and completes
   when both answer.
 
-Known weakness of egress, from its unit testbench: if
-``tx_flush_req`` fell without a core reset, the interrupted frame would be read
-again and counted twice. The reset controller always follows a flush with a
-core reset, so that cannot happen. A queue of 65-byte frames whose quantum
-covers more than one frame does not fill its link (see Reading).
+Known weakness of egress: if ``tx_flush_req`` fell without a core reset, the
+cells of the frame interrupted in the reader would never return to the free
+list, because the frame has been popped and gets no free. The reset
+controller always follows a flush with a core reset, which relinks every
+cell, so that cannot happen.
 
 Model checks
 ------------
