@@ -915,18 +915,22 @@ frame that is known then waits with the scheduler, still in its queue.
 
 For a queue in its round the loop is the take, the pop request from its flop
 (1 cycle), the pop answer (8 cycles) and the answer register, where the fit
-is compared (1 cycle). The reader has the five reads of a 65-byte frame
-granted by then, but it holds the free until the pop is answered, so the next
-take comes 11 core cycles after the one before when the cell manager is
-otherwise idle, against the 15.2 cycles of the frame's 19 link words. The same
-holds for a queue whose every frame ends its round, because its successor's
-head frame comes from the list. In the egress unit testbench with exact answer
-times (``+exact``), the shortest take interval of a lone queue of 65-byte
-frames was 11 cycles at quanta of 1, 24 and 4,095. With the answers up to two
-or three cycles late at random (the unit test as run by ``make egress-drain``),
-both links were busy for 99.9 to 100 % of their words in every 65-byte drain,
-with one queue per link at those three quanta and with four queues per link
-at quantum 0.
+is compared (1 cycle), so the scheduler could take the next frame 10 cycles
+after the one before. The reader of a 65-byte frame has its five reads
+granted by then if the other link does not read, but it holds the free until
+the pop is answered and takes the next frame a cycle after the free leaves.
+A lone queue of 65-byte frames therefore takes a frame every 11 core cycles
+when the cell manager is otherwise idle, and every 12 when both links read
+such frames in step and each reader gets every other read slot, against the
+15.2 cycles of the frame's 19 link words. The same loop holds for queues
+whose every frame ends its round, because the next queue's head frame comes
+from the list. In the egress unit testbench with exact answer times
+(``+exact``) the shortest take interval was 12 cycles, with both links in
+step, for one queue per link at quanta of 1, 24 and 4,095 and for four queues
+per link at quantum 0. With the answers up to two or three cycles late at
+random, as ``make egress-drain`` runs it, the shortest interval was 11 cycles
+and both links were busy for 99.9 to 100 % of their words in all of these
+drains.
 
 Every request to the cell manager leaves from a flop, and every answer is
 registered before it steers anything, so no path runs from the cell manager

@@ -28,9 +28,8 @@ $(EGRESS_TEST): $(RTL_PKG) $(RTL_COMMON) $(EGRESS_RTL) tests/unit/egress/tb_egre
 	grep -qx "egress: 1 passed, 0 failed" $(EGRESS_DIR)/test.log
 	touch $@
 
-# 65-byte frames from one queue per link at 90 % of the link words, from the
-# same run. Not met with a cell manager one cycle slower, so it stays outside
-# TEST_TARGETS.
+# 65-byte frames from one queue per link at 90 % of the link words, with
+# quanta of 1, 24 and 4,095, from the same run
 EGRESS_DRAIN := $(EGRESS_DIR)/drain.ok
 
 $(EGRESS_DRAIN): $(EGRESS_TEST)
@@ -58,7 +57,7 @@ $(ODDR_TEST): $(ODDR_MODEL) $(ODDR_TB)
 	touch $@
 
 LINT_TARGETS += $(EGRESS_LINT)
-TEST_TARGETS += $(EGRESS_TEST) $(EGRESS_SYNTH) $(ODDR_TEST)
+TEST_TARGETS += $(EGRESS_TEST) $(EGRESS_DRAIN) $(EGRESS_SYNTH) $(ODDR_TEST)
 
 # Out-of-context place and route on grade 7, outside CI
 .PHONY: ooc-egress

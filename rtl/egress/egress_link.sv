@@ -649,13 +649,16 @@ module egress_link
   typedef enum logic [1:0] {P_IDLE, P_HEADER, P_DATA, P_END} pack_state_t;
 
   pack_state_t pack_state;
-  logic        pack_half, pack_bad;
+  logic        pack_half, pack_bad, pack_need_two;
   logic [11:0] words_to_send;
   logic        send_two, send_last;
   entry_t      entry_next;
   logic        entry_write;
 
-  wire       prefilled  = skid_two || (skid_any && !cmd_out.need_two);
+  // The prefill rule is registered as the packer leaves P_IDLE, so the
+  // command RAM read stays off the path into the skid and reservation
+  // counters.
+  wire       prefilled  = skid_two || (skid_any && !pack_need_two);
   wire [1:0] tail_bytes = cmd_desc.length[1:0];
 
   // Bytes past the frame length in its last word go out as zero.
@@ -762,6 +765,7 @@ module egress_link
   always_ff @(posedge core_clk) begin
     fifo_entry <= entry_next;
     if (pack_state == P_IDLE) begin
+      pack_need_two <= cmd_out.need_two;
       words_to_send <= cmd_out.words;
       send_two      <= cmd_out.words >= 12'd2;
       send_last     <= cmd_out.words <= 12'd2;

@@ -137,7 +137,7 @@ module tb_egress;
 
   // Cell manager: head, pop and chain answers 5, 8 and 3 cycles after the
   // request as in the cell manager when idle, plus up to two or three cycles
-  // at random. A pop takes the head frame off its queue when it is presented
+  // at random unless +exact is given. A pop takes the head frame off its queue when it is presented
   // and answers the new head or empty. A free must name a popped frame of its
   // link whose pop was answered, and it has no answer.
   int     hd_timer [2], nx_timer [2];
@@ -147,6 +147,11 @@ module tb_egress;
   int     hd_next_id [2];
   cell_t  nx_c [2];
   int     popped_frames [2][$];
+  bit     exact = $test$plusargs("exact");
+
+  function automatic int late(input int spread);
+    return exact ? 0 : int'($urandom % spread);
+  endfunction
 
   function automatic descriptor_t describe(input int id);
     descriptor_t d;
@@ -164,7 +169,7 @@ module tb_egress;
     always @(posedge core_clk) begin
       hd_ack[l]     <= 1'b0;
       nx_ack[l]     <= 1'b0;
-      done_ready[l] <= ($urandom % 4) != 0;
+      done_ready[l] <= exact ? !(done_valid[l] && done_ready[l]) : ($urandom % 4) != 0;
 
       if (hd_req[l]) begin
         int q;
@@ -187,11 +192,11 @@ module tb_egress;
           hd_was_empty[l] = queue_count[q] == 0;
           hd_next_id[l]   = queue_head[q];
           pop_open[q]     = 1'b1;
-          hd_timer[l]     = 7 + $urandom % 3;
+          hd_timer[l]     = 7 + late(3);
         end else begin
           hd_was_empty[l] = 1'b0;
           hd_next_id[l]   = queue_head[q];
-          hd_timer[l]     = 4 + $urandom % 3;
+          hd_timer[l]     = 4 + late(3);
         end
       end else if (hd_timer[l] != 0) begin
         hd_timer[l] = hd_timer[l] - 1;
@@ -215,7 +220,7 @@ module tb_egress;
 
       if (nx_req[l]) begin
         if (nx_timer[l] != 0) fail($sformatf("link %0d second chain request", l));
-        nx_timer[l] = 2 + $urandom % 4;
+        nx_timer[l] = 2 + late(4);
         nx_c[l]     = nx_cell[l];
       end else if (nx_timer[l] != 0) begin
         nx_timer[l] = nx_timer[l] - 1;
@@ -284,13 +289,20 @@ module tb_egress;
   int busy_words [2];
   bit measuring = 0;
 
-  int takes [2];
+  int     takes [2], shortest_take [2];
+  longint core_cycle = 0, last_take [2];
+
+  always @(posedge core_clk) core_cycle++;
 
   for (genvar l = 0; l < 2; l++) begin : occupancy
     always @(posedge tx_clk)
       if (measuring && tx_word[l] != LINK_IDLE) busy_words[l]++;
     always @(posedge core_clk)
-      if (measuring && dut.link[l].core_side.job_take) takes[l]++;
+      if (dut.link[l].core_side.job_take) begin
+        if (measuring) takes[l]++;
+        if (measuring && core_cycle - last_take[l] < shortest_take[l]) shortest_take[l] = int'(core_cycle - last_take[l]);
+        last_take[l] = core_cycle;
+      end
   end
 
   for (genvar l = 0; l < 2; l++) begin : receiver
@@ -450,14 +462,17 @@ module tb_egress;
   task automatic measure_drain(input string label);
     repeat (1000) @(posedge tx_clk);
     busy_words = '{0, 0};
-    for (int l = 0; l < 2; l++) takes[l] = 0;
+    for (int l = 0; l < 2; l++) begin
+      takes[l] = 0;
+      shortest_take[l] = 1000;
+    end
     measuring = 1;
     repeat (3000) @(posedge tx_clk);
     measuring = 0;
     for (int l = 0; l < 2; l++)
-      $display("drain %s, link %0d: %0d of 3000 words in frames (%0.1f %%), %0.2f Gb/s, %0.1f core cycles per frame",
+      $display("drain %s, link %0d: %0d of 3000 words in frames (%0.1f %%), %0.2f Gb/s, %0.1f core cycles per frame, %0d at least",
                label, l, busy_words[l], 100.0 * real'(busy_words[l]) / 3000.0,
-               real'(busy_words[l]) * 32.0 / 24000.0, 2400.0 / real'(takes[l]));
+               real'(busy_words[l]) * 32.0 / 24000.0, 2400.0 / real'(takes[l]), shortest_take[l]);
   endtask
 
   int lone_quanta [3] = '{1, 24, 4095};
