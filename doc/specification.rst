@@ -1687,7 +1687,9 @@ Cell manager
   manager, run 16).
 * The split of the done into a pop and a free kept the pipeline and added the
   frame table's last cells, the wider head copy, and three answer stages for
-  pops and activations beside the head copy read.
+  pops and activations beside the head copy read. The unit then reached
+  148.15 and 143.08 MHz on grade 7 seeds 1 and 2 out of context
+  (``flow/ooc_cellmgr.sh``, commit 666cc9d).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~

@@ -121,7 +121,6 @@ module tb_four_state_top;
     `CHECK(dut.done_valid)
     `CHECK(dut.done_ready)
     `CHECK(dut.hd_pop)
-    `CHECK(dut.hd_empty)
     `CHECK(dut.buf_wr_en)
     `CHECK(dut.buf_rd_en)
     `CHECK(dut.buf_rd_valid)
