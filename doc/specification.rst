@@ -934,9 +934,9 @@ drains.
 
 Every request to the cell manager leaves from a flop, and every answer is
 registered before it steers anything, so no path runs from the cell manager
-back into it within a cycle. Only the answer strobe is used in its own cycle,
-to close the open request and to let a waiting head request load its flop. The
-scheduler relies on the handshakes alone and works with any answer latency.
+back into it within a cycle. In its own cycle an answer only closes the open
+request, lets a waiting head request load its flop and is compared with the
+deficit into the fit flops. The scheduler relies on the handshakes alone and works with any answer latency.
 Both block RAM outputs (the T-CONT table and the active list) are registered
 before they reach an adder, and the fit of a head frame and the deficit it
 leaves are compared in the cycle its answer arrives. A fit counts only if the

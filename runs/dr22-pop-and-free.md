@@ -68,3 +68,52 @@ Top-level scenarios at -O0 on commit 652ff7a (before the packer register):
 `short_interleave`, `dr5_commit_offsets`, `collide_queue` (20 meetings of an
 enqueue and a pop within 8 cycles, 11 shown enqueue first, none pop first)
 and `reset_tx1` passed.
+The same four on commit 666cc9d passed again, `collide_queue` with the same
+20 meetings. The `queue_empty` broken copy (pop answers never empty) failed
+`collide_queue` with `queue check: pop of queue 0 reports a new head in an
+empty queue`. `make four-state-top` passed with `hd_pop` among the checked
+signals.
+
+## Rate runs
+
+`make -j4 -k tb-rates` at commit 666cc9d, every T-CONT of the drains at a
+quantum of 24 (1,536 bytes), as before. All five scenarios passed.
+
+```
+rates 6 Gb/s in: 100000 ns, 10000 core cycles, write slots 53.6 %, read slots 53.6 %, 1070 frames out, 5.56 Gb/s of frames
+rates drain: 250000 ns, 25000 core cycles, write slots 53.5 %, read slots 67.4 %, 3290 frames out, 6.84 Gb/s of frames
+tb_top rate_drain_65 PASSED
+```
+
+| Scenario | Result | Output rate | Write slots | Read slots | Egress FIFO peak | Payload FIFO peak |
+|---|---|---|---|---|---|---|
+| `rate_fragments` 31 | passed | first byte 0.979 us with the link idle | 40.7 % steady, 54.3 % in a burst | 41.0 %, 54.9 % | 493 | 10 |
+| `rate_drain_1518` 32 | passed | drain 7.93 Gb/s | 46.3 % | 63.6 % | 493 | 56 |
+| `rate_drain_65` 33 | passed | drain 6.84 Gb/s, 5.56 Gb/s out while 6 Gb/s come in | 53.5 % | 67.4 % | 490 | 11 |
+| `dr8_rates` 22 | passed | drain 6.35 Gb/s (6.2 needed), burst 6.75 Gb/s | 49.0 %, 66.0 % in the burst | 76.3 % after the pause, 64.5 % | 491 | 14 |
+| `rate_fragments` 34 | passed | first byte 1.042 us with the link idle | 40.8 %, 54.3 % | 40.7 %, 56.8 % | 493 | 10 |
+
+| `rate_drain_65` | e0c5509 | 666cc9d |
+|---|---|---|
+| Gb/s out while 6 Gb/s come in | 4.99 | 5.56 |
+| Read slots then | 47.9 % | 53.6 % |
+| Drain, Gb/s | 5.05 | 6.84 |
+| Drain read slots | 48.6 % | 67.4 % |
+| Egress FIFO peak | 13 | 490 |
+| Free cells at the end of the pause | not recorded | 1,280 of 3,072 |
+
+The header FIFOs peaked at 1 entry, the admission FIFOs at 7, 5 and 2 of 16,
+and no `async_fifo` was written while full. The read monitor charged every
+buffer read to a word of its frame on both links. Each link made one pop per
+frame and a head request only after an activation or a round that ended on a
+frame that did not fit (3,328 head requests and pops for 2,702 frames on link 0, so 626 head requests).
+
+## Not checked
+
+* The CI scenario set and the register scenarios other than the four above
+  were not run on this RTL, nor the long set, coverage or the netlist smoke
+  test.
+* The ownership model was not rerun here; its update for the pop and free is
+  separate work.
+* The first-byte budget now has three more cycles in the activation, which
+  no run here measured against the budget table.
