@@ -120,7 +120,7 @@ module tb_four_state_top;
     `CHECK(dut.nx_ack)
     `CHECK(dut.done_valid)
     `CHECK(dut.done_ready)
-    `CHECK(dut.done_ack)
+    `CHECK(dut.hd_pop)
     `CHECK(dut.buf_wr_en)
     `CHECK(dut.buf_rd_en)
     `CHECK(dut.buf_rd_valid)
