@@ -63,7 +63,12 @@ module reset_ctrl #(
       pulse_count <= pulse_count - 1'b1;
     end
 
-  assign request = reset_level | (pulse_count != 16'd0 ? pulse_domains : 5'b0);
+  // The register bus sits at the top of the die and the two monitors by their
+  // banks at the left edge, so the request leaves a flop here and each monitor
+  // registers it again before its sequencer sees it.
+  always_ff @(posedge core_clk or negedge sys_rst_n)
+    if (!sys_rst_n) request <= '0;
+    else            request <= reset_level | (pulse_count != 16'd0 ? pulse_domains : 5'b0);
 
   // core sequence
   typedef enum logic [2:0] {C_RUN, C_DEVICES, C_TX_FLUSH, C_RESET, C_INIT} core_state_t;

@@ -74,27 +74,45 @@ module rx_monitor #(
 
   assign clock_ok = stable && !lost;
 
+  // Request, core hold and the flush acknowledge are registered beside the
+  // sequencer, because they come from the reset controller and the classifier
+  // across the die. Any state reacts to a request in the cycle after it
+  // arrives, and the way down is never abandoned, so a single-cycle request
+  // still runs the whole sequence.
+  logic request_seen, hold_seen, ack_seen, leave;
+
+  always_ff @(posedge core_clk or negedge rst_n)
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+      hold_seen    <= 1'b1;
+      ack_seen     <= 1'b0;
+    end else begin
+      request_seen <= request;
+      hold_seen    <= core_hold;
+      ack_seen     <= dev_flush_ack;
+    end
+
+  assign leave = request_seen || hold_seen;
+
   // step timer and flush timeout
   localparam int STEP_W = $clog2(STEP_CYCLES + 1);
   localparam int WAIT_W = $clog2(FLUSH_TIMEOUT + 1);
 
   logic [STEP_W-1:0] step;
   logic [WAIT_W-1:0] wait_count;
-  logic              step_done, flush_done, leave;
+  logic              step_done, flush_done;
 
   assign step_done = step == STEP_W'(STEP_CYCLES);
 
   // The flush handshake is only skipped for a core reset that the core does not
   // answer in time, because the core is reset right after anyway.
-  assign flush_done = dev_flush_ack || (core_hold && wait_count == WAIT_W'(FLUSH_TIMEOUT));
-
-  // Any state reacts to a request in the cycle it is seen, and the way down is
-  // never abandoned, so a single-cycle request still runs the whole sequence.
-  assign leave = request || core_hold;
+  assign flush_done = ack_seen || (hold_seen && wait_count == WAIT_W'(FLUSH_TIMEOUT));
 
   // sequencer. A request during recovery takes the device back down from
   // where it is: FIFO sides still in reset stay there, and once the read side
-  // is out the core is asked to flush again.
+  // is out the core is asked to flush again. After the flush request has fallen
+  // we wait for the acknowledge to fall before a new flush, because the
+  // registered acknowledge of the last one would otherwise end it at once.
   state_t next;
 
   always_comb begin
@@ -104,7 +122,7 @@ module rx_monitor #(
       S_FLUSH:           if (flush_done) next = S_READ_RESET;
       S_READ_RESET:      if (step_done) next = S_WRITE_RESET;
       S_WRITE_RESET:     if (step_done) next = S_HELD;
-      S_HELD:            if (clock_ok && !request && !core_hold && dev_flush_ack && step_done)
+      S_HELD:            if (clock_ok && !request_seen && !hold_seen && ack_seen && step_done)
                            next = S_STOP;
       S_STOP:            if (leave) next = S_WRITE_RESET;
                          else if (step_done) next = S_DIVIDER_RESET;
@@ -120,8 +138,8 @@ module rx_monitor #(
                          else if (step_done) next = S_RECEIVE_UP;
       S_RECEIVE_UP:      if (leave) next = S_FLUSH;
                          else if (step_done) next = S_RESUME;
-      S_RESUME:          if (leave) next = S_FLUSH;
-                         else if (!dev_flush_ack) next = S_RUN;
+      S_RESUME:          if (!ack_seen && leave) next = S_FLUSH;
+                         else if (!ack_seen) next = S_RUN;
       default:           next = S_FLUSH;
     endcase
   end
