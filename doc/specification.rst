@@ -1038,6 +1038,16 @@ the sequence of a clock loss (no activity edge for 64 core cycles). A request
 of a single cycle runs the whole sequence, because the way down is never
 abandoned. Each step below lasts 9 core cycles unless it waits for something.
 
+The register bus sits at the top of the die and each monitor beside its
+receive bank at the left edge. The request therefore leaves a register of the
+reset controller and is registered again in the monitor, together with the
+core hold and the classifier's ``dev_flush_ack``, before the sequencer uses
+it. A monitor starts step 1 three core cycles after the RESET_CTRL write or
+the first cycle of a RESET_PULSE, and sees the acknowledge a cycle late. For
+that reason a monitor that is asked down again in step 6, after
+``dev_flush_req`` has fallen, first waits until it sees the acknowledge fall,
+so that the acknowledge of the last flush never ends the new one.
+
 1. The receivers are put in reset, and ``dev_flush_req`` is raised.
 2. The classifier stops selecting the device's header records (a record
    already selected is dropped unpopped), drains its pipeline, and only then

@@ -208,6 +208,25 @@ module core_port_engine
   logic  cell_ready, completes, fills_word, take_word, tail_owed, take_tail, emit, word_pending;
   cell_t emit_cell;
 
+  // The rotated word and its byte enables wait one cycle in a register before
+  // they reach the 128 merge flops, so the rotation and the one-hot decode stay
+  // beside the skid. Nothing reads the merge register earlier than two cycles
+  // after a take: the write grant of a completed word comes a cycle after its
+  // registered request, and the end of a run waits for the registered
+  // payload_done.
+  logic            merge_valid;
+  logic [3:0][7:0] merge_bytes;
+  logic [15:0]     merge_enable;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) merge_valid <= 1'b0;
+    else        merge_valid <= take_word;
+
+  always_ff @(posedge clk) begin
+    merge_bytes  <= rotated;
+    merge_enable <= byte_enable;
+  end
+
   // Fill stays below 16 between words, so a word completes only from fill 12 up.
   // The merge uses the equal one-hot form, because the sum below maps to a carry
   // chain, and the sum is kept as its reference in an assertion.
@@ -606,10 +625,10 @@ module core_port_engine
     // overflow bytes behind, and a first fragment starts from an empty word,
     // cleared in the cycle after its pop.
     for (int j = 0; j < 16; j++)
-      if (take_word && byte_enable[j]) acc[j] <= rotated[j % 4];
-      else if (wr_grant)               acc[j] <= j >= 13 && keeps_overflow[j - 13] ? overflow[j - 13] : 8'h00;
-      else if (acc_clear)              acc[j] <= 8'h00;
-      else if (ws_rd_done)             acc[j] <= j == 0 ? 8'h00 : ws_rd_data.residual[8 * j - 1 -: 8];
+      if (merge_valid && merge_enable[j]) acc[j] <= merge_bytes[j % 4];
+      else if (wr_grant)                  acc[j] <= j >= 13 && keeps_overflow[j - 13] ? overflow[j - 13] : 8'h00;
+      else if (acc_clear)                 acc[j] <= 8'h00;
+      else if (ws_rd_done)                acc[j] <= j == 0 ? 8'h00 : ws_rd_data.residual[8 * j - 1 -: 8];
 
     for (int k = 0; k < 3; k++)
       if (take_word && overflow_enable[k]) overflow[k] <= rotated[(k + 1) % 4];

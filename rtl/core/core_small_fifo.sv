@@ -18,14 +18,18 @@ module core_small_fifo #(
 );
 
   (* ram_style = STYLE *) logic [WIDTH-1:0] mem [DEPTH];
-  logic [AW-1:0] wr_ptr, rd_ptr;
+
+  // Pointers carry a wrap bit, so the flags are compares of flops and the push
+  // and pop only enable the pointers. The level counter is kept for the users
+  // that read it and is removed where nobody does.
+  logic [AW:0] wr_ptr, rd_ptr;
 
   always_ff @(posedge clk)
-    if (push) mem[wr_ptr] <= push_data;
+    if (push) mem[wr_ptr[AW-1:0]] <= push_data;
 
-  assign head  = mem[rd_ptr];
-  assign empty = level == 0;
-  assign full  = level == (AW+1)'(DEPTH);
+  assign head  = mem[rd_ptr[AW-1:0]];
+  assign empty = wr_ptr == rd_ptr;
+  assign full  = wr_ptr == {!rd_ptr[AW], rd_ptr[AW-1:0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
