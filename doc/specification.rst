@@ -1429,7 +1429,8 @@ Classifier
   the die and a gate in front of that route did not fit the cycle. A port's
   header waits while its last selection is in stage I or the read stage and
   for one cycle after its pop, while its FIFO head may still show the record
-  just taken.
+  just taken. The ports of stages I and A are held one-hot in flops beside
+  their encoded numbers, so this wait adds no decoder to the selection.
 * A context table write is an operation in the same pipeline, acknowledged 6
   cycles after its selection. Only 0x1000 to 0x17FF is acknowledged, and
   nothing before the initialization sweep ends. The table stores bits 17:0
@@ -1487,7 +1488,18 @@ Write engine
   or a cut stops the fragment is given up, because the frame is aborted. The
   last buffer word of a frame is zero-padded, and the enqueue follows its
   write by at least one cycle.
+* A payload word is rotated into place and its byte enables decoded in the
+  cycle it is taken from the skid, and both wait one cycle in a register
+  before they are written into the merge register. Nothing reads the merge
+  register within a cycle of a take, because the write grant of a completed
+  word follows its registered request by a cycle and the store or tail word
+  waits for the registered end of the payload. The stage therefore adds no
+  cycle to any path (the ``latency`` case still measures 13 cycles from the
+  decision to the enqueue, and the rate case 0.800 fragments per cycle).
 * The enqueue, abort and statistics outputs each have a queue of 16 words.
+  Every small FIFO of the core takes its empty and full flags from its read
+  and write pointers, which carry a wrap bit, so a push or a pop only enables
+  the pointers and never reaches a carry chain.
 * A port engine may pop up to two payload words of its head entry while it
   waits for the decision. With 5-byte fragments that all miss the write-state
   cache the engine serves 0.80 fragments per cycle, against 0.75 needed (unit

@@ -157,7 +157,7 @@ module core_classifier
   logic [7:0]  popped_last;
   logic [2:0]  hdr_index;
   logic        event_room, hold, running;
-  logic        visit_conflict, cfg_conflict;
+  logic        visit_conflict, cfg_conflict, i_cancel;
   logic [4:0]  evt_level;
 
   // the operations selected one and two cycles ago, now in stages I and A
@@ -168,7 +168,6 @@ module core_classifier
   logic [7:0]  i_ctx_lo;
   logic [7:0]  i_grant;
 
-  assign i_port_mask    = i_valid ? 8'(1) << i_port : '0;
   assign visit_conflict = (i_valid && i_port == scan_ptr[10:8] && i_op != OP_VISIT) ||
                           (a_valid && a_port == scan_ptr[10:8] && a_op != OP_VISIT);
   assign cfg_conflict   = recent_ports[cfg_pending_ctx[10:8]];
@@ -191,7 +190,23 @@ module core_classifier
       event_room <= evt_level < 5'(EVENT_LIMIT);
     end
 
-  assign recent_ports = i_port_mask | (a_valid ? 8'(1) << a_port : '0) | popped_last;
+  // The ports in stages I and A are kept one-hot in flops of their own, so the
+  // selection loop through the arbiter holds no decoder.
+  logic [7:0] a_port_mask;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      i_port_mask <= '0;
+      a_port_mask <= '0;
+    end else begin
+      if (select_init)       i_port_mask <= 8'(1) << init_ptr[10:8];
+      else if (select_cfg)   i_port_mask <= 8'(1) << cfg_pending_ctx[10:8];
+      else if (select_visit) i_port_mask <= 8'(1) << scan_ptr[10:8];
+      else                   i_port_mask <= select_hdr ? hdr_grant : '0;
+      a_port_mask <= i_valid && !i_cancel ? i_port_mask : '0;
+    end
+
+  assign recent_ports = i_port_mask | a_port_mask | popped_last;
 
   always_comb
     for (int p = 0; p < PORTS; p++) begin
@@ -284,7 +299,6 @@ module core_classifier
   end
 
   // a header selected just before its device went down is dropped unpopped
-  logic i_cancel;
   assign i_cancel = i_is_hdr && device_blocked[i_port[2]];
   // The pop leaves a register in stage A, because the header FIFOs sit at the
   // left edge and a gate in front of that route did not fit the cycle. The port

@@ -148,10 +148,15 @@ module core_port_engine
 
   assign skid_empty = skid_level == 2'd0;
 
+  // The level moves by a case rather than a sum, which synthesis would map to a
+  // carry chain behind the pop.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)          skid_level <= '0;
     else if (skid_clear) skid_level <= '0;
-    else                 skid_level <= skid_level + 2'(skid_push) - 2'(skid_pop);
+    else if (skid_push && !skid_pop)
+      skid_level <= skid_level == 2'd0 ? 2'd1 : 2'd2;
+    else if (skid_pop && !skid_push)
+      skid_level <= skid_level == 2'd2 ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk)
     if (skid_pop) begin
@@ -273,8 +278,12 @@ module core_port_engine
   assign plan_head    = ws_rd_done ? ws_rd_data.head : head;
   assign plan_tail    = ws_rd_done ? ws_rd_data.tail : tail;
 
-  logic plan_writes;
-  assign plan_writes  = cur.action == ACT_APPEND && plan_verdict == VRD_ADMIT && (cur.first || plan_head != CELL_MARK);
+  // Cells run from 0 to 3,071 (0xBFF), so the two top bits alone tell the mark
+  // 0xFFF from a cell. The plan reads the head straight from the write-state
+  // answer, and the full compare cost a LUT level there.
+  logic plan_marked, plan_writes;
+  assign plan_marked  = &plan_head[11:10];
+  assign plan_writes  = cur.action == ACT_APPEND && plan_verdict == VRD_ADMIT && (cur.first || !plan_marked);
 
   // The next entry's write state is asked for in the cycle the entry is popped,
   // judged from the queue head a cycle earlier. The head changes only by that pop
@@ -552,7 +561,7 @@ module core_port_engine
                 end else begin
                   outcome <= O_DROP_FIRST;
                 end
-              end else if (plan_head == CELL_MARK) begin
+              end else if (plan_marked) begin
                 outcome <= O_DISCARD;
                 if (plan_verdict == VRD_ADMIT && plan_cells != 0) begin
                   orphan      <= 1'b1;
@@ -573,7 +582,7 @@ module core_port_engine
               end
             ACT_ABORT: begin
               outcome    <= O_ABORT;
-              frame_live <= plan_head != CELL_MARK;
+              frame_live <= !plan_marked;
             end
             ACT_UNKNOWN: outcome <= O_UNKNOWN;
             ACT_DROP:    outcome <= O_DROP;
@@ -668,6 +677,8 @@ module core_port_engine
         else $error("port %0d: write state judged %0d at the pop", PORT, state_in_hand);
     if (state == S_RUN)
       assert (!fill[4]) else $error("port %0d: fill %0d between words", PORT, fill);
+    if (plan && !$isunknown(plan_head))
+      assert (plan_marked == (plan_head == CELL_MARK)) else $error("port %0d: head %h taken for the mark", PORT, plan_head);
     assert (!wr_req || state == S_RUN) else $error("port %0d: buffer write asked for outside a run", PORT);
     assert (!skid_pop || state == S_RUN) else $error("port %0d: payload taken outside a run", PORT);
     if (state == S_RUN && !skid_empty)
