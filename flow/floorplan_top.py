@@ -6,7 +6,7 @@
 # placer. On the buffer registers the heap placer gave up on a bank's write-data register, and
 # strict legalisation in the static placer ran for half an hour without an end. Loose regions
 # of about twice their area for each port engine, the shared write engine and each link's core
-# side did not legalise in 12 minutes either, because the static placer solves without them
+# side did not legalise in 9 minutes either, because the static placer solves without them
 # and its legaliser searches outward from the solved position, ripping up cells it has placed.
 import re
 
