@@ -737,7 +737,12 @@ FIFOs take the left ends of the outer rows beside their banks (MAC A at Y22,
 MAC B at Y82), and each egress FIFO takes the right end of the outer row on its
 link's side (link 1 at Y22, link 0 at Y82). The logic is left to the placer.
 Regions on the buffer's registers gave no legal placement in the full chip, so
-the pipeline alone has to carry the routes across the die.
+the pipeline alone has to carry the routes across the die. Loose regions of
+about twice their area for each port engine, for the rest of the write engine
+and for each link's core side did not legalise either: the static placer
+solves without them, and its legaliser was still moving cells into the boxes
+after more than 9 minutes on all four seeds (full-chip run 11), so they were
+taken out again.
 
 The route a stage can bear follows from the cell delays that nextpnr uses on
 grade 7: 0.46 ns clock to output of a fabric register, 0.40 ns for a LUT level,
