@@ -1,8 +1,7 @@
 # Floorplan of the full chip for nextpnr-ecp5 (--pre-place)
 # Only EBRs are fixed. The buffer banks take the two middle EBR rows, in the order of the
 # buffer's out-of-context floorplan, the receive FIFOs the left ends of the outer rows next to
-# their banks, each egress FIFO the right end of the outer row on its bank's side, and the
-# egress T-CONT table the right end of the lower middle row.
+# their banks, and each egress FIFO the right end of the outer row on its bank's side.
 # Regions on the logic left no legal placement in the full chip, so the logic is left to the
 # placer. On the buffer registers the heap placer gave up on a bank's write-data register, and
 # strict legalisation in the static placer ran for half an hour without an end. Loose regions
@@ -42,14 +41,6 @@ def egress_site(link, ebr):
     return row[len(row) - 2 + ebr][1]
 
 
-# The egress T-CONT table feeds the deficit and activation logic of both links, whose core
-# sides the placer puts at the right end of the middle rows. Left free, the table went to the
-# upper row beside the register bus, two long routes from the deficit adders, so it takes the
-# second free site past the buffer on the lower middle row.
-def table_site(ebr):
-    return sites[BUFFER_ROWS[1]][BANKS_PER_ROW * 8 + 1 + ebr][1]
-
-
 fixed = {}
 for name, cell in ctx.cells:
     if cell.type != "DP16KD":
@@ -64,9 +55,6 @@ for name, cell in ctx.cells:
     match = re.match(r"egr\.link\[(\d)\]\.egress_fifo\.mem\.0\.(\d+)$", name)
     if match:
         bel = egress_site(int(match.group(1)), int(match.group(2)))
-    match = re.match(r"egr\.tcont_table\.mem\.0\.(\d+)$", name)
-    if match:
-        bel = table_site(int(match.group(1)))
     if bel is not None:
         cell.setAttr("BEL", bel)
         fixed[name] = bel
@@ -74,6 +62,6 @@ for name, cell in ctx.cells:
 if len(set(fixed.values())) != len(fixed):
     raise RuntimeError("two EBRs fixed on one site")
 print("floorplan: %d EBRs fixed" % len(fixed))
-if len(fixed) != 117:
-    raise RuntimeError("expected 117 fixed EBRs (96 buffer, 16 receive FIFO, 4 egress FIFO, 1 egress "
-                       "T-CONT table), found %d" % len(fixed))
+if len(fixed) != 116:
+    raise RuntimeError("expected 116 fixed EBRs (96 buffer, 16 receive FIFO, 4 egress FIFO), found %d"
+                       % len(fixed))
