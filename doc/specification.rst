@@ -737,7 +737,12 @@ FIFOs take the left ends of the outer rows beside their banks (MAC A at Y22,
 MAC B at Y82), and each egress FIFO takes the right end of the outer row on its
 link's side (link 1 at Y22, link 0 at Y82). The logic is left to the placer.
 Regions on the buffer's registers gave no legal placement in the full chip, so
-the pipeline alone has to carry the routes across the die.
+the pipeline alone has to carry the routes across the die. Loose regions of
+about twice their area for each port engine, for the rest of the write engine
+and for each link's core side did not legalise either: the static placer
+solves without them, and its legaliser was still moving cells into the boxes
+after more than 9 minutes on all four seeds (full-chip run 11), so they were
+taken out again.
 
 The route a stage can bear follows from the cell delays that nextpnr uses on
 grade 7: 0.46 ns clock to output of a fabric register, 0.40 ns for a LUT level,
@@ -1096,6 +1101,16 @@ A receive reset is a request to the device's clock monitor, which runs exactly
 the sequence of a clock loss (no activity edge for 64 core cycles). A request
 of a single cycle runs the whole sequence, because the way down is never
 abandoned. Each step below lasts 9 core cycles unless it waits for something.
+
+The register bus sits at the top of the die and each monitor beside its
+receive bank at the left edge. The request therefore leaves a register of the
+reset controller and is registered again in the monitor, together with the
+core hold and the classifier's ``dev_flush_ack``, before the sequencer uses
+it. A monitor starts step 1 three core cycles after the RESET_CTRL write or
+the first cycle of a RESET_PULSE, and sees the acknowledge a cycle late. For
+that reason a monitor that is asked down again in step 6, after
+``dev_flush_req`` has fallen, first waits until it sees the acknowledge fall,
+so that the acknowledge of the last flush never ends the new one.
 
 1. The receivers are put in reset, and ``dev_flush_req`` is raised.
 2. The classifier stops selecting the device's header records (a record
@@ -1478,7 +1493,8 @@ Classifier
   the die and a gate in front of that route did not fit the cycle. A port's
   header waits while its last selection is in stage I or the read stage and
   for one cycle after its pop, while its FIFO head may still show the record
-  just taken.
+  just taken. The ports of stages I and A are held one-hot in flops beside
+  their encoded numbers, so this wait adds no decoder to the selection.
 * A context table write is an operation in the same pipeline, acknowledged 6
   cycles after its selection. Only 0x1000 to 0x17FF is acknowledged, and
   nothing before the initialization sweep ends. The table stores bits 17:0
@@ -1536,7 +1552,18 @@ Write engine
   or a cut stops the fragment is given up, because the frame is aborted. The
   last buffer word of a frame is zero-padded, and the enqueue follows its
   write by at least one cycle.
+* A payload word is rotated into place and its byte enables decoded in the
+  cycle it is taken from the skid, and both wait one cycle in a register
+  before they are written into the merge register. Nothing reads the merge
+  register within a cycle of a take, because the write grant of a completed
+  word follows its registered request by a cycle and the store or tail word
+  waits for the registered end of the payload. The stage therefore adds no
+  cycle to any path (the ``latency`` case still measures 13 cycles from the
+  decision to the enqueue, and the rate case 0.800 fragments per cycle).
 * The enqueue, abort and statistics outputs each have a queue of 16 words.
+  Every small FIFO of the core takes its empty and full flags from its read
+  and write pointers, which carry a wrap bit, so a push or a pop only enables
+  the pointers and never reaches a carry chain.
 * A port engine may pop up to two payload words of its head entry while it
   waits for the decision. With 5-byte fragments that all miss the write-state
   cache the engine serves 0.80 fragments per cycle, against 0.75 needed (unit

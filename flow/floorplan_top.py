@@ -2,9 +2,12 @@
 # Only EBRs are fixed. The buffer banks take the two middle EBR rows, in the order of the
 # buffer's out-of-context floorplan, the receive FIFOs the left ends of the outer rows next to
 # their banks, and each egress FIFO the right end of the outer row on its bank's side.
-# Regions on the buffer registers as well left no legal placement in the full chip (the heap
-# placer gave up on a bank's write-data register, and strict legalisation in the static placer
-# ran for half an hour without an end), so the logic is left to the placer.
+# Regions on the logic left no legal placement in the full chip, so the logic is left to the
+# placer. On the buffer registers the heap placer gave up on a bank's write-data register, and
+# strict legalisation in the static placer ran for half an hour without an end. Loose regions
+# of about twice their area for each port engine, the shared write engine and each link's core
+# side did not legalise in 9 minutes either, because the static placer solves without them
+# and its legaliser searches outward from the solved position, ripping up cells it has placed.
 import re
 
 BUFFER_ROWS = [46, 70]
