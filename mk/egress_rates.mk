@@ -1,0 +1,47 @@
+# Link fill of the egress with the cell manager behind it, one run per case of
+# tests/cases/egress/rates.txt. EGRESS_RATES_RTL names another RTL tree and
+# EGRESS_RATES_TAG keeps its build apart.
+EGRESS_RATES_RTL     ?= rtl
+EGRESS_RATES_DEFINES ?=
+EGRESS_RATES_TAG     ?= rtl
+EGRESS_RATES_CASES   ?= tests/cases/egress/rates.txt
+EGRESS_RATES_DIR     := $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)
+
+EGRESS_RATES_SOURCES := $(EGRESS_RATES_RTL)/pkg/olt_pkg.sv $(sort $(wildcard $(EGRESS_RATES_RTL)/common/*.sv)) \
+  $(addprefix $(EGRESS_RATES_RTL)/egress/,egress_pkg.sv egress_fifo.sv egress_link.sv egress_tx.sv egress.sv) \
+  $(EGRESS_RATES_RTL)/cellmgr/cell_manager.sv
+EGRESS_RATES_TB   := tests/unit/egress/tb_egress_rates.sv
+EGRESS_RATES_BIN  := $(EGRESS_RATES_DIR)/obj/Vtb_egress_rates
+EGRESS_RATES_TEST := $(EGRESS_RATES_DIR)/rates.ok
+
+$(EGRESS_RATES_BIN): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB)
+	@mkdir -p $(EGRESS_RATES_DIR)/obj
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Wno-INITIALDLY $(EGRESS_RATES_DEFINES) -Mdir $(EGRESS_RATES_DIR)/obj --top-module tb_egress_rates \
+	  $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) > $(EGRESS_RATES_DIR)/build.log
+
+# The runner fails on a missing result line, a failed case or a crash.
+$(EGRESS_RATES_TEST): $(EGRESS_RATES_BIN) $(EGRESS_RATES_CASES) tests/unit/egress/run_rates.sh
+	tests/unit/egress/run_rates.sh $(EGRESS_RATES_BIN) $(EGRESS_RATES_CASES) $(EGRESS_RATES_DIR)/cases \
+	  | tee $(EGRESS_RATES_DIR)/summary.log
+	touch $@
+
+.PHONY: egress-rates
+egress-rates: $(EGRESS_RATES_TEST)
+
+# Broken builds that the checks must catch: one flipped bit in a buffer read,
+# and twice the quantum expected for the second queue of each link.
+EGRESS_RATES_BAD_CASES := tests/cases/egress/rates_bad.txt
+EGRESS_RATES_BAD       := $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad.ok
+
+$(EGRESS_RATES_BAD): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATES_BAD_CASES) tests/unit/egress/run_rates.sh
+	! $(MAKE) --no-print-directory egress-rates EGRESS_RATES_TAG=$(EGRESS_RATES_TAG)_bad_pattern \
+	  EGRESS_RATES_DEFINES="$(EGRESS_RATES_DEFINES) +define+RATES_BAD_PATTERN" EGRESS_RATES_CASES=$(EGRESS_RATES_BAD_CASES)
+	grep -q "ERROR link . frame .* byte mismatch" $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad_pattern/cases/share_256.log
+	! $(MAKE) --no-print-directory egress-rates EGRESS_RATES_TAG=$(EGRESS_RATES_TAG)_bad_share \
+	  EGRESS_RATES_DEFINES="$(EGRESS_RATES_DEFINES) +define+RATES_BAD_SHARE" EGRESS_RATES_CASES=$(EGRESS_RATES_BAD_CASES)
+	grep -q "ERROR link . queue .* in a round for a quantum" $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad_share/cases/share_256.log
+	touch $@
+
+.PHONY: egress-rates-bad
+egress-rates-bad: $(EGRESS_RATES_BAD)

@@ -1,0 +1,30 @@
+#!/bin/bash
+# Runs every case of a case list through the rates testbench, then the summary
+# Usage: run_rates.sh BINARY CASE_LIST LOG_DIR
+set -u
+binary=$1
+cases=$2
+logs=$3
+
+mkdir -p "$logs"
+passed=0
+failed=0
+for name in $(awk '!/^#/ && NF { print $1 }' "$cases"); do
+  log=$logs/$name.log
+  timeout 600 "$binary" +case="$name" +cases="$cases" > "$log" 2>&1
+  status=$?
+  line=$(grep "^egress rates $name: " "$log" | tail -n 1)
+  if [ -z "$line" ]; then
+    line="egress rates $name: FAIL, no result line (exit status $status)"
+  elif [ $status -ne 0 ]; then
+    line="$line, exit status $status"
+  fi
+  case $line in
+    "egress rates $name: PASS,"*", exit status"*) failed=$((failed + 1)) ;;
+    "egress rates $name: PASS,"*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+  echo "$line"
+done
+echo "egress rates: $passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

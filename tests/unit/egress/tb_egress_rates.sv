@@ -1,0 +1,905 @@
+// Link fill of both egress links with the cell manager behind them, one case per run
+`timescale 1ns / 1ps
+
+module tb_egress_rates;
+  import olt_pkg::*;
+
+  localparam int RD_LATENCY   = 10;
+  localparam int MAX_FRAMES   = 1 << 16;
+  localparam int FRAME_CELLS  = 24;
+  localparam int QUEUES       = 16;
+  localparam int SETTLE_WORDS = 1000;
+  localparam int MIN_ROUNDS   = 8;
+
+  // Admission keeps RESERVE (64 cells after configuration) free, so the
+  // writer never holds more than the rest.
+  localparam int CELL_BUDGET = CELLS - 64;
+
+  // At most one IDLE word per 65-byte frame of 19 link words: 19 / 20.
+  localparam int BUSY_PERMILLE = 950;
+
+  logic core_clk = 1'b0;
+  logic tx_clk   = 1'b0;
+
+  always #5 core_clk = ~core_clk;
+  initial begin
+    #1.3;
+    forever #4 tx_clk = ~tx_clk;
+  end
+
+  // Units under test, connected by name as in the top level
+  logic              core_rst_n = 1'b0;
+  logic [1:0]        tx_rst_n   = 2'b00;
+  logic              init_done;
+  logic              cfg_req = 1'b0, cfg_we = 1'b0, cfg_ack;
+  logic [15:0]       cfg_addr = '0;
+  logic [31:0]       cfg_wdata = '0, cfg_rdata;
+  logic              fl_valid, fl_pop;
+  cell_t             fl_cell;
+  logic [11:0]       free_cells;
+  logic              link_wr = 1'b0;
+  cell_t             link_from = '0, link_to = '0;
+  logic              enq_valid = 1'b0, enq_ready;
+  tcont_t            enq_queue = '0;
+  cell_t             enq_head = '0, enq_tail = '0;
+  descriptor_t       enq_desc = '0;
+  logic              afree_valid = 1'b0, afree_ready;
+  cell_t             afree_head = '0, afree_tail = '0;
+  logic [7:0]        afree_count = '0;
+  tcont_t            afree_tcont = '0;
+  logic              act_valid;
+  tcont_t            act_queue;
+  logic [1:0]        hd_req, hd_pop, hd_ack, hd_empty;
+  tcont_t [1:0]      hd_queue;
+  cell_t [1:0]       hd_cell, hd_last, hd_pop_last;
+  descriptor_t [1:0] hd_desc;
+  logic [1:0]        nx_req, nx_ack;
+  cell_t [1:0]       nx_cell, nx_next;
+  logic [1:0]        done_valid, done_ready, done_ack, done_empty;
+  tcont_t [1:0]      done_queue;
+  cell_t [1:0]       done_head, done_last;
+  logic [1:0][7:0]   done_count;
+  logic              frd_valid, frd_ready = 1'b1;
+  freed_update_t     frd;
+  logic              buf_rd_en;
+  buf_addr_t         buf_rd_addr;
+  logic [1:0]        buf_rd_tag;
+  logic              buf_rd_valid, buf_rd_corrected, buf_rd_uncorrectable;
+  logic [1:0]        buf_rd_tag_out;
+  logic [127:0]      buf_rd_data;
+  logic [1:0][31:0]  tx_word;
+  logic [1:0]        pause_pin = 2'b11, tx_flush_req = '0, tx_flush_ack, trained;
+  logic              stat_valid, stat_ready = 1'b1;
+  stat_event_t       stat_ev;
+
+  cell_manager cells (.*);
+  egress dut (.*);
+
+  int     errors = 0;
+  longint cycle = 0;
+
+  always @(posedge core_clk) cycle++;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) $display("%t ERROR %s", $time, message);
+  endfunction
+
+  // Case
+  string  case_name;
+  int     lengths [$];
+  int     quanta [$];
+  int     queues_per_link;
+  int     window_words;
+  bit     check_share;
+  int     max_length;
+  tcont_t link_queue [2][QUEUES];
+  int     queue_index [TCONTS];
+  int     queue_link [TCONTS];
+  int     queue_quantum [TCONTS];
+  bit     in_case [TCONTS];
+
+  function automatic void parse_list(input string text, ref int values [$]);
+    int value = 0;
+    bit digits = 0;
+    values.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      byte c = i < text.len() ? text[i] : 8'h2C;
+      if (c >= "0" && c <= "9") begin
+        value  = value * 10 + (c - "0");
+        digits = 1;
+      end else if (digits) begin
+        values.push_back(value);
+        value  = 0;
+        digits = 0;
+      end
+    end
+  endfunction
+
+  task automatic load_case();
+    string path, line, name, length_text, quantum_text, check_text;
+    int    file, fields, queues, window;
+    bit    found = 0;
+    if (!$value$plusargs("case=%s", case_name)) $fatal(1, "no +case= given");
+    if (!$value$plusargs("cases=%s", path)) $fatal(1, "no +cases= given");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    while (!found && $fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "#") continue;
+      fields = $sscanf(line, "%s %s %d %s %d %s", name, length_text, queues, quantum_text, window, check_text);
+      if (fields == 6 && name == case_name) begin
+        found = 1;
+        parse_list(length_text, lengths);
+        parse_list(quantum_text, quanta);
+        queues_per_link = queues;
+        window_words    = window;
+        check_share     = check_text == "share";
+        if (check_text != "share" && check_text != "busy") $fatal(1, "case %s: check %s", name, check_text);
+      end
+    end
+    $fclose(file);
+    if (!found) $fatal(1, "case %s not in %s", case_name, path);
+    if (lengths.size() == 0 || quanta.size() == 0 || queues_per_link < 1 || queues_per_link > QUEUES)
+      $fatal(1, "case %s is malformed", case_name);
+    max_length = 0;
+    foreach (lengths[i]) if (lengths[i] > max_length) max_length = lengths[i];
+    if (max_length > FRAME_CELLS * CELL_BYTES) $fatal(1, "case %s: frames over %0d bytes", case_name, FRAME_CELLS * CELL_BYTES);
+
+    // Queues spread over the PON ports, link 1 with the quanta turned by one
+    for (int q = 0; q < TCONTS; q++) in_case[q] = 0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < queues_per_link; i++) begin
+        tcont_t q = tcont_t'(32 * i + 8 * l + 3);
+        link_queue[l][i]  = q;
+        in_case[q]        = 1;
+        queue_index[q]    = i;
+        queue_link[q]     = l;
+        queue_quantum[q]  = quanta[(i + l) % quanta.size()];
+      end
+  endtask
+
+  function automatic string list_text(input int values [$]);
+    string text = "";
+    foreach (values[i]) text = {text, i == 0 ? "" : ",", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  function automatic int quantum_bytes(input int field);
+    return CELL_BYTES * (field == 0 ? 1 : field);
+  endfunction
+
+  // Frames
+  typedef enum int {F_NONE, F_BUILD, F_WAIT, F_QUEUED, F_POPPED, F_FREED} frame_state_t;
+
+  frame_state_t frame_state [MAX_FRAMES];
+  tcont_t       frame_queue [MAX_FRAMES];
+  int           frame_len   [MAX_FRAMES];
+  int           frame_cells [MAX_FRAMES];
+  int           frame_seq   [MAX_FRAMES];
+  cell_t        frame_cell  [MAX_FRAMES][FRAME_CELLS];
+  int           frame_reads [MAX_FRAMES];
+  longint       frame_enq_cycle [MAX_FRAMES];
+  bit           frame_received [MAX_FRAMES];
+  int           next_id = 1;
+
+  int     queue_seq [TCONTS];
+  int     cm_queue [TCONTS][$];      // in the cell manager's queue, oldest first
+  int     link_order [TCONTS][$];    // not yet seen on the link, oldest first
+  longint queued_bytes [TCONTS];     // built or queued, not yet dequeued
+  int     frames_built = 0, frames_received = 0;
+
+  function automatic logic [7:0] pattern(input int id, input int k);
+    int v = id * 167 + k * 13 + (k >> 7) * 101;
+    return 8'(v ^ (v >> 8));
+  endfunction
+
+  function automatic descriptor_t describe(input int id);
+    descriptor_t d;
+    d          = '0;
+    d.color    = color_t'(id % 3);
+    d.src_port = frame_queue[id][8:6];
+    d.port_id  = {frame_queue[id][5:0], 6'(frame_seq[id])};
+    d.length   = frame_len_t'(frame_len[id]);
+    return d;
+  endfunction
+
+  // Cells
+  typedef enum int {C_FREE, C_USED} cell_state_t;
+
+  cell_state_t  cell_state [CELLS];
+  int           cell_frame [CELLS];
+  int           cells_in_use = 0;
+  longint       cells_freed = 0;
+  longint       freed_per_tcont [TCONTS];
+  logic [127:0] buffer_mem [CELLS * CELL_WORDS];
+
+  // Words up to the frame's last word are written, that word zero-padded, and
+  // later words of its last cell keep whatever an older frame left there.
+  function automatic void write_cell(input int id, input int index, input cell_t cell_index);
+    for (int w = 0; w < CELL_WORDS; w++) begin
+      int first = index * CELL_BYTES + w * WORD_BYTES;
+      logic [127:0] word;
+      if (first >= frame_len[id]) break;
+      for (int b = 0; b < WORD_BYTES; b++)
+        word[127 - 8*b -: 8] = first + b < frame_len[id] ? pattern(id, first + b) : 8'h00;
+      buffer_mem[{cell_index, 2'(w)}] = word;
+    end
+  endfunction
+
+  // Write engine side: cells from the prefetch one at a time, each linked
+  // behind the chain in the cycle after its pop, then the enqueue
+  bit     writer_on = 0;
+  bit     writer_blocked = 0;
+  int     build_id = 0;
+  int     build_taken = 0;
+  int     next_length = 0;
+  cell_t  build_tail;
+  logic   want_cell = 1'b0;
+  int     enq_pending [$];
+  longint enq_due [$];
+  int     enq_current = 0;
+
+  assign fl_pop = fl_valid && want_cell;
+
+  function automatic int pick_length();
+    return lengths[$urandom_range(0, lengths.size() - 1)];
+  endfunction
+
+  // The queue with the fewest bytes for its quantum gets the next frame.
+  function automatic int pick_queue();
+    int     best = -1;
+    longint best_bytes, bytes;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < queues_per_link; i++) begin
+        tcont_t q = link_queue[l][i];
+        bytes = queued_bytes[q] * 4096 / quantum_bytes(queue_quantum[q]);
+        if (best < 0 || bytes < best_bytes) begin
+          best       = q;
+          best_bytes = bytes;
+        end
+      end
+    return best;
+  endfunction
+
+  always @(posedge core_clk) begin
+    link_wr <= 1'b0;
+
+    if (fl_pop) begin
+      automatic cell_t c = fl_cell;
+      if (cell_state[c] != C_FREE) fail($sformatf("free list hands out cell %0d of frame %0d", c, cell_frame[c]));
+      cell_state[c] = C_USED;
+      cell_frame[c] = build_id;
+      cells_in_use++;
+      write_cell(build_id, build_taken, c);
+      if (build_taken > 0) begin
+        link_wr   <= 1'b1;
+        link_from <= build_tail;
+        link_to   <= c;
+      end
+      frame_cell[build_id][build_taken] = c;
+      build_taken++;
+      build_tail = c;
+      if (build_taken == frame_cells[build_id]) begin
+        frame_state[build_id] = F_WAIT;
+        enq_pending.push_back(build_id);
+        enq_due.push_back(cycle + 2);
+        build_id = 0;
+      end
+    end
+
+    writer_blocked = 0;
+    if (build_id == 0 && writer_on) begin
+      automatic int q, len, n;
+      // the length is drawn once, so a long frame is not traded for a short one while the buffer is full
+      if (next_length == 0) next_length = pick_length();
+      q   = pick_queue();
+      len = next_length;
+      n   = (len + CELL_BYTES - 1) / CELL_BYTES;
+      if (next_id >= MAX_FRAMES) begin
+        writer_blocked = 1;
+      end else if (cells_in_use + n > CELL_BUDGET) begin
+        writer_blocked = 1;
+      end else begin
+        next_length       = 0;
+        build_id          = next_id++;
+        build_taken       = 0;
+        frame_state[build_id] = F_BUILD;
+        frame_queue[build_id] = tcont_t'(q);
+        frame_len[build_id]   = len;
+        frame_cells[build_id] = n;
+        frame_seq[build_id]   = queue_seq[q]++;
+        frame_reads[build_id] = 0;
+        frame_received[build_id] = 0;
+        queued_bytes[q] += len;
+        link_order[q].push_back(build_id);
+        frames_built++;
+      end
+    end
+
+    want_cell <= build_id != 0;
+  end
+
+  // Enqueue requests, in order of completion
+  always @(posedge core_clk) begin
+    if (enq_valid && enq_ready) begin
+      automatic int id = enq_current;
+      automatic tcont_t q = frame_queue[id];
+      frame_state[id]     = F_QUEUED;
+      frame_enq_cycle[id] = cycle;
+      cm_queue[q].push_back(id);
+      enq_current = 0;
+    end
+    if (enq_current == 0 && enq_pending.size() > 0 && enq_due[0] <= cycle) begin
+      automatic int id = enq_pending.pop_front();
+      void'(enq_due.pop_front());
+      enq_current = id;
+      enq_valid  <= 1'b1;
+      enq_queue  <= frame_queue[id];
+      enq_head   <= frame_cell[id][0];
+      enq_tail   <= frame_cell[id][frame_cells[id] - 1];
+      enq_desc   <= describe(id);
+    end else if (enq_current == 0) begin
+      enq_valid <= 1'b0;
+    end
+  end
+
+  // Cell manager answers
+  // A queue is held active by egress from its activation to the answer that
+  // reports it empty. An enqueue and a dequeue that meet in the cell manager
+  // may go either way, so an empty answer can leave a frame that was enqueued
+  // within a few cycles of the request, which then raises its own activation.
+  localparam int MEET_CYCLES = 16;
+
+  bit     queue_active [TCONTS];
+  bit     emptied_in_window [TCONTS];
+  longint emptied_cycle [TCONTS];
+  bit     measuring = 0;
+  longint empty_answers = 0;
+
+  function automatic void check_head(input int l, input tcont_t q, input bit check_last);
+    int id;
+    if (cm_queue[q].size() == 0) begin
+      fail($sformatf("link %0d head answer for empty queue %0d", l, q));
+      return;
+    end
+    id = cm_queue[q][0];
+    if (hd_cell[l] != frame_cell[id][0] || hd_desc[l] != describe(id))
+      fail($sformatf("link %0d head answer for queue %0d: cell %0d, desc %h, expected frame %0d at cell %0d, desc %h",
+                     l, q, hd_cell[l], hd_desc[l], id, frame_cell[id][0], describe(id)));
+    if (check_last && hd_last[l] != frame_cell[id][frame_cells[id] - 1])
+      fail($sformatf("link %0d head answer for queue %0d: last cell %0d, expected %0d",
+                     l, q, hd_last[l], frame_cell[id][frame_cells[id] - 1]));
+  endfunction
+
+  function automatic void queue_emptied(input int l, input tcont_t q, input longint request_cycle);
+    queue_active[q]  = 0;
+    emptied_cycle[q] = cycle;
+    empty_answers++;
+    if (measuring) emptied_in_window[q] = 1;
+    foreach (cm_queue[q][i])
+      if (frame_enq_cycle[cm_queue[q][i]] + MEET_CYCLES < request_cycle)
+        fail($sformatf("link %0d: queue %0d answered empty with frame %0d queued since cycle %0d",
+                       l, q, cm_queue[q][i], frame_enq_cycle[cm_queue[q][i]]));
+  endfunction
+
+  function automatic void dequeue(input int l, input tcont_t q, input int id);
+    if (cm_queue[q].size() == 0 || cm_queue[q][0] != id) begin
+      fail($sformatf("link %0d dequeues frame %0d, not the head of queue %0d", l, id, q));
+      return;
+    end
+    void'(cm_queue[q].pop_front());
+    frame_state[id] = F_POPPED;
+    queued_bytes[q] -= frame_len[id];
+  endfunction
+
+  function automatic void free_frame(input int l, input int id);
+    int words = (frame_len[id] + WORD_BYTES - 1) / WORD_BYTES;
+    tcont_t q = frame_queue[id];
+    if (done_queue[l] != q || done_head[l] != frame_cell[id][0] ||
+        done_last[l] != frame_cell[id][frame_cells[id] - 1] || done_count[l] != 8'(frame_cells[id]))
+      fail($sformatf("link %0d free of frame %0d: queue %0d, head %0d, last %0d, count %0d", l, id,
+                     done_queue[l], done_head[l], done_last[l], done_count[l]));
+    if (frame_reads[id] != words)
+      fail($sformatf("link %0d frees frame %0d after %0d of its %0d reads", l, id, frame_reads[id], words));
+    for (int c = 0; c < frame_cells[id]; c++) cell_state[frame_cell[id][c]] = C_FREE;
+    cells_in_use -= frame_cells[id];
+    cells_freed += frame_cells[id];
+    freed_per_tcont[q] += frame_cells[id];
+    frame_state[id] = F_FREED;
+  endfunction
+
+  int     answer_min [2][2];          // [peek or pop][link], shortest answer in cycles
+  longint request_cycle [2];
+  bit     request_open [2], request_pop [2];
+  tcont_t request_queue [2];
+  int     answered_frame [TCONTS];
+  int     popped [2][$];
+  int     done_owed [2][$];
+
+  // Reads, requests and answers of both links, then activations, in this
+  // order within an edge
+  always @(posedge core_clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (buf_rd_en && buf_rd_tag == 2'(l)) begin
+        automatic cell_t c = buf_rd_addr[13:2];
+        automatic int id = cell_frame[c];
+        if (cell_state[c] != C_USED || id == 0 || frame_state[id] < F_QUEUED || frame_state[id] > F_POPPED)
+          fail($sformatf("link %0d reads word %0d of cell %0d, which no queued frame holds", l, buf_rd_addr[1:0], c));
+        else
+          frame_reads[id]++;
+      end
+
+      if (hd_req[l]) begin
+        automatic tcont_t q = hd_queue[l];
+        if (request_open[l]) fail($sformatf("link %0d head request with one outstanding", l));
+        request_open[l]  = 1;
+        request_cycle[l] = cycle;
+        request_queue[l] = q;
+`ifdef RATES_OLD_PORTS
+        request_pop[l]   = 0;
+`else
+        request_pop[l]   = hd_pop[l];
+`endif
+        if (!in_case[q] || queue_link[q] != l) fail($sformatf("link %0d head request for queue %0d", l, q));
+        else if (!queue_active[q]) fail($sformatf("link %0d head request for queue %0d, not active", l, q));
+        else if (request_pop[l]) begin
+          automatic int id = answered_frame[q];
+          if (id == 0 || cm_queue[q].size() == 0 || cm_queue[q][0] != id)
+            fail($sformatf("link %0d pops queue %0d, whose head is not frame %0d of its last answer", l, q, id));
+          else if (hd_pop_last[l] != frame_cell[id][frame_cells[id] - 1])
+            fail($sformatf("link %0d pops frame %0d with last cell %0d, not %0d", l, id, hd_pop_last[l],
+                           frame_cell[id][frame_cells[id] - 1]));
+        end
+      end
+
+      if (hd_ack[l]) begin
+        automatic tcont_t q = request_queue[l];
+        automatic int latency = int'(cycle - request_cycle[l]);
+        if (!request_open[l]) fail($sformatf("link %0d head answer without a request", l));
+        request_open[l] = 0;
+        if (latency < answer_min[request_pop[l]][l]) answer_min[request_pop[l]][l] = latency;
+        if (request_pop[l]) begin
+          automatic int id = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
+          dequeue(l, q, id);
+          popped[l].push_back(id);
+          if (hd_empty[l]) begin
+            queue_emptied(l, q, request_cycle[l]);
+            answered_frame[q] = 0;
+          end else begin
+            check_head(l, q, 1);
+            answered_frame[q] = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
+          end
+        end else begin
+`ifdef RATES_OLD_PORTS
+          check_head(l, q, 0);
+`else
+          if (hd_empty[l]) fail($sformatf("link %0d peek of queue %0d answered empty", l, q));
+          check_head(l, q, 1);
+`endif
+          answered_frame[q] = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
+        end
+      end
+
+      if (done_valid[l] && done_ready[l]) begin
+        int id;
+`ifdef RATES_OLD_PORTS
+        // the done dequeues and frees in one operation
+        automatic tcont_t q = done_queue[l];
+        id = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
+        dequeue(l, q, id);
+        done_owed[l].push_back(int'(q));
+        done_owed[l].push_back(int'(cycle));
+`else
+        if (popped[l].size() == 0) begin
+          fail($sformatf("link %0d frees a chain it never popped", l));
+          id = 0;
+        end else begin
+          id = popped[l].pop_front();
+        end
+`endif
+        if (id != 0) free_frame(l, id);
+      end
+
+`ifdef RATES_OLD_PORTS
+      if (done_ack[l]) begin
+        tcont_t q;
+        longint accepted;
+        if (done_owed[l].size() < 2) begin
+          fail($sformatf("link %0d done answer without a done", l));
+        end else begin
+          q        = tcont_t'(done_owed[l].pop_front());
+          accepted = longint'(done_owed[l].pop_front());
+          if (done_empty[l]) queue_emptied(l, q, accepted);
+        end
+      end
+`endif
+    end
+
+    if (act_valid) begin
+      automatic tcont_t q = act_queue;
+      if (!in_case[q]) fail($sformatf("activation of queue %0d outside the case", q));
+      else if (queue_active[q]) fail($sformatf("activation of queue %0d, which egress holds active", q));
+      else if (emptied_cycle[q] == cycle) fail($sformatf("activation of queue %0d in the cycle of its empty answer", q));
+      else if (cm_queue[q].size() == 0) fail($sformatf("activation of empty queue %0d", q));
+      queue_active[q] = 1;
+    end
+  end
+
+  // Buffer with the read latency of the shared buffer
+  logic [RD_LATENCY-1:0]        pipe_valid = '0;
+  logic [RD_LATENCY-1:0][1:0]   pipe_tag;
+  logic [RD_LATENCY-1:0][127:0] pipe_data;
+  longint                       reads_seen = 0;
+
+  always @(posedge core_clk) begin
+    logic [127:0] word;
+    word = buffer_mem[buf_rd_addr];
+`ifdef RATES_BAD_PATTERN
+    // one flipped bit in the 2,000th read of the run
+    if (buf_rd_en && reads_seen == 2000) word[77] = ~word[77];
+`endif
+    if (buf_rd_en) reads_seen++;
+    pipe_valid <= {pipe_valid[RD_LATENCY-2:0], buf_rd_en};
+    pipe_tag   <= {pipe_tag[RD_LATENCY-2:0], buf_rd_tag};
+    pipe_data  <= {pipe_data[RD_LATENCY-2:0], word};
+  end
+
+  assign buf_rd_valid         = pipe_valid[RD_LATENCY-1];
+  assign buf_rd_tag_out       = pipe_tag[RD_LATENCY-1];
+  assign buf_rd_data          = pipe_data[RD_LATENCY-1];
+  assign buf_rd_corrected     = 1'b0;
+  assign buf_rd_uncorrectable = 1'b0;
+
+  // Freed counts to admission
+  bit       frd_seen [TCONTS];
+  count16_t frd_last [TCONTS];
+  count16_t frd_total = '0;
+
+  always @(posedge core_clk)
+    if (frd_valid && frd_ready) begin
+      frd_seen[frd.tcont] = 1;
+      frd_last[frd.tcont] = frd.freed;
+      frd_total           = frd.total_freed;
+    end
+
+  // Statistics events
+  int forwarded [2];
+
+  always @(posedge core_clk)
+    if (stat_valid && stat_ready) begin
+      if (stat_ev.kind != STK_FORWARD || stat_ev.reason != RSN_NONE)
+        fail($sformatf("statistics event %h", stat_ev));
+      else
+        forwarded[stat_ev.color[0]]++;
+    end
+
+  // Link receivers
+  // A word is busy when it is a header, a data word or an end word. Data
+  // words are told apart by position, since a data word may read as IDLE.
+  bit     released = 0;
+  int     busy_words [2];
+  int     window_frames [2];
+  int     received [2];
+  tcont_t log_queue [2][$];
+  int     log_length [2][$];
+
+  for (genvar l = 0; l < 2; l++) begin : receiver
+    int  words_left = 0, index = 0, rx_id = 0;
+    bit  in_frame = 0, mismatch = 0;
+
+    always @(posedge tx_clk) begin
+      logic [31:0] w;
+      bit busy;
+      w    = tx_word[l];
+      busy = in_frame;
+      if (!released && w == LINK_TRAIN) begin
+        busy = 0;
+      end else if (w == LINK_TRAIN) begin
+        fail($sformatf("link %0d sends TRAIN after training", l));
+      end else if (!in_frame) begin
+        if (w[31:29] == LINK_HEADER_MARK) begin
+          automatic tcont_t q = {w[28:26], w[25:20]};
+          busy = 1;
+          if (!released) fail($sformatf("link %0d starts a frame while paused", l));
+          if (!in_case[q] || queue_link[q] != l || link_order[q].size() == 0) begin
+            fail($sformatf("link %0d header %h of no expected frame", l, w));
+            rx_id = 0;
+          end else begin
+            rx_id = link_order[q].pop_front();
+            if (frame_state[rx_id] < F_QUEUED)
+              fail($sformatf("link %0d sends frame %0d before it was queued", l, rx_id));
+            if (w[13:0] != 14'(frame_len[rx_id]) || w[19:14] != 6'(frame_seq[rx_id]))
+              fail($sformatf("link %0d header %h, expected frame %0d of queue %0d (sequence %0d, %0d bytes)", l, w,
+                             rx_id, q, frame_seq[rx_id] % 64, frame_len[rx_id]));
+            if (measuring) begin
+              log_queue[l].push_back(q);
+              log_length[l].push_back(frame_len[rx_id]);
+              window_frames[l]++;
+            end
+          end
+          words_left = rx_id != 0 ? (frame_len[rx_id] + 3) / 4 : 0;
+          index      = 0;
+          mismatch   = 0;
+          in_frame   = rx_id != 0;
+        end else if (w != LINK_IDLE) begin
+          fail($sformatf("link %0d word %h outside a frame", l, w));
+        end
+      end else if (words_left > 0) begin
+        for (int b = 0; b < 4; b++) begin
+          automatic int k = index * 4 + b;
+          automatic logic [7:0] expected = k < frame_len[rx_id] ? pattern(rx_id, k) : 8'h00;
+          if (w[31 - 8*b -: 8] != expected) mismatch = 1;
+        end
+        index++;
+        words_left--;
+      end else begin
+        in_frame = 0;
+        if (w != LINK_END_GOOD) fail($sformatf("link %0d frame %0d ends with %h", l, rx_id, w));
+        if (mismatch) fail($sformatf("link %0d frame %0d of queue %0d: byte mismatch", l, rx_id, frame_queue[rx_id]));
+        if (frame_received[rx_id]) fail($sformatf("link %0d frame %0d received twice", l, rx_id));
+        frame_received[rx_id] = 1;
+        received[l]++;
+        frames_received++;
+      end
+      if (measuring && busy) busy_words[l]++;
+    end
+  end
+
+  // Register port
+  task automatic cfg_access(input bit we, input int addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited = 0;
+    @(negedge core_clk);
+    cfg_req   <= 1'b1;
+    cfg_we    <= we;
+    cfg_addr  <= 16'(addr);
+    cfg_wdata <= wdata;
+    @(negedge core_clk);
+    cfg_req <= 1'b0;
+    while (!cfg_ack) begin
+      @(negedge core_clk);
+      if (++waited > 50) begin
+        fail($sformatf("no register answer at %h", addr));
+        break;
+      end
+    end
+    rdata = cfg_rdata;
+  endtask
+
+  function automatic logic [31:0] tcont_word(input tcont_t q);
+    return {4'd0, 12'(queue_quantum[q]), 1'(queue_link[q]), 3'd0, 12'd3072};
+  endfunction
+
+  // DRR shares
+  // Every queue of the link stays backlogged and its quantum covers its
+  // largest frame, so each round of a queue is one unbroken run of its frames
+  // on the link. The deficit a round leaves is under one frame of the largest
+  // length L (under the head that did not fit, or under 64 bytes), so a round
+  // sends more than Q - L and less than Q + L bytes, and n rounds in a row
+  // send within L of n x Q. Runs cut by the window edges are left out.
+  string share_text;
+
+  function automatic bit check_shares(input int l);
+    tcont_t run_queue [$];
+    longint run_bytes [$];
+    int     rounds, n, first, last;
+    longint sum_bytes, sum_quanta, total_bytes, round_bytes [QUEUES];
+    int     round_count [QUEUES];
+    int     expect_quantum [QUEUES];
+    real    worst, bound;
+    bit     ok = 1;
+
+    for (int i = 0; i < queues_per_link; i++) begin
+      expect_quantum[i] = quantum_bytes(queue_quantum[link_queue[l][i]]);
+`ifdef RATES_BAD_SHARE
+      if (i == 1) expect_quantum[i] = 2 * expect_quantum[i];
+`endif
+      if (expect_quantum[i] < max_length) begin
+        fail($sformatf("share check of link %0d: quantum %0d under the %0d-byte frame", l, expect_quantum[i], max_length));
+        return 0;
+      end
+      if (emptied_in_window[link_queue[l][i]]) begin
+        fail($sformatf("share check of link %0d: queue %0d ran empty in the window", l, link_queue[l][i]));
+        return 0;
+      end
+    end
+
+    foreach (log_queue[l][k]) begin
+      if (run_queue.size() == 0 || run_queue[$] != log_queue[l][k]) begin
+        run_queue.push_back(log_queue[l][k]);
+        run_bytes.push_back(0);
+      end
+      run_bytes[$] += log_length[l][k];
+    end
+    n = queues_per_link;
+    rounds = run_queue.size() - 2;
+    if (rounds < MIN_ROUNDS * n) begin
+      fail($sformatf("share check of link %0d: %0d whole rounds of its %0d queues in the window, %0d needed", l,
+                     rounds / n, n, MIN_ROUNDS));
+      return 0;
+    end
+    first = 1;
+    last  = first + (rounds / n) * n - 1;
+
+    for (int i = 0; i < n; i++) begin
+      round_bytes[i] = 0;
+      round_count[i] = 0;
+    end
+    for (int k = first; k <= last; k++) begin
+      int i = queue_index[run_queue[k]];
+      if (k >= first + n ? run_queue[k] != run_queue[k - n] : round_count[i] != 0) begin
+        fail($sformatf("link %0d serves queue %0d out of its round order", l, run_queue[k]));
+        return 0;
+      end
+      if (run_bytes[k] <= expect_quantum[i] - max_length || run_bytes[k] >= expect_quantum[i] + max_length) begin
+        fail($sformatf("link %0d queue %0d sends %0d bytes in a round for a quantum of %0d", l, run_queue[k],
+                       run_bytes[k], expect_quantum[i]));
+        ok = 0;
+      end
+      round_bytes[i] += run_bytes[k];
+      round_count[i]++;
+    end
+
+    // The same bound on each queue's share of the bytes of whole cycles
+    sum_quanta  = 0;
+    total_bytes = 0;
+    for (int i = 0; i < n; i++) begin
+      sum_quanta  += expect_quantum[i];
+      total_bytes += round_bytes[i];
+    end
+    worst = 0.0;
+    share_text = "";
+    for (int i = 0; i < n; i++) begin
+      longint error_bytes = round_bytes[i] - longint'(round_count[i]) * expect_quantum[i];
+      real share  = real'(round_bytes[i]) / real'(total_bytes);
+      real target = real'(expect_quantum[i]) / real'(sum_quanta);
+      real limit  = real'(max_length * sum_quanta + expect_quantum[i] * n * max_length) /
+                    (real'(sum_quanta) * real'(longint'(rounds / n) * sum_quanta - n * max_length));
+      if (error_bytes <= -max_length || error_bytes >= max_length) begin
+        fail($sformatf("link %0d queue %0d: %0d bytes in %0d rounds of %0d", l, link_queue[l][i], round_bytes[i],
+                       round_count[i], expect_quantum[i]));
+        ok = 0;
+      end
+      if (share - target > limit || target - share > limit) begin
+        fail($sformatf("link %0d queue %0d: share %0.4f against %0.4f, bound %0.4f", l, link_queue[l][i], share,
+                       target, limit));
+        ok = 0;
+      end
+      if ((share - target) / limit > worst) worst = (share - target) / limit;
+      if ((target - share) / limit > worst) worst = (target - share) / limit;
+      if (i < 4) share_text = {share_text, $sformatf(" %0.1f/%0.1f", 100.0 * share, 100.0 * target)};
+    end
+    share_text = $sformatf("%0d rounds, shares%s %%, worst %0.2f of bound", rounds / n, share_text, worst);
+    return ok;
+  endfunction
+
+  // Case run
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  initial begin
+    logic [31:0] rdata;
+    int     backlog_limit;
+    bit     busy_ok, share_ok [2];
+    longint lowest;
+    string  text;
+
+    load_case();
+    $display("%s: lengths %s bytes, %0d queues per link, quanta %s, window %0d words%s", case_name, list_text(lengths),
+             queues_per_link, list_text(quanta), window_words, check_share ? ", shares checked" : "");
+    for (int c = 0; c < CELLS; c++) begin
+      cell_state[c] = C_FREE;
+      cell_frame[c] = 0;
+    end
+    for (int q = 0; q < TCONTS; q++) begin
+      queue_seq[q]       = 0;
+      queued_bytes[q]    = 0;
+      queue_active[q]    = 0;
+      freed_per_tcont[q] = 0;
+      frd_seen[q]        = 0;
+      answered_frame[q]  = 0;
+      emptied_cycle[q]   = -1;
+    end
+    for (int l = 0; l < 2; l++) begin
+      answer_min[0][l] = 1000;
+      answer_min[1][l] = 1000;
+      request_open[l] = 0;
+    end
+
+    // Reset, initialization sweep and training, links paused
+    wait_core(20);
+    core_rst_n <= 1'b1;
+    repeat (5) @(posedge tx_clk);
+    tx_rst_n <= 2'b11;
+    for (int t = 0; t < 20000 && !(init_done && trained == 2'b11); t++) wait_core(1);
+    if (!init_done || trained != 2'b11) fail("cell manager or links not ready after reset");
+    if (free_cells != 12'(CELLS)) fail($sformatf("%0d free cells after initialization", free_cells));
+
+    // T-CONT words of the case, one read back
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < queues_per_link; i++)
+        cfg_access(1'b1, 16'h1800 + link_queue[l][i], tcont_word(link_queue[l][i]), rdata);
+    cfg_access(1'b0, 16'h1800 + link_queue[1][queues_per_link - 1], 'x, rdata);
+    if (rdata != tcont_word(link_queue[1][queues_per_link - 1]))
+      fail($sformatf("T-CONT word of queue %0d reads back %h", link_queue[1][queues_per_link - 1], rdata));
+
+    // Backlog while both links are paused, then the drain
+    writer_on = 1;
+    for (int t = 0; t < 200000 && !(writer_blocked && enq_pending.size() == 0 && enq_current == 0); t++) wait_core(1);
+    if (!writer_blocked) fail("backlog not built");
+    wait_core(50);
+    $display("%t backlog of %0d cells in %0d frames", $time, cells_in_use, frames_built);
+    released = 1;
+    pause_pin <= 2'b00;
+    repeat (SETTLE_WORDS) @(posedge tx_clk);
+
+    for (int q = 0; q < TCONTS; q++) emptied_in_window[q] = 0;
+    lowest = CELLS;
+    measuring = 1;
+    for (int t = 0; t < window_words; t++) begin
+      @(posedge tx_clk);
+      if (cells_in_use < lowest) lowest = cells_in_use;
+    end
+    measuring = 0;
+    writer_on = 0;
+
+    // Drain and the state left behind
+    for (int t = 0; t < 400000 && (frames_received < frames_built || build_id != 0); t++) wait_core(1);
+    wait_core(300);
+    if (frames_received != frames_built)
+      fail($sformatf("%0d of %0d frames received", frames_received, frames_built));
+    if (cells_in_use != 0) fail($sformatf("%0d cells still in use", cells_in_use));
+    if (free_cells != 12'(CELLS)) fail($sformatf("cell manager reports %0d free cells", free_cells));
+    if (frd_total != 16'(cells_freed)) fail($sformatf("freed total %0d, expected %0d", frd_total, 16'(cells_freed)));
+    for (int q = 0; q < TCONTS; q++) begin
+      if (in_case[q] && frd_last[q] != 16'(freed_per_tcont[q]))
+        fail($sformatf("freed count of T-CONT %0d is %0d, expected %0d", q, frd_last[q], 16'(freed_per_tcont[q])));
+      if (cm_queue[q].size() != 0 || link_order[q].size() != 0) fail($sformatf("queue %0d not empty", q));
+      if (queue_active[q]) fail($sformatf("queue %0d still active after its last frame", q));
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (forwarded[l] != received[l])
+        fail($sformatf("link %0d: %0d forward events for %0d frames", l, forwarded[l], received[l]));
+      if (popped[l].size() != 0) fail($sformatf("link %0d holds %0d popped frames", l, popped[l].size()));
+      if (request_open[l]) fail($sformatf("link %0d head request never answered", l));
+    end
+
+    // Link words, then the shares
+    busy_ok = 1;
+    for (int l = 0; l < 2; l++) begin
+      if (longint'(busy_words[l]) * 1000 < longint'(window_words) * BUSY_PERMILLE) busy_ok = 0;
+      $display("%s link %0d: %0d of %0d words in frames (%0.2f %%), %0d frames, %0.2f core cycles per frame",
+               case_name, l, busy_words[l], window_words, 100.0 * busy_words[l] / window_words, window_frames[l],
+               window_frames[l] != 0 ? 0.8 * window_words / window_frames[l] : 0.0);
+    end
+`ifdef RATES_OLD_PORTS
+    $display("%s lowest buffer use in the window %0d cells, shortest head answer %0d/%0d cycles", case_name, lowest,
+             answer_min[0][0], answer_min[0][1]);
+`else
+    $display("%s lowest buffer use in the window %0d cells, shortest peek answer %0d/%0d, pop answer %0d/%0d cycles",
+             case_name, lowest, answer_min[0][0], answer_min[0][1], answer_min[1][0], answer_min[1][1]);
+`endif
+    text = "";
+    if (check_share)
+      for (int l = 0; l < 2; l++) begin
+        share_ok[l] = check_shares(l);
+        $display("%s link %0d: %s", case_name, l, share_text);
+        if (share_ok[l]) text = {text, $sformatf(", link %0d shares ok", l)};
+        else             text = {text, $sformatf(", link %0d shares off", l)};
+      end
+    if (!busy_ok) errors++;
+
+    $display("egress rates %s: %s, link 0 %0.2f %%, link 1 %0.2f %% of %0d words in frames (bound %0.1f %%), %0d frames%s%s",
+             case_name, errors == 0 ? "PASS" : "FAIL", 100.0 * busy_words[0] / window_words,
+             100.0 * busy_words[1] / window_words, window_words, BUSY_PERMILLE / 10.0, frames_received, text,
+             errors == 0 ? "" : $sformatf(", %0d errors", errors));
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("egress rates %s: FAIL, time-out", case_name);
+    $finish;
+  end
+
+endmodule
