@@ -388,7 +388,6 @@ module tb_egress_rates;
       return;
     end
     void'(cm_queue[q].pop_front());
-    frame_state[id] = F_POPPED;
     queued_bytes[q] -= frame_len[id];
   endfunction
 
@@ -449,6 +448,11 @@ module tb_egress_rates;
           else if (hd_pop_last[l] != frame_cell[id][frame_cells[id] - 1])
             fail($sformatf("link %0d pops frame %0d with last cell %0d, not %0d", l, id, hd_pop_last[l],
                            frame_cell[id][frame_cells[id] - 1]));
+          // The free may reach the cell manager before the pop is answered.
+          if (id != 0) begin
+            frame_state[id] = F_POPPED;
+            popped[l].push_back(id);
+          end
         end
       end
 
@@ -459,9 +463,7 @@ module tb_egress_rates;
         request_open[l] = 0;
         if (latency < answer_min[request_pop[l]][l]) answer_min[request_pop[l]][l] = latency;
         if (request_pop[l]) begin
-          automatic int id = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
-          dequeue(l, q, id);
-          popped[l].push_back(id);
+          dequeue(l, q, answered_frame[q]);
           if (hd_empty[l]) begin
             queue_emptied(l, q, request_cycle[l]);
             answered_frame[q] = 0;
@@ -487,6 +489,7 @@ module tb_egress_rates;
         automatic tcont_t q = done_queue[l];
         id = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
         dequeue(l, q, id);
+        frame_state[id] = F_POPPED;
         done_owed[l].push_back(int'(q));
         done_owed[l].push_back(int'(cycle));
 `else
@@ -867,7 +870,11 @@ module tb_egress_rates;
     // Link words, then the shares
     busy_ok = 1;
     for (int l = 0; l < 2; l++) begin
-      if (longint'(busy_words[l]) * 1000 < longint'(window_words) * BUSY_PERMILLE) busy_ok = 0;
+      if (longint'(busy_words[l]) * 1000 < longint'(window_words) * BUSY_PERMILLE) begin
+        $display("%t ERROR link %0d: %0d of %0d words in frames, %0d needed", $time, l, busy_words[l], window_words,
+                 (window_words * BUSY_PERMILLE + 999) / 1000);
+        busy_ok = 0;
+      end
       $display("%s link %0d: %0d of %0d words in frames (%0.2f %%), %0d frames, %0.2f core cycles per frame",
                case_name, l, busy_words[l], window_words, 100.0 * busy_words[l] / window_words, window_frames[l],
                window_frames[l] != 0 ? 0.8 * window_words / window_frames[l] : 0.0);
