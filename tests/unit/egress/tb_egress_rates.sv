@@ -354,7 +354,6 @@ module tb_egress_rates;
   bit     emptied_in_window [TCONTS];
   longint emptied_cycle [TCONTS];
   bit     measuring = 0;
-  longint empty_answers = 0;
 
   function automatic void check_head(input int l, input tcont_t q, input bit check_last);
     int id;
@@ -374,7 +373,6 @@ module tb_egress_rates;
   function automatic void queue_emptied(input int l, input tcont_t q, input longint request_cycle);
     queue_active[q]  = 0;
     emptied_cycle[q] = cycle;
-    empty_answers++;
     if (measuring) emptied_in_window[q] = 1;
     foreach (cm_queue[q][i])
       if (frame_enq_cycle[cm_queue[q][i]] + MEET_CYCLES < request_cycle)
@@ -554,13 +552,11 @@ module tb_egress_rates;
   assign buf_rd_uncorrectable = 1'b0;
 
   // Freed counts to admission
-  bit       frd_seen [TCONTS];
   count16_t frd_last [TCONTS];
   count16_t frd_total = '0;
 
   always @(posedge core_clk)
     if (frd_valid && frd_ready) begin
-      frd_seen[frd.tcont] = 1;
       frd_last[frd.tcont] = frd.freed;
       frd_total           = frd.total_freed;
     end
@@ -782,14 +778,14 @@ module tb_egress_rates;
 
   initial begin
     logic [31:0] rdata;
-    int     backlog_limit;
     bit     busy_ok, share_ok [2];
     longint lowest;
     string  text;
 
     load_case();
-    $display("%s: lengths %s bytes, %0d queues per link, quanta %s, window %0d words%s", case_name, list_text(lengths),
-             queues_per_link, list_text(quanta), window_words, check_share ? ", shares checked" : "");
+    text = check_share ? "busy words and shares" : "busy words";
+    $display("%s: lengths %s bytes, %0d queues per link, quanta %s, window %0d words, %s checked", case_name,
+             list_text(lengths), queues_per_link, list_text(quanta), window_words, text);
     for (int c = 0; c < CELLS; c++) begin
       cell_state[c] = C_FREE;
       cell_frame[c] = 0;
@@ -799,7 +795,7 @@ module tb_egress_rates;
       queued_bytes[q]    = 0;
       queue_active[q]    = 0;
       freed_per_tcont[q] = 0;
-      frd_seen[q]        = 0;
+      frd_last[q]        = 0;
       answered_frame[q]  = 0;
       emptied_cycle[q]   = -1;
     end
