@@ -180,6 +180,7 @@ module tb_egress_rates;
   int           frame_reads [MAX_FRAMES];
   longint       frame_enq_cycle [MAX_FRAMES];
   bit           frame_received [MAX_FRAMES];
+  bit           frame_pop_answered [MAX_FRAMES];
   int           next_id = 1;
 
   int     queue_seq [TCONTS];
@@ -310,6 +311,7 @@ module tb_egress_rates;
         frame_seq[build_id]   = queue_seq[q]++;
         frame_reads[build_id] = 0;
         frame_received[build_id] = 0;
+        frame_pop_answered[build_id] = 0;
         queued_bytes[q] += len;
         link_order[q].push_back(build_id);
         frames_built++;
@@ -461,6 +463,7 @@ module tb_egress_rates;
         request_open[l] = 0;
         if (latency < answer_min[request_pop[l]][l]) answer_min[request_pop[l]][l] = latency;
         if (request_pop[l]) begin
+          frame_pop_answered[answered_frame[q]] = 1;
           dequeue(l, q, answered_frame[q]);
           if (hd_empty[l]) begin
             queue_emptied(l, q, request_cycle[l]);
@@ -496,6 +499,8 @@ module tb_egress_rates;
           id = 0;
         end else begin
           id = popped[l].pop_front();
+          // The pop reads the next pointer of the last cell, which a splice behind the free rewrites.
+          if (!frame_pop_answered[id]) fail($sformatf("link %0d frees frame %0d before its pop is answered", l, id));
         end
 `endif
         if (id != 0) free_frame(l, id);
