@@ -291,7 +291,7 @@ module tb_egress_rates;
     writer_blocked = 0;
     if (build_id == 0 && writer_on) begin
       automatic int q, len, n;
-      // the length is drawn once, so a long frame is not traded for a short one while the buffer is full
+      // The length is drawn once, so a long frame is not traded for a short one while the buffer is full.
       if (next_length == 0) next_length = pick_length();
       q   = pick_queue();
       len = next_length;
