@@ -1516,11 +1516,13 @@ Write engine
   later, so at most one more word goes into a frame that is being aborted.
 * In flush mode the acknowledge rises when the four port engines are idle
   with empty queues, and falls when the request falls.
-* The classifier and write engine together reach 106.80 MHz (seed 1) and
-  102.05 MHz (seed 2) out of context on grade 7 against the aim of 133 MHz
-  (``make -k -j2 core-ooc``, commit c5b16f4). The worst paths run inside one
-  port engine, from its state through the plan or the free-list push, and
-  more than three quarters of their delay is routing.
+* The classifier and write engine together reach 110.28 MHz (seed 1) and
+  117.56 MHz (seed 2) out of context on grade 7 against the aim of 133 MHz
+  (``make -k -j2 core-ooc``, commit 4a1991a). The worst paths run inside one
+  port engine, from its fill level through the byte enables or from a shared
+  grant through its finish logic, and about three quarters of their delay is
+  routing. On the full chip every core_clk endpoint of the core pipeline
+  arrives by 9.55 ns on grade 7 seeds 1 to 4 of full-chip run 12.
 
 Admission
 ~~~~~~~~~

@@ -110,3 +110,23 @@ The aim of 133 MHz is not met. The worst paths run inside one port engine, and t
 The classifier did not change. Its selection path (flush request, header eligibility, round-robin carry chain, stage I registers) reached 8.9 ns in step 9 and 9.8 ns in step 12, so it limits the unit near 102 to 112 MHz once the port engines pass it.
 
 The full chip was not placed with this RTL.
+
+## Merge register stage, pointer flags and the selection loop
+
+`make -k -j2 core-ooc` on the RTL of commit 4a1991a, the core of full-chip runs 12 and 13. Each step below was timed from the working tree with the same commands, and steps a to c on seed 1 only or until the next change was ready.
+
+| Step | Change | Seed 1 | Seed 2 |
+|---|---|---|---|
+| base | registered header pop, 68d21a7 | 107.42 MHz | 106.41 MHz |
+| a | merge register stage: rotated word and byte enables registered before the merge flops | 97.94 MHz | not run |
+| b | with the small FIFOs' empty and full taken from pointers with a wrap bit (778e983) | 110.45 MHz | 104.66 MHz |
+| c | with the classifier's stage I and A ports one-hot in flops | 108.57 MHz | stopped |
+| final | with the skid level by a case and the head mark told by its two top bits (4a1991a) | 110.28 MHz | 117.56 MHz |
+
+The base run's worst path on seed 1 ran from the flush flop, which synthesis shares between the four engines of a device, through the free-list push of port engine 6 into the level counter of its cell FIFO, a carry chain 38 rows away from the engine (9.31 ns). Step a alone left that path in place, and seed 1 fell to 97.94 MHz. Step b removed the level counter from every FIFO whose level nobody reads and made the push an enable of the write pointer, after which both seeds were limited by the classifier's header selection, from the arbiter's carry chain into the stage I port register. Step c took the port decoder out of that loop, and the final step the 2-bit carry chain of the skid level behind the payload pop.
+
+The final run's worst paths are inside one port engine again, from `fill` through the byte enables and the word-complete test back into `fill` on seed 1 (9.07 ns, 7.15 ns of routing between (71,52), (75,33) and (72,39)), and from the abort-free arbiter's grant through port engine 1's finish logic on seed 2 (8.51 ns, 6.16 ns of routing). The aim of 133 MHz is still missed by 17 % on seed 1 and 12 % on seed 2, and three quarters of each path is still routing between parts of one engine.
+
+The merge stage adds no cycle: the unit testbench's latency case still measures 5 cycles from the header pop to the event and 13 from the decision to the enqueue, and its rate case 0.800 fragments per cycle. Synthesis of the unit alone gives 9,863 LUT4, 6,444 FF, 22 DP16KD and 222 DPR16X4 (10,110 LUT4 and 6,036 FF before), the 408 added flops being mostly the merge registers.
+
+Not tried: keeping the shared flush flop apart per engine (a keep attribute on the register did not stop synthesis from merging it), and a register between the classifier's cells-added sum and its event push, which limits three seeds of full-chip run 13.
