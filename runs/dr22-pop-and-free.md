@@ -110,9 +110,10 @@ frame that did not fit (3,328 head requests and pops for 2,702 frames on link 0,
 
 ## Not checked
 
-* The CI scenario set and the register scenarios other than the four above
-  were not run on this RTL, nor the long set, coverage or the netlist smoke
-  test.
+* The long set, coverage and the netlist smoke test were not run on this
+  RTL. The 25 CI scenarios and 11 register scenarios all passed at -O0
+  (`make -j2 -k` of their stamps, commit 666cc9d), every bound check quiet,
+  and `make build/mutation/ci.ok` caught all 11 planted faults.
 * The ownership model was not rerun here; its update for the pop and free is
   separate work.
 * The first-byte budget now has three more cycles in the activation, which
