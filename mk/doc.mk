@@ -10,6 +10,10 @@ $(DOC_CHECK): $(DOC_RST)
 	for doc in $(DOC_RST); do \
 	  python3 -m docutils --halt=warning $$doc $(DOC_BUILD)/$$(basename $$doc .rst).html; \
 	done
+	@# every document is listed in the index
+	for doc in $(filter-out doc/index.rst,$(DOC_RST)); do \
+	  grep -q "(\`\`$$(basename $$doc)\`\`)" doc/index.rst || { echo "doc/index.rst does not list $$doc"; exit 1; }; \
+	done
 	touch $@
 
 # The same command must reject a copy with a malformed table.
