@@ -29,9 +29,11 @@ Each MAC device forwards a 250 MHz clock, and every data pair carries 500 Mb/s,
 one bit on each clock edge. Pair ``2p`` carries the high nibble of each byte of
 port ``p`` of the device (lane 0) and pair ``2p + 1`` the low nibble (lane 1).
 The receiver finds the bit and nibble alignment itself, so the MAC needs no
-training pattern. The IDDRX2F gearboxes sample without an input delay, and the
-MAC must therefore deliver its clock centered in the data eye. That eye is not
-timed by nextpnr and is an assumed figure of the receive budget.
+training pattern. The MAC must deliver its clock centered in the data eye,
+every edge 1,000 ± 200 ps after the data transitions at its pins. Each data
+pair passes a fixed DELAYG before its IDDRX2F that matches the clock path of
+its device, 11 taps on MAC A and 29 taps on MAC B, whose clock passes one more
+buffer (see I/O timing budgets).
 
 ===============  ====  ====  ====  ========  ===  =================  ================================
 Port             Pin   Bank  Pair  Standard  Dir  Termination        Use
@@ -58,7 +60,9 @@ mac_b_data[7]    P4    6     P5    LVDS      in   100 ohm on chip    port 7 lane
 
 The termination is the on-chip differential resistor (``DIFFRESISTOR=100``).
 MAC B's clock reaches its edge clock through the left ECLKBRIDGECS, one buffer
-more than MAC A's, and that insertion delay belongs in the receive budget.
+more than MAC A's. Its data pairs therefore take 18 taps more than MAC A's, so
+that both devices sample the middle of the bit and the two budgets differ only
+by what is left of the bridge delay.
 
 Switch links
 ~~~~~~~~~~~~
@@ -604,3 +608,100 @@ Request                            Answer                                       
 A ready (``enq_ready``, ``afree_ready``, ``done_ready``) is low in the cycle
 after it accepts a request and returns once the request has moved on, so one
 source passes at most one request every two cycles.
+
+I/O timing budgets
+------------------
+
+nextpnr times every path inside the device, including the IDDRX2F outputs into
+the fabric and the fabric into the ODDRX2F, but it does not time the LVDS pins
+against their forwarded clocks, and it counts every path from the clock pin of
+its first register, without the delay of the clock network. The budgets below
+are the evidence that the pins work on the board.
+Every LVDS pair runs at 500 Mb/s, so a bit lasts 2,000 ps and the sampling edge
+has 1,000 ps on each side. Every figure is symmetric (the pin windows have equal
+setup and hold, and every skew is a ± figure), so each term takes its share on
+both sides of the edge and one column gives the margin of both.
+
+Each row names its source:
+
+* *data sheet*: a figure of the ECP5 and ECP5-5G Family Data Sheet, section
+  External Switching Characteristics, for 400 MHz on grade 8, as the ECP5 and
+  ECP5-5G High-Speed I/O Interface technical note quotes it in its section on
+  the timing analysis of generic DDR interfaces. The data sheet itself and its
+  grade 7 figures were not at hand, so a grade 7 figure is the grade 8 one
+  scaled by the ratio of the Trellis delays of the same primitives, and is
+  marked assumed.
+* *Trellis timing data*: the cell delays of speed grades 8 and 7 that nextpnr
+  uses.
+* *routed report*: the routed run named above the tables of each grade. The
+  script checks in it the clock path of each device, the DELAYG taps of every
+  pin and the edge clock of every transmit pair, and reads the routes of the
+  board control pins.
+* *assumed*: a figure that none of these gives. The row says what the MAC, the
+  switch or the board must then hold.
+
+The tables are made by ``flow/io_budget.py`` (``make io-budget``) from the
+Trellis data and the routed runs of the committed seed on both grades, and the
+target fails on a missing figure, a negative margin, or tables here that differ
+from those of the runs it read.
+
+Receive
+~~~~~~~
+
+The receivers use the vendor's centered receive interface
+(GDDRX2_RX.ECLK.Centered). The clock enters on a PCLK pin and passes ECLKSYNCB
+to the bank edge clock, and every data pair passes a DELAYG of 11 taps, the
+vendor's ECLK_CENTERED preset, which matches the data to the clock insertion
+delay. The data sheet gives the setup and hold at the pins of that interface.
+MAC B's clock also passes the left ECLKBRIDGECS, and its ECLKSYNCB sits at the
+bridge and reaches bank 6 over the bridged edge-clock wires. Its data takes the
+ECLKBRIDGE_CENTERED preset of 29 taps. The two presets differ
+by 18 taps in the centered mode and in the aligned mode alike, which is the
+vendor's own measure of the bridge, so MAC B's budget adds only an assumed
+residual of the bridge delay. nextpnr turns the presets into these tap counts,
+and the design sets the counts as user-defined values.
+
+Without the data delays, as the design stood before, a clock centered at the
+pins would sample 11 taps (about 275 ps) late on MAC A and 29 taps (about
+725 ps) late on MAC B. On grade 8 that left 25 ps on MAC A and -425 ps on MAC B
+on the hold side, and -7 ps and -457 ps on grade 7, so MAC B could not have
+been received with a centered clock.
+
+Transmit
+~~~~~~~~
+
+Data and forwarded clock leave through ODDRX2F of one bridged edge clock, the
+clock with the pattern 1, 0, 1, 0, so at the pins the two are aligned as in the
+vendor's aligned transmit interface. A DELAYG of 40 taps on each forwarded
+clock then moves its edges to the middle of the bit, 1,000 ps at an assumed
+25 ps a tap, and the tolerance of that delay is the largest term. Link 1's
+clock sits in bank 2 and ``sw1_data[7]`` in bank 3. Both banks take the one
+bridged edge clock and one divider, and the routed report shows every pair on
+the edge clock of its own bank, so the pair in bank 3 adds the skew between
+the two bank edge clocks (assumed). Every other pair shares the bank edge clock
+of its link's clock.
+
+SPI and board pins
+~~~~~~~~~~~~~~~~~~
+
+The SPI budgets follow section Timing. A read counts from a falling edge of
+SCLK at the pin to MISO at the master, against half a period at 10 MHz. A write
+counts from the falling edge at which the master changes MOSI to the core_clk
+edge that samples it after the next rising edge, against half a period at
+20 MHz.
+
+The status pins, ``irq_n`` and ``spi_miso`` come from core_clk registers, and
+the full-chip crossing check bounds each route from register to pin at one
+core cycle. Their table adds the register and the output buffer to the routed
+figure against that cycle. Each pause pin reaches three synchronizers, in the
+register bus, the scheduler (core_clk) and the transmitter (tx_clk), and its
+table gives the shortest pulse that all three see against the pulse the switch
+must give. After the switch asserts pause, a link may still send for the pause
+stop time of 18.50 us (specification, section Pause), so the switch must
+absorb 9,250 bytes per link after it asserts the pin.
+
+``reset_n`` and ``ref_clk`` have no budget. ``reset_n`` asserts the board reset
+asynchronously through one LUT, and its release is synchronized. ``ref_clk``
+must meet the PLL input limits of the data sheet (25 MHz is itself an assumed
+figure).
+

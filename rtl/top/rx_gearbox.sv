@@ -29,10 +29,23 @@ module rx_gearbox #(
 
   CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(div_reset), .ALIGNWD(1'b0), .CDIVX(rx_clk));
 
+  // Every data pair passes a fixed DELAYG that matches its clock path: 11 taps
+  // on an edge clock from its own PCLK pin and 29 taps through the bridge. These
+  // are the taps of the vendor's ECLK_CENTERED and ECLKBRIDGE_CENTERED modes, so
+  // a clock centered in the data eye at the pins samples the middle of every bit
+  // on both devices, and the bridge costs MAC B no margin.
+  localparam int DATA_DELAY_TAPS = BRIDGED ? 29 : 11;
+
+  logic [7:0] data_delayed;
+
+  for (genvar i = 0; i < 8; i++) begin : g_delay
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DATA_DELAY_TAPS)) shift (.A(pad_data[i]), .Z(data_delayed[i]));
+  end
+
   // Q0 is the first bit received in each divided cycle
   for (genvar i = 0; i < 8; i++) begin : g_pair
     IDDRX2F gear (
-      .D      (pad_data[i]),
+      .D      (data_delayed[i]),
       .SCLK   (rx_clk),
       .ECLK   (eclk),
       .RST    (div_reset),
