@@ -165,7 +165,8 @@ def check_receive(run, device):
     bridged = any("ECLKBRIDGECS" in pip for pip in clock_pips)
     if bridged != (device == "mac_b"):
         raise Missing(f"{device} clock route with{'out' if device == 'mac_b' else ''} the ECLKBRIDGECS")
-    pclk = next((m.group(1) for pip in clock_pips if (m := re.search(r"G_J(PCLKT\d+)", pip))), None)
+    pclk = next((f"{m.group(1)}_{m.group(2)}" for pip in clock_pips
+                 if (m := re.search(r"G_J(PCLKT\d)(\d)", pip))), None)
     if pclk is None:
         raise Missing(f"PCLK wire of {device}_clk")
     for lane in range(8):
@@ -248,8 +249,8 @@ def receive_rows(grade, fig, run, device):
          f"routed report: {taps} taps on every pair, the vendor's "
          f"{'ECLKBRIDGE_CENTERED' if bridged else 'ECLK_CENTERED'} preset; {TAP_PS} ps a tap is assumed"),
         ("Clock insertion delay", None, "in the pin figure",
-         f"routed report: {pclk} to ECLKSYNCB to the bank edge clock"
-         + (", through the left ECLKBRIDGECS" if bridged else "")),
+         f"routed report: {pclk}" + (" to the left ECLKBRIDGECS" if bridged else "")
+         + " to ECLKSYNCB to the bank edge clock"),
     ]
     if bridged:
         rows.append(("ECLKBRIDGECS delay left after the 18 extra taps", -BRIDGE_RESIDUAL,
@@ -290,8 +291,8 @@ def transmit_rows(grade, fig, run, link, far_bank):
          f"routed report: {TX_CLOCK_TAPS} taps on sw{link}_clk; assumed {TAP_PS} ps a tap, "
          f"{ps(TX_CLOCK_TAPS * TAP_PS)} ps nominal, ± {round(100 * TAP_TOLERANCE)} %"),
         ("Output path, the same cells for clock and data", -spread, signed(-spread),
-         f"Trellis timing data: ODDRX2F ECLK to IOLDO {f['oddr_out'][0]} to {f['oddr_out'][1]} ps, "
-         f"LVDS output {f['lvds_out'][0]} to {f['lvds_out'][1]} ps"),
+         f"Trellis timing data: ODDRX2F ECLK to IOLDO {ps(f['oddr_out'][0])} to {ps(f['oddr_out'][1])} ps, "
+         f"LVDS output {ps(f['lvds_out'][0])} to {ps(f['lvds_out'][1])} ps"),
     ]
     if far_bank:
         rows.append(("Edge clock skew, bank 2 to bank 3", -BANK_SKEW, signed(-BANK_SKEW),
@@ -327,7 +328,7 @@ def spi_rows(grade, fig, run):
         ("MISO register clock to output", -f["ff_clk_q"][1], signed(-f["ff_clk_q"][1]), "Trellis timing data"),
         ("MISO route to its pad", -miso[1], signed(-miso[1]), "routed report"),
         ("MISO output buffer, 8 mA", -f["cmos_out"][1], signed(-f["cmos_out"][1]),
-         "Trellis timing data, LVCMOS33 at its characterized load"),
+         "Trellis timing data, LVCMOS33, one figure for every drive and load"),
         ("Board, SCLK and MISO traces", -2 * SPI_BOARD, signed(-2 * SPI_BOARD),
          f"assumed: {ps(SPI_BOARD)} ps each"),
         ("Master input setup", -SPI_MASTER_SETUP, signed(-SPI_MASTER_SETUP), "assumed"),
@@ -364,7 +365,8 @@ def board_rows(grade, fig, run):
     pause_rows = [
         ("Pause: shortest pulse the switch gives", PAUSE_PULSE, ps(PAUSE_PULSE),
          "assumed: a pause lasts at least two core_clk periods"),
-        ("Period of the slower sampling clock, core_clk", -CORE_PS, signed(-CORE_PS), "clocks"),
+        ("Period of the slower sampling clock, core_clk", -CORE_PS, signed(-CORE_PS),
+         "specification, section Clocks"),
         ("Route spread to the three synchronizers of a link", -(pause_high - pause_low),
          signed(-(pause_high - pause_low)), f"routed report: {ps(pause_low)} to {ps(pause_high)}"),
         ("Input buffer spread", -(f["cmos_in"][1] - f["cmos_in"][0]),
