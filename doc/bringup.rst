@@ -36,7 +36,7 @@ PLL_A  75 MHz adm_clk                                   STATUS bit 1
 
 The receive clocks (rx_a_clk, rx_b_clk) are not made on the board side. Each
 one is the MAC's own forwarded 250 MHz clock divided by 2 in the FPGA, so a MAC
-can be powered before or after Marettimo.
+may start its clock before or after Marettimo is configured.
 
 Reset release
 -------------
