@@ -618,8 +618,8 @@ nextpnr times every path inside the device, including the IDDRX2F outputs into
 the fabric and the fabric into the ODDRX2F, but it does not time the LVDS pins
 against their forwarded clocks, and it counts every path from the clock pin of
 its first register, without the delay of the clock network. The budgets below
-are the evidence that the pins work on the board.
-Every LVDS pair runs at 500 Mb/s, so a bit lasts 2,000 ps and the sampling edge
+stand in for that timing, as the case that the pins work on the board. Every
+LVDS pair runs at 500 Mb/s, so a bit lasts 2,000 ps and the sampling edge
 has 1,000 ps on each side. Every figure is symmetric (the pin windows have equal
 setup and hold, and every skew is a ± figure), so each term takes its share on
 both sides of the edge and one column gives the margin of both.
@@ -658,11 +658,11 @@ vendor's ECLK_CENTERED preset, which matches the data to the clock insertion
 delay. The data sheet gives the setup and hold at the pins of that interface.
 MAC B's clock also passes the left ECLKBRIDGECS, and its ECLKSYNCB sits at the
 bridge and reaches bank 6 over the bridged edge-clock wires. Its data takes the
-ECLKBRIDGE_CENTERED preset of 29 taps. The two presets differ
-by 18 taps in the centered mode and in the aligned mode alike, which is the
-vendor's own measure of the bridge, so MAC B's budget adds only an assumed
-residual of the bridge delay. nextpnr turns the presets into these tap counts,
-and the design sets the counts as user-defined values.
+ECLKBRIDGE_CENTERED preset of 29 taps. The two presets differ by 18 taps in the
+centered mode and in the aligned mode alike, which is the vendor's own measure
+of the bridge, so MAC B's budget adds only an assumed residual of the bridge
+delay. nextpnr turns the presets into these tap counts, and the design sets the
+counts as user-defined values.
 
 Without the data delays, as the design stood before, a clock centered at the
 pins would sample 11 taps (about 275 ps) late on MAC A and 29 taps (about
