@@ -1,0 +1,52 @@
+# I/O timing budgets and the receive data delay
+
+nextpnr does not time the LVDS pins against their forwarded clocks, so the pins get a budget of their own in `doc/interface.rst` (section I/O timing budgets), made by `flow/io_budget.py` from the Trellis timing data and the routed runs below.
+
+## Cause and fix
+
+The receive gearboxes sampled without an input delay, and the interface asked the MAC for a clock centered in the eye. The vendor's centered receive interface delays the data by the ECLK_CENTERED preset (11 taps as nextpnr writes it) to match the clock insertion delay, and by ECLKBRIDGE_CENTERED (29 taps) when the edge clock comes through the bridge, as MAC B's does. Taking those presets as the measure of the two clock paths, a centered clock sampled about 275 ps late on MAC A and 725 ps late on MAC B. MAC B's budget was then negative.
+
+Each data pair now passes a DELAYG of 11 taps (MAC A) or 29 taps (MAC B) before its IDDRX2F (`rtl/top/rx_gearbox.sv`). Both devices then sample the middle of the bit, and MAC B's budget differs from MAC A's only by an assumed 100 ps left of the bridge delay.
+
+| Margin on the hold side, ps | Grade 8 before | Grade 8 after | Grade 7 before | Grade 7 after |
+|---|---|---|---|---|
+| MAC A receive | 25 | 300 | -7 | 268 |
+| MAC B receive | -425 | 200 | -457 | 168 |
+
+The "before" figures are derived (the margin of the table less the preset delay), not run.
+
+## Runs
+
+The working tree had the RTL of commit 7e451d1. Synthesis gave netlist `f1c88f66b1f6` (first digits of the sha256 of `build/top/flow/synth/marettimo.json`) with 18 DELAYG: 16 on the receive data and 2 on the forwarded clocks.
+
+```
+make build/top/flow/g8_s1/done        # 1,401 s of place and route
+make build/top/flow/g7_s1/done        # fails on core_clk, reports kept
+make build/top/flow/g7_s2/done
+make io-budget
+```
+
+| Run | core_clk | adm_clk | tx_clk | rx_a_clk | rx_b_clk | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| grade 8, seed 1 | 109.52 met | 113.88 met | 171.94 met | 150.24 met | 142.43 met | none | 3,730 paths, 0 failures |
+| grade 7, seed 1 | 91.79 FAILED | 103.34 met | 155.50 met | 154.39 met | 145.71 met | none | 3,730 paths, 0 failures |
+
+On grade 8 seed 1 the run of record (run 7, the previous netlist) gave core_clk 111.63 to 114.35 MHz over four seeds. On grade 7 seed 1 it gave 99.17 MHz; this run gives 91.79 MHz, limited by a path from the reset controller's `tx_hold` through MAC B's receive monitor (2.66 and 1.89 ns of routing), the same kind of long control route as in known issue 1. The DELAYG sit in the I/O tiles and add no logic; the LUT4 count went from 34,513 to 34,566.
+
+Lines from the grade 8 run that the script checks:
+
+```
+mac_a_data[0]$tr_io$IOL  DELAY.DEL_VALUE 11, IOLOGIC X0/Y44/IOLOGICC
+mac_b_data[3]$TRELLIS_IO_IN  X0/Y53/0_0_INDDA_IOLOGIC->0_0_JDIA; X0/Y53/0_0_JDIA->0_0_DIA_IOLOGIC
+mac_b_clk$TRELLIS_IO_IN  ... G_JPCLKT61 -> JECLKI1 -> JCLK0_ECLKBRIDGECS1
+sw0_clk$tr_io$IOL  DELAY.DEL_VALUE 40, DELAY.OUTDEL ENABLED
+sw1_data[7]$tr_io$IOL  X126/Y47/IOLOGICA on tx_eclk$eclk3_0
+```
+
+## Checks
+
+- `make build/top/unit/gearbox.ok`, `make build/top/top_lint.ok`, `make build/top/pinout/lint.ok` and `make build/top/pinout/pnr8.ok` pass with the delays; the stub bitstream text has 8 IOLOGIC with DEL_VALUE 11, 8 with 29 and 2 with 40.
+- Top-level scenarios `short_interleave` (232 frames delivered, as before the change) and `dr4_clock_stop` pass. The simulation model applies 25 ps a tap, so the data reaches the gearbox 275 or 725 ps later than before, still ahead of the clock edge that samples it.
+- `make io-budget` passes on the two seed 1 runs. It failed on the grade 7 run 7 reports (`FAIL missing figure: mac_a_data[0] DELAYG of 11 taps on the input, routed 0`), on a run folder without `report.json`, and on a copy of the interface with one margin changed.
+
+Not run: grade 8 seeds 2 to 4, grade 7 seeds 3 and 4, the other top-level scenarios, the long and rate scenarios, the netlist smoke test.
