@@ -821,7 +821,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - routed report: PCLKT6_1 to the left ECLKBRIDGECS to ECLKSYNCB to the bank edge clock
    * - ECLKBRIDGECS delay left after the 18 extra taps
      - -100
-     - assumed: the bridge delay is not published
+     - assumed: no published figure of the bridge delay was found
    * - MAC clock-to-data skew at its pins
      - -200
      - assumed: the MAC places every clock edge 1,000 ± 200 ps after the data transition
@@ -1144,7 +1144,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - routed report: PCLKT6_1 to the left ECLKBRIDGECS to ECLKSYNCB to the bank edge clock
    * - ECLKBRIDGECS delay left after the 18 extra taps
      - -100
-     - assumed: the bridge delay is not published
+     - assumed: no published figure of the bridge delay was found
    * - MAC clock-to-data skew at its pins
      - -200
      - assumed: the MAC places every clock edge 1,000 ± 200 ps after the data transition

@@ -64,13 +64,10 @@ def io_path(cells, cell, source, sink):
     return min(entry["rising"] + entry["falling"]), max(entry["rising"] + entry["falling"])
 
 
-cells_of = {}
-
-
 def trellis_figures(grade):
     cells = grade_cells(grade)
-    cells_of[grade] = cells
     iddr = cell_entry(cells, "IOLOGIC:MODE=IDDRX2F", "SetupHold", pin="DI")
+    sync = cell_entry(cells, "SLOGICB", "SetupHold", pin="M0")
     fig = {
         "iddr_setup": max(iddr["setup"]),
         "iddr_hold": max(iddr["hold"]),
@@ -80,6 +77,7 @@ def trellis_figures(grade):
         "cmos_in": io_path(cells, "PIO:IOTYPE=LVCMOS33", "PAD", "PADDI"),
         "cmos_out": io_path(cells, "PIO:IOTYPE=LVCMOS33", "PADDO", "PAD"),
         "ff_clk_q": io_path(cells, "SLOGICB", "CLK", "Q0"),
+        "ff_window": max(sync["setup"]) + max(sync["hold"]),
     }
     return fig
 
@@ -208,7 +206,7 @@ def check_transmit(run, banks):
 
 
 def margin_table(title, rows):
-    """rows: (term, figure in ps or None for a figure that enters no sum, source)"""
+    """rows: (term, figure in ps or None when it enters no sum, figure as shown, source)"""
     total = 0
     lines = [f".. list-table:: {title}", "   :header-rows: 1", "   :widths: 38 12 50", "",
              "   * - Term", "     - Each side (ps)", "     - Source"]
@@ -254,7 +252,7 @@ def receive_rows(grade, fig, run, device):
     ]
     if bridged:
         rows.append(("ECLKBRIDGECS delay left after the 18 extra taps", -BRIDGE_RESIDUAL,
-                     signed(-BRIDGE_RESIDUAL), "assumed: the bridge delay is not published"))
+                     signed(-BRIDGE_RESIDUAL), "assumed: no published figure of the bridge delay was found"))
     rows += [
         ("MAC clock-to-data skew at its pins", -MAC_SKEW, signed(-MAC_SKEW),
          f"assumed: the MAC places every clock edge {ps(UI_PS // 2)} ± {MAC_SKEW} ps after "
@@ -352,8 +350,6 @@ def board_rows(grade, fig, run):
     to_pin = f["ff_clk_q"][1] + routes[worst] + f["cmos_out"][1]
     pause = [run.net_delay(f"sw_pause[{link}]$TRELLIS_IO_IN") for link in range(2)]
     pause_low, pause_high = max(pause, key=lambda route: route[1] - route[0])
-    sync = cell_entry(cells_of[grade], "SLOGICB", "SetupHold", pin="M0")
-    sync_window = max(sync["setup"]) + max(sync["hold"])
     rows = [
         ("Status, irq_n, MISO: one core_clk period", CORE_PS, ps(CORE_PS),
          "clock crossing bound: a pin follows its register within a cycle"),
@@ -371,7 +367,7 @@ def board_rows(grade, fig, run):
          signed(-(pause_high - pause_low)), f"routed report: {ps(pause_low)} to {ps(pause_high)}"),
         ("Input buffer spread", -(f["cmos_in"][1] - f["cmos_in"][0]),
          signed(-(f["cmos_in"][1] - f["cmos_in"][0])), "Trellis timing data, LVCMOS33"),
-        ("Synchronizer flop setup and hold", -sync_window, signed(-sync_window), "Trellis timing data"),
+        ("Synchronizer flop setup and hold", -f["ff_window"], signed(-f["ff_window"]), "Trellis timing data"),
     ]
     return rows, to_pin, pause_rows
 
