@@ -5,10 +5,10 @@ Marettimo is an LFE5U-85F in CABGA554 between two PON MAC devices and the
 switch. The MAC devices send the fragments of PON ports 0 to 3 (MAC A) and 4 to
 7 (MAC B) over LVDS into the left banks, the two switch links leave from the
 right banks, and the management CPU reaches every table and counter over SPI.
-Every register, bit and timing below is
-defined in Marettimo ports and registers, and every sequence in the Marettimo
-upstream traffic manager specification. Where a figure is repeated here, those
-documents are the reference.
+Every register, bit and timing below is defined in Marettimo ports and
+registers, and every sequence in the Marettimo upstream traffic manager
+specification. Where a figure is repeated here, those documents are the
+reference.
 
 The pin and bank plan is in Marettimo ports and registers, section Pins, and
 the timing that the MAC devices, the switch and the board must hold is in its
@@ -22,8 +22,8 @@ Power-up and the reference clock
 The board supplies 2.5 V to banks 2, 3, 6 and 7 (LVDS) and 3.3 V to banks 0
 and 1 (reference clock, SPI, reset, pause, interrupt and status). The 25 MHz
 oscillator (an assumed figure) drives ``ref_clk`` on D13, the PCLKT1_0 input
-of bank 1. ``reset_n`` (B4) may be released at any time after
-configuration, because the design holds its own reset until both PLLs lock.
+of bank 1. ``reset_n`` (B4) may be released at any time after configuration,
+because the design holds its own reset until both PLLs lock.
 
 Both PLLs run from ``ref_clk``:
 
@@ -54,9 +54,10 @@ controller releases the domains in this order:
    and the classifier sets every context to discard up to its next end
    fragment. In the ``reset_core`` scenario of the top-level testbench the
    classifier sweep ended last, 41.12 us after the release.
-3. Meanwhile the transmit edge clock is started once: ECLKSYNCB stopped, the CLKDIVF of
-   banks 2 and 3 reset and released, the edge clock restarted, in steps of 9
-   core cycles. Both links then send TRAIN words (see Link training).
+3. Meanwhile the transmit edge clock is started once: ECLKSYNCB stopped, the
+   CLKDIVF of banks 2 and 3 reset and released, the edge clock restarted, in
+   steps of 9 core cycles. Both links then send TRAIN words (see Link
+   training).
 4. When all three sweeps have ended, STATUS.init_done (bit 2) rises, IRQ_STATUS
    bit 7 is set, and ``status[0]`` goes high. Unit accesses over SPI are
    refused (status 0x02) until this point.
