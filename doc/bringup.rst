@@ -144,7 +144,9 @@ with reason TCONT_LIMIT. Software writes the tables in this order:
 3. T-CONT table, one word per T-CONT at 0x1800 + t: hard limit, profile, switch
    link and DRR quantum (in units of 64 bytes). A T-CONT word goes to the copies
    in admission and egress at once, so after each T-CONT frame software reads
-   ACCESS_STATUS (0x0007) and rewrites any word whose write timed out (bit 1).
+   ACCESS_STATUS (0x0007). If a write timed out (bit 1), it rewrites the words
+   of the frame from the failed address (bits 31:16) on, because later
+   accesses to that unit fail too until its late answer arrives.
 4. Context table last, one word per context at 0x1000 + ctx: valid, Port-ID
    bits 11:8, T-CONT and color. A valid entry admits the next frame on its
    Port-ID at once, so it is written only when its T-CONT and profile stand.
