@@ -22,7 +22,7 @@ The working tree had the RTL of commit 7e451d1. Synthesis gave netlist `f1c88f66
 ```
 make build/top/flow/g8_s1/done        # 1,401 s of place and route
 make build/top/flow/g7_s1/done        # fails on core_clk, reports kept
-make build/top/flow/g7_s2/done        # the same
+make build/top/flow/g7_s2/done        # the same, and seeds 3 and 4
 make io-budget
 ```
 
@@ -31,8 +31,10 @@ make io-budget
 | grade 8, seed 1 | 109.52 met | 113.88 met | 171.94 met | 150.24 met | 142.43 met | none | 3,730 paths, 0 failures |
 | grade 7, seed 1 | 91.79 FAILED | 103.34 met | 155.50 met | 154.39 met | 145.71 met | none | 3,730 paths, 0 failures |
 | grade 7, seed 2 | 94.08 FAILED | 98.85 met | 157.48 met | 144.89 met | 139.30 met | none | 3,730 paths, 0 failures |
+| grade 7, seed 3 | 89.63 FAILED | 99.90 met | 149.97 met | 134.88 met | 143.06 met | none | 3,730 paths, 0 failures |
+| grade 7, seed 4 | 96.29 FAILED | 99.14 met | 145.84 met | 139.78 met | 144.51 met | none | 3,730 paths, 0 failures |
 
-On grade 8 the run of record (run 7, the previous netlist) gave core_clk 111.63 to 114.35 MHz over four seeds. On grade 7 it gave 99.17 and 99.84 MHz on seeds 1 and 2; these runs give 91.79 and 94.08 MHz. Seed 1 is limited by a path from the reset controller's `tx_hold` through MAC B's receive monitor (2.66 and 1.89 ns of routing), seed 2 by link 0's `flush` register into its DRR quantum grant (3.90 ns of routing across the die), the same kinds of long control route as in known issue 1. The DELAYG sit in the I/O tiles and add no logic, but Yosys maps the changed netlist differently (25,180 LUT4 and 206 L6MUX21 against 25,127 and 241), so placement starts from another netlist.
+On grade 8 the run of record (run 7, the previous netlist) gave core_clk 111.63 to 114.35 MHz over four seeds. On grade 7 it gave 99.17, 99.84, 100.12 and 103.27 MHz on seeds 1 to 4; these runs give 91.79, 94.08, 89.63 and 96.29 MHz, so grade 7 now misses core_clk on every seed. Seed 1 is limited by a path from the reset controller's `tx_hold` through MAC B's receive monitor (2.66 and 1.89 ns of routing), seed 2 by link 0's `flush` register into its DRR quantum grant (3.90 ns of routing across the die), the same kinds of long control route as in known issue 1. The DELAYG sit in the I/O tiles and add no logic, but Yosys maps the changed netlist differently (25,180 LUT4 and 206 L6MUX21 against 25,127 and 241), so placement starts from another netlist.
 
 Lines from the grade 8 run that the script checks:
 
@@ -50,4 +52,4 @@ sw1_data[7]$tr_io$IOL  X126/Y47/IOLOGICA on tx_eclk$eclk3_0
 - Top-level scenarios `short_interleave` (232 frames delivered, as before the change), `dr4_clock_stop`, `dr3_rx_resets`, `resets` and `hec_errors` pass. The simulation model applies 25 ps a tap, so the data reaches the gearbox 275 or 725 ps later than before, still ahead of the clock edge that samples it.
 - `make io-budget` passes on the two seed 1 runs. It failed on the grade 7 run 7 reports (`FAIL missing figure: mac_a_data[0] DELAYG of 11 taps on the input, routed 0`), on a run folder without `report.json`, and on a copy of the interface with one margin changed.
 
-Not run: grade 8 seeds 2 to 4, grade 7 seeds 3 and 4, the other top-level scenarios, the long and rate scenarios, the netlist smoke test.
+Not run: grade 8 seeds 2 to 4, the other top-level scenarios, the long and rate scenarios, the netlist smoke test.
