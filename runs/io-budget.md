@@ -36,7 +36,7 @@ make io-budget
 
 On grade 8 the run of record (run 7, the previous netlist) gave core_clk 111.63 to 114.35 MHz over four seeds. On grade 7 it gave 99.17, 99.84, 100.12 and 103.27 MHz on seeds 1 to 4; these runs give 91.79, 94.08, 89.63 and 96.29 MHz, so grade 7 now misses core_clk on every seed. Seed 1 is limited by a path from the reset controller's `tx_hold` through MAC B's receive monitor (2.66 and 1.89 ns of routing), seed 2 by link 0's `flush` register into its DRR quantum grant (3.90 ns of routing across the die), the same kinds of long control route as in known issue 1. The DELAYG sit in the I/O tiles and add no logic, but Yosys maps the changed netlist differently (25,180 LUT4 and 206 L6MUX21 against 25,127 and 241), so placement starts from another netlist.
 
-To tell the two apart, the 16 DELAYG were spliced into the previous synthesized netlist (run 7, `f1cb129f180c`) with a short Python edit of its JSON, in front of the 16 IDDRX2F, and that netlist was placed and routed on grade 7 seed 1 with the flow's nextpnr arguments. core_clk reached 102.83 MHz against 99.17 MHz without the delays, and every other clock was met (tx_clk 147.69, adm_clk 99.36, rx_a_clk 152.56, rx_b_clk 152.65 MHz). The delays themselves cost grade 7 nothing; the loss of the four seeds above comes with the new Yosys mapping, which any RTL change can bring.
+To tell the two apart, the 16 DELAYG were spliced into the previous synthesized netlist (run 7, `f1cb129f180c`) with a short Python edit of its JSON, in front of the 16 IDDRX2F, and that netlist was placed and routed on grade 7 seed 1 with the flow's nextpnr arguments. core_clk reached 102.83 MHz against 99.17 MHz without the delays, and every other clock was met (tx_clk 147.69, adm_clk 99.36, rx_a_clk 152.56, rx_b_clk 152.65 MHz), with no hold violation. The delays themselves cost grade 7 nothing; the loss of the four seeds above comes with the new Yosys mapping, which any RTL change can bring.
 
 Lines from the grade 8 run that the script checks:
 
