@@ -29,9 +29,11 @@ Each MAC device forwards a 250 MHz clock, and every data pair carries 500 Mb/s,
 one bit on each clock edge. Pair ``2p`` carries the high nibble of each byte of
 port ``p`` of the device (lane 0) and pair ``2p + 1`` the low nibble (lane 1).
 The receiver finds the bit and nibble alignment itself, so the MAC needs no
-training pattern. The IDDRX2F gearboxes sample without an input delay, and the
-MAC must therefore deliver its clock centered in the data eye. That eye is not
-timed by nextpnr and is an assumed figure of the receive budget.
+training pattern. The MAC must deliver its clock centered in the data eye,
+every edge 1,000 ± 200 ps after the data transitions at its pins. Each data
+pair passes a fixed DELAYG before its IDDRX2F that matches the clock path of
+its device, 11 taps on MAC A and 29 taps on MAC B, whose clock passes one more
+buffer (see I/O timing budgets).
 
 ===============  ====  ====  ====  ========  ===  =================  ================================
 Port             Pin   Bank  Pair  Standard  Dir  Termination        Use
@@ -58,7 +60,9 @@ mac_b_data[7]    P4    6     P5    LVDS      in   100 ohm on chip    port 7 lane
 
 The termination is the on-chip differential resistor (``DIFFRESISTOR=100``).
 MAC B's clock reaches its edge clock through the left ECLKBRIDGECS, one buffer
-more than MAC A's, and that insertion delay belongs in the receive budget.
+more than MAC A's. Its data pairs therefore take 18 taps more than MAC A's, so
+that both devices sample the middle of the bit and the two budgets differ only
+by what is left of the bridge delay.
 
 Switch links
 ~~~~~~~~~~~~
@@ -185,11 +189,13 @@ that.
   and low must each last at least 20 ns. That allows 25 MHz, and we state
   20 MHz. ``spi_cs_n`` must fall at least 20 ns before the first rising edge
   and rise at least 20 ns after the last one.
-* Reads. MISO changes up to 30 ns after a falling edge of SCLK at the pin
-  (synchronizer, edge detect, shift register). Adding 2 ns for the input pad,
-  8 ns for the output pad and 5 ns of master setup time (all three assumed
-  figures) gives 45 ns, which must fit in half a period. Reads therefore run
-  at 11.1 MHz at most, and we state 10 MHz, which leaves 5 ns.
+* Reads. MISO changes up to 30 ns after a falling edge of SCLK reaches its
+  synchronizer (synchronizer, edge detect, shift register). On grade 7 the
+  input buffer and route add 4.7 ns, and the MISO register, route and buffer
+  7.0 ns (section I/O timing budgets). With 1 ns of board trace each way and
+  5 ns of master setup time (both assumed figures) that is 48.7 ns, which must
+  fit in half a period. Reads therefore run at 10.2 MHz at most, and we state
+  10 MHz, which leaves 1.3 ns on grade 7 and 3.0 ns on grade 8.
 * The access of a read starts after the last address bit and must end before
   the falling edge that ends the turnaround, 8.5 SCLK periods later. At
   10 MHz that is 85 core cycles, against at most 67 for an access that runs
@@ -604,3 +610,792 @@ Request                            Answer                                       
 A ready (``enq_ready``, ``afree_ready``, ``done_ready``) is low in the cycle
 after it accepts a request and returns once the request has moved on, so one
 source passes at most one request every two cycles.
+
+I/O timing budgets
+------------------
+
+nextpnr times every path inside the device, including the IDDRX2F outputs into
+the fabric and the fabric into the ODDRX2F, but it does not time the LVDS pins
+against their forwarded clocks, and it counts every path from the clock pin of
+its first register, without the delay of the clock network. The budgets below
+stand in for that timing, as the case that the pins work on the board. Every
+LVDS pair runs at 500 Mb/s, so a bit lasts 2,000 ps and the sampling edge
+has 1,000 ps on each side. Every figure is symmetric (the pin windows have equal
+setup and hold, and every skew is a ± figure), so each term takes its share on
+both sides of the edge and one column gives the margin of both.
+
+Each row names its source:
+
+* *data sheet*: a figure of the ECP5 and ECP5-5G Family Data Sheet, section
+  External Switching Characteristics, for 400 MHz on grade 8, as the ECP5 and
+  ECP5-5G High-Speed I/O Interface technical note quotes it in its section on
+  the timing analysis of generic DDR interfaces. The data sheet itself and its
+  grade 7 figures were not at hand, so a grade 7 figure is the grade 8 one
+  scaled by the ratio of the Trellis delays of the same primitives, and is
+  marked assumed.
+* *Trellis timing data*: the cell delays of speed grades 8 and 7 that nextpnr
+  uses.
+* *routed report*: the routed run named above the tables of each grade. The
+  script checks in it the clock path of each device, the DELAYG taps of every
+  pin and the edge clock of every transmit pair, and reads the routes of the
+  board control pins.
+* *assumed*: a figure that none of these gives. The row says what the MAC, the
+  switch or the board must then hold.
+
+The tables are made by ``flow/io_budget.py`` (``make io-budget``) from the
+Trellis data and the routed runs of the committed seed on both grades, and the
+target fails on a missing figure, a negative margin, or tables here that differ
+from those of the runs it read. The runs are recorded in
+``runs/io-budget.md``.
+
+Receive
+~~~~~~~
+
+The receivers use the vendor's centered receive interface
+(GDDRX2_RX.ECLK.Centered). The clock enters on a PCLK pin and passes ECLKSYNCB
+to the bank edge clock, and every data pair passes a DELAYG of 11 taps, the
+vendor's ECLK_CENTERED preset, which matches the data to the clock insertion
+delay. The data sheet gives the setup and hold at the pins of that interface.
+MAC B's clock also passes the left ECLKBRIDGECS, and its ECLKSYNCB sits at the
+bridge and reaches bank 6 over the bridged edge-clock wires. Its data takes the
+ECLKBRIDGE_CENTERED preset of 29 taps. The two presets differ by 18 taps in the
+centered mode and in the aligned mode alike, which is the vendor's own measure
+of the bridge, so MAC B's budget adds only an assumed residual of the bridge
+delay. nextpnr turns the presets into these tap counts, and the design sets the
+counts as user-defined values.
+
+Without the data delays, as the design stood before, a clock centered at the
+pins would sample 11 taps (about 275 ps) late on MAC A and 29 taps (about
+725 ps) late on MAC B. On grade 8 that left 25 ps on MAC A and -425 ps on MAC B
+on the hold side, and -7 ps and -457 ps on grade 7, so MAC B could not have
+been received with a centered clock.
+
+Transmit
+~~~~~~~~
+
+Data and forwarded clock leave through ODDRX2F of one bridged edge clock, the
+clock with the pattern 1, 0, 1, 0, so at the pins the two are aligned as in the
+vendor's aligned transmit interface. A DELAYG of 40 taps on each forwarded
+clock then moves its edges to the middle of the bit, 1,000 ps at an assumed
+25 ps a tap, and the tolerance of that delay is the largest term. Link 1's
+clock sits in bank 2 and ``sw1_data[7]`` in bank 3. Both banks take the one
+bridged edge clock and one divider, and the routed report shows every pair on
+the edge clock of its own bank, so the pair in bank 3 adds the skew between
+the two bank edge clocks (assumed). Every other pair shares the bank edge clock
+of its link's clock.
+
+SPI and board pins
+~~~~~~~~~~~~~~~~~~
+
+The SPI budgets follow section Timing. A read counts from a falling edge of
+SCLK at the pin to MISO at the master, against half a period at 10 MHz. A write
+counts from the falling edge at which the master changes MOSI to the core_clk
+edge that samples it after the next rising edge, against half a period at
+20 MHz.
+
+The status pins, ``irq_n`` and ``spi_miso`` come from core_clk registers, and
+the full-chip crossing check bounds each route from register to pin at one
+core cycle. Their table adds the register and the output buffer to the routed
+figure against that cycle. Each pause pin reaches three synchronizers, in the
+register bus, the scheduler (core_clk) and the transmitter (tx_clk), and its
+table gives the shortest pulse that all three see against the pulse the switch
+must give. After the switch asserts pause, a link may still send for the pause
+stop time of 18.50 us (specification, section Pause), so the switch must
+absorb 9,250 bytes per link after it asserts the pin.
+
+``reset_n`` and ``ref_clk`` have no budget. ``reset_n`` asserts the board reset
+asynchronously through one LUT, and its release is synchronized. ``ref_clk``
+must meet the PLL input limits of the data sheet (25 MHz is itself an assumed
+figure).
+
+.. Generated by flow/io_budget.py, do not edit by hand.
+
+.. list-table:: Margins (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Interface
+     - Grade 8
+     - Grade 7
+   * - MAC A receive
+     - 300
+     - 268
+   * - MAC B receive
+     - 200
+     - 168
+   * - Switch link 0
+     - 359
+     - 335
+   * - Switch link 1, pairs in bank 2
+     - 359
+     - 335
+   * - Switch link 1, sw1_data[7]
+     - 209
+     - 185
+   * - SPI read at 10 MHz
+     - 2,955
+     - 1,336
+   * - SPI write at 20 MHz
+     - 9,332
+     - 8,993
+   * - Status, irq_n, MISO outputs
+     - 3,356
+     - 2,285
+   * - Pause inputs
+     - 8,197
+     - 8,026
+
+Grade 8
+~~~~~~~~
+
+Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
+
+.. list-table:: MAC A receive, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - IDDRX2F setup and hold at the pins, centered clock
+     - -320
+     - data sheet at 400 MHz, GDDRX2_RX.ECLK.Centered
+   * - IDDRX2F setup and hold at the primitive
+     - 284 and 98
+     - Trellis timing data, part of the pin figure
+   * - Data path delay
+     - in the pin figure
+     - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 437 ps (Trellis)
+   * - DELAYG tap delay on the data, 11 taps
+     - 275 nominal
+     - routed report: 11 taps on every pair, the vendor's ECLK_CENTERED preset; 25 ps a tap is assumed
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: PCLKT7_1 to ECLKSYNCB to the bank edge clock
+   * - MAC clock-to-data skew at its pins
+     - -200
+     - assumed: the MAC places every clock edge 1,000 ± 200 ps after the data transition
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Forwarded clock duty cycle
+     - -80
+     - assumed: 48 to 52 %, both edges sample
+   * - Jitter between clock and data
+     - -50
+     - assumed: 100 ps peak to peak not common to both
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_a_clk 150.24 MHz against 125 MHz
+   * - Margin
+     - **300**
+     - sum of the rows above
+
+.. list-table:: MAC B receive, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - IDDRX2F setup and hold at the pins, centered clock
+     - -320
+     - data sheet at 400 MHz, GDDRX2_RX.ECLK.Centered
+   * - IDDRX2F setup and hold at the primitive
+     - 284 and 98
+     - Trellis timing data, part of the pin figure
+   * - Data path delay
+     - in the pin figure
+     - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 437 ps (Trellis)
+   * - DELAYG tap delay on the data, 29 taps
+     - 725 nominal
+     - routed report: 29 taps on every pair, the vendor's ECLKBRIDGE_CENTERED preset; 25 ps a tap is assumed
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: PCLKT6_1 to the left ECLKBRIDGECS to ECLKSYNCB to the bank edge clock
+   * - ECLKBRIDGECS delay left after the 18 extra taps
+     - -100
+     - assumed: no published figure of the bridge delay was found
+   * - MAC clock-to-data skew at its pins
+     - -200
+     - assumed: the MAC places every clock edge 1,000 ± 200 ps after the data transition
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Forwarded clock duty cycle
+     - -80
+     - assumed: 48 to 52 %, both edges sample
+   * - Jitter between clock and data
+     - -50
+     - assumed: 100 ps peak to peak not common to both
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_b_clk 142.43 MHz against 125 MHz
+   * - Margin
+     - **200**
+     - sum of the rows above
+
+.. list-table:: Switch link 0, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - Clock-to-data skew at the pins, aligned outputs
+     - -160
+     - data sheet at 400 MHz, GDDRX2_TX aligned, tDIA and tDIB
+   * - DELAYG tap delay on the clock, 40 taps
+     - -200
+     - routed report: 40 taps on sw0_clk; assumed 25 ps a tap, 1,000 ps nominal, ± 20 %
+   * - Output path, the same cells for clock and data
+     - -6
+     - Trellis timing data: ODDRX2F ECLK to IOLDO 973 to 977 ps, LVDS output 957 to 959 ps
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: the clock and these pairs on one bank edge clock
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Jitter across the clock-to-data offset
+     - -25
+     - assumed: PLL_T jitter over 1 ns
+   * - Switch input setup and hold
+     - -200
+     - assumed: what the switch must hold
+   * - Fabric into the ODDRX2F
+     - timed
+     - routed report: tx_clk 171.94 MHz against 125 MHz
+   * - Margin
+     - **359**
+     - sum of the rows above
+
+.. list-table:: Switch link 1, pairs in bank 2, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - Clock-to-data skew at the pins, aligned outputs
+     - -160
+     - data sheet at 400 MHz, GDDRX2_TX aligned, tDIA and tDIB
+   * - DELAYG tap delay on the clock, 40 taps
+     - -200
+     - routed report: 40 taps on sw1_clk; assumed 25 ps a tap, 1,000 ps nominal, ± 20 %
+   * - Output path, the same cells for clock and data
+     - -6
+     - Trellis timing data: ODDRX2F ECLK to IOLDO 973 to 977 ps, LVDS output 957 to 959 ps
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: the clock and these pairs on one bank edge clock
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Jitter across the clock-to-data offset
+     - -25
+     - assumed: PLL_T jitter over 1 ns
+   * - Switch input setup and hold
+     - -200
+     - assumed: what the switch must hold
+   * - Fabric into the ODDRX2F
+     - timed
+     - routed report: tx_clk 171.94 MHz against 125 MHz
+   * - Margin
+     - **359**
+     - sum of the rows above
+
+.. list-table:: Switch link 1, sw1_data[7] in bank 3, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - Clock-to-data skew at the pins, aligned outputs
+     - -160
+     - data sheet at 400 MHz, GDDRX2_TX aligned, tDIA and tDIB
+   * - DELAYG tap delay on the clock, 40 taps
+     - -200
+     - routed report: 40 taps on sw1_clk; assumed 25 ps a tap, 1,000 ps nominal, ± 20 %
+   * - Output path, the same cells for clock and data
+     - -6
+     - Trellis timing data: ODDRX2F ECLK to IOLDO 973 to 977 ps, LVDS output 957 to 959 ps
+   * - Edge clock skew, bank 2 to bank 3
+     - -150
+     - assumed; routed report: one bridged edge clock feeds both banks
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Jitter across the clock-to-data offset
+     - -25
+     - assumed: PLL_T jitter over 1 ns
+   * - Switch input setup and hold
+     - -200
+     - assumed: what the switch must hold
+   * - Fabric into the ODDRX2F
+     - timed
+     - routed report: tx_clk 171.94 MHz against 125 MHz
+   * - Margin
+     - **209**
+     - sum of the rows above
+
+.. list-table:: SPI read, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Read: half SCLK period at 10 MHz
+     - 50,000
+     - interface, section Timing
+   * - SCLK input buffer
+     - -970
+     - Trellis timing data, LVCMOS33
+   * - SCLK route to its synchronizer
+     - -3,189
+     - routed report
+   * - Synchronizer, edge detect and shift register
+     - -30,000
+     - RTL: three core_clk edges at most
+   * - MISO register clock to output
+     - -395
+     - Trellis timing data
+   * - MISO route to its pad
+     - -3,298
+     - routed report
+   * - MISO output buffer, 8 mA
+     - -2,193
+     - Trellis timing data, LVCMOS33, one figure for every drive and load
+   * - Board, SCLK and MISO traces
+     - -2,000
+     - assumed: 1,000 ps each
+   * - Master input setup
+     - -5,000
+     - assumed
+   * - Margin
+     - **2,955**
+     - sum of the rows above
+
+.. list-table:: SPI write, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Write: half SCLK period at 20 MHz
+     - 25,000
+     - interface, section Timing
+   * - Master MOSI change after the falling edge
+     - -5,000
+     - assumed
+   * - Sampling uncertainty of core_clk
+     - -10,000
+     - RTL: one core_clk period
+   * - MOSI against SCLK, routes and input buffers
+     - -168
+     - routed report: MOSI 3070 ps, SCLK 3189 ps; Trellis input buffer spread
+   * - Board skew, SCLK to MOSI
+     - -500
+     - assumed
+   * - Margin
+     - **9,332**
+     - sum of the rows above
+
+.. list-table:: Status, interrupt and MISO outputs, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Status, irq_n, MISO: one core_clk period
+     - 10,000
+     - clock crossing bound: a pin follows its register within a cycle
+   * - Register clock to output
+     - -395
+     - Trellis timing data
+   * - Worst route to a pad (status[2])
+     - -4,056
+     - routed report: status[0] 3,422, status[1] 3,573, status[2] 4,056, status[3] 2,496, irq_n 3,400, spi_miso 3,298
+   * - Output buffer, 8 mA
+     - -2,193
+     - Trellis timing data
+   * - Margin
+     - **3,356**
+     - sum of the rows above
+
+.. list-table:: Pause inputs, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Pause: shortest pulse the switch gives
+     - 20,000
+     - assumed: a pause lasts at least two core_clk periods
+   * - Period of the slower sampling clock, core_clk
+     - -10,000
+     - specification, section Clocks
+   * - Route spread to the three synchronizers of a link
+     - -1,523
+     - routed report: 2,751 to 4,274
+   * - Input buffer spread
+     - -49
+     - Trellis timing data, LVCMOS33
+   * - Synchronizer flop setup and hold
+     - -231
+     - Trellis timing data
+   * - Margin
+     - **8,197**
+     - sum of the rows above
+
+Grade 7
+~~~~~~~~
+
+Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
+
+.. list-table:: MAC A receive, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - IDDRX2F setup and hold at the pins, centered clock
+     - -352
+     - assumed: the grade 8 figure scaled by the Trellis IDDRX2F window of grade 7 against grade 8 (1.099)
+   * - IDDRX2F setup and hold at the primitive
+     - 365 and 55
+     - Trellis timing data, part of the pin figure
+   * - Data path delay
+     - in the pin figure
+     - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 467 ps (Trellis)
+   * - DELAYG tap delay on the data, 11 taps
+     - 275 nominal
+     - routed report: 11 taps on every pair, the vendor's ECLK_CENTERED preset; 25 ps a tap is assumed
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: PCLKT7_1 to ECLKSYNCB to the bank edge clock
+   * - MAC clock-to-data skew at its pins
+     - -200
+     - assumed: the MAC places every clock edge 1,000 ± 200 ps after the data transition
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Forwarded clock duty cycle
+     - -80
+     - assumed: 48 to 52 %, both edges sample
+   * - Jitter between clock and data
+     - -50
+     - assumed: 100 ps peak to peak not common to both
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_a_clk 154.39 MHz against 125 MHz
+   * - Margin
+     - **268**
+     - sum of the rows above
+
+.. list-table:: MAC B receive, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - IDDRX2F setup and hold at the pins, centered clock
+     - -352
+     - assumed: the grade 8 figure scaled by the Trellis IDDRX2F window of grade 7 against grade 8 (1.099)
+   * - IDDRX2F setup and hold at the primitive
+     - 365 and 55
+     - Trellis timing data, part of the pin figure
+   * - Data path delay
+     - in the pin figure
+     - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 467 ps (Trellis)
+   * - DELAYG tap delay on the data, 29 taps
+     - 725 nominal
+     - routed report: 29 taps on every pair, the vendor's ECLKBRIDGE_CENTERED preset; 25 ps a tap is assumed
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: PCLKT6_1 to the left ECLKBRIDGECS to ECLKSYNCB to the bank edge clock
+   * - ECLKBRIDGECS delay left after the 18 extra taps
+     - -100
+     - assumed: no published figure of the bridge delay was found
+   * - MAC clock-to-data skew at its pins
+     - -200
+     - assumed: the MAC places every clock edge 1,000 ± 200 ps after the data transition
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Forwarded clock duty cycle
+     - -80
+     - assumed: 48 to 52 %, both edges sample
+   * - Jitter between clock and data
+     - -50
+     - assumed: 100 ps peak to peak not common to both
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_b_clk 145.71 MHz against 125 MHz
+   * - Margin
+     - **168**
+     - sum of the rows above
+
+.. list-table:: Switch link 0, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - Clock-to-data skew at the pins, aligned outputs
+     - -178
+     - assumed: the grade 8 figure scaled by the Trellis ODDRX2F and LVDS output delay of grade 7 against grade 8 (1.113)
+   * - DELAYG tap delay on the clock, 40 taps
+     - -200
+     - routed report: 40 taps on sw0_clk; assumed 25 ps a tap, 1,000 ps nominal, ± 20 %
+   * - Output path, the same cells for clock and data
+     - -12
+     - Trellis timing data: ODDRX2F ECLK to IOLDO 1,131 to 1,141 ps, LVDS output 1,011 to 1,013 ps
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: the clock and these pairs on one bank edge clock
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Jitter across the clock-to-data offset
+     - -25
+     - assumed: PLL_T jitter over 1 ns
+   * - Switch input setup and hold
+     - -200
+     - assumed: what the switch must hold
+   * - Fabric into the ODDRX2F
+     - timed
+     - routed report: tx_clk 155.50 MHz against 125 MHz
+   * - Margin
+     - **335**
+     - sum of the rows above
+
+.. list-table:: Switch link 1, pairs in bank 2, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - Clock-to-data skew at the pins, aligned outputs
+     - -178
+     - assumed: the grade 8 figure scaled by the Trellis ODDRX2F and LVDS output delay of grade 7 against grade 8 (1.113)
+   * - DELAYG tap delay on the clock, 40 taps
+     - -200
+     - routed report: 40 taps on sw1_clk; assumed 25 ps a tap, 1,000 ps nominal, ± 20 %
+   * - Output path, the same cells for clock and data
+     - -12
+     - Trellis timing data: ODDRX2F ECLK to IOLDO 1,131 to 1,141 ps, LVDS output 1,011 to 1,013 ps
+   * - Clock insertion delay
+     - in the pin figure
+     - routed report: the clock and these pairs on one bank edge clock
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Jitter across the clock-to-data offset
+     - -25
+     - assumed: PLL_T jitter over 1 ns
+   * - Switch input setup and hold
+     - -200
+     - assumed: what the switch must hold
+   * - Fabric into the ODDRX2F
+     - timed
+     - routed report: tx_clk 155.50 MHz against 125 MHz
+   * - Margin
+     - **335**
+     - sum of the rows above
+
+.. list-table:: Switch link 1, sw1_data[7] in bank 3, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half unit interval (500 Mb/s)
+     - 1,000
+     - requirements
+   * - Clock-to-data skew at the pins, aligned outputs
+     - -178
+     - assumed: the grade 8 figure scaled by the Trellis ODDRX2F and LVDS output delay of grade 7 against grade 8 (1.113)
+   * - DELAYG tap delay on the clock, 40 taps
+     - -200
+     - routed report: 40 taps on sw1_clk; assumed 25 ps a tap, 1,000 ps nominal, ± 20 %
+   * - Output path, the same cells for clock and data
+     - -12
+     - Trellis timing data: ODDRX2F ECLK to IOLDO 1,131 to 1,141 ps, LVDS output 1,011 to 1,013 ps
+   * - Edge clock skew, bank 2 to bank 3
+     - -150
+     - assumed; routed report: one bridged edge clock feeds both banks
+   * - Board skew, clock pair to data pair
+     - -50
+     - assumed: every pair matched to its clock pair within about 7 mm
+   * - Jitter across the clock-to-data offset
+     - -25
+     - assumed: PLL_T jitter over 1 ns
+   * - Switch input setup and hold
+     - -200
+     - assumed: what the switch must hold
+   * - Fabric into the ODDRX2F
+     - timed
+     - routed report: tx_clk 155.50 MHz against 125 MHz
+   * - Margin
+     - **185**
+     - sum of the rows above
+
+.. list-table:: SPI read, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Read: half SCLK period at 10 MHz
+     - 50,000
+     - interface, section Timing
+   * - SCLK input buffer
+     - -1,055
+     - Trellis timing data, LVCMOS33
+   * - SCLK route to its synchronizer
+     - -3,630
+     - routed report
+   * - Synchronizer, edge detect and shift register
+     - -30,000
+     - RTL: three core_clk edges at most
+   * - MISO register clock to output
+     - -460
+     - Trellis timing data
+   * - MISO route to its pad
+     - -4,086
+     - routed report
+   * - MISO output buffer, 8 mA
+     - -2,433
+     - Trellis timing data, LVCMOS33, one figure for every drive and load
+   * - Board, SCLK and MISO traces
+     - -2,000
+     - assumed: 1,000 ps each
+   * - Master input setup
+     - -5,000
+     - assumed
+   * - Margin
+     - **1,336**
+     - sum of the rows above
+
+.. list-table:: SPI write, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Write: half SCLK period at 20 MHz
+     - 25,000
+     - interface, section Timing
+   * - Master MOSI change after the falling edge
+     - -5,000
+     - assumed
+   * - Sampling uncertainty of core_clk
+     - -10,000
+     - RTL: one core_clk period
+   * - MOSI against SCLK, routes and input buffers
+     - -507
+     - routed report: MOSI 3222 ps, SCLK 3630 ps; Trellis input buffer spread
+   * - Board skew, SCLK to MOSI
+     - -500
+     - assumed
+   * - Margin
+     - **8,993**
+     - sum of the rows above
+
+.. list-table:: Status, interrupt and MISO outputs, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Status, irq_n, MISO: one core_clk period
+     - 10,000
+     - clock crossing bound: a pin follows its register within a cycle
+   * - Register clock to output
+     - -460
+     - Trellis timing data
+   * - Worst route to a pad (status[2])
+     - -4,822
+     - routed report: status[0] 3,788, status[1] 4,171, status[2] 4,822, status[3] 2,595, irq_n 3,829, spi_miso 4,086
+   * - Output buffer, 8 mA
+     - -2,433
+     - Trellis timing data
+   * - Margin
+     - **2,285**
+     - sum of the rows above
+
+.. list-table:: Pause inputs, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Pause: shortest pulse the switch gives
+     - 20,000
+     - assumed: a pause lasts at least two core_clk periods
+   * - Period of the slower sampling clock, core_clk
+     - -10,000
+     - specification, section Clocks
+   * - Route spread to the three synchronizers of a link
+     - -1,607
+     - routed report: 3,171 to 4,778
+   * - Input buffer spread
+     - -99
+     - Trellis timing data, LVCMOS33
+   * - Synchronizer flop setup and hold
+     - -268
+     - Trellis timing data
+   * - Margin
+     - **8,026**
+     - sum of the rows above
+
+.. End of the generated budget tables.
+
+No margin is negative, but every LVDS margin rests on assumed figures: the
+DELAYG tap delay and its tolerance, what is left of the bridge delay after the
+18 taps, the edge-clock skew between banks 2 and 3, every grade 7 pin figure,
+and what the MAC, the switch and the board must hold. Each of them stays an
+open point of the release until it is confirmed from the data sheet or on the
+board.

@@ -1,0 +1,57 @@
+# I/O timing budgets and the receive data delay
+
+nextpnr does not time the LVDS pins against their forwarded clocks, so the pins get a budget of their own in `doc/interface.rst` (section I/O timing budgets), made by `flow/io_budget.py` from the Trellis timing data and the routed runs below.
+
+## Cause and fix
+
+The receive gearboxes sampled without an input delay, and the interface asked the MAC for a clock centered in the eye. The vendor's centered receive interface delays the data by the ECLK_CENTERED preset (11 taps as nextpnr writes it) to match the clock insertion delay, and by ECLKBRIDGE_CENTERED (29 taps) when the edge clock comes through the bridge, as MAC B's does. Taking those presets as the measure of the two clock paths, a centered clock sampled about 275 ps late on MAC A and 725 ps late on MAC B. MAC B's budget was then negative.
+
+Each data pair now passes a DELAYG of 11 taps (MAC A) or 29 taps (MAC B) before its IDDRX2F (`rtl/top/rx_gearbox.sv`). Both devices then sample the middle of the bit, and MAC B's budget differs from MAC A's only by an assumed 100 ps left of the bridge delay.
+
+| Margin on the hold side, ps | Grade 8 before | Grade 8 after | Grade 7 before | Grade 7 after |
+|---|---|---|---|---|
+| MAC A receive | 25 | 300 | -7 | 268 |
+| MAC B receive | -425 | 200 | -457 | 168 |
+
+The "before" figures are derived (the margin of the table less the preset delay), not run.
+
+## Runs
+
+The working tree had the RTL of commit 7e451d1. Synthesis gave netlist `f1c88f66b1f6` (first digits of the sha256 of `build/top/flow/synth/marettimo.json`) with 18 DELAYG: 16 on the receive data and 2 on the forwarded clocks.
+
+```
+make build/top/flow/g8_s1/done        # 1,401 s of place and route
+make build/top/flow/g7_s1/done        # fails on core_clk, reports kept
+make build/top/flow/g7_s2/done        # the same, and seeds 3 and 4
+make io-budget
+```
+
+| Run | core_clk | adm_clk | tx_clk | rx_a_clk | rx_b_clk | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| grade 8, seed 1 | 109.52 met | 113.88 met | 171.94 met | 150.24 met | 142.43 met | none | 3,730 paths, 0 failures |
+| grade 7, seed 1 | 91.79 FAILED | 103.34 met | 155.50 met | 154.39 met | 145.71 met | none | 3,730 paths, 0 failures |
+| grade 7, seed 2 | 94.08 FAILED | 98.85 met | 157.48 met | 144.89 met | 139.30 met | none | 3,730 paths, 0 failures |
+| grade 7, seed 3 | 89.63 FAILED | 99.90 met | 149.97 met | 134.88 met | 143.06 met | none | 3,730 paths, 0 failures |
+| grade 7, seed 4 | 96.29 FAILED | 99.14 met | 145.84 met | 139.78 met | 144.51 met | none | 3,730 paths, 0 failures |
+
+On grade 8 the run of record (run 7, the previous netlist) gave core_clk 111.63 to 114.35 MHz over four seeds. On grade 7 it gave 99.17, 99.84, 100.12 and 103.27 MHz on seeds 1 to 4; these runs give 91.79, 94.08, 89.63 and 96.29 MHz, so grade 7 now misses core_clk on every seed. Seed 1 is limited by a path from the reset controller's `tx_hold` through MAC B's receive monitor (2.66 and 1.89 ns of routing), seed 2 by link 0's `flush` register into its DRR quantum grant (3.90 ns of routing across the die), the same kinds of long control route as in known issue 1. The DELAYG sit in the I/O tiles and add no logic, but Yosys maps the changed netlist differently (25,180 LUT4 and 206 L6MUX21 against 25,127 and 241), so placement starts from another netlist.
+
+To tell the two apart, the 16 DELAYG were spliced into the previous synthesized netlist (run 7, `f1cb129f180c`) with a short Python edit of its JSON, in front of the 16 IDDRX2F, and that netlist was placed and routed on grade 7 seed 1 with the flow's nextpnr arguments. core_clk reached 102.83 MHz against 99.17 MHz without the delays, and every other clock was met (tx_clk 147.69, adm_clk 99.36, rx_a_clk 152.56, rx_b_clk 152.65 MHz), with no hold violation. The delays themselves cost grade 7 nothing; the loss of the four seeds above comes with the new Yosys mapping, which any RTL change can bring.
+
+Lines from the grade 8 run that the script checks:
+
+```
+mac_a_data[0]$tr_io$IOL  DELAY.DEL_VALUE 11, IOLOGIC X0/Y44/IOLOGICC
+mac_b_data[3]$TRELLIS_IO_IN  X0/Y53/0_0_INDDA_IOLOGIC->0_0_JDIA; X0/Y53/0_0_JDIA->0_0_DIA_IOLOGIC
+mac_b_clk$TRELLIS_IO_IN  ... G_JPCLKT61 -> JECLKI1 -> JCLK0_ECLKBRIDGECS1
+sw0_clk$tr_io$IOL  DELAY.DEL_VALUE 40, DELAY.OUTDEL ENABLED
+sw1_data[7]$tr_io$IOL  X126/Y47/IOLOGICA on tx_eclk$eclk3_0
+```
+
+## Checks
+
+- `make build/top/unit/gearbox.ok`, `make build/top/top_lint.ok`, `make build/top/pinout/lint.ok` and `make build/top/pinout/pnr8.ok` pass with the delays; the stub bitstream text has 8 IOLOGIC with DEL_VALUE 11, 8 with 29 and 2 with 40.
+- Top-level scenarios `short_interleave` (232 frames delivered, as before the change), `dr4_clock_stop`, `dr3_rx_resets`, `resets` and `hec_errors` pass. The simulation model applies 25 ps a tap, so the data reaches the gearbox 275 or 725 ps later than before, still ahead of the clock edge that samples it.
+- `make io-budget` passes on the two seed 1 runs. It failed on the grade 7 run 7 reports (`FAIL missing figure: mac_a_data[0] DELAYG of 11 taps on the input, routed 0`), on a run folder without `report.json`, and on a copy of the interface with one margin changed.
+
+Not run: grade 8 seeds 2 to 4, the other top-level scenarios, the long and rate scenarios, the netlist smoke test.
