@@ -555,18 +555,19 @@ resource. Where the RTL settles no order, the entry says so.
      - Two operations of one port are selected at least three cycles apart,
        and the state written three cycles ahead is forwarded, so every
        fragment sees the state left by the one before.
-   * - Enqueue, dequeue and abort free of one queue (cell manager)
-     - Enqueue, done (dequeue with the free of the chain), abort free and head
+   * - Enqueue, pop and abort free of one queue (cell manager)
+     - Enqueue, pop (dequeue of the head frame), free, abort free and head
        requests pass one at a time through the cell manager's
        read-modify-write pipeline, in round robin, with the two writes ahead
        forwarded. When they are offered together the arbiter picks the order,
-       and every order leaves a consistent queue and freed count. Done first on
-       the only frame empties the queue (``done_empty`` 1) and the enqueue then
-       raises an activation. Enqueue first makes ``done_empty`` 0 and the
-       enqueued frame the new head. The abort free and the done both add to
-       the T-CONT's freed count, in pipeline order, and each freed-count update
-       carries the absolute count up to and including its own free. Egress asks for the head of that queue again
-       only after the done is answered.
+       and every order leaves a consistent queue and freed count. A pop first
+       on the only frame empties the queue (``hd_empty`` 1) and the enqueue
+       then raises an activation, which leaves after the pop answer. Enqueue
+       first makes ``hd_empty`` 0 and the enqueued frame the new head, named
+       in the pop answer. The frees add to the T-CONT's freed count in
+       pipeline order, and each freed-count update carries the absolute count
+       up to and including its own free. Egress keeps one request per link
+       open and sends a frame's free only after its pop is answered.
    * - Interrupt or access failure in the cycle of its write-one-to-clear
      - The bit stays set (IRQ_STATUS and ACCESS_STATUS alike).
    * - RESET_PULSE write during a pulse
@@ -598,14 +599,15 @@ presented (``hd_req``, ``nx_req``) or accepted (valid and ready high) to the
 cycle of the answer strobe. Contention with the other requesters, link writes
 and refills only delays them.
 
-=================================  ===========================================  ======
-Request                            Answer                                       Cycles
-=================================  ===========================================  ======
-``enq_valid`` and ``enq_ready``    ``act_valid``, if the queue was empty        5
-``hd_req``                         ``hd_ack`` with ``hd_cell`` and ``hd_desc``  5
-``nx_req``                         ``nx_ack`` with ``nx_next``                  3
-``done_valid`` and ``done_ready``  ``done_ack`` with ``done_empty``             5
-=================================  ===========================================  ======
+=================================  ======================================================  ======
+Request                            Answer                                                  Cycles
+=================================  ======================================================  ======
+``enq_valid`` and ``enq_ready``    ``act_valid``, if the queue was empty                   8
+``hd_req``, ``hd_pop`` 0 (peek)    ``hd_ack`` with ``hd_cell``, ``hd_desc``, ``hd_last``   5
+``hd_req``, ``hd_pop`` 1 (pop)     ``hd_ack`` with ``hd_empty`` or the new head            8
+``nx_req``                         ``nx_ack`` with ``nx_next``                             3
+``done_valid`` and ``done_ready``  none (the free of a chain)
+=================================  ======================================================  ======
 
 A ready (``enq_ready``, ``afree_ready``, ``done_ready``) is low in the cycle
 after it accepts a request and returns once the request has moved on, so one

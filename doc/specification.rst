@@ -1334,10 +1334,10 @@ Classify   ready flop, selection, stages I, A, B, C, E, F, event FIFO      8 cor
 Decide     event FIFO crossing (1 core, 4 adm), stages A to W (7 adm),     6 core + 12     220 ns
            decision FIFO crossing (1 adm, 4 core), decision queue (1       adm
            core)
-Commit     decision pop, plan, two payload words with the first word's     17 core         170 ns
+Commit     decision pop, plan, two payload words with the first word's     20 core         200 ns
            write grant (4), tail word and its grant (3), end of the run,
            enqueue request, grant and output queue (3), 12 core in all,
-           then the cell manager's enqueue and activation (5 core)
+           then the cell manager's enqueue and activation (8 core)
 Schedule   table read and its register (2), active list write, pop and     14 core         140 ns
            its register (3), load (1), head request register (2), cell
            manager head answer with its registered grant (5), answer
@@ -1348,7 +1348,7 @@ Transmit   egress FIFO crossing with its empty flag and hold register,     16 tx
            look-ahead until the entry behind the header is in, head
            register (11 tx), output registers (2 tx), ODDRX2F (2 tx,
            estimate), header word (1 tx)
-Total                                                                                      1,068 ns
+Total                                                                                      1,098 ns
 =========  ==============================================================  ==============  ========
 
 The unit testbench of the core checks two of these counts on an idle core
@@ -1359,7 +1359,7 @@ registered requests of the write engine add a cycle to the write-state read,
 which overlaps the wait for the decision, and a cycle to the cell grant, which
 overlaps the first word's write. Neither lengthens this path.
 
-That leaves about 1 us for waits that the table does not count. The
+That leaves about 0.9 us for waits that the table does not count. The
 classifier serves eight ports in turn (up to 7 cycles), the two readers share
 the buffer read port, events from other ports may be ahead in admission, and
 the cell manager serves six requesters in turn.
@@ -1382,24 +1382,26 @@ Write engine           write state 2,048 x 144                                  
 Admission              T-CONT table copy 512 x 15, T-CONT state 512 x 40,         5
                        freed mirror 512 x 16, drop bits 2,048 x 1
 Shared buffer          12 x 1K x 144                                              96
-Cell manager           next pointers 3,072 x 12, descriptors 3,072 x 36, queue    12
-                       table 512 x 36, head descriptors 512 x 36, freed counts
-                       512 x 16
-Egress                 T-CONT table 512 x 32, 2 active lists, 2 egress FIFOs      7
-                       512 x 72
+Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
+                       3,072 x 48, queue table 512 x 36, head descriptors with
+                       last cells 512 x 48, freed counts 512 x 16
+Egress                 T-CONT table 512 x 32, 2 active lists 512 x 85, 2 egress   11
+                       FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36                            16
 Register bus           none                                                       0
-Total                                                                             174
+Total                                                                             182
 =====================  =========================================================  ====
 
-That is 174 of the 208 EBRs of the device, against 152 in the estimate of the
-requirements. The first full-chip place and route packed 173, before the cell
-manager gained its head descriptor table. The contexts take 22 instead of 8, mostly for the 15 residual
-bytes per context in the write state. The cell manager takes 12 instead of 4,
-for the descriptor side table (6) and the head descriptors (1), and admission 5 instead of 2, for its own
-copy of the T-CONT table and the drop bits. Egress needs one less and the
-register bus none, because each configuration table sits in the unit that
-reads it. Admission uses one MULT18X18D instead of the 12 multipliers of the
+That is 182 of the 208 EBRs of the device, against 152 in the estimate of the
+requirements. The contexts take 22 instead of 8, mostly for the 15 residual
+bytes per context in the write state. The cell manager takes 16 instead of 4,
+for the descriptor side table with each frame's last cell (9) and the head
+descriptors with their last cells (2), which let egress pop a frame when it
+takes it (design review table, DR-22). Admission takes 5 instead of 2, for its
+own copy of the T-CONT table and the drop bits. Egress takes 11 instead of 4,
+because each active list entry keeps the queue's head frame (3 EBRs a link),
+and the register bus none, because each configuration table sits in the unit
+that reads it. Admission uses one MULT18X18D instead of the 12 multipliers of the
 estimate, because u x S does not depend on the loop state and is formed once
 per event ahead of the loop. Neither figure is padded or cut to match.
 
