@@ -5,7 +5,7 @@ Each row is a fault that a concrete case shows in the plan or the design, with
 its fix and the test or run that covers it. Rows DR-1 to DR-8 come from the
 review of the plan before any design work. Rows DR-9 to DR-14 come from a
 second reading of the plan against the requirements, in which nothing was run.
-Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, and DR-22 from the full-length rate runs.
+Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget and DR-24 and DR-25 from the ownership model of the fix of DR-22.
 A later fault gets a new row.
 
 .. list-table::
@@ -283,10 +283,60 @@ A later fault gets a new row.
        manager answers and egress requests of the core clock closure made
        this loop longer, and the earlier RTL kept the links full.
      - high
-     - None yet. Parking a queue after every frame with its round kept open
-       fills the links but breaks the DRR shares of the egress unit
-       testbench. Two fixes remain untried: a second open round, so that the
-       scheduler serves another queue while one waits for its done, or the
-       new head cell and descriptor returned with the done answer.
-     - Top-level rate run ``rate_drain_65`` (``make tb-rates``), which fails;
-       the same run with a quantum of 64 bytes passes at 6.84 Gb/s.
+     - The done is split in two. Egress pops a frame from its queue when it
+       takes it, and the pop answer names the queue's new head with its
+       descriptor and last cell, so a queue in its round needs no further
+       request. The free of the chain follows the last read and has no
+       answer. The cell manager keeps each frame's last cell beside its
+       descriptor (4 more EBRs), and each active list entry keeps its queue's
+       head frame (4 more). A lone queue of 65-byte frames now takes a frame
+       every 11 to 12 core cycles.
+     - ``rate_drain_65`` (``make tb-rates``) drains at 6.84 Gb/s and keeps up
+       with the 6 Gb/s input (``runs/dr22-pop-and-free.md``). The egress
+       link-fill testbench (``make egress-rates``) keeps a lone queue's link
+       full for frames of 65 to 1,518 bytes at quanta of 64, 1,536 and 262,080
+       bytes, and ``make egress-drain`` passes. The ownership model checks
+       the pop and the free (``make model``).
+   * - DR-23
+     - MAC B's forwarded clock reaches its gearboxes through the left
+       ECLKBRIDGECS and MAC A's does not, while the data pairs had no input
+       delay. With the clock centred in the data eye at the pins, as the
+       interface asked, MAC B sampled 425 ps (grade 8) and 457 ps (grade 7)
+       away from the middle of the bit, outside the window. Found by the I/O
+       timing budget.
+     - high
+     - Every receive data pair passes a fixed DELAYG that matches its clock
+       path, 11 taps on MAC A and 29 taps on MAC B, the taps of the edge
+       clock and bridged edge clock centring modes. MAC B then differs from
+       MAC A only by an assumed 100 ps of bridge delay.
+     - The I/O timing budgets of the interface document (``make io-budget``,
+       ``runs/io-budget.md``): margins of 300 and 200 ps on grade 8 and 268
+       and 168 ps on grade 7 for MAC A and MAC B, with assumed figures
+       marked. The receive scenarios pass with the delays in the simulation
+       models.
+   * - DR-24
+     - With the done split into a pop and a free, a reader that sends a
+       frame's free as soon as it has read the frame can overtake that
+       frame's own pop in the cell manager's arbiter. If the free is spliced
+       first while another frame waits behind it, the next splice rewrites
+       the frame's ``next[last]``, and the pop then makes a free cell the
+       queue's head. Found by the ownership model.
+     - high
+     - Egress sends a frame's free only after its pop is answered (rule 11
+       of the ownership model).
+     - The ownership model's broken copy with the early free, which must
+       fail in ``make model``; the egress link-fill testbench's port check and
+       its broken copy ``free before its pop answer``
+       (``make egress-rates-copies``).
+   * - DR-25
+     - A pop empties a queue, and an enqueue to it follows in the pipeline.
+       The activation of the enqueue came 5 cycles after it and the pop's
+       answer 8 cycles after the pop, so egress could see the activation of
+       a queue that it still held as active and put it in the list twice.
+       Found by the ownership model.
+     - high
+     - Activations wait to the stage of the pop answer (8 cycles), so both
+       leave in pipeline order.
+     - The cell manager unit testbench, whose copy with the activation not
+       delayed fails with an activation of an active queue; the ownership
+       model's broken copy with the activation ahead of the pop answer.
