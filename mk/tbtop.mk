@@ -16,16 +16,18 @@ TBTOP_DEFS  := $(if $(wildcard rtl/adm/admission.sv),+define+TB_BIND_ADMISSION) 
                $(if $(wildcard rtl/cellmgr/cell_manager.sv),+define+TB_BIND_CELL_MANAGER) \
                $(if $(wildcard rtl/stats/statistics.sv),+define+TB_BIND_STATISTICS)
 
-# The scenario tasks end up in one C++ function that g++ takes 15 to 20 minutes
-# to compile at -O1 or -O2. At -O0 the testbench builds in about 2 minutes and
-# runs about six times slower, which costs less in a parallel CI run.
-TBTOP_OPT ?= -O0
+# Every scenario runs in initial blocks of its own (tb_top.sv), so that no
+# generated C++ function is large and g++ takes a few minutes at -O2. The
+# build jobs also set the number of C++ files that Verilator groups its
+# output into.
+TBTOP_OPT  ?= -O2
+TBTOP_JOBS ?= 2
 
 $(TBTOP_BIN): $(TBTOP_PKGS) $(RTL_COMMON) $(TBTOP_RTL) $(TBTOP_SIM) $(TBTOP_TB) $(TBTOP_INC) $(TBTOP_CPP) \
               model/admission/admission_model.h mk/tbtop.mk
 	@mkdir -p $(TBTOP_DIR)/obj
 	test -f rtl/top/marettimo_top.sv
-	verilator --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	verilator --binary --timing --timescale 1ps/1ps -j $(TBTOP_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  --top-module tb_top -Mdir $(TBTOP_DIR)/obj -o tb_top $(TBTOP_DEFS) -Itests/top \
 	  -CFLAGS "-std=c++17 $(TBTOP_OPT) -I$(CURDIR)/model/admission" \
 	  $(TBTOP_PKGS) $(RTL_COMMON) $(TBTOP_RTL) $(TBTOP_SIM) $(TBTOP_TB) $(CURDIR)/$(TBTOP_CPP) \
@@ -38,7 +40,7 @@ $(TBTOP_SELF): $(TBTOP_CPP) tests/top/tb_selftest.cpp model/admission/admission_
 	@mkdir -p $(TBTOP_DIR)
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Imodel/admission -o $(TBTOP_DIR)/selftest $(TBTOP_CPP) tests/top/tb_selftest.cpp
 	$(TBTOP_DIR)/selftest >$(TBTOP_DIR)/selftest.log
-	grep -q "^20 passed, 0 failed" $(TBTOP_DIR)/selftest.log
+	grep -q "^25 passed, 0 failed" $(TBTOP_DIR)/selftest.log
 	touch $@
 
 TEST_TARGETS += $(TBTOP_SELF)

@@ -23,8 +23,7 @@ TEST_TARGETS += $(addprefix $(TBREGS_DIR)/,$(addsuffix .ok,$(TBREGS_RUNS)))
 # Broken copies of the RTL, each built into its own testbench and run on one
 # scenario, which must not pass and must print the message of the check that
 # catches it. A copy may also stop on an assertion of the RTL after that.
-# Outside CI. The copies build without C++ optimization: on a loaded machine
-# a build took about 2.5 min instead of 10, and a scenario ran seven times slower.
+# Outside CI. The copies build with the flags of the CI testbench.
 TBREGS_BAD_LIST := tests/cases/top/regs_bad_copies.txt
 TBREGS_BAD      := $(shell sed -e '/^\#/d' -e '/^ *$$/d' $(TBREGS_BAD_LIST) | cut -f1 | sort -u)
 
@@ -41,9 +40,9 @@ $(TBREGS_DIR)/bad/%.ok: $(TBREGS_BAD_LIST) $(TBTOP_PKGS) $(RTL_COMMON) $(TBTOP_R
 	  if cmp -s $(TBREGS_DIR)/bad/$*/$$file $(TBREGS_DIR)/bad/$*/unchanged; then \
 	    echo "$$copy: the expression changed nothing in $$file"; exit 1; fi; \
 	done <$(TBREGS_DIR)/bad/$*/rows
-	verilator --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	verilator --binary --timing --timescale 1ps/1ps -j $(TBTOP_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  --top-module tb_top -Mdir $(TBREGS_DIR)/bad/$*/obj -o tb_top $(TBTOP_DEFS) -Itests/top \
-	  -CFLAGS "-std=c++17 -O0 -I$(CURDIR)/model/admission" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -CFLAGS "-std=c++17 $(TBTOP_OPT) -I$(CURDIR)/model/admission" \
 	  $(addprefix $(TBREGS_DIR)/bad/$*/,$(TBTOP_PKGS) $(RTL_COMMON) $(TBTOP_RTL)) $(TBTOP_SIM) $(TBTOP_TB) \
 	  $(CURDIR)/$(TBTOP_CPP) >$(TBREGS_DIR)/bad/$*/build.log 2>&1 || { tail -40 $(TBREGS_DIR)/bad/$*/build.log; exit 1; }
 	scenario=$$(head -1 $(TBREGS_DIR)/bad/$*/rows | cut -f3); message=$$(head -1 $(TBREGS_DIR)/bad/$*/rows | cut -f4); \

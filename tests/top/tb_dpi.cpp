@@ -83,6 +83,8 @@ struct Frame {
   size_t plan_pos = 0;
   int ecc = 0;                 // 1 single-bit error injected, 2 double-bit
   bool overrun = false;        // end fragment cut by a full payload FIFO
+  bool cut_on_wire = false;    // data words replaced by TRAIN at a tx reset
+  bool cut_counted = false;    // and its TX_RESET drop is sure
 
   // statistics, sure on the one path the reference can see, maybe on some
   bool commit_sure = false, commit_maybe = false;
@@ -237,6 +239,10 @@ struct PauseInterval {
 std::vector<PauseInterval> pauses;
 constexpr int64_t PAUSE_GRACE_PS = 200000;
 
+// TRAIN reaches the pins about 90 ns after the RESET_PULSE write that the
+// scenario reports, and the report may trail the write by the SPI frame.
+constexpr int64_t TX_CUT_WINDOW_PS = 2000000;
+
 struct Congestion {
   unsigned tcont;
   int64_t from_ps, to_ps;
@@ -253,20 +259,20 @@ struct LinkFrame {
 };
 std::vector<LinkFrame> received;
 
-// A frame whose END slot carries TRAIN was cut by a tx reset. at_end is set
-// when every data word arrived and only the END was replaced.
+// A frame that TRAIN cut short on the wire, with the bytes before the cut.
+// at_end is set when every data word arrived and only the END was replaced.
 struct CutFrame {
   int link;
   int64_t header_ps, cut_ps;
   unsigned src, port_id, length;
   bool at_end;
+  std::vector<uint8_t> data;
 };
 std::vector<CutFrame> cut_frames;
 
 struct LinkParser {
   enum { UNTRAINED, TRAIN, IDLE, DATA, END } state = UNTRAINED;
   unsigned train_words = 0, words_left = 0;
-  unsigned train_run = 0;  // TRAIN words at the end of the data so far
   LinkFrame frame;
   unsigned trainings = 0;
   unsigned headers = 0;
@@ -379,6 +385,31 @@ struct ContextAbort {
   int64_t time_ps;
 };
 std::vector<ContextAbort> context_aborts;
+
+// A data word that reads TRAIN is taken as a cut unless the frame named by
+// its first word carries TRAIN there. A frame of the testbench never does in
+// its first word, and later ones only by chance.
+bool train_is_data(const LinkFrame& lf) {
+  size_t at = lf.data.size();
+  if (at < 4) return false;
+  unsigned id = (unsigned(lf.data[0]) << 24) | (unsigned(lf.data[1]) << 16) | (unsigned(lf.data[2]) << 8) |
+                lf.data[3];
+  if (id >= frames.size()) return false;
+  for (size_t i = at; i < at + 4; i++) {
+    uint8_t b = i < lf.length ? frame_byte(id, unsigned(i)) : 0;
+    if (frames[id].ecc == 2 && (i == 7 || i == 15)) b ^= 0x03;
+    if (b != 0xCC) return false;
+  }
+  return true;
+}
+
+void start_cut(LinkParser& lp, int link, int64_t time_ps, bool at_end) {
+  cut_frames.push_back({link, lp.frame.header_ps, time_ps, lp.frame.src, lp.frame.port_id, lp.frame.length,
+                        at_end, lp.frame.data});
+  lp.state = LinkParser::TRAIN;
+  lp.train_words = 1;
+  lp.train_start_ps = time_ps;
+}
 
 }  // namespace
 
@@ -537,6 +568,15 @@ void tb_context_abort(int ctx, int reason, long long time_ps) {
 int tb_link_headers(int link) { return int(parser[link & 1].headers); }
 long long tb_link_header_ps(int link) { return parser[link & 1].header_ps; }
 long long tb_link_train_start_ps(int link) { return parser[link & 1].train_start_ps; }
+int tb_link_frame_bytes(int link) {
+  const LinkParser& lp = parser[link & 1];
+  return lp.state == LinkParser::DATA || lp.state == LinkParser::END ? int(lp.frame.length) : 0;
+}
+int tb_link_wire_cuts(int link) {
+  int n = 0;
+  for (const CutFrame& c : cut_frames) n += c.link == link && !c.at_end;
+  return n;
+}
 int tb_link_cut_count(int link) {
   int n = 0;
   for (const CutFrame& c : cut_frames) n += c.link == link;
@@ -794,24 +834,21 @@ void tb_link_word(int link, int word_in, long long time_ps) {
                            false, {}};
       lp.words_left = (lp.frame.length + 3) / 4;
       lp.state = lp.words_left ? LinkParser::DATA : LinkParser::END;
-      lp.train_run = 0;
       lp.headers++;
       lp.header_ps = time_ps;
       return;
     case LinkParser::DATA:
+      if (word == 0xCCCCCCCCu && !train_is_data(lp.frame)) {
+        start_cut(lp, link, time_ps, false);
+        return;
+      }
       for (int i = 3; i >= 0 && lp.frame.data.size() < lp.frame.length; i--)
         lp.frame.data.push_back(uint8_t(word >> (8 * i)));
-      lp.train_run = word == 0xCCCCCCCCu ? lp.train_run + 1 : 0;
       if (--lp.words_left == 0) lp.state = LinkParser::END;
       return;
     case LinkParser::END:
-      // A data word can equal TRAIN by chance, so a cut shows only at the END slot.
       if (word == 0xCCCCCCCCu) {
-        cut_frames.push_back({link, lp.frame.header_ps, time_ps, lp.frame.src, lp.frame.port_id,
-                              lp.frame.length, lp.train_run == 0});
-        lp.state = LinkParser::TRAIN;
-        lp.train_words = lp.train_run + 1;
-        lp.train_start_ps = time_ps - 8000 * int64_t(lp.train_run);
+        start_cut(lp, link, time_ps, true);
         return;
       }
       if (word != 0xE0000000u && word != 0xE0000001u) {
@@ -1479,6 +1516,56 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
   };
   unsigned cut = 0;
 
+  // A frame that TRAIN cuts short on the wire must lie at a tx reset of its
+  // link and match a frame the design committed, byte for byte up to the
+  // cut. It is then a TX_RESET drop and never forwarded. Cut in its first
+  // data word it names no frame and stays bounded like the frames in the
+  // egress FIFO. A core reset pads the frame in flight with zero words and
+  // may lose events in flight, so a cut near one is checked only for its
+  // frame and counted 0 to 1.
+  auto in_core_reset = [&](int64_t t) {
+    for (const PortEvent& e : event_log)
+      if (e.kind == EV_CORE_RESET && t >= e.window_from_ps && t <= e.window_to_ps) return true;
+    return false;
+  };
+  unsigned cut_wire = 0, cut_end = 0;
+  for (const CutFrame& cf : cut_frames) {
+    bool at_reset = false;
+    for (const LinkEvent& e : link_events)
+      if (((e.link_mask >> cf.link) & 1) && cf.cut_ps >= e.start_ps - TX_CUT_WINDOW_PS &&
+          cf.cut_ps <= e.start_ps + TX_CUT_WINDOW_PS)
+        at_reset = true;
+    if (!at_reset) {
+      fail("link %d: frame of port %u, Port-ID %03x, %u bytes cut by TRAIN at %.3f us without a tx reset",
+           cf.link, cf.src, cf.port_id, cf.length, cf.cut_ps / 1e6);
+      continue;
+    }
+    cf.at_end ? cut_end++ : cut_wire++;
+    if (cf.data.size() < 4) continue;
+    unsigned id = (unsigned(cf.data[0]) << 24) | (unsigned(cf.data[1]) << 16) | (unsigned(cf.data[2]) << 8) |
+                  cf.data[3];
+    if (id >= frames.size() || frames[id].port != cf.src || frames[id].port_id != cf.port_id ||
+        frames[id].bytes != cf.length) {
+      fail("link %d: frame cut by TRAIN at %.3f us (port %u, Port-ID %03x, %u bytes) is no frame sent",
+           cf.link, cf.cut_ps / 1e6, cf.src, cf.port_id, cf.length);
+      continue;
+    }
+    Frame& fr = frames[id];
+    bool padded = in_core_reset(cf.header_ps) || in_core_reset(cf.cut_ps);
+    if (!fr.commit_possible)
+      fail("frame %u cut by TRAIN on link %d, but the reference has it dropped before egress", id, cf.link);
+    for (unsigned i = 0; !padded && i < cf.data.size() && i < fr.bytes; i++)
+      if (cf.data[i] != expected_byte(fr, i)) {
+        fail("frame %u cut by TRAIN on link %d: byte %u wrong before the cut", id, cf.link, i);
+        break;
+      }
+    fr.drop_possible = true;
+    if (!cf.at_end) {
+      fr.cut_on_wire = true;
+      fr.cut_counted = !padded;
+    }
+  }
+
   for (const LinkFrame& lf : received) {
     if (cut_by_reset(lf)) {
       cut++;
@@ -1545,6 +1632,8 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
     if (!fr.commit_possible) dropped++;
 
   if (delivered == 0) fail("no frame left the design");
+  for (const Frame& fr : frames)
+    if (fr.cut_on_wire && fr.received) fail("frame %u was cut by TRAIN and arrived as well", fr.id);
 
   // Statistics. Egress drops a committed frame that never arrived only at a
   // tx reset of its link or a core reset, and at a core reset only if the
@@ -1556,7 +1645,7 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
     return false;
   };
   for (Frame& fr : frames) {
-    if (!fr.commit_maybe || fr.received) continue;
+    if (!fr.commit_maybe || fr.received || fr.cut_counted) continue;
     unsigned link = tconts.count(fr.tcont) ? tconts[fr.tcont].link : 0;
     for (const LinkEvent& e : link_events)
       if (((e.link_mask >> link) & 1) && fr.last_in_ps < e.start_ps + 12000000)
@@ -1591,6 +1680,10 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
       bool maybe = ((fr.drop_mask_sure | fr.drop_mask_maybe) >> r) & 1;
       unsigned why = fr.drop_sure ? WHY_REASON : WHY_WINDOW;
       add(global_counter(16 * color + r), sure, maybe, 1, why);
+    }
+    if (fr.cut_counted) {
+      add(context_counter(fr.port, fr.port_id, 2), true, true, 1, 0);
+      add(global_counter(16 * color + RSN_TX_RESET), true, true, 1, 0);
     }
     if (fr.egress_drop_mask) {
       unsigned why = (fr.egress_drop_mask & bit(RSN_TX_RESET) ? unsigned(WHY_TX_RESET) : 0u) |
@@ -1761,6 +1854,9 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
               "%u optional not seen, %u missing, %u unexpected, %u cut by a reset\n",
               scenario, frames.size(), started, fragments.size(), delivered, dropped,
               optional_missing, missing, unexpected, cut);
+  if (!cut_frames.empty())
+    std::printf("%s: %u frames cut by TRAIN on the wire, %u with only the END replaced\n", scenario, cut_wire,
+                cut_end);
   std::printf("%s: latency last fragment in to header out, worst %.3f us, worst with the link idle "
               "%.3f us\n",
               scenario, worst_latency / 1e6, worst_idle_latency / 1e6);

@@ -336,12 +336,6 @@ task automatic run_traffic_corners();
   check_buffer_full();
 endtask
 
-task automatic run_cover_scenario(input string name, output bit found);
-  found = 1'b1;
-  case (name)
-    "pll_lock_loss":    run_pll_lock_loss();
-    "drain_core_reset": run_drain_core_reset();
-    "traffic_corners":  run_traffic_corners();
-    default:            found = 1'b0;
-  endcase
-endtask
+`TB_SCENARIO("pll_lock_loss", run_pll_lock_loss())
+`TB_SCENARIO("drain_core_reset", run_drain_core_reset())
+`TB_SCENARIO("traffic_corners", run_traffic_corners())

@@ -131,13 +131,8 @@ task automatic run_rate_drain(input int frame_bytes, input longint pause_us, inp
   wait_sent(500 * US);
 endtask
 
-task automatic run_rate_scenario(input string name, output bit found);
-  void'($value$plusargs("rate_ceiling=%f", rate_ceiling));
-  found = 1'b1;
-  case (name)
-    "rate_fragments":  run_rate_fragments();
-    "rate_drain_1518": run_rate_drain(1518, 150, 300);
-    "rate_drain_65":   run_rate_drain(65, 80, 250);
-    default:           found = 1'b0;
-  endcase
-endtask
+initial void'($value$plusargs("rate_ceiling=%f", rate_ceiling));
+
+`TB_SCENARIO("rate_fragments", run_rate_fragments())
+`TB_SCENARIO("rate_drain_1518", run_rate_drain(1518, 150, 300))
+`TB_SCENARIO("rate_drain_65", run_rate_drain(65, 80, 250))

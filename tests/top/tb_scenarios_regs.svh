@@ -504,15 +504,6 @@ task automatic check_traffic_and_ecc();
   if (value == 0) tb_note_error("no frame counted as forwarded on link 0");
 endtask
 
-task automatic run_regs_map();
-  check_board_reset();
-  check_globals();
-  check_timeouts();
-  check_tables();
-  check_counter_clears();
-  check_traffic_and_ecc();
-endtask
-
 // collisions
 
 // A T-CONT change lands at many offsets around the later fragments of a
@@ -729,8 +720,8 @@ task automatic run_reset_rx(input int device);
 endtask
 
 // tx reset of one link alone while frames wait in its egress FIFO, with a pause edge at the release.
-// The pause holds the link between frames when the reset lands, because the
-// reference link parser takes a frame cut short by TRAIN as a link error.
+// The pause holds the link between frames when the reset lands, so that
+// frames wait in the FIFO. reset_tx_wire cuts a frame on the wire instead.
 task automatic run_reset_tx(input int link);
   longint      start, released, drops_before, drops_after;
   logic [7:0]  code;
@@ -762,6 +753,70 @@ task automatic run_reset_tx(input int link);
   $display("reset_tx%0d: %0d TX_RESET drops", link, drops_after - drops_before);
   queue_all(8, 64, 300);
   wait_sent(300 * US);
+endtask
+
+// tx reset of each link while a frame is on its wire, in traffic and with no
+// pause. TRAIN cuts the frame, which counts as one TX_RESET drop and is never
+// forwarded, and a T-CONT read of the link lands at the release.
+task automatic run_reset_tx_wire();
+  longint      drops_before, drops_after, header_ps, fired_ps, released, limit_ps;
+  logic [7:0]  code;
+  logic [31:0] data;
+  int          headers, cuts, tcont;
+  bit          ok, written;
+
+  setup_all(700, 100, 1500, 2);
+  for (int link = 0; link < 2; link++) begin
+    queue_all(8, 1000, 2000);
+    #(30 * US);
+    tcont = link ? 64 : 0;
+    read_drops(RSN_CODE_TX_RESET, drops_before);
+    clear_irq();
+    cuts = tb_link_wire_cuts(link);
+
+    // The RESET_PULSE word is shifted ahead (2.8 us), and its last edge is
+    // placed 400 ns after the next header of a frame of 1,000 bytes or more.
+    arm_spi(-1);
+    written = 1'b0;
+    fork
+      begin
+        spi.write_at(16'h0003, (32'd500 << 16) | (32'd4 << link), ok);
+        written = 1'b1;
+      end
+    join_none
+    #(3 * US);
+    limit_ps = $time + 100 * US;
+    do begin
+      headers = tb_link_headers(link);
+      while (tb_link_headers(link) == headers && $time < limit_ps) #(1 * NS);
+    end while (tb_link_frame_bytes(link) < 1000 && $time < limit_ps);
+    if ($time >= limit_ps) tb_note_error($sformatf("link %0d: no frame of 1,000 bytes or more in 100 us", link));
+    header_ps = tb_link_header_ps(link);
+    fired_ps = header_ps + 400 * NS;
+    arm_spi(fired_ps);
+    wait (written);
+    if (!ok) tb_note_error($sformatf("reset_tx_wire: RESET_PULSE write for link %0d refused", link));
+    tb_cfg_write(32'h0003, (500 << 16) | (4 << link), fired_ps);
+    tb_link_event(1 << link, fired_ps);
+
+    read_at_release(32'h1800 + tcont, 1 + link, code, data, released);
+    if (code != SPI_VALID) tb_note_error($sformatf("T-CONT read at the tx release has status %02x", code));
+    if (data != tcont_word(tcont, 4095, 0))
+      tb_note_error($sformatf("T-CONT %0d reads %08x at the release of link %0d", tcont, data, link));
+    wait_status(4'b1000, 50 * US, "link training after its reset");
+
+    if (tb_link_wire_cuts(link) != cuts + 1)
+      tb_note_error($sformatf("link %0d: %0d frames cut on the wire by the reset, one expected", link,
+                              tb_link_wire_cuts(link) - cuts));
+    expect_irq(link ? 16'h0020 : 16'h0010, link ? 16'h00DF : 16'h00EF, "tx reset on the wire");
+    read_drops(RSN_CODE_TX_RESET, drops_after);
+    if (drops_after <= drops_before) tb_note_error("no TX_RESET drop counted for the frame on the wire");
+    $display("reset_tx_wire: link %0d reset %0d ns after the header, %0d TX_RESET drops, read at %0.3f us", link,
+             (fired_ps - header_ps) / NS, drops_after - drops_before, real'(released) / 1e6);
+    #(20 * US);
+  end
+  queue_all(4, 64, 600);
+  wait_sent(400 * US);
 endtask
 
 // core reset: unit accesses refused until init_done, globals answered, links stay trained, a pause edge at init_done
@@ -834,20 +889,20 @@ task automatic run_dr14_link1_pairs();
            tb_check_shared::trainings_checked[0]);
 endtask
 
-task automatic run_extra_scenario(input string name, output bit found);
-  found = 1'b1;
-  case (name)
-    "regs_map":         run_regs_map();
-    "collide_context":  run_collide_context();
-    "collide_counters": run_collide_counters();
-    "collide_queue":    run_collide_queue();
-    "collide_events":   run_collide_events();
-    "reset_rx_a":       run_reset_rx(0);
-    "reset_rx_b":       run_reset_rx(1);
-    "reset_tx0":        run_reset_tx(0);
-    "reset_tx1":        run_reset_tx(1);
-    "reset_core":       run_reset_core();
-    "dr14_link1_pairs": run_dr14_link1_pairs();
-    default:            found = 1'b0;
-  endcase
-endtask
+`TB_SCENARIO_STEP("regs_map", 1, check_board_reset())
+`TB_SCENARIO_STEP("regs_map", 2, check_globals())
+`TB_SCENARIO_STEP("regs_map", 3, check_timeouts())
+`TB_SCENARIO_STEP("regs_map", 4, check_tables())
+`TB_SCENARIO_STEP("regs_map", 5, check_counter_clears())
+`TB_SCENARIO_STEP("regs_map", 6, check_traffic_and_ecc())
+`TB_SCENARIO("collide_context", run_collide_context())
+`TB_SCENARIO("collide_counters", run_collide_counters())
+`TB_SCENARIO("collide_queue", run_collide_queue())
+`TB_SCENARIO("collide_events", run_collide_events())
+`TB_SCENARIO("reset_rx_a", run_reset_rx(0))
+`TB_SCENARIO("reset_rx_b", run_reset_rx(1))
+`TB_SCENARIO("reset_tx0", run_reset_tx(0))
+`TB_SCENARIO("reset_tx1", run_reset_tx(1))
+`TB_SCENARIO("reset_tx_wire", run_reset_tx_wire())
+`TB_SCENARIO("reset_core", run_reset_core())
+`TB_SCENARIO("dr14_link1_pairs", run_dr14_link1_pairs())

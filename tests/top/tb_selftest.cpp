@@ -16,6 +16,7 @@ int tb_port_busy(int port);
 void tb_cfg_write(int address, int data, long long time_ps);
 void tb_link_word(int link, int word, long long time_ps);
 void tb_pause_edge(int link, int level, long long time_ps);
+void tb_link_event(int link_mask, long long start_ps);
 int tb_finish(const char* scenario, long long latency_limit_ps);
 void tb_selftest_clear();
 int tb_gem_header_hi(int length, int port_id, int pti);
@@ -44,6 +45,17 @@ uint8_t frame_byte(unsigned id, unsigned i) {
 
 long long now = 0;
 
+// A tx reset cuts one frame after some of its data words: TRAIN for the
+// rest of the frame and the training, then idle. Faults: no tx reset is
+// reported, a byte before the cut is wrong, or the rest of the frame follows
+// the training.
+struct CutPlan {
+  int frame = -1;
+  unsigned words = 3;
+  bool reported = true, resumed = false;
+  int corrupt = -1;
+} cut_plan;
+
 void send_frame(int link, const Sent& s, long long at, int corrupt_byte, bool bad_end) {
   std::vector<uint32_t> words;
   words.push_back((5u << 29) | ((s.port & 7) << 26) | ((s.port_id & 0xFFF) << 14) | (s.bytes & 0x3FFF));
@@ -58,6 +70,29 @@ void send_frame(int link, const Sent& s, long long at, int corrupt_byte, bool ba
   }
   words.push_back(bad_end ? 0xE0000001u : 0xE0000000u);
   for (uint32_t w : words) tb_link_word(link, int(w), at += 8000);
+}
+
+long long send_cut_frame(int link, const Sent& s, long long at) {
+  std::vector<uint32_t> words;
+  words.push_back((5u << 29) | ((s.port & 7) << 26) | ((s.port_id & 0xFFF) << 14) | (s.bytes & 0x3FFF));
+  for (unsigned i = 0; i < s.bytes; i += 4) {
+    uint32_t w = 0;
+    for (unsigned j = 0; j < 4; j++) {
+      uint8_t b = i + j < s.bytes ? frame_byte(s.id, i + j) : 0;
+      if (int(i + j) == cut_plan.corrupt) b ^= 0x40;
+      w |= uint32_t(b) << (24 - 8 * j);
+    }
+    words.push_back(w);
+  }
+  for (unsigned i = 0; i <= cut_plan.words; i++) tb_link_word(link, int(words[i]), at += 8000);
+  if (cut_plan.reported) tb_link_event(1 << link, at - 100000);
+  for (unsigned i = 0; i < 1030; i++) tb_link_word(link, int(0xCCCCCCCCu), at += 8000);
+  for (unsigned i = 0; i < 20; i++) tb_link_word(link, 0, at += 8000);
+  if (cut_plan.resumed) {
+    for (size_t i = cut_plan.words + 1; i < words.size(); i++) tb_link_word(link, int(words[i]), at += 8000);
+    tb_link_word(link, int(0xE0000000u), at += 8000);
+  }
+  return at;
 }
 
 // Counters after a clean run, worked out by hand: each context commits two
@@ -112,6 +147,10 @@ int run(const std::string& name, const std::function<void(std::vector<Sent>&)>& 
   if (reorder && sent.size() > 2) std::swap(sent[0], sent[2]);
   if (pause_at >= 0) tb_pause_edge(0, 1, now + pause_at);
   for (size_t i = 0; i < sent.size(); i++) {
+    if (int(i) == cut_plan.frame) {
+      now = send_cut_frame(0, sent[i], now) + 8000;
+      continue;
+    }
     send_frame(0, sent[i], now, i == 1 ? corrupt : -1, bad_end && i == 2);
     now += 8000 * (sent[i].bytes / 4 + 4);
   }
@@ -184,6 +223,31 @@ int main() {
   expect("forwarded on the other link", run("forwarded", none, false, -1, false, false, -1, &forwarded), true);
   expect("counter not read", run("unread", none, false, -1, false, false, -1, &unread), true);
 
+  // Frame 1 (context 0x135, green, 101 bytes) cut by TRAIN at a tx reset:
+  // a TX_RESET drop, and three frames forwarded.
+  std::function<void(Counters&)> cut_drop = [](Counters& c) {
+    c[0x4000 + 8 * 0x135 + 4] = 1;
+    c[0x100 + 2 * 13] = 1;
+    c[0x100 + 2 * 48] = 3;
+  };
+  std::function<void(Counters&)> cut_forwarded = [](Counters& c) { c[0x100 + 2 * 48] = 4; };
+  auto cut_run = [&](const char* name, CutPlan plan, const std::function<void(Counters&)>* counters) {
+    cut_plan = plan;
+    cut_plan.frame = 1;
+    int errors = run(name, none, false, -1, false, false, -1, counters);
+    cut_plan = CutPlan{};
+    return errors;
+  };
+  CutPlan unreported, resumed, corrupted;
+  unreported.reported = false;
+  resumed.resumed = true;
+  corrupted.corrupt = 9;
+  expect("frame cut at a tx reset", cut_run("cut", CutPlan{}, &cut_drop), false);
+  expect("frame cut without a tx reset", cut_run("cut unreported", unreported, &cut_drop), true);
+  expect("cut frame counted as forwarded", cut_run("cut forwarded", CutPlan{}, &cut_forwarded), true);
+  expect("cut frame resumed after training", cut_run("cut resumed", resumed, &cut_drop), true);
+  expect("cut frame wrong before the cut", cut_run("cut corrupted", corrupted, &cut_drop), true);
+
   // with admission watched, every first fragment needs its event
   expect("admission events missing", run("no events", none, false, -1, false, false, -1, nullptr, true), true);
   // Counter reads at the statistics unit: one commit of context 0x110 at
@@ -215,6 +279,6 @@ int main() {
   expect("counter read answered early", stat_run(1, 5, false), true);
   expect("clear sweep over too soon", stat_run(1, 6, true), true);
 
-  std::printf("%d passed, %d failed\n", 20 - failed, failed);
+  std::printf("%d passed, %d failed\n", 25 - failed, failed);
   return failed ? 1 : 0;
 }

@@ -44,6 +44,8 @@ module tb_top;
   import "DPI-C" function longint tb_link_header_ps(input int link);
   import "DPI-C" function longint tb_link_train_start_ps(input int link);
   import "DPI-C" function int tb_link_cut_count(input int link);
+  import "DPI-C" function int tb_link_wire_cuts(input int link);
+  import "DPI-C" function int tb_link_frame_bytes(input int link);
   import "DPI-C" function int tb_link_good_count(input int link);
   import "DPI-C" function int tb_received_from(input int port, input int port_id);
   import "DPI-C" function void tb_port_lost(input int port, input longint from_ps, input longint to_ps);
@@ -1257,6 +1259,58 @@ module tb_top;
     $finish;
   endtask
 
+  // Every scenario runs in initial blocks of its own, which Verilator emits
+  // as C++ functions of their own. Called from one process, the scenarios
+  // made one function that g++ took 15 to 20 minutes to compile with
+  // optimization. A long scenario is cut into steps, each in its own block.
+  // The blocks of the scenario named by the plusarg start once boot is over,
+  // in step order, and the main block then ends the run.
+  int scenario_steps = 0, scenario_step = 0;
+
+`define TB_SCENARIO_STEP(NAME, STEP, CALL) \
+  initial begin \
+    string wanted; \
+    if ($value$plusargs("scenario=%s", wanted) && wanted == NAME) begin \
+      scenario_steps++; \
+      wait (scenario_step == STEP); \
+      CALL; \
+      scenario_step++; \
+    end \
+  end
+
+`define TB_SCENARIO(NAME, CALL) `TB_SCENARIO_STEP(NAME, 1, CALL)
+
+  `TB_SCENARIO("short_interleave", run_short_interleave())
+  `TB_SCENARIO("pause_both", run_pause_both())
+  `TB_SCENARIO("hec_errors", run_hec_errors())
+  `TB_SCENARIO("resets", run_resets())
+  `TB_SCENARIO("dr1_full_rate", run_dr1_full_rate())
+  `TB_SCENARIO("dr2_first_fragment", run_dr2_first_fragment())
+  `TB_SCENARIO("dr2_reset_and_clock", run_dr2_reset_and_clock())
+  `TB_SCENARIO("dr3_rx_resets", run_dr3_rx_resets())
+  `TB_SCENARIO("dr4_clock_stop", run_dr4_clock_stop())
+  `TB_SCENARIO("dr5_commit_offsets", run_dr5_commit_offsets(24, 40))
+  `TB_SCENARIO("dr5_commit_sweep", run_dr5_commit_offsets(151, 8))
+  `TB_SCENARIO("dr7_remap", run_dr7_remap())
+  `TB_SCENARIO("remap_waiting", run_remap_waiting())
+  `TB_SCENARIO("avg_decay", run_avg_decay(4))
+  `TB_SCENARIO("dr8_rates", run_dr8_rates(100))
+  `TB_SCENARIO("dr8_short", run_dr8_rates(30))
+  `TB_SCENARIO("congestion", run_congestion())
+  `TB_SCENARIO("no_buffer", run_no_buffer())
+  `TB_SCENARIO("ageing", run_ageing())
+  `TB_SCENARIO("secded", run_secded())
+  `TB_SCENARIO("dr19_overrun", run_dr19_overrun())
+  `TB_SCENARIO("dr17_queued", run_dr17_queued())
+  `TB_SCENARIO("dr18_tx_reset_end", run_dr18_tx_reset_end(16, 8000))
+  `TB_SCENARIO("dr18_tx_reset_sweep", run_dr18_tx_reset_end(64, 2000))
+  `TB_SCENARIO("stats_clear", run_stats_clear())
+  `TB_SCENARIO("tx_backlog", run_tx_backlog())
+  `TB_SCENARIO("rx_corners", run_rx_corners())
+  `TB_SCENARIO("rx_overload", run_rx_overload())
+  `TB_SCENARIO("rx_recovery", run_rx_recovery(24, 200, 40))
+  `TB_SCENARIO("rx_recovery_sweep", run_rx_recovery(100, 200, 10))
+
   // register map, collision and per-domain reset scenarios
   `include "tb_scenarios_regs.svh"
 
@@ -1284,45 +1338,9 @@ module tb_top;
       mac_b.lane1_skew[2] = -1;
     end
     boot();
-    case (scenario)
-      "short_interleave":     run_short_interleave();
-      "pause_both":           run_pause_both();
-      "hec_errors":           run_hec_errors();
-      "resets":               run_resets();
-      "dr1_full_rate":        run_dr1_full_rate();
-      "dr2_first_fragment":   run_dr2_first_fragment();
-      "dr2_reset_and_clock":  run_dr2_reset_and_clock();
-      "dr3_rx_resets":        run_dr3_rx_resets();
-      "dr4_clock_stop":       run_dr4_clock_stop();
-      "dr5_commit_offsets":   run_dr5_commit_offsets(24, 40);
-      "dr5_commit_sweep":     run_dr5_commit_offsets(151, 8);
-      "dr7_remap":            run_dr7_remap();
-      "remap_waiting":        run_remap_waiting();
-      "avg_decay":            run_avg_decay(4);
-      "dr8_rates":            run_dr8_rates(100);
-      "dr8_short":            run_dr8_rates(30);
-      "congestion":           run_congestion();
-      "no_buffer":            run_no_buffer();
-      "ageing":               run_ageing();
-      "secded":               run_secded();
-      "dr19_overrun":         run_dr19_overrun();
-      "dr17_queued":          run_dr17_queued();
-      "dr18_tx_reset_end":    run_dr18_tx_reset_end(16, 8000);
-      "dr18_tx_reset_sweep":  run_dr18_tx_reset_end(64, 2000);
-      "stats_clear":          run_stats_clear();
-      "tx_backlog":           run_tx_backlog();
-      "rx_corners":           run_rx_corners();
-      "rx_overload":          run_rx_overload();
-      "rx_recovery":          run_rx_recovery(24, 200, 40);
-      "rx_recovery_sweep":    run_rx_recovery(100, 200, 10);
-      default: begin
-        bit found;
-        run_extra_scenario(scenario, found);
-        if (!found) run_rate_scenario(scenario, found);
-        if (!found) run_cover_scenario(scenario, found);
-        if (!found) tb_note_error($sformatf("no scenario named '%s'", scenario));
-      end
-    endcase
+    if (scenario_steps == 0) tb_note_error($sformatf("no scenario named '%s'", scenario));
+    scenario_step = 1;
+    wait (scenario_step > scenario_steps);
     finish_run();
   end
 
