@@ -9,11 +9,13 @@ SIGNOFF_TB_DEPS := $(wildcard rtl/*/*.sv) $(wildcard sim/ecp5/*.v) $(wildcard te
 
 define signoff_verilator
 	@mkdir -p $(1)/obj
-	verilator --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	@date +%s >$(1)/build_start
+	verilator --binary --timing --timescale 1ps/1ps -j $(TBTOP_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  --top-module tb_top -Mdir $(1)/obj -o tb_top $(TBTOP_DEFS) -Itests/top $(2) \
-	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/admission" \
+	  -CFLAGS "-std=c++17 $(TBTOP_OPT) -I$(CURDIR)/model/admission" \
 	  $(TBTOP_PKGS) $(RTL_COMMON) $(TBTOP_RTL) $(TBTOP_SIM) $(TBTOP_TB) $(3) $(CURDIR)/$(TBTOP_CPP) \
 	  >$(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	@echo "testbench build took $$(( $$(date +%s) - $$(cat $(1)/build_start) )) s" | tee $(1)/build_time.txt
 endef
 
 # scenario and seed of a stamp named scenario-seed, and its time limit from the case list

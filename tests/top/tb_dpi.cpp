@@ -83,7 +83,7 @@ struct Frame {
   size_t plan_pos = 0;
   int ecc = 0;                 // 1 single-bit error injected, 2 double-bit
   bool overrun = false;        // end fragment cut by a full payload FIFO
-  bool cut_on_wire = false;    // data words replaced by TRAIN at a tx reset
+  bool cut_on_wire = false;    // cut by TRAIN at a tx reset
   bool cut_counted = false;    // and its TX_RESET drop is sure
 
   // statistics, sure on the one path the reference can see, maybe on some
@@ -1157,10 +1157,9 @@ enum Why : unsigned {
   WHY_WINDOW = 1,       // fragment or frame inside an epoch window
   WHY_CORE_RESET = 2,   // events in flight at a core reset, frames in egress at it
   WHY_TX_RESET = 4,     // frames in the egress FIFO or on the wire at a tx reset
-  WHY_END_CUT = 8,      // END replaced by TRAIN, counted forwarded or dropped
-  WHY_REASON = 16,      // the drop is sure, its reason one of a few
-  WHY_OVERRUN = 32,     // the cut fragment itself may count as discarded
-  WHY_CLEARED = 64,     // COUNTER_CLEAR written during the run
+  WHY_REASON = 8,       // the drop is sure, its reason one of a few
+  WHY_OVERRUN = 16,     // the cut fragment itself may count as discarded
+  WHY_CLEARED = 32,     // COUNTER_CLEAR written during the run
 };
 
 struct Bound {
@@ -1178,10 +1177,10 @@ struct Bound {
 };
 
 std::string why_text(unsigned why) {
-  static const char* names[] = {"epoch window", "core reset", "tx reset", "END cut",
-                                "drop reason open", "overrun fragment", "cleared"};
+  static const char* names[] = {"epoch window", "core reset", "tx reset", "drop reason open",
+                                "overrun fragment", "cleared"};
   std::string text;
-  for (int i = 0; i < 7; i++)
+  for (int i = 0; i < 6; i++)
     if (why & (1u << i)) text += std::string(text.empty() ? "" : ", ") + names[i];
   return text.empty() ? "exact" : text;
 }
@@ -1516,13 +1515,13 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
   };
   unsigned cut = 0;
 
-  // A frame that TRAIN cuts short on the wire must lie at a tx reset of its
-  // link and match a frame the design committed, byte for byte up to the
-  // cut. It is then a TX_RESET drop and never forwarded. Cut in its first
-  // data word it names no frame and stays bounded like the frames in the
-  // egress FIFO. A core reset pads the frame in flight with zero words and
-  // may lose events in flight, so a cut near one is checked only for its
-  // frame and counted 0 to 1.
+  // A frame that TRAIN cuts short on the wire, or whose END alone it
+  // replaces, must lie at a tx reset of its link and match a frame the
+  // design committed, byte for byte up to the cut. It is then a TX_RESET drop
+  // and never forwarded. Cut in its first data word it names no frame and
+  // stays bounded like the frames in the egress FIFO. A core reset pads the
+  // frame in flight with zero words and may lose events in flight, so a cut
+  // near one is checked only for its frame and counted 0 to 1.
   auto in_core_reset = [&](int64_t t) {
     for (const PortEvent& e : event_log)
       if (e.kind == EV_CORE_RESET && t >= e.window_from_ps && t <= e.window_to_ps) return true;
@@ -1560,10 +1559,8 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
         break;
       }
     fr.drop_possible = true;
-    if (!cf.at_end) {
-      fr.cut_on_wire = true;
-      fr.cut_counted = !padded;
-    }
+    fr.cut_on_wire = true;
+    fr.cut_counted = !padded;
   }
 
   for (const LinkFrame& lf : received) {
@@ -1712,8 +1709,6 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
     bool sure = !near_core_reset(lf.end_ps);
     add(global_counter((lf.bad ? 50 : 48) + unsigned(lf.link)), sure, true, 1, WHY_CORE_RESET);
   }
-  for (const CutFrame& cf : cut_frames)
-    if (cf.at_end) add(global_counter(48 + unsigned(cf.link)), false, true, 1, WHY_END_CUT);
 
   // A COUNTER_CLEAR sweep is not atomic, so a cleared group keeps only its bound from above.
   unsigned cleared = 0;

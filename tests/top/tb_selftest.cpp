@@ -45,8 +45,8 @@ uint8_t frame_byte(unsigned id, unsigned i) {
 
 long long now = 0;
 
-// A tx reset cuts one frame after some of its data words: TRAIN for the
-// rest of the frame and the training, then idle. Faults: no tx reset is
+// A tx reset cuts one frame after some of its data words, or after all of
+// them: TRAIN for the rest of the frame and the training, then idle. Faults: no tx reset is
 // reported, a byte before the cut is wrong, or the rest of the frame follows
 // the training.
 struct CutPlan {
@@ -238,11 +238,13 @@ int main() {
     cut_plan = CutPlan{};
     return errors;
   };
-  CutPlan unreported, resumed, corrupted;
+  CutPlan unreported, resumed, corrupted, at_end;
+  at_end.words = 26;
   unreported.reported = false;
   resumed.resumed = true;
   corrupted.corrupt = 9;
   expect("frame cut at a tx reset", cut_run("cut", CutPlan{}, &cut_drop), false);
+  expect("END replaced at a tx reset", cut_run("cut at the END", at_end, &cut_drop), false);
   expect("frame cut without a tx reset", cut_run("cut unreported", unreported, &cut_drop), true);
   expect("cut frame counted as forwarded", cut_run("cut forwarded", CutPlan{}, &cut_forwarded), true);
   expect("cut frame resumed after training", cut_run("cut resumed", resumed, &cut_drop), true);
@@ -279,6 +281,6 @@ int main() {
   expect("counter read answered early", stat_run(1, 5, false), true);
   expect("clear sweep over too soon", stat_run(1, 6, true), true);
 
-  std::printf("%d passed, %d failed\n", 25 - failed, failed);
+  std::printf("%d passed, %d failed\n", 26 - failed, failed);
   return failed ? 1 : 0;
 }
