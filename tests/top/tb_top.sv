@@ -1317,8 +1317,11 @@ module tb_top;
   // full-length rate runs
   `include "tb_scenarios_rates.svh"
 
-  // scenarios for line coverage alone
+  // Scenarios for line coverage alone. They use the register helpers of
+  // tb_scenarios_regs.svh, which the netlist build replaces with a stand-in.
+`ifndef TB_NETLIST
   `include "tb_scenarios_cover.svh"
+`endif
 
   longint timeout_us = 3000;
 
