@@ -171,6 +171,18 @@ module egress
   // is remapped while active stays on its old link until it next empties.
   wire act_link = table_word[15];
 
+  // The activation is registered once more on its way to the link, because
+  // the table sits in the middle of the die and the link's list write and
+  // pop decide on it in one cycle beside the right banks.
+  logic [1:0] act_push_link;
+  tcont_t     act_queue_link;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) act_push_link <= '0;
+    else             act_push_link <= {act_pending && act_link, act_pending && !act_link};
+
+  always_ff @(posedge core_clk) act_queue_link <= act_queue_q;
+
   // Shared reset of the tx side of both FIFOs
   logic tx_fifo_rst_n;
 
@@ -224,8 +236,8 @@ module egress
     egress_link core_side (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
-      .act_push      (act_pending && act_link == l[0]),
-      .act_queue     (act_queue_q),
+      .act_push      (act_push_link[l]),
+      .act_queue     (act_queue_link),
       .quantum_req   (quantum_req[l]),
       .quantum_queue (quantum_queue[l]),
       .quantum_grant (quantum_grant[l]),
