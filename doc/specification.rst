@@ -1338,17 +1338,17 @@ Commit     decision pop, plan, two payload words with the first word's     20 co
            write grant (4), tail word and its grant (3), end of the run,
            enqueue request, grant and output queue (3), 12 core in all,
            then the cell manager's enqueue and activation (8 core)
-Schedule   table read and its register (2), active list write, pop and     14 core         140 ns
-           its register (3), load (1), head request register (2), cell
-           manager head answer with its registered grant (5), answer
-           register (1), quantum read alongside
+Schedule   table read and its register (2), link register (1), active      15 core         150 ns
+           list write, pop and its register (3), load (1), head request
+           register (2), cell manager head answer with its registered
+           grant (5), answer register (1), quantum read alongside
 Read       read issue, command queue and grant (3), buffer (10), second    16 core         160 ns
            word and skid flags (2), header entry (1)
 Transmit   egress FIFO crossing with its empty flag and hold register,     16 tx           128 ns
            look-ahead until the entry behind the header is in, head
            register (11 tx), output registers (2 tx), ODDRX2F (2 tx,
            estimate), header word (1 tx)
-Total                                                                                      1,098 ns
+Total                                                                                      1,108 ns
 =========  ==============================================================  ==============  ========
 
 The unit testbench of the core checks two of these counts on an idle core
@@ -1748,7 +1748,8 @@ Egress and register bus
 * The DRR quantum is in units of 64 bytes (0 counts as 1), and the deficit is
   20 bits in bytes. A queue alone on its link gets its rounds back to back.
   The link bit is read at activation, so a remap of the link takes effect at
-  the next activation. A table write and an activation of the same word in
+  the next activation, and the activation reaches the link through one more
+  register beside it. A table write and an activation of the same word in
   one cycle give the activation the new word.
 * The two readers share the buffer read port in turn, one read per cycle, with
   ``buf_rd_tag = {0, link}``. The arbiter grants from the heads of the two
