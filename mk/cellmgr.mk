@@ -88,7 +88,7 @@ CELLMGR_TEST    := $(CELLMGR_BUILD)/test.ok
 
 $(CELLMGR_TB_BIN): $(RTL_PKG) $(RTL_COMMON) $(CELLMGR_RTL) $(CELLMGR_TB)
 	@mkdir -p $(dir $@)
-	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 1 -O2 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O0 \
 	  --top-module cell_manager_tb -Mdir $(CELLMGR_BUILD)/tb -o cell_manager_tb \
 	  $(RTL_PKG) $(RTL_COMMON) $(CELLMGR_RTL) $(CELLMGR_TB) > $(CELLMGR_BUILD)/tb_build.log
 
@@ -97,11 +97,27 @@ $(CELLMGR_TEST): $(CELLMGR_TB_BIN)
 	  $(CELLMGR_TB_BIN) +verilator+seed+$$seed > $(CELLMGR_BUILD)/test_$$seed.log || \
 	    { tail -n 30 $(CELLMGR_BUILD)/test_$$seed.log; exit 1; }; \
 	  grep -q "^PASS" $(CELLMGR_BUILD)/test_$$seed.log; \
-	  tail -n 2 $(CELLMGR_BUILD)/test_$$seed.log; \
+	  grep -E "runs, |ahead of the pop|^PASS" $(CELLMGR_BUILD)/test_$$seed.log; \
 	done
 	touch $@
 
 TEST_TARGETS += $(CELLMGR_TEST)
+
+# Copies of the cell manager made with sed, each built and run on one directed
+# case, which must end as tests/cases/cellmgr/bad_copies.txt says. Outside CI,
+# because every copy is a testbench build of its own.
+CELLMGR_COPY_LIST := tests/cases/cellmgr/bad_copies.txt
+CELLMGR_COPIES    := $(CELLMGR_BUILD)/copies.ok
+
+$(CELLMGR_COPIES): $(RTL_PKG) $(RTL_COMMON) $(CELLMGR_RTL) $(CELLMGR_TB) $(CELLMGR_COPY_LIST) \
+                   tests/unit/cellmgr/run_copies.sh
+	tests/unit/cellmgr/run_copies.sh $(CELLMGR_COPY_LIST) $(CELLMGR_BUILD)/copies $(CELLMGR_RTL) $(CELLMGR_TB) \
+	  $(RTL_PKG) $(RTL_COMMON) > $(CELLMGR_BUILD)/copies.log || { cat $(CELLMGR_BUILD)/copies.log; exit 1; }
+	cat $(CELLMGR_BUILD)/copies.log
+	touch $@
+
+.PHONY: cellmgr-copies
+cellmgr-copies: $(CELLMGR_COPIES)
 
 # Logic levels between the ports and the flops of the synthesized netlist.
 # Requests come from across the die on the full chip, so every input must

@@ -61,6 +61,8 @@ module cell_manager_tb;
   int          unreported_count;
   int          errors;
   longint      cycles;
+  int          act_count[TCONTS];
+  longint      act_last_at[TCONTS];
 
   // statistics
   int frames_enqueued, frames_read, chains_aborted, cells_popped, frd_updates;
@@ -79,6 +81,7 @@ module cell_manager_tb;
 
   function automatic void fail(string message);
     errors++;
+    if (directed) message = {case_label, ": ", message};
     $display("ERROR at cycle %0d: %s", cycles, message);
     if (errors > 20) $fatal(1, "too many errors");
   endfunction
@@ -218,6 +221,12 @@ module cell_manager_tb;
   tcont_t        reader_queue[2];
   int            reader_index[2];
   bit            reader_waiting[2];
+  bit            pop_was_empty[2];
+  Frame          done_frame[2];
+
+  // In the directed cases the testbench raises every request itself, and a
+  // pop answer leaves the reader holding the new head, if any.
+  bit            directed;
 
   function automatic void check_head(int l, Frame f, string what);
     if (hd_cell[l] != f.cells[0])
@@ -268,6 +277,7 @@ module cell_manager_tb;
         end
       R_DONE:
         if (!done_valid[l]) begin
+          done_frame[l] = reader_frame[l];
           done_valid[l] = 1'b1;
           done_queue[l] = reader_queue[l];
           done_head[l]  = reader_frame[l].cells[0];
@@ -285,6 +295,8 @@ module cell_manager_tb;
       if (queued[act_queue].size() == 0) fail($sformatf("activation of queue %0d, which is empty", act_queue));
       active[act_queue] = 1'b1;
       act_seen_at = cycles;
+      act_count[act_queue]++;
+      act_last_at[act_queue] = cycles;
     end
 
     for (int l = 0; l < 2; l++) begin
@@ -301,6 +313,7 @@ module cell_manager_tb;
           end
         end else if (reader_state[l] == R_POP) begin
           pop_seen_at[l] = cycles;
+          pop_was_empty[l] = hd_empty[l];
           // An enqueue that the pipeline took after the pop finds the queue
           // empty and raises an activation, so the queue may hold frames here.
           if (hd_empty[l]) begin
@@ -314,6 +327,7 @@ module cell_manager_tb;
           reader_index[l]   = 0;
           reader_waiting[l] = 1'b0;
           reader_state[l]   = reader_frame[l].cells.size() == 1 ? R_DONE : R_WALK;
+          if (directed) reader_state[l] = reader_next[l] != null ? R_TAKE : R_IDLE;
         end else begin
           fail("head answer with no request");
         end
@@ -369,12 +383,15 @@ module cell_manager_tb;
     // goes back to peeking.
     for (int l = 0; l < 2; l++)
       if (done_fire[l]) begin
-        release_chain(reader_frame[l]);
+        release_chain(done_frame[l]);
         frames_read++;
-        done_valid[l]   = 1'b0;
-        reader_frame[l] = null;
-        reader_state[l] = reader_next[l] != null && $urandom_range(0, 3) != 0 ? R_TAKE : R_IDLE;
-        if (reader_state[l] == R_IDLE) reader_next[l] = null;
+        done_valid[l] = 1'b0;
+        done_frame[l] = null;
+        if (!directed) begin
+          reader_frame[l] = null;
+          reader_state[l] = reader_next[l] != null && $urandom_range(0, 3) != 0 ? R_TAKE : R_IDLE;
+          if (reader_state[l] == R_IDLE) reader_next[l] = null;
+        end
       end
     if (frd_fire) check_frd(frd_word);
 
@@ -417,54 +434,389 @@ module cell_manager_tb;
     f.desc = make_desc(f);
   endtask
 
-  // An enqueue and an abort free of queue q meet the pop of q's only frame.
-  // Each offset counts the cycles from the pop to the other request, and an
-  // offset past the window offers that request only after the window, so the
-  // other two meet alone.
-  localparam int RACE_WINDOW = 8;
+  // directed cases of tests/cases/cellmgr
+  // Cycle 0 of a case is the cycle in which its pop is presented. An offset
+  // of LATE raises that request in the cycle after the pop answer instead.
+  // Each case runs as one loop of steps around a single call of cycle(),
+  // because Verilator copies a task into every caller and each copy of
+  // cycle() makes the build slower.
+  localparam int LATE = 99;
 
-  task automatic race_case(int enq_offset, int free_offset);
-    tcont_t q = 9'd100;
-    Frame first, second, aborted;
-    int waited;
-    bit with_enq  = enq_offset >= -RACE_WINDOW && enq_offset <= RACE_WINDOW;
-    bit with_free = free_offset >= -RACE_WINDOW && free_offset <= RACE_WINDOW;
+  typedef enum { CASE_MEET, CASE_ACTIVATION, CASE_FREE } case_kind_t;
+  typedef enum { P_BUILD, P_ENQ, P_ACTIVE, P_PEEK, P_GAP, P_RACE, P_DRAIN, P_CHAIN, P_SETTLE, P_DONE } phase_t;
 
-    // The second frame takes its cells first. The stale pointer of the first
-    // frame's last cell then leads elsewhere, and a missed forward shows.
-    build_frame(q, 1 + int'($urandom_range(0, 2)), second);
-    build_frame(q, 1 + int'($urandom_range(0, 2)), first);
-    build_frame(q, 1 + int'($urandom_range(0, 2)), aborted);
-    offer_enq(first);
-    while (!active[q]) cycle();
-    repeat (12) cycle();
+  // frame roles as named in the case files
+  localparam int ROLES = 7;
+  localparam int RA = 0, RB = 1, RC = 2, RD = 3, RX = 4, RY = 5, RCHAIN = 6;
 
-    reader_hold[0] = 1'b1;
-    reader_on[0]   = 1'b1;
-    waited = 0;
-    while (reader_state[0] != R_TAKE && waited < 200) begin cycle(); waited++; end
-    if (reader_state[0] != R_TAKE) fail("race case: no head answer for the only frame");
+  string      only_case;
+  bit         free_before_answer;
+  string      case_names[3] = '{"pop_meets_enqueue", "activation_after_pop_answer", "free_before_pop"};
 
-    for (int t = -RACE_WINDOW; t <= RACE_WINDOW; t++) begin
-      if (with_enq && t == enq_offset) offer_enq(second);
-      if (with_free && t == free_offset) offer_free(aborted);
-      if (t == 0) begin
-        reader_hold[0] = 1'b0;
-        issue_pop(0);
+  case_kind_t case_kind;
+  phase_t     phase;
+  int         case_p1, case_p2;
+  Frame       role_frame[ROLES];
+  tcont_t     role_queue[ROLES];
+  int         role_cells[ROLES];
+  int         build_roles[$], enq_roles[$], drain_links[$];
+  tcont_t     drain_queues[$];
+  int         role_index, phase_cycles, race_time, settle_cycles;
+  bit         pop_issued, empty_answer, x_offered, chain_offered;
+  longint     answer_at;
+  int         free_at, acts_before;
+  count16_t   freed_before;
+  string      case_label;
+
+  int         case_runs[3], case_empty[3];
+  int         free_early_runs;
+
+  function automatic bit selected(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  function automatic void start_peek(int l, tcont_t q);
+    hd_req[l]       = 1'b1;
+    hd_pop[l]       = 1'b0;
+    hd_queue[l]     = q;
+    head_sent_at[l] = cycles;
+    reader_queue[l] = q;
+    reader_state[l] = R_HEAD;
+  endfunction
+
+  function automatic void start_free(int l, Frame f);
+    done_frame[l] = f;
+    done_valid[l] = 1'b1;
+    done_queue[l] = f.queue;
+    done_head[l]  = f.cells[0];
+    done_last[l]  = f.cells[$];
+    done_count[l] = 8'(f.cells.size());
+  endfunction
+
+  // Popped frames wait in to_free until their pop is answered.
+  Frame to_free[2][$];
+
+  function automatic bit drained(int l, tcont_t q);
+    return queued[q].size() == 0 && !active[q] && reader_state[l] == R_IDLE && to_free[l].size() == 0 &&
+           !done_valid[l];
+  endfunction
+
+  function automatic void drain_step(int l, tcont_t q);
+    if (!done_valid[l] && reader_state[l] != R_POP && to_free[l].size() != 0)
+      start_free(l, to_free[l].pop_front());
+    if (reader_state[l] == R_IDLE && queued[q].size() != 0 && active[q]) begin
+      start_peek(l, q);
+    end else if (reader_state[l] == R_TAKE && reader_queue[l] == q) begin
+      to_free[l].push_back(reader_next[l]);
+      issue_pop(l);
+    end
+  endfunction
+
+  // The free of a watched frame must not complete in stage C ahead of the pop
+  // that removes it from its queue. This reads the pipeline, because on this
+  // RTL no port shows the order.
+  bit     watch_on;
+  cell_t  watch_cell;
+  tcont_t watch_queue;
+  int     watch_overtakes;
+
+  always @(posedge clk)
+    if (watch_on && dut.c_complete) begin
+      if (dut.c_op == 2'd2 && dut.c_queue == watch_queue && !dut.c_link) watch_on = 1'b0;
+      else if (dut.c_op == 2'd1 && dut.c_head == watch_cell) begin
+        watch_overtakes++;
+        fail($sformatf("free of cell %0d reaches the pipeline ahead of the pop of its frame", watch_cell));
+        watch_on = 1'b0;
       end
+    end
+
+  function automatic void plan_case(case_kind_t kind, int p1, int p2);
+    case_kind = kind;
+    case_p1   = p1;
+    case_p2   = p2;
+    role_queue = '{9'd100, 9'd100, 9'd200, 9'd101, 9'd100, 9'd102, 9'd103};
+    foreach (role_cells[r]) begin
+      role_cells[r] = 0;
+      role_frame[r] = null;
+    end
+    drain_links  = '{0};
+    drain_queues = '{9'd100};
+
+    case (kind)
+      // B takes its cells first, so the stale next pointer of A's last cell
+      // leads to a cell outside both frames.
+      CASE_MEET: begin
+        case_label = $sformatf("pop_meets_enqueue e %0d a %0d", p1, p2);
+        role_cells[RB] = 1 + int'($urandom_range(0, 2));
+        role_cells[RA] = 1 + int'($urandom_range(0, 2));
+        role_cells[RX] = 1;
+        build_roles = '{RB, RA, RX};
+        enq_roles   = '{RA};
+      end
+      CASE_ACTIVATION: begin
+        case_label = $sformatf("activation_after_pop_answer e %0d", p1);
+        if (p2 != 0) case_label = {case_label, " busy"};
+        role_queue[RC] = 9'd101;
+        role_cells[RA] = 1;
+        role_cells[RB] = 1;
+        build_roles = '{RA, RB};
+        enq_roles   = '{RA};
+        if (p2 != 0) begin
+          role_cells[RC] = 1;
+          role_cells[RY] = 1;
+          build_roles = '{RA, RB, RC, RY};
+          enq_roles   = '{RC, RA};
+          drain_links  = '{0, 1};
+          drain_queues = '{9'd100, 9'd101};
+        end
+      end
+      // The stall chain starts with one cell, so every stall cycle has a link write.
+      default: begin
+        case_label = $sformatf("free_before_pop L %0d f %0d", p1, p2);
+        role_cells[RA] = 1;
+        role_cells[RB] = 1 + int'($urandom_range(0, 2));
+        role_cells[RC] = 1;
+        role_cells[RD] = 1;
+        role_cells[RX] = 1;
+        role_cells[RY] = 1;
+        role_cells[RCHAIN] = p1 > 0 ? 1 : 0;
+        build_roles = '{RA, RB, RC, RD, RX, RY, RCHAIN};
+        enq_roles   = '{RA, RB, RC};
+        drain_links  = '{0, 1, 1};
+        drain_queues = '{9'd100, 9'd200, 9'd101};
+      end
+    endcase
+
+    phase        = P_BUILD;
+    role_index   = 0;
+    phase_cycles = 0;
+    pop_issued   = 1'b0;
+    x_offered    = 1'b0;
+    chain_offered = 1'b0;
+    answer_at    = -1;
+    free_at      = -1;
+    freed_before = freed_seen[9'd100];
+  endfunction
+
+  // one race cycle, with the pop answer of the cycle before taken first
+  function automatic void race_step();
+    Frame a = role_frame[RA], b = role_frame[RB];
+    int   t = race_time;
+    bit   ended;
+
+    if (pop_issued && answer_at < 0 && reader_state[0] != R_POP) begin
+      answer_at    = cycles;
+      empty_answer = pop_was_empty[0];
+      if (!empty_answer && reader_next[0] != b) fail("the pop answer does not name B");
+      if (case_kind == CASE_FREE && empty_answer) fail("the pop answer reports empty");
+    end
+
+    case (case_kind)
+      CASE_MEET:       ended = t > 9 && answer_at >= 0 && cycles > answer_at + 1;
+      CASE_ACTIVATION: ended = t > 12 && answer_at >= 0 && cycles > answer_at + 1;
+      default:         ended = t > case_p2 + 1 && t >= case_p1 && answer_at >= 0 && x_offered && !done_valid[0];
+    endcase
+    if (ended) begin
+      phase        = P_DRAIN;
+      role_index   = 0;
+      phase_cycles = 0;
+      return;
+    end
+
+    if (t == 0) begin
+      issue_pop(0);
+      pop_issued  = 1'b1;
+      watch_cell  = a.cells[0];
+      watch_queue = 9'd100;
+      watch_on    = 1'b1;
+      acts_before = act_count[9'd100];
+    end
+
+    case (case_kind)
+      CASE_MEET: begin
+        if (t == case_p1) offer_enq(b);
+        if (t == case_p2) offer_free(role_frame[RX]);
+        if (answer_at >= 0 && cycles == answer_at + 1) begin
+          start_free(0, a);
+          if (case_p1 == LATE) offer_enq(b);
+          if (case_p2 == LATE) offer_free(role_frame[RX]);
+          if (!empty_answer) begin
+            to_free[0].push_back(reader_next[0]);
+            issue_pop(0);
+          end
+        end
+      end
+      CASE_ACTIVATION: begin
+        if (t == case_p1) begin
+          offer_enq(b);
+          if (case_p2 != 0) begin
+            offer_free(role_frame[RY]);
+            start_peek(1, 9'd101);
+          end
+        end
+        if (answer_at >= 0 && cycles == answer_at + 1) start_free(0, a);
+      end
+      default: begin
+        if (t == 0) begin
+          offer_enq(role_frame[RD]);
+          offer_free(role_frame[RY]);
+          start_peek(1, 9'd200);
+        end
+        if (t < case_p1) begin
+          if (fl_valid) pop_into(role_frame[RCHAIN]);
+          else begin
+            link_wr   = 1'b1;
+            link_from = role_frame[RCHAIN].cells[$];
+            link_to   = role_frame[RCHAIN].cells[$];
+          end
+        end
+        if (free_at < 0 && t >= case_p2 && (free_before_answer || (answer_at >= 0 && cycles > answer_at))) begin
+          start_free(0, a);
+          free_at = t;
+          if (answer_at < 0) free_early_runs++;
+        end
+        if (!x_offered && free_at >= 0 && t > free_at && free_frame == null) begin
+          offer_free(role_frame[RX]);
+          x_offered = 1'b1;
+        end
+      end
+    endcase
+    race_time++;
+  endfunction
+
+  function automatic void case_step();
+    int r;
+    phase_cycles++;
+    case (phase)
+      P_BUILD:
+        if (role_index == build_roles.size()) begin
+          phase      = P_ENQ;
+          role_index = 0;
+        end else begin
+          r = build_roles[role_index];
+          if (role_cells[r] == 0) role_index++;
+          else begin
+            if (role_frame[r] == null) begin
+              role_frame[r] = new;
+              role_frame[r].queue = role_queue[r];
+            end
+            if (fl_valid) pop_into(role_frame[r]);
+            if (role_frame[r].cells.size() == role_cells[r]) begin
+              role_frame[r].desc = make_desc(role_frame[r]);
+              role_index++;
+            end
+          end
+        end
+      P_ENQ:
+        if (role_index == enq_roles.size()) phase = P_ACTIVE;
+        else if (enq_frame == null) begin
+          offer_enq(role_frame[enq_roles[role_index]]);
+          role_index++;
+        end
+      P_ACTIVE: begin
+        bit ready = enq_frame == null;
+        foreach (enq_roles[i]) if (!active[role_queue[enq_roles[i]]]) ready = 1'b0;
+        if (ready) begin
+          start_peek(0, 9'd100);
+          phase = P_PEEK;
+        end
+      end
+      P_PEEK:
+        if (reader_state[0] != R_HEAD) begin
+          if (reader_state[0] != R_TAKE || reader_next[0] != role_frame[RA])
+            fail("the peek does not name A");
+          phase        = P_GAP;
+          phase_cycles = 0;
+        end
+      P_GAP:
+        if (phase_cycles == 12) begin
+          phase     = P_RACE;
+          race_time = case_kind == CASE_MEET ? -9 : 0;
+          race_step();
+        end
+      P_RACE:
+        race_step();
+      P_DRAIN:
+        if (role_index == drain_queues.size()) begin
+          phase = P_CHAIN;
+        end else if (drained(drain_links[role_index], drain_queues[role_index])) begin
+          role_index++;
+          phase_cycles = 0;
+        end else begin
+          drain_step(drain_links[role_index], drain_queues[role_index]);
+          if (phase_cycles > 1000) begin
+            fail($sformatf("queue %0d did not drain", drain_queues[role_index]));
+            role_index++;
+          end
+        end
+      P_CHAIN:
+        if (role_frame[RCHAIN] == null || (chain_offered && free_frame == null)) begin
+          phase         = P_SETTLE;
+          settle_cycles = 0;
+        end else if (free_frame == null && !chain_offered) begin
+          offer_free(role_frame[RCHAIN]);
+          chain_offered = 1'b1;
+        end
+      P_SETTLE:
+        if (enq_frame == null && free_frame == null && unreported_count == 0 && reader_state[0] == R_IDLE &&
+            reader_state[1] == R_IDLE && done_valid == '0) begin
+          settle_cycles++;
+          if (settle_cycles == 5) phase = P_DONE;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  int         stall_set[4] = '{0, 4, 8, 16};
+  case_kind_t run_kind[$];
+  int         run_first[$], run_second[$];
+
+  function automatic void add_run(case_kind_t kind, int first, int second);
+    run_kind.push_back(kind);
+    run_first.push_back(first);
+    run_second.push_back(second);
+  endfunction
+
+  function automatic void case_checks();
+    tcont_t   q = 9'd100;
+    int       expect_freed = 0;
+    int       kind = int'(case_kind);
+
+    case_runs[kind]++;
+    if (empty_answer) case_empty[kind]++;
+    if (held_count != 0) fail($sformatf("%0d cells still held", held_count));
+    if (free_cells != 12'(CELLS)) fail($sformatf("free_cells %0d, expected %0d", free_cells, CELLS));
+    foreach (drain_queues[i])
+      if (queued[drain_queues[i]].size() != 0 || active[drain_queues[i]])
+        fail($sformatf("queue %0d not empty at the end", drain_queues[i]));
+
+    if (case_kind != CASE_FREE) begin
+      if (empty_answer && (act_count[q] != acts_before + 1 || act_last_at[q] <= answer_at))
+        fail($sformatf("%0d activations of queue %0d after the empty pop answer in cycle %0d, the last in cycle %0d",
+                       act_count[q] - acts_before, q, answer_at, act_last_at[q]));
+      if (!empty_answer && act_count[q] != acts_before)
+        fail($sformatf("activation of queue %0d after a pop answer that named B", q));
+    end
+
+    if (case_kind != CASE_ACTIVATION) begin
+      expect_freed = role_frame[RA].cells.size() + role_frame[RB].cells.size() + role_frame[RX].cells.size();
+      if (freed_seen[q] - freed_before != 16'(expect_freed))
+        fail($sformatf("T-CONT %0d freed %0d cells, expected %0d", q, freed_seen[q] - freed_before,
+                       expect_freed));
+    end
+    watch_on = 1'b0;
+  endfunction
+
+  task automatic directed_run(case_kind_t kind, int p1, int p2);
+    int guard = 0;
+    plan_case(kind, p1, p2);
+    while (phase != P_DONE && guard < 5000) begin
+      case_step();
       cycle();
+      guard++;
     end
-    if (!with_enq) begin
-      while (enq_frame != null) cycle();
-      offer_enq(second);
-    end
-    if (!with_free) begin
-      while (free_frame != null) cycle();
-      offer_free(aborted);
-    end
-    wait_until_idle(500);
-    if (active[q]) fail("queue left active after the race case");
-    reader_on[0] = 1'b0;
+    if (phase != P_DONE) fail($sformatf("stuck in phase %s", phase.name()));
+    case_checks();
   endtask
 
   // one of each answer with the cell manager otherwise idle
@@ -564,19 +916,48 @@ module cell_manager_tb;
     Frame pool, piece;
 
     if ($value$plusargs("cycles=%d", random_cycles)) ;
+    if (!$value$plusargs("case=%s", only_case)) only_case = "";
+    free_before_answer = $test$plusargs("free_before_answer");
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     while (!init_done) cycle();
     if (free_cells != 12'(CELLS)) fail("free_cells wrong after the init sweep");
     $display("init sweep done after %0d cycles", cycles);
 
-    latency_case();
-    $display("latency case done at cycle %0d", cycles);
+    if (selected("latency")) begin
+      latency_case();
+      $display("latency case done at cycle %0d", cycles);
+    end
 
-    for (int enq_offset = -RACE_WINDOW; enq_offset <= RACE_WINDOW + 1; enq_offset++)
-      for (int free_offset = -RACE_WINDOW; free_offset <= RACE_WINDOW + 1; free_offset++)
-        race_case(enq_offset, free_offset);
-    $display("race cases done at cycle %0d", cycles);
+    directed = 1'b1;
+    if (selected(case_names[CASE_MEET])) begin
+      for (int e = -9; e <= 9; e++)
+        for (int a = -9; a <= 9; a++) add_run(CASE_MEET, e, a);
+      for (int e = -9; e <= 9; e++) add_run(CASE_MEET, e, LATE);
+      for (int a = -9; a <= 9; a++) add_run(CASE_MEET, LATE, a);
+    end
+    if (selected(case_names[CASE_ACTIVATION]))
+      for (int busy = 0; busy <= 1; busy++)
+        for (int e = 0; e <= 12; e++) add_run(CASE_ACTIVATION, e, busy);
+    if (selected(case_names[CASE_FREE]))
+      foreach (stall_set[i])
+        for (int f = 1; f <= 12; f++) add_run(CASE_FREE, stall_set[i], f);
+    foreach (run_kind[i]) directed_run(run_kind[i], run_first[i], run_second[i]);
+    foreach (case_names[k])
+      if (case_runs[k] != 0)
+        $display("%s: %0d runs, %0d with an empty pop answer", case_names[k], case_runs[k], case_empty[k]);
+    if (case_runs[CASE_FREE] != 0)
+      $display("free_before_pop: %0d frees raised before the pop answer, %0d reached the pipeline ahead of the pop",
+               free_early_runs, watch_overtakes);
+    $display("directed cases done at cycle %0d", cycles);
+    directed = 1'b0;
+    watch_on = 1'b0;
+    if (only_case != "") begin
+      final_check();
+      if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
+      $display("PASS after %0d cycles", cycles);
+      $finish;
+    end
 
     writer_on = 1'b1;
     reader_on = '{1'b1, 1'b1};
