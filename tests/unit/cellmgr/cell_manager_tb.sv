@@ -47,6 +47,7 @@ module cell_manager_tb;
     cell_t       cells[$];
     tcont_t      queue;
     descriptor_t desc;
+    bit          enqueued;
   endclass
 
   Frame        queued[TCONTS][$];
@@ -215,7 +216,6 @@ module cell_manager_tb;
 
   reader_state_t reader_state[2];
   bit            reader_on[2];
-  bit            reader_hold[2];
   Frame          reader_frame[2];
   Frame          reader_next[2];
   tcont_t        reader_queue[2];
@@ -267,7 +267,7 @@ module cell_manager_tb;
         end
       end
       R_TAKE:
-        if (!reader_hold[l] && $urandom_range(0, 3) != 0) issue_pop(l);
+        if ($urandom_range(0, 3) != 0) issue_pop(l);
       R_WALK:
         if (!reader_waiting[l] && $urandom_range(0, 2) != 0) begin
           nx_req[l]         = 1'b1;
@@ -369,6 +369,7 @@ module cell_manager_tb;
 
     if (enq_fire) begin
       queued[enq_frame.queue].push_back(enq_frame);
+      enq_frame.enqueued = 1'b1;
       frames_enqueued++;
       enq_frame = null;
       enq_valid = 1'b0;
@@ -384,7 +385,7 @@ module cell_manager_tb;
     for (int l = 0; l < 2; l++)
       if (done_fire[l]) begin
         release_chain(done_frame[l]);
-        frames_read++;
+        if (done_frame[l].enqueued) frames_read++;
         done_valid[l] = 1'b0;
         done_frame[l] = null;
         if (!directed) begin
@@ -456,6 +457,7 @@ module cell_manager_tb;
   case_kind_t case_kind;
   phase_t     phase;
   int         case_p1, case_p2;
+  bit         y_on_link;
   Frame       role_frame[ROLES];
   tcont_t     role_queue[ROLES];
   int         role_cells[ROLES];
@@ -530,10 +532,11 @@ module cell_manager_tb;
       end
     end
 
-  function automatic void plan_case(case_kind_t kind, int p1, int p2);
+  function automatic void plan_case(case_kind_t kind, int p1, int p2, bit variant);
     case_kind = kind;
     case_p1   = p1;
     case_p2   = p2;
+    y_on_link = variant;
     role_queue = '{9'd100, 9'd100, 9'd200, 9'd101, 9'd100, 9'd102, 9'd103};
     foreach (role_cells[r]) begin
       role_cells[r] = 0;
@@ -573,6 +576,7 @@ module cell_manager_tb;
       // The stall chain starts with one cell, so every stall cycle has a link write.
       default: begin
         case_label = $sformatf("free_before_pop L %0d f %0d", p1, p2);
+        if (variant) case_label = {case_label, " Y on link 1"};
         role_cells[RA] = 1;
         role_cells[RB] = 1 + int'($urandom_range(0, 2));
         role_cells[RC] = 1;
@@ -614,7 +618,7 @@ module cell_manager_tb;
     case (case_kind)
       CASE_MEET:       ended = t > 9 && answer_at >= 0 && cycles > answer_at + 1;
       CASE_ACTIVATION: ended = t > 12 && answer_at >= 0 && cycles > answer_at + 1;
-      default:         ended = t > case_p2 + 1 && t >= case_p1 && answer_at >= 0 && x_offered && !done_valid[0];
+      default:         ended = t > case_p2 + 1 && t >= case_p1 && answer_at >= 0 && x_offered && done_valid == '0;
     endcase
     if (ended) begin
       phase        = P_DRAIN;
@@ -659,7 +663,7 @@ module cell_manager_tb;
       default: begin
         if (t == 0) begin
           offer_enq(role_frame[RD]);
-          offer_free(role_frame[RY]);
+          if (!y_on_link) offer_free(role_frame[RY]);
           start_peek(1, 9'd200);
         end
         if (t < case_p1) begin
@@ -672,6 +676,7 @@ module cell_manager_tb;
         end
         if (free_at < 0 && t >= case_p2 && (free_before_answer || (answer_at >= 0 && cycles > answer_at))) begin
           start_free(0, a);
+          if (y_on_link) start_free(1, role_frame[RY]);
           free_at = t;
           if (answer_at < 0) free_early_runs++;
         end
@@ -770,11 +775,13 @@ module cell_manager_tb;
   int         stall_set[4] = '{0, 4, 8, 16};
   case_kind_t run_kind[$];
   int         run_first[$], run_second[$];
+  bit         run_variant[$];
 
-  function automatic void add_run(case_kind_t kind, int first, int second);
+  function automatic void add_run(case_kind_t kind, int first, int second, bit variant = 1'b0);
     run_kind.push_back(kind);
     run_first.push_back(first);
     run_second.push_back(second);
+    run_variant.push_back(variant);
   endfunction
 
   function automatic void case_checks();
@@ -807,9 +814,9 @@ module cell_manager_tb;
     watch_on = 1'b0;
   endfunction
 
-  task automatic directed_run(case_kind_t kind, int p1, int p2);
+  task automatic directed_run(case_kind_t kind, int p1, int p2, bit variant);
     int guard = 0;
-    plan_case(kind, p1, p2);
+    plan_case(kind, p1, p2, variant);
     while (phase != P_DONE && guard < 5000) begin
       case_step();
       cycle();
@@ -939,10 +946,13 @@ module cell_manager_tb;
     if (selected(case_names[CASE_ACTIVATION]))
       for (int busy = 0; busy <= 1; busy++)
         for (int e = 0; e <= 12; e++) add_run(CASE_ACTIVATION, e, busy);
+    // The second set frees Y through link 1 in the cycle of A's free, so a
+    // splice can land between a free that overtook its pop and the pop.
     if (selected(case_names[CASE_FREE]))
-      foreach (stall_set[i])
-        for (int f = 1; f <= 12; f++) add_run(CASE_FREE, stall_set[i], f);
-    foreach (run_kind[i]) directed_run(run_kind[i], run_first[i], run_second[i]);
+      for (int variant = 0; variant <= 1; variant++)
+        foreach (stall_set[i])
+          for (int f = 1; f <= 12; f++) add_run(CASE_FREE, stall_set[i], f, 1'(variant));
+    foreach (run_kind[i]) directed_run(run_kind[i], run_first[i], run_second[i], run_variant[i]);
     foreach (case_names[k])
       if (case_runs[k] != 0)
         $display("%s: %0d runs, %0d with an empty pop answer", case_names[k], case_runs[k], case_empty[k]);

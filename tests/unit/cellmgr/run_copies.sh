@@ -54,7 +54,7 @@ for copy in $(awk -F'\t' '!/^#/ && NF { print $1 }' "$list" | uniq); do
     if [ "$expect" = pass ]; then
       echo "copy $copy: $case_name $plusargs passed as expected"
     else
-      echo "copy $copy: caught by $case_name $plusargs in $(grep -c "^ERROR.*$message" "$dir/run.log") runs, first: $(grep -m1 "^ERROR.*$message" "$dir/run.log")"
+      echo "copy $copy: caught by $case_name $plusargs, first error: $(grep -m1 "^ERROR" "$dir/run.log")"
     fi
   else
     wrong=$((wrong + 1))
