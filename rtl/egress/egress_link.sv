@@ -183,7 +183,8 @@ module egress_link
 
   // The quantum is read from the table at the start of each visit. Answers
   // are registered into the job before any decision uses them.
-  logic        quantum_due, quantum_read, quantum_add;
+  logic        quantum_due, quantum_read, quantum_late, quantum_add;
+  logic [11:0] quantum_q;
   logic [17:0] quantum_bytes;
 
   // The fit of the head frame and the deficit it leaves are compared a cycle
@@ -191,7 +192,7 @@ module egress_link
   // deficit did not move in that cycle.
   logic fits_q, short_after_q, fits_valid;
 
-  wire deficit_ready = !quantum_due && !quantum_read && !quantum_add;
+  wire deficit_ready = !quantum_due && !quantum_read && !quantum_late && !quantum_add;
   wire head_here     = sched_state == S_WAIT && head_known;
   wire decide        = head_here && deficit_ready && fits_valid && !flush;
 
@@ -282,6 +283,7 @@ module egress_link
     if (!core_rst_n) begin
       quantum_due   <= 1'b0;
       quantum_read  <= 1'b0;
+      quantum_late  <= 1'b0;
       quantum_add   <= 1'b0;
       head_known    <= 1'b0;
       head_empty    <= 1'b0;
@@ -290,7 +292,8 @@ module egress_link
       if (sched_state == S_LOAD) quantum_due <= 1'b1;
       else if (quantum_grant)    quantum_due <= 1'b0;
       quantum_read <= quantum_grant;
-      quantum_add  <= quantum_read;
+      quantum_late <= quantum_read;
+      quantum_add  <= quantum_late;
       if (job_take)                   head_known <= 1'b0;
       else if (answer_here)           head_known <= !hd_empty;
       else if (sched_state == S_LOAD) head_known <= list_q.known;
@@ -327,9 +330,12 @@ module egress_link
       deficit <= list_q.deficit;
       job     <= list_q.head;
     end
+    // The table word is registered beside the link before the adder uses it,
+    // because the table sits in the middle of the die.
+    if (quantum_late) quantum_q <= (quantum == 12'd0) ? 12'd1 : quantum;
     if (quantum_add) begin
-      quantum_bytes <= {(quantum == 12'd0) ? 12'd1 : quantum, 6'd0};
-      deficit       <= deficit + DEFICIT_BITS'({(quantum == 12'd0) ? 12'd1 : quantum, 6'd0});
+      quantum_bytes <= {quantum_q, 6'd0};
+      deficit       <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
     end
     if (top_up || round_restart)
       deficit <= deficit + DEFICIT_BITS'(quantum_bytes);
