@@ -152,7 +152,11 @@ with reason TCONT_LIMIT. Software writes the tables in this order:
    Port-ID at once, so it is written only when its T-CONT and profile stand.
 
 The quantum is part of the T-CONT word, and the color part of the context
-word. Neither needs a step of its own.
+word. Neither needs a step of its own. Set every quantum to at least the
+longest frame of its T-CONT (24 for 1,518-byte frames). With many backlogged
+queues and a smaller quantum a frame needs several visits of its queue, and
+a link can then carry frames in as little as 61 % of its words (design
+review table, DR-26).
 
 For example, to carry Port-ID 0x134 of PON port 2 as green traffic in T-CONT 5
 of that port, with profile 0 as in the example of Marettimo ports and

@@ -5,7 +5,7 @@ Each row is a fault that a concrete case shows in the plan or the design, with
 its fix and the test or run that covers it. Rows DR-1 to DR-8 come from the
 review of the plan before any design work. Rows DR-9 to DR-14 come from a
 second reading of the plan against the requirements, in which nothing was run.
-Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget and DR-24 and DR-25 from the ownership model of the fix of DR-22.
+Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, and DR-26 from the egress link-fill testbench.
 A later fault gets a new row.
 
 .. list-table::
@@ -340,3 +340,15 @@ A later fault gets a new row.
      - The cell manager unit testbench, whose copy with the activation not
        delayed fails with an activation of an active queue; the ownership
        model's broken copy with the activation ahead of the pop answer.
+   * - DR-26
+     - A link carries 16 backlogged queues of 1,518-byte frames, each with a
+       quantum of 64 bytes, so every frame needs 24 visits of its queue. The
+       scheduler makes no visit while a head that fits waits for the reader,
+       so the visits do not overlap the reads, and the link carries frames in
+       61 % of its words. Found by the egress link-fill testbench.
+     - medium
+     - None in this release. A quantum of at least the frame length keeps
+       the links full. A reader slot with visits of three cycles was written
+       and passes every case of the testbench, but it was not placed and
+       routed in time.
+     - ``many_1518_q1`` of ``make egress-rates``, a listed failure.

@@ -191,11 +191,13 @@ that.
   and rise at least 20 ns after the last one.
 * Reads. MISO changes up to 30 ns after a falling edge of SCLK reaches its
   synchronizer (synchronizer, edge detect, shift register). On grade 7 the
-  input buffer and route add 4.7 ns, and the MISO register, route and buffer
-  7.0 ns (section I/O timing budgets). With 1 ns of board trace each way and
-  5 ns of master setup time (both assumed figures) that is 48.7 ns, which must
-  fit in half a period. Reads therefore run at 10.2 MHz at most, and we state
-  10 MHz, which leaves 1.3 ns on grade 7 and 3.0 ns on grade 8.
+  input buffer and route add 4.3 ns, and the MISO register, route and buffer
+  6.7 ns, in the routed run of the committed seed (section I/O timing
+  budgets). With 1 ns of board trace each way and 5 ns of master setup time
+  (both assumed figures) that is 47.9 ns, which must fit in half a period.
+  Reads therefore run at 10.4 MHz at most, and we state 10 MHz, which leaves
+  2.1 ns on grade 7 and 2.9 ns on grade 8 in that run. The routes change
+  from run to run, so the margin is taken again from each release run.
 * The access of a read starts after the last address bit and must end before
   the falling edge that ends the turnaround, 8.5 SCLK periods later. At
   10 MHz that is 85 core cycles, against at most 67 for an access that runs
@@ -735,22 +737,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 2,955
-     - 1,336
+     - 2,894
+     - 2,076
    * - SPI write at 20 MHz
-     - 9,332
-     - 8,993
+     - 9,366
+     - 9,391
    * - Status, irq_n, MISO outputs
-     - 3,356
-     - 2,285
+     - 3,261
+     - 2,203
    * - Pause inputs
-     - 8,197
-     - 8,026
+     - 8,139
+     - 7,869
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
+Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
 
 .. list-table:: MAC A receive, grade 8
    :header-rows: 1
@@ -791,7 +793,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 150.24 MHz against 125 MHz
+     - routed report: rx_a_clk 183.18 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -838,7 +840,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 142.43 MHz against 125 MHz
+     - routed report: rx_b_clk 178.44 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -876,7 +878,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 171.94 MHz against 125 MHz
+     - routed report: tx_clk 161.71 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -914,7 +916,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 171.94 MHz against 125 MHz
+     - routed report: tx_clk 161.71 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -952,7 +954,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 171.94 MHz against 125 MHz
+     - routed report: tx_clk 161.71 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -971,7 +973,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,189
+     - -3,044
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -980,7 +982,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -3,298
+     - -3,504
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -992,7 +994,7 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,955**
+     - **2,894**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1012,13 +1014,13 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -168
-     - routed report: MOSI 3070 ps, SCLK 3189 ps; Trellis input buffer spread
+     - -134
+     - routed report: MOSI 2959 ps, SCLK 3044 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,332**
+     - **9,366**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1034,14 +1036,14 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
    * - Register clock to output
      - -395
      - Trellis timing data
-   * - Worst route to a pad (status[2])
-     - -4,056
-     - routed report: status[0] 3,422, status[1] 3,573, status[2] 4,056, status[3] 2,496, irq_n 3,400, spi_miso 3,298
+   * - Worst route to a pad (status[1])
+     - -4,151
+     - routed report: status[0] 3,262, status[1] 4,151, status[2] 4,059, status[3] 2,461, irq_n 3,987, spi_miso 3,504
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **3,356**
+     - **3,261**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1058,8 +1060,8 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,523
-     - routed report: 2,751 to 4,274
+     - -1,581
+     - routed report: 2,053 to 3,634
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1067,13 +1069,13 @@ Run: grade 8, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **8,197**
+     - **8,139**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
+Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
 
 .. list-table:: MAC A receive, grade 7
    :header-rows: 1
@@ -1114,7 +1116,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 154.39 MHz against 125 MHz
+     - routed report: rx_a_clk 156.57 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1161,7 +1163,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 145.71 MHz against 125 MHz
+     - routed report: rx_b_clk 155.55 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1199,7 +1201,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 155.50 MHz against 125 MHz
+     - routed report: tx_clk 143.99 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1237,7 +1239,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 155.50 MHz against 125 MHz
+     - routed report: tx_clk 143.99 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1275,7 +1277,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 155.50 MHz against 125 MHz
+     - routed report: tx_clk 143.99 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1294,7 +1296,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,630
+     - -3,208
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1303,7 +1305,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -4,086
+     - -3,768
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1315,7 +1317,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **1,336**
+     - **2,076**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1335,13 +1337,13 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -507
-     - routed report: MOSI 3222 ps, SCLK 3630 ps; Trellis input buffer spread
+     - -109
+     - routed report: MOSI 3198 ps, SCLK 3208 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **8,993**
+     - **9,391**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1358,13 +1360,13 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -4,822
-     - routed report: status[0] 3,788, status[1] 4,171, status[2] 4,822, status[3] 2,595, irq_n 3,829, spi_miso 4,086
+     - -4,904
+     - routed report: status[0] 4,573, status[1] 4,859, status[2] 4,904, status[3] 2,848, irq_n 4,587, spi_miso 3,768
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **2,285**
+     - **2,203**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1381,8 +1383,8 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,607
-     - routed report: 3,171 to 4,778
+     - -1,764
+     - routed report: 3,411 to 5,175
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1390,7 +1392,7 @@ Run: grade 7, seed 1, netlist f1c88f66b1f6 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **8,026**
+     - **7,869**
      - sum of the rows above
 
 .. End of the generated budget tables.

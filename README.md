@@ -4,6 +4,26 @@ Marettimo is the upstream traffic-manager FPGA of a GPON OLT line card. Two PON 
 
 The design is described in `doc/specification.rst`, the pins and registers in `doc/interface.rst`, and the faults found in the plan and the design with their fixes in `doc/design_review.rst`.
 
+## Release 1.0
+
+Release 1.0 is the design of commit 0de4862: its RTL, constraints and flow are the ones placed and routed for the release, and the later commits change only documents, run records and the list of known test failures. `make release` builds both bitstreams from a clean checkout with the committed seed, and `make release-all` all eight runs. The record of the release is `runs/release-1.0.md`.
+
+| Target | State | Figure | Run |
+|---|---|---|---|
+| Grade 8, every clock and hold, committed seed and one other | met | core_clk 112.61 MHz on seed 1, every clock met on all four seeds (core_clk 111.86 to 122.10 MHz) | `runs/full-run16.md` |
+| Grade 7, every clock and hold, committed seed and one other | met | core_clk 100.74 MHz on seed 1 and 103.04 MHz on seed 3; seeds 2 and 4 miss (97.75 and 97.96 MHz) | `runs/full-run16.md` |
+| Clock crossings bounded in the routed delays | met | 3,732 crossing paths, no failure, on all eight runs | `runs/full-run16.md` |
+| Bitstreams reproduce | met | a second clean build of the same commit gave the same netlist and bitstreams | `runs/full-run16.md`, `runs/release-1.0.md` |
+| 6 Gb/s in, drain at the link rate with 65-byte frames (DR-22) | met | `rate_drain_65` drains at 6.84 Gb/s with every quantum at 1,536 bytes and keeps up with the 6 Gb/s input; all five rate runs pass | `runs/release-1.0.md` |
+| First byte within 2 us with the link idle | met | 0.987 us worst in `rate_fragments` | `runs/release-1.0.md` |
+| I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive 300 and 200 ps (grade 8), 268 and 168 ps (grade 7) | `doc/interface.rst`, `runs/io-budget.md` |
+| Line coverage of the top-level testbench | 98.5 % | 1,756 of 1,783 line points | `runs/release-1.0.md` |
+| Netlist smoke test, four-state run | pass | `short_interleave` on the netlist; no unknown control output after reset | `runs/release-1.0.md` |
+| Link fill with many queues of a small quantum | open | `many_1518_q1` at 61.1 % (DR-26, known issue 4) | `make egress-rates` |
+| Per-T-CONT maximum frame length | not started | | known issue 14 |
+
+The known issues below are open in the release. The core pipeline alone and the egress transmitter alone miss their out-of-context aims (known issues 2 and 3), and grade 7 closes with 0.7 % of margin on the committed seed.
+
 ## Layout
 
 | Folder | Contents |
@@ -78,20 +98,25 @@ The figures below come from the commits and runs named in each row. Targets are 
 | Receivers alone, grade 7 | met: rx_clk 188.54, 172.56, 185.08 and 179.79 MHz (seeds 1 to 4) against 166 MHz, core_clk 139.7 to 144.2 MHz | `runs/ooc-rx.md` |
 | Core pipeline alone, grade 7 | not met: 110.28 and 117.56 MHz (seeds 1 and 2, commit 4a1991a, with the merge register stage of the port engines) against 133 MHz | `runs/ooc-core.md` |
 | Cell manager alone, grade 7 | met: 148.15 and 143.08 MHz (seeds 1 and 2, commit 666cc9d, with the pop and free) against 133 MHz | `runs/dr22-pop-and-free.md` |
-| Egress alone, grade 7 | core_clk met at 137.57 and 136.17 MHz against 133 MHz (commit 666cc9d); tx_clk not met, 152.04 and 145.75 MHz against 166 MHz | `runs/dr22-pop-and-free.md`, `runs/ooc-egress-tx.md` |
-| Full chip, grade 8 | not met on the committed seed at commit a9535ed: core_clk 97.52 MHz (seed 1), 99.59, 100.95 and 99.12 MHz (seeds 2 to 4) against 100 MHz, limited by the quantum path into the egress deficit registers; every other clock met; no hold violation (known issue 1) | `runs/full-run15.md`, `runs/full-run14.md` |
-| Full chip, grade 7 | core_clk met on the committed seed at commit a9535ed (101.73 MHz, every clock met) but on no other seed (91.67, 99.35 and 97.58 MHz) (known issue 1) | `runs/full-run15.md`, `runs/full-run10.md` to `runs/full-run13.md` |
-| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked: receive margins of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 2.96 and 1.34 ns; every LVDS margin rests on assumed figures (known issue 9) | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
-| Rates at the pins | at commit a9535ed: all five scenarios of `make tb-rates` pass; `rate_drain_65` drains at 6.84 Gb/s with every quantum at 1,536 bytes (5.05 Gb/s before the fix of DR-22), `rate_drain_1518` at 7.93 Gb/s | `runs/dr22-pop-and-free.md` |
+| Egress alone, grade 7 | core_clk met at 137.57 and 136.17 MHz against 133 MHz (seeds 1 and 2, commit 666cc9d) and 141.34 MHz with the activation and quantum registers (seed 1, commit 0de4862, `flow/ooc_egress.sh 7 1`); tx_clk not met, 152.04, 145.75 and 153.02 MHz in the same runs against 166 MHz | `runs/dr22-pop-and-free.md`, `runs/ooc-egress-tx.md` |
+| Full chip, grade 8 | met on all four seeds at commit 0de4862: core_clk 112.61, 121.48, 111.86 and 122.10 MHz, tx_clk 161.71 to 185.84, adm_clk 111.89 to 117.51, rx_a_clk 179.79 to 189.11, rx_b_clk 159.52 to 178.44 MHz; no hold violation; 35,618 LUT4, 28,589 FF, 182 EBR, 1 DSP, 49 I/O | `runs/full-run16.md`; runs 14 and 15 of the pop and free missed on seeds 2 and 3, then 1, 2 and 4 (`runs/full-run14.md`, `runs/full-run15.md`) |
+| Full chip, grade 7 | met on the committed seed and seed 3 at commit 0de4862: core_clk 100.74 and 103.04 MHz, missed on seeds 2 and 4 (97.75 and 97.96 MHz); every other clock met on all four seeds (tx_clk 140.10 to 161.19, adm_clk 98.03 to 102.27, rx_a_clk 156.35 to 160.82, rx_b_clk 141.78 to 155.55 MHz); no hold violation | `runs/full-run16.md`; the attempts before it in `runs/full-run10.md` to `runs/full-run15.md` |
+| Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,732 paths, no failure, on all eight runs of commit 0de4862 | `runs/full-run16.md`, `runs/crossing-check-arrival.md` |
+| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked: receive margins of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 2.89 and 2.08 ns, from the routed runs of the committed seed of commit 0de4862; every LVDS margin rests on assumed figures (known issue 9) | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
+| Rates at the pins | at commit 0de4862: eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34 (write slots at most 54.3 %, first byte 0.987 us with the link idle), the drain of 1,518-byte frames after a pause at 7.93 Gb/s (63.6 % of read slots), the drain of 65-byte frames at 6.84 Gb/s with every quantum at 1,536 bytes (67.4 % of read slots, 5.05 Gb/s before the fix of DR-22), and `dr8_rates` | `runs/release-1.0.md`, `runs/dr22-pop-and-free.md` |
+| Long top-level scenarios | all 11 of `tests/cases/top/long.txt` pass at commit 0de4862 | `runs/release-1.0.md` |
+| Line coverage | 98.5 % (1,756 of 1,783 line points) over the CI, register and coverage scenarios with two long ones, at commit 0de4862 (`make coverage-top`) | `runs/release-1.0.md`, `runs/coverage.md` |
+| Netlist smoke test | `short_interleave` passes on the synthesized netlist of commit 0de4862 with the same 232 frames delivered as the RTL run; CI checks that the netlist build of the testbench names only what the netlist keeps | `runs/release-1.0.md`, `runs/netlist-smoke.md` |
+| Four-state run of the top level | no unknown value on any pin or on the watched internal signals after the reset sequence, at commit 0de4862 | `runs/release-1.0.md`, `runs/four-state-top.md` |
 | Per-T-CONT maximum frame length | not started; it follows closure on both grades | |
 
 ## Known issues
 
 Each item is open. The record of the run or test that shows it is named.
 
-1. Neither grade meets core_clk on the committed seed and one other seed at commit a9535ed (`runs/full-run15.md`): grade 8 misses on seed 1 (97.52 MHz), grade 7 meets seed 1 (101.73 MHz) and misses seeds 2 to 4. The deficit registers of both links are the latest endpoints on every run, behind the quantum routed from the T-CONT table in the middle of the die.
+1. Grade 7 closes core_clk on the committed seed with 0.7 % of margin (100.74 MHz) and misses seeds 2 and 4 (97.75 and 97.96 MHz) at commit 0de4862 (`runs/full-run16.md`). What limits those seeds is spread over the active list counters of link 0, the cell manager's queue table read, the egress T-CONT table bypass and the classifier's port selection. A small change anywhere in the core_clk logic can move the committed seed below 100 MHz, as runs 14 and 15 showed.
 2. The core pipeline alone reaches 110.28 and 117.56 MHz on grade 7 against the 133 MHz aim (`runs/ooc-core.md`, commit 4a1991a), and it is 9,863 LUT4 against the 4,500 of the requirements' estimate for the context unit. A placement region for each port engine left the static placer's legaliser running for over 9 minutes on all four seeds, so the regions were taken out (`runs/full-run11.md`).
-3. The egress transmitter alone reaches 152.04 and 145.75 MHz of tx_clk against the 166 MHz aim, and egress core_clk alone is only 3 to 4 % over its 133 MHz aim (`runs/dr22-pop-and-free.md`). On the full chip tx_clk is met by 4 % or more on every run. Admission alone misses its aim on the committed seed of `make ooc-admission` (98.42 MHz against 100, five of six seeds meet it).
+3. The egress transmitter alone reaches 145.75 to 153.02 MHz of tx_clk against the 166 MHz aim (`runs/dr22-pop-and-free.md`, and seed 1 of commit 0de4862). On the full chip tx_clk is met by 4 % or more on every run. Admission alone misses its aim on the committed seed of `make ooc-admission` (98.42 MHz against 100, five of six seeds meet it).
 4. With 16 backlogged queues on a link, a 64-byte quantum and 1,518-byte frames, the link carries frames in only 61.1 % of its words (`many_1518_q1` of `make egress-rates`, listed in `tests/known_failures.txt`). Each frame needs 24 visits of its queue, and the scheduler makes no visit while a head that fits waits for the reader, so the visits no longer overlap the reads. With a quantum of at least the frame length, or fewer queues, the links stay full. A scheduler with a one-frame slot in front of the reader and pipelined visits passed all 39 cases of the unit testbench but was not placed and routed for this release, so it is not in the design.
 5. `collide_events` reaches back-to-back events of one T-CONT and one context only in a window of one or two adm cycles: a T-CONT write, swept in 60 steps of 2 ns across an event pair, holds admission's intake, and 10 of the 60 steps close the pair. A change of SPI, register bus, receive or admission latency can move the window out of the sweep, and the scenario then fails rather than passes (`tests/top/README_regs.rst`).
 6. The top-level testbench's own slot figures (`rate_phase` and `slot_report`) count buffer reads when they are issued and frames when they leave, so a window that starts at a pause release includes the refill of the egress FIFOs (`runs/read-slots.md`). The rate summary splits the two, the testbench figures do not.
@@ -102,7 +127,7 @@ Each item is open. The record of the run or test that shows it is named.
 11. Frames queued at a core reset stay counted as committed and are never counted as dropped or forwarded (DR-17, stated in the specification and checked by `dr17_queued`).
 12. The Murphi models are cut down. The ownership model checks one port, one T-CONT and one link in four cuts, and in two of them the answers and the reader's free take effect in one step, the reader holds one frame and a round never ends early. Its clock-loss cut takes 206 of the 300 s limit, so a loaded machine can make `make model` fail by time-out. Its broken copy with the early free fails when the free is sent, and the damage at the splice is argued, not traced. The admission loop model leaves out decision-FIFO back-pressure, configuration writes and resets (`model/murphi/*.md`). The admission model's tests were written from the specification, but the model is a header-only file, so its code was visible through the API.
 13. The first initialization of the classifier after configuration relies on its context RAM holding zero, as the configured device does; a four-state run with unknown memories fails (`runs/four-state-top.md`).
-14. The per-T-CONT maximum frame length of the requirements is not started, because both grades are not closed.
+14. The per-T-CONT maximum frame length of the requirements is not started. The requirements add it once both grades close, which they did first in the release run, so it is the next feature, with both grades to be closed again after it.
 15. The cell manager relies on egress for the order of a frame's pop and its free: its arbiter can grant a link's free ahead of that link's pop waiting in its request register, and a splice from the other link between them then gives a wrong pop answer. Egress holds every free until its pop is answered, and the directed case `free_before_pop` of the cell manager testbench shows the failure when the cell manager is driven without that rule. An arbiter term that keeps a link's free behind its waiting pop passes the unit testbench but was not adopted (`make cellmgr-copies`, copy `free_behind_pop`).
 16. A flush request of egress that fell without a core reset would leak the cells of a frame already popped. The reset controller always follows a flush with a core reset, so this cannot happen in the design, and the specification states it.
 17. Synthesis merges the four identical flush flops of each receive device into one. The port engines tell the head mark 0xFFF from a cell by its two top bits, which holds because cells never exceed 0xBFF; an assertion checks it in simulation only. Planted core fault 1 (the classifier's state forwarding removed) survives the core unit test.
