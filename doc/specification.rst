@@ -1142,7 +1142,8 @@ A tx reset holds the link's training counter in reset. The link sends TRAIN
 words while held and for 1,024 cycles after release, then idle. While it is
 untrained, as seen in tx_clk, a frame on the wire is cut and counted as a drop
 with TX_RESET, and every frame that reaches the FIFO output is discarded and
-counted the same way. The scheduler starts nothing on an untrained link. The
+counted the same way. The remaining words of a cut frame are skipped up to the
+next header, so no part of it is sent after the training. The scheduler starts nothing on an untrained link. The
 queues, the egress table and the other link are untouched, and the edge clock
 and divider keep running. A frame counts as forwarded only if its END word
 left before the reset asserted. A frame whose END the reset replaced with

@@ -29,16 +29,17 @@ $(EGRESS_RATES_TEST): $(EGRESS_RATES_BIN) $(EGRESS_RATES_CASES) tests/unit/egres
 .PHONY: egress-rates
 egress-rates: $(EGRESS_RATES_TEST)
 
-# Broken builds that the checks must catch: one flipped bit in a buffer read,
+# The nested makes are called as plain make, so that a dry run (make -n) does
+# not run them. Broken builds that the checks must catch: one flipped bit in a buffer read,
 # and twice the quantum expected for the second queue of each link.
 EGRESS_RATES_BAD_CASES := tests/cases/egress/rates_bad.txt
 EGRESS_RATES_BAD       := $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad.ok
 
 $(EGRESS_RATES_BAD): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATES_BAD_CASES) tests/unit/egress/run_rates.sh
-	! $(MAKE) --no-print-directory egress-rates EGRESS_RATES_TAG=$(EGRESS_RATES_TAG)_bad_pattern \
+	! make --no-print-directory egress-rates EGRESS_RATES_TAG=$(EGRESS_RATES_TAG)_bad_pattern \
 	  EGRESS_RATES_DEFINES="$(EGRESS_RATES_DEFINES) +define+RATES_BAD_PATTERN" EGRESS_RATES_CASES=$(EGRESS_RATES_BAD_CASES)
 	grep -q "ERROR link . frame .* byte mismatch" $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad_pattern/cases/share_256.log
-	! $(MAKE) --no-print-directory egress-rates EGRESS_RATES_TAG=$(EGRESS_RATES_TAG)_bad_share \
+	! make --no-print-directory egress-rates EGRESS_RATES_TAG=$(EGRESS_RATES_TAG)_bad_share \
 	  EGRESS_RATES_DEFINES="$(EGRESS_RATES_DEFINES) +define+RATES_BAD_SHARE" EGRESS_RATES_CASES=$(EGRESS_RATES_BAD_CASES)
 	grep -q "ERROR link . queue .* in a round for a quantum" $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad_share/cases/share_256.log
 	touch $@
@@ -53,7 +54,7 @@ EGRESS_RATES_COPIES    := $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_copies.ok
 
 $(EGRESS_RATES_COPIES): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATES_CASES) $(EGRESS_RATES_COPY_LIST) \
                         tests/unit/egress/run_copies.sh tests/unit/egress/run_rates.sh
-	MAKE="$(MAKE)" tests/unit/egress/run_copies.sh $(EGRESS_RATES_RTL) $(EGRESS_RATES_COPY_LIST) $(EGRESS_RATES_CASES) \
+	MAKE=make tests/unit/egress/run_copies.sh $(EGRESS_RATES_RTL) $(EGRESS_RATES_COPY_LIST) $(EGRESS_RATES_CASES) \
 	  $(BUILD) | tee $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_copies.log
 	touch $@
 
