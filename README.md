@@ -6,7 +6,7 @@ The design is described in `doc/specification.rst`, the pins and registers in `d
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 0de4862: its RTL, constraints and flow are the ones placed and routed for the release, and the later commits change only documents, run records and the list of known test failures. `make release` builds both bitstreams from a clean checkout with the committed seed, and `make release-all` all eight runs. The record of the release is `runs/release-1.0.md`.
+Release 1.0 is commit 158b699. Its RTL, constraints, flow scripts and full-chip make rules are those of commit 0de4862, on which the release runs were made, and the commits between change only documents, run records, the list of known test failures and the CI rules of the egress link-fill checks. CI passes on it. `make release` builds both bitstreams from a clean checkout with the committed seed, and `make release-all` all eight runs. The record of the release is `runs/release-1.0.md`.
 
 | Target | State | Figure | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ bash .ci/run
 
 `.ci/run` installs the Debian packages it uses (and docutils from PyPI if the image lacks it), checks that the tools of the machine image are present and runs `python3 tests/run_checks.py`. That script makes every lint and test target of the Makefile, `CHECK_JOBS` at a time (every core by default), building the prerequisites that several targets share once first. It prints `PASS` or `FAIL` for each target and the slowest targets, and ends with `N passed, N failed`. A target listed in `tests/known_failures.txt` is run and reported as a known failure, and an unexpected pass of such a target, a listed name that is no check, a missing target and a time-out each fail the run. `make test` makes the same targets without the summary.
 
-A run of `.ci/run` at commit b1a8ace, from a fresh clone with an empty HOME, took 16 min 11 s and ended with `84 passed, 0 failed`; that was before the top-level testbench was built at -O2 and before the egress link-fill and cell manager checks were added.
+A run of `.ci/run` at commit 158b699, from a fresh clone with an empty HOME, took 7 min 13 s and ended with `88 passed, 0 failed` and one known failure (`many_1518_q1` of the egress link-fill testbench), while ten place-and-route runs of the release went on beside it. The slowest targets were whole-design synthesis (281 s), the -O2 build of the top-level testbench (276 s) and the planted-fault run (239 s).
 
 What CI runs:
 
