@@ -1,6 +1,6 @@
 # Release 1.0
 
-Release 1.0 is the design of commit 0de4862. The commits after it change only documents, run records and `tests/known_failures.txt`, and `git diff 0de4862 -- rtl constraints flow mk sim` is empty at the release commit named below.
+Release 1.0 is commit 158b699. Its RTL, constraints, flow scripts and full-chip make rules are those of commit 0de4862, on which run 16 was made (`git diff 0de4862 158b699 -- rtl constraints flow sim mk/top.mk mk/release.mk` is empty), and the commits between change only documents, run records, `tests/known_failures.txt` and the CI rules of the egress link-fill checks. CI of 158b699 from a fresh clone with an empty HOME: 88 passed, 0 failed, one known failure (`many_1518_q1`), 7 min 13 s.
 
 ## Place and route
 
@@ -24,7 +24,16 @@ Both grades meet every clock and hold on the committed seed and at least one oth
 | grade 8 seed 1 bitstream | `1a7c6aebbe391859f77317eb18c09f3d0dc26781f664f00e70daf42c5f91fd26` |
 | grade 7 seed 1 bitstream | `eefe39102f0f339adc0140e21461b0c1987c8c937a5ca40c82737c96b77103c6` |
 
-A second build of commit 0de4862 in another clean worktree with `make release` gave the same netlist and the same two bitstreams. Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1.
+Three builds from clean worktrees gave the same netlist and the same bitstreams: run 16 at 0de4862, `make release` at 0de4862 (both seed 1 runs), and `make release-all` at ec14f91 (all eight runs, same figures on every clock of every run). The six bitstreams of the runs that met timing:
+
+| Run | Bitstream sha256 |
+|---|---|
+| g8 s2 | `afe63a18bdf94ebd9456bc4aadd055aa4959bc9c53050e3a6584b90ca613e37f` |
+| g8 s3 | `62019fb357bae1b7dcb1cfe0755fd6fb7e05e6ad3cd57bade2ba43781fa825dd` |
+| g8 s4 | `9cdac82dea0f7d65ac2460d2ff1b1a3bd957094adc5fad19bf4fe0f6e11afc13` |
+| g7 s3 | `cdecf15c38cc457835a09ed03452c03d795f6d226df429c31d99503ea23ff18f` |
+
+The two seed 1 bitstreams are in the table above. Grade 7 seeds 2 and 4 missed timing, so the flow packs no bitstream for them. Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1.
 
 The placement of grade 7 seed 1 is `full-run16.png`.
 
