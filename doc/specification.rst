@@ -1762,9 +1762,10 @@ Egress and register bus
   cell before it is issued. A lone queue whose head does not fit adds one
   quantum every second cycle until it does, and a lone queue whose taken
   frame ends its round adds one quantum in the cycle after the take. The
-  quantum is read from the table each time a queue comes off the list, and
-  both additions use that copy, so a T-CONT write changes a queue's quantum
-  at its next visit.
+  quantum is read from the table each time a queue comes off the list and
+  registered beside the link before the deficit adder uses it, so the new
+  deficit is there four cycles after the table grants the read. Both additions use
+  that copy, so a T-CONT write changes a queue's quantum at its next visit.
 * The T-CONT table answers a register read 3 cycles after the request when
   no activation or quantum read takes its read port, and a write 1 cycle
   after the request. The table word is registered after the RAM.
