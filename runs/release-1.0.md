@@ -24,7 +24,7 @@ Both grades meet every clock and hold on the committed seed and at least one oth
 | grade 8 seed 1 bitstream | `1a7c6aebbe391859f77317eb18c09f3d0dc26781f664f00e70daf42c5f91fd26` |
 | grade 7 seed 1 bitstream | `eefe39102f0f339adc0140e21461b0c1987c8c937a5ca40c82737c96b77103c6` |
 
-Three builds from clean worktrees gave the same netlist and the same bitstreams: run 16 at 0de4862, `make release` at 0de4862 (both seed 1 runs), and `make release-all` at ec14f91 (all eight runs, same figures on every clock of every run). The six bitstreams of the runs that met timing:
+Four builds from clean worktrees gave the same netlist and the same bitstreams: run 16 at 0de4862, `make release` at 0de4862 (both seed 1 runs), `make release-all` at ec14f91 (all eight runs, same figures on every clock of every run), and `make release` at the release commit 158b699 (both seed 1 runs, "released runs: g8_s1, g7_s1; all met"). The six bitstreams of the runs that met timing:
 
 | Run | Bitstream sha256 |
 |---|---|
