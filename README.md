@@ -76,7 +76,7 @@ Full-size runs are make targets outside CI:
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 17 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`) |
+| `make tb-regs-bad` | 17 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); 16 caught at 158b699, one by another check first (known issue 19) |
 | `make cellmgr-copies` | five broken copies of the cell manager against the directed cases of the ownership model (about 5 minutes on one core) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |
@@ -132,3 +132,4 @@ Each item is open. The record of the run or test that shows it is named.
 16. A flush request of egress that fell without a core reset would leak the cells of a frame already popped. The reset controller always follows a flush with a core reset, so this cannot happen in the design, and the specification states it.
 17. Synthesis merges the four identical flush flops of each receive device into one. The port engines tell the head mark 0xFFF from a cell by its two top bits, which holds because cells never exceed 0xBFF; an assertion checks it in simulation only. Planted core fault 1 (the classifier's state forwarding removed) survives the core unit test.
 18. The egress link-fill testbench repeats about 20 lines of the egress unit testbench's link receiver and the cell manager testbench's port setup, and the broken-copy runners of the cell manager and the egress share the shape of their loop; they were left as they are.
+19. `make tb-regs-bad` fails on one of its 17 broken copies at the release commit: `prefetch_init_sweep` is caught, but by the port engine's head-mark assertion before the cell manager's port check, so that port check is no longer seen to fail on a copy of its own (`runs/release-1.0.md`).

@@ -56,4 +56,4 @@ The egress link-fill testbench (`make egress-rates`) passes 38 of 39 cases on th
 
 ## Not run
 
-The 17 broken copies of `make tb-regs-bad` were not run on this commit; `queue_empty` and `tx_cut_uncounted`, the two that the changes touched, were caught on the RTL of the pop and free. `make model` was last run at commit e6cd433, whose cell manager protocol is that of the release. The core and cell manager alone were not run out of context on this commit.
+`make -k -j10 tb-regs-bad` at the release commit 158b699 (RTL of 0de4862) caught 16 of the 17 broken copies with the message of their own check. `prefetch_init_sweep` (the cell manager refills during its initialization sweep) fails the scenario too, but first through the port engine's head-mark assertion ("head ffe taken for the mark" at 151.1 us), added with the core clock work, before the cell manager's port check reports it, so the target fails on the message. `make model` was last run at commit e6cd433, whose cell manager protocol is that of the release. The core and cell manager alone were not run out of context on this commit.
