@@ -29,12 +29,12 @@ $(STATS_ICARUS): $(RTL_PKG) $(STATS_RTL) $(STATS_ICARUS_TB)
 	grep -q "^statistics_icarus_tb PASSED" $(BUILD)/stats/icarus/run.log
 	touch $@
 
-# Sixteen EBRs for the context counters and no bypass logic around them
+# Sixteen EBRs for the context counters, one for the oversize counters, and no bypass logic around them
 $(STATS_SYNTH): $(RTL_PKG) $(STATS_RTL)
 	@mkdir -p $(BUILD)/stats/synth
 	TMPDIR=/tmp yosys -q -l $(BUILD)/stats/synth/yosys.log -p "read_slang $(RTL_PKG) $(STATS_RTL) --top statistics; \
 	  synth_ecp5 -top statistics; tee -o $(BUILD)/stats/synth/stat.txt stat" >/dev/null
-	grep -Eq "^ +16 +DP16KD$$" $(BUILD)/stats/synth/stat.txt
+	grep -Eq "^ +17 +DP16KD$$" $(BUILD)/stats/synth/stat.txt
 	awk '($$2 == "LUT4" && $$1 > 3500) || ($$2 == "TRELLIS_FF" && $$1 > 1500) { exit 1 }' $(BUILD)/stats/synth/stat.txt
 	touch $@
 

@@ -1,8 +1,9 @@
 // Classifier. One operation per cycle (a header record, a configuration access, a
 // sweep visit or an init step) is selected, reads the context table and the context
-// state, decides and writes the state back. Two operations of one port are selected
-// at least three cycles apart (sweep visits in a row excepted, they touch different
-// contexts), so only the decision three ahead has to be forwarded.
+// state, then reads the maximum frame length of the T-CONT that the state names,
+// decides and writes the state back four cycles after its read. Two operations of
+// one port are selected at least three cycles apart (sweep visits in a row excepted,
+// they touch different contexts), so the decisions three and four ahead are forwarded.
 // Every fragment leaves one entry in its port's fragment queue, and first fragments
 // and fragments that add cells leave an event.
 module core_classifier
@@ -46,7 +47,7 @@ module core_classifier
 );
 
   typedef enum logic [2:0] {
-    OP_FRAG, OP_RESYNC, OP_VISIT, OP_INIT, OP_CFG_WR, OP_CFG_RD
+    OP_FRAG, OP_RESYNC, OP_VISIT, OP_INIT, OP_CFG_WR, OP_CFG_RD, OP_MAX_WR, OP_MAX_RD
   } op_t;
 
   typedef enum logic [1:0] {
@@ -54,10 +55,10 @@ module core_classifier
   } flush_state_t;
 
   // stage valids
-  logic i_valid, a_valid, b_valid, c_valid, e_valid, f_valid;
+  logic i_valid, a_valid, b_valid, c_valid, d_valid, e_valid, f_valid;
   logic pipe_empty;
 
-  assign pipe_empty = !i_valid && !a_valid && !b_valid && !c_valid && !e_valid && !f_valid;
+  assign pipe_empty = !i_valid && !a_valid && !b_valid && !c_valid && !d_valid && !e_valid && !f_valid;
 
   // per-port epochs
   logic [7:0][3:0] epoch, oldest, lap_epoch;
@@ -128,25 +129,35 @@ module core_classifier
 
   logic        select_init, select_cfg, select_visit, select_hdr;
 
-  // configuration request, held until selected
-  logic        cfg_pending, cfg_pending_we;
+  // Configuration request, held until selected. A maximum frame length access
+  // carries T-CONT t = {port, T-CONT} as port t[8:6] and context t[5:0], so it
+  // waits for the same port as a context access would.
+  logic        cfg_pending, cfg_pending_we, cfg_pending_max;
   logic [10:0] cfg_pending_ctx;
+  logic [17:0] cfg_pending_word;
   ctx_config_t cfg_pending_data;
+  logic        cfg_addr_ctx, cfg_addr_max;
+
+  assign cfg_addr_ctx = cfg_addr[15:11] == 5'b00010;
+  assign cfg_addr_max = cfg_addr[15:9] == 7'b0001110;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       cfg_pending <= 1'b0;
     else if (select_cfg)
       cfg_pending <= 1'b0;
-    else if (cfg_req && init_done && cfg_addr[15:11] == 5'b00010)
+    else if (cfg_req && init_done && (cfg_addr_ctx || cfg_addr_max))
       cfg_pending <= 1'b1;
 
   always_ff @(posedge clk)
     if (cfg_req && !cfg_pending) begin
       cfg_pending_we   <= cfg_we;
-      cfg_pending_ctx  <= cfg_addr[10:0];
-      cfg_pending_data <= {cfg_wdata[17:5], 5'd0};
+      cfg_pending_max  <= cfg_addr_max;
+      cfg_pending_ctx  <= cfg_addr_max ? {cfg_addr[8:6], 2'b00, cfg_addr[5:0]} : cfg_addr[10:0];
+      cfg_pending_word <= cfg_wdata[17:0];
     end
+
+  assign cfg_pending_data = {cfg_pending_word[17:5], 5'd0};
 
   // selection
   logic        init_active, scan_active;
@@ -286,7 +297,8 @@ module core_classifier
       i_op             <= OP_INIT;
       {i_port, i_ctx_lo} <= init_ptr;
     end else if (select_cfg) begin
-      i_op             <= cfg_pending_we ? OP_CFG_WR : OP_CFG_RD;
+      if (cfg_pending_max) i_op <= cfg_pending_we ? OP_MAX_WR : OP_MAX_RD;
+      else                 i_op <= cfg_pending_we ? OP_CFG_WR : OP_CFG_RD;
       {i_port, i_ctx_lo} <= cfg_pending_ctx;
     end else if (select_visit) begin
       i_op             <= OP_VISIT;
@@ -328,7 +340,7 @@ module core_classifier
   logic [11:0] a_len;
   logic        a_last, a_has_ctx;
   logic [3:0]  a_pid_hi;
-  ctx_config_t a_wcfg;
+  logic [4:0]  a_key;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) a_valid <= 1'b0;
@@ -339,7 +351,7 @@ module core_classifier
     a_len    <= popped.length;
     a_last   <= popped.pti[0];
     a_pid_hi <= popped.port_id[11:8];
-    a_wcfg   <= cfg_pending_data;
+    a_key    <= {cfg_pending_data.valid, cfg_pending_data.pid_hi};
     if (i_is_hdr) begin
       a_op      <= popped.kind == HDR_RESYNC ? OP_RESYNC : OP_FRAG;
       a_ctx_lo  <= popped.port_id[7:0];
@@ -347,14 +359,14 @@ module core_classifier
     end else begin
       a_op      <= i_op;
       a_ctx_lo  <= i_ctx_lo;
-      a_has_ctx <= 1'b1;
+      a_has_ctx <= i_op != OP_MAX_WR && i_op != OP_MAX_RD;
     end
   end
 
   ctx_state_t  st_rdata, st_wdata;
-  ctx_config_t cfg_rdata_ram, cfg_wdata_ram;
+  ctx_config_t cfg_rdata_ram;
   logic        st_we, cfg_we_ram;
-  logic [10:0] e_ctx;
+  logic [10:0] e_ctx, cfg_waddr;
 
   ram_sdp #(.WIDTH(36), .DEPTH(CONTEXTS)) state_ram (
     .clk,
@@ -366,95 +378,175 @@ module core_classifier
     .rdata (st_rdata)
   );
 
+  // The context table is written in stage C of its write, two cycles after that
+  // operation's own read, so the next operation of the port (three cycles behind
+  // at the closest) reads the new word from the RAM and needs no forwarding.
   ram_sdp #(.WIDTH(18), .DEPTH(CONTEXTS)) config_ram (
     .clk,
     .we    (cfg_we_ram),
-    .waddr (e_ctx),
-    .wdata (cfg_wdata_ram),
+    .waddr (cfg_waddr),
+    .wdata (cfg_pending_data),
     .re    (a_valid),
     .raddr ({a_port, a_ctx_lo}),
     .rdata (cfg_rdata_ram)
   );
 
   // stage B: table outputs registered, forwarding flags and thresholds
-  op_t         b_op, c_op, e_op, f_op;
-  port_t       b_port, c_port, e_port, f_port;
-  logic [7:0]  b_ctx_lo, c_ctx_lo, e_ctx_lo, f_ctx_lo;
-  logic [11:0] b_len, c_len, e_len;
-  logic        b_last, c_last, e_last;
-  logic [3:0]  b_pid_hi, c_pid_hi, e_pid_hi;
-  ctx_config_t b_wcfg, c_wcfg, e_wcfg;
-  logic        b_has_ctx, c_has_ctx, e_has_ctx;
-  logic        b_fwd, c_fwd;
-  frame_len_t  b_oversize_limit, c_oversize_limit;
+  op_t         b_op, c_op, d_op, e_op, f_op;
+  port_t       b_port, c_port, d_port, e_port, f_port;
+  logic [7:0]  b_ctx_lo, c_ctx_lo, d_ctx_lo, e_ctx_lo, f_ctx_lo;
+  logic [11:0] b_len, c_len, d_len, e_len;
+  logic        b_last, c_last, d_last, e_last;
+  logic [3:0]  b_pid_hi, c_pid_hi, d_pid_hi, e_pid_hi;
+  logic [4:0]  b_key, c_key;      // valid and Port-ID nibble of a context table write
+  logic        b_has_ctx, c_has_ctx, d_has_ctx, e_has_ctx;
+  logic        b_fwd_far, b_fwd_near, c_fwd_near;
   logic [6:0]  b_runt_limit, c_runt_limit;
-  logic        b_short, c_short, e_short;
-  ctx_state_t  c_state_ram;
-  ctx_config_t c_config_ram;
+  logic        b_short, c_short, d_short, e_short;
+  ctx_state_t  c_state_ram, f_state;
+  ctx_config_t c_config_ram, f_config;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       b_valid <= 1'b0;
       c_valid <= 1'b0;
+      d_valid <= 1'b0;
       e_valid <= 1'b0;
     end else begin
       b_valid <= a_valid;
       c_valid <= b_valid;
-      e_valid <= c_valid;
+      d_valid <= c_valid;
+      e_valid <= d_valid;
     end
 
-  // The operation three ahead writes the tables in the cycle this one reads them,
-  // and is in stage G when this one compares.
+  // The operation four ahead writes the state in the cycle this one reads it, and
+  // is in stage F while this one is in B, so its word replaces the RAM output here.
+  // The one three ahead writes a cycle after this read and is in stage F while
+  // this one compares in C.
   always_ff @(posedge clk) begin
-    b_fwd            <= e_valid && e_has_ctx && {a_port, a_ctx_lo} == e_ctx;
-    b_oversize_limit <= frame_len_t'(MAX_FRAME_BYTES) - frame_len_t'(a_len);
-    b_runt_limit     <= 7'(7'd64 - a_len[6:0]);
-    b_short          <= a_len < 12'(MIN_FRAME_BYTES);
+    b_fwd_far    <= e_valid && e_has_ctx && {a_port, a_ctx_lo} == e_ctx;
+    b_fwd_near   <= d_valid && d_has_ctx && {a_port, a_ctx_lo} == {d_port, d_ctx_lo};
+    b_runt_limit <= 7'(7'd64 - a_len[6:0]);
+    b_short      <= a_len < 12'(MIN_FRAME_BYTES);
     b_op      <= a_op;
     b_port    <= a_port;
     b_ctx_lo  <= a_ctx_lo;
     b_len     <= a_len;
     b_last    <= a_last;
     b_pid_hi  <= a_pid_hi;
-    b_wcfg    <= a_wcfg;
+    b_key     <= a_key;
     b_has_ctx <= a_has_ctx;
-    c_state_ram  <= st_rdata;
-    c_config_ram <= cfg_rdata_ram;
   end
 
-  // stage C: forwarding and the comparisons
-  ctx_state_t  f_state, g_state, cur;
-  ctx_config_t f_config, g_config, cur_cfg;
+  // stage C: forwarding, the comparisons and the maximum length read
+  ctx_state_t  cur;
+  ctx_config_t cur_cfg;
   logic [7:0]  age;
 
   always_ff @(posedge clk) begin
-    c_fwd            <= b_fwd;
-    c_oversize_limit <= b_oversize_limit;
-    c_runt_limit     <= b_runt_limit;
-    c_short          <= b_short;
+    c_state_ram  <= b_fwd_far ? f_state : st_rdata;
+    c_config_ram <= cfg_rdata_ram;
+    c_fwd_near   <= b_fwd_near;
+    c_runt_limit <= b_runt_limit;
+    c_short      <= b_short;
     c_op      <= b_op;
     c_port    <= b_port;
     c_ctx_lo  <= b_ctx_lo;
     c_len     <= b_len;
     c_last    <= b_last;
     c_pid_hi  <= b_pid_hi;
-    c_wcfg    <= b_wcfg;
+    c_key     <= b_key;
     c_has_ctx <= b_has_ctx;
   end
 
-  logic stale, hit, aged, oversize, runt_later, remapped;
+  logic stale, hit, aged, runt_later, remapped, active;
   frame_len_t bytes_after;
 
-  assign cur         = c_fwd ? g_state  : c_state_ram;
-  assign cur_cfg     = c_fwd ? g_config : c_config_ram;
+  assign cur         = c_fwd_near ? f_state : c_state_ram;
+  assign cur_cfg     = c_config_ram;
+  assign active      = cur.mode == CTX_ACTIVE;
   assign stale       = cur.epoch != epoch[c_port];
   assign hit         = cur_cfg.valid && cur_cfg.pid_hi == c_pid_hi;
   assign age         = now - cur.stamp;
   assign aged        = age > {1'b0, age_limit};
-  assign bytes_after = cur.bytes + frame_len_t'(c_len);
-  assign oversize    = cur.bytes > c_oversize_limit;
+  assign bytes_after = (active ? cur.bytes : '0) + frame_len_t'(c_len);
   assign runt_later  = c_short && cur.bytes < frame_len_t'(c_runt_limit);
-  assign remapped    = cur_cfg.valid != c_wcfg.valid || cur_cfg.pid_hi != c_wcfg.pid_hi;
+  assign remapped    = {cur_cfg.valid, cur_cfg.pid_hi} != c_key;
+
+  assign cfg_we_ram = c_valid && c_op == OP_CFG_WR;
+  assign cfg_waddr  = {c_port, c_ctx_lo};
+
+  // Maximum frame length per T-CONT, the register value and two flags that map
+  // it: 0 or above MAX_FRAME_BYTES acts as MAX_FRAME_BYTES, 1 to 63 as 64. An
+  // all-zero word, as after configuration, is the device maximum. A
+  // fragment of an active frame reads the T-CONT latched at its first fragment,
+  // any other fragment the one its first fragment would latch. Table writes and
+  // reads are operations of their own, so no read ever meets a write.
+  typedef struct packed {
+    logic       limited;    // value, or 64 if minimum, applies
+    logic       minimum;
+    frame_len_t value;
+  } max_entry_t;
+
+  function automatic max_entry_t max_entry(input frame_len_t value);
+    max_entry_t word;
+    word.limited    = value != '0 && value <= frame_len_t'(MAX_FRAME_BYTES);
+    word.minimum    = value != '0 && value < frame_len_t'(MIN_FRAME_BYTES);
+    word.value      = value;
+    return word;
+  endfunction
+
+  (* ram_style = "block", no_rw_check *) max_entry_t max_table [TCONTS];
+  max_entry_t  max_rdata;
+  logic        max_we;
+  tcont_t      max_raddr, max_waddr;
+  logic        max_op;
+
+  // the table reads 0 after configuration, as the device's block RAMs do
+  initial
+    for (int t = 0; t < TCONTS; t++) max_table[t] = '0;
+
+  assign max_op    = c_op == OP_MAX_WR || c_op == OP_MAX_RD;
+  assign max_raddr = {c_port, max_op ? c_ctx_lo[5:0] : active ? cur.tcont : cur_cfg.tcont};
+  assign max_waddr = {c_port, c_ctx_lo[5:0]};
+  assign max_we    = c_valid && c_op == OP_MAX_WR;
+
+  always_ff @(posedge clk)
+    if (max_we) max_table[max_waddr] <= max_entry(cfg_pending_word[13:0]);
+
+  always_ff @(posedge clk)
+    max_rdata <= max_table[max_raddr];
+
+  // stage D: length check
+  ctx_state_t  d_cur;
+  ctx_config_t d_cur_cfg;
+  logic        d_stale, d_hit, d_aged, d_runt_later, d_remapped;
+  frame_len_t  d_bytes_after;
+  logic        oversize;
+
+  always_ff @(posedge clk) begin
+    d_cur         <= cur;
+    d_cur_cfg     <= cur_cfg;
+    d_stale       <= stale;
+    d_hit         <= hit;
+    d_aged        <= aged;
+    d_runt_later  <= runt_later;
+    d_remapped    <= remapped;
+    d_bytes_after <= bytes_after;
+    d_short       <= c_short;
+    d_op      <= c_op;
+    d_port    <= c_port;
+    d_ctx_lo  <= c_ctx_lo;
+    d_len     <= c_len;
+    d_last    <= c_last;
+    d_pid_hi  <= c_pid_hi;
+    d_has_ctx <= c_has_ctx;
+  end
+
+  always_comb
+    if (!max_rdata.limited)     oversize = d_bytes_after > frame_len_t'(MAX_FRAME_BYTES);
+    else if (max_rdata.minimum) oversize = d_bytes_after > frame_len_t'(MIN_FRAME_BYTES);
+    else                        oversize = d_bytes_after > max_rdata.value;
 
   // stage E: decide and write back
   ctx_state_t  e_cur;
@@ -462,32 +554,31 @@ module core_classifier
   logic        e_stale, e_hit, e_aged, e_oversize, e_runt_later, e_remapped;
   frame_len_t  e_bytes_after;
 
+  // a table read answers through the context word of the stage
   always_ff @(posedge clk) begin
-    e_cur         <= cur;
-    e_cur_cfg     <= cur_cfg;
-    e_stale       <= stale;
-    e_hit         <= hit;
-    e_aged        <= aged;
+    e_cur         <= d_cur;
+    e_cur_cfg     <= d_op == OP_MAX_RD ? ctx_config_t'(max_rdata.value) : d_cur_cfg;
+    e_stale       <= d_stale;
+    e_hit         <= d_hit;
+    e_aged        <= d_aged;
     e_oversize    <= oversize;
-    e_runt_later  <= runt_later;
-    e_remapped    <= remapped;
-    e_bytes_after <= bytes_after;
-    e_short       <= c_short;
-    e_op      <= c_op;
-    e_port    <= c_port;
-    e_ctx_lo  <= c_ctx_lo;
-    e_len     <= c_len;
-    e_last    <= c_last;
-    e_pid_hi  <= c_pid_hi;
-    e_wcfg    <= c_wcfg;
-    e_has_ctx <= c_has_ctx;
+    e_runt_later  <= d_runt_later;
+    e_remapped    <= d_remapped;
+    e_bytes_after <= d_bytes_after;
+    e_short       <= d_short;
+    e_op      <= d_op;
+    e_port    <= d_port;
+    e_ctx_lo  <= d_ctx_lo;
+    e_len     <= d_len;
+    e_last    <= d_last;
+    e_pid_hi  <= d_pid_hi;
+    e_has_ctx <= d_has_ctx;
   end
 
   assign e_ctx = {e_port, e_ctx_lo};
 
   ctx_state_t  next_state;
-  ctx_config_t next_config;
-  logic        next_we_state, next_we_config, next_push, next_event;
+  logic        next_we_state, next_push, next_event;
   core_entry_t next_entry;
   logic [3:0]  e_epoch;
 
@@ -495,9 +586,7 @@ module core_classifier
 
   always_comb begin
     next_state     = e_cur;
-    next_config    = e_cur_cfg;
     next_we_state  = 1'b0;
-    next_we_config = 1'b0;
     next_push      = 1'b0;
     next_event     = 1'b0;
 
@@ -547,18 +636,23 @@ module core_classifier
               next_state.mode  = e_last ? CTX_IDLE : CTX_ACTIVE;
             end
           end else begin
-            // first fragment latches T-CONT and color
+            // First fragment latches T-CONT and color. One that passes the
+            // maximum alone is dropped like a runt, without an event.
             next_entry.first        = 1'b1;
             next_entry.tcont        = e_cur_cfg.tcont;
             next_entry.color        = e_cur_cfg.color;
             next_entry.bytes_before = '0;
             next_state.tcont        = e_cur_cfg.tcont;
             next_state.color        = e_cur_cfg.color;
-            next_state.bytes        = frame_len_t'(e_len);
+            next_state.bytes        = e_bytes_after;
             if (e_last && e_short) begin
               next_entry.action = ACT_DROP;
               next_entry.reason = RSN_RUNT;
               next_state.mode   = CTX_IDLE;
+            end else if (e_oversize) begin
+              next_entry.action = ACT_DROP;
+              next_entry.reason = RSN_OVERSIZE;
+              next_state.mode   = e_last ? CTX_IDLE : CTX_DISCARD;
             end else begin
               next_event      = 1'b1;
               next_state.mode = e_last ? CTX_IDLE : CTX_ACTIVE;
@@ -595,9 +689,7 @@ module core_classifier
         next_entry.keep_cells = 1'b1;
       end
 
-      OP_CFG_WR: begin
-        next_we_config = 1'b1;
-        next_config    = e_wcfg;
+      OP_CFG_WR:
         if (e_remapped) begin
           next_we_state     = 1'b1;
           next_state.mode   = CTX_DISCARD;
@@ -606,16 +698,13 @@ module core_classifier
           next_entry.action = ACT_ABORT;
           next_entry.reason = e_stale ? last_reason[e_port] : RSN_REMAP;
         end
-      end
 
       default: ;
     endcase
   end
 
-  assign st_we         = e_valid && next_we_state;
-  assign st_wdata      = next_state;
-  assign cfg_we_ram    = e_valid && next_we_config;
-  assign cfg_wdata_ram = next_config;
+  assign st_we    = e_valid && next_we_state;
+  assign st_wdata = next_state;
 
   // epoch bookkeeping
   always_ff @(posedge clk or negedge rst_n)
@@ -656,11 +745,9 @@ module core_classifier
     f_port        <= e_port;
     f_ctx_lo      <= e_ctx_lo;
     f_state       <= next_state;
-    f_config      <= next_config;
+    f_config      <= e_cur_cfg;
     f_entry       <= next_entry;
-    f_bytes_after <= next_entry.first ? frame_len_t'(e_len) : e_bytes_after;
-    g_state       <= f_state;
-    g_config      <= f_config;
+    f_bytes_after <= e_bytes_after;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -715,7 +802,7 @@ module core_classifier
   assign evt_valid = !evt_empty;
 
   // register reads and writes answer from stage F
-  assign cfg_ack   = f_valid && (f_op == OP_CFG_WR || f_op == OP_CFG_RD);
+  assign cfg_ack   = f_valid && f_op inside {OP_CFG_WR, OP_CFG_RD, OP_MAX_WR, OP_MAX_RD};
   assign cfg_rdata = {14'd0, f_config};
 
 `ifndef SYNTHESIS

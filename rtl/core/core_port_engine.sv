@@ -303,10 +303,21 @@ module core_port_engine
   logic        finish_free, finish_enq, finish_store, finish_stat, finish_second, finish_mark;
   stat_event_t finish_ev;
 
+  // The classifier sees neither a cut nor a device flush, so either takes the
+  // place of the OVERSIZE it queued. Only an OVERSIZE drop names its T-CONT.
+  reason_t     drop_reason;
+
+  always_comb
+    if (cur.reason != RSN_OVERSIZE) drop_reason = cur.reason;
+    else if (flushing)              drop_reason = RSN_CLOCK_LOSS;
+    else if (cut_seen)              drop_reason = RSN_OVERRUN;
+    else                            drop_reason = RSN_OVERSIZE;
+
   function automatic stat_event_t make_stat(input stat_kind_t kind, input reason_t reason,
                                             input frame_len_t bytes, input logic [7:0] ctx_lo,
                                             input color_t color);
     stat_event_t ev;
+    ev.tcont  = '0;
     ev.kind   = kind;
     ev.ctx    = {PORT, ctx_lo};
     ev.color  = color;
@@ -357,16 +368,19 @@ module core_port_engine
         if (frame_live) begin
           finish_free   = !cur.keep_cells;
           finish_second = cur.payload && cur.discard_count;
-          finish_ev     = make_stat(STK_DROP, cur.reason,
+          finish_ev     = make_stat(STK_DROP, drop_reason,
                                     cur.discard_count ? cur.bytes_before : frame_bytes, cur.ctx_lo, cur.color);
+          if (drop_reason == RSN_OVERSIZE) finish_ev.tcont = cur.tcont;
         end else begin
           finish_stat = cur.payload;
         end
       end
       O_UNKNOWN:
         finish_ev = make_stat(STK_UNKNOWN, RSN_NONE, frame_len_t'(cur.length), cur.ctx_lo, cur.color);
-      O_DROP:
-        finish_ev = make_stat(STK_DROP, cur.reason, frame_len_t'(cur.length), cur.ctx_lo, cur.color);
+      O_DROP: begin
+        finish_ev = make_stat(STK_DROP, drop_reason, frame_len_t'(cur.length), cur.ctx_lo, cur.color);
+        if (drop_reason == RSN_OVERSIZE) finish_ev.tcont = cur.tcont;
+      end
       default: begin
         // a late grant to a dead frame is freed as a chain of its own
         finish_free = orphan;

@@ -375,6 +375,7 @@ module egress_tx
       header <= head.word_a;
       color  <= head.color;
     end
+    event_word.tcont  <= '0;
     event_word.kind   <= emit_kind;
     event_word.ctx    <= {event_header[28:26], event_header[21:14]};
     event_word.color  <= event_color;

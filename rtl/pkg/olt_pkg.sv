@@ -116,7 +116,7 @@ package olt_pkg;
     frame_len_t  length;    // bytes
   } descriptor_t;
 
-  // statistics event (34 bits)
+  // statistics event (40 bits)
   typedef enum logic [2:0] {
     STK_COMMIT    = 3'd0,   // frame committed to its queue, bytes = length
     STK_DROP      = 3'd1,   // frame dropped or aborted, reason set
@@ -126,6 +126,7 @@ package olt_pkg;
   } stat_kind_t;
 
   typedef struct packed {
+    logic [5:0]  tcont;     // T-CONT within the port of an OVERSIZE drop, else zero
     stat_kind_t  kind;
     ctx_t        ctx;
     color_t      color;

@@ -36,11 +36,13 @@ package regbus_pkg;
     if (addr == 16'h0013)                        units[UNIT_ADM]    = 1'b1;
     else if (addr[15:8] == 8'h01)                units[UNIT_STATS]  = 1'b1;
     else if (addr >= 16'h1000 && addr < 16'h1800) units[UNIT_CORE]   = 1'b1;
+    else if (addr >= 16'h1C00 && addr < 16'h1E00) units[UNIT_CORE]   = 1'b1;
     else if (addr >= 16'h1800 && addr < 16'h1A00) begin
       units[UNIT_EGRESS] = 1'b1;
       units[UNIT_ADM]    = we;
     end
     else if (addr >= 16'h1A00 && addr < 16'h1A40) units[UNIT_ADM]    = 1'b1;
+    else if (addr >= 16'h2000 && addr < 16'h2400) units[UNIT_STATS]  = 1'b1;
     else if (addr >= 16'h4000 && addr < 16'h8000) units[UNIT_STATS]  = 1'b1;
     return units;
   endfunction

@@ -2,10 +2,12 @@
 //
 // Every event of the core and egress streams, every counter read or clear from the register port
 // and every step of a clear sweep becomes one operation in a four-stage read-modify-write pipeline,
-// one operation per cycle. Context counters live four to a word in a 2,048 x 144 EBR store and the
-// global counters in a 64 x 36 LUT RAM. Stage 3 adds to the value read in stage 1, or to a newer
-// value of the same word that is still in flight, and stage 4 writes the result back, so every
-// update and every read sees all operations before it in pipeline order.
+// one operation per cycle. Context counters live four to a word in a 2,048 x 144 EBR store, the
+// global counters in a 64 x 36 LUT RAM and the per-T-CONT oversize counters in a 512 x 36 EBR,
+// which share the global lane. An OVERSIZE drop takes a second operation in the next slot for its
+// T-CONT counter. Stage 3 adds to the value read in stage 1, or to a newer value of the same word
+// that is still in flight, and stage 4 writes the result back, so every update and every read sees
+// all operations before it in pipeline order.
 module statistics
   import olt_pkg::*;
 (
@@ -32,12 +34,14 @@ module statistics
 
   localparam int COUNTER_BITS = 36;
   localparam int GLOBALS      = 64;
+  localparam int SWEEP_GLOBAL = TCONTS + GLOBALS;   // steps of a global sweep
 
   localparam logic [15:0] ADDR_CLEAR = 16'h01F0;
 
   typedef logic [COUNTER_BITS-1:0]    counter_t;
   typedef counter_t [3:0]             context_word_t;
-  typedef logic [$clog2(GLOBALS)-1:0] global_t;
+  // Global lane index: {1, T-CONT} for an oversize counter, {0, 000, index} for a global one
+  typedef logic [9:0]                 global_t;
 
   typedef struct packed {
     logic            ctx_en;
@@ -56,19 +60,21 @@ module statistics
 
   // Global counter index of an event
   function automatic global_t drop_index(input color_t color, input reason_t reason);
-    return {color == 2'd3 ? 2'd2 : color, reason};
+    return {4'd0, color == 2'd3 ? 2'd2 : color, reason};
   endfunction
 
   // The link of a forwarded frame travels in color[0], because the event record has no link field.
   function automatic global_t forward_index(input reason_t reason, input logic link);
-    return {4'b1100, reason == RSN_ECC_BAD, link};
+    return {4'd0, 4'b1100, reason == RSN_ECC_BAD, link};
   endfunction
 
   function automatic global_t unknown_index(input port_t port);
-    return {3'b111, port};
+    return {4'd0, 3'b111, port};
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */  // the T-CONT goes to the second operation
   function automatic op_t event_op(input stat_event_t ev);
+  /* verilator lint_on UNUSEDSIGNAL */
     op_t op;
     op = '0;
     op.ctx = ev.ctx;
@@ -104,10 +110,15 @@ module statistics
     return op;
   endfunction
 
+  function automatic logic oversize_drop(input stat_kind_t kind, input reason_t reason);
+    return kind == STK_DROP && reason == RSN_OVERSIZE;
+  endfunction
+
   // Register requests
-  wire addr_context = cfg_addr[15:14] == 2'b01;
-  wire addr_global  = cfg_addr[15:7] == 9'h002;
-  wire counter_low  = (addr_context || addr_global) && !cfg_addr[0];
+  wire addr_context  = cfg_addr[15:14] == 2'b01;
+  wire addr_global   = cfg_addr[15:7] == 9'h002;
+  wire addr_oversize = cfg_addr[15:10] == 6'b001000;
+  wire counter_low   = (addr_context || addr_global || addr_oversize) && !cfg_addr[0];
 
   logic        reg_pending;
   op_t         reg_pending_op;
@@ -118,6 +129,8 @@ module statistics
   ctx_t        sweep_index;
   logic [2:0]  sweep_wait;
 
+  logic take_cfg, take_sweep, take_core, take_egr, take_second, prefer_egr;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       reg_pending <= 1'b0;
@@ -125,7 +138,7 @@ module statistics
     end else begin
       direct_ack <= cfg_req && !counter_low;
       if (cfg_req && counter_low) reg_pending <= 1'b1;
-      else if (reg_pending)       reg_pending <= 1'b0;
+      else if (take_cfg)          reg_pending <= 1'b0;
     end
 
   // A write to a low word clears that counter. A read of a low word latches the top four bits
@@ -134,26 +147,25 @@ module statistics
     if (cfg_req) begin
       reg_pending_op           <= '0;
       reg_pending_op.reg_op    <= 1'b1;
-      reg_pending_op.reg_glb   <= addr_global;
+      reg_pending_op.reg_glb   <= addr_global || addr_oversize;
       reg_pending_op.reg_field <= cfg_addr[2:1];
       reg_pending_op.ctx_en    <= addr_context;
       reg_pending_op.ctx       <= cfg_addr[13:3];
       reg_pending_op.ctx_clear <= cfg_we ? 4'b0001 << cfg_addr[2:1] : 4'b0000;
-      reg_pending_op.glb_en    <= addr_global;
-      reg_pending_op.glb       <= cfg_addr[6:1];
+      reg_pending_op.glb_en    <= addr_global || addr_oversize;
+      reg_pending_op.glb       <= addr_oversize ? {1'b1, cfg_addr[9:1]} : {4'd0, cfg_addr[6:1]};
       reg_pending_op.glb_clear <= cfg_we;
       direct_rdata             <= '0;
-      if (!cfg_we && cfg_addr[0] && (addr_context || addr_global))
+      if (!cfg_we && cfg_addr[0] && (addr_context || addr_global || addr_oversize))
         direct_rdata[3:0] <= high_latch;
       if (!cfg_we && cfg_addr == ADDR_CLEAR)
         direct_rdata[1:0] <= {sweep_glb, sweep_ctx};
     end
 
   // Clear sweep
-  logic take_cfg, take_sweep, take_core, take_egr, prefer_egr;
   wire  sweeping = sweep_ctx || sweep_glb;
   wire  clear_command = cfg_req && cfg_we && cfg_addr == ADDR_CLEAR && cfg_wdata[1:0] != 2'b00;
-  wire  sweep_last = sweep_ctx ? sweep_index == ctx_t'(CONTEXTS - 1) : sweep_index == ctx_t'(GLOBALS - 1);
+  wire  sweep_last = sweep_ctx ? sweep_index == ctx_t'(CONTEXTS - 1) : sweep_index == ctx_t'(SWEEP_GLOBAL - 1);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -177,34 +189,61 @@ module statistics
       sweep_wait <= sweep_wait + 1'b1;
     end
 
+  // Steps 0 to 63 clear the global counters and steps 64 to 575 the oversize counters of
+  // T-CONTs 0 to 511.
   function automatic op_t sweep_op(input ctx_t index, input logic ctx_on, input logic glb_on);
     op_t op;
     op = '0;
     op.ctx_en    = ctx_on;
     op.ctx       = index;
     op.ctx_clear = 4'b1111;
-    op.glb_en    = glb_on && index < ctx_t'(GLOBALS);
-    op.glb       = index[5:0];
+    op.glb_en    = glb_on && index < ctx_t'(SWEEP_GLOBAL);
+    op.glb       = index[10:6] == '0 ? {4'd0, index[5:0]} : {1'b1, 3'(index[8:6] - 3'd1), index[5:0]};
     op.glb_clear = 1'b1;
     return op;
   endfunction
 
+  // Second operation of an OVERSIZE drop, which only the core sends
+  logic    second_pending;
+  global_t second_index;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) second_pending <= 1'b0;
+    else             second_pending <= take_core && oversize_drop(core_stat_ev.kind, core_stat_ev.reason);
+
+  always_ff @(posedge core_clk)
+    second_index <= {1'b1, core_stat_ev.ctx[10:8], core_stat_ev.tcont};
+
+  function automatic op_t second_op(input global_t index);
+    op_t op;
+    op = '0;
+    op.glb_en  = 1'b1;
+    op.glb     = index;
+    op.glb_one = 1'b1;
+    return op;
+  endfunction
+
   // Slot arbitration
-  // Register operations go first. A sweep takes free slots and at least one in eight, and the two
-  // event streams alternate when both are waiting.
+  // The second operation of an OVERSIZE drop goes first, so a register read taken after the event
+  // sees both of its counts. Register operations come next. A sweep takes free slots and at least
+  // one in eight, and the two event streams alternate when both are waiting.
   logic in_reset;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) in_reset <= 1'b1;
     else             in_reset <= 1'b0;
 
+  logic slot_free;
+
   always_comb begin
-    take_cfg   = !in_reset && reg_pending;
-    take_sweep = !in_reset && !take_cfg && sweeping &&
-                 (!(core_stat_valid || egr_stat_valid) || sweep_wait == 3'd7);
-    take_core  = !in_reset && !take_cfg && !take_sweep && core_stat_valid &&
-                 (!egr_stat_valid || !prefer_egr);
-    take_egr   = !in_reset && !take_cfg && !take_sweep && egr_stat_valid && !take_core;
+    slot_free   = !in_reset && !second_pending;
+    take_second = second_pending;
+    take_cfg    = slot_free && reg_pending;
+    take_sweep  = slot_free && !take_cfg && sweeping &&
+                  (!(core_stat_valid || egr_stat_valid) || sweep_wait == 3'd7);
+    take_core   = slot_free && !take_cfg && !take_sweep && core_stat_valid &&
+                  (!egr_stat_valid || !prefer_egr);
+    take_egr    = slot_free && !take_cfg && !take_sweep && egr_stat_valid && !take_core;
   end
 
   assign core_stat_ready = take_core;
@@ -221,16 +260,17 @@ module statistics
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) s1_valid <= 1'b0;
-    else             s1_valid <= take_cfg || take_sweep || take_core || take_egr;
+    else             s1_valid <= take_second || take_cfg || take_sweep || take_core || take_egr;
 
   always_ff @(posedge core_clk)
-    s1_op <= take_cfg   ? reg_pending_op :
-             take_sweep ? sweep_op(sweep_index, sweep_ctx, sweep_glb) :
-             take_egr   ? event_op(egr_stat_ev) :
-                          event_op(core_stat_ev);
+    s1_op <= take_second ? second_op(second_index) :
+             take_cfg    ? reg_pending_op :
+             take_sweep  ? sweep_op(sweep_index, sweep_ctx, sweep_glb) :
+             take_egr    ? event_op(egr_stat_ev) :
+                           event_op(core_stat_ev);
 
   context_word_t ctx_rdata;
-  counter_t      glb_rdata;
+  counter_t      glb_rdata, oversize_rdata;
   logic          s4_ctx_we, s4_glb_we;
   ctx_t          s4_ctx, s5_ctx;
   global_t       s4_glb, s5_glb;
@@ -256,11 +296,23 @@ module statistics
     .STYLE ("distributed")
   ) global_store (
     .clk   (core_clk),
-    .we    (s4_valid && s4_glb_we),
-    .waddr (s4_glb),
+    .we    (s4_valid && s4_glb_we && !s4_glb[9]),
+    .waddr (s4_glb[5:0]),
     .wdata (s4_glb_value),
-    .raddr (s1_op.glb),
+    .raddr (s1_op.glb[5:0]),
     .rdata (glb_rdata)
+  );
+
+  counter_ram #(
+    .WIDTH (COUNTER_BITS),
+    .DEPTH (TCONTS)
+  ) oversize_store (
+    .clk   (core_clk),
+    .we    (s4_valid && s4_glb_we && s4_glb[9]),
+    .waddr (s4_glb[8:0]),
+    .wdata (s4_glb_value),
+    .raddr (s1_op.glb[8:0]),
+    .rdata (oversize_rdata)
   );
 
   // Stage 2: store output registered, forwarding decided
@@ -283,7 +335,7 @@ module statistics
     s2_op        <= s1_op;
     s3_op        <= s2_op;
     s3_ctx_rdata <= ctx_rdata;
-    s3_glb_rdata <= glb_rdata;
+    s3_glb_rdata <= s2_op.glb[9] ? oversize_rdata : glb_rdata;
     s3_ctx_fwd   <= {s5_valid && s5_ctx_we && s5_ctx == s2_op.ctx,
                      s4_valid && s4_ctx_we && s4_ctx == s2_op.ctx,
                      s3_valid && s3_op.ctx_en && s3_op.ctx == s2_op.ctx};

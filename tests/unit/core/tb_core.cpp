@@ -542,7 +542,7 @@ struct Bench {
       release(chain);
     }
     if (enq) on_commit(enq_queue, enq_head, enq_tail, enq_desc);
-    if (stat) stats[{int(stat_ev >> 31), int((stat_ev >> 14) & 0xF)}]++;
+    if (stat) stats[{int((stat_ev >> 31) & 7), int((stat_ev >> 14) & 0xF)}]++;
     if (ack) {
       cfg_busy = false;
       cfg_acks++;
@@ -1074,7 +1074,7 @@ void test_cut() {
 // Cycles of the last fragment's path through an idle core, as counted in the
 // first-byte latency of the specification: header pop to event, and decision to
 // enqueue. The decision arrives 4 cycles after the event.
-constexpr int CLASSIFY_CYCLES = 5;
+constexpr int CLASSIFY_CYCLES = 6;
 constexpr int COMMIT_CYCLES = 13;
 
 void test_latency() {

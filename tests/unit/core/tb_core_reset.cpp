@@ -173,7 +173,7 @@ struct Bench {
             (unsigned long)cycle);
       CHECK(!ack, "%s: register access acknowledged at cycle %lu before start", n, (unsigned long)cycle);
       if (top->stat_valid) {
-        int kind = int(stat_ev >> 31), reason = int((stat_ev >> 14) & 0xF);
+        int kind = int((stat_ev >> 31) & 7), reason = int((stat_ev >> 14) & 0xF);
         CHECK(kind == STK_DROP && reason == RSN_CORE_RESET,
               "%s: statistics event kind %d reason %d ctx %03x at cycle %lu before start", n, kind, reason,
               int((stat_ev >> 20) & 0x7FF), (unsigned long)cycle);
@@ -207,7 +207,7 @@ struct Bench {
     if (dec) decisions.pop_front();
     if (fl && !free_list.empty()) free_list.pop_front();
     if (enq) commits.push_back({enq_queue, int((enq_desc >> 14) & 0xFFF), int(enq_desc & 0x3FFF)});
-    if (stat) stats.push_back({int(stat_ev >> 31), int((stat_ev >> 20) & 0x7FF), int((stat_ev >> 14) & 0xF), cycle});
+    if (stat) stats.push_back({int((stat_ev >> 31) & 7), int((stat_ev >> 20) & 0x7FF), int((stat_ev >> 14) & 0xF), cycle});
     if (ack) {
       cfg_acks++;
       cfg_rdata = rdata;

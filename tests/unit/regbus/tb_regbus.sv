@@ -117,7 +117,7 @@ module tb_regbus;
 
     // Global registers
     expect_read(16'h0000, STATUS_VALID, 32'h4F4C5431);
-    expect_read(16'h0001, STATUS_VALID, 32'h0001_0000);
+    expect_read(16'h0001, STATUS_VALID, 32'h0001_0100);
     expect_read(16'h0010, STATUS_VALID, 32'd16384);
     expect_read(16'h0011, STATUS_VALID, 32'd100000);
     expect_read(16'h0012, STATUS_VALID, 32'd20);
@@ -170,7 +170,12 @@ module tb_regbus;
     repeat (80) @(posedge core_clk);
     for (int i = 0; i < 4; i++)
       if (stub_mem[UNIT_CORE][16'h1100 + i] != 32'h1100_0000 + i) fail($sformatf("burst word %0d", i));
-    expect_read(16'h2000, STATUS_VALID, 32'd0);
+    write(16'h1C05, 32'd1518);
+    if (stub_mem[UNIT_CORE][16'h1C05] != 32'd1518) fail("maximum frame length write");
+    write(16'h2003, 32'd6);
+    if (stub_mem[UNIT_STATS][16'h2003] != 32'd6) fail("oversize counter write");
+    expect_read(16'h1E00, STATUS_VALID, 32'd0);
+    expect_read(16'h2400, STATUS_VALID, 32'd0);
 
     // T-CONT words go to admission and egress, and reads come from egress alone
     stub_latency[UNIT_EGRESS] = 40;
