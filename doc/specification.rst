@@ -1251,13 +1251,16 @@ Admission event FIFO               pointer round trip of up to 93 ns at one even
 Classifier operations              8 ports x 9.4 M fragments/s (10-byte             75 M/s of 87.5 M/s
                                    fragments at 750 Mb/s), against 100 M/s less     while a sweep lap
                                    one slot in eight for a sweep                    runs
-Decision latency                   classify 80 ns plus decide 220 ns (below)        about 0.3 us
+Decision latency                   classify 90 ns plus decide 220 ns (below)        about 0.3 us
 Fragment queue fill                0.3 us x 12.5 M fragments/s per port in a        4 entries of the
                                    1 Gb/s burst                                     limit of 8
 Header FIFO fill, steady           the classifier keeps up at 750 Mb/s              a few entries
 Header FIFO fill, worst burst      10-byte fragments at 1 Gb/s on all ports for     147 entries of 512
                                    93.75 us during a sweep lap: 100 M/s in against  (payload FIFO 294
                                    87.5 M/s out                                     words of 512)
+Statistics slots, every frame      one event per fragment and a second slot per     75 M/s of 100 M/s
+oversize                           OVERSIZE DROP, at most one slot per 10 link
+                                   bytes of a port (below)
 Pause stop time                    see Pause                                        18.50 us
 Alignment search                   48 x (31 + 16,384) x 8 ns                        6.3 ms
 =================================  ===============================================  ==================
@@ -1266,6 +1269,19 @@ The 260 us of the requirements holds for full-size frames only. Cells are
 filled per frame, so small frames hold less, and the table gives the worst
 small-frame figure beside it. Frames under 64 bytes are dropped as runts, and
 the rates are given for fragments of at least 10 bytes.
+
+A fragment that passes its T-CONT's maximum sends no admission event, so the
+maximum frame length moves no figure of admission. The statistics unit takes
+one operation per slot. A fragment leaves at most one event, and an OVERSIZE
+DROP takes a second slot. A frame dropped at its first fragment needs at least
+65 payload bytes (70 link bytes) in that fragment, and a frame aborted later
+leaves no event for the fragments ahead of the one that passes. So even with
+every frame oversize a port needs at most one slot per 10 link bytes, which is
+9.4 M/s at 750 Mb/s, 75 M/s for eight ports. A clear sweep adds at most one
+slot in eight, 87.5 M/s in all. No frame is forwarded then, so egress adds
+nothing. In a 1 Gb/s burst the same bound gives the 100 M/s that the
+classifier cannot reach anyway, and the statistics queue of the write engine
+holds the difference while the header FIFOs hold the burst.
 
 Where two figures of the requirements disagree, we keep the external one and
 record the arithmetic here. The requirements state that 6 Gb/s in and at most
@@ -1331,7 +1347,7 @@ Stage      Path                                                            Cycle
 =========  ==============================================================  ==============  ========
 Receive    gearbox (2, estimate), receiver from the last nibble to the     15 rx + 5 core  170 ns
            header record (13), crossing into core_clk (5 core)
-Classify   ready flop, selection, stages I, A, B, C, E, F, event FIFO      8 core          80 ns
+Classify   ready flop, selection, stages I, A, B, C, D, E, F, event FIFO   9 core          90 ns
 Decide     event FIFO crossing (1 core, 4 adm), stages A to W (7 adm),     6 core + 12     220 ns
            decision FIFO crossing (1 adm, 4 core), decision queue (1       adm
            core)
@@ -1349,18 +1365,18 @@ Transmit   egress FIFO crossing with its empty flag and hold register,     16 tx
            look-ahead until the entry behind the header is in, head
            register (11 tx), output registers (2 tx), ODDRX2F (2 tx,
            estimate), header word (1 tx)
-Total                                                                                      1,108 ns
+Total                                                                                      1,118 ns
 =========  ==============================================================  ==============  ========
 
 The unit testbench of the core checks two of these counts on an idle core
-(case ``latency``): 5 cycles from the header pop to the event, and 13 cycles
+(case ``latency``): 6 cycles from the header pop to the event, and 13 cycles
 from the decision leaving admission's FIFO to the enqueue, which are the
 decision queue cycle of Decide and the 12 core cycles of Commit. The
 registered requests of the write engine add a cycle to the write-state read,
 which overlaps the wait for the decision, and a cycle to the cell grant, which
 overlaps the first word's write. Neither lengthens this path.
 
-That leaves about 0.9 us for waits that the table does not count. The
+That leaves about 0.88 us for waits that the table does not count. The
 classifier serves eight ports in turn (up to 7 cycles), the two readers share
 the buffer read port, events from other ports may be ahead in admission, and
 the cell manager serves six requesters in turn.
@@ -1378,7 +1394,8 @@ The counts come from Yosys synthesis of each unit (``synth_ecp5``).
 Unit                   Memories                                                   EBR
 =====================  =========================================================  ====
 Port receivers         8 x (header FIFO 512 x 36, payload FIFO 512 x 36)          16
-Classifier             context state 2,048 x 36, context table 2,048 x 18         6
+Classifier             context state 2,048 x 36, context table 2,048 x 18,        7
+                       maximum frame length 512 x 16
 Write engine           write state 2,048 x 144                                    16
 Admission              T-CONT table copy 512 x 15, T-CONT state 512 x 40,         5
                        freed mirror 512 x 16, drop bits 2,048 x 1
@@ -1388,14 +1405,16 @@ Cell manager           next pointers 3,072 x 12, descriptors with last cells    
                        last cells 512 x 48, freed counts 512 x 16
 Egress                 T-CONT table 512 x 32, 2 active lists 512 x 85, 2 egress   11
                        FIFOs 512 x 72
-Statistics             context counters 2,048 x 4 x 36                            16
+Statistics             context counters 2,048 x 4 x 36, oversize counters         17
+                       512 x 36
 Register bus           none                                                       0
-Total                                                                             182
+Total                                                                             184
 =====================  =========================================================  ====
 
-That is 182 of the 208 EBRs of the device, against 152 in the estimate of the
-requirements. The contexts take 22 instead of 8, mostly for the 15 residual
-bytes per context in the write state. The cell manager takes 16 instead of 4,
+That is 184 of the 208 EBRs of the device, against 152 in the estimate of the
+requirements. The contexts take 23 instead of 8, mostly for the 15 residual
+bytes per context in the write state, and one for the maximum frame length of
+each T-CONT. The cell manager takes 16 instead of 4,
 for the descriptor side table with each frame's last cell (9) and the head
 descriptors with their last cells (2), which let egress pop a frame when it
 takes it (design review table, DR-22). Admission takes 5 instead of 2, for its
@@ -1485,23 +1504,68 @@ Classifier
 
 * One operation per cycle. Two operations of one port are selected at least
   three cycles apart (sweep visits in a row excepted, since they touch
-  different contexts), so only the decision three ahead has to be forwarded.
-  It writes the tables in the cycle in which the one behind reads them.
+  different contexts). The state is written four cycles after its read,
+  because the maximum frame length is read with the T-CONT that the state
+  names, so the decisions three and four ahead are forwarded. The word of the
+  operation four ahead, which writes in the cycle of this read, replaces the
+  RAM output in stage B, and the word of the one three ahead, which writes a
+  cycle later, is taken in stage C. The context table is written in stage C of
+  its write, two cycles after that operation's read, so it needs no
+  forwarding.
 * Queue and event levels are compared a cycle early, so a port is selected
   only while its queue holds fewer than 8 of 16 entries and the event FIFO
   fewer than 8 of 16.
-* The stages are select, I, table read, RAM register, compare, decide and
-  write, then push of the entry and the event. ``hdr_pop`` leaves a register
-  in the table read stage, because the header FIFOs sit at the left edge of
-  the die and a gate in front of that route did not fit the cycle. A port's
+* The stages are select, I, table read (A), RAM register (B), compare and
+  maximum length read (C), maximum register (D), length compare, decide and
+  state write (E), then push of the entry and the event (F). ``hdr_pop``
+  leaves a register in the table read stage, because the header FIFOs sit at
+  the left edge of the die and a gate in front of that route did not fit the
+  cycle. A port's
   header waits while its last selection is in stage I or the read stage and
   for one cycle after its pop, while its FIFO head may still show the record
   just taken. The ports of stages I and A are held one-hot in flops beside
   their encoded numbers, so this wait adds no decoder to the selection.
-* A context table write is an operation in the same pipeline, acknowledged 6
-  cycles after its selection. Only 0x1000 to 0x17FF is acknowledged, and
-  nothing before the initialization sweep ends. The table stores bits 17:0
-  with 4:0 zero.
+* A context table write is an operation in the same pipeline, acknowledged 7
+  cycles after its selection. Only 0x1000 to 0x17FF and 0x1C00 to 0x1DFF are
+  acknowledged, and nothing before the initialization sweep ends. The table
+  stores bits 17:0 with 4:0 zero.
+* The maximum frame length table (512 x 16, one EBR) holds bits 13:0 of the
+  register and two flags set at the write, limited (1 to 9,216) and minimum
+  (1 to 63). A word without the limited flag, such as the all-zero word after
+  configuration, acts as 9,216, and one with the minimum flag as 64. Bits 31:14
+  of a write are ignored and read as 0.
+* A table write or read is an operation of the pipeline like a context table
+  access, selected as an operation of port t[8:6]. A write stores the word in
+  its stage C and a read takes it in its stage C, and both are acknowledged
+  from stage F, 7 cycles after selection and at least 8 cycles after
+  ``cfg_req``. No other operation reads the table in that cycle, so a read
+  never meets a write. A fragment selected before the write uses the old
+  value and one selected after it the new value.
+* A fragment reads the table in stage C at {port, T-CONT}, with the T-CONT
+  latched in the state if the context is ACTIVE and the context table's
+  T-CONT otherwise. The block RAM's output delay leaves no room for a compare
+  in the same cycle, so stage D registers the word and stage E compares the
+  frame bytes after the fragment (the fragment's length for a first fragment)
+  with the maximum. When they are greater, the compare overrides the decision
+  taken without it: the frame is aborted (ACTIVE) or the fragment dropped
+  without an event (first fragment) with OVERSIZE. A stale or discarding
+  context is decided first, and a RUNT cannot meet OVERSIZE because the
+  maximum is at least 64.
+* A sweep visit yields to a pending register access of its port, judged from
+  flops a cycle late. Before, the visits of a lap kept their port recent for
+  up to 256 cycles, and an access to that port outlasted the 64-cycle time-out
+  of the register bus.
+* Window of a table write (cycles of core_clk, with no device flush and with
+  the port's fragment queue and the event FIFO below their limits). The write
+  is selected 1 to 4 cycles after ``cfg_req`` (up to 3 cycles of waiting for
+  its port's last selection or header pop), so every table read up to 5
+  cycles after ``cfg_req`` uses the old value, and every read from 9 cycles
+  after it the new value. A fragment reads the table 5 cycles after its
+  header record is first seen at the read side of its header FIFO (ready
+  flop, selection, stages I, A, B), or up to 13 cycles later while the
+  selection serves its own port's last pop (3), the seven other ports in
+  round-robin order (7), a register access (1) and two forced sweep visits
+  (2), so 5 to 18 cycles.
 * ``oldest[p]`` is the epoch seen at the visit of context {p, 0x00} in the last
   complete lap. The abort reason of a stale context is the port's last
   advance: RESYNC or CLOCK_LOSS, or CORE_RESET if none since reset.
@@ -1542,6 +1606,13 @@ Write engine
   Entries without payload (sweep visits, remaps) finish the same way in and
   out of flush mode. A testbench assertion checks that no fragment is planned
   while the flop is still set after the mode has ended.
+* An entry that the classifier queued with OVERSIZE, an abort of a live frame
+  or a first fragment dropped alone, is counted once as CLOCK_LOSS if the
+  engine is in flush mode when the entry finishes, or else as OVERRUN if its
+  payload was cut. An abort entry of a frame already dropped or aborted is
+  counted as a discarded fragment, whatever its reason. Only a DROP with reason
+  OVERSIZE carries its T-CONT in the statistics event (tcont[39:34]), and every
+  other event carries 0 there.
 * A frame dropped at its first fragment counts the first fragment's bytes as
   dropped, and each later fragment as discarded. A DROP counts the frame bytes
   including the fragment that carries the drop, except that a fragment which
@@ -1644,16 +1715,30 @@ Shared buffer
 Statistics
 ~~~~~~~~~~
 
+* The per-T-CONT oversize counters (512 x 36, one EBR) share the lane of the
+  global counters, whose index is 10 bits, {1, T-CONT} for an oversize counter
+  and {0, 000, index} for a global one. An OVERSIZE DROP takes its operation
+  on the context and global counters, and in the next slot a second operation
+  on the oversize counter of T-CONT {ctx[10:8], tcont}. That slot goes to
+  nothing else, so both readies are low for one cycle after every OVERSIZE
+  DROP.
 * A read or clear covers exactly the events transferred up to and including
   the cycle of its ``cfg_req``. It is answered 6 cycles later for a counter
-  low word and 2 cycles later for anything else.
+  low word, or 7 when the second operation of an OVERSIZE DROP goes first, and
+  2 cycles later for anything else.
+* A clear sweep of COUNTER_CLEAR bit 1 takes 576 steps, the 64 global
+  counters in steps 0 to 63 and the oversize counters of T-CONTs 0 to 511 in
+  steps 64 to 575. With bit 0 as well, these steps run beside the first 576 of
+  the 2,048 context steps.
 * A core reset resets only the control logic. The counters keep their
-  contents, but up to four events in flight are lost and a running clear
-  sweep is abandoned.
+  contents, but up to four events in flight are lost, with the oversize count
+  of an OVERSIZE DROP taken in the cycle before, and a running clear sweep is
+  abandoned.
 * Event kinds 5 to 7 are ignored. The bytes counter of a context wraps at
   2^36, about 12 minutes at 750 Mb/s.
 * The ready of one event stream may depend on the valid of the other, and both
-  readies are low during reset and one cycle after it.
+  readies are low during reset and one cycle after it, and for one cycle after
+  an OVERSIZE DROP.
 * The link of a FORWARD event is taken from bit 0 of the event's color
   field, which egress sets to the link number for that kind of event.
 

@@ -160,7 +160,7 @@ module core_classifier
   assign cfg_pending_data = {cfg_pending_word[17:5], 5'd0};
 
   // selection
-  logic        init_active, scan_active;
+  logic        init_active, scan_active, scan_go;
   logic [10:0] init_ptr, scan_ptr;
   logic [2:0]  force_count;
   logic        force_pending;
@@ -243,7 +243,7 @@ module core_classifier
   // A visit waits for any header that is ready, even one held back for a few
   // cycles by its port's recent operation. Otherwise visits to that same port
   // keep it recent and its FIFO is not popped for a whole sweep of the port.
-  assign select_visit = !init_active && !select_cfg && scan_active && !visit_conflict && !hold && event_room &&
+  assign select_visit = !init_active && !select_cfg && scan_go && !visit_conflict && !hold && event_room &&
                         room[scan_ptr[10:8]] && (force_pending || !(running && |hdr_waiting));
   assign select_hdr   = !init_active && !select_cfg && !select_visit && |hdr_req;
 
@@ -251,6 +251,16 @@ module core_classifier
   // every eighth cycle a visit is owed that takes the next slot free of a conflict,
   // so a lap finishes within about 16,400 cycles while its ports' queues have room.
   assign scan_start = !scan_active && !init_active && (|sweep_pending || tick_pending);
+
+  // Visits also yield to a register access of their port. Without that, the
+  // visits of a lap keep the port recent for up to 256 cycles and the access
+  // outlasts the register bus time-out. The yield is judged from flops a cycle
+  // late, and scan_go carries it with the lap's exact next state, so the
+  // selection takes it in place of scan_active.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) scan_go <= 1'b0;
+    else        scan_go <= (scan_start || (scan_active && !(select_visit && &scan_ptr))) &&
+                           !(cfg_pending && cfg_pending_ctx[10:8] == scan_ptr[10:8]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -517,12 +527,12 @@ module core_classifier
   always_ff @(posedge clk)
     max_rdata <= max_table[max_raddr];
 
-  // stage D: length check
+  // stage D: table output registered, the constant compares and whether the
+  // fragment is checked at all
   ctx_state_t  d_cur;
   ctx_config_t d_cur_cfg;
   logic        d_stale, d_hit, d_aged, d_runt_later, d_remapped;
   frame_len_t  d_bytes_after;
-  logic        oversize;
 
   always_ff @(posedge clk) begin
     d_cur         <= cur;
@@ -543,25 +553,26 @@ module core_classifier
     d_has_ctx <= c_has_ctx;
   end
 
-  always_comb
-    if (!max_rdata.limited)     oversize = d_bytes_after > frame_len_t'(MAX_FRAME_BYTES);
-    else if (max_rdata.minimum) oversize = d_bytes_after > frame_len_t'(MIN_FRAME_BYTES);
-    else                        oversize = d_bytes_after > max_rdata.value;
-
-  // stage E: decide and write back
+  // stage E: length compare, decide and write back
   ctx_state_t  e_cur;
   ctx_config_t e_cur_cfg;
-  logic        e_stale, e_hit, e_aged, e_oversize, e_runt_later, e_remapped;
+  logic        e_stale, e_hit, e_aged, e_runt_later, e_remapped;
+  logic        e_checked, e_over_device, e_over_minimum, oversize;
+  max_entry_t  e_max;
   frame_len_t  e_bytes_after;
 
-  // a table read answers through the context word of the stage
+  // The block RAM's output delay leaves no room for the compare behind it, so
+  // the maximum is registered first and compared in stage E.
   always_ff @(posedge clk) begin
+    e_max          <= max_rdata;
+    e_checked      <= d_op == OP_FRAG && d_hit && !d_stale && d_cur.mode != CTX_DISCARD;
+    e_over_device  <= d_bytes_after > frame_len_t'(MAX_FRAME_BYTES);
+    e_over_minimum <= d_bytes_after > frame_len_t'(MIN_FRAME_BYTES);
     e_cur         <= d_cur;
-    e_cur_cfg     <= d_op == OP_MAX_RD ? ctx_config_t'(max_rdata.value) : d_cur_cfg;
+    e_cur_cfg     <= d_cur_cfg;
     e_stale       <= d_stale;
     e_hit         <= d_hit;
     e_aged        <= d_aged;
-    e_oversize    <= oversize;
     e_runt_later  <= d_runt_later;
     e_remapped    <= d_remapped;
     e_bytes_after <= d_bytes_after;
@@ -576,6 +587,11 @@ module core_classifier
   end
 
   assign e_ctx = {e_port, e_ctx_lo};
+
+  always_comb
+    if (!e_max.limited)     oversize = e_over_device;
+    else if (e_max.minimum) oversize = e_over_minimum;
+    else                    oversize = e_bytes_after > e_max.value;
 
   ctx_state_t  next_state;
   logic        next_we_state, next_push, next_event;
@@ -622,11 +638,7 @@ module core_classifier
             end
             next_state.mode = e_last ? CTX_IDLE : CTX_DISCARD;
           end else if (e_cur.mode == CTX_ACTIVE) begin
-            if (e_oversize) begin
-              next_entry.action = ACT_ABORT;
-              next_entry.reason = RSN_OVERSIZE;
-              next_state.mode   = e_last ? CTX_IDLE : CTX_DISCARD;
-            end else if (e_last && e_runt_later) begin
+            if (e_last && e_runt_later) begin
               next_entry.action = ACT_ABORT;
               next_entry.reason = RSN_RUNT;
               next_state.mode   = CTX_IDLE;
@@ -636,8 +648,7 @@ module core_classifier
               next_state.mode  = e_last ? CTX_IDLE : CTX_ACTIVE;
             end
           end else begin
-            // First fragment latches T-CONT and color. One that passes the
-            // maximum alone is dropped like a runt, without an event.
+            // first fragment latches T-CONT and color
             next_entry.first        = 1'b1;
             next_entry.tcont        = e_cur_cfg.tcont;
             next_entry.color        = e_cur_cfg.color;
@@ -649,10 +660,6 @@ module core_classifier
               next_entry.action = ACT_DROP;
               next_entry.reason = RSN_RUNT;
               next_state.mode   = CTX_IDLE;
-            end else if (e_oversize) begin
-              next_entry.action = ACT_DROP;
-              next_entry.reason = RSN_OVERSIZE;
-              next_state.mode   = e_last ? CTX_IDLE : CTX_DISCARD;
             end else begin
               next_event      = 1'b1;
               next_state.mode = e_last ? CTX_IDLE : CTX_ACTIVE;
@@ -701,6 +708,18 @@ module core_classifier
 
       default: ;
     endcase
+
+    // A checked fragment that passes its maximum aborts its frame, or is dropped
+    // without an event if it is the first. The compare arrives late, so it only
+    // overrides the decision taken without it. The bytes stored then no longer
+    // matter, because the context leaves ACTIVE. RUNT cannot meet it, since the
+    // maximum is at least 64.
+    if (e_checked && oversize) begin
+      next_event        = 1'b0;
+      next_entry.action = e_cur.mode == CTX_ACTIVE ? ACT_ABORT : ACT_DROP;
+      next_entry.reason = RSN_OVERSIZE;
+      next_state.mode   = e_last ? CTX_IDLE : CTX_DISCARD;
+    end
   end
 
   assign st_we    = e_valid && next_we_state;
@@ -745,7 +764,7 @@ module core_classifier
     f_port        <= e_port;
     f_ctx_lo      <= e_ctx_lo;
     f_state       <= next_state;
-    f_config      <= e_cur_cfg;
+    f_config      <= e_op == OP_MAX_RD ? ctx_config_t'(e_max.value) : e_cur_cfg;
     f_entry       <= next_entry;
     f_bytes_after <= e_bytes_after;
   end
