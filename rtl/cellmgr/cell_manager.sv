@@ -207,7 +207,13 @@ module cell_manager
     link_to_r   <= link_to;
   end
 
-  assign request = {head_pending, done_full, free_full, enq_full};
+  // A link's free waits while a pop of that link waits in its request
+  // register. Once the pop has a grant, pipeline order keeps the free behind
+  // it, so a free can never splice a chain whose queue still holds it, even
+  // when egress sends the free before the pop is answered.
+  wire [1:0] pop_waiting = head_pending & head_pop_r;
+
+  assign request = {head_pending, done_full & ~pop_waiting, free_full, enq_full};
 
   // round-robin arbiter, one-hot
   // The lowest request after the last grant wins, else the lowest request.
@@ -547,8 +553,8 @@ module cell_manager
   cell_t        c_next_data;
 
   // Only an enqueue link can meet a later pop's read of next[last]. A splice
-  // writes next[] of a listed free cell, which no queued frame ends in, and
-  // egress frees a frame only after its pop is answered.
+  // writes next[] of a listed free cell, which no queued frame ends in,
+  // because a link's free is granted only behind that link's pop.
   assign c_link_write = c_op == OP_ENQ && !c_empty;
 
   always_comb begin

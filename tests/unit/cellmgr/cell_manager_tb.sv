@@ -451,6 +451,7 @@ module cell_manager_tb;
   localparam int RA = 0, RB = 1, RC = 2, RD = 3, RX = 4, RY = 5, RCHAIN = 6;
 
   string      only_case;
+  // A is freed before its pop answer unless +free_after_answer holds the free, as egress does.
   bit         free_before_answer;
   string      case_names[3] = '{"pop_meets_enqueue", "activation_after_pop_answer", "free_before_pop"};
 
@@ -924,7 +925,7 @@ module cell_manager_tb;
 
     if ($value$plusargs("cycles=%d", random_cycles)) ;
     if (!$value$plusargs("case=%s", only_case)) only_case = "";
-    free_before_answer = $test$plusargs("free_before_answer");
+    free_before_answer = !$test$plusargs("free_after_answer");
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     while (!init_done) cycle();
@@ -951,7 +952,7 @@ module cell_manager_tb;
     if (selected(case_names[CASE_FREE]))
       for (int variant = 0; variant <= 1; variant++)
         foreach (stall_set[i])
-          for (int f = 1; f <= 12; f++) add_run(CASE_FREE, stall_set[i], f, 1'(variant));
+          for (int f = 0; f <= 12; f++) add_run(CASE_FREE, stall_set[i], f, 1'(variant));
     foreach (run_kind[i]) directed_run(run_kind[i], run_first[i], run_second[i], run_variant[i]);
     foreach (case_names[k])
       if (case_runs[k] != 0)
