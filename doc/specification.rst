@@ -790,9 +790,9 @@ or with empty. It frees nothing, and from the pop on the frame's cells belong
 to the link reader. The pop carries the last cell of the frame it removes
 (``hd_pop_last``, taken from the answer that named the frame), so it reads the
 next pointer of that cell at once. A free (``done``) is sent by the reader
-after the last read of the frame. It splices the chain from its head to its
-last cell onto the tail of the free list and adds the cells to the freed count
-of its T-CONT, exactly like an abort free of the write engine, and it has no
+once the frame has been read. It splices the chain from its head to its last
+cell onto the tail of the free list and adds the cells to the freed count of
+its T-CONT, exactly like an abort free of the write engine, and it has no
 answer and no effect on the queue table. Head requests and pops share one
 request register per link, and egress keeps one of them open at a time.
 
@@ -801,12 +801,15 @@ write engine and the egress readers sit across the die. A round-robin arbiter
 over the six request registers (enqueue, abort free, the free of each link and
 the head request or pop of each link) picks one into a grant register, from
 which it enters a three-stage pipeline on the queue table and the freed
-counts: read, register the RAM data, then modify and write. When the pipeline
-stalls, the next choice waits in a second register behind the grant, so the
-arbiter never waits for the stall decision. Every answer leaves from a flop,
-and every input reaches a flop through at most one gate. The two operations
-ahead are forwarded into the one behind, so an enqueue can meet the pop of the
-same queue's only frame. Either order gives a consistent queue. If the pop
+counts: read (stage A), register the RAM data (B), then modify and write (C).
+The queue table itself is written one cycle after stage C, from a register.
+When the pipeline stalls, the next choice waits in a second register behind
+the grant, so the arbiter never waits for the stall decision. Every answer
+leaves from a flop, and every input reaches a flop through at most one gate.
+The writes that an operation's read can miss (the two operations ahead of it
+and, for the queue table, the late write that lands at the edge of its read)
+are forwarded into it, so an enqueue can meet the pop of the same queue's
+only frame. Either order gives a consistent queue. If the pop
 goes first and empties the queue, the enqueue finds it empty, sets head and
 tail and raises an activation. If the enqueue goes first, it links the next
 pointer of the old tail, and the pop then moves the head to that frame and
@@ -825,10 +828,19 @@ that it still holds. No head request or pop can reach the head copy of its
 queue while it is being written, because egress learns of a new head only
 from the answer or activation behind the write.
 
-The free of a frame must follow the answer to its pop, because the pop reads
-the next pointer of the frame's last cell, and once the chain is in the free
-list the next splice rewrites that pointer. Egress holds the free until the
-pop is answered.
+The free of a frame must reach the pipeline after its pop, because the pop
+reads the next pointer of the frame's last cell, and once the chain is in the
+free list the next splice rewrites that pointer. The cell manager keeps this
+order by itself. Its arbiter grants no free of a link while a pop of that
+link waits in the link's request register, and once the pop has its grant,
+pipeline order keeps the free behind it. Egress may therefore present a
+frame's free from the cycle in which it presents the frame's pop. The arbiter
+does not know which frame a pop removes, so a free also waits behind a later
+pop of its link that reached the request register first. For example, with
+the pop of frame A presented in cycle 0 and its free in cycle 1, the free
+waits in its request register until the pop moves to the grant register, and
+enters the pipeline one or more cycles behind it. Egress still holds each
+free until its pop is answered, which the cell manager no longer needs.
 
 Egress and the write engine must rely on the handshakes alone. The answer
 times below are exact when the cell manager is otherwise idle, and the unit
@@ -1673,6 +1685,15 @@ Cell manager
   empty.
 * The freed counts are a 512 x 16 RAM and a 16-bit total register, modulo
   2^16 and zero after reset.
+* The queue table is written in the cycle after stage C, from the newest of
+  three forwarding registers, so its write port sees only flops. An
+  operation reads the queue table in stage A, and the entry it uses in stage
+  C is the newest of the RAM word and the writes it missed: the operation
+  that completed at the edge of its read, whose write lands one cycle later,
+  the one that completed a cycle before that, whose write lands at that very
+  edge, and the one that completes as it enters C. Which forwarding register
+  holds each is decided on the way into C. The freed counts and the next
+  pointers are written in stage C and forwarded two deep.
 * No RAM defines a read of the word written at the same edge. The forwarding
   registers cover every such read of the queue table, the freed counts and
   ``next[last]``. A head request or pop cannot read its queue's head copy at
@@ -1681,6 +1702,9 @@ Cell manager
   pair can collide. The RAM model of the unit returns the inverted word in
   simulation to expose a read that relies on it.
 * Each ready is ``init_done`` and that source's request register empty.
+* The free of link l enters the arbiter only while no pop of link l waits in
+  the link's request register (``done_full & ~(head_pending & head_pop_r)``).
+  A head request does not hold it back.
   ``link_wr``, ``link_from`` and ``link_to`` are registered, and the write
   lands one cycle after the request.
 * Next-pointer writes go to the registered link write first, then the
@@ -1699,6 +1723,11 @@ Cell manager
   sent after the splice edge and held until ``frd_ready``, with one more
   waiting behind it. ``free_cells`` counts the list and the prefetch and lags
   one cycle.
+* The free list length is kept twice, as ``fl_count`` and as ``fl_count``
+  less one, and every sum that the next length can take (a free with or
+  without a refill, a refill alone) is formed from flops. The refill and the
+  completion of a free only choose among them, because both are decided late
+  in the cycle.
 * The prefetch is a shift register of four cells with the oldest in slot 0,
   so ``fl_valid`` and ``fl_cell`` are flops. The free list refills it at most
   one cell every other cycle (50 M cells/s).

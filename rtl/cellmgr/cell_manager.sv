@@ -98,7 +98,7 @@ module cell_manager
 
   // free list and prefetch state
   cell_t       fl_head, fl_tail;
-  logic [11:0] fl_count;
+  logic [11:0] fl_count, fl_count_less;
   logic        fl_one, fl_many;
   logic        fl_pending;
 
@@ -414,6 +414,16 @@ module cell_manager
   assign nx_ack  = {nx_answer[1] && nx_answer_link[1], nx_answer[1] && !nx_answer_link[1]};
   assign nx_next = {next_q, next_q};
 
+  // forwarding registers, newest first
+  logic               fwd_queue_valid, fwd_freed_valid, fwd_next_valid;
+  tcont_t             fwd_queue;
+  cell_t              fwd_next_addr;
+  queue_entry_t [2:0] fwd_queue_entry;
+  logic [2:0]         fwd_empty, fwd_single;
+  logic               queue_write_late;
+  count16_t [1:0]     fwd_freed_value;
+  cell_t [1:0]        fwd_next_data;
+
   // stage B: RAM data on its way to the stage C registers
   op_t        b_op;
   tcont_t     b_queue;
@@ -422,6 +432,7 @@ module cell_manager
   logic       b_link;
   logic [1:0] b_age;
   logic       b_missed_one;
+  logic       b_late_queue_hit;
   cell_t      b_next_hold;
 
   assign b_advance = b_valid && (!c_valid || c_complete);
@@ -446,6 +457,7 @@ module cell_manager
       b_count      <= granted.count;
       b_link       <= granted.link;
       b_missed_one <= c_complete;
+      b_late_queue_hit <= queue_write_late && fwd_queue == granted.tcont;
     end
     if (b_age == 2'd1) b_next_hold <= next_q;
   end
@@ -454,9 +466,10 @@ module cell_manager
   op_t          c_op;
   tcont_t       c_queue;
   cell_t        c_head, c_tail;
-  logic [7:0]   c_count;
+  logic [7:0]   c_count, c_count_less;
   logic         c_link;
-  logic [1:0]   c_queue_hit, c_freed_hit, c_next_hit;
+  logic [2:0]   c_queue_hit;
+  logic [1:0]   c_freed_hit, c_next_hit;
   queue_entry_t c_queue_raw;
   count16_t     c_freed_raw;
   frame_info_t  c_head_desc_raw;
@@ -473,19 +486,11 @@ module cell_manager
       c_next_live <= b_advance && b_age == 2'd0;
     end
 
-  // forwarding registers, newest first
-  logic               fwd_queue_valid, fwd_freed_valid, fwd_next_valid;
-  tcont_t             fwd_queue;
-  cell_t              fwd_next_addr;
-  queue_entry_t [1:0] fwd_queue_entry;
-  logic [1:0]         fwd_empty, fwd_single;
-  count16_t [1:0]     fwd_freed_value;
-  cell_t [1:0]        fwd_next_data;
-
   // The read of an operation misses the writes of the operations still ahead
-  // of it in stage C, at most two. Which forwarding register to take is
-  // decided on the way into C: bit 0 is the write completing at that edge,
-  // bit 1 the one before, if the read missed it.
+  // of it in stage C, at most two, and for the queue table also the late
+  // write that lands at the edge of the read. Which forwarding register to
+  // take is decided on the way into C: bit 0 is the newest write, completing
+  // at that edge if any, and each higher bit one completion older.
   logic         c_queue_write, c_next_write, c_link_write;
   queue_entry_t c_entry;
   logic         c_empty, c_single;
@@ -499,6 +504,8 @@ module cell_manager
   wire new_queue_hit = c_queue_write && c_queue == b_queue;
   wire new_freed_hit = c_frees && c_queue == b_queue;
   wire new_next_hit  = c_link_write && c_entry.tail == b_tail;
+  wire old_late_hit  = b_missed_one ? old_queue_hit : b_late_queue_hit;
+  wire late_hit      = b_missed_one && b_late_queue_hit;
 
   always_ff @(posedge core_clk) begin
     if (b_advance) begin
@@ -507,8 +514,9 @@ module cell_manager
       c_head          <= b_head;
       c_tail          <= b_tail;
       c_count         <= b_count;
+      c_count_less    <= b_count - 1'b1;
       c_link          <= b_link;
-      c_queue_hit     <= c_complete ? {old_queue_hit, new_queue_hit} : {1'b0, old_queue_hit};
+      c_queue_hit     <= c_complete ? {late_hit, old_late_hit, new_queue_hit} : {1'b0, late_hit, old_late_hit};
       c_freed_hit     <= c_complete ? {old_freed_hit, new_freed_hit} : {1'b0, old_freed_hit};
       c_next_hit      <= c_complete ? {old_next_hit, new_next_hit} : {1'b0, old_next_hit};
       c_queue_raw     <= queue_rdata;
@@ -526,12 +534,13 @@ module cell_manager
     c_single = c_queue_raw.frames == 1;
     c_freed = c_freed_raw;
     c_next  = c_next_live ? next_q : c_next_raw;
-    for (int i = 1; i >= 0; i--) begin
+    for (int i = 2; i >= 0; i--)
       if (c_queue_hit[i]) begin
         c_entry  = fwd_queue_entry[i];
         c_empty  = fwd_empty[i];
         c_single = fwd_single[i];
       end
+    for (int i = 1; i >= 0; i--) begin
       if (c_freed_hit[i]) c_freed = fwd_freed_value[i];
       if (c_next_hit[i])  c_next  = fwd_next_data[i];
     end
@@ -541,7 +550,6 @@ module cell_manager
   assign      c_frees      = c_op == OP_FREE;
   // fl_one and fl_many mirror fl_count, so the empty test needs no subtraction.
   // A freed chain always holds at least one cell.
-  wire [11:0] list_cells   = fl_count - 12'(refill_issue);
   wire        list_left    = fl_many || (fl_one && !refill_issue);
   wire        splice_empty = c_complete && c_frees && !list_left;
 
@@ -617,9 +625,12 @@ module cell_manager
     end
   end
 
-  assign queue_we    = init_step ? init_index < 12'(TCONTS) : c_complete && c_queue_write;
-  assign queue_waddr = init_step ? tcont_t'(init_index) : c_queue;
-  assign queue_wdata = init_step ? '0 : c_new_entry;
+  // The queue table is written a cycle after stage C, from the newest
+  // forwarding register, so the EBR's write port sees only flops. A read at
+  // the edge of that write takes the entry from the forwarding registers.
+  assign queue_we    = init_step ? init_index < 12'(TCONTS) : queue_write_late;
+  assign queue_waddr = init_step ? tcont_t'(init_index) : fwd_queue;
+  assign queue_wdata = init_step ? '0 : fwd_queue_entry[0];
 
   assign freed_we    = init_step ? init_index < 12'(TCONTS) : c_complete && c_frees;
   assign freed_waddr = init_step ? tcont_t'(init_index) : c_queue;
@@ -627,21 +638,25 @@ module cell_manager
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      fwd_queue_valid <= '0;
-      fwd_freed_valid <= '0;
-      fwd_next_valid  <= '0;
-    end else if (c_complete) begin
-      fwd_queue_valid <= c_queue_write;
-      fwd_freed_valid <= c_frees;
-      fwd_next_valid  <= c_link_write;
+      fwd_queue_valid  <= '0;
+      fwd_freed_valid  <= '0;
+      fwd_next_valid   <= '0;
+      queue_write_late <= 1'b0;
+    end else begin
+      queue_write_late <= c_complete && c_queue_write;
+      if (c_complete) begin
+        fwd_queue_valid <= c_queue_write;
+        fwd_freed_valid <= c_frees;
+        fwd_next_valid  <= c_link_write;
+      end
     end
 
   always_ff @(posedge core_clk)
     if (c_complete) begin
       fwd_queue       <= c_queue;
-      fwd_queue_entry <= {fwd_queue_entry[0], c_new_entry};
-      fwd_empty       <= {fwd_empty[0], c_op == OP_POP && c_single};
-      fwd_single      <= {fwd_single[0], c_op == OP_ENQ ? c_empty : c_entry.frames == 12'd2};
+      fwd_queue_entry <= {fwd_queue_entry[1:0], c_new_entry};
+      fwd_empty       <= {fwd_empty[1:0], c_op == OP_POP && c_single};
+      fwd_single      <= {fwd_single[1:0], c_op == OP_ENQ ? c_empty : c_entry.frames == 12'd2};
       fwd_freed_value <= {fwd_freed_value[0], freed_wdata};
       fwd_next_addr   <= c_entry.tail;
       fwd_next_data   <= {fwd_next_data[0], c_next_data};
@@ -699,6 +714,15 @@ module cell_manager
     desc_bank_q     <= desc_rdata;
   end
 
+  // free list length
+  // Every sum that the next length can take is formed from flops, and the
+  // refill and the free only choose among them, because both decisions come
+  // late in the cycle. fl_count_less is fl_count - 1 at all times.
+  wire [11:0] count_with_free       = fl_count + 12'(c_count);
+  wire [11:0] count_with_free_less  = fl_count + 12'(c_count_less);
+  wire [11:0] count_with_free_less2 = fl_count_less + 12'(c_count_less);
+  wire [11:0] count_less2           = fl_count_less - 1'b1;
+
   // free list update
   // A refill that takes the last listed cell reads a stale pointer. When a
   // chain is spliced into the empty list in that cycle or the next, its head
@@ -708,6 +732,7 @@ module cell_manager
       fl_head    <= '0;
       fl_tail    <= cell_t'(CELLS - 1);
       fl_count   <= 12'(CELLS);
+      fl_count_less <= 12'(CELLS - 1);
       fl_one     <= 1'b0;
       fl_many    <= 1'b1;
       fl_pending <= 1'b0;
@@ -718,14 +743,16 @@ module cell_manager
       else if (fl_pending && (fl_one || fl_many))
         fl_head <= next_rdata;
       if (c_complete && c_frees) begin
-        fl_tail  <= c_tail;
-        fl_count <= list_cells + 12'(c_count);
-        fl_one   <= !list_left && c_count == 8'd1;
-        fl_many  <= list_left || c_count > 8'd1;
+        fl_tail       <= c_tail;
+        fl_count      <= refill_issue ? count_with_free_less : count_with_free;
+        fl_count_less <= refill_issue ? count_with_free_less2 : count_with_free_less;
+        fl_one        <= !list_left && c_count == 8'd1;
+        fl_many       <= list_left || c_count > 8'd1;
       end else begin
-        fl_count <= list_cells;
-        fl_one   <= refill_issue ? fl_count == 12'd2 : fl_one;
-        fl_many  <= fl_count > 12'd2 || (fl_count == 12'd2 && !refill_issue);
+        fl_count      <= refill_issue ? fl_count_less : fl_count;
+        fl_count_less <= refill_issue ? count_less2 : fl_count_less;
+        fl_one        <= refill_issue ? fl_count == 12'd2 : fl_one;
+        fl_many       <= fl_count > 12'd2 || (fl_count == 12'd2 && !refill_issue);
       end
     end
 
