@@ -1915,13 +1915,17 @@ new head, its descriptor and last cell, or with empty, and the scheduler may
 take that head at once or drop it and peek again. A frame belongs to its
 queue until the pop writes the queue entry and to the reader from then until
 its free. The reader holds at most two frames, the one it reads and the one
-taken next. It walks each chain and then sends the free, which splices the
-chain onto the free list and sends the freed counts after the splice.
+taken next. It walks each chain and sends the free, which it may do as soon
+as the frame is taken and its pop sent. The cell manager splices a free only
+while no pop of the link waits to be accepted or is between its read and its
+write, as its arbiter does, and sends the freed counts after the splice.
 Activations and pop answers reach egress through one FIFO in pipeline order.
 
 It checks that every cell has exactly one owner (free list or prefetch, one
 open chain, one queued frame, one frame popped and held by the reader, or one
-free in flight), that free plus chained cells equal the total, that
+free in flight whose pop has written the queue entry), that no free is
+spliced ahead of the pop of its frame, that free plus chained cells equal the
+total, that
 allocated minus freed equals cells in use plus cells granted and not yet
 taken per T-CONT, that admission never counts more cells in use than exist,
 that every decision in flight has a waiting entry, that a pop removes the
@@ -1942,19 +1946,20 @@ The one-context and egress cuts have the whole egress side. The two-context
 and clock-loss cuts shorten it, because the pop and free split made every cut
 several times larger: answers reach egress in the step of the write that
 makes them, the reader's free is spliced when it is sent, the reader holds one
-frame, and a round never ends before its head is taken. No cut found an
-error. The figures come from ``make build/cellmgr/murphi/model.ok`` at commit
-e6cd433 with two threads per cut, and the whole target took 12 min 17 s with
-compiling and the broken copies.
+frame, and a round never ends before its head is taken. In every cut the
+reader may send a free as soon as the frame's pop is sent, and the cell
+manager keeps it behind the pop. No cut found an error. The figures come from
+``make build/cellmgr/murphi/model.ok`` with two threads per cut, and the whole
+target took 13 min 23 s with compiling and the broken copies.
 
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
 Cut            Contexts  Cells  Cells per fragment  Abort sources                   Egress     States      Time
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
-one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,752,423   123 s
+one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,915,540   134 s
                                                     clock loss, random drop
-two contexts   2         4      1                   head-drop                       shortened  2,123,526   164 s
-clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   206 s
-egress         2         3      1                   head-drop                       full       1,731,976   103 s
+two contexts   2         4      1                   head-drop                       shortened  2,123,526   168 s
+clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   196 s
+egress         2         3      1                   head-drop                       full       1,895,592   129 s
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
 
 The cuts leave out two contexts together with ageing aborts or random drops,
@@ -1975,13 +1980,16 @@ requires each to fail on its check.
   cell are committed, A activates its queue and is peeked, taken and popped,
   the pop is accepted, B's enqueue links ``next[last]`` of A and raises the
   count to 2, and the pop writes a count of 0. B is lost with its cell.
-* With the free sent as soon as the reader holds the frame, the copy fails
-  after 9 rules. A one-cell frame is peeked, taken and popped, and its free is
-  sent before the pop is accepted, so the queue and the free both own the
-  cell. We had first taken the free to need no order against pops, because
-  it does not touch the queue table. If the free is spliced first while
-  another frame waits behind it, the next splice writes ``next[last]`` of the
-  popped frame, and the pop then makes a free cell the head of the queue.
+* With a free spliced as soon as it arrives, the copy fails after 10 rules.
+  A one-cell frame is peeked, taken and popped, its free is sent before the
+  pop is accepted, and the cell manager splices it, so the cell is in the
+  free list while it is still the head of its queue. We had first taken the
+  free to need no order against pops, because it does not touch the queue
+  table. If the free is spliced first while another frame waits behind it,
+  the next splice writes ``next[last]`` of the popped frame, and the pop then
+  makes a free cell the head of the queue. The fix was first kept by egress,
+  which holds each free until its pop is answered, and is now kept by the
+  cell manager's arbiter as well.
 * With activations that overtake pop answers, the copy fails after 15 rules.
   A's pop empties the queue and its answer waits, and B's enqueue raises an
   activation that egress receives while it still holds the queue as active.
@@ -2021,10 +2029,10 @@ keep:
     that queue, and sends nothing else on that link until the pop is
     answered.
 11. The free of a frame reaches the queue-table pipeline only after the pop
-    of that frame. Either egress holds the free until the pop answer, or the
-    arbiter never grants a link's free while a pop of that link waits in its
-    request register. Once the pop is in the grant register or the pipeline,
-    pipeline order keeps the free behind it.
+    of that frame. The arbiter never grants a link's free while a pop of that
+    link waits in its request register, and once the pop is in the grant
+    register or the pipeline, pipeline order keeps the free behind it. Egress
+    may send the free from the cycle of the pop on.
 12. A reader holds at most two popped frames, and the scheduler takes a head
     only when the reader has room.
 13. Freed chains are appended at the free list tail, and a splice into an

@@ -26,7 +26,7 @@ CELLMGR_CUT_EGRESS := -e 's/^  NCELL: 4;/  NCELL: 3;/' -e 's/^  PF: 2;/  PF: 1;/
 
 # broken copies of the one-context cut, each of which must fail
 CELLMGR_NO_FORWARD   := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  FORWARD: true;/  FORWARD: false;/'
-CELLMGR_EARLY_FREE   := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  FREE_AFTER_POP: true;/  FREE_AFTER_POP: false;/'
+CELLMGR_FREE_AHEAD   := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  FREE_BEHIND_POP: true;/  FREE_BEHIND_POP: false;/'
 CELLMGR_EARLY_ACTIVE := $(CELLMGR_CUT_ONE_CONTEXT) -e 's/^  ANSWER_ORDER: true;/  ANSWER_ORDER: false;/'
 
 # $(1) is the cut, $(2) its sed arguments and $(3) the threads, and the copy
@@ -63,7 +63,7 @@ $(CELLMGR_MODEL): $(CELLMGR_MURPHI) mk/cellmgr.mk
 	$(call cellmgr_pass,clock_loss,$(CELLMGR_CUT_CLOCK_LOSS))
 	$(call cellmgr_pass,egress,$(CELLMGR_CUT_EGRESS))
 	$(call cellmgr_fail,no_forwarding,$(CELLMGR_NO_FORWARD),Assertion failed: .*(allocated minus freed|no owner|unlinked next pointer))
-	$(call cellmgr_fail,early_free,$(CELLMGR_EARLY_FREE),Assertion failed: .*more than one owner)
+	$(call cellmgr_fail,free_ahead_of_pop,$(CELLMGR_FREE_AHEAD),Assertion failed: .*(free spliced ahead of the pop|more than one owner))
 	$(call cellmgr_fail,early_activation,$(CELLMGR_EARLY_ACTIVE),activation of a queue that is already active)
 	touch $@
 

@@ -28,9 +28,16 @@ const
   -- set to false to remove forwarding from the queue table pipeline
   FORWARD: true;
 
-  -- broken copies: a free sent before its pop has written the queue entry,
-  -- and activations that overtake pop answers
-  FREE_AFTER_POP: true;
+  -- The reader may send a frame's free once the frame is taken and its pop
+  -- sent, and the cell manager splices no free of the link while a pop of
+  -- the link waits or is in the pipeline. Egress also holds the free until
+  -- the pop has written the queue entry if FREE_AFTER_POP is set, which the
+  -- RTL does but the cell manager no longer needs.
+  FREE_AFTER_POP: false;
+
+  -- broken copies: a free spliced ahead of its pop, and activations that
+  -- overtake pop answers
+  FREE_BEHIND_POP: true;
   ANSWER_ORDER: true;
 
 type
@@ -86,6 +93,13 @@ type
   afree_t: record
     q: q_t;
     chain: chain_t;
+  end;
+
+  -- a reader's free, which owns its chain only once the pop has written the queue entry
+  free_t: record
+    q: q_t;
+    chain: chain_t;
+    popped: boolean;
   end;
 
   frd_t: record
@@ -202,7 +216,7 @@ var
 
   -- link reader, oldest frame first, and its frees to the cell manager
   reader: record n: 0..READER_FRAMES; f: array [0..READER_FRAMES-1] of held_t; end;
-  dfq: record n: 0..CH; e: array [0..CH-1] of afree_t; end;
+  dfq: record n: 0..CH; e: array [0..CH-1] of free_t; end;
 
 -- mappings
 function port_of(c: ctx_t): port_t;
@@ -470,7 +484,9 @@ begin
       if afq.e[i].q = q then count_chain(seen, afq.e[i].chain.head, afq.e[i].chain.cells, ok); end;
     end;
     if i < dfq.n then
-      if dfq.e[i].q = q then count_chain(seen, dfq.e[i].chain.head, dfq.e[i].chain.cells, ok); end;
+      if dfq.e[i].q = q & dfq.e[i].popped then
+        count_chain(seen, dfq.e[i].chain.head, dfq.e[i].chain.cells, ok);
+      end;
     end;
   end;
   for i: 0..READER_FRAMES-1 do
@@ -939,6 +955,7 @@ end;
 
 procedure splice_free();
 begin
+  assert dfq.e[0].popped "free spliced ahead of the pop of its frame";
   splice(dfq.e[0].q, dfq.e[0].chain);
   for i: 0..CH-1 do
     if i + 1 < dfq.n then dfq.e[i] := dfq.e[i + 1]; end;
@@ -1044,6 +1061,11 @@ begin
       if reader.f[i].frame.head = pipe.head then reader.f[i].popped := true; end;
     end;
   end;
+  for i: 0..CH-1 do
+    if i < dfq.n then
+      if dfq.e[i].chain.head = pipe.head then dfq.e[i].popped := true; end;
+    end;
+  end;
 
   pipe.busy := false;
   undefine pipe.q; undefine pipe.head; undefine pipe.last;
@@ -1057,12 +1079,20 @@ begin
   take_answer();
 end;
 
+-- cell manager: a free of the link waits while a pop of the link waits in
+-- its request register or is in the pipeline, so pipeline order keeps every
+-- free behind the pop of its frame
+function free_may_splice(): boolean;
+begin
+  return !FREE_BEHIND_POP | (sched.state != S_POPREQ & !pipe.busy);
+end;
+
 -- reader: chain walk up to the last read, then the free
--- The reader holds the free of a frame until the pop of that frame has
--- written the queue entry, because a free that overtakes its pop in the
--- arbiter would splice cells that the queue still holds.
+-- Without FREE_LATENCY the free is spliced as it is sent, so it waits for
+-- the cell manager's condition here.
 rule "reader frees frame"
-  reader.n > 0 & dfq.n < CH & (FREE_LATENCY | frdq.n < CH) & (reader.f[0].popped | !FREE_AFTER_POP)
+  reader.n > 0 & dfq.n < CH & (FREE_LATENCY | (frdq.n < CH & free_may_splice())) &
+  (reader.f[0].popped | !FREE_AFTER_POP)
 ==>
 var cell: cell_t;
 begin
@@ -1084,6 +1114,7 @@ begin
     dfq.e[dfq.n].chain.head := f.head;
     dfq.e[dfq.n].chain.tail := f.last;
     dfq.e[dfq.n].chain.cells := f.cells;
+    dfq.e[dfq.n].popped := reader.f[0].popped;
     dfq.n := dfq.n + 1;
   end;
   for i: 0..READER_FRAMES-1 do
@@ -1095,7 +1126,7 @@ begin
 end;
 
 rule "free"
-  dfq.n > 0 & frdq.n < CH
+  dfq.n > 0 & frdq.n < CH & free_may_splice()
 ==>
 begin
   splice_free();
