@@ -116,20 +116,22 @@ $(NETLIST_DIR)/tb_monitors_unbound.sv: tests/top/tb_monitors.sv
 # include file is replaced by the stand-in of tests/signoff/netlist, which
 # comes first on the include path.
 NETLIST_TB       = $(filter-out tests/top/tb_monitors.sv,$(TBTOP_TB))
-NETLIST_TB_FLAGS = +define+TB_NETLIST -Itests/signoff/netlist -Itests/top
+NETLIST_INC     ?= tests/signoff/netlist
+NETLIST_TB_FLAGS = +define+TB_NETLIST -I$(NETLIST_INC) -Itests/top
+NETLIST_SOURCES  = $(RTL_PKG) $(NETLIST_DIR)/marettimo_netlist.v tests/signoff/ecp5_cells.v $(TBTOP_SIM) \
+                   tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v $(NETLIST_DIR)/tb_monitors_unbound.sv \
+                   $(NETLIST_TB) $(CURDIR)/$(TBTOP_CPP)
+NETLIST_DEPS     = $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_unbound.sv $(wildcard sim/ecp5/*.v) \
+                   $(wildcard tests/top/*) tests/signoff/ecp5_cells.v tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v \
+                   $(NETLIST_INC)/tb_scenarios_regs.svh model/admission/admission_model.h mk/signoff.mk
 
-$(NETLIST_BIN): $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_unbound.sv $(wildcard sim/ecp5/*.v) \
-                $(wildcard tests/top/*) tests/signoff/ecp5_cells.v tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v \
-                tests/signoff/netlist/tb_scenarios_regs.svh model/admission/admission_model.h mk/signoff.mk
+$(NETLIST_BIN): $(NETLIST_DEPS)
 	@mkdir -p $(NETLIST_DIR)/obj
 	test -f $(NETLIST_CELLS)/common_sim.vh && test -f $(NETLIST_CELLS)/ccu2c_sim.vh
 	@date +%s >$(NETLIST_DIR)/build_start
 	verilator --binary --timing --timescale 1ps/1ps -j 2 -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
 	  --top-module tb_top -Mdir $(NETLIST_DIR)/obj -o tb_top $(NETLIST_TB_FLAGS) -I$(NETLIST_CELLS) \
-	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/admission" \
-	  $(RTL_PKG) $(NETLIST_DIR)/marettimo_netlist.v tests/signoff/ecp5_cells.v $(TBTOP_SIM) \
-	  tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v $(NETLIST_DIR)/tb_monitors_unbound.sv \
-	  $(NETLIST_TB) $(CURDIR)/$(TBTOP_CPP) \
+	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model/admission" $(NETLIST_SOURCES) \
 	  >$(NETLIST_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_DIR)/build.log; exit 1; }
 	@echo "netlist testbench build took $$(( $$(date +%s) - $$(cat $(NETLIST_DIR)/build_start) )) s" \
 	  | tee $(NETLIST_DIR)/build_time.txt
@@ -137,7 +139,7 @@ $(NETLIST_BIN): $(NETLIST_DIR)/marettimo_netlist.v $(NETLIST_DIR)/tb_monitors_un
 # In CI, a check that the netlist build reaches through dut only names the
 # netlist keeps and binds only to the top level. The RTL build of the same
 # files must fail it, which shows that the check sees the references.
-$(NETLIST_DIR)/refs.ok: $(NETLIST_JSON) $(wildcard tests/top/*) tests/signoff/netlist/tb_scenarios_regs.svh \
+$(NETLIST_DIR)/refs.ok: $(NETLIST_JSON) $(wildcard tests/top/*) $(NETLIST_INC)/tb_scenarios_regs.svh \
                         tests/signoff/netlist_refs.py mk/signoff.mk
 	@mkdir -p $(@D)
 	verilator -E -P $(NETLIST_TB_FLAGS) $(NETLIST_TB) >$(@D)/tb_netlist.E
@@ -148,6 +150,25 @@ $(NETLIST_DIR)/refs.ok: $(NETLIST_JSON) $(wildcard tests/top/*) tests/signoff/ne
 	touch $@
 
 TEST_TARGETS += $(NETLIST_DIR)/refs.ok
+
+# CI also elaborates the netlist build and translates it to C++, without the
+# C++ build or a run, so a testbench change that the netlist build cannot
+# elaborate fails CI. The C++ build alone takes most of the 14 minutes of the
+# smoke test's build, so it is left to netlist-smoke.
+$(NETLIST_DIR)/elab.ok: $(NETLIST_DEPS)
+	rm -rf $(NETLIST_DIR)/elab
+	@mkdir -p $(NETLIST_DIR)/elab
+	test -f $(NETLIST_CELLS)/common_sim.vh && test -f $(NETLIST_CELLS)/ccu2c_sim.vh
+	@date +%s >$(NETLIST_DIR)/elab_start
+	verilator --cc --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	  --top-module tb_top -Mdir $(NETLIST_DIR)/elab -o tb_top $(NETLIST_TB_FLAGS) -I$(NETLIST_CELLS) \
+	  -CFLAGS "-std=c++17 -I$(CURDIR)/model/admission" $(NETLIST_SOURCES) \
+	  >$(NETLIST_DIR)/elab.log 2>&1 || { grep -m20 "%Error" $(NETLIST_DIR)/elab.log; exit 1; }
+	test -s $(NETLIST_DIR)/elab/Vtb_top.mk
+	@echo "netlist testbench elaboration took $$(( $$(date +%s) - $$(cat $(NETLIST_DIR)/elab_start) )) s"
+	touch $@
+
+TEST_TARGETS += $(NETLIST_DIR)/elab.ok
 
 $(NETLIST_DIR)/%.smoke: $(NETLIST_BIN) $(COV_CASES)
 	$(call signoff_case,$(COV_CASES)); \
