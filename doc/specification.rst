@@ -1751,6 +1751,14 @@ Cell manager
   pops and activations beside the head copy read. The unit then reached
   148.15 and 143.08 MHz on grade 7 seeds 1 and 2 out of context
   (``flow/ooc_cellmgr.sh``, commit 666cc9d).
+* In full-chip run 16 the queue table's write data was among the paths that
+  limited grade 7 seeds 2 and 4, and alone the unit's worst paths were that
+  write data (6.99 ns on seed 2) and the free list length (6.75 ns on seed
+  1). The late queue table write and the free list length formed from flops
+  took both off the worst paths at no change of any answer time. The unit
+  then reached 151.47, 143.70, 150.74 and 147.36 MHz on grade 7 seeds 1 to 4
+  (148.15, 143.08, 140.37 and 137.55 before), limited by the arbiter into the
+  grant register, for 346 more LUT4 and 61 more flip-flops (commit 2f44dd5).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -1949,8 +1957,9 @@ makes them, the reader's free is spliced when it is sent, the reader holds one
 frame, and a round never ends before its head is taken. In every cut the
 reader may send a free as soon as the frame's pop is sent, and the cell
 manager keeps it behind the pop. No cut found an error. The figures come from
-``make build/cellmgr/murphi/model.ok`` with two threads per cut, and the whole
-target took 13 min 23 s with compiling and the broken copies.
+``make build/cellmgr/murphi/model.ok`` at commit 24e4ee9 with two threads per
+cut, and the whole target took 13 min 23 s with compiling and the broken
+copies.
 
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
 Cut            Contexts  Cells  Cells per fragment  Abort sources                   Egress     States      Time

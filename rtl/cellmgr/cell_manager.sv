@@ -3,8 +3,9 @@
 // them prefetched for the write engine. Every request is registered on arrival,
 // and a round-robin arbiter picks one into a grant register, from which it
 // enters a three-stage pipeline on the queue table and freed counters (read,
-// register the RAM data, modify and write) with two-deep forwarding, so an
-// enqueue can meet the pop of the same queue's only frame. A pop is answered
+// register the RAM data, modify and write) with forwarding, so an enqueue can
+// meet the pop of the same queue's only frame, and a link's free never passes
+// that link's waiting pop. A pop is answered
 // with the new head frame once its descriptor and last cell are read, and
 // activations wait as long, so both leave in pipeline order. Every answer
 // leaves from a flop or one gate behind it.

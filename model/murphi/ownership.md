@@ -56,7 +56,7 @@ The pop and free split made every cut larger, the one-context cut from 276,159 t
 | clock loss | 2 | 3 | 1 | head-drop, clock loss | shortened | 3,490,333 | 196 s |
 | egress | 2 | 3 | 1 | head-drop | full | 1,895,592 | 129 s |
 
-The figures come from `make build/cellmgr/murphi/model.ok` with two threads per cut, on the model in which the reader may free a frame as soon as its pop is sent and the cell manager keeps the free behind the pop. No cut found an error, and every cover was reached (a pop met an enqueue between its read and its write in 90,470, 238,536, 246,812 and 85,504 states). In the shortened cuts the covers of a two-frame reader and of a waiting activation hold trivially, because those cuts have neither. The shortened cuts splice a free as it is sent, so there the free waits for the cell manager's condition before it leaves the reader, and they have the same states as before. The whole target took 13 min 23 s, including the compiling of seven verifiers and the three broken copies. The clock-loss cut is the closest to its five-minute limit. With the reader holding each free until its pop had written the queue entry (commit e6cd433), the one-context and egress cuts had 1,752,423 and 1,731,976 states, and before the pop and free split the first three cuts had 276,159, 1,201,294 and 2,037,245 states.
+The figures come from `make build/cellmgr/murphi/model.ok` at commit 24e4ee9 with two threads per cut, on the model in which the reader may free a frame as soon as its pop is sent and the cell manager keeps the free behind the pop. No cut found an error, and every cover was reached (a pop met an enqueue between its read and its write in 90,470, 238,536, 246,812 and 85,504 states). In the shortened cuts the covers of a two-frame reader and of a waiting activation hold trivially, because those cuts have neither. The shortened cuts splice a free as it is sent, so there the free waits for the cell manager's condition before it leaves the reader, and they have the same states as before. The whole target took 13 min 23 s, including the compiling of seven verifiers and the three broken copies. The clock-loss cut is the closest to its five-minute limit. With the reader holding each free until its pop had written the queue entry (commit e6cd433), the one-context and egress cuts had 1,752,423 and 1,731,976 states, and before the pop and free split the first three cuts had 276,159, 1,201,294 and 2,037,245 states.
 
 What the cuts leave out:
 
