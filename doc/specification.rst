@@ -790,9 +790,9 @@ or with empty. It frees nothing, and from the pop on the frame's cells belong
 to the link reader. The pop carries the last cell of the frame it removes
 (``hd_pop_last``, taken from the answer that named the frame), so it reads the
 next pointer of that cell at once. A free (``done``) is sent by the reader
-after the last read of the frame. It splices the chain from its head to its
-last cell onto the tail of the free list and adds the cells to the freed count
-of its T-CONT, exactly like an abort free of the write engine, and it has no
+once the frame has been read. It splices the chain from its head to its last
+cell onto the tail of the free list and adds the cells to the freed count of
+its T-CONT, exactly like an abort free of the write engine, and it has no
 answer and no effect on the queue table. Head requests and pops share one
 request register per link, and egress keeps one of them open at a time.
 
@@ -801,12 +801,15 @@ write engine and the egress readers sit across the die. A round-robin arbiter
 over the six request registers (enqueue, abort free, the free of each link and
 the head request or pop of each link) picks one into a grant register, from
 which it enters a three-stage pipeline on the queue table and the freed
-counts: read, register the RAM data, then modify and write. When the pipeline
-stalls, the next choice waits in a second register behind the grant, so the
-arbiter never waits for the stall decision. Every answer leaves from a flop,
-and every input reaches a flop through at most one gate. The two operations
-ahead are forwarded into the one behind, so an enqueue can meet the pop of the
-same queue's only frame. Either order gives a consistent queue. If the pop
+counts: read (stage A), register the RAM data (B), then modify and write (C).
+The queue table itself is written one cycle after stage C, from a register.
+When the pipeline stalls, the next choice waits in a second register behind
+the grant, so the arbiter never waits for the stall decision. Every answer
+leaves from a flop, and every input reaches a flop through at most one gate.
+The writes that an operation's read can miss (the two operations ahead of it
+and, for the queue table, the late write that lands at the edge of its read)
+are forwarded into it, so an enqueue can meet the pop of the same queue's
+only frame. Either order gives a consistent queue. If the pop
 goes first and empties the queue, the enqueue finds it empty, sets head and
 tail and raises an activation. If the enqueue goes first, it links the next
 pointer of the old tail, and the pop then moves the head to that frame and
@@ -825,10 +828,19 @@ that it still holds. No head request or pop can reach the head copy of its
 queue while it is being written, because egress learns of a new head only
 from the answer or activation behind the write.
 
-The free of a frame must follow the answer to its pop, because the pop reads
-the next pointer of the frame's last cell, and once the chain is in the free
-list the next splice rewrites that pointer. Egress holds the free until the
-pop is answered.
+The free of a frame must reach the pipeline after its pop, because the pop
+reads the next pointer of the frame's last cell, and once the chain is in the
+free list the next splice rewrites that pointer. The cell manager keeps this
+order by itself. Its arbiter grants no free of a link while a pop of that
+link waits in the link's request register, and once the pop has its grant,
+pipeline order keeps the free behind it. Egress may therefore present a
+frame's free from the cycle in which it presents the frame's pop. The arbiter
+does not know which frame a pop removes, so a free also waits behind a later
+pop of its link that reached the request register first. For example, with
+the pop of frame A presented in cycle 0 and its free in cycle 1, the free
+waits in its request register until the pop moves to the grant register, and
+enters the pipeline one or more cycles behind it. Egress still holds each
+free until its pop is answered, which the cell manager no longer needs.
 
 Egress and the write engine must rely on the handshakes alone. The answer
 times below are exact when the cell manager is otherwise idle, and the unit
@@ -1758,6 +1770,15 @@ Cell manager
   empty.
 * The freed counts are a 512 x 16 RAM and a 16-bit total register, modulo
   2^16 and zero after reset.
+* The queue table is written in the cycle after stage C, from the newest of
+  three forwarding registers, so its write port sees only flops. An
+  operation reads the queue table in stage A, and the entry it uses in stage
+  C is the newest of the RAM word and the writes it missed: the operation
+  that completed at the edge of its read, whose write lands one cycle later,
+  the one that completed a cycle before that, whose write lands at that very
+  edge, and the one that completes as it enters C. Which forwarding register
+  holds each is decided on the way into C. The freed counts and the next
+  pointers are written in stage C and forwarded two deep.
 * No RAM defines a read of the word written at the same edge. The forwarding
   registers cover every such read of the queue table, the freed counts and
   ``next[last]``. A head request or pop cannot read its queue's head copy at
@@ -1766,6 +1787,9 @@ Cell manager
   pair can collide. The RAM model of the unit returns the inverted word in
   simulation to expose a read that relies on it.
 * Each ready is ``init_done`` and that source's request register empty.
+* The free of link l enters the arbiter only while no pop of link l waits in
+  the link's request register (``done_full & ~(head_pending & head_pop_r)``).
+  A head request does not hold it back.
   ``link_wr``, ``link_from`` and ``link_to`` are registered, and the write
   lands one cycle after the request.
 * Next-pointer writes go to the registered link write first, then the
@@ -1784,6 +1808,11 @@ Cell manager
   sent after the splice edge and held until ``frd_ready``, with one more
   waiting behind it. ``free_cells`` counts the list and the prefetch and lags
   one cycle.
+* The free list length is kept twice, as ``fl_count`` and as ``fl_count``
+  less one, and every sum that the next length can take (a free with or
+  without a refill, a refill alone) is formed from flops. The refill and the
+  completion of a free only choose among them, because both are decided late
+  in the cycle.
 * The prefetch is a shift register of four cells with the oldest in slot 0,
   so ``fl_valid`` and ``fl_cell`` are flops. The free list refills it at most
   one cell every other cycle (50 M cells/s).
@@ -1807,6 +1836,14 @@ Cell manager
   pops and activations beside the head copy read. The unit then reached
   148.15 and 143.08 MHz on grade 7 seeds 1 and 2 out of context
   (``flow/ooc_cellmgr.sh``, commit 666cc9d).
+* In full-chip run 16 the queue table's write data was among the paths that
+  limited grade 7 seeds 2 and 4, and alone the unit's worst paths were that
+  write data (6.99 ns on seed 2) and the free list length (6.75 ns on seed
+  1). The late queue table write and the free list length formed from flops
+  took both off the worst paths at no change of any answer time. The unit
+  then reached 151.47, 143.70, 150.74 and 147.36 MHz on grade 7 seeds 1 to 4
+  (148.15, 143.08, 140.37 and 137.55 before), limited by the arbiter into the
+  grant register, for 346 more LUT4 and 61 more flip-flops (commit 2f44dd5).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -1971,13 +2008,17 @@ new head, its descriptor and last cell, or with empty, and the scheduler may
 take that head at once or drop it and peek again. A frame belongs to its
 queue until the pop writes the queue entry and to the reader from then until
 its free. The reader holds at most two frames, the one it reads and the one
-taken next. It walks each chain and then sends the free, which splices the
-chain onto the free list and sends the freed counts after the splice.
+taken next. It walks each chain and sends the free, which it may do as soon
+as the frame is taken and its pop sent. The cell manager splices a free only
+while no pop of the link waits to be accepted or is between its read and its
+write, as its arbiter does, and sends the freed counts after the splice.
 Activations and pop answers reach egress through one FIFO in pipeline order.
 
 It checks that every cell has exactly one owner (free list or prefetch, one
 open chain, one queued frame, one frame popped and held by the reader, or one
-free in flight), that free plus chained cells equal the total, that
+free in flight whose pop has written the queue entry), that no free is
+spliced ahead of the pop of its frame, that free plus chained cells equal the
+total, that
 allocated minus freed equals cells in use plus cells granted and not yet
 taken per T-CONT, that admission never counts more cells in use than exist,
 that every decision in flight has a waiting entry, that a pop removes the
@@ -1998,19 +2039,21 @@ The one-context and egress cuts have the whole egress side. The two-context
 and clock-loss cuts shorten it, because the pop and free split made every cut
 several times larger: answers reach egress in the step of the write that
 makes them, the reader's free is spliced when it is sent, the reader holds one
-frame, and a round never ends before its head is taken. No cut found an
-error. The figures come from ``make build/cellmgr/murphi/model.ok`` at commit
-e6cd433 with two threads per cut, and the whole target took 12 min 17 s with
-compiling and the broken copies.
+frame, and a round never ends before its head is taken. In every cut the
+reader may send a free as soon as the frame's pop is sent, and the cell
+manager keeps it behind the pop. No cut found an error. The figures come from
+``make build/cellmgr/murphi/model.ok`` at commit 24e4ee9 with two threads per
+cut, and the whole target took 13 min 23 s with compiling and the broken
+copies.
 
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
 Cut            Contexts  Cells  Cells per fragment  Abort sources                   Egress     States      Time
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
-one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,752,423   123 s
+one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,915,540   134 s
                                                     clock loss, random drop
-two contexts   2         4      1                   head-drop                       shortened  2,123,526   164 s
-clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   206 s
-egress         2         3      1                   head-drop                       full       1,731,976   103 s
+two contexts   2         4      1                   head-drop                       shortened  2,123,526   168 s
+clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   196 s
+egress         2         3      1                   head-drop                       full       1,895,592   129 s
 =============  ========  =====  ==================  ==============================  =========  ==========  ======
 
 The cuts leave out two contexts together with ageing aborts or random drops,
@@ -2031,13 +2074,16 @@ requires each to fail on its check.
   cell are committed, A activates its queue and is peeked, taken and popped,
   the pop is accepted, B's enqueue links ``next[last]`` of A and raises the
   count to 2, and the pop writes a count of 0. B is lost with its cell.
-* With the free sent as soon as the reader holds the frame, the copy fails
-  after 9 rules. A one-cell frame is peeked, taken and popped, and its free is
-  sent before the pop is accepted, so the queue and the free both own the
-  cell. We had first taken the free to need no order against pops, because
-  it does not touch the queue table. If the free is spliced first while
-  another frame waits behind it, the next splice writes ``next[last]`` of the
-  popped frame, and the pop then makes a free cell the head of the queue.
+* With a free spliced as soon as it arrives, the copy fails after 10 rules.
+  A one-cell frame is peeked, taken and popped, its free is sent before the
+  pop is accepted, and the cell manager splices it, so the cell is in the
+  free list while it is still the head of its queue. We had first taken the
+  free to need no order against pops, because it does not touch the queue
+  table. If the free is spliced first while another frame waits behind it,
+  the next splice writes ``next[last]`` of the popped frame, and the pop then
+  makes a free cell the head of the queue. The fix was first kept by egress,
+  which holds each free until its pop is answered, and is now kept by the
+  cell manager's arbiter as well.
 * With activations that overtake pop answers, the copy fails after 15 rules.
   A's pop empties the queue and its answer waits, and B's enqueue raises an
   activation that egress receives while it still holds the queue as active.
@@ -2077,10 +2123,10 @@ keep:
     that queue, and sends nothing else on that link until the pop is
     answered.
 11. The free of a frame reaches the queue-table pipeline only after the pop
-    of that frame. Either egress holds the free until the pop answer, or the
-    arbiter never grants a link's free while a pop of that link waits in its
-    request register. Once the pop is in the grant register or the pipeline,
-    pipeline order keeps the free behind it.
+    of that frame. The arbiter never grants a link's free while a pop of that
+    link waits in its request register, and once the pop is in the grant
+    register or the pipeline, pipeline order keeps the free behind it. Egress
+    may send the free from the cycle of the pop on.
 12. A reader holds at most two popped frames, and the scheduler takes a head
     only when the reader has room.
 13. Freed chains are appended at the free list tail, and a splice into an
