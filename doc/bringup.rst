@@ -152,11 +152,32 @@ with reason TCONT_LIMIT. Software writes the tables in this order:
    Port-ID at once, so it is written only when its T-CONT and profile stand.
 
 The quantum is part of the T-CONT word, and the color part of the context
-word. Neither needs a step of its own. Set every quantum to at least the
-longest frame of its T-CONT (24 for 1,518-byte frames). With many backlogged
-queues and a smaller quantum a frame needs several visits of its queue, and
-a link can then carry frames in as little as 61 % of its words (design
-review table, DR-26).
+word. Neither needs a step of its own.
+
+The quanta set the shares of a link. While the T-CONTs of a link all have
+frames queued, each gets bytes in proportion to its quantum, so software
+writes quanta in the ratio of the shares it wants. Each quantum should be at
+least the longest frame of its T-CONT in units of 64 bytes (24 for
+1,518-byte frames), because a queue then sends at least one frame in every
+round and the share holds within one frame per round. Smaller quanta keep the
+shares over many rounds, and the link stays full, but a queue then sends its
+frames in bursts, one frame every few rounds. The largest quantum is 4,095
+(262,080 bytes). The quantum after configuration is 0, which counts as 1 (64
+bytes), so a table that software never writes shares a link equally.
+
+For example, two T-CONTs of 1,518-byte traffic on link 0 that should share it
+1:3 get quanta of 24 and 72, and then send one and three frames per round.
+With the other fields as in the example below:
+
+=========  ==========  ==========================================================
+Address    Data        Meaning
+=========  ==========  ==========================================================
+0x1885     0x00180200  T-CONT {2, 5} = 133: quantum 24 (1,536 bytes), link 0
+0x1886     0x00480200  T-CONT {2, 6} = 134: quantum 72 (4,608 bytes), link 0
+=========  ==========  ==========================================================
+
+Quanta of 1 and 3 give the same shares over many rounds, with a frame of
+T-CONT 133 every 24 rounds and one of T-CONT 134 every 8.
 
 For example, to carry Port-ID 0x134 of PON port 2 as green traffic in T-CONT 5
 of that port, with profile 0 as in the example of Marettimo ports and

@@ -885,22 +885,22 @@ Scheduling
 An activation from the cell manager reads the queue's T-CONT word in the egress
 copy of the table, and the link bit picks the link whose active list (512
 entries) the queue joins. An entry holds the queue, its deficit (20 bits,
-bytes) and, once known, its head frame: head cell, last cell and the
-descriptor fields that the fit, the reader and the packer use (color, source
-port, Port-ID and length). That is 85 bits, three EBRs per link. A queue joins
-at its activation with a deficit of zero and no head frame.
+bytes), a lap bit and, once known, its head frame: head cell, last cell and
+the descriptor fields that the fit, the reader and the packer use (color,
+source port, Port-ID and length). That is 86 bits, three EBRs per link. A
+queue joins at its activation with a deficit of zero and no head frame.
 
 The scheduler takes the queue at the head of the list, reads the quantum (in
 units of 64 bytes, 0 counts as 1) and adds it to the deficit. If the entry
 holds no head frame, it asks the cell manager for it with a head request. A
-head frame that fits the deficit is handed to the reader and its length taken
-off the deficit, and in the next cycle the scheduler pops it. The pop answer
-names the queue's new head frame, which is taken at once if it fits the
-deficit, popped in turn, and so on, so a queue in its round needs no further
-head request. A head frame that does not fit ends the round, and the queue
-goes to the back of the list with its deficit and its head frame. A queue
-alone on its link gets its rounds back to back instead. A pop answer of empty
-takes the queue off the list, and its deficit is dropped.
+head frame that fits the deficit is taken into the reader slot and its length
+taken off the deficit, and in the next cycle the scheduler pops it. The pop
+answer names the queue's new head frame, which is taken at once if it fits
+the deficit, popped in turn, and so on, so a queue in its round needs no
+further head request. A head frame that does not fit ends the round, and the
+queue goes to the back of the list with its deficit and its head frame. A
+queue alone on its link gets its rounds back to back instead. A pop answer of
+empty takes the queue off the list, and its deficit is dropped.
 
 A taken frame that leaves less than 64 bytes of deficit ends its queue's
 round, since no frame is shorter. Unless the queue is alone, it then waits in
@@ -911,47 +911,130 @@ queue alone on its link stays with the scheduler and starts its next round in
 the cycle after the take, by adding its quantum while the pop is answered.
 Nothing waits for a free, so no queue is parked.
 
+Reader slot
+^^^^^^^^^^^
+
+The reader slot holds one taken frame in front of the reader. The reader
+starts the frame in the slot in the cycle it becomes idle, which is the cycle
+after it has freed the frame before, or at once if it was idle already. The
+scheduler therefore keeps visiting queues while a frame is read, and a head
+that fits waits only while the slot holds a frame that the reader has not
+started. A link holds at most two popped frames, one in the slot and one in
+the reader. The packer command of a frame is written at its take, so frames
+reach the egress FIFO in the order they were taken.
+
 Each link keeps one request to the cell manager open at a time, a head
-request or a pop. A take waits until the open request is answered, so that its
-pop can leave in the next cycle, and while the pending register holds a queue
-that cannot leave the register in that cycle. Nothing is taken and no head is
-asked for while the link is paused or untrained, as seen in core_clk. A head
-frame that is known then waits with the scheduler, still in its queue.
+request or a pop. A take waits until the open request is answered, so that
+its pop can leave in the next cycle, and while the pending register holds a
+queue that cannot leave the register in that cycle. Nothing is taken and no
+head is asked for while the link is paused or untrained, as seen in core_clk.
+A head frame that is known then waits with the scheduler, still in its queue.
+
+Visits
+^^^^^^
+
+The next entry of the list is read ahead into a register while the scheduler
+works on the queue before. The quantum is asked for in the cycle an entry is
+loaded. The table grants the read in that cycle unless an activation or the
+other link takes its port (activations first, then link 0), its word comes
+through the table's output register, and it is registered once more beside
+the link, so the quantum is added three cycles after the grant. A head frame
+known from the list is compared with the quantum as it is added, against
+what the frame needs beyond the loaded deficit. The need is counted in units
+of 64 bytes two cycles ahead, so the compare is 12 bits wide. A head that does
+not fit goes back to the list in the next cycle, and the next entry of the
+same lap is loaded in that cycle, so a visit that sends nothing takes four
+cycles.
 
 For a queue in its round the loop is the take, the pop request from its flop
 (1 cycle), the pop answer (8 cycles) and the answer register, where the fit
-is compared (1 cycle), so the scheduler could take the next frame 10 cycles
-after the one before. The reader of a 65-byte frame has its five reads
-granted by then if the other link does not read, but it holds the free until
-the pop is answered and takes the next frame a cycle after the free leaves.
-A lone queue of 65-byte frames therefore takes a frame every 11 core cycles
-when the cell manager is otherwise idle, and every 12 when both links read
-such frames in step and each reader gets every other read slot, against the
-15.2 cycles of the frame's 19 link words. The same loop holds for queues
-whose every frame ends its round, because the next queue's head frame comes
-from the list. In the egress unit testbench with exact answer times
-(``+exact``) the shortest take interval was 12 cycles, with both links in
-step, for one queue per link at quanta of 1, 24 and 4,095 and for four queues
-per link at quantum 0. With the answers up to two or three cycles late at
-random, as ``make egress-drain`` runs it, the shortest interval was 11 cycles
-and both links were busy for 99.9 to 100 % of their words in all of these
+is compared (1 cycle), so the scheduler can take the next frame 10 cycles
+after the one before, whether or not the reader has finished. A 65-byte frame
+takes 15.2 core cycles of link time (19 words). In the egress unit testbench
+a lone queue of such frames on each link showed a shortest take interval of
+10 cycles at quantum 1 and 12 at quanta 24 and 4,095 with exact answer times
+(``+exact``, both links in step), and of 10 to 11 cycles at all three quanta
+with the answers up to two or three cycles late at random, as ``make
+egress-drain`` runs it. Four queues per link at quantum 0 gave 12 cycles.
+Both links were busy for 99.9 to 100 % of their words in all of these
 drains.
+
+Laps
+^^^^
+
+A lap is one pass of the active list. Every write to the list (activation,
+requeue or pending queue) carries the lap bit of the lap after the current
+one, and a lap ends when the scheduler loads an entry whose lap bit differs
+from the current lap. Because the list is written in order, a lap visits
+exactly the entries written during the lap before.
+
+With many queues and a small quantum most visits send nothing. For example
+64 backlogged queues of 1,518-byte frames at the quantum after configuration
+(64 bytes) reach their fit together once every 24 laps, and the 23 laps in
+between would take 1,472 visits, about 5,900 core cycles, while the slot,
+the reader and the egress FIFO hold about 1,400 cycles of link time. A lap in
+which nothing fits therefore adds, at once, the rounds that the nearest queue
+still needs.
+
+Every queue that goes back to the list without a take is also sent to a
+pipelined divider with the figures of the visit: head length L, deficit D
+after its quantum (D < L) and quantum Q in units of 64 bytes. The divider
+gives
+
+   s = floor(floor((L - D - 1) / 64) / Q),
+
+or 0 when Q is above 255. The head then fits after s + 1 more quanta and not
+after s, so s + 1 is the number of rounds the queue still needs. Its result
+is ready 10 cycles after the requeue. A lap is missed when it sent at least
+one queue back, took no frame, and no queue was in the pending register in
+any of its cycles. The end of a lap without a take waits until the divider is
+empty, which costs up to 10 cycles. If the lap was missed and m, the least s
+of its queues, is not zero, every entry of the next lap that holds a head
+frame adds m + 1 quanta at its visit instead of one: its own quantum as
+usual, and m quanta three cycles later from a multiplier of three adder
+levels, held to 255 units of 64 bytes. The nearest queue then fits at its
+visit, and no queue gets more rounds than m empty laps would have given it,
+so the DRR shares are kept. A visit with extra rounds takes nine cycles
+instead of four, and its fit is compared after the second addition.
+
+The treatment of queues that were not visited in the missed lap follows from
+the lap bits:
+
+* A queue activated during the missed lap joins the next lap with a deficit
+  of zero and no head frame, and gets only its own quantum there, as if it had
+  joined after the skipped laps. Its need is not part of m.
+* A queue in the pending register during a lap was not visited in it, so the
+  lap does not count as missed and nothing is skipped. At the end of a batch
+  of takes this costs one more lap.
+* The quantum of the visit with extra rounds is the one read at that visit.
+  The 255-unit limit only acts when a T-CONT write raised it after the missed
+  lap, and it keeps the deficit within 20 bits.
+
+In a run of the egress link-fill testbench widened to 64 such queues per link
+(``runs/egress-slot.md``), the lap after a batch of takes found the last
+queue taken still pending, the next was missed with m = 21, and the first
+take of the following batch came 725 core cycles after the last take of the
+batch before, well inside the link time that was buffered.
+
+Rules
+^^^^^
 
 Every request to the cell manager leaves from a flop, and every answer is
 registered before it steers anything, so no path runs from the cell manager
 back into it within a cycle. In its own cycle an answer only closes the open
 request, lets a waiting head request load its flop and is compared with the
-deficit into the fit flops. The scheduler relies on the handshakes alone and works with any answer latency.
-Both block RAM outputs (the T-CONT table and the active list) are registered
-before they reach an adder, and the fit of a head frame and the deficit it
-leaves are compared in the cycle its answer arrives. A fit counts only if the
-deficit did not change in that cycle, and it is compared again otherwise.
+deficit into the fit flops. The scheduler relies on the handshakes alone and
+works with any answer latency. Both block RAM outputs (the T-CONT table and
+the active list) are registered before they reach an adder, and the fit of a
+head frame and the deficit it leaves are compared in the cycle its answer
+arrives. A fit counts only if the deficit did not change in that cycle, and
+it is compared again otherwise.
 
 Reading
 ~~~~~~~
 
-The reader walks the chain from the head cell, fetching the next pointer one
-cell ahead, and issues ``ceil(length / 16)`` word reads, at most one per cycle,
+The reader starts the frame in the reader slot, walks the chain from the head
+cell, fetching the next pointer one cell ahead, and issues ``ceil(length / 16)`` word reads, at most one per cycle,
 into a command queue of four entries. The read arbiter sees only the heads of
 the two command queues, which are flops, and grants one of them per cycle, in
 turn when both wait, so the two links together can keep one buffer read in
@@ -1758,14 +1841,16 @@ Egress and register bus
   The chain is fetched one cell ahead, and the free is raised in the cycle
   after the last read is granted, but not before the frame's pop is answered.
 * The next pointer of a frame's head cell is requested in the cycle after the
-  frame is taken, and every later one two cycles after the last read of the
+  reader starts the frame from the slot, and every later one two cycles after the last read of the
   cell before it is issued. A lone queue whose head does not fit adds one
   quantum every second cycle until it does, and a lone queue whose taken
   frame ends its round adds one quantum in the cycle after the take. The
   quantum is read from the table each time a queue comes off the list and
   registered beside the link before the deficit adder uses it, so the new
-  deficit is there four cycles after the table grants the read. Both additions use
-  that copy, so a T-CONT write changes a queue's quantum at its next visit.
+  deficit is there four cycles after the table grants the read. Every
+  addition of a visit uses that copy (the quantum, the extra rounds after a
+  missed lap, a lone queue's further rounds), so a T-CONT write changes a
+  queue's quantum at its next visit.
 * The T-CONT table answers a register read 3 cycles after the request when
   no activation or quantum read takes its read port, and a write 1 cycle
   after the request. The table word is registered after the RAM.
@@ -1784,7 +1869,9 @@ Egress and register bus
   there.
 * After a tx reset TRAIN runs until 1,024 cycles after the internal release,
   3 tx cycles after ``tx_rst_n`` rises. A core reset keeps the training and the
-  table copy. ``tx_flush_ack`` rises once the unit is quiet, the FIFO empty,
+  table copy. ``tx_flush_req`` is registered beside the links, so the
+  schedulers and readers stop one cycle after it rises. ``tx_flush_ack``
+  rises once the unit is quiet, the FIFO empty,
   the transmitter idle and the statistics FIFO drained, and only after the
   conditions have held for 7 cycles, because they cross on separate
   synchronizers.
@@ -1804,8 +1891,8 @@ Egress and register bus
   when both answer.
 
 Known weakness of egress: if ``tx_flush_req`` fell without a core reset, the
-cells of the frame interrupted in the reader would never return to the free
-list, because the frame has been popped and gets no free. The reset
+cells of the frames in the reader slot and in the reader would never return
+to the free list, because they have been popped and get no free. The reset
 controller always follows a flush with a core reset, which relinks every
 cell, so that cannot happen.
 

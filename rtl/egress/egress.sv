@@ -96,9 +96,25 @@ module egress
     .rdata (table_ram_data)
   );
 
-  // A write and a read of the same word in one cycle: the read returns the new word.
+  // A write and a read of the same word in one cycle: the read returns the new
+  // word. The write address is compared with every read source at once and
+  // the port's choice only picks a hit, so the late activation strobe from
+  // the cell manager passes one LUT on its way to the bypass flop.
+  logic [1:0] quantum_req, quantum_grant;
+  tcont_t [1:0] quantum_queue;
+  logic       cfg_read_pending, cfg_read_grant, cfg_read_data, cfg_read_done, cfg_write_done;
+  logic [8:0] cfg_read_addr;
+
+  wire hit_act      = cfg_addr[8:0] == act_queue;
+  wire hit_quantum0 = cfg_addr[8:0] == quantum_queue[0];
+  wire hit_quantum1 = cfg_addr[8:0] == quantum_queue[1];
+  wire hit_read     = cfg_addr[8:0] == cfg_read_addr;
+
   always_ff @(posedge core_clk) begin
-    bypass_hit  <= table_we && table_re && cfg_addr[8:0] == table_raddr;
+    bypass_hit  <= table_we && (act_valid      ? hit_act      :
+                                quantum_req[0] ? hit_quantum0 :
+                                quantum_req[1] ? hit_quantum1 :
+                                cfg_read_pending && hit_read);
     bypass_data <= cfg_wdata;
   end
 
@@ -112,10 +128,6 @@ module egress
   always_ff @(posedge core_clk) table_word <= table_rdata;
 
   // Table read port, activation first
-  logic [1:0] quantum_req, quantum_grant;
-  tcont_t [1:0] quantum_queue;
-  logic       cfg_read_pending, cfg_read_grant, cfg_read_data, cfg_read_done, cfg_write_done;
-  logic [8:0] cfg_read_addr;
   logic       act_read, act_pending;
   tcont_t     act_queue_read, act_queue_q;
 
@@ -182,6 +194,16 @@ module egress
     else             act_push_link <= {act_pending && act_link, act_pending && !act_link};
 
   always_ff @(posedge core_clk) act_queue_link <= act_queue_q;
+
+  // The flush request comes from the reset controller across the die and
+  // steers the take and the list write of a link in one cycle, so it is
+  // registered beside the links first. The acknowledge waits for a quiet link
+  // anyway, so the extra cycle only moves it.
+  logic [1:0] flush_link;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) flush_link <= '0;
+    else             flush_link <= tx_flush_req;
 
   // Shared reset of the tx side of both FIFOs
   logic tx_fifo_rst_n;
@@ -271,7 +293,7 @@ module egress
       .fifo_entry    (fifo_entry),
       .fifo_level    (fifo_level),
       .link_ready    (link_ready),
-      .flush         (tx_flush_req[l]),
+      .flush         (flush_link[l]),
       .quiet         (quiet)
     );
 

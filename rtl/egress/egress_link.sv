@@ -1,13 +1,11 @@
 // Core side of one switch link: DRR over the link's active T-CONT queues, the
 // frame reader that walks the cell chain, and the packer that turns buffer
-// words into egress FIFO entries. The scheduler hands a head frame to the
-// reader and pops it from its queue in the next cycle, and the pop answer
-// names the queue's new head, which the scheduler takes at once while the
-// round lasts. A queue whose round ends waits beside the list for its pop
-// answer, and the active list keeps each queue's head frame, so a queue needs
-// a head request only after its activation. Every request to the cell manager
-// and to the read arbiter leaves from a flop, and reads wait in a short
-// command queue for their grant.
+// words into egress FIFO entries. The scheduler hands a head frame to a
+// one-frame slot in front of the reader and pops it in the next cycle, so it
+// goes on visiting queues while the frame before is read, and a lap of the
+// list in which nothing fits lets the next lap add the rounds that the
+// nearest queue still needs. Every request to the cell manager and to the
+// read arbiter leaves from a flop, and reads wait in a short command queue.
 module egress_link
   import olt_pkg::*;
   import egress_pkg::*;
@@ -65,6 +63,7 @@ module egress_link
 );
 
   localparam int DEFICIT_BITS = 20;
+  localparam int ROUND_BITS   = 8;
   localparam int CMD_DEPTH    = 4;
   localparam int FIFO_MARGIN  = 4;
 
@@ -79,10 +78,12 @@ module egress_link
     frame_len_t  length;
   } head_t;
 
+  // lap: the lap of the entry's next visit
   typedef struct packed {
     tcont_t                  tcont;
     logic [DEFICIT_BITS-1:0] deficit;
     logic                    known;
+    logic                    lap;
     head_t                   head;
   } list_entry_t;
 
@@ -117,12 +118,14 @@ module egress_link
   logic                 list_we, list_re;
   logic [8:0]           list_head, list_tail;
   logic [9:0]           list_count;
+  logic                 list_empty;
   list_entry_t          list_wdata, list_rdata;
 
   logic                    requeue_write, pend_write;
   logic [DEFICIT_BITS-1:0] deficit;
   tcont_t                  queue;
   head_t                   job;
+  logic                    lap_now;
 
   logic                    pend_valid, pend_answered, pend_empty;
   tcont_t                  pend_queue;
@@ -131,10 +134,11 @@ module egress_link
 
   assign list_we = act_push || requeue_write || pend_write;
 
+  // Every entry written during a lap is visited in the next one.
   always_comb begin
-    if (act_push)        list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, head: '0};
-    else if (pend_write) list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, head: pend_head};
-    else                 list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, head: job};
+    if (act_push)        list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, head: '0};
+    else if (pend_write) list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, head: pend_head};
+    else                 list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, head: job};
   end
 
   ram_sdp #(.WIDTH(LIST_BITS), .DEPTH(512)) active_list (
@@ -152,15 +156,22 @@ module egress_link
       list_head  <= '0;
       list_tail  <= '0;
       list_count <= '0;
+      list_empty <= 1'b1;
     end else begin
       if (list_we) list_tail <= list_tail + 1'b1;
       if (list_re) list_head <= list_head + 1'b1;
-      list_count <= list_count + 10'(list_we) - 10'(list_re);
+      if (list_we && !list_re)      list_count <= list_count + 1'b1;
+      else if (!list_we && list_re) list_count <= list_count - 1'b1;
+
+      // The empty flag is kept in a flop of its own, because the list write
+      // that follows a fit compare would otherwise meet the count compare.
+      if (list_we && !list_re)      list_empty <= 1'b0;
+      else if (!list_we && list_re) list_empty <= list_count == 10'd1;
     end
 
   // Scheduler
-  typedef enum logic [2:0] {
-    S_IDLE, S_POP, S_LOAD, S_HEAD, S_WAIT, S_TOP_UP, S_REQUEUE, S_JOB
+  typedef enum logic [3:0] {
+    S_IDLE, S_LOAD, S_TURN, S_HEAD, S_WAIT, S_TOP_UP, S_REQUEUE, S_RELOAD, S_JOB
   } sched_state_t;
 
   sched_state_t sched_state;
@@ -172,12 +183,27 @@ module egress_link
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Both RAM outputs are registered once before any logic, because the EBR
-  // clock-to-output time alone takes most of a core cycle on grade 7.
+  // clock-to-output time alone takes most of a core cycle on grade 7. The
+  // next entry of the list is read ahead into list_q while the scheduler
+  // works on the queue before.
   list_entry_t  list_q;
+  logic         ahead_pending, ahead_valid;
 
-  // the frame being taken, also watched by the read monitor
+  // the frame being taken, whose head cell is watched by the read monitor
+  /* verilator lint_off UNUSEDSIGNAL */
   wire cell_t       take_cell = job.head_cell;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire descriptor_t take_desc = desc_of(job);
+
+  // Reader slot
+  // A taken frame waits here until the reader has finished the frame before.
+  // Its length figures are worked out at the take, so the reader loads flops.
+  logic       slot_valid, slot_popped, slot_multi, slot_one;
+  tcont_t     slot_queue;
+  head_t      slot_frame;
+  logic [7:0] slot_cells;
+  logic [9:0] slot_words;
+
   logic         head_known, head_empty;
   logic         request_open, request_pending, request_pop, popped, round_restart;
 
@@ -185,20 +211,30 @@ module egress_link
   // are registered into the job before any decision uses them.
   logic        quantum_due, quantum_read, quantum_late, quantum_add;
   logic [11:0] quantum_q;
-  logic [17:0] quantum_bytes;
+
+  // The deficit settles from the load of a queue until its quantum, and any
+  // extra rounds, have been added. The flag stands for the four quantum stages
+  // and the extra rounds, so that the take starts from a flop.
+  logic        settling;
+
+  // Extra rounds of a lap that follows a missed one, added three cycles
+  // after the visit's own quantum
+  logic       bonus_due, bonus_pair, bonus_sum, bonus_add;
 
   // The fit of the head frame and the deficit it leaves are compared a cycle
   // ahead, from the answer itself when it arrives, and count only if the
   // deficit did not move in that cycle.
   logic fits_q, short_after_q, fits_valid;
 
-  wire deficit_ready = !quantum_due && !quantum_read && !quantum_late && !quantum_add;
+  wire answer_here   = hd_ack && !request_pending;
+  wire answer_pend   = hd_ack && request_pending;
+  wire deficit_ready = !settling;
   wire head_here     = sched_state == S_WAIT && head_known;
   wire decide        = head_here && deficit_ready && fits_valid && !flush;
 
   // With no other queue waiting, a queue short of deficit gets its next
   // rounds back to back instead of going round the list.
-  wire lone = list_count == 0 && !act_push && !pend_valid;
+  wire lone = list_empty && !ahead_pending && !ahead_valid && !act_push && !pend_valid;
 
   // A frame that leaves less than a minimum frame of deficit ends its queue's
   // round. Unless the queue is alone, it then waits in the pending register
@@ -208,18 +244,66 @@ module egress_link
 
   wire pend_drop = pend_valid && pend_answered && pend_empty;
   assign pend_write    = pend_valid && pend_answered && !pend_empty && !act_push;
-  assign requeue_write = sched_state == S_REQUEUE && !act_push && !pend_write;
 
-  // A queue going back to the list lets the next one be popped in the same cycle.
-  assign list_re       = (sched_state == S_IDLE || requeue_write) && list_count != 0 && link_ready && !flush;
-  assign quantum_req   = quantum_due;
-  assign quantum_queue = queue;
+  // A head frame known from the list is compared with the quantum as it is
+  // added, against what the frame needs beyond the deficit loaded with it.
+  // The need is counted in whole quanta of 64 bytes two cycles ahead, so the
+  // fit that steers the list write is one 12-bit compare. A need of up to 64
+  // bytes fits any quantum.
+  logic                           loaded_known;
+  logic signed [DEFICIT_BITS:0]   need_fit, need_short;
+  logic [11:0]                    need_units;
+  logic                           need_one, need_over;
+
+  wire quantum_fit  = need_one || (!need_over && quantum_q >= need_units);
+  wire quantum_long = $signed({3'd0, quantum_q, 6'd0}) >= need_short;
+  wire fit_at_add   = quantum_add && loaded_known && !bonus_due && sched_state == S_WAIT && !answer_here;
+
+  // A queue whose head does not fit goes back to the list in the cycle of
+  // the decision unless another write to the list takes that cycle. A head
+  // known from the list that does not fit the quantum as it is added goes
+  // back in the next cycle (S_RELOAD), in which the next queue of the same
+  // lap is loaded as well, so a visit that sends nothing takes four cycles.
+  wire requeue_add = fit_at_add && !quantum_fit && !lone && !flush;
+  wire requeue_now = decide && !fits_q && !lone;
+  assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !act_push && !pend_write;
+
+  // Laps
+  // A lap ends when the entry loaded next was written during it. A lap that
+  // sent queues back to the list, took nothing and had no queue in the
+  // pending register is missed. The next lap then adds to every queue sent
+  // back in it, on top of its quantum, the rounds that the nearest of them
+  // still needed beyond one. A queue activated during the missed lap gets
+  // no extra rounds. The end of a lap without a take waits for the divider.
+  logic                  lap_took, lap_missed, lap_pending, bonus_lap;
+  logic [ROUND_BITS-1:0] lap_rounds, bonus_rounds;
+  logic                  divide_busy;
+
+  wire lap_turn       = list_q.lap != lap_now;
+  wire turn_wait      = lap_turn && divide_busy && !lap_took;
+  wire lap_missed_now = lap_missed && !lap_took && !lap_pending && !pend_valid && lap_rounds != '0;
+
+  // A reload uses list_q in its own cycle, so it needs the entry there
+  // already, while a move to S_LOAD may follow a read still on its way. The
+  // first entry of a lap is always loaded from S_LOAD.
+  wire next_here = (ahead_pending || ahead_valid) && link_ready && !flush;
+  wire load_now  = (sched_state == S_LOAD && !turn_wait) ||
+                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && !lap_turn && link_ready &&
+                    !flush);
+
+  // In S_LOAD and S_RELOAD the quantum of the next queue is asked for before
+  // the load is known to go ahead, so the grant of a load that waits is
+  // dropped.
+  wire loading   = sched_state == S_LOAD || sched_state == S_RELOAD;
+  wire load_wait = loading && !load_now;
+
+  assign list_re       = !list_empty && !ahead_pending && !ahead_valid && link_ready && !flush;
+  assign quantum_req   = quantum_due || loading;
+  assign quantum_queue = loading ? list_q.tcont : queue;
 
   // One request is open at a time. The pop of a taken frame goes out in the
   // next cycle, and a head request may be registered in the cycle in which
   // the open request is answered.
-  wire answer_here = hd_ack && !request_pending;
-  wire answer_pend = hd_ack && request_pending;
   wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && link_ready && !flush;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -229,7 +313,6 @@ module egress_link
       request_open    <= 1'b0;
       request_pending <= 1'b0;
       request_pop     <= 1'b0;
-      popped          <= 1'b0;
     end else begin
       hd_req       <= peek_issue || job_take;
       hd_pop       <= job_take;
@@ -241,9 +324,6 @@ module egress_link
         request_pending <= 1'b0;
         request_pop     <= 1'b0;
       end
-      // the reader frees its frame only after the frame's pop is answered
-      if (job_take)                   popped <= 1'b0;
-      else if (hd_ack && request_pop) popped <= 1'b1;
     end
 
   always_ff @(posedge core_clk) begin
@@ -253,18 +333,31 @@ module egress_link
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
+      ahead_pending <= 1'b0;
+      ahead_valid   <= 1'b0;
+    end else begin
+      ahead_pending <= list_re;
+      if (ahead_pending) ahead_valid <= 1'b1;
+      else if (load_now) ahead_valid <= 1'b0;
+    end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
       sched_state <= S_IDLE;
     end else begin
       case (sched_state)
-        S_IDLE:    if (list_re) sched_state <= S_POP;
-        S_POP:     sched_state <= S_LOAD;
-        S_LOAD:    sched_state <= list_q.known ? S_WAIT : S_HEAD;
+        S_IDLE:    if (next_here) sched_state <= S_LOAD;
+        S_LOAD:
+          if (load_now)                  sched_state <= list_q.known ? S_WAIT : S_HEAD;
+          else                           sched_state <= S_TURN;
+        S_TURN:    if (!turn_wait) sched_state <= S_LOAD;
         S_HEAD:    if (peek_issue) sched_state <= S_WAIT;
         S_WAIT:
           if (head_empty)                sched_state <= S_IDLE;
+          else if (requeue_add)          sched_state <= S_RELOAD;
           else if (decide) begin
             if (!fits_q && lone)         sched_state <= S_TOP_UP;
-            else if (!fits_q)            sched_state <= S_REQUEUE;
+            else if (!fits_q)            sched_state <= requeue_write ? (next_here ? S_LOAD : S_IDLE) : S_REQUEUE;
             else if (job_take)           sched_state <= to_pending ? S_IDLE : S_WAIT;
             else                         sched_state <= S_JOB;
           end
@@ -272,7 +365,11 @@ module egress_link
           if (fits_valid && fits_q)     sched_state <= S_JOB;
           else if (fits_valid && !lone) sched_state <= S_REQUEUE;
         S_REQUEUE:
-          if (requeue_write) sched_state <= list_re ? S_POP : S_IDLE;
+          if (requeue_write) sched_state <= next_here ? S_LOAD : S_IDLE;
+        S_RELOAD:
+          if (load_now)           sched_state <= list_q.known ? S_WAIT : S_HEAD;
+          else if (requeue_write) sched_state <= next_here ? S_LOAD : S_IDLE;
+          else                    sched_state <= S_REQUEUE;
         S_JOB:
           if (job_take) sched_state <= to_pending ? S_IDLE : S_WAIT;
         default:   sched_state <= S_IDLE;
@@ -285,18 +382,30 @@ module egress_link
       quantum_read  <= 1'b0;
       quantum_late  <= 1'b0;
       quantum_add   <= 1'b0;
+      bonus_due     <= 1'b0;
+      settling      <= 1'b0;
+      bonus_pair    <= 1'b0;
+      bonus_sum     <= 1'b0;
+      bonus_add     <= 1'b0;
       head_known    <= 1'b0;
       head_empty    <= 1'b0;
       round_restart <= 1'b0;
     end else begin
-      if (sched_state == S_LOAD) quantum_due <= 1'b1;
-      else if (quantum_grant)    quantum_due <= 1'b0;
-      quantum_read <= quantum_grant;
+      if (load_now)           quantum_due <= !quantum_grant;
+      else if (quantum_grant) quantum_due <= 1'b0;
+      quantum_read <= quantum_grant && !load_wait;
       quantum_late <= quantum_read;
       quantum_add  <= quantum_late;
+      if (load_now)       bonus_due <= (lap_turn ? lap_missed_now : bonus_lap) && list_q.known;
+      else if (bonus_add) bonus_due <= 1'b0;
+      if (load_now)                                   settling <= 1'b1;
+      else if ((quantum_add && !bonus_due) || bonus_add) settling <= 1'b0;
+      bonus_pair <= quantum_add && bonus_due;
+      bonus_sum  <= bonus_pair;
+      bonus_add  <= bonus_sum;
       if (job_take)                   head_known <= 1'b0;
       else if (answer_here)           head_known <= !hd_empty;
-      else if (sched_state == S_LOAD) head_known <= list_q.known;
+      else if (load_now)              head_known <= list_q.known;
       else if (requeue_write)         head_known <= 1'b0;
       if (answer_here)                head_empty <= hd_empty;
       else if (sched_state == S_WAIT) head_empty <= 1'b0;
@@ -306,7 +415,22 @@ module egress_link
   // A lone queue whose round ends starts its next round while its pop is
   // answered, so the new head can be taken as soon as the answer is in.
   wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && lone;
-  wire deficit_moves = sched_state == S_LOAD || quantum_add || top_up || job_take || round_restart;
+  wire deficit_moves = load_now || quantum_add || bonus_add || top_up || job_take || round_restart;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)                    loaded_known <= 1'b0;
+    else if (load_now)                  loaded_known <= list_q.known;
+    else if (answer_here || job_take)   loaded_known <= 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (loading) begin
+      need_fit   <= $signed({1'b0, 20'(list_q.head.length)}) - $signed({1'b0, list_q.deficit});
+      need_short <= $signed({1'b0, 20'(list_q.head.length) + 20'(MIN_FRAME_BYTES)}) - $signed({1'b0, list_q.deficit});
+    end
+    need_units <= 12'((need_fit + 21'sd63) >>> 6);
+    need_one   <= need_fit <= 21'sd64;
+    need_over  <= need_fit > 21'sd262080;
+  end
 
   // compared for the answer and the job registers alike, then picked
   wire fits_answer  = 20'(hd_desc.length) <= deficit;
@@ -315,17 +439,39 @@ module egress_link
   wire short_job    = deficit - 20'(job.length) < 20'(MIN_FRAME_BYTES);
 
   always_ff @(posedge core_clk) begin
-    fits_q        <= answer_here ? fits_answer : fits_job;
-    short_after_q <= answer_here ? short_answer : short_job;
+    fits_q        <= fit_at_add ? quantum_fit : answer_here ? fits_answer : fits_job;
+    short_after_q <= fit_at_add ? !quantum_long : answer_here ? short_answer : short_job;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) fits_valid <= 1'b0;
-    else             fits_valid <= !deficit_moves;
+    else             fits_valid <= !deficit_moves || fit_at_add;
+
+  // Extra rounds, in units of 64 bytes: the lap's rounds times the quantum,
+  // by an adder tree of one level a cycle. The product is held to 255 units,
+  // which binds only if the quantum was raised after the missed lap, so that
+  // the deficit cannot overflow.
+  logic [9:0]  bonus_pairs [4];
+  logic [11:0] bonus_quads [2];
+  logic [1:0]  bonus_wide;
+  logic [7:0]  bonus_units;
+
+  wire [7:0]  bonus_quantum = quantum_q[7:0];
+  wire [15:0] bonus_product = 16'(bonus_quads[0]) + (16'(bonus_quads[1]) << 4);
 
   always_ff @(posedge core_clk) begin
-    list_q <= list_rdata;
-    if (sched_state == S_LOAD) begin
+    for (int k = 0; k < 4; k++)
+      bonus_pairs[k] <= 10'(bonus_rounds[2*k] ? bonus_quantum : 8'd0) +
+                        (10'(bonus_rounds[2*k+1] ? bonus_quantum : 8'd0) << 1);
+    for (int k = 0; k < 2; k++)
+      bonus_quads[k] <= 12'(bonus_pairs[2*k]) + (12'(bonus_pairs[2*k+1]) << 2);
+    bonus_wide  <= {bonus_wide[0], quantum_q[11:8] != 4'd0};
+    bonus_units <= (bonus_wide[1] || bonus_product[15:8] != 8'd0) ? 8'hFF : bonus_product[7:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ahead_pending) list_q <= list_rdata;
+    if (load_now) begin
       queue   <= list_q.tcont;
       deficit <= list_q.deficit;
       job     <= list_q.head;
@@ -333,15 +479,79 @@ module egress_link
     // The table word is registered beside the link before the adder uses it,
     // because the table sits in the middle of the die.
     if (quantum_late) quantum_q <= (quantum == 12'd0) ? 12'd1 : quantum;
-    if (quantum_add) begin
-      quantum_bytes <= {quantum_q, 6'd0};
-      deficit       <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
-    end
-    if (top_up || round_restart)
-      deficit <= deficit + DEFICIT_BITS'(quantum_bytes);
+    if (quantum_add || top_up || round_restart)
+      deficit <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
+    if (bonus_add)
+      deficit <= deficit + DEFICIT_BITS'({bonus_units, 6'd0});
     if (answer_here) job <= head_of(hd_cell, hd_last, hd_desc);
     if (job_take) deficit <= deficit_after;
   end
+
+  // Rounds divider
+  // Every queue that goes back to the list without a take is sent here with
+  // floor((length - deficit - 1) / 64), at most 143, and its quantum. One
+  // step of restoring division a cycle gives the rounds it could skip and
+  // still not fit, floor(need / quantum), in place of the need. A quantum
+  // above 255 units always gives zero.
+  logic [ROUND_BITS:0]   divide_valid, divide_lap;
+  logic [ROUND_BITS-1:0] divide_bits    [ROUND_BITS+1];
+  logic [ROUND_BITS-1:0] divide_rest    [ROUND_BITS+1];
+  logic [7:0]            divide_quantum [ROUND_BITS+1];
+
+  wire [7:0] need_less_one = 8'((job.length + ~deficit[13:0]) >> 6);
+
+  assign divide_busy = divide_valid != '0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) divide_valid <= '0;
+    else             divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write};
+
+  always_ff @(posedge core_clk) begin
+    divide_lap[0]     <= lap_now;
+    divide_bits[0]    <= quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
+    divide_rest[0]    <= '0;
+    divide_quantum[0] <= quantum_q[7:0];
+  end
+
+  for (genvar k = 0; k < ROUND_BITS; k++) begin : divide_stage
+    wire [8:0] trial  = {divide_rest[k], divide_bits[k][ROUND_BITS-1]};
+    wire       enough = trial >= {1'b0, divide_quantum[k]};
+
+    always_ff @(posedge core_clk) begin
+      divide_lap[k+1]     <= divide_lap[k];
+      divide_bits[k+1]    <= {divide_bits[k][ROUND_BITS-2:0], enough};
+      divide_rest[k+1]    <= enough ? 8'(trial - {1'b0, divide_quantum[k]}) : trial[7:0];
+      divide_quantum[k+1] <= divide_quantum[k];
+    end
+  end
+
+  wire divide_done = divide_valid[ROUND_BITS] && divide_lap[ROUND_BITS] == lap_now;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      lap_now      <= 1'b0;
+      lap_took     <= 1'b0;
+      lap_missed   <= 1'b0;
+      lap_pending  <= 1'b0;
+      lap_rounds   <= '1;
+      bonus_lap    <= 1'b0;
+      bonus_rounds <= '0;
+    end else if (load_now && lap_turn) begin
+      lap_now    <= list_q.lap;
+      bonus_lap  <= lap_missed_now;
+      lap_took   <= 1'b0;
+      lap_missed <= 1'b0;
+      lap_pending <= pend_valid;
+      lap_rounds <= '1;
+      if (lap_missed_now) bonus_rounds <= lap_rounds;
+    end else begin
+      if (job_take) lap_took   <= 1'b1;
+      if (pend_valid) lap_pending <= 1'b1;
+      if (divide_done) begin
+        lap_missed <= 1'b1;
+        if (divide_bits[ROUND_BITS] < lap_rounds) lap_rounds <= divide_bits[ROUND_BITS];
+      end
+    end
 
   // Pending queue. Its pop answer decides whether it goes back to the list
   // with the new head or leaves it, and a take waits while the register is
@@ -383,15 +593,17 @@ module egress_link
   logic [7:0]  cells_after;
   logic [SKID_AW:0] outstanding, credit_used;
   logic [10:0] reserved;
-  logic [3:0]  reserve_release;
+  logic [1:0]  reserve_release;
   logic [2:0]  cmd_count;
   logic        cmd_pop;
   logic        skid_pop;
 
   // Egress FIFO room, from registered figures. Up to three written entries
   // are missing from the registered level, the cycle of lag can reserve four
-  // more, and the read and job that use the flag four after that.
-  localparam int ROOM_LIMIT = FIFO_DEPTH - FIFO_MARGIN - 8;
+  // more, and the read and job that use the flag four after that. A read's
+  // two places are counted a cycle after its issue, which can hide one more
+  // read.
+  localparam int ROOM_LIMIT = FIFO_DEPTH - FIFO_MARGIN - 10;
 
   logic [9:0] fifo_level_q;
   logic       room_ok;
@@ -405,14 +617,66 @@ module egress_link
       room_ok      <= 11'(fifo_level_q) + reserved <= 11'(ROOM_LIMIT);
     end
 
-  // A head that fits the deficit is taken at once when the reader is free,
-  // otherwise from S_JOB, and only while no request is open, so that its pop
-  // can leave in the next cycle. Nothing is started while the link is paused.
+  // A head that fits the deficit is taken at once when the reader slot is
+  // free or emptied in that cycle, otherwise from S_JOB, and only while no
+  // request is open, so that its pop can leave in the next cycle. Nothing is
+  // started while the link is paused.
   wire pend_free   = !pend_valid || pend_write || pend_drop;
   wire direct_take = decide && fits_q;
 
-  assign job_take = (sched_state == S_JOB || direct_take) && read_state == R_IDLE && !flush && link_ready &&
-                    !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
+  assign job_take = (sched_state == S_JOB || direct_take) && (!slot_valid || read_state == R_IDLE) && !flush &&
+                    link_ready && !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
+
+  // Reader slot
+  // A frame taken while the reader is idle and the slot empty goes straight
+  // to the reader, so the slot costs an idle link no latency.
+  wire read_start   = read_state == R_IDLE && slot_valid && !flush;
+  wire take_start   = job_take && read_state == R_IDLE && !slot_valid;
+  wire reader_start = read_start || take_start;
+
+  wire head_t start_frame = slot_valid ? slot_frame : job;
+  wire cell_t start_cell  = start_frame.head_cell;
+
+  // The descriptor of the frame started is watched by the read monitor.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire descriptor_t start_desc = desc_of(start_frame);
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [9:0] take_words = 10'((take_desc.length + 14'd15) >> 4);
+  wire [7:0] take_cells = cells_for(take_desc.length);
+  wire       take_multi = take_desc.length > 14'(CELL_BYTES);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) slot_valid <= 1'b0;
+    else if (flush)  slot_valid <= 1'b0;
+    else             slot_valid <= (job_take && !take_start) || (slot_valid && !read_start);
+
+  // The reader frees its frame only after the frame's pop is answered. A pop
+  // answer belongs to the last take, which sits in the slot while the slot is
+  // full, and every older frame had its answer before that take.
+  wire pop_answer = hd_ack && request_pop;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      popped      <= 1'b0;
+      slot_popped <= 1'b0;
+    end else begin
+      if (job_take)        slot_popped <= 1'b0;
+      else if (pop_answer) slot_popped <= 1'b1;
+      if (read_start)                     popped <= slot_popped || pop_answer;
+      else if (take_start)                popped <= 1'b0;
+      else if (pop_answer && !slot_valid) popped <= 1'b1;
+    end
+
+  always_ff @(posedge core_clk)
+    if (job_take) begin
+      slot_queue <= queue;
+      slot_frame <= job;
+      slot_cells <= take_cells;
+      slot_words <= take_words;
+      slot_one   <= take_words == 10'd1;
+      slot_multi <= take_multi;
+    end
 
   // Read command queue
   // Word reads are queued here and offered to the arbiter from flops. The
@@ -441,7 +705,17 @@ module egress_link
 
   wire issue = read_state == R_READ && cell_valid && !flush && credit_ok && room_ok && queue_room;
 
-  assign rd_req  = queue_count != 0 && !flush;
+  // The request leaves from a flop that holds the fill after this cycle's
+  // issue and grant.
+  logic queue_any;
+
+  wire [2:0] queue_count_next = queue_count + 3'(issue) - 3'(rd_grant);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) queue_any <= 1'b0;
+    else             queue_any <= !flush && queue_count_next != 3'd0;
+
+  assign rd_req  = queue_any && !flush;
   assign rd_addr = queue_addr[queue_rptr[1:0]];
 
   wire last_granted = rd_grant && queue_last[queue_rptr[1:0]];
@@ -465,8 +739,8 @@ module egress_link
     end
 
   // Chain walk request, registered. The head cell's next pointer is asked
-  // for with the take itself.
-  wire nx_first = job_take && take_desc.length > 14'(CELL_BYTES);
+  // for as the reader starts the frame.
+  wire nx_first = reader_start && (slot_valid ? slot_multi : take_multi);
   wire nx_issue = read_state == R_READ && cell_valid && cells_after != 0 &&
                   !next_valid && !nx_busy && !nx_req && !flush;
 
@@ -475,7 +749,7 @@ module egress_link
     else             nx_req <= nx_issue || nx_first;
 
   always_ff @(posedge core_clk)
-    if (nx_first)      nx_cell <= take_cell;
+    if (nx_first)      nx_cell <= start_cell;
     else if (nx_issue) nx_cell <= read_cell;
 
   // The scheduler may pick the next frame while this one is read, so the
@@ -508,7 +782,7 @@ module egress_link
       // back to the free list only once every read of the frame is issued.
       case (read_state)
         R_IDLE:
-          if (job_take) begin
+          if (reader_start) begin
             read_state <= R_READ;
             cell_valid <= 1'b1;
             next_valid <= 1'b0;
@@ -544,18 +818,16 @@ module egress_link
       end
     end
 
-  wire [9:0] take_words = 10'((take_desc.length + 14'd15) >> 4);
-
   always_ff @(posedge core_clk) begin
-    if (job_take) begin
-      read_queue     <= queue;
-      read_head      <= take_cell;
-      read_cells     <= cells_for(take_desc.length);
-      read_cell      <= take_cell;
+    if (reader_start) begin
+      read_queue     <= slot_valid ? slot_queue : queue;
+      read_head      <= start_cell;
+      read_cells     <= slot_valid ? slot_cells : take_cells;
+      read_cell      <= start_cell;
       read_word      <= 2'd0;
-      words_left     <= take_words;
-      words_left_one <= take_words == 10'd1;
-      cells_after    <= cells_for(take_desc.length) - 8'd1;
+      words_left     <= slot_valid ? slot_words : take_words;
+      words_left_one <= slot_valid ? slot_one : take_words == 10'd1;
+      cells_after    <= (slot_valid ? slot_cells : take_cells) - 8'd1;
     end
 
     if (issue) begin
@@ -702,7 +974,7 @@ module egress_link
           entry_next.kind    = ENT_HEADER;
           entry_next.color   = cmd_desc.color;
           entry_next.word_a  = {LINK_HEADER_MARK, cmd_desc.src_port, cmd_desc.port_id, cmd_desc.length};
-          reserve_release    = 4'd1;
+          reserve_release    = 2'd1;
         end
       P_DATA:
         if (flush) begin
@@ -711,7 +983,7 @@ module egress_link
           entry_next.cut    = 1'b1;
           entry_next.word_a = LINK_END_BAD;
           cmd_pop           = 1'b1;
-          reserve_release   = 4'd1;
+          reserve_release   = 2'd1;
           if (skid_any) skid_pop = 1'b1;
         end else if (skid_any) begin
           entry_write       = 1'b1;
@@ -719,11 +991,11 @@ module egress_link
           entry_next.two    = two_words;
           entry_next.word_a = pad(half_words[63:32], !two_words, tail_bytes);
           entry_next.word_b = two_words ? pad(half_words[31:0], send_last, tail_bytes) : 32'd0;
-          reserve_release   = 4'd1;
+          reserve_release   = 2'd1;
           if (pack_half || send_last) begin
             skid_pop = 1'b1;
             // an unused second half of the last word gives back its slot
-            if (!pack_half) reserve_release = 4'd2;
+            if (!pack_half) reserve_release = 2'd2;
           end
         end
       P_END: begin
@@ -731,21 +1003,32 @@ module egress_link
         entry_next.kind   = ENT_END;
         entry_next.word_a = pack_bad ? LINK_END_BAD : LINK_END_GOOD;
         cmd_pop           = 1'b1;
-        reserve_release   = 4'd1;
+        reserve_release   = 2'd1;
       end
       default: ;
     endcase
   end
+
+  // The take only picks one of two sums, because it is settled late in the
+  // cycle, and a read is counted from a flop in the cycle after its issue.
+  logic issued;
+
+  wire signed [3:0] reserve_step  = (issued ? 4'sd2 : 4'sd0) - $signed({2'b00, reserve_release});
+  wire        [3:0] reserve_take  = reserve_step + 4'sd2;
+  wire       [10:0] reserved_keep = reserved + 11'(reserve_step);
+  wire       [10:0] reserved_took = reserved + 11'($signed(reserve_take));
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       pack_state <= P_IDLE;
       pack_half  <= 1'b0;
       fifo_wr    <= 1'b0;
+      issued     <= 1'b0;
       reserved   <= '0;
     end else begin
       fifo_wr  <= entry_write;
-      reserved <= reserved + (job_take ? 11'd2 : 11'd0) + (issue ? 11'd2 : 11'd0) - 11'(reserve_release);
+      issued   <= issue;
+      reserved <= job_take ? reserved_took : reserved_keep;
       // words dropped by a flush never give their slots back
       if (flush && pack_state == P_IDLE && cmd_count == 0) reserved <= '0;
 
@@ -777,16 +1060,20 @@ module egress_link
       send_last     <= cmd_out.words <= 12'd2;
       pack_bad      <= 1'b0;
     end
+    // The flags of the count after an entry come from the count before it,
+    // so that no compare waits for the subtraction. A count below 2 never
+    // meets a data entry, because the entry with 2 or fewer words left is
+    // the last.
     if (pack_state == P_DATA && entry_write) begin
       words_to_send <= words_after;
-      send_two      <= words_after >= 12'd2;
-      send_last     <= words_after <= 12'd2;
+      send_two      <= send_two ? words_to_send >= 12'd4 : words_to_send >= 12'd3;
+      send_last     <= send_two ? words_to_send <= 12'd4 : words_to_send <= 12'd3;
       if (skid_head[128]) pack_bad <= 1'b1;
     end
   end
 
   // Quiet once every request to the cell manager and the buffer is answered.
-  assign quiet = flush && !request_open && !pend_valid && sched_state != S_REQUEUE &&
+  assign quiet = flush && !request_open && !pend_valid && !slot_valid && sched_state != S_REQUEUE && sched_state != S_RELOAD &&
                  (read_state == R_IDLE || read_state == R_HALT) && !nx_busy && !nx_req && outstanding == 0 &&
                  queue_count == 0 &&
                  pack_state == P_IDLE && !skid_any && cmd_count == 0 && !fifo_wr;
