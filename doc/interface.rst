@@ -222,6 +222,8 @@ Address             Contents                        Unit
 0x1000 to 0x17FF    context table                   classifier
 0x1800 to 0x19FF    T-CONT table                    egress and admission
 0x1A00 to 0x1A3F    WRED profiles                   admission
+0x1C00 to 0x1DFF    maximum frame length table      classifier
+0x2000 to 0x23FF    T-CONT oversize counters        statistics
 0x4000 to 0x7FFF    context counters                statistics
 ==================  ==============================  =========================
 
@@ -238,7 +240,7 @@ Global registers
 Address  Name            Bits     Access  Reset       Contents
 =======  ==============  =======  ======  ==========  ========================================================
 0x0000   ID              31:0     RO      0x4F4C5431
-0x0001   VERSION         31:0     RO      0x00010000
+0x0001   VERSION         31:0     RO      0x00010100
 0x0002   RESET_CTRL      0        RW      0           rx_a: hold receive device A in reset
 \        \               1        RW      0           rx_b: hold receive device B in reset
 \        \               2        RW      0           tx0: hold link 0 in reset
@@ -276,6 +278,10 @@ the given length on the masked domains, and a write during a pulse restarts it
 with the new mask and length. The pulse and the RESET_CTRL levels are ORed. A
 read of RESET_PULSE returns the last value written. What each reset does is
 given in the specification, section Resets.
+
+VERSION reads 0x00010100 from release 1.1 on, the first release with the
+maximum frame length table and the T-CONT oversize counters. Release 1.0 read
+0x00010000.
 
 RESERVE is the only global register held outside the register bus. It sits in
 admission, so an access to it can be refused, and it takes its value of 64 at
@@ -388,6 +394,44 @@ with reason TCONT_LIMIT. The link bit is read when the queue becomes active,
 so a queue moved to the other link stays where it is until it next runs empty.
 The quantum is read at the start of each DRR round of the queue.
 
+Maximum frame length table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word ``0x1C00 + t`` holds the maximum frame length of T-CONT
+``t = {PON port[2:0], T-CONT[5:0]}``, the same numbering as the T-CONT table.
+
+=======  ============  ======  ==================================================================
+Bits     Field         Access  Meaning
+=======  ============  ======  ==================================================================
+13:0     max_bytes     RW      maximum frame length in bytes (classifier)
+31:14    zero          RO      read 0, writes ignored
+=======  ============  ======  ==================================================================
+
+The classifier checks every frame against the effective maximum M of the
+T-CONT that the frame latched at its first fragment:
+
+===================  ==========================================
+max_bytes            M
+===================  ==========================================
+0                    9,216 (the value after configuration)
+1 to 63              64
+64 to 9,216          max_bytes
+9,217 to 16,383      9,216
+===================  ==========================================
+
+A frame of exactly M bytes passes, and one byte more aborts it with reason
+OVERSIZE (specification, section States). A device whose table is never
+written forwards and drops exactly the frames of release 1.0, with the same
+admission decisions, and differs only in that the oversize counters below
+count the frames over 9,216 bytes.
+
+The table is a memory like the context table. An access is answered by the
+classifier on the core's register port, one at a time, and is refused only
+where every unit access is (STATUS.init_done low or RESET_CTRL.core set). The
+classifier answers a read or write about eight core cycles after the request,
+like a context table access. How a write meets the frames in progress is given
+in Meeting requests.
+
 WRED profiles
 ~~~~~~~~~~~~~
 
@@ -450,6 +494,18 @@ Index i    Counter
 Egress puts the link number in the color field of every FORWARD event, and
 statistics takes the link from bit 0 of that field.
 
+T-CONT oversize counters sit at ``0x2000 + 2 x t`` (low word) and
+``0x2001 + 2 x t`` (bits 35:32), one per T-CONT ``t = {PON port[2:0],
+T-CONT[5:0]}``. Counter t counts every frame dropped with reason OVERSIZE whose
+first fragment latched T-CONT t, so each OVERSIZE drop is counted three times:
+in frames dropped of its context, in global counter i = 16c + 11 and in the
+oversize counter of its T-CONT. A frame that another cause dropped or aborted
+first is never counted there (specification, section Aborts and what they
+free). A frame whose context moved to another T-CONT while it was in progress
+is counted under the T-CONT it latched. The oversize counters read, latch and
+clear like every other counter, and a low word is answered as late as the
+other counter low words.
+
 A frame whose fragment found its port's payload FIFO full in the middle of
 the fragment never reaches a switch link. It is counted once in frames
 dropped of its context and in global counter i = 16c + 15 (reason OVERRUN),
@@ -458,11 +514,12 @@ discarded. Other partial frames of the same port are dropped with RESYNC,
 because the port also returns to HUNT.
 
 COUNTER_CLEAR at 0x01F0: a write with bit 0 set clears every context counter,
-with bit 1 set every global counter, by a sweep that visits one word per free
-slot and at least one in eight. A read returns bit 0 and bit 1 set while the
+with bit 1 set every global counter and every T-CONT oversize counter, by a
+sweep that visits one word per free slot and at least one in eight. A read returns bit 0 and bit 1 set while the
 sweep of that group is running. A new clear command restarts the sweep at the
-first word, and a core reset abandons it. Other addresses from 0x0180 to
-0x01FF read 0. The counters keep their contents across a core reset, but up to
+first word, and a core reset abandons it. The global group is one sweep over
+the 64 global counters and the 512 oversize counters. Other addresses from
+0x0180 to 0x01FF read 0. The counters keep their contents across a core reset, but up to
 four events in flight at the reset are lost.
 
 Ports in reset
@@ -507,6 +564,23 @@ resource. Where the RTL settles no order, the entry says so.
        the operation ahead. A fragment selected before the write sees the old
        word and a fragment selected after it sees the new one. A frame keeps
        the T-CONT and color of its first fragment.
+   * - Context table write of the T-CONT during a frame
+     - The frame keeps the T-CONT latched at its first fragment to its end,
+       for its queue and for its maximum frame length, and is counted under
+       that T-CONT if it is oversize. The next first fragment takes the new
+       T-CONT.
+   * - Maximum frame length write during a frame of the same T-CONT
+     - The new value applies from the next fragment whose table read comes
+       after the write has reached the classifier, for frames in progress as
+       well. A frame that the lowered maximum leaves too long aborts at its
+       next fragment with OVERSIZE, and a raised maximum lets the next
+       fragment pass. Frames already committed are not touched. Which
+       fragment is the first to see the new value is free within the window
+       given below.
+   * - OVERSIZE abort of a fragment whose payload is cut, or that is queued
+       at a device flush
+     - The write engine counts the frame once, with reason OVERRUN for the
+       cut and CLOCK_LOSS for the flush, and never with OVERSIZE.
    * - Context remap during a partial frame
      - The partial frame is aborted with reason REMAP, its cells are freed,
        and the context discards fragments up to the next end fragment, also
@@ -590,6 +664,51 @@ resource. Where the RTL settles no order, the entry says so.
      - Ticks that arrive during a lap merge into one, so ages count laps
        started by a tick. Keep AGE_TICK at 16,384 or more, the length of a
        lap under full load.
+
+Window of a maximum frame length write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let E be the last rising SCLK edge of the write word, the edge at which the
+word becomes an access. A fragment whose header's last bit reaches the
+receive pins more than W1 before E is checked against the old value. A
+fragment whose header's first bit reaches the pins more than W2 after E is
+checked against the new value. In between it can be either, and the pins do
+not show which. W2 is negative here, so the window opens W1 before E and
+closes before E.
+
+The window follows from the two paths that race to the table. The write
+reaches the table Ls after E, and a header's last bit reaches the table read of
+its fragment Lr after it arrives, so W1 = Lr(max) - Ls(min) and
+W2 = Ls(max) - Lr(min) - 40 ns, the 40 ns being the five header bytes.
+
+=====================================================  ==================  ===========
+Path                                                   Cycles              Time
+=====================================================  ==================  ===========
+E to ``cfg_req`` at the core (two synchronizer flops,  5 to 6 core         41 to 60 ns
+edge detect, word register, access decode, request)
+``cfg_req`` to the table write, seen by the next       3 to 9 core         30 to 90 ns,
+table read (request register, selection, which
+waits while the port was selected in the two cycles
+before or its queue is full, stages to the write)                          estimate
+Ls                                                                         71 to 150 ns
+Header's last bit to the header record at the core     15 rx + 5 core      170 to 180 ns
+(gearbox, receiver, ``async_fifo`` crossing)
+Record to the table read of its fragment (ready flop,  4 to 11 core        40 to 110 ns,
+selection, which waits up to seven cycles for the
+other ports, stages I and A, state read)                                   estimate
+Lr                                                                         210 to 290 ns
+W1 = Lr(max) - Ls(min)                                                     219 ns
+W2 = Ls(max) - Lr(min) - 40 ns                                             -100 ns
+=====================================================  ==================  ===========
+
+W1 holds while the fragment's header finds no earlier record of its port in
+the header FIFO and its fragment queue below the selection limit. A fragment
+held behind a backlog is read later, so it may see the new value earlier than
+the window says, and never sees the old value later. For example, with a
+maximum lowered from 1,518 to 1,000 bytes by a write whose last edge is at
+100 us, a fragment whose header ends at 99.7 us is checked against 1,518, one
+whose header starts at 99.95 us against 1,000, and one whose header ends at
+99.85 us against either.
 
 Cell manager answer times
 -------------------------

@@ -323,8 +323,13 @@ length        13:0    frame bytes, 64 to 9,216
 Statistics event
 ~~~~~~~~~~~~~~~~
 
-Core and egress report to the statistics unit with one event each (34 bits):
-kind[33:31], ctx[30:20], color[19:18], reason[17:14], bytes[13:0].
+Core and egress report to the statistics unit with one event each (40 bits):
+tcont[39:34], kind[33:31], ctx[30:20], color[19:18], reason[17:14],
+bytes[13:0]. The tcont field is the T-CONT within the PON port (the port is
+ctx[10:8]) that the frame latched at its first fragment. It is set only in a
+DROP with reason OVERSIZE, which statistics also counts in the oversize counter
+{ctx[10:8], tcont}. Every other event carries 0 there, egress events
+included.
 
 ===========  ==================================================================
 Kind         Meaning
@@ -355,7 +360,8 @@ Code  Name         Cause
 8     AGEING       context passed the ageing limit
 9     REMAP        context valid bit or Port-ID nibble changed mid-frame
 10    RUNT         frame shorter than 64 bytes
-11    OVERSIZE     frame longer than 9,216 bytes
+11    OVERSIZE     frame longer than the maximum of its T-CONT (9,216 bytes
+                   unless set lower)
 12    CORE_RESET   partial frame lost to a core reset
 13    TX_RESET     frame discarded from the egress FIFO by a tx reset
 14    ECC_BAD      frame sent marked bad (not a drop)
@@ -396,11 +402,83 @@ fragment adds follow from the byte counts, cells(n) = ceil(n / 64), as
 cells(bytes after) - cells(bytes before). A first fragment always sends an
 event, a later fragment only when it adds at least one cell.
 
-The classifier also checks the frame length. A frame that would pass 9,216
-bytes is aborted with OVERSIZE at the fragment that passes it, and the context
-discards the rest. An end fragment that leaves a frame under 64 bytes aborts
-it with RUNT. A frame of one fragment under 64 bytes is dropped as RUNT
-without an admission event.
+The classifier also checks the frame length. Each T-CONT t has a maximum
+frame length in the maximum frame length table (512 x 14, Marettimo ports and
+registers, section Maximum frame length table), and its effective maximum M(t)
+is 9,216 bytes when the table holds 0 or more than 9,216, 64 when it holds 1 to
+63, and the table value otherwise. At every fragment of an ACTIVE context, and
+at a first fragment, the classifier forms the frame bytes after the fragment
+(saturating, as the state field does) and compares them with M(t), where t is
+{PON port, T-CONT latched at the frame's first fragment}. For a first fragment
+that is the T-CONT it latches itself. A frame of exactly M(t) bytes passes,
+and the fragment that takes it past M(t) aborts it with OVERSIZE:
+
+* The fragment sends no admission event and takes no cells, so the random
+  value of admission does not advance for it.
+* A first fragment that alone passes M(t) is dropped at once, like a
+  one-fragment runt, with nothing to free.
+* A later fragment aborts the frame through the head-drop path. The write
+  engine frees the chain so far and reports its length, and admission's
+  occupancy of the T-CONT falls through the freed-count mirror.
+* The drop is counted once, in frames dropped of the context, in the global
+  counter of its color and reason OVERSIZE, and in the oversize counter of t.
+* If the fragment is an end fragment the context returns to IDLE. Otherwise it
+  goes to DISCARD, and every later fragment up to and including the end
+  fragment is counted as discarded.
+
+An end fragment that leaves a frame under 64 bytes aborts it with RUNT, and a
+frame of one fragment under 64 bytes is dropped as RUNT without an admission
+event. M(t) is never below 64, so a frame is never both RUNT and OVERSIZE.
+
+For example, let T-CONT 3 of PON port 2 have a maximum of 1,518 bytes and take
+frames in fragments of the sizes below. Frame A passes the maximum at a middle
+fragment that would add cells, frame B has exactly the maximum.
+
+=====  ====================  ===================  ==================================================
+Frame  Fragments, bytes      Bytes after each     Outcome
+=====  ====================  ===================  ==================================================
+A      1,000, 600, 200 end   1,000, 1,600, 1,800  The first fragment is admitted for 16 cells. The
+                                                  second passes 1,518 at 1,600 bytes, so it sends
+                                                  no event for the 9 cells it would add, the write
+                                                  engine frees the 16 cells, and the frame counts
+                                                  one OVERSIZE drop. The context discards, and the
+                                                  200-byte end fragment counts as discarded and
+                                                  returns it to IDLE.
+B      1,000, 518 end        1,000, 1,518         1,518 is not above the maximum. The end fragment
+                                                  adds 8 cells and the frame is committed with 24.
+C      1,600 end             1,600                Dropped at its first fragment with OVERSIZE, no
+                                                  admission event, no cells, context IDLE.
+=====  ====================  ===================  ==================================================
+
+An end fragment that passes the maximum but adds no cell (frame 1,500 then 19
+bytes, 24 cells either way) is aborted the same way, and the context returns to
+IDLE.
+
+Maximum changes during a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table value used for a fragment is the one the table holds when the
+classifier reads it for that fragment, so a write applies to frames in
+progress from their next fragment on. A lowered maximum aborts a frame that is
+already longer at its next fragment, whatever that fragment's size, and a
+raised maximum lets a frame go on that the old value would have aborted at its
+next fragment. A frame already aborted stays aborted, and frames already
+committed are not touched. For example, T-CONT 3 holds a 900-byte partial
+frame when its maximum is lowered from 1,518 to 800 bytes. Its next fragment
+of 10 bytes aborts it with OVERSIZE at 910 bytes. Had the maximum been lowered
+to 1,000 instead, a 200-byte fragment would abort it at 1,100 bytes and a
+50-byte one would not.
+
+Which fragment is the first to read a new value depends on the phase of the
+SPI synchronizer and of the classifier's port selection. The interface gives
+the window at the pins in which the order is free (Marettimo ports and
+registers, section Window of a maximum frame length write).
+
+A context whose T-CONT is rewritten in the context table while it holds a
+frame keeps the T-CONT latched at the frame's first fragment to the frame's
+end, for its maximum as for its queue, and an OVERSIZE drop of that frame is
+counted under the latched T-CONT. The context takes the new T-CONT at its next
+first fragment.
 
 After a core reset every context starts in DISCARD, so the first frame seen on
 each context is dropped up to its end fragment. The classifier cannot tell a
@@ -683,8 +761,8 @@ AGEING         classifier sweep            the chain                    drop wit
 REMAP          classifier, table write     the chain                    drop with the frame bytes
 RUNT           classifier, end fragment    the chain (none for one      drop with the frame bytes
                                            fragment)
-OVERSIZE       classifier                  the chain                    drop with the frame bytes, later
-                                                                        fragments discarded
+OVERSIZE       classifier, fragment that   the chain so far (none at    drop with the frame bytes including
+               passes the maximum          a first fragment)            this fragment, later ones discarded
 OVERRUN        write engine, cut payload   the chain, with the cells    drop with the frame bytes including
                word                        granted for the fragment     this fragment, later ones discarded
 CORE_RESET     classifier init sweep       nothing, the cell manager    drop with the frame bytes, for each
@@ -698,6 +776,35 @@ context and in the global counter of its color and reason. Every fragment
 discarded because its frame was dropped earlier, or because its context was
 discarding, is counted in the fragments-discarded counter of its context. A
 frame sent marked bad (ECC_BAD) is counted as forwarded, not dropped.
+
+A frame takes the first abort that reaches it and is never counted again,
+so OVERSIZE meets the other reasons as follows:
+
+* A frame that admission dropped, that NO_BUFFER aborted, that a stale epoch,
+  AGEING, REMAP or an OVERRUN cut aborted, or that an earlier fragment already
+  took past the maximum, is never counted OVERSIZE. The fragment that passes
+  the maximum is counted as discarded, like every other fragment of the frame.
+* A stale context found by the passing fragment is aborted first with the
+  epoch reason (RESYNC, CLOCK_LOSS or CORE_RESET), and the fragment is then
+  handled as in a DISCARD context.
+* The classifier does not see a cut payload or a device flush. When the
+  passing fragment's payload turns out cut, the write engine counts the frame
+  as OVERRUN, with the frame bytes including the fragment, and when a device
+  flush reaches the port while the OVERSIZE entry is still queued, it counts
+  the frame as CLOCK_LOSS. Either replaces the OVERSIZE count, once.
+* NO_BUFFER is only decided on an admission event, and the passing fragment
+  sends none, so the two never meet at one fragment.
+* An ageing visit or a remap that reaches a frame already longer than a
+  lowered maximum, before its next fragment, aborts it with AGEING or REMAP.
+  No OVERSIZE is counted, also when the next fragment comes.
+* A core reset loses every partial frame with CORE_RESET, or with CLOCK_LOSS
+  when the device flush of the reset sequence reaches it first, whatever its
+  length.
+
+For example, with a maximum of 1,518 bytes, an admitted 1,200-byte first
+fragment and a 400-byte end fragment that the payload FIFO cuts at its 50th
+word, the frame counts one OVERRUN drop of 1,600 bytes and no OVERSIZE. With a
+maximum of 40 (acting as 64), a 50-byte frame of one fragment is a RUNT.
 
 Frames that wait in the queues at a core reset are lost without a drop count,
 because the cell manager empties every queue. Their commit was counted, so
