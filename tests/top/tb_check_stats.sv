@@ -26,9 +26,11 @@ module tb_check_stats
 
   localparam longint MASK = 64'hF_FFFF_FFFF;
   localparam int GLOBAL_BASE = 2048 * 4;
-  localparam int COUNTERS = GLOBAL_BASE + 64;
+  localparam int OVERSIZE_BASE = GLOBAL_BASE + 64;
+  localparam int COUNTERS = OVERSIZE_BASE + 512;
 
-  // Counters 0 to 8,191 are context counters (4 x ctx + f), then the 64 globals.
+  // Counters 0 to 8,191 are context counters (4 x ctx + f), then the 64
+  // globals and the 512 T-CONT oversize counters, which clear with them.
   longint value [COUNTERS];
   longint last_event [COUNTERS];
   // Slack: -1 exact, otherwise the next read may be up to this much below the shadow (MASK: anything from zero)
@@ -73,6 +75,7 @@ module tb_check_stats
   function automatic int counter_of(input logic [15:0] address);
     if (address[15:14] == 2'b01) return 4 * int'(address[13:3]) + int'(address[2:1]);
     if (address[15:7] == 9'h002) return GLOBAL_BASE + int'(address[6:1]);
+    if (address[15:10] == 6'b001000) return OVERSIZE_BASE + int'(address[9:1]);
     return -1;
   endfunction
 
@@ -80,6 +83,12 @@ module tb_check_stats
     value[counter] = (value[counter] + amount) & MASK;
     if (watched == counter && !watched_hit && cycle - watched_at <= 3) watched_hit = 1'b1;
     last_event[counter] = cycle;
+  endfunction
+
+  // T-CONT within the port, bits 39:34 of the event
+  function automatic int tcont_of_event(input stat_event_t ev);
+    logic [63:0] word = 64'(ev);
+    return int'(word[39:34]);
   endfunction
 
   function automatic void count_event(input stat_event_t ev);
@@ -93,6 +102,7 @@ module tb_check_stats
       STK_DROP: begin
         bump(4 * ctx + 2, 1);
         bump(GLOBAL_BASE + 16 * color + int'(ev.reason), 1);
+        if (ev.reason == RSN_OVERSIZE) bump(OVERSIZE_BASE + 64 * int'(ev.ctx[10:8]) + tcont_of_event(ev), 1);
       end
       STK_DISCARD: bump(4 * ctx + 3, 1);
       STK_FORWARD: bump(GLOBAL_BASE + 48 + (ev.reason == RSN_ECC_BAD ? 2 : 0) + int'(ev.color[0]), 1);

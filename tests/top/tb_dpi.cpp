@@ -211,6 +211,39 @@ struct ConfigWrite {
 };
 std::vector<ConfigWrite> config_log;
 
+// Maximum frame length writes per T-CONT, at the last SCLK edge of the word.
+// A fragment whose header ends more than MAX_W1_PS before that edge is checked
+// against the old value, one whose header starts more than MAX_W2_PS after it
+// against the new one, and one in between against either.
+struct MaxWrite {
+  int64_t edge_ps;
+  unsigned value;
+};
+std::map<unsigned, std::vector<MaxWrite>> max_writes;
+constexpr int64_t MAX_W1_PS = 219000;
+constexpr int64_t MAX_W2_PS = -100000;
+constexpr int64_t HEADER_PS = 40000;
+constexpr unsigned DEVICE_MAX = 9216;
+
+unsigned effective_max(unsigned value) {
+  value &= 0x3FFF;
+  if (value == 0 || value > DEVICE_MAX) return DEVICE_MAX;
+  return value < 64 ? 64 : value;
+}
+
+// the maxima a fragment starting at start_ps may have been checked against
+std::set<unsigned> max_candidates(unsigned tcont, int64_t start_ps) {
+  std::set<unsigned> candidates{DEVICE_MAX};
+  auto it = max_writes.find(tcont);
+  if (it == max_writes.end()) return candidates;
+  for (const MaxWrite& w : it->second) {
+    if (start_ps + HEADER_PS < w.edge_ps - MAX_W1_PS) break;
+    if (start_ps > w.edge_ps + MAX_W2_PS) candidates.clear();
+    candidates.insert(effective_max(w.value));
+  }
+  return candidates;
+}
+
 struct PortEvent {
   int64_t start_ps, window_from_ps, window_to_ps;
   unsigned port_mask;
@@ -368,9 +401,11 @@ std::vector<StatRead> stat_reads;
 unsigned stat_clear_polls = 0;
 
 bool counter_address(unsigned address) {
-  return (address >= 0x4000 && address < 0x8000) || (address >= 0x100 && address < 0x180);
+  return (address >= 0x4000 && address < 0x8000) || (address >= 0x100 && address < 0x180) ||
+         (address >= 0x2000 && address < 0x2400);
 }
 unsigned counter_group(unsigned address) { return address >= 0x4000 ? 1 : 2; }
+unsigned oversize_counter(unsigned tcont) { return 0x2000 + 2 * (tcont & 0x1FF); }
 
 // stretches in which a port read out of SYNC, so its fragments were lost
 struct LostStretch {
@@ -470,6 +505,22 @@ int tb_frame_sent(int frame) {
 }
 
 long long tb_frame_first_ps(int frame) { return frames[frame].first_in_ps; }
+
+// payload bytes of the frame in fragments whose last byte has left the pins
+int tb_frame_done_bytes(int frame) {
+  unsigned bytes = 0;
+  for (const Fragment& fg : fragments)
+    if (fg.frame == unsigned(frame) && fg.stop_ps >= 0) bytes += fg.length;
+  return int(bytes);
+}
+
+// first header byte of fragment index of the frame at the pins, -1 before it
+long long tb_fragment_start_ps(int frame, int index) {
+  int n = 0;
+  for (const Fragment& fg : fragments)
+    if (fg.frame == unsigned(frame) && n++ == index) return fg.start_ps;
+  return -1;
+}
 long long tb_frame_last_ps(int frame) { return frames[frame].last_in_ps; }
 int tb_frame_progress(int frame) { return int(frames[frame].sent); }
 
@@ -525,6 +576,12 @@ int tb_port_byte(int port, long long time_ps) {
 
 void tb_cfg_write(int address, int data, long long time_ps) {
   config_log.push_back({time_ps, uint16_t(address), uint32_t(data)});
+  if (address >= 0x1C00 && address < 0x1E00) {
+    auto& list = max_writes[unsigned(address) - 0x1C00];
+    list.push_back({time_ps, unsigned(data) & 0x3FFF});
+    std::stable_sort(list.begin(), list.end(),
+                     [](const MaxWrite& a, const MaxWrite& b) { return a.edge_ps < b.edge_ps; });
+  }
   adm_model.config().write(uint16_t(address), uint32_t(data));
 }
 
@@ -552,6 +609,21 @@ int tb_configured_context(int i) {
   std::set<unsigned> seen;
   for (const ConfigWrite& w : config_log)
     if (w.address >= 0x1000 && w.address < 0x1800 && ((w.data >> 17) & 1)) seen.insert(w.address - 0x1000u);
+  if (i < 0 || size_t(i) >= seen.size()) return -1;
+  auto it = seen.begin();
+  std::advance(it, i);
+  return int(*it);
+}
+
+// T-CONTs that a configured context names or whose maximum was written, in
+// ascending order, -1 past the last one. Their oversize counters are read.
+int tb_touched_tcont(int i) {
+  std::set<unsigned> seen;
+  for (const ConfigWrite& w : config_log) {
+    if (w.address >= 0x1000 && w.address < 0x1800 && ((w.data >> 17) & 1))
+      seen.insert((((w.address - 0x1000u) >> 8) << 6) | ((w.data >> 7) & 0x3F));
+    if (w.address >= 0x1C00 && w.address < 0x1E00) seen.insert(w.address - 0x1C00u);
+  }
   if (i < 0 || size_t(i) >= seen.size()) return -1;
   auto it = seen.begin();
   std::advance(it, i);
@@ -608,6 +680,7 @@ void tb_stat_event(long long word, long long time_ps) {
   stat_events++;
   unsigned kind = unsigned(word >> 31) & 7, ctx = unsigned(word >> 20) & 0x7FF;
   unsigned color = unsigned(word >> 18) & 3, reason = unsigned(word >> 14) & 15;
+  unsigned tcont = ((ctx >> 8) << 6) | (unsigned(word >> 34) & 63);
   uint64_t bytes = uint64_t(word) & 0x3FFF;
   auto context = [&](unsigned f, uint64_t amount) {
     stat_taken.push_back({time_ps, 0x4000 + 8 * ctx + 2 * f, amount});
@@ -615,7 +688,11 @@ void tb_stat_event(long long word, long long time_ps) {
   auto global = [&](unsigned i) { stat_taken.push_back({time_ps, 0x100 + 2 * i, 1}); };
   switch (kind) {
     case 0: context(0, 1); context(1, bytes); break;
-    case 1: context(2, 1); global(16 * (color == 3 ? 2 : color) + reason); break;
+    case 1:
+      context(2, 1);
+      global(16 * (color == 3 ? 2 : color) + reason);
+      if (reason == 11) stat_taken.push_back({time_ps, oversize_counter(tcont), 1});
+      break;
     case 2: context(3, 1); break;
     case 3: global(48 + (reason == 14 ? 2 : 0) + (color & 1)); break;
     case 4: global(56 + (ctx >> 8)); break;
@@ -913,10 +990,12 @@ struct State {
   unsigned bytes;
   bool fired;
   unsigned ev;
+  unsigned tcont = 0;  // latched at the first fragment, port included
   bool operator<(const State& o) const {
-    return std::tie(kind, frame, lossy, bytes, fired, ev) <
-           std::tie(o.kind, o.frame, o.lossy, o.bytes, o.fired, o.ev);
+    return std::tie(kind, frame, lossy, bytes, fired, ev, tcont) <
+           std::tie(o.kind, o.frame, o.lossy, o.bytes, o.fired, o.ev, o.tcont);
   }
+  bool operator==(const State& o) const { return !(*this < o) && !(o < *this); }
 };
 
 State discarding(const State& s, bool fired) { return State{2, 0, false, 0, fired, s.ev}; }
@@ -929,6 +1008,10 @@ struct Action {
   int commit_frame = -1;
   unsigned commit_bytes = 0;
   bool commit_good = false;
+  bool operator==(const Action& o) const {
+    return std::tie(discard, drop_frame, drop_mask, commit_frame, commit_bytes, commit_good) ==
+           std::tie(o.discard, o.drop_frame, o.drop_mask, o.commit_frame, o.commit_bytes, o.commit_good);
+  }
 };
 
 unsigned cells_of(unsigned bytes) { return (bytes + 63) / 64; }
@@ -979,10 +1062,18 @@ void finish_frame(const State& t, const Fragment& fg, Action& a) {
                   fr.bytes <= 9216;
 }
 
-// One branch takes a fragment. False when the admission events of the design
-// rule the branch out.
+// The cut of an OVERRUN frame's end fragment, or a flush while the entry
+// waits, takes the place of an OVERSIZE abort in the write engine.
+unsigned oversize_mask(const State& s, const Fragment& fg) {
+  const Frame& fr = frames[fg.frame];
+  return fr.overrun && fg.end && s.frame == fg.frame ? bit(RSN_OVERRUN) : bit(RSN_OVERSIZE);
+}
+
+// One branch takes a fragment, checked against the maximum frame length
+// maximum of its T-CONT. False when the admission events of the design rule
+// the branch out.
 bool take_fragment(const State& s, const Fragment& fg, const ContextConfig& cfg,
-                   const std::vector<AdmRecord>* list, State& t, Action& a) {
+                   const std::vector<AdmRecord>* list, unsigned maximum, State& t, Action& a) {
   Frame& fr = frames[fg.frame];
   t = s;
   auto to_idle = [&]() { t = State{0, 0, false, 0, s.fired, t.ev}; };
@@ -1005,10 +1096,24 @@ bool take_fragment(const State& s, const Fragment& fg, const ContextConfig& cfg,
       to_idle();
       return true;
     }
+
+    // alone over the maximum: dropped without an admission event
+    if (fg.length > maximum) {
+      fr.tcont = int(cfg.tcont);
+      fr.color = int(cfg.color);
+      a.drop_frame = int(fg.frame);
+      a.drop_mask = fr.overrun && fg.end ? bit(RSN_OVERRUN) : bit(RSN_OVERSIZE);
+      if (fg.end)
+        to_idle();
+      else
+        t = discarding(t, s.fired);
+      return true;
+    }
     if (!take_event(t, list, fg, true, cells_of(fg.length), verdict, reason)) return false;
     if (verdict == VRD_ABORT || verdict == VRD_DISCARD) return false;
     fr.tcont = int(cfg.tcont);
     fr.color = int(cfg.color);
+    t.tcont = cfg.tcont;
     t.frame = fg.frame;
     t.lossy = fg.offset != 0;
     t.bytes = fg.length;
@@ -1028,10 +1133,10 @@ bool take_fragment(const State& s, const Fragment& fg, const ContextConfig& cfg,
   // later fragment of an open frame, kept (1) or dropped by admission (3)
   if (s.kind == 1 && s.frame != fg.frame) t.lossy = true;
   unsigned after = s.bytes + fg.length;
-  if (after > 9216) {
+  if (after > maximum) {
     if (s.kind == 1) {
       a.drop_frame = int(s.frame);
-      a.drop_mask = bit(RSN_OVERSIZE);
+      a.drop_mask = oversize_mask(s, fg);
     } else {
       a.discard = true;
     }
@@ -1102,14 +1207,21 @@ void apply_fragment(std::set<State>& states, size_t index, bool maybe_lost, bool
     } else if (maybe_lost || surely_lost) {
       outcomes.push_back({s, Action{}});
     }
-    State t;
-    Action a;
-    if (!surely_lost && take_fragment(s, fg, cfg, list, t, a)) {
+    // The maximum is that of the T-CONT latched at the first fragment, or
+    // latched by this one. Near a write of it the fragment is taken with
+    // either value.
+    unsigned tcont = s.kind == 0 ? cfg.tcont : s.tcont;
+    for (unsigned maximum : max_candidates(tcont, fg.start_ps)) {
+      State t;
+      Action a;
+      if (surely_lost || !take_fragment(s, fg, cfg, list, maximum, t, a)) continue;
       outcomes.push_back({t, a});
 
       // A flush can also abort the frame while the fragment waits in its
-      // queue for its payload, after the header raised its event.
+      // queue for its payload, after the header raised its event. It also
+      // replaces an OVERSIZE abort still queued.
       int taken = a.commit_frame >= 0 ? a.commit_frame : (t.kind == 1 ? int(t.frame) : -1);
+      if (a.drop_frame >= 0 && a.drop_mask == bit(RSN_OVERSIZE)) taken = a.drop_frame;
       if (maybe_lost && in_window && (!s.fired || overload) && taken >= 0) {
         Action b;
         b.drop_frame = taken;
@@ -1118,6 +1230,12 @@ void apply_fragment(std::set<State>& states, size_t index, bool maybe_lost, bool
       }
     }
   }
+
+  // The same outcome reached with two maxima is one outcome.
+  std::vector<std::pair<State, Action>> unique;
+  for (const auto& o : outcomes)
+    if (std::find(unique.begin(), unique.end(), o) == unique.end()) unique.push_back(o);
+  outcomes.swap(unique);
   if (outcomes.empty()) {
     fail("context %03x: no branch fits the admission events of the design at fragment %zu (frame %u, "
          "offset %u, %u bytes, at %.3f us)",
@@ -1190,7 +1308,10 @@ std::string counter_name(unsigned address) {
   static const char* fields[] = {"frames committed", "bytes committed", "frames dropped",
                                  "fragments discarded"};
   static const char* colors[] = {"green", "yellow", "red"};
-  if (address >= 0x4000) {
+  if (address >= 0x2000 && address < 0x2400) {
+    unsigned tcont = (address - 0x2000) / 2;
+    std::snprintf(text, sizeof text, "oversize count of T-CONT (%u, %u)", tcont >> 6, tcont & 63);
+  } else if (address >= 0x4000) {
     unsigned ctx = (address - 0x4000) / 8;
     std::snprintf(text, sizeof text, "context %03x %s", ctx, fields[((address - 0x4000) / 2) & 3]);
   } else {
@@ -1657,6 +1778,7 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
   for (int i = 0; tb_configured_context(i) >= 0; i++)
     for (unsigned f = 0; f < 4; f++) bounds[0x4000 + 8 * unsigned(tb_configured_context(i)) + 2 * f];
   for (unsigned i = 0; i < 64; i++) bounds[0x100 + 2 * i];
+  for (int i = 0; tb_touched_tcont(i) >= 0; i++) bounds[oversize_counter(unsigned(tb_touched_tcont(i)))];
   auto context_counter = [](unsigned port, unsigned port_id, unsigned field) {
     return 0x4000 + 8 * ((port << 8) | (port_id & 0xFF)) + 2 * field;
   };
@@ -1677,6 +1799,11 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
       bool maybe = ((fr.drop_mask_sure | fr.drop_mask_maybe) >> r) & 1;
       unsigned why = fr.drop_sure ? WHY_REASON : WHY_WINDOW;
       add(global_counter(16 * color + r), sure, maybe, 1, why);
+    }
+    if (fr.tcont >= 0) {
+      bool sure = fr.drop_sure && fr.drop_mask_sure == bit(RSN_OVERSIZE);
+      bool maybe = ((fr.drop_mask_sure | fr.drop_mask_maybe) >> RSN_OVERSIZE) & 1;
+      add(oversize_counter(unsigned(fr.tcont)), sure, maybe, 1, fr.drop_sure ? WHY_REASON : WHY_WINDOW);
     }
     if (fr.cut_counted) {
       add(context_counter(fr.port, fr.port_id, 2), true, true, 1, 0);
@@ -1818,7 +1945,9 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
              address);
         continue;
       }
-      bool second_of_event = address >= 0x4000 ? ((address >> 1) & 3) == 1 : address < 0x100 + 2 * 48;
+      bool second_of_event = address >= 0x4000   ? ((address >> 1) & 3) == 1
+                             : address >= 0x2000 ? true
+                                                 : address < 0x100 + 2 * 48;
       uint64_t lost = sum(address, -1, it->second->time_ps, true);
       bool cleared = false;
       for (const StatClear& c : stat_clears)

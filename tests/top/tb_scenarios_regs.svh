@@ -13,7 +13,8 @@ localparam int SPARE_CTX = 8'h45;
 
 // unmapped words, and contexts sampled after a clear
 int unmapped [] = '{16'h0008, 16'h000F, 16'h0016, 16'h0020, 16'h00FF, 16'h0180, 16'h01EF, 16'h01F1, 16'h01FF,
-                    16'h0200, 16'h0FFF, 16'h1A40, 16'h1FFF, 16'h3FFF, 16'h8000, 16'hFFFF};
+                    16'h0200, 16'h0FFF, 16'h1A40, 16'h1BFF, 16'h1E00, 16'h1FFF, 16'h2400, 16'h3FFF, 16'h8000,
+                    16'hFFFF};
 int sample_contexts [] = '{0, 2047, 16'h010, 16'h712, 16'h345};
 
 // raw SPI frames
@@ -178,7 +179,7 @@ task automatic check_board_reset();
 
   // reset values
   expect_read(32'h0000, 32'h4F4C_5431, '1, "ID");
-  expect_read(32'h0001, 32'h0001_0000, '1, "VERSION");
+  expect_read(32'h0001, 32'h0001_0100, '1, "VERSION");
   expect_read(32'h0002, 0, '1, "RESET_CTRL reset value");
   expect_read(32'h0003, 0, '1, "RESET_PULSE reset value");
   expect_read(32'h0006, 0, '1, "IRQ_MASK reset value");
@@ -242,7 +243,7 @@ task automatic check_globals();
   reg_write(32'h0000, 0);
   expect_read(32'h0000, 32'h4F4C_5431, '1, "ID after a write");
   reg_write(32'h0001, 0);
-  expect_read(32'h0001, 32'h0001_0000, '1, "VERSION after a write");
+  expect_read(32'h0001, 32'h0001_0100, '1, "VERSION after a write");
   reg_write(32'h0004, 0);
   expect_read(32'h0004, 32'h0000_7FFF, 32'hFFFF_FFFF, "STATUS with every port in SYNC and both links trained");
   reg_write(32'h0014, 0);

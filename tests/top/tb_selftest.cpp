@@ -111,6 +111,7 @@ Counters clean_counters() {
   c[0x4000 + 8 * 0x135 + 2] = 276;
   c[0x4000 + 8 * 0x135 + 6] = 2;
   c[0x100 + 2 * 48] = 4;
+  c[0x2000 + 2 * 64] = 0;
   return c;
 }
 
@@ -215,6 +216,7 @@ int main() {
   std::function<void(Counters&)> reason = [](Counters& c) { c[0x100 + 2 * 1] = 1; };
   std::function<void(Counters&)> forwarded = [](Counters& c) { c[0x100 + 2 * 49] = 4; c[0x100 + 2 * 48] = 0; };
   std::function<void(Counters&)> unread = [](Counters& c) { c.erase(0x4000 + 8 * 0x135 + 4); };
+  std::function<void(Counters&)> oversize = [](Counters& c) { c[0x2000 + 2 * 64] = 1; };
   expect("counters exact", run("counters exact", none, false, -1, false, false, -1, &exact), false);
   expect("frames committed off by one", run("committed", none, false, -1, false, false, -1, &committed), true);
   expect("bytes committed off by one", run("bytes", none, false, -1, false, false, -1, &bytes), true);
@@ -222,6 +224,8 @@ int main() {
   expect("drop counted with a reason", run("reason", none, false, -1, false, false, -1, &reason), true);
   expect("forwarded on the other link", run("forwarded", none, false, -1, false, false, -1, &forwarded), true);
   expect("counter not read", run("unread", none, false, -1, false, false, -1, &unread), true);
+  expect("oversize count without an oversize frame",
+         run("oversize", none, false, -1, false, false, -1, &oversize), true);
 
   // Frame 1 (context 0x135, green, 101 bytes) cut by TRAIN at a tx reset:
   // a TX_RESET drop, and three frames forwarded.
@@ -281,6 +285,6 @@ int main() {
   expect("counter read answered early", stat_run(1, 5, false), true);
   expect("clear sweep over too soon", stat_run(1, 6, true), true);
 
-  std::printf("%d passed, %d failed\n", 26 - failed, failed);
+  std::printf("%d passed, %d failed\n", 27 - failed, failed);
   return failed ? 1 : 0;
 }

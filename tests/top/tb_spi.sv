@@ -23,11 +23,15 @@ module tb_spi (
     mosi = 1'b0;
   end
 
+  // time of the last rising SCLK edge, at which a write word becomes an access
+  longint last_rise_ps = -1;
+
   // MOSI changes with the falling edge, both sides sample on the rising one
   task automatic shift_bit(input logic out_bit, input longint half_ps, output logic in_bit);
     mosi = out_bit;
     #(half_ps);
     sclk = 1'b1;
+    last_rise_ps = $time;
     in_bit = miso;
     #(half_ps);
     sclk = 1'b0;

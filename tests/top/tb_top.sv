@@ -34,12 +34,15 @@ module tb_top;
   import "DPI-C" function void tb_counter(input int which, input int index, input longint value, input int at_end);
   import "DPI-C" function void tb_counter_value(input int address, input longint value);
   import "DPI-C" function int tb_configured_context(input int i);
+  import "DPI-C" function int tb_touched_tcont(input int i);
   import "DPI-C" function void tb_frame_plan(input int frame, input int size);
   import "DPI-C" function void tb_expect_ecc(input int frame, input int kind);
   import "DPI-C" function void tb_mark_overrun(input int frame);
   import "DPI-C" function void tb_context_abort(input int ctx, input int reason, input longint time_ps);
   import "DPI-C" function longint tb_frame_last_ps(input int frame);
   import "DPI-C" function int tb_frame_progress(input int frame);
+  import "DPI-C" function int tb_frame_done_bytes(input int frame);
+  import "DPI-C" function longint tb_fragment_start_ps(input int frame, input int index);
   import "DPI-C" function int tb_link_headers(input int link);
   import "DPI-C" function longint tb_link_header_ps(input int link);
   import "DPI-C" function longint tb_link_train_start_ps(input int link);
@@ -112,11 +115,13 @@ module tb_top;
 
   // register access
 
+  // A maximum frame length write is logged at its last SCLK edge, from which
+  // the interface measures its window.
   task automatic reg_write(input int address, input int data);
     bit ok;
     spi.write(16'(address), 32'(data), ok);
     if (!ok) tb_note_error($sformatf("register write %04x refused", address));
-    tb_cfg_write(address, data, $time);
+    tb_cfg_write(address, data, address >= 32'h1C00 && address < 32'h1E00 ? spi.last_rise_ps : $time);
   endtask
 
   task automatic reg_write_burst(input int address, input logic [31:0] data []);
@@ -325,6 +330,13 @@ module tb_top;
       if (i == 0) read_counter(32'h0100 + 2 * i, value);
       else read_low(32'h0100 + 2 * i, value);
       tb_counter_value(32'h0100 + 2 * i, value);
+    end
+
+    // oversize counters of the T-CONTs the run used
+    for (int i = 0; tb_touched_tcont(i) >= 0; i++) begin
+      if (i == 0) read_counter(32'h2000 + 2 * tb_touched_tcont(i), value);
+      else read_low(32'h2000 + 2 * tb_touched_tcont(i), value);
+      tb_counter_value(32'h2000 + 2 * tb_touched_tcont(i), value);
     end
   endtask
 
@@ -1316,6 +1328,11 @@ module tb_top;
 
   // full-length rate runs
   `include "tb_scenarios_rates.svh"
+
+  // maximum frame length per T-CONT
+`ifndef TB_NETLIST
+  `include "tb_scenarios_maxlen.svh"
+`endif
 
   // Scenarios for line coverage alone. They use the register helpers of
   // tb_scenarios_regs.svh, which the netlist build replaces with a stand-in.
