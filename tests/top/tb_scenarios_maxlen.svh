@@ -325,27 +325,27 @@ task automatic run_maxlen_aged_and_remapped();
   reg_write(32'h0011, 100000);
   reg_write(32'h0012, 20);
 
-  // remap of context (5, 0x34), T-CONT 2, from Port-ID 0x534 to 0x634
-  write_context(5, 8'h34, 12'h534, 2, 0, 1'b1);
+  // remap of context (5, 0x34), T-CONT 1, from Port-ID 0x534 to 0x634
+  write_context(5, 8'h34, 12'h534, 1, 0, 1'b1);
   tb_port_setup(5, 600, 100, 300, 1);
   void'(tb_queue_frame(5, 12'h534, 64));
   wait_sent(50 * US);
   #(2 * US);
-  read_low(oversize_address(322), over);
+  read_low(oversize_address(321), over);
   read_low(reason_address(0, RSN_CODE_REMAP), remap);
   frame = planned_frame(5, 12'h534, 200, 200, 0, 0);
   send_until(5, frame, 200);
-  write_max(322, 100);
-  write_context(5, 8'h34, 12'h634, 2, 0, 1'b1);
+  write_max(321, 100);
+  write_context(5, 8'h34, 12'h634, 1, 0, 1'b1);
   tb_port_hold(5, 0);
   wait_sent(50 * US);
   void'(tb_queue_frame(5, 12'h634, 150));
   void'(tb_queue_frame(5, 12'h634, 90));
   wait_sent(50 * US);
   #(5 * US);
-  expect_count(oversize_address(322), over, 0, "remapped frame over its maximum, OVERSIZE");
+  expect_count(oversize_address(321), over, 0, "remapped frame over its maximum, OVERSIZE");
   expect_count(reason_address(0, RSN_CODE_REMAP), remap, 1, "remapped frame over its maximum, REMAP");
-  write_max(322, 0);
+  write_max(321, 0);
 endtask
 
 // A maximum lowered and raised between two fragments of a frame, and the
