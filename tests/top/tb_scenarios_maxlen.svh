@@ -438,7 +438,7 @@ task automatic run_collide_maxlen();
   int     id = port_id_of(0, 0);
   int     frame, received, new_seen = 0, old_seen = 0, early_new = 0, late_old = 0;
   longint offsets [$];
-  longint offset_ps, fire_ps, first_new_ps = 1, last_old_ps = -1;
+  longint offset_ps, fire_ps, first_new_ps = 0, last_old_ps = 0;
   bit     lower = 1'b1, sent, ok, saw_new;
 
   setup_all(0, 5, 40, 1);
@@ -476,12 +476,12 @@ task automatic run_collide_maxlen();
     offset_ps = tb_fragment_start_ps(frame, 1) - spi.last_rise_ps;
     saw_new = (tb_received_from(0, id) > received) != lower;
     if (saw_new) begin
+      first_new_ps = new_seen == 0 || offset_ps < first_new_ps ? offset_ps : first_new_ps;
       new_seen++;
-      first_new_ps = offset_ps < first_new_ps ? offset_ps : first_new_ps;
       if (offset_ps + 40 * NS < -MAX_WINDOW_W1_PS) early_new++;
     end else begin
+      last_old_ps = old_seen == 0 || offset_ps > last_old_ps ? offset_ps : last_old_ps;
       old_seen++;
-      last_old_ps = offset_ps > last_old_ps ? offset_ps : last_old_ps;
       if (offset_ps > MAX_WINDOW_W2_PS) late_old++;
     end
     $display("collide_maxlen step %0d: end fragment header %0d ps after the edge, maximum %s, %s value seen", i,
