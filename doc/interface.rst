@@ -676,30 +676,49 @@ checked against the new value. In between it can be either, and the pins do
 not show which. W2 is negative here, so the window opens W1 before E and
 closes before E.
 
-The window follows from the two paths that race to the table. The write
-reaches the table Ls after E, and a header's last bit reaches the table read of
-its fragment Lr after it arrives, so W1 = Lr(max) - Ls(min) and
+The classifier writes the table and reads it for a fragment in the same
+stage of its pipeline, one operation per cycle, so a fragment sees the new
+value exactly when the write is selected before it, and a write wins a cycle
+in which both are ready. The window therefore follows from the time Ls from E
+to the selection of the write, and the time Lr from the last bit of a header
+at the pins to the selection of its fragment, so W1 = Lr(max) - Ls(min) and
 W2 = Ls(max) - Lr(min) - 40 ns, the 40 ns being the five header bytes.
 
-=====================================================  ==================  ===========
-Path                                                   Cycles              Time
-=====================================================  ==================  ===========
-E to ``cfg_req`` at the core (two synchronizer flops,  5 to 6 core         41 to 60 ns
-edge detect, word register, access decode, request)
-``cfg_req`` to the table write, seen by the next       3 to 9 core         30 to 90 ns,
-table read (request register, selection, which
-waits while the port was selected in the two cycles
-before or its queue is full, stages to the write)                          estimate
-Ls                                                                         71 to 150 ns
-Header's last bit to the header record at the core     15 rx + 5 core      170 to 180 ns
-(gearbox, receiver, ``async_fifo`` crossing)
-Record to the table read of its fragment (ready flop,  4 to 11 core        40 to 110 ns,
-selection, which waits up to seven cycles for the
-other ports, stages I and A, state read)                                   estimate
-Lr                                                                         210 to 290 ns
-W1 = Lr(max) - Ls(min)                                                     219 ns
-W2 = Ls(max) - Lr(min) - 40 ns                                             -100 ns
-=====================================================  ==================  ===========
+=====================================================  ===============  ============
+Path                                                   Core cycles      Time
+=====================================================  ===============  ============
+E to the first core edge after it                      up to 1, or 2    0 to 20 ns
+                                                       when the first
+                                                       synchronizer
+                                                       flop resolves
+                                                       late
+That edge to the request register of the classifier    5                50 ns
+(second synchronizer flop, edge detect, word
+register, access decode, ``cfg_req``)
+Selection, at the next cycle, or up to two cycles      1 to 3           10 to 30 ns
+later while the port of the T-CONT was selected in
+the two cycles before
+Ls                                                                      60 to 100 ns
+Last header bit to the header record at the                             153 to 181 ns
+classifier (gearbox, receiver, ``async_fifo``                           (measured
+crossing)                                                               163, range
+                                                                        estimated)
+Selection, one cycle after the record shows, or up     1 to 8           10 to 80 ns
+to seven cycles later while the other ports are
+served
+Lr                                                                      163 to 261 ns
+W1 = Lr(max) - Ls(min)                                                  201 ns
+W2 = Ls(max) - Lr(min) - 40 ns                                          -103 ns
+=====================================================  ===============  ============
+
+The record time was measured with the phases of ``collide_maxlen`` (seed 51,
+commit ad68ef9), where the record of a fragment shows at the classifier 162
+to 164 ns after the last bit of its header. Its range adds one core cycle for
+the phase of the crossing and one receive cycle for the bit offset that the
+lane alignment picks. In that run the first fragment to see the new value was
+the one whose header started 152 ns before E, and the one whose header started
+154 ns before E saw the old value, inside the window of 241 to 103 ns before E
+for the header's first bit.
 
 W1 holds while the fragment's header finds no earlier record of its port in
 the header FIFO and its fragment queue below the selection limit. A fragment

@@ -431,8 +431,8 @@ endtask
 localparam int COLLIDE_MAX_STEPS = 100;
 localparam longint COLLIDE_MAX_FIRST_PS = -300 * NS;
 localparam longint COLLIDE_MAX_STEP_PS = 2 * NS;
-localparam longint MAX_WINDOW_W1_PS = 219 * NS;
-localparam longint MAX_WINDOW_W2_PS = -100 * NS;
+localparam longint MAX_WINDOW_W1_PS = 201 * NS;
+localparam longint MAX_WINDOW_W2_PS = -103 * NS;
 
 task automatic run_collide_maxlen();
   int     id = port_id_of(0, 0);
