@@ -676,13 +676,15 @@ checked against the new value. In between it can be either, and the pins do
 not show which. W2 is negative here, so the window opens W1 before E and
 closes before E.
 
-The classifier writes the table and reads it for a fragment in the same
-stage of its pipeline, one operation per cycle, so a fragment sees the new
-value exactly when the write is selected before it, and a write wins a cycle
-in which both are ready. The window therefore follows from the time Ls from E
-to the selection of the write, and the time Lr from the last bit of a header
-at the pins to the selection of its fragment, so W1 = Lr(max) - Ls(min) and
-W2 = Ls(max) - Lr(min) - 40 ns, the 40 ns being the five header bytes.
+The window follows from two times counted in core cycles at the classifier
+(specification, section Decisions, Classifier). A table read up to 5 cycles
+after the cycle in which the write's ``cfg_req`` reaches the classifier uses
+the old value, and one from 9 cycles after it the new value, because the
+write is selected 1 to 4 cycles after ``cfg_req``. A fragment reads the table
+5 to 18 cycles after its header record shows at the read side of its header
+FIFO, depending on how long the port selection serves other operations first.
+With the times from the pins below, W1 = 181 + 180 - 50 - 50 = 261 ns and
+W2 = 70 + 90 - 153 - 50 - 40 = -83 ns, the 40 ns being the five header bytes.
 
 =====================================================  ===============  ============
 Path                                                   Core cycles      Time
@@ -692,23 +694,20 @@ E to the first core edge after it                      up to 1, or 2    0 to 20 
                                                        synchronizer
                                                        flop resolves
                                                        late
-That edge to the request register of the classifier    5                50 ns
-(second synchronizer flop, edge detect, word
-register, access decode, ``cfg_req``)
-Selection, at the next cycle, or up to two cycles      1 to 3           10 to 30 ns
-later while the port of the T-CONT was selected in
-the two cycles before
-Ls                                                                      60 to 100 ns
-Last header bit to the header record at the                             153 to 181 ns
-classifier (gearbox, receiver, ``async_fifo``                           (measured
-crossing)                                                               163, range
+That edge to ``cfg_req`` at the classifier (second     5                50 ns
+synchronizer flop, edge detect, word register,
+access decode, request)
+E to ``cfg_req``                                                        50 to 70 ns
+``cfg_req`` to the last table read with the old value  5                50 ns
+``cfg_req`` to the first table read sure to have the   9                90 ns
+new value
+Last header bit to the header record at the read                        153 to 181 ns
+side of the header FIFO (gearbox, receiver,                             (measured
+``async_fifo`` crossing)                                                163, range
                                                                         estimated)
-Selection, one cycle after the record shows, or up     1 to 8           10 to 80 ns
-to seven cycles later while the other ports are
-served
-Lr                                                                      163 to 261 ns
-W1 = Lr(max) - Ls(min)                                                  201 ns
-W2 = Ls(max) - Lr(min) - 40 ns                                          -103 ns
+Record to the table read of its fragment               5 to 18          50 to 180 ns
+W1, last header bit to E, old value for sure                            261 ns
+W2, E to the first header bit, new value for sure                       -83 ns
 =====================================================  ===============  ============
 
 The record time was measured with the phases of ``collide_maxlen`` (seed 51,
@@ -717,11 +716,12 @@ to 164 ns after the last bit of its header. Its range adds one core cycle for
 the phase of the crossing and one receive cycle for the bit offset that the
 lane alignment picks. In that run the first fragment to see the new value was
 the one whose header started 152 ns before E, and the one whose header started
-154 ns before E saw the old value, inside the window of 241 to 103 ns before E
+154 ns before E saw the old value, inside the window of 301 to 83 ns before E
 for the header's first bit.
 
-W1 holds while the fragment's header finds no earlier record of its port in
-the header FIFO and its fragment queue below the selection limit. A fragment
+W1 holds while no device flush runs and the port's fragment queue and the
+event FIFO stay below their selection limits, and while the fragment's header
+finds no earlier record of its port in the header FIFO. A fragment
 held behind a backlog is read later, so it may see the new value earlier than
 the window says, and never sees the old value later. For example, with a
 maximum lowered from 1,518 to 1,000 bytes by a write whose last edge is at

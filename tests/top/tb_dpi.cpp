@@ -220,8 +220,8 @@ struct MaxWrite {
   unsigned value;
 };
 std::map<unsigned, std::vector<MaxWrite>> max_writes;
-constexpr int64_t MAX_W1_PS = 201000;
-constexpr int64_t MAX_W2_PS = -103000;
+constexpr int64_t MAX_W1_PS = 261000;
+constexpr int64_t MAX_W2_PS = -83000;
 constexpr int64_t HEADER_PS = 40000;
 constexpr unsigned DEVICE_MAX = 9216;
 

@@ -428,11 +428,11 @@ endtask
 // T-CONT 0 from 1,518 to 1,000 and raises it back, and the frame of 900 and
 // 200 bytes passes only under 1,518. Offsets are the end fragment's header
 // start less the edge.
-localparam int COLLIDE_MAX_STEPS = 100;
-localparam longint COLLIDE_MAX_FIRST_PS = -300 * NS;
+localparam int COLLIDE_MAX_STEPS = 136;
+localparam longint COLLIDE_MAX_FIRST_PS = -330 * NS;
 localparam longint COLLIDE_MAX_STEP_PS = 2 * NS;
-localparam longint MAX_WINDOW_W1_PS = 201 * NS;
-localparam longint MAX_WINDOW_W2_PS = -103 * NS;
+localparam longint MAX_WINDOW_W1_PS = 261 * NS;
+localparam longint MAX_WINDOW_W2_PS = -83 * NS;
 
 task automatic run_collide_maxlen();
   int     id = port_id_of(0, 0);
