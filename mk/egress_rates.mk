@@ -31,7 +31,7 @@ egress-rates: $(EGRESS_RATES_TEST)
 
 # The nested makes are called as plain make, so that a dry run (make -n) does
 # not run them. Broken builds that the checks must catch: one flipped bit in a buffer read,
-# and twice the quantum expected for the second queue of each link.
+# and twice the quantum expected for the second queue of each link, which both share checks must see.
 EGRESS_RATES_BAD_CASES := tests/cases/egress/rates_bad.txt
 EGRESS_RATES_BAD       := $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad.ok
 
@@ -42,6 +42,8 @@ $(EGRESS_RATES_BAD): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATES_B
 	! make --no-print-directory egress-rates EGRESS_RATES_TAG=$(EGRESS_RATES_TAG)_bad_share \
 	  EGRESS_RATES_DEFINES="$(EGRESS_RATES_DEFINES) +define+RATES_BAD_SHARE" EGRESS_RATES_CASES=$(EGRESS_RATES_BAD_CASES)
 	grep -q "ERROR link . queue .* in a round for a quantum" $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad_share/cases/share_256.log
+	grep -q "ERROR link . queue .* byte share .* against" \
+	  $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_bad_share/cases/share_1518_1_24.log
 	touch $@
 
 .PHONY: egress-rates-bad

@@ -97,17 +97,54 @@ function automatic real rate_link_gbps(input int frame_bytes);
   return 8.0 * real'(frame_bytes) / real'(4 * ((frame_bytes + 3) / 4) + 8);
 endfunction
 
+// Two more T-CONTs on every port, (p, 2) and (p, 3) on contexts 0x13 and
+// 0x14, so that each link carries 16 queues. Their words leave the quantum
+// at 0, its value after configuration, like those of configure().
+function automatic int rate_port_id(input int port, input int tcont);
+  return tcont < 2 ? port_id_of(port, tcont) : (((port + tcont) % 16) << 8) | (8'h11 + tcont);
+endfunction
+
+task automatic rate_four_tconts();
+  logic [31:0] words [];
+  for (int p = 0; p < 8; p++) begin
+    words = '{tcont_word(p * 64 + 2, 4095, 0), tcont_word(p * 64 + 3, 4095, 0)};
+    reg_write_burst(32'h1800 + p * 64 + 2, words);
+    words = '{context_word(rate_port_id(p, 2), 2, 2, 1'b1), context_word(rate_port_id(p, 3), 3, 0, 1'b1)};
+    reg_write_burst(32'h1000 + p * 256 + 8'h13, words);
+  end
+  check_access_status("rate T-CONTs");
+endtask
+
+// Every port sends to its four T-CONTs in turn.
+task automatic rate_feed_four(input int frame_bytes);
+  int next_tcont [8];
+  for (int p = 0; p < 8; p++) next_tcont[p] = p % 4;
+  while (rate_feeding) begin
+    for (int p = 0; p < 8; p++)
+      while (tb_port_busy(p) < 8) begin
+        void'(tb_queue_frame(p, rate_port_id(p, next_tcont[p]), frame_bytes));
+        next_tcont[p] = (next_tcont[p] + 1) % 4;
+      end
+    #(1 * US);
+  end
+endtask
+
 // Whole frames in one fragment each at 6 Gb/s in. Both links pause while
 // the input goes on, and the backlog then drains with both links busy. The
-// drain must reach 90 % of what two links carry for this frame size.
-task automatic run_rate_drain(input int frame_bytes, input longint pause_us, input longint drain_us);
+// drain must reach 90 % of what two links carry for this frame size. The
+// default set has 8 queues per link with a quantum of 24 x 64 bytes, and
+// the wide set 16 queues per link at the quantum after configuration.
+task automatic run_rate_drain(input int frame_bytes, input longint pause_us, input longint drain_us,
+                              input bit wide = 1'b0);
   real gbps;
   int  free_cells;
-  rate_quantum();
+  if (wide) rate_four_tconts();
+  else rate_quantum();
   rate_ports(750, 4095, 4095, 1);
   rate_feeding = 1'b1;
   fork
-    rate_feed(frame_bytes, frame_bytes);
+    if (wide) rate_feed_four(frame_bytes);
+    else rate_feed(frame_bytes, frame_bytes);
   join_none
 
   #(RATE_SETTLE_US * US);
@@ -136,3 +173,4 @@ initial void'($value$plusargs("rate_ceiling=%f", rate_ceiling));
 `TB_SCENARIO("rate_fragments", run_rate_fragments())
 `TB_SCENARIO("rate_drain_1518", run_rate_drain(1518, 150, 300))
 `TB_SCENARIO("rate_drain_65", run_rate_drain(65, 80, 250))
+`TB_SCENARIO("rate_drain_default_quantum", run_rate_drain(1518, 150, 300, 1'b1))

@@ -7,7 +7,7 @@ module tb_egress_rates;
   localparam int RD_LATENCY   = 10;
   localparam int MAX_FRAMES   = 1 << 16;
   localparam int FRAME_CELLS  = 24;
-  localparam int QUEUES       = 16;
+  localparam int QUEUES       = 64;
   localparam int SETTLE_WORDS = 1000;
   localparam int MIN_ROUNDS   = 8;
 
@@ -89,9 +89,10 @@ module tb_egress_rates;
   string  case_name;
   int     lengths [$];
   int     quanta [$];
-  int     queues_per_link;
+  int     queues_on [2];
   int     window_words;
   bit     check_share;
+  bit     check_ratio;
   int     max_length;
   tcont_t link_queue [2][QUEUES];
   int     queue_index [TCONTS];
@@ -117,8 +118,9 @@ module tb_egress_rates;
   endfunction
 
   task automatic load_case();
-    string path, line, name, length_text, quantum_text, check_text;
-    int    file, fields, queues, window;
+    string path, line, name, length_text, queue_text, quantum_text, check_text;
+    int    file, fields, window, stride;
+    int    queues [$];
     bit    found = 0;
     if (!$value$plusargs("case=%s", case_name)) $fatal(1, "no +case= given");
     if (!$value$plusargs("cases=%s", path)) $fatal(1, "no +cases= given");
@@ -126,30 +128,37 @@ module tb_egress_rates;
     if (file == 0) $fatal(1, "cannot open %s", path);
     while (!found && $fgets(line, file) > 0) begin
       if (line.len() == 0 || line[0] == "#") continue;
-      fields = $sscanf(line, "%s %s %d %s %d %s", name, length_text, queues, quantum_text, window, check_text);
+      fields = $sscanf(line, "%s %s %s %s %d %s", name, length_text, queue_text, quantum_text, window, check_text);
       if (fields == 6 && name == case_name) begin
         found = 1;
         parse_list(length_text, lengths);
+        parse_list(queue_text, queues);
         parse_list(quantum_text, quanta);
-        queues_per_link = queues;
-        window_words    = window;
-        check_share     = check_text == "share";
-        if (check_text != "share" && check_text != "busy") $fatal(1, "case %s: check %s", name, check_text);
+        window_words = window;
+        check_share  = check_text == "share";
+        check_ratio  = check_text == "ratio";
+        if (check_text != "share" && check_text != "ratio" && check_text != "busy")
+          $fatal(1, "case %s: check %s", name, check_text);
       end
     end
     $fclose(file);
     if (!found) $fatal(1, "case %s not in %s", case_name, path);
-    if (lengths.size() == 0 || quanta.size() == 0 || queues_per_link < 1 || queues_per_link > QUEUES)
+    if (queues.size() == 1) queues.push_back(queues[0]);
+    if (lengths.size() == 0 || quanta.size() == 0 || queues.size() != 2 || queues[0] < 1 || queues[0] > QUEUES ||
+        queues[1] < 0 || queues[1] > QUEUES)
       $fatal(1, "case %s is malformed", case_name);
+    queues_on[0] = queues[0];
+    queues_on[1] = queues[1];
     max_length = 0;
     foreach (lengths[i]) if (lengths[i] > max_length) max_length = lengths[i];
     if (max_length > FRAME_CELLS * CELL_BYTES) $fatal(1, "case %s: frames over %0d bytes", case_name, FRAME_CELLS * CELL_BYTES);
 
     // Queues spread over the PON ports, link 1 with the quanta turned by one
     for (int q = 0; q < TCONTS; q++) in_case[q] = 0;
+    stride = queues[0] <= 16 && queues[1] <= 16 ? 32 : 8;
     for (int l = 0; l < 2; l++)
-      for (int i = 0; i < queues_per_link; i++) begin
-        tcont_t q = tcont_t'(32 * i + 8 * l + 3);
+      for (int i = 0; i < queues_on[l]; i++) begin
+        tcont_t q = tcont_t'(stride * i + stride / 4 * l + 3);
         link_queue[l][i]  = q;
         in_case[q]        = 1;
         queue_index[q]    = i;
@@ -251,7 +260,7 @@ module tb_egress_rates;
     int     best = -1;
     longint best_bytes, bytes;
     for (int l = 0; l < 2; l++)
-      for (int i = 0; i < queues_per_link; i++) begin
+      for (int i = 0; i < queues_on[l]; i++) begin
         tcont_t q = link_queue[l][i];
         bytes = queued_bytes[q] * 4096 / quantum_bytes(queue_quantum[q]);
         if (best < 0 || bytes < best_bytes) begin
@@ -692,7 +701,7 @@ module tb_egress_rates;
     real    worst, bound;
     bit     ok = 1;
 
-    for (int i = 0; i < queues_per_link; i++) begin
+    for (int i = 0; i < queues_on[l]; i++) begin
       expect_quantum[i] = quantum_bytes(queue_quantum[link_queue[l][i]]);
 `ifdef RATES_BAD_SHARE
       if (i == 1) expect_quantum[i] = 2 * expect_quantum[i];
@@ -714,7 +723,7 @@ module tb_egress_rates;
       end
       run_bytes[$] += log_length[l][k];
     end
-    n = queues_per_link;
+    n = queues_on[l];
     rounds = run_queue.size() - 2;
     if (rounds < MIN_ROUNDS * n) begin
       fail($sformatf("share check of link %0d: %0d whole rounds of its %0d queues in the window, %0d needed", l,
@@ -776,6 +785,65 @@ module tb_egress_rates;
     return ok;
   endfunction
 
+  // Byte shares over the window, for quanta that may be smaller than a frame.
+  // Rounds cannot be seen on the link then, so only the totals are checked.
+  // The frames in the window are a run of takes in which each queue i got
+  // its quantum m_i times, n or n + 1, and its deficit before and after lies
+  // in [0, L + Q_i), so its bytes are B_i = (n + 1/2) Q_i + e_i with
+  // |e_i| < E_i = L + 1.5 Q_i. Over the total T of the window the share of
+  // queue i then departs from Q_i / sum(Q) by less than
+  // (E_i (sum(Q) - Q_i) + Q_i sum(E_j, j != i)) / (sum(Q) T).
+  function automatic bit check_byte_shares(input int l);
+    int     n = queues_on[l];
+    longint bytes [QUEUES], total, sum_quanta;
+    real    error_bound [QUEUES], sum_bound, worst, share, target, limit;
+    int     expect_quantum [QUEUES];
+    bit     ok = 1;
+
+    total      = 0;
+    sum_quanta = 0;
+    sum_bound  = 0.0;
+    for (int i = 0; i < n; i++) begin
+      expect_quantum[i] = quantum_bytes(queue_quantum[link_queue[l][i]]);
+`ifdef RATES_BAD_SHARE
+      if (i == 1) expect_quantum[i] = 2 * expect_quantum[i];
+`endif
+      if (emptied_in_window[link_queue[l][i]]) begin
+        fail($sformatf("share check of link %0d: queue %0d ran empty in the window", l, link_queue[l][i]));
+        return 0;
+      end
+      bytes[i]       = 0;
+      sum_quanta    += expect_quantum[i];
+      error_bound[i] = real'(max_length) + 1.5 * real'(expect_quantum[i]);
+      sum_bound     += error_bound[i];
+    end
+    foreach (log_queue[l][k]) bytes[queue_index[log_queue[l][k]]] += log_length[l][k];
+    for (int i = 0; i < n; i++) total += bytes[i];
+    if (total == 0) begin
+      fail($sformatf("share check of link %0d: no frame in the window", l));
+      return 0;
+    end
+
+    worst = 0.0;
+    share_text = "";
+    for (int i = 0; i < n; i++) begin
+      share  = real'(bytes[i]) / real'(total);
+      target = real'(expect_quantum[i]) / real'(sum_quanta);
+      limit  = (error_bound[i] * real'(sum_quanta - expect_quantum[i]) +
+                real'(expect_quantum[i]) * (sum_bound - error_bound[i])) / (real'(sum_quanta) * real'(total));
+      if (share - target > limit || target - share > limit) begin
+        fail($sformatf("link %0d queue %0d: byte share %0.4f against %0.4f, bound %0.4f", l, link_queue[l][i], share,
+                       target, limit));
+        ok = 0;
+      end
+      if ((share - target) / limit > worst) worst = (share - target) / limit;
+      if ((target - share) / limit > worst) worst = (target - share) / limit;
+      if (i < 4) share_text = {share_text, $sformatf(" %0.2f/%0.2f+-%0.2f", 100.0 * share, 100.0 * target, 100.0 * limit)};
+    end
+    share_text = $sformatf("%0d bytes, byte shares%s %%, worst %0.2f of bound", total, share_text, worst);
+    return ok;
+  endfunction
+
   // Case run
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -784,13 +852,14 @@ module tb_egress_rates;
   initial begin
     logic [31:0] rdata;
     bit     busy_ok, share_ok [2];
+    tcont_t last_queue;
     longint lowest;
-    string  text;
+    string  text, link_text [2];
 
     load_case();
-    text = check_share ? "busy words and shares" : "busy words";
-    $display("%s: lengths %s bytes, %0d queues per link, quanta %s, window %0d words, %s checked", case_name,
-             list_text(lengths), queues_per_link, list_text(quanta), window_words, text);
+    text = check_share ? "busy words and shares per round" : check_ratio ? "busy words and byte shares" : "busy words";
+    $display("%s: lengths %s bytes, %0d and %0d queues on links 0 and 1, quanta %s, window %0d words, %s checked",
+             case_name, list_text(lengths), queues_on[0], queues_on[1], list_text(quanta), window_words, text);
     for (int c = 0; c < CELLS; c++) begin
       cell_state[c] = C_FREE;
       cell_frame[c] = 0;
@@ -819,13 +888,14 @@ module tb_egress_rates;
     if (!init_done || trained != 2'b11) fail("cell manager or links not ready after reset");
     if (free_cells != 12'(CELLS)) fail($sformatf("%0d free cells after initialization", free_cells));
 
-    // T-CONT words of the case, one read back
+    // T-CONT words of the case, the last one read back
     for (int l = 0; l < 2; l++)
-      for (int i = 0; i < queues_per_link; i++)
+      for (int i = 0; i < queues_on[l]; i++) begin
         cfg_access(1'b1, 16'h1800 + link_queue[l][i], tcont_word(link_queue[l][i]), rdata);
-    cfg_access(1'b0, 16'h1800 + link_queue[1][queues_per_link - 1], 'x, rdata);
-    if (rdata != tcont_word(link_queue[1][queues_per_link - 1]))
-      fail($sformatf("T-CONT word of queue %0d reads back %h", link_queue[1][queues_per_link - 1], rdata));
+        last_queue = link_queue[l][i];
+      end
+    cfg_access(1'b0, 16'h1800 + last_queue, 'x, rdata);
+    if (rdata != tcont_word(last_queue)) fail($sformatf("T-CONT word of queue %0d reads back %h", last_queue, rdata));
 
     // Backlog while both links are paused, then the drain
     writer_on = 1;
@@ -871,6 +941,10 @@ module tb_egress_rates;
     // Link words, then the shares
     busy_ok = 1;
     for (int l = 0; l < 2; l++) begin
+      if (queues_on[l] == 0) begin
+        if (busy_words[l] != 0) fail($sformatf("link %0d has no queue and sends %0d words", l, busy_words[l]));
+        continue;
+      end
       if (longint'(busy_words[l]) * 1000 < longint'(window_words) * BUSY_PERMILLE) begin
         $display("%t ERROR link %0d: %0d of %0d words in frames, %0d needed", $time, l, busy_words[l], window_words,
                  (window_words * BUSY_PERMILLE + 999) / 1000);
@@ -888,19 +962,21 @@ module tb_egress_rates;
              case_name, lowest, answer_min[0][0], answer_min[0][1], answer_min[1][0], answer_min[1][1]);
 `endif
     text = "";
-    if (check_share)
+    if (check_share || check_ratio)
       for (int l = 0; l < 2; l++) begin
-        share_ok[l] = check_shares(l);
+        if (queues_on[l] == 0) continue;
+        share_ok[l] = check_share ? check_shares(l) : check_byte_shares(l);
         $display("%s link %0d: %s", case_name, l, share_text);
         if (share_ok[l]) text = {text, $sformatf(", link %0d shares ok", l)};
         else             text = {text, $sformatf(", link %0d shares off", l)};
       end
     if (!busy_ok) errors++;
 
-    $display("egress rates %s: %s, link 0 %0.2f %%, link 1 %0.2f %% of %0d words in frames (bound %0.1f %%), %0d frames%s%s",
-             case_name, errors == 0 ? "PASS" : "FAIL", 100.0 * busy_words[0] / window_words,
-             100.0 * busy_words[1] / window_words, window_words, BUSY_PERMILLE / 10.0, frames_received, text,
-             errors == 0 ? "" : $sformatf(", %0d errors", errors));
+    for (int l = 0; l < 2; l++)
+      link_text[l] = queues_on[l] == 0 ? "idle" : $sformatf("%0.2f %%", 100.0 * busy_words[l] / window_words);
+    $display("egress rates %s: %s, link 0 %s, link 1 %s of %0d words in frames (bound %0.1f %%), %0d frames%s%s",
+             case_name, errors == 0 ? "PASS" : "FAIL", link_text[0], link_text[1], window_words,
+             BUSY_PERMILLE / 10.0, frames_received, text, errors == 0 ? "" : $sformatf(", %0d errors", errors));
     $finish;
   end
 
