@@ -853,6 +853,7 @@ module tb_egress_rates;
     logic [31:0] rdata;
     bit     busy_ok, share_ok [2];
     tcont_t last_queue;
+    int     emptied;
     longint lowest;
     string  text, link_text [2];
 
@@ -961,6 +962,10 @@ module tb_egress_rates;
     $display("%s lowest buffer use in the window %0d cells, shortest peek answer %0d/%0d, pop answer %0d/%0d cycles",
              case_name, lowest, answer_min[0][0], answer_min[0][1], answer_min[1][0], answer_min[1][1]);
 `endif
+    emptied = 0;
+    for (int q = 0; q < TCONTS; q++) if (in_case[q] && emptied_in_window[q]) emptied++;
+    $display("%s queues that ran empty in the window: %0d", case_name, emptied);
+
     text = "";
     if (check_share || check_ratio)
       for (int l = 0; l < 2; l++) begin
