@@ -591,13 +591,14 @@ module tb_egress_rates;
   // words are told apart by position, since a data word may read as IDLE.
   bit     released = 0;
   int     busy_words [2];
+  int     longest_idle [2];
   int     window_frames [2];
   int     received [2];
   tcont_t log_queue [2][$];
   int     log_length [2][$];
 
   for (genvar l = 0; l < 2; l++) begin : receiver
-    int  words_left = 0, index = 0, rx_id = 0;
+    int  words_left = 0, index = 0, rx_id = 0, idle_run = 0;
     bit  in_frame = 0, mismatch = 0;
 
     always @(posedge tx_clk) begin
@@ -655,6 +656,8 @@ module tb_egress_rates;
         frames_received++;
       end
       if (measuring && busy) busy_words[l]++;
+      idle_run = measuring && !busy ? idle_run + 1 : 0;
+      if (idle_run > longest_idle[l]) longest_idle[l] = idle_run;
     end
   end
 
@@ -951,9 +954,9 @@ module tb_egress_rates;
                  (window_words * BUSY_PERMILLE + 999) / 1000);
         busy_ok = 0;
       end
-      $display("%s link %0d: %0d of %0d words in frames (%0.2f %%), %0d frames, %0.2f core cycles per frame",
+      $display("%s link %0d: %0d of %0d words in frames (%0.2f %%), %0d frames, %0.2f core cycles per frame, longest idle run %0d words",
                case_name, l, busy_words[l], window_words, 100.0 * busy_words[l] / window_words, window_frames[l],
-               window_frames[l] != 0 ? 0.8 * window_words / window_frames[l] : 0.0);
+               window_frames[l] != 0 ? 0.8 * window_words / window_frames[l] : 0.0, longest_idle[l]);
     end
 `ifdef RATES_OLD_PORTS
     $display("%s lowest buffer use in the window %0d cells, shortest head answer %0d/%0d cycles", case_name, lowest,
