@@ -29,6 +29,19 @@ $(EGRESS_RATES_TEST): $(EGRESS_RATES_BIN) $(EGRESS_RATES_CASES) tests/unit/egres
 .PHONY: egress-rates
 egress-rates: $(EGRESS_RATES_TEST)
 
+# The byte share case over a long window, kept apart so that its result does
+# not hide the others
+EGRESS_RATES_LONG_CASES := tests/cases/egress/rates_long.txt
+EGRESS_RATES_LONG       := $(EGRESS_RATES_DIR)/rates_long.ok
+
+$(EGRESS_RATES_LONG): $(EGRESS_RATES_BIN) $(EGRESS_RATES_LONG_CASES) tests/unit/egress/run_rates.sh
+	tests/unit/egress/run_rates.sh $(EGRESS_RATES_BIN) $(EGRESS_RATES_LONG_CASES) $(EGRESS_RATES_DIR)/cases_long \
+	  | tee $(EGRESS_RATES_DIR)/summary_long.log
+	touch $@
+
+.PHONY: egress-rates-long
+egress-rates-long: $(EGRESS_RATES_LONG)
+
 # The nested makes are called as plain make, so that a dry run (make -n) does
 # not run them. Broken builds that the checks must catch: one flipped bit in a buffer read,
 # and twice the quantum expected for the second queue of each link, which both share checks must see.
@@ -63,4 +76,4 @@ $(EGRESS_RATES_COPIES): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATE
 .PHONY: egress-rates-copies
 egress-rates-copies: $(EGRESS_RATES_COPIES)
 
-TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_BAD) $(EGRESS_RATES_COPIES)
+TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_LONG) $(EGRESS_RATES_BAD) $(EGRESS_RATES_COPIES)
