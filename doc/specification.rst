@@ -941,8 +941,11 @@ through the table's output register, and it is registered once more beside
 the link, so the quantum is added three cycles after the grant. A head frame
 known from the list is compared with the quantum as it is added, against
 what the frame needs beyond the loaded deficit. The need is counted in units
-of 64 bytes two cycles ahead, so the compare is 12 bits wide. A head that does
-not fit goes back to the list in the next cycle, and the next entry of the
+of 64 bytes, with a need of up to 64 bytes counted as 0, so the table word can
+be compared as it arrives at the link, a cycle before it is added, without
+decoding the zero quantum, and the compare result is a flop when it steers
+the list write. A head that does not fit goes back to the list in the next
+cycle, and the next entry of the
 same lap is loaded in that cycle, so a visit that sends nothing takes four
 cycles.
 
@@ -953,11 +956,11 @@ after the one before, whether or not the reader has finished. A 65-byte frame
 takes 15.2 core cycles of link time (19 words). In the egress unit testbench
 a lone queue of such frames on each link showed a shortest take interval of
 10 cycles at quantum 1 and 12 at quanta 24 and 4,095 with exact answer times
-(``+exact``, both links in step), and of 10 to 11 cycles at all three quanta
+(``+exact``, both links in step), and of 10 to 12 cycles at all three quanta
 with the answers up to two or three cycles late at random, as ``make
-egress-drain`` runs it. Four queues per link at quantum 0 gave 12 cycles.
-Both links were busy for 99.9 to 100 % of their words in all of these
-drains.
+egress-drain`` runs it. Four queues per link at quantum 0 gave 12 and 10 to
+11 cycles. Both links were busy for 99.9 to 100 % of their words in all of
+these drains.
 
 Laps
 ^^^^
@@ -1030,6 +1033,13 @@ head frame and the deficit it leaves are compared in the cycle its answer
 arrives. A fit counts only if the deficit did not change in that cycle, and
 it is compared again otherwise.
 
+Neither RAM has collision logic of its own. A T-CONT table read that meets a
+write of its word takes the table's bypass, which compares the write address
+with each read source at once and lets the port's choice pick the hit. The
+active list never reads the entry that is being written. A write always adds
+a queue that is not in the list, so the 512-entry list holds at most 511
+entries when it is written, and the entry written is never its head.
+
 Reading
 ~~~~~~~
 
@@ -1054,9 +1064,14 @@ spare[65:64], word_a[63:32] sent first, word_b[31:0].
 
 Space is reserved in the egress FIFO before each header and each read, so the
 reader never overfills it. The room check is registered, so it works from a
-fill level one cycle old and keeps 12 entries spare: up to three written
-entries are missing from the registered level, and the cycle of lag and the
-cycle of use can each reserve four more. The skid credit and the command
+fill level one cycle old and keeps 14 entries spare: up to three written
+entries are missing from the registered level, the cycle of lag and the
+cycle of use can each reserve four more, and a read's two places are counted
+from a flop in the cycle after its issue, which can hide one more read. A
+take reserves its two places in its own cycle, but only picks one of two sums
+prepared without it, because the take is settled late. The read request to
+the arbiter leaves from a flop that holds whether the command queue is empty
+after the cycle's issue and grant. The skid credit and the command
 queue room are registered the same way and each leave one place for the read
 of the lag cycle. The reader produces 6.4 Gb/s against the 4 Gb/s of a link,
 and under contention each reader still gets one read every two cycles. A cell

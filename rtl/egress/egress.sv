@@ -86,7 +86,9 @@ module egress
 
   assign table_we = cfg_req && cfg_we && running;
 
-  ram_sdp #(.WIDTH(32), .DEPTH(TCONTS)) tcont_table (
+  // A read that meets a write of its word takes the bypass below, so the
+  // RAM needs no collision logic of its own.
+  ram_sdp_nocheck #(.WIDTH(32), .DEPTH(TCONTS)) tcont_table (
     .clk   (core_clk),
     .we    (table_we),
     .waddr (cfg_addr[8:0]),

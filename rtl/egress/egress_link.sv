@@ -141,7 +141,10 @@ module egress_link
     else                 list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, head: job};
   end
 
-  ram_sdp #(.WIDTH(LIST_BITS), .DEPTH(512)) active_list (
+  // The head is never read in a cycle that writes the same entry. A write
+  // adds a queue that is not in the list, so the list holds at most 511 of
+  // the 512 T-CONTs when it is written.
+  ram_sdp_nocheck #(.WIDTH(LIST_BITS), .DEPTH(512)) active_list (
     .clk   (core_clk),
     .we    (list_we),
     .waddr (list_tail),
@@ -201,7 +204,7 @@ module egress_link
   logic       slot_valid, slot_popped, slot_multi, slot_one;
   tcont_t     slot_queue;
   head_t      slot_frame;
-  logic [7:0] slot_cells;
+  logic [7:0] slot_cells, slot_after;
   logic [9:0] slot_words;
 
   logic         head_known, head_empty;
@@ -247,17 +250,25 @@ module egress_link
 
   // A head frame known from the list is compared with the quantum as it is
   // added, against what the frame needs beyond the deficit loaded with it.
-  // The need is counted in whole quanta of 64 bytes two cycles ahead, so the
-  // fit that steers the list write is one 12-bit compare. A need of up to 64
-  // bytes fits any quantum.
-  logic                           loaded_known;
+  // The need, and the need for a minimum frame more, are counted in whole
+  // quanta of 64 bytes. A need of up to 64 bytes fits any quantum and counts
+  // as 0, so that the table word can be compared as it arrives, a cycle
+  // before it is added, without decoding the zero quantum. The flags of that
+  // compare steer the list write. Whether the next cycle adds such a quantum
+  // is known a cycle ahead as well (fit_next), because nothing else can
+  // happen to the visit while its quantum is on its way.
+  logic                           loaded_known, fit_next;
   logic signed [DEFICIT_BITS:0]   need_fit, need_short;
-  logic [11:0]                    need_units;
-  logic                           need_one, need_over;
+  logic [12:0]                    need_limit, short_limit;
+  logic                           quantum_fit, quantum_long;
 
-  wire quantum_fit  = need_one || (!need_over && quantum_q >= need_units);
-  wire quantum_long = $signed({3'd0, quantum_q, 6'd0}) >= need_short;
-  wire fit_at_add   = quantum_add && loaded_known && !bonus_due && sched_state == S_WAIT && !answer_here;
+  wire fit_at_add = fit_next && !answer_here;
+
+  function automatic logic [12:0] units_needed(input logic signed [DEFICIT_BITS:0] need);
+    if (need <= 21'sd64)          return 13'd0;
+    else if (need > 21'sd262080) return 13'h1000;
+    else                          return 13'((need + 21'sd63) >>> 6);
+  endfunction
 
   // A queue whose head does not fit goes back to the list in the cycle of
   // the decision unless another write to the list takes that cycle. A head
@@ -294,7 +305,8 @@ module egress_link
   // In S_LOAD and S_RELOAD the quantum of the next queue is asked for before
   // the load is known to go ahead, so the grant of a load that waits is
   // dropped.
-  wire loading   = sched_state == S_LOAD || sched_state == S_RELOAD;
+  logic loading;
+
   wire load_wait = loading && !load_now;
 
   assign list_re       = !list_empty && !ahead_pending && !ahead_valid && link_ready && !flush;
@@ -341,39 +353,50 @@ module egress_link
       else if (load_now) ahead_valid <= 1'b0;
     end
 
+  // The quantum request and the load steer the table port in the middle of
+  // the die, so loading is a flop of its own, set from the next state.
+  sched_state_t sched_next;
+
+  always_comb begin
+    sched_next = sched_state;
+    case (sched_state)
+      S_IDLE:    if (next_here) sched_next = S_LOAD;
+      S_LOAD:
+        if (load_now)                  sched_next = list_q.known ? S_WAIT : S_HEAD;
+        else                           sched_next = S_TURN;
+      S_TURN:    if (!turn_wait) sched_next = S_LOAD;
+      S_HEAD:    if (peek_issue) sched_next = S_WAIT;
+      S_WAIT:
+        if (head_empty)                sched_next = S_IDLE;
+        else if (requeue_add)          sched_next = S_RELOAD;
+        else if (decide) begin
+          if (!fits_q && lone)         sched_next = S_TOP_UP;
+          else if (!fits_q)            sched_next = requeue_write ? (next_here ? S_LOAD : S_IDLE) : S_REQUEUE;
+          else if (job_take)           sched_next = to_pending ? S_IDLE : S_WAIT;
+          else                         sched_next = S_JOB;
+        end
+      S_TOP_UP:
+        if (fits_valid && fits_q)     sched_next = S_JOB;
+        else if (fits_valid && !lone) sched_next = S_REQUEUE;
+      S_REQUEUE:
+        if (requeue_write) sched_next = next_here ? S_LOAD : S_IDLE;
+      S_RELOAD:
+        if (load_now)           sched_next = list_q.known ? S_WAIT : S_HEAD;
+        else if (requeue_write) sched_next = next_here ? S_LOAD : S_IDLE;
+        else                    sched_next = S_REQUEUE;
+      S_JOB:
+        if (job_take) sched_next = to_pending ? S_IDLE : S_WAIT;
+      default:   sched_next = S_IDLE;
+    endcase
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       sched_state <= S_IDLE;
+      loading     <= 1'b0;
     end else begin
-      case (sched_state)
-        S_IDLE:    if (next_here) sched_state <= S_LOAD;
-        S_LOAD:
-          if (load_now)                  sched_state <= list_q.known ? S_WAIT : S_HEAD;
-          else                           sched_state <= S_TURN;
-        S_TURN:    if (!turn_wait) sched_state <= S_LOAD;
-        S_HEAD:    if (peek_issue) sched_state <= S_WAIT;
-        S_WAIT:
-          if (head_empty)                sched_state <= S_IDLE;
-          else if (requeue_add)          sched_state <= S_RELOAD;
-          else if (decide) begin
-            if (!fits_q && lone)         sched_state <= S_TOP_UP;
-            else if (!fits_q)            sched_state <= requeue_write ? (next_here ? S_LOAD : S_IDLE) : S_REQUEUE;
-            else if (job_take)           sched_state <= to_pending ? S_IDLE : S_WAIT;
-            else                         sched_state <= S_JOB;
-          end
-        S_TOP_UP:
-          if (fits_valid && fits_q)     sched_state <= S_JOB;
-          else if (fits_valid && !lone) sched_state <= S_REQUEUE;
-        S_REQUEUE:
-          if (requeue_write) sched_state <= next_here ? S_LOAD : S_IDLE;
-        S_RELOAD:
-          if (load_now)           sched_state <= list_q.known ? S_WAIT : S_HEAD;
-          else if (requeue_write) sched_state <= next_here ? S_LOAD : S_IDLE;
-          else                    sched_state <= S_REQUEUE;
-        S_JOB:
-          if (job_take) sched_state <= to_pending ? S_IDLE : S_WAIT;
-        default:   sched_state <= S_IDLE;
-      endcase
+      sched_state <= sched_next;
+      loading     <= sched_next == S_LOAD || sched_next == S_RELOAD;
     end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -422,14 +445,19 @@ module egress_link
     else if (load_now)                  loaded_known <= list_q.known;
     else if (answer_here || job_take)   loaded_known <= 1'b0;
 
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) fit_next <= 1'b0;
+    else             fit_next <= quantum_late && loaded_known && !bonus_due && sched_state == S_WAIT;
+
   always_ff @(posedge core_clk) begin
     if (loading) begin
       need_fit   <= $signed({1'b0, 20'(list_q.head.length)}) - $signed({1'b0, list_q.deficit});
       need_short <= $signed({1'b0, 20'(list_q.head.length) + 20'(MIN_FRAME_BYTES)}) - $signed({1'b0, list_q.deficit});
     end
-    need_units <= 12'((need_fit + 21'sd63) >>> 6);
-    need_one   <= need_fit <= 21'sd64;
-    need_over  <= need_fit > 21'sd262080;
+    need_limit   <= units_needed(need_fit);
+    short_limit  <= units_needed(need_short);
+    quantum_fit  <= {1'b0, quantum} >= need_limit;
+    quantum_long <= {1'b0, quantum} >= short_limit;
   end
 
   // compared for the answer and the job registers alike, then picked
@@ -500,11 +528,14 @@ module egress_link
 
   wire [7:0] need_less_one = 8'((job.length + ~deficit[13:0]) >> 6);
 
-  assign divide_busy = divide_valid != '0;
-
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) divide_valid <= '0;
-    else             divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write};
+    if (!core_rst_n) begin
+      divide_valid <= '0;
+      divide_busy  <= 1'b0;
+    end else begin
+      divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write};
+      divide_busy  <= requeue_write || divide_valid[ROUND_BITS-1:0] != '0;
+    end
 
   always_ff @(posedge core_clk) begin
     divide_lap[0]     <= lap_now;
@@ -644,6 +675,7 @@ module egress_link
 
   wire [9:0] take_words = 10'((take_desc.length + 14'd15) >> 4);
   wire [7:0] take_cells = cells_for(take_desc.length);
+  wire [7:0] take_after = 8'((take_desc.length - 14'd1) >> 6);
   wire       take_multi = take_desc.length > 14'(CELL_BYTES);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -668,11 +700,16 @@ module egress_link
       else if (pop_answer && !slot_valid) popped <= 1'b1;
     end
 
+  // The slot and the reader load whenever they are free, so that the take
+  // itself drives only their valid flags.
+  wire slot_free = !slot_valid || read_start;
+
   always_ff @(posedge core_clk)
-    if (job_take) begin
+    if (slot_free) begin
       slot_queue <= queue;
       slot_frame <= job;
       slot_cells <= take_cells;
+      slot_after <= take_after;
       slot_words <= take_words;
       slot_one   <= take_words == 10'd1;
       slot_multi <= take_multi;
@@ -709,11 +746,9 @@ module egress_link
   // issue and grant.
   logic queue_any;
 
-  wire [2:0] queue_count_next = queue_count + 3'(issue) - 3'(rd_grant);
-
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) queue_any <= 1'b0;
-    else             queue_any <= !flush && queue_count_next != 3'd0;
+    else             queue_any <= !flush && (issue || queue_count > 3'd1 || (queue_count == 3'd1 && !rd_grant));
 
   assign rd_req  = queue_any && !flush;
   assign rd_addr = queue_addr[queue_rptr[1:0]];
@@ -749,7 +784,7 @@ module egress_link
     else             nx_req <= nx_issue || nx_first;
 
   always_ff @(posedge core_clk)
-    if (nx_first)      nx_cell <= start_cell;
+    if (read_state == R_IDLE) nx_cell <= start_cell;
     else if (nx_issue) nx_cell <= read_cell;
 
   // The scheduler may pick the next frame while this one is read, so the
@@ -819,7 +854,7 @@ module egress_link
     end
 
   always_ff @(posedge core_clk) begin
-    if (reader_start) begin
+    if (read_state == R_IDLE) begin
       read_queue     <= slot_valid ? slot_queue : queue;
       read_head      <= start_cell;
       read_cells     <= slot_valid ? slot_cells : take_cells;
@@ -827,7 +862,7 @@ module egress_link
       read_word      <= 2'd0;
       words_left     <= slot_valid ? slot_words : take_words;
       words_left_one <= slot_valid ? slot_one : take_words == 10'd1;
-      cells_after    <= (slot_valid ? slot_cells : take_cells) - 8'd1;
+      cells_after    <= slot_valid ? slot_after : take_after;
     end
 
     if (issue) begin
@@ -909,8 +944,10 @@ module egress_link
   assign cmd_out  = cmd_mem[cmd_rptr];
   assign cmd_desc = cmd_out.desc;
 
+  // The free entry at the write pointer is written in every cycle, and a
+  // take only moves the pointer past it.
   always_ff @(posedge core_clk)
-    if (job_take) cmd_mem[cmd_wptr] <= cmd_in;
+    if (cmd_count != 3'(CMD_DEPTH)) cmd_mem[cmd_wptr] <= cmd_in;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
