@@ -915,9 +915,10 @@ Reader slot
 ^^^^^^^^^^^
 
 The reader slot holds one taken frame in front of the reader. The reader
-starts the frame in the slot in the cycle it becomes idle, which is the cycle
-after it has freed the frame before, or at once if it was idle already. The
-scheduler therefore keeps visiting queues while a frame is read, and a head
+starts the frame in the slot in its first idle cycle, the cycle after the
+free of the frame before was accepted. A frame taken while the reader is idle
+and the slot empty goes to the reader in the cycle of its take, so the slot
+adds no latency on an idle link. The scheduler therefore keeps visiting queues while a frame is read, and a head
 that fits waits only while the slot holds a frame that the reader has not
 started. A link holds at most two popped frames, one in the slot and one in
 the reader. The packer command of a frame is written at its take, so frames
@@ -945,9 +946,8 @@ of 64 bytes, with a need of up to 64 bytes counted as 0, so the table word can
 be compared as it arrives at the link, a cycle before it is added, without
 decoding the zero quantum, and the compare result is a flop when it steers
 the list write. A head that does not fit goes back to the list in the next
-cycle, and the next entry of the
-same lap is loaded in that cycle, so a visit that sends nothing takes four
-cycles.
+cycle, and the next entry of the same lap is loaded in that cycle, so a visit
+that sends nothing takes four cycles.
 
 For a queue in its round the loop is the take, the pop request from its flop
 (1 cycle), the pop answer (8 cycles) and the answer register, where the fit
@@ -958,8 +958,8 @@ a lone queue of such frames on each link showed a shortest take interval of
 10 cycles at quantum 1 and 12 at quanta 24 and 4,095 with exact answer times
 (``+exact``, both links in step), and of 10 to 12 cycles at all three quanta
 with the answers up to two or three cycles late at random, as ``make
-egress-drain`` runs it. Four queues per link at quantum 0 gave 12 and 10 to
-11 cycles. Both links were busy for 99.9 to 100 % of their words in all of
+egress-drain`` runs it. Four queues per link at quantum 0 gave 12 cycles
+with exact answer times and 10 to 11 with late ones. Both links were busy for 99.9 to 100 % of their words in all of
 these drains.
 
 Laps
@@ -1009,9 +1009,10 @@ the lap bits:
 * A queue in the pending register during a lap was not visited in it, so the
   lap does not count as missed and nothing is skipped. At the end of a batch
   of takes this costs one more lap.
-* The quantum of the visit with extra rounds is the one read at that visit.
-  The 255-unit limit only acts when a T-CONT write raised it after the missed
-  lap, and it keeps the deficit within 20 bits.
+
+The quantum of a visit with extra rounds is the one read at that visit. The
+255-unit limit only acts when a T-CONT write raised the quantum after the
+missed lap, and it keeps the deficit within 20 bits.
 
 In a run of the egress link-fill testbench widened to 64 such queues per link
 (``runs/egress-slot.md``), the lap after a batch of takes found the last
@@ -1856,7 +1857,8 @@ Egress and register bus
   The chain is fetched one cell ahead, and the free is raised in the cycle
   after the last read is granted, but not before the frame's pop is answered.
 * The next pointer of a frame's head cell is requested in the cycle after the
-  reader starts the frame from the slot, and every later one two cycles after the last read of the
+  reader starts the frame (at its take if the reader is idle and the slot
+  empty, otherwise from the slot), and every later one two cycles after the last read of the
   cell before it is issued. A lone queue whose head does not fit adds one
   quantum every second cycle until it does, and a lone queue whose taken
   frame ends its round adds one quantum in the cycle after the take. The
