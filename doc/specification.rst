@@ -1034,9 +1034,10 @@ Reader slot
 ^^^^^^^^^^^
 
 The reader slot holds one taken frame in front of the reader. The reader
-starts the frame in the slot in the cycle it becomes idle, which is the cycle
-after it has freed the frame before, or at once if it was idle already. The
-scheduler therefore keeps visiting queues while a frame is read, and a head
+starts the frame in the slot in its first idle cycle, the cycle after the
+free of the frame before was accepted. A frame taken while the reader is idle
+and the slot empty goes to the reader in the cycle of its take, so the slot
+adds no latency on an idle link. The scheduler therefore keeps visiting queues while a frame is read, and a head
 that fits waits only while the slot holds a frame that the reader has not
 started. A link holds at most two popped frames, one in the slot and one in
 the reader. The packer command of a frame is written at its take, so frames
@@ -1060,10 +1061,12 @@ through the table's output register, and it is registered once more beside
 the link, so the quantum is added three cycles after the grant. A head frame
 known from the list is compared with the quantum as it is added, against
 what the frame needs beyond the loaded deficit. The need is counted in units
-of 64 bytes two cycles ahead, so the compare is 12 bits wide. A head that does
-not fit goes back to the list in the next cycle, and the next entry of the
-same lap is loaded in that cycle, so a visit that sends nothing takes four
-cycles.
+of 64 bytes, with a need of up to 64 bytes counted as 0, so the table word can
+be compared as it arrives at the link, a cycle before it is added, without
+decoding the zero quantum, and the compare result is a flop when it steers
+the list write. A head that does not fit goes back to the list in the next
+cycle, and the next entry of the same lap is loaded in that cycle, so a visit
+that sends nothing takes four cycles.
 
 For a queue in its round the loop is the take, the pop request from its flop
 (1 cycle), the pop answer (8 cycles) and the answer register, where the fit
@@ -1072,11 +1075,11 @@ after the one before, whether or not the reader has finished. A 65-byte frame
 takes 15.2 core cycles of link time (19 words). In the egress unit testbench
 a lone queue of such frames on each link showed a shortest take interval of
 10 cycles at quantum 1 and 12 at quanta 24 and 4,095 with exact answer times
-(``+exact``, both links in step), and of 10 to 11 cycles at all three quanta
+(``+exact``, both links in step), and of 10 to 12 cycles at all three quanta
 with the answers up to two or three cycles late at random, as ``make
-egress-drain`` runs it. Four queues per link at quantum 0 gave 12 cycles.
-Both links were busy for 99.9 to 100 % of their words in all of these
-drains.
+egress-drain`` runs it. Four queues per link at quantum 0 gave 12 cycles
+with exact answer times and 10 to 11 with late ones. Both links were busy for 99.9 to 100 % of their words in all of
+these drains.
 
 Laps
 ^^^^
@@ -1125,9 +1128,10 @@ the lap bits:
 * A queue in the pending register during a lap was not visited in it, so the
   lap does not count as missed and nothing is skipped. At the end of a batch
   of takes this costs one more lap.
-* The quantum of the visit with extra rounds is the one read at that visit.
-  The 255-unit limit only acts when a T-CONT write raised it after the missed
-  lap, and it keeps the deficit within 20 bits.
+
+The quantum of a visit with extra rounds is the one read at that visit. The
+255-unit limit only acts when a T-CONT write raised the quantum after the
+missed lap, and it keeps the deficit within 20 bits.
 
 In a run of the egress link-fill testbench widened to 64 such queues per link
 (``runs/egress-slot.md``), the lap after a batch of takes found the last
@@ -1148,6 +1152,13 @@ the active list) are registered before they reach an adder, and the fit of a
 head frame and the deficit it leaves are compared in the cycle its answer
 arrives. A fit counts only if the deficit did not change in that cycle, and
 it is compared again otherwise.
+
+Neither RAM has collision logic of its own. A T-CONT table read that meets a
+write of its word takes the table's bypass, which compares the write address
+with each read source at once and lets the port's choice pick the hit. The
+active list never reads the entry that is being written. A write always adds
+a queue that is not in the list, so the 512-entry list holds at most 511
+entries when it is written, and the entry written is never its head.
 
 Reading
 ~~~~~~~
@@ -1173,9 +1184,14 @@ spare[65:64], word_a[63:32] sent first, word_b[31:0].
 
 Space is reserved in the egress FIFO before each header and each read, so the
 reader never overfills it. The room check is registered, so it works from a
-fill level one cycle old and keeps 12 entries spare: up to three written
-entries are missing from the registered level, and the cycle of lag and the
-cycle of use can each reserve four more. The skid credit and the command
+fill level one cycle old and keeps 14 entries spare: up to three written
+entries are missing from the registered level, the cycle of lag and the
+cycle of use can each reserve four more, and a read's two places are counted
+from a flop in the cycle after its issue, which can hide one more read. A
+take reserves its two places in its own cycle, but only picks one of two sums
+prepared without it, because the take is settled late. The read request to
+the arbiter leaves from a flop that holds whether the command queue is empty
+after the cycle's issue and grant. The skid credit and the command
 queue room are registered the same way and each leave one place for the read
 of the lag cycle. The reader produces 6.4 Gb/s against the 4 Gb/s of a link,
 and under contention each reader still gets one read every two cycles. A cell
@@ -2070,7 +2086,8 @@ Egress and register bus
   The chain is fetched one cell ahead, and the free is raised in the cycle
   after the last read is granted, but not before the frame's pop is answered.
 * The next pointer of a frame's head cell is requested in the cycle after the
-  reader starts the frame from the slot, and every later one two cycles after the last read of the
+  reader starts the frame (at its take if the reader is idle and the slot
+  empty, otherwise from the slot), and every later one two cycles after the last read of the
   cell before it is issued. A lone queue whose head does not fit adds one
   quantum every second cycle until it does, and a lone queue whose taken
   frame ends its round adds one quantum in the cycle after the take. The
