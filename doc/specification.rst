@@ -1649,13 +1649,19 @@ Write engine
   later, so at most one more word goes into a frame that is being aborted.
 * In flush mode the acknowledge rises when the four port engines are idle
   with empty queues, and falls when the request falls.
-* The classifier and write engine together reach 110.28 MHz (seed 1) and
-  117.56 MHz (seed 2) out of context on grade 7 against the aim of 133 MHz
-  (``make -k -j2 core-ooc``, commit 4a1991a). The worst paths run inside one
-  port engine, from its fill level through the byte enables or from a shared
-  grant through its finish logic, and about three quarters of their delay is
+* The end of a run tests a flag of its own for an empty merge word, kept
+  beside the fill level, because the fill decode that the byte enables share
+  was placed far from the finish logic on some seeds.
+* The classifier and write engine together reach 109.52 MHz (seed 1) and
+  115.30 MHz (seed 2) out of context on grade 7 against the aim of 133 MHz
+  (``make -k -j2 core-ooc``), and 111.26 to 113.35 MHz on seeds 3 to 5, with
+  the maximum frame length (run record of its growth and timing). The worst
+  paths run from a shared grant through a port engine's finish logic into the
+  level of its fragment queue, or inside one port engine from its fill level
+  through the byte enables, and about three quarters of their delay is
   routing. On the full chip every core_clk endpoint of the core pipeline
-  arrives by 9.55 ns on grade 7 seeds 1 to 4 of full-chip run 12.
+  arrives by 9.55 ns on grade 7 seeds 1 to 4 of full-chip run 12, before the
+  maximum frame length.
 
 Admission
 ~~~~~~~~~

@@ -95,6 +95,7 @@ module core_port_engine
   logic [15:0][7:0] acc;       // byte 0 is acc[15], bits 127:120 of the buffer word
   logic [2:0][7:0]  overflow;  // bytes past a completed word
   logic [4:0]    fill;
+  logic          fill_empty;   // fill == 0
 
   // position in the frame
   logic [7:0]    chain_cells;
@@ -240,7 +241,9 @@ module core_port_engine
   assign cell_ready = word_cell_valid || !cells_empty;
   assign emit_cell  = word_cell_valid ? word_cell : cells_head;
   assign take_word  = write_on && !flush_seen && !skid_empty && !word_pending;
-  assign tail_owed  = tail_pending && fill != 0 && !cut_seen;
+  // The end of a run tests a flop of its own rather than the fill level, whose
+  // decode the byte enables share and which placement can pull far away.
+  assign tail_owed  = tail_pending && !fill_empty && !cut_seen;
   assign take_tail  = state == S_RUN && tail_owed && payload_done && !flushing && !word_pending;
   assign emit       = (take_word && fills_word) || take_tail;
   assign skid_pop   = take_word || (skip_on && !flush_seen && !skid_empty);
@@ -555,6 +558,7 @@ module core_port_engine
           tail_pending    <= 1'b0;
           alloc_left      <= '0;
           fill            <= {1'b0, cur.bytes_before[3:0]};
+          fill_empty      <= cur.bytes_before[3:0] == 4'd0;
           word_index      <= cur.bytes_before[5:4];
           word_cell       <= plan_tail;
           word_cell_valid <= cur.bytes_before[5:0] != 0;
@@ -608,9 +612,15 @@ module core_port_engine
       S_RUN: begin
         if (skid_pop && skid_head.last) payload_done <= 1'b1;
 
-        if (take_word) fill <= {1'b0, total};
+        if (take_word) begin
+          fill       <= {1'b0, total};
+          fill_empty <= total == 4'd0;
+        end
 
-        if (take_tail) fill <= '0;
+        if (take_tail) begin
+          fill       <= '0;
+          fill_empty <= 1'b1;
+        end
 
         // The word's cell and position move on when its write is granted, so the
         // merge only raises the request. Its cell is in hand until then.
@@ -691,6 +701,8 @@ module core_port_engine
         else $error("port %0d: write state judged %0d at the pop", PORT, state_in_hand);
     if (state == S_RUN)
       assert (!fill[4]) else $error("port %0d: fill %0d between words", PORT, fill);
+    if (state == S_RUN)
+      assert (fill_empty == (fill == '0)) else $error("port %0d: fill flag %0d at fill %0d", PORT, fill_empty, fill);
     if (plan && !$isunknown(plan_head))
       assert (plan_marked == (plan_head == CELL_MARK)) else $error("port %0d: head %h taken for the mark", PORT, plan_head);
     assert (!wr_req || state == S_RUN) else $error("port %0d: buffer write asked for outside a run", PORT);
