@@ -171,9 +171,9 @@ module tb_regbus;
     for (int i = 0; i < 4; i++)
       if (stub_mem[UNIT_CORE][16'h1100 + i] != 32'h1100_0000 + i) fail($sformatf("burst word %0d", i));
     write(16'h1C05, 32'd1518);
-    if (stub_mem[UNIT_CORE][16'h1C05] != 32'd1518) fail("maximum frame length write");
+    if (stub_mem[UNIT_CORE][16'h1C05] !== 32'd1518) fail("maximum frame length write");
     write(16'h2003, 32'd6);
-    if (stub_mem[UNIT_STATS][16'h2003] != 32'd6) fail("oversize counter write");
+    if (stub_mem[UNIT_STATS][16'h2003] !== 32'd6) fail("oversize counter write");
     expect_read(16'h1E00, STATUS_VALID, 32'd0);
     expect_read(16'h2400, STATUS_VALID, 32'd0);
 
