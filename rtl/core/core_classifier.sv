@@ -488,10 +488,10 @@ module core_classifier
 
   // Maximum frame length per T-CONT, the register value and two flags that map
   // it: 0 or above MAX_FRAME_BYTES acts as MAX_FRAME_BYTES, 1 to 63 as 64. An
-  // all-zero word, as after configuration, is the device maximum. A
-  // fragment of an active frame reads the T-CONT latched at its first fragment,
-  // any other fragment the one its first fragment would latch. Table writes and
-  // reads are operations of their own, so no read ever meets a write.
+  // all-zero word, as after configuration, is the device maximum. A fragment of
+  // an active frame reads the T-CONT latched at its first fragment, any other
+  // fragment the one its first fragment would latch. Table writes and reads are
+  // operations of their own, so no read ever meets a write.
   typedef struct packed {
     logic       limited;    // value, or 64 if minimum, applies
     logic       minimum;
@@ -527,8 +527,8 @@ module core_classifier
   always_ff @(posedge clk)
     max_rdata <= max_table[max_raddr];
 
-  // stage D: table output registered, the constant compares and whether the
-  // fragment is checked at all
+  // stage D: table word out, constant compares and whether the fragment is
+  // checked at all
   ctx_state_t  d_cur;
   ctx_config_t d_cur_cfg;
   logic        d_stale, d_hit, d_aged, d_runt_later, d_remapped;
