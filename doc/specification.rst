@@ -809,9 +809,9 @@ leaves from a flop, and every input reaches a flop through at most one gate.
 The writes that an operation's read can miss (the two operations ahead of it
 and, for the queue table, the late write that lands at the edge of its read)
 are forwarded into it, so an enqueue can meet the pop of the same queue's
-only frame. Either order gives a consistent queue. If the pop
-goes first and empties the queue, the enqueue finds it empty, sets head and
-tail and raises an activation. If the enqueue goes first, it links the next
+only frame. Either order gives a consistent queue. If the pop goes first and
+empties the queue, the enqueue finds it empty, sets head and tail and raises
+an activation. If the enqueue goes first, it links the next
 pointer of the old tail, and the pop then moves the head to that frame and
 answers it with ``hd_empty`` 0. A head request reads the head copy by queue in
 its first stage.
