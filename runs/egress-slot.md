@@ -49,12 +49,16 @@ or a narrower compare, and reran both seeds after each step
 | T-CONT table and active list without collision logic | 128.72 | not run |
 | read request flop without the count arithmetic | 132.45 | 133.99 |
 | `loading` flop from the next state, cells after the head precomputed | 135.08 | 127.96 |
-| quantum compared as the table word arrives (this commit) | 141.78 | 134.32 |
+| quantum compared as the table word arrives (commit 7a82291) | 141.78 | 134.32 |
 
 ```
 Info: Max frequency for clock 'core_clk': 141.78 MHz (PASS at 133.01 MHz)
 Info: Max frequency for clock 'core_clk': 134.32 MHz (PASS at 133.01 MHz)
 ```
+
+On seeds 3 and 4 the same commit reaches 139.90 and 140.83 MHz, against
+123.99 and 135.98 MHz before (tx_clk 159.62 and 162.87 MHz, before 157.75 and
+159.97 MHz).
 
 The worst core_clk path of seed 2 is now the packer's skid count into its
 state (7.45 ns), logic that this change did not touch. tx_clk stays below its
@@ -80,7 +84,7 @@ no longer feeds the load. The active list lost its collision logic as well
 | `make egress-rates-bad`, `make egress-rates-copies` | pass, 7 of 7 caught | pass, 7 of 7 caught |
 | lone 65-byte queue, shortest take interval, `+exact`, quanta 1 / 24 / 4,095 | 12 / 12 / 12 | 10 / 12 / 12 |
 | same, answers late at random (`make egress-drain`) | 11 / 11 / 11 | 10 to 11 / 10 / 10 to 12 |
-| egress alone, core_clk seeds 1 and 2 | 141.34, 127.18 MHz | 141.78, 134.32 MHz |
+| egress alone, core_clk seeds 1 to 4 | 141.34, 127.18, 123.99, 135.98 MHz | 141.78, 134.32, 139.90, 140.83 MHz |
 | egress alone, `synth_ecp5` | 2,678 LUT4, 404 CCU2C, 3,437 FF, 11 EBR | 3,082 LUT4, 754 CCU2C, 3,894 FF, 11 EBR |
 
 The take intervals are printed by the egress unit testbench for both links.
