@@ -115,8 +115,10 @@ trace of the 64-queue case showed the lap after a batch of takes cancelled by
 the last queue still pending, the next one missed with m = 21, and the first
 take of the next batch 725 cycles after the last take of the batch before.
 
-Top-level scenarios `short_interleave`, `collide_queue` (20 meetings, 11
-enqueue first) and `reset_tx1` passed at -O2.
+All 37 top-level scenarios of `tests/cases/top/ci.txt` and
+`tests/cases/top/regs.txt` passed (`make -j3 -k tb-top tb-regs`, RTL of commit
+7a82291), among them `short_interleave`, `collide_queue` (20 meetings, 11
+enqueue first) and `reset_tx1`.
 
 ## Not checked or failed
 
