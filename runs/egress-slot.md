@@ -118,7 +118,9 @@ take of the next batch 725 cycles after the last take of the batch before.
 All 37 top-level scenarios of `tests/cases/top/ci.txt` and
 `tests/cases/top/regs.txt` passed (`make -j3 -k tb-top tb-regs`, RTL of commit
 7a82291), among them `short_interleave`, `collide_queue` (20 meetings, 11
-enqueue first) and `reset_tx1`.
+enqueue first) and `reset_tx1`. The three coverage scenarios of
+`tests/cases/top/cover.txt` (`pll_lock_loss`, `drain_core_reset`,
+`traffic_corners`) passed on the same build.
 
 ## Not checked or failed
 
