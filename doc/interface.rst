@@ -629,8 +629,8 @@ resource. Where the RTL settles no order, the entry says so.
        lower, never the other way.
    * - Back-to-back fragments of one context (classifier)
      - Two operations of one port are selected at least three cycles apart,
-       and the state written three cycles ahead is forwarded, so every
-       fragment sees the state left by the one before.
+       and the states written three and four cycles ahead are forwarded, so
+       every fragment sees the state left by the one before.
    * - Enqueue, pop and abort free of one queue (cell manager)
      - Enqueue, pop (dequeue of the head frame), free, abort free and head
        requests pass one at a time through the cell manager's
