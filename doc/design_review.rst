@@ -5,7 +5,7 @@ Each row is a fault that a concrete case shows in the plan or the design, with
 its fix and the test or run that covers it. Rows DR-1 to DR-8 come from the
 review of the plan before any design work. Rows DR-9 to DR-14 come from a
 second reading of the plan against the requirements, in which nothing was run.
-Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, and DR-26 from the egress link-fill testbench.
+Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, DR-26 from the egress link-fill testbench, DR-27 to DR-31 from the review of the maximum frame length and the scheduler change before their RTL was written, and DR-32 from the maximum frame length work.
 A later fault gets a new row.
 
 .. list-table::
@@ -347,8 +347,91 @@ A later fault gets a new row.
        so the visits do not overlap the reads, and the link carries frames in
        61 % of its words. Found by the egress link-fill testbench.
      - medium
-     - None in this release. A quantum of at least the frame length keeps
-       the links full. A reader slot with visits of three cycles was written
-       and passes every case of the testbench, but it was not placed and
-       routed in time.
-     - ``many_1518_q1`` of ``make egress-rates``, a listed failure.
+     - A taken frame waits in a one-frame slot in front of the reader, so
+       the scheduler goes on visiting queues while a frame is read. A visit
+       that sends nothing takes four cycles.
+     - ``many_1518_q1`` and ``many_256_q1`` of ``make egress-rates`` (100 %
+       of link words on both links, 61.1 % before), and
+       ``rate_drain_default_quantum`` of ``make tb-rates``.
+   * - DR-27
+     - The maximum table is read with the latched T-CONT after the state
+       read, so the state write moves one cycle further from its read. A
+       sweep visit three cycles after the end fragment of a stale, active
+       context reads the old state and writes DISCARD after the fragment
+       wrote IDLE, so the next frame of the context is lost. An aged context
+       gets a late AGEING abort that frees the cells of a committed frame.
+     - high
+     - The state is written four cycles after its read, and the states
+       written three and four cycles ahead are both forwarded. The port
+       spacing of three cycles and the selection logic stay as they were.
+     - Core unit testbench cases with a remap write, a stale visit and an
+       aged visit stepped one cycle at a time across a fragment of the same
+       context, checking the next frame and the cells (``make core-test``;
+       ``make core-dr27-copy`` shows all three failing on a copy without the
+       forwarding from four ahead). The core pipeline alone on grade 7 before
+       and after (``runs/maxlen-growth.md``).
+   * - DR-28
+     - The quantum after configuration is 0 (64 bytes). 64 queues of
+       1,518-byte frames backed up on one link all fit once every 24 rounds.
+       If a fitting head waits for the slot, 1,472 empty visits follow each
+       batch and the link runs far below its rate. Passing a fitting head
+       over instead lets deficits grow and breaks a 1:24 share of quanta 1
+       and 24.
+     - medium
+     - The fitting head waits for the slot. A lap of the active list that
+       sent queues back, took nothing and had no queue waiting for its pop
+       answer is missed, and every queue of the next lap then adds m + 1
+       quanta, m being the least number of rounds that any queue of the
+       missed lap could still skip without fitting.
+     - ``many64_1518_q0`` (64 queues at quantum 0, 100 % of link words,
+       60.4 % on release 1.0), ``share_1518_1_24`` and
+       ``share_1518_1_24_long`` of the egress link-fill testbench, and the
+       broken copies ``round_skip_off`` and ``fitting_head_passed`` of
+       ``make egress-rates-copies``.
+   * - DR-29
+     - Maximum 1,518. An admitted 1,200-byte first fragment is followed by
+       a 400-byte end fragment cut at its 50th word. The classifier does not
+       see the cut and queues OVERSIZE, so the frame is counted OVERSIZE
+       where the specification counts OVERRUN. An OVERSIZE entry met by a
+       device flush is counted OVERSIZE, not CLOCK_LOSS. A maximum of 40
+       makes a 50-byte frame both RUNT and OVERSIZE.
+     - medium
+     - In the port engine a cut or a flush replaces a queued OVERSIZE
+       reason, counted once. A maximum from 1 to 63 acts as 64.
+     - Top-level scenario ``maxlen_races`` (a cut fragment that passes the
+       maximum, a receive reset with an OVERSIZE entry queued, a 50-byte
+       frame under a maximum of 40), and the broken copy with the cut
+       precedence removed in ``make tb-regs-bad``.
+   * - DR-30
+     - A sixth forwarded counter lane for the per-T-CONT oversize counter
+       adds about 200 flip-flops to a statistics unit of about 1,100, about
+       19 %, against the bound of a tenth.
+     - medium
+     - The per-T-CONT count is a second operation of the global lane, whose
+       index is widened to 10 bits, at one pipeline slot per OVERSIZE drop.
+     - The statistics unit testbench with two OVERSIZE drops of one T-CONT
+       and of two T-CONTs in consecutive cycles and reads landing across
+       them. Statistics alone grows by 2.2 % in LUT4, 3.2 % in flip-flops
+       and one EBR of 16 (``runs/maxlen-growth.md``).
+   * - DR-31
+     - T-CONT 3's maximum is lowered to 1,000 while its frame holds 900
+       bytes, and a 200-byte fragment arrives within about 100 ns of the
+       write's last SPI edge. Whether it sees the old or the new value
+       depends on synchronizer and pipeline phase, which the pins do not
+       show, so a reference with one outcome fails about half such runs.
+     - medium
+     - The interface gives the window in which the order is free, and the
+       reference takes fragments of the written T-CONT inside it both ways.
+     - Top-level scenario ``collide_maxlen``, 140 steps of 2 ns across the
+       write's last SPI edge.
+   * - DR-32
+     - An idle core with AGE_TICK at 2,500 runs sweep laps back to back. A
+       context table access waits for its port, and the laps kept that port
+       busy, so 22 of 400 accesses passed the register bus's time-out of 64
+       cycles. Found while the maximum frame length table was added, since
+       its accesses take the same path.
+     - medium
+     - Sweep visits yield to a waiting register access of their port. The
+       longest acknowledge seen is 12 cycles.
+     - Not yet covered by a committed test. It was seen with a scratch
+       testbench of the core pipeline before and after the fix.
