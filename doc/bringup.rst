@@ -147,7 +147,9 @@ with reason TCONT_LIMIT. Software writes the tables in this order:
    ACCESS_STATUS (0x0007). If a write timed out (bit 1), it rewrites the words
    of the frame from the failed address (bits 31:16) on, because later
    accesses to that unit fail too until its late answer arrives.
-4. Context table last, one word per context at 0x1000 + ctx: valid, Port-ID
+4. Maximum frame length table, if a T-CONT needs a maximum below 9,216
+   bytes, one word per T-CONT at 0x1C00 + t (bits 13:0, in bytes).
+5. Context table last, one word per context at 0x1000 + ctx: valid, Port-ID
    bits 11:8, T-CONT and color. A valid entry admits the next frame on its
    Port-ID at once, so it is written only when its T-CONT and profile stand.
 
@@ -197,6 +199,23 @@ Address    Data        Meaning
 The yellow and red words of the profile (0x1A01, 0x1A02, 0x1A05, 0x1A06) are
 written the same way.
 
+The maximum frame length table reads 0 after configuration, and 0 means the
+device maximum of 9,216 bytes, so a card that never writes it behaves as
+release 1.0 did. A value above 9,216 also acts as 9,216, and a value from 1 to
+63 acts as 64. A frame of exactly the maximum passes, and a frame that passes
+it is aborted at the fragment that passes it with reason OVERSIZE. Its cells
+so far are freed and the rest of its fragments are counted as discarded. For
+example, to hold T-CONT 133 to 1,518-byte frames:
+
+=========  ==========  ===============================================================
+Address    Data        Meaning
+=========  ==========  ===============================================================
+0x1C85     0x000005EE  T-CONT {2, 5} = 133: maximum frame length 1,518 bytes
+=========  ==========  ===============================================================
+
+VERSION (0x0001) reads 0x00010100 in a design that has the table, and
+0x00010000 in release 1.0, so software can tell the two apart.
+
 Changes in operation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -204,7 +223,10 @@ A change of a context's T-CONT or color takes effect at its next first
 fragment. A change of its valid bit or Port-ID nibble aborts a partial frame
 (reason REMAP) and discards up to the next end fragment, so a remap costs at
 most the frame in progress. A T-CONT's link takes effect when its queue next
-becomes active, and its quantum at the start of its next DRR round. To change
+becomes active, and its quantum at the start of its next DRR round. A new
+maximum frame length applies from the next fragment of the frames in progress
+on that T-CONT, so lowering it below a frame already longer aborts that frame
+at its next fragment. Frames already queued are not touched. To change
 a profile that T-CONTs use, write a spare profile and move each T-CONT to it
 with one T-CONT write.
 
@@ -219,11 +241,14 @@ frames dropped, fragments discarded), and the global counters at 0x0100 + 2 x
 i hold the drops by color and reason (i = 16 x color + reason), the frames
 forwarded good and bad per link and the unknown GEM ports per PON port. For
 example, the frames committed of context {2, 0x34} are at 0x51A0 and 0x51A1,
-and the good frames of link 0 at 0x0160 and 0x0161.
+and the good frames of link 0 at 0x0160 and 0x0161. Each T-CONT also has an
+oversize counter at 0x2000 + 2 x t, the frames that passed its maximum frame
+length. An OVERSIZE frame is counted there, in frames dropped of its context
+and in the global counter of its color and reason 11.
 
 A write of any value to a low word clears that counter. COUNTER_CLEAR (0x01F0)
-clears every context counter (bit 0) or every global counter (bit 1) by a
-sweep, and reads back the bit of each group while its sweep runs. Software
+clears every context counter (bit 0) or every global counter and T-CONT
+oversize counter (bit 1) by a sweep, and reads back the bit of each group while its sweep runs. Software
 that wants deltas reads the counters and keeps the differences, since a sweep
 is not atomic. Counters keep their contents across a core reset, but up to
 four events in flight at the reset are lost, and frames that wait in the
