@@ -99,13 +99,16 @@ module egress
   );
 
   // A write and a read of the same word in one cycle: the read returns the new
-  // word. The write address is compared with every read source at once and
-  // the port's choice only picks a hit, so the late activation strobe from
-  // the cell manager passes one LUT on its way to the bypass flop.
+  // word. The write address is compared with every read source, and the hits
+  // and the granted source are registered apart and ANDed after the flops.
+  // Synthesis merged a mux-then-compare form back behind the read address
+  // mux, which put the late activation strobe from the cell manager on a
+  // path to the bypass flop across the die.
   logic [1:0] quantum_req, quantum_grant;
   tcont_t [1:0] quantum_queue;
   logic       cfg_read_pending, cfg_read_grant, cfg_read_data, cfg_read_done, cfg_write_done;
   logic [8:0] cfg_read_addr;
+  logic [3:0] write_hit, read_source;
 
   wire hit_act      = cfg_addr[8:0] == act_queue;
   wire hit_quantum0 = cfg_addr[8:0] == quantum_queue[0];
@@ -113,12 +116,12 @@ module egress
   wire hit_read     = cfg_addr[8:0] == cfg_read_addr;
 
   always_ff @(posedge core_clk) begin
-    bypass_hit  <= table_we && (act_valid      ? hit_act      :
-                                quantum_req[0] ? hit_quantum0 :
-                                quantum_req[1] ? hit_quantum1 :
-                                cfg_read_pending && hit_read);
+    write_hit   <= {4{table_we}} & {hit_read, hit_quantum1, hit_quantum0, hit_act};
+    read_source <= {cfg_read_grant, quantum_grant, act_valid};
     bypass_data <= cfg_wdata;
   end
+
+  assign bypass_hit = |(write_hit & read_source);
 
   // The table word is registered after the bypass, so the EBR output reaches
   // no adder. Activations, quantum reads and register reads see it a cycle
