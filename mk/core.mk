@@ -58,3 +58,9 @@ core-ooc: $(foreach seed,$(CORE_SEEDS),$(CORE_BUILD)/ooc/seed$(seed)/report.json
 .PHONY: core-mutants
 core-mutants: $(CORE_SRC) tests/unit/core/tb_core.cpp tests/unit/core/mutate.py tests/cases/core/mutants.txt
 	python3 tests/unit/core/mutate.py $(CORE_BUILD)/mutants
+
+# The release 1.0 core with a maximum-length stage added to the classifier and its
+# spacing and forwarding left as they were, on which the DR-27 cases must fail
+.PHONY: core-dr27-copy
+core-dr27-copy: tests/unit/core/tb_core.cpp tests/unit/core/dr27_copy.py
+	python3 tests/unit/core/dr27_copy.py $(CORE_BUILD)/dr27_copy

@@ -295,6 +295,14 @@ struct Bench {
 
   bool flush_req[2] = {false, false};
 
+  // what the DR-27 cases need to see at the ports
+  uint64_t port_pop_cycle[PORTS] = {};
+  uint64_t cfg_ack_cycle = 0;
+  struct StatRecord { uint64_t cycle; int kind, reason, ctx; };
+  std::vector<StatRecord> stat_log;
+  bool defer_port[PORTS] = {};
+  std::vector<std::pair<int, Fragment>> deferred;
+
   explicit Bench(uint64_t seed) : rng(seed) {
     top = new Vcore_pipeline;
     model.rule.seed = rule.seed = seed * 7 + 3;
@@ -503,9 +511,11 @@ struct Bench {
       if ((hdr_pop >> p) & 1) {
         CHECK(!port[p].hdr.empty(), "header pop on empty FIFO %d", p);
         if (!port[p].hdr.empty()) {
-          model.fragment(p, port[p].hdr.front().second);
+          if (defer_port[p]) deferred.push_back({p, port[p].hdr.front().second});
+          else model.fragment(p, port[p].hdr.front().second);
           port[p].hdr.pop_front();
         }
+        port_pop_cycle[p] = cycle;
       }
       if ((pay_pop >> p) & 1) {
         CHECK(!port[p].pay.empty(), "payload pop on empty FIFO %d", p);
@@ -542,11 +552,16 @@ struct Bench {
       release(chain);
     }
     if (enq) on_commit(enq_queue, enq_head, enq_tail, enq_desc);
-    if (stat) stats[{int(stat_ev >> 31), int((stat_ev >> 14) & 0xF)}]++;
+    if (stat) {
+      int kind = int((stat_ev >> 31) & 7), reason = int((stat_ev >> 14) & 0xF);
+      stats[{kind, reason}]++;
+      stat_log.push_back({cycle, kind, reason, int((stat_ev >> 20) & 0x7FF)});
+    }
     if (ack) {
       cfg_busy = false;
       cfg_acks++;
       cfg_last_rdata = rdata;
+      cfg_ack_cycle = cycle;
     }
     cycle++;
   }
@@ -585,21 +600,29 @@ struct Bench {
     top->start = 1;
   }
 
-  uint32_t cfg_access(bool we, int addr, uint32_t wdata) {
+  // the request goes out with the next step
+  void cfg_start(bool we, int addr, uint32_t wdata) {
     top->cfg_req = 1;
     top->cfg_we = we;
     top->cfg_addr = addr;
     top->cfg_wdata = wdata;
     cfg_busy = true;
+  }
+
+  uint32_t cfg_access(bool we, int addr, uint32_t wdata) {
+    cfg_start(we, addr, wdata);
     int limit = 200;
     while (cfg_busy && limit--) step();
     CHECK(!cfg_busy, "register access to %04x never acknowledged", addr);
     return cfg_last_rdata;
   }
 
+  static uint32_t config_word(const Config& k) {
+    return (uint32_t(k.valid) << 17) | (uint32_t(k.pid_hi) << 13) | (uint32_t(k.tcont) << 7) | (uint32_t(k.color) << 5);
+  }
+
   void configure(int ctx, const Config& k) {
-    uint32_t word = (uint32_t(k.valid) << 17) | (uint32_t(k.pid_hi) << 13) | (uint32_t(k.tcont) << 7) |
-                    (uint32_t(k.color) << 5);
+    uint32_t word = config_word(k);
     cfg_access(true, 0x1000 + ctx, word);
     model.remap(ctx, k);
     uint32_t back = cfg_access(false, 0x1000 + ctx, 0);
@@ -663,12 +686,19 @@ struct Bench {
     CHECK(!((top->dev_flush_ack >> d) & 1), "dev_flush_ack %d never fell", d);
   }
 
+  // fragments held back from the model, in the order the core popped them
+  void release_deferred(int p) {
+    defer_port[p] = false;
+    for (auto& [q, f] : deferred) model.fragment(q, f);
+    deferred.clear();
+  }
+
   long stat_count(int kind, int reason = 0) {
     auto it = stats.find({kind, reason});
     return it == stats.end() ? 0 : it->second;
   }
 
-  void final_checks(const char* name) {
+  void final_checks(const char* name, bool report = true) {
     for (auto& [ctx, q] : model.events) CHECK(q.empty(), "%s: %zu events of ctx %03x never seen", name, q.size(), ctx);
     for (auto& [queue, q] : model.commits)
       for (auto& e : q) CHECK(e.uncertain, "%s: frame of Port-ID %03x on queue %d never committed", name, e.port_id, queue);
@@ -684,8 +714,9 @@ struct Bench {
         CHECK(model.stats.count(key), "%s: unexpected statistics kind %d reason %d (%ld)", name, key.first,
               key.second, n);
     }
-    std::printf("%s: %ld cycles, %ld frames committed, %ld cells granted, %ld freed by abort, stats%s checked\n", name,
-                (long)cycle, frames_committed, cells_granted, cells_freed, model.exact ? "" : " not");
+    if (report)
+      std::printf("%s: %ld cycles, %ld frames committed, %ld cells granted, %ld freed by abort, stats%s checked\n",
+                  name, (long)cycle, frames_committed, cells_granted, cells_freed, model.exact ? "" : " not");
   }
 };
 
@@ -1099,6 +1130,181 @@ void test_latency() {
   b.final_checks("latency");
 }
 
+// DR-27: a sweep visit or a context table write of one port close to a fragment of
+// the same context. Each case moves one of the two in steps of one cycle across
+// the other, so every distance that the selection allows is taken, in both orders.
+// A header pop leaves its register two cycles after the selection, and a context
+// table write is acknowledged six cycles after its selection (specification,
+// Decisions, Classifier).
+constexpr int POP_AFTER_SELECT = 2;
+constexpr int CFG_ACK_AFTER_SELECT = 6;
+
+long stat_cycle(const Bench& b, int kind, int reason, int ctx, uint64_t from) {
+  for (const auto& r : b.stat_log)
+    if (r.cycle >= from && r.kind == kind && r.reason == reason && r.ctx == ctx) return long(r.cycle - from);
+  return -1;
+}
+
+// A remap of context C, written with its cfg_req `lead` cycles after the end
+// fragment of C's frame is placed (before it for a negative lead). Write and
+// fragment take effect in the order of their selection, so either the frame is
+// committed and the next one discarded by the remap, or the frame is aborted with
+// REMAP and the end fragment misses the table. Returns the write's selection
+// minus the fragment's.
+long dr27_write_trial(int lead) {
+  Bench b(31);
+  b.reset();
+  const int p = 6, pid = 0x5A7, moved = 0x6A7, c = ctx_of(p, pid);
+  const Config before{true, 5, 11, 1}, after{true, 6, 11, 1};
+  b.configure(c, before);
+  prime(b, p, pid);
+  b.place(p, frag(pid, false, 200, b.rng));
+  b.drain();
+
+  // commits wait until the order is known, the 50-byte end fragment adds no cell
+  b.enq_ready_pct = 0;
+  b.defer_port[p] = true;
+  uint64_t pop_before = b.port_pop_cycle[p], ack_before = b.cfg_ack_cycle;
+  for (int i = 0; i < 60; i++) {
+    if (i == std::max(0, -lead)) b.place(p, frag(pid, true, 50, b.rng));
+    if (i == std::max(0, lead)) b.cfg_start(true, 0x1000 + c, Bench::config_word(after));
+    b.step();
+  }
+  CHECK(b.port_pop_cycle[p] != pop_before && b.cfg_ack_cycle != ack_before,
+        "(dr27 write) lead %d: end fragment or write not taken", lead);
+  long distance = (long(b.cfg_ack_cycle) - CFG_ACK_AFTER_SELECT) - (long(b.port_pop_cycle[p]) - POP_AFTER_SELECT);
+  bool write_first = distance < 0;
+  if (write_first) b.model.remap(c, after);
+  b.release_deferred(p);
+  if (!write_first) b.model.remap(c, after);
+  b.enq_ready_pct = 100;
+
+  // the next frame on the new Port-ID is discarded to its end, the one after passes
+  b.place(p, frag(moved, false, 100, b.rng));
+  b.place(p, frag(moved, true, 50, b.rng));
+  b.place(p, frag(moved, false, 120, b.rng));
+  b.place(p, frag(moved, true, 70, b.rng));
+  b.drain();
+  CHECK(b.frames_committed == (write_first ? 1 : 2), "(dr27 write) distance %ld: %ld frames committed, expected %d",
+        distance, b.frames_committed, write_first ? 1 : 2);
+  CHECK(b.stat_count(STK_DROP, RSN_REMAP) == (write_first ? 1 : 0), "(dr27 write) distance %ld: %ld REMAP drops",
+        distance, b.stat_count(STK_DROP, RSN_REMAP));
+  b.final_checks("dr27_write", false);
+  return distance;
+}
+
+// The end fragment of a stale, active context placed `place_at` cycles after the
+// resync record that made it stale and started a sweep lap. The fragment or the
+// visit, whichever is selected first, aborts the frame with RESYNC, the end
+// fragment is discarded and leaves the context idle, and the next frame passes.
+// Returns the cycle of the RESYNC drop of the context, from the record's placing.
+long dr27_stale_trial(int pid, long place_at) {
+  Bench b(32);
+  b.reset();
+  const int p = 3, c = ctx_of(p, pid);
+  b.configure(c, {true, 2, 21, 2});
+  prime(b, p, pid);
+  b.place(p, frag(pid, false, 200, b.rng));
+  b.drain();
+
+  uint64_t start = b.cycle;
+  b.place(p, resync_record());
+  while (long(b.cycle - start) < place_at) b.step();
+  b.place(p, frag(pid, true, 50, b.rng));
+  b.drain();
+  b.place(p, frag(pid, false, 100, b.rng));
+  b.place(p, frag(pid, true, 80, b.rng));
+  b.drain();
+  CHECK(b.stat_count(STK_DROP, RSN_RESYNC) == 1, "(dr27 stale) placed at %ld: %ld RESYNC drops", place_at,
+        b.stat_count(STK_DROP, RSN_RESYNC));
+  CHECK(b.frames_committed == 1, "(dr27 stale) placed at %ld: next frame not committed (%ld frames)", place_at,
+        b.frames_committed);
+  b.final_checks("dr27_stale", false);
+  return stat_cycle(b, STK_DROP, RSN_RESYNC, c, start);
+}
+
+// The end fragment of an active context placed `place_at` cycles after the frame's
+// first fragment went through, near the visit that finds the context aged. Either
+// the frame is committed and the visit finds the context idle, or the visit aborts
+// it with AGEING and the end fragment is discarded, never both. The next frame
+// passes. Returns the cycle of the AGEING drop, from the same start.
+long dr27_aged_trial(int pid, long place_at) {
+  Bench b(33);
+  b.reset();
+  // a lap per tick, so the frame is aborted at the second lap after its fragment
+  b.top->age_tick = 2600;
+  b.top->age_limit = 1;
+  const int p = 5, c = ctx_of(p, pid);
+  b.configure(c, {true, 0, 40, 0});
+  prime(b, p, pid);
+  b.place(p, frag(pid, false, 200, b.rng));
+  b.drain();
+
+  uint64_t start = b.cycle;
+  while (long(b.cycle - start) < place_at) b.step();
+  b.enq_ready_pct = 0;
+  b.defer_port[p] = true;
+  b.place(p, frag(pid, true, 50, b.rng));
+  b.run(400);
+  bool visit_first = stat_cycle(b, STK_DROP, RSN_AGEING, c, start) >= 0;
+  if (visit_first) b.model.abort_frame(c, RSN_AGEING);
+  b.release_deferred(p);
+  b.enq_ready_pct = 100;
+  b.drain();
+  b.place(p, frag(pid, false, 100, b.rng));
+  b.place(p, frag(pid, true, 80, b.rng));
+  b.drain();
+  CHECK(b.frames_committed == (visit_first ? 1 : 2), "(dr27 aged) placed at %ld: %ld frames committed, expected %d",
+        place_at, b.frames_committed, visit_first ? 1 : 2);
+  b.final_checks("dr27_aged", false);
+  return stat_cycle(b, STK_DROP, RSN_AGEING, c, start);
+}
+
+// table write, from 12 cycles ahead of the fragment to 12 behind it
+void test_dr27_write() {
+  std::map<long, int> seen;
+  for (int lead = -12; lead <= 12; lead++) seen[dr27_write_trial(lead)]++;
+  std::printf("dr27 write: distances (write minus fragment selection):");
+  for (auto& [d, n] : seen) std::printf(" %ld", d);
+  std::printf("\n");
+  for (int side : {-1, 1}) {
+    int closest = 99;
+    for (auto& [d, n] : seen)
+      if (d * side > 0) closest = std::min(closest, int(d * side));
+    CHECK(closest <= 4, "(dr27 write) closest write %s the fragment is %d cycles", side > 0 ? "after" : "before",
+          closest);
+    for (int d = closest; d <= 6; d++)
+      CHECK(seen.count(d * side), "(dr27 write) no write %d cycles %s the fragment", d, side > 0 ? "after" : "before");
+  }
+}
+
+// The visits of a lap follow each other a cycle apart while no header waits, so
+// 64 placements up to just after the drop of the visit alone hold every distance
+// between the visit and the fragment, less the one in eight where the forced
+// visit of the sweep moves both. Two contexts four apart in the lap take
+// different ones.
+void test_dr27_stale() {
+  for (int pid : {0x2B4, 0x2B8}) {
+    int errors_before = errors;
+    long drop = dr27_stale_trial(pid, 6000);
+    CHECK(drop > 0, "(dr27 stale) Port-ID %03x: the visit alone aborted nothing", pid);
+    for (long at = drop - 56; at <= drop + 8; at++) dr27_stale_trial(pid, at);
+    std::printf("dr27 stale, Port-ID %03x: visit alone drops at %ld, end fragment placed at %ld to %ld, %d errors\n",
+                pid, drop, drop - 56, drop + 8, errors - errors_before);
+  }
+}
+
+void test_dr27_aged() {
+  for (int pid : {0x0C2, 0x0C6}) {
+    int errors_before = errors;
+    long drop = dr27_aged_trial(pid, 12000);
+    CHECK(drop > 0, "(dr27 aged) Port-ID %03x: the visit alone aborted nothing", pid);
+    for (long at = drop - 56; at <= drop + 8; at++) dr27_aged_trial(pid, at);
+    std::printf("dr27 aged, Port-ID %03x: visit alone drops at %ld, end fragment placed at %ld to %ld, %d errors\n",
+                pid, drop, drop - 56, drop + 8, errors - errors_before);
+  }
+}
+
 // random interleaved frames on all ports against the reference reassembly
 void test_random(uint64_t seed, int frames_per_port, bool with_flush, int cuts_per_mille = 0) {
   Bench b(seed);
@@ -1198,6 +1404,9 @@ int main(int argc, char** argv) {
   if (want("reset")) test_core_reset();
   if (want("rate")) test_rate();
   if (want("latency")) test_latency();
+  if (want("dr27") || want("dr27_write")) test_dr27_write();
+  if (want("dr27") || want("dr27_stale")) test_dr27_stale();
+  if (want("dr27") || want("dr27_aged")) test_dr27_aged();
   if (want("cut")) {
     test_cut();
     test_random(24, 300, false, 15);
