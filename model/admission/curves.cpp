@@ -159,6 +159,8 @@ struct Source {
   std::vector<unsigned> sizes;     // frame bytes, drawn with equal weight
   double start_us, stop_us;
   double next_ns = 0;              // next frame start on the port
+  double oversize_share = 0;       // share of frames replaced by frames of oversize_bytes
+  unsigned oversize_bytes = 0;
 };
 
 struct Fragment {
@@ -166,13 +168,15 @@ struct Fragment {
   unsigned frame;
   bool first, last;
   unsigned cells;  // cells added, zero means no admission event
+  bool passing;    // the frame passes its maximum at this fragment
 };
 
 struct Frame {
   unsigned tcont, color, bytes, cells = 0;
   unsigned pending = 0;  // fragments not yet handled
-  bool dropped = false, ended = false, queued = false;
+  bool dropped = false, ended = false, queued = false, oversize = false;
   unsigned reason = 0;
+  unsigned cells_at_passing = 0;
 };
 
 struct Free {
@@ -196,11 +200,17 @@ struct Scenario {
   unsigned trace_tcont = ~0u;
   double resume_us = 0;  // drop rate of frames starting after this is reported apart
   uint64_t seed = 1;
+  unsigned max_frame = 9216;   // maximum frame length of every T-CONT
+  bool send_oversize = true;   // false leaves the line idle where an oversize frame was drawn
 };
 
+// Oversize frames are counted apart from the others, which alone make up offered
+// and dropped.
 struct ColorStats {
   unsigned offered = 0, dropped = 0, resumed = 0, resumed_dropped = 0;
   unsigned reasons[16] = {};
+  unsigned oversize_offered = 0, oversize_counted = 0, oversize_dropped_before = 0, oversize_open = 0;
+  unsigned oversize_cells_freed = 0;
 };
 
 struct Result {
@@ -244,21 +254,32 @@ Result run(Scenario s) {
       double pick = random.uniform();
       fr.color = pick < 0.4 ? adm::GREEN : pick < 0.7 ? adm::YELLOW : adm::RED;
       fr.bytes = src.sizes[random.next() % src.sizes.size()];
+      if (src.oversize_share > 0 && random.uniform() < src.oversize_share) {
+        fr.bytes = src.oversize_bytes;
+        fr.oversize = true;
+      }
+      bool sent = !fr.oversize || s.send_oversize;
       unsigned index = frames.size();
 
+      // The fragment that passes the maximum and every later one send no event.
       double t_ns = src.next_ns;
       unsigned done = 0;
+      bool passed = false;
       while (done < fr.bytes) {
         unsigned piece = std::min(FRAGMENT_BYTES, fr.bytes - done);
         unsigned before = (done + 63) / 64;
         done += piece;
-        unsigned added = (done + 63) / 64 - before;
+        bool passing = !passed && done > s.max_frame;
+        passed = passed || passing;
+        unsigned added = passed ? 0 : (done + 63) / 64 - before;
         bool first = done == piece;
-        fragments.push_back({(t_ns + PIPELINE_NS) / NS_PER_CYCLE, index, first, done == fr.bytes, added});
-        fr.pending++;
+        if (sent) {
+          fragments.push_back({(t_ns + PIPELINE_NS) / NS_PER_CYCLE, index, first, done == fr.bytes, added, passing});
+          fr.pending++;
+        }
         t_ns += (piece + 5) * 8e9 / PORT_BPS;
       }
-      frames.push_back(fr);
+      if (sent) frames.push_back(fr);
       src.next_ns = t_ns - std::log(1.0 - random.uniform()) * gap_mean;
     }
   }
@@ -335,6 +356,12 @@ Result run(Scenario s) {
           if (fr.cells) frees.push_back({cycle + FREE_DELAY_NS / NS_PER_CYCLE, fr.tcont, fr.cells});
         }
       }
+      if (fg.passing && !fr.dropped) {
+        fr.dropped = true;
+        fr.reason = adm::REASON_OVERSIZE;
+        fr.cells_at_passing = fr.cells;
+        if (fr.cells) frees.push_back({cycle + FREE_DELAY_NS / NS_PER_CYCLE, fr.tcont, fr.cells});
+      }
       fr.pending--;
       if (fg.last) fr.ended = true;
       if (fr.ended && fr.pending == 0 && !fr.dropped) {
@@ -391,6 +418,22 @@ Result run(Scenario s) {
     if (!fg.first || fg.time >= cycles) continue;
     const Frame& fr = frames[fg.frame];
     ColorStats& cs = result.color[fr.color];
+    if (fr.oversize) {
+      cs.oversize_offered++;
+      if (fr.reason == adm::REASON_OVERSIZE) {
+        cs.oversize_counted++;
+        cs.oversize_cells_freed += fr.cells_at_passing;
+      } else if (fr.dropped) {
+        cs.oversize_dropped_before++;
+      } else {
+        cs.oversize_open++;
+      }
+      if (fr.queued) {
+        std::fprintf(stderr, "oversize frame %u queued\n", fg.frame);
+        std::exit(1);
+      }
+      continue;
+    }
     bool late = s.resume_us > 0 && fg.time * NS_PER_CYCLE / 1e3 >= s.resume_us;
     cs.offered++;
     if (fr.dropped) {
@@ -443,6 +486,85 @@ Scenario pause_scenario(bool sweep, double silence_us) {
     s.sources.push_back({t, 1, 750e6, {256}, resume, 1e9});
   }
   return s;
+}
+
+// The load of overload_1.5 with one frame in twenty replaced by a 2,000-byte frame,
+// against a maximum of 1,518 bytes on every T-CONT. Its fragments of 512 bytes add
+// 16 cells before the third passes the maximum, and those cells return through the
+// mirror like the chain of any other abort. The run without them draws the same
+// frames and leaves the line idle where an oversize frame was.
+Scenario oversize_scenario(bool send, double scale) {
+  const std::vector<unsigned> imix = {64, 64, 64, 64, 64, 64, 64, 594, 594, 594, 594, 1518};
+  Scenario s{send ? "oversize_mix" : "oversize_none",
+             std::string("8 T-CONTs at 750 Mb/s on link 0, maximum 1518, one frame in twenty of 2000 bytes") +
+                 (send ? "" : " left out"),
+             10000 * scale, 2000 * scale, {}, {}};
+  s.max_frame = 1518;
+  s.send_oversize = send;
+  s.trace_tcont = 0;
+  for (unsigned p = 0; p < 8; p++) {
+    Source src{p * 64, 0, 750e6, imix, 0, 1e9};
+    src.oversize_share = 0.05;
+    src.oversize_bytes = 2000;
+    s.sources.push_back(src);
+  }
+  return s;
+}
+
+// Tables and trace of the two oversize runs. Returns false if the mix run lost
+// track of an oversize frame.
+bool oversize_runs(const std::string& dir, double scale) {
+  Scenario runs[2] = {oversize_scenario(true, scale), oversize_scenario(false, scale)};
+  Result results[2] = {run(runs[0]), run(runs[1])};
+
+  FILE* txt = open_output(dir, "oversize_loads.txt");
+  std::fprintf(txt, "Admission model load runs with oversize frames, %s\n\n", GENERATOR);
+  std::fprintf(txt,
+               "Profile 0, load and timing as in admission_loads.txt. Offered, dropped and the averages "
+               "count the frames within the maximum only. An oversize frame is admitted or dropped at its "
+               "first fragment like any other, and if still alive its cells are freed at the fragment "
+               "that passes the maximum and counted OVERSIZE.\n\n");
+  std::fprintf(txt, "%-14s %-6s %8s %8s %7s %9s %9s %9s %9s %8s %8s\n", "case", "color", "offered", "dropped",
+               "rate", "oversize", "counted", "dropped", "cells", "mean avg", "mean q");
+  std::fprintf(txt, "%-14s %-6s %8s %8s %7s %9s %9s %9s %9s %8s %8s\n", "", "", "", "", "", "offered",
+               "OVERSIZE", "before", "freed", "cells", "cells");
+  bool ok = true;
+  for (unsigned r = 0; r < 2; r++) {
+    unsigned offered = 0, counted = 0, before = 0, open = 0;
+    for (unsigned c = 0; c < adm::COLORS; c++) {
+      const ColorStats& cs = results[r].color[c];
+      std::fprintf(txt, "%-14s %-6s %8u %8u %7.4f %9u %9u %9u %9u %8.1f %8.1f\n",
+                   c == 0 ? runs[r].name.c_str() : "", COLOR_NAMES[c], cs.offered, cs.dropped,
+                   cs.offered ? double(cs.dropped) / cs.offered : 0, cs.oversize_offered, cs.oversize_counted,
+                   cs.oversize_dropped_before, cs.oversize_cells_freed, results[r].mean_avg, results[r].mean_q);
+      offered += cs.oversize_offered;
+      counted += cs.oversize_counted;
+      before += cs.oversize_dropped_before;
+      open += cs.oversize_open;
+    }
+    std::printf("%s: %u oversize frames, %u counted OVERSIZE, %u dropped at their first fragment, %u open at the end\n",
+                runs[r].name.c_str(), offered, counted, before, open);
+    if (r == 0 && (counted == 0 || open > 8 || counted + before + open != offered)) {
+      std::printf("FAIL oversize frames not all counted once\n");
+      ok = false;
+    }
+    if (r == 1 && offered != 0) {
+      std::printf("FAIL oversize frames sent in the run without them\n");
+      ok = false;
+    }
+  }
+  std::fprintf(txt, "\nCases:\n");
+  for (const Scenario& s : runs) std::fprintf(txt, "  %-14s %s\n", s.name.c_str(), s.text.c_str());
+  std::fclose(txt);
+
+  FILE* trace = open_output(dir, "oversize_trace.csv");
+  std::fprintf(trace, "# %s, runs oversize_mix and oversize_none, T-CONT 0\n", GENERATOR);
+  std::fprintf(trace, "time_us,avg_cells_mix,q_cells_mix,avg_cells_none,q_cells_none\n");
+  for (size_t i = 0; i < results[0].trace.size() && i < results[1].trace.size(); i++)
+    std::fprintf(trace, "%.1f,%.2f,%.0f,%.2f,%.0f\n", results[0].trace[i][0], results[0].trace[i][1],
+                 results[0].trace[i][2], results[1].trace[i][1], results[1].trace[i][2]);
+  std::fclose(trace);
+  return ok;
 }
 
 }  // namespace
@@ -560,6 +682,8 @@ int main(int argc, char** argv) {
     std::printf("FAIL sweep did not lower the average of the silent T-CONT\n");
     ok = false;
   }
+
+  if (!oversize_runs(dir, scale)) ok = false;
 
   std::printf(ok ? "curves: PASS\n" : "curves: FAIL\n");
   return ok ? 0 : 1;

@@ -61,10 +61,31 @@ def pause_decay(folder):
     save(fig, folder / "pause_decay.png", "pause_decay.csv")
 
 
+def oversize_trace(folder):
+    rows = read_table(folder / "oversize_trace.csv")
+    time_ms = [float(r["time_us"]) / 1000 for r in rows]
+    fig, ax = plt.subplots(figsize=(7, 4.5))
+    ax.plot(time_ms, [float(r["q_cells_none"]) for r in rows], color="tab:gray", linewidth=0.6,
+            label="occupancy q, oversize_none")
+    ax.plot(time_ms, [float(r["q_cells_mix"]) for r in rows], color="tab:orange", linewidth=0.6,
+            label="occupancy q, oversize_mix")
+    ax.plot(time_ms, [float(r["avg_cells_none"]) for r in rows], color="black",
+            label="average, oversize_none")
+    ax.plot(time_ms, [float(r["avg_cells_mix"]) for r in rows], color="tab:blue",
+            label="average, oversize_mix")
+    ax.set_xlabel("time (ms)")
+    ax.set_ylabel("cells, T-CONT 0")
+    ax.set_title("Runs oversize_mix and oversize_none of curves.cpp (make curves)")
+    ax.grid(alpha=0.3)
+    ax.legend(loc="lower right")
+    save(fig, folder / "oversize_trace.png", "oversize_trace.csv, runs oversize_mix and oversize_none")
+
+
 def main():
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(".")
     drop_curves(folder)
     pause_decay(folder)
+    oversize_trace(folder)
     return 0
 
 
