@@ -2,6 +2,7 @@
 """Draw new planted faults and append them to faults.tsv."""
 import argparse
 import fnmatch
+import re
 import subprocess
 import sys
 
@@ -21,7 +22,18 @@ def committed_text(path):
                           check=True, capture_output=True, text=True).stdout
 
 
-def candidates(pool, operators, taken):
+def changed_lines(path, since):
+    """Line numbers of the committed file that differ from the file at commit since."""
+    out = subprocess.run(["git", "-C", str(faults.ROOT), "diff", "-U0", since, "HEAD", "--", path],
+                         check=True, capture_output=True, text=True).stdout
+    lines = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", out, re.M):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        lines.update(range(start, start + count))
+    return lines
+
+
+def candidates(pool, operators, taken, since=None):
     kind, patterns = faults.POOLS[pool]
     names = [name for name, op_kind in operators if op_kind == kind]
     skip = faults.existing_anchors()
@@ -32,7 +44,10 @@ def candidates(pool, operators, taken):
         check, _ = faults.check_for(path)
         if check is None:
             continue
+        changed = changed_lines(path, since) if since else None
         for number, line in enumerate(committed_text(path).splitlines(), 1):
+            if changed is not None and number not in changed:
+                continue
             if line.strip() in skip or (path, line) in taken:
                 continue
             fitting = sorted(set(name for name in names if faults.apply(name, line, kind) is not None))
@@ -46,13 +61,14 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--pool", choices=sorted(faults.POOLS), required=True)
     parser.add_argument("--count", type=int, default=1)
+    parser.add_argument("--since", metavar="COMMIT", help="draw only from lines changed since this commit")
     parser.add_argument("--dry-run", action="store_true", help="print the rows without appending them")
     args = parser.parse_args()
 
     operators = faults.load_operators()
     rows = faults.read_table() if faults.TABLE.exists() else []
     taken = {(row["file"], row["anchor"]) for row in rows}
-    pool = candidates(args.pool, operators, taken)
+    pool = candidates(args.pool, operators, taken, args.since)
     kind = faults.POOLS[args.pool][0]
 
     new_rows = []
