@@ -552,17 +552,14 @@ struct Bench {
       release(chain);
     }
     if (enq) on_commit(enq_queue, enq_head, enq_tail, enq_desc);
-    if (stat) {
-      int kind = int((stat_ev >> 31) & 7), reason = int((stat_ev >> 14) & 0xF);
-      stats[{kind, reason}]++;
-      stat_log.push_back({cycle, kind, reason, int((stat_ev >> 20) & 0x7FF)});
-    }
+    if (stat) stats[{int((stat_ev >> 31) & 7), int((stat_ev >> 14) & 0xF)}]++;
     if (ack) {
       cfg_busy = false;
       cfg_acks++;
       cfg_last_rdata = rdata;
       cfg_ack_cycle = cycle;
     }
+    if (stat) stat_log.push_back({cycle, int((stat_ev >> 31) & 7), int((stat_ev >> 14) & 0xF), int((stat_ev >> 20) & 0x7FF)});
     cycle++;
   }
 
