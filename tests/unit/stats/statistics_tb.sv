@@ -28,6 +28,7 @@ module statistics_tb;
 
   counter_t ctx_model [CONTEXTS][4];
   counter_t glb_model [64];
+  counter_t ovs_model [TCONTS];
   counter_t expected;
   logic     expected_valid;
   int       errors;
@@ -36,6 +37,7 @@ module statistics_tb;
   bit       core_taken, egr_taken;
   bit       traffic_on;
   bit       hot_only;
+  bit       directed;
   int       rate_percent = 60;
 
   task automatic fail(input string message);
@@ -59,6 +61,7 @@ module statistics_tb;
       STK_DROP: begin
         ctx_model[ev.ctx][2] += 1;
         glb_model[drop] += 1;
+        if (ev.reason == RSN_OVERSIZE) ovs_model[{ev.ctx[10:8], ev.tcont}] += 1;
       end
       STK_DISCARD: ctx_model[ev.ctx][3] += 1;
       STK_FORWARD: glb_model[forward] += 1;
@@ -67,8 +70,13 @@ module statistics_tb;
     endcase
   endtask
 
+  function automatic bit oversize_address(input logic [15:0] addr);
+    return addr[15:10] == 6'b001000;
+  endfunction
+
   function automatic counter_t model_value(input logic [15:0] addr);
     if (addr[15:14] == 2'b01) return ctx_model[addr[13:3]][addr[2:1]];
+    if (oversize_address(addr)) return ovs_model[addr[9:1]];
     return glb_model[addr[6:1]];
   endfunction
 
@@ -91,7 +99,8 @@ module statistics_tb;
         egr_taken_count++;
       end
       if (cfg_req) begin
-        if (!cfg_we && (cfg_addr[15:14] == 2'b01 || cfg_addr[15:7] == 9'h002) && !cfg_addr[0]) begin
+        if (!cfg_we && (cfg_addr[15:14] == 2'b01 || cfg_addr[15:7] == 9'h002 || oversize_address(cfg_addr)) &&
+            !cfg_addr[0]) begin
           expected       = model_value(cfg_addr);
           expected_valid = 1'b1;
         end
@@ -99,9 +108,14 @@ module statistics_tb;
           ctx_model[cfg_addr[13:3]][cfg_addr[2:1]] = '0;
         if (cfg_we && cfg_addr[15:7] == 9'h002 && !cfg_addr[0])
           glb_model[cfg_addr[6:1]] = '0;
+        if (cfg_we && oversize_address(cfg_addr) && !cfg_addr[0])
+          ovs_model[cfg_addr[9:1]] = '0;
         if (cfg_we && cfg_addr == 16'h01F0) begin
           if (cfg_wdata[0]) foreach (ctx_model[c, k]) ctx_model[c][k] = '0;
-          if (cfg_wdata[1]) foreach (glb_model[g]) glb_model[g] = '0;
+          if (cfg_wdata[1]) begin
+            foreach (glb_model[g]) glb_model[g] = '0;
+            foreach (ovs_model[t]) ovs_model[t] = '0;
+          end
         end
       end
     end
@@ -115,17 +129,23 @@ module statistics_tb;
     ev.color  = color_t'($urandom);
     ev.reason = reason_t'($urandom);
     ev.bytes  = frame_len_t'($urandom_range(MAX_FRAME_BYTES));
+    ev.tcont  = '0;
     if (from_egress) begin
       ev.kind = $urandom_range(3) == 0 ? STK_DROP : STK_FORWARD;
       if (ev.kind == STK_FORWARD && $urandom_range(1) == 0) ev.reason = RSN_ECC_BAD;
+      // egress never drops a frame as OVERSIZE
+      if (ev.kind == STK_DROP && ev.reason == RSN_OVERSIZE) ev.reason = RSN_TX_RESET;
     end else begin
       ev.kind = stat_kind_t'($urandom_range(7));
+      // one drop in four is OVERSIZE, the only event that carries a T-CONT
+      if (ev.kind == STK_DROP && $urandom_range(3) == 0) ev.reason = RSN_OVERSIZE;
+      if (ev.kind == STK_DROP && ev.reason == RSN_OVERSIZE) ev.tcont = 6'($urandom_range(hot_only ? 3 : 63));
     end
     return ev;
   endfunction
 
   always @(negedge core_clk) begin
-    if (core_taken || !core_stat_valid) begin
+    if (!directed && (core_taken || !core_stat_valid)) begin
       core_stat_valid = traffic_on && $urandom_range(99) < rate_percent;
       core_stat_ev    = random_event(1'b0);
     end
@@ -165,6 +185,10 @@ module statistics_tb;
     return 16'h0100 + 16'(2 * index);
   endfunction
 
+  function automatic logic [15:0] oversize_counter_address(input int tcont);
+    return 16'h2000 + 16'(2 * tcont);
+  endfunction
+
   task automatic check_counter(input logic [15:0] addr);
     logic [31:0] low, high;
     counter_t    snapshot;
@@ -193,6 +217,116 @@ module statistics_tb;
     for (int c = 0; c < HOT_CONTEXTS; c++)
       for (int k = 0; k < 4; k++) check_counter(context_address(ctx_t'(c), k));
     for (int g = 0; g < 64; g++) check_counter(global_address(g));
+    for (int t = 0; t < 4; t++) check_counter(oversize_counter_address(t));
+  endtask
+
+  task automatic check_all_oversize();
+    for (int t = 0; t < TCONTS; t++) check_counter(oversize_counter_address(t));
+  endtask
+
+  // One OVERSIZE drop from the core stream, offered from this negedge and held
+  // until taken. Returns the cycle in which it was taken.
+  task automatic oversize_drop(input tcont_t tcont, input color_t color, output int taken_at);
+    core_stat_ev        = '0;
+    core_stat_ev.kind   = STK_DROP;
+    core_stat_ev.reason = RSN_OVERSIZE;
+    core_stat_ev.color  = color;
+    core_stat_ev.ctx    = {tcont[8:6], 8'($urandom)};
+    core_stat_ev.tcont  = tcont[5:0];
+    core_stat_ev.bytes  = 14'd2000;
+    core_stat_valid     = 1'b1;
+    do @(negedge core_clk); while (!core_taken);
+    taken_at = cycle - 1;
+    core_stat_valid = 1'b0;
+  endtask
+
+  // Two OVERSIZE drops offered in consecutive cycles, and unless read_offset is
+  // negative a read of the counter of read_tcont whose cfg_req lands read_offset
+  // cycles after the first drop is offered. The read covers exactly the drops taken
+  // up to and including its own cycle.
+  task automatic oversize_pair(input tcont_t first, input tcont_t second, input tcont_t read_tcont,
+                               input int read_offset, output int gap);
+    int at_first, at_second;
+    logic [31:0] low;
+    wait_quiet();
+    directed = 1'b1;
+    @(negedge core_clk);
+    fork
+      begin
+        oversize_drop(first, 2'd0, at_first);
+        oversize_drop(second, 2'd3, at_second);
+      end
+      if (read_offset >= 0) begin
+        expected_valid = 1'b0;
+        repeat (read_offset) @(negedge core_clk);
+        access(0, oversize_counter_address(int'(read_tcont)), '0, low, 1'b1);
+        if (!expected_valid) fail("no snapshot of the oversize read");
+        else if (low !== expected[31:0])
+          fail($sformatf("oversize counter %0d read %h at offset %0d, expected %h", read_tcont, low, read_offset,
+                         expected[31:0]));
+      end
+    join
+    directed = 1'b0;
+    gap = at_second - at_first;
+  endtask
+
+  task automatic oversize_cases();
+    int gap;
+    logic [31:0] status;
+    tcont_t near, far;
+    counter_t near_before, far_before;
+
+    near = 9'h105;
+    far  = 9'h1C5;
+    near_before = ovs_model[near];
+    far_before  = ovs_model[far];
+
+    // two drops of one T-CONT and of two T-CONTs, alone
+    oversize_pair(near, near, near, -1, gap);
+    if (gap > 2) fail($sformatf("second OVERSIZE drop of one T-CONT taken %0d cycles after the first", gap));
+    $display("statistics_tb: second OVERSIZE drop of one T-CONT taken %0d cycles after the first", gap);
+    oversize_pair(near, far, near, -1, gap);
+    if (gap > 2) fail($sformatf("OVERSIZE drop of a second T-CONT taken %0d cycles after the first", gap));
+    $display("statistics_tb: OVERSIZE drop of a second T-CONT taken %0d cycles after the first", gap);
+    check_counter(oversize_counter_address(int'(near)));
+    check_counter(oversize_counter_address(int'(far)));
+
+    // the same pairs with a read of either counter landing across them
+    for (int offset = 0; offset <= 6; offset++) begin
+      oversize_pair(near, near, near, offset, gap);
+      oversize_pair(near, far, near, offset, gap);
+      oversize_pair(near, far, far, offset, gap);
+    end
+    wait_quiet();
+    check_counter(oversize_counter_address(int'(near)));
+    check_counter(oversize_counter_address(int'(far)));
+    check_counter(global_address(int'(RSN_OVERSIZE)));
+    check_counter(global_address(32 + int'(RSN_OVERSIZE)));
+    if (ovs_model[near] - near_before != 36'd31 || ovs_model[far] - far_before != 36'd15)
+      fail($sformatf("oversize drops counted %0d and %0d, expected 31 and 15", ovs_model[near] - near_before,
+                     ovs_model[far] - far_before));
+
+    // a low-word write clears one counter and no other
+    access(1, oversize_counter_address(int'(far)), 32'hFFFF_FFFF, status);
+    check_counter(oversize_counter_address(int'(far)));
+    check_counter(oversize_counter_address(int'(near)));
+
+    // COUNTER_CLEAR bit 1 sweeps the globals and all 512 oversize counters
+    wait_quiet();
+    directed = 1'b1;
+    @(negedge core_clk);
+    for (int t = 0; t < TCONTS; t += 37) oversize_drop(tcont_t'(t), 2'd1, gap);
+    directed = 1'b0;
+    wait_quiet();
+    check_all_oversize();
+    access(1, 16'h01F0, 32'd2, status);
+    access(0, 16'h01F0, '0, status);
+    if (!status[1]) fail("COUNTER_CLEAR bit 1 not set during its sweep");
+    do access(0, 16'h01F0, '0, status); while (status[1]);
+    check_all_oversize();
+    for (int g = 0; g < 64; g++) check_counter(global_address(g));
+    foreach (ovs_model[t])
+      if (ovs_model[t] != '0) fail($sformatf("model of oversize counter %0d not cleared", t));
   endtask
 
   task automatic wait_quiet();
@@ -313,6 +447,14 @@ module statistics_tb;
     wait_quiet();
     for (int n = 0; n < 200; n++) check_counter(context_address(ctx_t'($urandom), $urandom_range(3)));
     check_all_hot();
+
+    // OVERSIZE drops in consecutive cycles, reads between them, clears
+    oversize_cases();
+    traffic_on = 1'b1;
+    repeat (1000) @(negedge core_clk);
+    wait_quiet();
+    check_all_hot();
+    for (int t = 0; t < TCONTS; t += 5) check_counter(oversize_counter_address(t));
 
     // Other addresses of the range answer zero
     access(0, 16'h0180, '0, data);
