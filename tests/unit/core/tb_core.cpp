@@ -1131,10 +1131,10 @@ void test_latency() {
 // the same context. Each case moves one of the two in steps of one cycle across
 // the other, so every distance that the selection allows is taken, in both orders.
 // A header pop leaves its register two cycles after the selection, and a context
-// table write is acknowledged six cycles after its selection (specification,
-// Decisions, Classifier).
+// table write is acknowledged seven cycles after its selection, one more than
+// before the maximum-length stage (specification, Decisions, Classifier).
 constexpr int POP_AFTER_SELECT = 2;
-constexpr int CFG_ACK_AFTER_SELECT = 6;
+constexpr int CFG_ACK_AFTER_SELECT = 7;
 
 long stat_cycle(const Bench& b, int kind, int reason, int ctx, uint64_t from) {
   for (const auto& r : b.stat_log)
