@@ -25,7 +25,14 @@ copy no_free_behind_pop: caught by free_before_pop , first error: ... free of ce
 copy free_behind_other_pop: caught by free_before_pop , first error: ... free of cell 0 reaches the pipeline ahead of the pop of its frame
 copy as_written: free_before_pop  passed as expected
 copy held_free: free_before_pop +free_after_answer passed as expected
+cell manager copies: 8 as expected, 0 not
 ```
+
+That is `make cellmgr-copies` at commit abe8227 (6 min 33 s). `no_pop_forwarding`
+needed a third row once the queue forwarding became three deep, because its
+two rows left the late forwarding of pops in place and the copy then failed
+on another message; with the third row pops take no forwarded entry at all,
+as before.
 
 The ownership model lets the reader free a frame as soon as its pop is sent,
 and the cell manager side splices no free of the link while a pop of the link
@@ -78,7 +85,8 @@ No answer time changes: the unit testbench still measures activation 8, head
 5, pop 8 and next pointer 3 cycles (commit 2f44dd5).
 
 `flow/ooc_cellmgr.sh 7 <seed>` (the script behind `make ooc-cellmgr`), against
-133 MHz:
+133 MHz. `make ooc-cellmgr` and `flow/ooc_cellmgr.sh 7 2` at commit abe8227
+gave the same 151.47 and 143.70 MHz as the runs of the file of 2f44dd5:
 
 | Seed | Before (65cec1c) | Free term only (371aaaa) | After (2f44dd5) |
 |---|---|---|---|
@@ -129,6 +137,32 @@ sweep ended and the unit run passed, so the fault shows only as a transfer
 at the cell manager's port during its sweep, which only the early records of
 the copy's other rows bring. The expected message is unchanged.
 
+`make -k -j2 TBTOP_JOBS=1 tb-regs-bad` at commit 9889043 built and ran all 17
+copies in 78 min 44 s, and each failed its scenario with the message of its
+own check, first at:
+
+| Copy | Scenario | First message of its check |
+|---|---|---|
+| `adm_event_early` | `reset_core` | admission event, 240.48 us |
+| `classifier_flush` | `dr3_rx_resets` | receive FIFO pop, 161.11 us |
+| `classifier_init_records` | `reset_core` | admission decision, 247.22 us |
+| `early_start` | `reset_core` | register port, 8.11 us |
+| `freed_init_sweep` | `reset_core` | freed-count update, 2.22 us |
+| `irq_lost` | `dr14_link1_pairs` | lost event bits, 43.36 us |
+| `link1_pair7` | `dr14_link1_pairs` | pair 7 three bits late |
+| `monitor_read_reset` | `reset_rx_a` | record of a held device, 218.12 us |
+| `monitor_write_reset` | `reset_rx_b` | FIFO write in reset, 218.53 us |
+| `prefetch_init_sweep` | `reset_core` | cell manager, 247.27 us (92 failures) |
+| `queue_empty` | `collide_queue` | queue check, 154.34 us, then the cell manager's empty-pop assertion |
+| `regbus_ready` | `regs_map` | register port, 159.64 us |
+| `stats_forward` | `collide_counters` | statistics check, 244.59 us |
+| `stats_in_reset` | `reset_core` | statistics event, 2.03 us |
+| `train_short` | `reset_tx0` | link word, 6.55 us |
+| `tx_cut_uncounted` | `reset_tx_wire` | frames dropped of the cut frame's context |
+| `write_before_cell` | `reset_core` | buffer access, 247.31 us |
+
+No run other than `queue_empty` stopped on an assertion of the RTL.
+
 ## Netlist elaboration in CI
 
 `build/signoff/netlist/elab.ok` is now a test target. It elaborates the
@@ -148,6 +182,17 @@ touch build/signoff/netlist_broken/refs.ok
 
 The C++ build, most of the 14 minutes of the smoke test's build, and the run
 stay outside CI.
+
+## Other checks
+
+At commit 22d76d0 with this RTL: `verilator -Wall` lint of the cell manager,
+its unit testbench on seeds 1 and 2 (`PASS after 91159` and `91090 cycles`),
+its port-depth check (44 ports, none over one level), and the top-level
+scenarios `short_interleave`, `collide_queue` (20 meetings of an enqueue and
+a pop, 11 shown enqueue first) and `reset_core` with `make -j2` all passed.
+The egress link-fill testbench with the real cell manager
+(`make build/egress_rates/rtl/rates.ok`) passed 38 of 39 cases, and
+`many_1518_q1` missed at 61.12 %, as listed before.
 
 ## Not checked
 
