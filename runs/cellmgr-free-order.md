@@ -185,7 +185,7 @@ stay outside CI.
 
 ## Other checks
 
-At commit 22d76d0 with this RTL: `verilator -Wall` lint of the cell manager,
+With the RTL of commit 2f44dd5: `verilator -Wall` lint of the cell manager,
 its unit testbench on seeds 1 and 2 (`PASS after 91159` and `91090 cycles`),
 its port-depth check (44 ports, none over one level), and the top-level
 scenarios `short_interleave`, `collide_queue` (20 meetings of an enqueue and
@@ -199,3 +199,7 @@ The egress link-fill testbench with the real cell manager
 The full chip was not placed and routed with this RTL, so whether grade 7
 seeds 2 and 4 now close is open. The arbiter path, now the worst of the unit
 alone, was not shortened.
+The ownership model has one link, so that a pop of one link does not hold
+back the free of the other is checked only by the unit copy
+`free_behind_other_pop`. The netlist smoke test, line coverage and the long
+top-level scenarios were not run on this RTL.
