@@ -367,9 +367,10 @@ A later fault gets a new row.
      - Core unit testbench cases with a remap write, a stale visit and an
        aged visit stepped one cycle at a time across a fragment of the same
        context, checking the next frame and the cells (``make core-test``;
-       ``make core-dr27-copy`` shows all three failing on a copy without the
-       forwarding from four ahead). The core pipeline alone on grade 7 before
-       and after (``runs/maxlen-growth.md``).
+       ``make core-dr27-copy`` shows all three failing on the release 1.0
+       classifier with the maximum stage added and its forwarding
+       unchanged). The core pipeline alone on grade 7 before and after
+       (``runs/maxlen-growth.md``).
    * - DR-28
      - The quantum after configuration is 0 (64 bytes). 64 queues of
        1,518-byte frames backed up on one link all fit once every 24 rounds.
