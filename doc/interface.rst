@@ -643,7 +643,9 @@ resource. Where the RTL settles no order, the entry says so.
        in the pop answer. The frees add to the T-CONT's freed count in
        pipeline order, and each freed-count update carries the absolute count
        up to and including its own free. Egress keeps one request per link
-       open and sends a frame's free only after its pop is answered.
+       open. The cell manager grants no free of a link while a pop of that
+       link waits for its grant, so a free may be sent from the cycle of its
+       pop on. Egress still holds each free until its pop is answered.
    * - Interrupt or access failure in the cycle of its write-one-to-clear
      - The bit stays set (IRQ_STATUS and ACCESS_STATUS alike).
    * - RESET_PULSE write during a pulse
