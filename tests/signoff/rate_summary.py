@@ -16,7 +16,7 @@ SPEED = re.compile(r"walltime ([\d.]+) s; speed (.+)$")
 SAMPLE = re.compile(r"^read sample (\d+) (edge|step) pause ([01]{2}) cycles (\d+) buffer (\d+) "
                     r"reads (\d+) (\d+) out (\d+) (\d+) frames (\d+) (\d+)$")
 READ_LINE = re.compile(r"^read (frames|words|faults|output|requests|clocks) link (\d): (.*)$")
-FAULT = re.compile(r"(beyond|misaddressed|repeated cell|stray|after abandon|taken again|unmatched|"
+FAULT = re.compile(r"(beyond|misaddressed|repeated cell|stray start|stray|after abandon|taken again|unmatched|"
                    r"length mismatch|short|long) (\d+)")
 
 # Drain phases start at the release of both pause pins or a whole number of

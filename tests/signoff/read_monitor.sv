@@ -8,11 +8,13 @@ package signoff_reads;
     int words;
     int reads;
     int head;
+    bit started;
     bit abandoned;
   } frame_t;
 
-  // Frames from their take by the reader until their statistics event at the
-  // link output, oldest first
+  // Frames from their take by the scheduler until their statistics event at
+  // the link output, oldest first. A taken frame may wait in the reader slot
+  // while the frame before it is read.
   frame_t flight [2][$];
 
   longint taken [2], reads [2], expected [2];
@@ -20,7 +22,7 @@ package signoff_reads;
   longint abandoned [2], taken_again [2];
   longint out_frames [2], out_reads [2], dropped_frames [2], dropped_reads [2];
   longint out_short [2], out_long [2], out_unmatched [2], out_mismatch [2];
-  longint head_requests [2], next_requests [2], next_expected [2];
+  longint head_requests [2], next_requests [2], next_expected [2], stray_starts [2];
   longint tx_cycles [2];
 
   // link number from the instance path, -1 if the path names no link
@@ -41,6 +43,8 @@ module signoff_read_monitor
   input logic        job_take,
   input descriptor_t take_desc,
   input cell_t       take_cell,
+  input logic        reader_start,
+  input cell_t       start_cell,
   input logic        rd_grant,
   input buf_addr_t   rd_addr,
   input logic        frame_abandon,
@@ -51,10 +55,19 @@ module signoff_read_monitor
   import signoff_reads::*;
 
   int     link;
+  int     reading;
   cell_t  cells [$];
   int     abandoned_heads [$];
 
+  // the frame in the reader, counted from the back of the flight list
+  function automatic int reader_index();
+    int index;
+    index = flight[link].size() - 1 - reading;
+    return (reading < 0 || index < 0) ? -1 : index;
+  endfunction
+
   initial begin
+    reading = -1;
     link = link_of($sformatf("%m"));
     if (link != 0 && link != 1) $fatal(1, "read monitor outside a link: %m");
   end
@@ -63,6 +76,7 @@ module signoff_read_monitor
     if (!core_rst_n) begin
       flight[link].delete();
       cells.delete();
+      reading = -1;
     end else begin
       head_requests[link] += longint'(hd_req);
       next_requests[link] += longint'(nx_req);
@@ -70,12 +84,12 @@ module signoff_read_monitor
       // granted read, charged to the frame in the reader
       if (rd_grant) begin
         reads[link]++;
-        if (flight[link].size() == 0) begin
+        if (reader_index() < 0) begin
           stray[link]++;
         end else begin
           frame_t frame;
           int     word;
-          frame = flight[link][flight[link].size() - 1];
+          frame = flight[link][reader_index()];
           word  = frame.reads;
           if (word >= frame.words) beyond[link]++;
           if (frame.abandoned) after_abandon[link]++;
@@ -89,15 +103,15 @@ module signoff_read_monitor
             misaddressed[link]++;
           end
           frame.reads++;
-          flight[link][flight[link].size() - 1] = frame;
+          flight[link][reader_index()] = frame;
         end
       end
 
-      if (frame_abandon && flight[link].size() != 0) begin
+      if (frame_abandon && reader_index() >= 0) begin
         frame_t frame;
-        frame = flight[link][flight[link].size() - 1];
+        frame = flight[link][reader_index()];
         frame.abandoned = 1'b1;
-        flight[link][flight[link].size() - 1] = frame;
+        flight[link][reader_index()] = frame;
         abandoned[link]++;
         abandoned_heads.push_back(frame.head);
       end
@@ -109,14 +123,33 @@ module signoff_read_monitor
         frame.words     = (frame.length + 15) / 16;
         frame.reads     = 0;
         frame.head      = int'(take_cell);
+        frame.started   = 1'b0;
         frame.abandoned = 1'b0;
         foreach (abandoned_heads[i])
           if (abandoned_heads[i] == frame.head) taken_again[link]++;
         flight[link].push_back(frame);
-        cells.delete();
+        if (reading >= 0) reading++;
         taken[link]++;
         expected[link] += longint'(frame.words);
         next_expected[link] += longint'((frame.length + 63) / 64 - 1);
+      end
+
+      // The reader starts the frame in the slot or one taken in this cycle.
+      // A frame that a flush took out of the slot is never started.
+      if (reader_start) begin
+        reading = -1;
+        for (int i = 0; i < flight[link].size(); i++)
+          if (reading < 0 && !flight[link][i].started && flight[link][i].head == int'(start_cell))
+            reading = flight[link].size() - 1 - i;
+        if (reader_index() < 0) begin
+          stray_starts[link]++;
+        end else begin
+          frame_t frame;
+          frame = flight[link][reader_index()];
+          frame.started = 1'b1;
+          flight[link][reader_index()] = frame;
+        end
+        cells.delete();
       end
     end
 
@@ -202,8 +235,8 @@ module signoff_read_sampler #(
                l, taken[l], out_frames[l], dropped_frames[l], flight[l].size());
       $display("read words link %0d: %0d granted, %0d for the lengths taken, %0d of frames at the output",
                l, reads[l], expected[l], out_reads[l]);
-      $display("read faults link %0d: beyond %0d, misaddressed %0d, repeated cell %0d, stray %0d, after abandon %0d, abandoned frames %0d, taken again %0d, dropped frame reads %0d",
-               l, beyond[l], misaddressed[l], repeated[l], stray[l], after_abandon[l], abandoned[l],
+      $display("read faults link %0d: beyond %0d, misaddressed %0d, repeated cell %0d, stray %0d, stray start %0d, after abandon %0d, abandoned frames %0d, taken again %0d, dropped frame reads %0d",
+               l, beyond[l], misaddressed[l], repeated[l], stray[l], stray_starts[l], after_abandon[l], abandoned[l],
                taken_again[l], dropped_reads[l]);
       $display("read output link %0d: short %0d, long %0d, unmatched %0d, length mismatch %0d",
                l, out_short[l], out_long[l], out_unmatched[l], out_mismatch[l]);
@@ -215,7 +248,8 @@ module signoff_read_sampler #(
 endmodule
 
 bind egress_link signoff_read_monitor read_monitor (
-  .core_clk, .core_rst_n, .job_take, .take_desc, .take_cell, .rd_grant, .rd_addr, .frame_abandon, .hd_req, .nx_req
+  .core_clk, .core_rst_n, .job_take, .take_desc, .take_cell, .reader_start, .start_cell, .rd_grant, .rd_addr,
+  .frame_abandon, .hd_req, .nx_req
 );
 
 bind egress_tx signoff_frame_out_monitor frame_out_monitor (.tx_clk, .stat_wr, .stat_event);
