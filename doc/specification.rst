@@ -1025,7 +1025,8 @@ A taken frame that leaves less than 64 bytes of deficit ends its queue's
 round, since no frame is shorter. Unless the queue is alone, it then waits in
 a pending register for the frame's pop answer, and the scheduler goes on to
 the next queue of the list. The answer puts the pending queue back at the tail
-of the list with its new head frame, or drops it if the queue ran empty. A
+of the list with its new head frame, or drops it if the queue ran empty. The
+lap does not end while the pending register holds a queue (see Laps). A
 queue alone on its link stays with the scheduler and starts its next round in
 the cycle after the take, by adding its quantum while the pop is answered.
 Nothing waits for a free, so no queue is parked.
@@ -1090,6 +1091,28 @@ one, and a lap ends when the scheduler loads an entry whose lap bit differs
 from the current lap. Because the list is written in order, a lap visits
 exactly the entries written during the lap before.
 
+A lap is the DRR round, so every queue that stays backlogged must be written
+back in the lap of its visit. A queue in the pending register is written back
+only when its pop answer arrives, so the end of a lap waits until the pending
+register is empty. Without that wait, a queue whose take left it pending at
+the end of a lap was written back after the turn and skipped the next lap,
+while every other queue got a quantum there. With two queues of 1,518-byte
+frames at quanta 1 and 24, the large queue is left pending in about 3.5 rounds
+of every 84, and the small queue got 4.16 % of the bytes instead of 4 %. The
+wait costs at most the pop answer time, about 10 cycles, and only when the
+scheduler reaches the end of the lap before the answer, so with few queues.
+
+Laps give every queue its share. Within a lap each entry gets its quantum
+once, and a queue that stays backlogged is in every lap. Over any run of
+takes each backlogged queue therefore gets its quantum n or n + 1 times,
+counting the rounds that a lap after a missed one adds at once, with n the
+same for every queue of the link. Its deficit between takes lies in
+[0, L + Q), for head length L and quantum Q in bytes: under L at the end of
+its round (under 64 bytes if the round ended on a short deficit), and under
+L + Q inside one, because extra rounds never make a head fit before its own
+quantum is added. The byte share check of the egress link-fill testbench
+relies on both bounds.
+
 With many queues and a small quantum most visits send nothing. For example
 64 backlogged queues of 1,518-byte frames at the quantum after configuration
 (64 bytes) reach their fit together once every 24 laps, and the 23 laps in
@@ -1108,9 +1131,10 @@ gives
 or 0 when Q is above 255. The head then fits after s + 1 more quanta and not
 after s, so s + 1 is the number of rounds the queue still needs. Its result
 is ready 10 cycles after the requeue. A lap is missed when it sent at least
-one queue back, took no frame, and no queue was in the pending register in
-any of its cycles. The end of a lap without a take waits until the divider is
-empty, which costs up to 10 cycles. If the lap was missed and m, the least s
+one queue back and took no frame. Because the lap waits for the pending
+register, a queue left pending by a take is always written back in the lap of
+that take, which is not missed. The end of a lap without a take waits until
+the divider is empty, which costs up to 10 cycles. If the lap was missed and m, the least s
 of its queues, is not zero, every entry of the next lap that holds a head
 frame adds m + 1 quanta at its visit instead of one: its own quantum as
 usual, and m quanta three cycles later from a multiplier of three adder
@@ -1119,25 +1143,20 @@ visit, and no queue gets more rounds than m empty laps would have given it,
 so the DRR shares are kept. A visit with extra rounds takes nine cycles
 instead of four, and its fit is compared after the second addition.
 
-The treatment of queues that were not visited in the missed lap follows from
-the lap bits:
-
-* A queue activated during the missed lap joins the next lap with a deficit
-  of zero and no head frame, and gets only its own quantum there, as if it had
-  joined after the skipped laps. Its need is not part of m.
-* A queue in the pending register during a lap was not visited in it, so the
-  lap does not count as missed and nothing is skipped. At the end of a batch
-  of takes this costs one more lap.
+A queue activated during the missed lap was not visited in it. It joins the
+next lap with a deficit of zero and no head frame, and gets only its own
+quantum there, as if it had joined after the skipped laps. Its need is not
+part of m.
 
 The quantum of a visit with extra rounds is the one read at that visit. The
 255-unit limit only acts when a T-CONT write raised the quantum after the
 missed lap, and it keeps the deficit within 20 bits.
 
-In a run of the egress link-fill testbench widened to 64 such queues per link
-(``runs/egress-slot.md``), the lap after a batch of takes found the last
-queue taken still pending, the next was missed with m = 21, and the first
-take of the following batch came 725 core cycles after the last take of the
-batch before, well inside the link time that was buffered.
+In ``many64_1518_q0`` of the egress link-fill testbench, with 64 such queues
+on one link, the lap that follows a batch of takes visits every queue and is
+missed with m = 22 or 21, and the first take of the next batch comes 300 to
+390 core cycles after the last take of the batch before, well inside the link
+time that is buffered (``runs/egress-slot.md``).
 
 Rules
 ^^^^^

@@ -281,18 +281,28 @@ module egress_link
 
   // Laps
   // A lap ends when the entry loaded next was written during it. A lap that
-  // sent queues back to the list, took nothing and had no queue in the
-  // pending register is missed. The next lap then adds to every queue sent
-  // back in it, on top of its quantum, the rounds that the nearest of them
-  // still needed beyond one. A queue activated during the missed lap gets
-  // no extra rounds. The end of a lap without a take waits for the divider.
-  logic                  lap_took, lap_missed, lap_pending, bonus_lap;
+  // sent queues back to the list and took nothing is missed. The next lap
+  // then adds to every queue sent back in it, on top of its quantum, the
+  // rounds that the nearest of them still needed beyond one. A queue
+  // activated during the missed lap gets no extra rounds. The end of a lap
+  // without a take waits for the divider.
+  //
+  // The end of a lap also waits for the pending register to empty. A queue
+  // written back from it after the turn would skip the next lap while every
+  // other queue gets a quantum there, which tilts the DRR shares towards
+  // small quanta.
+  //
+  // Both waits come from one flop, set from the figures of the cycle before.
+  // That is late only where no turn can follow: a take or a turn is never
+  // followed by a turn in the next cycle, and a requeue enters the flop in
+  // its own cycle.
+  logic                  lap_took, lap_missed, bonus_lap;
   logic [ROUND_BITS-1:0] lap_rounds, bonus_rounds;
-  logic                  divide_busy;
+  logic                  turn_block;
 
   wire lap_turn       = list_q.lap != lap_now;
-  wire turn_wait      = lap_turn && divide_busy && !lap_took;
-  wire lap_missed_now = lap_missed && !lap_took && !lap_pending && !pend_valid && lap_rounds != '0;
+  wire turn_wait      = lap_turn && turn_block;
+  wire lap_missed_now = lap_missed && !lap_took && lap_rounds != '0;
 
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
@@ -531,10 +541,10 @@ module egress_link
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       divide_valid <= '0;
-      divide_busy  <= 1'b0;
+      turn_block   <= 1'b0;
     end else begin
       divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write};
-      divide_busy  <= requeue_write || divide_valid[ROUND_BITS-1:0] != '0;
+      turn_block   <= ((requeue_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
     end
 
   always_ff @(posedge core_clk) begin
@@ -563,7 +573,6 @@ module egress_link
       lap_now      <= 1'b0;
       lap_took     <= 1'b0;
       lap_missed   <= 1'b0;
-      lap_pending  <= 1'b0;
       lap_rounds   <= '1;
       bonus_lap    <= 1'b0;
       bonus_rounds <= '0;
@@ -572,12 +581,10 @@ module egress_link
       bonus_lap  <= lap_missed_now;
       lap_took   <= 1'b0;
       lap_missed <= 1'b0;
-      lap_pending <= pend_valid;
       lap_rounds <= '1;
       if (lap_missed_now) bonus_rounds <= lap_rounds;
     end else begin
       if (job_take) lap_took   <= 1'b1;
-      if (pend_valid) lap_pending <= 1'b1;
       if (divide_done) begin
         lap_missed <= 1'b1;
         if (divide_bits[ROUND_BITS] < lap_rounds) lap_rounds <= divide_bits[ROUND_BITS];
@@ -892,13 +899,16 @@ module egress_link
 
   // Return skid
   // The fill is counted in its own register with flags for one and two
-  // words, to keep the pointer difference out of the packer decisions.
+  // words, to keep the pointer difference out of the packer decisions. The
+  // next flags are picked from the current ones and a compare on the count,
+  // because the pop is settled late and must not go through the adder.
   logic [128:0]     skid_mem [SKID_DEPTH];
   logic [SKID_AW-1:0] skid_wptr, skid_rptr;
   logic [SKID_AW:0] skid_count;
   logic             skid_any, skid_two;
   wire  [128:0]     skid_head  = skid_mem[skid_rptr];
   wire  [SKID_AW:0] skid_count_next = skid_count + (SKID_AW+1)'(ret_valid) - (SKID_AW+1)'(skid_pop);
+  wire              skid_three = skid_count >= (SKID_AW+1)'(3);
 
   always_ff @(posedge core_clk)
     if (ret_valid) skid_mem[skid_wptr] <= {ret_bad, ret_data};
@@ -915,8 +925,8 @@ module egress_link
       if (ret_valid) skid_wptr <= skid_wptr + 1'b1;
       if (skid_pop)  skid_rptr <= skid_rptr + 1'b1;
       skid_count  <= skid_count_next;
-      skid_any    <= skid_count_next != 0;
-      skid_two    <= skid_count_next >= (SKID_AW+1)'(2);
+      if (ret_valid && !skid_pop)      {skid_any, skid_two} <= {1'b1, skid_any};
+      else if (!ret_valid && skid_pop) {skid_any, skid_two} <= {skid_two, skid_three};
       credit_used <= credit_used + (SKID_AW+1)'(rd_grant) - (SKID_AW+1)'(skid_pop);
     end
 
