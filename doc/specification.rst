@@ -1098,20 +1098,13 @@ register is empty. Without that wait, a queue whose take left it pending at
 the end of a lap was written back after the turn and skipped the next lap,
 while every other queue got a quantum there. With two queues of 1,518-byte
 frames at quanta 1 and 24, the large queue is left pending in about 3.5 rounds
-of every 84, and the small queue got 4.16 % of the bytes instead of 4 %. The
-wait costs at most the pop answer time, about 10 cycles, and only when the
-scheduler reaches the end of the lap before the answer, so with few queues.
-
-Laps give every queue its share. Within a lap each entry gets its quantum
-once, and a queue that stays backlogged is in every lap. Over any run of
-takes each backlogged queue therefore gets its quantum n or n + 1 times,
-counting the rounds that a lap after a missed one adds at once, with n the
-same for every queue of the link. Its deficit between takes lies in
-[0, L + Q), for head length L and quantum Q in bytes: under L at the end of
-its round (under 64 bytes if the round ended on a short deficit), and under
-L + Q inside one, because extra rounds never make a head fit before its own
-quantum is added. The byte share check of the egress link-fill testbench
-relies on both bounds.
+of every 84, and the small queue got 4.16 % of the bytes instead of 4 %
+(``runs/egress-slot.md``). The wait costs at most the pop answer time and a
+cycle, about 11 cycles, and only when the scheduler reaches the end of the
+lap before the answer, so with few queues. It comes from one flop together
+with the wait for the divider (below), set from the figures of the cycle
+before. The flop is late only in the cycle after a take or a turn, and
+neither is ever followed by a turn in the next cycle.
 
 With many queues and a small quantum most visits send nothing. For example
 64 backlogged queues of 1,518-byte frames at the quantum after configuration
@@ -1151,6 +1144,18 @@ part of m.
 The quantum of a visit with extra rounds is the one read at that visit. The
 255-unit limit only acts when a T-CONT write raised the quantum after the
 missed lap, and it keeps the deficit within 20 bits.
+
+Laps give every queue its share. Within a lap each entry gets its quantum
+once, or m + 1 quanta after a missed lap, and a queue that stays backlogged
+is in every lap. Over any run of
+takes each backlogged queue therefore gets its quantum n or n + 1 times,
+counting the rounds that a lap after a missed one adds at once, with n the
+same for every queue of the link. Its deficit between takes lies in
+[0, L + Q), for head length L and quantum Q in bytes: under L at the end of
+its round (under 64 bytes if the round ended on a short deficit), and under
+L + Q inside one, because extra rounds never make a head fit before its own
+quantum is added. The byte share check of the egress link-fill testbench
+relies on both bounds.
 
 In ``many64_1518_q0`` of the egress link-fill testbench, with 64 such queues
 on one link, the lap that follows a batch of takes visits every queue and is

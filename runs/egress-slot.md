@@ -136,3 +136,129 @@ enqueue first) and `reset_tx1`. The three coverage scenarios of
   .take_cell(start_cell)`.
 * The ownership model was not rerun. Its reader already holds up to two
   popped frames (the one it reads and the one taken next), as the slot does.
+
+# Lap end waits for the pending register
+
+The long 1:24 share case (`share_1518_1_24_long` of `make egress-rates-long`,
+two queues of 1,518-byte frames at quanta of 64 and 1,536 bytes on each
+link) gave the small queue 4.16 and 4.13 % of the bytes against
+4.00 +- 0.04 %. It was a listed known failure.
+
+## Cause
+
+We traced it with a copy of `egress_link.sv` that printed every lap turn,
+load, quantum addition, take and write to the list of both links (built
+under `build/`, not committed). On link 0 queue 35 has the 1,536-byte
+quantum and queue 3 the 64-byte one:
+
+```
+144694 TAKE q 35 def 1578 len 1518 pend 1 lone 0
+144696 TURN lap 0 pend 1 missed 0 rounds 5
+144696 LOAD q 3 def 1156 known 1
+144699 QADD q 3 def 1156 add 64 kind 100
+144700 REQ q 3 def 1220 lapbit 1
+144703 PANS empty 0
+144704 PENDW q 35 def 60 lapbit 1
+144711 TURN lap 1 pend 0 missed 0 rounds 4
+144714 QADD q 3 def 1220 add 64 kind 100
+144715 LOAD q 35 def 60 known 1
+```
+
+The take left queue 35 with 60 bytes, so it waited in the pending register
+for its pop answer. Two cycles later the lap ended with the queue still
+there, queue 3 was loaded as the first entry of the new lap and got its
+quantum, and queue 35 came back eight cycles later with the lap bit of the
+lap after that. It skipped a lap, and queue 3 got two quanta for its one.
+Over the run, 121 of the 2,656 lap turns of link 0 found a queue pending,
+and 113 laps gave a quantum to queue 3 alone. The large queue's deficit
+grows by 18 bytes a round, so its take leaves under 64 bytes in about 3.5
+rounds of every 84, and 87.5 quanta of 64 bytes against 84 of 1,536 bytes is
+the 4.16 % measured.
+
+## Fix
+
+The end of a lap now waits until the pending register is empty, so a queue
+is always written back in the lap of its take and visited in the next, like
+every other queue. A lap with a queue pending always took a frame, so the
+rule that such a lap is never missed is now implied, and its flop
+(`lap_pending`) is gone. The wait for the divider and the wait for the
+pending register come from one flop (`turn_block`), set from the figures of
+the cycle before. That is late only in cycles after a take or a turn, which
+never end a lap, and a requeue enters the flop in its own cycle. The wait
+costs up to about 10 cycles at the end of a lap whose last take left its
+queue pending, only when the scheduler gets there before the pop answer.
+
+A trace copy of the first form of the fix, with `pend_valid` in the wait
+itself, showed every one of the 2,547 laps of link 0 giving both queues
+their quantum, and the small queue got 3.97 % on both links, as the final
+RTL does. In `many64_1518_q0` on that copy the lap after each batch of takes
+was missed at once (m = 22 or 21), and the first take of the next batch came
+307, 390 and 344 core cycles after the last take of the batch before (725 in
+the trace of the first slot RTL above).
+
+## Timing
+
+Egress alone, grade 7, `flow/ooc_egress.sh 7 SEED DIR` (`--placer static`),
+core_clk in MHz against 133:
+
+| Step | Seed 1 | Seed 2 |
+|---|---|---|
+| before, RTL of commit c34f9a5 | 139.70 | 141.06 |
+| `pend_valid` in the lap turn wait | 132.03 | not run |
+| packer skid flags picked without the adder | 137.63 | 129.65 |
+| one `turn_block` flop for both waits | 136.02 | 135.83 |
+
+```
+Info: Max frequency for clock 'core_clk': 136.02 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'core_clk': 135.83 MHz (PASS at 133.01 MHz)
+```
+
+The first step put `pend_valid` into `load_now`, and seed 1 missed on the
+packer's skid count (7.57 ns, link 1), logic the change did not touch.
+The skid flags for one and two words are now picked from the current flags
+and a compare on the registered count, so the late pop no longer runs
+through the count adder. Seed 2 of that tree then missed through the lap
+turn wait into `load_now` and the deficit load (7.71 ns). With the single
+flop the worst core_clk path of both seeds starts at link 1's `flush`
+register (7.35 and 7.36 ns). The egress synthesizes to 3,046 LUT4, 758 CCU2C,
+3,892 FF and 11 EBR, against 3,114, 754, 3,894 and 11 before.
+
+tx_clk was 161.47 and 158.65 MHz before and 157.78 and 135.34 MHz after, on
+logic this change does not touch. It stays a listed miss against the 166 MHz
+aim. The "before" figures were run here on commit c34f9a5; the egress RTL
+there differs from that of commit 7a82291 (141.78 and 134.32 MHz above) by
+the T-CONT field of the statistics event.
+
+## Results
+
+| Check | Before (c34f9a5) | After (1716c23) |
+|---|---|---|
+| `share_1518_1_24_long`, small queue's byte share | 4.16 / 4.13 %, 3.82 of the bound (fail) | 3.97 / 3.97 %, 0.64 of the bound |
+| `share_1518_1_24` | 4.20 / 4.01 % at commit 8f8ff18 | 4.01 / 4.01 %, 0.04 of the bound |
+| `make egress-rates` | not run here | 41 passed, every link 100.00 % busy |
+| `make egress-rates-bad` | not run here | pass |
+| `make egress-rates-copies` | `free_early` missed by `lone_65_q24` | 9 of 9 caught, `free_early` by `many_65_q4095` |
+| `build/egress/test.ok`, `drain.ok` | not run here | pass, 65-byte drains at 99.9 to 100 % of link words, shortest take interval 10 to 12 cycles |
+| egress alone, core_clk seeds 1 and 2 | 139.70, 141.06 MHz | 136.02, 135.83 MHz |
+
+`short_interleave`, `collide_queue` (20 meetings, 11 enqueue first) and
+`reset_tx1` of the top-level testbench pass on the RTL of commit 1716c23.
+
+## The free_early broken copy
+
+`make egress-rates-copies` missed `free_early` at commit c34f9a5 already:
+`lone_65_q24` passed with it, because the first frame of a link, taken while
+the reader is idle, no longer finishes its reads before its pop answer (done
+at cycle 9185, answer at 9183 in a trace of that copy). We ran the copy with
+a printout of every early free through all 41 cases. On the RTL of c34f9a5
+the free came before the answer in `many_65_q24`, `many_65_q4095` and
+`many_96_q1`, and the testbench failed the last two. On the RTL with the lap
+wait only `many_65_q1` (20 errors) and `many_65_q4095` (6 errors) catch it.
+The copy is now run on `many_65_q4095`, which caught it on both trees.
+
+## Not checked
+
+* The full chip was not placed and routed with this change.
+* The rate runs at the pins (`make tb-rates`) ran on the RTL of commit
+  c34f9a5 with the rebound read monitor, not on the RTL of this change.
+* The ownership model was not rerun. The change adds no state that it models.
