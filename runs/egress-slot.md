@@ -244,6 +244,32 @@ the T-CONT field of the statistics event.
 `short_interleave`, `collide_queue` (20 meetings, 11 enqueue first) and
 `reset_tx1` of the top-level testbench pass on the RTL of commit 1716c23.
 
+## Rate runs at the pins
+
+The read monitor of `make tb-rates` charged each granted buffer read to the
+frame taken last, which with the slot is often the frame waiting there, not
+the one read. It now keeps every taken frame in take order, marks the frame
+the reader starts (`reader_start`, matched by `start_cell`), and charges
+reads to that frame. A start that matches no waiting frame is counted as a
+stray start, which the rate summary fails. All six scenarios passed with
+`make -j3 -k tb-rates`, first on the RTL of commit c34f9a5 (commit 797741a)
+and again on that of commit 1716c23, with no read fault on either link.
+The figures of the second run differ from the first by at most 0.6 points
+of read slots and 0.05 Gb/s in each phase. Only the peak read window of
+`rate_drain_default_quantum` moved more, from 83.5 to 76.7 %.
+
+| Scenario | First byte, worst with link idle | Drain | Read slots, drain | Peak read slots (1,000 cycles) | Egress FIFO peaks | Payload FIFO peak |
+|---|---|---|---|---|---|---|
+| `rate_fragments` 31 | 1.010 us | | | 87.0 % | 492 / 492 | 10 |
+| `rate_fragments` 34 | 0.995 us | | | 79.3 % | 492 / 492 | 10 |
+| `rate_drain_1518` 32 | 155.464 us | 7.93 Gb/s | 63.0 % | 88.7 % | 492 / 492 | 66 |
+| `rate_drain_65` 33 | 87.608 us | 6.84 Gb/s | 67.4 % | 84.3 % | 489 / 489 | 11 |
+| `dr8_rates` 22 | 50.352 us | 6.46 Gb/s after the pause | 76.3 % | 80.0 % | 489 / 490 | 14 |
+| `rate_drain_default_quantum` 35 | 155.800 us | 7.93 Gb/s | 63.0 % | 76.7 % | 492 / 492 | 56 |
+
+The first-byte figures of the drain scenarios include the pause. Every
+header FIFO peaked at 1 entry.
+
 ## The free_early broken copy
 
 `make egress-rates-copies` missed `free_early` at commit c34f9a5 already:
@@ -259,6 +285,4 @@ The copy is now run on `many_65_q4095`, which caught it on both trees.
 ## Not checked
 
 * The full chip was not placed and routed with this change.
-* The rate runs at the pins (`make tb-rates`) ran on the RTL of commit
-  c34f9a5 with the rebound read monitor, not on the RTL of this change.
 * The ownership model was not rerun. The change adds no state that it models.
