@@ -188,10 +188,11 @@ never end a lap, and a requeue enters the flop in its own cycle. The wait
 costs up to about 10 cycles at the end of a lap whose last take left its
 queue pending, only when the scheduler gets there before the pop answer.
 
-A trace copy of the first form of the fix, with `pend_valid` in the wait
-itself, showed every one of the 2,547 laps of link 0 giving both queues
-their quantum, and the small queue got 3.97 % on both links, as the final
-RTL does. In `many64_1518_q0` on that copy the lap after each batch of takes
+Trace copies of the first form of the fix, with `pend_valid` in the wait
+itself, and of the final RTL both showed every one of the 2,547 laps of
+link 0 giving both queues their quantum, with no lap turn that found a queue
+pending, and the small queue got 3.97 % on both links. In `many64_1518_q0`
+on the first copy the lap after each batch of takes
 was missed at once (m = 22 or 21), and the first take of the next batch came
 307, 390 and 344 core cycles after the last take of the batch before (725 in
 the trace of the first slot RTL above).
@@ -269,6 +270,12 @@ of read slots and 0.05 Gb/s in each phase. Only the peak read window of
 
 The first-byte figures of the drain scenarios include the pause. Every
 header FIFO peaked at 1 entry.
+
+To see the monitor fail, we built `rate_drain_65` with the start bound to
+the take (`.reader_start(job_take), .start_cell(take_cell)`), which is what
+the old monitor did. The summary failed with 4,131 and 3,839 misaddressed
+reads, 179 and 198 reads beyond their frame, and 105 and 143 short and 84
+and 110 long frames at the output on links 0 and 1.
 
 ## The free_early broken copy
 
