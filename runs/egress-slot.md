@@ -243,7 +243,9 @@ the T-CONT field of the statistics event.
 | egress alone, core_clk seeds 1 and 2 | 139.70, 141.06 MHz | 136.02, 135.83 MHz |
 
 `short_interleave`, `collide_queue` (20 meetings, 11 enqueue first) and
-`reset_tx1` of the top-level testbench pass on the RTL of commit 1716c23.
+`reset_tx1` of the top-level testbench pass on the RTL of commit 1716c23, and
+so do all 41 scenarios of `tests/cases/top/ci.txt` and
+`tests/cases/top/regs.txt` (`make -j3 -k tb-top tb-regs`).
 
 ## Rate runs at the pins
 
