@@ -191,12 +191,12 @@ that.
   and rise at least 20 ns after the last one.
 * Reads. MISO changes up to 30 ns after a falling edge of SCLK reaches its
   synchronizer (synchronizer, edge detect, shift register). On grade 7 the
-  input buffer and route add 4.3 ns, and the MISO register, route and buffer
-  6.7 ns, in the routed run of the committed seed (section I/O timing
-  budgets). With 1 ns of board trace each way and 5 ns of master setup time
-  (both assumed figures) that is 47.9 ns, which must fit in half a period.
-  Reads therefore run at 10.4 MHz at most, and we state 10 MHz, which leaves
-  2.1 ns on grade 7 and 2.9 ns on grade 8 in that run. The routes change
+  input buffer and route add 4.2 ns, and the MISO register, route and buffer
+  6.4 ns, in the routed run of the committed seed of release 1.1 (section
+  I/O timing budgets). With 1 ns of board trace each way and 5 ns of master
+  setup time (both assumed figures) that is 47.6 ns, which must fit in half a
+  period. Reads therefore run at 10.5 MHz at most, and we state 10 MHz, which
+  leaves 2.4 ns on grade 7 and 3.7 ns on grade 8 in that run. The routes change
   from run to run, so the margin is taken again from each release run.
 * The access of a read starts after the last address bit and must end before
   the falling edge that ends the turnaround, 8.5 SCLK periods later. At
@@ -877,22 +877,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 2,894
-     - 2,076
+     - 3,739
+     - 2,442
    * - SPI write at 20 MHz
-     - 9,366
-     - 9,391
+     - 9,344
+     - 9,360
    * - Status, irq_n, MISO outputs
-     - 3,261
-     - 2,203
+     - 3,016
+     - 2,233
    * - Pause inputs
-     - 8,139
-     - 7,869
+     - 8,182
+     - 7,923
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
+Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
 
 .. list-table:: MAC A receive, grade 8
    :header-rows: 1
@@ -933,7 +933,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 183.18 MHz against 125 MHz
+     - routed report: rx_a_clk 187.20 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -980,7 +980,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 178.44 MHz against 125 MHz
+     - routed report: rx_b_clk 151.65 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -1018,7 +1018,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 161.71 MHz against 125 MHz
+     - routed report: tx_clk 171.26 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1056,7 +1056,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 161.71 MHz against 125 MHz
+     - routed report: tx_clk 171.26 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1094,7 +1094,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 161.71 MHz against 125 MHz
+     - routed report: tx_clk 171.26 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1113,7 +1113,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,044
+     - -2,851
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1122,7 +1122,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -3,504
+     - -2,852
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1134,7 +1134,7 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,894**
+     - **3,739**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1154,13 +1154,13 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -134
-     - routed report: MOSI 2959 ps, SCLK 3044 ps; Trellis input buffer spread
+     - -156
+     - routed report: MOSI 2744 ps, SCLK 2851 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,366**
+     - **9,344**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1177,13 +1177,13 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - Worst route to a pad (status[1])
-     - -4,151
-     - routed report: status[0] 3,262, status[1] 4,151, status[2] 4,059, status[3] 2,461, irq_n 3,987, spi_miso 3,504
+     - -4,396
+     - routed report: status[0] 3,902, status[1] 4,396, status[2] 4,268, status[3] 2,507, irq_n 3,569, spi_miso 2,852
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **3,261**
+     - **3,016**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1200,8 +1200,8 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,581
-     - routed report: 2,053 to 3,634
+     - -1,538
+     - routed report: 2,733 to 4,271
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1209,13 +1209,13 @@ Run: grade 8, seed 1, netlist e68071249905 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **8,139**
+     - **8,182**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
+Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
 
 .. list-table:: MAC A receive, grade 7
    :header-rows: 1
@@ -1256,7 +1256,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 156.57 MHz against 125 MHz
+     - routed report: rx_a_clk 162.07 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1303,7 +1303,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 155.55 MHz against 125 MHz
+     - routed report: rx_b_clk 128.82 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1341,7 +1341,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 143.99 MHz against 125 MHz
+     - routed report: tx_clk 140.21 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1379,7 +1379,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 143.99 MHz against 125 MHz
+     - routed report: tx_clk 140.21 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1417,7 +1417,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 143.99 MHz against 125 MHz
+     - routed report: tx_clk 140.21 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1436,7 +1436,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,208
+     - -3,116
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1445,7 +1445,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -3,768
+     - -3,494
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1457,7 +1457,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,076**
+     - **2,442**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1477,13 +1477,13 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -109
-     - routed report: MOSI 3198 ps, SCLK 3208 ps; Trellis input buffer spread
+     - -140
+     - routed report: MOSI 3157 ps, SCLK 3116 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,391**
+     - **9,360**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1499,14 +1499,14 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
    * - Register clock to output
      - -460
      - Trellis timing data
-   * - Worst route to a pad (status[2])
-     - -4,904
-     - routed report: status[0] 4,573, status[1] 4,859, status[2] 4,904, status[3] 2,848, irq_n 4,587, spi_miso 3,768
+   * - Worst route to a pad (status[1])
+     - -4,874
+     - routed report: status[0] 4,392, status[1] 4,874, status[2] 4,625, status[3] 2,553, irq_n 4,271, spi_miso 3,494
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **2,203**
+     - **2,233**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1523,8 +1523,8 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,764
-     - routed report: 3,411 to 5,175
+     - -1,710
+     - routed report: 3,201 to 4,911
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1532,7 +1532,7 @@ Run: grade 7, seed 1, netlist e68071249905 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **7,869**
+     - **7,923**
      - sum of the rows above
 
 .. End of the generated budget tables.

@@ -55,3 +55,20 @@ sw1_data[7]$tr_io$IOL  X126/Y47/IOLOGICA on tx_eclk$eclk3_0
 - `make io-budget` passes on the two seed 1 runs. It failed on the grade 7 run 7 reports (`FAIL missing figure: mac_a_data[0] DELAYG of 11 taps on the input, routed 0`), on a run folder without `report.json`, and on a copy of the interface with one margin changed.
 
 Not run: grade 8 seeds 2 to 4, the other top-level scenarios, the long and rate scenarios, the netlist smoke test.
+
+## Release 1.1
+
+`make io-budget` on the two seed 1 runs of `make release-all` at commit bc1eb68 (netlist `bfca0008abc9`) first failed with "doc/interface.rst does not hold the tables of this run", since the tables were those of release 1.0. The generated block was replaced with the output of that run, and the script's check then passed against the new document. Every margin is positive:
+
+| Interface | Grade 8 (ps) | Grade 7 (ps) |
+|---|---|---|
+| MAC A receive | 300 | 268 |
+| MAC B receive | 200 | 168 |
+| Switch link 0, link 1 pairs in bank 2 | 359 | 335 |
+| Switch link 1, `sw1_data[7]` | 209 | 185 |
+| SPI read at 10 MHz | 3,739 | 2,442 |
+| SPI write at 20 MHz | 9,344 | 9,360 |
+| Status, `irq_n`, MISO outputs | 3,016 | 2,233 |
+| Pause inputs | 8,182 | 7,923 |
+
+The LVDS margins are unchanged from release 1.0, because they rest on the DELAYG taps, the edge clocks and assumed figures, not on routes. The SPI and board control margins move with their routes.
