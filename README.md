@@ -20,7 +20,7 @@ Release 1.1 is commit bc1eb68. Its RTL, constraints, flow scripts and make rules
 | Per-T-CONT maximum frame length | met | table, check, precedence and counter in the specification, interface and RTL; its CI scenarios and `maxlen_full_rate` pass; growth of the context unit under 1 % in LUT4 and FF (the classifier alone grows by one EBR, known issue 8) |
 | I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive 300 and 200 ps (grade 8), 268 and 168 ps (grade 7) |
 | Line coverage, netlist smoke test, four-state run, long set | pass | 98.5 % (1,939 of 1,969 line points); `short_interleave` on the netlist; no unknown control output after reset; all 12 long scenarios |
-| Broken copies of `make tb-regs-bad` | 20 of 21 | `stats_in_reset` no longer applies to the statistics RTL (known issue 19) |
+| Broken copies of `make tb-regs-bad` | 21 of 21 | at bc1eb68, 20 copies failed with the message of their own check and `stats_in_reset` no longer applied to the statistics RTL; with its edit expression rewritten for the new text (the release RTL unchanged), it fails with its own message, "port check, statistics event" |
 
 CI of bc1eb68 from a fresh clone with an empty HOME: 95 passed, 0 failed, 7 min 59 s. The known issues below are open in the release.
 
@@ -96,7 +96,7 @@ Full-size runs are make targets outside CI:
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 21 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); the 17 older copies all caught with their own message at commit 9889043 (`runs/cellmgr-free-order.md`), the four maximum frame length copies at commit 7864dd2; 20 of 21 at release 1.1, `stats_in_reset` no longer applies (known issue 19) |
+| `make tb-regs-bad` | 21 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); the 17 older copies all caught with their own message at commit 9889043 (`runs/cellmgr-free-order.md`), the four maximum frame length copies at commit 7864dd2; at release 1.1 20 of 21, and `stats_in_reset` with its expression rewritten for the statistics text of the release |
 | `make cellmgr-copies` | eight broken copies of the cell manager against the directed cases of the ownership model (about 5 minutes on one core) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |
@@ -152,4 +152,3 @@ Each item is open. The record of the run or test that shows it is named.
 16. A flush request of egress that fell without a core reset would leak the cells of a frame already popped. The reset controller always follows a flush with a core reset, so this cannot happen in the design, and the specification states it. A free of one link also waits behind a later pop of that link that reached the cell manager's request register first, which costs latency only.
 17. Synthesis merges the four identical flush flops of each receive device into one. The port engines tell the head mark 0xFFF from a cell by its two top bits, which holds because cells never exceed 0xBFF; an assertion checks it in simulation only. The egress packer's skid flags assume that a pop only comes while the skid holds a word, which the RTL keeps but no assertion checks.
 18. The egress link-fill testbench repeats about 20 lines of the egress unit testbench's link receiver and the cell manager testbench's port setup, and the broken-copy runners of the cell manager and the egress share the shape of their loop; they were left as they are. Two of the egress broken copies (`round_skip_off`, `fitting_head_passed`) match lines of the scheduler by text, so a rewrite of those lines breaks them.
-19. `make tb-regs-bad` stops on the copy `stats_in_reset` at release 1.1: its edit expression no longer matches `rtl/stats/statistics.sv`, whose text moved with the oversize counter, so the check of statistics in reset is no longer seen to fail on a copy of its own. The other 20 copies fail with the message of their own check (`runs/release-1.1.md`).

@@ -60,7 +60,7 @@ No FIFO overflowed in the rate runs. The port engines' cell FIFOs reach their de
 
 `make io-budget` on the two seed 1 runs: every margin positive; the interface tables were replaced with those of this run (`runs/io-budget.md`).
 
-`make -k -j8 tb-regs-bad` (16 min 26 s): 20 of the 21 broken copies fail with the message of their own check. The copy `stats_in_reset` no longer applies: its edit expression changes nothing in `rtl/stats/statistics.sv`, whose text moved with the oversize counter, and the target stops on it by design. It is a listed miss (README, known issues).
+`make -k -j8 tb-regs-bad` (16 min 26 s): 20 of the 21 broken copies fail with the message of their own check. The copy `stats_in_reset` no longer applies: its edit expression changes nothing in `rtl/stats/statistics.sv`, whose text moved with the oversize counter, and the target stops on it by design. Its expression was then rewritten to make the same fault in the new text (the core statistics stream taken while the statistics unit is in reset): `take_core` loses the reset term of `slot_free` and keeps only `!second_pending`. The expected message was not changed. `make build/tbregs/bad/stats_in_reset.ok` on the release RTL with the new copy list failed as it must, with "ERROR port check, statistics event: statistics event taken in reset" (3 min 50 s).
 
 CI of bc1eb68 from a fresh clone with an empty HOME (`CHECK_JOBS=5`, beside the runs above): 95 passed, 0 failed, 7 min 59 s.
 
