@@ -56,7 +56,7 @@ From a clean checkout of bc1eb68, `make -j4 -k tb-rates tb-top-long coverage-top
 | netlist smoke test | `short_interleave` passes on the synthesized netlist (build 447 s, run 103 s) |
 | four-state run | no unknown sample on the status pins or any watched control output after reset |
 
-No FIFO overflowed in the rate runs. The port engines' cell FIFOs reach their depth of 16 in `rate_drain_1518`, where they hold back the write path as designed.
+No FIFO overflowed in the rate runs: the peak monitor (`tests/signoff/fifo_peaks.sv`) reports a push into a full FIFO as an error, and none was reported. The port engines' cell FIFOs reach their depth of 16 in `rate_drain_1518`; whether release 1.0 showed the same peak was not looked up.
 
 `make io-budget` on the two seed 1 runs: every margin positive; the interface tables were replaced with those of this run (`runs/io-budget.md`).
 
