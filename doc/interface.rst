@@ -31,9 +31,16 @@ port ``p`` of the device (lane 0) and pair ``2p + 1`` the low nibble (lane 1).
 The receiver finds the bit and nibble alignment itself, so the MAC needs no
 training pattern. The MAC must deliver its clock centered in the data eye,
 every edge 1,000 ± 200 ps after the data transitions at its pins. Each data
-pair passes a fixed DELAYG before its IDDRX2F that matches the clock path of
-its device, 11 taps on MAC A and 29 taps on MAC B, whose clock passes one more
-buffer (see I/O timing budgets).
+pair passes a DELAYF before its IDDRX2F. It starts at the preset that matches
+the clock path of its device, 11 taps on MAC A and 29 taps on MAC B, whose
+clock passes one more buffer (see I/O timing budgets), and software can move
+it to any of 128 taps after measuring the pair's eye (see Receive delay
+training).
+
+For a measurement the MAC must send only GEM idle frames, back to back, on
+every port under measurement, from before the sweep starts until
+RX_SWEEP_STATUS shows it ended. The other ports of the device may carry
+traffic meanwhile.
 
 ===============  ====  ====  ====  ========  ===  =================  ================================
 Port             Pin   Bank  Pair  Standard  Dir  Termination        Use
@@ -173,8 +180,8 @@ Status   Name       Meaning
 An address that no unit decodes reads 0 with status VALID, and a write to it is
 ignored. Unit accesses are refused while the datapath is not initialized
 (STATUS.init_done low) or RESET_CTRL.core is set. Global registers at 0x0000
-to 0x00FF (except RESERVE) are answered by the register bus itself and are
-never refused. A unit that timed out is not asked again. Every later access
+to 0x00FF (except RESERVE) and the receive eye maps at 0x0200 to 0x02FF are
+answered by the register bus itself and are never refused. A unit that timed out is not asked again. Every later access
 that targets it returns TIMEOUT at once, until its late answer arrives or the
 datapath is reset. The late answer itself is dropped.
 
@@ -219,6 +226,7 @@ Address             Contents                        Unit
 0x0013              RESERVE                         admission
 0x0100 to 0x017F    global counters                 statistics
 0x01F0              COUNTER_CLEAR                   statistics
+0x0200 to 0x02FF    receive eye maps                register bus
 0x1000 to 0x17FF    context table                   classifier
 0x1800 to 0x19FF    T-CONT table                    egress and admission
 0x1A00 to 0x1A3F    WRED profiles                   admission
@@ -228,50 +236,60 @@ Address             Contents                        Unit
 ==================  ==============================  =========================
 
 The global registers take their reset values from the board reset, except
-IRQ_STATUS bit 6 (see Interrupts). Every table, profile and counter below is a
-memory that keeps its contents across every reset, the board reset included. It reads zero after the device is
-configured, until written (RESERVE reads 64). In a four-state simulation the
+IRQ_STATUS bit 6 (see Interrupts) and RX_TAP. Every table, profile and counter
+below is a memory that keeps its contents across every reset, the board reset
+included, and so does RX_TAP. Each reads zero after the device is configured,
+until written (RESERVE reads 64). In a four-state simulation the
 admission profiles read as unknown until written.
 
 Global registers
 ~~~~~~~~~~~~~~~~
 
-=======  ==============  =======  ======  ==========  ========================================================
-Address  Name            Bits     Access  Reset       Contents
-=======  ==============  =======  ======  ==========  ========================================================
-0x0000   ID              31:0     RO      0x4F4C5431
-0x0001   VERSION         31:0     RO      0x00010100
-0x0002   RESET_CTRL      0        RW      0           rx_a: hold receive device A in reset
-\        \               1        RW      0           rx_b: hold receive device B in reset
-\        \               2        RW      0           tx0: hold link 0 in reset
-\        \               3        RW      0           tx1: hold link 1 in reset
-\        \               4        RW      0           core: hold core and admission in reset
-0x0003   RESET_PULSE     4:0      RW      0           domain mask, bit order as RESET_CTRL
-\        \               31:16    RW      0           pulse length in core cycles (0 gives 1)
-0x0004   STATUS          0        RO      0           PLL_T locked
-\        \               1        RO      0           PLL_A locked
-\        \               2        RO      0           init_done: datapath initialized and running
-\        \               10:3     RO      0           port_sync: bit 3 + p set while port p is in SYNC
-\        \               11       RO      0           MAC A clock running
-\        \               12       RO      0           MAC B clock running
-\        \               13       RO      0           link 0 trained
-\        \               14       RO      0           link 1 trained
-\        \               16:15    RO      0           pause pins of link 0 and link 1
-0x0005   IRQ_STATUS      15:0     W1C     0           interrupt events, below
-0x0006   IRQ_MASK        15:0     RW      0           a set bit lets the event drive ``irq_n``
-0x0007   ACCESS_STATUS   0        W1C     0           a write was refused
-\        \               1        W1C     0           a write timed out
-\        \               2        W1C     0           a read was refused
-\        \               3        W1C     0           a read timed out
-\        \               31:16    RO      0           address of the last failed access
-0x0010   ALIGN_DWELL     15:0     RW      16384       receive cycles per alignment candidate
-0x0011   AGE_TICK        31:0     RW      100000      core cycles per ageing tick
-0x0012   AGE_LIMIT       6:0      RW      20          ageing limit in ticks, a write of 0 stores 1
-0x0013   RESERVE         11:0     RW      64          cells kept free for later fragments
-0x0014   FREE_CELLS      11:0     RO      live        cells in the free list (3,072 when the buffer is empty)
-0x0015   ECC_INJECT      0        WO      0           flip one bit of the next buffer write
-\        \               1        WO      0           flip two bits of the next buffer write
-=======  ==============  =======  ======  ==========  ========================================================
+=======  ================  =======  ======  ==========  ========================================================
+Address  Name              Bits     Access  Reset       Contents
+=======  ================  =======  ======  ==========  ========================================================
+0x0000   ID                31:0     RO      0x4F4C5431
+0x0001   VERSION           31:0     RO      0x00010200
+0x0002   RESET_CTRL        0        RW      0           rx_a: hold receive device A in reset
+\        \                 1        RW      0           rx_b: hold receive device B in reset
+\        \                 2        RW      0           tx0: hold link 0 in reset
+\        \                 3        RW      0           tx1: hold link 1 in reset
+\        \                 4        RW      0           core: hold core and admission in reset
+0x0003   RESET_PULSE       4:0      RW      0           domain mask, bit order as RESET_CTRL
+\        \                 31:16    RW      0           pulse length in core cycles (0 gives 1)
+0x0004   STATUS            0        RO      0           PLL_T locked
+\        \                 1        RO      0           PLL_A locked
+\        \                 2        RO      0           init_done: datapath initialized and running
+\        \                 10:3     RO      0           port_sync: bit 3 + p set while port p is in SYNC
+\        \                 11       RO      0           MAC A clock running
+\        \                 12       RO      0           MAC B clock running
+\        \                 13       RO      0           link 0 trained
+\        \                 14       RO      0           link 1 trained
+\        \                 16:15    RO      0           pause pins of link 0 and link 1
+0x0005   IRQ_STATUS        15:0     W1C     0           interrupt events, below
+0x0006   IRQ_MASK          15:0     RW      0           a set bit lets the event drive ``irq_n``
+0x0007   ACCESS_STATUS     0        W1C     0           a write was refused
+\        \                 1        W1C     0           a write timed out
+\        \                 2        W1C     0           a read was refused
+\        \                 3        W1C     0           a read timed out
+\        \                 31:16    RO      0           address of the last failed access
+0x0010   ALIGN_DWELL       15:0     RW      16384       receive cycles per alignment candidate
+0x0011   AGE_TICK          31:0     RW      100000      core cycles per ageing tick
+0x0012   AGE_LIMIT         6:0      RW      20          ageing limit in ticks, a write of 0 stores 1
+0x0013   RESERVE           11:0     RW      64          cells kept free for later fragments
+0x0014   FREE_CELLS        11:0     RO      live        cells in the free list (3,072 when the buffer is empty)
+0x0015   ECC_INJECT        0        WO      0           flip one bit of the next buffer write
+\        \                 1        WO      0           flip two bits of the next buffer write
+0x0020   RX_TAP[n]         6:0      RW      0           tap of data pair n (0 to 127) at 0x0020 + n
+\        \                 7        RW      0           use: the pair sits at the tap, else at its preset
+0x0030   RX_SWEEP_A        7:0      RW      0           pairs of MAC A to sweep, a non-zero write starts
+\        \                 31:16    RW      0           dwell in receive cycles per tap (0 counts as 1)
+0x0031   RX_SWEEP_B        31:0     RW      0           the same for MAC B
+0x0032   RX_SWEEP_STATUS   0        RO      0           MAC A sweep running
+\        \                 1        RO      0           MAC A sweep done, its map is valid
+\        \                 2        RO      0           MAC A sweep aborted
+\        \                 6:4      RO      0           the same for MAC B
+=======  ================  =======  ======  ==========  ========================================================
 
 Bits not listed read 0 and ignore writes. A RESET_PULSE write starts a pulse of
 the given length on the masked domains, and a write during a pulse restarts it
@@ -279,8 +297,9 @@ with the new mask and length. The pulse and the RESET_CTRL levels are ORed. A
 read of RESET_PULSE returns the last value written. What each reset does is
 given in the specification, section Resets.
 
-VERSION reads 0x00010100 from release 1.1 on, the first release with the
-maximum frame length table and the T-CONT oversize counters. Release 1.0 read
+VERSION reads 0x00010200 from release 1.2 on, the first release with the
+receive delay training. Release 1.1, the first with the maximum frame length
+table and the T-CONT oversize counters, read 0x00010100, and release 1.0
 0x00010000.
 
 RESERVE is the only global register held outside the register bus. It sits in
@@ -321,7 +340,9 @@ Bit    Event
 7      datapath initialized (STATUS.init_done rose)
 8      the buffer corrected a single-bit error in a word read
 9      the buffer found an uncorrectable word in a read
-15:10  zero
+10     a sweep of MAC A ended, done or aborted
+11     a sweep of MAC B ended, done or aborted
+15:12  zero
 =====  =========================================================================
 
 Bit 6 needs flops of its own. The board reset of the register bus includes
@@ -346,6 +367,38 @@ and locks again, IRQ_STATUS reads 0x00C0 once the datapath has restarted
 (bit 6, and bit 7 for the restart). Lock chatter during the first
 acquisition after configuration, after the locks were high for three cycles,
 would also set the bit.
+
+Receive delay training
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each MAC data pair has a tap register. Pair ``n`` of RX_TAP is ``mac_a_data[n]``
+for n = 0 to 7 and ``mac_b_data[n - 8]`` for n = 8 to 15. A value with ``use``
+clear, zero among them, keeps the pair at its preset, so a card whose software
+never writes RX_TAP receives as release 1.1. A write that changes a pair's
+value holds the pair's port for at most one fragment and 3.9 us while the
+pair moves, and the port's partial frames are aborted with reason RESYNC. The
+register reads back what was written, also while the move is pending. The
+specification, section Receive delay training, gives the move, the hold and
+the outcome of every meeting of writes, sweeps and resets.
+
+A write of RX_SWEEP_A or RX_SWEEP_B with a non-zero pair mask starts a sweep
+of those pairs of the device, unless one already runs there, in which case
+the write is ignored. Bit ``k`` of the mask is pair ``2p + lane`` of the
+device, so mask 0x03 sweeps both lanes of the device's first port. A sweep
+holds every port that owns a swept pair, so the MAC must send idle frames on
+those ports (see MAC A and MAC B receive). RX_SWEEP_STATUS shows ``running``
+from the write, and then ``done`` or ``aborted``; both clear at the next
+sweep start of the device and at a board reset. A sweep ends with
+``aborted`` when its device goes down (clock loss, receive reset, core reset)
+or is down at the start, and IRQ_STATUS bit 10 or 11 is set when a sweep
+ends either way.
+
+Word ``0x0200 + 128 x d + t`` holds the map of device ``d`` (0 for MAC A, 1
+for MAC B) at tap ``t``. Bit ``k`` is set when pair ``k`` of the device was
+clean at that tap in the last sweep, and bits 31:8 read 0. A pair outside the
+sweep reads 0. The words of a device read 0 unless its ``done`` bit is set.
+Reading the whole map of one device takes 128 read frames, about 1 ms at
+10 MHz.
 
 Context table
 ~~~~~~~~~~~~~

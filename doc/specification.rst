@@ -124,6 +124,10 @@ core to tx, frames          egress FIFO 512 x 72   Gray pointers
 tx to core, statistics      FIFO 16 x 34           Gray pointers
 core to rx, ALIGN_DWELL     16 flops, two stages   a value is taken only when seen equal twice
 rx to core, activity        ``sync_bit``           a toggle every 2 rx cycles, only its edges count
+core to rx, RX_TAP and      flops, two stages      a value is taken only when seen equal twice, and
+sweep request                                      a sweep starts on a toggle sampled after it
+rx to core, sweep results   toggle handshake       the 8 result bits of a tap are held in rx until
+and end                                            the answer returns
 pins, status, pause, flush  ``sync_bit``           single-bit levels
 PLL locks to IRQ_STATUS     ``reset_sync`` and     the lock level falls at once and rises two cycles
 bit 6                       one flop               late, and only its fall is used
@@ -226,6 +230,166 @@ latency of this document hold inside the contract. Outside it the design
 stays consistent but may lose frames. Shorter fragments are accepted, and a
 port whose FIFOs fill drops the fragment that finds no room, returns to HUNT
 and aborts every partial frame of the port with reason RESYNC.
+
+Receive delay training
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every data pair passes a DELAYF in its I/O cell before its IDDRX2F. The
+DELAYF starts at the vendor preset of its device, 11 taps on MAC A and 29
+taps on MAC B (see Marettimo ports and registers, I/O timing budgets), and
+can be moved to any tap from 0 to 127 at run time. Software measures the eye
+of each pair on its own board with a sweep, then writes a tap per pair. A
+card whose software never writes a tap register or starts a sweep receives
+exactly as release 1.1, at the pins and in every counter.
+
+Tap registers
+^^^^^^^^^^^^^
+
+RX_TAP[n] (n = 0 to 15, pair n of MAC A for n < 8 and pair n - 8 of MAC B
+otherwise) holds ``use`` (bit 7) and ``tap`` (bits 6:0). With ``use`` clear
+the pair sits at its preset, and with ``use`` set at ``tap``. The registers
+read zero after configuration and keep their contents across every reset,
+like the configuration tables, so a trained pair returns to its tap after a
+receive reset, a clock loss, a core reset or a board reset without software.
+
+The registers sit in the register bus and reach each device's tap engine as
+a quasi-static value (two flops per bit, taken when seen equal twice, as
+ALIGN_DWELL). The engine keeps a ``moved`` flag per pair, set when it steps
+the pair away from the preset and cleared when a load returns the pair to it.
+The flag starts at zero in the configuration image and no reset reaches it.
+A pair is *changed* when its register value differs from the value the
+engine last applied, and after a receive reset every pair with ``use`` set
+or ``moved`` set counts as changed. A pair that is never changed is never
+loaded or stepped.
+
+A tap engine per device, in the device's receive clock, applies changes one
+batch at a time. A batch takes every changed pair of the device at once:
+
+1. The ports that own a pair of the batch are held (see Holding a port) and
+   the engine waits until each of them has acknowledged.
+2. LOADN is driven low for two receive cycles on every pair of the batch,
+   which loads the preset, and high for two more.
+3. For each pair with ``use`` set, MOVE pulses step it from the preset to
+   ``tap``: DIRECTION is set (0 moves to more delay, 1 to less) a cycle
+   ahead of MOVE, and each pulse is two cycles high and two low, one tap per
+   falling edge of MOVE. The pairs of a batch step side by side.
+4. After 16 receive cycles of settling the holds are released and the
+   engine records the applied values and the ``moved`` flags.
+
+A batch takes at most 4 + 4 x 116 + 16 = 484 receive cycles after the last
+acknowledge (3.9 us), and the acknowledge itself can wait for one fragment of
+up to 4,100 bytes (33 us). The engine counts taps from the load and never
+moves a pair below tap 0 or above 127, so it does not read CFLAG. The
+simulation model of DELAYF flags a MOVE pulse given while CFLAG is high as
+an error.
+
+A write that changes a register while a batch runs is taken by the next
+batch, which starts as soon as the current one has ended. A register written
+with the value it already holds changes nothing, and writing zero to a
+trained pair returns it to the preset with a load alone.
+
+Holding a port
+^^^^^^^^^^^^^^
+
+While its pairs are moved or swept a port's delineation is held in HUNT and
+writes nothing to its FIFOs. A hold that finds the port
+
+* in HUNT or PRESYNC takes effect at once,
+* in SYNC takes effect at the next expected header, so the fragment being
+  forwarded is completed; that header is neither checked nor forwarded,
+* in RECOVER takes effect once the pad words of the cut fragment are
+  written.
+
+On taking effect the port writes one resync record (when the header FIFO has
+space), and the core aborts the port's partial frames with reason RESYNC as
+on any resync record. The port then acknowledges and stays in HUNT with its
+dwell stopped. When the hold is released it hunts again from the candidate
+it held, with a fresh dwell. A port none of whose pairs is in a batch or a
+sweep is never held, and the other device is never touched. A receive reset
+or clock loss clears every hold, since the receivers are then in reset.
+
+Sweep
+^^^^^
+
+A sweep measures, for a set of pairs of one device, at which taps each pair
+samples its lane's idle pattern without error. The MAC must send only GEM
+idle frames on every port that owns a pair of the sweep, from before the
+sweep starts until it has ended (a MAC requirement stated in Marettimo ports
+and registers). The idle header on the wire is 0xB6AB31E055, so lane 0 of a
+port carries the 20-bit pattern 0xBA3E5 and lane 1 the pattern 0x6B105 over
+and over, most significant bit first, a period of five receive cycles.
+
+A write of RX_SWEEP_A or RX_SWEEP_B with a non-zero pair mask starts a sweep
+of those pairs of MAC A or MAC B, with the dwell of the write. The sweep:
+
+1. holds the ports that own a swept pair and waits for their acknowledges,
+2. loads every swept pair to its preset and steps it down to tap 0,
+3. for each tap t from 0 to 127: waits 16 receive cycles, checks every swept
+   lane for ``dwell`` receive cycles (0 counts as 1), sends the result bits
+   of tap t to the register bus and waits for it to take them, then steps
+   every swept pair one tap up (except after tap 127),
+4. runs a batch for every swept pair with its current register, as after a
+   receive reset, which returns it to its preset or its tap,
+5. releases the holds and reports the sweep done.
+
+A sweep of dwell ``d`` takes about 128 x (d + 24) receive cycles, 4.2 ms
+with the bring-up dwell of 4,096.
+
+Lane check
+^^^^^^^^^^
+
+A checker per lane looks, in every receive cycle of the dwell, at the last
+20 bits of its lane in arrival order. The tap is clean for that lane when
+every such window is one of the 20 rotations of the lane's pattern. A window
+is taken every fourth bit, so every bit lies in five windows. The check
+needs neither alignment nor delineation, and a slip of a whole bit is still
+a rotation, but a dead, stuck or open lane, a lane sampled wrong the same way
+in every period, and a single wrong bit all give a window that is no
+rotation. The 20 rotations of each pattern are distinct and have the same
+number of ones, so one flipped bit always shows.
+
+A clean dwell of ``d`` cycles has seen 4d bits of the lane without error, so
+it bounds the lane's bit error ratio at that tap below 3 / 4d with 95 %
+confidence (1.8 x 10^-4 for the bring-up dwell of 4,096).
+
+Outcomes
+^^^^^^^^
+
+==========================================  =====================================================
+Case                                        Outcome
+==========================================  =====================================================
+Start while the device's sweep runs         ignored, RX_SWEEP and the status keep the running
+                                            sweep
+Start while the device is down              the sweep ends at once with ``aborted``
+Start on both devices                       two independent sweeps, each with its own engine,
+                                            status and map
+Tap write during a sweep of its device      the register takes the value, and the pair moves in
+                                            the batch at the end of the sweep
+Tap write of the other device               applied at once by that device's engine
+Receive reset or clock loss during a sweep  the sweep ends with ``aborted`` and no map; when the
+                                            device is back up its engine runs a batch for every
+                                            changed pair, the swept ones included
+Core reset during a sweep                   both devices go down as in a receive reset, so the
+                                            sweep ends with ``aborted``
+Board reset during a sweep                  the sweep status clears, and the devices run their
+                                            batches when they come up
+==========================================  =====================================================
+
+The register bus keeps the map of each device, 128 taps by 8 pairs, and
+shows it only once the device's sweep is done. The holds, the maps and the
+outcomes of every case are checked by the top-level scenarios ``eye_scan``,
+``eye_skewed_out`` and ``eye_during_traffic``.
+
+Centering
+^^^^^^^^^
+
+A bit is 2 ns, about 80 taps of the assumed 25 ps, and the delay line spans
+3.2 ns, so a map shows one or two eyes of a pair. Software places each pair
+at the centre of the eye nearest its preset, so as little delay line as
+possible is added. The width of a bit in taps is taken from matching edges of
+two clean runs one bit apart, which also measures the real tap size. The
+procedure, with an example, the dwell and what to do when a pair has no
+clean run, is in the bring-up document, section Receive delay training.
 
 Record formats
 --------------
