@@ -434,5 +434,9 @@ A later fault gets a new row.
      - medium
      - Sweep visits yield to a waiting register access of their port. The
        longest acknowledge seen is 12 cycles.
-     - Not yet covered by a committed test. It was seen with a scratch
-       testbench of the core pipeline before and after the fix.
+     - Core unit testbench case ``dr32`` (``make core-test``): 1,000
+       context and maximum table accesses to random ports while laps run
+       back to back at AGE_TICK 2,500, each acknowledged 8 to 11 cycles
+       after its ``cfg_req``. The copy without the yield in
+       ``make core-mutants`` fails it, with 52 accesses outside that range
+       and 41 past the register bus time-out.

@@ -1302,6 +1302,67 @@ void test_dr27_aged() {
   }
 }
 
+// DR-32: with AGE_TICK at 2,500 an idle core runs sweep laps back to back, and
+// each lap visits the 256 contexts of one port in a row. Context and maximum
+// table accesses to random ports at random times must each be acknowledged
+// within ACK_AFTER_REQ_MAX cycles of cfg_req: selection 1 to 4 cycles after
+// the request, acknowledge 7 cycles after selection (specification,
+// Decisions, Classifier). The register bus gives up after 64.
+constexpr int ACK_AFTER_REQ_MIN = 8;
+constexpr int ACK_AFTER_REQ_MAX = 11;
+constexpr int REGBUS_TIMEOUT = 64;
+
+void test_dr32() {
+  Bench b(34);
+  b.reset();
+  b.top->age_tick = 2500;
+  b.run(5000);
+
+  std::map<int, int> seen;
+  int late = 0, timed_out = 0, accesses = 0;
+  auto timed = [&](bool we, int addr, uint32_t wdata) {
+    b.cfg_start(we, addr, wdata);
+    uint64_t request = b.cycle;
+    int limit = 400;
+    while (b.cfg_busy && limit--) b.step();
+    CHECK(!b.cfg_busy, "(dr32) access to %04x never acknowledged", addr);
+    int cycles = int(b.cfg_ack_cycle - request);
+    seen[cycles]++;
+    accesses++;
+    if (cycles > ACK_AFTER_REQ_MAX || cycles < ACK_AFTER_REQ_MIN) {
+      late++;
+      CHECK(late > 3, "(dr32) access to %04x acknowledged %d cycles after its request", addr, cycles);
+    }
+    if (cycles > REGBUS_TIMEOUT) timed_out++;
+    return b.cfg_last_rdata;
+  };
+
+  for (int i = 0; i < 200; i++) {
+    int ctx = int(b.rng() % CONTEXTS), tcont = int(b.rng() % 512);
+    Config k{true, int(b.rng() % 16), int(b.rng() % 64), int(b.rng() % 4)};
+    timed(true, 0x1000 + ctx, Bench::config_word(k));
+    b.model.remap(ctx, k);
+    b.run(int(b.rng() % 300));
+    uint32_t back = timed(false, 0x1000 + ctx, 0);
+    CHECK(back == Bench::config_word(k), "(dr32) context %03x reads back %05x", ctx, back);
+    b.run(int(b.rng() % 300));
+    int maximum = int(b.rng() % 0x4000);
+    timed(true, 0x1C00 + tcont, uint32_t(maximum));
+    b.run(int(b.rng() % 30));
+    back = timed(false, 0x1C00 + tcont, 0);
+    CHECK(back == uint32_t(maximum), "(dr32) maximum of T-CONT %d reads back %d, wrote %d", tcont, back, maximum);
+    timed(true, 0x1C00 + tcont, 0);
+    b.run(int(b.rng() % 300));
+  }
+  std::printf("dr32: %d accesses during back-to-back sweep laps, acknowledged after", accesses);
+  for (auto& [cycles, n] : seen) std::printf(" %d:%d", cycles, n);
+  std::printf(" cycles, %d outside %d to %d, %d past the register bus time-out\n", late, ACK_AFTER_REQ_MIN,
+              ACK_AFTER_REQ_MAX, timed_out);
+  CHECK(late == 0, "(dr32) %d of %d accesses acknowledged outside %d to %d cycles, %d past %d", late, accesses,
+        ACK_AFTER_REQ_MIN, ACK_AFTER_REQ_MAX, timed_out, REGBUS_TIMEOUT);
+  b.final_checks("dr32");
+}
+
 // random interleaved frames on all ports against the reference reassembly
 void test_random(uint64_t seed, int frames_per_port, bool with_flush, int cuts_per_mille = 0) {
   Bench b(seed);
@@ -1404,6 +1465,7 @@ int main(int argc, char** argv) {
   if (want("dr27") || want("dr27_write")) test_dr27_write();
   if (want("dr27") || want("dr27_stale")) test_dr27_stale();
   if (want("dr27") || want("dr27_aged")) test_dr27_aged();
+  if (want("dr32")) test_dr32();
   if (want("cut")) {
     test_cut();
     test_random(24, 300, false, 15);
