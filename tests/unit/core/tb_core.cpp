@@ -178,8 +178,9 @@ struct Model {
       return;
     }
     int after = x.bytes + len;
+    // a cut in the fragment that passes the maximum replaces OVERSIZE
     if (after > MAX_FRAME || (f.end && after < 64)) {
-      int reason = after > MAX_FRAME ? RSN_OVERSIZE : RSN_RUNT;
+      int reason = after <= MAX_FRAME ? RSN_RUNT : f.cut >= 0 ? RSN_OVERRUN : RSN_OVERSIZE;
       if (x.live) stat(STK_DROP, reason);
       else stat(STK_DISCARD, 0);
       x.live = false;
@@ -1099,6 +1100,57 @@ void test_cut() {
   b.final_checks("cut");
 }
 
+// Fragments that take a frame past 9,216 bytes, cut or not. A cut end or
+// middle fragment aborts the frame with OVERRUN in place of the OVERSIZE that
+// the classifier queued, and an uncut one with OVERSIZE.
+void test_cut_oversize() {
+  Bench b(26);
+  b.reset();
+  const int p = 4, pid = 0x3D5, other = 0x3D6;
+  b.configure(ctx_of(p, pid), {true, 3, 17, 2});
+  b.configure(ctx_of(p, other), {true, 3, 18, 0});
+  prime(b, p, pid);
+  prime(b, p, other);
+  b.drain();
+
+  // end fragment cut at its 101st word, 9,500 bytes
+  b.place(p, frag(pid, false, 4000, b.rng));
+  b.place(p, frag(pid, false, 4000, b.rng));
+  b.place(p, cut_frag(pid, true, 1500, 100, b.rng));
+  b.place(p, resync_record());
+  b.drain();
+  CHECK(b.stat_count(STK_DROP, RSN_OVERRUN) == 1 && b.stat_count(STK_DROP, RSN_OVERSIZE) == 0,
+        "(cut oversize) end fragment: %ld OVERRUN, %ld OVERSIZE", b.stat_count(STK_DROP, RSN_OVERRUN),
+        b.stat_count(STK_DROP, RSN_OVERSIZE));
+
+  // the same frame uncut, then a middle fragment cut in its first word with
+  // the rest of the frame behind it, and a frame of the other context beside it
+  prime(b, p, pid);
+  prime(b, p, other);
+  b.place(p, frag(pid, false, 4000, b.rng));
+  b.place(p, frag(pid, false, 4000, b.rng));
+  b.place(p, frag(pid, true, 1500, b.rng));
+  b.place(p, frag(pid, false, 4095, b.rng));
+  b.place(p, frag(other, false, 300, b.rng));
+  b.place(p, frag(pid, false, 4095, b.rng));
+  b.place(p, cut_frag(pid, false, 1100, 0, b.rng));
+  b.place(p, resync_record());
+  b.place(p, frag(pid, false, 200, b.rng));
+  b.place(p, frag(pid, true, 60, b.rng));
+  b.place(p, frag(other, true, 90, b.rng));
+  b.place(p, frag(pid, false, 100, b.rng));
+  b.place(p, frag(pid, true, 100, b.rng));
+  b.drain();
+  CHECK(b.stat_count(STK_DROP, RSN_OVERRUN) == 2, "(cut oversize) %ld OVERRUN drops, expected 2",
+        b.stat_count(STK_DROP, RSN_OVERRUN));
+  CHECK(b.stat_count(STK_DROP, RSN_OVERSIZE) == 1, "(cut oversize) %ld OVERSIZE drops, expected 1",
+        b.stat_count(STK_DROP, RSN_OVERSIZE));
+  CHECK(b.stat_count(STK_DROP, RSN_RESYNC) == 1, "(cut oversize) %ld RESYNC drops, expected 1",
+        b.stat_count(STK_DROP, RSN_RESYNC));
+  CHECK(b.frames_committed == 1, "(cut oversize) %ld frames committed, expected 1", b.frames_committed);
+  b.final_checks("cut_oversize");
+}
+
 // Cycles of the last fragment's path through an idle core, as counted in the
 // first-byte latency of the specification: header pop to event, and decision to
 // enqueue. The decision arrives 4 cycles after the event.
@@ -1466,6 +1518,7 @@ int main(int argc, char** argv) {
   if (want("dr27") || want("dr27_stale")) test_dr27_stale();
   if (want("dr27") || want("dr27_aged")) test_dr27_aged();
   if (want("dr32")) test_dr32();
+  if (want("cut") || want("cut_oversize")) test_cut_oversize();
   if (want("cut")) {
     test_cut();
     test_random(24, 300, false, 15);
