@@ -1125,4 +1125,15 @@ module egress_link
                  queue_count == 0 &&
                  pack_state == P_IDLE && !skid_any && cmd_count == 0 && !fifo_wr;
 
+`ifndef SYNTHESIS
+  // The skid flags step down on a pop without looking at the count, so a pop
+  // of an empty skid would leave them and the count wrong for good.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (core_rst_n) begin
+      assert (!skid_pop || skid_any) else $error("skid popped while empty, count %0d", skid_count);
+      assert (skid_any == (skid_count != 0) && skid_two == (skid_count >= (SKID_AW+1)'(2)))
+        else $error("skid flags any %0d two %0d at count %0d", skid_any, skid_two, skid_count);
+    end
+`endif
+
 endmodule
