@@ -424,7 +424,8 @@ A later fault gets a new row.
      - The interface gives the window in which the order is free, and the
        reference takes fragments of the written T-CONT inside it both ways.
      - Top-level scenario ``collide_maxlen``, 140 steps of 2 ns across the
-       write's last SPI edge.
+       write's last SPI edge, and ``collide_maxlen_phase`` with MAC A
+       moved 2.5, 5 and 7.5 ns against core_clk.
    * - DR-32
      - An idle core with AGE_TICK at 2,500 runs sweep laps back to back. A
        context table access waits for its port, and the laps kept that port

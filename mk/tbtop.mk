@@ -40,7 +40,7 @@ $(TBTOP_SELF): $(TBTOP_CPP) tests/top/tb_selftest.cpp model/admission/admission_
 	@mkdir -p $(TBTOP_DIR)
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Imodel/admission -o $(TBTOP_DIR)/selftest $(TBTOP_CPP) tests/top/tb_selftest.cpp
 	$(TBTOP_DIR)/selftest >$(TBTOP_DIR)/selftest.log
-	grep -q "^27 passed, 0 failed" $(TBTOP_DIR)/selftest.log
+	grep -q "^33 passed, 0 failed" $(TBTOP_DIR)/selftest.log
 	touch $@
 
 TEST_TARGETS += $(TBTOP_SELF)

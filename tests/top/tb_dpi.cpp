@@ -231,18 +231,45 @@ unsigned effective_max(unsigned value) {
   return value < 64 ? 64 : value;
 }
 
-// the maxima a fragment starting at start_ps may have been checked against
-std::set<unsigned> max_candidates(unsigned tcont, int64_t start_ps) {
-  std::set<unsigned> candidates{DEVICE_MAX};
+// The classifier reads the table in the order of its port's header records,
+// so once a fragment is known to have seen a write of its T-CONT, every later
+// fragment of the port has seen it too. max_floor holds, per T-CONT, the
+// number of its writes that an earlier fragment is known to have seen.
+std::map<unsigned, size_t> max_floor;
+
+// The numbers of writes of the T-CONT that a fragment starting at start_ps
+// may have seen, fewest and most. Version k is the value after k writes.
+std::pair<size_t, size_t> max_versions(unsigned tcont, int64_t start_ps) {
+  size_t fewest = 0, most = 0;
   auto it = max_writes.find(tcont);
-  if (it == max_writes.end()) return candidates;
-  for (const MaxWrite& w : it->second) {
-    if (start_ps + HEADER_PS < w.edge_ps - MAX_W1_PS) break;
-    if (start_ps > w.edge_ps + MAX_W2_PS) candidates.clear();
-    candidates.insert(effective_max(w.value));
-  }
-  return candidates;
+  if (it != max_writes.end())
+    for (const MaxWrite& w : it->second) {
+      if (start_ps + HEADER_PS < w.edge_ps - MAX_W1_PS) break;
+      most++;
+      if (start_ps > w.edge_ps + MAX_W2_PS) fewest = most;
+    }
+  auto floor = max_floor.find(tcont);
+  if (floor != max_floor.end()) fewest = std::max(fewest, std::min(floor->second, most));
+  return {fewest, most};
 }
+
+unsigned max_version_value(unsigned tcont, size_t version) {
+  return version == 0 ? DEVICE_MAX : effective_max(max_writes[tcont][version - 1].value);
+}
+
+// A fragment that more than one version of its maximum may have met, with
+// what each version did to its frame: bit 0 the frame went on or was
+// committed, bit 1 an OVERSIZE abort, none when the admission events ruled
+// the version out.
+struct MaxProbe {
+  size_t fragment;
+  unsigned tcont;
+  size_t fewest, most;
+  std::vector<unsigned> outcome;
+  int frame = -1;        // frame that the OVERSIZE abort drops
+  bool commits = false;  // a version that passes commits the frame good
+};
+std::vector<MaxProbe> max_probes;
 
 struct PortEvent {
   int64_t start_ps, window_from_ps, window_to_ps;
@@ -1190,6 +1217,7 @@ void apply_fragment(std::set<State>& states, size_t index, bool maybe_lost, bool
   Fragment& fg = fragments[index];
   Frame& fr = frames[fg.frame];
   std::vector<std::pair<State, Action>> outcomes;
+  MaxProbe probe{index, 0, 0, 0, {}};
   for (const State& s : states) {
     // Inside an open window the design loses a fragment only once the
     // receivers are held, and the epoch advance follows before any later
@@ -1209,13 +1237,26 @@ void apply_fragment(std::set<State>& states, size_t index, bool maybe_lost, bool
     }
     // The maximum is that of the T-CONT latched at the first fragment, or
     // latched by this one. Near a write of it the fragment is taken with
-    // either value.
+    // every version it may have seen.
     unsigned tcont = s.kind == 0 ? cfg.tcont : s.tcont;
-    for (unsigned maximum : max_candidates(tcont, fg.start_ps)) {
+    auto [fewest, most] = max_versions(tcont, fg.start_ps);
+    if (probe.outcome.empty()) {
+      probe = MaxProbe{index, tcont, fewest, most, std::vector<unsigned>(most - fewest + 1, 0)};
+    } else if (probe.tcont != tcont || probe.fewest != fewest || probe.most != most) {
+      probe.most = probe.fewest;
+    }
+    for (size_t version = fewest; version <= most; version++) {
+      unsigned maximum = max_version_value(tcont, version);
       State t;
       Action a;
       if (surely_lost || !take_fragment(s, fg, cfg, list, maximum, t, a)) continue;
       outcomes.push_back({t, a});
+      bool oversize = a.drop_frame >= 0 && (a.drop_mask & bit(RSN_OVERSIZE));
+      if (probe.most > probe.fewest) {
+        probe.outcome[version - fewest] |= oversize ? 2 : 1;
+        if (oversize) probe.frame = probe.frame == -1 || probe.frame == a.drop_frame ? a.drop_frame : -2;
+        if (a.commit_frame == int(fg.frame) && a.commit_good) probe.commits = true;
+      }
 
       // A flush can also abort the frame while the fragment waits in its
       // queue for its payload, after the header raised its event. It also
@@ -1229,6 +1270,19 @@ void apply_fragment(std::set<State>& states, size_t index, bool maybe_lost, bool
         outcomes.push_back({discarding(t, true), b});
       }
     }
+  }
+
+  // A fragment taken whatever happened around it, for which the admission
+  // events leave only versions from some number of writes on, shows that
+  // every later fragment of the T-CONT has seen that many writes.
+  if (probe.most > probe.fewest) {
+    size_t seen = probe.fewest;
+    while (seen < probe.most && probe.outcome[seen - probe.fewest] == 0) seen++;
+    if (!maybe_lost && !surely_lost && !in_window && seen > probe.fewest)
+      max_floor[probe.tcont] = std::max(max_floor[probe.tcont], seen);
+    bool split = false;
+    for (unsigned o : probe.outcome) split |= o != probe.outcome.front();
+    if (split && probe.frame != -2) max_probes.push_back(probe);
   }
 
   // The same outcome reached with two maxima is one outcome.
@@ -1268,6 +1322,64 @@ void apply_fragment(std::set<State>& states, size_t index, bool maybe_lost, bool
   }
   if (fr.overrun && fg.end) fg.discard_maybe = true;
   states.swap(next);
+}
+
+// Checks the order in which the fragments near maximum writes met the
+// versions, once the frames are matched. A frame that left was passed by
+// every such fragment. A frame that did not leave and that nothing else can
+// have dropped was aborted by its end fragment, if that is its one such
+// fragment. No fragment may have seen fewer writes than an earlier one.
+bool lost_otherwise(const Frame& fr) {
+  if ((fr.drop_mask_maybe & ~bit(RSN_OVERSIZE)) || fr.overrun || fr.ecc || fr.cut_on_wire || !fr.finished)
+    return true;
+  int64_t from_ps = fr.first_in_ps - 1000000000, to_ps = fr.last_in_ps + 1000000000;
+  for (const Congestion& c : congestion)
+    if (int(c.tcont) == fr.tcont) return true;
+  if (!link_events.empty()) return true;
+  for (const PortEvent& e : event_log)
+    if (((e.port_mask >> fr.port) & 1) && e.window_to_ps >= from_ps && e.window_from_ps <= to_ps) return true;
+  for (const ContextAbort& a : context_aborts)
+    if (a.ctx >> 8 == fr.port && a.time_ps >= from_ps) return true;
+  for (const LostStretch& l : lost_stretches)
+    if (l.port == fr.port && l.to_ps >= from_ps && l.from_ps <= to_ps) return true;
+  return false;
+}
+
+void check_max_order(const char* scenario) {
+  std::map<int, unsigned> probes_of_frame;
+  unsigned placed = 0;
+  for (const MaxProbe& p : max_probes)
+    if (p.frame >= 0) probes_of_frame[p.frame]++;
+
+  std::map<unsigned, std::pair<size_t, size_t>> latest;  // per T-CONT: most writes seen, by which fragment
+  for (const MaxProbe& p : max_probes) {
+    const Fragment& fg = fragments[p.fragment];
+    bool left = p.frame >= 0 && frames[p.frame].received;
+    bool aborted = p.frame == int(fg.frame) && fg.end && p.commits && !frames[p.frame].received &&
+                   probes_of_frame[p.frame] == 1 && !lost_otherwise(frames[p.frame]);
+    size_t fewest = p.most + 1, most = 0;
+    for (size_t version = p.fewest; version <= p.most; version++) {
+      unsigned o = p.outcome[version - p.fewest];
+      if (left) o &= 1;
+      if (aborted) o &= 2;
+      if (!o) continue;
+      fewest = std::min(fewest, version);
+      most = std::max(most, version);
+    }
+    if (fewest > most) continue;
+    placed += fewest > p.fewest || most < p.most;
+    auto it = latest.find(p.tcont);
+    if (it != latest.end() && most < it->second.first) {
+      const Fragment& earlier = fragments[it->second.second];
+      fail("maximum of T-CONT %u: the fragment of frame %u at %.3f us met write %zu or later, and the "
+           "later fragment of frame %u at %.3f us write %zu or earlier",
+           p.tcont, earlier.frame, earlier.start_ps / 1e6, it->second.first, fg.frame, fg.start_ps / 1e6, most);
+    }
+    if (it == latest.end() || fewest > it->second.first) latest[p.tcont] = {fewest, p.fragment};
+  }
+  if (!max_probes.empty())
+    std::printf("%s: %zu fragments near maximum writes met values that differ, %u of them placed\n", scenario,
+                max_probes.size(), placed);
 }
 
 // Why a counter is only bounded
@@ -1752,6 +1864,7 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
   if (delivered == 0) fail("no frame left the design");
   for (const Frame& fr : frames)
     if (fr.cut_on_wire && fr.received) fail("frame %u was cut by TRAIN and arrived as well", fr.id);
+  check_max_order(scenario);
 
   // Statistics. Egress drops a committed frame that never arrived only at a
   // tx reset of its link or a core reset, and at a core reset only if the
@@ -2009,6 +2122,9 @@ extern "C" void tb_selftest_clear() {
   fragments.clear();
   for (PortGen& g : gen) g = PortGen{};
   config_log.clear();
+  max_writes.clear();
+  max_floor.clear();
+  max_probes.clear();
   event_log.clear();
   link_events.clear();
   pauses.clear();

@@ -498,6 +498,19 @@ task automatic run_collide_maxlen();
   write_max(0, 0);
 endtask
 
+// collide_maxlen with MAC A moved against core_clk by a quarter of a core
+// cycle for each unit of the seed modulo 4. The two clocks come from one
+// oscillator, so their phase is otherwise the same in every run. MAC A runs
+// 200 ppm fast before any traffic until it is that far ahead, 1 ps in 5 ns.
+task automatic run_collide_maxlen_phase();
+  longint shift_ps = longint'(seed % 4) * 2500;
+  mac_a.ppm = 200.0;
+  #(shift_ps * 5000);
+  mac_a.ppm = 0.0;
+  $display("collide_maxlen: MAC A %0d ps ahead of its phase at boot", shift_ps);
+  run_collide_maxlen();
+endtask
+
 // All eight ports at 750 Mb/s with 1 Gb/s bursts, frames of 64 to 1,518
 // bytes, and maxima of 1,200 and 1,000 bytes on half the T-CONTs, so about
 // one frame in five on those is oversize.
@@ -531,4 +544,5 @@ endtask
 `TB_SCENARIO("maxlen_races", run_maxlen_races())
 `TB_SCENARIO("maxlen_midframe", run_maxlen_midframe())
 `TB_SCENARIO("collide_maxlen", run_collide_maxlen())
+`TB_SCENARIO("collide_maxlen_phase", run_collide_maxlen_phase())
 `TB_SCENARIO("maxlen_full_rate", run_maxlen_full_rate())

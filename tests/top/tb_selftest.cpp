@@ -27,6 +27,7 @@ void tb_adm_attach();
 void tb_stat_attach();
 void tb_stat_event(long long word, long long time_ps);
 void tb_stat_access(int we, int address, int wdata, int rdata, long long request_ps, long long answer_ps);
+long long tb_fragment_start_ps(int frame, int index);
 }
 
 namespace {
@@ -165,6 +166,84 @@ int run(const std::string& name, const std::function<void(std::vector<Sent>&)>& 
   return errors;
 }
 
+// Maximum frame length of T-CONT 64 (port 1, T-CONT 0) with both contexts on
+// it, after the discarded first frame of each. With 100 bytes written before
+// the traffic, frame X of 150 bytes is dropped and frame Y of 90 bytes passes.
+int max_basic_run(const char* name, bool send_oversize) {
+  tb_selftest_clear();
+  tb_init(5);
+  tb_port_setup(1, 1000, 5, 4095, 1);
+  tb_cfg_write(0x1840, 0x0FFF, 0);
+  tb_cfg_write(0x1000 + 256 + 0x10, (1 << 17) | (2 << 13), 0);
+  tb_cfg_write(0x1000 + 256 + 0x35, (1 << 17) | (3 << 13), 0);
+  tb_cfg_write(0x1C40, 100, 0);
+  tb_frame_plan(tb_queue_frame(1, 0x210, 64), 64);
+  tb_frame_plan(tb_queue_frame(1, 0x335, 64), 64);
+  unsigned oversize = unsigned(tb_queue_frame(1, 0x210, 150));
+  unsigned passing = unsigned(tb_queue_frame(1, 0x335, 90));
+  now = 0;
+  while (tb_port_busy(1)) tb_port_byte(1, now += 8000);
+
+  for (int i = 0; i < 1100; i++) tb_link_word(0, int(0xCCCCCCCCu), now += 8000);
+  tb_link_word(0, 0, now += 8000);
+  if (send_oversize) {
+    send_frame(0, {1, 0x210, 150, oversize}, now, -1, false);
+    now += 8000 * (150 / 4 + 4);
+  }
+  send_frame(0, {1, 0x335, 90, passing}, now, -1, false);
+  return tb_finish(name, 0);
+}
+
+// The maximum is lowered to 64 at an SCLK edge placed so that the end
+// fragment of frame A (60 and 10 bytes) and the one fragment of frame B
+// (65 bytes) right behind it both start inside the window of the write.
+// Either frame may pass alone, both or neither, but A dropped with B passed
+// means that A met the new value and the later B the old one. Frame C of 64
+// bytes follows well after the window and passes. Returns -1 if the
+// fragments miss the window.
+int max_window_run(const char* name, bool send_a, bool send_b) {
+  tb_selftest_clear();
+  tb_init(5);
+  tb_port_setup(1, 1000, 5, 4095, 1);
+  tb_cfg_write(0x1840, 0x0FFF, 0);
+  tb_cfg_write(0x1000 + 256 + 0x10, (1 << 17) | (2 << 13), 0);
+  tb_cfg_write(0x1000 + 256 + 0x35, (1 << 17) | (3 << 13), 0);
+  tb_frame_plan(tb_queue_frame(1, 0x210, 64), 64);
+  tb_frame_plan(tb_queue_frame(1, 0x335, 64), 64);
+  int a = tb_queue_frame(1, 0x210, 70);
+  int b = tb_queue_frame(1, 0x335, 65);
+  int c = tb_queue_frame(1, 0x210, 64);
+  tb_frame_plan(a, 60);
+  tb_frame_plan(a, 10);
+  tb_frame_plan(b, 65);
+  tb_frame_plan(c, 64);
+  now = 0;
+  while (tb_port_busy(1)) tb_port_byte(1, now += 8000);
+
+  // window of the write: header end 261 ns before the edge, header start 83 ns before it
+  long long a_end = tb_fragment_start_ps(a, 1), b_start = tb_fragment_start_ps(b, 0);
+  long long edge = b_start + 120000;
+  if (a_end + 40000 < edge - 261000 || b_start > edge - 83000) {
+    std::printf("%s: fragments at %lld and %lld ps miss the window of an edge at %lld ps\n", name, a_end, b_start,
+                edge);
+    return -1;
+  }
+  tb_cfg_write(0x1C40, 64, edge);
+
+  for (int i = 0; i < 1100; i++) tb_link_word(0, int(0xCCCCCCCCu), now += 8000);
+  tb_link_word(0, 0, now += 8000);
+  if (send_a) {
+    send_frame(0, {1, 0x210, 70, unsigned(a)}, now, -1, false);
+    now += 8000 * (70 / 4 + 4);
+  }
+  if (send_b) {
+    send_frame(0, {1, 0x335, 65, unsigned(b)}, now, -1, false);
+    now += 8000 * (65 / 4 + 4);
+  }
+  send_frame(0, {1, 0x210, 64, unsigned(c)}, now, -1, false);
+  return tb_finish(name, 0);
+}
+
 }  // namespace
 
 // Every header must be a codeword: the 39 bits before the parity bit divide
@@ -285,6 +364,22 @@ int main() {
   expect("counter read answered early", stat_run(1, 5, false), true);
   expect("clear sweep over too soon", stat_run(1, 6, true), true);
 
-  std::printf("%d passed, %d failed\n", 27 - failed, failed);
+  // maximum frame length, and the order of a write against two fragments
+  auto max_expect = [&](const char* name, int errors, bool should_fail) {
+    if (errors < 0) {
+      std::printf("FAIL %s (setup)\n", name);
+      failed++;
+      return;
+    }
+    expect(name, errors, should_fail);
+  };
+  max_expect("oversize frame dropped", max_basic_run("oversize dropped", false), false);
+  max_expect("oversize frame forwarded", max_basic_run("oversize forwarded", true), true);
+  max_expect("maximum write, earlier frame old", max_window_run("window A only", true, false), false);
+  max_expect("maximum write, both frames old", max_window_run("window both", true, true), false);
+  max_expect("maximum write, both frames new", max_window_run("window neither", false, false), false);
+  max_expect("maximum write, later frame old", max_window_run("window B only", false, true), true);
+
+  std::printf("%d passed, %d failed\n", 33 - failed, failed);
   return failed ? 1 : 0;
 }
