@@ -15,9 +15,9 @@ LATENCY = re.compile(r"^\S+: latency last fragment in to header out, worst ([\d.
 SPEED = re.compile(r"walltime ([\d.]+) s; speed (.+)$")
 SAMPLE = re.compile(r"^read sample (\d+) (edge|step) pause ([01]{2}) cycles (\d+) buffer (\d+) "
                     r"reads (\d+) (\d+) out (\d+) (\d+) frames (\d+) (\d+)$")
-READ_LINE = re.compile(r"^read (frames|words|faults|output|requests|clocks) link (\d): (.*)$")
+READ_LINE = re.compile(r"^read (frames|words|faults|output|requests|clocks|slot) link (\d): (.*)$")
 FAULT = re.compile(r"(beyond|misaddressed|repeated cell|stray start|stray|after abandon|taken again|unmatched|"
-                   r"length mismatch|short|long) (\d+)")
+                   r"length mismatch|short|long|left in a core reset) (\d+)")
 
 # Drain phases start at the release of both pause pins or a whole number of
 # microseconds after it, on the grid of the read samples.
@@ -106,7 +106,7 @@ def main():
     if not phases or result is None or latency is None:
         print(f"{sys.argv[1]}: no phase, latency or result line, the run did not finish")
         return 1
-    if not all(reads[link].get(kind) for link in (0, 1) for kind in ("frames", "words", "faults", "output")):
+    if not all(reads[link].get(kind) for link in (0, 1) for kind in ("frames", "words", "faults", "output", "slot")):
         print(f"{sys.argv[1]}: no read monitor totals, the monitor was not bound or the run stopped early")
         return 1
 
@@ -140,17 +140,20 @@ def main():
     for link in (0, 1):
         record = reads[link]
         print(f"| {link} | {record['frames']} | {record['words']} | {record['faults']} | {record['output']} |")
-        for kind in ("faults", "output"):
+        for kind in ("faults", "output", "slot"):
             for label, count in FAULT.findall(record[kind]):
                 if int(count) != 0:
                     print(f"ERROR read monitor link {link}: {label} {count}")
                     status = 1
-        words = re.match(r"(\d+) granted, (\d+) for the lengths taken", record["words"])
-        if not words or words.group(1) != words.group(2):
-            print(f"ERROR read monitor link {link}: granted reads differ from the words of the frames taken")
+        # words of frames that a flush cut in the reader or left in its slot are never read
+        words = re.match(r"(\d+) granted, (\d+) for the lengths taken, \d+ of frames at the output, "
+                         r"(\d+) left unread by a flush$", record["words"])
+        if not words or int(words.group(1)) + int(words.group(3)) != int(words.group(2)):
+            print(f"ERROR read monitor link {link}: granted reads and words left unread by a flush differ from the words "
+                  f"of the frames taken")
             status = 1
     for link in (0, 1):
-        for kind in ("requests", "clocks"):
+        for kind in ("requests", "clocks", "slot"):
             if reads[link].get(kind):
                 print(f"Link {link} {kind}: {reads[link][kind]}.")
     print()

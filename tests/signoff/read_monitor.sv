@@ -23,6 +23,7 @@ package signoff_reads;
   longint out_frames [2], out_reads [2], dropped_frames [2], dropped_reads [2];
   longint out_short [2], out_long [2], out_unmatched [2], out_mismatch [2];
   longint head_requests [2], next_requests [2], next_expected [2], stray_starts [2];
+  longint slot_flushed [2], left_in_reset [2], unread [2], out_abandoned [2];
   longint tx_cycles [2];
 
   // link number from the instance path, -1 if the path names no link
@@ -74,7 +75,11 @@ module signoff_read_monitor
 
   always @(posedge core_clk)
     if (!core_rst_n) begin
+      // Every frame taken has left by the end of the flush. The queues are
+      // emptied, so the head cell of a cut frame may come back in a new one.
+      left_in_reset[link] += longint'(flight[link].size());
       flight[link].delete();
+      abandoned_heads.delete();
       cells.delete();
       reading = -1;
     end else begin
@@ -183,7 +188,19 @@ module signoff_frame_out_monitor
         frame_t frame;
         frame = flight[link].pop_front();
         if (frame.length != int'(stat_event.bytes)) out_mismatch[link]++;
-        if (frame.reads < frame.words) out_short[link]++;
+        // The packer turns every command into a frame at the output, so a
+        // frame that a flush took out of the slot leaves as a CORE_RESET drop
+        // without a read.
+        if (!frame.started && frame.reads == 0 && stat_event.kind == STK_DROP &&
+            stat_event.reason == RSN_CORE_RESET) begin
+          slot_flushed[link]++;
+          unread[link] += longint'(frame.words);
+        end else if (frame.abandoned) begin
+          out_abandoned[link]++;
+          unread[link] += longint'(frame.words - frame.reads);
+        end else if (frame.reads < frame.words) begin
+          out_short[link]++;
+        end
         if (frame.reads > frame.words) out_long[link]++;
         out_frames[link]++;
         out_reads[link] += longint'(frame.reads);
@@ -233,15 +250,17 @@ module signoff_read_sampler #(
     for (int l = 0; l < 2; l++) begin
       $display("read frames link %0d: %0d taken, %0d at the output, %0d dropped there, %0d in flight",
                l, taken[l], out_frames[l], dropped_frames[l], flight[l].size());
-      $display("read words link %0d: %0d granted, %0d for the lengths taken, %0d of frames at the output",
-               l, reads[l], expected[l], out_reads[l]);
+      $display("read words link %0d: %0d granted, %0d for the lengths taken, %0d of frames at the output, %0d left unread by a flush",
+               l, reads[l], expected[l], out_reads[l], unread[l]);
       $display("read faults link %0d: beyond %0d, misaddressed %0d, repeated cell %0d, stray %0d, stray start %0d, after abandon %0d, abandoned frames %0d, taken again %0d, dropped frame reads %0d",
                l, beyond[l], misaddressed[l], repeated[l], stray[l], stray_starts[l], after_abandon[l], abandoned[l],
                taken_again[l], dropped_reads[l]);
-      $display("read output link %0d: short %0d, long %0d, unmatched %0d, length mismatch %0d",
-               l, out_short[l], out_long[l], out_unmatched[l], out_mismatch[l]);
+      $display("read output link %0d: short %0d, long %0d, unmatched %0d, length mismatch %0d, cut by a flush %0d",
+               l, out_short[l], out_long[l], out_unmatched[l], out_mismatch[l], out_abandoned[l]);
       $display("read requests link %0d: head and pop %0d, next pointer %0d for %0d cells after the head",
                l, head_requests[l], next_requests[l], next_expected[l]);
+      $display("read slot link %0d: %0d frames flushed out of the reader slot, left in a core reset %0d",
+               l, slot_flushed[l], left_in_reset[l]);
       $display("read clocks link %0d: %0d tx cycles, %0d core cycles", l, tx_cycles[l], tb_shared::core_cycles);
     end
 

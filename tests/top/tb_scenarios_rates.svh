@@ -170,7 +170,42 @@ endtask
 
 initial void'($value$plusargs("rate_ceiling=%f", rate_ceiling));
 
+// 1,518-byte frames at 6 Gb/s in. Three times both links are paused for
+// 30 us and released, and a core reset lands 3, 7 and 11 us into the drain
+// that follows, while each reader is busy and its slot holds the next frame.
+// The queued frames are lost (DR-17), the flush cuts the frame in each reader
+// and takes the one in each slot out unread, and the traffic resumes.
+task automatic run_rate_pause_reset();
+  real    gbps;
+  longint start;
+  rate_quantum();
+  rate_ports(750, 4095, 4095, 1);
+  rate_feeding = 1'b1;
+  fork
+    rate_feed(1518, 1518);
+  join_none
+
+  #(RATE_SETTLE_US * US);
+  rate_phase("6 Gb/s in", 50_000, 1518, 1'b1, gbps);
+  for (int i = 0; i < 3; i++) begin
+    set_pause(0, 1'b1);
+    set_pause(1, 1'b1);
+    rate_phase($sformatf("both links paused %0d", i + 1), 30_000, 1518, 1'b1, gbps);
+    set_pause(0, 1'b0);
+    set_pause(1, 1'b0);
+    #(longint'(3 + 4 * i) * US);
+    start = $time;
+    pulse_reset(5'b10000, 200);
+    device_outage(8'hFF, EV_CORE_RESET, start, 2 * US, 4'b1111);
+    rate_phase($sformatf("after core reset %0d", i + 1), 50_000, 1518, 1'b1, gbps);
+  end
+
+  rate_feeding = 1'b0;
+  wait_sent(500 * US);
+endtask
+
 `TB_SCENARIO("rate_fragments", run_rate_fragments())
 `TB_SCENARIO("rate_drain_1518", run_rate_drain(1518, 150, 300))
 `TB_SCENARIO("rate_drain_65", run_rate_drain(65, 80, 250))
 `TB_SCENARIO("rate_drain_default_quantum", run_rate_drain(1518, 150, 300, 1'b1))
+`TB_SCENARIO("rate_pause_reset", run_rate_pause_reset())
