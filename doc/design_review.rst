@@ -424,7 +424,8 @@ A later fault gets a new row.
      - The interface gives the window in which the order is free, and the
        reference takes fragments of the written T-CONT inside it both ways.
      - Top-level scenario ``collide_maxlen``, 140 steps of 2 ns across the
-       write's last SPI edge.
+       write's last SPI edge, and ``collide_maxlen_phase`` with MAC A
+       moved 2.5, 5 and 7.5 ns against core_clk.
    * - DR-32
      - An idle core with AGE_TICK at 2,500 runs sweep laps back to back. A
        context table access waits for its port, and the laps kept that port
@@ -434,5 +435,9 @@ A later fault gets a new row.
      - medium
      - Sweep visits yield to a waiting register access of their port. The
        longest acknowledge seen is 12 cycles.
-     - Not yet covered by a committed test. It was seen with a scratch
-       testbench of the core pipeline before and after the fix.
+     - Core unit testbench case ``dr32`` (``make core-test``): 1,000
+       context and maximum table accesses to random ports while laps run
+       back to back at AGE_TICK 2,500, each acknowledged 8 to 11 cycles
+       after its ``cfg_req``. The copy without the yield in
+       ``make core-mutants`` fails it, with 52 accesses outside that range
+       and 41 past the register bus time-out.
