@@ -77,8 +77,27 @@ $(RX_BUILD)/four_state.ok: $(RX_SRC) tests/unit/rx/tb_rx_four_state.sv
 	grep -q '^PASSED' $(RX_BUILD)/four_state/run.log
 	touch $@
 
+# DELAYF model: moves and ends in both simulators, and a blocked move that
+# each must report (Icarus goes on, Verilator stops)
+$(RX_BUILD)/delayf.ok: sim/ecp5/DELAYF.v tests/unit/rx/tb_delayf.sv
+	@mkdir -p $(RX_BUILD)/delayf
+	verilator --lint-only -Wall --timing sim/ecp5/DELAYF.v --top-module DELAYF
+	iverilog -g2012 -o $(RX_BUILD)/delayf/tb.vvp tests/unit/rx/tb_delayf.sv sim/ecp5/DELAYF.v
+	vvp -n $(RX_BUILD)/delayf/tb.vvp | tee $(RX_BUILD)/delayf/icarus.log
+	grep -qx PASSED $(RX_BUILD)/delayf/icarus.log
+	! grep -q CFLAG $(RX_BUILD)/delayf/icarus.log
+	vvp -n $(RX_BUILD)/delayf/tb.vvp +blocked > $(RX_BUILD)/delayf/icarus_blocked.log
+	grep -q 'MOVE with CFLAG high at tap 127' $(RX_BUILD)/delayf/icarus_blocked.log
+	verilator --binary --timing -j 2 --Mdir $(RX_BUILD)/delayf/vl -o tb --top-module tb_delayf \
+	  tests/unit/rx/tb_delayf.sv sim/ecp5/DELAYF.v > $(RX_BUILD)/delayf/build.log
+	$(RX_BUILD)/delayf/vl/tb | tee $(RX_BUILD)/delayf/verilator.log
+	grep -qx PASSED $(RX_BUILD)/delayf/verilator.log
+	! $(RX_BUILD)/delayf/vl/tb +blocked > $(RX_BUILD)/delayf/verilator_blocked.log 2>&1
+	grep -q 'MOVE with CFLAG high at tap 127' $(RX_BUILD)/delayf/verilator_blocked.log
+	touch $@
+
 RX_TESTS := $(RX_BUILD)/hec.ok $(RX_BUILD)/device.ok $(RX_BUILD)/models.ok \
-            $(RX_BUILD)/four_state.ok
+            $(RX_BUILD)/four_state.ok $(RX_BUILD)/delayf.ok
 TEST_TARGETS += $(RX_TESTS)
 rx-test: $(RX_BUILD)/lint.ok $(RX_BUILD)/tables.ok $(RX_TESTS)
 
