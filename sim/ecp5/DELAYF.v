@@ -45,9 +45,29 @@ module DELAYF #(
     else
       tap <= tap + 1;
 
-  // tap 0 gives a real zero delay
+  // Every edge gets a thread of its own, so that edges closer together than
+  // the delay all pass. A process that waited out the delay itself would
+  // miss them once the line is longer than a bit. Icarus has no automatic
+  // variables in a static block and Verilator does not settle on the task
+  // form, so each gets the form it runs.
   /* verilator lint_off ZERODLY */
-  always @(A) delayed <= #(TAP_NS * tap) A;
+`ifdef VERILATOR
+  always @(A) begin
+    automatic reg      value = A;
+    automatic realtime delay = TAP_NS * tap;
+    fork
+      #(delay) delayed = value;
+    join_none
+  end
+`else
+  task automatic land(input reg value, input realtime delay);
+    #(delay) delayed = value;
+  endtask
+
+  always @(A) fork
+    land(A, TAP_NS * tap);
+  join_none
+`endif
   /* verilator lint_on ZERODLY */
 
   assign Z = (DEL_MODE == "USER_DEFINED") ? delayed : A;

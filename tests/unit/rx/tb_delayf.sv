@@ -79,6 +79,30 @@ module tb_delayf;
     expect_taps(126, "one down from 127");
     pulse(1'b0, 1);
 
+    // Edges 2 ns apart through 3.15 ns of line come out in order
+    begin
+      logic [15:0] sent, seen;
+      sent = 16'hB5C3;
+      fork
+        for (int i = 0; i < 16; i++) begin
+          a = sent[i];
+          #2;
+        end
+        begin
+          #(126 * 0.025 + 1);
+          for (int i = 0; i < 16; i++) begin
+            seen[i] = z;
+            #2;
+          end
+        end
+      join
+      if (seen !== sent) begin
+        $display("FAIL edges closer than the delay: sent %h seen %h", sent, seen);
+        failures++;
+      end
+      #5;
+    end
+
     // A blocked move is reported by the model and leaves the tap. It is
     // given only on request, since Verilator stops at the report.
     if ($test$plusargs("blocked")) begin
