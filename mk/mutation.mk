@@ -22,7 +22,7 @@ mutation-all:
 
 # Added checks for rows that used to survive. Each is a prerequisite of the row's
 # own check target, so that target now fails with the fault in place.
-REGBUS_FRAMES_SRC := $(RTL_COMMON) rtl/regbus/regbus_pkg.sv rtl/regbus/spi_regbus.sv \
+REGBUS_FRAMES_SRC := $(RTL_COMMON) rtl/regbus/regbus_pkg.sv rtl/regbus/rx_training.sv rtl/regbus/spi_regbus.sv \
                      tests/unit/regbus/tb_regbus_frames.sv
 
 $(BUILD)/regbus/frames.ok: $(REGBUS_FRAMES_SRC)

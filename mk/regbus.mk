@@ -1,5 +1,5 @@
 # SPI register bus: lint, synthesis check, and the unit testbench in Verilator and Icarus
-REGBUS_RTL := rtl/regbus/regbus_pkg.sv rtl/regbus/spi_regbus.sv
+REGBUS_RTL := rtl/regbus/regbus_pkg.sv rtl/regbus/rx_training.sv rtl/regbus/spi_regbus.sv
 REGBUS_TB  := tests/unit/regbus/spi_master.sv tests/unit/regbus/tb_regbus.sv
 REGBUS_DIR := $(BUILD)/regbus
 

@@ -1,7 +1,8 @@
 # Port receivers: lint, unit tests and the out-of-context implementation run
 RX_BUILD := $(BUILD)/rx
-RX_RTL   := rtl/rx/rx_hec_pkg.sv rtl/rx/rx_hec_decoder.sv rtl/rx/rx_port.sv rtl/rx/rx_device.sv
-RX_SRC   := $(RTL_PKG) rtl/common/reset_sync.sv rtl/common/async_fifo.sv $(RX_RTL)
+RX_RTL   := rtl/rx/rx_hec_pkg.sv rtl/rx/rx_hec_decoder.sv rtl/rx/rx_port.sv rtl/rx/rx_lane_check.sv \
+            rtl/rx/rx_tap_engine.sv rtl/rx/rx_device.sv
+RX_SRC   := $(RTL_PKG) rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv $(RX_RTL)
 RX_MODELS := sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v sim/ecp5/IDDRX2F.v
 RX_TB_INC := -CFLAGS "-O2 -I$(CURDIR)/tests/unit/rx"
 
@@ -96,8 +97,21 @@ $(RX_BUILD)/delayf.ok: sim/ecp5/DELAYF.v tests/unit/rx/tb_delayf.sv
 	grep -q 'MOVE with CFLAG high at tap 127' $(RX_BUILD)/delayf/verilator_blocked.log
 	touch $@
 
+# delay training of one device through its gearbox and DELAYF models
+RX_TRAIN_SRC := $(RX_SRC) rtl/top/rx_gearbox.sv sim/ecp5/DELAYF.v sim/ecp5/ECLKBRIDGECS.v $(RX_MODELS) \
+                tests/unit/rx/tb_rx_training.sv
+
+$(RX_BUILD)/training.ok: $(RX_TRAIN_SRC)
+	@mkdir -p $(RX_BUILD)/training
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir $(RX_BUILD)/training/vl -o tb \
+	  --top-module tb_rx_training $(RX_TRAIN_SRC) > $(RX_BUILD)/training/build.log
+	$(RX_BUILD)/training/vl/tb | tee $(RX_BUILD)/training/run.log
+	grep -qx PASSED $(RX_BUILD)/training/run.log
+	! grep -q CFLAG $(RX_BUILD)/training/run.log
+	touch $@
+
 RX_TESTS := $(RX_BUILD)/hec.ok $(RX_BUILD)/device.ok $(RX_BUILD)/models.ok \
-            $(RX_BUILD)/four_state.ok $(RX_BUILD)/delayf.ok
+            $(RX_BUILD)/four_state.ok $(RX_BUILD)/delayf.ok $(RX_BUILD)/training.ok
 TEST_TARGETS += $(RX_TESTS)
 rx-test: $(RX_BUILD)/lint.ok $(RX_BUILD)/tables.ok $(RX_TESTS)
 

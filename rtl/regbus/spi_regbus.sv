@@ -5,7 +5,7 @@
 // when both have answered. Only the board reset reaches this module.
 module spi_regbus #(
   parameter int          TIMEOUT = 64,
-  parameter logic [31:0] VERSION = 32'h0001_0100
+  parameter logic [31:0] VERSION = 32'h0001_0200
 ) (
   input  logic             core_clk,
   input  logic             sys_rst_n,
@@ -40,7 +40,18 @@ module spi_regbus #(
   input  logic [1:0]       pause,
   input  logic [11:0]      free_cells,
   input  logic [7:0]       irq_source,
-  output logic             irq_n
+  output logic             irq_n,
+
+  // receive delay training
+  input  logic [1:0]       rx_up,
+  output logic [15:0][7:0] rx_tap,
+  output logic [1:0][7:0]  sweep_mask,
+  output logic [1:0][15:0] sweep_dwell,
+  output logic [1:0]       sweep_toggle,
+  input  logic [1:0]       result_toggle,
+  input  logic [1:0][7:0]  result_bits,
+  output logic [1:0]       result_ack_toggle,
+  input  logic [1:0]       sweep_end_toggle
 );
 
   import regbus_pkg::*;
@@ -298,8 +309,37 @@ module spi_regbus #(
       endcase
     end
 
+  // Delay training registers and eye maps. A map word is read in the cycle
+  // the request is taken, so its data are ready when the access is answered.
+  logic [31:0] training_rdata, map_rdata;
+  logic [1:0]  sweep_ended;
+
+  rx_training training (
+    .core_clk,
+    .sys_rst_n,
+    .write      (local_write && access_addr[15:8] == 8'h00),
+    .write_addr (access_addr[7:0]),
+    .write_data (access_wdata),
+    .read_addr  (access_addr[7:0]),
+    .read_data  (training_rdata),
+    .map_read   (access_state == A_IDLE && request),
+    .map_addr   (request_addr[7:0]),
+    .map_data   (map_rdata),
+    .rx_up,
+    .rx_tap,
+    .sweep_mask,
+    .sweep_dwell,
+    .sweep_toggle,
+    .result_toggle,
+    .result_bits,
+    .result_ack_toggle,
+    .sweep_end_toggle,
+    .sweep_ended
+  );
+
   // Global registers
-  assign local_access = access_addr[15:8] == 8'h00 && access_addr[7:0] != ADDR_RESERVE;
+  assign local_access = (access_addr[15:8] == 8'h00 && access_addr[7:0] != ADDR_RESERVE) ||
+                        access_addr[15:8] == 8'h02;
 
   always_comb begin
     case (access_addr[7:0])
@@ -315,8 +355,9 @@ module spi_regbus #(
       ADDR_AGE_TICK:      local_rdata = age_tick;
       ADDR_AGE_LIMIT:     local_rdata = {25'd0, age_limit};
       ADDR_FREE_CELLS:    local_rdata = {20'd0, free_cells};
-      default:            local_rdata = '0;
+      default:            local_rdata = training_rdata;
     endcase
+    if (access_addr[15:8] == 8'h02) local_rdata = map_rdata;
   end
 
   // Interrupt sources, falling and rising edges of the status
@@ -324,7 +365,7 @@ module spi_regbus #(
   logic [7:0] port_sync_q;
   logic       init_done_q;
 
-  wire [15:0] irq_events = {irq_source,
+  wire [15:0] irq_events = {irq_source[7:4], irq_source[3:2] | sweep_ended, irq_source[1:0],
                             init_done && !init_done_q,
                             1'b0,
                             trained_q & ~trained_s,
@@ -375,7 +416,7 @@ module spi_regbus #(
       port_sync_q <= port_sync_s;
       init_done_q <= init_done;
 
-      if (local_write)
+      if (local_write && access_addr[15:8] == 8'h00)
         case (access_addr[7:0])
           ADDR_RESET_CTRL: reset_level <= access_wdata[4:0];
           ADDR_RESET_PULSE: begin

@@ -1,13 +1,31 @@
-// Four port receivers of one MAC device and their eight FIFOs into core_clk
+// Four port receivers of one MAC device, their eight FIFOs into core_clk,
+// and the delay training: tap engine, lane checkers and their crossings
 module rx_device
   import olt_pkg::*;
-(
+#(
+  parameter int DELAY_PRESET = 11
+) (
   input  logic                rx_clk,
   input  logic                rx_rst_n,
   input  logic [7:0][3:0]     lane_bits,
   input  logic                fifo_wr_rst_n,
   input  logic [15:0]         align_dwell,
   output logic [3:0]          port_sync,
+
+  // delay training, core_clk side of the crossings
+  input  logic [7:0][7:0]     rx_tap,
+  input  logic [7:0]          sweep_mask,
+  input  logic [15:0]         sweep_dwell,
+  input  logic                sweep_toggle,
+  output logic                result_toggle,
+  output logic [7:0]          result_bits,
+  input  logic                result_ack_toggle,
+  output logic                sweep_end_toggle,
+
+  // DELAYF controls, rx_clk
+  output logic [7:0]          delay_loadn,
+  output logic [7:0]          delay_move,
+  output logic [7:0]          delay_direction,
 
   input  logic                core_clk,
   input  logic                fifo_rd_rst_n,
@@ -47,6 +65,91 @@ module rx_device
       if (dwell_sync == dwell_seen) dwell <= dwell_seen;
     end
 
+  // Tap and sweep field crossings from core_clk, taken when seen equal
+  // twice as the dwell. No reset reaches them, so the engine sees the
+  // registers soon after its reset ends.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [63:0] tap_meta = '0, tap_sync = '0;
+  logic [63:0] tap_seen = '0;
+  (* async_reg = "true" *) logic [23:0] sweep_meta = '0, sweep_sync = '0;
+  logic [23:0] sweep_seen = '0, sweep_fields = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rx_clk) begin
+    tap_meta   <= rx_tap;
+    tap_sync   <= tap_meta;
+    tap_seen   <= tap_sync;
+    sweep_meta <= {sweep_dwell, sweep_mask};
+    sweep_sync <= sweep_meta;
+    sweep_seen <= sweep_sync;
+    if (sweep_sync == sweep_seen) sweep_fields <= sweep_seen;
+  end
+
+  // Start, result and end handshakes. A start toggle is acted on four
+  // cycles after it is seen, so the sweep fields have been taken by then.
+  logic       start_sync, start_last, ack_sync, ack_last;
+  logic [3:0] start_delay;
+  logic       result_send, result_taken, sweep_done;
+  logic [7:0] engine_bits;
+
+  sync_bit start_meta (.clk(rx_clk), .rst_n(port_rst_n), .d(sweep_toggle), .q(start_sync));
+  sync_bit ack_meta   (.clk(rx_clk), .rst_n(port_rst_n), .d(result_ack_toggle), .q(ack_sync));
+
+  always_ff @(posedge rx_clk or negedge port_rst_n)
+    if (!port_rst_n) begin
+      start_last       <= 1'b0;
+      start_delay      <= '0;
+      ack_last         <= 1'b0;
+      result_toggle    <= 1'b0;
+      sweep_end_toggle <= 1'b0;
+    end else begin
+      start_last  <= start_sync;
+      start_delay <= {start_delay[2:0], start_sync != start_last};
+      ack_last    <= ack_sync;
+      if (result_send) result_toggle <= !result_toggle;
+      if (sweep_done)  sweep_end_toggle <= !sweep_end_toggle;
+    end
+
+  assign result_taken = ack_sync != ack_last;
+  assign result_bits  = engine_bits;
+
+  // tap engine and lane checkers
+  logic [3:0] hold, hold_ack;
+  logic       check_start, check;
+  logic [7:0] lane_clean;
+
+  rx_tap_engine #(.PRESET(DELAY_PRESET)) engine (
+    .clk            (rx_clk),
+    .rst_n          (port_rst_n),
+    .tap_value      (tap_seen),
+    .tap_stable     (tap_sync == tap_seen),
+    .sweep_start    (start_delay[3]),
+    .sweep_mask     (sweep_fields[7:0]),
+    .sweep_dwell    (sweep_fields[23:8]),
+    .delay_loadn,
+    .delay_move,
+    .delay_direction,
+    .hold,
+    .held           (hold_ack),
+    .check_start,
+    .check,
+    .lane_clean,
+    .result_send,
+    .result_bits    (engine_bits),
+    .result_taken,
+    .sweep_done
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_check
+    rx_lane_check #(.PATTERN(i % 2 == 0 ? 20'hBA3E5 : 20'h6B105)) lane (
+      .clk  (rx_clk),
+      .bits (lane_bits[i]),
+      .start(check_start),
+      .check,
+      .clean(lane_clean[i])
+    );
+  end
+
   // ports
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic       hdr_wr, pay_wr;
@@ -66,6 +169,8 @@ module rx_device
       .lane1       (lane_bits[2*p+1]),
       .align_dwell (dwell),
       .in_sync     (port_sync[p]),
+      .hold        (hold[p]),
+      .hold_ack    (hold_ack[p]),
       .hdr_wr      (hdr_wr),
       .hdr_rec     (hdr_rec),
       .hdr_level   (hdr_level),

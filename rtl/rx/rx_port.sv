@@ -3,6 +3,8 @@
 // reaches SYNC on its byte stream. The HEC decoder checks the header window at
 // every byte, and each byte travels beside its decode to the framer, which
 // writes every good header of SYNC at once and packs the payload behind it.
+// A hold parks the framer in HUNT with its dwell stopped once the fragment in
+// flight is complete, writes one resync record and then acknowledges.
 module rx_port
   import olt_pkg::*;
 (
@@ -12,6 +14,8 @@ module rx_port
   input  logic [3:0]  lane1,          // low nibbles
   input  logic [15:0] align_dwell,
   output logic        in_sync,
+  input  logic        hold,           // tap move or sweep of a pair of this port
+  output logic        hold_ack,
 
   output logic        hdr_wr,
   output hdr_rec_t    hdr_rec,
@@ -157,6 +161,7 @@ module rx_port
   logic [5:0]  settle;          // bit 5 set once the pipeline has refilled
   logic [2:0]  pad_wait;
   logic        pad_idle;        // pad_wait is zero
+  logic        parked;          // hold taken, in HUNT with the dwell stopped
 
   always_ff @(posedge clk)
     dwell_load <= (align_dwell == 16'd0) ? 16'd0 : align_dwell - 16'd1;
@@ -167,9 +172,13 @@ module rx_port
   wire word_done  = payload && (byte_index == 2'd3 || last_byte);
   wire overflowed = word_done && !pay_space;
 
-  wire hunt_found    = state == HUNT && !dwell_over && good_clean && settled;
-  wire at_presync    = state == PRESYNC && !dwell_over && at_header;
-  wire at_sync       = state == SYNC && at_header;
+  // A hold takes effect at once in HUNT and PRESYNC, at the next expected
+  // header in SYNC, which is then neither checked nor forwarded, and in
+  // RECOVER once the pad words are written.
+  wire hunting       = !hold && !parked;
+  wire hunt_found    = state == HUNT && !dwell_over && good_clean && settled && hunting;
+  wire at_presync    = state == PRESYNC && !dwell_over && at_header && hunting;
+  wire at_sync       = state == SYNC && at_header && !hold;
   wire presync_found = at_presync && good_clean;
   wire sync_found    = at_sync && good_correctable;
   wire sync_lost     = at_sync && !good_correctable;
@@ -186,7 +195,9 @@ module rx_port
   wire pad_write     = padding && !words_none && pay_space;
   wire recovered     = padding && words_none;
   wire data_write    = word_done && pay_space;
-  wire next_candidate = (state == HUNT || state == PRESYNC) && dwell_over && settled;
+  wire next_candidate = (state == HUNT || state == PRESYNC) && dwell_over && settled && hunting;
+  wire park           = hold && !parked &&
+                        (state == HUNT || state == PRESYNC || (state == SYNC && at_header) || recovered);
   wire [10:0] words_less = words_left - 11'd1;
 
   logic [31:0] word_next;
@@ -219,6 +230,7 @@ module rx_port
       words_none     <= 1'b1;
       byte_index     <= 2'd0;
       resync_pending <= 1'b0;
+      parked         <= 1'b0;
       pad_wait       <= 3'd0;
       pad_idle       <= 1'b1;
       hdr_wr         <= 1'b0;
@@ -239,10 +251,15 @@ module rx_port
       at_header <= !load_count && count == 13'd1;
       last_byte <= load_count ? single_byte : count == 13'd6;
 
-      // dwell, started once the pipeline holds bytes of this candidate
-      if (!settled) settle <= settle - 6'd1;
+      // Dwell, started once the pipeline holds bytes of this candidate. A
+      // parked port refills the pipeline after its release, because the
+      // bits seen while its taps moved are of no use.
+      if (park || parked) settle <= 6'd30;
+      else if (!settled) settle <= settle - 6'd1;
       else if (next_candidate) settle <= 6'd30;
       remaining <= (!settled || sync_lost || recovered) ? {1'b0, dwell_load} : remaining - 17'd1;
+      if (park) parked <= 1'b1;
+      else if (!hold) parked <= 1'b0;
       if (next_candidate) candidate <= (candidate == 6'd47) ? 6'd0 : candidate + 6'd1;
 
       // payload bytes
@@ -263,13 +280,13 @@ module rx_port
       else if (pad_wait != 3'd0) pad_wait <= pad_wait - 3'd1;
 
       // a resync written in this cycle already follows a dropped fragment
-      if (sync_lost || overflowed || (drop_fragment && !send_resync)) resync_pending <= 1'b1;
+      if (sync_lost || overflowed || park || (drop_fragment && !send_resync)) resync_pending <= 1'b1;
       else if (send_resync) resync_pending <= 1'b0;
 
       // A word that finds no space is not written, and RECOVER pads the
       // fragment to its length with words flagged as cut, so that the core
       // aborts the frame instead of committing the zeros.
-      if (next_candidate || sync_lost || recovered) state <= HUNT;
+      if (next_candidate || sync_lost || recovered || park) state <= HUNT;
       else if (overflowed || drop_fragment) state <= RECOVER;
       else if (hunt_found) state <= PRESYNC;
       else if (presync_found) state <= SYNC;
@@ -292,6 +309,7 @@ module rx_port
     end
   end
 
-  assign in_sync = state == SYNC;
+  assign in_sync  = state == SYNC;
+  assign hold_ack = parked && !resync_pending;
 
 endmodule

@@ -44,10 +44,14 @@ module marettimo_top
   logic [7:0][3:0] rx_a_bits, rx_b_bits;
   logic            tx_eclk_stop, tx_div_reset;
   logic [1:0][31:0] tx_word;
+  logic [1:0][7:0] delay_loadn, delay_move, delay_direction;
 
   rx_gearbox #(.BRIDGED(1'b0)) rx_a_gear (
     .pad_clk  (mac_a_clk),
     .pad_data (mac_a_data),
+    .delay_loadn    (delay_loadn[0]),
+    .delay_move     (delay_move[0]),
+    .delay_direction(delay_direction[0]),
     .eclk_stop(rx_eclk_stop[0]),
     .div_reset(rx_div_reset[0]),
     .rx_clk   (rx_a_clk),
@@ -58,6 +62,9 @@ module marettimo_top
   rx_gearbox #(.BRIDGED(1'b1)) rx_b_gear (
     .pad_clk  (mac_b_clk),
     .pad_data (mac_b_data),
+    .delay_loadn    (delay_loadn[1]),
+    .delay_move     (delay_move[1]),
+    .delay_direction(delay_direction[1]),
     .eclk_stop(rx_eclk_stop[1]),
     .div_reset(rx_div_reset[1]),
     .rx_clk   (rx_b_clk),
@@ -123,7 +130,13 @@ module marettimo_top
   hdr_rec_t [7:0]  hdr_data;
   pay_word_t [7:0] pay_data;
 
-  rx_device rx_a (
+  // delay training between the register bus and each device
+  logic [15:0][7:0] rx_tap;
+  logic [1:0][7:0]  sweep_mask, result_bits;
+  logic [1:0][15:0] sweep_dwell;
+  logic [1:0]       sweep_toggle, result_toggle, result_ack_toggle, sweep_end_toggle;
+
+  rx_device #(.DELAY_PRESET(11)) rx_a (
     .rx_clk       (rx_a_clk),
     .rx_rst_n     (rx_rst_n[0]),
     .lane_bits    (rx_a_bits),
@@ -137,10 +150,21 @@ module marettimo_top
     .hdr_data     (hdr_data[3:0]),
     .pay_valid    (pay_valid[3:0]),
     .pay_pop      (pay_pop[3:0]),
-    .pay_data     (pay_data[3:0])
+    .pay_data     (pay_data[3:0]),
+    .rx_tap           (rx_tap[7:0]),
+    .sweep_mask       (sweep_mask[0]),
+    .sweep_dwell      (sweep_dwell[0]),
+    .sweep_toggle     (sweep_toggle[0]),
+    .result_toggle    (result_toggle[0]),
+    .result_bits      (result_bits[0]),
+    .result_ack_toggle(result_ack_toggle[0]),
+    .sweep_end_toggle (sweep_end_toggle[0]),
+    .delay_loadn      (delay_loadn[0]),
+    .delay_move       (delay_move[0]),
+    .delay_direction  (delay_direction[0])
   );
 
-  rx_device rx_b (
+  rx_device #(.DELAY_PRESET(29)) rx_b (
     .rx_clk       (rx_b_clk),
     .rx_rst_n     (rx_rst_n[1]),
     .lane_bits    (rx_b_bits),
@@ -154,7 +178,18 @@ module marettimo_top
     .hdr_data     (hdr_data[7:4]),
     .pay_valid    (pay_valid[7:4]),
     .pay_pop      (pay_pop[7:4]),
-    .pay_data     (pay_data[7:4])
+    .pay_data     (pay_data[7:4]),
+    .rx_tap           (rx_tap[15:8]),
+    .sweep_mask       (sweep_mask[1]),
+    .sweep_dwell      (sweep_dwell[1]),
+    .sweep_toggle     (sweep_toggle[1]),
+    .result_toggle    (result_toggle[1]),
+    .result_bits      (result_bits[1]),
+    .result_ack_toggle(result_ack_toggle[1]),
+    .sweep_end_toggle (sweep_end_toggle[1]),
+    .delay_loadn      (delay_loadn[1]),
+    .delay_move       (delay_move[1]),
+    .delay_direction  (delay_direction[1])
   );
 
   // register ports of core, admission, egress and statistics, in that order
@@ -421,7 +456,8 @@ module marettimo_top
   );
 
   // register bus. The interrupt sources beyond the status edges are the
-  // corrected and the uncorrectable buffer reads.
+  // corrected and the uncorrectable buffer reads, and the sweep ends, which
+  // the register bus adds itself.
   logic [7:0] irq_source;
 
   assign irq_source = {6'd0, buf_rd_valid && buf_rd_uncorrectable, buf_rd_valid && buf_rd_corrected};
@@ -456,7 +492,16 @@ module marettimo_top
     .pause             (sw_pause),
     .free_cells,
     .irq_source,
-    .irq_n
+    .irq_n,
+    .rx_up             (rx_rst_n),
+    .rx_tap,
+    .sweep_mask,
+    .sweep_dwell,
+    .sweep_toggle,
+    .result_toggle,
+    .result_bits,
+    .result_ack_toggle,
+    .sweep_end_toggle
   );
 
   // status pins, from levels synchronized into core_clk

@@ -4,6 +4,9 @@ module rx_gearbox #(
 ) (
   input  logic            pad_clk,
   input  logic [7:0]      pad_data,
+  input  logic [7:0]      delay_loadn,
+  input  logic [7:0]      delay_move,
+  input  logic [7:0]      delay_direction,
   input  logic            eclk_stop,
   input  logic            div_reset,
   output logic            rx_clk,
@@ -29,17 +32,28 @@ module rx_gearbox #(
 
   CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(div_reset), .ALIGNWD(1'b0), .CDIVX(rx_clk));
 
-  // Every data pair passes a fixed DELAYG that matches its clock path: 11 taps
-  // on an edge clock from its own PCLK pin and 29 taps through the bridge. These
-  // are the taps of the vendor's ECLK_CENTERED and ECLKBRIDGE_CENTERED modes, so
-  // a clock centered in the data eye at the pins samples the middle of every bit
-  // on both devices, and the bridge costs MAC B no margin.
+  // Every data pair passes a DELAYF that starts at the tap matching its clock
+  // path: 11 taps on an edge clock from its own PCLK pin and 29 taps through
+  // the bridge. These are the taps of the vendor's ECLK_CENTERED and
+  // ECLKBRIDGE_CENTERED modes, so a clock centered in the data eye at the pins
+  // samples the middle of every bit on both devices. The tap engine of the
+  // device moves a pair only once software trains it.
   localparam int DATA_DELAY_TAPS = BRIDGED ? 29 : 11;
 
   logic [7:0] data_delayed;
 
+  // the engine counts its taps, so CFLAG is not read
   for (genvar i = 0; i < 8; i++) begin : g_delay
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DATA_DELAY_TAPS)) shift (.A(pad_data[i]), .Z(data_delayed[i]));
+    /* verilator lint_off PINCONNECTEMPTY */
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DATA_DELAY_TAPS)) shift (
+      .A        (pad_data[i]),
+      .LOADN    (delay_loadn[i]),
+      .MOVE     (delay_move[i]),
+      .DIRECTION(delay_direction[i]),
+      .Z        (data_delayed[i]),
+      .CFLAG    ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // Q0 is the first bit received in each divided cycle

@@ -39,13 +39,37 @@ module pinout_stub (
   logic [7:0][3:0] rx_a_bits, rx_b_bits;
   logic            rx_a_activity, rx_b_activity;
 
+  // DELAYF controls from receive-clock flops, so that every pair packs its
+  // delay with dynamic LOADN, MOVE and DIRECTION as in the design
+  logic [7:0] a_loadn, a_move, a_direction, b_loadn, b_move, b_direction;
+
+  always_ff @(posedge rx_a_clk) begin
+    a_loadn     <= ~{rx_a_bits[7][0], rx_a_bits[6][0], rx_a_bits[5][0], rx_a_bits[4][0],
+                     rx_a_bits[3][0], rx_a_bits[2][0], rx_a_bits[1][0], rx_a_bits[0][0]};
+    a_move      <= {rx_a_bits[7][1], rx_a_bits[6][1], rx_a_bits[5][1], rx_a_bits[4][1],
+                    rx_a_bits[3][1], rx_a_bits[2][1], rx_a_bits[1][1], rx_a_bits[0][1]};
+    a_direction <= {rx_a_bits[7][2], rx_a_bits[6][2], rx_a_bits[5][2], rx_a_bits[4][2],
+                    rx_a_bits[3][2], rx_a_bits[2][2], rx_a_bits[1][2], rx_a_bits[0][2]};
+  end
+
+  always_ff @(posedge rx_b_clk) begin
+    b_loadn     <= ~{rx_b_bits[7][0], rx_b_bits[6][0], rx_b_bits[5][0], rx_b_bits[4][0],
+                     rx_b_bits[3][0], rx_b_bits[2][0], rx_b_bits[1][0], rx_b_bits[0][0]};
+    b_move      <= {rx_b_bits[7][1], rx_b_bits[6][1], rx_b_bits[5][1], rx_b_bits[4][1],
+                    rx_b_bits[3][1], rx_b_bits[2][1], rx_b_bits[1][1], rx_b_bits[0][1]};
+    b_direction <= {rx_b_bits[7][2], rx_b_bits[6][2], rx_b_bits[5][2], rx_b_bits[4][2],
+                    rx_b_bits[3][2], rx_b_bits[2][2], rx_b_bits[1][2], rx_b_bits[0][2]};
+  end
+
   rx_gearbox #(.BRIDGED(1'b0)) rx_a (
     .pad_clk(mac_a_clk), .pad_data(mac_a_data), .eclk_stop, .div_reset,
+    .delay_loadn(a_loadn), .delay_move(a_move), .delay_direction(a_direction),
     .rx_clk(rx_a_clk), .lane_bits(rx_a_bits), .activity(rx_a_activity)
   );
 
   rx_gearbox #(.BRIDGED(1'b1)) rx_b (
     .pad_clk(mac_b_clk), .pad_data(mac_b_data), .eclk_stop, .div_reset,
+    .delay_loadn(b_loadn), .delay_move(b_move), .delay_direction(b_direction),
     .rx_clk(rx_b_clk), .lane_bits(rx_b_bits), .activity(rx_b_activity)
   );
 

@@ -27,6 +27,11 @@ module tb_regbus;
   logic [1:0]       mac_clock = '0, link_trained = '0, pause = '0;
   logic [11:0]      free_cells = '0;
   logic             irq_n;
+  logic [1:0]       rx_up = '0;
+  logic [15:0][7:0] rx_tap;
+  logic [1:0][7:0]  sweep_mask, result_bits = '0;
+  logic [1:0][15:0] sweep_dwell;
+  logic [1:0]       sweep_toggle, result_toggle = '0, result_ack_toggle, sweep_end_toggle = '0;
 
   // The board reset of the register bus includes both PLL locks, as at the top level.
   reset_sync sys_reset (.clk(core_clk), .arst_n(board_rst_n && pll_t_lock && pll_a_lock), .rst_n(sys_rst_n));
@@ -80,6 +85,55 @@ module tb_regbus;
     end
   end
 
+  // Receive devices: each answers a sweep start with 128 tap results, one per
+  // acknowledge and 60 cycles apart, and then the end toggle. Their side returns to zero while
+  // the device is down.
+  logic [1:0] start_last = '0, ack_last = '0, device_busy = '0;
+  int         device_tap [2], device_wait [2];
+  int         results_sent [2];
+
+  function automatic logic [7:0] map_bits(input int device, input int tap);
+    return 8'((tap * 7 + device * 3 + 1) ^ (tap >> 3));
+  endfunction
+
+  always @(posedge core_clk)
+    for (int d = 0; d < 2; d++)
+      if (!rx_up[d]) begin
+        start_last[d]       <= 1'b0;
+        ack_last[d]         <= 1'b0;
+        result_toggle[d]    <= 1'b0;
+        sweep_end_toggle[d] <= 1'b0;
+        device_busy[d]      <= 1'b0;
+      end else if (!device_busy[d] && sweep_toggle[d] != start_last[d]) begin
+        start_last[d]    <= sweep_toggle[d];
+        device_busy[d]   <= 1'b1;
+        device_tap[d]    = 0;
+        result_bits[d]   <= map_bits(d, 0) & sweep_mask[d];
+        result_toggle[d] <= !result_toggle[d];
+        results_sent[d]++;
+      end else if (device_busy[d] && result_ack_toggle[d] != ack_last[d] && device_wait[d] < 60) begin
+        device_wait[d]++;
+      end else if (device_busy[d] && result_ack_toggle[d] != ack_last[d]) begin
+        device_wait[d] = 0;
+        ack_last[d] <= result_ack_toggle[d];
+        if (device_tap[d] == 127) begin
+          device_busy[d]      <= 1'b0;
+          sweep_end_toggle[d] <= !sweep_end_toggle[d];
+        end else begin
+          device_tap[d]++;
+          result_bits[d]   <= map_bits(d, device_tap[d]) & sweep_mask[d];
+          result_toggle[d] <= !result_toggle[d];
+          results_sent[d]++;
+        end
+      end
+
+  task automatic expect_map(input int device, input logic [7:0] mask, input bit valid);
+    for (int t = 0; t < 128; t += 9)
+      expect_read(16'h0200 + 16'(128 * device + t), STATUS_VALID, valid ? {24'd0, map_bits(device, t) & mask} : 32'd0);
+    expect_read(16'h0200 + 16'(128 * device + 127), STATUS_VALID,
+                valid ? {24'd0, map_bits(device, 127) & mask} : 32'd0);
+  endtask
+
   // One-cycle outputs
   int inject_cycles = 0, pulse_count = 0;
 
@@ -117,7 +171,7 @@ module tb_regbus;
 
     // Global registers
     expect_read(16'h0000, STATUS_VALID, 32'h4F4C5431);
-    expect_read(16'h0001, STATUS_VALID, 32'h0001_0100);
+    expect_read(16'h0001, STATUS_VALID, 32'h0001_0200);
     expect_read(16'h0010, STATUS_VALID, 32'd16384);
     expect_read(16'h0011, STATUS_VALID, 32'd100000);
     expect_read(16'h0012, STATUS_VALID, 32'd20);
@@ -245,6 +299,82 @@ module tb_regbus;
     write(16'h0005, 32'h0100);
     if (irq_n !== 1'b1) fail("interrupt stuck");
 
+    // Tap registers: zero after configuration, read back, reach the devices
+    write(16'h0005, 32'hFFFF);
+    for (int n = 0; n < 16; n++) expect_read(16'h0020 + 16'(n), STATUS_VALID, 32'd0);
+    for (int n = 0; n < 16; n++) write(16'h0020 + 16'(n), 32'hFFFF_FF00 | 32'(n * 9 + 5));
+    for (int n = 0; n < 16; n++) begin
+      expect_read(16'h0020 + 16'(n), STATUS_VALID, {24'd0, 8'(n * 9 + 5)});
+      if (rx_tap[n] !== 8'(n * 9 + 5)) fail($sformatf("rx_tap[%0d] output %h", n, rx_tap[n]));
+    end
+    expect_read(16'h002F, STATUS_VALID, 32'd140);
+    expect_read(16'h0033, STATUS_VALID, 32'd0);
+
+    // Sweep request fields, a zero mask starts nothing
+    write(16'h0030, 32'h0123_0000);
+    expect_read(16'h0030, STATUS_VALID, 32'h0123_0000);
+    expect_read(16'h0032, STATUS_VALID, 32'd0);
+    if (sweep_toggle !== 2'b00) fail("a zero mask started a sweep");
+
+    // start while the device is down
+    write(16'h0031, 32'h0010_00F0);
+    expect_read(16'h0032, STATUS_VALID, 32'h0040);
+    expect_read(16'h0005, STATUS_VALID, 32'h0800);
+    if (sweep_toggle !== 2'b00 || results_sent[1] != 0) fail("a sweep started on a device that is down");
+    write(16'h0005, 32'h0800);
+
+    // A sweep of MAC A: running, maps hidden, a second start ignored,
+    // then done with its map and the interrupt
+    rx_up = 2'b11;
+    repeat (5) @(posedge core_clk);
+    write(16'h0030, 32'h1000_0033);
+    expect_read(16'h0032, STATUS_VALID, 32'h0041);
+    write(16'h0030, 32'h2000_00FF);
+    expect_read(16'h0030, STATUS_VALID, 32'h1000_0033);
+    if (sweep_mask[0] !== 8'h33 || sweep_dwell[0] !== 16'h1000) fail("sweep fields of MAC A");
+    wait (!device_busy[0]);
+    repeat (20) @(posedge core_clk);
+    expect_read(16'h0032, STATUS_VALID, 32'h0042);
+    expect_read(16'h0005, STATUS_VALID, 32'h0400);
+    if (results_sent[0] != 128) fail($sformatf("MAC A sent %0d results", results_sent[0]));
+    expect_map(0, 8'h33, 1'b1);
+    expect_map(1, 8'hFF, 1'b0);
+    write(16'h0205, 32'hFFFF_FFFF);
+    write(16'h0202, 32'h1F);
+    if (reset_level !== 5'd0) fail("a map write reached RESET_CTRL");
+    expect_map(0, 8'h33, 1'b1);
+    write(16'h0005, 32'h0400);
+
+    // Both devices at once, then MAC B goes down in mid-sweep
+    write(16'h0031, 32'h0001_00C3);
+    write(16'h0030, 32'h0001_0081);
+    expect_read(16'h0032, STATUS_VALID, 32'h0011);
+    wait (results_sent[1] >= 40);
+    rx_up[1] = 1'b0;
+    repeat (3) @(posedge core_clk);
+    expect_read(16'h0032, STATUS_VALID, 32'h0040 | (device_busy[0] ? 32'h0001 : 32'h0002));
+    wait (!device_busy[0]);
+    repeat (20) @(posedge core_clk);
+    expect_read(16'h0032, STATUS_VALID, 32'h0042);
+    expect_read(16'h0005, STATUS_VALID, 32'h0C00);
+    expect_map(0, 8'h81, 1'b1);
+    expect_map(1, 8'hC3, 1'b0);
+    write(16'h0005, 32'h0C00);
+
+    // MAC B sweeps again once it is back, with the zero result bits of the
+    // start in place at every tap
+    rx_up[1] = 1'b1;
+    repeat (5) @(posedge core_clk);
+    results_sent[1] = 0;
+    write(16'h0031, 32'h0000_0002);
+    expect_read(16'h0032, STATUS_VALID, 32'h0012);
+    wait (!device_busy[1]);
+    repeat (20) @(posedge core_clk);
+    expect_read(16'h0032, STATUS_VALID, 32'h0022);
+    if (results_sent[1] != 128) fail($sformatf("MAC B sent %0d results", results_sent[1]));
+    expect_map(1, 8'h02, 1'b1);
+    write(16'h0005, 32'hFFFF);
+
     // Loss of PLL lock resets the register bus, and IRQ_STATUS bit 6 must
     // still read 1 afterwards, beside bit 7 of the restart
     write(16'h0005, 32'hFFFF);
@@ -274,6 +404,12 @@ module tb_regbus;
     expect_read(16'h0005, STATUS_VALID, 32'h00C0);
     write(16'h0005, 32'h00C0);
     expect_read(16'h0005, STATUS_VALID, 32'h0000);
+
+    // the board reset clears the sweeps and keeps the tap registers
+    expect_read(16'h0032, STATUS_VALID, 32'd0);
+    expect_read(16'h0030, STATUS_VALID, 32'd0);
+    expect_read(16'h0200, STATUS_VALID, 32'd0);
+    for (int n = 0; n < 16; n++) expect_read(16'h0020 + 16'(n), STATUS_VALID, {24'd0, 8'(n * 9 + 5)});
 
     $display("worst MISO delay after SCLK fall %0.1f ns", master.worst_miso_delay);
     if (master.setup_violations != 0)

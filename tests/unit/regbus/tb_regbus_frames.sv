@@ -25,6 +25,11 @@ module tb_regbus_frames;
   logic [1:0]       mac_clock = '0, link_trained = '0, pause = '0;
   logic [11:0]      free_cells = 12'd3072;
   logic             irq_n;
+  logic [1:0]       rx_up = '0;
+  logic [15:0][7:0] rx_tap;
+  logic [1:0][7:0]  sweep_mask, result_bits = '0;
+  logic [1:0][15:0] sweep_dwell;
+  logic [1:0]       sweep_toggle, result_toggle = '0, result_ack_toggle, sweep_end_toggle = '0;
 
   spi_regbus dut (.*);
 

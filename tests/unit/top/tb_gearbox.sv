@@ -32,6 +32,7 @@ module tb_gearbox;
 
   rx_gearbox #(.BRIDGED(1'b1)) rx (
     .pad_clk, .pad_data, .eclk_stop(rx_eclk_stop), .div_reset(rx_div_reset),
+    .delay_loadn(8'hFF), .delay_move(8'h00), .delay_direction(8'h00),
     .rx_clk, .lane_bits, .activity
   );
 
