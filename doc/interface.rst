@@ -382,8 +382,9 @@ specification, section Receive delay training, gives the move, the hold and
 the outcome of every meeting of writes, sweeps and resets.
 
 A write of RX_SWEEP_A or RX_SWEEP_B with a non-zero pair mask starts a sweep
-of those pairs of the device, unless one already runs there, in which case
-the write is ignored. Bit ``k`` of the mask is pair ``2p + lane`` of the
+of those pairs of the device. While a sweep runs there, every write of the
+device's RX_SWEEP register is ignored, and a write with a zero mask only
+stores its fields. Bit ``k`` of the mask is pair ``2p + lane`` of the
 device, so mask 0x03 sweeps both lanes of the device's first port. A sweep
 holds every port that owns a swept pair, so the MAC must send idle frames on
 those ports (see MAC A and MAC B receive). RX_SWEEP_STATUS shows ``running``

@@ -276,8 +276,9 @@ batch at a time. A batch takes every changed pair of the device at once:
 4. After 16 receive cycles of settling the holds are released and the
    engine records the applied values and the ``moved`` flags.
 
-A batch takes at most 4 + 4 x 116 + 16 = 484 receive cycles after the last
-acknowledge (3.9 us), and the acknowledge itself can wait for one fragment of
+A batch takes at most 4 + 4 x 116 + 18 = 486 receive cycles after the last
+acknowledge (3.9 us), the 2 beyond the settling being the end of the steps
+and the release, and the acknowledge itself can wait for one fragment of
 up to 4,100 bytes (33 us). The engine counts taps from the load and never
 moves a pair below tap 0 or above 127, so it does not read CFLAG. The
 simulation model of DELAYF flags a MOVE pulse given while CFLAG is high as
@@ -300,11 +301,13 @@ writes nothing to its FIFOs. A hold that finds the port
 * in RECOVER takes effect once the pad words of the cut fragment are
   written.
 
-On taking effect the port writes one resync record (when the header FIFO has
-space), and the core aborts the port's partial frames with reason RESYNC as
-on any resync record. The port then acknowledges and stays in HUNT with its
-dwell stopped. When the hold is released it hunts again from the candidate
-it held, with a fresh dwell. A port none of whose pairs is in a batch or a
+On taking effect the port writes one resync record, as soon as the header
+FIFO has space, and the core aborts the port's partial frames with reason
+RESYNC as on any resync record. A resync record still waiting for space from
+a loss of SYNC is this record. The port acknowledges once the record is
+written and stays in HUNT with its dwell stopped. When the hold is released
+it hunts again from the candidate it held, with a fresh dwell after the 31
+cycles of pipeline refill. A port none of whose pairs is in a batch or a
 sweep is never held, and the other device is never touched. A receive reset
 or clock loss clears every hold, since the receivers are then in reset.
 
@@ -329,18 +332,26 @@ of those pairs of MAC A or MAC B, with the dwell of the write. The sweep:
    of tap t to the register bus and waits for it to take them, then steps
    every swept pair one tap up (except after tap 127),
 4. runs a batch for every swept pair with its current register, as after a
-   receive reset, which returns it to its preset or its tap,
+   receive reset, which returns it to its preset or its tap, and for every
+   other changed pair of the device,
 5. releases the holds and reports the sweep done.
 
-A sweep of dwell ``d`` takes about 128 x (d + 24) receive cycles, 4.2 ms
-with the bring-up dwell of 4,096.
+A sweep of dwell ``d`` takes about 128 x (d + 55) receive cycles, 4.2 ms
+with the bring-up dwell of 4,096. The 55 cycles per tap are the step, the
+settling, 22 cycles from the last checked window to its result, and the
+result handshake with the register bus.
 
 Lane check
 ^^^^^^^^^^
 
 A checker per lane looks, in every receive cycle of the dwell, at the last
 20 bits of its lane in arrival order. The tap is clean for that lane when
-every such window is one of the 20 rotations of the lane's pattern. A window
+every such window is one of the 20 rotations of the lane's pattern. No two
+rotations share their first 16 bits, so the window after a rotation is a
+rotation exactly when its 4 new bits repeat the 4 bits 20 bits back. The
+checker therefore compares nibbles in every cycle and tests only the first
+window of the dwell against all rotations, one a cycle, which gives its
+result 22 cycles after the first checked window. A window
 is taken every fourth bit, so every bit lies in five windows. The check
 needs neither alignment nor delineation, and a slip of a whole bit is still
 a rotation, but a dead, stuck or open lane, a lane sampled wrong the same way
@@ -360,7 +371,9 @@ Case                                        Outcome
 ==========================================  =====================================================
 Start while the device's sweep runs         ignored, RX_SWEEP and the status keep the running
                                             sweep
-Start while the device is down              the sweep ends at once with ``aborted``
+Start while the device is down              the sweep ends at once with ``aborted``; a device
+                                            is down while its clock monitor holds its receive
+                                            logic in reset
 Start on both devices                       two independent sweeps, each with its own engine,
                                             status and map
 Tap write during a sweep of its device      the register takes the value, and the pair moves in
@@ -1813,11 +1826,11 @@ Egress                 T-CONT table 512 x 32, 2 active lists 512 x 85, 2 egress 
                        FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36, oversize counters         17
                        512 x 36
-Register bus           none                                                       0
-Total                                                                             184
+Register bus           receive eye maps 256 x 8                                   1
+Total                                                                             185
 =====================  =========================================================  ====
 
-That is 184 of the 208 EBRs of the device, against 152 in the estimate of the
+That is 185 of the 208 EBRs of the device, against 152 in the estimate of the
 requirements. The contexts take 23 instead of 8, mostly for the 15 residual
 bytes per context in the write state, and one for the maximum frame length of
 each T-CONT. The cell manager takes 16 instead of 4,
@@ -1826,8 +1839,8 @@ descriptors with their last cells (2), which let egress pop a frame when it
 takes it (design review table, DR-22). Admission takes 5 instead of 2, for its
 own copy of the T-CONT table and the drop bits. Egress takes 11 instead of 4,
 because each active list entry keeps the queue's head frame (3 EBRs a link),
-and the register bus none, because each configuration table sits in the unit
-that reads it. Admission uses one MULT18X18D instead of the 12 multipliers of the
+and the register bus one, for the eye maps of the delay training, because
+each configuration table sits in the unit that reads it. Admission uses one MULT18X18D instead of the 12 multipliers of the
 estimate, because u x S does not depend on the loop state and is formed once
 per event ahead of the loop. Neither figure is padded or cut to match.
 

@@ -70,7 +70,7 @@ module rx_device
   // registers soon after its reset ends.
   /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [63:0] tap_meta = '0, tap_sync = '0;
-  logic [63:0] tap_seen = '0;
+  logic [63:0] tap_seen = '0, tap_value = '0;
   (* async_reg = "true" *) logic [23:0] sweep_meta = '0, sweep_sync = '0;
   logic [23:0] sweep_seen = '0, sweep_fields = '0;
   /* verilator lint_on PROCASSINIT */
@@ -79,6 +79,7 @@ module rx_device
     tap_meta   <= rx_tap;
     tap_sync   <= tap_meta;
     tap_seen   <= tap_sync;
+    if (tap_sync == tap_seen) tap_value <= tap_seen;
     sweep_meta <= {sweep_dwell, sweep_mask};
     sweep_sync <= sweep_meta;
     sweep_seen <= sweep_sync;
@@ -121,8 +122,7 @@ module rx_device
   rx_tap_engine #(.PRESET(DELAY_PRESET)) engine (
     .clk            (rx_clk),
     .rst_n          (port_rst_n),
-    .tap_value      (tap_seen),
-    .tap_stable     (tap_sync == tap_seen),
+    .tap_value      (tap_value),
     .sweep_start    (start_delay[3]),
     .sweep_mask     (sweep_fields[7:0]),
     .sweep_dwell    (sweep_fields[23:8]),

@@ -1,75 +1,48 @@
 // Idle pattern check of one receive lane during a sweep dwell.
-// Every cycle the last 20 bits of the lane form a window, and the lane stays
-// clean while every checked window is one of the 20 rotations of its
-// pattern. The first PREFIX bits of a rotation name it, so one lookup and one
-// compare of the remaining bits decide a window. The result of a dwell is
-// valid three cycles after its last check cycle.
+// The lane is clean while every window of its last 20 bits in the dwell is a
+// rotation of PATTERN. Because the rotations are distinct even in their
+// first 16 bits, a window after a rotation is itself one exactly when its
+// new nibble repeats the nibble 20 bits back, so we compare nibbles every
+// cycle and test only the first window in full. That test rotates a copy of
+// the window one bit a cycle against PATTERN, so the result of a dwell is
+// valid 22 cycles after its first check cycle and 3 after its last.
 module rx_lane_check #(
   parameter logic [19:0] PATTERN = 20'hBA3E5
 ) (
   input  logic       clk,
   input  logic [3:0] bits,          // bit 3 earliest
-  input  logic       start,         // a new dwell begins, clean again
+  input  logic       start,         // first check cycle of a dwell
   input  logic       check,         // the window ending with this cycle's bits counts
   output logic       clean
 );
 
-  // rotation r in bits 20r + 19 to 20r, kept flat for Icarus
-  typedef logic [399:0] rotations_t;
+  logic [19:0] window, copy;
+  logic [4:0]  turns;               // rotations of the copy still to test
+  logic        repeats, found, turning;
 
-  function automatic rotations_t rotations(input logic [19:0] pattern);
-    rotations_t table_out;
-    table_out = '0;
-    for (int r = 0; r < 20; r++)
-      table_out[20*r +: 20] = (r == 0) ? pattern : ((pattern << r) | (pattern >> (20 - r)));
-    return table_out;
-  endfunction
+  wire [19:0] window_next = {window[15:0], bits};
 
-  // shortest prefix that tells the rotations apart
-  function automatic int prefix_bits(input rotations_t table_in);
-    int width;
-    width = 20;
-    for (int k = 19; k >= 1; k--) begin
-      logic distinct;
-      distinct = 1'b1;
-      for (int i = 0; i < 20; i++)
-        for (int j = i + 1; j < 20; j++)
-          if ((table_in[20*i +: 20] >> (20 - k)) == (table_in[20*j +: 20] >> (20 - k))) distinct = 1'b0;
-      if (distinct) width = k;
+  always_ff @(posedge clk) begin
+    window <= window_next;
+
+    // every later window of the dwell repeats the nibble 20 bits back
+    if (start)      repeats <= 1'b1;
+    else if (check) repeats <= repeats && bits == window[19:16];
+
+    // the first window against the 20 rotations of the pattern
+    if (start) begin
+      copy    <= window_next;
+      turns   <= 5'd19;
+      turning <= 1'b1;
+      found   <= 1'b0;
+    end else if (turning) begin
+      copy    <= {copy[18:0], copy[19]};
+      turns   <= turns - 5'd1;
+      turning <= turns != 5'd0;
+      found   <= found || copy == PATTERN;
     end
-    return width;
-  endfunction
 
-  localparam rotations_t ROTATION = rotations(PATTERN);
-  localparam int         PREFIX   = prefix_bits(ROTATION);
-
-  logic [19:0] window;
-  logic        known, window_ok, check_q, check_qq, start_q, start_qq;
-  logic [19-PREFIX:0] rest;
-
-  always_ff @(posedge clk) begin
-    window  <= {window[15:0], bits};
-    check_q <= check;
-    start_q <= start;
-  end
-
-  // Prefixes are distinct, so at most one rotation matches and the rest of
-  // the window can be ORed together.
-  always_comb begin
-    known = 1'b0;
-    rest  = '0;
-    for (int r = 0; r < 20; r++)
-      if (window[19 -: PREFIX] == ROTATION[20*r + 19 -: PREFIX]) begin
-        known = 1'b1;
-        rest  = rest | ROTATION[20*r +: 20-PREFIX];
-      end
-  end
-
-  always_ff @(posedge clk) begin
-    window_ok <= known && window[19-PREFIX:0] == rest;
-    check_qq  <= check_q;
-    start_qq  <= start_q;
-    clean     <= (start_qq || clean) && (!check_qq || window_ok);
+    clean <= repeats && found && !turning;
   end
 
 endmodule

@@ -10,8 +10,7 @@ module rx_tap_engine #(
   input  logic            clk,
   input  logic            rst_n,
 
-  input  logic [7:0][7:0] tap_value,        // {use, tap} per pair
-  input  logic            tap_stable,       // tap_value seen equal twice
+  input  logic [7:0][7:0] tap_value,        // {use, tap} per pair, taken when seen equal twice
 
   input  logic            sweep_start,
   input  logic [7:0]      sweep_mask,
@@ -36,7 +35,7 @@ module rx_tap_engine #(
 
   localparam logic [6:0] PRESET_TAP = 7'(PRESET);
   localparam int         SETTLE     = 16;
-  localparam int         LATENCY    = 3;      // lane check to its clean flag
+  localparam int         LATENCY    = 22;     // last check cycle to a valid clean flag, dwell of 1
 
   typedef enum logic [3:0] {
     E_START, E_IDLE, E_BATCH, E_HOLD, E_LOAD, E_STEP, E_SETTLE, E_DWELL, E_COLLECT, E_RESULT, E_RELEASE
@@ -60,20 +59,27 @@ module rx_tap_engine #(
   /* verilator lint_on PROCASSINIT */
   logic [7:0][6:0] position;
 
-  // changed pairs
+  // Changed pairs and the goal of each pair are registered, which keeps the
+  // register compare and the goal select out of the step decision. Both are
+  // one cycle behind their inputs, and every state that reads them is entered
+  // at least a cycle after those inputs last moved.
   logic [7:0]      changed, need, up;
   logic [7:0][6:0] goal;
 
   // Pair values are copied out before their bits are picked, for Icarus.
-  always_comb
+  always_ff @(posedge clk)
     for (int i = 0; i < 8; i++) begin
       logic [7:0] value, last;
       value      = tap_value[i];
       last       = applied[i];
-      changed[i] = value != last || (restore && (value[7] || moved[i]));
-      if (measuring)    goal[i] = sweep_tap;
-      else if (last[7]) goal[i] = last[6:0];
-      else              goal[i] = PRESET_TAP;
+      changed[i] <= value != last || (restore && (value[7] || moved[i]));
+      if (measuring)    goal[i] <= sweep_tap;
+      else if (last[7]) goal[i] <= last[6:0];
+      else              goal[i] <= PRESET_TAP;
+    end
+
+  always_comb
+    for (int i = 0; i < 8; i++) begin
       need[i] = active[i] && position[i] != goal[i];
       up[i]   = goal[i] > position[i];
     end
@@ -131,21 +137,21 @@ module rx_tap_engine #(
             sweep_tap     <= '0;
             hold          <= ports_of(sweep_mask);
             state         <= E_HOLD;
-          end else if (tap_stable) begin
-            if (|changed) state   <= E_BATCH;
-            else          restore <= 1'b0;
+          end else if (|changed) begin
+            state <= E_BATCH;
+          end else begin
+            restore <= 1'b0;
           end
 
         // A batch takes every changed pair, and at the end of a sweep its
         // swept pairs as well.
-        E_BATCH:
-          if (tap_stable) begin
-            active    <= changed | (sweeping ? swept : 8'd0);
-            hold      <= hold | ports_of(changed | (sweeping ? swept : 8'd0));
-            restore   <= 1'b0;
-            measuring <= 1'b0;
-            state     <= E_HOLD;
-          end
+        E_BATCH: begin
+          active    <= changed | (sweeping ? swept : 8'd0);
+          hold      <= hold | ports_of(changed | (sweeping ? swept : 8'd0));
+          restore   <= 1'b0;
+          measuring <= 1'b0;
+          state     <= E_HOLD;
+        end
 
         E_HOLD:
           if (all_held) begin
@@ -218,8 +224,10 @@ module rx_tap_engine #(
             if (sweep_tap == 7'd127) begin
               state <= E_BATCH;
             end else begin
+              // one idle phase first, for the goal of the new tap
               sweep_tap <= sweep_tap + 7'd1;
-              phase     <= 2'd0;
+              stepping  <= '0;
+              phase     <= 2'd3;
               state     <= E_STEP;
             end
           end
@@ -238,7 +246,7 @@ module rx_tap_engine #(
 
   // Pair state. Positions are counted from the load, and a pair is stepped
   // only while its position differs from its goal, so no move is blocked.
-  wire take_batch = state == E_BATCH && tap_stable;
+  wire take_batch = state == E_BATCH;
   wire loading    = state == E_LOAD;
   wire turning    = state == E_STEP && phase == 2'd0;
   wire falling    = state == E_STEP && phase == 2'd3;
