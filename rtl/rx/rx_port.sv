@@ -162,6 +162,7 @@ module rx_port
   logic [2:0]  pad_wait;
   logic        pad_idle;        // pad_wait is zero
   logic        parked;          // hold taken, in HUNT with the dwell stopped
+  logic        hold_seen;
 
   always_ff @(posedge clk)
     dwell_load <= (align_dwell == 16'd0) ? 16'd0 : align_dwell - 16'd1;
@@ -175,10 +176,10 @@ module rx_port
   // A hold takes effect at once in HUNT and PRESYNC, at the next expected
   // header in SYNC, which is then neither checked nor forwarded, and in
   // RECOVER once the pad words are written.
-  wire hunting       = !hold && !parked;
+  wire hunting       = !hold_seen && !parked;
   wire hunt_found    = state == HUNT && !dwell_over && good_clean && settled && hunting;
   wire at_presync    = state == PRESYNC && !dwell_over && at_header && hunting;
-  wire at_sync       = state == SYNC && at_header && !hold;
+  wire at_sync       = state == SYNC && at_header && !hold_seen;
   wire presync_found = at_presync && good_clean;
   wire sync_found    = at_sync && good_correctable;
   wire sync_lost     = at_sync && !good_correctable;
@@ -196,8 +197,12 @@ module rx_port
   wire recovered     = padding && words_none;
   wire data_write    = word_done && pay_space;
   wire next_candidate = (state == HUNT || state == PRESYNC) && dwell_over && settled && hunting;
-  wire park           = hold && !parked &&
+  wire park           = hold_seen && !parked &&
                         (state == HUNT || state == PRESYNC || (state == SYNC && at_header) || recovered);
+
+  // A port is parked only in HUNT, so leaving PRESYNC or SYNC for a hold
+  // needs no look at the parked flag.
+  wire hold_leave     = hold_seen && (state == PRESYNC || (state == SYNC && at_header));
   wire [10:0] words_less = words_left - 11'd1;
 
   logic [31:0] word_next;
@@ -231,6 +236,7 @@ module rx_port
       byte_index     <= 2'd0;
       resync_pending <= 1'b0;
       parked         <= 1'b0;
+      hold_seen      <= 1'b0;
       pad_wait       <= 3'd0;
       pad_idle       <= 1'b1;
       hdr_wr         <= 1'b0;
@@ -258,8 +264,10 @@ module rx_port
       else if (!settled) settle <= settle - 6'd1;
       else if (next_candidate) settle <= 6'd30;
       remaining <= (!settled || sync_lost || recovered) ? {1'b0, dwell_load} : remaining - 17'd1;
+      // the hold comes from the tap engine across the device, so it is registered first
+      hold_seen <= hold;
       if (park) parked <= 1'b1;
-      else if (!hold) parked <= 1'b0;
+      else if (!hold_seen) parked <= 1'b0;
       if (next_candidate) candidate <= (candidate == 6'd47) ? 6'd0 : candidate + 6'd1;
 
       // payload bytes
@@ -286,7 +294,7 @@ module rx_port
       // A word that finds no space is not written, and RECOVER pads the
       // fragment to its length with words flagged as cut, so that the core
       // aborts the frame instead of committing the zeros.
-      if (next_candidate || sync_lost || recovered || park) state <= HUNT;
+      if (next_candidate || sync_lost || recovered || hold_leave) state <= HUNT;
       else if (overflowed || drop_fragment) state <= RECOVER;
       else if (hunt_found) state <= PRESYNC;
       else if (presync_found) state <= SYNC;

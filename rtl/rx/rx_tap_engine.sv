@@ -63,7 +63,7 @@ module rx_tap_engine #(
   // register compare and the goal select out of the step decision. Both are
   // one cycle behind their inputs, and every state that reads them is entered
   // at least a cycle after those inputs last moved.
-  logic [7:0]      changed, need, up;
+  logic [7:0]      changed, need, up, near;
   logic [7:0][6:0] goal;
 
   // Pair values are copied out before their bits are picked, for Icarus.
@@ -78,11 +78,19 @@ module rx_tap_engine #(
       else              goal[i] <= PRESET_TAP;
     end
 
-  always_comb
+  // The step decision reads registered compares from the cycle before the
+  // last MOVE fell, so a pair that was one tap from its goal and stepped is
+  // taken out with its near flag.
+  always_ff @(posedge clk)
     for (int i = 0; i < 8; i++) begin
-      need[i] = active[i] && position[i] != goal[i];
-      up[i]   = goal[i] > position[i];
+      logic [7:0] distance;
+      distance = {1'b0, goal[i]} - {1'b0, position[i]};
+      need[i] <= active[i] && distance != 8'd0;
+      up[i]   <= !distance[7] && distance != 8'd0;
+      near[i] <= distance == 8'd1 || distance == 8'hFF;
     end
+
+  wire [7:0] need_now = need & ~(stepping & near);
 
   function automatic logic [3:0] ports_of(input logic [7:0] pairs);
     for (int p = 0; p < 4; p++) ports_of[p] = pairs[2*p] || pairs[2*p+1];
@@ -162,6 +170,7 @@ module rx_tap_engine #(
         // LOADN low for two cycles and high for two
         E_LOAD: begin
           delay_loadn <= (timer > 5'd1) ? ~active : '1;
+          stepping <= '0;
           if (timer_done) begin
             delay_loadn <= '1;
             phase       <= 2'd0;
@@ -176,8 +185,8 @@ module rx_tap_engine #(
           phase <= phase + 2'd1;
           case (phase)
             2'd0:
-              if (|need) begin
-                stepping <= need;
+              if (|need_now) begin
+                stepping <= need_now;
               end else begin
                 phase <= 2'd0;
                 timer <= 5'(SETTLE - 1);
@@ -224,10 +233,10 @@ module rx_tap_engine #(
             if (sweep_tap == 7'd127) begin
               state <= E_BATCH;
             end else begin
-              // one idle phase first, for the goal of the new tap
+              // two idle phases first, for the goal of the new tap and its compares
               sweep_tap <= sweep_tap + 7'd1;
               stepping  <= '0;
-              phase     <= 2'd3;
+              phase     <= 2'd2;
               state     <= E_STEP;
             end
           end
@@ -254,7 +263,7 @@ module rx_tap_engine #(
   always_ff @(posedge clk)
     for (int i = 0; i < 8; i++) begin
       if (take_batch && (changed[i] || (sweeping && swept[i]))) applied[i] <= tap_value[i];
-      if (turning && need[i]) direction[i] <= !up[i];
+      if (turning && need_now[i]) direction[i] <= !up[i];
       if (loading && active[i]) begin
         position[i] <= PRESET_TAP;
         moved[i]    <= 1'b0;
