@@ -66,8 +66,8 @@ module rx_device
     end
 
   // Tap and sweep field crossings from core_clk, taken when seen equal
-  // twice as the dwell. No reset reaches them, so the engine sees the
-  // registers soon after its reset ends.
+  // twice as the dwell, each tap register on its own. No reset reaches
+  // them, so the engine sees the registers soon after its reset ends.
   /* verilator lint_off PROCASSINIT */
   (* async_reg = "true" *) logic [63:0] tap_meta = '0, tap_sync = '0;
   logic [63:0] tap_seen = '0, tap_value = '0;
@@ -79,7 +79,8 @@ module rx_device
     tap_meta   <= rx_tap;
     tap_sync   <= tap_meta;
     tap_seen   <= tap_sync;
-    if (tap_sync == tap_seen) tap_value <= tap_seen;
+    for (int i = 0; i < 8; i++)
+      if (tap_sync[8*i +: 8] == tap_seen[8*i +: 8]) tap_value[8*i +: 8] <= tap_seen[8*i +: 8];
     sweep_meta <= {sweep_dwell, sweep_mask};
     sweep_sync <= sweep_meta;
     sweep_seen <= sweep_sync;

@@ -57,14 +57,15 @@ module rx_tap_engine #(
   logic [7:0]      moved = '0;
   logic [7:0]      direction = '0;
   /* verilator lint_on PROCASSINIT */
-  logic [7:0][6:0] position;
+  logic [7:0][6:0] steps;           // taps still to go in this stage
+  logic [7:0]      down;            // this stage moves to less delay
 
-  // Changed pairs and the goal of each pair are registered, which keeps the
-  // register compare and the goal select out of the step decision. Both are
-  // one cycle behind their inputs, and every state that reads them is entered
-  // at least a cycle after those inputs last moved.
-  logic [7:0]      changed, need, up, near;
-  logic [7:0][6:0] goal;
+  // Changed pairs, the goal of each pair and its span from the preset are
+  // registered, which keeps the register compare and the goal select out of
+  // the step decision. They trail their inputs by one or two cycles, and
+  // every state that reads them is entered later than that.
+  logic [7:0]      changed, need, lower;
+  logic [7:0][6:0] goal, span;
 
   // Pair values are copied out before their bits are picked, for Icarus.
   always_ff @(posedge clk)
@@ -78,19 +79,15 @@ module rx_tap_engine #(
       else              goal[i] <= PRESET_TAP;
     end
 
-  // The step decision reads registered compares from the cycle before the
-  // last MOVE fell, so a pair that was one tap from its goal and stepped is
-  // taken out with its near flag.
+  // distance of each goal from the preset, loaded into the step counts
   always_ff @(posedge clk)
     for (int i = 0; i < 8; i++) begin
-      logic [7:0] distance;
-      distance = {1'b0, goal[i]} - {1'b0, position[i]};
-      need[i] <= active[i] && distance != 8'd0;
-      up[i]   <= !distance[7] && distance != 8'd0;
-      near[i] <= distance == 8'd1 || distance == 8'hFF;
+      lower[i] <= goal[i] < PRESET_TAP;
+      span[i]  <= (goal[i] < PRESET_TAP) ? PRESET_TAP - goal[i] : goal[i] - PRESET_TAP;
     end
 
-  wire [7:0] need_now = need & ~(stepping & near);
+  always_comb
+    for (int i = 0; i < 8; i++) need[i] = active[i] && steps[i] != 7'd0;
 
   function automatic logic [3:0] ports_of(input logic [7:0] pairs);
     for (int p = 0; p < 4; p++) ports_of[p] = pairs[2*p] || pairs[2*p+1];
@@ -185,8 +182,8 @@ module rx_tap_engine #(
           phase <= phase + 2'd1;
           case (phase)
             2'd0:
-              if (|need_now) begin
-                stepping <= need_now;
+              if (|need) begin
+                stepping <= need;
               end else begin
                 phase <= 2'd0;
                 timer <= 5'(SETTLE - 1);
@@ -233,10 +230,8 @@ module rx_tap_engine #(
             if (sweep_tap == 7'd127) begin
               state <= E_BATCH;
             end else begin
-              // two idle phases first, for the goal of the new tap and its compares
               sweep_tap <= sweep_tap + 7'd1;
-              stepping  <= '0;
-              phase     <= 2'd2;
+              phase     <= 2'd0;
               state     <= E_STEP;
             end
           end
@@ -253,9 +248,10 @@ module rx_tap_engine #(
       endcase
     end
 
-  // Pair state. Positions are counted from the load, and a pair is stepped
-  // only while its position differs from its goal, so no move is blocked.
+  // Pair state. Steps are counted from the load, to the goal and then one a
+  // tap in a sweep, so no move is blocked.
   wire take_batch = state == E_BATCH;
+  wire next_tap   = state == E_RESULT && result_taken && sweep_tap != 7'd127;
   wire loading    = state == E_LOAD;
   wire turning    = state == E_STEP && phase == 2'd0;
   wire falling    = state == E_STEP && phase == 2'd3;
@@ -263,13 +259,17 @@ module rx_tap_engine #(
   always_ff @(posedge clk)
     for (int i = 0; i < 8; i++) begin
       if (take_batch && (changed[i] || (sweeping && swept[i]))) applied[i] <= tap_value[i];
-      if (turning && need_now[i]) direction[i] <= !up[i];
+      if (turning && need[i]) direction[i] <= down[i];
       if (loading && active[i]) begin
-        position[i] <= PRESET_TAP;
-        moved[i]    <= 1'b0;
+        steps[i] <= span[i];
+        down[i]  <= lower[i];
+        moved[i] <= 1'b0;
+      end else if (next_tap && active[i]) begin
+        steps[i] <= 7'd1;
+        down[i]  <= 1'b0;
       end else if (falling && stepping[i]) begin
-        position[i] <= direction[i] ? position[i] - 7'd1 : position[i] + 7'd1;
-        moved[i]    <= 1'b1;
+        steps[i] <= steps[i] - 7'd1;
+        moved[i] <= 1'b1;
       end
     end
 
