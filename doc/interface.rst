@@ -834,7 +834,7 @@ Each row names its source:
 * *Trellis timing data*: the cell delays of speed grades 8 and 7 that nextpnr
   uses.
 * *routed report*: the routed run named above the tables of each grade. The
-  script checks in it the clock path of each device, the DELAYG taps of every
+  script checks in it the clock path of each device, the delay taps of every
   pin and the edge clock of every transmit pair, and reads the routes of the
   board control pins.
 * *assumed*: a figure that none of these gives. The row says what the MAC, the
@@ -851,9 +851,10 @@ Receive
 
 The receivers use the vendor's centered receive interface
 (GDDRX2_RX.ECLK.Centered). The clock enters on a PCLK pin and passes ECLKSYNCB
-to the bank edge clock, and every data pair passes a DELAYG of 11 taps, the
-vendor's ECLK_CENTERED preset, which matches the data to the clock insertion
-delay. The data sheet gives the setup and hold at the pins of that interface.
+to the bank edge clock, and every data pair passes a DELAYF that starts at 11
+taps, the vendor's ECLK_CENTERED preset, which matches the data to the clock
+insertion delay. The budgets below are those of the presets, where every pair
+sits until software trains it. The data sheet gives the setup and hold at the pins of that interface.
 MAC B's clock also passes the left ECLKBRIDGECS, and its ECLKSYNCB sits at the
 bridge and reaches bank 6 over the bridged edge-clock wires. Its data takes the
 ECLKBRIDGE_CENTERED preset of 29 taps. The two presets differ by 18 taps in the
