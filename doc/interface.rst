@@ -382,8 +382,9 @@ specification, section Receive delay training, gives the move, the hold and
 the outcome of every meeting of writes, sweeps and resets.
 
 A write of RX_SWEEP_A or RX_SWEEP_B with a non-zero pair mask starts a sweep
-of those pairs of the device, unless one already runs there, in which case
-the write is ignored. Bit ``k`` of the mask is pair ``2p + lane`` of the
+of those pairs of the device. While a sweep runs there, every write of the
+device's RX_SWEEP register is ignored, and a write with a zero mask only
+stores its fields. Bit ``k`` of the mask is pair ``2p + lane`` of the
 device, so mask 0x03 sweeps both lanes of the device's first port. A sweep
 holds every port that owns a swept pair, so the MAC must send idle frames on
 those ports (see MAC A and MAC B receive). RX_SWEEP_STATUS shows ``running``
@@ -833,7 +834,7 @@ Each row names its source:
 * *Trellis timing data*: the cell delays of speed grades 8 and 7 that nextpnr
   uses.
 * *routed report*: the routed run named above the tables of each grade. The
-  script checks in it the clock path of each device, the DELAYG taps of every
+  script checks in it the clock path of each device, the delay taps of every
   pin and the edge clock of every transmit pair, and reads the routes of the
   board control pins.
 * *assumed*: a figure that none of these gives. The row says what the MAC, the
@@ -850,9 +851,10 @@ Receive
 
 The receivers use the vendor's centered receive interface
 (GDDRX2_RX.ECLK.Centered). The clock enters on a PCLK pin and passes ECLKSYNCB
-to the bank edge clock, and every data pair passes a DELAYG of 11 taps, the
-vendor's ECLK_CENTERED preset, which matches the data to the clock insertion
-delay. The data sheet gives the setup and hold at the pins of that interface.
+to the bank edge clock, and every data pair passes a DELAYF that starts at 11
+taps, the vendor's ECLK_CENTERED preset, which matches the data to the clock
+insertion delay. The budgets below are those of the presets, where every pair
+sits until software trains it. The data sheet gives the setup and hold at the pins of that interface.
 MAC B's clock also passes the left ECLKBRIDGECS, and its ECLKSYNCB sits at the
 bridge and reaches bank 6 over the bridged edge-clock wires. Its data takes the
 ECLKBRIDGE_CENTERED preset of 29 taps. The two presets differ by 18 taps in the
