@@ -105,9 +105,12 @@ copy of the synchronized read pointer. It never shows less than the fill that
 the write side sees through the synchronizer, and it shows the reads of the
 last write cycle late. That is at most one entry where the read clock is the
 slower one, and two for the decisions that core_clk reads from adm_clk. The
-read side must be reset first, or both at once. Once both sides are held,
-both pointers are zero and the release order is free. The clock monitor
-releases the write side of the receiver FIFOs first.
+receive FIFOs decode the synchronized pointer from Gray in two write cycles,
+the upper half in the first, so their level shows the reads of the last two
+write cycles late, which is at most two entries. The read side must be reset
+first, or both at once. Once both sides are held, both pointers are zero and
+the release order is free. The clock monitor releases the write side of the
+receiver FIFOs first.
 
 ==========================  =====================  ==================================================
 Crossing                    Means                  Why it holds

@@ -9,6 +9,7 @@ module async_fifo #(
   parameter int    WIDTH = 36,
   parameter int    DEPTH = 512,
   parameter string STYLE = "block",
+  parameter bit    SPLIT_DECODE = 1'b0,
   localparam int   AW = $clog2(DEPTH)
 ) (
   input  logic             wr_clk,
@@ -59,11 +60,9 @@ module async_fifo #(
       wr_full       <= 1'b0;
       rd_gray_meta  <= '0;
       rd_gray_sync  <= '0;
-      rd_bin_seen   <= '0;
     end else begin
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
-      rd_bin_seen  <= to_bin(rd_gray_sync);
       wr_full      <= wr_push ? full_next : full_now;
       if (wr_push) begin
         wr_bin        <= wr_bin + 1'b1;
@@ -73,8 +72,31 @@ module async_fifo #(
     end
 
   // The level uses the read pointer one write cycle older than the full flag
-  // does, so it shows the reads of that cycle late and never shows room that
-  // is not there.
+  // does, two with SPLIT_DECODE, so it shows the reads of those cycles late
+  // and never shows room that is not there.
+  if (SPLIT_DECODE) begin : g_split_decode
+    // A 10-bit decode was mapped as one chain of six LUTs between two flops on
+    // the full chip, so the upper half is decoded a cycle ahead of the lower.
+    localparam int LOW = (AW + 1) / 2;
+
+    logic [AW:0] rd_half;
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n)
+      if (!wr_rst_n) begin
+        rd_half     <= '0;
+        rd_bin_seen <= '0;
+      end else begin
+        for (int i = 0; i <= AW; i++) begin
+          rd_half[i]     <= i >= LOW ? ^(rd_gray_sync >> i) : rd_gray_sync[i];
+          rd_bin_seen[i] <= i >= LOW ? rd_half[i] : rd_half[LOW] ^ (^(rd_half[LOW-1:0] >> i));
+        end
+      end
+  end else begin : g_decode
+    always_ff @(posedge wr_clk or negedge wr_rst_n)
+      if (!wr_rst_n) rd_bin_seen <= '0;
+      else           rd_bin_seen <= to_bin(rd_gray_sync);
+  end
+
   assign wr_level = wr_bin - rd_bin_seen;
 
   // read side

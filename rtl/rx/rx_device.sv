@@ -74,7 +74,7 @@ module rx_device
       .pay_level   (pay_level)
     );
 
-    async_fifo #(.WIDTH(36), .DEPTH(512), .STYLE("block")) hdr_fifo (
+    async_fifo #(.WIDTH(36), .DEPTH(512), .STYLE("block"), .SPLIT_DECODE(1'b1)) hdr_fifo (
       .wr_clk   (rx_clk),
       .wr_rst_n (wr_rst_n),
       .wr_en    (hdr_wr),
@@ -88,7 +88,7 @@ module rx_device
       .rd_valid (hdr_valid[p])
     );
 
-    async_fifo #(.WIDTH(36), .DEPTH(512), .STYLE("block")) pay_fifo (
+    async_fifo #(.WIDTH(36), .DEPTH(512), .STYLE("block"), .SPLIT_DECODE(1'b1)) pay_fifo (
       .wr_clk   (rx_clk),
       .wr_rst_n (wr_rst_n),
       .wr_en    (pay_wr),

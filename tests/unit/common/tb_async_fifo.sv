@@ -6,6 +6,7 @@ module fifo_lane #(
   parameter real WR_HALF = 4.0,
   parameter real RD_HALF = 5.17,
   parameter int  ROUNDS  = 4,
+  parameter bit  SPLIT   = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
   output int errors,
@@ -16,9 +17,10 @@ module fifo_lane #(
   output bit done
 );
 
-  // Reads can land in one write cycle only this often, which bounds how far
-  // the level may run ahead of the fill.
-  localparam int EXCESS_LIMIT = RD_HALF < WR_HALF ? 2 : 1;
+  // Reads can land in the write cycles that the level lags only this often,
+  // which bounds how far the level may run ahead of the fill.
+  localparam int LAG          = SPLIT ? 2 : 1;
+  localparam int EXCESS_LIMIT = int'($floor(LAG * WR_HALF / RD_HALF)) + 1;
 
   logic wr_clk = 1'b0, rd_clk = 1'b0;
   always #(WR_HALF) wr_clk = ~wr_clk;
@@ -44,7 +46,7 @@ module fifo_lane #(
   logic [AW:0]   wr_level;
   logic [35:0]   rd_data;
 
-  async_fifo #(.WIDTH(36), .DEPTH(DEPTH)) dut (
+  async_fifo #(.WIDTH(36), .DEPTH(DEPTH), .SPLIT_DECODE(SPLIT)) dut (
     .wr_clk, .wr_rst_n, .wr_en, .wr_data, .wr_full, .wr_level,
     .rd_clk, .rd_rst_n, .rd_en, .rd_data, .rd_valid
   );
@@ -202,9 +204,12 @@ endmodule
 
 module tb_async_fifo;
 
-  // read side slower than the write side (rx into core), then faster (adm into core)
-  int errors [4], writes [4], reads [4], fulls [4], excess_max [4];
-  bit done [4];
+  // read side slower than the write side (rx into core), then faster (adm into core),
+  // then the receive FIFOs with the split decode
+  localparam int LANES = 6;
+
+  int errors [LANES], writes [LANES], reads [LANES], fulls [LANES], excess_max [LANES];
+  bit done [LANES];
 
   fifo_lane #(.DEPTH(16),  .WR_HALF(4.0),  .RD_HALF(5.17)) slow_16 (
     errors[0], writes[0], reads[0], fulls[0], excess_max[0], done[0]);
@@ -214,12 +219,16 @@ module tb_async_fifo;
     errors[2], writes[2], reads[2], fulls[2], excess_max[2], done[2]);
   fifo_lane #(.DEPTH(512), .WR_HALF(6.67), .RD_HALF(4.93)) fast_512 (
     errors[3], writes[3], reads[3], fulls[3], excess_max[3], done[3]);
+  fifo_lane #(.DEPTH(512), .WR_HALF(4.0),  .RD_HALF(5.17), .SPLIT(1'b1)) split_slow_512 (
+    errors[4], writes[4], reads[4], fulls[4], excess_max[4], done[4]);
+  fifo_lane #(.DEPTH(16),  .WR_HALF(6.67), .RD_HALF(4.93), .SPLIT(1'b1)) split_fast_16 (
+    errors[5], writes[5], reads[5], fulls[5], excess_max[5], done[5]);
 
   initial begin
     int total;
     total = 0;
-    wait (done[0] && done[1] && done[2] && done[3]);
-    for (int i = 0; i < 4; i++) begin
+    wait (done[0] && done[1] && done[2] && done[3] && done[4] && done[5]);
+    for (int i = 0; i < LANES; i++) begin
       $display("lane %0d: %0d writes, %0d reads, %0d write cycles full, level ahead by up to %0d",
                i, writes[i], reads[i], fulls[i], excess_max[i]);
       total += errors[i];
