@@ -28,10 +28,13 @@ module core_rr_arbiter #(
       if (grant[i]) index = IW'(i);
   end
 
+  // The mask resets to zero, which picks exactly as all ones would. Bit 0 then
+  // stays a constant, where a flop set by reset was merged across every
+  // arbiter and routed over the die.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       last <= '0;
-      mask <= '1;
+      mask <= '0;
     end else begin
       if (take && |req) last <= grant;
       mask <= ~((last << 1) - 1'b1);

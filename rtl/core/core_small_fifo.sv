@@ -20,8 +20,8 @@ module core_small_fifo #(
   (* ram_style = STYLE *) logic [WIDTH-1:0] mem [DEPTH];
 
   // Pointers carry a wrap bit, so the flags are compares of flops and the push
-  // and pop only enable the pointers. The level counter is kept for the users
-  // that read it and is removed where nobody does.
+  // and pop only enable the pointers. The level is their difference, which
+  // every user registers, so a late pop never reaches an adder.
   logic [AW:0] wr_ptr, rd_ptr;
 
   always_ff @(posedge clk)
@@ -30,20 +30,18 @@ module core_small_fifo #(
   assign head  = mem[rd_ptr[AW-1:0]];
   assign empty = wr_ptr == rd_ptr;
   assign full  = wr_ptr == {!rd_ptr[AW], rd_ptr[AW-1:0]};
+  assign level = wr_ptr - rd_ptr;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
-      level  <= '0;
     end else if (clear) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
-      level  <= '0;
     end else begin
       if (push) wr_ptr <= wr_ptr + 1'b1;
       if (pop)  rd_ptr <= rd_ptr + 1'b1;
-      level <= level + (AW+1)'(push) - (AW+1)'(pop);
     end
 
 endmodule
