@@ -100,7 +100,7 @@ module cell_manager
   // free list and prefetch state
   cell_t       fl_head, fl_tail;
   logic [11:0] fl_count, fl_count_less;
-  logic        fl_one, fl_many;
+  logic        fl_one, fl_many, fl_any;
   logic        fl_pending;
 
   cell_t [PF_DEPTH-1:0] pf_cell;
@@ -377,7 +377,8 @@ module cell_manager
   // A pop in the grant register reads next[last] in every cycle until it is
   // accepted, so the port choice does not wait for the stall decision.
   logic       nx_last_link;
-  wire        read_for_pop = granted_valid && granted.op == OP_POP && !refill_issue;
+  wire        pop_granted  = granted_valid && granted.op == OP_POP;
+  wire        read_for_pop = pop_granted && !refill_issue;
 
   always_comb begin
     nx_link = 1'b0;
@@ -387,11 +388,14 @@ module cell_manager
 
   assign nx_issue = !read_for_pop && !refill_issue && (nx_pending != '0);
 
+  // The refill decision comes last and selects only between two words.
+  cell_t walk_or_pop_addr;
+
+  assign walk_or_pop_addr = pop_granted ? granted.tail : nx_cell_r[nx_link];
+
   always_comb begin
     next_re    = read_for_pop || refill_issue || nx_issue;
-    next_raddr = nx_cell_r[nx_link];
-    if (refill_issue)       next_raddr = fl_head;
-    else if (read_for_pop) next_raddr = granted.tail;
+    next_raddr = refill_issue ? fl_head : walk_or_pop_addr;
   end
 
   // Every next-pointer read is registered here, for walks and pops alike.
@@ -495,7 +499,7 @@ module cell_manager
   logic         c_queue_write, c_next_write, c_link_write;
   queue_entry_t c_entry;
   logic         c_empty, c_single;
-  count16_t     c_freed;
+  count16_t     c_freed_sum;
   cell_t        c_next;
   cell_t        c_next_addr;
 
@@ -533,7 +537,7 @@ module cell_manager
     c_entry  = c_queue_raw;
     c_empty  = c_queue_raw.frames == 0;
     c_single = c_queue_raw.frames == 1;
-    c_freed = c_freed_raw;
+    c_freed_sum = c_freed_raw + 16'(c_count);
     c_next  = c_next_live ? next_q : c_next_raw;
     for (int i = 2; i >= 0; i--)
       if (c_queue_hit[i]) begin
@@ -542,19 +546,20 @@ module cell_manager
         c_single = fwd_single[i];
       end
     for (int i = 1; i >= 0; i--) begin
-      if (c_freed_hit[i]) c_freed = fwd_freed_value[i];
+      if (c_freed_hit[i]) c_freed_sum = fwd_freed_value[i] + 16'(c_count);
       if (c_next_hit[i])  c_next  = fwd_next_data[i];
     end
   end
 
   // free list refill
   assign      c_frees      = c_op == OP_FREE;
-  // fl_one and fl_many mirror fl_count, so the empty test needs no subtraction.
+  // fl_one and fl_many mirror fl_count, so the empty test needs no subtraction,
+  // and fl_any is their OR in a flop of its own for the refill decision.
   // A freed chain always holds at least one cell.
   wire        list_left    = fl_many || (fl_one && !refill_issue);
   wire        splice_empty = c_complete && c_frees && !list_left;
 
-  assign refill_issue = !init_busy && !fl_pending && (fl_one || fl_many) && !pf_valid[PF_DEPTH-1];
+  assign refill_issue = !init_busy && !fl_pending && fl_any && !pf_valid[PF_DEPTH-1];
 
   // stage C work
   queue_entry_t c_new_entry;
@@ -635,7 +640,7 @@ module cell_manager
 
   assign freed_we    = init_step ? init_index < 12'(TCONTS) : c_complete && c_frees;
   assign freed_waddr = init_step ? tcont_t'(init_index) : c_queue;
-  assign freed_wdata = init_step ? '0 : c_freed + 16'(c_count);
+  assign freed_wdata = init_step ? '0 : c_freed_sum;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -724,6 +729,17 @@ module cell_manager
   wire [11:0] count_with_free_less2 = fl_count_less + 12'(c_count_less);
   wire [11:0] count_less2           = fl_count_less - 1'b1;
 
+  logic fl_one_next, fl_many_next;
+
+  always_comb
+    if (c_complete && c_frees) begin
+      fl_one_next  = !list_left && c_count == 8'd1;
+      fl_many_next = list_left || c_count > 8'd1;
+    end else begin
+      fl_one_next  = refill_issue ? fl_count == 12'd2 : fl_one;
+      fl_many_next = fl_count > 12'd2 || (fl_count == 12'd2 && !refill_issue);
+    end
+
   // free list update
   // A refill that takes the last listed cell reads a stale pointer. When a
   // chain is spliced into the empty list in that cycle or the next, its head
@@ -736,25 +752,25 @@ module cell_manager
       fl_count_less <= 12'(CELLS - 1);
       fl_one     <= 1'b0;
       fl_many    <= 1'b1;
+      fl_any     <= 1'b1;
       fl_pending <= 1'b0;
     end else begin
       fl_pending <= refill_issue && !splice_empty;
       if (splice_empty)
         fl_head <= c_head;
-      else if (fl_pending && (fl_one || fl_many))
+      else if (fl_pending && fl_any)
         fl_head <= next_rdata;
       if (c_complete && c_frees) begin
         fl_tail       <= c_tail;
         fl_count      <= refill_issue ? count_with_free_less : count_with_free;
         fl_count_less <= refill_issue ? count_with_free_less2 : count_with_free_less;
-        fl_one        <= !list_left && c_count == 8'd1;
-        fl_many       <= list_left || c_count > 8'd1;
       end else begin
         fl_count      <= refill_issue ? fl_count_less : fl_count;
         fl_count_less <= refill_issue ? count_less2 : fl_count_less;
-        fl_one        <= refill_issue ? fl_count == 12'd2 : fl_one;
-        fl_many       <= fl_count > 12'd2 || (fl_count == 12'd2 && !refill_issue);
       end
+      fl_one  <= fl_one_next;
+      fl_many <= fl_many_next;
+      fl_any  <= fl_one_next || fl_many_next;
     end
 
   // prefetch, a shift register with the oldest cell in slot 0
