@@ -1897,14 +1897,14 @@ Write engine
 * The end of a run tests a flag of its own for an empty merge word, kept
   beside the fill level, because the fill decode that the byte enables share
   was placed far from the finish logic on some seeds.
-* The classifier and write engine together reach 109.52 MHz (seed 1) and
-  115.30 MHz (seed 2) out of context on grade 7 against the aim of 133 MHz
-  (``make -k -j2 core-ooc``), and 111.26 to 113.35 MHz on seeds 3 to 5, with
-  the maximum frame length (run record of its growth and timing). The worst
-  paths run from a shared grant through a port engine's finish logic into the
-  level of its fragment queue, or inside one port engine from its fill level
-  through the byte enables, and about three quarters of their delay is
-  routing. On the full chip every core_clk endpoint of the core pipeline
+* The level of every small FIFO is the difference of its pointers, and the
+  arbiters' masks reset to zero, so no pop enters an adder and no flop set by
+  reset is shared between the arbiters. The classifier and write engine
+  together reach 114.34 MHz (seed 1) and 107.76 MHz (seed 2) out of context on
+  grade 7 against the aim of 133 MHz (``make -k -j2 core-ooc``, run record of
+  the grade 7 margin). The worst paths now run from a port engine's flush or
+  state flop through the classifier's header selection and its round-robin
+  carry chain, and about three quarters of their delay is routing. On the full chip every core_clk endpoint of the core pipeline
   arrives by 9.55 ns on grade 7 seeds 1 to 4 of full-chip run 12, before the
   maximum frame length.
 
@@ -2083,6 +2083,13 @@ Cell manager
   then reached 151.47, 143.70, 150.74 and 147.36 MHz on grade 7 seeds 1 to 4
   (148.15, 143.08, 140.37 and 137.55 before), limited by the arbiter into the
   grant register, for 346 more LUT4 and 61 more flip-flops (commit 2f44dd5).
+* The freed-count update forms its three candidate sums (RAM word and the two
+  forwarded words plus the cell count) from flops, and the forwarding hit only
+  selects among them. The refill decision reads ``fl_any``, a flop that holds
+  ``fl_one || fl_many``, and steers the next-pointer read address last. Each
+  of the two old forms was the worst core_clk path of one grade 7 seed of
+  release 1.1 on the full chip. Alone the unit reaches 151.79 MHz on grade 7
+  seed 1 (151.47 MHz before), for 16 more CCU2C and one flip-flop.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
