@@ -97,8 +97,11 @@ The before figures were run here on the release RTL and equal those of the earli
 | `make tb-top`, the 28 scenarios of the CI list | all pass |
 | `make tb-regs`, the 13 register scenarios | all pass |
 | cell manager port-depth check on the netlist | 44 ports, none over one level |
+| planted faults of CI (`build/mutation/ci.ok`) | 15 caught, 0 not caught |
+| `make core-mutants` | all 16 caught |
+| `CHECK_JOBS=3 python3 tests/run_checks.py` on commit 00714fb, with the targets above up to date | 95 passed, 0 failed, 624 s; its synthesis of the whole design gave the same netlist sha256 as the runs |
 | `dr1_full_rate` seed 5 on the release RTL and on this one | the same log but for four receive payload FIFOs, whose peak level is 7 instead of 6 because the level shows reads a cycle later; worst latency 2.025 us, 1.232 us with the link idle, on both |
 
 ## Not done
 
-The long and rate scenarios, `make mutation-all` and the CI run of the planted faults, the models, `make ooc-egress` and `make tb-regs-bad` were not run, and neither was `.ci/run` as a whole. Grade 8 seeds 3 and 4 were not placed. The device flush path into the classifier's selection (two grade 7 seeds and the core alone) and the monitor path into the register bus read data (grade 7 seed 1) are the next candidates; both touch the receive flush or the register bus and were not changed here. The merged flush synchronizer of the two transmit links, which is the worst tx_clk path of most runs, was not changed.
+The long and rate scenarios, `make mutation-all`, the models, `make ooc-egress` and `make tb-regs-bad` were not run, and `.ci/run` was not run from a fresh clone. Grade 8 seeds 3 and 4 were not placed. The device flush path into the classifier's selection (two grade 7 seeds and the core alone) and the monitor path into the register bus read data (grade 7 seed 1) are the next candidates; both touch the receive flush or the register bus and were not changed here. The merged flush synchronizer of the two transmit links, which is the worst tx_clk path of most runs, was not changed.
