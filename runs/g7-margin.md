@@ -12,7 +12,7 @@ core_clk, total and routing in ns:
 | g7_s2 | cell manager `c_freed_hit[1]`, freed-count adder, freed RAM write data | 9.40 | 7.08 | 4.11 ns, (71,75) to (55,23) |
 | g7_s3 | arbiter mask flop (placed in statistics), classifier header arbiter, `i_port` | 9.44 | 6.88 | 4.15 ns, (85,73) to (44,39) |
 | g7_s4 | the same | 10.01 | 7.54 | 4.20 ns, (80,74) to (40,40) |
-| g8_s1 | cell manager `link_wr_r`, stall decision, free push, free-list flag | 8.13 | 6.82 | 2.23 ns, (63,40) to (73,66) |
+| g8_s1 | cell manager freed-update flag (`frd_valid` or `frd_spare_valid`, by its source line), stall decision, free push, free-list flag | 8.13 | 6.82 | 2.23 ns, (63,40) to (73,66) |
 | g8_s2 | egress `act_read`, link 0 pending test, `loading` | 7.98 | 6.02 | 1.92 ns |
 | g8_s3 | arbiter mask flop, classifier `i_port` | 8.75 | 6.43 | 3.48 ns |
 | g8_s4 | the same | 8.45 | 6.27 | 3.89 ns |
@@ -68,7 +68,7 @@ Grade 7 meets every clock on all four seeds, and seed 1 has 6.5 % of margin on c
 | g7_s3 | port engine 4 flush into its statistics event register | 9.13 | 7.20 | 1.39 ns |
 | g7_s4 | as g7_s2 | 9.43 | 7.04 | 3.00 ns, (47,71) to (43,40) |
 
-Grade 8 seeds 1 and 2 meet every clock by 22 % or more. Their core_clk fell by about 1 MHz (121.89 and 123.62 MHz), with the registered link write into the write enable of `next_ram[1]` (8.20 ns) and a register bus address into a write engine queue (8.09 ns, 2.38 ns from (49,26) to (88,26)) as the worst paths.
+Grade 8 seeds 1 and 2 meet every clock by 21 % or more. Their core_clk fell by 1.1 and 1.7 MHz (121.89 and 123.62 MHz), with the cell manager's freed-update flag through the stall decision into the write enable of `next_ram[1]` (8.20 ns) and a register bus address into a write engine queue (8.09 ns, 2.38 ns from (49,26) to (88,26)) as the worst paths.
 
 On rx_b_clk seeds 3 and 4 fell to 131.42 and 134.05 MHz. Their worst paths are the header FIFO's full flag of port 0 (the synchronized read pointer through the full compare on g7_s3, 7.61 ns, and the `wr_full` flop placed 24 rows from its compare on g7_s4, 7.46 ns), not the level.
 
@@ -104,4 +104,4 @@ The before figures were run here on the release RTL and equal those of the earli
 
 ## Not done
 
-The long and rate scenarios, `make mutation-all`, the models, `make ooc-egress` and `make tb-regs-bad` were not run, and `.ci/run` was not run from a fresh clone. Grade 8 seeds 3 and 4 were not placed. The device flush path into the classifier's selection (two grade 7 seeds and the core alone) and the monitor path into the register bus read data (grade 7 seed 1) are the next candidates; both touch the receive flush or the register bus and were not changed here. The merged flush synchronizer of the two transmit links, which is the worst tx_clk path of most runs, was not changed.
+The long and rate scenarios, `make mutation-all`, the models, `make ooc-egress` and `make tb-regs-bad` were not run, and `.ci/run` was not run from a fresh clone. Grade 8 seeds 3 and 4 were not placed. The device flush path into the classifier's selection (two grade 7 seeds and the core alone) and the monitor path into the register bus read data (grade 7 seed 1) are the next candidates; both touch the receive flush or the register bus and were not changed here. The flush synchronizer of the two transmit links, which synthesis keeps only in link 1 and which is the worst tx_clk path of most runs, was not changed. Flop names in the reports come from their nets, so each path's source was told from the flop's source line in the netlist where the name was unclear.
