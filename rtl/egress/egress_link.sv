@@ -2,9 +2,11 @@
 // frame reader that walks the cell chain, and the packer that turns buffer
 // words into egress FIFO entries. The scheduler hands a head frame to a
 // one-frame slot in front of the reader and pops it in the next cycle, so it
-// goes on visiting queues while the frame before is read, and a lap of the
-// list in which nothing fits lets the next lap add the rounds that the
-// nearest queue still needs. Every request to the cell manager and to the
+// goes on visiting queues while the frame before is read. A queue whose head
+// cannot fit after its next quantum is passed over in that lap with the
+// quantum of its last visit added in the list, and a lap of the list in which
+// nothing fits lets the next lap add the rounds that the nearest queue still
+// needs. Every request to the cell manager and to the
 // read arbiter leaves from a flop, and reads wait in a short command queue.
 module egress_link
   import olt_pkg::*;
@@ -78,12 +80,16 @@ module egress_link
     frame_len_t  length;
   } head_t;
 
-  // lap: the lap of the entry's next visit
+  // lap: the lap of the entry's next visit. pass: the head cannot fit after
+  // one more quantum of pass_quantum, the quantum of the last visit (in units
+  // of 64 bytes), so the next lap passes the entry over.
   typedef struct packed {
     tcont_t                  tcont;
     logic [DEFICIT_BITS-1:0] deficit;
     logic                    known;
     logic                    lap;
+    logic                    pass;
+    logic [7:0]              pass_quantum;
     head_t                   head;
   } list_entry_t;
 
@@ -121,7 +127,9 @@ module egress_link
   logic                 list_empty;
   list_entry_t          list_wdata, list_rdata;
 
-  logic                    requeue_write, pend_write;
+  logic                    requeue_write, pend_write, pass_write;
+  logic                    requeue_pass;
+  list_entry_t             pass_entry;
   logic [DEFICIT_BITS-1:0] deficit;
   tcont_t                  queue;
   head_t                   job;
@@ -132,13 +140,22 @@ module egress_link
   logic [DEFICIT_BITS-1:0] pend_deficit;
   head_t                   pend_head;
 
-  assign list_we = act_push || requeue_write || pend_write;
+  assign list_we = act_push || requeue_write || pend_write || pass_write;
 
-  // Every entry written during a lap is visited in the next one.
+  // Every entry written during a lap is visited in the next one. A pass
+  // writes the lap bit from the entry, because it may be the first entry of
+  // the lap that starts in its cycle.
   always_comb begin
-    if (act_push)        list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, head: '0};
-    else if (pend_write) list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, head: pend_head};
-    else                 list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, head: job};
+    if (act_push)
+      list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, head: '0};
+    else if (pend_write)
+      list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
+                     head: pend_head};
+    else if (pass_write)
+      list_wdata = pass_entry;
+    else
+      list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
+                     pass_quantum: quantum_q[7:0], head: job};
   end
 
   // The head is never read in a cycle that writes the same entry. A write
@@ -277,7 +294,8 @@ module egress_link
   // lap is loaded as well, so a visit that sends nothing takes four cycles.
   wire requeue_add = fit_at_add && !quantum_fit && !lone && !flush;
   wire requeue_now = decide && !fits_q && !lone;
-  assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !act_push && !pend_write;
+  assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !act_push && !pend_write &&
+                         !pass_write;
 
   // Laps
   // A lap ends when the entry loaded next was written during it. A lap that
@@ -304,13 +322,35 @@ module egress_link
   wire turn_wait      = lap_turn && turn_block;
   wire lap_missed_now = lap_missed && !lap_took && lap_rounds != '0;
 
+  // Passes
+  // An entry marked to pass is written back at once with its own quantum
+  // added and is sent to the divider like a requeue, so a lap of passes can
+  // still be missed. A lap that follows a missed one passes nothing, because
+  // its visits add the extra rounds.
+  wire pass_here = list_q.known && list_q.pass && !(lap_turn ? lap_missed_now : bonus_lap);
+
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
   // first entry of a lap is always loaded from S_LOAD.
   wire next_here = (ahead_pending || ahead_valid) && link_ready && !flush;
-  wire load_now  = (sched_state == S_LOAD && !turn_wait) ||
-                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && !lap_turn && link_ready &&
-                    !flush);
+  wire load_now  = (sched_state == S_LOAD && ahead_valid && !turn_wait && !pass_here) ||
+                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && !lap_turn && !pass_here &&
+                    link_ready && !flush);
+
+  // Passes also go on behind a visit that waits for an answer, the quantum or
+  // the slot, but never across a lap turn. A requeue then waits a cycle for
+  // the list.
+  wire pass_behind = (sched_state == S_HEAD || sched_state == S_WAIT || sched_state == S_JOB) && ahead_valid &&
+                     !lap_turn;
+  wire pass_now    = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
+                     !pend_write && link_ready && !flush;
+
+  // The list word waits in the RAM output until list_q is free, so a read
+  // can be issued while list_q is passed and a run of passes takes a cycle
+  // each.
+  wire ahead_move = ahead_pending && (!ahead_valid || pass_now);
+
+  assign pass_write = pass_now;
 
   // In S_LOAD and S_RELOAD the quantum of the next queue is asked for before
   // the load is known to go ahead, so the grant of a load that waits is
@@ -319,8 +359,8 @@ module egress_link
 
   wire load_wait = loading && !load_now;
 
-  assign list_re       = !list_empty && !ahead_pending && !ahead_valid && link_ready && !flush;
-  assign quantum_req   = quantum_due || loading;
+  assign list_re       = !list_empty && (!ahead_pending || ahead_move) && link_ready && !flush;
+  assign quantum_req   = quantum_due || (loading && !(list_q.known && list_q.pass));
   assign quantum_queue = loading ? list_q.tcont : queue;
 
   // One request is open at a time. The pop of a taken frame goes out in the
@@ -358,9 +398,9 @@ module egress_link
       ahead_pending <= 1'b0;
       ahead_valid   <= 1'b0;
     end else begin
-      ahead_pending <= list_re;
-      if (ahead_pending) ahead_valid <= 1'b1;
-      else if (load_now) ahead_valid <= 1'b0;
+      ahead_pending <= list_re || (ahead_pending && !ahead_move);
+      if (ahead_move)                ahead_valid <= 1'b1;
+      else if (load_now || pass_now) ahead_valid <= 1'b0;
     end
 
   // The quantum request and the load steer the table port in the middle of
@@ -373,7 +413,9 @@ module egress_link
       S_IDLE:    if (next_here) sched_next = S_LOAD;
       S_LOAD:
         if (load_now)                  sched_next = list_q.known ? S_WAIT : S_HEAD;
-        else                           sched_next = S_TURN;
+        else if (ahead_valid && turn_wait) sched_next = S_TURN;
+        else if (ahead_pending || list_re || (ahead_valid && !pass_now)) sched_next = S_LOAD;
+        else                           sched_next = S_IDLE;
       S_TURN:    if (!turn_wait) sched_next = S_LOAD;
       S_HEAD:    if (peek_issue) sched_next = S_WAIT;
       S_WAIT:
@@ -508,7 +550,7 @@ module egress_link
   end
 
   always_ff @(posedge core_clk) begin
-    if (ahead_pending) list_q <= list_rdata;
+    if (ahead_move) list_q <= list_rdata;
     if (load_now) begin
       queue   <= list_q.tcont;
       deficit <= list_q.deficit;
@@ -543,15 +585,30 @@ module egress_link
       divide_valid <= '0;
       turn_block   <= 1'b0;
     end else begin
-      divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write};
-      turn_block   <= ((requeue_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
+      divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write || pass_write};
+      turn_block   <= ((requeue_write || pass_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
     end
 
+  // A requeue whose head cannot fit after one more quantum is marked to pass
+  // at its next visit. A pass takes its own quantum off the need, and stays
+  // marked while two more quanta would not fit. A quantum above 255 units
+  // fits every head, so it never passes.
+  wire [7:0] pass_need = 8'((list_q.head.length + ~list_q.deficit[13:0]) >> 6);
+
+  assign requeue_pass = quantum_q[11:8] == 4'd0 && need_less_one >= quantum_q[7:0];
+
+  always_comb begin
+    pass_entry         = list_q;
+    pass_entry.deficit = list_q.deficit + DEFICIT_BITS'({list_q.pass_quantum, 6'd0});
+    pass_entry.lap     = !list_q.lap;
+    pass_entry.pass    = {1'b0, pass_need} >= {list_q.pass_quantum, 1'b0};
+  end
+
   always_ff @(posedge core_clk) begin
-    divide_lap[0]     <= lap_now;
-    divide_bits[0]    <= quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
+    divide_lap[0]     <= pass_write ? list_q.lap : lap_now;
+    divide_bits[0]    <= pass_write ? pass_need - list_q.pass_quantum : quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
     divide_rest[0]    <= '0;
-    divide_quantum[0] <= quantum_q[7:0];
+    divide_quantum[0] <= pass_write ? list_q.pass_quantum : quantum_q[7:0];
   end
 
   for (genvar k = 0; k < ROUND_BITS; k++) begin : divide_stage
@@ -576,7 +633,7 @@ module egress_link
       lap_rounds   <= '1;
       bonus_lap    <= 1'b0;
       bonus_rounds <= '0;
-    end else if (load_now && lap_turn) begin
+    end else if ((load_now || pass_now) && lap_turn) begin
       lap_now    <= list_q.lap;
       bonus_lap  <= lap_missed_now;
       lap_took   <= 1'b0;
