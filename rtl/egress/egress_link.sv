@@ -60,6 +60,7 @@ module egress_link
   input  logic [9:0]   fifo_level,
 
   input  logic         link_ready,
+  input  logic         link_trained,
   input  logic         flush,
   output logic         quiet
 );
@@ -82,7 +83,8 @@ module egress_link
 
   // lap: the lap of the entry's next visit. pass: the head cannot fit after
   // one more quantum of pass_quantum, the quantum of the last visit (in units
-  // of 64 bytes), so the next lap passes the entry over.
+  // of 64 bytes), so the next lap passes the entry over. need: what the head
+  // lacks, floor((length - deficit - 1) / 64), kept with the pass mark.
   typedef struct packed {
     tcont_t                  tcont;
     logic [DEFICIT_BITS-1:0] deficit;
@@ -90,6 +92,7 @@ module egress_link
     logic                    lap;
     logic                    pass;
     logic [7:0]              pass_quantum;
+    logic [7:0]              need;
     head_t                   head;
   } list_entry_t;
 
@@ -136,6 +139,17 @@ module egress_link
   logic                    lap_now;
 
   logic                    pend_valid, pend_answered, pend_empty;
+
+  // Paused laps
+  // While the link is trained and paused, the scheduler goes round the list
+  // without adding a quantum. A queue that joined without a known head is
+  // loaded, asks for its head and reads its quantum, takes nothing and goes
+  // back with its head and its pass mark (a peek), so the first lap after the
+  // pause needs no head request. Every other entry is written back as it was
+  // (a rotation), at a cycle each. A new lap starts only if a queue joined
+  // during the lap before and that lap was not missed, so the list stops
+  // turning once every head is known. Neither counts towards a missed lap.
+  logic                    peek_only, lap_joined;
   tcont_t                  pend_queue;
   logic [DEFICIT_BITS-1:0] pend_deficit;
   head_t                   pend_head;
@@ -147,15 +161,16 @@ module egress_link
   // the lap that starts in its cycle.
   always_comb begin
     if (act_push)
-      list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, head: '0};
+      list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
+                     head: '0};
     else if (pend_write)
       list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
-                     head: pend_head};
+                     need: '0, head: pend_head};
     else if (pass_write)
       list_wdata = pass_entry;
     else
       list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
-                     pass_quantum: quantum_q[7:0], head: job};
+                     pass_quantum: quantum_q[7:0], need: need_less_one, head: job};
   end
 
   // The head is never read in a cycle that writes the same entry. A write
@@ -250,7 +265,7 @@ module egress_link
   wire answer_pend   = hd_ack && request_pending;
   wire deficit_ready = !settling;
   wire head_here     = sched_state == S_WAIT && head_known;
-  wire decide        = head_here && deficit_ready && fits_valid && !flush;
+  wire decide        = head_here && deficit_ready && fits_valid && !peek_only && !flush;
 
   // With no other queue waiting, a queue short of deficit gets its next
   // rounds back to back instead of going round the list.
@@ -322,18 +337,26 @@ module egress_link
   wire turn_wait      = lap_turn && turn_block;
   wire lap_missed_now = lap_missed && !lap_took && lap_rounds != '0;
 
+  wire pause_mode  = link_trained && !link_ready;
+  wire pause_stop  = pause_mode && (lap_turn ? !lap_joined || lap_missed_now : bonus_lap);
+  wire rotate_here = pause_mode && list_q.known;
+
   // Passes
   // An entry marked to pass is written back at once with its own quantum
   // added and is sent to the divider like a requeue, so a lap of passes can
-  // still be missed. A lap that follows a missed one passes nothing, because
-  // its visits add the extra rounds.
-  wire pass_here = list_q.known && list_q.pass && !(lap_turn ? lap_missed_now : bonus_lap);
+  // still be missed. In a lap that follows a missed one, an entry of quantum
+  // 1 passes only if the m + 1 quanta of that lap still leave its head short,
+  // and any other entry is visited, because the extra rounds need the
+  // multiplier of the visit.
+  wire                   bonus_now  = lap_turn ? lap_missed_now : bonus_lap;
+  wire [ROUND_BITS-1:0]  rounds_now = lap_turn ? lap_rounds : bonus_rounds;
+  wire pass_here = list_q.known && list_q.pass && (!bonus_now || (list_q.pass_quantum == 8'd1 && list_q.need > rounds_now));
 
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
   // first entry of a lap is always loaded from S_LOAD.
   wire next_here = (ahead_pending || ahead_valid) && link_ready && !flush;
-  wire load_now  = (sched_state == S_LOAD && ahead_valid && !turn_wait && !pass_here) ||
+  wire load_now  = (sched_state == S_LOAD && ahead_valid && !turn_wait && !pass_here && !rotate_here && !pause_stop) ||
                    (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && !lap_turn && !pass_here &&
                     link_ready && !flush);
 
@@ -344,13 +367,15 @@ module egress_link
                      !lap_turn;
   wire pass_now    = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
                      !pend_write && link_ready && !flush;
+  wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !act_push &&
+                     !pend_write && !flush;
 
   // The list word waits in the RAM output until list_q is free, so a read
   // can be issued while list_q is passed and a run of passes takes a cycle
   // each.
-  wire ahead_move = ahead_pending && (!ahead_valid || pass_now);
+  wire ahead_move = ahead_pending && (!ahead_valid || pass_now || rotate_now);
 
-  assign pass_write = pass_now;
+  assign pass_write = pass_now || rotate_now;
 
   // In S_LOAD and S_RELOAD the quantum of the next queue is asked for before
   // the load is known to go ahead, so the grant of a load that waits is
@@ -359,14 +384,14 @@ module egress_link
 
   wire load_wait = loading && !load_now;
 
-  assign list_re       = !list_empty && (!ahead_pending || ahead_move) && link_ready && !flush;
+  assign list_re       = !list_empty && (!ahead_pending || ahead_move) && link_trained && !flush;
   assign quantum_req   = quantum_due || (loading && !(list_q.known && list_q.pass));
   assign quantum_queue = loading ? list_q.tcont : queue;
 
   // One request is open at a time. The pop of a taken frame goes out in the
   // next cycle, and a head request may be registered in the cycle in which
   // the open request is answered.
-  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && link_ready && !flush;
+  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready || peek_only) && !flush;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -399,8 +424,8 @@ module egress_link
       ahead_valid   <= 1'b0;
     end else begin
       ahead_pending <= list_re || (ahead_pending && !ahead_move);
-      if (ahead_move)                ahead_valid <= 1'b1;
-      else if (load_now || pass_now) ahead_valid <= 1'b0;
+      if (ahead_move)                              ahead_valid <= 1'b1;
+      else if (load_now || pass_now || rotate_now) ahead_valid <= 1'b0;
     end
 
   // The quantum request and the load steer the table port in the middle of
@@ -410,16 +435,18 @@ module egress_link
   always_comb begin
     sched_next = sched_state;
     case (sched_state)
-      S_IDLE:    if (next_here) sched_next = S_LOAD;
+      S_IDLE:    if (next_here || (ahead_valid && pause_mode && !pause_stop && !flush)) sched_next = S_LOAD;
       S_LOAD:
         if (load_now)                  sched_next = list_q.known ? S_WAIT : S_HEAD;
         else if (ahead_valid && turn_wait) sched_next = S_TURN;
-        else if (ahead_pending || list_re || (ahead_valid && !pass_now)) sched_next = S_LOAD;
+        else if (ahead_valid && pause_stop) sched_next = S_IDLE;
+        else if (ahead_pending || list_re || (ahead_valid && !pass_write)) sched_next = S_LOAD;
         else                           sched_next = S_IDLE;
       S_TURN:    if (!turn_wait) sched_next = S_LOAD;
       S_HEAD:    if (peek_issue) sched_next = S_WAIT;
       S_WAIT:
         if (head_empty)                sched_next = S_IDLE;
+        else if (peek_only)            sched_next = head_known && !settling ? S_REQUEUE : S_WAIT;
         else if (requeue_add)          sched_next = S_RELOAD;
         else if (decide) begin
           if (!fits_q && lone)         sched_next = S_TOP_UP;
@@ -559,7 +586,7 @@ module egress_link
     // The table word is registered beside the link before the adder uses it,
     // because the table sits in the middle of the die.
     if (quantum_late) quantum_q <= (quantum == 12'd0) ? 12'd1 : quantum;
-    if (quantum_add || top_up || round_restart)
+    if ((quantum_add && !peek_only) || top_up || round_restart)
       deficit <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
     if (bonus_add)
       deficit <= deficit + DEFICIT_BITS'({bonus_units, 6'd0});
@@ -585,30 +612,43 @@ module egress_link
       divide_valid <= '0;
       turn_block   <= 1'b0;
     end else begin
-      divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write || pass_write};
+      divide_valid <= {divide_valid[ROUND_BITS-1:0], (requeue_write && !peek_only) || pass_now};
       turn_block   <= ((requeue_write || pass_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
     end
 
   // A requeue whose head cannot fit after one more quantum is marked to pass
-  // at its next visit. A pass takes its own quantum off the need, and stays
-  // marked while two more quanta would not fit. A quantum above 255 units
-  // fits every head, so it never passes.
-  wire [7:0] pass_need = 8'((list_q.head.length + ~list_q.deficit[13:0]) >> 6);
+  // at its next visit. A pass takes its quanta off the need, and stays marked
+  // while one more quantum would not fit. A quantum above 255 units fits
+  // every head, so it never passes.
+  wire [8:0] pass_step = bonus_now ? 9'(rounds_now) + 9'd1 : {1'b0, list_q.pass_quantum};
+  wire [7:0] pass_need = list_q.need - pass_step[7:0];
 
   assign requeue_pass = quantum_q[11:8] == 4'd0 && need_less_one >= quantum_q[7:0];
 
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)   peek_only <= 1'b0;
+    else if (load_now) peek_only <= !list_q.known && !link_ready;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)                          lap_joined <= 1'b0;
+    else if ((load_now || pass_write) && lap_turn) lap_joined <= 1'b0;
+    else if (act_push)                        lap_joined <= 1'b1;
+
   always_comb begin
-    pass_entry         = list_q;
-    pass_entry.deficit = list_q.deficit + DEFICIT_BITS'({list_q.pass_quantum, 6'd0});
-    pass_entry.lap     = !list_q.lap;
-    pass_entry.pass    = {1'b0, pass_need} >= {list_q.pass_quantum, 1'b0};
+    pass_entry     = list_q;
+    pass_entry.lap = !list_q.lap;
+    if (!rotate_now) begin
+      pass_entry.deficit = list_q.deficit + DEFICIT_BITS'({pass_step, 6'd0});
+      pass_entry.need    = pass_need;
+      pass_entry.pass    = pass_need >= list_q.pass_quantum;
+    end
   end
 
   always_ff @(posedge core_clk) begin
-    divide_lap[0]     <= pass_write ? list_q.lap : lap_now;
-    divide_bits[0]    <= pass_write ? pass_need - list_q.pass_quantum : quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
+    divide_lap[0]     <= pass_now ? list_q.lap : lap_now;
+    divide_bits[0]    <= pass_now ? pass_need : quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
     divide_rest[0]    <= '0;
-    divide_quantum[0] <= pass_write ? list_q.pass_quantum : quantum_q[7:0];
+    divide_quantum[0] <= pass_now ? list_q.pass_quantum : quantum_q[7:0];
   end
 
   for (genvar k = 0; k < ROUND_BITS; k++) begin : divide_stage
@@ -633,7 +673,7 @@ module egress_link
       lap_rounds   <= '1;
       bonus_lap    <= 1'b0;
       bonus_rounds <= '0;
-    end else if ((load_now || pass_now) && lap_turn) begin
+    end else if ((load_now || pass_write) && lap_turn) begin
       lap_now    <= list_q.lap;
       bonus_lap  <= lap_missed_now;
       lap_took   <= 1'b0;
