@@ -385,7 +385,7 @@ module egress_link
   wire load_wait = loading && !load_now;
 
   assign list_re       = !list_empty && (!ahead_pending || ahead_move) && link_trained && !flush;
-  assign quantum_req   = quantum_due || (loading && !(list_q.known && list_q.pass));
+  assign quantum_req   = quantum_due || (loading && !(list_q.known && (list_q.pass || pause_mode)));
   assign quantum_queue = loading ? list_q.tcont : queue;
 
   // One request is open at a time. The pop of a taken frame goes out in the
