@@ -132,7 +132,7 @@ module egress_link
 
   logic                    requeue_write, pend_write, pass_write;
   logic                    requeue_pass;
-  list_entry_t             pass_entry;
+  list_entry_t             pass_entry, requeue_entry;
   logic [DEFICIT_BITS-1:0] deficit;
   tcont_t                  queue;
   head_t                   job;
@@ -169,8 +169,7 @@ module egress_link
     else if (pass_write)
       list_wdata = pass_entry;
     else
-      list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
-                     pass_quantum: quantum_q[7:0], need: need_less_one, head: job};
+      list_wdata = requeue_entry;
   end
 
   // The head is never read in a cycle that writes the same entry. A write
@@ -624,6 +623,9 @@ module egress_link
   wire [7:0] pass_need = list_q.need - pass_step[7:0];
 
   assign requeue_pass = quantum_q[11:8] == 4'd0 && need_less_one >= quantum_q[7:0];
+
+  assign requeue_entry = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
+                           pass_quantum: quantum_q[7:0], need: need_less_one, head: job};
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)   peek_only <= 1'b0;
