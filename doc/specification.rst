@@ -1177,13 +1177,21 @@ word and asks the cell manager for nothing. The list output waits in the RAM
 register until the entry before it has gone, so the next entry can be read
 in the cycle of a pass and a run of passes takes one cycle an entry. Passes
 also go on while the visit before waits for a head answer, its quantum or the
-reader slot, but never across the end of a lap. A requeue that meets a pass
+reader slot, but never across the end of a lap. A pass that meets a requeue
 waits a cycle for the list.
 
 In a lap that follows a missed one, with m from that lap, an entry marked
 with Q = 1 is passed if u > m. Its deficit then grows by 64 (m + 1) and its
-need falls by m + 1, as its visit would have added. Every other marked entry
-of such a lap is visited and gets its m + 1 quanta from the multiplier.
+need falls by m + 1, as its visit would have added. The first entry of such
+a lap and every other marked entry of it are visited and get their m + 1
+quanta from the multiplier, and so is the first entry of the lap after it. The compare with m is registered, so such an
+entry waits a cycle in the read-ahead register before it passes.
+
+The decision to load an entry for a visit is registered too, so an entry is
+loaded only after a cycle in the read-ahead register. If the lap figures
+moved in that cycle, a marked entry can be visited instead of passed. The
+visit adds the same quanta and sends the queue back marked again, so only
+the time differs.
 
 For example, in ``all256_mixed_q0`` (256 queues of 65 or 1,518-byte frames at
 the quantum after configuration on one link) a lap of 124 marked queues and
@@ -1202,7 +1210,8 @@ A new lap starts only if a queue joined during the lap before, and never
 into a lap that follows a missed one, so the list stops turning once every
 head is known. Peeks and rotations are never sent to the divider and never
 make a lap missed. A queue that joins during a pause therefore gets its first
-quantum in the first lap after the pause. Without the paused laps, the 223
+quantum in the first lap after the pause. A visit loaded up to a cycle after
+the pause is seen in core_clk finishes as an ordinary visit. Without the paused laps, the 223
 queues that joined during the pause in ``all256_mixed_q0`` asked for their
 heads one at a time in the first lap after it, about 2,000 core cycles
 without a take.

@@ -166,10 +166,10 @@ module egress_link
     else if (pend_write)
       list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
                      need: '0, head: pend_head};
-    else if (pass_write)
-      list_wdata = pass_entry;
-    else
+    else if (requeue_write)
       list_wdata = requeue_entry;
+    else
+      list_wdata = pass_entry;
   end
 
   // The head is never read in a cycle that writes the same entry. A write
@@ -308,8 +308,7 @@ module egress_link
   // lap is loaded as well, so a visit that sends nothing takes four cycles.
   wire requeue_add = fit_at_add && !quantum_fit && !lone && !flush;
   wire requeue_now = decide && !fits_q && !lone;
-  assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !act_push && !pend_write &&
-                         !pass_write;
+  assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !act_push && !pend_write;
 
   // Laps
   // A lap ends when the entry loaded next was written during it. A lap that
@@ -330,6 +329,7 @@ module egress_link
   // its own cycle.
   logic                  lap_took, lap_missed, bonus_lap;
   logic [ROUND_BITS-1:0] lap_rounds, bonus_rounds;
+  logic [ROUND_BITS:0]   lap_step, bonus_step;
   logic                  turn_block;
 
   wire lap_turn       = list_q.lap != lap_now;
@@ -346,26 +346,40 @@ module egress_link
   // still be missed. In a lap that follows a missed one, an entry of quantum
   // 1 passes only if the m + 1 quanta of that lap still leave its head short,
   // and any other entry is visited, because the extra rounds need the
-  // multiplier of the visit.
-  wire                   bonus_now  = lap_turn ? lap_missed_now : bonus_lap;
-  wire [ROUND_BITS-1:0]  rounds_now = lap_turn ? lap_rounds : bonus_rounds;
-  wire pass_here = list_q.known && list_q.pass && (!bonus_now || (list_q.pass_quantum == 8'd1 && list_q.need > rounds_now));
+  // multiplier of the visit. The first entries of that lap and of the lap
+  // after it are always visited, so that the step of a pass follows from
+  // bonus_lap alone. The compare with m comes from a flop, so such an entry
+  // waits a cycle in list_q before it passes.
+  logic bonus_short, list_settled;
+
+  wire marked      = list_q.known && list_q.pass;
+  wire bonus_unit  = bonus_lap && !lap_turn && list_q.pass_quantum == 8'd1;
+  wire bonus_wait  = marked && bonus_unit && !list_settled;
+  wire pass_here   = marked && (lap_turn ? !lap_missed_now && !bonus_lap :
+                                           !bonus_lap || (bonus_unit && list_settled && bonus_short));
 
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
   // first entry of a lap is always loaded from S_LOAD.
   wire next_here = (ahead_pending || ahead_valid) && link_ready && !flush;
-  wire load_now  = (sched_state == S_LOAD && ahead_valid && !turn_wait && !pass_here && !rotate_here && !pause_stop) ||
-                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && !lap_turn && !pass_here &&
-                    link_ready && !flush);
+  //
+  // Whether list_q is to be loaded is registered after a cycle in list_q,
+  // because the load steers every register of the visit. A decision from
+  // lap figures that moved in that cycle at worst visits an entry that could
+  // have passed, or waits a cycle.
+  logic entry_load;
+
+  wire load_now  = (sched_state == S_LOAD && ahead_valid && list_settled && entry_load && !turn_wait) ||
+                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && list_settled && entry_load &&
+                    !lap_turn && link_ready && !flush);
 
   // Passes also go on behind a visit that waits for an answer, the quantum or
-  // the slot, but never across a lap turn. A requeue then waits a cycle for
-  // the list.
+  // the slot, but never across a lap turn. A pass waits for a requeue in the
+  // same cycle, so that the pass decision never steers the list data.
   wire pass_behind = (sched_state == S_HEAD || sched_state == S_WAIT || sched_state == S_JOB) && ahead_valid &&
                      !lap_turn;
   wire pass_now    = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
-                     !pend_write && link_ready && !flush;
+                     !pend_write && !requeue_write && link_ready && !flush;
   wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !act_push &&
                      !pend_write && !flush;
 
@@ -619,13 +633,35 @@ module egress_link
   // at its next visit. A pass takes its quanta off the need, and stays marked
   // while one more quantum would not fit. A quantum above 255 units fits
   // every head, so it never passes.
-  wire [8:0] pass_step = bonus_now ? 9'(rounds_now) + 9'd1 : {1'b0, list_q.pass_quantum};
+  // The step of a lap after a missed one, m + 1, is kept in flops beside m,
+  // so that the pass adds and compares straight from flops.
+  wire [8:0] pass_step = bonus_lap ? bonus_step : {1'b0, list_q.pass_quantum};
   wire [7:0] pass_need = list_q.need - pass_step[7:0];
 
-  assign requeue_pass = quantum_q[11:8] == 4'd0 && need_less_one >= quantum_q[7:0];
+  // The mark compares the deficit with length - 1 - 64 Q, registered from
+  // the head and the quantum, which never both change in the cycle before a
+  // requeue, so that no adder stands between the deficit and the list write.
+  logic signed [14:0] pass_limit;
+
+  always_ff @(posedge core_clk)
+    pass_limit <= $signed({1'b0, answer_here ? hd_desc.length : job.length}) - 15'sd1 -
+                  $signed({1'b0, quantum_q[7:0], 6'd0});
+
+  assign requeue_pass = quantum_q[11:8] == 4'd0 && deficit[DEFICIT_BITS-1:14] == '0 &&
+                        pass_limit >= $signed({1'b0, deficit[13:0]});
 
   assign requeue_entry = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
                            pass_quantum: quantum_q[7:0], need: need_less_one, head: job};
+
+  // m changes only at a turn, which always takes the entry in list_q.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) list_settled <= 1'b0;
+    else             list_settled <= !ahead_move;
+
+  always_ff @(posedge core_clk) begin
+    bonus_short <= list_q.need > bonus_rounds;
+    entry_load  <= !pass_here && !bonus_wait && !rotate_here && !pause_stop;
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)   peek_only <= 1'b0;
@@ -642,7 +678,7 @@ module egress_link
     if (!rotate_now) begin
       pass_entry.deficit = list_q.deficit + DEFICIT_BITS'({pass_step, 6'd0});
       pass_entry.need    = pass_need;
-      pass_entry.pass    = pass_need >= list_q.pass_quantum;
+      pass_entry.pass    = bonus_lap ? {1'b0, list_q.need} > bonus_step : {1'b0, list_q.need} >= {list_q.pass_quantum, 1'b0};
     end
   end
 
@@ -673,20 +709,29 @@ module egress_link
       lap_took     <= 1'b0;
       lap_missed   <= 1'b0;
       lap_rounds   <= '1;
+      lap_step     <= 9'd256;
       bonus_lap    <= 1'b0;
       bonus_rounds <= '0;
+      bonus_step   <= 9'd1;
     end else if ((load_now || pass_write) && lap_turn) begin
       lap_now    <= list_q.lap;
       bonus_lap  <= lap_missed_now;
       lap_took   <= 1'b0;
       lap_missed <= 1'b0;
       lap_rounds <= '1;
-      if (lap_missed_now) bonus_rounds <= lap_rounds;
+      lap_step   <= 9'd256;
+      if (lap_missed_now) begin
+        bonus_rounds <= lap_rounds;
+        bonus_step   <= lap_step;
+      end
     end else begin
       if (job_take) lap_took   <= 1'b1;
       if (divide_done) begin
         lap_missed <= 1'b1;
-        if (divide_bits[ROUND_BITS] < lap_rounds) lap_rounds <= divide_bits[ROUND_BITS];
+        if (divide_bits[ROUND_BITS] < lap_rounds) begin
+          lap_rounds <= divide_bits[ROUND_BITS];
+          lap_step   <= 9'(divide_bits[ROUND_BITS]) + 9'd1;
+        end
       end
     end
 
