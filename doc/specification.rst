@@ -1153,7 +1153,8 @@ heads fit in almost every lap, so no lap is missed, and each long head was
 visited in all of its 24 laps at four cycles a visit. A lap of 64 queues then
 took about 260 core cycles for two or three 65-byte frames, and the links
 carried frames in 90.0 and 91.1 % of their words (``many64_mixed_q0`` of the
-egress link-fill testbench, ``runs/egress-mixed-fill.md``). Each queue
+egress link-fill testbench, run record "Egress: link fill with mixed frame
+lengths at a 64-byte quantum"). Each queue
 therefore keeps in its entry what its head still lacks, and a lap passes over
 the queues whose head cannot fit yet.
 
@@ -1195,8 +1196,8 @@ the time differs.
 
 For example, in ``all256_mixed_q0`` (256 queues of 65 or 1,518-byte frames at
 the quantum after configuration on one link) a lap of 124 marked queues and
-4 visits took 136 core cycles, where 128 visits of four cycles would take
-512.
+4 visits took 136 core cycles in a trace of the one-cycle passes, where 128
+visits of four cycles would take 512.
 
 Paused laps
 ^^^^^^^^^^^
@@ -1723,7 +1724,7 @@ Shared buffer          12 x 1K x 144                                            
 Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
                        3,072 x 48, queue table 512 x 36, head descriptors with
                        last cells 512 x 48, freed counts 512 x 16
-Egress                 T-CONT table 512 x 32, 2 active lists 512 x 85, 2 egress   11
+Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103, 2 egress  11
                        FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36, oversize counters         17
                        512 x 36
