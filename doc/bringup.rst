@@ -120,6 +120,198 @@ tell from them whether the PLLs, both MAC links and both switch links are up.
 STATUS (0x0004) gives the same per port and per link, and the MAC clock
 running bits (11 and 12) and the pause pins (15 and 16) besides.
 
+Receive delay training
+----------------------
+
+Every MAC data pair passes a DELAYF of 128 taps before its IDDRX2F. After
+configuration each pair sits at the preset of its device, 11 taps on MAC A and
+29 on MAC B, and samples the middle of the bit only as far as the MAC and the
+board hold the skews that the I/O timing budget assumes. Training measures the
+eye of every pair on the board with a sweep and moves each pair to the centre
+of its eye. The tap registers keep their values across every reset and read
+zero only after configuration, so software trains once after each
+configuration. A card that never trains receives exactly as release 1.1.
+
+Measuring and setting the taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of the two devices are:
+
+=========================  ====================  ====================
+Item                       MAC A                 MAC B
+=========================  ====================  ====================
+Ports                      0 to 3                4 to 7
+Preset                     11 taps               29 taps
+Sweep start                RX_SWEEP_A, 0x0030    RX_SWEEP_B, 0x0031
+RX_SWEEP_STATUS (0x0032)   bit 1 done,           bit 5 done,
+                           bit 2 aborted         bit 6 aborted
+IRQ_STATUS bit             10                    11
+Map words                  0x0200 to 0x027F      0x0280 to 0x02FF
+Tap registers              0x0020 to 0x0027      0x0028 to 0x002F
+STATUS bits of port SYNC   3 to 6                7 to 10
+=========================  ====================  ====================
+
+For MAC A the procedure is as follows, and MAC B is trained the same way with
+its own registers. The two devices can be trained at the same time.
+
+1. Software asks MAC A to send only GEM idle frames, back to back, on ports 0
+   to 3, and waits until the MAC confirms. The MAC must go on sending them
+   until step 7 has ended. MAC B is not affected and can carry traffic.
+2. Write 0x100000FF to RX_SWEEP_A. The pair mask (bits 7:0) selects all eight
+   pairs and the dwell (bits 31:16) is 4,096 receive cycles.
+3. Poll RX_SWEEP_STATUS until bit 1 (done) or bit 2 (aborted) is set, or set
+   IRQ_MASK bit 10 beforehand and wait for ``irq_n``. The sweep takes about
+   4.2 ms. An aborted sweep leaves no map, because MAC A's clock stopped or its
+   receivers were reset. Software then waits for STATUS bit 11 and starts
+   again at step 2.
+4. Read the 128 map words 0x0200 to 0x027F, one SPI read frame each (about
+   1 ms at 10 MHz). Bit ``k`` of word 0x0200 + ``t`` is set when pair ``k``
+   was clean at tap ``t``.
+5. Compute the tap of every pair by the rule of the next section.
+6. Write 0x80 + ``tap`` to RX_TAP[``k``] (0x0020 + ``k``) for every pair that
+   has an eye. One write frame can carry all eight words. A pair without an
+   eye is not written and stays at its preset.
+7. Wait until STATUS bits 3 to 6 show ports 0 to 3 in SYNC. Each written
+   pair moves within 4 us, and its port then aligns again on the idle frames,
+   in 6.3 ms at most with the reset ALIGN_DWELL. A port still out of SYNC
+   after 10 ms is reported with its pairs.
+8. Let MAC A resume traffic on ports 0 to 3, and clear IRQ_STATUS bits 10
+   and 3 (write 0x0408). Bit 3 is set because the sweep held the ports in
+   HUNT.
+
+Each pair of the sweep returns to its register value when the sweep ends, so
+after the first sweep since configuration it is back at its preset, and step
+6 moves it. A port on which the MAC did not switch to idle frames shows no
+clean tap on either lane, and both pairs are reported by the rule below.
+
+The dwell sets how low a bit error ratio a clean tap proves. A clean dwell of
+``d`` cycles has seen 4\ ``d`` bits of the lane without an error, which bounds
+its bit error ratio below 3/4\ ``d`` with 95 % confidence, 1.8 x 10^-4 for the
+bring-up dwell of 4,096. The sweep lasts about 128 x (``d`` + 24) receive
+cycles. The largest dwell, 65,535, bounds the ratio at 1.1 x 10^-5 and takes
+67 ms. A longer dwell shortens each clean run by the taps near the eye's edges
+where errors are rare, and the rule below stays the same.
+
+Expected eye
+~~~~~~~~~~~~
+
+The receive budget of Marettimo ports and registers predicts the eye. Three of
+its rows narrow the eye that a sweep sees: the setup and hold window at the
+pins (2 x 320 ps on grade 8, 2 x 352 ps on grade 7), the duty cycle of the
+forwarded clock (2 x 80 ps, because both clock edges sample) and the jitter
+between clock and data (100 ps peak to peak). The MAC's clock placement, the
+board skew and the bridge delay left on MAC B only move the eye, and the sweep
+measures where it lies. A bit of 2,000 ps therefore leaves an eye of 1,100 ps
+on grade 8 and 1,036 ps on grade 7, 44 and 41 taps of the assumed 25 ps in a
+bit of 80 taps. With taps of 20 to 30 ps (25 ps and its assumed spread of
+20 %) the grade 8 eye is 55 to 37 taps wide in a bit of 100 to 67 taps.
+
+The same rows put the centre of the eye within 250 ps of the preset on MAC A
+(MAC skew 200 ps and board skew 50 ps) and within 350 ps on MAC B, whose
+bridge residual adds 100 ps. That is 10 and 14 taps at 25 ps. Because 128
+taps span 1.6 bits, every map shows one or two eyes of a pair. An eye
+narrower than the prediction means that the MAC or the board is outside the
+figures of the budget.
+
+Centering
+~~~~~~~~~
+
+Software computes the tap of each pair from its 128 map bits as follows. All
+positions are in taps and may be fractions until the last step.
+
+1. Runs. A run is a maximal sequence of clean taps, from its first tap ``s`` to
+   its last tap ``e``. Runs shorter than 8 taps are ignored, because a tap at
+   the edge of an eye, where errors are rare, can pass its dwell by chance. A
+   run with ``s`` = 0 or ``e`` = 127 is cut by the end of the map, and that
+   edge of it is hidden.
+2. Bit width ``B``. Two runs of a pair are one bit apart, so their first taps
+   differ by ``B``, and so do their last taps. ``B`` is the difference of the
+   first taps when the lower run has ``s`` > 0, the difference of the last
+   taps when the upper run has ``e`` < 127, and the mean of the two when both
+   are seen. A difference outside 66 to 100 taps (a tap of about 30 to
+   20 ps), or a third run, means that the map is not one eye per bit, and the
+   pair is handled as one with no clean run. A pair with no two matching
+   edges takes the mean ``B`` of the pairs of its device whose own ``B`` was
+   found in the same sweep, since the taps of one bank are alike. When no
+   pair of the device has one, ``B`` is 80 taps, the bit at the assumed 25 ps
+   a tap.
+3. Eye centres. A run with both edges seen has its centre at (``s`` + ``e``)
+   / 2. A run cut at tap 0 starts at the first tap of the next run less
+   ``B``, and a run cut at tap 127 ends at the last tap of the run below plus
+   ``B``, so the gap between the two runs completes it. A cut run with no
+   other run in the map cannot be completed and is not an eye.
+4. Choice. Of the eyes whose centre lies from -4 to 131, the one whose
+   centre is nearest the preset wins, and on a tie the lower one. The pair
+   then adds as little delay line as possible against the clock path that the
+   preset matches, so the trained tap drifts least with temperature and
+   supply. The widest run is not the rule, because the widest run is often
+   the eye a bit away from the preset. A centre up to 4 taps outside the map
+   is still taken, because with 20 ps taps the skews of the budget can put a
+   MAC A centre 1.5 taps below tap 0, and the next eye would add a whole bit
+   of delay line.
+5. Tap. The centre is rounded to the nearest tap, and a centre exactly
+   halfway between two taps goes to the one nearer the preset. A centre below
+   0 or above 127 is placed at tap 0 or 127. Software writes 0x80 + ``tap``
+   to the pair's RX_TAP.
+6. Width. The width of the chosen eye, from its edges as completed in step
+   3, is (end - start + 1) x 2,000 / ``B`` ps. An eye narrower than the
+   predicted 1,100 ps on grade 8 (1,036 ps on grade 7) is still used, because
+   every other tap samples worse, but the pair is reported, since the trained
+   budget does not hold for it.
+
+A pair with no eye is left at its preset, its RX_TAP is not written, and
+software reports the device, the pair, its port and lane, and its map. When
+both lanes of a port show no clean tap, the MAC most likely did not send idle
+frames on that port, so software checks the MAC's idle mode first. When one
+lane alone shows none, the pair itself is suspect on the board: open, shorted
+or swapped in polarity (an inverted idle pattern is no rotation of the lane's
+pattern).
+
+Examples
+~~~~~~~~
+
+Pair 0 of MAC A (port 0, lane 0) shows two gaps, with the preset at 11:
+
+==========  ======  ==========================
+Taps        Map     Meaning
+==========  ======  ==========================
+0 to 27     clean   run 1, cut at tap 0
+28 to 63    errors  gap
+64 to 109   clean   run 2, both edges seen
+110 to 127  errors  gap
+==========  ======  ==========================
+
+The last taps of the two runs are one bit apart, so ``B`` = 109 - 27 = 82
+taps (a tap of 24.4 ps). The first tap of run 1 is hidden, so the first taps
+give no second figure. Run 1 starts at 64 - 82 = -18 and its centre lies at
+(-18 + 27) / 2 = 4.5. Run 2 has its centre at (64 + 109) / 2 = 86.5. The
+centre at 4.5 is nearer the preset, and rounding the half towards the preset
+gives tap 5, so software writes 0x85 to RX_TAP[0] (0x0020). The eye is 46
+taps wide, 46 x 2,000 / 82 = 1,122 ps, wider than the predicted 1,100 ps. The
+widest run of the map, run 2, would have put the pair at tap 86, 75 taps
+(1.8 ns) further along the delay line than the preset, where the rule moves
+it 6 taps back.
+
+Pair 3 of MAC A (port 1, lane 1) shows one gap:
+
+==========  ======  ==========================
+Taps        Map     Meaning
+==========  ======  ==========================
+0 to 45     clean   run 1, cut at tap 0
+46 to 75    errors  gap
+76 to 127   clean   run 2, cut at tap 127
+==========  ======  ==========================
+
+Both runs are cut, so the pair has no matching edges of its own. Pairs 0, 2
+and 6 of the same sweep gave ``B`` = 82, 81 and 83 taps, and their mean of 82
+is used. Run 1 starts at 76 - 82 = -6 and has its centre at (-6 + 45) / 2 =
+19.5. Run 2 ends at 45 + 82 = 127 and has its centre at (76 + 127) / 2 =
+101.5. Run 1 is nearer the preset, and 19.5 rounds towards the preset to tap
+19, so software writes 0x93 to RX_TAP[3] (0x0023). The eye is 52 taps wide
+(1,268 ps). Had no pair of MAC A shown matching edges, the assumed 80 taps
+would have placed the centre at (76 - 80 + 45) / 2 = 20.5, tap 20. A map
+shows one gap only when the eye is at least 128 - ``B`` taps wide, as here.
+
 Programming the tables
 ----------------------
 
