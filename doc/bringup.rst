@@ -234,7 +234,8 @@ positions are in taps and may be fractions until the last step.
    edges takes the mean ``B`` of the pairs of its device whose own ``B`` was
    found in the same sweep, since the taps of one bank are alike. When no
    pair of the device has one, ``B`` is 80 taps, the bit at the assumed 25 ps
-   a tap.
+   a tap, and every pair placed with it is reported, because with 20 ps taps
+   a centre completed from 80 taps can be 10 taps off.
 3. Eye centres. A run with both edges seen has its centre at (``s`` + ``e``)
    / 2. A run cut at tap 0 starts at the first tap of the next run less
    ``B``, and a run cut at tap 127 ends at the last tap of the run below plus
@@ -309,7 +310,8 @@ is used. Run 1 starts at 76 - 82 = -6 and has its centre at (-6 + 45) / 2 =
 101.5. Run 1 is nearer the preset, and 19.5 rounds towards the preset to tap
 19, so software writes 0x93 to RX_TAP[3] (0x0023). The eye is 52 taps wide
 (1,268 ps). Had no pair of MAC A shown matching edges, the assumed 80 taps
-would have placed the centre at (76 - 80 + 45) / 2 = 20.5, tap 20. A map
+would have placed the centre at (76 - 80 + 45) / 2 = 20.5, tap 20, and the
+pair would have been reported. A map
 shows one gap only when the eye is at least 128 - ``B`` taps wide, as here.
 
 Programming the tables

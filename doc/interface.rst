@@ -833,9 +833,11 @@ Each row names its source:
 * *Trellis timing data*: the cell delays of speed grades 8 and 7 that nextpnr
   uses.
 * *routed report*: the routed run named above the tables of each grade. The
-  script checks in it the clock path of each device, the DELAYG taps of every
-  pin and the edge clock of every transmit pair, and reads the routes of the
-  board control pins.
+  script checks in it the clock path of each device, the DELAYF of every
+  receive pin (its preset, and LOADN, MOVE and DIRECTION driven by fabric
+  cells, where a DELAYG would leave them on a constant), the DELAYG of every
+  forwarded clock and the edge clock of every transmit pair, and reads the
+  routes of the board control pins.
 * *assumed*: a figure that none of these gives. The row says what the MAC, the
   switch or the board must then hold.
 
@@ -850,9 +852,9 @@ Receive
 
 The receivers use the vendor's centered receive interface
 (GDDRX2_RX.ECLK.Centered). The clock enters on a PCLK pin and passes ECLKSYNCB
-to the bank edge clock, and every data pair passes a DELAYG of 11 taps, the
-vendor's ECLK_CENTERED preset, which matches the data to the clock insertion
-delay. The data sheet gives the setup and hold at the pins of that interface.
+to the bank edge clock, and every data pair passes a DELAYF that loads 11
+taps, the vendor's ECLK_CENTERED preset, which matches the data to the clock
+insertion delay. The data sheet gives the setup and hold at the pins of that interface.
 MAC B's clock also passes the left ECLKBRIDGECS, and its ECLKSYNCB sits at the
 bridge and reaches bank 6 over the bridged edge-clock wires. Its data takes the
 ECLKBRIDGE_CENTERED preset of 29 taps. The two presets differ by 18 taps in the
@@ -866,6 +868,24 @@ pins would sample 11 taps (about 275 ps) late on MAC A and 29 taps (about
 725 ps) late on MAC B. On grade 8 that left 25 ps on MAC A and -425 ps on MAC B
 on the hold side, and -7 ps and -457 ps on grade 7, so MAC B could not have
 been received with a centered clock.
+
+Each device has two receive budgets. The budget at the preset holds for a
+pair whose RX_TAP has never been written, as in release 1.1, and it rests on
+the MAC's clock placement and the board skew. The trained budget holds for a
+pair placed by the centering rule of Marettimo bring-up and programming,
+section Receive delay training. The sweep measures the MAC's clock placement,
+the board skew and the bridge residual, so they leave the budget. What is
+left is half the eye that the other rows predict (1,100 ps on grade 8 and
+1,036 ps on grade 7), less the error of finding the eye's centre in the map,
+the rounding to a whole tap, and the drift between training and operation of
+the delay line added to the preset. The drift is taken at 2.5 ps a tap, and
+the taps added are those that the skews of the preset budget can need with
+the shortest tap of 20 ps, 13 on MAC A and 18 on MAC B. With such taps the
+same skews can put a MAC A centre 30 ps below tap 0, where the rule places
+the pair at tap 0. Every figure of the trained budget is assumed, because no
+board has been measured. It does not hold for a pair that the rule reports,
+which has an eye narrower than the prediction or was placed with the assumed
+bit width of 80 taps.
 
 Transmit
 ~~~~~~~~
@@ -1591,8 +1611,8 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
 .. End of the generated budget tables.
 
 No margin is negative, but every LVDS margin rests on assumed figures: the
-DELAYG tap delay and its tolerance, what is left of the bridge delay after the
-18 taps, the edge-clock skew between banks 2 and 3, every grade 7 pin figure,
-and what the MAC, the switch and the board must hold. Each of them stays an
-open point of the release until it is confirmed from the data sheet or on the
-board.
+tap delay and its tolerance, what is left of the bridge delay after the 18
+taps, the eye of a trained pair and the drift of its tap, the edge-clock skew
+between banks 2 and 3, every grade 7 pin figure, and what the MAC, the switch
+and the board must hold. Each of them stays an open point of the release until
+it is confirmed from the data sheet or on the board.

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -33,10 +34,22 @@ SPI_MASTER_SETUP = 5000
 SPI_MASTER_MOSI = 5000
 PAUSE_PULSE = 20000
 
-# DELAYG taps of the design: the vendor's ECLK_CENTERED and ECLKBRIDGE_CENTERED
-# presets on the receive data, half a bit on the forwarded clocks
+# Delay taps of the design: the receive DELAYF load the vendor's ECLK_CENTERED and
+# ECLKBRIDGE_CENTERED presets, the DELAYG of the forwarded clocks half a bit
 RX_TAPS = {"mac_a": 11, "mac_b": 29}
 TX_CLOCK_TAPS = 40
+
+# Trained pairs. The map gives each edge to a tap and a cut run is completed from
+# the bit width, itself found to a tap, so the centre is known to 1.5 taps.
+TAP_MIN = TAP_PS * (1 - TAP_TOLERANCE)
+TAP_MAX = TAP_PS * (1 + TAP_TOLERANCE)
+CENTRE_TAPS = 1.5
+DRIFT_PER_TAP = 2.5
+
+# The centering rule takes an eye whose centre lies up to 4 taps below tap 0 and
+# places the pair at tap 0. Beyond that it takes the next eye, a whole bit of delay
+# line later, which the drift row would not cover.
+CLAMP_TAPS = 4
 
 
 class Missing(Exception):
@@ -140,8 +153,33 @@ class Run:
         cell = self.cells.get(f"{port}$tr_io$IOL")
         if cell is None:
             raise Missing(f"IOLOGIC of {port} in {self.folder}")
-        taps = int(cell["parameters"]["DELAY.DEL_VALUE"], 2)
-        return taps, cell["parameters"]["DELAY.OUTDEL"] == "ENABLED"
+        value = cell["parameters"].get("DELAY.DEL_VALUE")
+        if value is None:
+            raise Missing(f"DELAY.DEL_VALUE of {port} in {self.folder / 'routed.json'}")
+        return int(value, 2), cell["parameters"].get("DELAY.OUTDEL") == "ENABLED"
+
+    def fabric_driven(self, bit):
+        if not hasattr(self, "drivers"):
+            self.drivers = {}
+            for name, cell in self.cells.items():
+                for pin, direction in cell.get("port_directions", {}).items():
+                    if direction == "output":
+                        for driven in cell["connections"].get(pin, []):
+                            self.drivers[driven] = (name, cell["type"])
+        # the packer drives its constant nets from LUTs of its own, $PACKER_GND and $PACKER_VCC
+        driver = self.drivers.get(bit)
+        return (driver is not None and not driver[0].startswith("$PACKER_")
+                and driver[1] in ("TRELLIS_SLICE", "TRELLIS_FF", "TRELLIS_COMB"))
+
+    def delay_controls(self, port):
+        """Control pins of the IOLOGIC delay that no fabric cell drives"""
+        connections = self.cells[f"{port}$tr_io$IOL"]["connections"]
+        tied = []
+        for pin in ("LOADN", "MOVE", "DIRECTION"):
+            bits = connections.get(pin, [])
+            if len(bits) != 1 or not isinstance(bits[0], int) or not self.fabric_driven(bits[0]):
+                tied.append(pin)
+        return tied
 
     def bel(self, port):
         return self.cells[f"{port}$tr_io$IOL"]["attributes"]["NEXTPNR_BEL"]
@@ -171,7 +209,12 @@ def check_receive(run, device):
         port = f"{device}_data[{lane}]"
         taps, outdel = run.delay_taps(port)
         if taps != RX_TAPS[device] or outdel:
-            raise Missing(f"{port} DELAYG of {RX_TAPS[device]} taps on the input, routed {taps}")
+            raise Missing(f"{port} DELAYF loading {RX_TAPS[device]} taps on the input, routed {taps}")
+        # a DELAYG leaves LOADN, MOVE and DIRECTION on the packer's constant net
+        tied = run.delay_controls(port)
+        if tied:
+            raise Missing(f"{port} DELAYF stepped from the fabric, routed with {', '.join(tied)} "
+                          f"not driven by a fabric cell")
         # pad, delay line and IDDRX2F input stay inside the I/O tile
         route = run.route(f"{port}$TRELLIS_IO_IN")
         local = r"_(J?PADDI|INDD|J?DI)[A-D](_PIO|_IOLOGIC)?$"
@@ -222,17 +265,19 @@ def signed(value):
     return f"+{ps(value)}" if value > 0 else f"-{ps(-value)}"
 
 
+def receive_window(grade, fig):
+    if grade == 8:
+        return RX_WINDOW_G8, DATA_SHEET + ", GDDRX2_RX.ECLK.Centered"
+    ratio = (fig[7]["iddr_setup"] + fig[7]["iddr_hold"]) / (fig[8]["iddr_setup"] + fig[8]["iddr_hold"])
+    return round(RX_WINDOW_G8 * ratio), (f"assumed: the grade 8 figure scaled by the Trellis IDDRX2F "
+                                         f"window of grade 7 against grade 8 ({ratio:.3f})")
+
+
 def receive_rows(grade, fig, run, device):
     pclk, bridged = check_receive(run, device)
     clock = "rx_a_clk" if device == "mac_a" else "rx_b_clk"
     achieved, target = run.fmax(clock)
-    if grade == 8:
-        window, window_source = RX_WINDOW_G8, DATA_SHEET + ", GDDRX2_RX.ECLK.Centered"
-    else:
-        ratio = (fig[7]["iddr_setup"] + fig[7]["iddr_hold"]) / (fig[8]["iddr_setup"] + fig[8]["iddr_hold"])
-        window = round(RX_WINDOW_G8 * ratio)
-        window_source = (f"assumed: the grade 8 figure scaled by the Trellis IDDRX2F window of grade 7 "
-                         f"against grade 8 ({ratio:.3f})")
+    window, window_source = receive_window(grade, fig)
     f = fig[grade]
     taps = RX_TAPS[device]
     rows = [
@@ -243,9 +288,10 @@ def receive_rows(grade, fig, run, device):
         ("Data path delay", None, "in the pin figure",
          f"routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer "
          f"{f['lvds_in'][1]} ps (Trellis)"),
-        (f"DELAYG tap delay on the data, {taps} taps", None, f"{taps * TAP_PS} nominal",
-         f"routed report: {taps} taps on every pair, the vendor's "
-         f"{'ECLKBRIDGE_CENTERED' if bridged else 'ECLK_CENTERED'} preset; {TAP_PS} ps a tap is assumed"),
+        (f"DELAYF tap delay on the data, preset of {taps} taps", None, f"{taps * TAP_PS} nominal",
+         f"routed report: a DELAYF on every pair, stepped from the fabric and loading {taps} taps, "
+         f"the vendor's {'ECLKBRIDGE_CENTERED' if bridged else 'ECLK_CENTERED'} preset; "
+         f"{TAP_PS} ps a tap is assumed"),
         ("Clock insertion delay", None, "in the pin figure",
          f"routed report: {pclk}" + (" to the left ECLKBRIDGECS" if bridged else "")
          + " to ECLKSYNCB to the bank edge clock"),
@@ -263,6 +309,49 @@ def receive_rows(grade, fig, run, device):
          "assumed: 48 to 52 %, both edges sample"),
         ("Jitter between clock and data", -RX_JITTER, signed(-RX_JITTER),
          f"assumed: {2 * RX_JITTER} ps peak to peak not common to both"),
+        ("IDDRX2F outputs into the fabric", None, "timed",
+         f"routed report: {clock} {achieved:.2f} MHz against {target:.0f} MHz"),
+    ]
+    return rows
+
+
+def trained_rows(grade, fig, run, device):
+    """A pair placed at the centre of its measured eye, by the rule of the bring-up document"""
+    window, _ = receive_window(grade, fig)
+    clock = "rx_a_clk" if device == "mac_a" else "rx_b_clk"
+    achieved, target = run.fmax(clock)
+    eye = UI_PS - 2 * (window + DUTY_CYCLE + RX_JITTER)
+    skews = MAC_SKEW + BOARD_SKEW + (BRIDGE_RESIDUAL if device == "mac_b" else 0)
+    preset = RX_TAPS[device]
+    centre = round(CENTRE_TAPS * TAP_MAX)
+    rounding = round(0.5 * TAP_MAX)
+    rows = [
+        ("Half the predicted eye", eye // 2, ps(eye // 2),
+         f"assumed, as the rows it comes from: a bit of {ps(UI_PS)} ps less twice the pin window, "
+         f"the duty cycle and the jitter of the preset table leaves {ps(eye)} ps, "
+         f"{eye / TAP_PS:.0f} taps of {TAP_PS} ps"),
+        ("MAC clock placement, board skew" + (", bridge residual" if device == "mac_b" else ""),
+         None, "in the tap", f"measured by the sweep: they move the eye by up to {skews} ps and the pair "
+         f"is placed at its centre"),
+        ("Centre found from the map", -centre, signed(-centre),
+         f"assumed: {CENTRE_TAPS} taps of at most {TAP_MAX:.0f} ps ({TAP_PS} ps ± "
+         f"{round(100 * TAP_TOLERANCE)} %), the edges to a tap and a cut run completed from the bit width"),
+        ("Centre rounded to a whole tap", -rounding, signed(-rounding),
+         f"assumed: 0.5 tap of at most {TAP_MAX:.0f} ps"),
+    ]
+    below = skews - preset * TAP_MIN
+    if below > CLAMP_TAPS * TAP_MIN:
+        raise Missing(f"{device} trained budget: the skews can put the centre {below:.0f} ps below tap 0, "
+                      f"more than the {CLAMP_TAPS} taps the centering rule places at tap 0")
+    if below > 0:
+        rows.append(("Centre below tap 0, placed at tap 0", -round(below), signed(-round(below)),
+                     f"assumed: {skews} ps of skew against the preset of {preset} taps of {TAP_MIN:.0f} ps"))
+    added = math.ceil(skews / TAP_MIN)
+    drift = math.ceil(added * DRIFT_PER_TAP)
+    rows += [
+        (f"Drift of the delay added to the preset, {added} taps", -drift, signed(-drift),
+         f"assumed: {DRIFT_PER_TAP} ps a tap over temperature and supply after training; "
+         f"{skews} ps of skew is at most {added} taps of {TAP_MIN:.0f} ps"),
         ("IDDRX2F outputs into the fabric", None, "timed",
          f"routed report: {clock} {achieved:.2f} MHz against {target:.0f} MHz"),
     ]
@@ -380,9 +469,13 @@ def document(runs, fig, banks):
         out += [f"Grade {grade}", "~~~~~~~" + "~" * len(str(grade)), "",
                 f"Run: grade {grade}, seed {run.seed}, netlist {run.netlist} (first digits of its sha256).", ""]
         for device, name in (("mac_a", "MAC A receive"), ("mac_b", "MAC B receive")):
-            lines, total = margin_table(f"{name}, grade {grade}", receive_rows(grade, fig, run, device))
+            lines, total = margin_table(f"{name} at the preset, grade {grade}",
+                                        receive_rows(grade, fig, run, device))
             out += lines
-            summary.append((name, grade, total))
+            summary.append((f"{name} at the preset", grade, total))
+            lines, total = margin_table(f"{name} trained, grade {grade}", trained_rows(grade, fig, run, device))
+            out += lines
+            summary.append((f"{name} trained", grade, total))
         check_transmit(run, banks)
         for link in range(2):
             rows = transmit_rows(grade, fig, run, link, far_bank=False)
