@@ -228,9 +228,9 @@ positions are in taps and may be fractions until the last step.
    differ by ``B``, and so do their last taps. ``B`` is the difference of the
    first taps when the lower run has ``s`` > 0, the difference of the last
    taps when the upper run has ``e`` < 127, and the mean of the two when both
-   are seen. A difference outside 66 to 100 taps (a tap of about 30 to
-   20 ps), or a third run, means that the map is not one eye per bit, and the
-   pair is handled as one with no clean run. A pair with no two matching
+   are seen. A ``B`` outside 66 to 100 taps (a tap of about 30 to 20 ps),
+   or a third run, means that the map is not one eye per bit, and the pair is
+   handled as one with no clean run. A pair with no two matching
    edges takes the mean ``B`` of the pairs of its device whose own ``B`` was
    found in the same sweep, since the taps of one bank are alike. When no
    pair of the device has one, ``B`` is 80 taps, the bit at the assumed 25 ps

@@ -5,7 +5,7 @@ Each row is a fault that a concrete case shows in the plan or the design, with
 its fix and the test or run that covers it. Rows DR-1 to DR-8 come from the
 review of the plan before any design work. Rows DR-9 to DR-14 come from a
 second reading of the plan against the requirements, in which nothing was run.
-Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, DR-26 from the egress link-fill testbench, DR-27 to DR-31 from the review of the maximum frame length and the scheduler change before their RTL was written, and DR-32 from the maximum frame length work.
+Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, DR-26 from the egress link-fill testbench, DR-27 to DR-31 from the review of the maximum frame length and the scheduler change before their RTL was written, DR-32 from the maximum frame length work, and DR-33 to DR-37 from the review of the receive delay training before its RTL was written.
 A later fault gets a new row.
 
 .. list-table::
@@ -436,3 +436,74 @@ A later fault gets a new row.
        longest acknowledge seen is 12 cycles.
      - Not yet covered by a committed test. It was seen with a scratch
        testbench of the core pipeline before and after the fix.
+   * - DR-33
+     - The tap registers read zero after configuration, like every table.
+       After the first receive reset the engine would load every pair and
+       step it down to tap 0, where the preset budget's own figures leave
+       -425 ps on MAC B (-457 ps on grade 7) and 25 ps on MAC A (-7 ps). MAC B
+       would receive nothing until software had written all 16 taps, after
+       every configuration.
+     - high
+     - A register with ``use`` clear, zero among them, keeps its pair at the
+       preset, and a pair whose register has never changed is never loaded
+       or stepped.
+     - Every top-level scenario that never writes RX_TAP, unchanged;
+       ``eye_during_traffic``, in which every pair must stand at its tap or
+       its preset after a clock loss of MAC A; the broken copy of ``make
+       tb-regs-bad`` that steps the neighbouring pair. These come with the
+       training RTL and have not been run yet.
+   * - DR-34
+     - A checker that compares each bit with the bit 20 places earlier
+       passes anything that repeats every period: an open pair, a stuck
+       lane, a pattern whose period divides 20, and lane 1's late bit after
+       five zeros read wrong the same way every time. The map would read
+       clean at all 128 taps and software would centre the pair at tap 63.
+     - high
+     - A tap is clean only while every 20-bit window of the lane is one of
+       the 20 rotations of its pattern.
+     - Lane checker unit testbench: a clean stream at every bit and nibble
+       offset passes; stuck at 0 and at 1, an open lane, one flipped bit and
+       the late bit read wrong every period each fail. Not run yet.
+   * - DR-35
+     - A marginal tap makes a header uncorrectable now and then, so the port
+       drops out of SYNC about every 1.5 us and writes a resync record each
+       time, about 300 in a dwell of 0.5 ms. When the MAC resumes after the
+       sweep the header FIFO stays above 508 records, fragments wait 1 to 8 ms
+       behind them, and new ones are dropped.
+     - medium
+     - While its pairs are swept a port is held in HUNT and writes nothing,
+       apart from one resync record when the hold takes effect, and it hunts
+       again once its taps are restored.
+     - ``eye_scan``, in which the MAC resumes at once after the training and
+       the first frame must arrive within 2 us, every counter compared at the
+       end; ``eye_during_traffic``, a sweep of two ports while the other six
+       run at 750 Mb/s. Not run yet.
+   * - DR-36
+     - The MAC model drives its edges without jitter and the IDDRX2F model
+       has no setup or hold window, so as the taps move the sample slips by
+       a whole bit and no tap ever sees random bits. A checker stuck at clean
+       would pass every scenario.
+     - medium
+     - The testbench gives every pair a skew of its own and seeded jitter on
+       every edge, and its reference predicts each map from them.
+     - ``eye_scan`` compares every map with the prediction and requires it
+       to differ from a prediction 300 ps off; the broken copies of ``make
+       tb-regs-bad`` with a checker that never flags a tap and with the MOVE
+       direction inverted. Not run yet.
+   * - DR-37
+     - No board is measured, so a trained budget built on a measured eye
+       width has no source, and ``make io-budget`` has nothing to read. With
+       an eye of 56 taps, the widest clean run of a MAC A pair lies at 63 to
+       118, so placing the pair in the widest run puts it at tap 90, 2.3 ns
+       of delay line against 0.28 ns at the preset, and any drift in
+       proportion to the delay line grows about eight times.
+     - medium
+     - The budget at the preset stays for untrained pairs. The trained budget
+       starts from the eye that the budget's own figures predict, with a
+       drift per added tap, all marked assumed. A pair is placed at the
+       centre of the eye nearest its preset, with the bit width taken from
+       matching edges of two runs one bit apart.
+     - ``make io-budget`` with both budgets of both devices on both grades,
+       and ``make io-budget-bad``; ``eye_scan``, whose maps show two eyes of
+       a pair and whose taps must be the nearer centre; ``eye_skewed_out``,
+       a pair whose preset samples on the bit edge. Not run yet.
