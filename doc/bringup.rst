@@ -209,7 +209,8 @@ bit of 80 taps. With taps of 20 to 30 ps (25 ps and its assumed spread of
 The same rows put the centre of the eye within 250 ps of the preset on MAC A
 (MAC skew 200 ps and board skew 50 ps) and within 350 ps on MAC B, whose
 bridge residual adds 100 ps. That is 10 and 14 taps at 25 ps. Because 128
-taps span 1.6 bits, every map shows one or two eyes of a pair. An eye
+taps span 1.3 to 1.9 bits, every map shows one to three eyes of a pair,
+whole or cut. An eye
 narrower than the prediction means that the MAC or the board is outside the
 figures of the budget.
 
@@ -224,18 +225,25 @@ positions are in taps and may be fractions until the last step.
    the edge of an eye, where errors are rare, can pass its dwell by chance. A
    run with ``s`` = 0 or ``e`` = 127 is cut by the end of the map, and that
    edge of it is hidden.
-2. Bit width ``B``. Two runs of a pair are one bit apart, so their first taps
-   differ by ``B``, and so do their last taps. ``B`` is the difference of the
-   first taps when the lower run has ``s`` > 0, the difference of the last
-   taps when the upper run has ``e`` < 127, and the mean of the two when both
-   are seen. A ``B`` outside 66 to 100 taps (a tap of about 30 to 20 ps),
-   or a third run, means that the map is not one eye per bit, and the pair is
-   handled as one with no clean run. A pair with no two matching
-   edges takes the mean ``B`` of the pairs of its device whose own ``B`` was
-   found in the same sweep, since the taps of one bank are alike. When no
-   pair of the device has one, ``B`` is 80 taps, the bit at the assumed 25 ps
-   a tap, and every pair placed with it is reported, because with 20 ps taps
-   a centre completed from 80 taps can be 10 taps off.
+2. Bit width ``B``. Neighbouring runs of a pair are one bit apart, so their
+   first taps differ by ``B``, and so do their last taps. Each two
+   neighbouring runs give the difference of their first taps when the lower
+   run has ``s`` > 0, and the difference of their last taps when the upper
+   run has ``e`` < 127. ``B`` is the mean of all these differences. A ``B``
+   outside 60 to 110 taps, or more than three runs, means that the map is not
+   one eye per bit, and the pair is handled as one with no clean run. The
+   range is wider than the assumed tap spread (66 to 100 taps) by the taps
+   near the edges that pass by chance.
+
+   A pair without matching edges takes the mean ``B`` of the pairs of its
+   device whose own ``B`` was found in the same sweep, since the taps of one
+   bank are alike. When no pair of the device has one, every pair whose map
+   shows one gap between two cut runs gives a lower bound of the bit, its gap
+   plus its longer run, because an eye is at least as wide as any run of it.
+   ``B`` is then the largest of these bounds and 80 taps (the bit at the
+   assumed 25 ps a tap), and every pair of the device is reported, because
+   its centre can be several taps off and the trained budget does not hold
+   for it.
 3. Eye centres. A run with both edges seen has its centre at (``s`` + ``e``)
    / 2. A run cut at tap 0 starts at the first tap of the next run less
    ``B``, and a run cut at tap 127 ends at the last tap of the run below plus
@@ -309,9 +317,10 @@ is used. Run 1 starts at 76 - 82 = -6 and has its centre at (-6 + 45) / 2 =
 19.5. Run 2 ends at 45 + 82 = 127 and has its centre at (76 + 127) / 2 =
 101.5. Run 1 is nearer the preset, and 19.5 rounds towards the preset to tap
 19, so software writes 0x93 to RX_TAP[3] (0x0023). The eye is 52 taps wide
-(1,268 ps). Had no pair of MAC A shown matching edges, the assumed 80 taps
-would have placed the centre at (76 - 80 + 45) / 2 = 20.5, tap 20, and the
-pair would have been reported. A map
+(1,268 ps). Had no pair of MAC A shown matching edges, this pair alone
+would have bounded the bit at its gap plus its longer run, 30 + 52 = 82
+taps, which is more than 80, so it would have been placed at the same tap
+and reported. A map
 shows one gap only when the eye is at least 128 - ``B`` taps wide, as here.
 
 Programming the tables

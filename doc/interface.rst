@@ -880,12 +880,13 @@ left is half the eye that the other rows predict (1,100 ps on grade 8 and
 the rounding to a whole tap, and the drift between training and operation of
 the delay line added to the preset. The drift is taken at 2.5 ps a tap, and
 the taps added are those that the skews of the preset budget can need with
-the shortest tap of 20 ps, 13 on MAC A and 18 on MAC B. With such taps the
+the shortest tap of 20 ps, with the centre error and the rounding on top, 15
+on MAC A and 20 on MAC B. With such taps the
 same skews can put a MAC A centre 30 ps below tap 0, where the rule places
 the pair at tap 0. Every figure of the trained budget is assumed, because no
 board has been measured. It does not hold for a pair that the rule reports,
-which has an eye narrower than the prediction or was placed with the assumed
-bit width of 80 taps.
+one with an eye narrower than the prediction or one placed without a bit
+width measured on its device.
 
 Transmit
 ~~~~~~~~

@@ -39,11 +39,12 @@ PAUSE_PULSE = 20000
 RX_TAPS = {"mac_a": 11, "mac_b": 29}
 TX_CLOCK_TAPS = 40
 
-# Trained pairs. The map gives each edge to a tap and a cut run is completed from
-# the bit width, itself found to a tap, so the centre is known to 1.5 taps.
+# Trained pairs. The map gives each edge to a tap, a tap beside an edge can pass
+# its dwell by chance, and a cut run is completed from the bit width, so the
+# centre is known to 2 taps.
 TAP_MIN = TAP_PS * (1 - TAP_TOLERANCE)
 TAP_MAX = TAP_PS * (1 + TAP_TOLERANCE)
-CENTRE_TAPS = 1.5
+CENTRE_TAPS = 2
 DRIFT_PER_TAP = 2.5
 
 # The centering rule takes an eye whose centre lies up to 4 taps below tap 0 and
@@ -335,7 +336,8 @@ def trained_rows(grade, fig, run, device):
          f"is placed at its centre"),
         ("Centre found from the map", -centre, signed(-centre),
          f"assumed: {CENTRE_TAPS} taps of at most {TAP_MAX:.0f} ps ({TAP_PS} ps ± "
-         f"{round(100 * TAP_TOLERANCE)} %), the edges to a tap and a cut run completed from the bit width"),
+         f"{round(100 * TAP_TOLERANCE)} %): each edge to a tap, a tap beside it passing by chance, "
+         f"a cut run completed from the bit width"),
         ("Centre rounded to a whole tap", -rounding, signed(-rounding),
          f"assumed: 0.5 tap of at most {TAP_MAX:.0f} ps"),
     ]
@@ -346,12 +348,12 @@ def trained_rows(grade, fig, run, device):
     if below > 0:
         rows.append(("Centre below tap 0, placed at tap 0", -round(below), signed(-round(below)),
                      f"assumed: {skews} ps of skew against the preset of {preset} taps of {TAP_MIN:.0f} ps"))
-    added = math.ceil(skews / TAP_MIN)
+    added = math.ceil(skews / TAP_MIN + CENTRE_TAPS + 0.5)
     drift = math.ceil(added * DRIFT_PER_TAP)
     rows += [
         (f"Drift of the delay added to the preset, {added} taps", -drift, signed(-drift),
          f"assumed: {DRIFT_PER_TAP} ps a tap over temperature and supply after training; "
-         f"{skews} ps of skew is at most {added} taps of {TAP_MIN:.0f} ps"),
+         f"{skews} ps of skew in taps of {TAP_MIN:.0f} ps, the centre error and the rounding"),
         ("IDDRX2F outputs into the fabric", None, "timed",
          f"routed report: {clock} {achieved:.2f} MHz against {target:.0f} MHz"),
     ]
