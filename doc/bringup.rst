@@ -210,9 +210,8 @@ The same rows put the centre of the eye within 250 ps of the preset on MAC A
 (MAC skew 200 ps and board skew 50 ps) and within 350 ps on MAC B, whose
 bridge residual adds 100 ps. That is 10 and 14 taps at 25 ps. Because 128
 taps span 1.3 to 1.9 bits, every map shows one to three eyes of a pair,
-whole or cut. An eye
-narrower than the prediction means that the MAC or the board is outside the
-figures of the budget.
+whole or cut. An eye narrower than the prediction means that the MAC or the
+board is outside the figures of the budget.
 
 Centering
 ~~~~~~~~~

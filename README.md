@@ -87,7 +87,8 @@ Full-size runs are make targets outside CI:
 | `make release-all` | the same for all four seeds of both grades, eight runs side by side (about 35 minutes) |
 | `make pack` | synthesis, place and route on grade 8 with the committed seed, reports, crossing check, placement picture and bitstream (about 25 minutes alone) |
 | `make -j4 pnr-full`, `make -j4 pnr-grade7` | the committed seed and three others on grade 8, and on grade 7 |
-| `make io-budget` | the I/O timing budgets of `doc/interface.rst` from the Trellis timing data and the routed runs of the committed seed, which it checks against the document |
+| `make io-budget` | the I/O timing budgets of `doc/interface.rst` from the Trellis timing data and the routed runs of the committed seed, which it checks against the document; each receive interface has a budget at the preset and a trained one |
+| `make io-budget-bad` | the budget script on three bad inputs made from the same runs (a receive pair with a DELAYG, a pair without its tap figure, a drift that makes the trained budgets negative), each of which must fail with its own message |
 | `make pinout-check` | the pinout stub placed and routed on grades 8 and 7 |
 | `make model` | both Murphi models with rumur (about 15 minutes, of which the ownership model's four cuts take 12) |
 | `make curves` | admission drop curves and load runs into `doc/figures/`, with a load run that has a share of oversize frames beside the same load without them |
