@@ -67,7 +67,7 @@ controller releases the domains in this order:
 
 Software waits for ``status[0]``, or for IRQ_STATUS bit 7 with mask bit 7 set,
 before it writes any table. A read of ID (0x0000) returns 0x4F4C5431 and
-VERSION (0x0001) 0x00010000 as soon as step 1 is done.
+VERSION (0x0001) 0x00010200 as soon as step 1 is done.
 
 Link training
 -------------
@@ -415,8 +415,9 @@ Address    Data        Meaning
 0x1C85     0x000005EE  T-CONT {2, 5} = 133: maximum frame length 1,518 bytes
 =========  ==========  ===============================================================
 
-VERSION (0x0001) reads 0x00010100 in a design that has the table, and
-0x00010000 in release 1.0, so software can tell the two apart.
+VERSION (0x0001) reads 0x00010100 or later in a design that has the table
+(0x00010200 with the receive delay training), and 0x00010000 in release 1.0,
+so software can tell them apart.
 
 Changes in operation
 ~~~~~~~~~~~~~~~~~~~~
