@@ -503,7 +503,10 @@ A later fault gets a new row.
        drift per added tap, all marked assumed. A pair is placed at the
        centre of the eye nearest its preset, with the bit width taken from
        matching edges of two runs one bit apart.
-     - ``make io-budget`` with both budgets of both devices on both grades,
-       and ``make io-budget-bad``; ``eye_scan``, whose maps show two eyes of
-       a pair and whose taps must be the nearer centre; ``eye_skewed_out``,
-       a pair whose preset samples on the bit edge. Not run yet.
+     - ``make io-budget`` with both budgets of both devices on both grades
+       (trained 407 and 425 ps on grade 8, 375 and 393 ps on grade 7, every
+       figure assumed) and ``make io-budget-bad``, run on seed 1 of both
+       grades with the training RTL (``runs/io-budget.md``); ``eye_scan``,
+       whose maps show two eyes of a pair and whose taps must be the nearer
+       centre, and ``eye_skewed_out``, a pair whose preset samples on the bit
+       edge, not run yet.

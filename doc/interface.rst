@@ -935,12 +935,18 @@ figure).
    * - Interface
      - Grade 8
      - Grade 7
-   * - MAC A receive
+   * - MAC A receive at the preset
      - 300
      - 268
-   * - MAC B receive
+   * - MAC A receive trained
+     - 407
+     - 375
+   * - MAC B receive at the preset
      - 200
      - 168
+   * - MAC B receive trained
+     - 425
+     - 393
    * - Switch link 0
      - 359
      - 335
@@ -951,24 +957,24 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 3,739
-     - 2,442
+     - 3,393
+     - 2,116
    * - SPI write at 20 MHz
-     - 9,344
-     - 9,360
+     - 9,307
+     - 9,056
    * - Status, irq_n, MISO outputs
-     - 3,016
-     - 2,233
+     - 2,272
+     - 1,226
    * - Pause inputs
-     - 8,182
-     - 7,923
+     - 8,586
+     - 8,524
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
+Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
 
-.. list-table:: MAC A receive, grade 8
+.. list-table:: MAC A receive at the preset, grade 8
    :header-rows: 1
    :widths: 38 12 50
 
@@ -987,9 +993,9 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
    * - Data path delay
      - in the pin figure
      - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 437 ps (Trellis)
-   * - DELAYG tap delay on the data, 11 taps
+   * - DELAYF tap delay on the data, preset of 11 taps
      - 275 nominal
-     - routed report: 11 taps on every pair, the vendor's ECLK_CENTERED preset; 25 ps a tap is assumed
+     - routed report: a DELAYF on every pair, stepped from the fabric and loading 11 taps, the vendor's ECLK_CENTERED preset; 25 ps a tap is assumed
    * - Clock insertion delay
      - in the pin figure
      - routed report: PCLKT7_1 to ECLKSYNCB to the bank edge clock
@@ -1007,12 +1013,44 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 187.20 MHz against 125 MHz
+     - routed report: rx_a_clk 145.43 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
 
-.. list-table:: MAC B receive, grade 8
+.. list-table:: MAC A receive trained, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half the predicted eye
+     - 550
+     - assumed, as the rows it comes from: a bit of 2,000 ps less twice the pin window, the duty cycle and the jitter of the preset table leaves 1,100 ps, 44 taps of 25 ps
+   * - MAC clock placement, board skew
+     - in the tap
+     - measured by the sweep: they move the eye by up to 250 ps and the pair is placed at its centre
+   * - Centre found from the map
+     - -60
+     - assumed: 2 taps of at most 30 ps (25 ps ± 20 %): each edge to a tap, a tap beside it passing by chance, a cut run completed from the bit width
+   * - Centre rounded to a whole tap
+     - -15
+     - assumed: 0.5 tap of at most 30 ps
+   * - Centre below tap 0, placed at tap 0
+     - -30
+     - assumed: 250 ps of skew against the preset of 11 taps of 20 ps
+   * - Drift of the delay added to the preset, 15 taps
+     - -38
+     - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_a_clk 145.43 MHz against 125 MHz
+   * - Margin
+     - **407**
+     - sum of the rows above
+
+.. list-table:: MAC B receive at the preset, grade 8
    :header-rows: 1
    :widths: 38 12 50
 
@@ -1031,9 +1069,9 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
    * - Data path delay
      - in the pin figure
      - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 437 ps (Trellis)
-   * - DELAYG tap delay on the data, 29 taps
+   * - DELAYF tap delay on the data, preset of 29 taps
      - 725 nominal
-     - routed report: 29 taps on every pair, the vendor's ECLKBRIDGE_CENTERED preset; 25 ps a tap is assumed
+     - routed report: a DELAYF on every pair, stepped from the fabric and loading 29 taps, the vendor's ECLKBRIDGE_CENTERED preset; 25 ps a tap is assumed
    * - Clock insertion delay
      - in the pin figure
      - routed report: PCLKT6_1 to the left ECLKBRIDGECS to ECLKSYNCB to the bank edge clock
@@ -1054,9 +1092,38 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 151.65 MHz against 125 MHz
+     - routed report: rx_b_clk 133.49 MHz against 125 MHz
    * - Margin
      - **200**
+     - sum of the rows above
+
+.. list-table:: MAC B receive trained, grade 8
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half the predicted eye
+     - 550
+     - assumed, as the rows it comes from: a bit of 2,000 ps less twice the pin window, the duty cycle and the jitter of the preset table leaves 1,100 ps, 44 taps of 25 ps
+   * - MAC clock placement, board skew, bridge residual
+     - in the tap
+     - measured by the sweep: they move the eye by up to 350 ps and the pair is placed at its centre
+   * - Centre found from the map
+     - -60
+     - assumed: 2 taps of at most 30 ps (25 ps ± 20 %): each edge to a tap, a tap beside it passing by chance, a cut run completed from the bit width
+   * - Centre rounded to a whole tap
+     - -15
+     - assumed: 0.5 tap of at most 30 ps
+   * - Drift of the delay added to the preset, 20 taps
+     - -50
+     - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_b_clk 133.49 MHz against 125 MHz
+   * - Margin
+     - **425**
      - sum of the rows above
 
 .. list-table:: Switch link 0, grade 8
@@ -1092,7 +1159,7 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 171.26 MHz against 125 MHz
+     - routed report: tx_clk 187.76 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1130,7 +1197,7 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 171.26 MHz against 125 MHz
+     - routed report: tx_clk 187.76 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1168,7 +1235,7 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 171.26 MHz against 125 MHz
+     - routed report: tx_clk 187.76 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1187,7 +1254,7 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,851
+     - -2,722
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1196,7 +1263,7 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -2,852
+     - -3,327
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1208,7 +1275,7 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **3,739**
+     - **3,393**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1228,13 +1295,13 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -156
-     - routed report: MOSI 2744 ps, SCLK 2851 ps; Trellis input buffer spread
+     - -193
+     - routed report: MOSI 2578 ps, SCLK 2722 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,344**
+     - **9,307**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1250,14 +1317,14 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
    * - Register clock to output
      - -395
      - Trellis timing data
-   * - Worst route to a pad (status[1])
-     - -4,396
-     - routed report: status[0] 3,902, status[1] 4,396, status[2] 4,268, status[3] 2,507, irq_n 3,569, spi_miso 2,852
+   * - Worst route to a pad (status[2])
+     - -5,140
+     - routed report: status[0] 4,324, status[1] 4,454, status[2] 5,140, status[3] 2,577, irq_n 4,254, spi_miso 3,327
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **3,016**
+     - **2,272**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1274,8 +1341,8 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,538
-     - routed report: 2,733 to 4,271
+     - -1,134
+     - routed report: 3,661 to 4,795
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1283,15 +1350,15 @@ Run: grade 8, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **8,182**
+     - **8,586**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
+Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
 
-.. list-table:: MAC A receive, grade 7
+.. list-table:: MAC A receive at the preset, grade 7
    :header-rows: 1
    :widths: 38 12 50
 
@@ -1310,9 +1377,9 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
    * - Data path delay
      - in the pin figure
      - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 467 ps (Trellis)
-   * - DELAYG tap delay on the data, 11 taps
+   * - DELAYF tap delay on the data, preset of 11 taps
      - 275 nominal
-     - routed report: 11 taps on every pair, the vendor's ECLK_CENTERED preset; 25 ps a tap is assumed
+     - routed report: a DELAYF on every pair, stepped from the fabric and loading 11 taps, the vendor's ECLK_CENTERED preset; 25 ps a tap is assumed
    * - Clock insertion delay
      - in the pin figure
      - routed report: PCLKT7_1 to ECLKSYNCB to the bank edge clock
@@ -1330,12 +1397,44 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 162.07 MHz against 125 MHz
+     - routed report: rx_a_clk 115.31 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
 
-.. list-table:: MAC B receive, grade 7
+.. list-table:: MAC A receive trained, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half the predicted eye
+     - 518
+     - assumed, as the rows it comes from: a bit of 2,000 ps less twice the pin window, the duty cycle and the jitter of the preset table leaves 1,036 ps, 41 taps of 25 ps
+   * - MAC clock placement, board skew
+     - in the tap
+     - measured by the sweep: they move the eye by up to 250 ps and the pair is placed at its centre
+   * - Centre found from the map
+     - -60
+     - assumed: 2 taps of at most 30 ps (25 ps ± 20 %): each edge to a tap, a tap beside it passing by chance, a cut run completed from the bit width
+   * - Centre rounded to a whole tap
+     - -15
+     - assumed: 0.5 tap of at most 30 ps
+   * - Centre below tap 0, placed at tap 0
+     - -30
+     - assumed: 250 ps of skew against the preset of 11 taps of 20 ps
+   * - Drift of the delay added to the preset, 15 taps
+     - -38
+     - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_a_clk 115.31 MHz against 125 MHz
+   * - Margin
+     - **375**
+     - sum of the rows above
+
+.. list-table:: MAC B receive at the preset, grade 7
    :header-rows: 1
    :widths: 38 12 50
 
@@ -1354,9 +1453,9 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
    * - Data path delay
      - in the pin figure
      - routed report: pad, delay line and IDDRX2F on the wires of the I/O tile, LVDS input buffer 467 ps (Trellis)
-   * - DELAYG tap delay on the data, 29 taps
+   * - DELAYF tap delay on the data, preset of 29 taps
      - 725 nominal
-     - routed report: 29 taps on every pair, the vendor's ECLKBRIDGE_CENTERED preset; 25 ps a tap is assumed
+     - routed report: a DELAYF on every pair, stepped from the fabric and loading 29 taps, the vendor's ECLKBRIDGE_CENTERED preset; 25 ps a tap is assumed
    * - Clock insertion delay
      - in the pin figure
      - routed report: PCLKT6_1 to the left ECLKBRIDGECS to ECLKSYNCB to the bank edge clock
@@ -1377,9 +1476,38 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 128.82 MHz against 125 MHz
+     - routed report: rx_b_clk 118.06 MHz against 125 MHz
    * - Margin
      - **168**
+     - sum of the rows above
+
+.. list-table:: MAC B receive trained, grade 7
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Each side (ps)
+     - Source
+   * - Half the predicted eye
+     - 518
+     - assumed, as the rows it comes from: a bit of 2,000 ps less twice the pin window, the duty cycle and the jitter of the preset table leaves 1,036 ps, 41 taps of 25 ps
+   * - MAC clock placement, board skew, bridge residual
+     - in the tap
+     - measured by the sweep: they move the eye by up to 350 ps and the pair is placed at its centre
+   * - Centre found from the map
+     - -60
+     - assumed: 2 taps of at most 30 ps (25 ps ± 20 %): each edge to a tap, a tap beside it passing by chance, a cut run completed from the bit width
+   * - Centre rounded to a whole tap
+     - -15
+     - assumed: 0.5 tap of at most 30 ps
+   * - Drift of the delay added to the preset, 20 taps
+     - -50
+     - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
+   * - IDDRX2F outputs into the fabric
+     - timed
+     - routed report: rx_b_clk 118.06 MHz against 125 MHz
+   * - Margin
+     - **393**
      - sum of the rows above
 
 .. list-table:: Switch link 0, grade 7
@@ -1415,7 +1543,7 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 140.21 MHz against 125 MHz
+     - routed report: tx_clk 159.95 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1453,7 +1581,7 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 140.21 MHz against 125 MHz
+     - routed report: tx_clk 159.95 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1491,7 +1619,7 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 140.21 MHz against 125 MHz
+     - routed report: tx_clk 159.95 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1510,7 +1638,7 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,116
+     - -3,011
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1519,7 +1647,7 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -3,494
+     - -3,925
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1531,7 +1659,7 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,442**
+     - **2,116**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1551,13 +1679,13 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -140
-     - routed report: MOSI 3157 ps, SCLK 3116 ps; Trellis input buffer spread
+     - -444
+     - routed report: MOSI 2666 ps, SCLK 3011 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,360**
+     - **9,056**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1573,14 +1701,14 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
    * - Register clock to output
      - -460
      - Trellis timing data
-   * - Worst route to a pad (status[1])
-     - -4,874
-     - routed report: status[0] 4,392, status[1] 4,874, status[2] 4,625, status[3] 2,553, irq_n 4,271, spi_miso 3,494
+   * - Worst route to a pad (status[2])
+     - -5,881
+     - routed report: status[0] 5,319, status[1] 5,575, status[2] 5,881, status[3] 3,084, irq_n 4,791, spi_miso 3,925
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **2,233**
+     - **1,226**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1597,8 +1725,8 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,710
-     - routed report: 3,201 to 4,911
+     - -1,109
+     - routed report: 3,756 to 4,865
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1606,7 +1734,7 @@ Run: grade 7, seed 1, netlist bfca0008abc9 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **7,923**
+     - **8,524**
      - sum of the rows above
 
 .. End of the generated budget tables.

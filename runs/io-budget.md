@@ -72,3 +72,60 @@ Not run: grade 8 seeds 2 to 4, the other top-level scenarios, the long and rate 
 | Pause inputs | 8,182 | 7,923 |
 
 The LVDS margins are unchanged from release 1.0, because they rest on the DELAYG taps, the edge clocks and assumed figures, not on routes. The SPI and board control margins move with their routes.
+
+## Receive delay training
+
+The receive data delays are now DELAYF, loaded with the same presets and stepped by a tap engine per device, and a trained pair gets a budget of its own (design review table, DR-37). `flow/io_budget.py` now requires a DELAYF on every receive pin: its DEL_VALUE must be the preset, and LOADN, MOVE and DIRECTION must each be driven by a fabric cell. A DELAYG leaves the three pins on the packer's ground net, which the packer drives from a LUT of its own (`$PACKER_GND`), so a first version of the check that accepted any LUT as driver passed the release 1.1 runs. It now leaves out the packer's cells. Each receive interface gets a second table, trained, from half the eye that the preset table's own rows predict, the centre error of the bring-up rule, the rounding, tap 0 on MAC A, and the drift of the taps added to the preset. Every row of it is assumed.
+
+On the release 1.1 runs (`g8_s1` and `g7_s1` of bc1eb68, netlist `bfca0008abc9`), read in place, the script now fails as it must, since that release has DELAYG:
+
+```
+FAIL missing figure: mac_a_data[0] DELAYF stepped from the fabric, routed with LOADN, MOVE, DIRECTION not driven by a fabric cell
+```
+
+A scratch copy of the script with that check cut out gave the release 1.1 figures unchanged for every table of that record, and the trained tables below. The same figures came from the committed script on copies of those runs whose 16 receive IOLOGIC had their control pins moved to fabric flops. Neither copy is kept.
+
+The RTL of branch w-rxrtl at commit 4781e4c, merged into this branch (06fe23d), was synthesized (netlist `8afa7e45f130`, 377 s, 16 DELAYF and 2 DELAYG, 40,845 LUT4, 30,822 FF, 185 EBR) and placed and routed on seed 1 of both grades side by side:
+
+```
+make -k -j2 build/top/flow/g8_s1/done build/top/flow/g7_s1/done
+make io-budget
+make io-budget-bad
+```
+
+| Run | core_clk | adm_clk | tx_clk | rx_a_clk | rx_b_clk | Hold | Crossings | Time |
+|---|---|---|---|---|---|---|---|---|
+| grade 8, seed 1 | 113.29 met | 117.16 met | 187.76 met | 145.43 met | 133.49 met | none | 3,934 paths, 0 failures | 1,772 s |
+| grade 7, seed 1 | 97.39 FAILED | 102.08 met | 159.95 met | 115.31 FAILED | 118.06 FAILED | none | 3,934 paths, 0 failures | 1,778 s |
+
+Both receive clocks of grade 7 miss on the lane checkers: the worst rx_b_clk path runs from `rx_b.g_check[3].lane.window` through seven LUT levels to `window_ok` (8.47 ns, 6.39 ns of it routing), and rx_a_clk has the same path in `rx_a.g_check[1].lane`. The match of a 20-bit window against 20 rotations is made in one receive cycle. The budgets do not depend on it, but the row "IDDRX2F outputs into the fabric" of both grade 7 receive tables reads timed while the routed report shows the receive clocks below 125 MHz, and the script does not fail on that.
+
+Lines of the grade 8 run that the check reads:
+
+```
+mac_a_data[0]$tr_io$IOL  DELAY.DEL_VALUE 11, X0/Y44/IOLOGICC
+  LOADN rx_a.engine.delay_loadn_TRELLIS_FF_Q_7, MOVE rx_a.engine.delay_move_TRELLIS_FF_Q_7, DIRECTION rx_a.engine.direction_TRELLIS_FF_Q_2
+mac_b_data[3]$tr_io$IOL  DELAY.DEL_VALUE 29, X0/Y53/IOLOGICA
+  LOADN rx_b.engine.delay_loadn_TRELLIS_FF_Q_5, MOVE rx_b.engine.delay_move_TRELLIS_FF_Q_5, DIRECTION rx_b.engine.direction_TRELLIS_FF_Q_3
+```
+
+`make io-budget` first failed with "doc/interface.rst does not hold the tables of this run", and passed once the generated block was replaced with its output. Those tables come from these two runs, one of which misses timing, and only show that the script works; they are to be made again from the release runs.
+
+| Margin each side, ps | Grade 8 at the preset | Grade 8 trained | Grade 7 at the preset | Grade 7 trained |
+|---|---|---|---|---|
+| MAC A receive | 300 | 407 | 268 | 375 |
+| MAC B receive | 200 | 425 | 168 | 393 |
+
+The switch link margins are those of release 1.1 (359, 209, 335 and 185 ps). The SPI read and board pin margins moved with their routes: SPI read 3,393 and 2,116 ps, status, `irq_n` and MISO 2,272 and 1,226 ps, pause 8,586 and 8,524 ps.
+
+`make io-budget-bad` passed: every bad input failed with its own message.
+
+```
+FAIL missing figure: mac_b_data[5] DELAYF stepped from the fabric, routed with LOADN, MOVE, DIRECTION not driven by a fabric cell
+FAIL missing figure: DELAY.DEL_VALUE of mac_a_data[2] in build/iobudget/bad/no_tap/g7_s1/routed.json
+MISS grade 8 MAC B receive trained: margin -125 ps
+```
+
+With 30 ps a tap of drift the trained budgets of all four receive interfaces go negative (-5, -125, -37 and -157 ps).
+
+Not run: the other seeds, the top-level training scenarios (`eye_scan`, `eye_skewed_out`, `eye_during_traffic`), the lane checker unit cases, the broken copies of `make tb-regs-bad` and CI. No trained margin was measured on a board, and no map of a real board has been read.
