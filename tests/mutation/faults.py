@@ -29,6 +29,8 @@ CHECKS = [
     ("rtl/top/rx_monitor.sv", "build/top/unit/reset_ctrl.ok", "build/top/unit/reset_lint.ok"),
     ("rtl/rx/rx_hec_pkg.sv", None, None),
     ("rtl/rx/rx_hec_decoder.sv", "build/rx/hec.ok", "build/rx/lint.ok"),
+    ("rtl/rx/rx_lane_check.sv", "build/rx/lane_check.ok", "build/rx/lint.ok"),
+    ("rtl/rx/rx_tap_engine.sv", "build/rx/training.ok", "build/rx/lint.ok"),
     ("rtl/rx/rx_*.sv", "build/rx/device.ok", "build/rx/lint.ok"),
     ("constraints/*.lpf", "build/top/pinout/lint.ok", None),
     ("flow/ooc_admission*", "ooc-admission", None),
