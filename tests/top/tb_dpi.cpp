@@ -2054,3 +2054,10 @@ extern "C" void tb_dump_fragments(int port, long long from_ps, long long to_ps) 
 extern "C" int tb_gem_header_lo(int length, int port_id, int pti) {
   return int(gem_header(unsigned(length), unsigned(port_id), unsigned(pti)) & 0xFF);
 }
+
+// Receive delay training: the MAC model takes its idle-only mode for a port
+// only where the generator's next byte starts a frame or an idle frame.
+extern "C" int tb_port_unit_end(int port) {
+  const PortGen& g = gen[port & 7];
+  return g.out_pos >= g.out.size() ? 1 : 0;
+}

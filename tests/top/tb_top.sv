@@ -312,6 +312,12 @@ module tb_top;
     value = (longint'(high & 15) << 32) | longint'(unsigned'(low));
   endtask
 
+  // +dump_counters prints every counter read at the end, to compare runs
+  task automatic note_counter(input int address, input longint value);
+    tb_counter_value(address, value);
+    if ($test$plusargs("dump_counters")) $display("counter %04x %0d", address, value);
+  endtask
+
   // Counters read zero after configuration, so only the end of a run is read:
   // every counter of every configured context and all 64 global counters.
   // Frame and fragment counts cannot reach 2^32 in a run, so their high words
@@ -324,19 +330,19 @@ module tb_top;
         int address = 32'h4000 + 8 * tb_configured_context(i) + 2 * f;
         if (f == 1) read_counter(address, value);
         else read_low(address, value);
-        tb_counter_value(address, value);
+        note_counter(address, value);
       end
     for (int i = 0; i < 64; i++) begin
       if (i == 0) read_counter(32'h0100 + 2 * i, value);
       else read_low(32'h0100 + 2 * i, value);
-      tb_counter_value(32'h0100 + 2 * i, value);
+      note_counter(32'h0100 + 2 * i, value);
     end
 
     // oversize counters of the T-CONTs the run used
     for (int i = 0; tb_touched_tcont(i) >= 0; i++) begin
       if (i == 0) read_counter(32'h2000 + 2 * tb_touched_tcont(i), value);
       else read_low(32'h2000 + 2 * tb_touched_tcont(i), value);
-      tb_counter_value(32'h2000 + 2 * tb_touched_tcont(i), value);
+      note_counter(32'h2000 + 2 * tb_touched_tcont(i), value);
     end
   endtask
 
