@@ -12,8 +12,8 @@ localparam int SPARE_PORT_ID = 12'h045;
 localparam int SPARE_CTX = 8'h45;
 
 // unmapped words, and contexts sampled after a clear
-int unmapped [] = '{16'h0008, 16'h000F, 16'h0016, 16'h0020, 16'h00FF, 16'h0180, 16'h01EF, 16'h01F1, 16'h01FF,
-                    16'h0200, 16'h0FFF, 16'h1A40, 16'h1BFF, 16'h1E00, 16'h1FFF, 16'h2400, 16'h3FFF, 16'h8000,
+int unmapped [] = '{16'h0008, 16'h000F, 16'h0016, 16'h0033, 16'h00FF, 16'h0180, 16'h01EF, 16'h01F1, 16'h01FF,
+                    16'h0300, 16'h0FFF, 16'h1A40, 16'h1BFF, 16'h1E00, 16'h1FFF, 16'h2400, 16'h3FFF, 16'h8000,
                     16'hFFFF};
 int sample_contexts [] = '{0, 2047, 16'h010, 16'h712, 16'h345};
 
@@ -320,7 +320,7 @@ task automatic check_globals();
     expect_read(unmapped[i], 0, '1, $sformatf("unmapped word %04x", unmapped[i]));
   end
   for (int i = 0; i < 6; i++) begin
-    int address = 16'h0200 + $urandom_range(16'h0DFF);
+    int address = 16'h0300 + $urandom_range(16'h0CFF);
     if (i % 2) address = 16'h8000 + $urandom_range(16'h7FFF);
     reg_write(address, -1);
     expect_read(address, 0, '1, $sformatf("unmapped word %04x", address));
