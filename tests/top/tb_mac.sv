@@ -22,16 +22,19 @@ module tb_mac #(
 
   // The simulation primitives give the FPGA clock path no insertion delay,
   // while the preset DELAYF taps (11 and 29 taps of 25 ps) match the real one.
-  // We put that delay on the clock pin, so a clock centered at the pins samples
-  // the middle of the bit at the preset. The sampled bits are those of a clock
-  // without it, only the receive clocks move by the delay.
+  // With the eye model on we put that delay on the clock pin, so a clock
+  // centered at the pins samples the middle of the bit at the preset. Without
+  // it the clock keeps its old place, which samples the same bits 275 and
+  // 725 ps earlier. Moving it would move the receive clocks against the core
+  // clock, and the reset scenarios would then lose other fragments.
   localparam int INSERTION_PS = DEVICE ? 725 : 275;
 
   // Eye of every data pair: a skew of its own and uniform jitter of up to
   // jitter_ps either way on every data edge, both moving the data against the
   // clock. base_ps delays data and clock alike, so that a data edge moved
-  // early is still in the future. Set base_ps and jitter_ps before the first
-  // edge; skews may change at any time by less than a bit.
+  // early is still in the future. Any of them turns the eye model on. Set
+  // base_ps and jitter_ps before the first edge; skews may change at any time
+  // by less than a bit.
   int skew_ps [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int jitter_ps = 0;
   int base_ps = 0;
@@ -119,6 +122,7 @@ module tb_mac #(
   logic [7:0] lane0_byte [4], lane1_byte [4];
   logic [7:0] pair_bit, pair_last;
   logic       clock_level;
+  bit         eye_on;
 
   initial begin
     int seed = 1;
@@ -153,7 +157,8 @@ module tb_mac #(
           pair_bit[2*p]   = lane0_byte[p][4+b];
           pair_bit[2*p+1] = lane1_byte[p][b];
         end
-        if (!eye_model()) begin
+        eye_on = eye_model();
+        if (!eye_on) begin
           data_pin = pair_bit;
         end else begin
           for (int k = 0; k < 8; k++)
@@ -164,8 +169,8 @@ module tb_mac #(
 
         clock_level = ~clock_level;
         next_ps += bit_ps() / 2.0;
-        if (INSERTION_PS + base_ps < 1000) begin
-          wait_until(next_ps + real'(INSERTION_PS + base_ps));
+        if (!eye_on) begin
+          wait_until(next_ps);
           clk_pin = clock_level;
         end else begin
           wait_until(next_ps);
