@@ -1346,6 +1346,11 @@ module tb_top;
   `include "tb_scenarios_cover.svh"
 `endif
 
+  // receive delay training
+`ifndef TB_NETLIST
+  `include "tb_scenarios_eye.svh"
+`endif
+
   longint timeout_us = 3000;
 
   initial begin
