@@ -73,10 +73,10 @@ What CI runs:
 | Check | Targets |
 |---|---|
 | Lint | Verilator `-Wall` per unit and through the whole top level, the pinout database check, the document build |
-| Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline and its reset test, egress with its one-queue drain bound, the egress link-fill testbench with the real cell manager (41 cases, the 1:24 share over a long window, two bad builds and nine broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes |
+| Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline and its reset test, egress with its one-queue drain bound, the egress link-fill testbench with the real cell manager (41 cases, the 1:24 share over a long window, two bad builds and nine broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes, the lane checker of the receive delay training (DR-34) |
 | Admission model | unit tests written from the specification, with planted faults that they must catch, and a build of the curve generator |
-| Top-level testbench | the 41 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins, built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 27 cases and planted faults |
-| Planted faults | every live row of `tests/mutation/faults.tsv` (16 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1; M004 is equivalent), each of which a project check must catch |
+| Top-level testbench | the 44 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (three of them sweep and train the receive delays), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 27 cases and planted faults |
+| Planted faults | every live row of `tests/mutation/faults.tsv` (22 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1 and six from those of the receive delay training; M004, M017 and M020 are equivalent), each of which a project check must catch |
 | Implementation | synthesis of the whole design with `synth_ecp5`, the pinout check on the synthesized top, nextpnr packing onto the device with the committed LPF, and the crossing check on a small two-clock design that must pass and three bad inputs that must fail, a check that the netlist build of the top-level testbench names only what the synthesized netlist keeps (the RTL build of the same files must fail it), and a Verilator elaboration of that netlist build (`build/signoff/netlist/elab.ok`, about 4 minutes, without compiling or running it) |
 
 Full-size runs are make targets outside CI:
@@ -91,12 +91,12 @@ Full-size runs are make targets outside CI:
 | `make pinout-check` | the pinout stub placed and routed on grades 8 and 7 |
 | `make model` | both Murphi models with rumur (about 15 minutes, of which the ownership model's four cuts take 12) |
 | `make curves` | admission drop curves and load runs into `doc/figures/`, with a load run that has a share of oversize frames beside the same load without them |
-| `make tb-top-long` | the 12 longer top-level scenarios of `tests/cases/top/long.txt` |
+| `make tb-top-long` | the 13 longer top-level scenarios of `tests/cases/top/long.txt` |
 | `make tb-rates` | full-length rate runs at the pins (`tests/cases/top/rates.txt`, six scenarios, `rate_drain_default_quantum` among them) with the buffer slot monitor, a read monitor that charges every buffer read to a word of its frame, and the peak fill of every FIFO |
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 21 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); the 17 older copies all caught with their own message at commit 9889043 (`runs/cellmgr-free-order.md`), the four maximum frame length copies at commit 7864dd2; at release 1.1 20 of 21, and `stats_in_reset` with its expression rewritten for the statistics text of the release |
+| `make tb-regs-bad` | 24 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); the 17 older copies all caught with their own message at commit 9889043 (`runs/cellmgr-free-order.md`), the four maximum frame length copies at commit 7864dd2; at release 1.1 20 of 21, and `stats_in_reset` with its expression rewritten for the statistics text of the release; the three copies of the receive delay training each caught with its own message on the RTL of the training (`tests/top/README_regs.rst`) |
 | `make cellmgr-copies` | eight broken copies of the cell manager against the directed cases of the ownership model (about 5 minutes on one core) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |
@@ -111,7 +111,7 @@ The figures below come from the commits and runs named in each row. Targets are 
 | Murphi models | ownership protocol with the pop at take, the free after the reads and the cell manager holding a link's free behind its pop, four cuts of 1.90 to 3.49 M states in 129 to 196 s each, no error, and broken copies (queue forwarding removed, the free hold removed as `free_ahead_of_pop`, an activation ahead of the pop answer) that fail (`runs/cellmgr-free-order.md`); admission loop 10.8 M states in 137 s; both cut down to stay under five minutes (what each leaves out is in its document) | `model/murphi/*.md` |
 | Bit-exact admission model | 35 unit tests written from the specification pass and catch all 7 planted faults; drop curves and load runs generated with the reserved sweep slot | `model/admission/tests/`, `doc/figures/` |
 | Main path RTL | every unit at full size: 8 receivers, classifier and write engine with 2,048 contexts, admission for 512 T-CONTs, 12-bank buffer with SECDED, cell manager for 3,072 cells and 512 queues, two egress links, statistics, SPI register bus, clocking and resets | `rtl/` |
-| Top-level testbench | 41 CI scenarios at the pins (28 in `tests/cases/top/ci.txt`, 13 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 12 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a self-test of the reference with 27 cases. Built at -O2 in about 4 minutes | `tests/top/README.rst`, `tests/cases/top/` |
+| Top-level testbench | 44 CI scenarios at the pins (31 in `tests/cases/top/ci.txt`, three of them for the receive delay training, 13 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 13 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a self-test of the reference with 27 cases. Built at -O2 in about 4 minutes | `tests/top/README.rst`, `tests/cases/top/` |
 | Egress link fill | with the reader slot and the extra rounds of DR-28, all 41 cases pass with every link 100 % busy, among them `many_1518_q1` (61.1 % at release 1.0) and 64 queues of 1,518-byte frames at the quantum after configuration (`many64_1518_q0`, 60.4 % at release 1.0); the 1:24 byte share holds over 1,000,000 words (3.97 %, bound 4.00 +- 0.04), at commit 1716c23 | `tests/unit/egress/README_rates.rst`, `runs/egress-slot.md`, `make egress-rates egress-rates-long` |
 | Admission alone, grade 7 | met on five of six seeds, missed on the committed seed: 98.42 MHz (seed 1), 102.98 to 105.99 MHz (seeds 2 to 6) against 100 MHz, at commit 793b180 | `runs/ooc-admission.md` |
 | Shared buffer alone, grade 7 | met: 148.9 to 153.8 MHz (seeds 1 to 4) against 133 MHz, with its floorplan | `runs/ooc-buffer.md` |
