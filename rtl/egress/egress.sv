@@ -298,7 +298,6 @@ module egress
       .fifo_entry    (fifo_entry),
       .fifo_level    (fifo_level),
       .link_ready    (link_ready),
-      .link_trained  (trained_core),
       .flush         (flush_link[l]),
       .quiet         (quiet)
     );
