@@ -42,6 +42,21 @@ $(EGRESS_RATES_LONG): $(EGRESS_RATES_BIN) $(EGRESS_RATES_LONG_CASES) tests/unit/
 .PHONY: egress-rates-long
 egress-rates-long: $(EGRESS_RATES_LONG)
 
+# Mixed frame lengths at a quantum of 64 bytes, one target per case, so that
+# a case that fails can be listed alone
+EGRESS_RATES_MIXED_CASES := tests/cases/egress/rates_mixed.txt
+EGRESS_RATES_MIXED_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(EGRESS_RATES_MIXED_CASES))
+EGRESS_RATES_MIXED       := $(EGRESS_RATES_MIXED_NAMES:%=$(EGRESS_RATES_DIR)/mixed/%.ok)
+
+$(EGRESS_RATES_DIR)/mixed/%.ok: $(EGRESS_RATES_BIN) $(EGRESS_RATES_MIXED_CASES) tests/unit/egress/run_rates.sh
+	@mkdir -p $(dir $@)
+	tests/unit/egress/run_rates.sh $(EGRESS_RATES_BIN) $(EGRESS_RATES_MIXED_CASES) $(EGRESS_RATES_DIR)/cases_mixed $* \
+	  | tee $(EGRESS_RATES_DIR)/mixed/$*.log
+	touch $@
+
+.PHONY: egress-rates-mixed
+egress-rates-mixed: $(EGRESS_RATES_MIXED)
+
 # The nested makes are called as plain make, so that a dry run (make -n) does
 # not run them. Broken builds that the checks must catch: one flipped bit in a buffer read,
 # and twice the quantum expected for the second queue of each link, which both share checks must see.
@@ -76,4 +91,4 @@ $(EGRESS_RATES_COPIES): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATE
 .PHONY: egress-rates-copies
 egress-rates-copies: $(EGRESS_RATES_COPIES)
 
-TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_LONG) $(EGRESS_RATES_BAD) $(EGRESS_RATES_COPIES)
+TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_LONG) $(EGRESS_RATES_MIXED) $(EGRESS_RATES_BAD) $(EGRESS_RATES_COPIES)

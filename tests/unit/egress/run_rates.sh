@@ -1,15 +1,21 @@
 #!/bin/bash
 # Runs every case of a case list through the rates testbench, then the summary
-# Usage: run_rates.sh BINARY CASE_LIST LOG_DIR
+# Usage: run_rates.sh BINARY CASE_LIST LOG_DIR [CASE]
 set -u
 binary=$1
 cases=$2
 logs=$3
+only=${4:-}
 
 mkdir -p "$logs"
 passed=0
 failed=0
-for name in $(awk '!/^#/ && NF { print $1 }' "$cases"); do
+names=$(awk -v only="$only" '!/^#/ && NF && (only == "" || $1 == only) { print $1 }' "$cases")
+if [ -z "$names" ]; then
+  echo "egress rates: no case ${only:-at all} in $cases"
+  exit 1
+fi
+for name in $names; do
   log=$logs/$name.log
   timeout 600 "$binary" +case="$name" +cases="$cases" > "$log" 2>&1
   status=$?

@@ -7,7 +7,7 @@ module tb_egress_rates;
   localparam int RD_LATENCY   = 10;
   localparam int MAX_FRAMES   = 1 << 16;
   localparam int FRAME_CELLS  = 24;
-  localparam int QUEUES       = 64;
+  localparam int QUEUES       = 256;
   localparam int SETTLE_WORDS = 1000;
   localparam int MIN_ROUNDS   = 8;
 
@@ -153,12 +153,14 @@ module tb_egress_rates;
     foreach (lengths[i]) if (lengths[i] > max_length) max_length = lengths[i];
     if (max_length > FRAME_CELLS * CELL_BYTES) $fatal(1, "case %s: frames over %0d bytes", case_name, FRAME_CELLS * CELL_BYTES);
 
-    // Queues spread over the PON ports, link 1 with the quanta turned by one
+    // Queues spread over the PON ports, link 1 with the quanta turned by one.
+    // Above 64 queues a link gets every other T-CONT, so 256 on each link
+    // take all 512.
     for (int q = 0; q < TCONTS; q++) in_case[q] = 0;
-    stride = queues[0] <= 16 && queues[1] <= 16 ? 32 : 8;
+    stride = queues[0] <= 16 && queues[1] <= 16 ? 32 : queues[0] <= 64 && queues[1] <= 64 ? 8 : 2;
     for (int l = 0; l < 2; l++)
       for (int i = 0; i < queues_on[l]; i++) begin
-        tcont_t q = tcont_t'(stride * i + stride / 4 * l + 3);
+        tcont_t q = stride == 2 ? tcont_t'(2 * i + l) : tcont_t'(stride * i + stride / 4 * l + 3);
         link_queue[l][i]  = q;
         in_case[q]        = 1;
         queue_index[q]    = i;
