@@ -5,9 +5,17 @@
 real rate_ceiling = 70.0;
 bit  rate_feeding = 1'b0;
 
+// The mixed set sends frames of both lengths, so its bytes out are counted
+// per context and length instead of from the frame count.
+bit  rate_mixed = 1'b0;
+
 // The first frame on every context after reset is dropped, up to 50 us of
 // each port's traffic with 1,518-byte frames, so phases are measured after it.
 localparam longint RATE_SETTLE_US = 60;
+
+// The mixed set drops the first frame of each of its 32 contexts per port,
+// about 270 us of a port's traffic at 750 Mb/s.
+localparam longint RATE_MIXED_SETTLE_US = 300;
 
 task automatic rate_ports(input int permille, input int frag_min, input int frag_max, input int interleave);
   for (int p = 0; p < 8; p++) tb_port_setup(p, permille, frag_min, frag_max, interleave);
@@ -33,6 +41,65 @@ task automatic rate_quantum();
   check_access_status("rate quantum");
 endtask
 
+// Mixed set: 16 T-CONTs on every port, 64 queues per link, each fed by
+// two contexts at low bytes 0x20 to 0x3F, one for 65-byte and one for
+// 1,518-byte frames. Every T-CONT word leaves the quantum at 0.
+localparam int RATE_MIXED_TCONTS = 16;
+localparam int RATE_MIXED_LENGTH [2] = '{65, 1518};
+
+function automatic int rate_mixed_port_id(input int port, input int tcont, input int long_frames);
+  return ((port % 16) << 8) | (8'h20 + 2 * tcont + long_frames);
+endfunction
+
+task automatic rate_mixed_tconts();
+  logic [31:0] words [];
+  for (int p = 0; p < 8; p++) begin
+    words = new[RATE_MIXED_TCONTS - 2];
+    for (int t = 2; t < RATE_MIXED_TCONTS; t++) words[t - 2] = tcont_word(p * 64 + t, 4095, 0);
+    reg_write_burst(32'h1800 + p * 64 + 2, words);
+    words = new[2 * RATE_MIXED_TCONTS];
+    for (int c = 0; c < 2 * RATE_MIXED_TCONTS; c++)
+      words[c] = context_word(rate_mixed_port_id(p, c / 2, c % 2), c / 2, 0, 1'b1);
+    reg_write_burst(32'h1000 + p * 256 + 8'h20, words);
+  end
+  check_access_status("rate mixed T-CONTs");
+endtask
+
+// frames of one length received from the mixed set so far
+function automatic longint rate_mixed_count(input int long_frames);
+  longint n = 0;
+  for (int p = 0; p < 8; p++)
+    for (int t = 0; t < RATE_MIXED_TCONTS; t++) n += tb_received_from(p, rate_mixed_port_id(p, t, long_frames));
+  return n;
+endfunction
+
+function automatic longint rate_bytes_out(input int frame_bytes);
+  if (!rate_mixed) return longint'(tb_received_count()) * frame_bytes;
+  return rate_mixed_count(0) * RATE_MIXED_LENGTH[0] + rate_mixed_count(1) * RATE_MIXED_LENGTH[1];
+endfunction
+
+// Every port sends to its 16 T-CONTs in turn, 65 or 1,518 bytes at random.
+task automatic rate_feed_mixed();
+  int next_tcont [8];
+  int long_frames;
+  for (int p = 0; p < 8; p++) next_tcont[p] = 0;
+  while (rate_feeding) begin
+    for (int p = 0; p < 8; p++)
+      while (tb_port_busy(p) < 8) begin
+        long_frames = $urandom_range(1);
+        void'(tb_queue_frame(p, rate_mixed_port_id(p, next_tcont[p], long_frames), RATE_MIXED_LENGTH[long_frames]));
+        next_tcont[p] = (next_tcont[p] + 1) % RATE_MIXED_TCONTS;
+      end
+    #(1 * US);
+  end
+endtask
+
+// Link capacity for the frames of the mixed set counted between two points
+function automatic real rate_mixed_link_gbps(input longint short_frames, input longint long_frames);
+  return 8.0 * real'(short_frames * RATE_MIXED_LENGTH[0] + long_frames * RATE_MIXED_LENGTH[1]) /
+         real'(short_frames * 76 + long_frames * 1528);
+endfunction
+
 // Slot use of the shared buffer over one phase, and frames out. A checked
 // phase fails above the ceiling.
 task automatic rate_phase(input string phase, input longint length_ns, input int frame_bytes, input bit checked,
@@ -41,6 +108,7 @@ task automatic rate_phase(input string phase, input longint length_ns, input int
   longint reads = tb_shared::buffer_reads;
   longint cycles = tb_shared::core_cycles;
   int     received = tb_received_count();
+  longint bytes_out = rate_bytes_out(frame_bytes);
   real    write_use, read_use;
 
   #(length_ns * NS);
@@ -48,13 +116,14 @@ task automatic rate_phase(input string phase, input longint length_ns, input int
   writes    = tb_shared::buffer_writes - writes;
   reads     = tb_shared::buffer_reads - reads;
   received  = tb_received_count() - received;
+  bytes_out = rate_bytes_out(frame_bytes) - bytes_out;
   write_use = 100.0 * real'(writes) / real'(cycles);
   read_use  = 100.0 * real'(reads) / real'(cycles);
-  gbps      = real'(received) * real'(frame_bytes) * 8.0 / real'(length_ns);
+  gbps      = real'(bytes_out) * 8.0 / real'(length_ns);
 
   $display("rates %s: %0d ns, %0d core cycles, write slots %0.1f %%, read slots %0.1f %%, %0d frames out%s",
            phase, length_ns, cycles, write_use, read_use, received,
-           frame_bytes > 0 ? $sformatf(", %0.2f Gb/s of frames", gbps) : "");
+           frame_bytes > 0 || rate_mixed ? $sformatf(", %0.2f Gb/s of frames", gbps) : "");
   if (checked && write_use > rate_ceiling)
     tb_note_error($sformatf("rates %s: write slots %0.1f %% above %0.1f %%", phase, write_use, rate_ceiling));
   if (checked && read_use > rate_ceiling)
@@ -132,22 +201,27 @@ endtask
 // Whole frames in one fragment each at 6 Gb/s in. Both links pause while
 // the input goes on, and the backlog then drains with both links busy. The
 // drain must reach 90 % of what two links carry for this frame size. The
-// default set has 8 queues per link with a quantum of 24 x 64 bytes, and
-// the wide set 16 queues per link at the quantum after configuration.
+// default set has 8 queues per link with a quantum of 24 x 64 bytes, the
+// wide set 16 queues per link at the quantum after configuration, and a
+// frame size of 0 picks the mixed set.
 task automatic run_rate_drain(input int frame_bytes, input longint pause_us, input longint drain_us,
                               input bit wide = 1'b0);
-  real gbps;
-  int  free_cells;
-  if (wide) rate_four_tconts();
+  real    gbps, capacity;
+  int     free_cells;
+  longint short_frames, long_frames;
+  rate_mixed = frame_bytes == 0;
+  if (rate_mixed) rate_mixed_tconts();
+  else if (wide) rate_four_tconts();
   else rate_quantum();
   rate_ports(750, 4095, 4095, 1);
   rate_feeding = 1'b1;
   fork
-    if (wide) rate_feed_four(frame_bytes);
+    if (rate_mixed) rate_feed_mixed();
+    else if (wide) rate_feed_four(frame_bytes);
     else rate_feed(frame_bytes, frame_bytes);
   join_none
 
-  #(RATE_SETTLE_US * US);
+  #((rate_mixed ? RATE_MIXED_SETTLE_US : RATE_SETTLE_US) * US);
   rate_phase("6 Gb/s in", 100_000, frame_bytes, 1'b1, gbps);
 
   set_pause(0, 1'b1);
@@ -159,10 +233,20 @@ task automatic run_rate_drain(input int frame_bytes, input longint pause_us, inp
   set_pause(1, 1'b0);
 
   #(2 * US);
+  short_frames = rate_mixed_count(0);
+  long_frames  = rate_mixed_count(1);
   rate_phase("drain", drain_us * 1000, frame_bytes, 1'b1, gbps);
-  if (gbps < 0.9 * rate_link_gbps(frame_bytes))
-    tb_note_error($sformatf("rates drain: %0.2f Gb/s of frames, 90 %% of %0.2f needed", gbps,
-                            rate_link_gbps(frame_bytes)));
+  if (rate_mixed) begin
+    short_frames = rate_mixed_count(0) - short_frames;
+    long_frames  = rate_mixed_count(1) - long_frames;
+    capacity     = rate_mixed_link_gbps(short_frames, long_frames);
+    $display("rates drain of the mixed set: %0d frames of 65 and %0d of 1,518 bytes, links carry %0.2f Gb/s of them",
+             short_frames, long_frames, capacity);
+  end else begin
+    capacity = rate_link_gbps(frame_bytes);
+  end
+  if (gbps < 0.9 * capacity)
+    tb_note_error($sformatf("rates drain: %0.2f Gb/s of frames, 90 %% of %0.2f needed", gbps, capacity));
 
   rate_feeding = 1'b0;
   wait_sent(500 * US);
@@ -209,3 +293,4 @@ endtask
 `TB_SCENARIO("rate_drain_65", run_rate_drain(65, 80, 250))
 `TB_SCENARIO("rate_drain_default_quantum", run_rate_drain(1518, 150, 300, 1'b1))
 `TB_SCENARIO("rate_pause_reset", run_rate_pause_reset())
+`TB_SCENARIO("rate_drain_mixed_default_quantum", run_rate_drain(0, 250, 300))
