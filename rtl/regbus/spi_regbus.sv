@@ -199,7 +199,7 @@ module spi_regbus #(
   logic clear_lock_lost;
 
   // Access engine
-  typedef enum logic [1:0] {A_IDLE, A_LOCAL, A_WAIT} access_state_t;
+  typedef enum logic [1:0] {A_IDLE, A_LOCAL, A_READ, A_WAIT} access_state_t;
 
   access_state_t access_state;
   logic [3:0]    waiting, stale, targets;
@@ -255,11 +255,7 @@ module spi_regbus #(
           end
         A_LOCAL:
           if (local_access) begin
-            access_done   <= 1'b1;
-            access_status <= STATUS_VALID;
-            access_rdata  <= local_rdata;
-            local_write   <= access_we;
-            access_state  <= A_IDLE;
+            access_state <= A_READ;
           end else if (targets == 0) begin
             access_done   <= 1'b1;
             access_status <= STATUS_VALID;
@@ -287,6 +283,13 @@ module spi_regbus #(
             access_rdata <= '0;
             access_state <= A_WAIT;
           end
+        A_READ: begin
+          access_done   <= 1'b1;
+          access_status <= STATUS_VALID;
+          access_rdata  <= local_rdata;
+          local_write   <= access_we;
+          access_state  <= A_IDLE;
+        end
         A_WAIT: begin
           waiting      <= waiting & ~cfg_ack;
           access_rdata <= access_rdata | unit_rdata;
@@ -341,24 +344,43 @@ module spi_regbus #(
   assign local_access = (access_addr[15:8] == 8'h00 && access_addr[7:0] != ADDR_RESERVE) ||
                         access_addr[15:8] == 8'h02;
 
+  // The local read is registered in three parts before the answer, because
+  // one mux of the global registers, the training registers and the map word
+  // behind the address decode was the worst core_clk path of the full chip.
+  logic [31:0] global_rdata, global_q, training_q, map_q;
+  logic        global_hit, global_hit_q, map_hit_q;
+
   always_comb begin
+    global_hit = 1'b1;
     case (access_addr[7:0])
-      ADDR_ID:            local_rdata = REG_ID;
-      ADDR_VERSION:       local_rdata = VERSION;
-      ADDR_RESET_CTRL:    local_rdata = {27'd0, reset_level};
-      ADDR_RESET_PULSE:   local_rdata = {reset_pulse_cycles, 11'd0, reset_pulse_mask};
-      ADDR_STATUS:        local_rdata = status_word;
-      ADDR_IRQ_STATUS:    local_rdata = {16'd0, irq_bits};
-      ADDR_IRQ_MASK:      local_rdata = {16'd0, irq_mask};
-      ADDR_ACCESS_STATUS: local_rdata = {error_addr, 12'd0, error_flags};
-      ADDR_ALIGN_DWELL:   local_rdata = {16'd0, align_dwell};
-      ADDR_AGE_TICK:      local_rdata = age_tick;
-      ADDR_AGE_LIMIT:     local_rdata = {25'd0, age_limit};
-      ADDR_FREE_CELLS:    local_rdata = {20'd0, free_cells};
-      default:            local_rdata = training_rdata;
+      ADDR_ID:            global_rdata = REG_ID;
+      ADDR_VERSION:       global_rdata = VERSION;
+      ADDR_RESET_CTRL:    global_rdata = {27'd0, reset_level};
+      ADDR_RESET_PULSE:   global_rdata = {reset_pulse_cycles, 11'd0, reset_pulse_mask};
+      ADDR_STATUS:        global_rdata = status_word;
+      ADDR_IRQ_STATUS:    global_rdata = {16'd0, irq_bits};
+      ADDR_IRQ_MASK:      global_rdata = {16'd0, irq_mask};
+      ADDR_ACCESS_STATUS: global_rdata = {error_addr, 12'd0, error_flags};
+      ADDR_ALIGN_DWELL:   global_rdata = {16'd0, align_dwell};
+      ADDR_AGE_TICK:      global_rdata = age_tick;
+      ADDR_AGE_LIMIT:     global_rdata = {25'd0, age_limit};
+      ADDR_FREE_CELLS:    global_rdata = {20'd0, free_cells};
+      default: begin
+        global_rdata = '0;
+        global_hit   = 1'b0;
+      end
     endcase
-    if (access_addr[15:8] == 8'h02) local_rdata = map_rdata;
   end
+
+  always_ff @(posedge core_clk) begin
+    global_q     <= global_rdata;
+    global_hit_q <= global_hit;
+    training_q   <= training_rdata;
+    map_q        <= map_rdata;
+    map_hit_q    <= access_addr[15:8] == 8'h02;
+  end
+
+  assign local_rdata = map_hit_q ? map_q : global_hit_q ? global_q : training_q;
 
   // Interrupt sources, falling and rising edges of the status
   logic [1:0] mac_clock_q, trained_q;
