@@ -86,6 +86,7 @@ module tb_check_ports
   int adm_since = 0;
   bit initializing = 1'b1;
   bit start_q = 1'b0;
+  bit start_qq = 1'b0;
   logic [1:0] flush_q = '0;
   int ack_age [2] = '{0, 0};
 
@@ -111,6 +112,7 @@ module tb_check_ports
       else if (datapath_start) initializing <= 1'b0;
     end
     start_q <= datapath_start;
+    start_qq <= start_q;
     flush_q <= dev_flush_req;
     for (int d = 0; d < 2; d++)
       ack_age[d] <= dev_flush_ack[d] ? ack_age[d] + 1 : 0;
@@ -122,13 +124,14 @@ module tb_check_ports
       for (int p = 0; p < 8; p++) begin
         automatic int d = p / 4;
 
-        // A header pop comes from a flop, so one pop in the cycle after the
-        // stop is still legal.
+        // The classifier selects a header while the datapath runs and pops
+        // it two flops later, from its table read stage, so a pop up to two
+        // cycles after the stop is still legal.
         if (hdr_valid[p] && hdr_pop[p]) begin
           transfers[RX_POP]++;
           if (initializing || core_sweeping || !fifo_rd_rst_n[d])
             fail(RX_POP, $sformatf("header of port %0d popped during reset or initialization", p));
-          else if (!datapath_start && !start_q)
+          else if (!datapath_start && !start_q && !start_qq)
             fail(RX_POP, $sformatf("header of port %0d popped with the datapath stopped", p));
           else if (dev_flush_req[d] && flush_q[d])
             fail(RX_POP, $sformatf("header of port %0d popped during a device flush", p));
