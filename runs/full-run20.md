@@ -30,3 +30,19 @@ The register bus path of run 19 is gone. The worst paths now:
 | rx_a_clk, rx_b_clk | every run | the tap engine's `steps` counters or a port's hold flop through the engine's batch and hold decisions, across the device | about 2.1 ns, 5.0 to 6.2 ns on grade 7 |
 
 The statistics path crosses three units: the write engine at the centre of the die, the statistics unit, and both egress links at the right. It was not the worst path of any run before the training and its placement moved the units. The tap engine paths show that the receivers' full-chip rate fell from 157 to 169 MHz (`runs/g7-margin.md`) to 120 to 140 MHz on grade 7; the receivers alone reach 164 to 170 MHz (`runs/ooc-rx-training.md`). Fixes that these paths justify, not made in this run: a registered empty flag in `core_small_fifo` or a registered valid on the statistics streams, a registered acknowledge and step decision in the tap engine, and the egress table read address from a flop. The placement of grade 7 seed 1 is `full-run20.png`.
+
+Egress alone on the same commit (`make ooc-egress`, grade 7, seed 1): core_clk 138.68 MHz against 133 MHz, tx_clk 157.16 MHz against 166 MHz, the figures of the egress RTL of release 1.1 (`runs/egress-mixed-fill.md`), since only a simulation assertion was added to it.
+
+## Sign-off runs on the same commit
+
+`make -k -j4 tb-rates tb-top-long coverage-top netlist-smoke four-state-top` in another clean checkout of 13f5148 (45 min 35 s beside the place and route):
+
+| Run | Result |
+|---|---|
+| `tb-rates`, eight scenarios | all pass; `rate_fragments` first byte 1.010 and 0.995 us with the link idle (seeds 31 and 34), write slots at most 54.3 %; drains after a pause of 7.93 Gb/s (1,518-byte frames, and the same with the quanta never written), 6.84 Gb/s (65-byte frames at quantum 1,536), 7.60 Gb/s (`rate_drain_mixed_default_quantum`); `rate_pause_reset` and `dr8_rates` pass |
+| `tb-top-long`, 13 scenarios | all pass, `eye_scan_bringup` (dwell 4,096) among them |
+| `netlist-smoke` | `short_interleave` passes on the synthesized netlist (testbench build 1,005 s, run 204 s) |
+| `four-state-top` | no unknown control output after reset |
+| `coverage-top` | stopped: `resets-4` and `reset_core-40` failed the port check "header popped with the datapath stopped", which allowed a pop one cycle after the stop where the classifier's pipeline pops up to two cycles after it. The check was corrected in commit 52012a9; both scenarios then pass. No coverage figure came from this run |
+
+The CI run of commit 13f5148 in the main checkout had ended with the same two failures (102 passed, 2 failed).
