@@ -67,3 +67,9 @@ CI of bc1eb68 from a fresh clone with an empty HOME (`CHECK_JOBS=5`, beside the 
 ## Not run on this commit
 
 `make model` (last run at the cell manager protocol of this RTL, `runs/cellmgr-free-order.md`), `make curves`, `make mutation-all`, `make core-ooc` and `make ooc-egress` (last run at ba766cb and 1716c23, `runs/maxlen-growth.md` and `runs/egress-slot.md`).
+
+## Reruns on a new machine
+
+On a replaced machine, `make release-all` in a clean checkout of bc1eb68 (27 min) gave the same netlist sha256 (`bfca0008...`), the same bitstream sha256 on every run that met (g8_s1 `52a70deb...`, g7_s1 `c60fa500...` among them) and the same figure on every clock of all eight runs, seed 4 of grade 7 missing core_clk at 99.91 MHz as before.
+
+`make model` at commit a30dd76, whose models are those of this release, took 13 min 52 s: the admission loop 10,805,118 states in 105 s, the ownership cuts one_context 1,915,540 states in 124 s, two_contexts 2,123,526 in 150 s, egress 1,895,592 in 118 s and clock_loss 3,490,333 in 183 s, each with no error; the broken copies no_forwarding (both models), early_activation and free_ahead_of_pop fail as they must. `make curves` at the same commit passed and wrote the committed figures unchanged. The machine lacked rumur and matplotlib, which were installed from Debian's packages and PyPI before these runs.
