@@ -455,8 +455,9 @@ A later fault gets a new row.
      - Every top-level scenario that never writes RX_TAP, unchanged;
        ``eye_during_traffic``, in which every pair must stand at its tap or
        its preset after a clock loss of MAC A; the broken copy of ``make
-       tb-regs-bad`` that steps the neighbouring pair. These come with the
-       training RTL and have not been run yet.
+       tb-regs-bad`` that steps the neighbouring pair (``tap_neighbour``).
+       All pass in CI at commit 52012a9, and the copy failed with its own
+       message on the training RTL (commit 62a4de0).
    * - DR-34
      - A checker that compares each bit with the bit 20 places earlier
        passes anything that repeats every period: an open pair, a stuck
@@ -468,7 +469,8 @@ A later fault gets a new row.
        the 20 rotations of its pattern.
      - Lane checker unit testbench: a clean stream at every bit and nibble
        offset passes; stuck at 0 and at 1, an open lane, one flipped bit and
-       the late bit read wrong every period each fail. Not run yet.
+       the late bit read wrong every period each fail. 37 cases pass in CI
+       at commit 52012a9.
    * - DR-35
      - A marginal tap makes a header uncorrectable now and then, so the port
        drops out of SYNC about every 1.5 us and writes a resync record each
@@ -482,7 +484,9 @@ A later fault gets a new row.
      - ``eye_scan``, in which the MAC resumes at once after the training and
        the first frame must arrive within 2 us, every counter compared at the
        end; ``eye_during_traffic``, a sweep of two ports while the other six
-       run at 750 Mb/s. Not run yet.
+       run at 750 Mb/s. Both pass in CI at commit 52012a9; in ``eye_scan``
+       the first frame left 874 ns after its last fragment and every header
+       FIFO peaked at one record.
    * - DR-36
      - The MAC model drives its edges without jitter and the IDDRX2F model
        has no setup or hold window, so as the taps move the sample slips by
@@ -494,7 +498,9 @@ A later fault gets a new row.
      - ``eye_scan`` compares every map with the prediction and requires it
        to differ from a prediction 300 ps off; the broken copies of ``make
        tb-regs-bad`` with a checker that never flags a tap and with the MOVE
-       direction inverted. Not run yet.
+       direction inverted. The map compare fails on a run with a skew
+       300 ps off, and both copies failed on the training RTL (commit
+       62a4de0), the inverted MOVE on the DELAYF model's own check.
    * - DR-37
      - No board is measured, so a trained budget built on a measured eye
        width has no source, and ``make io-budget`` has nothing to read. With
@@ -514,4 +520,4 @@ A later fault gets a new row.
        grades with the training RTL (``runs/io-budget.md``); ``eye_scan``,
        whose maps show two eyes of a pair and whose taps must be the nearer
        centre, and ``eye_skewed_out``, a pair whose preset samples on the bit
-       edge, not run yet.
+       edge, both passing in CI at commit 52012a9.
