@@ -46,3 +46,5 @@ Egress alone on the same commit (`make ooc-egress`, grade 7, seed 1): core_clk 1
 | `coverage-top` | stopped: `resets-4` and `reset_core-40` failed the port check "header popped with the datapath stopped", which allowed a pop one cycle after the stop where the classifier's pipeline pops up to two cycles after it. The check was corrected in commit 52012a9; both scenarios then pass. No coverage figure came from this run |
 
 The CI run of commit 13f5148 in the main checkout had ended with the same two failures (102 passed, 2 failed).
+
+`make -k -j6 coverage-top` in a clean checkout of commit 52012a9 (18 min 26 s) passed every scenario and gave 98.4 % line coverage (2,106 of 2,140 line points; `rtl/rx/rx_tap_engine.sv` 74 of 76).
