@@ -139,7 +139,7 @@ The figures below come from the commits and runs named in each row. Targets are 
 | Full chip, grade 8 | met on all four seeds at release 1.1 (bc1eb68): core_clk 122.97, 125.36, 114.23 and 118.36 MHz, tx_clk 158.00 to 181.09, adm_clk 115.33 to 121.23, rx_a_clk 179.28 to 188.43, rx_b_clk 151.65 to 179.18 MHz; no hold violation; 37,507 LUT4, 29,202 FF, 184 EBR, 1 DSP, 49 I/O | `runs/release-1.1.md`; release 1.0 in `runs/full-run16.md` |
 | Full chip, grade 7 | met on seeds 1, 2 and 3 at release 1.1 (bc1eb68): core_clk 101.16, 106.37 and 105.97 MHz, missed on seed 4 (99.91 MHz); every other clock met on all four seeds (tx_clk 136.44 to 151.15, adm_clk 101.25 to 104.88, rx_a_clk 157.11 to 166.89, rx_b_clk 128.82 to 157.04 MHz); no hold violation | `runs/release-1.1.md`; the runs before it in `runs/full-run17.md` and `runs/full-run18.md` |
 | Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,758 paths, no failure, on all eight runs of bc1eb68 | `runs/release-1.1.md`, `runs/crossing-check-arrival.md` |
-| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked: receive margins of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.74 and 2.44 ns, from the routed runs of the committed seed of bc1eb68; every LVDS margin rests on assumed figures (known issue 9) | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
+| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked. The tables of the interface document come from the seed 1 runs of commit 4781e4c (an early version of the training RTL, not a release run): receive margins at the preset of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), trained margins of 407 and 425 ps (grade 8) and 375 and 393 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.39 and 2.12 ns; every LVDS margin rests on assumed figures (known issue 9). At release 1.1 the same tables came from its routed runs | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
 | Rates at the pins | at bc1eb68: eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34 (write slots at most 54.4 %, first byte 1.010 us with the link idle), the drain of 1,518-byte frames after a pause at 7.93 Gb/s (63.0 % of read slots), the same with the quanta never written at 7.93 Gb/s, the drain of 65-byte frames at 6.84 Gb/s with every quantum at 1,536 bytes (67.4 % of read slots), and `dr8_rates` | `runs/release-1.1.md` |
 | Long top-level scenarios | all 12 of `tests/cases/top/long.txt` pass at bc1eb68, `maxlen_full_rate` among them | `runs/release-1.1.md` |
 | Line coverage | 98.5 % (1,939 of 1,969 line points) over the CI, register and coverage scenarios with two long ones, at bc1eb68 (`make coverage-top`) | `runs/release-1.1.md`, `runs/coverage.md` |
