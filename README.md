@@ -113,7 +113,7 @@ Full-size runs are make targets outside CI:
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 25 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); the 17 older copies all caught with their own message at commit 9889043 (`runs/cellmgr-free-order.md`), the four maximum frame length copies at commit 7864dd2; at release 1.1 20 of 21, and `stats_in_reset` with its expression rewritten for the statistics text of the release; the three copies of the receive delay training each caught with its own message on the RTL of the training and `skid_pop_empty` by its assertion (`tests/top/README_regs.rst`) |
+| `make tb-regs-bad` | 25 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); the 17 older copies all caught with their own message at commit 9889043 (`runs/cellmgr-free-order.md`), the four maximum frame length copies at commit 7864dd2; at release 1.1 20 of 21, and `stats_in_reset` with its expression rewritten for the statistics text of the release; the three copies of the receive delay training each caught with its own message on the RTL of the training and `skid_pop_empty` by its assertion (`tests/top/README_regs.rst`) On commit 52012a9 the expressions of `checker_never_flags` and `move_inverted` no longer matched the reworked lane checker and tap engine and were rewritten (commits b9d9231 and the one after it); each then failed with its own message. A full `make tb-regs-bad` of that commit had 14 of the 25 copies caught with their own message when this was written, and the rest not yet run |
 | `make cellmgr-copies` | eight broken copies of the cell manager against the directed cases of the ownership model (about 5 minutes on one core) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |
