@@ -166,16 +166,22 @@ int run(const std::string& name, const std::function<void(std::vector<Sent>&)>& 
   return errors;
 }
 
-// Maximum frame length of T-CONT 64 (port 1, T-CONT 0) with both contexts on
-// it, after the discarded first frame of each. With 100 bytes written before
-// the traffic, frame X of 150 bytes is dropped and frame Y of 90 bytes passes.
-int max_basic_run(const char* name, bool send_oversize) {
+// Port 1 with contexts 0x210 and 0x335 on T-CONT 64, for the maximum frame
+// length cases
+void max_setup() {
   tb_selftest_clear();
   tb_init(5);
   tb_port_setup(1, 1000, 5, 4095, 1);
   tb_cfg_write(0x1840, 0x0FFF, 0);
   tb_cfg_write(0x1000 + 256 + 0x10, (1 << 17) | (2 << 13), 0);
   tb_cfg_write(0x1000 + 256 + 0x35, (1 << 17) | (3 << 13), 0);
+}
+
+// Maximum frame length of T-CONT 64 (port 1, T-CONT 0) with both contexts on
+// it, after the discarded first frame of each. With 100 bytes written before
+// the traffic, frame X of 150 bytes is dropped and frame Y of 90 bytes passes.
+int max_basic_run(const char* name, bool send_oversize) {
+  max_setup();
   tb_cfg_write(0x1C40, 100, 0);
   tb_frame_plan(tb_queue_frame(1, 0x210, 64), 64);
   tb_frame_plan(tb_queue_frame(1, 0x335, 64), 64);
@@ -202,12 +208,7 @@ int max_basic_run(const char* name, bool send_oversize) {
 // bytes follows well after the window and passes. Returns -1 if the
 // fragments miss the window.
 int max_window_run(const char* name, bool send_a, bool send_b) {
-  tb_selftest_clear();
-  tb_init(5);
-  tb_port_setup(1, 1000, 5, 4095, 1);
-  tb_cfg_write(0x1840, 0x0FFF, 0);
-  tb_cfg_write(0x1000 + 256 + 0x10, (1 << 17) | (2 << 13), 0);
-  tb_cfg_write(0x1000 + 256 + 0x35, (1 << 17) | (3 << 13), 0);
+  max_setup();
   tb_frame_plan(tb_queue_frame(1, 0x210, 64), 64);
   tb_frame_plan(tb_queue_frame(1, 0x335, 64), 64);
   int a = tb_queue_frame(1, 0x210, 70);
