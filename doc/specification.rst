@@ -339,8 +339,8 @@ of those pairs of MAC A or MAC B, with the dwell of the write. The sweep:
    other changed pair of the device,
 5. releases the holds and reports the sweep done.
 
-A sweep of dwell ``d`` takes about 128 x (d + 55) receive cycles, 4.2 ms
-with the bring-up dwell of 4,096. The 55 cycles per tap are the step, the
+A sweep of dwell ``d`` takes about 128 x (d + 56) receive cycles, 4.2 ms
+with the bring-up dwell of 4,096. The 56 cycles per tap are the step, the
 settling, 22 cycles from the last checked window to its result, and the
 result handshake with the register bus.
 

@@ -283,7 +283,8 @@ module core_write_engine
   afree_word_t afree_in, afree_out;
   stat_event_t stat_in;
   logic [4:0]  enq_level, afree_level, stat_level;
-  logic        enq_empty, afree_empty, stat_empty;
+  logic        enq_empty, afree_empty, stat_empty, stat_head_ready;
+  stat_event_t stat_head;
   logic        enq_allow, afree_allow, stat_allow;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -325,14 +326,25 @@ module core_write_engine
   );
   core_small_fifo #(.WIDTH($bits(stat_event_t)), .DEPTH(16)) stat_queue_out (
     .clk, .rst_n, .clear(1'b0),
-    .push(|stat_grant), .push_data(stat_in), .pop(stat_valid && stat_ready),
-    .head(stat_ev), .empty(stat_empty), .full(), .level(stat_level)
+    .push(|stat_grant), .push_data(stat_in), .pop(stat_head_ready && !stat_empty),
+    .head(stat_head), .empty(stat_empty), .full(), .level(stat_level)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // The statistics unit's slot choice also steers the egress stream's read,
+  // so its ready meets only flops here.
+  stream_slice #(.WIDTH($bits(stat_event_t))) stat_slice (
+    .clk, .rst_n,
+    .in_valid (!stat_empty),
+    .in_ready (stat_head_ready),
+    .in_data  (stat_head),
+    .out_valid(stat_valid),
+    .out_ready(stat_ready),
+    .out_data (stat_ev)
+  );
+
   assign enq_valid   = !enq_empty;
   assign afree_valid = !afree_empty;
-  assign stat_valid  = !stat_empty;
   assign {enq_queue, enq_head, enq_tail, enq_desc}           = enq_out;
   assign {afree_head, afree_tail, afree_count, afree_tcont} = afree_out;
 

@@ -376,30 +376,34 @@ module egress
   end
 
   // Statistics, both links in turn
-  logic stat_last;
+  // The slice's ready is a flop, so the statistics unit's slot choice never
+  // reaches the FIFO read pointers.
+  logic        stat_last, stat_take;
+  stat_event_t stat_pick;
 
   always_comb begin
     stat_fifo_pop = '0;
-    if (!stat_valid || stat_ready) begin
+    if (stat_take) begin
       if (stat_fifo_valid[0] && (!stat_fifo_valid[1] || stat_last)) stat_fifo_pop[0] = 1'b1;
       else if (stat_fifo_valid[1])                                   stat_fifo_pop[1] = 1'b1;
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      stat_valid <= 1'b0;
-      stat_last  <= 1'b0;
-    end else begin
-      if (|stat_fifo_pop) begin
-        stat_valid <= 1'b1;
-        stat_last  <= stat_fifo_pop[1];
-      end else if (stat_ready) begin
-        stat_valid <= 1'b0;
-      end
-    end
+    if (!core_rst_n)        stat_last <= 1'b0;
+    else if (|stat_fifo_pop) stat_last <= stat_fifo_pop[1];
 
-  always_ff @(posedge core_clk)
-    if (|stat_fifo_pop) stat_ev <= stat_fifo_pop[1] ? stat_fifo_data[1] : stat_fifo_data[0];
+  assign stat_pick = stat_fifo_pop[1] ? stat_fifo_data[1] : stat_fifo_data[0];
+
+  stream_slice #(.WIDTH($bits(stat_event_t))) stat_slice (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .in_valid (|stat_fifo_pop),
+    .in_ready (stat_take),
+    .in_data  (stat_pick),
+    .out_valid(stat_valid),
+    .out_ready(stat_ready),
+    .out_data (stat_ev)
+  );
 
 endmodule

@@ -38,7 +38,8 @@ module rx_tap_engine #(
   localparam int         LATENCY    = 22;     // last check cycle to a valid clean flag, dwell of 1
 
   typedef enum logic [3:0] {
-    E_START, E_IDLE, E_BATCH, E_HOLD, E_LOAD, E_STEP, E_SETTLE, E_DWELL, E_COLLECT, E_RESULT, E_RELEASE
+    E_START, E_IDLE, E_BATCH, E_HOLD, E_LOAD, E_STEP, E_SETTLE, E_DWELL, E_COLLECT, E_RESULT, E_NEXT,
+    E_RELEASE
   } state_t;
 
   state_t      state;
@@ -59,12 +60,13 @@ module rx_tap_engine #(
   /* verilator lint_on PROCASSINIT */
   logic [7:0][6:0] steps;           // taps still to go in this stage
   logic [7:0]      down;            // this stage moves to less delay
+  logic [7:0]      arrived;         // steps is zero
 
   // Changed pairs, the goal of each pair and its span from the preset are
   // registered, which keeps the register compare and the goal select out of
   // the step decision. They trail their inputs by one or two cycles, and
   // every state that reads them is entered later than that.
-  logic [7:0]      changed, need, lower;
+  logic [7:0]      changed, need, lower, at_preset;
   logic [7:0][6:0] goal, span;
 
   // Pair values are copied out before their bits are picked, for Icarus.
@@ -82,19 +84,26 @@ module rx_tap_engine #(
   // distance of each goal from the preset, loaded into the step counts
   always_ff @(posedge clk)
     for (int i = 0; i < 8; i++) begin
-      lower[i] <= goal[i] < PRESET_TAP;
+      lower[i]     <= goal[i] < PRESET_TAP;
+      at_preset[i] <= goal[i] == PRESET_TAP;
       span[i]  <= (goal[i] < PRESET_TAP) ? PRESET_TAP - goal[i] : goal[i] - PRESET_TAP;
     end
 
   always_comb
-    for (int i = 0; i < 8; i++) need[i] = active[i] && steps[i] != 7'd0;
+    for (int i = 0; i < 8; i++) need[i] = active[i] && !arrived[i];
 
   function automatic logic [3:0] ports_of(input logic [7:0] pairs);
     for (int p = 0; p < 4; p++) ports_of[p] = pairs[2*p] || pairs[2*p+1];
   endfunction
 
-  wire all_held   = (held & hold) == hold;
   wire timer_done = timer == 5'd0;
+
+  // The acknowledges come from ports across the device, so their compare is
+  // registered. Every entry to E_HOLD sets the timer to one, which skips the
+  // compare of the hold before it.
+  logic all_held;
+
+  always_ff @(posedge clk) all_held <= (held & hold) == hold;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -141,6 +150,7 @@ module rx_tap_engine #(
             dwell         <= (sweep_dwell == 16'd0) ? 16'd1 : sweep_dwell;
             sweep_tap     <= '0;
             hold          <= ports_of(sweep_mask);
+            timer         <= 5'd1;
             state         <= E_HOLD;
           end else if (|changed) begin
             state <= E_BATCH;
@@ -155,11 +165,12 @@ module rx_tap_engine #(
           hold      <= hold | ports_of(changed | (sweeping ? swept : 8'd0));
           restore   <= 1'b0;
           measuring <= 1'b0;
+          timer     <= 5'd1;
           state     <= E_HOLD;
         end
 
         E_HOLD:
-          if (all_held) begin
+          if (timer_done && all_held) begin
             timer <= 5'd3;
             state <= E_LOAD;
           end
@@ -231,10 +242,15 @@ module rx_tap_engine #(
               state <= E_BATCH;
             end else begin
               sweep_tap <= sweep_tap + 7'd1;
-              phase     <= 2'd0;
-              state     <= E_STEP;
+              state     <= E_NEXT;
             end
           end
+
+        // a cycle for the one-tap step counts of every swept pair
+        E_NEXT: begin
+          phase <= 2'd0;
+          state <= E_STEP;
+        end
 
         E_RELEASE: begin
           hold       <= '0;
@@ -251,7 +267,7 @@ module rx_tap_engine #(
   // Pair state. Steps are counted from the load, to the goal and then one a
   // tap in a sweep, so no move is blocked.
   wire take_batch = state == E_BATCH;
-  wire next_tap   = state == E_RESULT && result_taken && sweep_tap != 7'd127;
+  wire next_tap   = state == E_NEXT;
   wire loading    = state == E_LOAD;
   wire turning    = state == E_STEP && phase == 2'd0;
   wire falling    = state == E_STEP && phase == 2'd3;
@@ -261,15 +277,18 @@ module rx_tap_engine #(
       if (take_batch && (changed[i] || (sweeping && swept[i]))) applied[i] <= tap_value[i];
       if (turning && need[i]) direction[i] <= down[i];
       if (loading && active[i]) begin
-        steps[i] <= span[i];
-        down[i]  <= lower[i];
-        moved[i] <= 1'b0;
+        steps[i]   <= span[i];
+        arrived[i] <= at_preset[i];
+        down[i]    <= lower[i];
+        moved[i]   <= 1'b0;
       end else if (next_tap && active[i]) begin
-        steps[i] <= 7'd1;
-        down[i]  <= 1'b0;
+        steps[i]   <= 7'd1;
+        arrived[i] <= 1'b0;
+        down[i]    <= 1'b0;
       end else if (falling && stepping[i]) begin
-        steps[i] <= steps[i] - 7'd1;
-        moved[i] <= 1'b1;
+        steps[i]   <= steps[i] - 7'd1;
+        arrived[i] <= steps[i] == 7'd1;
+        moved[i]   <= 1'b1;
       end
     end
 
