@@ -958,22 +958,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 3,393
-     - 2,116
+     - 3,501
+     - 2,302
    * - SPI write at 20 MHz
-     - 9,307
-     - 9,056
+     - 9,215
+     - 9,349
    * - Status, irq_n, MISO outputs
-     - 2,272
-     - 1,226
+     - 2,341
+     - 1,682
    * - Pause inputs
-     - 8,586
-     - 8,524
+     - 8,356
+     - 8,763
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
+Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 8
    :header-rows: 1
@@ -1014,7 +1014,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 145.43 MHz against 125 MHz
+     - routed report: rx_a_clk 195.27 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -1046,7 +1046,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 145.43 MHz against 125 MHz
+     - routed report: rx_a_clk 195.27 MHz against 125 MHz
    * - Margin
      - **407**
      - sum of the rows above
@@ -1093,7 +1093,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 133.49 MHz against 125 MHz
+     - routed report: rx_b_clk 182.08 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -1122,7 +1122,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 133.49 MHz against 125 MHz
+     - routed report: rx_b_clk 182.08 MHz against 125 MHz
    * - Margin
      - **425**
      - sum of the rows above
@@ -1160,7 +1160,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 187.76 MHz against 125 MHz
+     - routed report: tx_clk 176.65 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1198,7 +1198,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 187.76 MHz against 125 MHz
+     - routed report: tx_clk 176.65 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1236,7 +1236,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 187.76 MHz against 125 MHz
+     - routed report: tx_clk 176.65 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1255,7 +1255,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,722
+     - -2,624
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1264,7 +1264,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -3,327
+     - -3,317
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1276,7 +1276,7 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **3,393**
+     - **3,501**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1296,13 +1296,13 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -193
-     - routed report: MOSI 2578 ps, SCLK 2722 ps; Trellis input buffer spread
+     - -285
+     - routed report: MOSI 2860 ps, SCLK 2624 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,307**
+     - **9,215**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1319,13 +1319,13 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,140
-     - routed report: status[0] 4,324, status[1] 4,454, status[2] 5,140, status[3] 2,577, irq_n 4,254, spi_miso 3,327
+     - -5,071
+     - routed report: status[0] 4,501, status[1] 4,558, status[2] 5,071, status[3] 2,514, irq_n 3,905, spi_miso 3,317
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **2,272**
+     - **2,341**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1342,8 +1342,8 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,134
-     - routed report: 3,661 to 4,795
+     - -1,364
+     - routed report: 3,194 to 4,558
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1351,13 +1351,13 @@ Run: grade 8, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **8,586**
+     - **8,356**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
+Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 7
    :header-rows: 1
@@ -1398,7 +1398,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 115.31 MHz against 125 MHz
+     - routed report: rx_a_clk 152.51 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1430,7 +1430,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 115.31 MHz against 125 MHz
+     - routed report: rx_a_clk 152.51 MHz against 125 MHz
    * - Margin
      - **375**
      - sum of the rows above
@@ -1477,7 +1477,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 118.06 MHz against 125 MHz
+     - routed report: rx_b_clk 151.33 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1506,7 +1506,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 118.06 MHz against 125 MHz
+     - routed report: rx_b_clk 151.33 MHz against 125 MHz
    * - Margin
      - **393**
      - sum of the rows above
@@ -1544,7 +1544,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 159.95 MHz against 125 MHz
+     - routed report: tx_clk 144.74 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1582,7 +1582,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 159.95 MHz against 125 MHz
+     - routed report: tx_clk 144.74 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1620,7 +1620,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 159.95 MHz against 125 MHz
+     - routed report: tx_clk 144.74 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1639,7 +1639,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,011
+     - -3,143
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1648,7 +1648,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -3,925
+     - -3,607
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1660,7 +1660,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,116**
+     - **2,302**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1680,13 +1680,13 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -444
-     - routed report: MOSI 2666 ps, SCLK 3011 ps; Trellis input buffer spread
+     - -151
+     - routed report: MOSI 3091 ps, SCLK 3143 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,056**
+     - **9,349**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1703,13 +1703,13 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,881
-     - routed report: status[0] 5,319, status[1] 5,575, status[2] 5,881, status[3] 3,084, irq_n 4,791, spi_miso 3,925
+     - -5,425
+     - routed report: status[0] 5,112, status[1] 5,409, status[2] 5,425, status[3] 2,842, irq_n 5,154, spi_miso 3,607
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **1,226**
+     - **1,682**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1726,8 +1726,8 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,109
-     - routed report: 3,756 to 4,865
+     - -870
+     - routed report: 4,151 to 5,021
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1735,7 +1735,7 @@ Run: grade 7, seed 1, netlist 8afa7e45f130 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **8,524**
+     - **8,763**
      - sum of the rows above
 
 .. End of the generated budget tables.
