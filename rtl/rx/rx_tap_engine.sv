@@ -294,4 +294,24 @@ module rx_tap_engine #(
 
   assign delay_direction = direction;
 
+`ifndef SYNTHESIS
+  // The goal, span and zero-count flags are registered copies, and the
+  // all-held compare is a cycle old, so each is checked where it is used.
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      if (state == E_HOLD && timer_done && all_held)
+        assert ((held & hold) == hold) else $error("hold released before the load, held %b hold %b", held, hold);
+      for (int i = 0; i < 8; i++) begin
+        logic [6:0] want_goal;
+        want_goal = measuring ? sweep_tap : applied[i][7] ? applied[i][6:0] : PRESET_TAP;
+        if (loading && active[i])
+          assert (goal[i] == want_goal && lower[i] == (want_goal < PRESET_TAP) && at_preset[i] == (want_goal == PRESET_TAP) &&
+                  span[i] == (lower[i] ? PRESET_TAP - want_goal : want_goal - PRESET_TAP))
+            else $error("pair %0d loads goal %0d span %0d, %0d expected", i, goal[i], span[i], want_goal);
+        if (state == E_STEP && active[i])
+          assert (arrived[i] == (steps[i] == 7'd0)) else $error("pair %0d arrived %0d at %0d steps", i, arrived[i], steps[i]);
+      end
+    end
+`endif
+
 endmodule
