@@ -319,9 +319,7 @@ module egress_link
 
   wire load_wait = loading && !load_now;
 
-  assign list_re       = !list_empty && !ahead_pending && !ahead_valid && link_ready && !flush;
-  assign quantum_req   = quantum_due || loading;
-  assign quantum_queue = loading ? list_q.tcont : queue;
+  assign list_re = !list_empty && !ahead_pending && !ahead_valid && link_ready && !flush;
 
   // One request is open at a time. The pop of a taken frame goes out in the
   // next cycle, and a head request may be registered in the cycle in which
@@ -400,14 +398,29 @@ module egress_link
     endcase
   end
 
+  // A visit that ends on an empty head before its quantum was granted drops
+  // the request, so a request that is due is always the loaded queue's.
+  wire loading_next     = sched_next == S_LOAD || sched_next == S_RELOAD;
+  wire quantum_due_next = load_now ? !quantum_grant :
+                          quantum_due && !quantum_grant && !(sched_state == S_WAIT && head_empty);
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       sched_state <= S_IDLE;
       loading     <= 1'b0;
+      quantum_req <= 1'b0;
     end else begin
       sched_state <= sched_next;
-      loading     <= sched_next == S_LOAD || sched_next == S_RELOAD;
+      loading     <= loading_next;
+      quantum_req <= quantum_due_next || loading_next;
     end
+
+  // The table read address is a flop as well, because it crosses the die
+  // into the table's read mux. It follows list_q and holds the loaded queue
+  // while its request is due, and only flops steer it, because the list RAM
+  // output leaves little of the cycle.
+  always_ff @(posedge core_clk)
+    if (!quantum_due) quantum_queue <= ahead_pending ? list_rdata.tcont : list_q.tcont;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -424,8 +437,7 @@ module egress_link
       head_empty    <= 1'b0;
       round_restart <= 1'b0;
     end else begin
-      if (load_now)           quantum_due <= !quantum_grant;
-      else if (quantum_grant) quantum_due <= 1'b0;
+      quantum_due   <= quantum_due_next;
       quantum_read <= quantum_grant && !load_wait;
       quantum_late <= quantum_read;
       quantum_add  <= quantum_late;
