@@ -6,6 +6,7 @@ its fix and the test or run that covers it. Rows DR-1 to DR-8 come from the
 review of the plan before any design work. Rows DR-9 to DR-14 come from a
 second reading of the plan against the requirements, in which nothing was run.
 Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, DR-26 from the egress link-fill testbench, DR-27 to DR-31 from the review of the maximum frame length and the scheduler change before their RTL was written, DR-32 from the maximum frame length work, and DR-33 to DR-37 from the review of the receive delay training before its RTL was written.
+DR-38 comes from the egress link-fill testbench with mixed frame lengths.
 A later fault gets a new row.
 
 .. list-table::
@@ -521,3 +522,24 @@ A later fault gets a new row.
        whose maps show two eyes of a pair and whose taps must be the nearer
        centre, and ``eye_skewed_out``, a pair whose preset samples on the bit
        edge, both passing in CI at commit 52012a9.
+   * - DR-38
+     - 64 queues per link at the quantum after configuration, with frames of
+       65 or 1,518 bytes at random. A few short heads fit in almost every lap,
+       so no lap is missed and each long head is visited in all 24 of its
+       laps at four cycles a visit. Laps of about 260 core cycles sent two or
+       three 65-byte frames, and the links carried frames in 90.0 and 91.1 %
+       of their words. 256 queues on one link gave 77.8 %, of which the head
+       requests of the queues that joined during the pause took 2,000
+       cycles.
+     - medium
+     - A queue whose head cannot fit after one more quantum is marked with
+       its need and its quantum, and the next lap passes it over in one
+       cycle, adding the quantum in the list. While a link is paused, the
+       heads of new queues are asked for and every other entry is rotated
+       without a quantum. In a lap after a missed one, an entry of quantum 1
+       passes with its m + 1 quanta.
+     - ``many64_mixed_q0``, ``all256_mixed_q0`` and ``many64_mix3_q1`` of the
+       egress link-fill testbench, ``share_1518_1_24`` and
+       ``share_1518_1_24_long``, the broken copies ``pass_no_quantum`` and
+       ``pass_lap_bit`` of ``make egress-rates-copies``, and the top-level
+       rate scenario ``rate_drain_mixed_default_quantum``.

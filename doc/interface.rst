@@ -446,7 +446,10 @@ Bits     Field         Access  Meaning
 A limit of 0, the value after configuration, drops every frame of the T-CONT
 with reason TCONT_LIMIT. The link bit is read when the queue becomes active,
 so a queue moved to the other link stays where it is until it next runs empty.
-The quantum is read at the start of each DRR round of the queue.
+The quantum is read at each visit of the queue by the scheduler. A round in
+which the queue's head is known not to fit passes the queue over with the
+quantum of its last visit, so a new quantum takes effect at the queue's next
+visit, up to 143 rounds after the write (a 9,216-byte head at quantum 1).
 
 Maximum frame length table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

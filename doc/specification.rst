@@ -1184,10 +1184,11 @@ Scheduling
 An activation from the cell manager reads the queue's T-CONT word in the egress
 copy of the table, and the link bit picks the link whose active list (512
 entries) the queue joins. An entry holds the queue, its deficit (20 bits,
-bytes), a lap bit and, once known, its head frame: head cell, last cell and
-the descriptor fields that the fit, the reader and the packer use (color,
-source port, Port-ID and length). That is 86 bits, three EBRs per link. A
-queue joins at its activation with a deficit of zero and no head frame.
+bytes), a lap bit, the pass mark with its quantum and need (see Passes) and,
+once known, its head frame: head cell, last cell and the descriptor fields
+that the fit, the reader and the packer use (color, source port, Port-ID and
+length). That is 103 bits, three EBRs per link. A queue joins at its
+activation with a deficit of zero and no head frame.
 
 The scheduler takes the queue at the head of the list, reads the quantum (in
 units of 64 bytes, 0 counts as 1) and adds it to the deficit. If the entry
@@ -1227,9 +1228,11 @@ reach the egress FIFO in the order they were taken.
 Each link keeps one request to the cell manager open at a time, a head
 request or a pop. A take waits until the open request is answered, so that
 its pop can leave in the next cycle, and while the pending register holds a
-queue that cannot leave the register in that cycle. Nothing is taken and no
-head is asked for while the link is paused or untrained, as seen in core_clk.
-A head frame that is known then waits with the scheduler, still in its queue.
+queue that cannot leave the register in that cycle. Nothing is taken while
+the link is paused or untrained, as seen in core_clk, and no head is asked
+for while it is untrained. A head frame that is known then waits with the
+scheduler, still in its queue. While the link is paused, heads are asked for
+only by the paused laps (see Laps).
 
 Visits
 ^^^^^^
@@ -1321,13 +1324,86 @@ next lap with a deficit of zero and no head frame, and gets only its own
 quantum there, as if it had joined after the skipped laps. Its need is not
 part of m.
 
+Passes
+^^^^^^
+
+A missed lap helps only when nothing at all fits. With frames of 65 or 1,518
+bytes at random on 64 queues of a link and a quantum of 64 bytes, a few short
+heads fit in almost every lap, so no lap is missed, and each long head was
+visited in all of its 24 laps at four cycles a visit. A lap of 64 queues then
+took about 260 core cycles for two or three 65-byte frames, and the links
+carried frames in 90.0 and 91.1 % of their words (``many64_mixed_q0`` of the
+egress link-fill testbench, run record "Egress: link fill with mixed frame
+lengths at a 64-byte quantum"). Each queue
+therefore keeps in its entry what its head still lacks, and a lap passes over
+the queues whose head cannot fit yet.
+
+A queue sent back to the list by a visit, with head length L, deficit D after
+the visit's quanta and quantum Q in units of 64 bytes, is written with its
+need
+
+   u = floor((L - D - 1) / 64)
+
+and the quantum Q of the visit. It is marked to pass if Q is below 256 and
+u >= Q, that is if its head cannot fit after one more quantum. A queue
+written back from the pending register or by an activation is not marked.
+
+When a marked entry is reached in a lap, it is written back to the list at
+once, without a visit. Its deficit grows by 64 Q, its need falls by Q, and it
+stays marked if u - Q >= Q. It is sent to the divider with u - Q and Q, like a
+requeue, so a lap of passes and requeues without a take is missed as before.
+The stored Q is the one read at the queue's last visit, so a T-CONT write of
+the quantum takes effect at the queue's next visit. A pass reads no table
+word and asks the cell manager for nothing. The list output waits in the RAM
+register until the entry before it has gone, so the next entry can be read
+in the cycle of a pass and a run of passes takes one cycle an entry. Passes
+also go on while the visit before waits for a head answer, its quantum or the
+reader slot, but never across the end of a lap. A pass that meets a requeue
+waits a cycle for the list.
+
+In a lap that follows a missed one, with m from that lap, an entry marked
+with Q = 1 is passed if u > m. Its deficit then grows by 64 (m + 1) and its
+need falls by m + 1, as its visit would have added. The first entry of such
+a lap and every other marked entry of it are visited and get their m + 1
+quanta from the multiplier, and so is the first entry of the lap after it. The compare with m is registered, so such an
+entry waits a cycle in the read-ahead register before it passes.
+
+The decision to load an entry for a visit is registered too, so an entry is
+loaded only after a cycle in the read-ahead register. If the lap figures
+moved in that cycle, a marked entry can be visited instead of passed. The
+visit adds the same quanta and sends the queue back marked again, so only
+the time differs.
+
+For example, in ``all256_mixed_q0`` (256 queues of 65 or 1,518-byte frames at
+the quantum after configuration on one link) a lap of 124 marked queues and
+4 visits took 136 core cycles in a trace of the one-cycle passes, where 128
+visits of four cycles would take 512.
+
+Paused laps
+^^^^^^^^^^^
+
+While its link is trained and paused, the scheduler goes on round the list
+without adding anything. A queue that joined with no head frame is loaded,
+asks for its head and reads its quantum, takes nothing and is written back
+with its head, its deficit of zero and its pass mark (a peek). Every entry
+whose head is known is written back as it was (a rotation), at a cycle each.
+A new lap starts only if a queue joined during the lap before, and never
+into a lap that follows a missed one, so the list stops turning once every
+head is known. Peeks and rotations are never sent to the divider and never
+make a lap missed. A queue that joins during a pause therefore gets its first
+quantum in the first lap after the pause. A visit loaded up to a cycle after
+the pause is seen in core_clk finishes as an ordinary visit. Without the paused laps, the 223
+queues that joined during the pause in ``all256_mixed_q0`` asked for their
+heads one at a time in the first lap after it, about 2,000 core cycles
+without a take.
+
 The quantum of a visit with extra rounds is the one read at that visit. The
 255-unit limit only acts when a T-CONT write raised the quantum after the
 missed lap, and it keeps the deficit within 20 bits.
 
 Laps give every queue its share. Within a lap each entry gets its quantum
-once, or m + 1 quanta after a missed lap, and a queue that stays backlogged
-is in every lap. Over any run of
+once, or m + 1 quanta after a missed lap, by a visit or by a pass, a paused
+lap gives none, and a queue that stays backlogged is in every lap. Over any run of
 takes each backlogged queue therefore gets its quantum n or n + 1 times,
 counting the rounds that a lap after a missed one adds at once, with n the
 same for every queue of the link. Its deficit between takes lies in
@@ -1355,7 +1431,10 @@ works with any answer latency. Both block RAM outputs (the T-CONT table and
 the active list) are registered before they reach an adder, and the fit of a
 head frame and the deficit it leaves are compared in the cycle its answer
 arrives. A fit counts only if the deficit did not change in that cycle, and
-it is compared again otherwise.
+it is compared again otherwise. A pass is decided from the entry's mark and
+need and the lap flags, which are all flops. No quantum is asked for a
+marked entry, or for a known one while the link is paused, so a run of
+passes or rotations leaves the T-CONT table port to the other link.
 
 Neither RAM has collision logic of its own. A T-CONT table read that meets a
 write of its word takes the table's bypass, which compares the write address
@@ -1825,7 +1904,7 @@ Shared buffer          12 x 1K x 144                                            
 Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
                        3,072 x 48, queue table 512 x 36, head descriptors with
                        last cells 512 x 48, freed counts 512 x 16
-Egress                 T-CONT table 512 x 32, 2 active lists 512 x 85, 2 egress   11
+Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103, 2 egress  11
                        FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36, oversize counters         17
                        512 x 36

@@ -298,6 +298,7 @@ module egress
       .fifo_entry    (fifo_entry),
       .fifo_level    (fifo_level),
       .link_ready    (link_ready),
+      .link_trained  (trained_core),
       .flush         (flush_link[l]),
       .quiet         (quiet)
     );

@@ -2,9 +2,11 @@
 // frame reader that walks the cell chain, and the packer that turns buffer
 // words into egress FIFO entries. The scheduler hands a head frame to a
 // one-frame slot in front of the reader and pops it in the next cycle, so it
-// goes on visiting queues while the frame before is read, and a lap of the
-// list in which nothing fits lets the next lap add the rounds that the
-// nearest queue still needs. Every request to the cell manager and to the
+// goes on visiting queues while the frame before is read. A queue whose head
+// cannot fit after its next quantum is passed over in that lap with the
+// quantum of its last visit added in the list, and a lap of the list in which
+// nothing fits lets the next lap add the rounds that the nearest queue still
+// needs. Every request to the cell manager and to the
 // read arbiter leaves from a flop, and reads wait in a short command queue.
 module egress_link
   import olt_pkg::*;
@@ -58,6 +60,7 @@ module egress_link
   input  logic [9:0]   fifo_level,
 
   input  logic         link_ready,
+  input  logic         link_trained,
   input  logic         flush,
   output logic         quiet
 );
@@ -78,12 +81,18 @@ module egress_link
     frame_len_t  length;
   } head_t;
 
-  // lap: the lap of the entry's next visit
+  // lap: the lap of the entry's next visit. pass: the head cannot fit after
+  // one more quantum of pass_quantum, the quantum of the last visit (in units
+  // of 64 bytes), so the next lap passes the entry over. need: what the head
+  // lacks, floor((length - deficit - 1) / 64), kept with the pass mark.
   typedef struct packed {
     tcont_t                  tcont;
     logic [DEFICIT_BITS-1:0] deficit;
     logic                    known;
     logic                    lap;
+    logic                    pass;
+    logic [7:0]              pass_quantum;
+    logic [7:0]              need;
     head_t                   head;
   } list_entry_t;
 
@@ -121,24 +130,46 @@ module egress_link
   logic                 list_empty;
   list_entry_t          list_wdata, list_rdata;
 
-  logic                    requeue_write, pend_write;
+  logic                    requeue_write, pend_write, pass_write;
+  logic                    requeue_pass;
+  list_entry_t             pass_entry, requeue_entry;
   logic [DEFICIT_BITS-1:0] deficit;
   tcont_t                  queue;
   head_t                   job;
   logic                    lap_now;
 
   logic                    pend_valid, pend_answered, pend_empty;
+
+  // Paused laps
+  // While the link is trained and paused, the scheduler goes round the list
+  // without adding a quantum. A queue that joined without a known head is
+  // loaded, asks for its head and reads its quantum, takes nothing and goes
+  // back with its head and its pass mark (a peek), so the first lap after the
+  // pause needs no head request. Every other entry is written back as it was
+  // (a rotation), at a cycle each. A new lap starts only if a queue joined
+  // during the lap before and that lap was not missed, so the list stops
+  // turning once every head is known. Neither counts towards a missed lap.
+  logic                    peek_only, lap_joined;
   tcont_t                  pend_queue;
   logic [DEFICIT_BITS-1:0] pend_deficit;
   head_t                   pend_head;
 
-  assign list_we = act_push || requeue_write || pend_write;
+  assign list_we = act_push || requeue_write || pend_write || pass_write;
 
-  // Every entry written during a lap is visited in the next one.
+  // Every entry written during a lap is visited in the next one. A pass
+  // writes the lap bit from the entry, because it may be the first entry of
+  // the lap that starts in its cycle.
   always_comb begin
-    if (act_push)        list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, head: '0};
-    else if (pend_write) list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, head: pend_head};
-    else                 list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, head: job};
+    if (act_push)
+      list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
+                     head: '0};
+    else if (pend_write)
+      list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
+                     need: '0, head: pend_head};
+    else if (requeue_write)
+      list_wdata = requeue_entry;
+    else
+      list_wdata = pass_entry;
   end
 
   // The head is never read in a cycle that writes the same entry. A write
@@ -233,7 +264,7 @@ module egress_link
   wire answer_pend   = hd_ack && request_pending;
   wire deficit_ready = !settling;
   wire head_here     = sched_state == S_WAIT && head_known;
-  wire decide        = head_here && deficit_ready && fits_valid && !flush;
+  wire decide        = head_here && deficit_ready && fits_valid && !peek_only && !flush;
 
   // With no other queue waiting, a queue short of deficit gets its next
   // rounds back to back instead of going round the list.
@@ -298,19 +329,66 @@ module egress_link
   // its own cycle.
   logic                  lap_took, lap_missed, bonus_lap;
   logic [ROUND_BITS-1:0] lap_rounds, bonus_rounds;
+  logic [ROUND_BITS:0]   lap_step, bonus_step;
   logic                  turn_block;
 
   wire lap_turn       = list_q.lap != lap_now;
   wire turn_wait      = lap_turn && turn_block;
   wire lap_missed_now = lap_missed && !lap_took && lap_rounds != '0;
 
+  wire pause_mode  = link_trained && !link_ready;
+  wire pause_stop  = pause_mode && (lap_turn ? !lap_joined || lap_missed_now : bonus_lap);
+  wire rotate_here = pause_mode && list_q.known;
+
+  // Passes
+  // An entry marked to pass is written back at once with its own quantum
+  // added and is sent to the divider like a requeue, so a lap of passes can
+  // still be missed. In a lap that follows a missed one, an entry of quantum
+  // 1 passes only if the m + 1 quanta of that lap still leave its head short,
+  // and any other entry is visited, because the extra rounds need the
+  // multiplier of the visit. The first entries of that lap and of the lap
+  // after it are always visited, so that the step of a pass follows from
+  // bonus_lap alone. The compare with m comes from a flop, so such an entry
+  // waits a cycle in list_q before it passes.
+  logic bonus_short, list_settled;
+
+  wire marked      = list_q.known && list_q.pass;
+  wire bonus_unit  = bonus_lap && !lap_turn && list_q.pass_quantum == 8'd1;
+  wire bonus_wait  = marked && bonus_unit && !list_settled;
+  wire pass_here   = marked && (lap_turn ? !lap_missed_now && !bonus_lap :
+                                           !bonus_lap || (bonus_unit && list_settled && bonus_short));
+
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
   // first entry of a lap is always loaded from S_LOAD.
   wire next_here = (ahead_pending || ahead_valid) && link_ready && !flush;
-  wire load_now  = (sched_state == S_LOAD && !turn_wait) ||
-                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && !lap_turn && link_ready &&
-                    !flush);
+  //
+  // Whether list_q is to be loaded is registered after a cycle in list_q,
+  // because the load steers every register of the visit. A decision from
+  // lap figures that moved in that cycle at worst visits an entry that could
+  // have passed, or waits a cycle.
+  logic entry_load;
+
+  wire load_now  = (sched_state == S_LOAD && ahead_valid && list_settled && entry_load && !turn_wait) ||
+                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && list_settled && entry_load &&
+                    !lap_turn && link_ready && !flush);
+
+  // Passes also go on behind a visit that waits for an answer, the quantum or
+  // the slot, but never across a lap turn. A pass waits for a requeue in the
+  // same cycle, so that the pass decision never steers the list data.
+  wire pass_behind = (sched_state == S_HEAD || sched_state == S_WAIT || sched_state == S_JOB) && ahead_valid &&
+                     !lap_turn;
+  wire pass_now    = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
+                     !pend_write && !requeue_write && link_ready && !flush;
+  wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !act_push &&
+                     !pend_write && !flush;
+
+  // The list word waits in the RAM output until list_q is free, so a read
+  // can be issued while list_q is passed and a run of passes takes a cycle
+  // each.
+  wire ahead_move = ahead_pending && (!ahead_valid || pass_now || rotate_now);
+
+  assign pass_write = pass_now || rotate_now;
 
   // In S_LOAD and S_RELOAD the quantum of the next queue is asked for before
   // the load is known to go ahead, so the grant of a load that waits is
@@ -319,12 +397,13 @@ module egress_link
 
   wire load_wait = loading && !load_now;
 
-  assign list_re = !list_empty && !ahead_pending && !ahead_valid && link_ready && !flush;
+  assign list_re     = !list_empty && (!ahead_pending || ahead_move) && link_trained && !flush;
+  assign quantum_req = quantum_due || (loading && !(list_q.known && (list_q.pass || pause_mode)));
 
   // One request is open at a time. The pop of a taken frame goes out in the
   // next cycle, and a head request may be registered in the cycle in which
   // the open request is answered.
-  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && link_ready && !flush;
+  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready || peek_only) && !flush;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -356,9 +435,9 @@ module egress_link
       ahead_pending <= 1'b0;
       ahead_valid   <= 1'b0;
     end else begin
-      ahead_pending <= list_re;
-      if (ahead_pending) ahead_valid <= 1'b1;
-      else if (load_now) ahead_valid <= 1'b0;
+      ahead_pending <= list_re || (ahead_pending && !ahead_move);
+      if (ahead_move)                              ahead_valid <= 1'b1;
+      else if (load_now || pass_now || rotate_now) ahead_valid <= 1'b0;
     end
 
   // The quantum request and the load steer the table port in the middle of
@@ -368,14 +447,18 @@ module egress_link
   always_comb begin
     sched_next = sched_state;
     case (sched_state)
-      S_IDLE:    if (next_here) sched_next = S_LOAD;
+      S_IDLE:    if (next_here || (ahead_valid && pause_mode && !pause_stop && !flush)) sched_next = S_LOAD;
       S_LOAD:
         if (load_now)                  sched_next = list_q.known ? S_WAIT : S_HEAD;
-        else                           sched_next = S_TURN;
+        else if (ahead_valid && turn_wait) sched_next = S_TURN;
+        else if (ahead_valid && pause_stop) sched_next = S_IDLE;
+        else if (ahead_pending || list_re || (ahead_valid && !pass_write)) sched_next = S_LOAD;
+        else                           sched_next = S_IDLE;
       S_TURN:    if (!turn_wait) sched_next = S_LOAD;
       S_HEAD:    if (peek_issue) sched_next = S_WAIT;
       S_WAIT:
         if (head_empty)                sched_next = S_IDLE;
+        else if (peek_only)            sched_next = head_known && !settling ? S_REQUEUE : S_WAIT;
         else if (requeue_add)          sched_next = S_RELOAD;
         else if (decide) begin
           if (!fits_q && lone)         sched_next = S_TOP_UP;
@@ -398,29 +481,24 @@ module egress_link
     endcase
   end
 
-  // A visit that ends on an empty head before its quantum was granted drops
-  // the request, so a request that is due is always the loaded queue's.
   wire loading_next     = sched_next == S_LOAD || sched_next == S_RELOAD;
-  wire quantum_due_next = load_now ? !quantum_grant :
-                          quantum_due && !quantum_grant && !(sched_state == S_WAIT && head_empty);
+  wire quantum_due_next = load_now ? !quantum_grant : quantum_due && !quantum_grant;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       sched_state <= S_IDLE;
       loading     <= 1'b0;
-      quantum_req <= 1'b0;
     end else begin
       sched_state <= sched_next;
       loading     <= loading_next;
-      quantum_req <= quantum_due_next || loading_next;
     end
 
-  // The table read address is a flop as well, because it crosses the die
-  // into the table's read mux. It follows list_q and holds the loaded queue
-  // while its request is due, and only flops steer it, because the list RAM
-  // output leaves little of the cycle.
+  // The table read address is a flop as well, set to what list_q or queue
+  // will hold, because it crosses the die into the table's read mux.
   always_ff @(posedge core_clk)
-    if (!quantum_due) quantum_queue <= ahead_pending ? list_rdata.tcont : list_q.tcont;
+    if (loading_next)  quantum_queue <= ahead_move ? list_rdata.tcont : list_q.tcont;
+    else if (load_now) quantum_queue <= list_q.tcont;
+    else               quantum_queue <= queue;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -520,7 +598,7 @@ module egress_link
   end
 
   always_ff @(posedge core_clk) begin
-    if (ahead_pending) list_q <= list_rdata;
+    if (ahead_move) list_q <= list_rdata;
     if (load_now) begin
       queue   <= list_q.tcont;
       deficit <= list_q.deficit;
@@ -529,7 +607,7 @@ module egress_link
     // The table word is registered beside the link before the adder uses it,
     // because the table sits in the middle of the die.
     if (quantum_late) quantum_q <= (quantum == 12'd0) ? 12'd1 : quantum;
-    if (quantum_add || top_up || round_restart)
+    if ((quantum_add && !peek_only) || top_up || round_restart)
       deficit <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
     if (bonus_add)
       deficit <= deficit + DEFICIT_BITS'({bonus_units, 6'd0});
@@ -555,15 +633,68 @@ module egress_link
       divide_valid <= '0;
       turn_block   <= 1'b0;
     end else begin
-      divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write};
-      turn_block   <= ((requeue_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
+      divide_valid <= {divide_valid[ROUND_BITS-1:0], (requeue_write && !peek_only) || pass_now};
+      turn_block   <= ((requeue_write || pass_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
     end
 
+  // A requeue whose head cannot fit after one more quantum is marked to pass
+  // at its next visit. A pass takes its quanta off the need, and stays marked
+  // while one more quantum would not fit. A quantum above 255 units fits
+  // every head, so it never passes.
+  // The step of a lap after a missed one, m + 1, is kept in flops beside m,
+  // so that the pass adds and compares straight from flops.
+  wire [8:0] pass_step = bonus_lap ? bonus_step : {1'b0, list_q.pass_quantum};
+  wire [7:0] pass_need = list_q.need - pass_step[7:0];
+
+  // The mark compares the deficit with length - 1 - 64 Q, registered from
+  // the head and the quantum, which never both change in the cycle before a
+  // requeue, so that no adder stands between the deficit and the list write.
+  logic signed [14:0] pass_limit;
+
+  always_ff @(posedge core_clk)
+    pass_limit <= $signed({1'b0, answer_here ? hd_desc.length : job.length}) - 15'sd1 -
+                  $signed({1'b0, quantum_q[7:0], 6'd0});
+
+  assign requeue_pass = quantum_q[11:8] == 4'd0 && deficit[DEFICIT_BITS-1:14] == '0 &&
+                        pass_limit >= $signed({1'b0, deficit[13:0]});
+
+  assign requeue_entry = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
+                           pass_quantum: quantum_q[7:0], need: need_less_one, head: job};
+
+  // m changes only at a turn, which always takes the entry in list_q.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) list_settled <= 1'b0;
+    else             list_settled <= !ahead_move;
+
   always_ff @(posedge core_clk) begin
-    divide_lap[0]     <= lap_now;
-    divide_bits[0]    <= quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
+    bonus_short <= list_q.need > bonus_rounds;
+    entry_load  <= !pass_here && !bonus_wait && !rotate_here && !pause_stop;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)   peek_only <= 1'b0;
+    else if (load_now) peek_only <= !list_q.known && !link_ready;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)                          lap_joined <= 1'b0;
+    else if ((load_now || pass_write) && lap_turn) lap_joined <= 1'b0;
+    else if (act_push)                        lap_joined <= 1'b1;
+
+  always_comb begin
+    pass_entry     = list_q;
+    pass_entry.lap = !list_q.lap;
+    if (!rotate_now) begin
+      pass_entry.deficit = list_q.deficit + DEFICIT_BITS'({pass_step, 6'd0});
+      pass_entry.need    = pass_need;
+      pass_entry.pass    = bonus_lap ? {1'b0, list_q.need} > bonus_step : {1'b0, list_q.need} >= {list_q.pass_quantum, 1'b0};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    divide_lap[0]     <= pass_now ? list_q.lap : lap_now;
+    divide_bits[0]    <= pass_now ? pass_need : quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
     divide_rest[0]    <= '0;
-    divide_quantum[0] <= quantum_q[7:0];
+    divide_quantum[0] <= pass_now ? list_q.pass_quantum : quantum_q[7:0];
   end
 
   for (genvar k = 0; k < ROUND_BITS; k++) begin : divide_stage
@@ -586,20 +717,29 @@ module egress_link
       lap_took     <= 1'b0;
       lap_missed   <= 1'b0;
       lap_rounds   <= '1;
+      lap_step     <= 9'd256;
       bonus_lap    <= 1'b0;
       bonus_rounds <= '0;
-    end else if (load_now && lap_turn) begin
+      bonus_step   <= 9'd1;
+    end else if ((load_now || pass_write) && lap_turn) begin
       lap_now    <= list_q.lap;
       bonus_lap  <= lap_missed_now;
       lap_took   <= 1'b0;
       lap_missed <= 1'b0;
       lap_rounds <= '1;
-      if (lap_missed_now) bonus_rounds <= lap_rounds;
+      lap_step   <= 9'd256;
+      if (lap_missed_now) begin
+        bonus_rounds <= lap_rounds;
+        bonus_step   <= lap_step;
+      end
     end else begin
       if (job_take) lap_took   <= 1'b1;
       if (divide_done) begin
         lap_missed <= 1'b1;
-        if (divide_bits[ROUND_BITS] < lap_rounds) lap_rounds <= divide_bits[ROUND_BITS];
+        if (divide_bits[ROUND_BITS] < lap_rounds) begin
+          lap_rounds <= divide_bits[ROUND_BITS];
+          lap_step   <= 9'(divide_bits[ROUND_BITS]) + 9'd1;
+        end
       end
     end
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds each broken copy of a list from an RTL tree and requires its case to fail with its message
-# Usage: run_copies.sh RTL_DIR COPY_LIST CASE_LIST BUILD_DIR
+# Usage: run_copies.sh RTL_DIR COPY_LIST "CASE_LIST..." BUILD_DIR
 set -u
 rtl=$1
 list=$2
@@ -17,7 +17,8 @@ for copy in $(awk -F'\t' '!/^#/ && NF { print $1 }' "$list" | uniq); do
   rm -rf "$dir"
   mkdir -p "$dir"
   cp -r "$rtl" "$dir/rtl"
-  grep -E "^$case_name[[:space:]]" "$cases" > "$dir/case.txt"
+  # shellcheck disable=SC2086
+  grep -hE "^$case_name[[:space:]]" $cases > "$dir/case.txt"
 
   verdict=caught
   while IFS=$'\t' read -r name file unused_case unused_message expression; do
