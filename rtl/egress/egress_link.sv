@@ -70,6 +70,20 @@ module egress_link
   localparam int CMD_DEPTH    = 4;
   localparam int FIFO_MARGIN  = 4;
 
+  // The link state is registered once more here, because it steers the
+  // scheduler's list and table requests in the cycle it is seen. The quantum
+  // request below takes the pause from the inputs, a cycle ahead.
+  logic link_ready_q, link_trained_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      link_ready_q   <= 1'b0;
+      link_trained_q <= 1'b0;
+    end else begin
+      link_ready_q   <= link_ready;
+      link_trained_q <= link_trained;
+    end
+
   // A head frame as the cell manager named it, with only the descriptor
   // fields that the fit, the reader and the packer use
   typedef struct packed {
@@ -124,11 +138,11 @@ module egress_link
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Active list
-  logic                 list_we, list_re;
+  logic                 list_push, list_we, list_re;
   logic [8:0]           list_head, list_tail;
   logic [9:0]           list_count;
   logic                 list_empty;
-  list_entry_t          list_wdata, list_rdata;
+  list_entry_t          list_entry, list_wdata, list_rdata;
 
   logic                    requeue_write, pend_write, pass_write;
   logic                    requeue_pass;
@@ -154,23 +168,33 @@ module egress_link
   logic [DEFICIT_BITS-1:0] pend_deficit;
   head_t                   pend_head;
 
-  assign list_we = act_push || requeue_write || pend_write || pass_write;
+  assign list_push = act_push || requeue_write || pend_write || pass_write;
 
   // Every entry written during a lap is visited in the next one. A pass
   // writes the lap bit from the entry, because it may be the first entry of
   // the lap that starts in its cycle.
   always_comb begin
     if (act_push)
-      list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
+      list_entry = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
                      head: '0};
     else if (pend_write)
-      list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
+      list_entry = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
                      need: '0, head: pend_head};
     else if (requeue_write)
-      list_wdata = requeue_entry;
+      list_entry = requeue_entry;
     else
-      list_wdata = pass_entry;
+      list_entry = pass_entry;
   end
+
+  // The list write is registered before the RAM, because the requeue and
+  // pass decisions and the pass mark behind it are the longest paths of the
+  // scheduler. The list counts only what has reached the RAM, so an entry can
+  // be read back two cycles after its push.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) list_we <= 1'b0;
+    else             list_we <= list_push;
+
+  always_ff @(posedge core_clk) list_wdata <= list_entry;
 
   // The head is never read in a cycle that writes the same entry. A write
   // adds a queue that is not in the list, so the list holds at most 511 of
@@ -218,10 +242,13 @@ module egress_link
 
   // Both RAM outputs are registered once before any logic, because the EBR
   // clock-to-output time alone takes most of a core cycle on grade 7. The
-  // next entry of the list is read ahead into list_q while the scheduler
-  // works on the queue before.
+  // next entries of the list are read ahead through two spare registers
+  // into list_q while the scheduler works on the queue before.
   list_entry_t  list_q;
   logic         ahead_pending, ahead_valid;
+  list_entry_t  spare [2];
+  logic [1:0]   spare_count;
+  logic         spare_in, spare_out;
 
   // the frame being taken, whose head cell is watched by the read monitor
   /* verilator lint_off UNUSEDSIGNAL */
@@ -268,7 +295,8 @@ module egress_link
 
   // With no other queue waiting, a queue short of deficit gets its next
   // rounds back to back instead of going round the list.
-  wire lone = list_empty && !ahead_pending && !ahead_valid && !act_push && !pend_valid;
+  wire lone = list_empty && !list_we && !ahead_pending && spare_count == 2'd0 && !ahead_valid && !act_push &&
+              !pend_valid;
 
   // A frame that leaves less than a minimum frame of deficit ends its queue's
   // round. Unless the queue is alone, it then waits in the pending register
@@ -330,13 +358,13 @@ module egress_link
   logic                  lap_took, lap_missed, bonus_lap;
   logic [ROUND_BITS-1:0] lap_rounds, bonus_rounds;
   logic [ROUND_BITS:0]   lap_step, bonus_step;
-  logic                  turn_block;
+  logic                  turn_block, lap_rounds_any;
 
   wire lap_turn       = list_q.lap != lap_now;
   wire turn_wait      = lap_turn && turn_block;
-  wire lap_missed_now = lap_missed && !lap_took && lap_rounds != '0;
+  wire lap_missed_now = lap_missed && !lap_took && lap_rounds_any;
 
-  wire pause_mode  = link_trained && !link_ready;
+  wire pause_mode  = link_trained_q && !link_ready_q;
   wire pause_stop  = pause_mode && (lap_turn ? !lap_joined || lap_missed_now : bonus_lap);
   wire rotate_here = pause_mode && list_q.known;
 
@@ -350,10 +378,10 @@ module egress_link
   // after it are always visited, so that the step of a pass follows from
   // bonus_lap alone. The compare with m comes from a flop, so such an entry
   // waits a cycle in list_q before it passes.
-  logic bonus_short, list_settled;
+  logic bonus_short, list_settled, list_unit;
 
   wire marked      = list_q.known && list_q.pass;
-  wire bonus_unit  = bonus_lap && !lap_turn && list_q.pass_quantum == 8'd1;
+  wire bonus_unit  = bonus_lap && !lap_turn && list_unit;
   wire bonus_wait  = marked && bonus_unit && !list_settled;
   wire pass_here   = marked && (lap_turn ? !lap_missed_now && !bonus_lap :
                                            !bonus_lap || (bonus_unit && list_settled && bonus_short));
@@ -361,49 +389,49 @@ module egress_link
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
   // first entry of a lap is always loaded from S_LOAD.
-  wire next_here = (ahead_pending || ahead_valid) && link_ready && !flush;
+  wire next_here = (ahead_pending || spare_count != 2'd0 || ahead_valid) && link_ready_q && !flush;
   //
   // Whether list_q is to be loaded is registered after a cycle in list_q,
   // because the load steers every register of the visit. A decision from
   // lap figures that moved in that cycle at worst visits an entry that could
-  // have passed, or waits a cycle.
+  // have passed, or waits a cycle. The flop also stands for an entry that
+  // stayed in list_q and was not taken in that cycle.
   logic entry_load;
 
-  wire load_now  = (sched_state == S_LOAD && ahead_valid && list_settled && entry_load && !turn_wait) ||
-                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && list_settled && entry_load &&
-                    !lap_turn && link_ready && !flush);
+  wire load_now  = (sched_state == S_LOAD && entry_load && !turn_wait) ||
+                   (sched_state == S_RELOAD && !act_push && !pend_write && entry_load &&
+                    !lap_turn && link_ready_q && !flush);
 
   // Passes also go on behind a visit that waits for an answer, the quantum or
-  // the slot, but never across a lap turn. A pass waits for a requeue in the
-  // same cycle, so that the pass decision never steers the list data.
-  wire pass_behind = (sched_state == S_HEAD || sched_state == S_WAIT || sched_state == S_JOB) && ahead_valid &&
-                     !lap_turn;
-  wire pass_now    = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
-                     !pend_write && !requeue_write && link_ready && !flush;
+  // the slot, but never across a lap turn. They stop in a cycle in which the
+  // visit may decide, because only a decision requeues from S_WAIT, so that
+  // a pass and a requeue never meet and the pass never waits on the fit.
+  wire wait_decides = head_known && !settling && fits_valid;
+  wire pass_behind  = (sched_state == S_HEAD || (sched_state == S_WAIT && !wait_decides) || sched_state == S_JOB) &&
+                      ahead_valid && !lap_turn;
+  wire pass_now     = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
+                      !pend_write && link_ready_q && !flush;
   wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !act_push &&
                      !pend_write && !flush;
 
-  // The list word waits in the RAM output until list_q is free, so a read
-  // can be issued while list_q is passed and a run of passes takes a cycle
-  // each.
-  wire ahead_move = ahead_pending && (!ahead_valid || pass_now || rotate_now);
+  // The list word waits in the RAM output until a spare register is free,
+  // and list_q is refilled from the spares in the cycle it is passed, so a
+  // run of passes takes a cycle each. A read is issued only while the word
+  // at the RAM output is sure to move, which the flops alone tell, because
+  // the list read enable and address would otherwise follow the pass.
+  wire ahead_move = spare_count != 2'd0 && (!ahead_valid || pass_now || rotate_now);
+  wire spare_fill = ahead_pending && spare_count != 2'd2;
 
   assign pass_write = pass_now || rotate_now;
 
-  // In S_LOAD and S_RELOAD the quantum of the next queue is asked for before
-  // the load is known to go ahead, so the grant of a load that waits is
-  // dropped.
-  logic loading;
+  wire loading = sched_state == S_LOAD || sched_state == S_RELOAD;
 
-  wire load_wait = loading && !load_now;
-
-  assign list_re     = !list_empty && (!ahead_pending || ahead_move) && link_trained && !flush;
-  assign quantum_req = quantum_due || (loading && !(list_q.known && (list_q.pass || pause_mode)));
+  assign list_re = !list_empty && (!ahead_pending || spare_count != 2'd2) && link_trained_q && !flush;
 
   // One request is open at a time. The pop of a taken frame goes out in the
   // next cycle, and a head request may be registered in the cycle in which
   // the open request is answered.
-  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready || peek_only) && !flush;
+  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready_q || peek_only) && !flush;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -434,14 +462,22 @@ module egress_link
     if (!core_rst_n) begin
       ahead_pending <= 1'b0;
       ahead_valid   <= 1'b0;
+      spare_count   <= '0;
+      spare_in      <= 1'b0;
+      spare_out     <= 1'b0;
     end else begin
-      ahead_pending <= list_re || (ahead_pending && !ahead_move);
+      ahead_pending <= list_re || (ahead_pending && !spare_fill);
       if (ahead_move)                              ahead_valid <= 1'b1;
       else if (load_now || pass_now || rotate_now) ahead_valid <= 1'b0;
+      if (spare_fill && !ahead_move)      spare_count <= spare_count + 1'b1;
+      else if (!spare_fill && ahead_move) spare_count <= spare_count - 1'b1;
+      if (spare_fill) spare_in  <= !spare_in;
+      if (ahead_move) spare_out <= !spare_out;
     end
 
-  // The quantum request and the load steer the table port in the middle of
-  // the die, so loading is a flop of its own, set from the next state.
+  always_ff @(posedge core_clk)
+    if (spare_fill) spare[spare_in] <= list_rdata;
+
   sched_state_t sched_next;
 
   always_comb begin
@@ -452,7 +488,7 @@ module egress_link
         if (load_now)                  sched_next = list_q.known ? S_WAIT : S_HEAD;
         else if (ahead_valid && turn_wait) sched_next = S_TURN;
         else if (ahead_valid && pause_stop) sched_next = S_IDLE;
-        else if (ahead_pending || list_re || (ahead_valid && !pass_write)) sched_next = S_LOAD;
+        else if (ahead_pending || spare_count != 2'd0 || list_re || (ahead_valid && !pass_write)) sched_next = S_LOAD;
         else                           sched_next = S_IDLE;
       S_TURN:    if (!turn_wait) sched_next = S_LOAD;
       S_HEAD:    if (peek_issue) sched_next = S_WAIT;
@@ -481,24 +517,39 @@ module egress_link
     endcase
   end
 
-  wire loading_next     = sched_next == S_LOAD || sched_next == S_RELOAD;
-  wire quantum_due_next = load_now ? !quantum_grant : quantum_due && !quantum_grant;
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) sched_state <= S_IDLE;
+    else             sched_state <= sched_next;
+
+  // Quantum request
+  // The quantum of the entry in list_q is asked for from a flop, in every
+  // cycle that may be followed by a load, that is in S_LOAD, S_RELOAD and
+  // the states that can lead there in one cycle, because the next state
+  // itself is known too late. A grant is used only by a load in its cycle or
+  // by a request that is due, and any other grant is dropped. No quantum is
+  // asked for a marked entry, or for a known one while the link is paused.
+  // A visit that ends on an empty head before its quantum was granted drops
+  // the request, so a request that is due is always the loaded queue's.
+  wire quantum_due_next = load_now ? !quantum_grant :
+                          quantum_due && !quantum_grant && !(sched_state == S_WAIT && head_empty);
+
+  wire idle_leaves = link_ready_q || (pause_mode && !pause_stop);
+  wire wait_leaves = fit_next || (wait_decides && !fits_q);
+  wire load_soon   = ahead_valid && !flush &&
+                     ((sched_state == S_IDLE && idle_leaves) || sched_state == S_LOAD ||
+                      (sched_state == S_TURN && !turn_wait) || sched_state == S_REQUEUE || sched_state == S_RELOAD ||
+                      (sched_state == S_WAIT && wait_leaves));
+  wire skip_next = list_q.known && (list_q.pass || (link_trained && !link_ready));
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      sched_state <= S_IDLE;
-      loading     <= 1'b0;
-    end else begin
-      sched_state <= sched_next;
-      loading     <= loading_next;
-    end
+    if (!core_rst_n) quantum_req <= 1'b0;
+    else             quantum_req <= quantum_due_next || (load_soon && !skip_next);
 
-  // The table read address is a flop as well, set to what list_q or queue
-  // will hold, because it crosses the die into the table's read mux.
+  // The request and its table address leave from flops, because they cross
+  // the die into the table's read mux. The address follows list_q and holds
+  // the loaded queue while its request is due.
   always_ff @(posedge core_clk)
-    if (loading_next)  quantum_queue <= ahead_move ? list_rdata.tcont : list_q.tcont;
-    else if (load_now) quantum_queue <= list_q.tcont;
-    else               quantum_queue <= queue;
+    if (!quantum_due) quantum_queue <= list_q.tcont;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -516,7 +567,7 @@ module egress_link
       round_restart <= 1'b0;
     end else begin
       quantum_due   <= quantum_due_next;
-      quantum_read <= quantum_grant && !load_wait;
+      quantum_read <= quantum_grant && (load_now || quantum_due);
       quantum_late <= quantum_read;
       quantum_add  <= quantum_late;
       if (load_now)       bonus_due <= (lap_turn ? lap_missed_now : bonus_lap) && list_q.known;
@@ -538,7 +589,12 @@ module egress_link
   // A lone queue whose round ends starts its next round while its pop is
   // answered, so the new head can be taken as soon as the answer is in.
   wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && lone;
-  wire deficit_moves = load_now || quantum_add || bonus_add || top_up || job_take || round_restart;
+  // The visit registers follow list_q in every cycle of S_LOAD, and in
+  // S_RELOAD once the queue before is written back, whether or not the load
+  // goes ahead, because nothing reads them there and load_now is too late
+  // for their enables.
+  wire visit_load    = sched_state == S_LOAD || (sched_state == S_RELOAD && !act_push && !pend_write);
+  wire deficit_moves = visit_load || quantum_add || bonus_add || top_up || job_take || round_restart;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)                    loaded_known <= 1'b0;
@@ -598,8 +654,8 @@ module egress_link
   end
 
   always_ff @(posedge core_clk) begin
-    if (ahead_move) list_q <= list_rdata;
-    if (load_now) begin
+    if (ahead_move) list_q <= spare[spare_out];
+    if (visit_load) begin
       queue   <= list_q.tcont;
       deficit <= list_q.deficit;
       job     <= list_q.head;
@@ -666,14 +722,19 @@ module egress_link
     if (!core_rst_n) list_settled <= 1'b0;
     else             list_settled <= !ahead_move;
 
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) entry_load <= 1'b0;
+    else             entry_load <= !ahead_move && ahead_valid && !load_now && !pass_here && !bonus_wait && !rotate_here &&
+                                   !pause_stop;
+
   always_ff @(posedge core_clk) begin
     bonus_short <= list_q.need > bonus_rounds;
-    entry_load  <= !pass_here && !bonus_wait && !rotate_here && !pause_stop;
+    if (ahead_move) list_unit <= spare[spare_out].pass_quantum == 8'd1;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)   peek_only <= 1'b0;
-    else if (load_now) peek_only <= !list_q.known && !link_ready;
+    else if (load_now) peek_only <= !list_q.known && !link_ready_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)                          lap_joined <= 1'b0;
@@ -713,21 +774,23 @@ module egress_link
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      lap_now      <= 1'b0;
-      lap_took     <= 1'b0;
-      lap_missed   <= 1'b0;
-      lap_rounds   <= '1;
-      lap_step     <= 9'd256;
-      bonus_lap    <= 1'b0;
-      bonus_rounds <= '0;
-      bonus_step   <= 9'd1;
+      lap_now        <= 1'b0;
+      lap_took       <= 1'b0;
+      lap_missed     <= 1'b0;
+      lap_rounds     <= '1;
+      lap_rounds_any <= 1'b1;
+      lap_step       <= 9'd256;
+      bonus_lap      <= 1'b0;
+      bonus_rounds   <= '0;
+      bonus_step     <= 9'd1;
     end else if ((load_now || pass_write) && lap_turn) begin
-      lap_now    <= list_q.lap;
-      bonus_lap  <= lap_missed_now;
-      lap_took   <= 1'b0;
-      lap_missed <= 1'b0;
-      lap_rounds <= '1;
-      lap_step   <= 9'd256;
+      lap_now        <= list_q.lap;
+      bonus_lap      <= lap_missed_now;
+      lap_took       <= 1'b0;
+      lap_missed     <= 1'b0;
+      lap_rounds     <= '1;
+      lap_rounds_any <= 1'b1;
+      lap_step       <= 9'd256;
       if (lap_missed_now) begin
         bonus_rounds <= lap_rounds;
         bonus_step   <= lap_step;
@@ -737,8 +800,9 @@ module egress_link
       if (divide_done) begin
         lap_missed <= 1'b1;
         if (divide_bits[ROUND_BITS] < lap_rounds) begin
-          lap_rounds <= divide_bits[ROUND_BITS];
-          lap_step   <= 9'(divide_bits[ROUND_BITS]) + 9'd1;
+          lap_rounds     <= divide_bits[ROUND_BITS];
+          lap_rounds_any <= divide_bits[ROUND_BITS] != '0;
+          lap_step       <= 9'(divide_bits[ROUND_BITS]) + 9'd1;
         end
       end
     end
@@ -815,7 +879,7 @@ module egress_link
   wire direct_take = decide && fits_q;
 
   assign job_take = (sched_state == S_JOB || direct_take) && (!slot_valid || read_state == R_IDLE) && !flush &&
-                    link_ready && !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
+                    link_ready_q && !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
 
   // Reader slot
   // A frame taken while the reader is idle and the slot empty goes straight
