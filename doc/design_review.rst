@@ -537,7 +537,12 @@ A later fault gets a new row.
        cycle, adding the quantum in the list. While a link is paused, the
        heads of new queues are asked for and every other entry is rotated
        without a quantum. In a lap after a missed one, an entry of quantum 1
-       passes with its m + 1 quanta.
+       passes with its m + 1 quanta. The list is read ahead through two
+       spare registers and written through a register, and the quantum
+       request leaves from flops, so that no pass or load decision reaches
+       the list RAM or the T-CONT table port. Egress alone still misses its
+       grade 7 aim with it (124.35 and 115.98 MHz of core_clk on seeds 2
+       and 1, against 133).
      - ``many64_mixed_q0``, ``all256_mixed_q0`` and ``many64_mix3_q1`` of the
        egress link-fill testbench, ``share_1518_1_24`` and
        ``share_1518_1_24_long``, the broken copies ``pass_no_quantum`` and

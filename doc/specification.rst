@@ -1237,10 +1237,11 @@ only by the paused laps (see Laps).
 Visits
 ^^^^^^
 
-The next entry of the list is read ahead into a register while the scheduler
-works on the queue before. The quantum is asked for in the cycle an entry is
-loaded. The table grants the read in that cycle unless an activation or the
-other link takes its port (activations first, then link 0), its word comes
+The next entries of the list are read ahead into a register while the
+scheduler works on the queue before (see Read-ahead below). The quantum is
+asked for in the cycle an entry is loaded. The table grants the read in that
+cycle unless an activation or the other link takes its port (activations
+first, then link 0), its word comes
 through the table's output register, and it is registered once more beside
 the link, so the quantum is added three cycles after the grant. A head frame
 known from the list is compared with the quantum as it is added, against
@@ -1354,12 +1355,14 @@ stays marked if u - Q >= Q. It is sent to the divider with u - Q and Q, like a
 requeue, so a lap of passes and requeues without a take is missed as before.
 The stored Q is the one read at the queue's last visit, so a T-CONT write of
 the quantum takes effect at the queue's next visit. A pass reads no table
-word and asks the cell manager for nothing. The list output waits in the RAM
-register until the entry before it has gone, so the next entry can be read
-in the cycle of a pass and a run of passes takes one cycle an entry. Passes
-also go on while the visit before waits for a head answer, its quantum or the
-reader slot, but never across the end of a lap. A pass that meets a requeue
-waits a cycle for the list.
+word and asks the cell manager for nothing. The read-ahead refills the
+register in the cycle of a pass, so a run of passes takes one cycle an entry.
+Passes also go on while the visit before waits for a head answer, its
+quantum or the reader slot, but never across the end of a lap, and never in
+a cycle in which that visit has its head, its settled deficit and a valid fit
+compare, because only such a cycle can send it back to the list. A pass and a
+requeue therefore never meet, and the pass decision does not wait for the
+fit.
 
 In a lap that follows a missed one, with m from that lap, an entry marked
 with Q = 1 is passed if u > m. Its deficit then grows by 64 (m + 1) and its
@@ -1418,6 +1421,38 @@ on one link, the lap that follows a batch of takes visits every queue and is
 missed with m = 22 or 21, and the first take of the next batch comes 300 to
 390 core cycles after the last take of the batch before, well inside the link
 time that is buffered (``runs/egress-slot.md``).
+
+Read-ahead and list writes
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The list is read into two spare registers and from there into the
+read-ahead register. A word waits at the RAM output until a spare register is
+free, and a read is issued only while the RAM output is empty or a spare
+register is free, so the read enable and the list address come from flops
+and never from the pass or load decisions. With both spares and the RAM
+output in use the list still delivers one entry a cycle. An entry reaches the
+read-ahead register three cycles after its read.
+
+Every list write (activation, pending queue, requeue, pass or rotation) is
+registered once before the RAM, and the list counts only the writes that
+have reached it, so an entry can be read back two cycles after the cycle
+that wrote it. A queue counts as alone on its link only while no write is on
+its way.
+
+The quantum request and its T-CONT table address leave the link from flops.
+The request is asked for the entry in the read-ahead register in every cycle
+after one that can lead to a load: ``S_IDLE`` with the link ready, ``S_LOAD``,
+``S_TURN`` with the turn free, ``S_REQUEUE``, ``S_RELOAD``, and ``S_WAIT``
+once the fit compare of its visit is known, so some requests are asked for
+that no load uses. A grant is used only by a load in its cycle or by a
+request that is due (a load whose grant was taken by an activation or the
+other link), and every other grant is dropped. A visit that ends on an empty
+head before its quantum was granted drops its due request. The address
+follows the read-ahead register and holds the loaded queue while its request
+is due. The link state (trained and ready) is registered once more in the
+link, a cycle after its synchronizers, and the visit registers follow the
+read-ahead register in every cycle of ``S_LOAD`` and in ``S_RELOAD`` once the
+queue before is written back, whether or not the load goes ahead.
 
 Rules
 ^^^^^

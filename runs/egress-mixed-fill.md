@@ -1,6 +1,10 @@
 # Egress: link fill with mixed frame lengths at a 64-byte quantum
 
-The passes and paused laps described here were merged at commit 7c985ee and taken out of release 1.2 again by commit 35d2cb2, because they lowered core_clk below 100 MHz on every grade 7 seed of the full chip (`runs/full-run19.md`). The three cases are listed as known failures on the release RTL with the figures of the release 1.1 RTL below.
+The passes and paused laps described here were merged at commit 7c985ee and
+taken out of release 1.2 again by commit 35d2cb2, because they lowered
+core_clk below 100 MHz on every grade 7 seed of the full chip
+(`runs/full-run19.md`). Commit 7258956 brings them back, and the section
+"Pipelined lap and load logic" below records the timing work that followed.
 
 With 64 queues per link at the quantum after configuration and frames of 65
 or 1,518 bytes at random, the links carried frames in about 90 % of their
@@ -104,26 +108,88 @@ not touch. A scratch copy that compared the registered pass mark with the
 mark from the need at every requeue found no difference in the 44 link-fill
 cases.
 
+## Pipelined lap and load logic
+
+Commit 99c7d57, on the RTL without the passes, drives the T-CONT table read
+address from a flop in the link. In full-chip runs the path from the link's
+`loading` flop through the `quantum_queue` mux into the table address took
+1.90 ns of logic and 7.99 ns of routing on grade 7. The link now sends a
+flop for the request and one for the address, so the table sees a flop,
+routing and its own read mux. A first version set the address from the next
+state through a mux behind the list RAM output, whose clock-to-output time
+is 4.85 ns on grade 7, and egress alone fell to 125.27 and 121.09 MHz of
+core_clk on seeds 1 and 2. In the committed version the address follows
+`list_q` with only flops steering it and holds the loaded queue while its
+request is due, and a visit that ends on an empty head drops its due
+request. Egress alone then gave 138.26 and 144.22 MHz on grade 7, seeds 1
+and 2. It passed the 41 link-fill cases, the long share case and the egress
+unit testbench, with a scratch copy that compared both flops with the old
+request and address expressions in every cycle and found no difference.
+Commit 7258956 then
+reverts 35d2cb2 on top of it, and commit 11513c5 pipelines the lap and load
+logic. Every step below was placed and routed out of context on grade 7
+(`flow/ooc_egress.sh 7 SEED DIR`), seeds 1 and 2 side by side, and run on
+all 44 link-fill cases with a scratch copy of the link that printed a line
+whenever a request, its address, the read-ahead or the list writes broke
+the rule they rely on. No such line appeared in any step.
+
+| Step | core_clk seed 1 | core_clk seed 2 | Worst core_clk path |
+|---|---|---|---|
+| revert of 35d2cb2 with the address flop set from the next `list_q` (7258956) | 106.02 | 108.06 | list RAM output (5.05 ns clock to output) through the next-value mux into the address flop |
+| list writes registered before the RAM, link state registered in the link, quantum request from a flop | 124.64 | 117.18 | activation push through the load decision into the address flop |
+| address follows `list_q` and holds while its request is due | 120.70 | 121.86 | activation push through `load_now` into the deficit enable, `list_q` through the pass decision into the list read enable |
+| read-ahead through two spare registers, list read enable from flops | 122.55 | 110.51 | pending queue and lap flags through `load_now` into the deficit enable |
+| load flop takes in the read-ahead state, visit registers follow `list_q` in `S_LOAD` | 125.72 | 128.55 | activation push through `load_now` and the next state into `loading`, pass decision into the spare write enable |
+| `loading` decoded from the state, request in every cycle before a possible load, spare fill from flops | 124.33 | 119.29 | fit flags through the requeue and pass decisions into the lap and `list_q` enables |
+| a pass never meets a requeue (11513c5) | 115.98 | 124.35 | activation push through `load_now` into the lap register enables (8.63 ns), `list_unit` through the pass decision and `ahead_move` into the spare and `list_q` enables (8.04 ns) |
+
+```
+ERROR: Max frequency for clock 'core_clk': 115.98 MHz (FAIL at 133.01 MHz)
+ERROR: Max frequency for clock 'core_clk': 124.35 MHz (FAIL at 133.01 MHz)
+```
+
+The pass mark and the trained flag into the list write, the worst paths of
+commit 83bbc66, now end in the write register before the RAM, and the list
+address and read enable come from flops. The pause synchronizer reaches the
+scheduler only through a flop of the link, and the request and address into
+the table are flops. What is left is one to six LUT levels, 1.2 to 1.4 ns of
+logic, and 5.4 to 7.2 ns of routing, mostly from the load and pass decisions
+to the enables of the 103-bit `list_q`, the spares, the visit registers and
+the lap registers. The figures move by up to 12 MHz between steps whose
+logic depth hardly differs, so the table shows placement as much as logic,
+and the aim of 133 MHz was not reached on either seed. tx_clk stayed between
+146 and 161 MHz, on logic this work does not touch.
+
+The read-ahead costs a cycle from a list write to the read-ahead register
+and the registered write another, so an entry reaches `list_q` five cycles
+after its write instead of three, which matters only with a few queues on a
+link. The quantum is asked for in cycles that no load follows (about one in
+ten cycles of a visit), and the extra grants only delay register reads and
+the other link's quanta. The 103-bit spares were mapped to 52 distributed
+RAM cells (`TRELLIS_DPR16X4`). A marked entry that is visited in a lap after
+a missed one asks for its quantum a cycle after its load, as before.
+
 ## Results
 
 Figures in the first column marked (slot record) come from the run record
 of the reader slot at commit 1716c23, whose egress RTL is that of release
 1.1, and were not run again here.
 
-| Check | Release 1.1 RTL | After (83bbc66) |
-|---|---|---|
-| `make egress-rates` | 41 passed (slot record) | 41 passed, every link 100.00 % |
-| `make egress-rates-mixed` | 3 failed (table above) | 3 passed |
-| `make egress-rates-long`, small queue's byte share | 3.97 / 3.97 % (slot record) | 3.97 / 3.97 %, 0.64 of the bound |
-| `make egress-rates-bad` | pass (slot record) | pass |
-| `make egress-rates-copies` | 9 of 9 caught (slot record) | 11 of 11 caught, 2 of them on new cases (below) |
-| `make egress-drain`, 65-byte drains | 99.9 to 100 % of link words (slot record) | 99.9 to 100 % of link words, 12.7 to 12.9 core cycles per frame |
-| `rate_drain_mixed_default_quantum` (seed 36), drain | 7.60 Gb/s of 7.88 | 7.86 Gb/s of 7.89 |
-| `rate_drain_default_quantum` (seed 35), drain | 7.93 Gb/s | 7.93 Gb/s |
-| `rate_drain_1518` (seed 32), drain | 7.93 Gb/s | 7.93 Gb/s |
-| egress alone, `make build/egress/synth.ok` | 3,095 LUT4, 758 CCU2C, 3,899 FF, 11 EBR | 3,801 LUT4, 846 CCU2C, 4,009 FF, 11 EBR |
-| same, in `flow/ooc_egress.sh` | 3,086 LUT4, 3,899 FF | 3,859 LUT4, 4,009 FF |
-| egress alone, grade 7, core_clk seeds 1 / 2 | 138.68 / 138.35 MHz | 112.92 / 114.65 MHz (aim 133) |
+| Check | Release 1.1 RTL | Passes (83bbc66) | Pipelined (11513c5) |
+|---|---|---|---|
+| `make egress-rates` | 41 passed (slot record) | 41 passed, every link 100.00 % | 41 passed, every link 100.00 % |
+| `make egress-rates-mixed` | 3 failed (table above) | 3 passed | 3 passed: 98.50 / 98.84 %, 97.83 %, 98.78 / 99.72 % |
+| `make egress-rates-long`, small queue's byte share | 3.97 / 3.97 % (slot record) | 3.97 / 3.97 %, 0.64 of the bound | 3.97 / 3.97 %, 0.64 of the bound |
+| `make egress-rates-bad` | pass (slot record) | pass | pass |
+| `make egress-rates-copies` | 9 of 9 caught (slot record) | 11 of 11 caught, 2 of them on new cases (below) | 11 of 11 caught |
+| `make egress-drain`, 65-byte drains | 99.9 to 100 % of link words (slot record) | 99.9 to 100 % of link words, 12.7 to 12.9 core cycles per frame | 99.9 to 100 % of link words, 12.8 core cycles per frame, shortest interval 10 to 12 |
+| `rate_drain_mixed_default_quantum` (seed 36), drain | 7.60 Gb/s of 7.88 | 7.86 Gb/s of 7.89 | 7.86 Gb/s of 7.89 |
+| `rate_drain_65` (seed 33), drain | 6.84 Gb/s (release 1.1 record) | not run | 6.84 Gb/s |
+| `rate_drain_default_quantum` (seed 35), drain | 7.93 Gb/s | 7.93 Gb/s | not run |
+| `rate_drain_1518` (seed 32), drain | 7.93 Gb/s | 7.93 Gb/s | not run |
+| egress alone, `make build/egress/synth.ok` | 3,095 LUT4, 758 CCU2C, 3,899 FF, 11 EBR | 3,801 LUT4, 846 CCU2C, 4,009 FF, 11 EBR | 3,530 LUT4, 846 CCU2C, 4,251 FF, 11 EBR, 202 TRELLIS_DPR16X4 (150 before) |
+| same, in `flow/ooc_egress.sh` | 3,086 LUT4, 3,899 FF | 3,859 LUT4, 4,009 FF | 3,523 LUT4, 4,251 FF |
+| egress alone, grade 7, core_clk seeds 1 / 2 | 138.68 / 138.35 MHz | 112.92 / 114.65 MHz (aim 133) | 115.98 / 124.35 MHz (aim 133) |
 
 The two new broken copies, `pass_no_quantum` and `pass_lap_bit`, gave the
 small queue of `share_1518_1_24` 0.19 % and 7.06 % of the bytes where 4 % is
@@ -137,7 +203,12 @@ three mixed cases) and `round_skip_off` by `many64_mixed_q0` (92.56 and
 All 28 top-level scenarios of `tests/cases/top/ci.txt` and the 13 of
 `tests/cases/top/regs.txt` passed on the RTL of commit 83bbc66 (`make -k
 tb-top tb-regs`), among them `pause_both`, `short_interleave` and the tx
-reset scenarios, which exercise the paused laps.
+reset scenarios, which exercise the paused laps. They were not run on commit
+11513c5. There `make build/egress/lint.ok build/egress/synth.ok`, the egress
+unit testbench (`build/egress/test.ok`, with `make egress-drain`) and the
+gearbox model test (`build/egress/oddrx2f.ok`) passed, and of the top-level
+rate runs only `rate_drain_mixed_default_quantum` and `rate_drain_65` were
+run. The three mixed cases left `tests/known_failures.txt`.
 
 ## Rate run at the pins
 
@@ -165,11 +236,17 @@ ports' worth of contexts, and the heads are not in step as in the unit case.
 
 ## Failed or not checked
 
-* Egress alone misses its core_clk aim of 133 MHz on grade 7 (112.92 and
-  114.65 MHz on seeds 1 and 2, against 138.68 and 138.35 MHz at release
-  1.1). The full chip was not placed and routed with this change, so it is
-  not known whether grade 7 still closes core_clk at 100 MHz, which it did
-  at release 1.1 with 1.2 % of margin on the committed seed.
+* Egress alone misses its core_clk aim of 133 MHz on grade 7, at 115.98 and
+  124.35 MHz on seeds 1 and 2 of commit 11513c5 (112.92 and 114.65 MHz at
+  commit 83bbc66, 138.68 and 138.35 MHz at release 1.1), and at 123.90 and
+  122.62 MHz on seeds 3 and 4. The full chip was not placed and routed with the pipelined RTL,
+  so it is not known whether grade 7 closes core_clk at 100 MHz with it.
+* Commit 11513c5 was checked by the unit and link-fill targets above and two
+  top-level rate runs, not by CI, the top-level scenario sets or the planted
+  faults of `tests/mutation/faults.tsv`.
+* The scratch checks of the pipelining (request, address, read-ahead and
+  list write rules) ran on the link-fill cases only, in an uncommitted copy
+  of the link.
 * Commits 1d5c3e0 to 4c39d9e name the quantum register and the need in the
   list write before their declarations, which Verilator accepts and
   `read_slang` rejects, so `make` of the egress synthesis check fails on
