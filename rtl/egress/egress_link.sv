@@ -2,9 +2,11 @@
 // frame reader that walks the cell chain, and the packer that turns buffer
 // words into egress FIFO entries. The scheduler hands a head frame to a
 // one-frame slot in front of the reader and pops it in the next cycle, so it
-// goes on visiting queues while the frame before is read, and a lap of the
-// list in which nothing fits lets the next lap add the rounds that the
-// nearest queue still needs. Every request to the cell manager and to the
+// goes on visiting queues while the frame before is read. A queue whose head
+// cannot fit after its next quantum is passed over in that lap with the
+// quantum of its last visit added in the list, and a lap of the list in which
+// nothing fits lets the next lap add the rounds that the nearest queue still
+// needs. Every request to the cell manager and to the
 // read arbiter leaves from a flop, and reads wait in a short command queue.
 module egress_link
   import olt_pkg::*;
@@ -58,6 +60,7 @@ module egress_link
   input  logic [9:0]   fifo_level,
 
   input  logic         link_ready,
+  input  logic         link_trained,
   input  logic         flush,
   output logic         quiet
 );
@@ -66,6 +69,20 @@ module egress_link
   localparam int ROUND_BITS   = 8;
   localparam int CMD_DEPTH    = 4;
   localparam int FIFO_MARGIN  = 4;
+
+  // The link state is registered once more here, because it steers the
+  // scheduler's list and table requests in the cycle it is seen. The quantum
+  // request below takes the pause from the inputs, a cycle ahead.
+  logic link_ready_q, link_trained_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      link_ready_q   <= 1'b0;
+      link_trained_q <= 1'b0;
+    end else begin
+      link_ready_q   <= link_ready;
+      link_trained_q <= link_trained;
+    end
 
   // A head frame as the cell manager named it, with only the descriptor
   // fields that the fit, the reader and the packer use
@@ -78,12 +95,18 @@ module egress_link
     frame_len_t  length;
   } head_t;
 
-  // lap: the lap of the entry's next visit
+  // lap: the lap of the entry's next visit. pass: the head cannot fit after
+  // one more quantum of pass_quantum, the quantum of the last visit (in units
+  // of 64 bytes), so the next lap passes the entry over. need: what the head
+  // lacks, floor((length - deficit - 1) / 64), kept with the pass mark.
   typedef struct packed {
     tcont_t                  tcont;
     logic [DEFICIT_BITS-1:0] deficit;
     logic                    known;
     logic                    lap;
+    logic                    pass;
+    logic [7:0]              pass_quantum;
+    logic [7:0]              need;
     head_t                   head;
   } list_entry_t;
 
@@ -115,31 +138,63 @@ module egress_link
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Active list
-  logic                 list_we, list_re;
+  logic                 list_push, list_we, list_re;
   logic [8:0]           list_head, list_tail;
   logic [9:0]           list_count;
   logic                 list_empty;
-  list_entry_t          list_wdata, list_rdata;
+  list_entry_t          list_entry, list_wdata, list_rdata;
 
-  logic                    requeue_write, pend_write;
+  logic                    requeue_write, pend_write, pass_write;
+  logic                    requeue_pass;
+  list_entry_t             pass_entry, requeue_entry;
   logic [DEFICIT_BITS-1:0] deficit;
   tcont_t                  queue;
   head_t                   job;
   logic                    lap_now;
 
   logic                    pend_valid, pend_answered, pend_empty;
+
+  // Paused laps
+  // While the link is trained and paused, the scheduler goes round the list
+  // without adding a quantum. A queue that joined without a known head is
+  // loaded, asks for its head and reads its quantum, takes nothing and goes
+  // back with its head and its pass mark (a peek), so the first lap after the
+  // pause needs no head request. Every other entry is written back as it was
+  // (a rotation), at a cycle each. A new lap starts only if a queue joined
+  // during the lap before and that lap was not missed, so the list stops
+  // turning once every head is known. Neither counts towards a missed lap.
+  logic                    peek_only, lap_joined;
   tcont_t                  pend_queue;
   logic [DEFICIT_BITS-1:0] pend_deficit;
   head_t                   pend_head;
 
-  assign list_we = act_push || requeue_write || pend_write;
+  assign list_push = act_push || requeue_write || pend_write || pass_write;
 
-  // Every entry written during a lap is visited in the next one.
+  // Every entry written during a lap is visited in the next one. A pass
+  // writes the lap bit from the entry, because it may be the first entry of
+  // the lap that starts in its cycle.
   always_comb begin
-    if (act_push)        list_wdata = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, head: '0};
-    else if (pend_write) list_wdata = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, head: pend_head};
-    else                 list_wdata = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, head: job};
+    if (act_push)
+      list_entry = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
+                     head: '0};
+    else if (pend_write)
+      list_entry = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
+                     need: '0, head: pend_head};
+    else if (requeue_write)
+      list_entry = requeue_entry;
+    else
+      list_entry = pass_entry;
   end
+
+  // The list write is registered before the RAM, because the requeue and
+  // pass decisions and the pass mark behind it are the longest paths of the
+  // scheduler. The list counts only what has reached the RAM, so an entry can
+  // be read back two cycles after its push.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) list_we <= 1'b0;
+    else             list_we <= list_push;
+
+  always_ff @(posedge core_clk) list_wdata <= list_entry;
 
   // The head is never read in a cycle that writes the same entry. A write
   // adds a queue that is not in the list, so the list holds at most 511 of
@@ -187,10 +242,13 @@ module egress_link
 
   // Both RAM outputs are registered once before any logic, because the EBR
   // clock-to-output time alone takes most of a core cycle on grade 7. The
-  // next entry of the list is read ahead into list_q while the scheduler
-  // works on the queue before.
+  // next entries of the list are read ahead through two spare registers
+  // into list_q while the scheduler works on the queue before.
   list_entry_t  list_q;
   logic         ahead_pending, ahead_valid;
+  list_entry_t  spare [2];
+  logic [1:0]   spare_count;
+  logic         spare_in, spare_out;
 
   // the frame being taken, whose head cell is watched by the read monitor
   /* verilator lint_off UNUSEDSIGNAL */
@@ -233,11 +291,12 @@ module egress_link
   wire answer_pend   = hd_ack && request_pending;
   wire deficit_ready = !settling;
   wire head_here     = sched_state == S_WAIT && head_known;
-  wire decide        = head_here && deficit_ready && fits_valid && !flush;
+  wire decide        = head_here && deficit_ready && fits_valid && !peek_only && !flush;
 
   // With no other queue waiting, a queue short of deficit gets its next
   // rounds back to back instead of going round the list.
-  wire lone = list_empty && !ahead_pending && !ahead_valid && !act_push && !pend_valid;
+  wire lone = list_empty && !list_we && !ahead_pending && spare_count == 2'd0 && !ahead_valid && !act_push &&
+              !pend_valid;
 
   // A frame that leaves less than a minimum frame of deficit ends its queue's
   // round. Unless the queue is alone, it then waits in the pending register
@@ -298,35 +357,81 @@ module egress_link
   // its own cycle.
   logic                  lap_took, lap_missed, bonus_lap;
   logic [ROUND_BITS-1:0] lap_rounds, bonus_rounds;
-  logic                  turn_block;
+  logic [ROUND_BITS:0]   lap_step, bonus_step;
+  logic                  turn_block, lap_rounds_any;
 
   wire lap_turn       = list_q.lap != lap_now;
   wire turn_wait      = lap_turn && turn_block;
-  wire lap_missed_now = lap_missed && !lap_took && lap_rounds != '0;
+  wire lap_missed_now = lap_missed && !lap_took && lap_rounds_any;
+
+  wire pause_mode  = link_trained_q && !link_ready_q;
+  wire pause_stop  = pause_mode && (lap_turn ? !lap_joined || lap_missed_now : bonus_lap);
+  wire rotate_here = pause_mode && list_q.known;
+
+  // Passes
+  // An entry marked to pass is written back at once with its own quantum
+  // added and is sent to the divider like a requeue, so a lap of passes can
+  // still be missed. In a lap that follows a missed one, an entry of quantum
+  // 1 passes only if the m + 1 quanta of that lap still leave its head short,
+  // and any other entry is visited, because the extra rounds need the
+  // multiplier of the visit. The first entries of that lap and of the lap
+  // after it are always visited, so that the step of a pass follows from
+  // bonus_lap alone. The compare with m comes from a flop, so such an entry
+  // waits a cycle in list_q before it passes.
+  logic bonus_short, list_settled, list_unit;
+
+  wire marked      = list_q.known && list_q.pass;
+  wire bonus_unit  = bonus_lap && !lap_turn && list_unit;
+  wire bonus_wait  = marked && bonus_unit && !list_settled;
+  wire pass_here   = marked && (lap_turn ? !lap_missed_now && !bonus_lap :
+                                           !bonus_lap || (bonus_unit && list_settled && bonus_short));
 
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
   // first entry of a lap is always loaded from S_LOAD.
-  wire next_here = (ahead_pending || ahead_valid) && link_ready && !flush;
-  wire load_now  = (sched_state == S_LOAD && !turn_wait) ||
-                   (sched_state == S_RELOAD && !act_push && !pend_write && ahead_valid && !lap_turn && link_ready &&
-                    !flush);
+  wire next_here = (ahead_pending || spare_count != 2'd0 || ahead_valid) && link_ready_q && !flush;
+  //
+  // Whether list_q is to be loaded is registered after a cycle in list_q,
+  // because the load steers every register of the visit. A decision from
+  // lap figures that moved in that cycle at worst visits an entry that could
+  // have passed, or waits a cycle. The flop also stands for an entry that
+  // stayed in list_q and was not taken in that cycle.
+  logic entry_load;
 
-  // In S_LOAD and S_RELOAD the quantum of the next queue is asked for before
-  // the load is known to go ahead, so the grant of a load that waits is
-  // dropped.
-  logic loading;
+  wire load_now  = (sched_state == S_LOAD && entry_load && !turn_wait) ||
+                   (sched_state == S_RELOAD && !act_push && !pend_write && entry_load &&
+                    !lap_turn && link_ready_q && !flush);
 
-  wire load_wait = loading && !load_now;
+  // Passes also go on behind a visit that waits for an answer, the quantum or
+  // the slot, but never across a lap turn. They stop in a cycle in which the
+  // visit may decide, because only a decision requeues from S_WAIT, so that
+  // a pass and a requeue never meet and the pass never waits on the fit.
+  wire wait_decides = head_known && !settling && fits_valid;
+  wire pass_behind  = (sched_state == S_HEAD || (sched_state == S_WAIT && !wait_decides) || sched_state == S_JOB) &&
+                      ahead_valid && !lap_turn;
+  wire pass_now     = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
+                      !pend_write && link_ready_q && !flush;
+  wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !act_push &&
+                     !pend_write && !flush;
 
-  assign list_re       = !list_empty && !ahead_pending && !ahead_valid && link_ready && !flush;
-  assign quantum_req   = quantum_due || loading;
-  assign quantum_queue = loading ? list_q.tcont : queue;
+  // The list word waits in the RAM output until a spare register is free,
+  // and list_q is refilled from the spares in the cycle it is passed, so a
+  // run of passes takes a cycle each. A read is issued only while the word
+  // at the RAM output is sure to move, which the flops alone tell, because
+  // the list read enable and address would otherwise follow the pass.
+  wire ahead_move = spare_count != 2'd0 && (!ahead_valid || pass_now || rotate_now);
+  wire spare_fill = ahead_pending && spare_count != 2'd2;
+
+  assign pass_write = pass_now || rotate_now;
+
+  wire loading = sched_state == S_LOAD || sched_state == S_RELOAD;
+
+  assign list_re = !list_empty && (!ahead_pending || spare_count != 2'd2) && link_trained_q && !flush;
 
   // One request is open at a time. The pop of a taken frame goes out in the
   // next cycle, and a head request may be registered in the cycle in which
   // the open request is answered.
-  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && link_ready && !flush;
+  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready_q || peek_only) && !flush;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -357,27 +462,39 @@ module egress_link
     if (!core_rst_n) begin
       ahead_pending <= 1'b0;
       ahead_valid   <= 1'b0;
+      spare_count   <= '0;
+      spare_in      <= 1'b0;
+      spare_out     <= 1'b0;
     end else begin
-      ahead_pending <= list_re;
-      if (ahead_pending) ahead_valid <= 1'b1;
-      else if (load_now) ahead_valid <= 1'b0;
+      ahead_pending <= list_re || (ahead_pending && !spare_fill);
+      if (ahead_move)                              ahead_valid <= 1'b1;
+      else if (load_now || pass_now || rotate_now) ahead_valid <= 1'b0;
+      if (spare_fill && !ahead_move)      spare_count <= spare_count + 1'b1;
+      else if (!spare_fill && ahead_move) spare_count <= spare_count - 1'b1;
+      if (spare_fill) spare_in  <= !spare_in;
+      if (ahead_move) spare_out <= !spare_out;
     end
 
-  // The quantum request and the load steer the table port in the middle of
-  // the die, so loading is a flop of its own, set from the next state.
+  always_ff @(posedge core_clk)
+    if (spare_fill) spare[spare_in] <= list_rdata;
+
   sched_state_t sched_next;
 
   always_comb begin
     sched_next = sched_state;
     case (sched_state)
-      S_IDLE:    if (next_here) sched_next = S_LOAD;
+      S_IDLE:    if (next_here || (ahead_valid && pause_mode && !pause_stop && !flush)) sched_next = S_LOAD;
       S_LOAD:
         if (load_now)                  sched_next = list_q.known ? S_WAIT : S_HEAD;
-        else                           sched_next = S_TURN;
+        else if (ahead_valid && turn_wait) sched_next = S_TURN;
+        else if (ahead_valid && pause_stop) sched_next = S_IDLE;
+        else if (ahead_pending || spare_count != 2'd0 || list_re || (ahead_valid && !pass_write)) sched_next = S_LOAD;
+        else                           sched_next = S_IDLE;
       S_TURN:    if (!turn_wait) sched_next = S_LOAD;
       S_HEAD:    if (peek_issue) sched_next = S_WAIT;
       S_WAIT:
         if (head_empty)                sched_next = S_IDLE;
+        else if (peek_only)            sched_next = head_known && !settling ? S_REQUEUE : S_WAIT;
         else if (requeue_add)          sched_next = S_RELOAD;
         else if (decide) begin
           if (!fits_q && lone)         sched_next = S_TOP_UP;
@@ -401,13 +518,38 @@ module egress_link
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      sched_state <= S_IDLE;
-      loading     <= 1'b0;
-    end else begin
-      sched_state <= sched_next;
-      loading     <= sched_next == S_LOAD || sched_next == S_RELOAD;
-    end
+    if (!core_rst_n) sched_state <= S_IDLE;
+    else             sched_state <= sched_next;
+
+  // Quantum request
+  // The quantum of the entry in list_q is asked for from a flop, in every
+  // cycle that may be followed by a load, that is in S_LOAD, S_RELOAD and
+  // the states that can lead there in one cycle, because the next state
+  // itself is known too late. A grant is used only by a load in its cycle or
+  // by a request that is due, and any other grant is dropped. No quantum is
+  // asked for a marked entry, or for a known one while the link is paused.
+  // A visit that ends on an empty head before its quantum was granted drops
+  // the request, so a request that is due is always the loaded queue's.
+  wire quantum_due_next = load_now ? !quantum_grant :
+                          quantum_due && !quantum_grant && !(sched_state == S_WAIT && head_empty);
+
+  wire idle_leaves = link_ready_q || (pause_mode && !pause_stop);
+  wire wait_leaves = fit_next || (wait_decides && !fits_q);
+  wire load_soon   = ahead_valid && !flush &&
+                     ((sched_state == S_IDLE && idle_leaves) || sched_state == S_LOAD ||
+                      (sched_state == S_TURN && !turn_wait) || sched_state == S_REQUEUE || sched_state == S_RELOAD ||
+                      (sched_state == S_WAIT && wait_leaves));
+  wire skip_next = list_q.known && (list_q.pass || (link_trained && !link_ready));
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) quantum_req <= 1'b0;
+    else             quantum_req <= quantum_due_next || (load_soon && !skip_next);
+
+  // The request and its table address leave from flops, because they cross
+  // the die into the table's read mux. The address follows list_q and holds
+  // the loaded queue while its request is due.
+  always_ff @(posedge core_clk)
+    if (!quantum_due) quantum_queue <= list_q.tcont;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -424,9 +566,8 @@ module egress_link
       head_empty    <= 1'b0;
       round_restart <= 1'b0;
     end else begin
-      if (load_now)           quantum_due <= !quantum_grant;
-      else if (quantum_grant) quantum_due <= 1'b0;
-      quantum_read <= quantum_grant && !load_wait;
+      quantum_due   <= quantum_due_next;
+      quantum_read <= quantum_grant && (load_now || quantum_due);
       quantum_late <= quantum_read;
       quantum_add  <= quantum_late;
       if (load_now)       bonus_due <= (lap_turn ? lap_missed_now : bonus_lap) && list_q.known;
@@ -448,7 +589,12 @@ module egress_link
   // A lone queue whose round ends starts its next round while its pop is
   // answered, so the new head can be taken as soon as the answer is in.
   wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && lone;
-  wire deficit_moves = load_now || quantum_add || bonus_add || top_up || job_take || round_restart;
+  // The visit registers follow list_q in every cycle of S_LOAD, and in
+  // S_RELOAD once the queue before is written back, whether or not the load
+  // goes ahead, because nothing reads them there and load_now is too late
+  // for their enables.
+  wire visit_load    = sched_state == S_LOAD || (sched_state == S_RELOAD && !act_push && !pend_write);
+  wire deficit_moves = visit_load || quantum_add || bonus_add || top_up || job_take || round_restart;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)                    loaded_known <= 1'b0;
@@ -508,8 +654,8 @@ module egress_link
   end
 
   always_ff @(posedge core_clk) begin
-    if (ahead_pending) list_q <= list_rdata;
-    if (load_now) begin
+    if (ahead_move) list_q <= spare[spare_out];
+    if (visit_load) begin
       queue   <= list_q.tcont;
       deficit <= list_q.deficit;
       job     <= list_q.head;
@@ -517,7 +663,7 @@ module egress_link
     // The table word is registered beside the link before the adder uses it,
     // because the table sits in the middle of the die.
     if (quantum_late) quantum_q <= (quantum == 12'd0) ? 12'd1 : quantum;
-    if (quantum_add || top_up || round_restart)
+    if ((quantum_add && !peek_only) || top_up || round_restart)
       deficit <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
     if (bonus_add)
       deficit <= deficit + DEFICIT_BITS'({bonus_units, 6'd0});
@@ -543,15 +689,73 @@ module egress_link
       divide_valid <= '0;
       turn_block   <= 1'b0;
     end else begin
-      divide_valid <= {divide_valid[ROUND_BITS-1:0], requeue_write};
-      turn_block   <= ((requeue_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
+      divide_valid <= {divide_valid[ROUND_BITS-1:0], (requeue_write && !peek_only) || pass_now};
+      turn_block   <= ((requeue_write || pass_write || divide_valid[ROUND_BITS-1:0] != '0) && !lap_took) || pend_valid;
     end
 
+  // A requeue whose head cannot fit after one more quantum is marked to pass
+  // at its next visit. A pass takes its quanta off the need, and stays marked
+  // while one more quantum would not fit. A quantum above 255 units fits
+  // every head, so it never passes.
+  // The step of a lap after a missed one, m + 1, is kept in flops beside m,
+  // so that the pass adds and compares straight from flops.
+  wire [8:0] pass_step = bonus_lap ? bonus_step : {1'b0, list_q.pass_quantum};
+  wire [7:0] pass_need = list_q.need - pass_step[7:0];
+
+  // The mark compares the deficit with length - 1 - 64 Q, registered from
+  // the head and the quantum, which never both change in the cycle before a
+  // requeue, so that no adder stands between the deficit and the list write.
+  logic signed [14:0] pass_limit;
+
+  always_ff @(posedge core_clk)
+    pass_limit <= $signed({1'b0, answer_here ? hd_desc.length : job.length}) - 15'sd1 -
+                  $signed({1'b0, quantum_q[7:0], 6'd0});
+
+  assign requeue_pass = quantum_q[11:8] == 4'd0 && deficit[DEFICIT_BITS-1:14] == '0 &&
+                        pass_limit >= $signed({1'b0, deficit[13:0]});
+
+  assign requeue_entry = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
+                           pass_quantum: quantum_q[7:0], need: need_less_one, head: job};
+
+  // m changes only at a turn, which always takes the entry in list_q.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) list_settled <= 1'b0;
+    else             list_settled <= !ahead_move;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) entry_load <= 1'b0;
+    else             entry_load <= !ahead_move && ahead_valid && !load_now && !pass_here && !bonus_wait && !rotate_here &&
+                                   !pause_stop;
+
   always_ff @(posedge core_clk) begin
-    divide_lap[0]     <= lap_now;
-    divide_bits[0]    <= quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
+    bonus_short <= list_q.need > bonus_rounds;
+    if (ahead_move) list_unit <= spare[spare_out].pass_quantum == 8'd1;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)   peek_only <= 1'b0;
+    else if (load_now) peek_only <= !list_q.known && !link_ready_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)                          lap_joined <= 1'b0;
+    else if ((load_now || pass_write) && lap_turn) lap_joined <= 1'b0;
+    else if (act_push)                        lap_joined <= 1'b1;
+
+  always_comb begin
+    pass_entry     = list_q;
+    pass_entry.lap = !list_q.lap;
+    if (!rotate_now) begin
+      pass_entry.deficit = list_q.deficit + DEFICIT_BITS'({pass_step, 6'd0});
+      pass_entry.need    = pass_need;
+      pass_entry.pass    = bonus_lap ? {1'b0, list_q.need} > bonus_step : {1'b0, list_q.need} >= {list_q.pass_quantum, 1'b0};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    divide_lap[0]     <= pass_now ? list_q.lap : lap_now;
+    divide_bits[0]    <= pass_now ? pass_need : quantum_q[11:8] != 4'd0 ? '0 : need_less_one;
     divide_rest[0]    <= '0;
-    divide_quantum[0] <= quantum_q[7:0];
+    divide_quantum[0] <= pass_now ? list_q.pass_quantum : quantum_q[7:0];
   end
 
   for (genvar k = 0; k < ROUND_BITS; k++) begin : divide_stage
@@ -570,24 +774,36 @@ module egress_link
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      lap_now      <= 1'b0;
-      lap_took     <= 1'b0;
-      lap_missed   <= 1'b0;
-      lap_rounds   <= '1;
-      bonus_lap    <= 1'b0;
-      bonus_rounds <= '0;
-    end else if (load_now && lap_turn) begin
-      lap_now    <= list_q.lap;
-      bonus_lap  <= lap_missed_now;
-      lap_took   <= 1'b0;
-      lap_missed <= 1'b0;
-      lap_rounds <= '1;
-      if (lap_missed_now) bonus_rounds <= lap_rounds;
+      lap_now        <= 1'b0;
+      lap_took       <= 1'b0;
+      lap_missed     <= 1'b0;
+      lap_rounds     <= '1;
+      lap_rounds_any <= 1'b1;
+      lap_step       <= 9'd256;
+      bonus_lap      <= 1'b0;
+      bonus_rounds   <= '0;
+      bonus_step     <= 9'd1;
+    end else if ((load_now || pass_write) && lap_turn) begin
+      lap_now        <= list_q.lap;
+      bonus_lap      <= lap_missed_now;
+      lap_took       <= 1'b0;
+      lap_missed     <= 1'b0;
+      lap_rounds     <= '1;
+      lap_rounds_any <= 1'b1;
+      lap_step       <= 9'd256;
+      if (lap_missed_now) begin
+        bonus_rounds <= lap_rounds;
+        bonus_step   <= lap_step;
+      end
     end else begin
       if (job_take) lap_took   <= 1'b1;
       if (divide_done) begin
         lap_missed <= 1'b1;
-        if (divide_bits[ROUND_BITS] < lap_rounds) lap_rounds <= divide_bits[ROUND_BITS];
+        if (divide_bits[ROUND_BITS] < lap_rounds) begin
+          lap_rounds     <= divide_bits[ROUND_BITS];
+          lap_rounds_any <= divide_bits[ROUND_BITS] != '0;
+          lap_step       <= 9'(divide_bits[ROUND_BITS]) + 9'd1;
+        end
       end
     end
 
@@ -663,7 +879,7 @@ module egress_link
   wire direct_take = decide && fits_q;
 
   assign job_take = (sched_state == S_JOB || direct_take) && (!slot_valid || read_state == R_IDLE) && !flush &&
-                    link_ready && !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
+                    link_ready_q && !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
 
   // Reader slot
   // A frame taken while the reader is idle and the slot empty goes straight
