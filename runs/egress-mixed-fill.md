@@ -239,11 +239,13 @@ ports' worth of contexts, and the heads are not in step as in the unit case.
 * Egress alone misses its core_clk aim of 133 MHz on grade 7, at 115.98 and
   124.35 MHz on seeds 1 and 2 of commit 11513c5 (112.92 and 114.65 MHz at
   commit 83bbc66, 138.68 and 138.35 MHz at release 1.1), and at 123.90 and
-  122.62 MHz on seeds 3 and 4. The full chip was not placed and routed with the pipelined RTL,
-  so it is not known whether grade 7 closes core_clk at 100 MHz with it.
-* Commit 11513c5 was checked by the unit and link-fill targets above and two
-  top-level rate runs, not by CI, the top-level scenario sets or the planted
-  faults of `tests/mutation/faults.tsv`.
+  122.62 MHz on seeds 3 and 4. On the full chip (`runs/full-run22.md`,
+  commit 9f9c87f) grade 7 core_clk reaches 105.29, 105.37, 97.58 and
+  102.34 MHz on seeds 1 to 4, with the lap logic as the worst path on
+  seeds 1, 2 and 4.
+* Commit 11513c5 itself was checked by the unit and link-fill targets above
+  and two top-level rate runs. CI and the sign-off runs of the merged RTL are
+  in `runs/release-1.2.md`.
 * The scratch checks of the pipelining (request, address, read-ahead and
   list write rules) ran on the link-fill cases only, in an uncommitted copy
   of the link.
@@ -260,5 +262,3 @@ ports' worth of contexts, and the heads are not in step as in the unit case.
   shortest interval of 10 to 12 cycles.
 * While queues keep joining during a pause, the paused laps read and write
   the list in every cycle. Power was not looked at.
-* `tests/top/README.rst` does not list the new rate scenario, because that
-  folder is being edited by other work.
