@@ -961,22 +961,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 3,501
-     - 2,302
+     - 3,136
+     - 1,990
    * - SPI write at 20 MHz
-     - 9,215
-     - 9,349
+     - 9,196
+     - 9,308
    * - Status, irq_n, MISO outputs
-     - 2,341
-     - 1,682
+     - 2,720
+     - 1,705
    * - Pause inputs
-     - 8,356
-     - 8,763
+     - 7,998
+     - 8,071
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
+Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 8
    :header-rows: 1
@@ -1017,7 +1017,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 195.27 MHz against 125 MHz
+     - routed report: rx_a_clk 185.46 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -1049,7 +1049,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 195.27 MHz against 125 MHz
+     - routed report: rx_a_clk 185.46 MHz against 125 MHz
    * - Margin
      - **407**
      - sum of the rows above
@@ -1096,7 +1096,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 182.08 MHz against 125 MHz
+     - routed report: rx_b_clk 168.52 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -1125,7 +1125,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 182.08 MHz against 125 MHz
+     - routed report: rx_b_clk 168.52 MHz against 125 MHz
    * - Margin
      - **425**
      - sum of the rows above
@@ -1163,7 +1163,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 176.65 MHz against 125 MHz
+     - routed report: tx_clk 159.82 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1201,7 +1201,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 176.65 MHz against 125 MHz
+     - routed report: tx_clk 159.82 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1239,7 +1239,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 176.65 MHz against 125 MHz
+     - routed report: tx_clk 159.82 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1258,7 +1258,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,624
+     - -2,818
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1267,7 +1267,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -3,317
+     - -3,488
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1279,7 +1279,7 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **3,501**
+     - **3,136**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1299,13 +1299,13 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -285
-     - routed report: MOSI 2860 ps, SCLK 2624 ps; Trellis input buffer spread
+     - -304
+     - routed report: MOSI 3073 ps, SCLK 2818 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,215**
+     - **9,196**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1322,13 +1322,13 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,071
-     - routed report: status[0] 4,501, status[1] 4,558, status[2] 5,071, status[3] 2,514, irq_n 3,905, spi_miso 3,317
+     - -4,692
+     - routed report: status[0] 4,098, status[1] 4,680, status[2] 4,692, status[3] 2,726, irq_n 4,424, spi_miso 3,488
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **2,341**
+     - **2,720**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1345,8 +1345,8 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,364
-     - routed report: 3,194 to 4,558
+     - -1,722
+     - routed report: 2,851 to 4,573
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1354,13 +1354,13 @@ Run: grade 8, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **8,356**
+     - **7,998**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
+Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 7
    :header-rows: 1
@@ -1401,7 +1401,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 152.51 MHz against 125 MHz
+     - routed report: rx_a_clk 147.38 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1433,7 +1433,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 152.51 MHz against 125 MHz
+     - routed report: rx_a_clk 147.38 MHz against 125 MHz
    * - Margin
      - **375**
      - sum of the rows above
@@ -1480,7 +1480,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 151.33 MHz against 125 MHz
+     - routed report: rx_b_clk 150.65 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1509,7 +1509,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 151.33 MHz against 125 MHz
+     - routed report: rx_b_clk 150.65 MHz against 125 MHz
    * - Margin
      - **393**
      - sum of the rows above
@@ -1547,7 +1547,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 144.74 MHz against 125 MHz
+     - routed report: tx_clk 151.13 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1585,7 +1585,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 144.74 MHz against 125 MHz
+     - routed report: tx_clk 151.13 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1623,7 +1623,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 144.74 MHz against 125 MHz
+     - routed report: tx_clk 151.13 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1642,7 +1642,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,143
+     - -2,960
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1651,7 +1651,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -3,607
+     - -4,102
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1663,7 +1663,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,302**
+     - **1,990**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1683,13 +1683,13 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -151
-     - routed report: MOSI 3091 ps, SCLK 3143 ps; Trellis input buffer spread
+     - -192
+     - routed report: MOSI 3053 ps, SCLK 2960 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,349**
+     - **9,308**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1706,13 +1706,13 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,425
-     - routed report: status[0] 5,112, status[1] 5,409, status[2] 5,425, status[3] 2,842, irq_n 5,154, spi_miso 3,607
+     - -5,402
+     - routed report: status[0] 4,881, status[1] 5,391, status[2] 5,402, status[3] 3,183, irq_n 4,598, spi_miso 4,102
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **1,682**
+     - **1,705**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1729,8 +1729,8 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -870
-     - routed report: 4,151 to 5,021
+     - -1,562
+     - routed report: 3,915 to 5,477
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1738,7 +1738,7 @@ Run: grade 7, seed 1, netlist b2657fa360d0 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **8,763**
+     - **8,071**
      - sum of the rows above
 
 .. End of the generated budget tables.

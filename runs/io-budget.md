@@ -130,6 +130,8 @@ With 30 ps a tap of drift the trained budgets of all four receive interfaces go 
 
 Not run: the other seeds, the top-level training scenarios (`eye_scan`, `eye_skewed_out`, `eye_during_traffic`), the lane checker unit cases, the broken copies of `make tb-regs-bad` and CI. No trained margin was measured on a board, and no map of a real board has been read.
 
-## Release runs of commit 0d9d4d7
+## Runs of commit 0d9d4d7 and release 1.2
 
-The tables in the interface document were made again by `make io-budget` from grade 8 and grade 7 seed 1 of full run 21 (`runs/full-run21.md`), the runs of release 1.2. The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch link 0 359 and 335 ps, link 1 209 and 185 ps at `sw1_data[7]` (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,501 and 2,302 ps, SPI write 9,215 and 9,349 ps, status, `irq_n` and MISO 2,341 and 1,682 ps, pause 8,356 and 8,763 ps. `make io-budget` then passed against the document, and `make io-budget-bad` failed on all three bad inputs with their own messages on the same runs.
+The tables in the interface document were made again by `make io-budget` from grade 8 and grade 7 seed 1 of full run 21 (`runs/full-run21.md`, commit 0d9d4d7). The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch link 0 359 and 335 ps, link 1 209 and 185 ps at `sw1_data[7]` (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,501 and 2,302 ps, SPI write 9,215 and 9,349 ps, status, `irq_n` and MISO 2,341 and 1,682 ps, pause 8,356 and 8,763 ps. `make io-budget` then passed against the document, and `make io-budget-bad` failed on all three bad inputs with their own messages on the same runs.
+
+The release 1.2 runs (commit 9f9c87f, `runs/release-1.2.md`) keep every receive and switch link margin of those runs. The board pin rows moved again: SPI read 3,136 and 1,990 ps, SPI write 9,196 and 9,308 ps, status, `irq_n` and MISO 2,720 and 1,705 ps, pause 7,998 and 8,071 ps (grade 8, grade 7). The tables of the interface document are now those of the release runs; `make io-budget` passed against the document, and `make io-budget-bad` failed on all three bad inputs with their own messages.
