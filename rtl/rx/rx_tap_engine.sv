@@ -302,8 +302,10 @@ module rx_tap_engine #(
       if (state == E_HOLD && timer_done && all_held)
         assert ((held & hold) == hold) else $error("hold released before the load, held %b hold %b", held, hold);
       for (int i = 0; i < 8; i++) begin
+        logic [7:0] last;
         logic [6:0] want_goal;
-        want_goal = measuring ? sweep_tap : applied[i][7] ? applied[i][6:0] : PRESET_TAP;
+        last      = applied[i];
+        want_goal = measuring ? sweep_tap : last[7] ? last[6:0] : PRESET_TAP;
         if (loading && active[i])
           assert (goal[i] == want_goal && lower[i] == (want_goal < PRESET_TAP) && at_preset[i] == (want_goal == PRESET_TAP) &&
                   span[i] == (lower[i] ? PRESET_TAP - want_goal : want_goal - PRESET_TAP))
