@@ -6,8 +6,9 @@ its fix and the test or run that covers it. Rows DR-1 to DR-8 come from the
 review of the plan before any design work. Rows DR-9 to DR-14 come from a
 second reading of the plan against the requirements, in which nothing was run.
 Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, DR-26 from the egress link-fill testbench, DR-27 to DR-31 from the review of the maximum frame length and the scheduler change before their RTL was written, DR-32 from the maximum frame length work, and DR-33 to DR-37 from the review of the receive delay training before its RTL was written.
-DR-38 comes from the egress link-fill testbench with mixed frame lengths.
-A later fault gets a new row.
+DR-38 comes from the egress link-fill testbench with mixed frame lengths, and
+DR-39 to DR-43 from the review of the express class before its RTL was
+written. A later fault gets a new row.
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +549,72 @@ A later fault gets a new row.
        ``share_1518_1_24_long``, the broken copies ``pass_no_quantum`` and
        ``pass_lap_bit`` of ``make egress-rates-copies``, and the top-level
        rate scenario ``rate_drain_mixed_default_quantum``.
+   * - DR-39
+     - Both links paused, normal traffic holds the buffer at the reserve,
+       and later fragments of partial normal frames bring the free cells
+       down to 1. An express first fragment of 2 cells that skips the
+       reserve test, the only first-fragment test of the free cells, is
+       admitted with the free count going negative, and the write engine
+       waits for cells that nothing frees. Testing only ``free < n`` still
+       lets normal later fragments take the last cells, so express frames
+       are dropped anyway.
+     - high
+     - An express first fragment still needs ``free >= n``. A normal later
+       fragment commits only while ``free >= n + headroom``, with the
+       global EXPRESS_HEADROOM zero after configuration. The specification
+       sizes the headroom from the express T-CONTs' hard limits and maximum
+       frame lengths, with RESERVE at least the headroom, and both models
+       take the rules.
+     - Admission model unit cases at free = n - 1, n and n + headroom for
+       both classes with a planted fault per rule; the admission testbench
+       against the model; the ownership model with the headroom rule; the
+       top-level scenario ``express_headroom``.
+   * - DR-40
+     - The plan's bound puts the egress FIFO (4,096 bytes), the frame being
+       read and the frame in the slot ahead of an express frame. With
+       9,216-byte normal frames that is about 22.5 KB, 45 us, and any normal
+       frame above about 2.7 KB breaks a flat 20 us promise.
+     - high
+     - The 20 us figure is stated for normal frames of up to 2,428 bytes,
+       and for longer frames the specification derives the bound from the
+       FIFO, the reader and the slot (47.2 us with 9,216-byte frames).
+     - Top-level scenarios ``express_latency_1518`` (20 us) and
+       ``express_latency_9216`` (the specification's bound), each with the
+       same traffic without the express bit as the before figure.
+   * - DR-41
+     - Two normal queues of 1,518-byte frames at quantum 24 leave every take
+       pending for its pop answer. An express activation in those 10 cycles
+       freezes the DRR pending state while the express take waits for the
+       pending register, so the link stops. The same freeze stops the
+       paused laps whenever an express frame is queued during a pause.
+     - high
+     - The express class only holds DRR takes, as a busy slot does. The
+       passes, paused laps, read-ahead and pending register go on, and an
+       express take waits for the open request, not for the pending
+       register.
+     - Egress link-fill cases with an express activation at every cycle of a
+       pending window and during a pause with the paused laps running; the
+       link-fill cases with a light express queue added.
+   * - DR-42
+     - An express entry that holds only its queue number needs a head
+       request and a pop, one after the other on the one open request, about
+       17 cycles per frame and 23 for a lone queue. 65-byte frames take 15.2
+       cycles of link time, so express traffic fills 66 to 89 % of the link
+       while DRR is held.
+     - medium
+     - Each express entry carries its head frame (512 x 72, two EBRs per
+       link), and a take follows straight from the pop answer, the 10-cycle
+       loop of a DRR queue in its round.
+     - Link-fill cases of a lone express queue of 65-byte frames and of an
+       express drain after a pause, each at least 95 % of link words.
+   * - DR-43
+     - An express queue of 65-byte frames is changed to normal during a
+       missed lap of 64 normal queues at quantum 1 (m = 22). Written to the
+       DRR list with its head, its first visit adds 23 quanta (1,472 bytes)
+       for laps it never waited through, about 1,400 bytes beyond its share.
+     - medium
+     - A queue whose class changed joins its new list exactly as an
+       activation does, with a deficit of zero and no head frame.
+     - Egress link-fill cases of class changes both ways during a round and
+       during a missed lap, with the shares over the long window; the
+       top-level scenario ``express_class_change``.

@@ -224,6 +224,7 @@ Address             Contents                        Unit
 ==================  ==============================  =========================
 0x0000 to 0x00FF    global registers                register bus
 0x0013              RESERVE                         admission
+0x0016              EXPRESS_HEADROOM                admission
 0x0100 to 0x017F    global counters                 statistics
 0x01F0              COUNTER_CLEAR                   statistics
 0x0200 to 0x02FF    receive eye maps                register bus
@@ -249,7 +250,7 @@ Global registers
 Address  Name              Bits     Access  Reset       Contents
 =======  ================  =======  ======  ==========  ========================================================
 0x0000   ID                31:0     RO      0x4F4C5431
-0x0001   VERSION           31:0     RO      0x00010200
+0x0001   VERSION           31:0     RO      0x00010300
 0x0002   RESET_CTRL        0        RW      0           rx_a: hold receive device A in reset
 \        \                 1        RW      0           rx_b: hold receive device B in reset
 \        \                 2        RW      0           tx0: hold link 0 in reset
@@ -280,6 +281,7 @@ Address  Name              Bits     Access  Reset       Contents
 0x0014   FREE_CELLS        11:0     RO      live        cells in the free list (3,072 when the buffer is empty)
 0x0015   ECC_INJECT        0        WO      0           flip one bit of the next buffer write
 \        \                 1        WO      0           flip two bits of the next buffer write
+0x0016   EXPRESS_HEADROOM  11:0     RW      0           cells that normal later fragments leave free
 0x0020   RX_TAP[n]         6:0      RW      0           tap of data pair n (0 to 127) at 0x0020 + n
 \        \                 7        RW      0           use: the pair sits at the tap, else at its preset
 0x0030   RX_SWEEP_A        7:0      RW      0           pairs of MAC A to sweep, a non-zero write starts
@@ -297,14 +299,20 @@ with the new mask and length. The pulse and the RESET_CTRL levels are ORed. A
 read of RESET_PULSE returns the last value written. What each reset does is
 given in the specification, section Resets.
 
-VERSION reads 0x00010200 from release 1.2 on, the first release with the
-receive delay training. Release 1.1, the first with the maximum frame length
+VERSION reads 0x00010300 from release 1.3 on, the first release with the
+express class. Release 1.2, the first with the receive delay training, read
+0x00010200. Release 1.1, the first with the maximum frame length
 table and the T-CONT oversize counters, read 0x00010100, and release 1.0
 0x00010000.
 
-RESERVE is the only global register held outside the register bus. It sits in
-admission, so an access to it can be refused, and it takes its value of 64 at
-configuration only. A board reset keeps it.
+RESERVE and EXPRESS_HEADROOM are the only global registers held outside the
+register bus. They sit in admission, so an access to them can be refused, and
+they take their values (64 and 0) at configuration only. A board reset keeps
+them. A normal later fragment commits only while it leaves EXPRESS_HEADROOM
+cells free, and an express first fragment skips the reserve (specification,
+section Admission algorithm). To keep buffer for every express frame, set the
+headroom as the specification's section Express headroom derives it and
+RESERVE to at least the headroom.
 
 ECC_INJECT flips data bit 0 (bit 0 set, one error per half) or data bits 1:0
 (bit 1 set, two errors per half) of both 64-bit halves of the next word
@@ -440,7 +448,8 @@ Bits     Field         Access  Meaning
 14:12    profile       RW      WRED profile (admission)
 15       link          RW      switch link of the queue (egress)
 27:16    quantum       RW      DRR quantum in units of 64 bytes, 0 counts as 1 (egress)
-31:28    spare         RW      stored in egress and read back, no function
+28       express       RW      express class: served ahead of DRR, skips the reserve (egress and admission)
+31:29    spare         RW      stored in egress and read back, no function
 =======  ============  ======  ==================================================================
 
 A limit of 0, the value after configuration, drops every frame of the T-CONT
@@ -450,6 +459,14 @@ The quantum is read at each visit of the queue by the scheduler. A round in
 which the queue's head is known not to fit passes the queue over with the
 quantum of its last visit, so a new quantum takes effect at the queue's next
 visit, up to 143 rounds after the write (a 9,216-byte head at quantum 1).
+
+The express bit is read by admission at every event of the T-CONT and by
+egress at each activation, at each visit of a DRR queue and at each turn of
+an express queue. A queue whose class changes moves to the list of its new
+class at its next visit or turn, with a deficit of zero, and stays on its
+link. An express queue takes no quantum, so its quantum field is kept but
+unused while the bit is set. With the bit zero in every word the device
+behaves exactly as release 1.2.
 
 Maximum frame length table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,12 +561,15 @@ Index i    Counter
            section Reasons.
 48, 49     frames forwarded good on link 0 and link 1
 50, 51     frames forwarded marked bad (ECC_BAD) on link 0 and link 1
-52 to 55   unused, read 0
+52, 53     express frames forwarded on link 0 and link 1, good or bad, also
+           counted in 48 to 51
+54, 55     unused, read 0
 56 to 63   fragments with an unknown GEM port on PON port i - 56
 =========  =====================================================================
 
-Egress puts the link number in the color field of every FORWARD event, and
-statistics takes the link from bit 0 of that field.
+Egress puts the link number in bit 0 of the color field of every FORWARD
+event and sets bit 1 for an express frame. Statistics takes the link from bit
+0 and counts a set bit 1 in counter 52 + link as well.
 
 T-CONT oversize counters sit at ``0x2000 + 2 x t`` (low word) and
 ``0x2001 + 2 x t`` (bits 35:32), one per T-CONT ``t = {PON port[2:0],
@@ -644,7 +664,44 @@ resource. Where the RTL settles no order, the entry says so.
        when it was idle. Frames already committed keep the Port-ID latched in
        their descriptor.
    * - T-CONT table write during an activation of the same queue (egress)
-     - The activation sees the new word.
+     - The activation sees the new word, and the queue joins the list of the
+       new class.
+   * - Write of the express bit during a visit or a turn of the same queue
+       (egress)
+     - A DRR visit takes the class from the table read of its quantum, and an
+       express turn from a table read of its own. A write that reaches the
+       egress copy before that read, or in its cycle, is seen, and the queue
+       moves to the other list at once. Otherwise it moves at its next visit
+       or turn, so which visit is the first to see the write is free within
+       one visit of the queue (longer for a queue that is passed over, as for
+       the quantum). A frame taken before the move leaves in the class it was
+       taken in, and is counted there.
+   * - Write of the express bit while the T-CONT has frames in progress
+     - Admission and egress each apply the class of their own copy when they
+       read it, so a frame can be admitted as normal and leave as express, or
+       the other way round. Each frame still gets exactly one decision per
+       event and leaves once.
+   * - EXPRESS_HEADROOM or RESERVE write during events (admission)
+     - As for a T-CONT table write: every event taken before the write uses
+       the old value and every later one the new value.
+   * - Express activation during a DRR pending window (egress)
+     - The express take waits for the open request, which is the pending
+       queue's pop, and goes ahead in the cycle after its answer. The pending
+       queue is written back with its answer as usual, and DRR's passes and
+       read-ahead go on, so neither class stops.
+   * - Express frames queued at a pause (egress)
+     - Nothing is taken while the link is paused. The express heads are asked
+       for during the pause, and after the release every queued express frame
+       leaves before any normal frame that was not already taken: at most
+       the frame in the reader and the frame in the reader slot, behind what
+       the egress FIFO holds.
+   * - Express frames queued at a tx reset or a core reset
+     - A tx reset discards the frames in its egress FIFO of both classes (each
+       counted as a TX_RESET drop) and keeps every queue, so the queued
+       express frames go first once the link is trained. A core reset loses
+       every queued frame of both classes, which stay counted as committed
+       (specification, section Aborts and what they free). The express
+       counters count a frame only when its END word has left.
    * - T-CONT table or profile write during events (admission)
      - Admission takes the write only when no event is between its table
        read and its decision stage and the cycle is not a sweep slot, and
@@ -654,6 +711,8 @@ resource. Where the RTL settles no order, the entry says so.
        it. A profile is several words, so events between two profile writes
        see the profile half changed. To change a profile in use, write a
        spare profile and then move the T-CONT to it with one T-CONT write.
+       The express bit of a T-CONT word is taken in the same write as its
+       limit and profile.
    * - T-CONT write that reaches one copy and not the other
      - The access returns TIMEOUT (write) and sets ACCESS_STATUS bit 1 with
        the address. The copies may then differ. The unit that timed out still

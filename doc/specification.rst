@@ -517,7 +517,8 @@ Kind         Meaning
 0 COMMIT     frame committed to its queue, bytes = frame length
 1 DROP       frame dropped or aborted, reason set
 2 DISCARD    fragment discarded (dropped frame, discarding context)
-3 FORWARD    frame sent on a switch link, reason NONE or ECC_BAD, color = link
+3 FORWARD    frame sent on a switch link, reason NONE or ECC_BAD, color =
+             {express, link}
 4 UNKNOWN    fragment whose Port-ID misses the context table
 ===========  ==================================================================
 
@@ -728,10 +729,12 @@ mirror it reads ``freed[t]`` and ``total_freed``.
 * occupancy ``q = (alloc[t] - freed[t]) mod 2^16``
 * free cells ``free = 3072 - ((total_alloc - total_freed) mod 2^16)``
 
-Configuration per T-CONT: hard limit (12 bits, cells) and profile (3 bits). Per
-profile: weight W (4 bits, 0 to 15) and per color c (green, yellow, red; code 3
-is red) min_c and max_c (12 bits, cells) and slope S_c (18 bits, cells). The
-reserve is one global 12-bit value in cells.
+Configuration per T-CONT: hard limit (12 bits, cells), profile (3 bits) and
+the express bit x (see Express class). Per profile: weight W (4 bits, 0 to 15)
+and per color c (green, yellow, red; code 3 is red) min_c and max_c (12 bits,
+cells) and slope S_c (18 bits, cells). The reserve and the express headroom
+are global 12-bit values in cells. The express bit and the headroom are zero
+after configuration, and admission then decides exactly as without them.
 
 Random value
 ~~~~~~~~~~~~
@@ -751,7 +754,9 @@ First fragment (n cells)
 decides:
 
 1. ``q + n > limit`` drops with TCONT_LIMIT.
-2. ``free < reserve + n`` drops with RESERVE.
+2. ``free < reserve + n`` drops with RESERVE. For an express T-CONT the test is
+   ``free < n`` instead, still with reason RESERVE, so an express frame may
+   take the reserve but never a cell that is not free.
 3. ``avg >= max_c << 12`` drops with WRED_MAX.
 4. ``avg > thr`` drops with WRED_RANDOM.
 5. Otherwise the frame is admitted: ``alloc[t] += n``, ``total_alloc += n``.
@@ -766,15 +771,19 @@ Later fragment (n cells)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 If the drop bit is set, DISCARD and nothing changes. Otherwise, if
-``free >= n`` the fragment is committed (ADMIT, ``alloc[t] += n``,
+``free >= n + h`` the fragment is committed (ADMIT, ``alloc[t] += n``,
 ``total_alloc += n``), else ABORT with NO_BUFFER and the drop bit is set. The
-average is not updated.
+average is not updated. Here h is the express headroom for a fragment of a
+normal T-CONT and 0 for a fragment of an express T-CONT. The class is that of
+the fragment's T-CONT word when the event reads it, so a frame whose T-CONT
+changes class in the middle is tested by the new class from then on.
 
 Widths
 ~~~~~~
 
 The sums above are evaluated without wrap where the text does not say modulo.
-``q + n > limit`` is compared in 17 bits, and ``reserve + n`` is not wrapped. ``free`` is a signed value and goes
+``q + n > limit`` is compared in 17 bits, and ``reserve + n`` and ``n + h``
+are not wrapped. ``free`` is a signed value and goes
 negative when more than 3,072 cells appear in use, which then fails tests 2
 and the later-fragment test. The difference ``(q << 12) - avg[t]`` is formed
 from q[12:0], which is exact because q never exceeds 3,072, and the new
@@ -826,8 +835,8 @@ free in flight makes q look higher and free look lower, never the reverse. An
 admitted cell is therefore always in the free list when the write engine asks
 for it.
 
-Register writes to admission (T-CONT limit and profile, WRED profiles,
-RESERVE) are performed only when stages B to D are empty and the cycle is not
+Register writes to admission (T-CONT limit, profile and express bit, WRED
+profiles, RESERVE, EXPRESS_HEADROOM) are performed only when stages B to D are empty and the cycle is not
 a sweep slot, and no event is taken in that cycle. Every event taken before
 the write uses the old value and every later one the new value.
 
@@ -854,6 +863,38 @@ The drop curves and average occupancies of the bit-exact model are in
 fall silent after a 600 us pause. With the sweep their mean average is 194
 cells and no frame is dropped once traffic returns. Without it the mean is 474
 cells, and 24 of the first 209 red frames after the return are dropped.
+
+Express headroom
+~~~~~~~~~~~~~~~~
+
+The two express rules keep buffer for the express T-CONTs whatever the normal
+traffic does. A normal later fragment commits only while it leaves at least h
+cells free, and a normal first fragment only while it leaves the reserve, so
+with ``RESERVE >= h`` normal traffic never brings the free cells below h. An
+express fragment takes its cells out of h, and a free returns them. Admission
+sees a free of a T-CONT and the total in one freed-count update, so
+``free >= h - E`` holds at every event, where E is the occupancy of all express
+T-CONTs together as admission sees it. An express first fragment is admitted
+only if ``q + n <= limit``, and a later fragment of an admitted express frame
+adds cells without a limit test, up to the cells of its maximum frame length
+less the one the first fragment already took. So no express fragment meets
+``free < n`` if
+
+   h >= sum over express T-CONTs t of (limit_t + g_t x (cells(M_t) - 1)),
+
+where g_t is the number of contexts that can have a frame of T-CONT t in
+progress at once and M_t its maximum frame length. For example, one express
+T-CONT with a limit of 256 cells, two GEM ports and 1,518-byte frames needs
+h >= 256 + 2 x 23 = 302, and RESERVE must then be 302 or more. When express
+frames arrive whole in one fragment, the sum of the hard limits is enough.
+Normal frames then meet RESERVE at their first fragment and NO_BUFFER
+(head-drop) at a later one, and WRED as the buffer fills.
+
+With RESERVE below h, a normal first fragment can still take cells of the
+headroom, and its later fragments then abort with NO_BUFFER, so the express
+guarantee needs both settings. The headroom and RESERVE are written like the
+other admission registers (see Order and what an event sees), so every event
+is decided on one value of each.
 
 Write engine
 ------------
@@ -1478,6 +1519,70 @@ active list never reads the entry that is being written. A write always adds
 a queue that is not in the list, so the 512-entry list holds at most 511
 entries when it is written, and the entry written is never its head.
 
+Express class
+^^^^^^^^^^^^^
+
+A T-CONT whose express bit (bit 28 of its T-CONT word) is set is served
+strictly ahead of DRR on its link. This is meant for the few voice,
+synchronization and control T-CONTs whose rate the DBA of the PON already
+bounds, so the card needs no shaper of its own. With the bit never written
+the scheduler behaves exactly as without the class.
+
+Each link keeps an express list beside its active list, a FIFO of the express
+queues that hold frames (512 entries), each with its queue and, once known,
+its head frame as an active-list entry carries it. An express entry has no
+deficit, lap bit or pass mark. An activation reads the queue's T-CONT word,
+and its link bit and express bit pick the list that the queue joins, with no
+head frame.
+
+The express queues of a link are served frame by frame in turn. The scheduler
+takes the head frame of the queue at the head of the express list into the
+reader slot and pops it in the next cycle. The pop answer names the new head,
+and the queue goes to the tail of the express list with it, or leaves the
+list if the answer says empty. An entry whose head is not known asks for it
+with a head request first. A lone express queue takes its next frame straight
+from the pop answer, a take every 10 cycles like a DRR queue in its round.
+
+At every take the express class goes first whenever an express queue of the
+link holds a known head. DRR then takes nothing, exactly as when the slot is
+busy, while its passes, paused laps, read-ahead and pending register go on.
+The queue that was in its round keeps its deficit and its place, so the
+shares among the normal queues are those of DRR alone over the frames that
+DRR takes. An express take waits for the open request to be answered, and
+not for the pending register to empty, so an express activation in the
+10 cycles of a pending window delays neither class. Both classes share the
+reader slot and the one open request of the link, and an express request
+leaves first when both are due. The hold reaches the DRR take logic from a
+flop, so DRR can still take a frame in the cycle in which an express head
+becomes known. That frame and the frame in the reader are the only normal
+frames taken before the express frame that can leave ahead of it.
+
+Nothing is taken while the link is paused or untrained. While it is trained
+and paused, the express heads are asked for like those of the paused laps,
+so after the release every express queue's head is taken before any normal
+frame that was not already taken.
+
+The class of a queue is read again at every visit of a DRR queue, in the same
+table read as its quantum, and at every turn of an express queue. A queue
+whose class changed leaves its list and joins the other list of the same link
+exactly as an activation does, with a deficit of zero and no head frame, so a
+queue moved into a missed lap takes no extra rounds. Its link does not
+change. A pass reads no table word, so a DRR queue that is being passed over
+takes a new class at its next visit, like a new quantum. A frame that was
+taken before the change leaves in the class it was taken in.
+
+An express class that fills its link takes every take, and the normal queues
+of that link get nothing. Their frames stay queued, the buffer fills, and
+their later frames meet WRED, RESERVE and the hard limits in admission. The
+counters show it: the express forwarded counters of the link (global counters
+52 and 53) rise as fast as its forwarded counters (48 and 49), the drop
+counters of the normal colors and reasons rise, and FREE_CELLS falls. The
+bound on what can leave ahead of an express frame is derived in Sizes and
+margins, section Express latency.
+
+Every FORWARD event of an express frame carries color 2 + link, and that of a
+normal frame color = link.
+
 Reading
 ~~~~~~~
 
@@ -1604,7 +1709,10 @@ Statistics
 The statistics unit keeps four 36-bit counters per context (frames and bytes
 committed, frames dropped, fragments discarded) in a 2,048 x 144 RAM, and 64
 global counters (drops by color and reason, frames forwarded per link, good
-and bad, and unknown GEM ports per PON port) in a LUT RAM. Register accesses,
+and bad, express frames forwarded per link, and unknown GEM ports per PON
+port) in a LUT RAM. A FORWARD event of an express frame counts in the
+forwarded counter of its link and, as a second operation of the global lane
+like the oversize counter, in the express counter of its link. Register accesses,
 events from the core, events from egress and the steps of a clear sweep go
 through one four-stage read-modify-write pipeline, one per cycle, with the
 three operations ahead forwarded. Register accesses go first, a clear sweep
@@ -1680,7 +1788,8 @@ untrained, as seen in tx_clk, a frame on the wire is cut and counted as a drop
 with TX_RESET, and every frame that reaches the FIFO output is discarded and
 counted the same way. The remaining words of a cut frame are skipped up to the
 next header, so no part of it is sent after the training. The scheduler starts nothing on an untrained link. The
-queues, the egress table and the other link are untouched, and the edge clock
+queues, the express and active lists, the egress table and the other link are
+untouched, so the queued express frames go first once the link is trained, and the edge clock
 and divider keep running. A frame counts as forwarded only if its END word
 left before the reset asserted. A frame whose END the reset replaced with
 TRAIN is a TX_RESET drop, also when the frame engine had already sent the END
@@ -1715,7 +1824,8 @@ into adm_clk). A core reset runs these steps:
    accepted again, and the receive devices come back up.
 
 The links stay trained through a core reset and send IDLE. Frames committed
-but still queued are lost (see Aborts and what they free).
+but still queued are lost (see Aborts and what they free), express frames as
+well, and the express lists start empty.
 
 Board reset
 ~~~~~~~~~~~
@@ -1920,6 +2030,34 @@ The top-level scenario ``dr1_full_rate`` checks the 2 us bound at full rate,
 and its last reported run kept the first byte below 1 us with the link idle.
 An earlier run left 3.05 us after a sweep held a port's header FIFO (design
 review table, DR-20), so a sweep visit now waits for any ready header.
+
+Express latency
+~~~~~~~~~~~~~~~
+
+An express frame waits for the frames of its link that were taken before its
+head was known: at most the egress FIFO, the frame in the reader and the frame
+in the reader slot (see Express class). The link sends 4 bytes per tx cycle,
+0.5 bytes per ns, and a frame of L bytes takes 4 x ceil(L / 4) + 8 link bytes
+with its HEADER and END words. The egress FIFO holds 512 entries of up to two
+link words (4,096 bytes), and the transmitter's look-ahead four more entries
+(32 bytes). We count the frame in the reader whole, although part of it is
+already in the FIFO, and add the 2 us of the first-byte budget for the
+express frame's own path and the waits of the open request and a head
+request.
+
+===========================  ========================================  =========
+Normal frames of the link    Bytes ahead                               Bound
+===========================  ========================================  =========
+1,518 bytes                  4,096 + 32 + 2 x 1,528 = 7,184            16.4 us
+9,216 bytes                  4,096 + 32 + 2 x 9,224 = 22,576           47.2 us
+L bytes                      4,128 + 2 x (4 x ceil(L / 4) + 8)         2 us + bytes / 0.5 B/ns
+===========================  ========================================  =========
+
+The bound holds while the link is not paused and no other express frame of
+the link is ahead. Express frames of other queues of the link that are queued
+first each add their own link time, which the DBA rates of the express
+T-CONTs bound. The 20 us figure of the express class therefore holds for normal frames of
+up to 2,428 bytes, and the bound of the table applies to longer ones.
 
 Block RAMs
 ~~~~~~~~~~
