@@ -164,7 +164,7 @@ Each item is open. The record of the run or test that shows it is named.
 6. The top-level testbench's own slot figures (`rate_phase` and `slot_report`) count buffer reads when they are issued and frames when they leave, so a window that starts at a pause release includes the refill of the egress FIFOs (`runs/read-slots.md`). The rate summary splits the two, the testbench figures do not.
 7. The line coverage run and the netlist smoke test are outside CI. The smoke test took 17 min 33 s from an empty build (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), and its testbench build took 1,154 s in the sign-off of release 1.2 beside other runs, which would end CI at about 18 to 21 minutes or more against the aim of twenty, so it stays a release target. CI elaborates the netlist build of the top-level testbench with Verilator (`build/signoff/netlist/elab.ok`) but does not compile its C++ or run it. The netlist runs one scenario, without the register, maximum frame length, receive training or coverage scenarios, `dr19_overrun` or any check bound to a unit port. The rate monitors and several bound checks bind to internal names of `egress_link`, `egress_tx` and the cell manager, and the training scenarios read the DELAYF model's tap and the FIFO monitor by name.
 8. The design uses 185 EBRs, against 172 in the plan and 152 in the requirements' estimate (admission 5 instead of 3, egress 11 instead of 5 for the head frames in the active lists, the cell manager 16 instead of 11 for the last cells and the head descriptors, one for the eye maps of the register bus). The maximum frame length adds one EBR to the classifier, which grows from 6 to 7, a sixth and above the tenth allowed per unit. The table is read at a T-CONT address in a stage after the context RAMs, which are full, so it needs a block RAM of its own. Counted as the context unit with the write engine, the growth is 1 EBR of 22 (4.5 %), and LUT4 and flip-flops grow by under 1 % (`runs/maxlen-growth.md`). The receive delay training grows the receivers by 30 % in LUT4 and flip-flops (4,474 to 5,826 LUT4, 3,654 to 4,743 FF for one device), about 1,460 LUT4 per port receiver against the requirements' 1,400; the RX_TAP crossing alone takes 256 flops per device (`runs/ooc-rx-training.md`).
-9. The I/O timing budgets rest on assumed figures: 25 ps per DELAYF tap with 20 % spread, 100 ps of bridge delay left after the 18 extra taps of MAC B, 150 ps of edge-clock skew between banks 2 and 3, the grade 8 pin figures scaled to grade 7 by the ratio of the Trellis delays, and the board, MAC and switch figures of the budget tables. The datasheet figures were taken as a technical note quotes them, because the search tool did not have the datasheet itself. No margin was measured on a board. Every row of the trained receive budget is assumed as well: the predicted eye (1,100 ps on grade 8, 1,036 ps on grade 7), a centre error of two taps at up to 30 ps a tap, half a tap of rounding and a drift of 2.5 ps per added tap, which has no source. A scratch model of the centering rule (not committed), with two taps near each edge passing by chance, put the centre up to 74 ps beyond rounding off, above the 60 ps that the budget allows, and on a device whose maps show no matching edges the centre can be about 200 ps off for a wide eye; the bring-up rule reports those pairs. The budget tables of the interface document come from the seed 1 runs of commit 4781e4c, an early version of the training RTL whose grade 7 run misses timing, and not from a release run. `make io-budget` does not fail when a receive clock misses its rate, and `make io-budget-bad` needs routed runs, so it is outside CI (`runs/io-budget.md`).
+9. The I/O timing budgets rest on assumed figures: 25 ps per DELAYF tap with 20 % spread, 100 ps of bridge delay left after the 18 extra taps of MAC B, 150 ps of edge-clock skew between banks 2 and 3, the grade 8 pin figures scaled to grade 7 by the ratio of the Trellis delays, and the board, MAC and switch figures of the budget tables. The datasheet figures were taken as a technical note quotes them, because the search tool did not have the datasheet itself. No margin was measured on a board. Every row of the trained receive budget is assumed as well: the predicted eye (1,100 ps on grade 8, 1,036 ps on grade 7), a centre error of two taps at up to 30 ps a tap, half a tap of rounding and a drift of 2.5 ps per added tap, which has no source. A scratch model of the centering rule (not committed), with two taps near each edge passing by chance, put the centre up to 74 ps beyond rounding off, above the 60 ps that the budget allows, and on a device whose maps show no matching edges the centre can be about 200 ps off for a wide eye; the bring-up rule reports those pairs. The budget tables of the interface document come from the seed 1 runs of both grades of release 1.2 (commit 9f9c87f, `runs/io-budget.md`, section Runs of commit 0d9d4d7 and release 1.2); the receive and switch link margins are those of the training RTL's first runs (commit 4781e4c), which the later runs did not move. `make io-budget` does not fail when a receive clock misses its rate, and `make io-budget-bad` needs routed runs, so it is outside CI (`runs/io-budget.md`).
 10. The top-level reference is looser than the specification in a few places: frames discarded from the egress FIFO at a tx reset are bounded 0 to 1 each, a cut in a frame's first data word names no frame, the bytes of a frame cut near a core reset are not compared, a frame marked bad within -2 to +20 us of a tx reset is excused as cut, and the training length after a cut is not checked. `reset_tx_wire` needs a frame of 1,000 bytes or more within 100 us. A double-bit ECC injection outside a reset window cannot be checked by the reference, and several bound checks and monitors name internal signals, so renaming them breaks the testbench build. The statistics event check at the unit ports was never seen to fail on a realistic broken copy, because both of its sources are cleared by the same reset as the statistics unit (`tests/top/README_regs.rst`). The coverage scenario `pll_lock_loss` relies on the lock-loss and relock timing of the simulation PLL model, not on device data.
 11. The reference places a fragment near a maximum frame length write by the order rule (no later fragment of a T-CONT on an older value than an earlier one) only when its frame left, or when nothing but OVERSIZE could have dropped it, and takes the others both ways. In `collide_maxlen` only one fragment falls in each write's window, so the order check can fail only in the self-test. The window W1 assumes no backlog in the port's header FIFO, and the header-to-classifier time behind it was measured at one phase; `collide_maxlen_phase` moves only MAC A against core_clk. The OVERRUN, CLOCK_LOSS and NO_BUFFER outcomes of `maxlen_races` are exact only in the scenario's own counter reads, since the reference bounds them inside event windows (`tests/top/README.rst`).
 12. Frames queued at a core reset stay counted as committed and are never counted as dropped or forwarded (DR-17, stated in the specification and checked by `dr17_queued`).
