@@ -277,7 +277,7 @@ Address  Name              Bits     Access  Reset       Contents
 0x0010   ALIGN_DWELL       15:0     RW      16384       receive cycles per alignment candidate
 0x0011   AGE_TICK          31:0     RW      100000      core cycles per ageing tick
 0x0012   AGE_LIMIT         6:0      RW      20          ageing limit in ticks, a write of 0 stores 1
-0x0013   RESERVE           11:0     RW      64          cells kept free for later fragments
+0x0013   RESERVE           11:0     RW      64          cells that normal first fragments leave free
 0x0014   FREE_CELLS        11:0     RO      live        cells in the free list (3,072 when the buffer is empty)
 0x0015   ECC_INJECT        0        WO      0           flip one bit of the next buffer write
 \        \                 1        WO      0           flip two bits of the next buffer write
@@ -448,7 +448,7 @@ Bits     Field         Access  Meaning
 14:12    profile       RW      WRED profile (admission)
 15       link          RW      switch link of the queue (egress)
 27:16    quantum       RW      DRR quantum in units of 64 bytes, 0 counts as 1 (egress)
-28       express       RW      express class: served ahead of DRR, skips the reserve (egress and admission)
+28       express       RW      express class: served ahead of DRR, skips the reserve and the headroom (egress and admission)
 31:29    spare         RW      stored in egress and read back, no function
 =======  ============  ======  ==================================================================
 

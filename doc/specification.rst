@@ -783,7 +783,7 @@ Widths
 
 The sums above are evaluated without wrap where the text does not say modulo.
 ``q + n > limit`` is compared in 17 bits, and ``reserve + n`` and ``n + h``
-are not wrapped. ``free`` is a signed value and goes
+are not wrapped. ``free`` is a signed value of 17 bits and goes
 negative when more than 3,072 cells appear in use, which then fails tests 2
 and the later-fragment test. The difference ``(q << 12) - avg[t]`` is formed
 from q[12:0], which is exact because q never exceeds 3,072, and the new
@@ -877,7 +877,8 @@ sees a free of a T-CONT and the total in one freed-count update, so
 T-CONTs together as admission sees it. An express first fragment is admitted
 only if ``q + n <= limit``, and a later fragment of an admitted express frame
 adds cells without a limit test, up to the cells of its maximum frame length
-less the one the first fragment already took. So no express fragment meets
+less the one that the first fragment took at least (a fragment carries at
+least 5 payload bytes). So no express fragment meets
 ``free < n`` if
 
    h >= sum over express T-CONTs t of (limit_t + g_t x (cells(M_t) - 1)),
@@ -887,6 +888,9 @@ progress at once and M_t its maximum frame length. For example, one express
 T-CONT with a limit of 256 cells, two GEM ports and 1,518-byte frames needs
 h >= 256 + 2 x 23 = 302, and RESERVE must then be 302 or more. When express
 frames arrive whole in one fragment, the sum of the hard limits is enough.
+The rule counts the cells that the express T-CONTs hold as they are, so a
+T-CONT moved from express to normal while it holds cells takes them out of E
+at once, and the guarantee lapses until those cells have been freed.
 Normal frames then meet RESERVE at their first fragment and NO_BUFFER
 (head-drop) at a later one, and WRED as the buffer fills.
 
