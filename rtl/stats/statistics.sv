@@ -5,9 +5,10 @@
 // one operation per cycle. Context counters live four to a word in a 2,048 x 144 EBR store, the
 // global counters in a 64 x 36 LUT RAM and the per-T-CONT oversize counters in a 512 x 36 EBR,
 // which share the global lane. An OVERSIZE drop takes a second operation in the next slot for its
-// T-CONT counter. Stage 3 adds to the value read in stage 1, or to a newer value of the same word
-// that is still in flight, and stage 4 writes the result back, so every update and every read sees
-// all operations before it in pipeline order.
+// T-CONT counter, and an express FORWARD one for the express counter of its link. Stage 3 adds to
+// the value read in stage 1, or to a newer value of the same word that is still in flight, and
+// stage 4 writes the result back, so every update and every read sees all operations before it in
+// pipeline order.
 module statistics
   import olt_pkg::*;
 (
@@ -63,9 +64,14 @@ module statistics
     return {4'd0, color == 2'd3 ? 2'd2 : color, reason};
   endfunction
 
-  // The link of a forwarded frame travels in color[0], because the event record has no link field.
+  // The link of a forwarded frame travels in color[0] and its express bit in color[1], because the
+  // event record has no field for either.
   function automatic global_t forward_index(input reason_t reason, input logic link);
     return {4'd0, 4'b1100, reason == RSN_ECC_BAD, link};
+  endfunction
+
+  function automatic global_t express_index(input logic link);
+    return {4'd0, 5'b11010, link};
   endfunction
 
   function automatic global_t unknown_index(input port_t port);
@@ -112,6 +118,10 @@ module statistics
 
   function automatic logic oversize_drop(input stat_kind_t kind, input reason_t reason);
     return kind == STK_DROP && reason == RSN_OVERSIZE;
+  endfunction
+
+  function automatic logic express_forward(input stat_kind_t kind, input logic express);
+    return kind == STK_FORWARD && express;
   endfunction
 
   // Register requests
@@ -203,16 +213,24 @@ module statistics
     return op;
   endfunction
 
-  // Second operation of an OVERSIZE drop, which only the core sends
+  // Second operation
+  // OVERSIZE drops are counted per T-CONT from the core stream only, because egress never sends one.
+  // An express FORWARD is counted from either stream, although only egress sends FORWARD events.
   logic    second_pending;
   global_t second_index;
 
+  wire core_second = oversize_drop(core_stat_ev.kind, core_stat_ev.reason) ||
+                     express_forward(core_stat_ev.kind, core_stat_ev.color[1]);
+  wire egr_second  = express_forward(egr_stat_ev.kind, egr_stat_ev.color[1]);
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) second_pending <= 1'b0;
-    else             second_pending <= take_core && oversize_drop(core_stat_ev.kind, core_stat_ev.reason);
+    else             second_pending <= take_core && core_second || take_egr && egr_second;
 
   always_ff @(posedge core_clk)
-    second_index <= {1'b1, core_stat_ev.ctx[10:8], core_stat_ev.tcont};
+    second_index <= take_egr                         ? express_index(egr_stat_ev.color[0]) :
+                    core_stat_ev.kind == STK_FORWARD ? express_index(core_stat_ev.color[0]) :
+                                                       {1'b1, core_stat_ev.ctx[10:8], core_stat_ev.tcont};
 
   function automatic op_t second_op(input global_t index);
     op_t op;
@@ -224,9 +242,9 @@ module statistics
   endfunction
 
   // Slot arbitration
-  // The second operation of an OVERSIZE drop goes first, so a register read taken after the event
-  // sees both of its counts. Register operations come next. A sweep takes free slots and at least
-  // one in eight, and the two event streams alternate when both are waiting.
+  // A second operation goes first, so a register read taken after its event sees both counts.
+  // Register operations come next. A sweep takes free slots and at least one in eight, and the two
+  // event streams alternate when both are waiting.
   logic in_reset;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
