@@ -73,12 +73,18 @@ module statistics_icarus_tb;
     core_stat_valid = 1'b0;
     while (!(egr_stat_valid && egr_stat_ready)) @(posedge core_clk);
     @(negedge core_clk);
+    egr_stat_ev.color = 2'd3;
+    @(posedge core_clk);
+    while (!(egr_stat_valid && egr_stat_ready)) @(posedge core_clk);
+    @(negedge core_clk);
     egr_stat_valid = 1'b0;
 
     expect_read(16'h4000 + 16'd77 * 16'd8 + 16'd2, 32'd1500);
     expect_read(16'h4000 + 16'd77 * 16'd8 + 16'd3, 32'd0);
     expect_read(16'h4000 + 16'd77 * 16'd8, 32'd1);
-    expect_read(16'h0100 + 16'd2 * 16'd49, 32'd1);
+    expect_read(16'h0100 + 16'd2 * 16'd49, 32'd2);
+    expect_read(16'h0100 + 16'd2 * 16'd52, 32'd0);
+    expect_read(16'h0100 + 16'd2 * 16'd53, 32'd1);
 
     $display("statistics_icarus_tb: %0d errors", errors);
     if (errors == 0) $display("statistics_icarus_tb PASSED");

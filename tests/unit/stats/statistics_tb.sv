@@ -33,11 +33,11 @@ module statistics_tb;
   logic     expected_valid;
   int       errors;
   int       cycle;
-  int       core_taken_count, egr_taken_count;
+  int       core_taken_count, egr_taken_count, express_taken_count;
   bit       core_taken, egr_taken;
   bit       traffic_on;
   bit       hot_only;
-  bit       directed;
+  bit       directed, directed_egress;
   int       rate_percent = 60;
 
   task automatic fail(input string message);
@@ -49,9 +49,14 @@ module statistics_tb;
     return (ev.color == 2'd3 ? 2 : int'(ev.color)) * 16 + int'(ev.reason);
   endfunction
 
+  function automatic bit express_forward(input stat_event_t ev);
+    return ev.kind == STK_FORWARD && ev.color[1];
+  endfunction
+
   task automatic count(input stat_event_t ev);
     int drop = drop_index(ev);
     int forward = 48 + (ev.reason == RSN_ECC_BAD ? 2 : 0) + int'(ev.color[0]);
+    int express = 52 + int'(ev.color[0]);
     int unknown = 56 + int'(ev.ctx[10:8]);
     case (ev.kind)
       STK_COMMIT: begin
@@ -64,7 +69,10 @@ module statistics_tb;
         if (ev.reason == RSN_OVERSIZE) ovs_model[{ev.ctx[10:8], ev.tcont}] += 1;
       end
       STK_DISCARD: ctx_model[ev.ctx][3] += 1;
-      STK_FORWARD: glb_model[forward] += 1;
+      STK_FORWARD: begin
+        glb_model[forward] += 1;
+        if (ev.color[1]) glb_model[express] += 1;
+      end
       STK_UNKNOWN: glb_model[unknown] += 1;
       default: ;
     endcase
@@ -80,23 +88,71 @@ module statistics_tb;
     return glb_model[addr[6:1]];
   endfunction
 
+  // Clear sweep mirror
+  // The model clears each word in the cycle in which the unit issues its sweep step, because a word
+  // that the sweep has not reached keeps counting. The step is taken from the unit, and the order
+  // and range of the steps are checked against the command.
+  bit sweep_ctx_on, sweep_glb_on;
+  int sweep_next;
+  int express_cycle = -100;
+  int express_sweeps;
+
+  task automatic sweep_step(input int index);
+    if (!sweep_ctx_on && !sweep_glb_on) begin
+      fail($sformatf("sweep step %0d without a clear command", index));
+      return;
+    end
+    if (index != sweep_next) fail($sformatf("sweep step %0d, expected %0d", index, sweep_next));
+    if (dut.sweep_ctx != sweep_ctx_on || dut.sweep_glb != sweep_glb_on)
+      fail($sformatf("sweep groups %b%b, commanded %b%b", dut.sweep_glb, dut.sweep_ctx, sweep_glb_on,
+                     sweep_ctx_on));
+    if (sweep_ctx_on) for (int k = 0; k < 4; k++) ctx_model[index][k] = '0;
+    if (sweep_glb_on && index < 64) glb_model[index] = '0;
+    if (sweep_glb_on && (index == 52 || index == 53) && cycle - express_cycle <= 3) express_sweeps++;
+    if (sweep_glb_on && index >= 64 && index < 64 + TCONTS) ovs_model[index - 64] = '0;
+    sweep_next = index + 1;
+    if (index == (sweep_ctx_on ? CONTEXTS - 1 : 64 + TCONTS - 1)) begin
+      sweep_ctx_on = 1'b0;
+      sweep_glb_on = 1'b0;
+    end
+  endtask
+
   // Monitor: transfers, request snapshots, clears, and quiet ports in reset
+  // Both readies must stay low in the slot after an OVERSIZE drop of the core or an express FORWARD,
+  // which the second operation takes.
+  bit second_due;
+
   always @(posedge core_clk) begin
     core_taken = 1'b0;
     egr_taken  = 1'b0;
     if (!core_rst_n) begin
       if (core_stat_ready || egr_stat_ready || cfg_ack)
         fail("port active in reset");
+      sweep_ctx_on = 1'b0;
+      sweep_glb_on = 1'b0;
+      second_due   = 1'b0;
     end else begin
+      if (second_due && (core_stat_ready || egr_stat_ready))
+        fail("event taken in the slot of a second operation");
+      second_due = 1'b0;
+      if (dut.take_sweep) sweep_step(int'(dut.sweep_index));
       if (core_stat_valid && core_stat_ready) begin
         count(core_stat_ev);
         core_taken = 1'b1;
         core_taken_count++;
+        if (express_forward(core_stat_ev) ||
+            (core_stat_ev.kind == STK_DROP && core_stat_ev.reason == RSN_OVERSIZE)) second_due = 1'b1;
+        if (express_forward(core_stat_ev)) express_cycle = cycle;
       end
       if (egr_stat_valid && egr_stat_ready) begin
         count(egr_stat_ev);
         egr_taken = 1'b1;
         egr_taken_count++;
+        if (express_forward(egr_stat_ev)) begin
+          second_due = 1'b1;
+          express_cycle = cycle;
+          express_taken_count++;
+        end
       end
       if (cfg_req) begin
         if (!cfg_we && (cfg_addr[15:14] == 2'b01 || cfg_addr[15:7] == 9'h002 || oversize_address(cfg_addr)) &&
@@ -110,12 +166,10 @@ module statistics_tb;
           glb_model[cfg_addr[6:1]] = '0;
         if (cfg_we && oversize_address(cfg_addr) && !cfg_addr[0])
           ovs_model[cfg_addr[9:1]] = '0;
-        if (cfg_we && cfg_addr == 16'h01F0) begin
-          if (cfg_wdata[0]) foreach (ctx_model[c, k]) ctx_model[c][k] = '0;
-          if (cfg_wdata[1]) begin
-            foreach (glb_model[g]) glb_model[g] = '0;
-            foreach (ovs_model[t]) ovs_model[t] = '0;
-          end
+        if (cfg_we && cfg_addr == 16'h01F0 && cfg_wdata[1:0] != 2'b00) begin
+          sweep_ctx_on |= cfg_wdata[0];
+          sweep_glb_on |= cfg_wdata[1];
+          sweep_next = 0;
         end
       end
     end
@@ -149,7 +203,7 @@ module statistics_tb;
       core_stat_valid = traffic_on && $urandom_range(99) < rate_percent;
       core_stat_ev    = random_event(1'b0);
     end
-    if (egr_taken || !egr_stat_valid) begin
+    if (!directed_egress && (egr_taken || !egr_stat_valid)) begin
       egr_stat_valid = traffic_on && $urandom_range(99) < rate_percent / 2;
       egr_stat_ev    = random_event(1'b1);
     end
@@ -201,16 +255,23 @@ module statistics_tb;
       fail($sformatf("counter %h read %h_%h, expected %h", addr, high[3:0], low, snapshot));
   endtask
 
-  task automatic clear_all();
+  // Poll COUNTER_CLEAR until both groups are done, then check that the sweep went to its last step
+  task automatic wait_sweep();
     logic [31:0] status;
     int          polls;
-    access(1, 16'h01F0, 32'd3, status);
     polls = 0;
     do begin
       access(0, 16'h01F0, '0, status);
       polls++;
-    end while (status[1:0] != 2'b00 && polls < 3000);
+    end while (status[1:0] != 2'b00 && polls < 10000);
     if (status[1:0] != 2'b00) fail("clear sweep never finished");
+    if (sweep_ctx_on || sweep_glb_on) fail($sformatf("clear sweep ended before step %0d", sweep_next));
+  endtask
+
+  task automatic clear_all();
+    logic [31:0] status;
+    access(1, 16'h01F0, 32'd3, status);
+    wait_sweep();
   endtask
 
   task automatic check_all_hot();
@@ -322,11 +383,204 @@ module statistics_tb;
     access(1, 16'h01F0, 32'd2, status);
     access(0, 16'h01F0, '0, status);
     if (!status[1]) fail("COUNTER_CLEAR bit 1 not set during its sweep");
-    do access(0, 16'h01F0, '0, status); while (status[1]);
+    wait_sweep();
     check_all_oversize();
     for (int g = 0; g < 64; g++) check_counter(global_address(g));
     foreach (ovs_model[t])
       if (ovs_model[t] != '0) fail($sformatf("model of oversize counter %0d not cleared", t));
+  endtask
+
+  // One FORWARD from the egress stream, offered from this negedge and held until taken. Returns the
+  // cycle in which it was taken.
+  task automatic egress_forward(input bit express, input bit link, input bit bad, output int taken_at);
+    egr_stat_ev        = '0;
+    egr_stat_ev.kind   = STK_FORWARD;
+    egr_stat_ev.reason = bad ? RSN_ECC_BAD : RSN_NONE;
+    egr_stat_ev.color  = {express, link};
+    egr_stat_ev.ctx    = ctx_t'($urandom);
+    egr_stat_ev.bytes  = 14'd1518;
+    egr_stat_valid     = 1'b1;
+    do @(negedge core_clk); while (!egr_taken);
+    taken_at = cycle - 1;
+    egr_stat_valid = 1'b0;
+  endtask
+
+  function automatic int forward_counter(input bit link, input bit bad);
+    return 48 + 2 * int'(bad) + int'(link);
+  endfunction
+
+  function automatic int express_counter(input bit link);
+    return 52 + int'(link);
+  endfunction
+
+  task automatic check_forward_counters();
+    for (int g = 48; g < 56; g++) check_counter(global_address(g));
+  endtask
+
+  // An express FORWARD on link_ and an OVERSIZE drop of tcont offered offset cycles apart (the drop
+  // first when offset is negative), and a read whose cfg_req lands read_offset cycles after the
+  // first of the two is offered. The read covers exactly the events taken up to its own cycle.
+  task automatic express_beside_oversize(input bit link, input tcont_t tcont, input int offset,
+                                         input int read_global, input int read_offset);
+    int          at_express, at_oversize;
+    logic [31:0] low;
+    wait_quiet();
+    directed        = 1'b1;
+    directed_egress = 1'b1;
+    @(negedge core_clk);
+    fork
+      begin
+        repeat (offset > 0 ? offset : 0) @(negedge core_clk);
+        egress_forward(1'b1, link, 1'b0, at_express);
+      end
+      begin
+        repeat (offset < 0 ? -offset : 0) @(negedge core_clk);
+        oversize_drop(tcont, 2'd0, at_oversize);
+      end
+      begin
+        expected_valid = 1'b0;
+        repeat (read_offset) @(negedge core_clk);
+        if (read_global >= 0) access(0, global_address(read_global), '0, low, 1'b1);
+        else                  access(0, oversize_counter_address(int'(tcont)), '0, low, 1'b1);
+        if (!expected_valid) fail("no snapshot of the read beside the second operations");
+        else if (low !== expected[31:0])
+          fail($sformatf("counter %0d read %h at offset %0d beside OVERSIZE, expected %h", read_global, low,
+                         read_offset, expected[31:0]));
+      end
+    join
+    directed        = 1'b0;
+    directed_egress = 1'b0;
+    if (at_express == at_oversize || at_express == at_oversize + 1 || at_oversize == at_express + 1)
+      fail($sformatf("express FORWARD at %0d and OVERSIZE drop at %0d share a second slot", at_express,
+                     at_oversize));
+  endtask
+
+  task automatic express_cases();
+    int          at [8];
+    counter_t    previous [64];
+    logic [31:0] status;
+    tcont_t      tcont;
+
+    // good and bad on both links, alone
+    wait_quiet();
+    foreach (glb_model[g]) previous[g] = glb_model[g];
+    directed        = 1'b1;
+    directed_egress = 1'b1;
+    @(negedge core_clk);
+    for (int link = 0; link < 2; link++)
+      for (int bad = 0; bad < 2; bad++) begin
+        egress_forward(1'b1, link[0], bad[0], at[0]);
+        repeat (4) @(negedge core_clk);
+      end
+    directed        = 1'b0;
+    directed_egress = 1'b0;
+    wait_quiet();
+    for (int g = 48; g < 56; g++)
+      if (glb_model[g] - previous[g] != (g < 52 ? 36'd1 : g < 54 ? 36'd2 : 36'd0))
+        fail($sformatf("model counted %0d express FORWARDs in global %0d", glb_model[g] - previous[g], g));
+    check_forward_counters();
+
+    // back to back: every express FORWARD holds the next slot, a normal one does not
+    wait_quiet();
+    directed        = 1'b1;
+    directed_egress = 1'b1;
+    @(negedge core_clk);
+    egress_forward(1'b1, 1'b0, 1'b0, at[0]);
+    egress_forward(1'b1, 1'b1, 1'b1, at[1]);
+    egress_forward(1'b1, 1'b1, 1'b0, at[2]);
+    egress_forward(1'b0, 1'b1, 1'b0, at[3]);
+    egress_forward(1'b1, 1'b0, 1'b1, at[4]);
+    egress_forward(1'b0, 1'b0, 1'b0, at[5]);
+    egress_forward(1'b0, 1'b1, 1'b1, at[6]);
+    egress_forward(1'b1, 1'b0, 1'b0, at[7]);
+    directed        = 1'b0;
+    directed_egress = 1'b0;
+    for (int n = 1; n < 8; n++) begin
+      int want = n == 4 || n == 6 || n == 7 ? 1 : 2;
+      if (at[n] - at[n - 1] != want)
+        fail($sformatf("FORWARD %0d taken %0d cycles after the one before, expected %0d", n, at[n] - at[n - 1],
+                       want));
+    end
+    $display("statistics_tb: back-to-back FORWARDs taken at +%0d +%0d +%0d +%0d +%0d +%0d +%0d cycles",
+             at[1] - at[0], at[2] - at[1], at[3] - at[2], at[4] - at[3], at[5] - at[4], at[6] - at[5],
+             at[7] - at[6]);
+    wait_quiet();
+    check_forward_counters();
+
+    // next to the second operation of an OVERSIZE drop, with reads landing across both
+    tcont = 9'h0C7;
+    for (int offset = -2; offset <= 2; offset++)
+      for (int read_offset = 0; read_offset <= 6; read_offset++) begin
+        express_beside_oversize(offset[0], tcont, offset, express_counter(offset[0]), read_offset);
+        express_beside_oversize(offset[0], tcont, offset, -1, read_offset);
+        express_beside_oversize(offset[0], tcont, offset, forward_counter(offset[0], 1'b0), read_offset);
+      end
+    wait_quiet();
+    check_forward_counters();
+    check_counter(oversize_counter_address(int'(tcont)));
+    check_counter(global_address(int'(RSN_OVERSIZE)));
+
+    // with both random streams at full load around directed ones
+    rate_percent = 100;
+    traffic_on   = 1'b1;
+    repeat (200) @(negedge core_clk);
+    directed_egress = 1'b1;
+    @(negedge core_clk);
+    for (int n = 0; n < 64; n++) egress_forward(1'b1, n[0], n[2], at[0]);
+    directed_egress = 1'b0;
+    repeat (200) @(negedge core_clk);
+    wait_quiet();
+    check_all_hot();
+
+    // a low-word write clears one express counter and no other
+    access(1, global_address(52), 32'h0, status);
+    check_forward_counters();
+
+    // a global clear sweep under back-to-back express FORWARDs and a full core stream, then both
+    // sweeps under random traffic on both streams
+    traffic_on = 1'b1;
+    repeat (100) @(negedge core_clk);
+    begin
+      bit swept;
+      swept = 1'b0;
+      directed_egress = 1'b1;
+      @(negedge core_clk);
+      fork
+        while (!swept) egress_forward(1'b1, $urandom_range(1), $urandom_range(1), at[0]);
+        begin
+          access(1, 16'h01F0, 32'd2, status);
+          wait_sweep();
+          swept = 1'b1;
+        end
+      join
+      directed_egress = 1'b0;
+    end
+    if (express_sweeps == 0) fail("no sweep step of counter 52 or 53 next to an express FORWARD");
+    $display("statistics_tb: %0d sweep steps of counters 52 and 53 within 3 cycles of an express FORWARD",
+             express_sweeps);
+    repeat (100) @(negedge core_clk);
+    access(1, 16'h01F0, 32'd3, status);
+    repeat (50) @(negedge core_clk);
+    wait_sweep();
+    wait_quiet();
+    check_all_hot();
+    check_all_oversize();
+
+    // and quiet: counters 52 and 53 read zero after a sweep of bit 1 alone
+    directed_egress = 1'b1;
+    @(negedge core_clk);
+    for (int n = 0; n < 6; n++) egress_forward(1'b1, n[0], 1'b0, at[0]);
+    directed_egress = 1'b0;
+    wait_quiet();
+    check_forward_counters();
+    access(1, 16'h01F0, 32'd2, status);
+    wait_sweep();
+    for (int link = 0; link < 2; link++) begin
+      access(0, global_address(express_counter(link[0])), '0, status);
+      if (status !== 32'd0) fail($sformatf("express counter %0d reads %0d after the global sweep",
+                                           express_counter(link[0]), status));
+    end
+    check_forward_counters();
   endtask
 
   task automatic wait_quiet();
@@ -435,7 +689,7 @@ module statistics_tb;
     access(1, 16'h01F0, 32'd3, data);
     repeat (100) @(negedge core_clk);
     traffic_on = 1'b1;
-    do access(0, 16'h01F0, '0, data); while (data[1:0] != 2'b00);
+    wait_sweep();
     wait_quiet();
     check_all_hot();
     for (int c = 0; c < 32; c++) check_counter(context_address(ctx_t'(CONTEXTS - 1 - c * 17), c % 4));
@@ -456,13 +710,16 @@ module statistics_tb;
     check_all_hot();
     for (int t = 0; t < TCONTS; t += 5) check_counter(oversize_counter_address(t));
 
+    // Express FORWARDs alone, back to back, beside OVERSIZE drops and under clear sweeps
+    express_cases();
+
     // Other addresses of the range answer zero
     access(0, 16'h0180, '0, data);
     if (data !== 32'd0) fail("0x0180 not zero");
 
-    $display("statistics_tb: %0d core and %0d egress events, %0d errors",
-             core_taken_count, egr_taken_count, errors);
-    if (core_taken_count < 5000 || egr_taken_count < 1000) fail("too few events");
+    $display("statistics_tb: %0d core and %0d egress events, %0d of them express FORWARDs, %0d errors",
+             core_taken_count, egr_taken_count, express_taken_count, errors);
+    if (core_taken_count < 5000 || egr_taken_count < 1000 || express_taken_count < 500) fail("too few events");
     if (errors != 0) $fatal(1, "statistics_tb FAILED");
     $display("statistics_tb PASSED");
     $finish;
