@@ -723,7 +723,8 @@ resource. Where the RTL settles no order, the entry says so.
        steps through one read-modify-write pipeline, one per cycle, with
        forwarding. A read covers exactly the events transferred to the unit
        up to and including the cycle of its request, and is answered 6
-       cycles later. Register accesses go first.
+       cycles later, or 7 when the second count of an OVERSIZE drop or an
+       express frame goes first. Register accesses go first.
    * - Counter clear during its update
      - Ordered as above. An event taken after the clear counts from zero. A
        clear sweep is not atomic: a word not yet reached keeps counting until

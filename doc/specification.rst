@@ -1904,9 +1904,11 @@ Header FIFO fill, steady           the classifier keeps up at 750 Mb/s          
 Header FIFO fill, worst burst      10-byte fragments at 1 Gb/s on all ports for     147 entries of 512
                                    93.75 us during a sweep lap: 100 M/s in against  (payload FIFO 294
                                    87.5 M/s out                                     words of 512)
-Statistics slots, every frame      one event per fragment and a second slot per     75 M/s of 100 M/s
-oversize                           OVERSIZE DROP, at most one slot per 10 link
-                                   bytes of a port (below)
+Statistics slots, worst fragments  one event per fragment, a second slot per        75 M/s of 100 M/s
+                                   OVERSIZE DROP and per express FORWARD, at most
+                                   one slot per 10 link bytes of a port (below)
+Statistics slots, express drain    75 M/s in, plus 2 links x 6.94 M/s of 64-byte    102.8 M/s of
+                                   express frames x 2 slots (below)                 100 M/s
 Pause stop time                    see Pause                                        18.50 us
 Alignment search                   48 x (31 + 16,384) x 8 ns                        6.3 ms
 =================================  ===============================================  ==================
@@ -1928,6 +1930,32 @@ slot in eight, 87.5 M/s in all. No frame is forwarded then, so egress adds
 nothing. In a 1 Gb/s burst the same bound gives the 100 M/s that the
 classifier cannot reach anyway, and the statistics queue of the write engine
 holds the difference while the header FIFOs hold the burst.
+
+An express FORWARD also takes a second slot. A forwarded frame arrived in at
+least 69 link bytes and costs at most three slots (COMMIT, FORWARD and the
+express count), one per 23 link bytes, so the bound of one slot per 10 link
+bytes holds whenever egress forwards no more frames than arrive. Egress sends
+faster than that only while it drains frames that waited in the buffer. A
+64-byte frame takes 72 link bytes, so a link then forwards at most 6.94 M
+frames/s, and an express drain on both links takes 27.8 M slots/s. The worst
+input beside it is 75 M/s of 10-byte fragments of dropped frames, for example
+of normal T-CONTs held at their limits while express frames take the links.
+That is 102.8 M/s in all, or 115.3 M/s while a clear sweep runs. Egress still
+gets one event in at most four slots, 21.9 M/s with a sweep, so its links
+never wait for statistics. The core stream gets the rest (59.7 M/s with a
+sweep), and its events wait in the statistics queue of the write engine and
+the header FIFOs, as in a burst.
+
+The drain is bounded by the express occupancy, at most the sum E of the
+express T-CONTs' hard limits in cells, and lasts E / 13.9 us at one cell per
+frame. Without a sweep 0.2 core events wait per express frame drained, 77 per
+port for E = 3,072, which the header FIFOs hold. A context sweep under load
+(2,048 steps at one in eight, 164 us) raises that to 1.1 events per frame,
+0.14 per port and frame. A 10-byte fragment takes two words of its payload
+FIFO, so the payload FIFO of 512 words overflows (OVERRUN) when E is above
+about 1,800 cells and a sweep runs during the drain. Release 1.2 had the same
+drain at one slot per frame, 101.4 M/s with a sweep and at most 39 events
+waiting per port.
 
 Where two figures of the requirements disagree, we keep the external one and
 record the arithmetic here. The requirements state that 6 Gb/s in and at most
@@ -2399,28 +2427,34 @@ Statistics
   global counters, whose index is 10 bits, {1, T-CONT} for an oversize counter
   and {0, 000, index} for a global one. An OVERSIZE DROP takes its operation
   on the context and global counters, and in the next slot a second operation
-  on the oversize counter of T-CONT {ctx[10:8], tcont}. That slot goes to
-  nothing else, so both readies are low for one cycle after every OVERSIZE
-  DROP.
+  on the oversize counter of T-CONT {ctx[10:8], tcont}. Only the core stream's
+  OVERSIZE DROPs are counted there.
+* A FORWARD with color bit 1 set (an express frame) takes its operation on
+  global counter 48 + 2 x bad + link, and in the next slot a second operation
+  on the express counter 52 + link, from either stream. A FORWARD with bit 1
+  clear takes one slot, as in release 1.2.
+* The slot of a second operation goes to nothing else, so both readies are low
+  for one cycle after every OVERSIZE DROP and every express FORWARD.
 * A read or clear covers exactly the events transferred up to and including
   the cycle of its ``cfg_req``. It is answered 6 cycles later for a counter
-  low word, or 7 when the second operation of an OVERSIZE DROP goes first, and
-  2 cycles later for anything else.
+  low word, or 7 when a second operation goes first, and 2 cycles later for
+  anything else.
 * A clear sweep of COUNTER_CLEAR bit 1 takes 576 steps, the 64 global
   counters in steps 0 to 63 and the oversize counters of T-CONTs 0 to 511 in
   steps 64 to 575. With bit 0 as well, these steps run beside the first 576 of
   the 2,048 context steps.
 * A core reset resets only the control logic. The counters keep their
-  contents, but up to four events in flight are lost, with the oversize count
-  of an OVERSIZE DROP taken in the cycle before, and a running clear sweep is
-  abandoned.
+  contents, but up to four events in flight are lost, with the second
+  operation of an event taken in the cycle before, and a running clear sweep
+  is abandoned.
 * Event kinds 5 to 7 are ignored. The bytes counter of a context wraps at
   2^36, about 12 minutes at 750 Mb/s.
 * The ready of one event stream may depend on the valid of the other, and both
   readies are low during reset and one cycle after it, and for one cycle after
-  an OVERSIZE DROP.
+  an OVERSIZE DROP or an express FORWARD.
 * The link of a FORWARD event is taken from bit 0 of the event's color
-  field, which egress sets to the link number for that kind of event.
+  field and the express bit from bit 1, which egress sets for that kind of
+  event.
 
 Cell manager
 ~~~~~~~~~~~~
