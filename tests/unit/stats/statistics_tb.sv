@@ -417,8 +417,9 @@ module statistics_tb;
     for (int g = 48; g < 56; g++) check_counter(global_address(g));
   endtask
 
-  // An express FORWARD on link_ and an OVERSIZE drop of tcont offered offset cycles apart (the drop
-  // first when offset is negative), and a read whose cfg_req lands read_offset cycles after the
+  // An express FORWARD on link and an OVERSIZE drop of tcont offered offset cycles apart (the drop
+  // first when offset is negative), and a read of global counter read_global, or of the oversize
+  // counter of tcont when read_global is negative, whose cfg_req lands read_offset cycles after the
   // first of the two is offered. The read covers exactly the events taken up to its own cycle.
   task automatic express_beside_oversize(input bit link, input tcont_t tcont, input int offset,
                                          input int read_global, input int read_offset);
