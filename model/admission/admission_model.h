@@ -51,7 +51,9 @@ struct Config {
   std::array<std::array<uint16_t, COLORS>, PROFILES> min{};
   std::array<std::array<uint16_t, COLORS>, PROFILES> max{};
   std::array<std::array<uint32_t, COLORS>, PROFILES> slope{};
+  std::array<uint8_t, TCONTS> express{};
   uint16_t reserve = RESERVE_RESET;
+  uint16_t headroom = 0;
 
   // Register writes that admission owns. Returns false for any other address.
   bool write(uint16_t address, uint32_t data) {
@@ -59,10 +61,15 @@ struct Config {
       reserve = data & 0xFFF;
       return true;
     }
+    if (address == 0x0016) {
+      headroom = data & 0xFFF;
+      return true;
+    }
     if (address >= 0x1800 && address <= 0x19FF) {
       unsigned t = address - 0x1800;
       limit[t] = data & 0xFFF;
       profile[t] = (data >> 12) & 0x7;
+      express[t] = (data >> 28) & 0x1;
       return true;
     }
     if (address >= 0x1A00 && address <= 0x1A3F) {
@@ -176,12 +183,14 @@ class Model {
     unsigned t = e.tcont & 0x1FF;
     unsigned n = e.cells & 0x7F;
     unsigned color = (e.color & 0x3) == 3 ? RED : (e.color & 0x3);
+    bool express = config_.express[t] & 0x1;
 
     uint16_t q = uint16_t(alloc_[t] - freed_seen);
     int free_cells = CELLS - int(uint16_t(total_alloc_ - total_freed_seen));
 
     if (!e.first) {
       if (drop_[ctx]) return Decision{VERDICT_DISCARD, REASON_NONE, 0};
+      if (!express) free_cells -= int(config_.headroom & 0xFFF);
       if (free_cells >= int(n)) {
         grant(t, n);
         return Decision{VERDICT_ADMIT, REASON_NONE, uint8_t(n)};
@@ -195,7 +204,7 @@ class Model {
 
     unsigned p = config_.profile[t] & 0x7;
     unsigned limit = config_.limit[t] & 0xFFF;
-    unsigned reserve = config_.reserve & 0xFFF;
+    unsigned reserve = express ? 0 : config_.reserve & 0xFFF;
     uint32_t max_level = uint32_t(config_.max[p][color] & 0xFFF) << 12;
     uint64_t threshold = wred_threshold(config_.min[p][color], config_.slope[p][color], u);
 
