@@ -41,6 +41,7 @@ module admission_loop
   localparam int DEC_DEPTH = 16;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
   localparam logic [12:0] CELLS_13 = 13'(CELLS);
+  localparam logic [12:0] CELLS_13_PLUS_1 = 13'(CELLS + 1);
 
   typedef struct packed {
     logic [15:0] alloc;
@@ -48,6 +49,7 @@ module admission_loop
   } tstate_t;
 
   typedef struct packed {
+    logic        express;
     logic [2:0]  profile;
     logic [11:0] limit;
   } tcfg_t;
@@ -66,10 +68,11 @@ module admission_loop
   logic [11:0] prof_max [PROFILES][3];
   logic [17:0] prof_slope [PROFILES][3];
   logic [3:0]  prof_weight [PROFILES];
-  // RESERVE takes its reset value at configuration only, because a datapath
-  // reset keeps the registers
+  // RESERVE and EXPRESS_HEADROOM take their reset values at configuration
+  // only, because a datapath reset keeps the registers
   /* verilator lint_off PROCASSINIT */
   logic [11:0] reserve = 12'd64;
+  logic [11:0] headroom = 12'd0;
   /* verilator lint_on PROCASSINIT */
 
   // init sweep
@@ -100,6 +103,7 @@ module admission_loop
 
   logic [11:0] c_limit;
   logic [2:0]  c_profile;
+  logic        c_express;
   logic [1:0]  c_color;
   logic [15:0] c_mult_u;
 
@@ -111,7 +115,7 @@ module admission_loop
   logic [3:0]  r_weight;
   logic signed [12:0] r_limit_left;
   logic signed [13:0] r_reserve_left;
-  logic [12:0] r_later_left;
+  logic signed [13:0] r_later_room;
 
   tstate_t     d_state;
   logic        d_fwd_tcont, d_fwd_ctx;
@@ -125,7 +129,7 @@ module admission_loop
   logic [3:0]  d_weight;
   logic signed [12:0] d_limit_left;
   logic signed [13:0] d_reserve_left;
-  logic [12:0] d_later_left;
+  logic [12:0] d_later_room;
 
   logic        e_fwd_tcont, e_fwd_ctx;
   logic [15:0] e_alloc_b, e_alloc_a, e_q_b, e_q_a, e_used_b, e_used_a;
@@ -142,7 +146,7 @@ module admission_loop
   logic [24:0] e_thr_next;
   logic signed [12:0] e_limit_left;
   logic signed [13:0] e_reserve_left;
-  logic [12:0] e_later_left;
+  logic [12:0] e_later_room;
 
   logic [8:0]  w_tcont, w2_tcont;
   ctx_t        w_ctx, w2_ctx;
@@ -208,7 +212,7 @@ module admission_loop
 
   ram_sdp #(.WIDTH($bits(tcfg_t)), .DEPTH(TCONTS)) tcont_config (
     .clk(clk),
-    .we(cfg_table_we), .waddr(cfg_addr[8:0]), .wdata({cfg_wdata[14:12], cfg_wdata[11:0]}),
+    .we(cfg_table_we), .waddr(cfg_addr[8:0]), .wdata({cfg_wdata[28], cfg_wdata[14:12], cfg_wdata[11:0]}),
     .re(1'b1), .raddr(sweep_slot ? sweep_tcont : evt.tcont), .rdata(cfg_word)
   );
 
@@ -225,6 +229,7 @@ module admission_loop
     c_op      <= b_op;
     c_limit   <= cfg_word.limit;
     c_profile <= cfg_word.profile;
+    c_express <= cfg_word.express;
     c_color   <= b_color;
     c_mult_u  <= b_u;
   end
@@ -258,6 +263,12 @@ module admission_loop
     .re(c_valid), .raddr(c_op.ctx), .rdata(rd_drop)
   );
 
+  // An express T-CONT skips the reserve and the headroom. Both are taken out
+  // here, ahead of the loop, so the compares in E keep their shape.
+  logic [11:0] reserve_in_force, headroom_in_force;
+  assign reserve_in_force  = c_express ? 12'd0 : reserve;
+  assign headroom_in_force = c_express ? 12'd0 : headroom;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) r_valid <= 1'b0;
     else        r_valid <= c_valid;
@@ -271,8 +282,8 @@ module admission_loop
     r_max          <= prof_max[c_profile][c_color];
     r_weight       <= prof_weight[c_profile];
     r_limit_left   <= $signed({1'b0, c_limit}) - $signed({6'd0, c_op.cells});
-    r_reserve_left <= $signed({1'b0, CELLS_13}) - $signed({2'b0, reserve}) - $signed({7'd0, c_op.cells});
-    r_later_left   <= CELLS_13 - {6'd0, c_op.cells};
+    r_reserve_left <= $signed({1'b0, CELLS_13}) - $signed({2'b0, reserve_in_force}) - $signed({7'd0, c_op.cells});
+    r_later_room   <= $signed({1'b0, CELLS_13_PLUS_1}) - $signed({2'b0, headroom_in_force}) - $signed({7'd0, c_op.cells});
   end
 
   // mirror write of the last cycle, to patch a read that met it
@@ -316,7 +327,9 @@ module admission_loop
     d_weight       <= r_weight;
     d_limit_left   <= r_limit_left;
     d_reserve_left <= r_reserve_left;
-    d_later_left   <= r_later_left;
+    // A later fragment fits while the cells in use stay below the room. A
+    // headroom above the free cells gives a negative room, which is held at 0.
+    d_later_room   <= r_later_room < 0 ? 13'd0 : 13'($unsigned(r_later_room));
   end
 
   // stage E inputs, needed by D for the forwarded sums
@@ -383,7 +396,7 @@ module admission_loop
     e_thr_next     <= {1'b0, threshold[23:0]} + 25'd1;
     e_limit_left   <= d_limit_left;
     e_reserve_left <= d_reserve_left;
-    e_later_left   <= d_later_left;
+    e_later_room   <= d_later_room;
   end
 
   // stage E: the loop
@@ -443,7 +456,7 @@ module admission_loop
     reserve_fail = e_reserve_left < 0 || {1'b0, used_in} > 17'($unsigned(e_reserve_left));
     max_fail     = e_fwd_tcont ? reaches_max_fwd : e_avg_d >= {e_max, 12'd0};
     random_fail  = !e_thr_high && (e_fwd_tcont ? passes_thr_fwd : e_avg_d > e_thr);
-    later_fits   = used_in <= 16'(e_later_left);
+    later_fits   = used_in < 16'(e_later_room);
 
     verdict = VRD_DROP;
     reason  = RSN_NONE;
@@ -547,6 +560,7 @@ module admission_loop
   always_ff @(posedge clk)
     if (cfg_done && cfg_we) begin
       if (cfg_addr == 16'h0013) reserve <= cfg_wdata[11:0];
+      if (cfg_addr == 16'h0016) headroom <= cfg_wdata[11:0];
       if (cfg_addr[15:6] == 10'b0001_1010_00) begin
         if (cfg_field < 3'd3) begin
           prof_min[cfg_profile][cfg_color] <= cfg_wdata[11:0];
@@ -563,6 +577,7 @@ module admission_loop
     if (cfg_done) begin
       cfg_rdata <= '0;
       if (cfg_addr == 16'h0013) cfg_rdata <= {20'd0, reserve};
+      if (cfg_addr == 16'h0016) cfg_rdata <= {20'd0, headroom};
       if (cfg_addr[15:6] == 10'b0001_1010_00) begin
         if (cfg_field < 3'd3)
           cfg_rdata <= {4'd0, prof_max[cfg_profile][cfg_color], 4'd0, prof_min[cfg_profile][cfg_color]};
