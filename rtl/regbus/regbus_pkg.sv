@@ -24,6 +24,7 @@ package regbus_pkg;
   localparam logic [7:0] ADDR_RESERVE       = 8'h13;
   localparam logic [7:0] ADDR_FREE_CELLS    = 8'h14;
   localparam logic [7:0] ADDR_ECC_INJECT    = 8'h15;
+  localparam logic [7:0] ADDR_EXPRESS_HEADROOM = 8'h16;
 
   // register ports, one bit each in cfg_req and cfg_ack
   localparam int UNIT_CORE   = 0;
@@ -33,7 +34,7 @@ package regbus_pkg;
 
   function automatic logic [3:0] decode(input logic [15:0] addr, input logic we);
     logic [3:0] units = '0;
-    if (addr == 16'h0013)                        units[UNIT_ADM]    = 1'b1;
+    if (addr == 16'h0013 || addr == 16'h0016)   units[UNIT_ADM]    = 1'b1;
     else if (addr[15:8] == 8'h01)                units[UNIT_STATS]  = 1'b1;
     else if (addr >= 16'h1000 && addr < 16'h1800) units[UNIT_CORE]   = 1'b1;
     else if (addr >= 16'h1C00 && addr < 16'h1E00) units[UNIT_CORE]   = 1'b1;

@@ -5,7 +5,7 @@
 // when both have answered. Only the board reset reaches this module.
 module spi_regbus #(
   parameter int          TIMEOUT = 64,
-  parameter logic [31:0] VERSION = 32'h0001_0200
+  parameter logic [31:0] VERSION = 32'h0001_0300
 ) (
   input  logic             core_clk,
   input  logic             sys_rst_n,
@@ -341,7 +341,8 @@ module spi_regbus #(
   );
 
   // Global registers
-  assign local_access = (access_addr[15:8] == 8'h00 && access_addr[7:0] != ADDR_RESERVE) ||
+  assign local_access = (access_addr[15:8] == 8'h00 && access_addr[7:0] != ADDR_RESERVE &&
+                         access_addr[7:0] != ADDR_EXPRESS_HEADROOM) ||
                         access_addr[15:8] == 8'h02;
 
   // The local read is registered in three parts before the answer, because

@@ -171,7 +171,7 @@ module tb_regbus;
 
     // Global registers
     expect_read(16'h0000, STATUS_VALID, 32'h4F4C5431);
-    expect_read(16'h0001, STATUS_VALID, 32'h0001_0200);
+    expect_read(16'h0001, STATUS_VALID, 32'h0001_0300);
     expect_read(16'h0010, STATUS_VALID, 32'd16384);
     expect_read(16'h0011, STATUS_VALID, 32'd100000);
     expect_read(16'h0012, STATUS_VALID, 32'd20);
@@ -213,6 +213,12 @@ module tb_regbus;
     write(16'h0013, 32'd77);
     if (stub_mem[UNIT_ADM][16'h0013] != 32'd77) fail("RESERVE write");
     expect_read(16'h0013, STATUS_VALID, 32'd77);
+    for (int u = 0; u < 4; u++) count_before[u] = stub_requests[u];
+    write(16'h0016, 32'hFFFF_F12C);
+    if (stub_mem[UNIT_ADM][16'h0016] != 32'hFFFF_F12C) fail("EXPRESS_HEADROOM write");
+    expect_read(16'h0016, STATUS_VALID, 32'hFFFF_F12C);
+    for (int u = 0; u < 4; u++)
+      if (stub_requests[u] != count_before[u] + (u == UNIT_ADM ? 2 : 0)) fail("EXPRESS_HEADROOM reached another unit");
     write(16'h1A07, 32'h0BAD_F00D);
     expect_read(16'h1A07, STATUS_VALID, 32'h0BAD_F00D);
     write(16'h0150, 32'd9);
@@ -257,6 +263,19 @@ module tb_regbus;
     if (irq_n !== 1'b1) fail("interrupt not cleared");
     init_done = 1'b1;
     repeat (5) @(posedge core_clk);
+    write(16'h0005, 32'hFFFF);
+
+    // RESERVE and EXPRESS_HEADROOM sit in admission and are refused with it
+    write(16'h0002, 32'h10);
+    for (int u = 0; u < 4; u++) count_before[u] = stub_requests[u];
+    expect_read(16'h0016, STATUS_REFUSED, 32'd0);
+    write(16'h0016, 32'd5);
+    expect_read(16'h0013, STATUS_REFUSED, 32'd0);
+    for (int u = 0; u < 4; u++) if (stub_requests[u] != count_before[u]) fail("refused access reached a unit");
+    expect_read(16'h0007, STATUS_VALID, {16'h0013, 12'd0, 4'b0101});
+    write(16'h0002, 32'h0);
+    expect_read(16'h0016, STATUS_VALID, 32'hFFFF_F12C);
+    write(16'h0007, 32'hF);
     write(16'h0005, 32'hFFFF);
 
     // Time-out: no answer within the bound, then a late one that is dropped
