@@ -41,7 +41,7 @@ $(ADM_TB_BIN): $(RTL_PKG) $(RTL_COMMON) $(ADM_RTL) $(ADM_TB_SRC) $(ADM_TB_MODEL)
 
 $(ADM_TEST): $(ADM_TB_BIN) $(ADM_CASES)
 	test -n "$(ADM_CASES)"
-	$(ADM_TB_BIN) --random 1 4 --saturate 1 $(addprefix --case ,$(ADM_CASES)) > $(ADM_BUILD)/test.log || \
+	$(ADM_TB_BIN) --random 1 4 --saturate 1 --express 1 16 --express 2 16 $(addprefix --case ,$(ADM_CASES)) > $(ADM_BUILD)/test.log || \
 	  { tail -n 40 $(ADM_BUILD)/test.log; exit 1; }
 	tail -n 1 $(ADM_BUILD)/test.log
 	touch $@

@@ -39,6 +39,35 @@ struct SentEvent {
   adm::Event event;
 };
 
+// Free cells at an event against the thresholds of the reserve and headroom
+// rules, for normal and express T-CONTs. Only events that reach the test count.
+enum Boundary {
+  NORMAL_FIRST_RESERVE_LESS_1,
+  NORMAL_FIRST_RESERVE,
+  EXPRESS_FIRST_RESERVE_LESS_1,
+  EXPRESS_FIRST_N_LESS_1,
+  EXPRESS_FIRST_N,
+  NORMAL_LATER_N_LESS_1,
+  NORMAL_LATER_N,
+  NORMAL_LATER_HEADROOM_LESS_1,
+  NORMAL_LATER_HEADROOM,
+  EXPRESS_LATER_N_LESS_1,
+  EXPRESS_LATER_N,
+  EXPRESS_LATER_HEADROOM_LESS_1,
+  EXPRESS_LATER_HEADROOM,
+  BOUNDARY_COUNT
+};
+
+const char* const BOUNDARY_NAMES[BOUNDARY_COUNT] = {
+    "normal first, free = reserve + n - 1", "normal first, free = reserve + n",
+    "express first, free = reserve + n - 1", "express first, free = n - 1",
+    "express first, free = n", "normal later, free = n - 1",
+    "normal later, free = n", "normal later, free = n + h - 1",
+    "normal later, free = n + h", "express later, free = n - 1",
+    "express later, free = n", "express later, free = n + h - 1",
+    "express later, free = n + h",
+};
+
 class Bench {
  public:
   explicit Bench(uint32_t seed) : random_(seed) {
@@ -68,6 +97,7 @@ class Bench {
   int errors = 0;
   std::map<std::pair<int, int>, long> outcomes;
   long hits[10] = {};
+  long boundaries[BOUNDARY_COUNT] = {};
   long decisions = 0;
   long sweeps = 0;
 
@@ -87,6 +117,11 @@ class Bench {
     events.clear();
     top_->core_rst_n = 0;
     top_->adm_rst_n = 0;
+
+    // The resets are asynchronous, so evaluate once here. Otherwise a core
+    // edge that comes ahead of the next adm edge sees the ports of the cycle
+    // before the reset.
+    top_->eval();
     for (unsigned i = 0; i < cycles; i++) core_cycle();
     model_.reset();
     operations_.clear();
@@ -304,8 +339,38 @@ class Bench {
       return;
     }
     if (!top_->tr_commit_event) fail("event committed as a sweep slot");
+    count_boundaries(op.event, freed, total);
     adm::Decision d = model_.event(op.event, freed, total);
     expected_.push_back(adm::pack_decision(d, op.event.ctx >> 8));
+  }
+
+  void count_boundaries(const adm::Event& e, uint16_t freed, uint16_t total) {
+    const adm::Config& c = model_.config();
+    unsigned t = e.tcont & 0x1FF, n = e.cells & 0x7F;
+    bool express = c.express[t] & 1;
+    int free_cells = adm::CELLS - int(uint16_t(model_.total_alloc() - total));
+    int reserve = c.reserve & 0xFFF, headroom = c.headroom & 0xFFF;
+    auto at = [&](int level, Boundary point) {
+      if (free_cells == level) boundaries[point]++;
+    };
+    if (e.first) {
+      unsigned q = uint16_t(model_.alloc(t) - freed);
+      if (q + n > (c.limit[t] & 0xFFFu)) return;
+      if (!express) {
+        at(reserve + int(n) - 1, NORMAL_FIRST_RESERVE_LESS_1);
+        at(reserve + int(n), NORMAL_FIRST_RESERVE);
+      } else {
+        if (reserve > 0) at(reserve + int(n) - 1, EXPRESS_FIRST_RESERVE_LESS_1);
+        at(int(n) - 1, EXPRESS_FIRST_N_LESS_1);
+        at(int(n), EXPRESS_FIRST_N);
+      }
+      return;
+    }
+    if (model_.drop_bit(e.ctx) || headroom == 0) return;
+    at(int(n) - 1, express ? EXPRESS_LATER_N_LESS_1 : NORMAL_LATER_N_LESS_1);
+    at(int(n), express ? EXPRESS_LATER_N : NORMAL_LATER_N);
+    at(int(n) + headroom - 1, express ? EXPRESS_LATER_HEADROOM_LESS_1 : NORMAL_LATER_HEADROOM_LESS_1);
+    at(int(n) + headroom, express ? EXPRESS_LATER_HEADROOM : NORMAL_LATER_HEADROOM);
   }
 
   void take_decision(uint16_t word) {
@@ -347,6 +412,7 @@ class Bench {
   uint32_t expected_read(uint16_t address) const {
     const adm::Config& c = shadow_;
     if (address == 0x0013) return c.reserve & 0xFFF;
+    if (address == 0x0016) return c.headroom & 0xFFF;
     if (address >= 0x1A00 && address <= 0x1A3F) {
       unsigned p = (address - 0x1A00) / 8, i = (address - 0x1A00) % 8;
       if (i < 3) return (uint32_t(c.max[p][i] & 0xFFF) << 16) | (c.min[p][i] & 0xFFF);
@@ -435,7 +501,19 @@ void report(const Bench& b, const char* name) {
     std::printf("  verdict %d reason %d: %ld\n", key.first, key.second, count);
   std::printf("  forwarding hits:");
   for (long h : b.hits) std::printf(" %ld", h);
+  std::printf("\n  reserve and headroom thresholds met:");
+  for (long h : b.boundaries) std::printf(" %ld", h);
   std::printf("\n");
+}
+
+int require_boundaries(const Bench& b) {
+  int missed = 0;
+  for (int i = 0; i < BOUNDARY_COUNT; i++)
+    if (!b.boundaries[i]) {
+      std::printf("ERROR: threshold never met: %s\n", BOUNDARY_NAMES[i]);
+      missed++;
+    }
+  return missed;
 }
 
 int random_test(uint32_t seed, unsigned rounds) {
@@ -500,6 +578,77 @@ int random_test(uint32_t seed, unsigned rounds) {
   return b.errors;
 }
 
+// T-CONT word of the traffic T-CONTs with every field other than limit,
+// profile and class drawn at random, so that only bit 28 can select the class
+uint32_t tcont_word(uint16_t t, bool express, std::mt19937& random) {
+  unsigned limit = (t % 5 == 1) ? 60 : 4095;
+  uint32_t other = random() & 0xEFFF8000u;
+  return other | (uint32_t(express) << 28) | (uint32_t(t % 4) << 12) | limit;
+}
+
+// Express classes and a headroom on the configuration of the random test. Each
+// round draws the express T-CONTs, the headroom and a reserve at, above or
+// below the headroom, fills the buffer with slow frees so that the free cells
+// pass every threshold of both rules, and changes them while events flow.
+int express_test(uint32_t seed, unsigned rounds) {
+  Bench b(seed);
+  Traffic traffic(seed * 7 + 5);
+  std::mt19937 random(seed * 13 + 2);
+  const uint16_t tconts[] = {0, 1, 2, 3, 66, 131, 200, 511};
+  b.reset(20);
+  configure(b);
+  b.drain(200000);
+
+  for (unsigned round = 0; round < rounds; round++) {
+    unsigned express_mask = 1 + random() % 255;
+    const unsigned headrooms[] = {8, 40, 150, 400};
+    unsigned headroom = headrooms[round % 4] + random() % 16;
+    const unsigned reserves[] = {headroom, headroom + 64, headroom / 2, 0};
+    unsigned reserve = reserves[(round / 4 + random() % 2) % 4];
+    for (unsigned i = 0; i < 8; i++)
+      b.accesses.push_back({true, uint16_t(0x1800 + tconts[i]), tcont_word(tconts[i], (express_mask >> i) & 1, random)});
+    b.accesses.push_back({true, 0x0016, 0xFFFFF000u | headroom});
+    b.accesses.push_back({true, 0x0013, reserve});
+    b.accesses.push_back({false, 0x0016, 0});
+    b.accesses.push_back({false, 0x0013, 0});
+
+    // the buffer fills and the free cells stay low
+    b.free_chance = 3;
+    b.free_max = 4;
+    b.dec_stall = 20;
+    for (int i = 0; i < 4000; i++) b.events.push_back(traffic.next(65));
+    b.drain(600000);
+
+    // class, headroom and reserve changed while events flow
+    b.free_chance = 8;
+    for (int i = 0; i < 2000; i++) b.events.push_back(traffic.next(20));
+    unsigned flipped = random() % 8;
+    b.accesses.push_back({true, uint16_t(0x1800 + tconts[flipped]),
+                          tcont_word(tconts[flipped], !((express_mask >> flipped) & 1), random)});
+    b.accesses.push_back({true, 0x0016, headroom + 30});
+    b.accesses.push_back({true, 0x0013, reserve + 10});
+    b.drain(600000);
+    b.check_accounting();
+
+    // a datapath reset keeps both registers and the classes
+    for (int i = 0; i < 300; i++) b.events.push_back(traffic.next(65));
+    b.run(300);
+    b.reset(40);
+    b.accesses.push_back({false, 0x0016, 0});
+    b.accesses.push_back({false, 0x0013, 0});
+    b.events.push_back(traffic.next(10));
+    b.drain(100000);
+    b.check_accounting();
+    b.release_all();
+    b.free_max = 24;
+    b.dec_stall = 5;
+    b.drain(100000);
+  }
+  report(b, "express");
+  b.errors += require_boundaries(b);
+  return b.errors;
+}
+
 // Events waiting in every adm cycle for longer than one sweep round. The
 // sweep must keep its period of 64 adm cycles and reach every T-CONT.
 int saturation_test(uint32_t seed) {
@@ -539,7 +688,8 @@ int saturation_test(uint32_t seed) {
 }
 
 // directed case: lines of "event ctx tcont color first cells", "cfg address data",
-// "free tcont cells" and "drain", run at several event spacings
+// "free tcont cells", "drain" and "thresholds" (every threshold of the reserve
+// and headroom rules must be met), run at several event spacings
 int case_test(const char* path) {
   int errors = 0;
   for (unsigned gap = 0; gap < 5; gap++) {
@@ -558,6 +708,7 @@ int case_test(const char* path) {
 
     std::string line;
     unsigned number = 0;
+    bool thresholds = false;
     while (std::getline(in, line)) {
       number++;
       std::istringstream words(line);
@@ -588,6 +739,8 @@ int case_test(const char* path) {
         b.free_now(tcont, cells);
       } else if (word == "drain") {
         b.drain(100000);
+      } else if (word == "thresholds") {
+        thresholds = true;
       } else {
         std::printf("ERROR: %s:%u: unknown line\n", path, number);
         return 1;
@@ -602,6 +755,7 @@ int case_test(const char* path) {
     char name[256];
     std::snprintf(name, sizeof name, "%s, gap %u", path, gap);
     report(b, name);
+    if (thresholds) b.errors += require_boundaries(b);
     errors += b.errors;
   }
   return errors;
@@ -619,6 +773,10 @@ int main(int argc, char** argv) {
       errors += random_test(uint32_t(std::atoi(argv[i + 1])), unsigned(std::atoi(argv[i + 2])));
       i += 2;
       ran = true;
+    } else if (arg == "--express" && i + 2 < argc) {
+      errors += express_test(uint32_t(std::atoi(argv[i + 1])), unsigned(std::atoi(argv[i + 2])));
+      i += 2;
+      ran = true;
     } else if (arg == "--saturate" && i + 1 < argc) {
       errors += saturation_test(uint32_t(std::atoi(argv[++i])));
       ran = true;
@@ -628,7 +786,7 @@ int main(int argc, char** argv) {
     }
   }
   if (!ran) {
-    std::printf("usage: admission_tb [--random seed rounds] [--saturate seed] [--case file]...\n");
+    std::printf("usage: admission_tb [--random seed rounds] [--express seed rounds] [--saturate seed] [--case file]...\n");
     return 2;
   }
   std::printf(errors ? "FAIL: %d errors\n" : "PASS\n", errors);
