@@ -161,6 +161,7 @@ struct Source {
   double next_ns = 0;              // next frame start on the port
   double oversize_share = 0;       // share of frames replaced by frames of oversize_bytes
   unsigned oversize_bytes = 0;
+  unsigned context_offset = 0;     // for a second GEM port of the same T-CONT
 };
 
 struct Fragment {
@@ -172,7 +173,7 @@ struct Fragment {
 };
 
 struct Frame {
-  unsigned tcont, color, bytes, cells = 0;
+  unsigned tcont, color, bytes, cells = 0, context = 0;
   unsigned pending = 0;  // fragments not yet handled
   bool dropped = false, ended = false, queued = false, oversize = false;
   unsigned reason = 0;
@@ -202,6 +203,8 @@ struct Scenario {
   uint64_t seed = 1;
   unsigned max_frame = 9216;   // maximum frame length of every T-CONT
   bool send_oversize = true;   // false leaves the line idle where an oversize frame was drawn
+  std::vector<std::pair<uint16_t, uint32_t>> writes{};  // register writes after the common profile
+  unsigned express_tcont = ~0u;  // counted apart, whether its express bit is written or not
 };
 
 // Oversize frames are counted apart from the others, which alone make up offered
@@ -215,8 +218,10 @@ struct ColorStats {
 
 struct Result {
   ColorStats color[adm::COLORS];
+  ColorStats normal, express;
   double mean_avg = 0, mean_q = 0, peak_q = 0;
   unsigned peak_in_use = 0;
+  unsigned peak_in_use_all = 0;  // over the whole run, warm-up included
   std::vector<std::array<double, 3>> trace;  // time us, avg cells, q cells
 };
 
@@ -229,6 +234,7 @@ constexpr unsigned FRAGMENT_BYTES = 512;    // longer frames are cut
 Result run(Scenario s) {
   adm::Model model;
   load_profile(model.config());
+  for (const auto& [address, data] : s.writes) model.config().write(address, data);
   Random random{s.seed};
   Result result;
 
@@ -258,6 +264,7 @@ Result run(Scenario s) {
         fr.bytes = src.oversize_bytes;
         fr.oversize = true;
       }
+      fr.context = fr.color + 3 * fr.tcont + src.context_offset;
       bool sent = !fr.oversize || s.send_oversize;
       unsigned index = frames.size();
 
@@ -345,7 +352,7 @@ Result run(Scenario s) {
       if (fg.cells) {
         if (event_used) break;
         event_used = true;
-        adm::Event e{uint16_t(fr.color + 3 * fr.tcont), uint16_t(fr.tcont), uint8_t(fr.color),
+        adm::Event e{uint16_t(fr.context), uint16_t(fr.tcont), uint8_t(fr.color),
                      fg.first, uint8_t(fg.cells)};
         adm::Decision d = model.event(e, freed[fr.tcont], total_freed);
         if (d.verdict == adm::VERDICT_ADMIT) {
@@ -380,20 +387,34 @@ Result run(Scenario s) {
         link.busy = false;
       }
       if (link.busy || link_paused(l, us)) continue;
-      for (size_t k = 0; k < active.size(); k++) {
-        unsigned t = active[(link.next_tcont + k) % active.size()];
-        if (link_of[t] != l || queues[t].empty()) continue;
+
+      auto take = [&](unsigned t) {
         link.frame = queues[t].front();
         queues[t].pop_front();
         unsigned words = 2 + (frames[link.frame].bytes + 3) / 4;
         link.done = cycle + words * 4 / LINK_BYTES_PER_NS / NS_PER_CYCLE;
         link.busy = true;
+      };
+
+      // express T-CONTs first, in T-CONT order, then the others in turn
+      for (unsigned t : active)
+        if ((model.config().express[t] & 1) && link_of[t] == l && !queues[t].empty()) {
+          take(t);
+          break;
+        }
+      if (link.busy) continue;
+      for (size_t k = 0; k < active.size(); k++) {
+        unsigned t = active[(link.next_tcont + k) % active.size()];
+        if (link_of[t] != l || queues[t].empty()) continue;
+        take(t);
         link.next_tcont = unsigned((link.next_tcont + k + 1) % active.size());
         break;
       }
     }
 
     // samples
+    result.peak_in_use_all =
+        std::max<unsigned>(result.peak_in_use_all, uint16_t(model.total_alloc() - total_freed));
     if (cycle >= warmup) {
       for (unsigned t : active) {
         double q = uint16_t(model.alloc(t) - freed[t]);
@@ -435,10 +456,14 @@ Result run(Scenario s) {
       continue;
     }
     bool late = s.resume_us > 0 && fg.time * NS_PER_CYCLE / 1e3 >= s.resume_us;
+    ColorStats& by_class = fr.tcont == s.express_tcont ? result.express : result.normal;
     cs.offered++;
+    by_class.offered++;
     if (fr.dropped) {
       cs.dropped++;
       cs.reasons[fr.reason]++;
+      by_class.dropped++;
+      by_class.reasons[fr.reason]++;
     }
     if (late) {
       cs.resumed++;
@@ -567,6 +592,116 @@ bool oversize_runs(const std::string& dir, double scale) {
   return ok;
 }
 
+// One express T-CONT on two GEM ports beside the load of overload_1.5, all on
+// link 0, which pauses for 1 ms in every 4 ms so that the normal traffic fills
+// the buffer.
+// The express T-CONT has a limit of 256 cells, 1,518-byte frames and a profile
+// without WRED, so EXPRESS_HEADROOM is 256 + 2 x 23 = 302 by the rule of the
+// specification, and RESERVE is raised to the same 302. The run without the
+// express bit and the headroom has the same frames, limits and RESERVE.
+constexpr unsigned EXPRESS_TCONT = 1;
+constexpr unsigned EXPRESS_LIMIT = 256;
+constexpr unsigned EXPRESS_PORTS = 2;
+constexpr unsigned EXPRESS_FRAME = 1518;
+constexpr unsigned EXPRESS_HEADROOM = EXPRESS_LIMIT + EXPRESS_PORTS * ((EXPRESS_FRAME + 63) / 64 - 1);
+constexpr unsigned EXPRESS_RESERVE = EXPRESS_HEADROOM;
+
+Scenario express_scenario(bool express, double scale) {
+  const std::vector<unsigned> imix = {64, 64, 64, 64, 64, 64, 64, 594, 594, 594, 594, 1518};
+  double length_us = 20000 * scale;
+  Scenario s{express ? "express_fill" : "express_unset",
+             std::string("8 T-CONTs at 750 Mb/s and T-CONT 1 on two GEM ports at 30 Mb/s each, link 0 paused "
+                         "for 1 ms in every 4 ms, ") +
+                 (express ? "T-CONT 1 express, EXPRESS_HEADROOM " + std::to_string(EXPRESS_HEADROOM)
+                          : "express bit and EXPRESS_HEADROOM not written"),
+             length_us, 0, {}, {}};
+  for (double start = 1000; start + 1000 <= length_us; start += 4000) s.pauses.push_back({0, start, start + 1000});
+  s.seed = 200;
+  s.express_tcont = EXPRESS_TCONT;
+  for (unsigned p = 0; p < 8; p++) s.sources.push_back({p * 64, 0, 750e6, imix, 0, 1e9});
+  for (unsigned g = 0; g < EXPRESS_PORTS; g++) {
+    Source src{EXPRESS_TCONT, 0, 30e6, {EXPRESS_FRAME}, 0, 1e9};
+    src.context_offset = 1536 * g;
+    s.sources.push_back(src);
+  }
+
+  // profile 1 never drops by WRED
+  for (unsigned c = 0; c < adm::COLORS; c++) {
+    s.writes.push_back({uint16_t(0x1A08 + c), 0x0FFF0FFFu});
+    s.writes.push_back({uint16_t(0x1A0C + c), 0});
+  }
+  s.writes.push_back({0x1A0B, WEIGHT});
+  s.writes.push_back({0x0013, EXPRESS_RESERVE});
+  s.writes.push_back({uint16_t(0x1800 + EXPRESS_TCONT), (uint32_t(express) << 28) | (1u << 12) | EXPRESS_LIMIT});
+  if (express) s.writes.push_back({0x0016, EXPRESS_HEADROOM});
+  return s;
+}
+
+// Table of the two express runs. Returns false if an express frame met the
+// lack of buffer with the headroom set, if the normal frames did not meet both
+// RESERVE and NO_BUFFER, or if the run without the headroom shows nothing.
+bool express_runs(const std::string& dir, double scale) {
+  Scenario runs[2] = {express_scenario(true, scale), express_scenario(false, scale)};
+  Result results[2] = {run(runs[0]), run(runs[1])};
+
+  FILE* txt = open_output(dir, "express_loads.txt");
+  std::fprintf(txt, "Admission model load runs with an express T-CONT, %s\n\n", GENERATOR);
+  std::fprintf(txt,
+               "Profile 0 for the normal T-CONTs as in admission_loads.txt, RESERVE %u in both runs. T-CONT %u "
+               "has a limit of %u cells, %u-byte frames on %u GEM ports and profile 1, whose minima and maxima "
+               "are 4,095 cells. The link serves the express T-CONT first. Frames are counted by the "
+               "reason of their drop.\n\n",
+               EXPRESS_RESERVE, EXPRESS_TCONT, EXPRESS_LIMIT, EXPRESS_FRAME, EXPRESS_PORTS);
+  std::fprintf(txt, "%-14s %-8s %8s %8s %8s %8s %8s %8s %8s %9s\n", "case", "class", "offered", "dropped",
+               "WRED", "WRED", "TCONT", "RESERVE", "NO", "peak used");
+  std::fprintf(txt, "%-14s %-8s %8s %8s %8s %8s %8s %8s %8s %9s\n", "", "", "", "", "random", "max", "LIMIT", "",
+               "BUFFER", "cells");
+  for (unsigned r = 0; r < 2; r++) {
+    const ColorStats* classes[2] = {&results[r].express, &results[r].normal};
+    const char* names[2] = {"express", "normal"};
+    for (unsigned k = 0; k < 2; k++) {
+      const ColorStats& cs = *classes[k];
+      std::fprintf(txt, "%-14s %-8s %8u %8u %8u %8u %8u %8u %8u %9u\n", k == 0 ? runs[r].name.c_str() : "",
+                   names[k], cs.offered, cs.dropped, cs.reasons[adm::REASON_WRED_RANDOM],
+                   cs.reasons[adm::REASON_WRED_MAX], cs.reasons[adm::REASON_TCONT_LIMIT],
+                   cs.reasons[adm::REASON_RESERVE], cs.reasons[adm::REASON_NO_BUFFER], results[r].peak_in_use_all);
+    }
+    std::printf("%s: express %u of %u dropped (%u RESERVE, %u NO_BUFFER), normal %u RESERVE and %u NO_BUFFER, "
+                "peak %u cells in use\n",
+                runs[r].name.c_str(), results[r].express.dropped, results[r].express.offered,
+                results[r].express.reasons[adm::REASON_RESERVE], results[r].express.reasons[adm::REASON_NO_BUFFER],
+                results[r].normal.reasons[adm::REASON_RESERVE], results[r].normal.reasons[adm::REASON_NO_BUFFER],
+                results[r].peak_in_use_all);
+  }
+  std::fprintf(txt, "\nCases:\n");
+  for (const Scenario& s : runs) std::fprintf(txt, "  %-14s %s\n", s.name.c_str(), s.text.c_str());
+  std::fclose(txt);
+
+  const Result& with = results[0];
+  const Result& without = results[1];
+  bool ok = true;
+  auto lack = [](const ColorStats& cs) {
+    return cs.reasons[adm::REASON_RESERVE] + cs.reasons[adm::REASON_NO_BUFFER];
+  };
+  if (with.express.offered == 0 || lack(with.express) != 0) {
+    std::printf("FAIL express frames dropped for lack of buffer with the headroom set\n");
+    ok = false;
+  }
+  if (with.normal.reasons[adm::REASON_RESERVE] == 0 || with.normal.reasons[adm::REASON_NO_BUFFER] == 0) {
+    std::printf("FAIL normal traffic did not fill the buffer to the reserve and the headroom\n");
+    ok = false;
+  }
+  if (lack(without.express) == 0) {
+    std::printf("FAIL express frames never short of buffer without the headroom\n");
+    ok = false;
+  }
+  if (with.peak_in_use_all > unsigned(adm::CELLS) || without.peak_in_use_all > unsigned(adm::CELLS)) {
+    std::printf("FAIL more cells admitted than the buffer holds\n");
+    ok = false;
+  }
+  return ok;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -684,6 +819,7 @@ int main(int argc, char** argv) {
   }
 
   if (!oversize_runs(dir, scale)) ok = false;
+  if (!express_runs(dir, scale)) ok = false;
 
   std::printf(ok ? "curves: PASS\n" : "curves: FAIL\n");
   return ok ? 0 : 1;
