@@ -896,6 +896,15 @@ guarantee needs both settings. The headroom and RESERVE are written like the
 other admission registers (see Order and what an event sees), so every event
 is decided on one value of each.
 
+The load run ``express_fill`` of ``make curves`` applies the rule to the
+example above (``doc/figures/express_loads.txt``). Eight normal T-CONTs offer
+6 Gb/s to link 0, which pauses for 1 ms in every 4 ms, and the express T-CONT
+sends 1,518-byte frames on two GEM ports at 30 Mb/s each, with h and RESERVE
+at 302. None of its 103 frames is dropped, while the normal frames meet
+RESERVE 9,378 times and NO_BUFFER 13 times and at most 2,938 cells are in
+use. With the express bit and the headroom left at zero and RESERVE still at
+302, 20 of the same 103 express frames are dropped with RESERVE.
+
 Write engine
 ------------
 
@@ -2071,7 +2080,7 @@ Port receivers         8 x (header FIFO 512 x 36, payload FIFO 512 x 36)        
 Classifier             context state 2,048 x 36, context table 2,048 x 18,        7
                        maximum frame length 512 x 16
 Write engine           write state 2,048 x 144                                    16
-Admission              T-CONT table copy 512 x 15, T-CONT state 512 x 40,         5
+Admission              T-CONT table copy 512 x 16, T-CONT state 512 x 40,         5
                        freed mirror 512 x 16, drop bits 2,048 x 1
 Shared buffer          12 x 1K x 144                                              96
 Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
@@ -2360,15 +2369,24 @@ Admission
   outstanding, is never acknowledged. Reads of 0x1800 to 0x19FF and of
   profile word 7 are answered with 0, and writes to word 7 are ignored.
 * The initialization sweep also clears ``total_alloc`` and ``total_freed``.
-* RESERVE and the profiles are registers without reset. RESERVE takes 64 at
-  configuration, the profiles zero.
+* RESERVE, EXPRESS_HEADROOM and the profiles are registers without reset.
+  RESERVE takes 64 at configuration, EXPRESS_HEADROOM and the profiles zero.
+* The express bit is stored with the limit and profile in the T-CONT
+  configuration table and reaches stage C from a flop. C takes the reserve
+  and the headroom in force (zero for an express T-CONT) and forms the rooms
+  that E compares with the cells in use, ``3072 - reserve - n`` for a first
+  fragment and ``3073 - h - n`` for a later one. The later room is held at 0
+  when it is negative, and a later fragment fits while the cells in use stay
+  below it. E therefore has the same two compares as before the express class,
+  one of them strict.
 * The T-CONT state, freed mirror and drop bits are cleared by a 2,048-cycle
   sweep after every reset.
 * The Murphi model forms the forwarding flag in D and keeps the average as one
   value, while the RTL forms the flag in R and carries the new average as a
   base plus a step, to shorten the loop. The two are equivalent, not literal.
-* The admission RTL closes at 104 and 107 MHz out of context on grade 7
-  (seeds 1 and 2), against 75 MHz.
+* With the express class the admission RTL reaches 98.81 to 107.49 MHz out of
+  context on grade 7 over seeds 1 to 6, against an aim of 100 MHz and a clock
+  of 75 MHz. Seed 1, the committed one, gives 98.81 MHz and misses the aim.
 
 Shared buffer
 ~~~~~~~~~~~~~
