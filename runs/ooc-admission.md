@@ -100,3 +100,46 @@ LUT4 and carry counts are from Yosys, the rest of the row agrees with nextpnr. A
 ## Not checked
 
 Only seeds 1 and 2 were run, and only on the final netlist do both pass. The "before" netlist of the reserved slot section failed seed 1. nextpnr was not asked for a hold report. Paths between core_clk and adm_clk are unconstrained here. They are the Gray-pointer FIFOs, the two-flop synchronizers of init_done and of the register handshake toggles, and the held register address and data, and their routed delays were not checked.
+
+## Express class
+
+The express bit now sits in the T-CONT configuration table (512 x 16) and EXPRESS_HEADROOM in a register beside RESERVE. We kept both out of stage E: stage C picks the reserve and the headroom in force for the class and folds them into the two rooms that E already compared with the cells in use. The later room gained a sign and is held at 0 in R, and its compare became strict, so E has the same compares as before.
+
+Both netlists were run with `make ooc-admission` (SEED=1 to 6, three at a time, each run with its own build folder). "Before" is the admission RTL of e90c7a8, "after" the express RTL.
+
+| Netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Mean |
+|---|---|---|---|---|---|---|---|
+| before | 93.34, fails | 104.10 | 108.10 | 102.28 | 94.19, fails | 97.63, fails | 99.94 |
+| after | 98.81, fails | 105.30 | 102.61 | 107.45 | 107.49 | 104.37 | 104.34 |
+
+Figures are adm_clk in MHz against 100 MHz, and core_clk passes on all twelve runs (184.47 to 220.95 MHz). Every adm_clk critical path lies inside `admission_loop`. Before, three runs ended on the set/reset input of the `dec` register and three on `w_avg_step` or `w_alloc`. After, five start at `admit` and end on `w_avg_step`, and seed 5 runs from `e_used_b` into the carry-save occupancy. None passes through the new registers or rooms.
+
+```
+after, seed 1:  ERROR: Max frequency for clock  'adm_clk': 98.81 MHz (FAIL at 100.00 MHz)
+                2.87 ns logic, 7.25 ns routing, admit to w_avg_step
+before, seed 1: ERROR: Max frequency for clock  'adm_clk': 93.34 MHz (FAIL at 100.00 MHz)
+                3.58 ns logic, 7.14 ns routing, w_avg_base to the set/reset input of dec
+```
+
+The before figures are not those of the look-ahead row above (98.42 MHz on seed 1). The FIFO and package sources changed after 793b180, and we did not find out which change moved them. The spread between seeds is as wide as before, so we read the gain as placement spread, not as a faster loop. Seed 1 still misses the aim, by 1.2 %.
+
+Yosys gives 3,165 LUT4 against 3,040 before, 252 carry cells against 243 and 2,632 FF against 2,609, with the same 5 EBR, 1 DSP and 25 LUT RAM.
+
+### Testbench and broken copies
+
+The admission testbench now also runs `--express 1 16 --express 2 16` (random classes, headrooms and reserves, about 99,000 decisions each) and the cases `express.case` and `headroom_wide.case`. The output of the existing runs, with neither register written, is the same as at e90c7a8 apart from one added line of threshold counts. There is no broken-copy target for the admission RTL, so we ran these copies of `admission_loop.sv` by hand, each built into its own testbench and run with the arguments of the make rule:
+
+| Copy | Edit | Result |
+|---|---|---|
+| reserve_for_express | the reserve applies to every class | 15,635 errors |
+| headroom_for_express | the headroom applies to every class | 13,581 errors |
+| headroom_ignored | the headroom is never applied | 9,314 errors |
+| express_bit_27 | the class is taken from bit 27 | 20,907 errors |
+| later_at_or_below | `<=` in the later-fragment compare | 6,619 errors |
+| room_wraps | a negative later room is not held at 0 | 25 errors, all in `headroom_wide.case` |
+| headroom_not_written | a write of 0x0016 is lost | 9,378 errors |
+| headroom_not_read | a read of 0x0016 returns 0 | 64 errors, register read data |
+
+### Not checked
+
+No hold report and no routed delay of the clock crossings. The full chip was not placed and routed with the express RTL.
