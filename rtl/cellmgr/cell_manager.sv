@@ -474,6 +474,10 @@ module cell_manager
   logic [7:0]   c_count, c_count_less;
   logic         c_link;
   logic [2:0]   c_queue_hit;
+  logic         c_hit, c_hit_empty, c_hit_single;
+  logic         c_low_zero, c_low_one;
+  logic [1:0]   c_high_zero;
+  logic         c_enq_hit_link, c_enq_raw;
   logic [1:0]   c_freed_hit, c_next_hit;
   queue_entry_t c_queue_raw;
   count16_t     c_freed_raw;
@@ -496,9 +500,10 @@ module cell_manager
   // write that lands at the edge of the read. Which forwarding register to
   // take is decided on the way into C: bit 0 is the newest write, completing
   // at that edge if any, and each higher bit one completion older.
-  logic         c_queue_write, c_next_write, c_link_write;
-  queue_entry_t c_entry;
-  logic         c_empty, c_single;
+  logic         c_queue_write, c_link_write;
+  queue_entry_t c_entry, c_new_entry;
+  logic         c_empty, c_single, c_head_moves;
+  cell_t        c_next_data;
   count16_t     c_freed_sum;
   cell_t        c_next;
   cell_t        c_next_addr;
@@ -512,6 +517,45 @@ module cell_manager
   wire old_late_hit  = b_missed_one ? old_queue_hit : b_late_queue_hit;
   wire late_hit      = b_missed_one && b_late_queue_hit;
 
+  // frame-count tests on the way into C
+  // The empty and single tests of the forwarded entry are chosen here, and
+  // the RAM word's frame count is tested a nibble at a time, one LUT behind
+  // the EBR. An enqueue's link write enable then comes from flops through
+  // two gates, because on the full chip it has a long route to the three
+  // next-pointer EBRs.
+  logic [2:0] enter_queue_hit, enter_empty, enter_single;
+  logic       enter_hit, enter_hit_empty, enter_hit_single;
+  logic       completed_empty, completed_single;
+
+  always_comb begin
+    completed_empty  = c_op == OP_POP && c_single;
+    completed_single = c_op == OP_ENQ ? c_empty : c_entry.frames == 12'd2;
+    enter_queue_hit  = c_complete ? {late_hit, old_late_hit, new_queue_hit} : {1'b0, late_hit, old_late_hit};
+    enter_empty      = c_complete ? {fwd_empty[1:0], completed_empty} : fwd_empty;
+    enter_single     = c_complete ? {fwd_single[1:0], completed_single} : fwd_single;
+    enter_hit        = enter_queue_hit != '0;
+    enter_hit_empty  = enter_empty[2];
+    enter_hit_single = enter_single[2];
+    for (int i = 1; i >= 0; i--)
+      if (enter_queue_hit[i]) begin
+        enter_hit_empty  = enter_empty[i];
+        enter_hit_single = enter_single[i];
+      end
+  end
+
+  // The link flags are cleared with c_valid, so they need no qualifier.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      c_enq_hit_link <= 1'b0;
+      c_enq_raw      <= 1'b0;
+    end else if (b_advance) begin
+      c_enq_hit_link <= b_op == OP_ENQ && enter_hit && !enter_hit_empty;
+      c_enq_raw      <= b_op == OP_ENQ && !enter_hit;
+    end else if (c_complete) begin
+      c_enq_hit_link <= 1'b0;
+      c_enq_raw      <= 1'b0;
+    end
+
   always_ff @(posedge core_clk) begin
     if (b_advance) begin
       c_op            <= b_op;
@@ -521,10 +565,16 @@ module cell_manager
       c_count         <= b_count;
       c_count_less    <= b_count - 1'b1;
       c_link          <= b_link;
-      c_queue_hit     <= c_complete ? {late_hit, old_late_hit, new_queue_hit} : {1'b0, late_hit, old_late_hit};
+      c_hit           <= enter_hit;
+      c_queue_hit     <= enter_queue_hit;
+      c_hit_empty     <= enter_hit_empty;
+      c_hit_single    <= enter_hit_single;
       c_freed_hit     <= c_complete ? {old_freed_hit, new_freed_hit} : {1'b0, old_freed_hit};
       c_next_hit      <= c_complete ? {old_next_hit, new_next_hit} : {1'b0, old_next_hit};
       c_queue_raw     <= queue_rdata;
+      c_low_zero      <= queue_rdata.frames[3:0] == 4'd0;
+      c_low_one       <= queue_rdata.frames[3:0] == 4'd1;
+      c_high_zero     <= {queue_rdata.frames[11:8] == 4'd0, queue_rdata.frames[7:4] == 4'd0};
       c_freed_raw     <= freed_rdata;
       c_head_desc_raw <= head_desc_rdata;
       c_next_raw      <= b_age == 2'd1 ? next_q : b_next_hold;
@@ -535,16 +585,12 @@ module cell_manager
 
   always_comb begin
     c_entry  = c_queue_raw;
-    c_empty  = c_queue_raw.frames == 0;
-    c_single = c_queue_raw.frames == 1;
+    c_empty  = c_hit ? c_hit_empty : c_low_zero && c_high_zero == 2'b11;
+    c_single = c_hit ? c_hit_single : c_low_one && c_high_zero == 2'b11;
     c_freed_sum = c_freed_raw + 16'(c_count);
     c_next  = c_next_live ? next_q : c_next_raw;
     for (int i = 2; i >= 0; i--)
-      if (c_queue_hit[i]) begin
-        c_entry  = fwd_queue_entry[i];
-        c_empty  = fwd_empty[i];
-        c_single = fwd_single[i];
-      end
+      if (c_queue_hit[i]) c_entry = fwd_queue_entry[i];
     for (int i = 1; i >= 0; i--) begin
       if (c_freed_hit[i]) c_freed_sum = fwd_freed_value[i] + 16'(c_count);
       if (c_next_hit[i])  c_next  = fwd_next_data[i];
@@ -562,19 +608,14 @@ module cell_manager
   assign refill_issue = !init_busy && !fl_pending && fl_any && !pf_valid[PF_DEPTH-1];
 
   // stage C work
-  queue_entry_t c_new_entry;
-  logic         c_head_moves;
-  cell_t        c_next_data;
-
   // Only an enqueue link can meet a later pop's read of next[last]. A splice
   // writes next[] of a listed free cell, which no queued frame ends in,
   // because a link's free is granted only behind that link's pop.
-  assign c_link_write = c_op == OP_ENQ && !c_empty;
+  assign c_link_write = c_enq_hit_link || (c_enq_raw && !(c_low_zero && c_high_zero == 2'b11));
 
   always_comb begin
     c_new_entry   = c_entry;
     c_queue_write = 1'b0;
-    c_next_write  = 1'b0;
     c_head_moves  = 1'b0;
     c_next_addr   = c_entry.tail;
     c_next_data   = c_head;
@@ -585,8 +626,6 @@ module cell_manager
         if (c_empty) begin
           c_new_entry.head = c_head;
           c_head_moves     = 1'b1;
-        end else begin
-          c_next_write = 1'b1;
         end
         c_new_entry.tail   = c_tail;
         c_new_entry.frames = c_entry.frames + 1'b1;
@@ -599,10 +638,7 @@ module cell_manager
           c_head_moves     = 1'b1;
         end
       end
-      OP_FREE: begin
-        c_next_write = list_left;
-        c_next_addr  = fl_tail;
-      end
+      OP_FREE: c_next_addr = fl_tail;
       default: ;
     endcase
   end
@@ -615,8 +651,11 @@ module cell_manager
   assign c_complete = c_valid && !((c_op == OP_ENQ || c_frees) && link_wr_r) && !(c_frees && frd_spare_valid);
 
   // next-pointer write port, link_wr first
+  // The enqueue link bypasses c_complete. It only differs in a link write
+  // cycle, which writes anyway, and C is empty during the init sweep.
+  assign next_we = link_wr_r || init_busy || c_link_write || (c_complete && c_frees && list_left);
+
   always_comb begin
-    next_we    = 1'b1;
     next_waddr = link_from_r;
     next_wdata = link_to_r;
     if (!link_wr_r) begin
@@ -624,7 +663,6 @@ module cell_manager
         next_waddr = init_index;
         next_wdata = init_index + 1'b1;
       end else begin
-        next_we    = c_complete && c_next_write;
         next_waddr = c_next_addr;
         next_wdata = c_next_data;
       end
@@ -661,8 +699,8 @@ module cell_manager
     if (c_complete) begin
       fwd_queue       <= c_queue;
       fwd_queue_entry <= {fwd_queue_entry[1:0], c_new_entry};
-      fwd_empty       <= {fwd_empty[1:0], c_op == OP_POP && c_single};
-      fwd_single      <= {fwd_single[1:0], c_op == OP_ENQ ? c_empty : c_entry.frames == 12'd2};
+      fwd_empty       <= {fwd_empty[1:0], completed_empty};
+      fwd_single      <= {fwd_single[1:0], completed_single};
       fwd_freed_value <= {fwd_freed_value[0], freed_wdata};
       fwd_next_addr   <= c_entry.tail;
       fwd_next_data   <= {fwd_next_data[0], c_next_data};
