@@ -1439,6 +1439,15 @@ have reached it, so an entry can be read back two cycles after the cycle
 that wrote it. A queue counts as alone on its link only while no write is on
 its way.
 
+An activation and a pending queue with its answer take the list write port
+ahead of a requeue, a pass or a rotation. The link is told of an activation
+a cycle before its push, and it keeps in flops whether the pending queue is
+answered and going back, answered and empty, and whether the port is taken
+in the cycle. The loads, passes, rotations and requeues that give way see
+that one flop, and the lap registers turn on a condition written out for
+``S_LOAD``, the only state in which a lap can turn. Neither change moves any
+decision to another cycle.
+
 The quantum request and its T-CONT table address leave the link from flops.
 The request is asked for the entry in the read-ahead register in every cycle
 after one that can lead to a load: ``S_IDLE`` with the link ready, ``S_LOAD``,
@@ -1506,8 +1515,9 @@ fill level one cycle old and keeps 14 entries spare: up to three written
 entries are missing from the registered level, the cycle of lag and the
 cycle of use can each reserve four more, and a read's two places are counted
 from a flop in the cycle after its issue, which can hide one more read. A
-take reserves its two places in its own cycle, but only picks one of two sums
-prepared without it, because the take is settled late. The read request to
+take reserves its two places in its own cycle. The take and the packer's
+release are settled late, so the five sums that they can give are prepared
+from flops and the two only pick one of them. The read request to
 the arbiter leaves from a flop that holds whether the command queue is empty
 after the cycle's issue and grant. The skid credit and the command
 queue room are registered the same way and each leave one place for the read

@@ -190,13 +190,11 @@ module egress
 
   // The activation is registered once more on its way to the link, because
   // the table sits in the middle of the die and the link's list write and
-  // pop decide on it in one cycle beside the right banks.
-  logic [1:0] act_push_link;
-  tcont_t     act_queue_link;
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) act_push_link <= '0;
-    else             act_push_link <= {act_pending && act_link, act_pending && !act_link};
+  // pop decide on it in one cycle beside the right banks. The push flop sits
+  // in the link itself, next to the lap logic that gives way to it, and only
+  // the queue number is registered here.
+  wire [1:0] act_next_link = {act_pending && act_link, act_pending && !act_link};
+  tcont_t    act_queue_link;
 
   always_ff @(posedge core_clk) act_queue_link <= act_queue_q;
 
@@ -263,7 +261,7 @@ module egress
     egress_link core_side (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
-      .act_push      (act_push_link[l]),
+      .act_next      (act_next_link[l]),
       .act_queue     (act_queue_link),
       .quantum_req   (quantum_req[l]),
       .quantum_queue (quantum_queue[l]),

@@ -18,7 +18,7 @@ module egress_link
   input  logic         core_clk,
   input  logic         core_rst_n,
 
-  input  logic         act_push,
+  input  logic         act_next,
   input  tcont_t       act_queue,
 
   output logic         quantum_req,
@@ -74,14 +74,17 @@ module egress_link
   // scheduler's list and table requests in the cycle it is seen. The quantum
   // request below takes the pause from the inputs, a cycle ahead.
   logic link_ready_q, link_trained_q;
+  logic act_push;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       link_ready_q   <= 1'b0;
       link_trained_q <= 1'b0;
+      act_push       <= 1'b0;
     end else begin
       link_ready_q   <= link_ready;
       link_trained_q <= link_trained;
+      act_push       <= act_next;
     end
 
   // A head frame as the cell manager named it, with only the descriptor
@@ -152,7 +155,7 @@ module egress_link
   head_t                   job;
   logic                    lap_now;
 
-  logic                    pend_valid, pend_answered, pend_empty;
+  logic                    pend_valid, pend_ready, pend_gone, list_taken;
 
   // Paused laps
   // While the link is trained and paused, the scheduler goes round the list
@@ -168,16 +171,18 @@ module egress_link
   logic [DEFICIT_BITS-1:0] pend_deficit;
   head_t                   pend_head;
 
-  assign list_push = act_push || requeue_write || pend_write || pass_write;
+  assign list_push = list_taken || requeue_write || pass_write;
 
   // Every entry written during a lap is visited in the next one. A pass
   // writes the lap bit from the entry, because it may be the first entry of
   // the lap that starts in its cycle.
+  // The activation and the pending queue are picked by flops, so the late
+  // requeue decision only chooses between the requeue and the pass.
   always_comb begin
     if (act_push)
       list_entry = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
                      head: '0};
-    else if (pend_write)
+    else if (list_taken)
       list_entry = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
                      need: '0, head: pend_head};
     else if (requeue_write)
@@ -304,8 +309,8 @@ module egress_link
   wire [DEFICIT_BITS-1:0] deficit_after = deficit - DEFICIT_BITS'(job.length);
   wire to_pending = short_after_q && !lone;
 
-  wire pend_drop = pend_valid && pend_answered && pend_empty;
-  assign pend_write    = pend_valid && pend_answered && !pend_empty && !act_push;
+  wire pend_drop = pend_gone;
+  assign pend_write = pend_ready && !act_push;
 
   // A head frame known from the list is compared with the quantum as it is
   // added, against what the frame needs beyond the deficit loaded with it.
@@ -336,7 +341,7 @@ module egress_link
   // lap is loaded as well, so a visit that sends nothing takes four cycles.
   wire requeue_add = fit_at_add && !quantum_fit && !lone && !flush;
   wire requeue_now = decide && !fits_q && !lone;
-  assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !act_push && !pend_write;
+  assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !list_taken;
 
   // Laps
   // A lap ends when the entry loaded next was written during it. A lap that
@@ -398,8 +403,16 @@ module egress_link
   // stayed in list_q and was not taken in that cycle.
   logic entry_load;
 
+  // A lap turns only from S_LOAD, by a load, a pass or a rotation of its
+  // first entry. The enable of the lap registers is written out for that
+  // case alone, because the full load and pass decisions are too deep for it.
+  wire turn_pass   = list_q.known && list_q.pass && !lap_missed_now && !bonus_lap && link_ready_q;
+  wire turn_rotate = pause_mode && list_q.known && !(!lap_joined || lap_missed_now);
+  wire lap_advance = sched_state == S_LOAD && lap_turn && !turn_block &&
+                     (entry_load || (ahead_valid && !list_taken && !flush && (turn_pass || turn_rotate)));
+
   wire load_now  = (sched_state == S_LOAD && entry_load && !turn_wait) ||
-                   (sched_state == S_RELOAD && !act_push && !pend_write && entry_load &&
+                   (sched_state == S_RELOAD && !list_taken && entry_load &&
                     !lap_turn && link_ready_q && !flush);
 
   // Passes also go on behind a visit that waits for an answer, the quantum or
@@ -409,10 +422,10 @@ module egress_link
   wire wait_decides = head_known && !settling && fits_valid;
   wire pass_behind  = (sched_state == S_HEAD || (sched_state == S_WAIT && !wait_decides) || sched_state == S_JOB) &&
                       ahead_valid && !lap_turn;
-  wire pass_now     = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !act_push &&
-                      !pend_write && link_ready_q && !flush;
-  wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !act_push &&
-                     !pend_write && !flush;
+  wire pass_now     = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !list_taken &&
+                      link_ready_q && !flush;
+  wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !list_taken &&
+                     !flush;
 
   // The list word waits in the RAM output until a spare register is free,
   // and list_q is refilled from the spares in the cycle it is passed, so a
@@ -593,7 +606,7 @@ module egress_link
   // S_RELOAD once the queue before is written back, whether or not the load
   // goes ahead, because nothing reads them there and load_now is too late
   // for their enables.
-  wire visit_load    = sched_state == S_LOAD || (sched_state == S_RELOAD && !act_push && !pend_write);
+  wire visit_load    = sched_state == S_LOAD || (sched_state == S_RELOAD && !list_taken);
   wire deficit_moves = visit_load || quantum_add || bonus_add || top_up || job_take || round_restart;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -738,7 +751,7 @@ module egress_link
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)                          lap_joined <= 1'b0;
-    else if ((load_now || pass_write) && lap_turn) lap_joined <= 1'b0;
+    else if (lap_advance)                     lap_joined <= 1'b0;
     else if (act_push)                        lap_joined <= 1'b1;
 
   always_comb begin
@@ -783,7 +796,7 @@ module egress_link
       bonus_lap      <= 1'b0;
       bonus_rounds   <= '0;
       bonus_step     <= 9'd1;
-    end else if ((load_now || pass_write) && lap_turn) begin
+    end else if (lap_advance) begin
       lap_now        <= list_q.lap;
       bonus_lap      <= lap_missed_now;
       lap_took       <= 1'b0;
@@ -810,18 +823,24 @@ module egress_link
   // Pending queue. Its pop answer decides whether it goes back to the list
   // with the new head or leaves it, and a take waits while the register is
   // held by a queue that cannot leave in that cycle.
+  //
+  // Whether the answered queue goes back (pend_ready) or leaves (pend_gone),
+  // and whether the list write port is taken by it or by an activation
+  // (list_taken), are kept in flops. Only an activation keeps a ready queue
+  // waiting, and the activation of the next cycle is known from act_next, so
+  // the passes, loads and requeues that give way to both see one flop.
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      pend_valid    <= 1'b0;
-      pend_answered <= 1'b0;
+      pend_valid <= 1'b0;
+      pend_ready <= 1'b0;
+      pend_gone  <= 1'b0;
+      list_taken <= 1'b0;
     end else begin
-      if (job_take && to_pending) begin
-        pend_valid    <= 1'b1;
-        pend_answered <= 1'b0;
-      end else if (pend_write || pend_drop) begin
-        pend_valid <= 1'b0;
-      end
-      if (answer_pend) pend_answered <= 1'b1;
+      if (job_take && to_pending)       pend_valid <= 1'b1;
+      else if (pend_write || pend_drop) pend_valid <= 1'b0;
+      pend_ready <= answer_pend ? !hd_empty : pend_ready && act_push;
+      pend_gone  <= answer_pend && hd_empty;
+      list_taken <= act_next || (answer_pend ? !hd_empty : pend_ready && act_push);
     end
 
   always_ff @(posedge core_clk) begin
@@ -829,10 +848,7 @@ module egress_link
       pend_queue   <= queue;
       pend_deficit <= deficit_after;
     end
-    if (answer_pend) begin
-      pend_empty <= hd_empty;
-      pend_head  <= head_of(hd_cell, hd_last, hd_desc);
-    end
+    if (answer_pend) pend_head <= head_of(hd_cell, hd_last, hd_desc);
   end
 
   // Frame reader
@@ -1272,14 +1288,19 @@ module egress_link
     endcase
   end
 
-  // The take only picks one of two sums, because it is settled late in the
-  // cycle, and a read is counted from a flop in the cycle after its issue.
+  // The five possible sums are formed from flops, and the take and the
+  // packer's release, which are settled late, only pick one of them. A read
+  // is counted from a flop in the cycle after its issue.
   logic issued;
 
-  wire signed [3:0] reserve_step  = (issued ? 4'sd2 : 4'sd0) - $signed({2'b00, reserve_release});
-  wire        [3:0] reserve_take  = reserve_step + 4'sd2;
-  wire       [10:0] reserved_keep = reserved + 11'(reserve_step);
-  wire       [10:0] reserved_took = reserved + 11'($signed(reserve_take));
+  wire [10:0] reserved_base = reserved + (issued ? 11'd2 : 11'd0);
+  wire [10:0] reserved_sum [5];
+
+  for (genvar k = 0; k < 5; k++) begin : reserve_sum
+    assign reserved_sum[k] = reserved_base + 11'(k) - 11'd2;
+  end
+
+  wire [2:0] reserve_pick = (job_take ? 3'd4 : 3'd2) - 3'(reserve_release);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -1291,7 +1312,7 @@ module egress_link
     end else begin
       fifo_wr  <= entry_write;
       issued   <= issue;
-      reserved <= job_take ? reserved_took : reserved_keep;
+      reserved <= reserved_sum[reserve_pick];
       // words dropped by a flush never give their slots back
       if (flush && pack_state == P_IDLE && cmd_count == 0) reserved <= '0;
 
@@ -1342,6 +1363,19 @@ module egress_link
                  pack_state == P_IDLE && !skid_any && cmd_count == 0 && !fifo_wr;
 
 `ifndef SYNTHESIS
+  // The registered list port flag must match the writes it stands for.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (core_rst_n)
+      assert (list_taken == (act_push || pend_ready))
+        else $error("list port flag %0d with activation %0d and ready pending queue %0d", list_taken, act_push, pend_ready);
+
+  // The lap registers follow the decisions they were written out from.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (core_rst_n) begin
+      assert (lap_advance == ((load_now || pass_write) && lap_turn))
+        else $error("lap turn %0d against load %0d and pass %0d", lap_advance, load_now, pass_write);
+    end
+
   // The skid flags step down on a pop without looking at the count, so a pop
   // of an empty skid would leave them and the count wrong for good.
   always_ff @(posedge core_clk or negedge core_rst_n)
