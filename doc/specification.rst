@@ -1228,7 +1228,8 @@ Scheduling
 
 An activation from the cell manager reads the queue's T-CONT word in the egress
 copy of the table, and the link bit picks the link whose active list (512
-entries) the queue joins. An entry holds the queue, its deficit (20 bits,
+entries) the queue joins, or whose express list if the express bit is set
+(see Express class). An entry holds the queue, its deficit (20 bits,
 bytes), a lap bit, the pass mark with its quantum and need (see Passes) and,
 once known, its head frame: head cell, last cell and the descriptor fields
 that the fit, the reader and the packer use (color, source port, Port-ID and
@@ -1539,50 +1540,77 @@ A T-CONT whose express bit (bit 28 of its T-CONT word) is set is served
 strictly ahead of DRR on its link. This is meant for the few voice,
 synchronization and control T-CONTs whose rate the DBA of the PON already
 bounds, so the card needs no shaper of its own. With the bit never written
-the scheduler behaves exactly as without the class.
+the scheduler behaves exactly as without the class, cycle for cycle.
 
 Each link keeps an express list beside its active list, a FIFO of the express
-queues that hold frames (512 entries), each with its queue and, once known,
-its head frame as an active-list entry carries it. An express entry has no
-deficit, lap bit or pass mark. An activation reads the queue's T-CONT word,
-and its link bit and express bit pick the list that the queue joins, with no
-head frame.
+queues that hold frames (512 entries of 65 bits, two EBRs), each with its
+queue and, once known, its head frame as an active-list entry carries it. An
+express entry has no deficit, lap bit or pass mark. An activation reads the
+queue's T-CONT word, and its link bit and express bit pick the list that the
+queue joins, with no head frame. The list is read through a register into a
+front register, from which the scheduler serves the queue at the head.
 
-The express queues of a link are served frame by frame in turn. The scheduler
-takes the head frame of the queue at the head of the express list into the
-reader slot and pops it in the next cycle. The pop answer names the new head,
-and the queue goes to the tail of the express list with it, or leaves the
-list if the answer says empty. An entry whose head is not known asks for it
-with a head request first. A lone express queue takes its next frame straight
-from the pop answer, a take every 10 cycles like a DRR queue in its round.
+The express queues of a link are served frame by frame in turn. A front entry
+whose head is not known asks for it with a head request. A front entry with a
+known head is taken into the reader slot, and its pop leaves in the next
+cycle. The queue then waits in a turn register for the pop answer, which
+names the new head. If the answer says empty, the queue leaves the list. If
+the express list, the register in front of it and the front register are all
+empty, the answer puts the queue straight back into the front register with
+its new head, so a lone express queue takes a frame every 10 cycles like a
+DRR queue in its round. Otherwise the answer is written to the tail of the
+list, and only if an express activation takes the list's write port in that
+cycle does the turn register keep it for a cycle.
 
-At every take the express class goes first whenever an express queue of the
-link holds a known head. DRR then takes nothing, exactly as when the slot is
-busy, while its passes, paused laps, read-ahead and pending register go on.
-The queue that was in its round keeps its deficit and its place, so the
-shares among the normal queues are those of DRR alone over the frames that
-DRR takes. An express take waits for the open request to be answered, and
-not for the pending register to empty, so an express activation in the
-10 cycles of a pending window delays neither class. Both classes share the
-reader slot and the one open request of the link, and an express request
-leaves first when both are due. The hold reaches the DRR take logic from a
-flop, so DRR can still take a frame in the cycle in which an express head
-becomes known. That frame and the frame in the reader are the only normal
-frames taken before the express frame that can leave ahead of it.
+DRR takes nothing while the express side of the link holds any queue, with
+or without a known head: from the cycle in which an express activation
+reaches the link until one cycle after the list, the register in front of
+it, the front, turn and join registers are all empty. The hold is a flop,
+set from the activation a cycle ahead and from the other registers of the
+cycle before. A DRR take that is due then waits exactly as for a busy slot,
+while the passes, paused laps, read-ahead and pending register go on. The
+queue that was in its round keeps its deficit and its place, so the shares
+among the normal queues are those of DRR alone over the frames that DRR
+takes. An express take waits for the open request to be answered and for
+the turn register to be empty, and not for the pending register to empty. Both classes share the reader
+slot and the one open request of the link. An express request goes first: a
+DRR head request waits while the express front can ask for its head or take,
+and in the cycle in which an express pop is answered. For example, an express
+activation while a DRR queue waits in the pending register for its pop answer
+is asked for in the cycle after that answer, taken in the cycle after its own
+head answer, and the pending queue goes back to the active list meanwhile.
 
-Nothing is taken while the link is paused or untrained. While it is trained
-and paused, the express heads are asked for like those of the paused laps,
-so after the release every express queue's head is taken before any normal
-frame that was not already taken.
+Normal frames that leave ahead of an express frame were all taken before the
+express queue joined its list: the frames in the egress FIFO, the frame in
+the reader and the frame in the reader slot. A DRR visit that finds its queue
+turned express takes nothing itself. Express frames of queues ahead in the
+express list leave first as well.
+
+Nothing is taken while the link is paused or untrained, and no head is asked
+for while it is untrained. While it is trained and paused, the front asks for
+its head like a peek of the paused laps, and a front with a known head is
+written back to the tail, one a cycle, while entries without a head are
+still behind it. So after the release every express queue has its head, and
+every queued express frame is taken before any normal frame that was not
+already taken.
 
 The class of a queue is read again at every visit of a DRR queue, in the same
-table read as its quantum, and at every turn of an express queue. A queue
-whose class changed leaves its list and joins the other list of the same link
-exactly as an activation does, with a deficit of zero and no head frame, so a
-queue moved into a missed lap takes no extra rounds. Its link does not
-change. A pass reads no table word, so a DRR queue that is being passed over
-takes a new class at its next visit, like a new quantum. A frame that was
-taken before the change leaves in the class it was taken in.
+table read as its quantum. The class of an express queue is read in its turn
+register from a copy of the express bits, which is written in the same cycle
+as the T-CONT table, so an express turn needs no table read. The copy is read
+in every cycle in two stages, and the bit as it stood two cycles before the
+pop answer decides. A queue whose class changed leaves its list and joins the other
+list of the same link exactly as an activation does, with a deficit of zero
+and no head frame, so a queue moved into a missed lap takes no extra rounds.
+A DRR queue leaves once its head and its quanta are in and the visit has
+decided nothing, and an express queue goes from its turn register to the
+active list after an activation and a pending queue of the same cycle. Its
+link does not change. A pass reads no table word, so a DRR queue that is being
+passed over takes a new class at its next visit, like a new quantum. A queue
+alone on its link starts its next rounds without a visit and reads no table
+word, so it keeps its class until another queue joins the link or it runs
+empty. A frame that was taken before the change leaves in the class it was
+taken in.
 
 An express class that fills its link takes every take, and the normal queues
 of that link get nothing. Their frames stay queued, the buffer fills, and
@@ -1593,8 +1621,10 @@ counters of the normal colors and reasons rise, and FREE_CELLS falls. The
 bound on what can leave ahead of an express frame is derived in Sizes and
 margins, section Express latency.
 
-Every FORWARD event of an express frame carries color 2 + link, and that of a
-normal frame color = link.
+The class of a frame goes with it from the take in its packer command and
+in bit 64 of its header entry in the egress FIFO. Every FORWARD event of an
+express frame carries color 2 + link, and that of a normal frame color =
+link.
 
 Reading
 ~~~~~~~
@@ -1616,7 +1646,8 @@ corrected word sets an interrupt bit.
 
 Egress FIFO entry (72 bits): kind[71:70] (0 header, 1 data, 2 end), two[69]
 (word_b valid), cut[68] (end of a frame cut by a flush), color[67:66],
-spare[65:64], word_a[63:32] sent first, word_b[31:0].
+spare[65], express[64] (header entries), word_a[63:32] sent first,
+word_b[31:0].
 
 Space is reserved in the egress FIFO before each header and each read, so the
 reader never overfills it. The room check is registered, so it works from a

@@ -1,6 +1,6 @@
 // Egress of both switch links. We keep a copy of the T-CONT table here for the
-// link bit and the DRR quantum, route each queue activation to the link its
-// table word names, and share the buffer read port between the two link
+// link bit, the express bit and the DRR quantum, route each queue activation to
+// the link and the list its table word names, and share the buffer read port between the two link
 // readers word by word. Each link then crosses into tx_clk through its own
 // egress FIFO, and the transmitters report every frame back through a small
 // statistics FIFO.
@@ -184,16 +184,19 @@ module egress
   assign cfg_ack   = cfg_write_done || cfg_read_done;
   assign cfg_rdata = cfg_read_done ? table_word : 32'd0;
 
-  // Link bit 15 of the table word picks the link at activation. A queue that
-  // is remapped while active stays on its old link until it next empties.
-  wire act_link = table_word[15];
+  // Link bit 15 of the table word picks the link at activation, and express
+  // bit 28 the list. A queue that is remapped while active stays on its old
+  // link until it next empties.
+  wire act_link    = table_word[15];
+  wire act_express = table_word[28];
 
   // The activation is registered once more on its way to the link, because
   // the table sits in the middle of the die and the link's list write and
   // pop decide on it in one cycle beside the right banks. The push flop sits
   // in the link itself, next to the lap logic that gives way to it, and only
   // the queue number is registered here.
-  wire [1:0] act_next_link = {act_pending && act_link, act_pending && !act_link};
+  wire [1:0] act_next_link     = {act_pending && act_link && !act_express, act_pending && !act_link && !act_express};
+  wire [1:0] express_next_link = {act_pending && act_link && act_express, act_pending && !act_link && act_express};
   tcont_t    act_queue_link;
 
   always_ff @(posedge core_clk) act_queue_link <= act_queue_q;
@@ -247,7 +250,7 @@ module egress
     logic        fifo_wr, fifo_valid, fifo_pop;
     entry_t      fifo_entry, fifo_head;
     logic [9:0]  fifo_level;
-    logic        stat_wr;
+    logic        stat_wr, stat_express;
     stat_event_t stat_event;
     logic [4:0]  stat_level;
     logic        underflow;
@@ -262,11 +265,16 @@ module egress
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
       .act_next      (act_next_link[l]),
+      .express_next  (express_next_link[l]),
       .act_queue     (act_queue_link),
       .quantum_req   (quantum_req[l]),
       .quantum_queue (quantum_queue[l]),
       .quantum_grant (quantum_grant[l]),
       .quantum       (table_word[27:16]),
+      .quantum_express (table_word[28]),
+      .class_we      (table_we),
+      .class_waddr   (cfg_addr[8:0]),
+      .class_wdata   (cfg_wdata[28]),
       .hd_req        (hd_req[l]),
       .hd_pop        (hd_pop[l]),
       .hd_queue      (hd_queue[l]),
@@ -298,6 +306,7 @@ module egress
       .link_ready    (link_ready),
       .link_trained  (trained_core),
       .flush         (flush_link[l]),
+      .flush_next    (tx_flush_req[l]),
       .quiet         (quiet)
     );
 
@@ -323,6 +332,7 @@ module egress
       .fifo_pop_in   (fifo_pop),
       .stat_wr    (stat_wr),
       .stat_event (stat_event),
+      .stat_express (stat_express),
       .stat_level (stat_level),
       .pause_pin  (pause_pin[l]),
       .flush_req  (tx_flush_req[l]),
@@ -332,12 +342,13 @@ module egress
       .tx_word    (tx_word[l])
     );
 
-    // a forwarded frame is counted per link, so its color field carries the link
+    // A forwarded frame is counted per link and class, so its color field
+    // carries the class in bit 1 and the link in bit 0.
     stat_event_t stat_fifo_in;
 
     always_comb begin
       stat_fifo_in = stat_event;
-      if (stat_event.kind == STK_FORWARD) stat_fifo_in.color = color_t'(l);
+      if (stat_event.kind == STK_FORWARD) stat_fifo_in.color = {stat_express, 1'(l)};
     end
 
     egress_fifo #(.WIDTH($bits(stat_event_t)), .DEPTH(16), .STYLE("distributed")) stat_fifo (

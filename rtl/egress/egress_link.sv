@@ -6,8 +6,10 @@
 // cannot fit after its next quantum is passed over in that lap with the
 // quantum of its last visit added in the list, and a lap of the list in which
 // nothing fits lets the next lap add the rounds that the nearest queue still
-// needs. Every request to the cell manager and to the
-// read arbiter leaves from a flop, and reads wait in a short command queue.
+// needs. Express queues sit in a list of their own and are served frame by
+// frame ahead of DRR, through the same slot and the same open request. Every
+// request to the cell manager and to the read arbiter leaves from a flop, and
+// reads wait in a short command queue.
 module egress_link
   import olt_pkg::*;
   import egress_pkg::*;
@@ -19,12 +21,18 @@ module egress_link
   input  logic         core_rst_n,
 
   input  logic         act_next,
+  input  logic         express_next,
   input  tcont_t       act_queue,
 
   output logic         quantum_req,
   output tcont_t       quantum_queue,
   input  logic         quantum_grant,
   input  logic [11:0]  quantum,
+  input  logic         quantum_express,
+
+  input  logic         class_we,
+  input  tcont_t       class_waddr,
+  input  logic         class_wdata,
 
   output logic         hd_req,
   output logic         hd_pop,
@@ -62,6 +70,7 @@ module egress_link
   input  logic         link_ready,
   input  logic         link_trained,
   input  logic         flush,
+  input  logic         flush_next,
   output logic         quiet
 );
 
@@ -73,18 +82,24 @@ module egress_link
   // The link state is registered once more here, because it steers the
   // scheduler's list and table requests in the cycle it is seen. The quantum
   // request below takes the pause from the inputs, a cycle ahead.
-  logic link_ready_q, link_trained_q;
-  logic act_push;
+  // The flush reaches most of the link, so the scheduler's loads, passes and
+  // takes see a flop of their own that holds the ready link without a flush.
+  logic link_ready_q, link_trained_q, link_run;
+  logic act_push, express_push;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       link_ready_q   <= 1'b0;
       link_trained_q <= 1'b0;
+      link_run       <= 1'b0;
       act_push       <= 1'b0;
+      express_push   <= 1'b0;
     end else begin
       link_ready_q   <= link_ready;
       link_trained_q <= link_trained;
+      link_run       <= link_ready && !flush_next;
       act_push       <= act_next;
+      express_push   <= express_next;
     end
 
   // A head frame as the cell manager named it, with only the descriptor
@@ -114,6 +129,27 @@ module egress_link
   } list_entry_t;
 
   localparam int LIST_BITS = $bits(list_entry_t);
+
+  // An express entry has no deficit, lap or pass mark.
+  typedef struct packed {
+    tcont_t tcont;
+    logic   known;
+    head_t  head;
+  } express_entry_t;
+
+  localparam int EXPRESS_BITS = $bits(express_entry_t);
+
+  // The queue at the front of the express list is served from a register.
+  // Its head frame is taken from there, and while its pop is answered the
+  // queue waits in the turn register.
+  logic           express_front_valid;
+  express_entry_t express_front;
+  logic           express_turn_valid, express_turn_answered, express_turn_empty, express_turn_class;
+  tcont_t         express_turn_queue;
+  head_t          express_turn_head;
+  logic           express_join_valid;
+  tcont_t         express_join_queue;
+  logic           express_hold, express_peek, express_ready;
 
   // Spare and bad are zero in every stored descriptor, so they are neither
   // kept nor used.
@@ -156,6 +192,8 @@ module egress_link
   logic                    lap_now;
 
   logic                    pend_valid, pend_ready, pend_gone, list_taken;
+  logic                    normal_join_valid, normal_join_write, normal_join_next;
+  tcont_t                  normal_join_queue;
 
   // Paused laps
   // While the link is trained and paused, the scheduler goes round the list
@@ -176,15 +214,19 @@ module egress_link
   // Every entry written during a lap is visited in the next one. A pass
   // writes the lap bit from the entry, because it may be the first entry of
   // the lap that starts in its cycle.
-  // The activation and the pending queue are picked by flops, so the late
-  // requeue decision only chooses between the requeue and the pass.
+  // The activation, the pending queue and a queue that joins from the
+  // express list are picked by flops, so the late requeue decision only
+  // chooses between the requeue and the pass.
   always_comb begin
     if (act_push)
       list_entry = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
                      head: '0};
-    else if (list_taken)
+    else if (pend_ready)
       list_entry = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
                      need: '0, head: pend_head};
+    else if (list_taken)
+      list_entry = '{tcont: normal_join_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
+                     need: '0, head: '0};
     else if (requeue_write)
       list_entry = requeue_entry;
     else
@@ -238,7 +280,7 @@ module egress_link
   } sched_state_t;
 
   sched_state_t sched_state;
-  logic         job_take;
+  logic         job_take, visit_take, express_take;
 
   // The flush of a frame in the reader is watched by the read monitor.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -255,11 +297,17 @@ module egress_link
   logic [1:0]   spare_count;
   logic         spare_in, spare_out;
 
+  // With a queue in the express front register only an express frame can be
+  // taken, because DRR is held, so that flop picks the frame of the take.
+  wire    take_express = express_front_valid;
+  wire    head_t take_frame = take_express ? express_front.head : job;
+  wire    tcont_t take_queue = take_express ? express_front.tcont : queue;
+
   // the frame being taken, whose head cell is watched by the read monitor
   /* verilator lint_off UNUSEDSIGNAL */
-  wire cell_t       take_cell = job.head_cell;
+  wire cell_t       take_cell = take_frame.head_cell;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire descriptor_t take_desc = desc_of(job);
+  wire descriptor_t take_desc = desc_of(take_frame);
 
   // Reader slot
   // A taken frame waits here until the reader has finished the frame before.
@@ -271,7 +319,7 @@ module egress_link
   logic [9:0] slot_words;
 
   logic         head_known, head_empty;
-  logic         request_open, request_pending, request_pop, popped, round_restart;
+  logic         request_open, request_pending, request_pop, request_express, popped, round_restart;
 
   // The quantum is read from the table at the start of each visit. Answers
   // are registered into the job before any decision uses them.
@@ -283,6 +331,11 @@ module egress_link
   // and the extra rounds, so that the take starts from a flop.
   logic        settling;
 
+  // The express bit comes with the quantum. A queue that turned express stays
+  // settling, so the visit decides nothing, and leaves for the express list
+  // once its head and all its quanta are in.
+  logic        class_moved, class_leave;
+
   // Extra rounds of a lap that follows a missed one, added three cycles
   // after the visit's own quantum
   logic       bonus_due, bonus_pair, bonus_sum, bonus_add;
@@ -292,16 +345,20 @@ module egress_link
   // deficit did not move in that cycle.
   logic fits_q, short_after_q, fits_valid;
 
-  wire answer_here   = hd_ack && !request_pending;
+  wire answer_here   = hd_ack && !request_pending && !request_express;
   wire answer_pend   = hd_ack && request_pending;
   wire deficit_ready = !settling;
   wire head_here     = sched_state == S_WAIT && head_known;
   wire decide        = head_here && deficit_ready && fits_valid && !peek_only && !flush;
 
+  // A queue whose class changed leaves like one that ran empty, once its head
+  // is known, and waits while the express join register is taken.
+  wire class_leave_now = head_here && class_leave && !express_join_valid && !flush;
+
   // With no other queue waiting, a queue short of deficit gets its next
   // rounds back to back instead of going round the list.
   wire lone = list_empty && !list_we && !ahead_pending && spare_count == 2'd0 && !ahead_valid && !act_push &&
-              !pend_valid;
+              !pend_valid && !normal_join_valid;
 
   // A frame that leaves less than a minimum frame of deficit ends its queue's
   // round. Unless the queue is alone, it then waits in the pending register
@@ -394,7 +451,7 @@ module egress_link
   // A reload uses list_q in its own cycle, so it needs the entry there
   // already, while a move to S_LOAD may follow a read still on its way. The
   // first entry of a lap is always loaded from S_LOAD.
-  wire next_here = (ahead_pending || spare_count != 2'd0 || ahead_valid) && link_ready_q && !flush;
+  wire next_here = (ahead_pending || spare_count != 2'd0 || ahead_valid) && link_run;
   //
   // Whether list_q is to be loaded is registered after a cycle in list_q,
   // because the load steers every register of the visit. A decision from
@@ -413,7 +470,7 @@ module egress_link
 
   wire load_now  = (sched_state == S_LOAD && entry_load && !turn_wait) ||
                    (sched_state == S_RELOAD && !list_taken && entry_load &&
-                    !lap_turn && link_ready_q && !flush);
+                    !lap_turn && link_run);
 
   // Passes also go on behind a visit that waits for an answer, the quantum or
   // the slot, but never across a lap turn. They stop in a cycle in which the
@@ -423,7 +480,7 @@ module egress_link
   wire pass_behind  = (sched_state == S_HEAD || (sched_state == S_WAIT && !wait_decides) || sched_state == S_JOB) &&
                       ahead_valid && !lap_turn;
   wire pass_now     = ((sched_state == S_LOAD && ahead_valid && !turn_wait) || pass_behind) && pass_here && !list_taken &&
-                      link_ready_q && !flush;
+                      link_run;
   wire rotate_now  = sched_state == S_LOAD && ahead_valid && !turn_wait && rotate_here && !pause_stop && !list_taken &&
                      !flush;
 
@@ -443,8 +500,13 @@ module egress_link
 
   // One request is open at a time. The pop of a taken frame goes out in the
   // next cycle, and a head request may be registered in the cycle in which
-  // the open request is answered.
-  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready_q || peek_only) && !flush;
+  // the open request is answered. Express requests go first: a DRR head
+  // request waits while the express front can ask or take, and in the answer
+  // cycle of an express pop, whose queue may be at the front in the next.
+  wire express_owns  = express_front_valid && (!express_front.known || link_ready_q);
+  wire express_claim = express_owns || (hd_ack && request_express && request_pop);
+  wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready_q || peek_only) && !flush &&
+                     !express_claim;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -453,22 +515,28 @@ module egress_link
       request_open    <= 1'b0;
       request_pending <= 1'b0;
       request_pop     <= 1'b0;
+      request_express <= 1'b0;
     end else begin
-      hd_req       <= peek_issue || job_take;
+      hd_req       <= peek_issue || express_peek || job_take;
       hd_pop       <= job_take;
-      request_open <= peek_issue || job_take || (request_open && !hd_ack);
+      request_open <= peek_issue || express_peek || job_take || (request_open && !hd_ack);
       if (job_take) begin
-        request_pending <= to_pending;
+        request_pending <= to_pending && visit_take;
         request_pop     <= 1'b1;
-      end else if (peek_issue) begin
+        request_express <= express_take;
+      end else if (peek_issue || express_peek) begin
         request_pending <= 1'b0;
         request_pop     <= 1'b0;
+        request_express <= express_peek;
       end
     end
 
+  // The cell manager reads the queue only with a request, so the register
+  // follows the class that may ask in the cycle and needs no enable.
   always_ff @(posedge core_clk) begin
-    if (peek_issue || job_take) hd_queue <= queue;
+    hd_queue <= express_owns ? express_front.tcont : queue;
     if (job_take) hd_pop_last <= job.last_cell;
+    if (express_take) hd_pop_last <= express_front.head.last_cell;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -507,12 +575,13 @@ module egress_link
       S_HEAD:    if (peek_issue) sched_next = S_WAIT;
       S_WAIT:
         if (head_empty)                sched_next = S_IDLE;
+        else if (class_leave_now)      sched_next = S_IDLE;
         else if (peek_only)            sched_next = head_known && !settling ? S_REQUEUE : S_WAIT;
         else if (requeue_add)          sched_next = S_RELOAD;
         else if (decide) begin
           if (!fits_q && lone)         sched_next = S_TOP_UP;
           else if (!fits_q)            sched_next = requeue_write ? (next_here ? S_LOAD : S_IDLE) : S_REQUEUE;
-          else if (job_take)           sched_next = to_pending ? S_IDLE : S_WAIT;
+          else if (visit_take)         sched_next = to_pending ? S_IDLE : S_WAIT;
           else                         sched_next = S_JOB;
         end
       S_TOP_UP:
@@ -525,7 +594,7 @@ module egress_link
         else if (requeue_write) sched_next = next_here ? S_LOAD : S_IDLE;
         else                    sched_next = S_REQUEUE;
       S_JOB:
-        if (job_take) sched_next = to_pending ? S_IDLE : S_WAIT;
+        if (visit_take) sched_next = to_pending ? S_IDLE : S_WAIT;
       default:   sched_next = S_IDLE;
     endcase
   end
@@ -572,6 +641,8 @@ module egress_link
       quantum_add   <= 1'b0;
       bonus_due     <= 1'b0;
       settling      <= 1'b0;
+      class_moved   <= 1'b0;
+      class_leave   <= 1'b0;
       bonus_pair    <= 1'b0;
       bonus_sum     <= 1'b0;
       bonus_add     <= 1'b0;
@@ -585,18 +656,23 @@ module egress_link
       quantum_add  <= quantum_late;
       if (load_now)       bonus_due <= (lap_turn ? lap_missed_now : bonus_lap) && list_q.known;
       else if (bonus_add) bonus_due <= 1'b0;
-      if (load_now)                                   settling <= 1'b1;
-      else if ((quantum_add && !bonus_due) || bonus_add) settling <= 1'b0;
+      if (load_now)                                                   settling <= 1'b1;
+      else if (((quantum_add && !bonus_due) || bonus_add) && !class_moved) settling <= 1'b0;
+      if (load_now)                                                  class_moved <= 1'b0;
+      else if (quantum_late)                                         class_moved <= quantum_express;
+      if (load_now)                                                 class_leave <= 1'b0;
+      else if (((quantum_add && !bonus_due) || bonus_add) && class_moved) class_leave <= 1'b1;
       bonus_pair <= quantum_add && bonus_due;
       bonus_sum  <= bonus_pair;
       bonus_add  <= bonus_sum;
-      if (job_take)                   head_known <= 1'b0;
+      if (visit_take)                 head_known <= 1'b0;
       else if (answer_here)           head_known <= !hd_empty;
       else if (load_now)              head_known <= list_q.known;
       else if (requeue_write)         head_known <= 1'b0;
+      else if (class_leave_now)       head_known <= 1'b0;
       if (answer_here)                head_empty <= hd_empty;
       else if (sched_state == S_WAIT) head_empty <= 1'b0;
-      round_restart <= job_take && short_after_q && lone;
+      round_restart <= visit_take && short_after_q && lone;
     end
 
   // A lone queue whose round ends starts its next round while its pop is
@@ -607,16 +683,16 @@ module egress_link
   // goes ahead, because nothing reads them there and load_now is too late
   // for their enables.
   wire visit_load    = sched_state == S_LOAD || (sched_state == S_RELOAD && !list_taken);
-  wire deficit_moves = visit_load || quantum_add || bonus_add || top_up || job_take || round_restart;
+  wire deficit_moves = visit_load || quantum_add || bonus_add || top_up || visit_take || round_restart;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)                    loaded_known <= 1'b0;
     else if (load_now)                  loaded_known <= list_q.known;
-    else if (answer_here || job_take)   loaded_known <= 1'b0;
+    else if (answer_here || visit_take) loaded_known <= 1'b0;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) fit_next <= 1'b0;
-    else             fit_next <= quantum_late && loaded_known && !bonus_due && sched_state == S_WAIT;
+    else             fit_next <= quantum_late && loaded_known && !bonus_due && sched_state == S_WAIT && !quantum_express;
 
   always_ff @(posedge core_clk) begin
     if (loading) begin
@@ -681,7 +757,7 @@ module egress_link
     if (bonus_add)
       deficit <= deficit + DEFICIT_BITS'({bonus_units, 6'd0});
     if (answer_here) job <= head_of(hd_cell, hd_last, hd_desc);
-    if (job_take) deficit <= deficit_after;
+    if (visit_take) deficit <= deficit_after;
   end
 
   // Rounds divider
@@ -752,7 +828,7 @@ module egress_link
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)                          lap_joined <= 1'b0;
     else if (lap_advance)                     lap_joined <= 1'b0;
-    else if (act_push)                        lap_joined <= 1'b1;
+    else if (act_push || normal_join_write)   lap_joined <= 1'b1;
 
   always_comb begin
     pass_entry     = list_q;
@@ -809,7 +885,7 @@ module egress_link
         bonus_step   <= lap_step;
       end
     end else begin
-      if (job_take) lap_took   <= 1'b1;
+      if (visit_take) lap_took <= 1'b1;
       if (divide_done) begin
         lap_missed <= 1'b1;
         if (divide_bits[ROUND_BITS] < lap_rounds) begin
@@ -836,19 +912,193 @@ module egress_link
       pend_gone  <= 1'b0;
       list_taken <= 1'b0;
     end else begin
-      if (job_take && to_pending)       pend_valid <= 1'b1;
+      if (visit_take && to_pending)     pend_valid <= 1'b1;
       else if (pend_write || pend_drop) pend_valid <= 1'b0;
       pend_ready <= answer_pend ? !hd_empty : pend_ready && act_push;
       pend_gone  <= answer_pend && hd_empty;
-      list_taken <= act_next || (answer_pend ? !hd_empty : pend_ready && act_push);
+      list_taken <= act_next || (answer_pend ? !hd_empty : pend_ready && act_push) || normal_join_next;
     end
 
   always_ff @(posedge core_clk) begin
-    if (job_take && to_pending) begin
+    if (visit_take && to_pending) begin
       pend_queue   <= queue;
       pend_deficit <= deficit_after;
     end
     if (answer_pend) pend_head <= head_of(hd_cell, hd_last, hd_desc);
+  end
+
+  // Express list
+  // A queue joins at its activation, or from a DRR visit that found it turned
+  // express, with no head frame. The front register asks for an unknown head
+  // and takes a known one, and the queue then waits in the turn register for
+  // its pop answer. The answer sends it to the tail with its new head, or
+  // straight back to the front when it is alone, so a lone queue takes a
+  // frame every 10 cycles. While the link is paused, a front with a known head
+  // goes to the tail as long as queues behind it still need their head.
+  logic           express_we, express_re, express_reading, express_ahead_valid;
+  logic [8:0]     express_read_ptr, express_write_ptr;
+  logic [9:0]     express_count, express_unknown;
+  express_entry_t express_entry, express_wdata, express_rdata, express_ahead;
+
+  wire answer_turn  = hd_ack && request_express && request_pop;
+  wire answer_front = hd_ack && request_express && !request_pop;
+
+  // The class of a queue in its turn is read from a copy of the express bits,
+  // written with the T-CONT table, so that it needs no table read. The copy
+  // is split in four parts of 128 and read in two stages, because one read
+  // mux over 512 distributed bits is too deep for a cycle. The result is
+  // ready two cycles after the take, well before the pop answer.
+  logic [3:0] class_part;
+  logic [1:0] class_select;
+
+  for (genvar b = 0; b < 4; b++) begin : class_copy
+    (* ram_style = "distributed" *) logic bits [TCONTS / 4];
+
+    always_ff @(posedge core_clk)
+      if (class_we && class_waddr[8:7] == 2'(b)) bits[class_waddr[6:0]] <= class_wdata;
+
+    always_ff @(posedge core_clk) class_part[b] <= bits[express_turn_queue[6:0]];
+  end
+
+  always_ff @(posedge core_clk) begin
+    class_select       <= express_turn_queue[8:7];
+    express_turn_class <= class_part[class_select];
+  end
+
+  // The pop answer of a turn is placed in its own cycle where it can be: at
+  // the front when the queue is alone, at the tail, or in the join register
+  // of the active list. Otherwise the turn register keeps the answer until
+  // the write port or the join register is free.
+  wire express_alone  = express_count == '0 && !express_we && !express_reading && !express_ahead_valid &&
+                        !express_front_valid;
+  wire answer_full    = answer_turn && !hd_empty;
+  wire turn_direct    = answer_full && express_turn_class && express_alone;
+  wire answer_back    = answer_full && express_turn_class && !express_alone && !express_push;
+  wire answer_normal  = answer_full && !express_turn_class && !normal_join_valid;
+
+  // Writes, the activation first
+  wire turn_answered_full = express_turn_valid && express_turn_answered && !express_turn_empty;
+  wire turn_back          = turn_answered_full && express_turn_class;
+  wire turn_write         = turn_back && !express_push;
+  wire join_write         = express_join_valid && !express_push && !turn_back && !answer_back;
+  wire express_rotate     = pause_mode && express_ready && express_unknown != '0 && !flush;
+  wire rotate_write       = express_rotate && !express_push && !turn_back && !answer_back && !express_join_valid;
+
+  // A queue that turned normal joins the active list like an activation, after
+  // the activation and the pending queue.
+  wire turn_normal       = turn_answered_full && !express_turn_class;
+  wire normal_join_set   = (turn_normal && !normal_join_valid) || answer_normal;
+  assign normal_join_write = normal_join_valid && !act_push && !pend_ready;
+  assign normal_join_next  = normal_join_set || (normal_join_valid && !normal_join_write);
+
+  always_comb begin
+    if (express_push)
+      express_entry = '{tcont: act_queue, known: 1'b0, head: '0};
+    else if (turn_back)
+      express_entry = '{tcont: express_turn_queue, known: 1'b1, head: express_turn_head};
+    else if (answer_back)
+      express_entry = '{tcont: express_turn_queue, known: 1'b1, head: head_of(hd_cell, hd_last, hd_desc)};
+    else if (express_join_valid)
+      express_entry = '{tcont: express_join_queue, known: 1'b0, head: '0};
+    else
+      express_entry = express_front;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) express_we <= 1'b0;
+    else             express_we <= express_push || turn_write || answer_back || join_write || rotate_write;
+
+  always_ff @(posedge core_clk) express_wdata <= express_entry;
+
+  // As in the active list, a write adds a queue that is not in the list, so
+  // the head is never read in the cycle that writes it.
+  ram_sdp_nocheck #(.WIDTH(EXPRESS_BITS), .DEPTH(512)) express_list (
+    .clk   (core_clk),
+    .we    (express_we),
+    .waddr (express_write_ptr),
+    .wdata (express_wdata),
+    .re    (express_re),
+    .raddr (express_read_ptr),
+    .rdata (express_rdata)
+  );
+
+  // The RAM output is registered before the front register takes it.
+  wire front_fill = express_ahead_valid && !express_front_valid;
+
+  assign express_re = express_count != '0 && !express_reading && !express_ahead_valid;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      express_read_ptr    <= '0;
+      express_write_ptr   <= '0;
+      express_count       <= '0;
+      express_unknown     <= '0;
+      express_reading     <= 1'b0;
+      express_ahead_valid <= 1'b0;
+    end else begin
+      if (express_we) express_write_ptr <= express_write_ptr + 1'b1;
+      if (express_re) express_read_ptr  <= express_read_ptr + 1'b1;
+      express_count   <= express_count + 10'(express_we) - 10'(express_re);
+      express_unknown <= express_unknown + 10'(express_we && !express_wdata.known) -
+                         10'(front_fill && !express_ahead.known);
+      express_reading <= express_re;
+      if (express_reading) express_ahead_valid <= 1'b1;
+      else if (front_fill) express_ahead_valid <= 1'b0;
+    end
+
+  always_ff @(posedge core_clk)
+    if (express_reading) express_ahead <= express_rdata;
+
+  // Front, turn and join registers
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      express_front_valid   <= 1'b0;
+      express_turn_valid    <= 1'b0;
+      express_turn_answered <= 1'b0;
+      express_join_valid    <= 1'b0;
+      normal_join_valid     <= 1'b0;
+      express_hold          <= 1'b0;
+    end else begin
+      if (express_take || rotate_write || (answer_front && hd_empty)) express_front_valid <= 1'b0;
+      else if (front_fill || turn_direct)                           express_front_valid <= 1'b1;
+
+      if (express_take) begin
+        express_turn_valid    <= 1'b1;
+        express_turn_answered <= 1'b0;
+      end else if ((answer_turn && (hd_empty || turn_direct || answer_back)) || turn_write || normal_join_set) begin
+        express_turn_valid <= 1'b0;
+      end
+      if (answer_turn) express_turn_answered <= 1'b1;
+
+      if (class_leave_now) express_join_valid <= 1'b1;
+      else if (join_write) express_join_valid <= 1'b0;
+
+      normal_join_valid <= normal_join_next;
+
+      // DRR is held while the express side holds any queue, from the cycle in
+      // which an express activation reaches the link.
+      express_hold <= express_next || express_push || express_we || express_count != '0 || express_reading ||
+                      express_ahead_valid || express_front_valid || express_turn_valid || express_join_valid;
+    end
+
+  always_ff @(posedge core_clk) begin
+    if (front_fill)
+      express_front <= express_ahead;
+    else if (turn_direct)
+      express_front <= '{tcont: express_turn_queue, known: 1'b1, head: head_of(hd_cell, hd_last, hd_desc)};
+    else if (answer_front) begin
+      express_front.known <= 1'b1;
+      express_front.head  <= head_of(hd_cell, hd_last, hd_desc);
+    end
+
+    if (express_take) express_turn_queue <= express_front.tcont;
+    if (answer_turn) begin
+      express_turn_empty <= hd_empty;
+      express_turn_head  <= head_of(hd_cell, hd_last, hd_desc);
+    end
+
+    if (class_leave_now)   express_join_queue <= queue;
+    if (normal_join_set)   normal_join_queue  <= express_turn_queue;
   end
 
   // Frame reader
@@ -894,8 +1144,21 @@ module egress_link
   wire pend_free   = !pend_valid || pend_write || pend_drop;
   wire direct_take = decide && fits_q;
 
-  assign job_take = (sched_state == S_JOB || direct_take) && (!slot_valid || read_state == R_IDLE) && !flush &&
-                    link_ready_q && !request_open && pend_free && cmd_count < 3'(CMD_DEPTH) && room_ok;
+  wire take_room = (!slot_valid || read_state == R_IDLE) && link_run && !request_open &&
+                   cmd_count < 3'(CMD_DEPTH) && room_ok;
+
+  assign visit_take = (sched_state == S_JOB || direct_take) && take_room && pend_free && !express_hold;
+
+  // An express take does not wait for the pending register, only for its own
+  // turn register, which the pop answer of the turn before empties.
+  assign express_ready = express_front_valid && express_front.known;
+  assign express_take  = express_ready && !express_turn_valid && take_room;
+  assign express_peek  = express_front_valid && !express_front.known && link_trained_q && !request_open && !flush;
+
+  // The front register is valid only while DRR is held, so the hold picks
+  // the class of the take.
+  assign job_take = take_room && (express_hold ? express_ready && !express_turn_valid :
+                                                 (sched_state == S_JOB || direct_take) && pend_free);
 
   // Reader slot
   // A frame taken while the reader is idle and the slot empty goes straight
@@ -904,7 +1167,7 @@ module egress_link
   wire take_start   = job_take && read_state == R_IDLE && !slot_valid;
   wire reader_start = read_start || take_start;
 
-  wire head_t start_frame = slot_valid ? slot_frame : job;
+  wire head_t start_frame = slot_valid ? slot_frame : take_frame;
   wire cell_t start_cell  = start_frame.head_cell;
 
   // The descriptor of the frame started is watched by the read monitor.
@@ -912,10 +1175,38 @@ module egress_link
   wire descriptor_t start_desc = desc_of(start_frame);
   /* verilator lint_on UNUSEDSIGNAL */
 
-  wire [9:0] take_words = 10'((take_desc.length + 14'd15) >> 4);
-  wire [7:0] take_cells = cells_for(take_desc.length);
-  wire [7:0] take_after = 8'((take_desc.length - 14'd1) >> 6);
-  wire       take_multi = take_desc.length > 14'(CELL_BYTES);
+  // The length figures of both classes are worked out from their own flops,
+  // and the class of the take only picks one set.
+  typedef struct packed {
+    logic [9:0]  words;
+    logic        one;
+    logic [7:0]  cells;
+    logic [7:0]  after;
+    logic        multi;
+    logic [11:0] link_words;
+    logic        need_two;
+  } figures_t;
+
+  function automatic figures_t figures_of(input frame_len_t length);
+    figures_t f;
+    f.words      = 10'((length + 14'd15) >> 4);
+    f.one        = f.words == 10'd1;
+    f.cells      = cells_for(length);
+    f.after      = 8'((length - 14'd1) >> 6);
+    f.multi      = length > 14'(CELL_BYTES);
+    f.link_words = 12'((length + 14'd3) >> 2);
+    f.need_two   = length > 14'd16;
+    return f;
+  endfunction
+
+  wire figures_t visit_figures   = figures_of(job.length);
+  wire figures_t express_figures = figures_of(express_front.head.length);
+  wire figures_t take_figures    = take_express ? express_figures : visit_figures;
+
+  wire [9:0] take_words = take_figures.words;
+  wire [7:0] take_cells = take_figures.cells;
+  wire [7:0] take_after = take_figures.after;
+  wire       take_multi = take_figures.multi;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) slot_valid <= 1'b0;
@@ -945,12 +1236,12 @@ module egress_link
 
   always_ff @(posedge core_clk)
     if (slot_free) begin
-      slot_queue <= queue;
-      slot_frame <= job;
+      slot_queue <= take_queue;
+      slot_frame <= take_frame;
       slot_cells <= take_cells;
       slot_after <= take_after;
       slot_words <= take_words;
-      slot_one   <= take_words == 10'd1;
+      slot_one   <= take_figures.one;
       slot_multi <= take_multi;
     end
 
@@ -968,6 +1259,8 @@ module egress_link
   // Skid credits count granted reads not yet popped plus queued ones, so the
   // 16-word skid can never overflow. Both limits are registered, so each
   // leaves one place for the read that may be issued in the cycle of lag.
+  // The queue room flop also holds the flush, which keeps the flush flop off
+  // the issue.
   logic credit_ok, queue_room;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -976,10 +1269,10 @@ module egress_link
       queue_room <= 1'b0;
     end else begin
       credit_ok  <= 5'(credit_used) + 5'(queue_count) < 5'(SKID_DEPTH - 1);
-      queue_room <= queue_count < 3'(QUEUE_DEPTH - 1);
+      queue_room <= queue_count < 3'(QUEUE_DEPTH - 1) && !flush_next;
     end
 
-  wire issue = read_state == R_READ && cell_valid && !flush && credit_ok && room_ok && queue_room;
+  wire issue = read_state == R_READ && cell_valid && credit_ok && room_ok && queue_room;
 
   // The request leaves from a flop that holds the fill after this cycle's
   // issue and grant.
@@ -1094,13 +1387,13 @@ module egress_link
 
   always_ff @(posedge core_clk) begin
     if (read_state == R_IDLE) begin
-      read_queue     <= slot_valid ? slot_queue : queue;
+      read_queue     <= slot_valid ? slot_queue : take_queue;
       read_head      <= start_cell;
       read_cells     <= slot_valid ? slot_cells : take_cells;
       read_cell      <= start_cell;
       read_word      <= 2'd0;
       words_left     <= slot_valid ? slot_words : take_words;
-      words_left_one <= slot_valid ? slot_one : take_words == 10'd1;
+      words_left_one <= slot_valid ? slot_one : take_figures.one;
       cells_after    <= slot_valid ? slot_after : take_after;
     end
 
@@ -1168,6 +1461,7 @@ module egress_link
     descriptor_t desc;
     logic [11:0] words;
     logic        need_two;
+    logic        express;
   } command_t;
 
   command_t    cmd_mem [CMD_DEPTH];
@@ -1179,8 +1473,9 @@ module egress_link
 
   always_comb begin
     cmd_in.desc     = take_desc;
-    cmd_in.words    = 12'((take_desc.length + 14'd3) >> 2);
-    cmd_in.need_two = take_desc.length > 14'd16;
+    cmd_in.words    = take_figures.link_words;
+    cmd_in.need_two = take_figures.need_two;
+    cmd_in.express  = take_express;
   end
 
   assign cmd_out  = cmd_mem[cmd_rptr];
@@ -1252,6 +1547,7 @@ module egress_link
           entry_write        = 1'b1;
           entry_next.kind    = ENT_HEADER;
           entry_next.color   = cmd_desc.color;
+          entry_next.express = cmd_out.express;
           entry_next.word_a  = {LINK_HEADER_MARK, cmd_desc.src_port, cmd_desc.port_id, cmd_desc.length};
           reserve_release    = 2'd1;
         end
@@ -1293,14 +1589,22 @@ module egress_link
   // is counted from a flop in the cycle after its issue.
   logic issued;
 
-  wire [10:0] reserved_base = reserved + (issued ? 11'd2 : 11'd0);
   wire [10:0] reserved_sum [5];
 
   for (genvar k = 0; k < 5; k++) begin : reserve_sum
-    assign reserved_sum[k] = reserved_base + 11'(k) - 11'd2;
+    assign reserved_sum[k] = reserved + (issued ? 11'(k) : 11'(k - 2));
   end
 
   wire [2:0] reserve_pick = (job_take ? 3'd4 : 3'd2) - 3'(reserve_release);
+
+  // The pick is written as AND and OR, because synthesis folds a mux of the
+  // five sums back into one adder behind the pick.
+  logic [10:0] reserved_next;
+
+  always_comb begin
+    reserved_next = '0;
+    for (int k = 0; k < 5; k++) reserved_next = reserved_next | ({11{reserve_pick == 3'(k)}} & reserved_sum[k]);
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -1312,7 +1616,7 @@ module egress_link
     end else begin
       fifo_wr  <= entry_write;
       issued   <= issue;
-      reserved <= reserved_sum[reserve_pick];
+      reserved <= reserved_next;
       // words dropped by a flush never give their slots back
       if (flush && pack_state == P_IDLE && cmd_count == 0) reserved <= '0;
 
@@ -1357,17 +1661,22 @@ module egress_link
   end
 
   // Quiet once every request to the cell manager and the buffer is answered.
-  assign quiet = flush && !request_open && !pend_valid && !slot_valid && sched_state != S_REQUEUE && sched_state != S_RELOAD &&
+  assign quiet = flush && !request_open && !pend_valid && !express_turn_valid && !slot_valid && sched_state != S_REQUEUE && sched_state != S_RELOAD &&
                  (read_state == R_IDLE || read_state == R_HALT) && !nx_busy && !nx_req && outstanding == 0 &&
                  queue_count == 0 &&
                  pack_state == P_IDLE && !skid_any && cmd_count == 0 && !fifo_wr;
 
 `ifndef SYNTHESIS
-  // The registered list port flag must match the writes it stands for.
+  // The registered list port flag must match the writes it stands for, and
+  // DRR never takes while the express front holds a queue.
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (core_rst_n)
-      assert (list_taken == (act_push || pend_ready))
-        else $error("list port flag %0d with activation %0d and ready pending queue %0d", list_taken, act_push, pend_ready);
+    if (core_rst_n) begin
+      assert (list_taken == (act_push || pend_ready || normal_join_valid))
+        else $error("list port flag %0d with activation %0d, ready pending queue %0d and joining queue %0d", list_taken,
+                    act_push, pend_ready, normal_join_valid);
+      assert (!(visit_take && express_front_valid))
+        else $error("DRR take with queue %0d at the express front", express_front.tcont);
+    end
 
   // The lap registers follow the decisions they were written out from.
   always_ff @(posedge core_clk or negedge core_rst_n)

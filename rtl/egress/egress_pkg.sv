@@ -7,14 +7,16 @@ package egress_pkg;
     ENT_END    = 2'd2
   } entry_kind_t;
 
-  // Word a goes out first. A header entry carries the frame color for the
-  // statistics event, a cut end entry marks a frame ended early by a flush.
+  // Word a goes out first. A header entry carries the frame color and class
+  // for the statistics event, a cut end entry marks a frame ended early by a
+  // flush.
   typedef struct packed {
     entry_kind_t kind;
     logic        two;
     logic        cut;
     logic [1:0]  color;
-    logic [1:0]  spare;
+    logic        spare;
+    logic        express;
     logic [31:0] word_a;
     logic [31:0] word_b;
   } entry_t;

@@ -17,6 +17,7 @@ module egress_tx
 
   output logic        stat_wr,
   output stat_event_t stat_event,
+  output logic        stat_express,
   input  logic [4:0]  stat_level,
 
   input  logic        pause_pin,
@@ -194,6 +195,7 @@ module egress_tx
   logic         words_left_zero, words_left_zero_next, words_left_one;
   logic [31:0]  header, word_next;
   color_t       color;
+  logic         express, event_word_express, event_end_express;
   logic         emit, underflow_seen, cut, start, count_down;
   stat_kind_t   cut_kind_now;
   reason_t      cut_reason_now;
@@ -364,17 +366,22 @@ module egress_tx
   // if a link reset has put TRAIN there instead.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [31:0] event_header = (frame_state == F_IDLE) ? head.word_a : header;
-  wire [4:0]  unused_bits  = {head.kind, head.two, head.spare};
+  wire [3:0]  unused_bits  = {head.kind, head.two, head.spare};
   /* verilator lint_on UNUSEDSIGNAL */
-  wire color_t event_color = (frame_state == F_IDLE) ? head.color : color;
+  wire color_t event_color   = (frame_state == F_IDLE) ? head.color : color;
+  wire         event_express = (frame_state == F_IDLE) ? head.express : express;
 
   wire         end_lost = event_end.kind == STK_FORWARD && !word_sent;
 
   always_ff @(posedge tx_clk) begin
     if (start) begin
-      header <= head.word_a;
-      color  <= head.color;
+      header  <= head.word_a;
+      color   <= head.color;
+      express <= head.express;
     end
+    event_word_express <= event_express;
+    event_end_express  <= event_word_express;
+    stat_express       <= event_end_express;
     event_word.tcont  <= '0;
     event_word.kind   <= emit_kind;
     event_word.ctx    <= {event_header[28:26], event_header[21:14]};
