@@ -668,13 +668,16 @@ resource. Where the RTL settles no order, the entry says so.
        new class.
    * - Write of the express bit during a visit or a turn of the same queue
        (egress)
-     - A DRR visit takes the class from the table read of its quantum, and an
-       express turn from a table read of its own. A write that reaches the
-       egress copy before that read, or in its cycle, is seen, and the queue
-       moves to the other list at once. Otherwise it moves at its next visit
-       or turn, so which visit is the first to see the write is free within
-       one visit of the queue (longer for a queue that is passed over, as for
-       the quantum). A frame taken before the move leaves in the class it was
+     - A DRR visit takes the class from the table read of its quantum. An
+       express turn takes it from a copy of the express bits that is written
+       in the same cycle as the table, as the bit stood two cycles before the
+       turn's pop answer. A write seen by that read moves the queue to the
+       other list at once, and otherwise at its next visit or turn, so which
+       visit is the first to see the write is free within one visit of the
+       queue. A queue that is passed over sees it at its next visit, as for
+       the quantum, and a queue alone on its link reads no word between its
+       rounds, so it keeps its class until another queue joins the link or it
+       runs empty. A frame taken before the move leaves in the class it was
        taken in, and is counted there.
    * - Write of the express bit while the T-CONT has frames in progress
      - Admission and egress each apply the class of their own copy when they
@@ -685,10 +688,13 @@ resource. Where the RTL settles no order, the entry says so.
      - As for a T-CONT table write: every event taken before the write uses
        the old value and every later one the new value.
    * - Express activation during a DRR pending window (egress)
-     - The express take waits for the open request, which is the pending
-       queue's pop, and goes ahead in the cycle after its answer. The pending
-       queue is written back with its answer as usual, and DRR's passes and
-       read-ahead go on, so neither class stops.
+     - The express head request waits for the open request, which is the
+       pending queue's pop, and leaves in the cycle after its answer. The
+       take follows in the cycle after the head answer, about 6 cycles
+       later. The pending queue is written back with its answer as usual,
+       and DRR's passes and read-ahead go on, so neither class stops. DRR
+       takes nothing from the activation on until the express side is
+       empty again.
    * - Express frames queued at a pause (egress)
      - Nothing is taken while the link is paused. The express heads are asked
        for during the pause, and after the release every queued express frame

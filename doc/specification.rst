@@ -2159,23 +2159,25 @@ Shared buffer          12 x 1K x 144                                            
 Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
                        3,072 x 48, queue table 512 x 36, head descriptors with
                        last cells 512 x 48, freed counts 512 x 16
-Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103, 2 egress  11
-                       FIFOs 512 x 72
+Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103, 2 express  15
+                       lists 512 x 65, 2 egress FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36, oversize counters         17
                        512 x 36
 Register bus           receive eye maps 256 x 8                                   1
-Total                                                                             185
+Total                                                                             189
 =====================  =========================================================  ====
 
-That is 185 of the 208 EBRs of the device, against 152 in the estimate of the
+That is 189 of the 208 EBRs of the device, against 152 in the estimate of the
 requirements. The contexts take 23 instead of 8, mostly for the 15 residual
 bytes per context in the write state, and one for the maximum frame length of
 each T-CONT. The cell manager takes 16 instead of 4,
 for the descriptor side table with each frame's last cell (9) and the head
 descriptors with their last cells (2), which let egress pop a frame when it
 takes it (design review table, DR-22). Admission takes 5 instead of 2, for its
-own copy of the T-CONT table and the drop bits. Egress takes 11 instead of 4,
-because each active list entry keeps the queue's head frame (3 EBRs a link),
+own copy of the T-CONT table and the drop bits. Egress takes 15 instead of 4,
+because each active list entry keeps the queue's head frame (3 EBRs a link)
+and so does each express list entry (2 EBRs a link, design review table,
+DR-42),
 and the register bus one, for the eye maps of the delay training, because
 each configuration table sits in the unit that reads it. Admission uses one MULT18X18D instead of the 12 multipliers of the
 estimate, because u x S does not depend on the loop state and is formed once
