@@ -72,7 +72,8 @@ def main():
     kind = faults.POOLS[args.pool][0]
 
     new_rows = []
-    next_number = len(rows) + 1
+    # A row that left the table keeps its id, so numbering goes on from the highest.
+    next_number = max((int(row["id"][1:]) for row in rows), default=0) + 1
     for _ in range(args.count):
         if not pool:
             print("draw: no line left in the pool", file=sys.stderr)
