@@ -1295,8 +1295,8 @@ Visits
 The next entries of the list are read ahead into a register while the
 scheduler works on the queue before (see Read-ahead below). The quantum is
 asked for in the cycle an entry is loaded. The table grants the read in that
-cycle unless an activation or the other link takes its port (activations
-first, then link 0), its word comes
+cycle unless an activation, a register read or the other link takes its
+port (activations first, then register reads, then link 0), its word comes
 through the table's output register, and it is registered once more beside
 the link, so the quantum is added three cycles after the grant. A head frame
 known from the list is compared with the quantum as it is added, against

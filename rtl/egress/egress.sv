@@ -132,7 +132,10 @@ module egress
 
   always_ff @(posedge core_clk) table_word <= table_rdata;
 
-  // Table read port, activation first
+  // Table read port: activations, then register reads, then the links. The
+  // links ask for a quantum in cycles that no load may follow, so a register
+  // read behind them waited up to 60 cycles against the bus time-out of 64.
+  // A link whose grant goes to a read asks again, as for an activation.
   logic       act_read, act_pending;
   tcont_t     act_queue_read, act_queue_q;
 
@@ -143,15 +146,15 @@ module egress
     table_raddr    = act_queue;
     if (act_valid) begin
       table_raddr = act_queue;
+    end else if (cfg_read_pending) begin
+      cfg_read_grant = 1'b1;
+      table_raddr    = cfg_read_addr;
     end else if (quantum_req[0]) begin
       quantum_grant[0] = 1'b1;
       table_raddr      = quantum_queue[0];
     end else if (quantum_req[1]) begin
       quantum_grant[1] = 1'b1;
       table_raddr      = quantum_queue[1];
-    end else if (cfg_read_pending) begin
-      cfg_read_grant = 1'b1;
-      table_raddr    = cfg_read_addr;
     end else begin
       table_re = 1'b0;
     end
