@@ -25,6 +25,12 @@ const
   ANSWER_LATENCY: true;
   FREE_LATENCY: true;
 
+  -- cell manager latencies that most cuts leave out: the freed
+  -- counts reach admission in the step of their splice, and a refill
+  -- loads the new list head in the step of its read
+  COUNT_LATENCY: true;
+  REFILL_LATENCY: true;
+
   -- set to false to remove forwarding from the queue table pipeline
   FORWARD: true;
 
@@ -39,6 +45,39 @@ const
   -- overtake pop answers
   FREE_BEHIND_POP: true;
   ANSWER_ORDER: true;
+
+  -- express class of T-CONTs 0 to EXPRESS_TCONTS-1, and the link pause
+  -- with its paused laps. Without CLASS_CHANGES those T-CONTs stay express.
+  EXPRESS: true;
+  EXPRESS_TCONTS: 1;
+  CLASS_CHANGES: true;
+  PAUSE: true;
+
+  -- admission limits in cells: the hard limit of the express-capable
+  -- T-CONTs and the cells of their longest frame, the reserve and the
+  -- express headroom
+  LIMIT: NCELL;
+  FRAME_CELLS: NCELL;
+  RESERVE: 0;
+  HEADROOM: 0;
+
+  -- When the headroom covers what SIZED_TCONTS express T-CONTs can hold, no
+  -- express fragment may meet a lack of buffer.
+  SIZED_TCONTS: EXPRESS_TCONTS;
+  CONTEXTS_PER_TCONT: (NCTX + NQ - 1) / NQ;
+  SIZED: HEADROOM >= SIZED_TCONTS * (LIMIT + CONTEXTS_PER_TCONT * (FRAME_CELLS - 1))
+       & RESERVE >= HEADROOM;
+
+  -- broken copies: the headroom left out of the normal later-fragment test,
+  -- an express turn whose class read lands after its take, and the express
+  -- class freezing DRR and its pending register while it holds a queue
+  HEADROOM_RULE: true;
+  TURN_BEFORE_TAKE: true;
+  PENDING_RUNS: true;
+
+  -- A class change joins the other list without a head frame, as an
+  -- activation does. Keeping the head is a variant that is expected to pass.
+  MOVE_KEEPS_HEAD: false;
 
 type
   port_t: 0..NPORT-1;
@@ -56,7 +95,8 @@ type
   verdict_t: enum { V_ADMIT, V_DROP, V_ABORT, V_DISCARD };
   kind_t: enum { E_FRAG, E_ABORT };
   stage_t: enum { S_NEW, S_PAYLOAD };
-  sstate_t: enum { S_IDLE, S_HEAD, S_POPREQ, S_POPWAIT };
+  ostate_t: enum { O_NONE, O_REQ, O_WAIT };
+  owner_t: enum { B_PENDING, B_EXPRESS };
   answer_kind_t: enum { A_ACTIVATE, A_POP };
 
   entry_t: record
@@ -143,14 +183,24 @@ type
     popped: boolean;
   end;
 
+  -- an entry of the DRR or express list
+  listed_t: record
+    q: q_t;
+    known: boolean;
+    head: frame_t;
+  end;
+
+  list_t: record n: 0..NQ; e: array [0..NQ-1] of listed_t; end;
+
   tag_t: record
     ctx: ctx_t;
     idx: idx_t;
   end;
 
 var
-  -- classifier
+  -- classifier, with the cells of each frame in progress when they are bounded
   cstate: array [ctx_t] of cstate_t;
+  flen: array [ctx_t] of count_t;
   stale: array [ctx_t] of boolean;
   up: array [port_t] of boolean;
 
@@ -206,11 +256,17 @@ var
   -- cell manager to egress, activations and pop answers in pipeline order
   ansq: record n: 0..ANSWERS; e: array [0..ANSWERS-1] of answer_t; end;
 
-  -- egress scheduler, one request outstanding at a time
-  sched: record
-    state: sstate_t;
+  -- egress lists and the one open request of the link
+  paused: boolean;
+  drr: list_t;
+  xl: list_t;
+  pop: record
+    state: ostate_t;
+    owner: owner_t;
     q: q_t;
-    held: frame_t;
+    head: cell_t;
+    last: cell_t;
+    moved: boolean;
   end;
   active: array [q_t] of boolean;
 
@@ -282,29 +338,74 @@ begin
   undefine w[c].chain;
 end;
 
+-- The class may be written at any time, so every read of it is a free
+-- choice for the T-CONTs that may be express, and it needs no state.
+function may_be_express(q: q_t): boolean;
+begin
+  return EXPRESS & q < EXPRESS_TCONTS;
+end;
+
+function may_be_normal(q: q_t): boolean;
+begin
+  return CLASS_CHANGES | !may_be_express(q);
+end;
+
+function class_read(q: q_t; x: boolean): boolean;
+begin
+  if x then return may_be_express(q); end;
+  return may_be_normal(q);
+end;
+
+function limit_of(q: q_t): count_t;
+begin
+  if q < EXPRESS_TCONTS then return LIMIT; end;
+  return NCELL;
+end;
+
+-- frames of the express-capable T-CONTs end within FRAME_CELLS cells
+function bounded(c: ctx_t): boolean;
+begin
+  return FRAME_CELLS < NCELL & queue_of(c) < EXPRESS_TCONTS;
+end;
+
 -- admission answers an event as soon as it is sent
-procedure admit(c: ctx_t; first: boolean; n: grant_t; random_drop: boolean);
-var q: q_t; v: verdict_t;
+-- Counts are relative to the mirror, so the occupancy that admission sees
+-- is alloc[q] alone. An express first fragment skips the reserve but not
+-- the free cells, and a normal later fragment leaves the headroom free.
+procedure admit(c: ctx_t; first: boolean; n: grant_t; random_drop: boolean; x: boolean);
+var q: q_t; v: verdict_t; free: 0..NCELL; headroom: 0..HEADROOM; lack: boolean;
 begin
   q := queue_of(c);
   assert total_alloc <= NCELL "admission counts more cells in use than exist";
+  free := NCELL - total_alloc;
+  lack := false;
 
   if first then
-    if !random_drop & NCELL - total_alloc >= n then
-      v := V_ADMIT;
-      drop[c] := false;
-    else
+    if alloc[q] + n > limit_of(q) then
       v := V_DROP;
-      drop[c] := true;
+    elsif (x & free < n) | (!x & free < RESERVE + n) then
+      v := V_DROP;
+      lack := true;
+    elsif random_drop then
+      v := V_DROP;
+    else
+      v := V_ADMIT;
     end;
+    drop[c] := v = V_DROP;
   elsif drop[c] then
     v := V_DISCARD;
-  elsif NCELL - total_alloc >= n then
-    v := V_ADMIT;
   else
-    v := V_ABORT;
-    drop[c] := true;
+    if x | !HEADROOM_RULE then headroom := 0; else headroom := HEADROOM; end;
+    if free >= n + headroom then
+      v := V_ADMIT;
+    else
+      v := V_ABORT;
+      lack := true;
+      drop[c] := true;
+    end;
   end;
+
+  if lack & x & SIZED then error "express fragment refused for lack of buffer"; end;
 
   if v = V_ADMIT then
     alloc[q] := alloc[q] + n;
@@ -315,29 +416,87 @@ begin
   end;
 end;
 
--- egress side of an activation
-procedure note_activate(q: q_t);
+-- egress: the link holds a queue in one of its lists or with its pop open
+function places(q: q_t): 0..NQ * 2 + 2;
+var count: 0..NQ * 2 + 2;
+begin
+  count := 0;
+  for i: 0..NQ-1 do
+    if i < drr.n then
+      if drr.e[i].q = q then count := count + 1; end;
+    end;
+    if i < xl.n then
+      if xl.e[i].q = q then count := count + 1; end;
+    end;
+  end;
+  if pop.state != O_NONE then
+    if pop.q = q & !pop.moved then count := count + 1; end;
+  end;
+  return count;
+end;
+
+procedure list_add(var l: list_t; q: q_t);
+begin
+  if places(q) > 0 then error "queue joins a list while the link still holds it"; end;
+  l.e[l.n].q := q;
+  l.e[l.n].known := false;
+  l.n := l.n + 1;
+end;
+
+procedure list_add_head(var l: list_t; q: q_t; f: frame_t);
+begin
+  list_add(l, q);
+  l.e[l.n - 1].known := true;
+  l.e[l.n - 1].head := f;
+end;
+
+procedure list_shift(var l: list_t);
+begin
+  for i: 0..NQ-1 do
+    if i + 1 < l.n then l.e[i] := l.e[i + 1]; end;
+  end;
+  l.n := l.n - 1;
+  undefine l.e[l.n];
+end;
+
+-- an activation, and a class change, join the list of the queue's class
+-- with no head frame
+procedure join(q: q_t; e: listed_t; x: boolean);
+begin
+  if x then
+    if MOVE_KEEPS_HEAD & e.known then list_add_head(xl, q, e.head); else list_add(xl, q); end;
+  else
+    if MOVE_KEEPS_HEAD & e.known then list_add_head(drr, q, e.head); else list_add(drr, q); end;
+  end;
+end;
+
+procedure note_activate(q: q_t; x: boolean);
+var none: listed_t;
 begin
   if active[q] then error "activation of a queue that is already active"; end;
   active[q] := true;
+  none.known := false;
+  join(q, none, x);
 end;
 
 -- egress takes the oldest answer
-procedure take_answer();
+procedure take_answer(x: boolean);
+var owner: owner_t; moved: boolean;
 begin
   alias a: ansq.e[0] do
     if a.kind = A_ACTIVATE then
-      note_activate(a.q);
+      note_activate(a.q, x);
     else
-      if sched.state != S_POPWAIT then error "pop answer with no pop outstanding"; end;
-      if sched.q != a.q then error "pop answer for another queue"; end;
+      if pop.state != O_WAIT then error "pop answer with no pop outstanding"; end;
+      if pop.q != a.q then error "pop answer for another queue"; end;
+      owner := pop.owner;
+      moved := pop.moved;
+      pop.state := O_NONE;
+      undefine pop.owner; undefine pop.q; undefine pop.moved;
       if a.empty then
         active[a.q] := false;
-        sched.state := S_IDLE;
-        undefine sched.q;
-      else
-        sched.state := S_HEAD;
-        sched.held := a.frame;
+      elsif !moved then
+        if owner = B_PENDING then list_add_head(drr, a.q, a.frame); else list_add_head(xl, a.q, a.frame); end;
       end;
     end;
   end;
@@ -364,6 +523,32 @@ begin
   f.last := desc[head].last;
   f.cells := desc[head].cells;
   f.ctx := desc[head].ctx;
+end;
+
+-- Counters are kept relative to the mirror, so the mirror itself always reads
+-- zero. Writing an absolute value x into the mirror is then a shift of every
+-- count of the same group by x.
+procedure mirror_write();
+var q: q_t; shift: rel_t; shift_total: rel_t;
+begin
+  q := frdq.e[0].q;
+  shift := frdq.e[0].freed;
+  shift_total := frdq.e[0].total;
+  alloc[q] := alloc[q] - shift;
+  freed[q] := freed[q] - shift;
+  total_alloc := total_alloc - shift_total;
+  total_freed := total_freed - shift_total;
+  for i: 0..CH-1 do
+    if i < frdq.n then
+      if frdq.e[i].q = q then frdq.e[i].freed := frdq.e[i].freed - shift; end;
+      frdq.e[i].total := frdq.e[i].total - shift_total;
+    end;
+  end;
+  for i: 0..CH-1 do
+    if i + 1 < frdq.n then frdq.e[i] := frdq.e[i + 1]; end;
+  end;
+  frdq.n := frdq.n - 1;
+  undefine frdq.e[frdq.n];
 end;
 
 -- cell manager: free a chain
@@ -401,6 +586,7 @@ begin
   frdq.e[frdq.n].freed := freed[q];
   frdq.e[frdq.n].total := total_freed;
   frdq.n := frdq.n + 1;
+  if !COUNT_LATENCY then mirror_write(); end;
 end;
 
 -- Sequence numbers count the frames still ahead of a frame in its context
@@ -603,7 +789,8 @@ begin
     if qt[q].frames > 0 then return false; end;
   end;
   return decq.n = 0 & enqq.n = 0 & afq.n = 0 & dfq.n = 0 & frdq.n = 0 & ansq.n = 0
-       & !pipe.busy & sched.state = S_IDLE & reader.n = 0 & fl.count + pf.n = NCELL;
+       & !pipe.busy & pop.state = O_NONE & drr.n = 0 & xl.n = 0 & reader.n = 0
+       & fl.count + pf.n = NCELL;
 end;
 
 -- classifier: which fragments can arrive on context c now
@@ -616,6 +803,10 @@ begin
   if (cstate[c] != C_IDLE | !RANDOM_DROP) & random_drop then return false; end;
   if cstate[c] = C_ACTIVE & n = 0 & !last then return false; end;
   if cstate[c] = C_DISCARD then return n = 0 & last; end;
+  if bounded(c) then
+    if cstate[c] = C_ACTIVE & flen[c] + n > FRAME_CELLS then return false; end;
+    if cstate[c] = C_IDLE & n > FRAME_CELLS then return false; end;
+  end;
   return fq[port_of(c)].n < QLEN;
 end;
 
@@ -628,6 +819,7 @@ begin
     w[c].state := W_NONE;
     undefine w[c].chain;
     commit_seq[c] := 0;
+    undefine flen[c];
   end;
   for p: port_t do
     up[p] := true;
@@ -670,23 +862,31 @@ begin
   pipe.busy := false;
   undefine pipe.q; undefine pipe.head; undefine pipe.last;
   undefine pipe.qsnap; undefine pipe.nsnap;
-  sched.state := S_IDLE;
-  undefine sched.q; undefine sched.held;
+  paused := false;
+  drr.n := 0; undefine drr.e;
+  xl.n := 0; undefine xl.e;
+  pop.state := O_NONE;
+  undefine pop.owner; undefine pop.q; undefine pop.head; undefine pop.last; undefine pop.moved;
   reader.n := 0;
   undefine reader.f;
 end;
 
 -- classifier
-ruleset c: ctx_t; n: grant_t; last: boolean; random_drop: boolean do
+ruleset c: ctx_t; n: grant_t; last: boolean; random_drop: boolean; x: boolean do
   rule "fragment"
-    fragment_ok(c, n, last, random_drop)
+    fragment_ok(c, n, last, random_drop) & ((n = 0 & !x) | (n > 0 & class_read(queue_of(c), x)))
   ==>
   begin
     if cstate[c] = C_DISCARD then
       cstate[c] := C_IDLE;
     else
       push_entry(port_of(c), E_FRAG, c, cstate[c] = C_IDLE, last, n);
-      if n > 0 then admit(c, cstate[c] = C_IDLE, n, random_drop); end;
+      if n > 0 then admit(c, cstate[c] = C_IDLE, n, random_drop, x); end;
+      if bounded(c) & !last then
+        if cstate[c] = C_IDLE then flen[c] := n; else flen[c] := flen[c] + n; end;
+      else
+        undefine flen[c];
+      end;
       if last then cstate[c] := C_IDLE; else cstate[c] := C_ACTIVE; end;
     end;
   end;
@@ -699,6 +899,7 @@ ruleset c: ctx_t do
   begin
     push_entry(port_of(c), E_ABORT, c, false, false, 0);
     cstate[c] := C_DISCARD;
+    undefine flen[c];
   end;
 
   rule "flush sweep"
@@ -707,6 +908,7 @@ ruleset c: ctx_t do
   begin
     if cstate[c] = C_ACTIVE then push_entry(port_of(c), E_ABORT, c, false, false, 0); end;
     cstate[c] := C_DISCARD;
+    undefine flen[c];
     stale[c] := false;
   end;
 end;
@@ -736,32 +938,11 @@ ruleset p: port_t do
   end;
 end;
 
--- Counters are kept relative to the mirror, so the mirror itself always reads
--- zero. Writing an absolute value x into the mirror is then a shift of every
--- count of the same group by x.
 rule "freed mirror write"
   frdq.n > 0
 ==>
-var q: q_t; shift: rel_t; shift_total: rel_t;
 begin
-  q := frdq.e[0].q;
-  shift := frdq.e[0].freed;
-  shift_total := frdq.e[0].total;
-  alloc[q] := alloc[q] - shift;
-  freed[q] := freed[q] - shift;
-  total_alloc := total_alloc - shift_total;
-  total_freed := total_freed - shift_total;
-  for i: 0..CH-1 do
-    if i < frdq.n then
-      if frdq.e[i].q = q then frdq.e[i].freed := frdq.e[i].freed - shift; end;
-      frdq.e[i].total := frdq.e[i].total - shift_total;
-    end;
-  end;
-  for i: 0..CH-1 do
-    if i + 1 < frdq.n then frdq.e[i] := frdq.e[i + 1]; end;
-  end;
-  frdq.n := frdq.n - 1;
-  undefine frdq.e[frdq.n];
+  mirror_write();
 end;
 
 ruleset p: port_t do
@@ -879,6 +1060,13 @@ ruleset p: port_t do
 end;
 
 -- cell manager: free list prefetch, read issued then completed
+procedure refill_complete();
+begin
+  if fl.count > 0 then fl.head := fl.rd; end;
+  undefine fl.rd;
+  fl.pending := false;
+end;
+
 rule "free list refill issue"
   !fl.pending & fl.count > 0 & pf.n < PF
 ==>
@@ -892,53 +1080,55 @@ begin
   undefine fl.head;
   fl.count := fl.count - 1;
   fl.pending := true;
+  if !REFILL_LATENCY then refill_complete(); end;
 end;
 
 rule "free list refill complete"
   fl.pending
 ==>
 begin
-  if fl.count > 0 then fl.head := fl.rd; end;
-  undefine fl.rd;
-  fl.pending := false;
+  refill_complete();
 end;
 
-rule "enqueue"
-  enqq.n > 0 & (qt[enqq.e[0].q].frames > 0 | ansq.n < ANSWERS)
-==>
-var q: q_t;
-begin
-  alias m: enqq.e[0] do
-    q := m.q;
-    desc[m.chain.head].ctx := m.ctx;
-    desc[m.chain.head].cseq := m.cseq;
-    desc[m.chain.head].qseq := queue_seq[q];
-    desc[m.chain.head].cells := m.chain.cells;
-    desc[m.chain.head].last := m.chain.tail;
-    queue_seq[q] := queue_seq[q] + 1;
+ruleset x: boolean do
+  rule "enqueue"
+    enqq.n > 0 & (qt[enqq.e[0].q].frames > 0 | ansq.n < ANSWERS)
+    & ((qt[enqq.e[0].q].frames > 0 & !x) | (qt[enqq.e[0].q].frames = 0 & class_read(enqq.e[0].q, x)))
+  ==>
+  var q: q_t;
+  begin
+    alias m: enqq.e[0] do
+      q := m.q;
+      desc[m.chain.head].ctx := m.ctx;
+      desc[m.chain.head].cseq := m.cseq;
+      desc[m.chain.head].qseq := queue_seq[q];
+      desc[m.chain.head].cells := m.chain.cells;
+      desc[m.chain.head].last := m.chain.tail;
+      queue_seq[q] := queue_seq[q] + 1;
 
-    if qt[q].frames = 0 then
-      qt[q].head := m.chain.head;
-      qt[q].tail := m.chain.tail;
-      qt[q].frames := 1;
-      if ANSWER_ORDER then
-        push_answer(A_ACTIVATE, q, false);
-        if !ANSWER_LATENCY then take_answer(); end;
+      if qt[q].frames = 0 then
+        qt[q].head := m.chain.head;
+        qt[q].tail := m.chain.tail;
+        qt[q].frames := 1;
+        if ANSWER_ORDER then
+          push_answer(A_ACTIVATE, q, false);
+          if !ANSWER_LATENCY then take_answer(x); end;
+        else
+          note_activate(q, x);
+        end;
       else
-        note_activate(q);
+        assert isundefined(nxt[qt[q].tail]) "enqueue overwrites a live next pointer";
+        nxt[qt[q].tail] := m.chain.head;
+        qt[q].tail := m.chain.tail;
+        qt[q].frames := qt[q].frames + 1;
       end;
-    else
-      assert isundefined(nxt[qt[q].tail]) "enqueue overwrites a live next pointer";
-      nxt[qt[q].tail] := m.chain.head;
-      qt[q].tail := m.chain.tail;
-      qt[q].frames := qt[q].frames + 1;
     end;
+    for i: 0..CH-1 do
+      if i + 1 < enqq.n then enqq.e[i] := enqq.e[i + 1]; end;
+    end;
+    enqq.n := enqq.n - 1;
+    undefine enqq.e[enqq.n];
   end;
-  for i: 0..CH-1 do
-    if i + 1 < enqq.n then enqq.e[i] := enqq.e[i + 1]; end;
-  end;
-  enqq.n := enqq.n - 1;
-  undefine enqq.e[enqq.n];
 end;
 
 rule "abort free"
@@ -964,68 +1154,220 @@ begin
   undefine dfq.e[dfq.n];
 end;
 
--- egress: peek, take and pop, answers in pipeline order
-ruleset q: q_t do
-  rule "scheduler peeks head"
-    sched.state = S_IDLE & active[q]
-  ==>
-  begin
-    if qt[q].frames = 0 then error "head request on an empty queue"; end;
-    sched.state := S_HEAD;
-    sched.q := q;
-    read_frame(sched.held, qt[q].head);
+-- egress: visits, takes and pops, answers in pipeline order
+function express_ready(): boolean;
+begin
+  for i: 0..NQ-1 do
+    if i < xl.n then
+      if xl.e[i].known then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- while paused a list turns only until every head in it is known
+function turning(l: list_t): boolean;
+begin
+  for i: 0..NQ-1 do
+    if i < l.n then
+      if !l.e[i].known then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function express_pop_open(): boolean;
+begin
+  if pop.state = O_NONE then return false; end;
+  return pop.owner = B_EXPRESS;
+end;
+
+function drr_known(): boolean;
+begin
+  if drr.n = 0 then return false; end;
+  return drr.e[0].known;
+end;
+
+-- The broken copy of the plan before the fix freezes DRR, and with it the
+-- pending register, while the express list holds a queue.
+function drr_runs(): boolean;
+begin
+  return PENDING_RUNS | xl.n = 0;
+end;
+
+function answer_may_go(): boolean;
+begin
+  if drr_runs() then return true; end;
+  if pop.state = O_NONE then return true; end;
+  return pop.owner != B_PENDING;
+end;
+
+function may_take(): boolean;
+begin
+  return !paused & reader.n < READER_FRAMES & pop.state = O_NONE;
+end;
+
+procedure head_request(var e: listed_t);
+begin
+  if qt[e.q].frames = 0 then error "head request on an empty queue"; end;
+  e.known := true;
+  read_frame(e.head, qt[e.q].head);
+end;
+
+-- the frame goes to the reader slot and its pop is requested
+procedure take(q: q_t; f: frame_t; owner: owner_t);
+begin
+  -- frame order per context and per queue
+  assert desc[f.head].cseq = 0 "frame out of order within its context";
+  assert desc[f.head].qseq = 0 "frame out of order within its queue";
+  consume(f.ctx, q, f.head);
+  undefine desc[f.head].cseq;
+  undefine desc[f.head].qseq;
+
+  reader.f[reader.n].q := q;
+  reader.f[reader.n].frame := f;
+  reader.f[reader.n].popped := false;
+  reader.n := reader.n + 1;
+
+  pop.state := O_REQ;
+  pop.owner := owner;
+  pop.q := q;
+  pop.head := f.head;
+  pop.last := f.last;
+  pop.moved := false;
+end;
+
+rule "link paused"
+  PAUSE & !paused
+==>
+begin
+  paused := true;
+end;
+
+rule "link released"
+  paused
+==>
+begin
+  paused := false;
+end;
+
+-- DRR: a visit works on the entry at the head of the list. It reads the
+-- class with the quantum, so a queue whose class changed joins the express
+-- list. An entry with no head asks for it, a head that fits is taken, and a
+-- head that does not fit goes back to the tail with it, as every paused
+-- visit does.
+rule "DRR visit finds the class express"
+  drr.n > 0 & drr_runs() & may_be_express(drr.e[0].q)
+==>
+var e: listed_t;
+begin
+  e := drr.e[0];
+  list_shift(drr);
+  join(e.q, e, true);
+end;
+
+rule "DRR head request"
+  drr.n > 0 & pop.state = O_NONE & drr_runs() & !drr_known()
+==>
+begin
+  head_request(drr.e[0]);
+end;
+
+-- A taken frame ends the round in the model: the pop answer writes the
+-- queue back to the list as the pending register does, and a later visit
+-- takes the new head. Express heads that are known hold DRR takes.
+rule "DRR take"
+  drr_known() & may_take() & !express_ready() & drr_runs()
+==>
+var e: listed_t;
+begin
+  e := drr.e[0];
+  list_shift(drr);
+  take(e.q, e.head, B_PENDING);
+end;
+
+rule "DRR requeue"
+  drr.n > 1 & drr_known() & (ROUND_END | (paused & turning(drr))) & drr_runs()
+==>
+var e: listed_t;
+begin
+  e := drr.e[0];
+  list_shift(drr);
+  list_add_head(drr, e.q, e.head);
+end;
+
+-- express: the head of the list asks for its head frame, its turn reads the
+-- class, and a known head is taken and popped
+rule "express head request"
+  xl.n > 0 & !xl.e[0].known & pop.state = O_NONE
+==>
+begin
+  head_request(xl.e[0]);
+end;
+
+rule "express turn moves queue"
+  xl.n > 0 & may_be_normal(xl.e[0].q)
+==>
+var e: listed_t;
+begin
+  e := xl.e[0];
+  list_shift(xl);
+  join(e.q, e, false);
+end;
+
+rule "express take"
+  xl.n > 0 & xl.e[0].known & may_take()
+==>
+var e: listed_t;
+begin
+  e := xl.e[0];
+  list_shift(xl);
+  take(e.q, e.head, B_EXPRESS);
+end;
+
+-- The broken copy reads the class of a turn after its take, and moves the
+-- queue with its pop still open. The answer of that pop is then dropped.
+rule "late turn read moves queue"
+  !TURN_BEFORE_TAKE & express_pop_open()
+==>
+var none: listed_t;
+begin
+  if !pop.moved & may_be_normal(pop.q) then
+    pop.moved := true;
+    none.known := false;
+    join(pop.q, none, false);
   end;
 end;
 
--- A head that does not fit the deficit ends the round, and the next round
--- asks for it again.
-rule "scheduler ends round"
-  ROUND_END & sched.state = S_HEAD
+rule "express rotation"
+  paused & xl.n > 1 & xl.e[0].known & turning(xl)
 ==>
+var e: listed_t;
 begin
-  sched.state := S_IDLE;
-  undefine sched.q;
-  undefine sched.held;
-end;
-
-rule "scheduler takes head and pops it"
-  sched.state = S_HEAD & reader.n < READER_FRAMES
-==>
-begin
-  alias f: sched.held do
-    -- frame order per context and per queue
-    assert desc[f.head].cseq = 0 "frame out of order within its context";
-    assert desc[f.head].qseq = 0 "frame out of order within its queue";
-    consume(f.ctx, sched.q, f.head);
-    undefine desc[f.head].cseq;
-    undefine desc[f.head].qseq;
-
-    reader.f[reader.n].q := sched.q;
-    reader.f[reader.n].frame := f;
-    reader.f[reader.n].popped := false;
-    reader.n := reader.n + 1;
-  end;
-  sched.state := S_POPREQ;
+  e := xl.e[0];
+  list_shift(xl);
+  list_add_head(xl, e.q, e.head);
 end;
 
 -- pop, first half: queue entry and next[last] are read
 rule "pop accept"
-  sched.state = S_POPREQ & !pipe.busy
+  pop.state = O_REQ & !pipe.busy
 ==>
 begin
   pipe.busy := true;
-  pipe.q := sched.q;
-  pipe.head := sched.held.head;
-  pipe.last := sched.held.last;
+  pipe.q := pop.q;
+  pipe.head := pop.head;
+  pipe.last := pop.last;
   pipe.qsnap := qt[pipe.q];
   if isundefined(nxt[pipe.last]) then undefine pipe.nsnap; else pipe.nsnap := nxt[pipe.last]; end;
-  sched.state := S_POPWAIT;
-  undefine sched.held;
+  pop.state := O_WAIT;
+  undefine pop.head;
+  undefine pop.last;
 end;
 
 -- pop, second half: queue entry written, new head or empty answered
 rule "pop write"
-  pipe.busy & ansq.n < ANSWERS
+  pipe.busy & ansq.n < ANSWERS & (ANSWER_LATENCY | answer_may_go())
 ==>
 var q: q_t; entry: queue_entry_t; next_head: cell_t;
 begin
@@ -1053,7 +1395,7 @@ begin
     push_answer(A_POP, q, false);
     read_frame(ansq.e[ansq.n - 1].frame, next_head);
   end;
-  if !ANSWER_LATENCY then take_answer(); end;
+  if !ANSWER_LATENCY then take_answer(false); end;
 
   -- from here on the frame belongs to the reader
   for i: 0..READER_FRAMES-1 do
@@ -1072,11 +1414,14 @@ begin
   undefine pipe.qsnap; undefine pipe.nsnap;
 end;
 
-rule "egress takes answer"
-  ansq.n > 0
-==>
-begin
-  take_answer();
+ruleset x: boolean do
+  rule "egress takes answer"
+    ansq.n > 0 & answer_may_go()
+    & ((ansq.e[0].kind = A_POP & !x) | (ansq.e[0].kind = A_ACTIVATE & class_read(ansq.e[0].q, x)))
+  ==>
+  begin
+    take_answer(x);
+  end;
 end;
 
 -- cell manager: a free of the link waits while a pop of the link waits in
@@ -1084,7 +1429,7 @@ end;
 -- free behind the pop of its frame
 function free_may_splice(): boolean;
 begin
-  return !FREE_BEHIND_POP | (sched.state != S_POPREQ & !pipe.busy);
+  return !FREE_BEHIND_POP | (pop.state != O_REQ & !pipe.busy);
 end;
 
 -- reader: chain walk up to the last read, then the free
@@ -1169,8 +1514,59 @@ begin
   return true;
 end;
 
+procedure check_head(e: listed_t);
+begin
+  if e.known then
+    assert qt[e.q].frames > 0 & e.head.head = qt[e.q].head "held head frame is not the head of its queue";
+  end;
+end;
+
+function link_ok(): boolean;
+begin
+  for q: q_t do
+    assert places(q) <= 1 "queue held twice on its link";
+    assert active[q] = (places(q) = 1) "non-empty bit differs from what the link holds";
+  end;
+  for i: 0..NQ-1 do
+    if i < drr.n then check_head(drr.e[i]); end;
+    if i < xl.n then check_head(xl.e[i]); end;
+  end;
+  return true;
+end;
+
+-- states for the covers
+function paused_head_request(): boolean;
+begin
+  if !paused | pop.state != O_NONE then return false; end;
+  if drr.n > 0 then
+    if !drr.e[0].known then return true; end;
+  end;
+  if xl.n > 0 then
+    if !xl.e[0].known then return true; end;
+  end;
+  return false;
+end;
+
+function express_holds_drr(): boolean;
+begin
+  return drr_known() & may_take() & express_ready();
+end;
+
+function normal_no_buffer(): boolean;
+begin
+  for i: 0..NDEC-1 do
+    if i < decq.n then
+      if decq.e[i].verdict = V_ABORT & decq.e[i].q >= EXPRESS_TCONTS then return true; end;
+    end;
+  end;
+  return false;
+end;
+
 invariant "cell accounting"
   accounting_ok();
+
+invariant "link holds every queue once"
+  link_ok();
 
 liveness "every state can drain"
   drained();
@@ -1184,3 +1580,21 @@ cover "reader holds two popped frames"
 
 cover "activation waits behind the empty pop answer of its queue"
   !ANSWER_LATENCY | ansq.n = ANSWERS;
+
+cover "express queue with its pop open"
+  !EXPRESS | express_pop_open();
+
+cover "express list holds a known head"
+  !EXPRESS | express_ready();
+
+cover "paused lap asks for a head"
+  !PAUSE | paused_head_request();
+
+cover "known express head holds a DRR take"
+  !EXPRESS | NQ < 2 | express_holds_drr();
+
+cover "normal later fragment meets NO_BUFFER"
+  HEADROOM = 0 | normal_no_buffer();
+
+cover "express fragments hold cells of the reserve"
+  RESERVE = 0 | NCELL - total_alloc < RESERVE;
