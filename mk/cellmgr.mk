@@ -9,9 +9,11 @@ CELLMGR_MODEL_DIR := $(CELLMGR_BUILD)/murphi
 CELLMGR_MODEL     := $(CELLMGR_MODEL_DIR)/model.ok
 
 # Three cuts shorten the egress side: answers and the reader's free take
-# effect at once, the reader holds one frame and rounds never end early.
-CELLMGR_SHORT_EGRESS := -e 's/^  ANSWER_LATENCY: true;/  ANSWER_LATENCY: false;/' \
-  -e 's/^  FREE_LATENCY: true;/  FREE_LATENCY: false;/' -e 's/^  READER_FRAMES: 2;/  READER_FRAMES: 1;/' \
+# effect at once. Two of them also hold one frame in the reader and never
+# end a round early.
+CELLMGR_SHORT_ANSWERS := -e 's/^  ANSWER_LATENCY: true;/  ANSWER_LATENCY: false;/' \
+  -e 's/^  FREE_LATENCY: true;/  FREE_LATENCY: false;/'
+CELLMGR_SHORT_EGRESS := $(CELLMGR_SHORT_ANSWERS) -e 's/^  READER_FRAMES: 2;/  READER_FRAMES: 1;/' \
   -e 's/^  ROUND_END: true;/  ROUND_END: false;/'
 
 # The first four cuts have one queue and no express class. A pause adds
@@ -46,12 +48,14 @@ CELLMGR_CUT_EXPRESS := -e 's/^  NCTX: 2;/  NCTX: 1;/' -e 's/^  MAXN: 2;/  MAXN: 
 
 # An express-capable T-CONT and a normal one on the link, with the pause.
 # Limit 1 and frames of up to 2 cells need a headroom of 2, and the reserve
-# is set to it.
+# is set to it. Answers and frees take effect at once, but the reader holds
+# two frames and rounds may end early.
 CELLMGR_CUT_TWO_QUEUES := -e 's/^  NQ: 1;/  NQ: 2;/' -e 's/^  MAXN: 2;/  MAXN: 1;/' -e 's/^  QLEN: 3;/  QLEN: 2;/' \
   -e 's/^  PF: 2;/  PF: 1;/' -e 's/^  CH: 2;/  CH: 1;/' -e 's/^  CLOCK_LOSS: true;/  CLOCK_LOSS: false;/' \
   -e 's/^  AGEING: true;/  AGEING: false;/' -e 's/^  RANDOM_DROP: true;/  RANDOM_DROP: false;/' \
   -e 's/^  LIMIT: NCELL;/  LIMIT: 1;/' -e 's/^  FRAME_CELLS: NCELL;/  FRAME_CELLS: 2;/' $(CELLMGR_NO_REFILL_LATENCY) \
-  -e 's/^  RESERVE: 0;/  RESERVE: 2;/' -e 's/^  HEADROOM: 0;/  HEADROOM: 2;/' $(CELLMGR_SHORT_EGRESS)
+  -e 's/^  RESERVE: 0;/  RESERVE: 2;/' -e 's/^  HEADROOM: 0;/  HEADROOM: 2;/' \
+  $(CELLMGR_SHORT_ANSWERS)
 
 # Broken copies, each of which must fail. The first three break the
 # one-context cut, the others the rules of the express class.
