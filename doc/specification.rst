@@ -2674,102 +2674,188 @@ Frame and cell ownership
 
 ``model/murphi/ownership.m`` models the messages that move frames and cells
 between the classifier, admission, the write engine, the cell manager and one
-egress link. Every unit is a set of rules and every message a bounded FIFO
-or handshake, and a message that a state does not expect is an error. It has
-no clock, so it checks the protocol and two read-then-write hazards: a pop
-that reads the queue entry and ``next[last]`` when it is accepted and writes
-the entry later while an enqueue links ``next[tail]``, and a free-list refill
-that reads ``next[head]`` and loads the new head later while a splice appends
-a chain. Any answer latency of the RTL is one of its interleavings.
+egress link. Every unit is a set of rules and every message a bounded FIFO or
+handshake, and a message that a state does not expect is an error. It has no
+clock, so it checks the protocol and two read-then-write hazards: a pop that
+reads the queue entry and ``next[last]`` when it is accepted and writes the
+entry later while an enqueue links ``next[tail]``, and a free-list refill that
+reads ``next[head]`` and loads the new head later while a splice appends a
+chain. Any answer latency of the RTL is one of its interleavings. The DRR
+deficits, laps and passes are not modelled, and whether a head fits is a free
+choice at every visit, so the model covers every order of takes and round ends
+that DRR can give and checks nothing about shares.
 
-On the egress side the scheduler peeks the head of a queue that it sees as
-active, hands the frame to the reader and pops it. The pop answers with the
-new head, its descriptor and last cell, or with empty, and the scheduler may
-take that head at once or drop it and peek again. A frame belongs to its
-queue until the pop writes the queue entry and to the reader from then until
-its free. The reader holds at most two frames, the one it reads and the one
-taken next. It walks each chain and sends the free, which it may do as soon
-as the frame is taken and its pop sent. The cell manager splices a free only
-while no pop of the link waits to be accepted or is between its read and its
-write, as its arbiter does, and sends the freed counts after the splice.
-Activations and pop answers reach egress through one FIFO in pipeline order.
+On the egress side the link has a DRR list and an express list, and each entry
+holds its queue and, once known, its head frame. An activation reads the class
+and joins the list of that class with no head. The entry at the head of a list
+asks for its head with a head request if it has none, and a known head is
+taken into the reader when the reader has room and no request is open, and
+popped. The pop answers with the new head, its descriptor and last cell, or
+with empty. The answer writes a DRR queue back to the DRR list with its new
+head, as the pending register does, and an express queue back to the express
+list. A DRR head that does not fit goes back with its head. A known express
+head holds every DRR take and nothing else. The class can be written at any
+time, so every read of it (at each admission event, activation, DRR visit and
+express turn) is a free choice, and a visit or turn that reads the other class
+moves the queue to the other list with no head. While the link is paused
+nothing is taken, the entries of both lists ask for their heads and keep them,
+and a list stops turning once all its heads are known.
+
+A frame belongs to its queue until the pop writes the queue entry and to the
+reader from then until its free. The reader holds at most two frames, the one
+it reads and the one in the reader slot. It walks each chain and sends the
+free, which it may do as soon as the frame is taken and its pop sent. The cell
+manager splices a free only while no pop of the link waits to be accepted or
+is between its read and its write, as its arbiter does, and sends the freed
+counts after the splice. Activations and pop answers reach egress through one
+FIFO in pipeline order. Admission applies the hard limit, the reserve and the
+express headroom of section Admission algorithm, with the occupancy and free
+cells of its own view.
 
 It checks that every cell has exactly one owner (free list or prefetch, one
 open chain, one queued frame, one frame popped and held by the reader, or one
-free in flight whose pop has written the queue entry), that no free is
-spliced ahead of the pop of its frame, that free plus chained cells equal the
-total, that
-allocated minus freed equals cells in use plus cells granted and not yet
+free in flight whose pop has written the queue entry), that no free is spliced
+ahead of the pop of its frame, that free plus chained cells equal the total,
+that allocated minus freed equals cells in use plus cells granted and not yet
 taken per T-CONT, that admission never counts more cells in use than exist,
-that every decision in flight has a waiting entry, that a pop removes the
-head of its queue, that egress never gets an activation of a queue it holds
-as active or a pop answer with no pop outstanding, that frames leave in
-commit order per context and per queue with every cell holding its own
-frame's data and every chain ending at the last cell of its answer, that no
-link overwrites a live next pointer and no walk reads an unlinked one, and
-that every state can drain to an empty system with all cells free. Cover
-properties show that each cut reaches a pop meeting an enqueue between its
-read and its write, a reader holding two popped frames, and an activation
-waiting behind the empty pop answer of its queue.
+that every decision in flight has a waiting entry, that a pop removes the head
+of its queue, that egress never gets an activation of a queue it holds as
+active or a pop answer with no pop outstanding, that the link holds every
+queue at most once and exactly while its non-empty bit is set, that every head
+frame it holds is the head of its queue, that frames leave in commit order per
+context and per queue with every cell holding its own frame's data and every
+chain ending at the last cell of its answer, that no link overwrites a live
+next pointer and no walk reads an unlinked one, that no express fragment is
+refused for lack of buffer when the headroom covers the express-capable
+T-CONTs, and that every state can drain to an empty system with all cells free
+(no deadlock), also while the express class holds DRR or the link is paused.
+Cover properties show that each cut reaches a pop meeting an enqueue between
+its read and its write, a reader holding two popped frames, an activation
+waiting behind the empty pop answer of its queue, an express pop, a head
+request while paused, a known express head holding a DRR take, a normal later
+fragment meeting NO_BUFFER and express cells in the reserve, where the cut has
+them.
 
-The full model does not finish in five minutes, so ``make model`` checks four
-cuts, each with one port, one T-CONT, fragment queues of 2 and one slot per
-channel. The prefetch holds 2 cells, and 1 in the clock-loss and egress cuts.
-The one-context and egress cuts have the whole egress side. The two-context
-and clock-loss cuts shorten it, because the pop and free split made every cut
-several times larger: answers reach egress in the step of the write that
-makes them, the reader's free is spliced when it is sent, the reader holds one
-frame, and a round never ends before its head is taken. In every cut the
-reader may send a free as soon as the frame's pop is sent, and the cell
-manager keeps it behind the pop. No cut found an error. The figures come from
-``make build/cellmgr/murphi/model.ok`` at commit 24e4ee9 with two threads per
-cut, and the whole target took 13 min 23 s with compiling and the broken
-copies.
+The full model does not finish in five minutes, so ``make model`` checks six
+cuts, each with one port, fragment queues of 2 and one slot per channel, and
+each on two threads (``make -j2 model`` runs two cuts at a time on four
+cores). The first four have one normal T-CONT, as in release 1.2, and leave
+out the pause, which adds only held takes to a single queue. The express cut
+has one T-CONT whose class changes, and the two-queue cut an express-capable
+T-CONT with a hard limit of 1 cell and frames of up to 2 cells beside a normal
+T-CONT, with the pause, a headroom of 2 (1 + 1 x (2 - 1)) and a reserve of 2.
+The shortened cuts deliver answers in the step of the write that makes them
+and splice the reader's free as it is sent, and the two-context and clock-loss
+cuts also hold one frame in the reader and never end a round before its take.
+To keep every cut well inside its limit, the freed counts reach admission in
+the step of their splice in the one-context and clock-loss cuts, and a refill
+loads its new list head in the step of its read in all cuts but the
+one-context cut.
 
-=============  ========  =====  ==================  ==============================  =========  ==========  ======
-Cut            Contexts  Cells  Cells per fragment  Abort sources                   Egress     States      Time
-=============  ========  =====  ==================  ==============================  =========  ==========  ======
-one context    1         4      1 to 2              head-drop, ageing or remap,     full       1,915,540   134 s
+=============  ========  =====  ==================  ===========================  =========  ==========  ==========  ======
+Cut            Contexts  Cells  Cells per fragment  Abort sources                Egress     Express     States      Time
+=============  ========  =====  ==================  ===========================  =========  ==========  ==========  ======
+one context    1         4      1 to 2              head-drop, ageing or remap,  full       no          1,106,582   94 s
                                                     clock loss, random drop
-two contexts   2         4      1                   head-drop                       shortened  2,123,526   168 s
-clock loss     2         3      1                   head-drop, clock loss           shortened  3,490,333   196 s
-egress         2         3      1                   head-drop                       full       1,895,592   129 s
-=============  ========  =====  ==================  ==============================  =========  ==========  ======
+two contexts   2         4      1                   head-drop                    shortened  no          1,061,958   106 s
+clock loss     2         3      1                   head-drop, clock loss        shortened  no          1,236,928   81 s
+egress         2         3      1                   head-drop                    full       no          911,478     83 s
+express        1         4      1                   head-drop                    full       one queue   451,964     42 s
+two queues     2         4      1                   head-drop, NO_BUFFER         shortened  two queues  910,012     138 s
+=============  ========  =====  ==================  ===========================  =========  ==========  ==========  ======
+
+No cut found an error, and every cover was reached (rumur counts a cover that
+is never hit as an error). The figures come from ``make -j2 model`` at commit
+884abf9 on a machine shared with other builds, at a load average of 12 to 35
+on 15 cores, and the whole target took 10 min 35 s with the admission loop
+model, the compiling and the broken copies. About half of each time is the
+liveness check. The slowest cut took 138 s (two queues) while the load average
+rose from 28 to 35, and 146 s (two contexts) in an earlier run at a load
+average of about 18, so every cut kept more than half of its limit at every
+load we saw. Before the change, at commit e90c7a8 and a load average of 4 to
+11, the four cuts of release 1.2 had 1,915,540, 2,123,526, 3,490,333 and
+1,895,592 states and took 142, 161, 202 and 131 s, so the clock-loss cut was
+the closest to its limit.
 
 The cuts leave out two contexts together with ageing aborts or random drops,
 grants of more than one cell while two contexts compete, four cells or clock
-loss together with two contexts and the whole egress side, more than one
-port or T-CONT, the second link, peek answers in flight and the per-queue
-copy of the head descriptor, a stale context met by a fragment before the
-sweep, discarded fragments, admission latency with the hard limit and the
-reserve, core and tx resets, payload beyond one data tag per cell, and
+loss together with two contexts and the whole egress side, the refill hazard
+beyond the one-context cut and the lag of the freed counts in the one-context
+and clock-loss cuts, the express class together with clock loss, ageing,
+random drops or two contexts of one T-CONT, answers and frees in flight with
+two queues, more than two T-CONTs and more than one port, the DRR deficits and
+shares (and with them the zero deficit of a class change), a queue that takes
+the new head within its round, the second link, head answers in flight and the
+per-queue copy of the head descriptor, the latencies and flops of the express
+class, a stale context met by a fragment before the sweep, discarded
+fragments, admission latency, WRED beyond the random drop, a hard limit on
+normal T-CONTs, core and tx resets, payload beyond one data tag per cell, and
 counter wrap.
 
-What the model found. ``make model`` runs three broken copies of the
-one-context cut on one thread, so that each trace is a shortest one, and
-requires each to fail on its check.
+What the model found. ``make model`` runs seven broken copies on one thread,
+so that each trace is a shortest one, and requires each to fail on its check.
+The first three break the one-context cut.
 
 * With the queue-table forwarding removed, the pop writes back the entry it
   read at accept, and the copy fails after 16 rules. Frames A and B of one
-  cell are committed, A activates its queue and is peeked, taken and popped,
-  the pop is accepted, B's enqueue links ``next[last]`` of A and raises the
-  count to 2, and the pop writes a count of 0. B is lost with its cell.
-* With a free spliced as soon as it arrives, the copy fails after 10 rules.
-  A one-cell frame is peeked, taken and popped, its free is sent before the
-  pop is accepted, and the cell manager splices it, so the cell is in the
-  free list while it is still the head of its queue. We had first taken the
-  free to need no order against pops, because it does not touch the queue
-  table. If the free is spliced first while another frame waits behind it,
-  the next splice writes ``next[last]`` of the popped frame, and the pop then
-  makes a free cell the head of the queue. The fix was first kept by egress,
-  which holds each free until its pop is answered, and is now kept by the
-  cell manager's arbiter as well.
+  cell are committed, A activates its queue, its head is asked for, and it is
+  taken and popped, the pop is accepted, B's enqueue links ``next[last]`` of A
+  and raises the count to 2, and the pop writes a count of 0. B is lost with
+  its cell.
+* With a free spliced as soon as it arrives, the copy fails after 10 rules. A
+  one-cell frame is taken and popped, its free is sent before the pop is
+  accepted, and the cell manager splices it, so the cell is in the free list
+  while it is still the head of its queue. We had first taken the free to need
+  no order against pops, because it does not touch the queue table. If the
+  free is spliced first while another frame waits behind it, the next splice
+  writes ``next[last]`` of the popped frame, and the pop then makes a free
+  cell the head of the queue. The fix was first kept by egress, which holds
+  each free until its pop is answered, and is now kept by the cell manager's
+  arbiter as well.
 * With activations that overtake pop answers, the copy fails after 15 rules.
   A's pop empties the queue and its answer waits, and B's enqueue raises an
   activation that egress receives while it still holds the queue as active.
+* With the class of an express turn read after its take (express cut), the
+  copy fails after 12 rules. A one-cell frame is committed, its activation
+  reads express and joins the express list, its head is asked for and taken,
+  and its pop is sent. The class then reads normal and the queue joins the DRR
+  list while its pop is open, the pop empties the queue, and egress clears the
+  non-empty bit of a queue that its DRR list still holds, whose next visit
+  would ask an empty queue for its head.
+* With the headroom left out of the normal later-fragment test (two-queue
+  cut), the copy fails after 14 rules with an express fragment refused for
+  lack of buffer. T-CONT 0 starts a frame of one cell while its class reads
+  normal (free 4 to 3), T-CONT 1 starts a frame (3 to 2) and adds two later
+  fragments of one cell (2 to 1 and 1 to 0), the first of which the headroom
+  stops with NO_BUFFER, and the later fragment of T-CONT 0, now express, meets
+  free 0.
+* With the express class freezing DRR and its pending register while the
+  express list holds a queue, as in the failing case of DR-41 (design review
+  table), on the two-queue cut with fixed classes, the copy fails the liveness
+  check after 572,188 states. A one-cell normal frame is activated in the DRR
+  list, asked for, taken and popped, and its queue waits in the pending
+  register for the pop answer. A one-cell express frame is committed and its
+  activation joins the express list before that answer. The pop is accepted,
+  but its answer cannot be taken while the pending register is frozen, so the
+  open request never closes and the express head request waits for it. Frames
+  can still arrive and be dropped, so the model is never stuck, and only the
+  liveness check sees the deadlock.
+* With three T-CONTs (3 cells, T-CONTs 0 and 1 express-capable with a limit of
+  1 and single-cell frames, T-CONT 2 normal) and the headroom and RESERVE
+  sized for one express T-CONT (1 cell), the copy fails after 11 rules. T-CONT
+  2 starts a frame (free 3 to 2) and adds a later fragment of one cell (2 to
+  1), T-CONT 0 reads express and takes its cell (1 to 0), and T-CONT 1 then
+  reads express and its first fragment meets free 0. That is what the device
+  does when software moves the express bit from T-CONT 0 to T-CONT 1 between
+  the two first fragments, while T-CONT 0 still holds its cell. The headroom
+  of section Express headroom must therefore count every T-CONT that can be
+  express while it holds cells, not only the T-CONTs that are express at the
+  moment.
 
-The three sequences are directed cases for the cell manager testbench in
-``tests/cases/cellmgr/``, with the requests and their cycle offsets.
+The first three sequences are directed cases for the cell manager testbench in
+``tests/cases/cellmgr/``, with the requests and their cycle offsets. The
+express cut also passes with a class change that keeps its head frame, which
+we ran once outside ``make model``.
 
 The rules its writer had to decide, which the cell manager and its neighbours
 keep:
@@ -2784,9 +2870,9 @@ keep:
    free the context's chain if one is open.
 5. The flush handshake completes only when no entry that lost its payload is
    left in the port's queue.
-6. A freed-count update is sent only after the chain is back in the free
-   list, with absolute counts, so admission's free count never exceeds the
-   free list.
+6. A freed-count update is sent only after the chain is back in the free list,
+   with absolute counts, so admission's free count never exceeds the free
+   list.
 7. An enqueue to an empty queue sets head and tail and raises an activation.
    Otherwise it writes ``next[tail]``. The enqueue stores the frame's last
    cell beside its descriptor.
@@ -2794,16 +2880,17 @@ keep:
    as the other operations, so the new head reflects every enqueue ahead of
    it. The answer carries that head's descriptor and the last cell stored by
    its enqueue.
-9. Activations and pop answers leave in pipeline order, and an activation of
-   a queue leaves in a later cycle than the answer of a pop ahead of it.
-   Egress keeps one non-empty bit per queue, set by an activation and cleared
-   by a pop answer that reports empty.
-10. Egress has one request outstanding per link. It peeks only a queue that
-    it sees as non-empty, pops only the head frame of its latest answer for
-    that queue, and sends nothing else on that link until the pop is
+9. Activations and pop answers leave in pipeline order, and an activation of a
+   queue leaves in a later cycle than the answer of a pop ahead of it. Egress
+   keeps one non-empty bit per queue, set by an activation and cleared by a
+   pop answer that reports empty.
+10. Egress has one request open per link, shared by the head requests and pops
+    of both lists. It asks for the head only of a queue that it holds in a
+    list, keeps the answer in the list entry, pops only the head frame that
+    the entry holds, and sends nothing else on that link until the pop is
     answered.
-11. The free of a frame reaches the queue-table pipeline only after the pop
-    of that frame. The arbiter never grants a link's free while a pop of that
+11. The free of a frame reaches the queue-table pipeline only after the pop of
+    that frame. The arbiter never grants a link's free while a pop of that
     link waits in its request register, and once the pop is in the grant
     register or the pipeline, pipeline order keeps the free behind it. Egress
     may send the free from the cycle of the pop on.
@@ -2811,3 +2898,21 @@ keep:
     only when the reader has room.
 13. Freed chains are appended at the free list tail, and a splice into an
     empty list wins over a refill of the last cell (see Cell manager).
+14. The link holds every queue at most once, in the DRR list, in the express
+    list or with its pop open, and a queue with its pop open goes back to a
+    list only with its answer.
+15. A queue changes list only at a DRR visit, which reads the class with the
+    quantum, or at an express turn, which reads it before its take. A class
+    read that lands after the take leaves the queue where it is until the pop
+    answer.
+16. A class change joins the other list with no head frame, as an activation
+    does. The ownership checks also pass with the head kept, so the rule
+    serves the deficit (design review table, DR-43).
+17. A known express head holds DRR takes and nothing else. The pending
+    register takes its pop answer and writes the queue back while the express
+    class holds DRR, and an express take waits only for the open request.
+18. While the link is paused nothing is taken, and the entries of both lists
+    ask for their heads through the one open request and keep them.
+19. The express headroom must cover every T-CONT that can be express while it
+    holds cells, not only the T-CONTs that are express at the moment, with
+    RESERVE at least the headroom.
