@@ -888,9 +888,12 @@ progress at once and M_t its maximum frame length. For example, one express
 T-CONT with a limit of 256 cells, two GEM ports and 1,518-byte frames needs
 h >= 256 + 2 x 23 = 302, and RESERVE must then be 302 or more. When express
 frames arrive whole in one fragment, the sum of the hard limits is enough.
-The rule counts the cells that the express T-CONTs hold as they are, so a
-T-CONT moved from express to normal while it holds cells takes them out of E
-at once, and the guarantee lapses until those cells have been freed.
+The sum must run over every T-CONT that is express or still holds cells that
+it took while it was express. A T-CONT moved from express to normal while it
+holds cells takes them out of E at once, so moving the bit from one T-CONT
+to another with a headroom sized for one of them lets the new express T-CONT
+meet ``free < n`` until the old one's cells have been freed. The ownership
+model shows this case (three T-CONTs of three cells, a headroom of one).
 Normal frames then meet RESERVE at their first fragment and NO_BUFFER
 (head-drop) at a later one, and WRED as the buffer fills.
 
