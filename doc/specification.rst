@@ -2307,8 +2307,12 @@ Cell manager
   that completed at the edge of its read, whose write lands one cycle later,
   the one that completed a cycle before that, whose write lands at that very
   edge, and the one that completes as it enters C. Which forwarding register
-  holds each is decided on the way into C. The freed counts and the next
-  pointers are written in stage C and forwarded two deep.
+  holds each, and the empty and single tests of that register's entry, are
+  decided on the way into C. On the same edge the frame count of the RAM word
+  is tested a nibble at a time, one LUT behind the EBR, so the enable of an
+  enqueue's next-pointer write comes from flops through three LUT levels.
+  The freed counts and the next pointers are written in stage C and
+  forwarded two deep.
 * No RAM defines a read of the word written at the same edge. The forwarding
   registers cover every such read of the queue table, the freed counts and
   ``next[last]``. A head request or pop cannot read its queue's head copy at
@@ -2381,6 +2385,17 @@ Cell manager
   of the two old forms was the worst core_clk path of one grade 7 seed of
   release 1.1 on the full chip. Alone the unit reaches 151.79 MHz on grade 7
   seed 1 (151.47 MHz before), for 16 more CCU2C and one flip-flop.
+* The enqueue's link write into the next-pointer EBRs was the worst core_clk
+  path of grade 7 seed 3 in full-chip runs 19 and 22 (10.25 ns, 8.39 ns of it
+  routing). It tested the registered frame count for zero in stage C and
+  then chose between that test and the forwarded ones. With the tests chosen
+  on the way into C, the enable passes three LUT levels instead of five, and
+  on the full chip that path takes 7.79 ns on grade 7 seed 3, where core_clk
+  now reaches 100.83 MHz. No answer time changes. Alone the unit reaches
+  138.20, 142.37, 144.05 and 146.97 MHz on grade 7 seeds 1 to 4 (151.79,
+  149.23, 144.84 and 138.50 before), limited by the arbiter into the grant
+  registers and by the new nibble tests behind the queue table EBR, for 77
+  more LUT4 and 9 more flip-flops (run record of the link write enable).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
