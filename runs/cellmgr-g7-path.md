@@ -47,18 +47,18 @@ Seeds 1 and 2 end on the arbiter into the grant registers (7.24 and 7.02 ns), wh
 
 ## Full chip, grade 7
 
-Seeds 1 and 3 were placed and routed on commit 99cfb04 with the full-chip flow (`make BUILD=... build/top/flow/g7_s3/done build/top/flow/g7_s1/done`, 2,178 and 2,200 s side by side). The cell manager paths below are the latest arrivals at their sinks in nextpnr's detailed timing report, plus the 0.13 ns setup of an EBR write enable.
+All four grade 7 seeds were placed and routed on commit 99cfb04 with the full-chip flow (`make BUILD=... build/top/flow/g7_sN/done`, two runs side by side, 1,684 to 2,200 s each). The cell manager figures below are the latest arrivals at their sinks in nextpnr's detailed timing report, plus the 0.13 ns setup of an EBR write enable.
 
-| Figure, grade 7 | Run 22 (9f9c87f) | 99cfb04 |
-|---|---|---|
-| core_clk, seed 1 | 105.29 MHz | 99.52 MHz (missed) |
-| core_clk, seed 3 | 97.58 MHz (missed) | 100.83 MHz |
-| Next-pointer write enable, seed 3 | 10.25 ns | 7.79 ns |
-| Next-pointer write enable, seed 1 | not on the worst path | 8.04 ns |
-| Worst cell manager sink, seeds 1 and 3 | link write enable on seed 3 | grant register, 9.42 and 9.65 ns |
-| Worst core_clk path, seeds 1 and 3 | egress lap logic, cell manager link write | shared buffer SECDED decoder into `fixed_lo` and `fixed_hi` |
+| Figure, grade 7 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk, run 22 (9f9c87f) | 105.29 MHz | 105.37 MHz | 97.58 MHz (missed) | 102.34 MHz |
+| core_clk, 99cfb04 | 99.52 MHz (missed) | 100.16 MHz | 100.83 MHz | 101.24 MHz |
+| Next-pointer write enable, 99cfb04 | 8.04 ns | 9.72 ns | 7.79 ns (10.25 ns in run 22) | 8.47 ns |
+| Worst cell manager sink, 99cfb04 | grant register, 9.42 ns | next-pointer read address register, 9.67 ns | grant register, 9.65 ns | waiting register, 9.38 ns |
+| Worst egress sink, 99cfb04 | 9.64 ns | 9.27 ns | 9.69 ns | 9.24 ns |
+| Worst core_clk path, 99cfb04 | buffer decoder, 10.05 ns | buffer decoder, 9.98 ns | buffer decoder, 9.92 ns | buffer decoder, 9.88 ns |
 
-Seed 3 now meets core_clk and seed 1 misses it by 0.5 %. On both seeds the worst path runs from the buffer's read multiplexer through the syndrome decoder into the corrected word, through nine or ten logic cells and about 7.5 ns of routing:
+Seeds 2, 3 and 4 meet core_clk and seed 1, the committed seed, misses it by 0.5 %. On every seed the latest sink is in the buffer's SECDED decoder. On seeds 1 and 3 that path runs from the read multiplexer through the syndrome decoder into the corrected word, through nine or ten logic cells and about 7.5 ns of routing:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source buffer.mux_q_TRELLIS_FF_Q_107.Q
@@ -68,7 +68,7 @@ Info: 2.50 ns logic, 7.55 ns routing
 ERROR: Max frequency for clock '$glbnet$core_clk': 99.52 MHz (FAIL at 100.00 MHz)
 ```
 
-The buffer RTL is the same as in run 22, where this path stayed below the 9.50 ns of the egress path on seed 1, so the new placement moved it. The egress lap logic reaches 9.64 and 9.69 ns. The next cell manager path is the arbiter into the grant registers (9.65 ns on seed 3), which the unit alone also shows on seeds 1 and 2. Every other clock met on both seeds (adm_clk 96.33 and 92.79 MHz, tx_clk 143.31 and 135.32 MHz), hold is met, and the crossing check passes on 3,932 paths.
+The buffer RTL is the same as in run 22, where this path stayed below the 9.50 ns of the egress path on seed 1, so the new placement moved it. The link write enable left the worst paths, but on seed 2 it still takes 9.72 ns, and which source limits it there was not traced. The arbiter into the grant and waiting registers (9.38 to 9.65 ns) is the next cell manager path, which the unit alone also shows on seeds 1 and 2. Every other clock met on all four seeds (adm_clk 90.29 to 100.50 MHz, tx_clk 135.32 to 145.99 MHz), no hold violation is reported, and the crossing check passes on 3,932 paths of each run.
 
 ## Checks
 
@@ -81,5 +81,7 @@ The buffer RTL is the same as in run 22, where this path stayed below the 9.50 n
 | egress link fill with the real cell manager (`rates.ok`, `rates_long.ok`, the three mixed cases, `rtl_bad.ok`, `rtl_copies.ok`) | 41, 1 and 3 cases pass, both bad builds fail as they must, 11 broken copies caught |
 | `make build/doc/rst.ok` | clean |
 | `make -j2 tb-top`, the 31 scenarios of `tests/cases/top/ci.txt` | all pass |
+| `make -j2 tb-regs`, the 16 scenarios of `tests/cases/top/regs.txt` | all pass |
+| `make build/top/top_lint.ok` | clean |
 
-The Murphi models were not run, because the protocol and its stated pipeline are unchanged. Grade 8 was not run, alone or on the full chip.
+The Murphi models were not run, because the protocol and its stated pipeline are unchanged. The whole CI run (`bash .ci/run`), the planted faults, coverage, the netlist smoke test and the broken RTL copies of `make tb-regs-bad` were not run either. Grade 8 was not run, alone or on the full chip.
