@@ -69,17 +69,22 @@ package secded_pkg;
   localparam logic [255:0] SINGLE = build_single();
 
   // The flags are looked up from the eight syndrome bits rather than ORed from the 64 column
-  // matches, because the OR put them on the critical path. Any nonzero syndrome that is not a
-  // single-bit one is uncorrectable, and the data is then passed on as stored.
+  // matches, because the OR put them on the critical path. The lookup is a shift, not an index:
+  // Yosys made the index a ROM and merged the syndrome register into its read port, which put
+  // the syndrome trees and the lookup into one cycle (11 levels instead of 5 and 7). Any nonzero
+  // syndrome that is not a single-bit one is uncorrectable, and the data is then passed on as
+  // stored.
   function automatic decoded_t correct(input logic [63:0] data, input logic [7:0] syn);
     decoded_t    result;
     logic [63:0] fixed;
+    logic        single;
     fixed = data;
     for (int i = 0; i < 64; i++)
       if (syn == COLUMNS[8 * i +: 8]) fixed[i] = ~data[i];
     result.data          = fixed;
-    result.corrected     = SINGLE[syn];
-    result.uncorrectable = syn != 8'd0 && !SINGLE[syn];
+    single               = 1'((SINGLE >> syn) & 256'd1);
+    result.corrected     = single;
+    result.uncorrectable = syn != 8'd0 && !single;
     return result;
   endfunction
 
