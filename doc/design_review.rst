@@ -566,9 +566,14 @@ written. A later fault gets a new row.
        frame lengths, with RESERVE at least the headroom, and both models
        take the rules.
      - Admission model unit cases at free = n - 1, n and n + headroom for
-       both classes with a planted fault per rule; the admission testbench
-       against the model; the ownership model with the headroom rule; the
-       top-level scenario ``express_headroom``.
+       both classes, with 22 planted faults of the express rules, each
+       caught; the admission testbench against the model with express
+       T-CONTs and a headroom; the ownership model's two-queue cut, whose
+       broken copies ``no_headroom`` and ``headroom_of_one`` fail with an
+       express fragment refused for lack of buffer (the second one is the
+       headroom sized for one express T-CONT while another still holds
+       cells, which the specification now excludes); ``make curves`` load
+       run ``express_fill``; the top-level scenario ``express_headroom``.
    * - DR-40
      - The plan's bound puts the egress FIFO (4,096 bytes), the frame being
        read and the frame in the slot ahead of an express frame. With
@@ -594,7 +599,10 @@ written. A later fault gets a new row.
        register.
      - Egress link-fill cases with an express activation at every cycle of a
        pending window and during a pause with the paused laps running; the
-       link-fill cases with a light express queue added.
+       link-fill cases with a light express queue added; the ownership
+       model's broken copy ``frozen_pending``, whose express head request
+       waits for ever behind a pop answer that never comes and fails the
+       drain property.
    * - DR-42
      - An express entry that holds only its queue number needs a head
        request and a pop, one after the other on the one open request, about
