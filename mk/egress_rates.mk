@@ -57,6 +57,41 @@ $(EGRESS_RATES_DIR)/mixed/%.ok: $(EGRESS_RATES_BIN) $(EGRESS_RATES_MIXED_CASES) 
 .PHONY: egress-rates-mixed
 egress-rates-mixed: $(EGRESS_RATES_MIXED)
 
+# Express class cases, one target per case. The light set is every case of
+# rates.txt and rates_mixed.txt with one express queue added per link, written
+# into the build folder from those two lists.
+EGRESS_RATES_EXPRESS_CASES := tests/cases/egress/rates_express.txt
+EGRESS_RATES_EXPRESS_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(EGRESS_RATES_EXPRESS_CASES))
+EGRESS_RATES_EXPRESS       := $(EGRESS_RATES_EXPRESS_NAMES:%=$(EGRESS_RATES_DIR)/express/%.ok)
+
+$(EGRESS_RATES_DIR)/express/%.ok: $(EGRESS_RATES_BIN) $(EGRESS_RATES_EXPRESS_CASES) tests/unit/egress/run_rates.sh
+	@mkdir -p $(dir $@)
+	tests/unit/egress/run_rates.sh $(EGRESS_RATES_BIN) $(EGRESS_RATES_EXPRESS_CASES) $(EGRESS_RATES_DIR)/cases_express $* \
+	  | tee $(EGRESS_RATES_DIR)/express/$*.log
+	touch $@
+
+.PHONY: egress-rates-express
+egress-rates-express: $(EGRESS_RATES_EXPRESS)
+
+EGRESS_RATES_LIGHT_CASES := $(EGRESS_RATES_DIR)/rates_light.txt
+EGRESS_RATES_LIGHT_NAMES := $(shell awk '!/^\#/ && NF { print $$1 "_x" }' $(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES))
+EGRESS_RATES_LIGHT       := $(EGRESS_RATES_LIGHT_NAMES:%=$(EGRESS_RATES_DIR)/light/%.ok)
+
+$(EGRESS_RATES_LIGHT_CASES): $(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES)
+	@mkdir -p $(dir $@)
+	awk '!/^#/ && NF == 6 { print $$1 "_x", $$2, $$3, $$4, $$5, $$6, "light"; next } !/^#/ && NF { exit 1 }' \
+	  $(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES) > $@.new
+	mv $@.new $@
+
+$(EGRESS_RATES_DIR)/light/%.ok: $(EGRESS_RATES_BIN) $(EGRESS_RATES_LIGHT_CASES) tests/unit/egress/run_rates.sh
+	@mkdir -p $(dir $@)
+	tests/unit/egress/run_rates.sh $(EGRESS_RATES_BIN) $(EGRESS_RATES_LIGHT_CASES) $(EGRESS_RATES_DIR)/cases_light $* \
+	  | tee $(EGRESS_RATES_DIR)/light/$*.log
+	touch $@
+
+.PHONY: egress-rates-light
+egress-rates-light: $(EGRESS_RATES_LIGHT)
+
 # The nested makes are called as plain make, so that a dry run (make -n) does
 # not run them. Broken builds that the checks must catch: one flipped bit in a buffer read,
 # and twice the quantum expected for the second queue of each link, which both share checks must see.
@@ -91,4 +126,5 @@ $(EGRESS_RATES_COPIES): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATE
 .PHONY: egress-rates-copies
 egress-rates-copies: $(EGRESS_RATES_COPIES)
 
-TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_LONG) $(EGRESS_RATES_MIXED) $(EGRESS_RATES_BAD) $(EGRESS_RATES_COPIES)
+TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_LONG) $(EGRESS_RATES_MIXED) $(EGRESS_RATES_EXPRESS) $(EGRESS_RATES_LIGHT) \
+                $(EGRESS_RATES_BAD) $(EGRESS_RATES_COPIES)

@@ -18,6 +18,14 @@ module tb_egress_rates;
   // At most one IDLE word per 65-byte frame of 19 link words: 19 / 20.
   localparam int BUSY_PERMILLE = 950;
 
+  // Express queues
+  localparam int EXPRESS_MAX   = 8;
+  localparam int LIGHT_SHARE   = 20;      // 1 / 20 of the link bytes
+  localparam int MOVE_POPS     = 4;
+  localparam int MOVE_CYCLES   = 40000;
+  localparam int JOIN_CYCLES   = 8;
+  localparam int RELEASE_WORDS = 8;
+
   logic core_clk = 1'b0;
   logic tx_clk   = 1'b0;
 
@@ -100,6 +108,28 @@ module tb_egress_rates;
   int     queue_quantum [TCONTS];
   bit     in_case [TCONTS];
 
+  // Queues outside the DRR shares: express queues and queues whose class
+  // the scenario changes. Their frames are fed by the scenario and left out
+  // of the share checks.
+  typedef enum int {FEED_RATE, FEED_BACKLOG, FEED_SCRIPT} feed_t;
+
+  string  scenario = "";
+  int     express_on [2];
+  tcont_t special_queue [2][EXPRESS_MAX];
+  int     specials_on [2];
+  bit     special [TCONTS];
+  feed_t  feed_mode [TCONTS];
+  int     feed_min [TCONTS], feed_max [TCONTS];
+  int     feed_hold [TCONTS];
+  int     feed_want [TCONTS];
+  bit     feed_held [TCONTS];
+  longint feed_due [TCONTS];
+  bit     word_class [TCONTS];       // express bit of the last T-CONT word written
+  bit     queue_class [TCONTS];      // class egress serves the queue in, as seen at the ports
+  bit     changes_class [TCONTS];
+  int     idle_bound = -1;
+  bit     share_subset = 0;
+
   function automatic void parse_list(input string text, ref int values [$]);
     int value = 0;
     bit digits = 0;
@@ -118,7 +148,7 @@ module tb_egress_rates;
   endfunction
 
   task automatic load_case();
-    string path, line, name, length_text, queue_text, quantum_text, check_text;
+    string path, line, name, length_text, queue_text, quantum_text, check_text, scenario_text;
     int    file, fields, window, stride;
     int    queues [$];
     bit    found = 0;
@@ -139,13 +169,17 @@ module tb_egress_rates;
         check_ratio  = check_text == "ratio";
         if (check_text != "share" && check_text != "ratio" && check_text != "busy")
           $fatal(1, "case %s: check %s", name, check_text);
+        // An input that runs out before the seventh field gives -1 here.
+        if ($sscanf(line, "%s %s %s %s %s %s %s", name, length_text, queue_text, quantum_text, scenario_text, check_text,
+                    scenario_text) == 7)
+          scenario = scenario_text;
       end
     end
     $fclose(file);
     if (!found) $fatal(1, "case %s not in %s", case_name, path);
     if (queues.size() == 1) queues.push_back(queues[0]);
-    if (lengths.size() == 0 || quanta.size() == 0 || queues.size() != 2 || queues[0] < 1 || queues[0] > QUEUES ||
-        queues[1] < 0 || queues[1] > QUEUES)
+    if (lengths.size() == 0 || quanta.size() == 0 || queues.size() != 2 || queues[0] < (scenario == "lone" ? 0 : 1) ||
+        queues[0] > QUEUES || queues[1] < 0 || queues[1] > QUEUES)
       $fatal(1, "case %s is malformed", case_name);
     queues_on[0] = queues[0];
     queues_on[1] = queues[1];
@@ -167,7 +201,69 @@ module tb_egress_rates;
         queue_link[q]     = l;
         queue_quantum[q]  = quanta[(i + l) % quanta.size()];
       end
+
+    for (int q = 0; q < TCONTS; q++) begin
+      special[q]       = 0;
+      word_class[q]    = 0;
+      queue_class[q]   = 0;
+      changes_class[q] = 0;
+      feed_want[q]     = 0;
+      feed_held[q]     = 0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      express_on[l]  = 0;
+      specials_on[l] = 0;
+    end
+    case (scenario)
+      "": ;
+      "light":
+        for (int l = 0; l < 2; l++) if (queues_on[l] > 0) add_special(l, 1, FEED_RATE, 65, 1518, 0);
+      "turns":
+        for (int l = 0; l < 2; l++) if (queues_on[l] > 0) repeat (3) add_special(l, 1, FEED_SCRIPT, 65, 1518, 0);
+      "pending": begin
+        add_special(0, 1, FEED_SCRIPT, 65, 65, 0);
+        add_special(0, 0, FEED_SCRIPT, 1518, 1518, 0);
+        if (queues_on[1] > 0) add_special(1, 1, FEED_SCRIPT, 65, 65, 0);
+        idle_bound = 0;
+      end
+      "lone":
+        for (int l = 0; l < 2; l++) add_special(l, 1, FEED_BACKLOG, 65, 65, CELLS);
+      "drain":
+        for (int l = 0; l < 2; l++) if (queues_on[l] > 0) repeat (4) add_special(l, 1, FEED_SCRIPT, 65, 65, 0);
+      "classes": begin
+        add_special(0, 0, FEED_BACKLOG, 65, 65, 16);
+        share_subset = 1;
+      end
+      default: $fatal(1, "case %s: scenario %s", case_name, scenario);
+    endcase
   endtask
+
+  // Special queues take the highest T-CONTs that the case leaves free.
+  function automatic void add_special(input int l, input bit express, input feed_t mode, input int shortest,
+                                      input int longest, input int hold);
+    int q = TCONTS - 1;
+    while (q >= 0 && in_case[q]) q--;
+    if (q < 0 || specials_on[l] == EXPRESS_MAX) $fatal(1, "case %s: no T-CONT left for a special queue", case_name);
+    special_queue[l][specials_on[l]++] = tcont_t'(q);
+    if (express) express_on[l]++;
+    in_case[q]       = 1;
+    special[q]       = 1;
+    queue_link[q]    = l;
+    queue_index[q]   = -1;
+    queue_quantum[q] = 1;
+    word_class[q]    = express;
+    queue_class[q]   = express;
+    changes_class[q] = scenario == "classes";
+    feed_mode[q]     = mode;
+    feed_min[q]      = shortest;
+    feed_max[q]      = longest;
+    feed_hold[q]     = hold;
+    feed_due[q]      = 0;
+  endfunction
+
+  function automatic bit link_used(input int l);
+    return queues_on[l] + specials_on[l] > 0;
+  endfunction
 
   function automatic string list_text(input int values [$]);
     string text = "";
@@ -192,6 +288,11 @@ module tb_egress_rates;
   longint       frame_enq_cycle [MAX_FRAMES];
   bit           frame_received [MAX_FRAMES];
   bit           frame_pop_answered [MAX_FRAMES];
+  bit           frame_class [MAX_FRAMES];     // class it was taken in
+  bit           frame_held [MAX_FRAMES];
+  longint       frame_pop_cycle [MAX_FRAMES];
+  longint       frame_read_cycle [MAX_FRAMES][4];   // the last four reads
+  longint       frame_free_cycle [MAX_FRAMES];
   int           next_id = 1;
 
   int     queue_seq [TCONTS];
@@ -250,6 +351,13 @@ module tb_egress_rates;
   int     enq_pending [$];
   longint enq_due [$];
   int     enq_current = 0;
+  bit     normal_feed_on = 1;
+  int     feed_pauses = 0;
+  int     queued_frames [TCONTS];
+  int     special_length [TCONTS];
+  longint feed_at [TCONTS];
+  int     held_ids [$];
+  longint held_at [$];
 
   assign fl_pop = fl_valid && want_cell;
 
@@ -273,6 +381,50 @@ module tb_egress_rates;
     return best;
   endfunction
 
+  // A special queue that wants a frame and has room gets it first, the one
+  // with the fewest queued bytes among several. Express
+  // frames skip the reserve as in admission, so they may use every cell.
+  function automatic int pick_special();
+    int best = -1;
+    for (int l = 0; l < 2; l++)
+      for (int j = 0; j < specials_on[l]; j++) begin
+        tcont_t q = special_queue[l][j];
+        int     budget = feed_mode[q] == FEED_BACKLOG ? CELL_BUDGET : CELLS;
+        bit     due;
+        case (feed_mode[q])
+          FEED_RATE:    due = cycle >= feed_due[q] && queued_frames[q] < 8;
+          FEED_BACKLOG: due = feed_hold[q] == CELLS || queued_frames[q] < feed_hold[q];
+          default:      due = feed_want[q] > 0;
+        endcase
+        if (!due) continue;
+        if (special_length[q] == 0) special_length[q] = $urandom_range(feed_min[q], feed_max[q]);
+        if (cells_in_use + (special_length[q] + CELL_BYTES - 1) / CELL_BYTES <= budget &&
+            (best < 0 || queued_bytes[q] < queued_bytes[best]))
+          best = q;
+      end
+    return best;
+  endfunction
+
+  function automatic void begin_frame(input int q, input int len);
+    int n = (len + CELL_BYTES - 1) / CELL_BYTES;
+    build_id    = next_id++;
+    build_taken = 0;
+    frame_state[build_id] = F_BUILD;
+    frame_queue[build_id] = tcont_t'(q);
+    frame_len[build_id]   = len;
+    frame_cells[build_id] = n;
+    frame_seq[build_id]   = queue_seq[q]++;
+    frame_reads[build_id] = 0;
+    frame_received[build_id] = 0;
+    frame_pop_answered[build_id] = 0;
+    frame_class[build_id] = 0;
+    frame_held[build_id]  = 0;
+    queued_bytes[q] += len;
+    queued_frames[q]++;
+    link_order[q].push_back(build_id);
+    frames_built++;
+  endfunction
+
   always @(posedge core_clk) begin
     link_wr <= 1'b0;
 
@@ -293,8 +445,13 @@ module tb_egress_rates;
       build_tail = c;
       if (build_taken == frame_cells[build_id]) begin
         frame_state[build_id] = F_WAIT;
-        enq_pending.push_back(build_id);
-        enq_due.push_back(cycle + 2);
+        if (frame_held[build_id]) begin
+          held_ids.push_back(build_id);
+          held_at.push_back(feed_at[frame_queue[build_id]] > cycle + 2 ? feed_at[frame_queue[build_id]] : cycle + 2);
+        end else begin
+          enq_pending.push_back(build_id);
+          enq_due.push_back(cycle + 2);
+        end
         build_id = 0;
       end
     end
@@ -302,37 +459,44 @@ module tb_egress_rates;
     writer_blocked = 0;
     if (build_id == 0 && writer_on) begin
       automatic int q, len, n;
-      // The length is drawn once, so a long frame is not traded for a short one while the buffer is full.
-      if (next_length == 0) next_length = pick_length();
-      q   = pick_queue();
-      len = next_length;
-      n   = (len + CELL_BYTES - 1) / CELL_BYTES;
-      if (next_id >= MAX_FRAMES) begin
-        writer_blocked = 1;
-      end else if (cells_in_use + n > CELL_BUDGET) begin
+      q = specials_on[0] + specials_on[1] > 0 && next_id < MAX_FRAMES ? pick_special() : -1;
+      if (q >= 0) begin
+        len = special_length[q];
+        special_length[q] = 0;
+        begin_frame(q, len);
+        if (feed_mode[q] == FEED_SCRIPT) begin
+          feed_want[q]--;
+          frame_held[build_id] = feed_held[q];
+        end
+        if (feed_mode[q] == FEED_RATE) feed_due[q] = cycle + LIGHT_SHARE * (4 * ((len + 3) / 4) + 8) / 5;
+      end else if (queues_on[0] + queues_on[1] == 0 || !normal_feed_on || feed_pauses > 0) begin
         writer_blocked = 1;
       end else begin
-        next_length       = 0;
-        build_id          = next_id++;
-        build_taken       = 0;
-        frame_state[build_id] = F_BUILD;
-        frame_queue[build_id] = tcont_t'(q);
-        frame_len[build_id]   = len;
-        frame_cells[build_id] = n;
-        frame_seq[build_id]   = queue_seq[q]++;
-        frame_reads[build_id] = 0;
-        frame_received[build_id] = 0;
-        frame_pop_answered[build_id] = 0;
-        queued_bytes[q] += len;
-        link_order[q].push_back(build_id);
-        frames_built++;
+        // The length is drawn once, so a long frame is not traded for a short one while the buffer is full.
+        if (next_length == 0) next_length = pick_length();
+        q   = pick_queue();
+        len = next_length;
+        n   = (len + CELL_BYTES - 1) / CELL_BYTES;
+        if (next_id >= MAX_FRAMES) begin
+          writer_blocked = 1;
+        end else if (cells_in_use + n > CELL_BUDGET) begin
+          writer_blocked = 1;
+        end else begin
+          next_length = 0;
+          begin_frame(q, len);
+        end
       end
     end
 
     want_cell <= build_id != 0;
   end
 
-  // Enqueue requests, in order of completion
+  function automatic int held_due();
+    foreach (held_ids[h]) if (held_at[h] <= cycle) return h;
+    return -1;
+  endfunction
+
+  // Enqueue requests, in order of completion, and held frames at their cycle
   always @(posedge core_clk) begin
     if (enq_valid && enq_ready) begin
       automatic int id = enq_current;
@@ -342,7 +506,18 @@ module tb_egress_rates;
       cm_queue[q].push_back(id);
       enq_current = 0;
     end
-    if (enq_current == 0 && enq_pending.size() > 0 && enq_due[0] <= cycle) begin
+    if (enq_current == 0 && held_due() >= 0) begin
+      automatic int h = held_due();
+      automatic int id = held_ids[h];
+      held_ids.delete(h);
+      held_at.delete(h);
+      enq_current = id;
+      enq_valid  <= 1'b1;
+      enq_queue  <= frame_queue[id];
+      enq_head   <= frame_cell[id][0];
+      enq_tail   <= frame_cell[id][frame_cells[id] - 1];
+      enq_desc   <= describe(id);
+    end else if (enq_current == 0 && enq_pending.size() > 0 && enq_due[0] <= cycle) begin
       automatic int id = enq_pending.pop_front();
       void'(enq_due.pop_front());
       enq_current = id;
@@ -400,6 +575,7 @@ module tb_egress_rates;
     end
     void'(cm_queue[q].pop_front());
     queued_bytes[q] -= frame_len[id];
+    queued_frames[q]--;
   endfunction
 
   function automatic void free_frame(input int l, input int id);
@@ -416,6 +592,7 @@ module tb_egress_rates;
     cells_freed += frame_cells[id];
     freed_per_tcont[q] += frame_cells[id];
     frame_state[id] = F_FREED;
+    frame_free_cycle[id] = cycle;
   endfunction
 
   int     answer_min [2][2];          // [peek or pop][link], shortest answer in cycles
@@ -426,16 +603,248 @@ module tb_egress_rates;
   int     popped [2][$];
   int     done_owed [2][$];
 
+
+  // Classes at the cell manager ports
+  // A class write takes effect at the queue's next visit or turn, where it
+  // leaves its list and joins the other one without a head frame, so its next
+  // request is a head request. Until that request its frames are counted in
+  // the old class.
+  bit     move_pending [TCONTS];
+  longint move_cycle [TCONTS];
+  int     move_pops [TCONTS];
+  int     moves_seen = 0;
+  longint longest_move = 0;
+
+  // Strict priority: between the answer that names an express queue's head
+  // and that queue's next pop, at most one normal frame is popped on its
+  // link, the one that DRR may take in the cycle the head becomes known.
+  bit     head_known [TCONTS];
+  longint known_cycle [TCONTS];
+  int     normal_pops_seen [TCONTS];
+  int     most_normal_pops [2];
+  int     express_pops [2];
+
+  // Turns: a queue that joins the express list must wait for every express
+  // queue that was in the list before it. Joins within JOIN_CYCLES of each
+  // other may reach the list in either order, and the order is forgotten
+  // while a link is paused, because the paused laps may rotate the list.
+  bit     in_express_list [TCONTS];
+  longint join_cycle [TCONTS];
+  bit     ahead [TCONTS][EXPRESS_MAX];
+  longint turn_reset_until [2];
+
+  // Frames queued in the express class when a pause ends, which must all be
+  // popped before any normal frame
+  int     release_left [2];
+  bit     frame_at_release [MAX_FRAMES];
+  int     release_checks = 0;
+
+  // Exact DRR model of the pending case: quanta at least the frame, so each
+  // round is a run of pops of one queue.
+  bit     model_drr = 0;
+  longint model_deficit [TCONTS];
+  int     last_normal [2];
+  longint last_normal_pop [2], normal_pop_gap [2];
+  bit     last_pop_pending [2], next_take_pending [2];
+  int     normal_pops [2];
+  longint last_pop_answer [2];
+  longint act_cycle [TCONTS], act_latency [TCONTS];
+  bit     peeked [TCONTS];
+
+  // A changed queue takes no extra rounds. Between two takes of a backlogged
+  // normal queue r, r got k quanta with k Q_r < L + Q_r (its deficit after a
+  // take is under Q_r), and the changed queue c got at most k + 1 per stint
+  // in DRR. c brings less than L_c + Q_c of deficit into the first stint and
+  // none into later ones.
+  longint changed_bytes [QUEUES];
+  int     changed_stints [QUEUES];
+  bit     interval_on [QUEUES];
+  real    worst_interval = 0.0;
+  int     intervals_checked = 0;
+
+  function automatic tcont_t changed_queue();
+    return special_queue[0][0];
+  endfunction
+
+  function automatic void join_express(input int l, input tcont_t q, input bit order_known);
+    in_express_list[q] = 1;
+    join_cycle[q]      = cycle;
+    for (int j = 0; j < specials_on[l]; j++) begin
+      tcont_t r = special_queue[l][j];
+      ahead[q][j] = order_known && r != q && in_express_list[r] && queue_class[r] && join_cycle[r] + JOIN_CYCLES < cycle;
+    end
+  endfunction
+
+  function automatic void leave_express(input int l, input tcont_t q);
+    int k = 0;
+    in_express_list[q] = 0;
+    for (int j = 0; j < specials_on[l]; j++) if (special_queue[l][j] == q) k = j;
+    for (int j = 0; j < specials_on[l]; j++) ahead[special_queue[l][j]][k] = 0;
+  endfunction
+
+  function automatic void class_written(input tcont_t q, input bit express);
+    word_class[q]   = express;
+    move_pending[q] = 1;
+    move_cycle[q]   = cycle;
+    move_pops[q]    = 0;
+    head_known[q]   = 0;
+  endfunction
+
+  function automatic void class_moved(input int l, input tcont_t q);
+    queue_class[q]  = word_class[q];
+    move_pending[q] = 0;
+    moves_seen++;
+    if (cycle - move_cycle[q] > longest_move) longest_move = cycle - move_cycle[q];
+    if (queue_class[q]) begin
+      join_express(l, q, 0);
+    end else begin
+      leave_express(l, q);
+      for (int i = 0; i < queues_on[l]; i++) changed_stints[i]++;
+    end
+  endfunction
+
+  function automatic void mark_release(input int l);
+    release_left[l] = 0;
+    for (int j = 0; j < specials_on[l]; j++) begin
+      tcont_t q = special_queue[l][j];
+      if (queue_class[q] && !move_pending[q])
+        foreach (cm_queue[q][k]) begin
+          frame_at_release[cm_queue[q][k]] = 1;
+          release_left[l]++;
+        end
+    end
+    if (release_left[l] > 0) release_checks++;
+  endfunction
+
+  function automatic void on_peek(input int l, input tcont_t q);
+    peeked[q] = 1;
+    if (move_pending[q]) class_moved(l, q);
+  endfunction
+
+  function automatic void on_pop(input int l, input tcont_t q, input int id);
+    frame_class[id]     = queue_class[q];
+    frame_pop_cycle[id] = cycle;
+    if (move_pending[q]) move_pops[q]++;
+    if (move_pending[q] && move_pops[q] == MOVE_POPS + 1)
+      fail($sformatf("class change of queue %0d ignored: %0d frames taken in the old class since the write at cycle %0d",
+                     q, move_pops[q], move_cycle[q]));
+
+    if (queue_class[q]) begin
+      for (int j = 0; j < specials_on[l]; j++)
+        if (ahead[q][j])
+          fail($sformatf("link %0d express queue %0d takes a turn ahead of queue %0d, which joined before it", l, q,
+                         special_queue[l][j]));
+      head_known[q] = 0;
+      leave_express(l, q);
+      express_pops[l]++;
+      if (frame_at_release[id]) release_left[l]--;
+      return;
+    end
+
+    for (int j = 0; j < specials_on[l]; j++) begin
+      tcont_t r = special_queue[l][j];
+      if (!head_known[r]) continue;
+      normal_pops_seen[r]++;
+      if (normal_pops_seen[r] > most_normal_pops[l]) most_normal_pops[l] = normal_pops_seen[r];
+      if (normal_pops_seen[r] == 2)
+        fail($sformatf("link %0d takes %0d normal frames while the head of express queue %0d is known since cycle %0d",
+                       l, normal_pops_seen[r], r, known_cycle[r]));
+    end
+    if (release_left[l] > 0)
+      fail($sformatf("link %0d takes normal frame %0d of queue %0d before the %0d express frames queued at the release",
+                     l, id, q, release_left[l]));
+
+    if (special[q]) begin
+      if (changes_class[q])
+        for (int i = 0; i < queues_on[l]; i++) changed_bytes[i] += frame_len[id];
+      return;
+    end
+
+    if (model_drr) begin
+      if (last_normal[l] >= 0 && last_normal[l] != q && model_deficit[last_normal[l]] >= max_length)
+        fail($sformatf("DRR deficit of queue %0d: its round ended with %0d bytes, enough for its next head",
+                       last_normal[l], model_deficit[last_normal[l]]));
+      if (last_normal[l] != q) model_deficit[q] += quantum_bytes(queue_quantum[q]);
+      model_deficit[q] -= frame_len[id];
+      if (model_deficit[q] < 0)
+        fail($sformatf("DRR deficit of queue %0d: frame %0d of %0d bytes taken with %0d bytes", q, id, frame_len[id],
+                       model_deficit[q] + frame_len[id]));
+      last_pop_pending[l] = model_deficit[q] < CELL_BYTES;
+      if (model_deficit[q] >= max_length) begin
+        next_take_pending[l] = model_deficit[q] - max_length < CELL_BYTES;
+      end else begin
+        automatic tcont_t other = link_queue[l][queue_index[q] == 0 ? 1 : 0];
+        next_take_pending[l] = model_deficit[other] + quantum_bytes(queue_quantum[other]) - max_length < CELL_BYTES;
+      end
+      last_normal[l] = q;
+    end
+    normal_pop_gap[l]  = cycle - last_normal_pop[l];
+    last_normal_pop[l] = cycle;
+    normal_pops[l]++;
+
+    if (scenario == "classes") begin
+      automatic int     i = queue_index[q];
+      automatic tcont_t c = changed_queue();
+      if (interval_on[i]) begin
+        automatic longint k_max = (max_length + quantum_bytes(queue_quantum[q]) - 1) / quantum_bytes(queue_quantum[q]);
+        automatic longint q_c   = quantum_bytes(queue_quantum[c]);
+        automatic longint bound = (k_max + changed_stints[i]) * q_c + feed_max[c] + q_c - 1;
+        intervals_checked++;
+        if (real'(changed_bytes[i]) / real'(bound) > worst_interval) worst_interval = real'(changed_bytes[i]) / real'(bound);
+        if (changed_bytes[i] > bound)
+          fail($sformatf("link %0d queue %0d takes %0d normal bytes between two takes of queue %0d, bound %0d", l, c,
+                         changed_bytes[i], q, bound));
+      end
+      changed_bytes[i]  = 0;
+      changed_stints[i] = !queue_class[c];
+      interval_on[i]    = 1;
+    end
+  endfunction
+
+  function automatic void on_answer(input int l, input tcont_t q, input bit pop, input bit empty);
+    if (pop) last_pop_answer[l] = cycle;
+    if (empty) begin
+      if (model_drr) model_deficit[q] = 0;
+      if (!special[q] && scenario == "classes") interval_on[queue_index[q]] = 0;
+      return;
+    end
+    if (queue_class[q] && !move_pending[q]) begin
+      head_known[q]       = 1;
+      known_cycle[q]      = cycle;
+      normal_pops_seen[q] = 0;
+      if (pop) join_express(l, q, 1);
+    end
+  endfunction
+
+  function automatic void on_activation(input tcont_t q);
+    int l = queue_link[q];
+    act_cycle[q] = cycle;
+    if (cm_queue[q].size() > 0) act_latency[q] = cycle - frame_enq_cycle[cm_queue[q][0]];
+    if (!special[q]) return;
+    queue_class[q]  = word_class[q];
+    move_pending[q] = 0;
+    if (queue_class[q]) join_express(l, q, 1);
+  endfunction
+
   // Reads, requests and answers of both links, then activations, in this
   // order within an edge
+  bit pause_seen [2] = '{1, 1};
+
   always @(posedge core_clk) begin
     for (int l = 0; l < 2; l++) begin
+      if (pause_seen[l] && !pause_pin[l]) turn_reset_until[l] = cycle + 2 * JOIN_CYCLES;
+      pause_seen[l] = pause_pin[l];
+      if (pause_pin[l] || cycle < turn_reset_until[l])
+        for (int j = 0; j < specials_on[l]; j++)
+          for (int k = 0; k < EXPRESS_MAX; k++) ahead[special_queue[l][j]][k] = 0;
+
       if (buf_rd_en && buf_rd_tag == 2'(l)) begin
         automatic cell_t c = buf_rd_addr[13:2];
         automatic int id = cell_frame[c];
         if (cell_state[c] != C_USED || id == 0 || frame_state[id] < F_QUEUED || frame_state[id] > F_POPPED)
           fail($sformatf("link %0d reads word %0d of cell %0d, which no queued frame holds", l, buf_rd_addr[1:0], c));
         else
+          frame_read_cycle[id][frame_reads[id] % 4] = cycle;
           frame_reads[id]++;
       end
 
@@ -463,7 +872,10 @@ module tb_egress_rates;
           if (id != 0) begin
             frame_state[id] = F_POPPED;
             popped[l].push_back(id);
+            on_pop(l, q, id);
           end
+        end else begin
+          on_peek(l, q);
         end
       end
 
@@ -483,6 +895,7 @@ module tb_egress_rates;
             check_head(l, q, 1);
             answered_frame[q] = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
           end
+          on_answer(l, q, 1, hd_empty[l]);
         end else begin
 `ifdef RATES_OLD_PORTS
           check_head(l, q, 0);
@@ -491,6 +904,7 @@ module tb_egress_rates;
           check_head(l, q, 1);
 `endif
           answered_frame[q] = cm_queue[q].size() > 0 ? cm_queue[q][0] : 0;
+          on_answer(l, q, 0, hd_empty[l]);
         end
       end
 
@@ -539,6 +953,7 @@ module tb_egress_rates;
       else if (emptied_cycle[q] == cycle) fail($sformatf("activation of queue %0d in the cycle of its empty answer", q));
       else if (cm_queue[q].size() == 0) fail($sformatf("activation of empty queue %0d", q));
       queue_active[q] = 1;
+      on_activation(q);
     end
   end
 
@@ -577,15 +992,18 @@ module tb_egress_rates;
       frd_total           = frd.total_freed;
     end
 
-  // Statistics events
+  // Statistics events, color 2 + link for an express frame
   int forwarded [2];
+  int forwarded_express [2];
 
   always @(posedge core_clk)
     if (stat_valid && stat_ready) begin
-      if (stat_ev.kind != STK_FORWARD || stat_ev.reason != RSN_NONE)
+      if (stat_ev.kind != STK_FORWARD || stat_ev.reason != RSN_NONE) begin
         fail($sformatf("statistics event %h", stat_ev));
-      else
+      end else begin
         forwarded[stat_ev.color[0]]++;
+        if (stat_ev.color[1]) forwarded_express[stat_ev.color[0]]++;
+      end
     end
 
   // Link receivers
@@ -596,8 +1014,16 @@ module tb_egress_rates;
   int     longest_idle [2];
   int     window_frames [2];
   int     received [2];
+  int     received_express [2];
   tcont_t log_queue [2][$];
   int     log_length [2][$];
+
+  // Words from a release to the end of the last express frame queued at it,
+  // and the IDLE words after a release while the egress FIFO holds frames
+  bit     drain_on [2];
+  int     drain_words [2], drain_busy [2], drain_frames [2];
+  bit     resume_armed [2];
+  int     resume_idle [2], longest_resume [2];
 
   for (genvar l = 0; l < 2; l++) begin : receiver
     int  words_left = 0, index = 0, rx_id = 0, idle_run = 0;
@@ -628,8 +1054,10 @@ module tb_egress_rates;
               fail($sformatf("link %0d header %h, expected frame %0d of queue %0d (sequence %0d, %0d bytes)", l, w,
                              rx_id, q, frame_seq[rx_id] % 64, frame_len[rx_id]));
             if (measuring) begin
-              log_queue[l].push_back(q);
-              log_length[l].push_back(frame_len[rx_id]);
+              if (!special[q]) begin
+                log_queue[l].push_back(q);
+                log_length[l].push_back(frame_len[rx_id]);
+              end
               window_frames[l]++;
             end
           end
@@ -656,6 +1084,19 @@ module tb_egress_rates;
         frame_received[rx_id] = 1;
         received[l]++;
         frames_received++;
+        if (frame_class[rx_id]) received_express[l]++;
+        if (drain_on[l] && frame_at_release[rx_id]) begin
+          drain_frames[l]--;
+          if (drain_frames[l] == 0) drain_on[l] = 0;
+        end
+      end
+      if (drain_on[l]) begin
+        drain_words[l]++;
+        if (busy) drain_busy[l]++;
+      end
+      if (resume_armed[l] && !pause_pin[l]) begin
+        if (busy) resume_armed[l] = 0;
+        else if (++resume_idle[l] > longest_resume[l]) longest_resume[l] = resume_idle[l];
       end
       if (measuring && busy) busy_words[l]++;
       idle_run = measuring && !busy ? idle_run + 1 : 0;
@@ -684,7 +1125,7 @@ module tb_egress_rates;
   endtask
 
   function automatic logic [31:0] tcont_word(input tcont_t q);
-    return {4'd0, 12'(queue_quantum[q]), 1'(queue_link[q]), 3'd0, 12'd3072};
+    return {3'd0, word_class[q], 12'(queue_quantum[q]), 1'(queue_link[q]), 3'd0, 12'd3072};
   endfunction
 
   // DRR shares
@@ -803,6 +1244,8 @@ module tb_egress_rates;
     longint bytes [QUEUES], total, sum_quanta;
     real    error_bound [QUEUES], sum_bound, worst, share, target, limit;
     int     expect_quantum [QUEUES];
+    bit     used [QUEUES];
+    int     kept = 0;
     bit     ok = 1;
 
     total      = 0;
@@ -813,17 +1256,26 @@ module tb_egress_rates;
 `ifdef RATES_BAD_SHARE
       if (i == 1) expect_quantum[i] = 2 * expect_quantum[i];
 `endif
-      if (emptied_in_window[link_queue[l][i]]) begin
+      bytes[i] = 0;
+      used[i]  = !emptied_in_window[link_queue[l][i]];
+      if (!used[i] && share_subset) continue;
+      if (!used[i]) begin
         fail($sformatf("share check of link %0d: queue %0d ran empty in the window", l, link_queue[l][i]));
         return 0;
       end
-      bytes[i]       = 0;
+      kept++;
       sum_quanta    += expect_quantum[i];
       error_bound[i] = real'(max_length) + 1.5 * real'(expect_quantum[i]);
       sum_bound     += error_bound[i];
     end
+    // Queues that stayed backlogged got n or n + 1 quanta whatever the others
+    // did, so the bound holds over that set alone.
+    if (2 * kept < n) begin
+      fail($sformatf("share check of link %0d: %0d of its %0d queues ran empty in the window", l, n - kept, n));
+      return 0;
+    end
     foreach (log_queue[l][k]) bytes[queue_index[log_queue[l][k]]] += log_length[l][k];
-    for (int i = 0; i < n; i++) total += bytes[i];
+    for (int i = 0; i < n; i++) if (used[i]) total += bytes[i];
     if (total == 0) begin
       fail($sformatf("share check of link %0d: no frame in the window", l));
       return 0;
@@ -832,6 +1284,7 @@ module tb_egress_rates;
     worst = 0.0;
     share_text = "";
     for (int i = 0; i < n; i++) begin
+      if (!used[i]) continue;
       share  = real'(bytes[i]) / real'(total);
       target = real'(expect_quantum[i]) / real'(sum_quanta);
       limit  = (error_bound[i] * real'(sum_quanta - expect_quantum[i]) +
@@ -846,12 +1299,327 @@ module tb_egress_rates;
       if (i < 4) share_text = {share_text, $sformatf(" %0.2f/%0.2f+-%0.2f", 100.0 * share, 100.0 * target, 100.0 * limit)};
     end
     share_text = $sformatf("%0d bytes, byte shares%s %%, worst %0.2f of bound", total, share_text, worst);
+    if (share_subset) share_text = $sformatf("%s, %0d of %0d queues backlogged throughout", share_text, kept, n);
     return ok;
   endfunction
+
+
+  // Express checks at the end of a case
+  int worst_drain [2] = '{1000, 1000};
+  int drains_seen [2];
+
+  always @(posedge tx_clk)
+    for (int l = 0; l < 2; l++)
+      if (drain_words[l] > 0 && !drain_on[l] && drain_frames[l] == 0) begin
+        automatic int permille = int'(longint'(drain_busy[l]) * 1000 / drain_words[l]);
+        $display("%t %s link %0d: express drain of %0d words, %0d in frames (%0.2f %%)", $time, case_name, l,
+                 drain_words[l], drain_busy[l], 100.0 * drain_busy[l] / drain_words[l]);
+        if (drain_busy[l] * 1000 < drain_words[l] * BUSY_PERMILLE)
+          fail($sformatf("link %0d: %0d of %0d words in frames over the express drain, %0d needed", l, drain_busy[l],
+                         drain_words[l], (drain_words[l] * BUSY_PERMILLE + 999) / 1000));
+        if (permille < worst_drain[l]) worst_drain[l] = permille;
+        drains_seen[l]++;
+        drain_words[l] = 0;
+      end
+
+  task automatic check_express(inout string text);
+    for (int l = 0; l < 2; l++) begin
+      if (!link_used(l)) continue;
+      if (forwarded_express[l] != received_express[l])
+        fail($sformatf("link %0d: %0d express forward events for %0d express frames", l, forwarded_express[l],
+                       received_express[l]));
+      if (express_on[l] > 0 && express_pops[l] == 0) fail($sformatf("link %0d takes no express frame", l));
+      if (longest_resume[l] > RELEASE_WORDS)
+        fail($sformatf("link %0d idle for %0d words after a release, bound %0d", l, longest_resume[l], RELEASE_WORDS));
+      if (idle_bound >= 0 && longest_idle[l] > idle_bound)
+        fail($sformatf("link %0d idle for %0d words in a row in the window, bound %0d", l, longest_idle[l], idle_bound));
+      $display("%s link %0d: %0d express frames, most normal pops while an express head was known %0d, longest idle after a release %0d words",
+               case_name, l, received_express[l], most_normal_pops[l], longest_resume[l]);
+    end
+    if (scenario == "drain" && (drains_seen[0] < 2 || drains_seen[1] < 2))
+      fail($sformatf("%0d and %0d express drains measured, 2 per link needed", drains_seen[0], drains_seen[1]));
+    if (scenario == "drain")
+      text = {text, $sformatf(", drains %0.1f/%0.1f %%", worst_drain[0] / 10.0, worst_drain[1] / 10.0)};
+
+    if (scenario == "pending") begin
+      string hits = "";
+      for (int k = 0; k < PENDING_OFFSETS; k++) begin
+        hits = {hits, $sformatf(" %0d", offset_hits[k])};
+        if (offset_hits[k] == 0)
+          fail($sformatf("pending window offset %0d never reached in %0d attempts", k, sweep_attempts));
+      end
+      if (pause_rounds != PENDING_OFFSETS) fail($sformatf("%0d of %0d pauses run", pause_rounds, PENDING_OFFSETS));
+      if (2 * paused_laps_seen < pause_rounds)
+        fail($sformatf("paused laps ran in %0d of %0d pauses, half needed", paused_laps_seen, pause_rounds));
+      $display("%s activations per pending window offset 0 to 9:%s, in %0d attempts, paused laps in %0d of %0d pauses",
+               case_name, hits, sweep_attempts, paused_laps_seen, pause_rounds);
+      text = {text, $sformatf(", longest idle run %0d words", longest_idle[0])};
+    end
+
+    if (scenario == "classes") begin
+      if (moves_seen < 2 * CLASS_PHASES) fail($sformatf("%0d class moves seen, %0d written", moves_seen, 2 * CLASS_PHASES));
+      if (intervals_checked == 0) fail("no take interval checked for the changed queue");
+      $display("%s %0d class moves, longest %0d cycles after the write, %0d take intervals checked, worst %0.2f of bound",
+               case_name, moves_seen, longest_move, intervals_checked, worst_interval);
+      text = {text, $sformatf(", changed queue at %0.2f of its bound", worst_interval)};
+    end
+    if (release_checks == 0 && scenario != "lone") fail("no express frame was queued at a release");
+  endtask
 
   // Case run
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_edges(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic release_links(input logic [1:0] links, input bit resume);
+    for (int l = 0; l < 2; l++) begin
+      if (!links[l]) continue;
+      mark_release(l);
+      drain_on[l]     = release_left[l] >= 20;
+      drain_frames[l] = release_left[l];
+      drain_words[l]  = 0;
+      drain_busy[l]   = 0;
+      resume_armed[l] = resume;
+      resume_idle[l]  = 0;
+    end
+    pause_pin <= pause_pin & ~links;
+  endtask
+
+  // DR-41: an express activation at each cycle of a pending window, from
+  // the take that leaves its queue pending (a cycle before its pop) to the
+  // pop answer. The take comes a few cycles after the last reads of the
+  // frame in the reader, as the egress FIFO gives room, so the activation is
+  // timed from the fourth read before the end of that frame, whose lead on
+  // the take varied least in trial runs (12 to 18 cycles). Its lead and the
+  // delay from an enqueue to its activation are learned from the attempts
+  // before, and each attempt measures where its activation landed.
+  // The cell manager sends an activation or an answer in a cycle, never both,
+  // so no activation can meet the pop answer (offset 9 with answers of 8
+  // cycles). The last slot then takes the cycle after the answer, in which
+  // the pending queue goes back to the list.
+  localparam int PENDING_OFFSETS = 10;
+  localparam int TRIGGER_READ    = 3;
+
+  int offset_hits [PENDING_OFFSETS];
+  int sweep_attempts = 0;
+
+  task automatic pending_sweep(input int l);
+    tcont_t x = special_queue[l][0];
+    int     target = 0, missing, pops_before, latency = 9, offset, reach, reads, held, reading;
+    int     leads [$], sorted [$];
+    longint take, old_act, aim, enqueue_at, trigger;
+    bit     pending;
+
+    wait_edges(3000);
+    while (sweep_attempts < 120) begin
+      missing = -1;
+      for (int k = 0; k < PENDING_OFFSETS; k++)
+        if (missing < 0 && offset_hits[(target + k) % PENDING_OFFSETS] == 0) missing = (target + k) % PENDING_OFFSETS;
+      if (missing < 0) break;
+      target = missing;
+
+      // A pop after which the next take leaves its queue pending, with the
+      // frame before it still in the reader
+      pops_before = normal_pops[l];
+      forever begin
+        @(negedge core_clk);
+        if (normal_pops[l] == pops_before) continue;
+        pops_before = normal_pops[l];
+        if (!next_take_pending[l] || popped[l].size() < 2) continue;
+        reading = popped[l][0];
+        reads   = (frame_len[reading] + WORD_BYTES - 1) / WORD_BYTES;
+        if (special[frame_queue[reading]] || frame_reads[reading] >= reads - 40) continue;
+
+        // The express frame of the attempt before may still be on its way.
+        while ((queue_active[x] || queued_frames[x] != 0) && frame_reads[reading] < reads - 40) @(negedge core_clk);
+        if (!queue_active[x] && queued_frames[x] == 0) break;
+      end
+
+      // The writer's link writes delay the cell manager's enqueues and
+      // frees by a cycle each, so the normal queues are not topped up
+      // during an attempt, which keeps the timing of both steady.
+      feed_pauses++;
+      old_act      = act_cycle[x];
+      feed_at[x]   = cycle + 1000000;
+      feed_held[x] = 1;
+      feed_want[x]++;
+      sweep_attempts++;
+      held = -1;
+      for (int t = 0; t < 200 && held < 0; t++) begin
+        @(negedge core_clk);
+        foreach (held_ids[h]) if (frame_queue[held_ids[h]] == x) held = h;
+      end
+
+      sorted = leads;
+      sorted.sort();
+      while (frame_reads[reading] < reads - TRIGGER_READ && normal_pops[l] == pops_before) @(negedge core_clk);
+      trigger    = frame_read_cycle[reading][(reads - 1 - TRIGGER_READ) % 4];
+      aim        = trigger + (sorted.size() > 0 ? sorted[sorted.size() / 2] : 14) + target;
+      enqueue_at = aim - latency > cycle + 1 ? aim - latency : cycle + 1;
+      held = -1;
+      foreach (held_ids[h]) if (frame_queue[held_ids[h]] == x) held = h;
+      if (held >= 0) held_at[held] = normal_pops[l] == pops_before ? enqueue_at : cycle;
+
+      // The first normal pop after the trigger, its answer and the activation
+      for (int t = 0; t < 2000 && normal_pops[l] == pops_before; t++) @(negedge core_clk);
+      take    = last_normal_pop[l] - 1;
+      pending = last_pop_pending[l];
+      for (int t = 0; t < 2000 && (last_pop_answer[l] <= take || act_cycle[x] == old_act); t++) @(negedge core_clk);
+      if (act_cycle[x] != old_act && held >= 0) latency = int'(act_cycle[x] - enqueue_at);
+      if (frame_reads[reading] == reads) begin
+        leads.push_back(int'(take - trigger));
+        if (leads.size() > 15) void'(leads.pop_front());
+      end
+      offset = int'(act_cycle[x] - take);
+      reach  = int'(last_pop_answer[l] - take);
+      if (offset == reach + 1 && reach < PENDING_OFFSETS) offset = PENDING_OFFSETS - 1;
+      if (pending && act_cycle[x] != old_act && offset >= 0 && offset < PENDING_OFFSETS &&
+          (offset < reach || offset == PENDING_OFFSETS - 1))
+        offset_hits[offset]++;
+      $display("%t pending attempt %0d on link %0d: take at cycle %0d%s, pop answer %0d cycles later, express activation at %0d (offset %0d, aimed at %0d)",
+               $time, sweep_attempts, l, take, pending ? " leaves its queue pending" : "", reach, act_cycle[x], offset,
+               target);
+
+      feed_pauses--;
+    end
+  endtask
+
+  // The same class of fault during a pause. The normal queues of link 0 are
+  // drained first, because a fitting head that waits for its take holds the
+  // scheduler through a pause. Then, in each pause, the three normal queues
+  // of the link get a frame, so the paused laps ask for their heads, and an
+  // express frame is queued 0 to 9 cycles after the first of them.
+  int pause_rounds = 0;
+  int paused_laps_seen = 0;
+
+  function automatic bit link_empty(input int l);
+    for (int q = 0; q < TCONTS; q++)
+      if (in_case[q] && queue_link[q] == l && (queue_active[q] || queued_frames[q] != 0)) return 0;
+    return 1;
+  endfunction
+
+  task automatic pending_pauses();
+    tcont_t x = special_queue[0][0], late = special_queue[0][1];
+    tcont_t normal [3] = '{link_queue[0][0], link_queue[0][1], late};
+    longint at;
+
+    normal_feed_on = 0;
+    for (int t = 0; t < 200000 && !link_empty(0); t++) @(negedge core_clk);
+    if (!link_empty(0)) fail("link 0 not drained before its pauses");
+
+    // The two queues of the share check are fed like special queues now.
+    for (int k = 0; k < 2; k++) begin
+      special[normal[k]]   = 1;
+      feed_mode[normal[k]] = FEED_SCRIPT;
+      feed_min[normal[k]]  = max_length;
+      feed_max[normal[k]]  = max_length;
+      special_queue[0][specials_on[0]++] = normal[k];
+    end
+    for (int j = 0; j < PENDING_OFFSETS; j++) begin
+      pause_pin[0] <= 1'b1;
+      wait_edges(600);
+      for (int k = 0; k < 3; k++) peeked[normal[k]] = 0;
+      peeked[x] = 0;
+      at = cycle + 300;
+      for (int k = 0; k < 3; k++) begin
+        feed_at[normal[k]]   = at + k;
+        feed_held[normal[k]] = 1;
+        feed_want[normal[k]]++;
+      end
+      feed_at[x]   = at + j;
+      feed_held[x] = 1;
+      feed_want[x]++;
+      wait_edges(700);
+      if (peeked[normal[0]] && peeked[normal[1]] && peeked[late]) paused_laps_seen++;
+      if (!peeked[x]) fail($sformatf("express head of queue %0d not asked for during the pause", x));
+      $display("%t pause %0d: normal activations at cycles %0d, %0d and %0d, express activation at %0d, heads asked for %0d%0d%0d/%0d",
+               $time, j, act_cycle[normal[0]], act_cycle[normal[1]], act_cycle[late], act_cycle[x], peeked[normal[0]],
+               peeked[normal[1]], peeked[late], peeked[x]);
+      release_links(2'b01, 0);
+      for (int t = 0; t < 20000 && !link_empty(0); t++) @(negedge core_clk);
+      if (!link_empty(0)) fail($sformatf("link 0 stalls after pause %0d", j));
+      wait_edges(200);
+      pause_rounds++;
+    end
+    for (int k = 0; k < 2; k++) special[normal[k]] = 0;
+    specials_on[0] -= 2;
+    normal_feed_on = 1;
+  endtask
+
+  // Bursts that keep several express queues of a link busy at once
+  task automatic express_bursts();
+    forever begin
+      for (int l = 0; l < 2; l++)
+        for (int j = 0; j < specials_on[l]; j++) feed_want[special_queue[l][j]] += 3;
+      wait_edges(8000);
+    end
+  endtask
+
+  // DR-42: several express queues queued up during a pause, then released
+  localparam int DRAIN_FRAMES = 40;
+
+  task automatic express_drain();
+    normal_feed_on = 0;
+    for (int t = 0; t < 100000 && cells_in_use > CELL_BUDGET - 4 * DRAIN_FRAMES * 2 * 2 - 64; t++) @(negedge core_clk);
+    pause_pin <= 2'b11;
+    wait_edges(1000);
+    for (int l = 0; l < 2; l++)
+      for (int j = 0; j < specials_on[l]; j++) feed_want[special_queue[l][j]] += DRAIN_FRAMES;
+    for (int t = 0; t < 20000; t++) begin
+      automatic int wanted = 0;
+      @(negedge core_clk);
+      for (int l = 0; l < 2; l++) for (int j = 0; j < specials_on[l]; j++) wanted += feed_want[special_queue[l][j]];
+      if (wanted == 0 && enq_pending.size() == 0 && enq_current == 0 && build_id == 0) break;
+    end
+    wait_edges(200);
+    release_links({link_used(1), link_used(0)}, 1);
+    for (int t = 0; t < 50000 && (drain_on[0] || drain_on[1]); t++) @(negedge core_clk);
+    normal_feed_on = 1;
+  endtask
+
+  // DR-43: class changes both ways. Each express stint is a little longer
+  // than the one before, so the change back to normal falls at different
+  // points of the lap that DRR runs meanwhile, missed laps among them.
+  localparam int CLASS_PHASES = 12;
+
+  int class_phases_done = 0;
+
+  task automatic wait_move(input tcont_t q);
+    for (int t = 0; t < MOVE_CYCLES && move_pending[q]; t++) @(negedge core_clk);
+    if (move_pending[q])
+      fail($sformatf("class change of queue %0d ignored: not taken within %0d cycles of the write", q, MOVE_CYCLES));
+  endtask
+
+  task automatic class_changes();
+    tcont_t c = changed_queue();
+    logic [31:0] rdata;
+    for (int phase = 0; phase < CLASS_PHASES; phase++) begin
+      wait_edges(24000 + 137 * phase);
+      class_written(c, 1);
+      cfg_access(1'b1, 16'h1800 + c, tcont_word(c), rdata);
+      wait_move(c);
+      wait_edges(25 * phase);
+      class_written(c, 0);
+      cfg_access(1'b1, 16'h1800 + c, tcont_word(c), rdata);
+      wait_move(c);
+      class_phases_done++;
+    end
+  endtask
+
+  task automatic scenario_window();
+    case (scenario)
+      "pending": fork
+                   pending_sweep(0);
+                   if (queues_on[1] > 0) pending_sweep(1);
+                 join
+      "turns":   express_bursts();
+      "classes": class_changes();
+      default: ;
+    endcase
   endtask
 
   initial begin
@@ -900,8 +1668,24 @@ module tb_egress_rates;
         cfg_access(1'b1, 16'h1800 + link_queue[l][i], tcont_word(link_queue[l][i]), rdata);
         last_queue = link_queue[l][i];
       end
-    cfg_access(1'b0, 16'h1800 + last_queue, 'x, rdata);
-    if (rdata != tcont_word(last_queue)) fail($sformatf("T-CONT word of queue %0d reads back %h", last_queue, rdata));
+    if (queues_on[0] + queues_on[1] > 0) begin
+      cfg_access(1'b0, 16'h1800 + last_queue, 'x, rdata);
+      if (rdata != tcont_word(last_queue)) fail($sformatf("T-CONT word of queue %0d reads back %h", last_queue, rdata));
+    end
+    for (int l = 0; l < 2; l++)
+      for (int j = 0; j < specials_on[l]; j++) begin
+        cfg_access(1'b1, 16'h1800 + special_queue[l][j], tcont_word(special_queue[l][j]), rdata);
+        last_queue = special_queue[l][j];
+      end
+    if (specials_on[0] + specials_on[1] > 0) begin
+      cfg_access(1'b0, 16'h1800 + last_queue, 'x, rdata);
+      if (rdata != tcont_word(last_queue)) fail($sformatf("T-CONT word of queue %0d reads back %h", last_queue, rdata));
+    end
+    model_drr = scenario == "pending";
+    for (int l = 0; l < 2; l++) last_normal[l] = -1;
+    if (scenario == "drain")
+      for (int l = 0; l < 2; l++)
+        for (int j = 0; j < specials_on[l]; j++) feed_want[special_queue[l][j]] = DRAIN_FRAMES;
 
     // Backlog while both links are paused, then the drain
     writer_on = 1;
@@ -910,17 +1694,29 @@ module tb_egress_rates;
     wait_core(50);
     $display("%t backlog of %0d cells in %0d frames", $time, cells_in_use, frames_built);
     released = 1;
-    pause_pin <= 2'b00;
+    if (specials_on[0] + specials_on[1] > 0) release_links(2'b11, 0);
+    else                                     pause_pin <= 2'b00;
     repeat (SETTLE_WORDS) @(posedge tx_clk);
 
     for (int q = 0; q < TCONTS; q++) emptied_in_window[q] = 0;
     lowest = CELLS;
     measuring = 1;
+    fork
+      scenario_window();
+    join_none
     for (int t = 0; t < window_words; t++) begin
       @(posedge tx_clk);
       if (cells_in_use < lowest) lowest = cells_in_use;
     end
+    if (scenario == "classes" && class_phases_done != CLASS_PHASES)
+      fail($sformatf("window over after %0d of %0d class change phases", class_phases_done, CLASS_PHASES));
+    disable fork;
+    feed_pauses = 0;
+    foreach (held_at[h]) held_at[h] = cycle;
     measuring = 0;
+
+    if (scenario == "pending") pending_pauses();
+    if (scenario == "drain") express_drain();
     writer_on = 0;
 
     // Drain and the state left behind
@@ -947,7 +1743,7 @@ module tb_egress_rates;
     // Link words, then the shares
     busy_ok = 1;
     for (int l = 0; l < 2; l++) begin
-      if (queues_on[l] == 0) begin
+      if (!link_used(l)) begin
         if (busy_words[l] != 0) fail($sformatf("link %0d has no queue and sends %0d words", l, busy_words[l]));
         continue;
       end
@@ -981,9 +1777,10 @@ module tb_egress_rates;
         else             text = {text, $sformatf(", link %0d shares off", l)};
       end
     if (!busy_ok) errors++;
+    if (specials_on[0] + specials_on[1] > 0) check_express(text);
 
     for (int l = 0; l < 2; l++)
-      link_text[l] = queues_on[l] == 0 ? "idle" : $sformatf("%0.2f %%", 100.0 * busy_words[l] / window_words);
+      link_text[l] = !link_used(l) ? "idle" : $sformatf("%0.2f %%", 100.0 * busy_words[l] / window_words);
     $display("egress rates %s: %s, link 0 %s, link 1 %s of %0d words in frames (bound %0.1f %%), %0d frames%s%s",
              case_name, errors == 0 ? "PASS" : "FAIL", link_text[0], link_text[1], window_words,
              BUSY_PERMILLE / 10.0, frames_received, text, errors == 0 ? "" : $sformatf(", %0d errors", errors));
