@@ -118,9 +118,11 @@ EGRESS_RATES_COPY_LIST := tests/cases/egress/rates_bad_copies.txt
 EGRESS_RATES_COPIES    := $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_copies.ok
 
 $(EGRESS_RATES_COPIES): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES) \
-                        $(EGRESS_RATES_COPY_LIST) tests/unit/egress/run_copies.sh tests/unit/egress/run_rates.sh
+                        $(EGRESS_RATES_EXPRESS_CASES) $(EGRESS_RATES_LIGHT_CASES) $(EGRESS_RATES_COPY_LIST) \
+                        tests/unit/egress/run_copies.sh tests/unit/egress/run_rates.sh
 	MAKE=make tests/unit/egress/run_copies.sh $(EGRESS_RATES_RTL) $(EGRESS_RATES_COPY_LIST) \
-	  "$(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES)" $(BUILD) | tee $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_copies.log
+	  "$(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES) $(EGRESS_RATES_EXPRESS_CASES) $(EGRESS_RATES_LIGHT_CASES)" \
+	  $(BUILD) | tee $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_copies.log
 	touch $@
 
 .PHONY: egress-rates-copies

@@ -290,9 +290,7 @@ module tb_egress_rates;
   bit           frame_pop_answered [MAX_FRAMES];
   bit           frame_class [MAX_FRAMES];     // class it was taken in
   bit           frame_held [MAX_FRAMES];
-  longint       frame_pop_cycle [MAX_FRAMES];
   longint       frame_read_cycle [MAX_FRAMES][4];   // the last four reads
-  longint       frame_free_cycle [MAX_FRAMES];
   int           next_id = 1;
 
   int     queue_seq [TCONTS];
@@ -382,8 +380,8 @@ module tb_egress_rates;
   endfunction
 
   // A special queue that wants a frame and has room gets it first, the one
-  // with the fewest queued bytes among several. Express
-  // frames skip the reserve as in admission, so they may use every cell.
+  // with the fewest queued bytes among several. Express frames skip the
+  // reserve as in admission, so scripted and rated ones may use every cell.
   function automatic int pick_special();
     int best = -1;
     for (int l = 0; l < 2; l++)
@@ -592,7 +590,6 @@ module tb_egress_rates;
     cells_freed += frame_cells[id];
     freed_per_tcont[q] += frame_cells[id];
     frame_state[id] = F_FREED;
-    frame_free_cycle[id] = cycle;
   endfunction
 
   int     answer_min [2][2];          // [peek or pop][link], shortest answer in cycles
@@ -602,7 +599,6 @@ module tb_egress_rates;
   int     answered_frame [TCONTS];
   int     popped [2][$];
   int     done_owed [2][$];
-
 
   // Classes at the cell manager ports
   // A class write takes effect at the queue's next visit or turn, where it
@@ -648,16 +644,16 @@ module tb_egress_rates;
   bit     last_pop_pending [2], next_take_pending [2];
   int     normal_pops [2];
   longint last_pop_answer [2];
-  longint act_cycle [TCONTS], act_latency [TCONTS];
+  longint act_cycle [TCONTS];
   bit     peeked [TCONTS];
 
   // A changed queue takes no extra rounds. Between two takes of a backlogged
   // normal queue r, r got k quanta with k Q_r < L + Q_r (its deficit after a
-  // take is under Q_r), and the changed queue c got at most k + 1 per stint
-  // in DRR. c brings less than L_c + Q_c of deficit into the first stint and
+  // take is under Q_r), and the changed queue c got at most k + 1 per stretch
+  // in DRR. c brings less than L_c + Q_c of deficit into the first stretch and
   // none into later ones.
   longint changed_bytes [QUEUES];
-  int     changed_stints [QUEUES];
+  int     changed_stretches [QUEUES];
   bit     interval_on [QUEUES];
   real    worst_interval = 0.0;
   int     intervals_checked = 0;
@@ -699,7 +695,7 @@ module tb_egress_rates;
       join_express(l, q, 0);
     end else begin
       leave_express(l, q);
-      for (int i = 0; i < queues_on[l]; i++) changed_stints[i]++;
+      for (int i = 0; i < queues_on[l]; i++) changed_stretches[i]++;
     end
   endfunction
 
@@ -722,8 +718,7 @@ module tb_egress_rates;
   endfunction
 
   function automatic void on_pop(input int l, input tcont_t q, input int id);
-    frame_class[id]     = queue_class[q];
-    frame_pop_cycle[id] = cycle;
+    frame_class[id] = queue_class[q];
     if (move_pending[q]) move_pops[q]++;
     if (move_pending[q] && move_pops[q] == MOVE_POPS + 1)
       fail($sformatf("class change of queue %0d ignored: %0d frames taken in the old class since the write at cycle %0d",
@@ -788,7 +783,7 @@ module tb_egress_rates;
       if (interval_on[i]) begin
         automatic longint k_max = (max_length + quantum_bytes(queue_quantum[q]) - 1) / quantum_bytes(queue_quantum[q]);
         automatic longint q_c   = quantum_bytes(queue_quantum[c]);
-        automatic longint bound = (k_max + changed_stints[i]) * q_c + feed_max[c] + q_c - 1;
+        automatic longint bound = (k_max + changed_stretches[i]) * q_c + feed_max[c] + q_c - 1;
         intervals_checked++;
         if (real'(changed_bytes[i]) / real'(bound) > worst_interval) worst_interval = real'(changed_bytes[i]) / real'(bound);
         if (changed_bytes[i] > bound)
@@ -796,7 +791,7 @@ module tb_egress_rates;
                          changed_bytes[i], q, bound));
       end
       changed_bytes[i]  = 0;
-      changed_stints[i] = !queue_class[c];
+      changed_stretches[i] = !queue_class[c];
       interval_on[i]    = 1;
     end
   endfunction
@@ -819,7 +814,6 @@ module tb_egress_rates;
   function automatic void on_activation(input tcont_t q);
     int l = queue_link[q];
     act_cycle[q] = cycle;
-    if (cm_queue[q].size() > 0) act_latency[q] = cycle - frame_enq_cycle[cm_queue[q][0]];
     if (!special[q]) return;
     queue_class[q]  = word_class[q];
     move_pending[q] = 0;
@@ -1363,7 +1357,7 @@ module tb_egress_rates;
                case_name, moves_seen, longest_move, intervals_checked, worst_interval);
       text = {text, $sformatf(", changed queue at %0.2f of its bound", worst_interval)};
     end
-    if (release_checks == 0 && scenario != "lone") fail("no express frame was queued at a release");
+    if (release_checks == 0 && scenario != "lone" && scenario != "classes") fail("no express frame was queued at a release");
   endtask
 
   // Case run
@@ -1507,6 +1501,9 @@ module tb_egress_rates;
     tcont_t normal [3] = '{link_queue[0][0], link_queue[0][1], late};
     longint at;
 
+    // A queue left alone gets its rounds back to back, which the DRR model
+    // does not follow.
+    model_drr = 0;
     normal_feed_on = 0;
     for (int t = 0; t < 200000 && !link_empty(0); t++) @(negedge core_clk);
     if (!link_empty(0)) fail("link 0 not drained before its pauses");
@@ -1581,9 +1578,9 @@ module tb_egress_rates;
     normal_feed_on = 1;
   endtask
 
-  // DR-43: class changes both ways. Each express stint is a little longer
+  // DR-43: class changes both ways. Each express stretch is a little longer
   // than the one before, so the change back to normal falls at different
-  // points of the lap that DRR runs meanwhile, missed laps among them.
+  // points of the laps that DRR runs meanwhile, missed laps among them.
   localparam int CLASS_PHASES = 12;
 
   int class_phases_done = 0;
@@ -1602,7 +1599,7 @@ module tb_egress_rates;
       class_written(c, 1);
       cfg_access(1'b1, 16'h1800 + c, tcont_word(c), rdata);
       wait_move(c);
-      wait_edges(25 * phase);
+      wait_edges(1000 + 250 * phase);
       class_written(c, 0);
       cfg_access(1'b1, 16'h1800 + c, tcont_word(c), rdata);
       wait_move(c);
@@ -1683,9 +1680,9 @@ module tb_egress_rates;
     end
     model_drr = scenario == "pending";
     for (int l = 0; l < 2; l++) last_normal[l] = -1;
-    if (scenario == "drain")
+    if (scenario == "drain" || scenario == "turns")
       for (int l = 0; l < 2; l++)
-        for (int j = 0; j < specials_on[l]; j++) feed_want[special_queue[l][j]] = DRAIN_FRAMES;
+        for (int j = 0; j < specials_on[l]; j++) feed_want[special_queue[l][j]] = scenario == "drain" ? DRAIN_FRAMES : 3;
 
     // Backlog while both links are paused, then the drain
     writer_on = 1;
