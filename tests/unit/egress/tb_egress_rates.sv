@@ -1095,6 +1095,8 @@ module tb_egress_rates;
       if (measuring && busy) busy_words[l]++;
       idle_run = measuring && !busy ? idle_run + 1 : 0;
       if (idle_run > longest_idle[l]) longest_idle[l] = idle_run;
+      if (idle_bound >= 0 && idle_run == idle_bound + 1)
+        fail($sformatf("link %0d idle for more than %0d words in a row in the window", l, idle_bound));
     end
   end
 
@@ -1325,8 +1327,6 @@ module tb_egress_rates;
       if (express_on[l] > 0 && express_pops[l] == 0) fail($sformatf("link %0d takes no express frame", l));
       if (longest_resume[l] > RELEASE_WORDS)
         fail($sformatf("link %0d idle for %0d words after a release, bound %0d", l, longest_resume[l], RELEASE_WORDS));
-      if (idle_bound >= 0 && longest_idle[l] > idle_bound)
-        fail($sformatf("link %0d idle for %0d words in a row in the window, bound %0d", l, longest_idle[l], idle_bound));
       $display("%s link %0d: %0d express frames, most normal pops while an express head was known %0d, longest idle after a release %0d words",
                case_name, l, received_express[l], most_normal_pops[l], longest_resume[l]);
     end
