@@ -1578,10 +1578,15 @@ module tb_egress_rates;
     normal_feed_on = 1;
   endtask
 
-  // DR-43: class changes both ways. Each express stretch is a little longer
-  // than the one before, so the change back to normal falls at different
-  // points of the laps that DRR runs meanwhile, missed laps among them.
-  localparam int CLASS_PHASES = 12;
+  // DR-43: class changes both ways. In the first half each express stretch
+  // is a little longer than the one before, so the change back to normal
+  // falls at different points of the laps that DRR runs meanwhile. In the
+  // second half both changes follow the end of a batch of takes of the 64
+  // queues, when the laps in which no head fits begin, so that the queue
+  // leaves in such a lap or comes back in the missed lap that the hold lets
+  // DRR reach.
+  localparam int CLASS_PHASES = 24;
+  localparam int BATCH_GAP    = 600;
 
   int class_phases_done = 0;
 
@@ -1595,11 +1600,18 @@ module tb_egress_rates;
     tcont_t c = changed_queue();
     logic [31:0] rdata;
     for (int phase = 0; phase < CLASS_PHASES; phase++) begin
-      wait_edges(24000 + 137 * phase);
+      automatic int k = phase % (CLASS_PHASES / 2);
+      if (phase < CLASS_PHASES / 2) begin
+        wait_edges(24000 + 137 * k);
+      end else begin
+        wait_edges(2000);
+        for (int t = 0; t < 100000 && cycle - last_normal_pop[0] < BATCH_GAP; t++) @(negedge core_clk);
+        wait_edges(37 * k);
+      end
       class_written(c, 1);
       cfg_access(1'b1, 16'h1800 + c, tcont_word(c), rdata);
       wait_move(c);
-      wait_edges(1000 + 250 * phase);
+      wait_edges(phase < CLASS_PHASES / 2 ? 1000 + 250 * k : 30 * k);
       class_written(c, 0);
       cfg_access(1'b1, 16'h1800 + c, tcont_word(c), rdata);
       wait_move(c);
