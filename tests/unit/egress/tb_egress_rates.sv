@@ -627,6 +627,8 @@ module tb_egress_rates;
   bit     in_express_list [TCONTS];
   longint join_cycle [TCONTS];
   bit     ahead [TCONTS][EXPRESS_MAX];
+  bit     waited [TCONTS];
+  int     turns_checked [2];
   longint turn_reset_until [2];
 
   // Frames queued in the express class when a pause ends, which must all be
@@ -665,9 +667,11 @@ module tb_egress_rates;
   function automatic void join_express(input int l, input tcont_t q, input bit order_known);
     in_express_list[q] = 1;
     join_cycle[q]      = cycle;
+    waited[q]          = 0;
     for (int j = 0; j < specials_on[l]; j++) begin
       tcont_t r = special_queue[l][j];
       ahead[q][j] = order_known && r != q && in_express_list[r] && queue_class[r] && join_cycle[r] + JOIN_CYCLES < cycle;
+      if (ahead[q][j]) waited[q] = 1;
     end
   endfunction
 
@@ -729,6 +733,7 @@ module tb_egress_rates;
         if (ahead[q][j])
           fail($sformatf("link %0d express queue %0d takes a turn ahead of queue %0d, which joined before it", l, q,
                          special_queue[l][j]));
+      if (waited[q]) turns_checked[l]++;
       head_known[q] = 0;
       leave_express(l, q);
       express_pops[l]++;
@@ -1327,8 +1332,8 @@ module tb_egress_rates;
       if (express_on[l] > 0 && express_pops[l] == 0) fail($sformatf("link %0d takes no express frame", l));
       if (longest_resume[l] > RELEASE_WORDS)
         fail($sformatf("link %0d idle for %0d words after a release, bound %0d", l, longest_resume[l], RELEASE_WORDS));
-      $display("%s link %0d: %0d express frames, most normal pops while an express head was known %0d, longest idle after a release %0d words",
-               case_name, l, received_express[l], most_normal_pops[l], longest_resume[l]);
+      $display("%s link %0d: %0d express frames, %0d of them after waiting for other express queues, most normal pops while an express head was known %0d, longest idle after a release %0d words",
+               case_name, l, received_express[l], turns_checked[l], most_normal_pops[l], longest_resume[l]);
     end
     if (scenario == "drain" && (drains_seen[0] < 2 || drains_seen[1] < 2))
       fail($sformatf("%0d and %0d express drains measured, 2 per link needed", drains_seen[0], drains_seen[1]));
