@@ -73,6 +73,13 @@ $(EGRESS_RATES_DIR)/express/%.ok: $(EGRESS_RATES_BIN) $(EGRESS_RATES_EXPRESS_CAS
 .PHONY: egress-rates-express
 egress-rates-express: $(EGRESS_RATES_EXPRESS)
 
+# Check of a planted fault in egress: the unit testbench and the express
+# cases of the link-fill testbench, which reach the express list and its hold
+EGRESS_FAULT_CHECK := $(BUILD)/egress/fault_check.ok
+
+$(EGRESS_FAULT_CHECK): $(BUILD)/egress/test.ok $(EGRESS_RATES_EXPRESS)
+	touch $@
+
 EGRESS_RATES_LIGHT_CASES := $(EGRESS_RATES_DIR)/rates_light.txt
 EGRESS_RATES_LIGHT_NAMES := $(shell awk '!/^\#/ && NF { print $$1 "_x" }' $(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES))
 EGRESS_RATES_LIGHT       := $(EGRESS_RATES_LIGHT_NAMES:%=$(EGRESS_RATES_DIR)/light/%.ok)

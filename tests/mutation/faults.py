@@ -20,7 +20,7 @@ COLUMNS = ["id", "file", "line", "anchor", "operator", "mutated", "check", "note
 CHECKS = [
     ("rtl/adm/*.sv", "build/adm/test.ok", "build/adm/lint.ok"),
     ("rtl/core/*.sv", "build/core/unit.ok", "build/core/lint.ok"),
-    ("rtl/egress/*.sv", "build/egress/test.ok", "build/egress/lint.ok"),
+    ("rtl/egress/*.sv", "build/egress/fault_check.ok", "build/egress/lint.ok"),
     ("rtl/regbus/*.sv", "build/regbus/test.ok", "build/regbus/lint.ok"),
     ("rtl/buf/*.sv", "build/buf/unit.ok", "build/buf/lint.ok"),
     ("rtl/stats/*.sv", "build/stats/unit.ok", "build/stats/lint.ok"),
