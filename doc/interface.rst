@@ -441,10 +441,12 @@ its frame queue. A write goes to the copy in admission and the copy in egress
 in the same cycle, and completes when both have answered. A read is answered
 by egress alone. It waits in egress only for activations, which take the
 table port first, and then goes ahead of the links' quantum reads, which ask
-again. In the link-fill cases of the egress unit testbench with a read every
-97 core cycles, its answer came 2 to 4 cycles after the request, where
-before this order a read waited up to 60 cycles behind the quantum reads
-(``many_65_q1``) against the 64 cycles of the bus time-out.
+again. In the register read cases of the egress link-fill testbench, a read every
+97 core cycles while both links are busy, the longest answer came 3 cycles
+after the request against the bound of 8 that the cases check. Behind the
+quantum reads, which the links also ask for in cycles that no load follows,
+a read waited up to 60 cycles (``many_65_q1``) against the 64 cycles of the
+bus time-out.
 
 =======  ============  ======  ==================================================================
 Bits     Field         Access  Meaning

@@ -73,6 +73,18 @@ $(EGRESS_RATES_DIR)/express/%.ok: $(EGRESS_RATES_BIN) $(EGRESS_RATES_EXPRESS_CAS
 .PHONY: egress-rates-express
 egress-rates-express: $(EGRESS_RATES_EXPRESS)
 
+# Register reads of the T-CONT table while both links ask for quanta
+EGRESS_RATES_READS_CASES := tests/cases/egress/rates_reads.txt
+EGRESS_RATES_READS       := $(EGRESS_RATES_DIR)/reads.ok
+
+$(EGRESS_RATES_READS): $(EGRESS_RATES_BIN) $(EGRESS_RATES_READS_CASES) tests/unit/egress/run_rates.sh
+	tests/unit/egress/run_rates.sh $(EGRESS_RATES_BIN) $(EGRESS_RATES_READS_CASES) $(EGRESS_RATES_DIR)/cases_reads \
+	  | tee $(EGRESS_RATES_DIR)/summary_reads.log
+	touch $@
+
+.PHONY: egress-rates-reads
+egress-rates-reads: $(EGRESS_RATES_READS)
+
 # Check of a planted fault in egress: the unit testbench and the express
 # cases of the link-fill testbench, which reach the express list and its hold
 EGRESS_FAULT_CHECK := $(BUILD)/egress/fault_check.ok
@@ -125,15 +137,17 @@ EGRESS_RATES_COPY_LIST := tests/cases/egress/rates_bad_copies.txt
 EGRESS_RATES_COPIES    := $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_copies.ok
 
 $(EGRESS_RATES_COPIES): $(EGRESS_RATES_SOURCES) $(EGRESS_RATES_TB) $(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES) \
-                        $(EGRESS_RATES_EXPRESS_CASES) $(EGRESS_RATES_LIGHT_CASES) $(EGRESS_RATES_COPY_LIST) \
+                        $(EGRESS_RATES_EXPRESS_CASES) $(EGRESS_RATES_LIGHT_CASES) $(EGRESS_RATES_READS_CASES) \
+                        $(EGRESS_RATES_COPY_LIST) \
                         tests/unit/egress/run_copies.sh tests/unit/egress/run_rates.sh
 	MAKE=make tests/unit/egress/run_copies.sh $(EGRESS_RATES_RTL) $(EGRESS_RATES_COPY_LIST) \
-	  "$(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES) $(EGRESS_RATES_EXPRESS_CASES) $(EGRESS_RATES_LIGHT_CASES)" \
+	  "$(EGRESS_RATES_CASES) $(EGRESS_RATES_MIXED_CASES) $(EGRESS_RATES_EXPRESS_CASES) $(EGRESS_RATES_LIGHT_CASES) \
+	   $(EGRESS_RATES_READS_CASES)" \
 	  $(BUILD) | tee $(BUILD)/egress_rates/$(EGRESS_RATES_TAG)_copies.log
 	touch $@
 
 .PHONY: egress-rates-copies
 egress-rates-copies: $(EGRESS_RATES_COPIES)
 
-TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_LONG) $(EGRESS_RATES_MIXED) $(EGRESS_RATES_EXPRESS) $(EGRESS_RATES_LIGHT) \
+TEST_TARGETS += $(EGRESS_RATES_TEST) $(EGRESS_RATES_LONG) $(EGRESS_RATES_MIXED) $(EGRESS_RATES_EXPRESS) $(EGRESS_RATES_LIGHT) $(EGRESS_RATES_READS) \
                 $(EGRESS_RATES_BAD) $(EGRESS_RATES_COPIES)

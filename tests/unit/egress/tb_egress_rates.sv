@@ -101,6 +101,7 @@ module tb_egress_rates;
   int     window_words;
   bit     check_share;
   bit     check_ratio;
+  bit     check_reads;
   int     max_length;
   tcont_t link_queue [2][QUEUES];
   int     queue_index [TCONTS];
@@ -167,7 +168,8 @@ module tb_egress_rates;
         window_words = window;
         check_share  = check_text == "share";
         check_ratio  = check_text == "ratio";
-        if (check_text != "share" && check_text != "ratio" && check_text != "busy")
+        check_reads  = check_text == "reads";
+        if (check_text != "share" && check_text != "ratio" && check_text != "busy" && check_text != "reads")
           $fatal(1, "case %s: check %s", name, check_text);
         // An input that runs out before the seventh field gives -1 here.
         if ($sscanf(line, "%s %s %s %s %s %s %s", name, length_text, queue_text, quantum_text, scenario_text, check_text,
@@ -1366,6 +1368,41 @@ module tb_egress_rates;
   endtask
 
   // Case run
+  // Register reads of the T-CONT table during the window
+  // The links ask for quanta in cycles that no load follows, and a read must
+  // still be answered well inside the register bus time-out of 64 cycles.
+  localparam int READ_BOUND = 8;
+
+  int read_count = 0, read_longest = 0;
+
+  initial begin
+    logic [31:0] word;
+    int          wait_cycles, link;
+    wait (measuring == 1);
+    if (check_reads)
+      while (measuring) begin
+        repeat (97) @(posedge core_clk);
+        cfg_req   <= 1'b1;
+        cfg_we    <= 1'b0;
+        link      = queues_on[read_count % 2] != 0 ? read_count % 2 : 1 - read_count % 2;
+        cfg_addr  <= 16'h1800 + 16'(link_queue[link][read_count % queues_on[link]]);
+        wait_cycles = 0;
+        @(posedge core_clk);
+        cfg_req <= 1'b0;
+        while (!cfg_ack) begin
+          @(posedge core_clk);
+          wait_cycles++;
+        end
+        word = cfg_rdata;
+        if (word != tcont_word(link_queue[link][read_count % queues_on[link]]))
+          fail($sformatf("register read of a T-CONT word gave %h", word));
+        if (wait_cycles > read_longest) read_longest = wait_cycles;
+        if (wait_cycles > READ_BOUND)
+          fail($sformatf("register read answered %0d cycles after its request, bound %0d", wait_cycles, READ_BOUND));
+        read_count++;
+      end
+  end
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -1795,6 +1832,10 @@ module tb_egress_rates;
 
     for (int l = 0; l < 2; l++)
       link_text[l] = !link_used(l) ? "idle" : $sformatf("%0.2f %%", 100.0 * busy_words[l] / window_words);
+    if (check_reads) begin
+      if (read_count == 0) fail("no register read in the window");
+      text = {text, $sformatf(", %0d register reads, longest %0d cycles", read_count, read_longest)};
+    end
     $display("egress rates %s: %s, link 0 %s, link 1 %s of %0d words in frames (bound %0.1f %%), %0d frames%s%s",
              case_name, errors == 0 ? "PASS" : "FAIL", link_text[0], link_text[1], window_words,
              BUSY_PERMILLE / 10.0, frames_received, text, errors == 0 ? "" : $sformatf(", %0d errors", errors));
