@@ -150,7 +150,8 @@ def evidence(output):
     lines = [line.strip() for line in output.splitlines() if line.strip()]
     lines = [line for line in lines if not line.startswith(("make:", "make[")) and not COMMANDS.match(line)]
     interesting = [line for line in lines if re.search(
-        r"error|fail|mismatch|expected|assert|%Warning|not found|no such|problem|says|needs", line, re.IGNORECASE)]
+        r"error|fail|mismatch|expected|assert|%Warning|not found|no such|problem|says|needs", line, re.IGNORECASE)
+        and not re.search(r"\b0 failed\b|\b0 errors\b", line)]
     chosen = (interesting or lines[-1:] or ["(no output)"])[0]
     return chosen[:160].replace("\t", " ")
 
