@@ -38,6 +38,10 @@ module tb_mac #(
   int skew_ps [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int jitter_ps = 0;
   int base_ps = 0;
+
+  // Cleared, the clock keeps its release 1.1 place with the eye model on, to
+  // show what the old sampling point gives under jitter.
+  bit insertion_on = 1'b1;
   longint unsigned jitter_state;
 
   // idle-only mode per port, taken at a frame boundary and left after a whole idle frame
@@ -174,7 +178,7 @@ module tb_mac #(
           clk_pin = clock_level;
         end else begin
           wait_until(next_ps);
-          drive_clock(clock_level, longint'(INSERTION_PS + base_ps));
+          drive_clock(clock_level, longint'((insertion_on ? INSERTION_PS : 0) + base_ps));
         end
         next_ps += bit_ps() / 2.0;
         wait_until(next_ps);

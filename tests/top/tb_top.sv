@@ -1351,16 +1351,54 @@ module tb_top;
   `include "tb_scenarios_eye.svh"
 `endif
 
+  // Receive budget at the preset on every pair (+rx_budget=1). The grade 7
+  // pin window (352 ps), the duty cycle (80 ps) and the jitter (50 ps) become
+  // jitter on every data edge, and the MAC clock placement (200 ps), the board
+  // skew (50 ps) and the MAC B bridge residual (100 ps) a skew per pair at its
+  // bound, late and early in turn. A sample then stays at least 268 ps (MAC A)
+  // or 168 ps (MAC B) from every edge, the margins of the budget. A scenario
+  // with an eye of its own keeps it. +rx_budget_old_clock leaves the clock
+  // where release 1.1 had it, where the budget cannot be met.
+  localparam int BUDGET_JITTER_PS = 352 + 80 + 50;
+  localparam int BUDGET_SKEW_PS [2] = '{200 + 50, 200 + 50 + 100};
+  int rx_budget = 0;
+
+  task automatic apply_rx_budget();
+    bit old_clock = $test$plusargs("rx_budget_old_clock");
+    bit own_a = mac_a.eye_model(), own_b = mac_b.eye_model();
+    if (!own_a) begin
+      mac_a.jitter_ps = BUDGET_JITTER_PS;
+      mac_a.base_ps = BUDGET_JITTER_PS + BUDGET_SKEW_PS[0];
+      foreach (mac_a.skew_ps[k]) mac_a.skew_ps[k] = k % 2 ? -BUDGET_SKEW_PS[0] : BUDGET_SKEW_PS[0];
+      mac_a.insertion_on = !old_clock;
+    end
+    if (!own_b) begin
+      mac_b.jitter_ps = BUDGET_JITTER_PS;
+      mac_b.base_ps = BUDGET_JITTER_PS + BUDGET_SKEW_PS[1];
+      foreach (mac_b.skew_ps[k]) mac_b.skew_ps[k] = k % 2 ? BUDGET_SKEW_PS[1] : -BUDGET_SKEW_PS[1];
+      mac_b.insertion_on = !old_clock;
+    end
+    $display("rx_budget: jitter %0d ps, skews %0d and %0d ps, applied on MAC A %0d and MAC B %0d, old clock %0d",
+             BUDGET_JITTER_PS, BUDGET_SKEW_PS[0], BUDGET_SKEW_PS[1], !own_a, !own_b, old_clock);
+  endtask
+
   longint timeout_us = 3000;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("rx_budget=%d", rx_budget));
     void'($urandom(seed));
     tb_init(seed);
     setup_all(0, 5, 40, 1);
     $display("tb_top %s seed %0d", scenario, seed);
+
+    // after the eye set-up of the scenarios, before the first MAC edge
+    if (rx_budget != 0) begin
+      #1;
+      apply_rx_budget();
+    end
 
     if (scenario == "rx_corners") begin
       mac_a.lane1_skew[1] = 1;
