@@ -20,6 +20,7 @@ int eye_dwell = 128;
 int eye_skew_error = 0;
 
 bit eye_feeding = 1'b0;
+int eye_feed_mask = 0;
 
 logic [7:0] eye_map [2][128];
 int         eye_tap [2][8];
@@ -438,6 +439,20 @@ task automatic check_header_peaks(input int port_mask, input int limit);
     end
 endtask
 
+// Keeps six frames queued on every port of the mask until eye_feeding falls.
+task automatic eye_feed(input int port_mask);
+  eye_feed_mask = port_mask;
+  eye_feeding = 1'b1;
+  fork
+    while (eye_feeding) begin
+      for (int p = 0; p < 8; p++)
+        if ((eye_feed_mask >> p) & 1)
+          while (tb_port_busy(p) < 6) queue_random(p, 1, 64, 600);
+      #(1 * US);
+    end
+  join_none
+endtask
+
 // The first frame of a context after its port's epoch advanced is
 // discarded, so the second one is timed, from its last fragment at the pins
 // to its header on the link.
@@ -632,14 +647,7 @@ task automatic run_eye_during_traffic();
 
   setup_all(750, 8, 120, 3);
   eye_idle(8'h03, 1'b1);
-  eye_feeding = 1'b1;
-  fork
-    while (eye_feeding) begin
-      for (int p = 2; p < 8; p++)
-        while (tb_port_busy(p) < 6) queue_random(p, 1, 64, 600);
-      #(1 * US);
-    end
-  join_none
+  eye_feed(8'hFC);
 
   // sweep with the six ports at full rate
   #(20 * US);
@@ -688,6 +696,319 @@ task automatic run_eye_during_traffic();
   wait_sent(400 * US);
 endtask
 
+// sweeps that meet a reset or a write of the other device
+
+localparam int IRQ_STATUS = 32'h0005, IRQ_MASK = 32'h0006;
+
+// irq_n at the pin: every edge is counted and the last one timed
+int     irq_edges = 0, irq_edges_checked = 0;
+longint irq_edge_ps = -1;
+bit     irq_watching = 1'b0;
+
+task automatic irq_watch();
+  if (irq_watching) return;
+  irq_watching = 1'b1;
+  irq_edges_checked = irq_edges;
+  fork
+    forever begin
+      @(irq_n);
+      irq_edges++;
+      irq_edge_ps = $time;
+    end
+  join_none
+endtask
+
+// irq_n must be at the level given and have changed exactly the given number
+// of times since the last check, the last time between from_ps and until_ps.
+task automatic expect_irq_pin(input logic level, input int edges, input longint from_ps, input longint until_ps,
+                              input string what);
+  #(200 * NS);
+  if (irq_n !== level) tb_note_error($sformatf("%s: irq_n %b, %b expected", what, irq_n, level));
+  if (irq_edges - irq_edges_checked != edges)
+    tb_note_error($sformatf("%s: irq_n changed %0d times, %0d expected", what, irq_edges - irq_edges_checked, edges));
+  else if (edges > 0 && (irq_edge_ps < from_ps || irq_edge_ps > until_ps))
+    tb_note_error($sformatf("%s: irq_n changed at %0d ns, outside %0d to %0d ns", what, irq_edge_ps / NS,
+                            from_ps / NS, until_ps / NS));
+  irq_edges_checked = irq_edges;
+endtask
+
+// A write of IRQ_MASK or IRQ_STATUS, and irq_n within 500 ns of its last SCLK edge
+task automatic irq_write(input int address, input int data, input logic level, input int edges, input string what);
+  longint written;
+  reg_write(address, data);
+  written = spi.last_rise_ps;
+  expect_irq_pin(level, edges, written, written + 500 * NS, what);
+endtask
+
+// From a sweep bit set and masked alone, with irq_n low: irq_n follows the
+// mask, and a one written to the bit clears it.
+task automatic sweep_irq_walk(input int index);
+  int    mask = 1 << index;
+  string name = $sformatf("IRQ_STATUS bit %0d", index);
+  irq_write(IRQ_MASK, 0, 1'b1, 1, {name, " set, mask cleared"});
+  irq_write(IRQ_MASK, mask, 1'b0, 1, {name, " set, mask set again"});
+  irq_write(IRQ_STATUS, 16'hFFFF & ~mask, 1'b0, 0, {name, " set, every other bit cleared"});
+  expect_irq(16'(mask), 16'h0000, {name, " after the other bits were cleared"});
+  irq_write(IRQ_STATUS, mask, 1'b1, 1, {name, " cleared"});
+  expect_irq(16'h0000, 16'(mask), {name, " after its clear"});
+  irq_write(IRQ_MASK, 0, 1'b1, 0, {name, " clear, mask cleared"});
+endtask
+
+// Reads RX_SWEEP_STATUS back to back until the device's sweep has ended.
+// running_ps is the start of the last read that still showed it running, or
+// from_ps if none did, and ended_ps the end of the first read that did not.
+task automatic sweep_poll(input int device, input longint from_ps, input longint timeout_ps, output logic [2:0] bits,
+                          output longint running_ps, output longint ended_ps);
+  logic [31:0] value;
+  longint      limit = $time + timeout_ps;
+  longint      read_start;
+  running_ps = from_ps;
+  do begin
+    read_start = $time;
+    read_value(RX_SWEEP_STATUS, value);
+    bits = device ? value[6:4] : value[2:0];
+    if (bits[0]) running_ps = read_start;
+  end while (bits[0] && $time < limit);
+  ended_ps = $time;
+  if (bits[0]) tb_note_error($sformatf("MAC %s sweep still running after %0d us", device ? "B" : "A", timeout_ps / US));
+endtask
+
+// Pairs of the mask set to the eye centre that their skew predicts, without a sweep
+task automatic train_at_centres(input int device, input int pair_mask);
+  for (int k = 0; k < 8; k++)
+    if ((pair_mask >> k) & 1) reg_write(RX_TAP + 8 * device + k, 32'h80 | centre_tap(device, k));
+  eye_resync(ports_of(device, pair_mask));
+  wait_ports_sync(ports_of(device, pair_mask), 400 * US);
+endtask
+
+function automatic int centre_tap(input int device, input int pair);
+  real centre = predicted_centre(device, eye_skew(device, pair));
+  int  tap = int'($floor(centre + 0.5));
+  return tap < 0 ? 0 : tap > 127 ? 127 : tap;
+endfunction
+
+// Swept pairs away from the taps they return to, so that the restore is
+// seen. The taps are given, because reading all 16 registers takes 125 us.
+task automatic expect_swept_away(input int device, input int pair_mask, input int want [2][8]);
+  int away = 0;
+  for (int k = 0; k < 8; k++)
+    if (((pair_mask >> k) & 1) && delay_tap(device, k) != want[device][k]) away++;
+  $display("eye: MAC %s in its sweep at tap %0d, %0d swept pairs away from their taps", device ? "B" : "A",
+           delay_tap(device, 0), away);
+  if (away == 0) tb_note_error($sformatf("MAC %s: no swept pair away from its tap in the sweep", device ? "B" : "A"));
+endtask
+
+// Frames on the ports of the mask after their epoch advanced: the first of
+// each context is discarded, and every one of the next count per port must arrive.
+task automatic expect_ports_carry(input int port_mask, input int count);
+  int arrived = 0;
+  for (int p = 0; p < 8; p++)
+    if ((port_mask >> p) & 1)
+      for (int k = 0; k < CONTEXTS_PER_PORT; k++) begin
+        arrived -= tb_received_from(p, port_id_of(p, k));
+        void'(tb_queue_frame(p, port_id_of(p, k), 64));
+      end
+  for (int p = 0; p < 8; p++)
+    if ((port_mask >> p) & 1) queue_random(p, count, 64, 400);
+  wait_sent(400 * US);
+  wait_quiet(10 * US, 200 * US);
+  for (int p = 0; p < 8; p++)
+    if ((port_mask >> p) & 1)
+      for (int k = 0; k < CONTEXTS_PER_PORT; k++) arrived += tb_received_from(p, port_id_of(p, k));
+  $display("eye: ports %02x carried %0d frames after the first of each context", port_mask, arrived);
+  if (arrived != count * $countones(port_mask[7:0]))
+    tb_note_error($sformatf("ports %02x: %0d frames arrived, %0d expected", port_mask, arrived,
+                            count * $countones(port_mask[7:0])));
+endtask
+
+// MAC B swept with pairs 0 to 3 trained, MAC A in traffic. A receive reset of
+// MAC B a third of the way through aborts the sweep, a tap written before it
+// is taken on the way back up, and MAC A is untouched.
+task automatic run_eye_reset_rx();
+  logic [2:0] bits;
+  longint     start, fired, running, ended;
+  int         want [2][8];
+
+  setup_all(600, 8, 60, 3);
+  queue_all(6, 64, 300);
+  wait_sent(300 * US);
+  wait_quiet(5 * US, 100 * US);
+  train_at_centres(1, 8'h0F);
+  expected_taps(want);
+  check_delay_taps("MAC B pairs 0 to 3 trained", want);
+
+  // MAC A in traffic, MAC B idle, sweep bit 11 masked
+  eye_idle(8'hF0, 1'b1);
+  eye_feed(8'h0F);
+  irq_watch();
+  clear_irq();
+  irq_write(IRQ_MASK, 32'h0800, 1'b1, 0, "IRQ_MASK bit 11 set before the sweep");
+  sweep_start(1, 8'hFF, eye_dwell);
+  eye_resync(8'hF0);
+  #(longint'(43) * (eye_dwell + 24) * 8 * NS);
+  expect_read(RX_SWEEP_STATUS, 32'h10, '1, "RX_SWEEP_STATUS in the sweep of MAC B");
+
+  // a tap written during the sweep, for the batch after it
+  reg_write(RX_TAP + 8 + 5, 32'h80 | (centre_tap(1, 5) + 3));
+  expect_swept_away(1, 8'hFF, want);
+  check_header_peaks(8'hF0, 8);
+
+  // receive reset of MAC B: aborted, bit 11 set, no map
+  start = $time;
+  pulse_reset(5'b00010, 200);
+  fired = spi.last_rise_ps;
+  sweep_poll(1, fired, 50 * US, bits, running, ended);
+  if (bits != 3'b100) tb_note_error($sformatf("MAC B sweep ended with status %03b at its receive reset, aborted expected", bits));
+  $display("eye: MAC B sweep aborted, irq_n fell %0d ns after the reset write", (irq_edge_ps - fired) / NS);
+  expect_irq_pin(1'b0, 1, running, ended, "irq_n at the abort of MAC B's sweep");
+  expect_irq(16'h0800, 16'h0400, "IRQ_STATUS after the receive reset of MAC B in its sweep");
+  expect_read(RX_SWEEP_STATUS, 32'h40, '1, "RX_SWEEP_STATUS after the receive reset of MAC B");
+  expect_map_zero(1, "map of MAC B after its sweep was aborted");
+  expect_map_zero(0, "map of MAC A, never swept");
+
+  // back up: swept pairs at their registers, the one written in the sweep included
+  device_outage(8'hF0, EV_DEVICE, start, 2 * US, 4'b0101);
+  wait_ports_sync(8'hF0, 400 * US);
+  eye_resync(8'hF0);
+  #(10 * US);
+  expected_taps(want);
+  check_delay_taps("after the receive reset of MAC B in its sweep", want);
+  if (want[1][5] != centre_tap(1, 5) + 3) tb_note_error("RX_TAP[13] does not read back the tap written in the sweep");
+  sweep_irq_walk(11);
+  expect_read(RX_SWEEP_STATUS, 32'h40, '1, "RX_SWEEP_STATUS at the end");
+
+  eye_feeding = 1'b0;
+  eye_idle(8'hF0, 1'b0);
+  expect_ports_carry(8'hF0, 8);
+endtask
+
+// Both devices swept with trained pairs on each, and a core reset a third of
+// the way through. Both sweeps abort, and both devices come back with every
+// pair at its tap or preset.
+task automatic run_eye_reset_core();
+  logic [2:0] bits_a, bits_b;
+  longint     start, fired, running, ended;
+  int         want [2][8];
+
+  setup_all(600, 8, 60, 3);
+  queue_all(6, 64, 300);
+  wait_sent(300 * US);
+  wait_quiet(5 * US, 100 * US);
+  train_at_centres(0, 8'h0F);
+  train_at_centres(1, 8'hF0);
+  expected_taps(want);
+  check_delay_taps("MAC A pairs 0 to 3 and MAC B pairs 4 to 7 trained", want);
+
+  // every port idle, only bit 10 masked
+  eye_idle(8'hFF, 1'b1);
+  irq_watch();
+  clear_irq();
+  irq_write(IRQ_MASK, 32'h0400, 1'b1, 0, "IRQ_MASK bit 10 set before the sweeps");
+  sweep_start(0, 8'hFF, eye_dwell);
+  sweep_start(1, 8'hFF, eye_dwell);
+  eye_resync(8'hFF);
+  #(longint'(43) * (eye_dwell + 24) * 8 * NS);
+  expect_read(RX_SWEEP_STATUS, 32'h11, '1, "RX_SWEEP_STATUS with both sweeps running");
+  expect_swept_away(0, 8'hFF, want);
+  expect_swept_away(1, 8'hFF, want);
+  check_header_peaks(8'hFF, 8);
+
+  // core reset: both sweeps aborted
+  start = $time;
+  pulse_reset(5'b10000, 200);
+  fired = spi.last_rise_ps;
+  sweep_poll(0, fired, 50 * US, bits_a, running, ended);
+  $display("eye: MAC A sweep aborted, irq_n fell %0d ns after the core reset write", (irq_edge_ps - fired) / NS);
+  expect_irq_pin(1'b0, 1, running, ended, "irq_n at the abort of MAC A's sweep");
+  sweep_poll(1, fired, 50 * US, bits_b, running, ended);
+  if (bits_a != 3'b100 || bits_b != 3'b100)
+    tb_note_error($sformatf("sweeps ended with status %03b (MAC A) and %03b (MAC B) at a core reset, aborted expected",
+                            bits_a, bits_b));
+  device_outage(8'hFF, EV_CORE_RESET, start, 2 * US, 4'b0111);
+  wait_ports_sync(8'hFF, 400 * US);
+  eye_resync(8'hFF);
+  #(10 * US);
+  expected_taps(want);
+  check_delay_taps("after a core reset in the sweeps", want);
+  expect_read(RX_SWEEP_STATUS, 32'h44, '1, "RX_SWEEP_STATUS after the core reset");
+  expect_irq(16'h0C80, 16'h0000, "IRQ_STATUS after a core reset in both sweeps");
+  expect_map_zero(0, "map of MAC A after its sweep was aborted");
+  expect_map_zero(1, "map of MAC B after its sweep was aborted");
+
+  // both bits set: irq_n follows each bit under its own mask bit
+  irq_write(IRQ_MASK, 32'h0800, 1'b0, 0, "bits 10 and 11 set, mask bit 11");
+  irq_write(IRQ_STATUS, 32'h0400, 1'b0, 0, "bit 10 cleared, bit 11 set and masked");
+  irq_write(IRQ_MASK, 32'h0400, 1'b1, 1, "bit 11 set, mask bit 10 alone");
+  irq_write(IRQ_MASK, 32'h0C00, 1'b0, 1, "bit 11 set, mask bits 10 and 11");
+  irq_write(IRQ_STATUS, 32'h0800, 1'b1, 1, "bit 11 cleared");
+  expect_irq(16'h0000, 16'h0C00, "IRQ_STATUS after both sweep bits were cleared");
+  irq_write(IRQ_MASK, 0, 1'b1, 0, "mask cleared at the end");
+
+  eye_idle(8'hFF, 1'b0);
+  expect_ports_carry(8'hFF, 6);
+endtask
+
+// MAC A pairs 0 to 3 swept to the end while a tap of MAC B pair 2 (port 5)
+// is written. MAC B applies it at once and its other ports keep their
+// traffic, and MAC A's sweep runs on and gives its maps.
+task automatic run_eye_other_device();
+  logic [2:0] bits;
+  longint     running, ended;
+  int         want [2][8];
+  int         swept_tap;
+
+  setup_all(600, 8, 60, 3);
+  queue_all(6, 64, 300);
+  wait_sent(300 * US);
+  wait_quiet(5 * US, 100 * US);
+
+  // ports 0 and 1 idle for the sweep, port 5 for its tap move, the rest in traffic
+  eye_idle(8'h03, 1'b1);
+  eye_feed(8'hDC);
+  irq_watch();
+  clear_irq();
+  irq_write(IRQ_MASK, 32'h0C00, 1'b1, 0, "IRQ_MASK bits 10 and 11 set before the sweep");
+  sweep_start(0, 8'h0F, eye_dwell);
+  eye_resync(8'h03);
+  #(longint'(43) * (eye_dwell + 24) * 8 * NS);
+
+  // the other device's tap, applied while the sweep runs on
+  swept_tap = delay_tap(0, 0);
+  reg_write(RX_TAP + 8 + 2, 32'h80 | centre_tap(1, 2));
+  eye_resync(8'h20);
+  #(20 * US);
+  for (int d = 0; d < 2; d++)
+    for (int k = 0; k < 8; k++) want[d][k] = d == 0 && k < 4 ? delay_tap(0, 0) : EYE_PRESET[d];
+  want[1][2] = centre_tap(1, 2);
+  check_delay_taps("MAC B tap written in MAC A's sweep", want);
+  $display("eye: MAC B pair 2 at tap %0d, MAC A's sweep from tap %0d to %0d meanwhile", delay_tap(1, 2), swept_tap,
+           delay_tap(0, 0));
+  if (delay_tap(0, 0) <= swept_tap) tb_note_error("MAC A's sweep did not step on while MAC B moved a pair");
+  expect_read(RX_SWEEP_STATUS, 32'h01, '1, "RX_SWEEP_STATUS after a tap write of MAC B in MAC A's sweep");
+  wait_ports_sync(8'h20, 100 * US);
+
+  // the sweep ends done with bit 10, its maps as predicted
+  sweep_poll(0, $time, longint'(128) * (eye_dwell + 200) * 8 * NS, bits, running, ended);
+  if (bits != 3'b010) tb_note_error($sformatf("MAC A sweep ended with status %03b, done expected", bits));
+  expect_irq_pin(1'b0, 1, running, ended, "irq_n at the end of MAC A's sweep");
+  expect_irq(16'h0400, 16'h0800, "IRQ_STATUS after MAC A's sweep");
+  expect_read(RX_SWEEP_STATUS, 32'h02, '1, "RX_SWEEP_STATUS after MAC A's sweep");
+  read_map(0);
+  check_map(0, 8'h0F);
+  expect_map_zero(1, "map of MAC B, never swept");
+  wait_ports_sync(8'h03, 400 * US);
+  eye_resync(8'h03);
+  #(10 * US);
+  expected_taps(want);
+  check_delay_taps("after MAC A's sweep", want);
+  sweep_irq_walk(10);
+
+  eye_feeding = 1'b0;
+  eye_idle(8'h03, 1'b0);
+  expect_ports_carry(8'h23, 8);
+  check_header_peaks(8'h23, 8);
+endtask
+
 // delay line model of each device: pairs, skews, jitter and base are set
 // before the first edge, so they hold from boot on
 initial begin
@@ -705,6 +1026,17 @@ initial begin
     end else if (wanted == "eye_during_traffic") begin
       eye_board(EYE_JITTER_PS, EYE_JITTER_PS + 350);
       eye_skews(0, '{-200, 300, 150, -350, 0, 0, 0, 0});
+    end else if (wanted == "eye_reset_rx") begin
+      eye_board(EYE_JITTER_PS, EYE_JITTER_PS + 350);
+      eye_skews(1, '{-300, 300, 100, -200, 0, 200, -100, 350});
+    end else if (wanted == "eye_reset_core") begin
+      eye_board(EYE_JITTER_PS, EYE_JITTER_PS + 350);
+      eye_skews(0, '{-200, 100, 150, -250, 0, 0, 0, 0});
+      eye_skews(1, '{0, 0, 0, 0, -150, 200, -100, 250});
+    end else if (wanted == "eye_other_device") begin
+      eye_board(EYE_JITTER_PS, EYE_JITTER_PS + 350);
+      eye_skews(0, '{-200, 300, 150, -350, 0, 0, 0, 0});
+      eye_skews(1, '{0, 0, -250, 0, 0, 0, 0, 0});
     end
   end
 end
@@ -713,3 +1045,6 @@ end
 `TB_SCENARIO("eye_scan_bringup", run_eye_scan())
 `TB_SCENARIO("eye_skewed_out", run_eye_skewed_out())
 `TB_SCENARIO("eye_during_traffic", run_eye_during_traffic())
+`TB_SCENARIO("eye_reset_rx", run_eye_reset_rx())
+`TB_SCENARIO("eye_reset_core", run_eye_reset_core())
+`TB_SCENARIO("eye_other_device", run_eye_other_device())
