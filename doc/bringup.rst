@@ -187,7 +187,7 @@ clean tap on either lane, and both pairs are reported by the rule below.
 The dwell sets how low a bit error ratio a clean tap proves. A clean dwell of
 ``d`` cycles has seen 4\ ``d`` bits of the lane without an error, which bounds
 its bit error ratio below 3/4\ ``d`` with 95 % confidence, 1.8 x 10^-4 for the
-bring-up dwell of 4,096. The sweep lasts about 128 x (``d`` + 24) receive
+bring-up dwell of 4,096. The sweep lasts about 128 x (``d`` + 56) receive
 cycles. The largest dwell, 65,535, bounds the ratio at 1.1 x 10^-5 and takes
 67 ms. A longer dwell shortens each clean run by the taps near the eye's edges
 where errors are rare, and the rule below stays the same.
