@@ -84,14 +84,13 @@ module rx_port
   );
 
   // framer input stages
-  logic        hit_clean, hit_correctable;
+  logic        hit_clean, hit_correctable, hit_length;
   logic [1:0]  hit_errors;
   logic [26:0] hit_info;
   logic [7:0]  hit_byte;
   logic [10:0] hit_words;
-  logic [9:0]  hit_reserve;
 
-  wire [10:0] dec_words = 11'((13'(dec_info[26:15]) + 13'd3) >> 2);
+  wire [11:0] dec_pli = dec_info[26:15];
 
   always_ff @(posedge clk) begin
     hit_clean       <= dec_clean;
@@ -99,8 +98,8 @@ module rx_port
     hit_errors      <= dec_errors;
     hit_info        <= dec_info;
     hit_byte        <= dec_byte;
-    hit_words       <= dec_words;
-    hit_reserve     <= (dec_words > 11'd256) ? 10'd260 : 10'(dec_words + 11'd4);
+    hit_words       <= 11'((13'(dec_pli) + 13'd3) >> 2);
+    hit_length      <= dec_pli != 12'd0;
   end
 
   logic        good_clean, good_correctable, single_byte;
@@ -110,20 +109,21 @@ module rx_port
   logic [26:0] info;
   logic [7:0]  line_byte;
   logic [10:0] words;
-  logic [9:0]  hdr_used, pay_used, pay_free;
-  logic        hdr_space, pay_space;
+  logic [9:0]  hdr_used, pay_used, pay_spare;
+  logic        hdr_space, pay_space, pay_wide;
 
-  // A fragment longer than the payload FIFO is accepted once 256 words are
-  // free, because the core drains far faster than the line fills. The FIFO
-  // levels are registered as they come, since they are decoded from Gray
-  // pointers, and reach the framer three cycles late. The spare words and
-  // entries cover the writes still in flight.
+  // The FIFO levels are registered as they come, since they are decoded from
+  // Gray pointers, and reach the framer three cycles late. The spare words
+  // and entries cover the writes still in flight.
   always_ff @(posedge clk) begin
     hdr_used <= hdr_level;
     pay_used <= pay_level;
   end
 
-  wire hit_room = hdr_used < 10'd508 && pay_free >= hit_reserve;
+  // A payload needs min(words, 256) + 4 free words. We compare the words with
+  // the free words less four and take any length once 260 are free, which
+  // leaves one carry chain on each stage from the decoder to the decision.
+  wire hit_room = hdr_used < 10'd508 && (pay_wide || {1'b0, pay_spare} >= hit_words);
 
   always_ff @(posedge clk) begin
     good_clean       <= hit_clean;
@@ -132,13 +132,14 @@ module rx_port
     info             <= hit_info;
     line_byte        <= hit_byte;
     words            <= hit_words;
-    take_presync     <= hit_clean && hit_info[26:15] != 12'd0;
-    take_sync        <= hit_correctable && hit_info[26:15] != 12'd0;
-    send_presync     <= hit_clean && hit_info[26:15] != 12'd0 && hit_room;
-    send_sync        <= hit_correctable && hit_info[26:15] != 12'd0 && hit_room;
+    take_presync     <= hit_clean && hit_length;
+    take_sync        <= hit_correctable && hit_length;
+    send_presync     <= hit_clean && hit_length && hit_room;
+    send_sync        <= hit_correctable && hit_length && hit_room;
     single_byte      <= hit_info[26:15] == 12'd1;
     count_load       <= 13'(hit_info[26:15]) + 13'd4;
-    pay_free         <= 10'd512 - pay_used;
+    pay_spare        <= (pay_used > 10'd508) ? 10'd0 : 10'd508 - pay_used;
+    pay_wide         <= pay_used <= 10'd252;
     hdr_space        <= hdr_used < 10'd508;
     pay_space        <= pay_used < 10'd508;
   end
