@@ -2233,6 +2233,9 @@ Receivers
   resync record, instead of dropping only the fragment, because the core
   cannot tell which frame lost it. The room check uses
   min(ceil(PLI / 4), 256) + 4 payload words and levels seen 3 rx cycles late.
+  It is formed as 260 or more free words, or ceil(PLI / 4) at most the free
+  words less four, which is the same rule for every level up to 512 and
+  leaves one carry chain in each stage behind the HEC decoder.
 * The eight FIFOs of a device are ``async_fifo``. The room check relies on
   its level never showing less than the fill. While the full flag was
   compared after the pointer increment, the loop from the flag through the
@@ -2242,8 +2245,10 @@ Receivers
   ``async_fifo`` against a behavioural model with depths 16 and 512, with
   the read clock slower and faster than the write clock.
 * The framer keeps the zero flags of its word counter and pad wait in flops.
-  With that rx_device reaches 172.6 to 188.5 MHz on rx_clk and 139.7 to
-  144.2 MHz on core_clk on grade 7 (seeds 1 to 4), against 166 and 133 MHz.
+  With the delay training and the room check in this form, rx_device reaches
+  171.4 to 181.4 MHz on rx_clk and 138.3 to 142.4 MHz on core_clk on grade 7
+  (seeds 1 to 4, commit 974a96e), against 166 and 133 MHz (rx_device room
+  check on grade 7).
 * Unused bytes of the last payload word are zero. A header record is written
   about 13 rx cycles after its last nibble leaves the gearbox.
 * The HEC decoder is a 6-stage pipeline per port, with S1 and S3 in GF(64)
