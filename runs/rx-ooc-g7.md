@@ -4,7 +4,7 @@ We ran `make rx-ooc` on seeds 1 to 4 (rx_device alone, out of context, LFE5U-85F
 
 ## Cause
 
-Each port registers the HEC decoder output in the framer input stage (`hit_*`) and takes its forwarding decision one stage later (`send_presync`, `send_sync`). The input stage also formed the payload reserve, min(ceil(PLI / 4), 256) + 4, as an add of 3, a compare with 256, an add of 4 and a select. Yosys mapped the select of 260 onto the set/reset input of `hit_reserve`, so two carry chains and three LUT levels sat between the decoder's `info` flops and an LSR pin with 0.36 ns of setup. Seeds 2 to 4 stopped there. On seed 1 the next stage limited, where the PLI zero test of `hit_info` and the reserve compare fed `send_presync` through six LUT levels.
+Each port registers the HEC decoder output in the framer input stage (`hit_*`) and takes its forwarding decision one stage later (`send_presync`, `send_sync`). The input stage also formed the payload reserve, min(ceil(PLI / 4), 256) + 4, as an add of 3, a compare with 256, an add of 4 and a select. Yosys mapped the select of 260 onto the set/reset input of `hit_reserve`, so a carry chain and three LUT levels sat between the decoder's `info` flops and an LSR pin with 0.36 ns of setup. Seeds 2 to 4 stopped there. On seed 1 the next stage limited, where the PLI zero test of `hit_info` and the reserve compare fed `send_presync` through six LUT levels.
 
 ```
 ERROR: Max frequency for clock   'rx_clk': 157.98 MHz (FAIL at 166.00 MHz)
