@@ -2162,8 +2162,8 @@ Shared buffer          12 x 1K x 144                                            
 Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
                        3,072 x 48, queue table 512 x 36, head descriptors with
                        last cells 512 x 48, freed counts 512 x 16
-Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103, 2 express  15
-                       lists 512 x 65, 2 egress FIFOs 512 x 72
+Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103,           15
+                       2 express lists 512 x 65, 2 egress FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36, oversize counters         17
                        512 x 36
 Register bus           receive eye maps 256 x 8                                   1
