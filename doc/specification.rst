@@ -1714,10 +1714,12 @@ of four, and starts a frame only once the entry behind its header is there as
 well. Entries written in consecutive core cycles can become visible in tx_clk
 up to three cycles apart, so without the look-ahead the first data word could
 miss its slot, and later entries are written faster than the link sends them.
-The head entry of the look-ahead sits in a register of its own, with its kind,
-word count and end and last flags worked out in advance, and a spare register
-behind it refills it from flops, so the start and pop decisions never drive
-the look-ahead pointers in the same tx cycle. Pause and the statistics room go
+Each entry is decoded as it is written into the look-ahead, and its kind, word
+count and end and last flags are stored beside it. The head entry of the
+look-ahead sits in a register of its own, and a spare register behind it
+refills it from flops, so the start and pop decisions never drive the
+look-ahead pointers in the same tx cycle. The next link word is picked by three
+selects worked out from flops and those flags, apart from the state machine. Pause and the statistics room go
 through one more register, and the room check asks for six free entries,
 which covers that register and the three statistics event stages.
 If the FIFO runs dry inside a frame, which the reservation above prevents, the

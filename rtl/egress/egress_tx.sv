@@ -85,6 +85,41 @@ module egress_tx
       drop_ok  <= stat_room;
     end
 
+  // Entry decode
+  // Each entry is decoded as it enters the look-ahead, and the flags are
+  // stored beside it, so the read of the look-ahead feeds the head register
+  // through one mux and no compare.
+  typedef struct packed {
+    entry_t      entry;
+    logic        is_header;
+    logic        is_data;
+    logic        is_end;
+    logic        end_sent;
+    logic        end_good;
+    logic        one_word;
+    logic [11:0] words;
+    logic        words_zero;
+  } slot_t;
+
+  slot_t       decoded;
+  logic [13:0] entry_length;
+
+  assign entry_length = fifo_entry_in.word_a[13:0];
+
+  // Zero words means a length of 0, or one that wraps the 14-bit sum below.
+  // We decode it from the length itself to keep the adder out of this flag.
+  always_comb begin
+    decoded.entry      = fifo_entry_in;
+    decoded.is_header  = fifo_entry_in.kind == ENT_HEADER;
+    decoded.is_data    = fifo_entry_in.kind != ENT_HEADER && fifo_entry_in.kind != ENT_END;
+    decoded.is_end     = fifo_entry_in.kind == ENT_END;
+    decoded.end_sent   = fifo_entry_in.kind == ENT_END && !fifo_entry_in.cut;
+    decoded.end_good   = fifo_entry_in.word_a == LINK_END_GOOD;
+    decoded.one_word   = !fifo_entry_in.two;
+    decoded.words      = 12'((entry_length + 14'd3) >> 2);
+    decoded.words_zero = entry_length == 0 || (&entry_length[13:2] && entry_length[1:0] != 0);
+  end
+
   // Look-ahead
   // Entries are taken from the egress FIFO into a small buffer, and a frame
   // starts only once the entry behind its header is here as well. Entries
@@ -95,7 +130,7 @@ module egress_tx
 
   // The fill level is kept as a thermometer code to keep an adder out of the
   // refill path.
-  entry_t                 ahead [AHEAD_DEPTH];
+  slot_t                  ahead [AHEAD_DEPTH];
   logic [1:0]             ahead_wptr, ahead_rptr;
   logic [AHEAD_DEPTH-1:0] ahead_fill;
   logic                   ahead_any, refill, fifo_pop;
@@ -104,7 +139,7 @@ module egress_tx
   assign ahead_any   = ahead_fill[0];
 
   always_ff @(posedge tx_clk)
-    if (fifo_pop_in) ahead[ahead_wptr] <= fifo_entry_in;
+    if (fifo_pop_in) ahead[ahead_wptr] <= decoded;
 
   always_ff @(posedge tx_clk or negedge fifo_rst_n)
     if (!fifo_rst_n) begin
@@ -119,41 +154,15 @@ module egress_tx
     end
 
   // Head and spare entries
-  // The entry at the head of the look-ahead moves into a head register with
-  // its kind decoded and its word count, zero and end checks worked out, so
+  // The entry at the head of the look-ahead moves into a head register, so
   // the frame engine never looks through the read mux. A spare register
   // behind it is refilled whenever it is free, which keeps the pop decision
   // out of the refill and of the look-ahead pointers.
-  typedef struct packed {
-    entry_t      entry;
-    logic        is_header;
-    logic        is_end;
-    logic        end_good;
-    logic        one_word;
-    logic [11:0] words;
-    logic        words_zero;
-  } slot_t;
+  slot_t head_slot, spare_slot, ahead_out;
+  logic  head_valid, spare_valid;
 
-  slot_t       decoded, head_slot, spare_slot;
-  logic        head_valid, spare_valid;
-  entry_t      ahead_out;
-  logic [13:0] ahead_length;
-
-  assign refill       = ahead_any && !spare_valid;
-  assign ahead_out    = ahead[ahead_rptr];
-  assign ahead_length = ahead_out.word_a[13:0];
-
-  // Zero words means a length of 0, or one that wraps the 14-bit sum below.
-  // We decode it from the length itself to keep the adder out of this flag.
-  always_comb begin
-    decoded.entry      = ahead_out;
-    decoded.is_header  = ahead_out.kind == ENT_HEADER;
-    decoded.is_end     = ahead_out.kind == ENT_END;
-    decoded.end_good   = ahead_out.word_a == LINK_END_GOOD;
-    decoded.one_word   = !ahead_out.two;
-    decoded.words      = 12'((ahead_length + 14'd3) >> 2);
-    decoded.words_zero = ahead_length == 0 || (&ahead_length[13:2] && ahead_length[1:0] != 0);
-  end
+  assign refill    = ahead_any && !spare_valid;
+  assign ahead_out = ahead[ahead_rptr];
 
   always_ff @(posedge tx_clk or negedge fifo_rst_n)
     if (!fifo_rst_n) begin
@@ -168,8 +177,8 @@ module egress_tx
     end
 
   always_ff @(posedge tx_clk) begin
-    if (fifo_pop || !head_valid) head_slot <= spare_valid ? spare_slot : decoded;
-    if (refill)                  spare_slot <= decoded;
+    if (fifo_pop || !head_valid) head_slot <= spare_valid ? spare_slot : ahead_out;
+    if (refill)                  spare_slot <= ahead_out;
   end
 
   entry_t      head;
@@ -218,7 +227,6 @@ module egress_tx
     half_next       = half;
     cut_kind_next   = cut_kind;
     cut_reason_next = cut_reason;
-    word_next       = LINK_IDLE;
     start           = 1'b0;
     count_down      = 1'b0;
     emit            = 1'b0;
@@ -242,7 +250,6 @@ module egress_tx
             end
           end else if (start_ok && next_valid) begin
             start      = 1'b1;
-            word_next  = head.word_a;
             state_next = F_FRAME;
             half_next  = 1'b0;
           end
@@ -271,13 +278,11 @@ module egress_tx
             cut_kind_now   = STK_DROP;
             cut_reason_now = RSN_CORE_RESET;
           end else begin
-            word_next   = head.word_a;
             emit        = 1'b1;
             if (!head_end_good) emit_reason = RSN_ECC_BAD;
             state_next  = F_IDLE;
           end
         end else begin
-          word_next  = half ? head.word_b : head.word_a;
           count_down = 1'b1;
           if (half || head_single) begin
             half_next = 1'b0;
@@ -293,10 +298,8 @@ module egress_tx
           emit_reason = RSN_TX_RESET;
           state_next  = F_IDLE;
         end else if (!words_left_zero) begin
-          word_next  = 32'd0;
           count_down = 1'b1;
         end else begin
-          word_next   = LINK_END_BAD;
           emit        = 1'b1;
           emit_kind   = cut_kind;
           emit_reason = cut_reason;
@@ -310,11 +313,9 @@ module egress_tx
       cut_kind_next   = cut_kind_now;
       cut_reason_next = cut_reason_now;
       if (!words_left_zero) begin
-        word_next  = 32'd0;
         count_down = 1'b1;
         state_next = F_PAD;
       end else begin
-        word_next   = LINK_END_BAD;
         emit        = 1'b1;
         emit_kind   = cut_kind_now;
         emit_reason = cut_reason_now;
@@ -322,6 +323,23 @@ module egress_tx
       end
     end
   end
+
+  // Next link word
+  // The word is picked by three selects worked out beside the state machine
+  // from flops and decoded flags, because a select taken from the case above
+  // put five LUT levels between the head register and frame_word. Idle and
+  // pad words are zero. The selects must agree with the case above.
+  wire frame_on   = frame_state == F_FRAME && trained_s;
+  wire frame_data = frame_on && !flush_s && head_valid && head_slot.is_data;
+  wire frame_cut  = frame_on && (flush_s || !head_valid || head_header || (head_end && head.cut));
+
+  wire select_a   = start || (frame_data && !half) ||
+                    (frame_on && !flush_s && head_valid && head_slot.end_sent && words_left_zero);
+  wire select_b   = frame_data && half;
+  wire select_bad = words_left_zero && (frame_cut || (frame_state == F_PAD && trained_s));
+
+  assign word_next = ({32{select_a}} & head.word_a) | ({32{select_b}} & head.word_b) |
+                     ({32{select_bad}} & LINK_END_BAD);
 
   // Word count
   // The zero flag follows the count a cycle ahead, from the precomputed head
