@@ -3,7 +3,7 @@ MUTATION_DIR  := $(BUILD)/mutation
 MUTATION_CI   := $(MUTATION_DIR)/ci.ok
 MUTATION_SRC  := tests/mutation/faults.tsv tests/mutation/operators \
                  tests/mutation/faults.py tests/mutation/run.py tests/mutation/README.rst
-MUTATION_JOBS ?= 2
+MUTATION_JOBS ?= 4
 
 # Every tracked file can change what a copy builds, so all of them are inputs.
 $(MUTATION_CI): $(MUTATION_SRC) $(wildcard $(shell git ls-files 2>/dev/null | grep -v "^tests/mutation/"))

@@ -1,17 +1,19 @@
 #!/bin/bash
 # Builds each broken copy of a list from an RTL tree and requires its case to fail with its message
 # Usage: run_copies.sh RTL_DIR COPY_LIST "CASE_LIST..." BUILD_DIR
+# COPY_JOBS copies (4 by default) are built and run side by side.
 set -u
 rtl=$1
 list=$2
 cases=$3
 build=$4
+jobs=${COPY_JOBS:-4}
 
-caught=0
-missed=0
-for copy in $(awk -F'\t' '!/^#/ && NF { print $1 }' "$list" | uniq); do
-  dir=$build/egress_rates/copies/$copy
-  tag=copy_$copy
+run_copy() {
+  local copy=$1
+  local dir=$build/egress_rates/copies/$copy
+  local tag=copy_$copy
+  local case_name message verdict
   case_name=$(awk -F'\t' -v c="$copy" '$1 == c { print $3; exit }' "$list")
   message=$(awk -F'\t' -v c="$copy" '$1 == c { print $4; exit }' "$list")
   rm -rf "$dir"
@@ -40,12 +42,33 @@ for copy in $(awk -F'\t' '!/^#/ && NF { print $1 }' "$list" | uniq); do
     fi
   fi
   if [ "$verdict" = caught ]; then
-    caught=$((caught + 1))
-    echo "broken copy $copy: caught by $case_name ($message)"
+    echo "broken copy $copy: caught by $case_name ($message)" > "$dir/verdict.txt"
   else
-    missed=$((missed + 1))
-    echo "broken copy $copy: $verdict"
+    echo "broken copy $copy: $verdict" > "$dir/verdict.txt"
   fi
+}
+
+copies=$(awk -F'\t' '!/^#/ && NF { print $1 }' "$list" | uniq)
+for copy in $copies; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  run_copy "$copy" &
+done
+wait
+
+caught=0
+missed=0
+for copy in $copies; do
+  verdict_file=$build/egress_rates/copies/$copy/verdict.txt
+  if [ -f "$verdict_file" ]; then
+    line=$(cat "$verdict_file")
+  else
+    line="broken copy $copy: no verdict, the run stopped"
+  fi
+  case $line in
+    *": caught by "*) caught=$((caught + 1)) ;;
+    *) missed=$((missed + 1)) ;;
+  esac
+  echo "$line"
 done
 echo "egress rates broken copies: $caught caught, $missed missed"
 [ $missed -eq 0 ] && [ $caught -gt 0 ]
