@@ -3,7 +3,7 @@ CORE_BUILD := $(BUILD)/core
 CORE_RTL   := rtl/core/core_pkg.sv rtl/core/core_small_fifo.sv rtl/core/core_rr_arbiter.sv rtl/core/core_grant.sv \
               rtl/core/core_classifier.sv rtl/core/core_port_engine.sv rtl/core/core_write_engine.sv \
               rtl/core/core_pipeline.sv
-CORE_SRC   := $(RTL_PKG) rtl/common/ram_sdp.sv rtl/common/stream_slice.sv $(CORE_RTL)
+CORE_SRC   := $(RTL_PKG) rtl/common/ram_sdp_nocheck.sv rtl/common/stream_slice.sv $(CORE_RTL)
 
 .PHONY: core-test core-synth core-ooc
 

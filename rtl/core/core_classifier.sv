@@ -378,7 +378,10 @@ module core_classifier
   logic        st_we, cfg_we_ram;
   logic [10:0] e_ctx, cfg_waddr;
 
-  ram_sdp #(.WIDTH(36), .DEPTH(CONTEXTS)) state_ram (
+  // Both tables leave a read of a word in its write cycle undefined, which saves
+  // the bypass compare that synthesis adds behind the read address. Only the
+  // state can meet such a read, and stage B replaces that word.
+  ram_sdp_nocheck #(.WIDTH(36), .DEPTH(CONTEXTS)) state_ram (
     .clk,
     .we    (st_we),
     .waddr (e_ctx),
@@ -391,7 +394,7 @@ module core_classifier
   // The context table is written in stage C of its write, two cycles after that
   // operation's own read, so the next operation of the port (three cycles behind
   // at the closest) reads the new word from the RAM and needs no forwarding.
-  ram_sdp #(.WIDTH(18), .DEPTH(CONTEXTS)) config_ram (
+  ram_sdp_nocheck #(.WIDTH(18), .DEPTH(CONTEXTS)) config_ram (
     .clk,
     .we    (cfg_we_ram),
     .waddr (cfg_waddr),
@@ -825,8 +828,11 @@ module core_classifier
   assign cfg_rdata = {14'd0, f_config};
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     assert (!(needs_dec && evt_full)) else $error("event FIFO overflow");
+    assert (!(cfg_we_ram && a_valid && cfg_waddr == {a_port, a_ctx_lo}))
+      else $error("context table word %h read in the cycle of its write", cfg_waddr);
+  end
 `endif
 
 endmodule

@@ -169,6 +169,10 @@ module core_write_engine
   // Write-state RAM. Its output is registered once more before it fans out to the
   // engines, because the block RAM's own output delay leaves no room for logic.
   // Data returns two cycles after the grant.
+  // A context is read and written only by its own port engine, whose read follows
+  // its store by two cycles or more, so the RAM leaves a collision undefined. A
+  // read-first RAM would delay the write and compare it with the granted read
+  // address behind the grant multiplexer, which did not fit the cycle.
   logic         rd_issue, rd_answer, ws_we;
   logic [7:0]   rd_answer_grant;
   write_state_t ws_rd_raw;
@@ -206,7 +210,7 @@ module core_write_engine
     ws_rd_data      <= ws_rd_raw;
   end
 
-  ram_sdp #(.WIDTH($bits(write_state_t)), .DEPTH(CONTEXTS)) write_state_ram (
+  ram_sdp_nocheck #(.WIDTH($bits(write_state_t)), .DEPTH(CONTEXTS)) write_state_ram (
     .clk,
     .we    (ws_we),
     .waddr (ws_waddr),
@@ -349,8 +353,10 @@ module core_write_engine
   assign {afree_head, afree_tail, afree_count, afree_tcont} = afree_out;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     assert (!(dec_valid && dec_full[dec.port])) else $error("decision queue overflow on port %0d", dec.port);
+    assert (!(rd_issue && ws_we && rd_addr == ws_waddr)) else $error("write state %h read in the cycle of its write", rd_addr);
+  end
 `endif
 
 endmodule
