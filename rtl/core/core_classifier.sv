@@ -225,9 +225,12 @@ module core_classifier
       hdr_eligible[p] = hdr_waiting[p] && !recent_ports[p];
     end
 
+  // The arbiter picks among the eligible headers whether or not the pipeline is
+  // running, and the pick is taken only when it is, so the event room flop stays
+  // out of the carry chain.
   assign hold     = |device_hold;
   assign running  = init_done && start && !hold && event_room;
-  assign hdr_req  = hdr_eligible & {8{running}};
+  assign hdr_req  = hdr_eligible;
 
   core_rr_arbiter #(.N(8)) hdr_arbiter (
     .clk, .rst_n,
@@ -245,7 +248,7 @@ module core_classifier
   // keep it recent and its FIFO is not popped for a whole sweep of the port.
   assign select_visit = !init_active && !select_cfg && scan_go && !visit_conflict && !hold && event_room &&
                         room[scan_ptr[10:8]] && (force_pending || !(running && |hdr_waiting));
-  assign select_hdr   = !init_active && !select_cfg && !select_visit && |hdr_req;
+  assign select_hdr   = !init_active && !select_cfg && !select_visit && running && |hdr_req;
 
   // A sweep lap starts at context 0 and ends at 2,047. It runs in idle slots, and
   // every eighth cycle a visit is owed that takes the next slot free of a conflict,

@@ -453,8 +453,11 @@ module core_port_engine
       // is as if the classifier had entered and left it a cycle later. The write
       // enable follows a cut a cycle late, and a word merged in that cycle only goes
       // to a frame that is being aborted. A merge in the cycle a flush is seen could
-      // meet the end of the run, so the merge checks the flush flop itself.
-      flush_seen <= flush;
+      // meet the end of the run, so the merge checks the flush flop itself. The flop
+      // is held clear while the engine is quiet, when nothing reads it, and that
+      // term of its own port keeps synthesis from merging the flops of a device
+      // into one that sits far from three of its engines.
+      flush_seen <= flush && !quiet;
 
       // whether the entry needs no write state or finds it cached, judged at its pop
       if (entry_pop) state_in_hand <= !next_needs_state || next_hit;
