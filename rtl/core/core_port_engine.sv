@@ -294,7 +294,7 @@ module core_port_engine
   // is taken in the grant cycle, when cur already holds the entry.
   logic next_needs_state, next_hit, prefetch;
   assign next_needs_state = (entry_head.action == ACT_APPEND && !entry_head.first) || entry_head.action == ACT_ABORT;
-  assign next_hit         = cache_valid && !cur.last && cache_ctx == entry_head.ctx_lo;
+  assign next_hit         = cache_valid && (state == S_IDLE || !cur.last) && cache_ctx == entry_head.ctx_lo;
   logic rd_want;
   assign rd_want   = (state == S_DEC && !state_in_hand && !ws_rd_pending) || (finish_done && prefetch);
   assign ws_rd_ctx = cur.ctx_lo;
@@ -527,8 +527,12 @@ module core_port_engine
 
   // datapath
   always_ff @(posedge clk) begin
+    // The entry register loads the queue head in every cycle that could pop it, so
+    // the queue's empty test stays off the enables of its 59 flops. While the
+    // engine is idle it may hold a stale word, and only its last flag is read then,
+    // which the cache valid flag already gives (it is cleared at a last fragment).
+    if (state == S_IDLE || finish_done) cur <= entry_head;
     if (entry_pop) begin
-      cur          <= entry_head;
       popped_last  <= !entry_head.payload;
       payload_done <= !entry_head.payload;
     end
