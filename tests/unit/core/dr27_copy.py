@@ -7,7 +7,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 RELEASE = "158b699"
-CORE_FILES = ["rtl/pkg/olt_pkg.sv", "rtl/common/ram_sdp.sv", "rtl/common/stream_slice.sv", "rtl/core/core_pkg.sv",
+# the release core has no statistics slice, so stream_slice.sv is not among its files
+CORE_FILES = ["rtl/pkg/olt_pkg.sv", "rtl/common/ram_sdp.sv", "rtl/core/core_pkg.sv",
               "rtl/core/core_small_fifo.sv", "rtl/core/core_rr_arbiter.sv", "rtl/core/core_grant.sv",
               "rtl/core/core_classifier.sv", "rtl/core/core_port_engine.sv", "rtl/core/core_write_engine.sv",
               "rtl/core/core_pipeline.sv"]
