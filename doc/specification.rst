@@ -2272,7 +2272,10 @@ Classifier
   RAM output in stage B, and the word of the one three ahead, which writes a
   cycle later, is taken in stage C. The context table is written in stage C of
   its write, two cycles after that operation's read, so it needs no
-  forwarding.
+  forwarding. Both RAMs leave a read of a word in the cycle of its write
+  undefined, so synthesis adds no bypass behind their read address. Only the
+  state RAM meets that case, and stage B replaces its word. A simulation
+  assertion checks that the context table never does.
 * Queue and event levels are compared a cycle early, so a port is selected
   only while its queue holds fewer than 8 of 16 entries and the event FIFO
   fewer than 8 of 16.
@@ -2353,12 +2356,20 @@ Write engine
   depends on grants returning from the write engine, so these two grants come
   two cycles after the want. The store of the write state, the buffer write and
   the enqueue, abort and statistics requests are already flops of the engine.
+* Each context is read and written in the write-state RAM only by its own port
+  engine, and the engine asks for a read two cycles after its store at the
+  earliest. The RAM therefore leaves a read in the cycle of a write to the
+  same word undefined, and a simulation assertion checks that this never
+  happens. A read-first RAM would delay the write by a cycle and compare the
+  granted read address with it, which was the worst path of the unit alone.
 * An entry is planned in the cycle in which it stops waiting, from the write
   state read in that cycle. Its decision must have been taken at least one
   cycle earlier. Whether an entry needs a write-state read is judged at its
   pop from the queue head and the cached context.
 * The flush mode reaches each port engine through a flop, a cycle after the
-  classifier enters or leaves it. A fragment planned in the cycle the mode
+  classifier enters or leaves it. The flop is held clear while its engine is
+  idle with an empty queue, when nothing reads it, so that synthesis keeps one
+  flop beside each engine instead of one per device. A fragment planned in the cycle the mode
   starts is still aborted, because the flop is set in its first cycle of
   writing, and the merge stops as soon as the flop is set. When the mode ends,
   no fragment can be planned under the stale flop. Only entries of header
