@@ -164,9 +164,8 @@ module core_classifier
   logic [10:0] init_ptr, scan_ptr;
   logic [2:0]  force_count;
   logic        force_pending;
-  logic [7:0]  room, hdr_waiting, hdr_eligible, hdr_req, hdr_grant, i_port_mask, recent_ports;
+  logic [7:0]  room, hdr_waiting, hdr_eligible, hdr_req, hdr_grant, i_port_mask, a_port_mask, recent_ports;
   logic [7:0]  popped_last;
-  logic [2:0]  hdr_index;
   logic        event_room, hold, running;
   logic        visit_conflict, cfg_conflict, i_cancel;
   logic [4:0]  evt_level;
@@ -175,12 +174,12 @@ module core_classifier
   op_t         i_op, a_op;
   port_t       a_port;
   logic        i_is_hdr;
-  port_t       i_port;
+  port_t       i_port, i_port_op;
   logic [7:0]  i_ctx_lo;
   logic [7:0]  i_grant;
 
-  assign visit_conflict = (i_valid && i_port == scan_ptr[10:8] && i_op != OP_VISIT) ||
-                          (a_valid && a_port == scan_ptr[10:8] && a_op != OP_VISIT);
+  assign visit_conflict = (i_port_mask[scan_ptr[10:8]] && i_op != OP_VISIT) ||
+                          (a_port_mask[scan_ptr[10:8]] && a_op != OP_VISIT);
   assign cfg_conflict   = recent_ports[cfg_pending_ctx[10:8]];
 
   // Queue and event levels are compared a cycle early. A header is eligible from
@@ -203,7 +202,6 @@ module core_classifier
 
   // The ports in stages I and A are kept one-hot in flops of their own, so the
   // selection loop through the arbiter holds no decoder.
-  logic [7:0] a_port_mask;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -232,13 +230,15 @@ module core_classifier
   assign running  = init_done && start && !hold && event_room;
   assign hdr_req  = hdr_eligible;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   core_rr_arbiter #(.N(8)) hdr_arbiter (
     .clk, .rst_n,
     .req   (hdr_req),
     .take  (select_hdr),
     .grant (hdr_grant),
-    .index (hdr_index)
+    .index ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign select_init  = init_active && !hold && event_room && room[init_ptr[10:8]];
   assign select_cfg   = !init_active && cfg_pending && !cfg_conflict && !hold && event_room &&
@@ -308,20 +308,24 @@ module core_classifier
     i_grant  <= hdr_grant;
     if (select_init) begin
       i_op             <= OP_INIT;
-      {i_port, i_ctx_lo} <= init_ptr;
+      {i_port_op, i_ctx_lo} <= init_ptr;
     end else if (select_cfg) begin
       if (cfg_pending_max) i_op <= cfg_pending_we ? OP_MAX_WR : OP_MAX_RD;
       else                 i_op <= cfg_pending_we ? OP_CFG_WR : OP_CFG_RD;
-      {i_port, i_ctx_lo} <= cfg_pending_ctx;
+      {i_port_op, i_ctx_lo} <= cfg_pending_ctx;
     end else if (select_visit) begin
       i_op             <= OP_VISIT;
-      {i_port, i_ctx_lo} <= scan_ptr;
+      {i_port_op, i_ctx_lo} <= scan_ptr;
     end else begin
       i_op             <= OP_FRAG;
-      i_port           <= hdr_index;
       i_ctx_lo           <= '0;
     end
   end
+
+  // A header's port is encoded from its registered grant in stage I, which keeps
+  // the arbiter's index encoder out of the selection cycle.
+  assign i_port = i_is_hdr ? {|i_grant[7:4], |{i_grant[7:6], i_grant[3:2]}, |{i_grant[7], i_grant[5], i_grant[3], i_grant[1]}}
+                           : i_port_op;
 
   // a header selected just before its device went down is dropped unpopped
   assign i_cancel = i_is_hdr && device_blocked[i_port[2]];
