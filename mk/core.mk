@@ -54,10 +54,12 @@ $(CORE_BUILD)/ooc/seed%/report.json: $(CORE_BUILD)/synth/core_pipeline.json
 
 core-ooc: $(foreach seed,$(CORE_SEEDS),$(CORE_BUILD)/ooc/seed$(seed)/report.json)
 
-# planted faults, each of which the unit testbench must catch (about ten minutes)
+# planted faults, each of which the unit testbench must catch (about four minutes
+# a copy on a loaded machine, CORE_MUTANT_JOBS copies at a time)
+CORE_MUTANT_JOBS ?= 1
 .PHONY: core-mutants
 core-mutants: $(CORE_SRC) tests/unit/core/tb_core.cpp tests/unit/core/mutate.py tests/cases/core/mutants.txt
-	python3 tests/unit/core/mutate.py $(CORE_BUILD)/mutants
+	python3 tests/unit/core/mutate.py $(CORE_BUILD)/mutants $(CORE_MUTANT_JOBS)
 
 # The release 1.0 core with a maximum-length stage added to the classifier and its
 # spacing and forwarding left as they were, on which the DR-27 cases must fail

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Plant each listed fault in a copy of rtl/core and check that the unit testbench fails."""
+import concurrent.futures
 import pathlib
 import shutil
 import subprocess
@@ -30,36 +31,47 @@ def read_mutants(path):
     return mutants
 
 
+def run_mutant(build, number, mutant):
+    """Build and run one planted fault; (caught, detail), or an error text when it does not build."""
+    work = build / f"m{number}"
+    shutil.rmtree(work, ignore_errors=True)
+    for name in CORE_FILES:
+        (work / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, work / name)
+    target = work / mutant["file"]
+    text = target.read_text()
+    if text.count(mutant["find"] + "\n") != 1:
+        return None, f"mutant {number}: find line matches {text.count(mutant['find'])} times in {mutant['file']}"
+    target.write_text(text.replace(mutant["find"] + "\n", mutant["replace"] + "\n"))
+    built = subprocess.run(
+        ["verilator", "--cc", "--exe", "--build", "-j", "1", "-O2", "--assert", "-Wno-UNUSEDPARAM",
+         "-CFLAGS", "-O1", "--Mdir", str(work / "obj"), "-o", "tb_core", "--top-module", "core_pipeline"]
+        + [str(work / name) for name in CORE_FILES] + [str(ROOT / "tests/unit/core/tb_core.cpp")],
+        capture_output=True, text=True)
+    if built.returncode != 0:
+        return None, f"mutant {number} does not build:\n{built.stderr[-2000:]}"
+    try:
+        ran = subprocess.run([str(work / "obj" / "tb_core")], capture_output=True, text=True, timeout=600)
+        caught = ran.returncode != 0
+        detail = next((l for l in ran.stdout.splitlines() if l.startswith("ERROR")), "")
+    except subprocess.TimeoutExpired:
+        caught, detail = True, "time-out"
+    return caught, detail
+
+
 def main():
     build = pathlib.Path(sys.argv[1])
+    # copies built side by side, one core each
+    jobs = int(sys.argv[2]) if len(sys.argv) > 2 else 1
     mutants = read_mutants(ROOT / "tests/cases/core/mutants.txt")
     if not mutants:
         sys.exit("no mutants listed")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda item: run_mutant(build, *item), enumerate(mutants)))
     survivors = 0
-    for number, mutant in enumerate(mutants):
-        work = build / f"m{number}"
-        shutil.rmtree(work, ignore_errors=True)
-        for name in CORE_FILES:
-            (work / name).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy(ROOT / name, work / name)
-        target = work / mutant["file"]
-        text = target.read_text()
-        if text.count(mutant["find"] + "\n") != 1:
-            sys.exit(f"mutant {number}: find line matches {text.count(mutant['find'])} times in {mutant['file']}")
-        target.write_text(text.replace(mutant["find"] + "\n", mutant["replace"] + "\n"))
-        built = subprocess.run(
-            ["verilator", "--cc", "--exe", "--build", "-j", "1", "-O2", "--assert", "-Wno-UNUSEDPARAM",
-             "-CFLAGS", "-O1", "--Mdir", str(work / "obj"), "-o", "tb_core", "--top-module", "core_pipeline"]
-            + [str(work / name) for name in CORE_FILES] + [str(ROOT / "tests/unit/core/tb_core.cpp")],
-            capture_output=True, text=True)
-        if built.returncode != 0:
-            sys.exit(f"mutant {number} does not build:\n{built.stderr[-2000:]}")
-        try:
-            ran = subprocess.run([str(work / "obj" / "tb_core")], capture_output=True, text=True, timeout=600)
-            caught = ran.returncode != 0
-            detail = next((l for l in ran.stdout.splitlines() if l.startswith("ERROR")), "")
-        except subprocess.TimeoutExpired:
-            caught, detail = True, "time-out"
+    for number, (mutant, (caught, detail)) in enumerate(zip(mutants, results)):
+        if caught is None:
+            sys.exit(detail)
         print(f"mutant {number} {mutant['file']}: {'caught' if caught else 'SURVIVED'} {detail[:150]}")
         survivors += not caught
     if survivors:
