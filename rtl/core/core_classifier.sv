@@ -202,7 +202,6 @@ module core_classifier
 
   // The ports in stages I and A are kept one-hot in flops of their own, so the
   // selection loop through the arbiter holds no decoder.
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       i_port_mask <= '0;
@@ -324,8 +323,8 @@ module core_classifier
 
   // A header's port is encoded from its registered grant in stage I, which keeps
   // the arbiter's index encoder out of the selection cycle.
-  assign i_port = i_is_hdr ? {|i_grant[7:4], |{i_grant[7:6], i_grant[3:2]}, |{i_grant[7], i_grant[5], i_grant[3], i_grant[1]}}
-                           : i_port_op;
+  assign i_port = !i_is_hdr ? i_port_op :
+                  {|i_grant[7:4], |{i_grant[7:6], i_grant[3:2]}, |{i_grant[7], i_grant[5], i_grant[3], i_grant[1]}};
 
   // a header selected just before its device went down is dropped unpopped
   assign i_cancel = i_is_hdr && device_blocked[i_port[2]];
