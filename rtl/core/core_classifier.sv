@@ -323,8 +323,9 @@ module core_classifier
 
   // A header's port is encoded from its registered grant in stage I, which keeps
   // the arbiter's index encoder out of the selection cycle.
-  assign i_port = !i_is_hdr ? i_port_op :
-                  {|i_grant[7:4], |{i_grant[7:6], i_grant[3:2]}, |{i_grant[7], i_grant[5], i_grant[3], i_grant[1]}};
+  assign i_port = i_is_hdr ?
+                  {|i_grant[7:4], |{i_grant[7:6], i_grant[3:2]}, |{i_grant[7], i_grant[5], i_grant[3], i_grant[1]}} :
+                  i_port_op;
 
   // a header selected just before its device went down is dropped unpopped
   assign i_cancel = i_is_hdr && device_blocked[i_port[2]];
