@@ -2288,7 +2288,9 @@ Classifier
   header waits while its last selection is in stage I or the read stage and
   for one cycle after its pop, while its FIFO head may still show the record
   just taken. The ports of stages I and A are held one-hot in flops beside
-  their encoded numbers, so this wait adds no decoder to the selection.
+  their encoded numbers, so this wait adds no decoder to the selection. A
+  header's port number is encoded in stage I from its registered one-hot
+  grant, so the arbiter's encoder is not part of the selection cycle either.
 * A context table write is an operation in the same pipeline, acknowledged 7
   cycles after its selection. Only 0x1000 to 0x17FF and 0x1C00 to 0x1DFF are
   acknowledged, and nothing before the initialization sweep ends. The table
@@ -2427,11 +2429,13 @@ Write engine
 * The level of every small FIFO is the difference of its pointers, and the
   arbiters' masks reset to zero, so no pop enters an adder and no flop set by
   reset is shared between the arbiters. The classifier and write engine
-  together reach 114.34 MHz (seed 1) and 107.76 MHz (seed 2) out of context on
-  grade 7 against the aim of 133 MHz (``make -k -j2 core-ooc``, run record of
-  the grade 7 margin). The worst paths now run from a port engine's flush or
-  state flop through the classifier's header selection and its round-robin
-  carry chain, and about three quarters of their delay is routing. On the full chip every core_clk endpoint of the core pipeline
+  together reach 110.47, 115.39, 115.61 and 107.67 MHz (seeds 1 to 4) out of
+  context on grade 7 against the aim of 133 MHz (``make core-ooc`` with
+  ``CORE_SEEDS="1 2 3 4"``, run record of the core pipeline alone on grade 7, seeds 1 to 4).
+  The worst paths run through the write-state store arbiter's grant and pick,
+  from the fragment queues' pointers through the queue head into a port
+  engine, and through the classifier, and three quarters or more of their
+  delay is routing. On the full chip every core_clk endpoint of the core pipeline
   arrives by 9.55 ns on grade 7 seeds 1 to 4 of full-chip run 12, before the
   maximum frame length.
 
