@@ -77,4 +77,4 @@ The aim of 133 MHz (7.52 ns) is missed on every seed, by 13 % to 19 % after step
 
 The full chip was not placed with this RTL, so its effect on the core_clk paths of the full-chip runs is not known. Of the 31 CI scenarios of the top-level testbench 8 were run, and its long set, `make mutation-all` and CI were not run. The flush flop of step 2 stays one per engine only while synthesis keeps the quiet term in its input, and only the flop count shows that it did. The parallel mutant runner was not run with a fault that survives.
 
-The document check (`rst.ok`) fails on this branch and on main at 690c70d, on the egress row of the Block RAMs table of the specification, whose text reaches the EBR column. That row is not a core line and was left as it is. A copy with the row shortened builds without a warning, with the core changes of this record in it.
+The document check (`rst.ok`) fails on this branch, as on 690c70d, on the egress row of the Block RAMs table of the specification, whose text reaches the EBR column. That row is not a core line and was left as it is here, and main has since wrapped it (a5844f6). A copy with the row shortened builds without a warning, with the core changes of this record in it.
