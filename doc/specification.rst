@@ -2279,7 +2279,10 @@ Classifier
   RAM output in stage B, and the word of the one three ahead, which writes a
   cycle later, is taken in stage C. The context table is written in stage C of
   its write, two cycles after that operation's read, so it needs no
-  forwarding.
+  forwarding. Both RAMs leave a read of a word in the cycle of its write
+  undefined, so synthesis adds no bypass behind their read address. Only the
+  state RAM meets that case, and stage B replaces its word. A simulation
+  assertion checks that the context table never does.
 * Queue and event levels are compared a cycle early, so a port is selected
   only while its queue holds fewer than 8 of 16 entries and the event FIFO
   fewer than 8 of 16.
@@ -2292,7 +2295,9 @@ Classifier
   header waits while its last selection is in stage I or the read stage and
   for one cycle after its pop, while its FIFO head may still show the record
   just taken. The ports of stages I and A are held one-hot in flops beside
-  their encoded numbers, so this wait adds no decoder to the selection.
+  their encoded numbers, so this wait adds no decoder to the selection. A
+  header's port number is encoded in stage I from its registered one-hot
+  grant, so the arbiter's encoder is not part of the selection cycle either.
 * A context table write is an operation in the same pipeline, acknowledged 7
   cycles after its selection. Only 0x1000 to 0x17FF and 0x1C00 to 0x1DFF are
   acknowledged, and nothing before the initialization sweep ends. The table
@@ -2360,12 +2365,20 @@ Write engine
   depends on grants returning from the write engine, so these two grants come
   two cycles after the want. The store of the write state, the buffer write and
   the enqueue, abort and statistics requests are already flops of the engine.
+* Each context is read and written in the write-state RAM only by its own port
+  engine, and the engine asks for a read two cycles after its store at the
+  earliest. The RAM therefore leaves a read in the cycle of a write to the
+  same word undefined, and a simulation assertion checks that this never
+  happens. A read-first RAM would delay the write by a cycle and compare the
+  granted read address with it, which was the worst path of the unit alone.
 * An entry is planned in the cycle in which it stops waiting, from the write
   state read in that cycle. Its decision must have been taken at least one
   cycle earlier. Whether an entry needs a write-state read is judged at its
   pop from the queue head and the cached context.
 * The flush mode reaches each port engine through a flop, a cycle after the
-  classifier enters or leaves it. A fragment planned in the cycle the mode
+  classifier enters or leaves it. The flop is held clear while its engine is
+  idle with an empty queue, when nothing reads it, so that synthesis keeps one
+  flop beside each engine instead of one per device. A fragment planned in the cycle the mode
   starts is still aborted, because the flop is set in its first cycle of
   writing, and the merge stops as soon as the flop is set. When the mode ends,
   no fragment can be planned under the stale flop. Only entries of header
@@ -2423,11 +2436,13 @@ Write engine
 * The level of every small FIFO is the difference of its pointers, and the
   arbiters' masks reset to zero, so no pop enters an adder and no flop set by
   reset is shared between the arbiters. The classifier and write engine
-  together reach 114.34 MHz (seed 1) and 107.76 MHz (seed 2) out of context on
-  grade 7 against the aim of 133 MHz (``make -k -j2 core-ooc``, run record of
-  the grade 7 margin). The worst paths now run from a port engine's flush or
-  state flop through the classifier's header selection and its round-robin
-  carry chain, and about three quarters of their delay is routing. On the full chip every core_clk endpoint of the core pipeline
+  together reach 110.47, 115.39, 115.61 and 107.67 MHz (seeds 1 to 4) out of
+  context on grade 7 against the aim of 133 MHz (``make core-ooc`` with
+  ``CORE_SEEDS="1 2 3 4"``, run record of the core pipeline alone on grade 7, seeds 1 to 4).
+  The worst paths run through the write-state store arbiter's grant and pick,
+  from the fragment queues' pointers through the queue head into a port
+  engine, and through the classifier, and three quarters or more of their
+  delay is routing. On the full chip every core_clk endpoint of the core pipeline
   arrives by 9.55 ns on grade 7 seeds 1 to 4 of full-chip run 12, before the
   maximum frame length.
 

@@ -3,7 +3,7 @@ CORE_BUILD := $(BUILD)/core
 CORE_RTL   := rtl/core/core_pkg.sv rtl/core/core_small_fifo.sv rtl/core/core_rr_arbiter.sv rtl/core/core_grant.sv \
               rtl/core/core_classifier.sv rtl/core/core_port_engine.sv rtl/core/core_write_engine.sv \
               rtl/core/core_pipeline.sv
-CORE_SRC   := $(RTL_PKG) rtl/common/ram_sdp.sv rtl/common/stream_slice.sv $(CORE_RTL)
+CORE_SRC   := $(RTL_PKG) rtl/common/ram_sdp_nocheck.sv rtl/common/stream_slice.sv $(CORE_RTL)
 
 .PHONY: core-test core-synth core-ooc
 
@@ -54,10 +54,12 @@ $(CORE_BUILD)/ooc/seed%/report.json: $(CORE_BUILD)/synth/core_pipeline.json
 
 core-ooc: $(foreach seed,$(CORE_SEEDS),$(CORE_BUILD)/ooc/seed$(seed)/report.json)
 
-# planted faults, each of which the unit testbench must catch (about ten minutes)
+# planted faults, each of which the unit testbench must catch (about four minutes
+# a copy on a loaded machine, CORE_MUTANT_JOBS copies at a time)
+CORE_MUTANT_JOBS ?= 1
 .PHONY: core-mutants
 core-mutants: $(CORE_SRC) tests/unit/core/tb_core.cpp tests/unit/core/mutate.py tests/cases/core/mutants.txt
-	python3 tests/unit/core/mutate.py $(CORE_BUILD)/mutants
+	python3 tests/unit/core/mutate.py $(CORE_BUILD)/mutants $(CORE_MUTANT_JOBS)
 
 # The release 1.0 core with a maximum-length stage added to the classifier and its
 # spacing and forwarding left as they were, on which the DR-27 cases must fail

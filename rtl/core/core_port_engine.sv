@@ -294,7 +294,7 @@ module core_port_engine
   // is taken in the grant cycle, when cur already holds the entry.
   logic next_needs_state, next_hit, prefetch;
   assign next_needs_state = (entry_head.action == ACT_APPEND && !entry_head.first) || entry_head.action == ACT_ABORT;
-  assign next_hit         = cache_valid && !cur.last && cache_ctx == entry_head.ctx_lo;
+  assign next_hit         = cache_valid && (state == S_IDLE || !cur.last) && cache_ctx == entry_head.ctx_lo;
   logic rd_want;
   assign rd_want   = (state == S_DEC && !state_in_hand && !ws_rd_pending) || (finish_done && prefetch);
   assign ws_rd_ctx = cur.ctx_lo;
@@ -453,8 +453,11 @@ module core_port_engine
       // is as if the classifier had entered and left it a cycle later. The write
       // enable follows a cut a cycle late, and a word merged in that cycle only goes
       // to a frame that is being aborted. A merge in the cycle a flush is seen could
-      // meet the end of the run, so the merge checks the flush flop itself.
-      flush_seen <= flush;
+      // meet the end of the run, so the merge checks the flush flop itself. The flop
+      // is held clear while the engine is quiet, when nothing reads it, and that
+      // term of its own port keeps synthesis from merging the flops of a device
+      // into one that sits far from three of its engines.
+      flush_seen <= flush && !quiet;
 
       // whether the entry needs no write state or finds it cached, judged at its pop
       if (entry_pop) state_in_hand <= !next_needs_state || next_hit;
@@ -524,8 +527,12 @@ module core_port_engine
 
   // datapath
   always_ff @(posedge clk) begin
+    // The entry register loads the queue head in every cycle that could pop it, so
+    // the queue's empty test stays off the enables of its 59 flops. While the
+    // engine is idle it may hold a stale word, and only its last flag is read then,
+    // which the cache valid flag already gives (it is cleared at a last fragment).
+    if (state == S_IDLE || finish_done) cur <= entry_head;
     if (entry_pop) begin
-      cur          <= entry_head;
       popped_last  <= !entry_head.payload;
       payload_done <= !entry_head.payload;
     end
