@@ -1667,9 +1667,12 @@ fill level one cycle old and keeps 14 entries spare: up to three written
 entries are missing from the registered level, the cycle of lag and the
 cycle of use can each reserve four more, and a read's two places are counted
 from a flop in the cycle after its issue, which can hide one more read. A
-take reserves its two places in its own cycle. The take and the packer's
-release are settled late, so the five sums that they can give are prepared
-from flops and the two only pick one of them. The read request to
+take's two places are added to the reservation from a flop in the cycle after
+the take, because the take settles late and the reservation sits by the
+packer. The room check adds them back from that flop, so it sees every take
+in the same cycle as when the take reserved in its own cycle. The packer's
+release is settled late too, so the five sums that it can give are prepared
+from flops and the release only picks one of them. The read request to
 the arbiter leaves from a flop that holds whether the command queue is empty
 after the cycle's issue and grant. The skid credit and the command
 queue room are registered the same way and each leave one place for the read
@@ -2162,8 +2165,8 @@ Shared buffer          12 x 1K x 144                                            
 Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
                        3,072 x 48, queue table 512 x 36, head descriptors with
                        last cells 512 x 48, freed counts 512 x 16
-Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103, 2 express  15
-                       lists 512 x 65, 2 egress FIFOs 512 x 72
+Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103,           15
+                       2 express lists 512 x 65, 2 egress FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36, oversize counters         17
                        512 x 36
 Register bus           receive eye maps 256 x 8                                   1

@@ -1125,8 +1125,11 @@ module egress_link
   // read.
   localparam int ROOM_LIMIT = FIFO_DEPTH - FIFO_MARGIN - 10;
 
+  // A take's two places reach the reservation from a flop a cycle later,
+  // because the take settles late and the reservation sits by the packer.
+  // The room flag counts them back from that flop, so it stays as it was.
   logic [9:0] fifo_level_q;
-  logic       room_ok;
+  logic       room_ok, taken;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -1134,7 +1137,7 @@ module egress_link
       room_ok      <= 1'b0;
     end else begin
       fifo_level_q <= fifo_level;
-      room_ok      <= 11'(fifo_level_q) + reserved <= 11'(ROOM_LIMIT);
+      room_ok      <= 11'(fifo_level_q) + reserved <= (taken ? 11'(ROOM_LIMIT - 2) : 11'(ROOM_LIMIT));
     end
 
   // A head that fits the deficit is taken at once when the reader slot is
@@ -1584,9 +1587,9 @@ module egress_link
     endcase
   end
 
-  // The five possible sums are formed from flops, and the take and the
-  // packer's release, which are settled late, only pick one of them. A read
-  // is counted from a flop in the cycle after its issue.
+  // The five possible sums are formed from flops, and the packer's release,
+  // which is settled late, only picks one of them. A read and a take are
+  // counted from flops in the cycle after them.
   logic issued;
 
   wire [10:0] reserved_sum [5];
@@ -1595,7 +1598,7 @@ module egress_link
     assign reserved_sum[k] = reserved + (issued ? 11'(k) : 11'(k - 2));
   end
 
-  wire [2:0] reserve_pick = (job_take ? 3'd4 : 3'd2) - 3'(reserve_release);
+  wire [2:0] reserve_pick = (taken ? 3'd4 : 3'd2) - 3'(reserve_release);
 
   // The pick is written as AND and OR, because synthesis folds a mux of the
   // five sums back into one adder behind the pick.
@@ -1612,10 +1615,12 @@ module egress_link
       pack_half  <= 1'b0;
       fifo_wr    <= 1'b0;
       issued     <= 1'b0;
+      taken      <= 1'b0;
       reserved   <= '0;
     end else begin
       fifo_wr  <= entry_write;
       issued   <= issue;
+      taken    <= job_take;
       reserved <= reserved_next;
       // words dropped by a flush never give their slots back
       if (flush && pack_state == P_IDLE && cmd_count == 0) reserved <= '0;
@@ -1683,6 +1688,28 @@ module egress_link
     if (core_rst_n) begin
       assert (lap_advance == ((load_now || pass_write) && lap_turn))
         else $error("lap turn %0d against load %0d and pass %0d", lap_advance, load_now, pass_write);
+    end
+
+  // The reservation counted from the take itself, as the room flag must see it
+  logic [10:0] reserved_direct;
+  logic        room_direct;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      reserved_direct <= '0;
+      room_direct     <= 1'b0;
+    end else begin
+      reserved_direct <= reserved_direct + (issued ? 11'd0 : -11'd2) + (job_take ? 11'd4 : 11'd2) -
+                         11'(reserve_release);
+      if (flush && pack_state == P_IDLE && cmd_count == 0) reserved_direct <= '0;
+      room_direct <= 11'(fifo_level_q) + reserved_direct <= 11'(ROOM_LIMIT);
+    end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (core_rst_n) begin
+      assert (reserved + (taken ? 11'd2 : 11'd0) == reserved_direct && room_ok == room_direct)
+        else $error("reservation %0d with take flag %0d and room %0d against %0d and room %0d", reserved, taken,
+                    room_ok, reserved_direct, room_direct);
     end
 
   // The skid flags step down on a pop without looking at the count, so a pop
