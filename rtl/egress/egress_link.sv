@@ -1148,7 +1148,7 @@ module egress_link
   wire direct_take = decide && fits_q;
 
   wire take_room = (!slot_valid || read_state == R_IDLE) && link_run && !request_open &&
-                   cmd_count < 3'(CMD_DEPTH) && room_ok;
+                   cmd_count + 3'(taken) < 3'(CMD_DEPTH) && room_ok;
 
   assign visit_take = (sched_state == S_JOB || direct_take) && take_room && pend_free && !express_hold;
 
@@ -1484,10 +1484,11 @@ module egress_link
   assign cmd_out  = cmd_mem[cmd_rptr];
   assign cmd_desc = cmd_out.desc;
 
-  // The free entry at the write pointer is written in every cycle, and a
-  // take only moves the pointer past it.
+  // The free entry at the write pointer is written in every cycle but the
+  // one after a take, and the take's flop moves the pointer past it. The
+  // count lags the take by that cycle, so every user adds the flop back.
   always_ff @(posedge core_clk)
-    if (cmd_count != 3'(CMD_DEPTH)) cmd_mem[cmd_wptr] <= cmd_in;
+    if (cmd_count != 3'(CMD_DEPTH) && !taken) cmd_mem[cmd_wptr] <= cmd_in;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -1495,9 +1496,9 @@ module egress_link
       cmd_rptr  <= '0;
       cmd_count <= '0;
     end else begin
-      if (job_take) cmd_wptr <= cmd_wptr + 1'b1;
-      if (cmd_pop)  cmd_rptr <= cmd_rptr + 1'b1;
-      cmd_count <= cmd_count + 3'(job_take) - 3'(cmd_pop);
+      if (taken)   cmd_wptr <= cmd_wptr + 1'b1;
+      if (cmd_pop) cmd_rptr <= cmd_rptr + 1'b1;
+      cmd_count <= cmd_count + 3'(taken) - 3'(cmd_pop);
     end
 
   // Packer
@@ -1623,11 +1624,11 @@ module egress_link
       taken    <= job_take;
       reserved <= reserved_next;
       // words dropped by a flush never give their slots back
-      if (flush && pack_state == P_IDLE && cmd_count == 0) reserved <= '0;
+      if (flush && pack_state == P_IDLE && cmd_count == 0 && !taken) reserved <= '0;
 
       case (pack_state)
         P_IDLE:
-          if (cmd_count != 0) pack_state <= P_HEADER;
+          if (cmd_count != 0 || taken) pack_state <= P_HEADER;
         P_HEADER:
           if (entry_write) begin
             pack_state <= P_DATA;
@@ -1669,7 +1670,7 @@ module egress_link
   assign quiet = flush && !request_open && !pend_valid && !express_turn_valid && !slot_valid && sched_state != S_REQUEUE && sched_state != S_RELOAD &&
                  (read_state == R_IDLE || read_state == R_HALT) && !nx_busy && !nx_req && outstanding == 0 &&
                  queue_count == 0 &&
-                 pack_state == P_IDLE && !skid_any && cmd_count == 0 && !fifo_wr;
+                 pack_state == P_IDLE && !skid_any && cmd_count == 0 && !taken && !fifo_wr;
 
 `ifndef SYNTHESIS
   // The registered list port flag must match the writes it stands for, and
@@ -1690,23 +1691,29 @@ module egress_link
         else $error("lap turn %0d against load %0d and pass %0d", lap_advance, load_now, pass_write);
     end
 
-  // The reservation counted from the take itself, as the room flag must see it
+  // The command count and the reservation counted from the take itself, as
+  // the packer and the room flag must see them
+  logic [2:0]  cmd_count_direct;
   logic [10:0] reserved_direct;
   logic        room_direct;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      reserved_direct <= '0;
-      room_direct     <= 1'b0;
+      cmd_count_direct <= '0;
+      reserved_direct  <= '0;
+      room_direct      <= 1'b0;
     end else begin
-      reserved_direct <= reserved_direct + (issued ? 11'd0 : -11'd2) + (job_take ? 11'd4 : 11'd2) -
-                         11'(reserve_release);
-      if (flush && pack_state == P_IDLE && cmd_count == 0) reserved_direct <= '0;
+      cmd_count_direct <= cmd_count_direct + 3'(job_take) - 3'(cmd_pop);
+      reserved_direct  <= reserved_direct + (issued ? 11'd0 : -11'd2) + (job_take ? 11'd4 : 11'd2) -
+                          11'(reserve_release);
+      if (flush && pack_state == P_IDLE && cmd_count_direct == 0) reserved_direct <= '0;
       room_direct <= 11'(fifo_level_q) + reserved_direct <= 11'(ROOM_LIMIT);
     end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (core_rst_n) begin
+      assert (cmd_count + 3'(taken) == cmd_count_direct)
+        else $error("command count %0d with take flag %0d against %0d", cmd_count, taken, cmd_count_direct);
       assert (reserved + (taken ? 11'd2 : 11'd0) == reserved_direct && room_ok == room_direct)
         else $error("reservation %0d with take flag %0d and room %0d against %0d and room %0d", reserved, taken,
                     room_ok, reserved_direct, room_direct);
