@@ -1670,9 +1670,12 @@ from a flop in the cycle after its issue, which can hide one more read. A
 take's two places are added to the reservation from a flop in the cycle after
 the take, because the take settles late and the reservation sits by the
 packer. The room check adds them back from that flop, so it sees every take
-in the same cycle as when the take reserved in its own cycle. The packer's
-release is settled late too, so the five sums that it can give are prepared
-from flops and the release only picks one of them. The read request to
+in the same cycle as when the take reserved in its own cycle. The frame
+commands from the take to the packer are counted from the same flop, and the
+packer and the take room add it back, so the packer sees each command in the
+cycle after its take. The packer's release is settled late too, so the five
+sums that it can give are prepared from flops and the release only picks one
+of them. The read request to
 the arbiter leaves from a flop that holds whether the command queue is empty
 after the cycle's issue and grant. The skid credit and the command
 queue room are registered the same way and each leave one place for the read
