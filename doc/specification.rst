@@ -1667,9 +1667,15 @@ fill level one cycle old and keeps 14 entries spare: up to three written
 entries are missing from the registered level, the cycle of lag and the
 cycle of use can each reserve four more, and a read's two places are counted
 from a flop in the cycle after its issue, which can hide one more read. A
-take reserves its two places in its own cycle. The take and the packer's
-release are settled late, so the five sums that they can give are prepared
-from flops and the two only pick one of them. The read request to
+take's two places are added to the reservation from a flop in the cycle after
+the take, because the take settles late and the reservation sits by the
+packer. The room check adds them back from that flop, so it sees every take
+in the same cycle as when the take reserved in its own cycle. The frame
+commands from the take to the packer are counted from the same flop, and the
+packer and the take room add it back, so the packer sees each command in the
+cycle after its take. The packer's release is settled late too, so the five
+sums that it can give are prepared from flops and the release only picks one
+of them. The read request to
 the arbiter leaves from a flop that holds whether the command queue is empty
 after the cycle's issue and grant. The skid credit and the command
 queue room are registered the same way and each leave one place for the read
