@@ -46,6 +46,7 @@ module tb_check_stats
     logic [15:0] address;
     bit     write;
     int     latency;
+    bit     late_ok;     // a second operation went first, so one cycle more
     int     counter;     // -1 for a word with a fixed answer
     longint want;        // shadow at the request
     longint slack;
@@ -91,8 +92,13 @@ module tb_check_stats
     return int'(word[39:34]);
   endfunction
 
+  // An OVERSIZE drop and an express FORWARD take a second slot after their own.
+  longint second_cycle = -100;
+
   function automatic void count_event(input stat_event_t ev);
     int ctx = int'(ev.ctx);
+    if ((ev.kind == STK_DROP && ev.reason == RSN_OVERSIZE) || (ev.kind == STK_FORWARD && ev.color[1]))
+      second_cycle = cycle;
     int color = ev.color == 2'd3 ? 2 : int'(ev.color);
     case (ev.kind)
       STK_COMMIT: begin
@@ -105,7 +111,10 @@ module tb_check_stats
         if (ev.reason == RSN_OVERSIZE) bump(OVERSIZE_BASE + 64 * int'(ev.ctx[10:8]) + tcont_of_event(ev), 1);
       end
       STK_DISCARD: bump(4 * ctx + 3, 1);
-      STK_FORWARD: bump(GLOBAL_BASE + 48 + (ev.reason == RSN_ECC_BAD ? 2 : 0) + int'(ev.color[0]), 1);
+      STK_FORWARD: begin
+        bump(GLOBAL_BASE + 48 + (ev.reason == RSN_ECC_BAD ? 2 : 0) + int'(ev.color[0]), 1);
+        if (ev.color[1]) bump(GLOBAL_BASE + 52 + int'(ev.color[0]), 1);
+      end
       STK_UNKNOWN: bump(GLOBAL_BASE + 56 + int'(ev.ctx[10:8]), 1);
       default: ;
     endcase
@@ -155,6 +164,7 @@ module tb_check_stats
         r.address    = cfg_addr;
         r.write      = cfg_we;
         r.latency    = low ? 6 : 2;
+        r.late_ok    = low && cycle - second_cycle <= 1;
         r.due        = cycle + r.latency;
         r.counter    = -1;
         r.high       = 1'b0;
@@ -200,7 +210,7 @@ module tb_check_stats
           fail("answer without a request");
         end else begin
           automatic read_t r = reads.pop_front();
-          if (r.due != cycle)
+          if (r.due != cycle && !(r.late_ok && r.due + 1 == cycle))
             fail($sformatf("%04x answered %0d cycles after the request, %0d expected", r.address, cycle - r.due + r.latency,
                            r.latency));
           if (r.write) begin

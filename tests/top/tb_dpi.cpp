@@ -319,6 +319,9 @@ struct LinkFrame {
 };
 std::vector<LinkFrame> received;
 
+// link and header time of each frame of the testbench that ended at the pins, by frame id
+std::map<unsigned, std::pair<int, int64_t>> frame_out;
+
 // A frame that TRAIN cut short on the wire, with the bytes before the cut.
 // at_end is set when every data word arrived and only the END was replaced.
 struct CutFrame {
@@ -373,6 +376,7 @@ void apply_sweeps(uint64_t events) {
 bool adm_model_check = true;
 unsigned adm_events = 0, adm_decisions = 0, adm_mismatches = 0;
 unsigned verdict_count[4] = {};
+std::map<std::pair<unsigned, unsigned>, unsigned> adm_drops_by_tcont;  // (T-CONT, reason), drops and aborts
 
 int64_t now_ps = 0;
 
@@ -721,7 +725,10 @@ void tb_stat_event(long long word, long long time_ps) {
       if (reason == 11) stat_taken.push_back({time_ps, oversize_counter(tcont), 1});
       break;
     case 2: context(3, 1); break;
-    case 3: global(48 + (reason == 14 ? 2 : 0) + (color & 1)); break;
+    case 3:
+      global(48 + (reason == 14 ? 2 : 0) + (color & 1));
+      if (color & 2) global(52 + (color & 1));
+      break;
     case 4: global(56 + (ctx >> 8)); break;
     default: break;
   }
@@ -745,7 +752,17 @@ void tb_stat_access(int we, int address, int wdata, int rdata, long long request
   unsigned a = unsigned(address) & 0xFFFF;
   bool low = counter_address(a) && !(a & 1);
   int64_t cycles = (answer_ps - request_ps + 5000) / 10000;
-  if (cycles != (low ? 6 : 2))
+
+  // A low word waits a cycle more behind the second operation of an
+  // OVERSIZE drop or an express FORWARD taken in the cycle of the request
+  // or the one before.
+  bool late_ok = false;
+  for (auto it = stat_taken.rbegin(); low && it != stat_taken.rend() && it->time_ps >= request_ps - 20000; ++it)
+    if (it->time_ps <= request_ps &&
+        ((it->address >= 0x2000 && it->address < 0x2400) || it->address == 0x100 + 2 * 52 ||
+         it->address == 0x100 + 2 * 53))
+      late_ok = true;
+  if (cycles != (low ? 6 : 2) && !(late_ok && cycles == 7))
     fail("statistics answered %s %04x after %lld core cycles, not %d", we ? "a write to" : "a read of", a,
          (long long)cycles, low ? 6 : 2);
 
@@ -855,6 +872,7 @@ void tb_adm_decision(int word, long long time_ps) {
     adm_open.pop_front();
   }
   verdict_count[d.verdict & 3]++;
+  if (d.verdict == adm::VERDICT_DROP || d.verdict == adm::VERDICT_ABORT) adm_drops_by_tcont[{e.tcont, d.reason}]++;
   if (((word >> 13) & 7) != ((e.ctx >> 8) & 7)) fail("decision port %d for ctx %03x", (word >> 13) & 7, e.ctx);
   if (d.verdict == adm::VERDICT_ADMIT) {
     alloc_seen[e.tcont] = uint16_t(alloc_seen[e.tcont] + d.cells);
@@ -963,6 +981,11 @@ void tb_link_word(int link, int word_in, long long time_ps) {
       lp.frame.bad = word & 1;
       lp.frame.end_ps = time_ps;
       received.push_back(lp.frame);
+      if (lp.frame.data.size() >= 4) {
+        unsigned id = (unsigned(lp.frame.data[0]) << 24) | (unsigned(lp.frame.data[1]) << 16) |
+                      (unsigned(lp.frame.data[2]) << 8) | lp.frame.data[3];
+        if (id < frames.size() && !frame_out.count(id)) frame_out[id] = {link, lp.frame.header_ps};
+      }
       lp.state = LinkParser::IDLE;
       return;
   }
@@ -978,6 +1001,42 @@ int tb_adm_in_use(int tcont) {
   if (tcont < 0) return uint16_t(total_alloc_seen - total_freed_now);
   return uint16_t(alloc_seen[tcont] - freed_now[tcont]);
 }
+int tb_adm_tcont_drops(int tcont, int reason) {
+  auto it = adm_drops_by_tcont.find({unsigned(tcont) & 0x1FF, unsigned(reason) & 15});
+  return it == adm_drops_by_tcont.end() ? 0 : int(it->second);
+}
+
+// header time at the pins of a frame of the testbench, -1 while it has not ended there
+long long tb_frame_out_ps(int frame) {
+  auto it = frame_out.find(unsigned(frame));
+  return it == frame_out.end() ? -1 : it->second.second;
+}
+int tb_frame_out_link(int frame) {
+  auto it = frame_out.find(unsigned(frame));
+  return it == frame_out.end() ? -1 : it->second.first;
+}
+
+// Link bytes (HEADER, DATA and END words) of the frames that ended on a link
+// with their header in [from_ps, to_ps), leaving out one context.
+long long tb_link_other_bytes(int link, long long from_ps, long long to_ps, int port, int port_id) {
+  long long bytes = 0;
+  for (const LinkFrame& f : received)
+    if (f.link == link && f.header_ps >= from_ps && f.header_ps < to_ps &&
+        !(int(f.src) == port && int(f.port_id) == (port_id & 0xFFF)))
+      bytes += 4 * ((f.length + 3) / 4) + 8;
+  return bytes;
+}
+
+// Frame bytes of one context's frames that ended on a link with their header in [from_ps, to_ps)
+long long tb_link_context_bytes(int link, long long from_ps, long long to_ps, int port, int port_id) {
+  long long bytes = 0;
+  for (const LinkFrame& f : received)
+    if (f.link == link && f.header_ps >= from_ps && f.header_ps < to_ps && int(f.src) == port &&
+        int(f.port_id) == (port_id & 0xFFF))
+      bytes += f.length;
+  return bytes;
+}
+
 int tb_adm_counts(int which) {
   if (which < 4) return int(verdict_count[which]);
   return which == 4 ? int(adm_events) : int(adm_decisions);
@@ -1390,6 +1449,7 @@ enum Why : unsigned {
   WHY_REASON = 8,       // the drop is sure, its reason one of a few
   WHY_OVERRUN = 16,     // the cut fragment itself may count as discarded
   WHY_CLEARED = 32,     // COUNTER_CLEAR written during the run
+  WHY_CLASS = 64,       // the express bit of its T-CONT was written while the frame waited
 };
 
 struct Bound {
@@ -1408,9 +1468,9 @@ struct Bound {
 
 std::string why_text(unsigned why) {
   static const char* names[] = {"epoch window", "core reset", "tx reset", "drop reason open",
-                                "overrun fragment", "cleared"};
+                                "overrun fragment", "cleared", "class write"};
   std::string text;
-  for (int i = 0; i < 6; i++)
+  for (int i = 0; i < 7; i++)
     if (why & (1u << i)) text += std::string(text.empty() ? "" : ", ") + names[i];
   return text.empty() ? "exact" : text;
 }
@@ -1433,6 +1493,8 @@ std::string counter_name(unsigned address) {
     else if (i < 52)
       std::snprintf(text, sizeof text, "global %u, forwarded %s on link %u", i, i < 50 ? "good" : "bad",
                     i & 1);
+    else if (i < 54)
+      std::snprintf(text, sizeof text, "global %u, express forwarded on link %u", i, i & 1);
     else if (i < 56)
       std::snprintf(text, sizeof text, "global %u, unused", i);
     else
@@ -1796,6 +1858,10 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
     fr.cut_counted = !padded;
   }
 
+  // Frames of one queue leave their link in the order they were committed,
+  // in either class. The frame of each received one is kept for the counters.
+  std::map<std::pair<int, int>, std::pair<int64_t, unsigned>> last_commit;
+  std::vector<int> received_frame(received.size(), -1);
   for (const LinkFrame& lf : received) {
     if (cut_by_reset(lf)) {
       cut++;
@@ -1822,6 +1888,15 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
       queue.pop_front();
       fr.received = true;
       delivered++;
+      received_frame[size_t(&lf - received.data())] = int(fr.id);
+      if (fr.tcont >= 0) {
+        auto last = last_commit.find({fr.tcont, lf.link});
+        if (last != last_commit.end() && fr.last_in_ps < last->second.first)
+          fail("T-CONT (%d, %d): frame %u left link %d after frame %u, which was committed after it", fr.tcont >> 6,
+               fr.tcont & 63, fr.id, lf.link, last->second.second);
+        if (last == last_commit.end() || fr.last_in_ps > last->second.first)
+          last_commit[{fr.tcont, lf.link}] = {fr.last_in_ps, fr.id};
+      }
       unsigned want_link = tconts.count(fr.tcont) ? tconts[fr.tcont].link : 0;
       if (unsigned(lf.link) != want_link)
         fail("frame %u (port %u, Port-ID %03x) on link %d, T-CONT %d is on link %u", fr.id, fr.port,
@@ -1944,10 +2019,42 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
       if (e.kind == EV_CORE_RESET && t >= e.window_from_ps && t <= e.window_to_ps) return true;
     return false;
   };
-  for (const LinkFrame& lf : received) {
+  // The express counters count a frame in the class it was taken in. That
+  // is the class of its T-CONT word at the visit or turn that took it,
+  // somewhere between its commit and its header at the pins. A write is
+  // logged after its SPI frame, so it reached egress up to 300 ns before its
+  // log time, and 2 us before the commit covers a visit that read the word
+  // before the frame was the head.
+  std::map<unsigned, std::vector<std::pair<int64_t, bool>>> class_log;
+  for (const ConfigWrite& w : config_log)
+    if (w.address >= 0x1800 && w.address < 0x1A00)
+      class_log[w.address - 0x1800u].push_back({w.time_ps, ((w.data >> 28) & 1) != 0});
+  for (auto& [t, list] : class_log)
+    std::stable_sort(list.begin(), list.end(), [](const auto& a, const auto& b) { return a.first < b.first; });
+  auto classes_between = [&](int tcont, int64_t from_ps, int64_t to_ps) {
+    bool current = false;
+    unsigned seen = 0;  // bit 0 normal, bit 1 express
+    auto it = class_log.find(unsigned(tcont));
+    if (it != class_log.end())
+      for (const auto& [time_ps, express] : it->second) {
+        if (time_ps <= from_ps)
+          current = express;
+        else if (time_ps <= to_ps)
+          seen |= express ? 2 : 1;
+      }
+    return seen | (current ? 2u : 1u);
+  };
+  for (size_t i = 0; i < received.size(); i++) {
+    const LinkFrame& lf = received[i];
     if (cut_by_reset(lf)) continue;
     bool sure = !near_core_reset(lf.end_ps);
     add(global_counter((lf.bad ? 50 : 48) + unsigned(lf.link)), sure, true, 1, WHY_CORE_RESET);
+    if (received_frame[i] < 0) continue;
+    const Frame& fr = frames[unsigned(received_frame[i])];
+    unsigned classes = classes_between(fr.tcont, fr.last_in_ps - 2000000, lf.header_ps + 1000000);
+    if (classes & 2)
+      add(global_counter(52 + unsigned(lf.link)), sure && classes == 2, true, 1,
+          (classes == 2 ? 0u : unsigned(WHY_CLASS)) | (sure ? 0u : unsigned(WHY_CORE_RESET)));
   }
 
   // A COUNTER_CLEAR sweep is not atomic, so a cleared group keeps only its bound from above.
@@ -2130,6 +2237,8 @@ extern "C" void tb_selftest_clear() {
   pauses.clear();
   congestion.clear();
   received.clear();
+  frame_out.clear();
+  adm_drops_by_tcont.clear();
   parser[0] = LinkParser{};
   parser[1] = LinkParser{};
   adm_pending.clear();
