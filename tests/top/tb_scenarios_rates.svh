@@ -203,9 +203,10 @@ endtask
 // drain must reach 90 % of what two links carry for this frame size. The
 // default set has 8 queues per link with a quantum of 24 x 64 bytes, the
 // wide set 16 queues per link at the quantum after configuration, and a
-// frame size of 0 picks the mixed set.
+// frame size of 0 picks the mixed set. With express set, T-CONT 1 of ports 0
+// and 1, one queue on each link and a twelfth of the traffic, is express.
 task automatic run_rate_drain(input int frame_bytes, input longint pause_us, input longint drain_us,
-                              input bit wide = 1'b0);
+                              input bit wide = 1'b0, input bit express = 1'b0);
   real    gbps, capacity;
   int     free_cells;
   longint short_frames, long_frames;
@@ -213,6 +214,11 @@ task automatic run_rate_drain(input int frame_bytes, input longint pause_us, inp
   if (rate_mixed) rate_mixed_tconts();
   else if (wide) rate_four_tconts();
   else rate_quantum();
+  if (express) begin
+    reg_write(32'h1800 + 1, int'(tcont_word(1, 4095, 0) | (32'd24 << 16) | (32'd1 << 28)));
+    reg_write(32'h1800 + 64 + 1, int'(tcont_word(64 + 1, 4095, 0) | (32'd24 << 16) | (32'd1 << 28)));
+    check_access_status("rate express T-CONTs");
+  end
   rate_ports(750, 4095, 4095, 1);
   rate_feeding = 1'b1;
   fork
@@ -294,3 +300,4 @@ endtask
 `TB_SCENARIO("rate_drain_default_quantum", run_rate_drain(1518, 150, 300, 1'b1))
 `TB_SCENARIO("rate_pause_reset", run_rate_pause_reset())
 `TB_SCENARIO("rate_drain_mixed_default_quantum", run_rate_drain(0, 250, 300))
+`TB_SCENARIO("rate_drain_express", run_rate_drain(1518, 150, 300, 1'b0, 1'b1))

@@ -52,6 +52,13 @@ module tb_top;
   import "DPI-C" function int tb_link_good_count(input int link);
   import "DPI-C" function int tb_received_from(input int port, input int port_id);
   import "DPI-C" function void tb_port_lost(input int port, input longint from_ps, input longint to_ps);
+  import "DPI-C" function int tb_adm_tcont_drops(input int tcont, input int reason);
+  import "DPI-C" function longint tb_frame_out_ps(input int frame);
+  import "DPI-C" function int tb_frame_out_link(input int frame);
+  import "DPI-C" function longint tb_link_other_bytes(input int link, input longint from_ps, input longint to_ps,
+                                                      input int port, input int port_id);
+  import "DPI-C" function longint tb_link_context_bytes(input int link, input longint from_ps, input longint to_ps,
+                                                        input int port, input int port_id);
 
   localparam int EV_RESYNC = 1, EV_DEVICE = 2, EV_CORE_RESET = 3, EV_OVERLOAD = 4;
   localparam longint US = 1_000_000;
@@ -1334,6 +1341,9 @@ module tb_top;
 
   // full-length rate runs
   `include "tb_scenarios_rates.svh"
+
+  // express class
+  `include "tb_scenarios_express.svh"
 
   // maximum frame length per T-CONT
 `ifndef TB_NETLIST

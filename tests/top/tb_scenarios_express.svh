@@ -1,0 +1,399 @@
+// express class scenarios of the top-level testbench
+
+localparam int EXPRESS_BIT = 28;
+
+// frames queued on express contexts, in order
+int express_frames [$];
+bit express_feeding = 1'b0;
+
+function automatic logic [31:0] class_word(input int tcont, input int limit, input int quantum, input bit express);
+  return tcont_word(tcont, limit, 0) | (32'(quantum & 12'hFFF) << 16) | (32'(express) << EXPRESS_BIT);
+endfunction
+
+task automatic write_class(input int tcont, input int limit, input int quantum, input bit express);
+  reg_write(32'h1800 + tcont, int'(class_word(tcont, limit, quantum, express)));
+endtask
+
+// Many normal queues on one link: on every port the T-CONTs from 2 up whose
+// link bit gives that link, each fed by a context of its own at low byte
+// 0x40 + T-CONT. Their quanta are never written.
+function automatic int spread_tcont(input int port, input int link, input int i);
+  return 2 + 2 * i + (port + link) % 2;
+endfunction
+
+function automatic int spread_port_id(input int port, input int tcont);
+  return (((port + 4) % 16) << 8) | (8'h40 + tcont);
+endfunction
+
+// The other link's T-CONTs of the range are written too, with their contexts left invalid.
+task automatic spread_queues(input int link, input int per_port);
+  logic [31:0] words [];
+  for (int p = 0; p < 8; p++) begin
+    words = new[2 * per_port];
+    foreach (words[j]) words[j] = tcont_word(p * 64 + 2 + j, 4095, 0);
+    reg_write_burst(32'h1800 + p * 64 + 2, words);
+    foreach (words[j]) words[j] = context_word(spread_port_id(p, 2 + j), 2 + j, 0, (p + 2 + j) % 2 == link);
+    reg_write_burst(32'h1000 + p * 256 + 8'h42, words);
+  end
+endtask
+
+// Keeps every port a few frames ahead. The express port also sends express
+// frames of 64 to 1,518 bytes, whose bytes take the given share of its own.
+task automatic spread_feed(input int link, input int per_port, input int normal_bytes, input int express_port,
+                           input int express_port_id, input int express_permille, input int normal_permille);
+  int     next [8];
+  longint normal_queued = 0, express_queued = 0;
+  foreach (next[p]) next[p] = 0;
+  while (express_feeding) begin
+    for (int p = 0; p < 8; p++)
+      while (tb_port_busy(p) < 4) begin
+        if (p == express_port && express_queued * normal_permille <= normal_queued * express_permille) begin
+          int bytes = $urandom_range(1518, 64);
+          express_frames.push_back(tb_queue_frame(p, express_port_id, bytes));
+          express_queued += bytes;
+        end else begin
+          void'(tb_queue_frame(p, spread_port_id(p, spread_tcont(p, link, next[p])), normal_bytes));
+          next[p] = (next[p] + 1) % per_port;
+          if (p == express_port) normal_queued += normal_bytes;
+        end
+      end
+    #(1 * US);
+  end
+endtask
+
+// Time from the last fragment in to the header out, over the express frames
+// whose last fragment came in after from_ps. Every one of them must leave.
+task automatic express_latency(input string name, input longint from_ps, input longint bound_ps, input bit checked);
+  longint worst = 0, total = 0, latency;
+  int     count = 0, late = 0;
+  foreach (express_frames[i]) begin
+    int frame = express_frames[i];
+    if (tb_frame_last_ps(frame) < from_ps) continue;
+    if (tb_frame_out_ps(frame) < 0) begin
+      tb_note_error($sformatf("%s: express frame %0d never left", name, frame));
+      continue;
+    end
+    latency = tb_frame_out_ps(frame) - tb_frame_last_ps(frame);
+    if (latency > worst) worst = latency;
+    total += latency;
+    count++;
+    if (latency > bound_ps) late++;
+  end
+  if (count == 0) begin
+    tb_note_error($sformatf("%s: no express frame to measure", name));
+    return;
+  end
+  $display("%s: express latency over %0d frames, worst %0.3f us, mean %0.3f us, %0d above %0.1f us", name, count,
+           real'(worst) / 1.0e6, real'(total) / real'(count) / 1.0e6, late, real'(bound_ps) / 1.0e6);
+  if (checked && late > 0)
+    tb_note_error($sformatf("%s: %0d express frames left more than %0.1f us after their last fragment, worst %0.3f us",
+                            name, late, real'(bound_ps) / 1.0e6, real'(worst) / 1.0e6));
+endtask
+
+// Link 0 backlogged by normal queues at the quantum after configuration and
+// T-CONT (7, 1) on the same link sending 100 Mb/s. The backlog is built
+// behind a pause at 6 Gb/s in. The ports then send a little under the link
+// rate, so the link stays busy and the buffer never fills. With express
+// clear the same traffic gives the figure of release 1.2.
+localparam int SPREAD_PERMILLE = 480;
+localparam int SPREAD_EXPRESS_PERMILLE = 100;
+localparam longint SPREAD_MEASURE_US = 1500;
+
+task automatic run_express_latency(input int normal_bytes, input int per_port, input longint pause_us,
+                                   input longint bound_ps, input bit express);
+  int     link = 0;
+  int     express_port = 7;
+  int     express_tcont = 7 * 64 + 1;
+  int     express_port_id = port_id_of(7, 1);
+  string  name = $sformatf("express_latency_%0d%s", normal_bytes, express ? "" : "_before");
+  longint from_ps;
+  if (link_of_tcont(express_tcont) != link) tb_note_error($sformatf("%s: T-CONT (7, 1) is not on link 0", name));
+  spread_queues(link, per_port);
+  write_class(express_tcont, 4095, 0, express);
+  check_access_status(name);
+
+  // first frame of every context is discarded
+  setup_all(750, 4095, 4095, 1);
+  for (int p = 0; p < 8; p++)
+    for (int i = 0; i < per_port; i++) void'(tb_queue_frame(p, spread_port_id(p, spread_tcont(p, link, i)), 64));
+  void'(tb_queue_frame(express_port, express_port_id, 64));
+  wait_sent(100 * US);
+  wait_quiet(5 * US, 100 * US);
+
+  // backlog behind a pause
+  set_pause(link, 1'b1);
+  express_feeding = 1'b1;
+  fork
+    spread_feed(link, per_port, normal_bytes, express_port, express_port_id, SPREAD_EXPRESS_PERMILLE,
+                SPREAD_PERMILLE);
+  join_none
+  #(pause_us * US);
+
+  // about the link rate in, not paused
+  for (int p = 0; p < 8; p++)
+    tb_port_setup(p, SPREAD_PERMILLE + (p == express_port ? SPREAD_EXPRESS_PERMILLE : 0), 4095, 4095, 1);
+  set_pause(link, 1'b0);
+  #(30 * US);
+  from_ps = $time;
+  #(SPREAD_MEASURE_US * US);
+  express_feeding = 1'b0;
+  wait_sent(1000 * US);
+  wait_quiet(10 * US, 1000 * US);
+  express_latency(name, from_ps, bound_ps, express);
+endtask
+
+// DR-39. Both links paused while ports 0 to 5 fill the buffer with normal
+// frames in fragments of 20 to 200 bytes. T-CONTs (7, 1) on link 0 and
+// (6, 1) on link 1 are express with hard limits of 48 cells, their frames
+// come whole in one fragment and their contexts are the only red ones, so a
+// headroom of 96 cells, with RESERVE at 96 too, keeps buffer for all of them.
+// The normal T-CONTs get quantum 24, so DRR always has a frame that fits.
+localparam int HEADROOM_LIMIT = 48;
+localparam int HEADROOM_EXPRESS_BYTES = 250;
+localparam longint HEADROOM_PAUSE_US = 420;
+
+// Frames of the express class sent during the pause, in microseconds from
+// its start. The buffer is full from about 330 us on.
+longint headroom_times [12] = '{40, 80, 120, 160, 200, 240, 345, 355, 365, 375, 385, 395};
+
+task automatic headroom_feed();
+  while (express_feeding) begin
+    for (int p = 0; p < 6; p++)
+      while (tb_port_busy(p) < 6) void'(tb_queue_frame(p, port_id_of(p, $urandom_range(1)), $urandom_range(1518, 200)));
+    #(1 * US);
+  end
+endtask
+
+task automatic run_express_headroom();
+  int     express_port [2] = '{7, 6};
+  int     express_tcont [2], express_port_id [2];
+  int     headroom = 2 * HEADROOM_LIMIT;
+  int     free_cells, free_least = 3072;
+  int     reserve_drops = 0, no_buffer_aborts = 0;
+  longint pause_ps, release_ps, last_out, ahead;
+  longint allowed = 4096 + 32 + 2 * (4 * ((1518 + 3) / 4) + 8);
+
+  for (int l = 0; l < 2; l++) begin
+    express_tcont[l] = express_port[l] * 64 + 1;
+    express_port_id[l] = port_id_of(express_port[l], 1);
+    if (link_of_tcont(express_tcont[l]) != l) tb_note_error($sformatf("express_headroom: T-CONT %0d is not on link %0d",
+                                                                      express_tcont[l], l));
+    write_class(express_tcont[l], HEADROOM_LIMIT, 0, 1'b1);
+    write_context(express_port[l], int'(LOW_BYTE[1]), express_port_id[l], 1, 2, 1'b1);
+  end
+  for (int p = 0; p < 6; p++) begin
+    write_class(p * 64, 4095, 24, 1'b0);
+    write_class(p * 64 + 1, 4095, 24, 1'b0);
+  end
+  reg_write(32'h0016, headroom);
+  reg_write(32'h0013, headroom);
+  check_access_status("express_headroom setup");
+
+  // first frame of every context in use is discarded
+  for (int p = 0; p < 6; p++) tb_port_setup(p, 750, 20, 200, 3);
+  tb_port_setup(6, 750, 4095, 4095, 1);
+  tb_port_setup(7, 750, 4095, 4095, 1);
+  for (int p = 0; p < 6; p++)
+    for (int k = 0; k < 2; k++) void'(tb_queue_frame(p, port_id_of(p, k), 64));
+  for (int l = 0; l < 2; l++) void'(tb_queue_frame(express_port[l], express_port_id[l], 64));
+  wait_sent(50 * US);
+  wait_quiet(5 * US, 50 * US);
+
+  // normal traffic fills the buffer behind the pause, express frames arrive throughout
+  set_pause(0, 1'b1);
+  set_pause(1, 1'b1);
+  pause_ps = $time;
+  express_feeding = 1'b1;
+  fork
+    headroom_feed();
+  join_none
+  foreach (headroom_times[i]) begin
+    if (pause_ps + headroom_times[i] * US > $time) #(pause_ps + headroom_times[i] * US - $time);
+    for (int l = 0; l < 2; l++)
+      express_frames.push_back(tb_queue_frame(express_port[l], express_port_id[l],
+                                              $urandom_range(HEADROOM_EXPRESS_BYTES, 64)));
+    if (headroom_times[i] > 300) begin
+      reg_read(32'h0014, free_cells);
+      if (free_cells < free_least) free_least = free_cells;
+    end
+  end
+  if (pause_ps + HEADROOM_PAUSE_US * US > $time) #(pause_ps + HEADROOM_PAUSE_US * US - $time);
+  express_feeding = 1'b0;
+  release_ps = $time;
+  set_pause(0, 1'b0);
+  set_pause(1, 1'b0);
+  wait_sent(200 * US);
+  wait_quiet(10 * US, 400 * US);
+
+  // no express frame lacks buffer, normal frames meet the reserve and head-drop
+  for (int t = 0; t < 512; t++) begin
+    if (t == express_tcont[0] || t == express_tcont[1]) continue;
+    reserve_drops += tb_adm_tcont_drops(t, 4);
+    no_buffer_aborts += tb_adm_tcont_drops(t, 5);
+  end
+  $display("express_headroom: FREE_CELLS %0d at least while full, normal frames %0d RESERVE drops and %0d NO_BUFFER aborts",
+           free_least, reserve_drops, no_buffer_aborts);
+  if (free_least > 2 * headroom)
+    tb_note_error($sformatf("express_headroom: the buffer never filled, FREE_CELLS %0d at least", free_least));
+  if (reserve_drops == 0 || no_buffer_aborts == 0)
+    tb_note_error($sformatf("express_headroom: normal frames met %0d RESERVE drops and %0d NO_BUFFER aborts, both expected",
+                            reserve_drops, no_buffer_aborts));
+  for (int l = 0; l < 2; l++) begin
+    int lack = tb_adm_tcont_drops(express_tcont[l], 4) + tb_adm_tcont_drops(express_tcont[l], 5);
+    if (lack != 0)
+      tb_note_error($sformatf("express_headroom: %0d express frames of T-CONT %0d dropped for lack of buffer (RESERVE %0d, NO_BUFFER %0d)",
+                              lack, express_tcont[l], tb_adm_tcont_drops(express_tcont[l], 4),
+                              tb_adm_tcont_drops(express_tcont[l], 5)));
+  end
+
+  foreach (express_frames[i])
+    if (tb_frame_out_ps(express_frames[i]) < 0)
+      tb_note_error($sformatf("express_headroom: express frame %0d never left", express_frames[i]));
+
+  // After the release every express frame queued in the pause goes before
+  // the normal frames, behind at most the egress FIFO, the reader and the slot.
+  for (int l = 0; l < 2; l++) begin
+    int queued = 0;
+    last_out = release_ps;
+    foreach (express_frames[i]) begin
+      int frame = express_frames[i];
+      if (tb_frame_out_link(frame) != l || tb_frame_last_ps(frame) > release_ps - 2 * US) continue;
+      queued++;
+      if (tb_frame_out_ps(frame) > last_out) last_out = tb_frame_out_ps(frame);
+    end
+    ahead = tb_link_other_bytes(l, release_ps, last_out, express_port[l], express_port_id[l]);
+    $display("express_headroom: link %0d, %0d express frames queued at the release, the last out %0.3f us after it, %0d bytes of normal frames ahead",
+             l, queued, real'(last_out - release_ps) / 1.0e6, ahead);
+    if (queued == 0) tb_note_error($sformatf("express_headroom: no express frame queued on link %0d at the release", l));
+    if (ahead > allowed)
+      tb_note_error($sformatf("express_headroom: link %0d: %0d bytes of normal frames left after the release ahead of the queued express frames, %0d allowed",
+                              l, ahead, allowed));
+  end
+endtask
+
+// Class writes both ways under traffic on T-CONTs (0, 0) and (1, 0), a
+// class change of (2, 0) while its queue waits behind a pause of link 0,
+// and express traffic of (3, 1) through a tx reset of link 0 and a core
+// reset. The reference bounds the express counters of frames near a write.
+task automatic run_express_class_change();
+  int     toggled [2] = '{0, 64};
+  int     backlogged = 2 * 64;
+  int     steady = 3 * 64 + 1;
+  longint start;
+  if (link_of_tcont(backlogged) != 0 || link_of_tcont(steady) != 0)
+    tb_note_error("express_class_change: T-CONTs (2, 0) and (3, 1) are not on link 0");
+  write_class(steady, 4095, 0, 1'b1);
+  check_access_status("express_class_change setup");
+  rate_ports(500, 8, 60, 3);
+  rate_feeding = 1'b1;
+  fork
+    rate_feed(64, 600);
+  join_none
+  #(30 * US);
+
+  // both ways under traffic
+  for (int i = 0; i < 6; i++) begin
+    foreach (toggled[j]) write_class(toggled[j], 4095, 0, i % 2 == 0);
+    #(20 * US);
+  end
+
+  // a backlogged queue moved to express and back
+  set_pause(0, 1'b1);
+  #(30 * US);
+  write_class(backlogged, 4095, 0, 1'b1);
+  #(20 * US);
+  set_pause(0, 1'b0);
+  #(30 * US);
+  write_class(backlogged, 4095, 0, 1'b0);
+  #(20 * US);
+
+  // express traffic through a tx reset of link 0 and a core reset
+  pulse_reset(5'b00100, 50);
+  tb_link_event(1, $time);
+  #(30 * US);
+  start = $time;
+  pulse_reset(5'b10000, 100);
+  device_outage(8'hFF, EV_CORE_RESET, start, 2 * US, 4'b0111);
+  #(20 * US);
+  rate_feeding = 1'b0;
+  wait_sent(300 * US);
+endtask
+
+// Two normal queues of link 0 with the same quantum, (0, 0) of 1,518-byte
+// frames and (2, 0) of 65-byte frames, backlogged behind a pause, then
+// drained while T-CONT (7, 1) sends 65-byte express frames at 750 Mb/s. Over
+// a run of takes each queue gets its quantum n or n + 1 times and its
+// deficit lies in [0, L + Q), so their bytes differ by 3 Q + 1,518 + 65 at
+// most, whatever the express takes do.
+localparam int SHARE_QUANTUM = 24;
+localparam longint SHARE_PAUSE_US = 300;
+bit share_express = 1'b0;
+
+task automatic share_feed(input int long_id, input int short_id, input int express_id);
+  while (express_feeding) begin
+    while (tb_port_busy(0) < 4) void'(tb_queue_frame(0, long_id, 1518));
+    while (tb_port_busy(2) < 8) void'(tb_queue_frame(2, short_id, 65));
+    while (share_express && tb_port_busy(7) < 8) express_frames.push_back(tb_queue_frame(7, express_id, 65));
+    #(1 * US);
+  end
+endtask
+
+task automatic run_express_drr_share();
+  int     long_tcont = 0, short_tcont = 2 * 64, express_tcont = 7 * 64 + 1;
+  int     long_id = port_id_of(0, 0), short_id = port_id_of(2, 0), express_id = port_id_of(7, 1);
+  longint release_ps, from_ps, to_ps, long_bytes, short_bytes, express_bytes;
+  longint tolerance = 3 * 64 * SHARE_QUANTUM + 1518 + 65;
+  if (link_of_tcont(long_tcont) != 0 || link_of_tcont(short_tcont) != 0 || link_of_tcont(express_tcont) != 0)
+    tb_note_error("express_drr_share: a T-CONT is not on link 0");
+  write_class(long_tcont, 4095, SHARE_QUANTUM, 1'b0);
+  write_class(short_tcont, 4095, SHARE_QUANTUM, 1'b0);
+  write_class(express_tcont, 4095, 0, 1'b1);
+  check_access_status("express_drr_share setup");
+
+  // first frame of each context is discarded
+  tb_port_setup(0, 750, 4095, 4095, 1);
+  tb_port_setup(2, 750, 4095, 4095, 1);
+  tb_port_setup(7, 750, 4095, 4095, 1);
+  void'(tb_queue_frame(0, long_id, 64));
+  void'(tb_queue_frame(2, short_id, 64));
+  void'(tb_queue_frame(7, express_id, 64));
+  wait_sent(50 * US);
+  wait_quiet(5 * US, 50 * US);
+
+  // backlog behind a pause, then the drain beside express traffic
+  set_pause(0, 1'b1);
+  express_feeding = 1'b1;
+  fork
+    share_feed(long_id, short_id, express_id);
+  join_none
+  #(SHARE_PAUSE_US * US);
+  share_express = 1'b1;
+  release_ps = $time;
+  set_pause(0, 1'b0);
+  #(170 * US);
+  share_express = 1'b0;
+  express_feeding = 1'b0;
+  wait_sent(200 * US);
+  wait_quiet(10 * US, 400 * US);
+
+  from_ps = release_ps + 10 * US;
+  to_ps = release_ps + 160 * US;
+  long_bytes = tb_link_context_bytes(0, from_ps, to_ps, 0, long_id);
+  short_bytes = tb_link_context_bytes(0, from_ps, to_ps, 2, short_id);
+  express_bytes = tb_link_context_bytes(0, from_ps, to_ps, 7, express_id);
+  $display("express_drr_share: from %0.1f to %0.1f us after the release, %0d bytes of 1,518-byte frames, %0d of 65-byte frames, %0d express",
+           real'(from_ps - release_ps) / 1.0e6, real'(to_ps - release_ps) / 1.0e6, long_bytes, short_bytes, express_bytes);
+  if (long_bytes == 0 || short_bytes == 0 || express_bytes == 0)
+    tb_note_error("express_drr_share: a queue sent nothing in the window");
+  if (long_bytes - short_bytes > tolerance || short_bytes - long_bytes > tolerance)
+    tb_note_error($sformatf("express_drr_share: queues of one quantum sent %0d and %0d bytes beside express traffic, %0d apart at most",
+                            long_bytes, short_bytes, tolerance));
+endtask
+
+`TB_SCENARIO("express_latency_1518", run_express_latency(1518, 8, 200, 20 * US, 1'b1))
+`TB_SCENARIO("express_latency_1518_before", run_express_latency(1518, 8, 200, 20 * US, 1'b0))
+`TB_SCENARIO("express_latency_9216", run_express_latency(9216, 2, 140, 47_200 * NS, 1'b1))
+`TB_SCENARIO("express_latency_9216_before", run_express_latency(9216, 2, 140, 47_200 * NS, 1'b0))
+`TB_SCENARIO("express_headroom", run_express_headroom())
+`TB_SCENARIO("express_class_change", run_express_class_change())
+`TB_SCENARIO("express_drr_share", run_express_drr_share())
