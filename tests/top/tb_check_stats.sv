@@ -97,9 +97,9 @@ module tb_check_stats
 
   function automatic void count_event(input stat_event_t ev);
     int ctx = int'(ev.ctx);
+    int color = ev.color == 2'd3 ? 2 : int'(ev.color);
     if ((ev.kind == STK_DROP && ev.reason == RSN_OVERSIZE) || (ev.kind == STK_FORWARD && ev.color[1]))
       second_cycle = cycle;
-    int color = ev.color == 2'd3 ? 2 : int'(ev.color);
     case (ev.kind)
       STK_COMMIT: begin
         bump(4 * ctx, 1);
