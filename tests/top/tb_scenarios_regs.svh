@@ -12,7 +12,7 @@ localparam int SPARE_PORT_ID = 12'h045;
 localparam int SPARE_CTX = 8'h45;
 
 // unmapped words, and contexts sampled after a clear
-int unmapped [] = '{16'h0008, 16'h000F, 16'h0016, 16'h0033, 16'h00FF, 16'h0180, 16'h01EF, 16'h01F1, 16'h01FF,
+int unmapped [] = '{16'h0008, 16'h000F, 16'h0017, 16'h0033, 16'h00FF, 16'h0180, 16'h01EF, 16'h01F1, 16'h01FF,
                     16'h0300, 16'h0FFF, 16'h1A40, 16'h1BFF, 16'h1E00, 16'h1FFF, 16'h2400, 16'h3FFF, 16'h8000,
                     16'hFFFF};
 int sample_contexts [] = '{0, 2047, 16'h010, 16'h712, 16'h345};
@@ -171,6 +171,7 @@ task automatic check_board_reset();
   raw_write_partial(32'h1000 + SPARE_CTX, 32'h0002_0000, 0);
   expect_status(32'h1000 + SPARE_CTX, SPI_REFUSED, "context table during initialization");
   expect_status(32'h0013, SPI_REFUSED, "RESERVE during initialization");
+  expect_status(32'h0016, SPI_REFUSED, "EXPRESS_HEADROOM during initialization");
   expect_status(32'h4000, SPI_REFUSED, "counter during initialization");
   expect_status(32'h0004, SPI_VALID, "STATUS during initialization");
   expect_read(32'h0007, 32'h4000_0005, 32'hFFFF_000F, "ACCESS_STATUS after refused accesses");
@@ -179,7 +180,7 @@ task automatic check_board_reset();
 
   // reset values
   expect_read(32'h0000, 32'h4F4C_5431, '1, "ID");
-  expect_read(32'h0001, 32'h0001_0200, '1, "VERSION");
+  expect_read(32'h0001, 32'h0001_0300, '1, "VERSION");
   expect_read(32'h0002, 0, '1, "RESET_CTRL reset value");
   expect_read(32'h0003, 0, '1, "RESET_PULSE reset value");
   expect_read(32'h0006, 0, '1, "IRQ_MASK reset value");
@@ -187,6 +188,7 @@ task automatic check_board_reset();
   expect_read(32'h0011, 100000, '1, "AGE_TICK reset value");
   expect_read(32'h0012, 20, '1, "AGE_LIMIT reset value");
   expect_read(32'h0013, 64, '1, "RESERVE keeps its value");
+  expect_read(32'h0016, 0, '1, "EXPRESS_HEADROOM keeps its value");
   expect_read(32'h0014, 3072, '1, "FREE_CELLS with the buffer empty");
   expect_read(32'h0015, 0, '1, "ECC_INJECT");
   expect_read(32'h0004, 32'h0000_1807, 32'h0000_1807, "STATUS after initialization");
@@ -243,7 +245,7 @@ task automatic check_globals();
   reg_write(32'h0000, 0);
   expect_read(32'h0000, 32'h4F4C_5431, '1, "ID after a write");
   reg_write(32'h0001, 0);
-  expect_read(32'h0001, 32'h0001_0200, '1, "VERSION after a write");
+  expect_read(32'h0001, 32'h0001_0300, '1, "VERSION after a write");
   reg_write(32'h0004, 0);
   expect_read(32'h0004, 32'h0000_7FFF, 32'hFFFF_FFFF, "STATUS with every port in SYNC and both links trained");
   reg_write(32'h0014, 0);
@@ -277,6 +279,9 @@ task automatic check_globals();
   write_and_check(32'h0013, 32'hFFFF_FFFF, 32'h0000_0FFF, "RESERVE");
   write_and_check(32'h0013, 32'h0000_0A5A, 32'h0000_0FFF, "RESERVE");
   write_and_check(32'h0013, 64, 32'h0000_0FFF, "RESERVE");
+  write_and_check(32'h0016, 32'hFFFF_FFFF, 32'h0000_0FFF, "EXPRESS_HEADROOM");
+  write_and_check(32'h0016, 32'h0000_05A5, 32'h0000_0FFF, "EXPRESS_HEADROOM");
+  write_and_check(32'h0016, 0, 32'h0000_0FFF, "EXPRESS_HEADROOM");
   write_and_check(32'h0006, 32'h0000_A5A5, 32'h0000_FFFF, "IRQ_MASK");
   write_and_check(32'h0006, 0, 32'h0000_FFFF, "IRQ_MASK");
   reg_write(32'h0005, 32'hFFFF_0000);
@@ -290,6 +295,7 @@ task automatic check_globals();
     expect_read(32'h0002, 1 << b, '1, $sformatf("RESET_CTRL bit %0d", b));
     if (b == 4) begin
       expect_status(32'h1800, SPI_REFUSED, "T-CONT table with RESET_CTRL.core set");
+      expect_status(32'h0016, SPI_REFUSED, "EXPRESS_HEADROOM with RESET_CTRL.core set");
       expect_read(32'h0000, 32'h4F4C_5431, '1, "ID with RESET_CTRL.core set");
     end else begin
       expect_status(32'h1800, SPI_VALID, $sformatf("T-CONT table with RESET_CTRL bit %0d set", b));
