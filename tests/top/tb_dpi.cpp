@@ -884,12 +884,15 @@ void tb_adm_decision(int word, long long time_ps) {
   std::vector<std::pair<uint16_t, uint16_t>> candidates;
   uint16_t f = 0, total = 0;
   bool have = false;
+  // The values before the first update of the window are a candidate too,
+  // because that update may have reached the mirror after the event.
   for (const FreedSnapshot& s : freed_log) {
     if (s.time_ps > time_ps) break;
+    bool in_window = s.time_ps >= ev.time_ps - 2000000;
+    if (in_window && !have) candidates.push_back({f, total});
     if (s.tcont == e.tcont) f = s.freed;
     total = s.total;
-    if (s.time_ps >= ev.time_ps - 2000000) {
-      if (!have) candidates.push_back({f, total});
+    if (in_window) {
       have = true;
       candidates.push_back({f, total});
     }
