@@ -143,24 +143,43 @@ task automatic run_express_latency(input int normal_bytes, input int per_port, i
 endtask
 
 // DR-39. Both links paused while ports 0 to 5 fill the buffer with normal
-// frames in fragments of 20 to 200 bytes. T-CONTs (7, 1) on link 0 and
-// (6, 1) on link 1 are express with hard limits of 48 cells, their frames
-// come whole in one fragment and their contexts are the only red ones, so a
-// headroom of 96 cells, with RESERVE at 96 too, keeps buffer for all of them.
-// The normal T-CONTs get quantum 24, so DRR always has a frame that fits.
+// frames, six at a time on each port in fragments of 20 to 120 bytes, so the
+// frames in progress always want more than the headroom. T-CONTs (7, 1) on
+// link 0 and (6, 1) on link 1 are express with hard limits of 48 cells, their
+// frames come whole in one fragment and their contexts are the only red ones,
+// so a headroom of 96 cells, with RESERVE at 96 too, keeps buffer for all of
+// them. The normal T-CONTs get quantum 24, so DRR always has a frame that fits.
 localparam int HEADROOM_LIMIT = 48;
-localparam int HEADROOM_EXPRESS_BYTES = 250;
+localparam int HEADROOM_EXPRESS_BYTES = 192;
 localparam longint HEADROOM_PAUSE_US = 420;
+localparam int HEADROOM_CONTEXTS = 6;
+int headroom_free_least = 3072;
 
 // Frames of the express class sent during the pause, in microseconds from
 // its start. The buffer is full from about 330 us on.
-longint headroom_times [12] = '{40, 80, 120, 160, 200, 240, 345, 355, 365, 375, 385, 395};
+longint headroom_times [14] = '{40, 100, 160, 220, 345, 350, 355, 360, 365, 370, 375, 380, 385, 390};
+
+// contexts 0x10 and 0x11 of the port, then four more at 0x20 on T-CONTs 0 and 1
+function automatic int headroom_port_id(input int port, input int i);
+  return i < 2 ? port_id_of(port, i) : (((port + i) % 16) << 8) | (8'h20 + i - 2);
+endfunction
 
 task automatic headroom_feed();
   while (express_feeding) begin
     for (int p = 0; p < 6; p++)
-      while (tb_port_busy(p) < 6) void'(tb_queue_frame(p, port_id_of(p, $urandom_range(1)), $urandom_range(1518, 200)));
+      while (tb_port_busy(p) < 8)
+        void'(tb_queue_frame(p, headroom_port_id(p, $urandom_range(HEADROOM_CONTEXTS - 1)), $urandom_range(1518, 600)));
     #(1 * US);
+  end
+endtask
+
+// FREE_CELLS while the buffer is full
+task automatic headroom_poll(input longint pause_ps);
+  int free_cells;
+  #(300 * US);
+  while ($time < pause_ps + HEADROOM_PAUSE_US * US - 10 * US) begin
+    reg_read(32'h0014, free_cells);
+    if (free_cells < headroom_free_least) headroom_free_least = free_cells;
   end
 endtask
 
@@ -168,7 +187,6 @@ task automatic run_express_headroom();
   int     express_port [2] = '{7, 6};
   int     express_tcont [2], express_port_id [2];
   int     headroom = 2 * HEADROOM_LIMIT;
-  int     free_cells, free_least = 3072;
   int     reserve_drops = 0, no_buffer_aborts = 0;
   longint pause_ps, release_ps, last_out, ahead;
   longint allowed = 4096 + 32 + 2 * (4 * ((1518 + 3) / 4) + 8);
@@ -184,17 +202,18 @@ task automatic run_express_headroom();
   for (int p = 0; p < 6; p++) begin
     write_class(p * 64, 4095, 24, 1'b0);
     write_class(p * 64 + 1, 4095, 24, 1'b0);
+    for (int i = 2; i < HEADROOM_CONTEXTS; i++) write_context(p, 8'h20 + i - 2, headroom_port_id(p, i), i % 2, i % 2, 1'b1);
   end
   reg_write(32'h0016, headroom);
   reg_write(32'h0013, headroom);
   check_access_status("express_headroom setup");
 
   // first frame of every context in use is discarded
-  for (int p = 0; p < 6; p++) tb_port_setup(p, 750, 20, 200, 3);
+  for (int p = 0; p < 6; p++) tb_port_setup(p, 750, 20, 120, HEADROOM_CONTEXTS);
   tb_port_setup(6, 750, 4095, 4095, 1);
   tb_port_setup(7, 750, 4095, 4095, 1);
   for (int p = 0; p < 6; p++)
-    for (int k = 0; k < 2; k++) void'(tb_queue_frame(p, port_id_of(p, k), 64));
+    for (int i = 0; i < HEADROOM_CONTEXTS; i++) void'(tb_queue_frame(p, headroom_port_id(p, i), 64));
   for (int l = 0; l < 2; l++) void'(tb_queue_frame(express_port[l], express_port_id[l], 64));
   wait_sent(50 * US);
   wait_quiet(5 * US, 50 * US);
@@ -207,15 +226,14 @@ task automatic run_express_headroom();
   fork
     headroom_feed();
   join_none
+  fork
+    headroom_poll(pause_ps);
+  join_none
   foreach (headroom_times[i]) begin
     if (pause_ps + headroom_times[i] * US > $time) #(pause_ps + headroom_times[i] * US - $time);
     for (int l = 0; l < 2; l++)
       express_frames.push_back(tb_queue_frame(express_port[l], express_port_id[l],
                                               $urandom_range(HEADROOM_EXPRESS_BYTES, 64)));
-    if (headroom_times[i] > 300) begin
-      reg_read(32'h0014, free_cells);
-      if (free_cells < free_least) free_least = free_cells;
-    end
   end
   if (pause_ps + HEADROOM_PAUSE_US * US > $time) #(pause_ps + HEADROOM_PAUSE_US * US - $time);
   express_feeding = 1'b0;
@@ -232,9 +250,9 @@ task automatic run_express_headroom();
     no_buffer_aborts += tb_adm_tcont_drops(t, 5);
   end
   $display("express_headroom: FREE_CELLS %0d at least while full, normal frames %0d RESERVE drops and %0d NO_BUFFER aborts",
-           free_least, reserve_drops, no_buffer_aborts);
-  if (free_least > 2 * headroom)
-    tb_note_error($sformatf("express_headroom: the buffer never filled, FREE_CELLS %0d at least", free_least));
+           headroom_free_least, reserve_drops, no_buffer_aborts);
+  if (headroom_free_least > 2 * headroom)
+    tb_note_error($sformatf("express_headroom: the buffer never filled, FREE_CELLS %0d at least", headroom_free_least));
   if (reserve_drops == 0 || no_buffer_aborts == 0)
     tb_note_error($sformatf("express_headroom: normal frames met %0d RESERVE drops and %0d NO_BUFFER aborts, both expected",
                             reserve_drops, no_buffer_aborts));
