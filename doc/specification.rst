@@ -783,7 +783,7 @@ Widths
 
 The sums above are evaluated without wrap where the text does not say modulo.
 ``q + n > limit`` is compared in 17 bits, and ``reserve + n`` and ``n + h``
-are not wrapped. ``free`` is a signed value and goes
+are not wrapped. ``free`` is a signed value of 17 bits and goes
 negative when more than 3,072 cells appear in use, which then fails tests 2
 and the later-fragment test. The difference ``(q << 12) - avg[t]`` is formed
 from q[12:0], which is exact because q never exceeds 3,072, and the new
@@ -877,7 +877,8 @@ sees a free of a T-CONT and the total in one freed-count update, so
 T-CONTs together as admission sees it. An express first fragment is admitted
 only if ``q + n <= limit``, and a later fragment of an admitted express frame
 adds cells without a limit test, up to the cells of its maximum frame length
-less the one the first fragment already took. So no express fragment meets
+less the one that the first fragment took at least (a fragment carries at
+least 5 payload bytes). So no express fragment meets
 ``free < n`` if
 
    h >= sum over express T-CONTs t of (limit_t + g_t x (cells(M_t) - 1)),
@@ -887,6 +888,9 @@ progress at once and M_t its maximum frame length. For example, one express
 T-CONT with a limit of 256 cells, two GEM ports and 1,518-byte frames needs
 h >= 256 + 2 x 23 = 302, and RESERVE must then be 302 or more. When express
 frames arrive whole in one fragment, the sum of the hard limits is enough.
+The rule counts the cells that the express T-CONTs hold as they are, so a
+T-CONT moved from express to normal while it holds cells takes them out of E
+at once, and the guarantee lapses until those cells have been freed.
 Normal frames then meet RESERVE at their first fragment and NO_BUFFER
 (head-drop) at a later one, and WRED as the buffer fills.
 
@@ -1233,7 +1237,8 @@ Scheduling
 
 An activation from the cell manager reads the queue's T-CONT word in the egress
 copy of the table, and the link bit picks the link whose active list (512
-entries) the queue joins. An entry holds the queue, its deficit (20 bits,
+entries) the queue joins, or whose express list if the express bit is set
+(see Express class). An entry holds the queue, its deficit (20 bits,
 bytes), a lap bit, the pass mark with its quantum and need (see Passes) and,
 once known, its head frame: head cell, last cell and the descriptor fields
 that the fit, the reader and the packer use (color, source port, Port-ID and
@@ -1489,6 +1494,15 @@ have reached it, so an entry can be read back two cycles after the cycle
 that wrote it. A queue counts as alone on its link only while no write is on
 its way.
 
+An activation and a pending queue with its answer take the list write port
+ahead of a requeue, a pass or a rotation. The link is told of an activation
+a cycle before its push, and it keeps in flops whether the pending queue is
+answered and going back, answered and empty, and whether the port is taken
+in the cycle. The loads, passes, rotations and requeues that give way see
+that one flop, and the lap registers turn on a condition written out for
+``S_LOAD``, the only state in which a lap can turn. Neither change moves any
+decision to another cycle.
+
 The quantum request and its T-CONT table address leave the link from flops.
 The request is asked for the entry in the read-ahead register in every cycle
 after one that can lead to a load: ``S_IDLE`` with the link ready, ``S_LOAD``,
@@ -1535,50 +1549,77 @@ A T-CONT whose express bit (bit 28 of its T-CONT word) is set is served
 strictly ahead of DRR on its link. This is meant for the few voice,
 synchronization and control T-CONTs whose rate the DBA of the PON already
 bounds, so the card needs no shaper of its own. With the bit never written
-the scheduler behaves exactly as without the class.
+the scheduler behaves exactly as without the class, cycle for cycle.
 
 Each link keeps an express list beside its active list, a FIFO of the express
-queues that hold frames (512 entries), each with its queue and, once known,
-its head frame as an active-list entry carries it. An express entry has no
-deficit, lap bit or pass mark. An activation reads the queue's T-CONT word,
-and its link bit and express bit pick the list that the queue joins, with no
-head frame.
+queues that hold frames (512 entries of 65 bits, two EBRs), each with its
+queue and, once known, its head frame as an active-list entry carries it. An
+express entry has no deficit, lap bit or pass mark. An activation reads the
+queue's T-CONT word, and its link bit and express bit pick the list that the
+queue joins, with no head frame. The list is read through a register into a
+front register, from which the scheduler serves the queue at the head.
 
-The express queues of a link are served frame by frame in turn. The scheduler
-takes the head frame of the queue at the head of the express list into the
-reader slot and pops it in the next cycle. The pop answer names the new head,
-and the queue goes to the tail of the express list with it, or leaves the
-list if the answer says empty. An entry whose head is not known asks for it
-with a head request first. A lone express queue takes its next frame straight
-from the pop answer, a take every 10 cycles like a DRR queue in its round.
+The express queues of a link are served frame by frame in turn. A front entry
+whose head is not known asks for it with a head request. A front entry with a
+known head is taken into the reader slot, and its pop leaves in the next
+cycle. The queue then waits in a turn register for the pop answer, which
+names the new head. If the answer says empty, the queue leaves the list. If
+the express list, the register in front of it and the front register are all
+empty, the answer puts the queue straight back into the front register with
+its new head, so a lone express queue takes a frame every 10 cycles like a
+DRR queue in its round. Otherwise the answer is written to the tail of the
+list, and only if an express activation takes the list's write port in that
+cycle does the turn register keep it for a cycle.
 
-At every take the express class goes first whenever an express queue of the
-link holds a known head. DRR then takes nothing, exactly as when the slot is
-busy, while its passes, paused laps, read-ahead and pending register go on.
-The queue that was in its round keeps its deficit and its place, so the
-shares among the normal queues are those of DRR alone over the frames that
-DRR takes. An express take waits for the open request to be answered, and
-not for the pending register to empty, so an express activation in the
-10 cycles of a pending window delays neither class. Both classes share the
-reader slot and the one open request of the link, and an express request
-leaves first when both are due. The hold reaches the DRR take logic from a
-flop, so DRR can still take a frame in the cycle in which an express head
-becomes known. That frame and the frame in the reader are the only normal
-frames taken before the express frame that can leave ahead of it.
+DRR takes nothing while the express side of the link holds any queue, with
+or without a known head: from the cycle in which an express activation
+reaches the link until one cycle after the list, the register in front of
+it, the front, turn and join registers are all empty. The hold is a flop,
+set from the activation a cycle ahead and from the other registers of the
+cycle before. A DRR take that is due then waits exactly as for a busy slot,
+while the passes, paused laps, read-ahead and pending register go on. The
+queue that was in its round keeps its deficit and its place, so the shares
+among the normal queues are those of DRR alone over the frames that DRR
+takes. An express take waits for the open request to be answered and for
+the turn register to be empty, and not for the pending register to empty. Both classes share the reader
+slot and the one open request of the link. An express request goes first: a
+DRR head request waits while the express front can ask for its head or take,
+and in the cycle in which an express pop is answered. For example, an express
+activation while a DRR queue waits in the pending register for its pop answer
+is asked for in the cycle after that answer, taken in the cycle after its own
+head answer, and the pending queue goes back to the active list meanwhile.
 
-Nothing is taken while the link is paused or untrained. While it is trained
-and paused, the express heads are asked for like those of the paused laps,
-so after the release every express queue's head is taken before any normal
-frame that was not already taken.
+Normal frames that leave ahead of an express frame were all taken before the
+express queue joined its list: the frames in the egress FIFO, the frame in
+the reader and the frame in the reader slot. A DRR visit that finds its queue
+turned express takes nothing itself. Express frames of queues ahead in the
+express list leave first as well.
+
+Nothing is taken while the link is paused or untrained, and no head is asked
+for while it is untrained. While it is trained and paused, the front asks for
+its head like a peek of the paused laps, and a front with a known head is
+written back to the tail, one a cycle, while entries without a head are
+still behind it. So after the release every express queue has its head, and
+every queued express frame is taken before any normal frame that was not
+already taken.
 
 The class of a queue is read again at every visit of a DRR queue, in the same
-table read as its quantum, and at every turn of an express queue. A queue
-whose class changed leaves its list and joins the other list of the same link
-exactly as an activation does, with a deficit of zero and no head frame, so a
-queue moved into a missed lap takes no extra rounds. Its link does not
-change. A pass reads no table word, so a DRR queue that is being passed over
-takes a new class at its next visit, like a new quantum. A frame that was
-taken before the change leaves in the class it was taken in.
+table read as its quantum. The class of an express queue is read in its turn
+register from a copy of the express bits, which is written in the same cycle
+as the T-CONT table, so an express turn needs no table read. The copy is read
+in every cycle in two stages, and the bit as it stood two cycles before the
+pop answer decides. A queue whose class changed leaves its list and joins the other
+list of the same link exactly as an activation does, with a deficit of zero
+and no head frame, so a queue moved into a missed lap takes no extra rounds.
+A DRR queue leaves once its head and its quanta are in and the visit has
+decided nothing, and an express queue goes from its turn register to the
+active list after an activation and a pending queue of the same cycle. Its
+link does not change. A pass reads no table word, so a DRR queue that is being
+passed over takes a new class at its next visit, like a new quantum. A queue
+alone on its link starts its next rounds without a visit and reads no table
+word, so it keeps its class until another queue joins the link or it runs
+empty. A frame that was taken before the change leaves in the class it was
+taken in.
 
 An express class that fills its link takes every take, and the normal queues
 of that link get nothing. Their frames stay queued, the buffer fills, and
@@ -1589,8 +1630,10 @@ counters of the normal colors and reasons rise, and FREE_CELLS falls. The
 bound on what can leave ahead of an express frame is derived in Sizes and
 margins, section Express latency.
 
-Every FORWARD event of an express frame carries color 2 + link, and that of a
-normal frame color = link.
+The class of a frame goes with it from the take in its packer command and
+in bit 64 of its header entry in the egress FIFO. Every FORWARD event of an
+express frame carries color 2 + link, and that of a normal frame color =
+link.
 
 Reading
 ~~~~~~~
@@ -1612,7 +1655,8 @@ corrected word sets an interrupt bit.
 
 Egress FIFO entry (72 bits): kind[71:70] (0 header, 1 data, 2 end), two[69]
 (word_b valid), cut[68] (end of a frame cut by a flush), color[67:66],
-spare[65:64], word_a[63:32] sent first, word_b[31:0].
+spare[65], express[64] (header entries), word_a[63:32] sent first,
+word_b[31:0].
 
 Space is reserved in the egress FIFO before each header and each read, so the
 reader never overfills it. The room check is registered, so it works from a
@@ -1620,8 +1664,9 @@ fill level one cycle old and keeps 14 entries spare: up to three written
 entries are missing from the registered level, the cycle of lag and the
 cycle of use can each reserve four more, and a read's two places are counted
 from a flop in the cycle after its issue, which can hide one more read. A
-take reserves its two places in its own cycle, but only picks one of two sums
-prepared without it, because the take is settled late. The read request to
+take reserves its two places in its own cycle. The take and the packer's
+release are settled late, so the five sums that they can give are prepared
+from flops and the two only pick one of them. The read request to
 the arbiter leaves from a flop that holds whether the command queue is empty
 after the cycle's issue and grant. The skid credit and the command
 queue room are registered the same way and each leave one place for the read
