@@ -105,8 +105,9 @@ task automatic run_express_latency(input int normal_bytes, input int per_port, i
   int     express_port = 7;
   int     express_tcont = 7 * 64 + 1;
   int     express_port_id = port_id_of(7, 1);
-  string  name = $sformatf("express_latency_%0d%s", normal_bytes, express ? "" : "_before");
+  string  name = $sformatf("express_latency_%0d", normal_bytes);
   longint from_ps;
+  if (!express) name = {name, "_before"};
   if (link_of_tcont(express_tcont) != link) tb_note_error($sformatf("%s: T-CONT (7, 1) is not on link 0", name));
   spread_queues(link, per_port);
   write_class(express_tcont, 4095, 0, express);
@@ -290,7 +291,8 @@ task automatic run_express_headroom();
 endtask
 
 // Class writes both ways under traffic on T-CONTs (0, 0) and (1, 0), a
-// class change of (2, 0) while its queue waits behind a pause of link 0,
+// class change of (2, 0) while its queue waits behind a pause of link 0 with
+// six more frames sent after the write,
 // and express traffic of (3, 1) through a tx reset of link 0 and a core
 // reset. The reference bounds the express counters of frames near a write.
 task automatic run_express_class_change();
@@ -315,11 +317,13 @@ task automatic run_express_class_change();
     #(20 * US);
   end
 
-  // a backlogged queue moved to express and back
+  // A backlogged queue moved to express and back. The frames sent after the
+  // write wait behind the pause, so they must count as express.
   set_pause(0, 1'b1);
   #(30 * US);
   write_class(backlogged, 4095, 0, 1'b1);
-  #(20 * US);
+  for (int i = 0; i < 6; i++) void'(tb_queue_frame(2, port_id_of(2, 0), 300));
+  #(60 * US);
   set_pause(0, 1'b0);
   #(30 * US);
   write_class(backlogged, 4095, 0, 1'b0);
