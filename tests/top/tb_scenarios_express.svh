@@ -325,7 +325,7 @@ task automatic run_express_class_change();
   for (int i = 0; i < 6; i++) void'(tb_queue_frame(2, port_id_of(2, 0), 300));
   #(60 * US);
   set_pause(0, 1'b0);
-  #(30 * US);
+  #(150 * US);
   write_class(backlogged, 4095, 0, 1'b0);
   #(20 * US);
 
@@ -341,14 +341,17 @@ task automatic run_express_class_change();
   wait_sent(300 * US);
 endtask
 
-// Two normal queues of link 0 with the same quantum, (0, 0) of 1,518-byte
-// frames and (2, 0) of 65-byte frames, backlogged behind a pause, then
-// drained while T-CONT (7, 1) sends 65-byte express frames at 750 Mb/s. Over
-// a run of takes each queue gets its quantum n or n + 1 times and its
-// deficit lies in [0, L + Q), so their bytes differ by 3 Q + 1,518 + 65 at
-// most, whatever the express takes do.
-localparam int SHARE_QUANTUM = 24;
-localparam longint SHARE_PAUSE_US = 300;
+// Two normal queues of link 0, (0, 0) of 1,518-byte frames at quantum 24 and
+// (2, 0) of 65-byte frames at quantum 96, backlogged behind a pause, then
+// drained while T-CONT (7, 1) sends 65-byte express frames at 750 Mb/s, so
+// express takes keep landing inside the long rounds of (2, 0). Over a run of
+// takes each queue gets its quantum n or n + 1 times and its deficit lies in
+// [0, L + Q), so with r = 4 the short-frame bytes S and the long-frame bytes
+// L_bytes keep |S - r L_bytes| within Q_s + (65 + Q_s) + r (1,518 + Q_l),
+// whatever the express takes do.
+localparam int SHARE_LONG_QUANTUM = 24;
+localparam int SHARE_SHORT_QUANTUM = 96;
+localparam longint SHARE_PAUSE_US = 400;
 bit share_express = 1'b0;
 
 task automatic share_feed(input int long_id, input int short_id, input int express_id);
@@ -363,12 +366,14 @@ endtask
 task automatic run_express_drr_share();
   int     long_tcont = 0, short_tcont = 2 * 64, express_tcont = 7 * 64 + 1;
   int     long_id = port_id_of(0, 0), short_id = port_id_of(2, 0), express_id = port_id_of(7, 1);
-  longint release_ps, from_ps, to_ps, long_bytes, short_bytes, express_bytes;
-  longint tolerance = 3 * 64 * SHARE_QUANTUM + 1518 + 65;
+  int     ratio = SHARE_SHORT_QUANTUM / SHARE_LONG_QUANTUM;
+  longint release_ps, from_ps, to_ps, long_bytes, short_bytes, express_bytes, offset;
+  longint short_q = 64 * SHARE_SHORT_QUANTUM, long_q = 64 * SHARE_LONG_QUANTUM;
+  longint tolerance = short_q + (65 + short_q) + ratio * (1518 + long_q);
   if (link_of_tcont(long_tcont) != 0 || link_of_tcont(short_tcont) != 0 || link_of_tcont(express_tcont) != 0)
     tb_note_error("express_drr_share: a T-CONT is not on link 0");
-  write_class(long_tcont, 4095, SHARE_QUANTUM, 1'b0);
-  write_class(short_tcont, 4095, SHARE_QUANTUM, 1'b0);
+  write_class(long_tcont, 4095, SHARE_LONG_QUANTUM, 1'b0);
+  write_class(short_tcont, 4095, SHARE_SHORT_QUANTUM, 1'b0);
   write_class(express_tcont, 4095, 0, 1'b1);
   check_access_status("express_drr_share setup");
 
@@ -392,24 +397,26 @@ task automatic run_express_drr_share();
   share_express = 1'b1;
   release_ps = $time;
   set_pause(0, 1'b0);
-  #(170 * US);
+  #(140 * US);
   share_express = 1'b0;
   express_feeding = 1'b0;
   wait_sent(200 * US);
   wait_quiet(10 * US, 400 * US);
 
   from_ps = release_ps + 10 * US;
-  to_ps = release_ps + 160 * US;
+  to_ps = release_ps + 130 * US;
   long_bytes = tb_link_context_bytes(0, from_ps, to_ps, 0, long_id);
   short_bytes = tb_link_context_bytes(0, from_ps, to_ps, 2, short_id);
   express_bytes = tb_link_context_bytes(0, from_ps, to_ps, 7, express_id);
-  $display("express_drr_share: from %0.1f to %0.1f us after the release, %0d bytes of 1,518-byte frames, %0d of 65-byte frames, %0d express",
-           real'(from_ps - release_ps) / 1.0e6, real'(to_ps - release_ps) / 1.0e6, long_bytes, short_bytes, express_bytes);
+  offset = short_bytes - ratio * long_bytes;
+  $display("express_drr_share: from %0.1f to %0.1f us after the release, %0d bytes of 1,518-byte frames, %0d of 65-byte frames, %0d express, %0d off the 1:%0d share",
+           real'(from_ps - release_ps) / 1.0e6, real'(to_ps - release_ps) / 1.0e6, long_bytes, short_bytes, express_bytes,
+           offset, ratio);
   if (long_bytes == 0 || short_bytes == 0 || express_bytes == 0)
     tb_note_error("express_drr_share: a queue sent nothing in the window");
-  if (long_bytes - short_bytes > tolerance || short_bytes - long_bytes > tolerance)
-    tb_note_error($sformatf("express_drr_share: queues of one quantum sent %0d and %0d bytes beside express traffic, %0d apart at most",
-                            long_bytes, short_bytes, tolerance));
+  if (offset > tolerance || -offset > tolerance)
+    tb_note_error($sformatf("express_drr_share: queues of quanta %0d and %0d sent %0d and %0d bytes beside express traffic, %0d off the share, %0d at most",
+                            SHARE_LONG_QUANTUM, SHARE_SHORT_QUANTUM, long_bytes, short_bytes, offset, tolerance));
 endtask
 
 `TB_SCENARIO("express_latency_1518", run_express_latency(1518, 8, 200, 20 * US, 1'b1))
