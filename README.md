@@ -4,6 +4,24 @@ Marettimo is the upstream traffic-manager FPGA of a GPON OLT line card. Two PON 
 
 The design is described in `doc/specification.rst`, the pins and registers in `doc/interface.rst`, and the faults found in the plan and the design with their fixes in `doc/design_review.rst`.
 
+## Main after release 1.2
+
+Release 1.2 (below) is still the current release; release 1.3 has not been made. Main adds the express class: an express bit per T-CONT (bit 28 of the T-CONT word) and EXPRESS_HEADROOM (0x0016), strict service of express queues ahead of DRR on each link, the admission rules of the headroom, and express forwarded counters (global counters 52 and 53), in the specification, the interface, both models and the RTL, with design review rows DR-39 to DR-43. VERSION reads 0x00010300.
+
+| Target | State | Figure |
+|---|---|---|
+| Both grades with the express class, every clock and hold | met on all eight runs | full run 24 at a68b517: grade 7 core_clk 106.83 to 108.97 MHz (6.8 % on the committed seed), grade 8 106.48 to 121.14 MHz, 3,951 crossing paths without failure (`runs/full-run24.md`); run 23 at ee021ba missed grade 7 on all four seeds on the express take (`runs/full-run23.md`) |
+| Express latency, 1,518-byte normal frames | met | `express_latency_1518` worst 14.690 us against 20 us; 1,007.6 us with the express bit left zero (`tests/top/README.rst`, commit 17e7c49) |
+| Express latency, 9,216-byte normal frames | met | `express_latency_9216` worst 44.546 us against the 47.2 us bound of the specification; 192.7 us before |
+| No express frame dropped for lack of buffer | met | `express_headroom`, `make curves` load run `express_fill` (0 of 103 express frames dropped, 20 with neither register written) |
+| Link fill with express traffic | met | five express link-fill cases at 98.83 to 100 %, 44 light cases at 95 % or more, all 45 existing cases with their release 1.2 figures (`tests/unit/egress/README_rates.rst`) |
+| Register reads of the T-CONT table | bounded | reads go ahead of the quantum reads; longest answer 3 cycles in `make egress-rates-reads`, where 60 cycles against the 64-cycle time-out were seen before (08d4a0a) |
+| Units alone, grade 7 | receivers met (171.38 to 181.36 MHz, `runs/rx-ooc-g7.md`); cell manager met (138.20 to 146.97 MHz); egress core_clk 138.75 and 138.29 MHz on seeds 1 and 2 (`runs/egress-express-take.md`); not met: core pipeline 107.67 to 115.61 MHz (`runs/core-ooc-g7.md`), tx_clk 150.90 to 160.80 MHz, limited by the egress FIFO EBR output (`runs/egress-tx-g7.md`), admission 98.81 MHz on its committed seed (`runs/ooc-admission.md`) |
+
+CI of 2ed596f from a fresh clone with an empty HOME and only the system directories on PATH (CHECK_JOBS=12, quiet machine): 163 passed, 0 failed, no known failure, 16 min 57 s. Not run on main yet: `make release-all`, the long set, the other rate runs, coverage, the netlist smoke test, the four-state run, `make tb-regs-bad` as a whole (each new copy was run alone), `make mutation-all` (M023 to M028 caught at ac45e7d), `make model` as a whole after the merges (the six cuts passed on their branch, 42 to 138 s each), and `make io-budget`.
+
+New known issues of main, beside those listed below: the statistics slots of an express drain of 65-byte frames with a clear sweep reach 102.8 M/s against 100 M/s, so core events wait (`runs/express-counters.md`); the statistics and admission broken copies of the express rules were run by hand and are not make targets; the reference bounds counters 52 and 53 within 2 us of a class write; the ownership model checks the headroom with one express T-CONT of one context only; existing top-level scenarios pass with the jitter and skew of the receive budget (`+rx_budget=1`) but CI runs without it, because it makes them 2.4 times slower.
+
 ## Release 1.2
 
 Release 1.2 is commit f7f3dfa. It adds the receive delay training (a DELAYF per data pair, tap registers, sweeps with eye maps, `doc/bringup.rst`), the DRR passes and paused laps that keep the links full with mixed frames at the quantum after configuration, the grade 7 fixes of `runs/g7-margin.md`, the registered statistics handshakes and tap engine decisions of `runs/full-run21.md`, and the test gaps that release 1.1 left open. `make release` builds both bitstreams from a clean checkout with the committed seed, and `make release-all` places and routes all four seeds of both grades. Its RTL differs from that of commit 9f9c87f by one line of a simulation assertion and gives the same netlist, and the figures below come from clean checkouts of the two, or of the commit named (`runs/release-1.2.md`).
