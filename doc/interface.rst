@@ -1034,22 +1034,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 3,136
-     - 1,990
+     - 3,578
+     - 2,231
    * - SPI write at 20 MHz
-     - 9,196
-     - 9,308
+     - 9,206
+     - 9,333
    * - Status, irq_n, MISO outputs
-     - 2,720
-     - 1,705
+     - 2,256
+     - 1,456
    * - Pause inputs
-     - 7,998
-     - 8,071
+     - 9,052
+     - 8,791
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
+Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 8
    :header-rows: 1
@@ -1090,7 +1090,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 185.46 MHz against 125 MHz
+     - routed report: rx_a_clk 172.98 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -1122,7 +1122,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 185.46 MHz against 125 MHz
+     - routed report: rx_a_clk 172.98 MHz against 125 MHz
    * - Margin
      - **407**
      - sum of the rows above
@@ -1169,7 +1169,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 168.52 MHz against 125 MHz
+     - routed report: rx_b_clk 187.16 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -1198,7 +1198,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 168.52 MHz against 125 MHz
+     - routed report: rx_b_clk 187.16 MHz against 125 MHz
    * - Margin
      - **425**
      - sum of the rows above
@@ -1236,7 +1236,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 159.82 MHz against 125 MHz
+     - routed report: tx_clk 154.44 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1274,7 +1274,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 159.82 MHz against 125 MHz
+     - routed report: tx_clk 154.44 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1312,7 +1312,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 159.82 MHz against 125 MHz
+     - routed report: tx_clk 154.44 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1331,7 +1331,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,818
+     - -2,872
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1340,7 +1340,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -3,488
+     - -2,992
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1352,7 +1352,7 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **3,136**
+     - **3,578**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1372,13 +1372,13 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -304
-     - routed report: MOSI 3073 ps, SCLK 2818 ps; Trellis input buffer spread
+     - -294
+     - routed report: MOSI 2627 ps, SCLK 2872 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,196**
+     - **9,206**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1395,13 +1395,13 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -4,692
-     - routed report: status[0] 4,098, status[1] 4,680, status[2] 4,692, status[3] 2,726, irq_n 4,424, spi_miso 3,488
+     - -5,156
+     - routed report: status[0] 4,695, status[1] 4,587, status[2] 5,156, status[3] 2,367, irq_n 4,470, spi_miso 2,992
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **2,720**
+     - **2,256**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1418,8 +1418,8 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,722
-     - routed report: 2,851 to 4,573
+     - -668
+     - routed report: 2,742 to 3,410
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1427,13 +1427,13 @@ Run: grade 8, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **7,998**
+     - **9,052**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
+Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 7
    :header-rows: 1
@@ -1474,7 +1474,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 147.38 MHz against 125 MHz
+     - routed report: rx_a_clk 162.34 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1506,7 +1506,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 147.38 MHz against 125 MHz
+     - routed report: rx_a_clk 162.34 MHz against 125 MHz
    * - Margin
      - **375**
      - sum of the rows above
@@ -1553,7 +1553,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 150.65 MHz against 125 MHz
+     - routed report: rx_b_clk 151.26 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1582,7 +1582,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 150.65 MHz against 125 MHz
+     - routed report: rx_b_clk 151.26 MHz against 125 MHz
    * - Margin
      - **393**
      - sum of the rows above
@@ -1620,7 +1620,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 151.13 MHz against 125 MHz
+     - routed report: tx_clk 158.96 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1658,7 +1658,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 151.13 MHz against 125 MHz
+     - routed report: tx_clk 158.96 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1696,7 +1696,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 151.13 MHz against 125 MHz
+     - routed report: tx_clk 158.96 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1715,7 +1715,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,960
+     - -3,285
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1724,7 +1724,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -4,102
+     - -3,536
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1736,7 +1736,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **1,990**
+     - **2,231**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1756,13 +1756,13 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -192
-     - routed report: MOSI 3053 ps, SCLK 2960 ps; Trellis input buffer spread
+     - -167
+     - routed report: MOSI 3217 ps, SCLK 3285 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,308**
+     - **9,333**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1779,13 +1779,13 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,402
-     - routed report: status[0] 4,881, status[1] 5,391, status[2] 5,402, status[3] 3,183, irq_n 4,598, spi_miso 4,102
+     - -5,651
+     - routed report: status[0] 5,373, status[1] 5,377, status[2] 5,651, status[3] 2,594, irq_n 4,862, spi_miso 3,536
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **1,705**
+     - **1,456**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1802,8 +1802,8 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,562
-     - routed report: 3,915 to 5,477
+     - -842
+     - routed report: 4,161 to 5,003
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1811,7 +1811,7 @@ Run: grade 7, seed 1, netlist 0bd141634e60 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **8,071**
+     - **8,791**
      - sum of the rows above
 
 .. End of the generated budget tables.
