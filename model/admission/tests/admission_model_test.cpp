@@ -47,6 +47,12 @@ void set_weight(Model& model, unsigned profile, unsigned weight) {
 
 void set_reserve(Model& model, unsigned reserve) { model.config().write(0x0013, reserve); }
 
+void set_headroom(Model& model, unsigned headroom) { model.config().write(0x0016, headroom); }
+
+void set_express(Model& model, unsigned tcont, unsigned limit, unsigned profile) {
+  model.config().write(uint16_t(0x1800 + tcont), limit | (profile << 12) | (1u << 28));
+}
+
 // Every color of the profile admits anything below 4,095 cells.
 void open_profile(Model& model, unsigned profile) {
   for (unsigned color = 0; color < 3; color++) set_color(model, profile, color, 4095, 4095, 0);
@@ -108,6 +114,14 @@ void expect_decision(const Decision& decision, unsigned verdict, unsigned reason
 
 #define EXPECT_DROP(decision, expected) expect_decision((decision), adm::VERDICT_DROP, (expected), __LINE__)
 #define EXPECT_VERDICT(decision, expected) expect_equal((decision).verdict, (expected), "verdict", __LINE__)
+
+// A drop or an abort carries no cells
+#define EXPECT_REFUSED(decision, verdict, expected)                     \
+  do {                                                                  \
+    Decision refused = (decision);                                      \
+    expect_decision(refused, (verdict), (expected), __LINE__);          \
+    expect_equal(refused.cells, 0, "cells", __LINE__);                  \
+  } while (0)
 
 // One T-CONT (0) with profile 0 wide open, limit 4,095, reserve 0
 Model open_model() {
@@ -608,6 +622,389 @@ void test_first_rewrites_drop_bit() {
   EXPECT(model.drop_bit(9), true);
 }
 
+// express class
+
+// An express first fragment skips the reserve but never takes a cell that is not free.
+void test_express_first_free() {
+  Model model = open_model();
+  set_express(model, 0x1C3, 4095, 0);
+  set_tcont(model, 0x1C2, 4095, 0);
+  set_reserve(model, 64);
+  set_headroom(model, 100);
+
+  EXPECT_REFUSED(first(model, 0x7FF, 0x1C3, 0, 3, 0, 2), adm::VERDICT_DROP, adm::REASON_RESERVE);
+  EXPECT(model.drop_bit(0x7FF), true);
+  EXPECT(model.alloc(0x1C3), 0);
+  EXPECT(model.total_alloc(), 0);
+  EXPECT(model.lfsr(), U[0]);
+
+  EXPECT_ADMIT(first(model, 0x7FE, 0x1C3, 0, 3, 0, 3), 3);
+  EXPECT(model.drop_bit(0x7FE), false);
+  EXPECT(model.alloc(0x1C3), 3);
+  EXPECT(model.total_alloc(), 3);
+  EXPECT(model.lfsr(), U[1]);
+
+  // a normal T-CONT beside it still meets the reserve
+  EXPECT_DROP(first(model, 0x7FD, 0x1C2, 0, 3, 0, 3), adm::REASON_RESERVE);
+  EXPECT_DROP(first(model, 0x7FD, 0x1C2, 0, 3, 0, 66), adm::REASON_RESERVE);
+  EXPECT_ADMIT(first(model, 0x7FD, 0x1C2, 0, 3, 0, 67), 3);
+
+  // reserve far above every possible free count
+  set_reserve(model, 4095);
+  EXPECT_ADMIT(first(model, 0x7FC, 0x1C3, 0, 3, 0, CELLS), 3);
+  EXPECT_ADMIT(first(model, 0x7FC, 0x1C3, 0, 1, 0, 1), 1);
+  EXPECT_DROP(first(model, 0x7FC, 0x1C3, 0, 1, 0, 0), adm::REASON_RESERVE);
+  EXPECT_DROP(first(model, 0x7FD, 0x1C2, 0, 1, 0, CELLS), adm::REASON_RESERVE);
+}
+
+// The hard limit is still test 1 for an express T-CONT, ahead of the free test.
+void test_express_first_limit() {
+  Model model = open_model();
+  set_express(model, 5, 10, 0);
+  set_reserve(model, 64);
+
+  EXPECT_DROP(first(model, 1, 5, 0, 3, 8, CELLS), adm::REASON_TCONT_LIMIT);
+  EXPECT_DROP(first(model, 1, 5, 0, 3, 8, 2), adm::REASON_TCONT_LIMIT);
+  EXPECT_ADMIT(first(model, 2, 5, 0, 2, 8, 2), 2);
+  EXPECT(model.alloc(5), 2);
+
+  // q + n compared in 17 bits
+  set_express(model, 5, 4095, 0);
+  EXPECT_DROP(first(model, 3, 5, 0, 1, 0xFFFF, CELLS), adm::REASON_TCONT_LIMIT);
+
+  set_express(model, 5, 0, 0);
+  EXPECT_DROP(first(model, 4, 5, 0, 1, 0, CELLS), adm::REASON_TCONT_LIMIT);
+}
+
+// WRED still decides after the free test, and the free test comes first.
+void test_express_first_wred() {
+  Model model = open_model();
+  set_reserve(model, 64);
+  set_headroom(model, 100);
+  set_color(model, 1, 0, 300, 300, 0);
+  set_express(model, 6, 4095, 1);
+
+  // every first fragment moves the average, so it is placed again before each
+  set_average(model, 6, 300u << 12);
+  EXPECT_DROP(first(model, 1, 6, 0, 3, 0, CELLS), adm::REASON_WRED_MAX);
+  set_average(model, 6, 300u << 12);
+  EXPECT_DROP(first(model, 1, 6, 0, 3, 0, 3), adm::REASON_WRED_MAX);
+  set_average(model, 6, 300u << 12);
+  EXPECT_DROP(first(model, 1, 6, 0, 3, 0, 2), adm::REASON_RESERVE);
+  set_average(model, 6, (300u << 12) - 1);
+  EXPECT_ADMIT(first(model, 1, 6, 0, 3, 0, 3), 3);
+
+  // S = 16 makes the product u, as in random_boundary
+  for (uint32_t above = 0; above <= 1; above++) {
+    Model random = open_model();
+    set_reserve(random, 64);
+    set_color(random, 1, 0, 10, 4000, 16);
+    set_express(random, 6, 4095, 1);
+    set_average(random, 6, (10u << 12) + U[0] + above);
+
+    Decision decision = first(random, 1, 6, 0, 3, 0, 3);
+    if (above)
+      EXPECT_DROP(decision, adm::REASON_WRED_RANDOM);
+    else
+      EXPECT_ADMIT(decision, 3);
+  }
+}
+
+// The headroom is not a first-fragment test for either class.
+void test_first_ignores_headroom() {
+  Model model = open_model();
+  set_express(model, 5, 4095, 0);
+  set_reserve(model, 64);
+  set_headroom(model, 4095);
+
+  EXPECT_ADMIT(first(model, 1, 0, 0, 3, 0, 67), 3);
+  EXPECT_DROP(first(model, 2, 0, 0, 3, 0, 66), adm::REASON_RESERVE);
+  EXPECT_ADMIT(first(model, 3, 5, 0, 3, 0, 3), 3);
+  EXPECT_DROP(first(model, 4, 5, 0, 3, 0, 2), adm::REASON_RESERVE);
+}
+
+// A normal later fragment must leave the headroom free, whatever the reserve.
+void test_normal_later_headroom() {
+  for (unsigned reserve : {64u, 200u}) {
+    Model model = open_model();
+    set_reserve(model, reserve);
+    set_headroom(model, 100);
+    EXPECT_ADMIT(first(model, 1, 0, 0, 1, 0), 1);
+    EXPECT_ADMIT(first(model, 2, 0, 0, 1, 0), 1);
+    uint32_t average = model.avg(0);
+    uint16_t state = model.lfsr();
+
+    EXPECT_REFUSED(later(model, 1, 0, 5, 0, 104), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+    EXPECT(model.drop_bit(1), true);
+    EXPECT(model.alloc(0), 2);
+    EXPECT(model.total_alloc(), 2);
+    EXPECT_REFUSED(later(model, 1, 0, 5), adm::VERDICT_DISCARD, adm::REASON_NONE);
+    EXPECT_REFUSED(later(model, 1, 0, 1, 0, 105), adm::VERDICT_DISCARD, adm::REASON_NONE);
+    EXPECT(model.drop_bit(1), true);
+
+    EXPECT_ADMIT(later(model, 2, 0, 5, 0, 105), 5);
+    EXPECT(model.drop_bit(2), false);
+    EXPECT(model.alloc(0), 7);
+    EXPECT(model.total_alloc(), 7);
+    EXPECT(model.avg(0), average);
+    EXPECT(model.lfsr(), state);
+  }
+}
+
+// An express later fragment ignores the headroom and still needs n free cells.
+void test_express_later_headroom() {
+  Model model = open_model();
+  set_express(model, 0x1C3, 4095, 0);
+  set_reserve(model, 64);
+  set_headroom(model, 100);
+  EXPECT_ADMIT(first(model, 0x10, 0x1C3, 0, 1, 0), 1);
+  EXPECT_ADMIT(first(model, 0x11, 0x1C3, 0, 1, 0), 1);
+
+  EXPECT_REFUSED(later(model, 0x10, 0x1C3, 5, 0, 4), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT(model.drop_bit(0x10), true);
+  EXPECT_REFUSED(later(model, 0x10, 0x1C3, 5), adm::VERDICT_DISCARD, adm::REASON_NONE);
+
+  EXPECT_ADMIT(later(model, 0x11, 0x1C3, 5, 0, 5), 5);
+  EXPECT(model.drop_bit(0x11), false);
+  EXPECT(model.alloc(0x1C3), 7);
+  EXPECT(model.total_alloc(), 7);
+}
+
+// The class is that of the event's own T-CONT, not of a neighbour or the context.
+void test_later_class_per_tcont() {
+  Model model = open_model();
+  set_tcont(model, 0x1C2, 4095, 0);
+  set_express(model, 0x1C3, 4095, 0);
+  set_tcont(model, 0x1C4, 4095, 0);
+  set_headroom(model, 100);
+  for (unsigned ctx = 0x1C2; ctx <= 0x1C4; ctx++) EXPECT_ADMIT(first(model, ctx, 0x1C3, 0, 1, 0), 1);
+  EXPECT_ADMIT(first(model, 0x3C2, 0x1C2, 0, 1, 0), 1);
+  EXPECT_ADMIT(first(model, 0x3C4, 0x1C4, 0, 1, 0), 1);
+
+  // contexts 0x1C2 and 0x1C4 carry the express T-CONT
+  EXPECT_ADMIT(later(model, 0x1C2, 0x1C3, 5, 0, 5), 5);
+  EXPECT_ADMIT(later(model, 0x1C4, 0x1C3, 5, 0, 5), 5);
+  EXPECT_REFUSED(later(model, 0x3C2, 0x1C2, 5, 0, 5), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT_REFUSED(later(model, 0x3C4, 0x1C4, 5, 0, 5), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT_ADMIT(later(model, 0x1C3, 0x1C3, 5, 0, 5), 5);
+}
+
+// With the express bit and the headroom zero, the release rules hold exactly.
+void test_release_rules() {
+  Model model;
+  open_profile(model, 0);
+
+  // link, quantum and spare bits set, express clear
+  model.config().write(0x1800, 0xEFFF8FFF);
+  EXPECT(model.config().limit[0], 4095);
+  EXPECT(model.config().profile[0], 0);
+  EXPECT(model.config().reserve, 64);
+
+  EXPECT_ADMIT(first(model, 1, 0, 0, 3, 0, 67), 3);
+  EXPECT_DROP(first(model, 2, 0, 0, 3, 0, 66), adm::REASON_RESERVE);
+  EXPECT_DROP(first(model, 2, 0, 0, 3, 0, 3), adm::REASON_RESERVE);
+  EXPECT_ADMIT(later(model, 1, 0, 5, 0, 5), 5);
+  EXPECT_ADMIT(first(model, 3, 0, 0, 1, 0), 1);
+  EXPECT_REFUSED(later(model, 3, 0, 5, 0, 4), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+
+  // settings written and taken back leave nothing behind
+  Model restored;
+  open_profile(restored, 0);
+  set_express(restored, 0, 4095, 0);
+  set_headroom(restored, 300);
+  restored.config().write(0x1800, 0xEFFF8FFF);
+  set_headroom(restored, 0);
+
+  EXPECT_ADMIT(first(restored, 1, 0, 0, 3, 0, 67), 3);
+  EXPECT_DROP(first(restored, 2, 0, 0, 3, 0, 3), adm::REASON_RESERVE);
+  EXPECT_ADMIT(later(restored, 1, 0, 5, 0, 5), 5);
+  EXPECT_ADMIT(first(restored, 3, 0, 0, 1, 0), 1);
+  EXPECT_REFUSED(later(restored, 3, 0, 5, 0, 4), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+}
+
+// The express bit is read at every event, so a frame that changes class is tested by the new class.
+void test_class_change_mid_frame() {
+  Model model = open_model();
+  set_reserve(model, 64);
+  set_headroom(model, 100);
+  set_tcont(model, 7, 4095, 0);
+  EXPECT_ADMIT(first(model, 10, 7, 0, 1, 0), 1);
+  EXPECT_ADMIT(first(model, 11, 7, 0, 1, 0), 1);
+
+  set_express(model, 7, 4095, 0);
+  EXPECT(model.drop_bit(10), false);
+  EXPECT(model.alloc(7), 2);
+  EXPECT_ADMIT(later(model, 10, 7, 4, 0, 4), 4);
+
+  set_tcont(model, 7, 4095, 0);
+  EXPECT_REFUSED(later(model, 10, 7, 4, 0, 103), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT_ADMIT(later(model, 11, 7, 4, 0, 104), 4);
+
+  // admitted as express inside the reserve, then moved to normal
+  set_express(model, 8, 4095, 0);
+  EXPECT_ADMIT(first(model, 12, 8, 0, 1, 0, 1), 1);
+  EXPECT_ADMIT(first(model, 13, 8, 0, 1, 0, 1), 1);
+  set_tcont(model, 8, 4095, 0);
+  EXPECT_REFUSED(later(model, 12, 8, 2, 0, 101), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT_ADMIT(later(model, 13, 8, 2, 0, 102), 2);
+}
+
+// A headroom write applies from the next event on, also inside a frame.
+void test_headroom_write_order() {
+  Model model = open_model();
+  EXPECT_ADMIT(first(model, 1, 0, 0, 1, 0), 1);
+  EXPECT_ADMIT(later(model, 1, 0, 5, 0, 5), 5);
+
+  set_headroom(model, 1);
+  EXPECT_REFUSED(later(model, 1, 0, 5, 0, 5), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+
+  EXPECT_ADMIT(first(model, 2, 0, 0, 1, 0), 1);
+  EXPECT_ADMIT(later(model, 2, 0, 5, 0, 6), 5);
+  set_headroom(model, 0);
+  EXPECT_ADMIT(later(model, 2, 0, 5, 0, 5), 5);
+}
+
+// EXPRESS_HEADROOM holds bits 11:0 and sits at 0x0016 only.
+void test_headroom_register() {
+  Model model = open_model();
+  EXPECT(model.config().write(0x0016, 0xFFFFF064), true);
+  EXPECT_ADMIT(first(model, 1, 0, 0, 1, 0), 1);
+  EXPECT_REFUSED(later(model, 1, 0, 5, 0, 104), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT_ADMIT(first(model, 2, 0, 0, 1, 0), 1);
+  EXPECT_ADMIT(later(model, 2, 0, 5, 0, 105), 5);
+
+  Model untouched = open_model();
+  EXPECT(untouched.config().write(0x0015, 100), false);
+  EXPECT(untouched.config().write(0x0017, 100), false);
+  EXPECT_ADMIT(first(untouched, 1, 0, 0, 1, 0), 1);
+  EXPECT_ADMIT(later(untouched, 1, 0, 5, 0, 5), 5);
+}
+
+// Bit 28 alone makes a T-CONT express; link, quantum and spare bits do not.
+void test_express_bit_position() {
+  Model model = open_model();
+  set_reserve(model, 64);
+  model.config().write(0x1801, 4095 | (1u << 28));
+  model.config().write(0x1802, 4095 | 0xE0000000u);
+  model.config().write(0x1803, 4095 | 0x0FFF8000u);
+
+  EXPECT_ADMIT(first(model, 1, 1, 0, 3, 0, 3), 3);
+  EXPECT_DROP(first(model, 2, 2, 0, 3, 0, 3), adm::REASON_RESERVE);
+  EXPECT_DROP(first(model, 3, 3, 0, 3, 0, 3), adm::REASON_RESERVE);
+  EXPECT(model.config().limit[1], 4095);
+  EXPECT(model.config().profile[1], 0);
+}
+
+// A reset of admission keeps the express bits and the headroom, like every table.
+void test_reset_keeps_express() {
+  Model model = open_model();
+  set_reserve(model, 64);
+  set_headroom(model, 100);
+  set_express(model, 5, 4095, 0);
+  model.reset();
+
+  EXPECT_ADMIT(first(model, 1, 5, 0, 3, 0, 3), 3);
+  EXPECT_ADMIT(first(model, 2, 0, 0, 1, 0), 1);
+  EXPECT_REFUSED(later(model, 2, 0, 5, 0, 104), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+}
+
+// widths
+
+// n + h is not wrapped: h = 4095 with one cell needs 4,096 free cells.
+void test_headroom_no_wrap() {
+  Model model = open_model();
+  set_headroom(model, 4095);
+  EXPECT_ADMIT(first(model, 1, 0, 0, 1, 0), 1);
+  EXPECT_REFUSED(later(model, 1, 0, 1, 0, CELLS), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+
+  set_headroom(model, 4000);
+  EXPECT_ADMIT(first(model, 2, 0, 0, 1, 0), 1);
+  EXPECT_REFUSED(later(model, 2, 0, 100, 0, CELLS), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+
+  // n + h = 3,072 exactly fits an empty buffer
+  set_headroom(model, 2972);
+  EXPECT_ADMIT(first(model, 3, 0, 0, 1, 0), 1);
+  EXPECT_ADMIT(later(model, 3, 0, 100, 0, CELLS), 100);
+}
+
+// Free goes negative once more than 3,072 cells appear in use, and fails every free test.
+void test_free_negative() {
+  Model model = open_model();
+  set_express(model, 5, 4095, 0);
+  EXPECT_ADMIT(first(model, 1, 5, 0, 1, 0), 1);
+  EXPECT_ADMIT(first(model, 2, 0, 0, 1, 0), 1);
+
+  EXPECT_REFUSED(first(model, 3, 5, 0, 0, 0, -1), adm::VERDICT_DROP, adm::REASON_RESERVE);
+  EXPECT_ADMIT(first(model, 4, 5, 0, 0, 0, 0), 0);
+  EXPECT_REFUSED(first(model, 5, 0, 0, 0, 0, -1), adm::VERDICT_DROP, adm::REASON_RESERVE);
+
+  EXPECT_ADMIT(first(model, 6, 5, 0, 1, 0), 1);
+  EXPECT_ADMIT(first(model, 7, 0, 0, 1, 0), 1);
+  EXPECT_ADMIT(later(model, 6, 5, 0, 0, 0), 0);
+  EXPECT_REFUSED(later(model, 1, 5, 0, 0, -1), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT_REFUSED(later(model, 2, 0, 0, 0, -1), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+
+  // 65,535 cells in use give free = -62,463, which a 16-bit free would see as 3,073
+  EXPECT_REFUSED(first(model, 8, 5, 0, 1, 0, CELLS - 0xFFFF), adm::VERDICT_DROP, adm::REASON_RESERVE);
+  EXPECT_REFUSED(later(model, 6, 5, 1, 0, CELLS - 0xFFFF), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+  EXPECT_REFUSED(later(model, 7, 0, 1, 0, CELLS - 0xFFFF), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+}
+
+// The sizing example of the express headroom: one express T-CONT with a limit of
+// 256 cells, two GEM ports and 24-cell frames needs h = RESERVE = 302. Normal
+// traffic fills the buffer down to exactly 302 free cells, then express frames
+// take all of it without a refusal, while normal frames keep meeting RESERVE.
+// Nothing is freed, which is the worst case for the free count.
+void test_express_headroom_example() {
+  Model model;
+  open_profile(model, 0);
+  set_tcont(model, 1, 4095, 0);
+  set_express(model, 2, 256, 0);
+  set_reserve(model, 302);
+  set_headroom(model, 302);
+
+  Event normal_first{100, 1, 0, true, 1};
+  Event normal_later{100, 1, 0, false, 16};
+  EXPECT_ADMIT(model.event(normal_first, 0, 0), 1);
+  unsigned commits = 0;
+  while (commits < 200 && model.event(normal_later, 0, 0).verdict == adm::VERDICT_ADMIT) commits++;
+  EXPECT(commits, 173);
+  EXPECT(CELLS - model.total_alloc(), 303);
+
+  Event probe{101, 1, 0, true, 1};
+  EXPECT_ADMIT(model.event(probe, 0, 0), 1);
+  EXPECT(CELLS - model.total_alloc(), 302);
+  probe.ctx = 102;
+  EXPECT_DROP(model.event(probe, 0, 0), adm::REASON_RESERVE);
+  Event probe_later{101, 1, 0, false, 1};
+  EXPECT_REFUSED(model.event(probe_later, 0, 0), adm::VERDICT_ABORT, adm::REASON_NO_BUFFER);
+
+  // express frames whole in one fragment up to 254 cells, with a normal try after each
+  for (unsigned frame = 0; frame < 11; frame++) {
+    Event whole{200, 2, 0, true, uint8_t(frame < 10 ? 24 : 14)};
+    EXPECT_ADMIT(model.event(whole, 0, 0), whole.cells);
+    probe.ctx = uint16_t(103 + frame);
+    EXPECT_DROP(model.event(probe, 0, 0), adm::REASON_RESERVE);
+  }
+  EXPECT(model.alloc(2), 254);
+
+  // two frames in progress at once take the last 48 cells
+  Event first_a{201, 2, 0, true, 1};
+  Event first_b{202, 2, 0, true, 1};
+  Event later_a{201, 2, 0, false, 23};
+  Event later_b{202, 2, 0, false, 23};
+  EXPECT_ADMIT(model.event(first_a, 0, 0), 1);
+  EXPECT_ADMIT(model.event(first_b, 0, 0), 1);
+  EXPECT_ADMIT(model.event(later_a, 0, 0), 23);
+  EXPECT_DROP(model.event(probe, 0, 0), adm::REASON_RESERVE);
+  EXPECT_ADMIT(model.event(later_b, 0, 0), 23);
+  EXPECT(model.alloc(2), 302);
+  EXPECT(model.total_alloc(), CELLS);
+
+  Event over{203, 2, 0, true, 1};
+  EXPECT_DROP(model.event(over, 0, 0), adm::REASON_TCONT_LIMIT);
+}
+
 // sweep
 
 void test_sweep() {
@@ -697,6 +1094,22 @@ const Case CASES[] = {
     {"later_abort", test_later_abort},
     {"drop_bit_per_context", test_drop_bit_per_context},
     {"first_rewrites_drop_bit", test_first_rewrites_drop_bit},
+    {"express_first_free", test_express_first_free},
+    {"express_first_limit", test_express_first_limit},
+    {"express_first_wred", test_express_first_wred},
+    {"first_ignores_headroom", test_first_ignores_headroom},
+    {"normal_later_headroom", test_normal_later_headroom},
+    {"express_later_headroom", test_express_later_headroom},
+    {"later_class_per_tcont", test_later_class_per_tcont},
+    {"release_rules", test_release_rules},
+    {"class_change_mid_frame", test_class_change_mid_frame},
+    {"headroom_write_order", test_headroom_write_order},
+    {"headroom_register", test_headroom_register},
+    {"express_bit_position", test_express_bit_position},
+    {"reset_keeps_express", test_reset_keeps_express},
+    {"headroom_no_wrap", test_headroom_no_wrap},
+    {"free_negative", test_free_negative},
+    {"express_headroom_example", test_express_headroom_example},
     {"sweep", test_sweep},
     {"sweep_profile", test_sweep_profile},
     {"sweep_schedule", test_sweep_schedule},
