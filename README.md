@@ -131,7 +131,7 @@ The figures below come from the commits and runs named in each row. Targets are 
 |---|---|---|
 | Pinout | fixed, every port placed with its I/O standard, accepted by nextpnr on grade 8 and grade 7 | `runs/pinout-acceptance.md`, `make pinout-check` |
 | Murphi models | ownership protocol with the pop at take, the free after the reads and the cell manager holding a link's free behind its pop, four cuts of 1.90 to 3.49 M states in 140 to 209 s each, no error, and broken copies (queue forwarding removed, the free hold removed as `free_ahead_of_pop`, an activation ahead of the pop answer) that fail; admission loop 10.8 M states in 121 s; both cut down to stay under five minutes (what each leaves out is in its document). `make model` at commit 0d9d4d7 (models unchanged since release 1.1) | `model/murphi/*.md`, `runs/release-1.2.md` |
-| Bit-exact admission model | 35 unit tests written from the specification pass and catch all 7 planted faults; drop curves and load runs generated with the reserved sweep slot; `make curves` at commit 0d9d4d7 passes and writes the committed figures unchanged | `model/admission/tests/`, `doc/figures/` |
+| Bit-exact admission model | 51 unit tests written from the specification pass and catch all 29 planted faults (16 of the tests and 22 of the faults for the express class); drop curves and load runs generated with the reserved sweep slot; `make curves` at commit 0d9d4d7 passes and writes the committed figures unchanged | `model/admission/tests/`, `doc/figures/` |
 | Main path RTL | every unit at full size: 8 receivers with the receive delay training, classifier and write engine with 2,048 contexts, admission for 512 T-CONTs, 12-bank buffer with SECDED, cell manager for 3,072 cells and 512 queues, two egress links, statistics, SPI register bus with the tap registers, sweep control and eye maps, clocking and resets | `rtl/` |
 | Top-level testbench | 47 CI scenarios at the pins (31 in `tests/cases/top/ci.txt`, three of them for the receive delay training, and 16 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 13 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a MAC model with a skew per pair, seeded jitter and an idle-only mode per port, and a prediction of every eye map; a self-test of the reference with 33 cases | `tests/top/README.rst`, `tests/cases/top/` |
 | Egress link fill | with the reader slot and the extra rounds of DR-28, the DRR passes and paused laps of DR-38, all 44 cases pass: every link 100 % busy in the 41 cases of one frame length, among them `many_1518_q1` (61.1 % at release 1.0), and 97.83 to 99.72 % in the three mixed cases at the quantum after configuration (about 90 % and 77.84 % at release 1.1); the 1:24 byte share holds over 1,000,000 words (3.97 %, bound 4.00 +- 0.04) | `tests/unit/egress/README_rates.rst`, `runs/egress-slot.md`, `runs/egress-mixed-fill.md` |
