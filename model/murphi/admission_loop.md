@@ -45,7 +45,7 @@ Each event carries the freed and total freed values that the pipeline read for i
 
 The model has 2 T-CONTs and 2 contexts (scalarsets), a buffer of 2 cells, a hard limit of 1, a reserve of 0 and events of 1 cell. The average is an integer with W = 1, and the random compare uses a fixed threshold. A run holds 5 events and 1 sweep slot. Counters wrap at 8, which no run reaches. The event FIFO and the freed-update FIFO hold one entry each, and the cell manager may free a cell whenever its FIFO is empty.
 
-`make model` checks 10,805,118 states in 137 s on two threads, with the sweep slot ahead of a waiting event. A first version without the R stage and with 2 sweep slots took about three minutes for 14.4 million states, so the R stage came with a cut to 1 slot. A version with no bound on the number of events and a 4-entry decision FIFO with backpressure had not finished after ten minutes and 63 million states, so the bound came in and the backpressure went out.
+`make model` checks 10,805,118 states in 137 s on two threads, with the sweep slot ahead of a waiting event. At commit 68c87bf, whose model is that of release 1.3, the same states took 81 s beside the ownership cuts (`make -j3 model`, load average about 5). A first version without the R stage and with 2 sweep slots took about three minutes for 14.4 million states, so the R stage came with a cut to 1 slot. A version with no bound on the number of events and a 4-entry decision FIFO with backpressure had not finished after ten minutes and 63 million states, so the bound came in and the backpressure went out.
 
 The model does not contain stage B, the LFSR, the multiplier, the configuration table or the register port, since none of them reads or writes loop state. It also leaves out the decision FIFO backpressure (decisions are taken at once), configuration writes, the init sweep, resets, and the arithmetic widths and wrap of the real counters. The Verilator testbench covers those against the bit-exact model.
 

@@ -83,6 +83,8 @@ The clock-loss cut was the closest to its limit (183 to 196 s, and 202 s in a ru
 | express | | | 451,964 | 42 s |
 | two queues | | | 910,012 | 138 s |
 
+At commit 68c87bf, whose model and RTL are those of release 1.3, `make -j3 model` on a fresh machine gave the same states for every cut in 68 s (one context), 83 s (two contexts), 66 s (clock loss), 67 s (egress), 32 s (express) and 130 s (two queues), with a load average of 5 to 9 as the cuts started, beside other place-and-route and simulation runs. The whole target took 6 min 19 s, and every broken copy failed on its expected check.
+
 What the cuts leave out:
 
 * two contexts together with ageing aborts or random drops;
