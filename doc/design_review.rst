@@ -125,8 +125,8 @@ written. A later fault gets a new row.
      - Every queued entry of the port is marked aborted without payload and
        retired when its decision returns, freeing any granted cells. The FIFO
        read side is reset only once the queue is empty.
-     - Core unit test (b); top-level scenarios ``dr3_rx_reset_short`` and
-       ``dr3_rx_reset_long`` with short fragments.
+     - Core unit test (b); top-level scenario ``dr3_rx_resets``, receive
+       resets of 30 to 400 core cycles around back-to-back fragments.
    * - DR-11
      - The average is updated only at first fragments, so after a long pause
        and a drain a silent T-CONT keeps its high average and the next frames

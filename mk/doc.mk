@@ -1,14 +1,20 @@
-# Documents: every reStructuredText file in doc/ must build without a warning
+# Documents: every reStructuredText file in doc/ must build without a warning,
+# and so must the test and model documents beside their files
 DOC_RST      := $(sort $(wildcard doc/*.rst))
+DOC_OTHER    := $(sort $(wildcard model/*/*.rst tests/*/*.rst tests/*/*/*.rst))
 DOC_BUILD    := $(BUILD)/doc
 DOC_CHECK    := $(DOC_BUILD)/rst.ok
 DOC_SELFTEST := $(DOC_BUILD)/rst_broken.ok
 
-$(DOC_CHECK): $(DOC_RST)
-	@mkdir -p $(DOC_BUILD)
+$(DOC_CHECK): $(DOC_RST) $(DOC_OTHER)
+	@mkdir -p $(DOC_BUILD)/other
 	test -n "$(DOC_RST)"
+	test -n "$(DOC_OTHER)"
 	for doc in $(DOC_RST); do \
 	  python3 -m docutils --halt=warning $$doc $(DOC_BUILD)/$$(basename $$doc .rst).html; \
+	done
+	for doc in $(DOC_OTHER); do \
+	  python3 -m docutils --halt=warning $$doc $(DOC_BUILD)/other/$$(echo $$doc | tr / _).html; \
 	done
 	@# every document is listed in the index
 	for doc in $(filter-out doc/index.rst,$(DOC_RST)); do \
