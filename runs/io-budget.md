@@ -135,3 +135,9 @@ Not run: the other seeds, the top-level training scenarios (`eye_scan`, `eye_ske
 The tables in the interface document were made again by `make io-budget` from grade 8 and grade 7 seed 1 of full run 21 (`runs/full-run21.md`, commit 0d9d4d7). The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch link 0 359 and 335 ps, link 1 209 and 185 ps at `sw1_data[7]` (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,501 and 2,302 ps, SPI write 9,215 and 9,349 ps, status, `irq_n` and MISO 2,341 and 1,682 ps, pause 8,356 and 8,763 ps. `make io-budget` then passed against the document, and `make io-budget-bad` failed on all three bad inputs with their own messages on the same runs.
 
 The release 1.2 runs (commit 9f9c87f, `runs/release-1.2.md`) keep every receive and switch link margin of those runs. The board pin rows moved again: SPI read 3,136 and 1,990 ps, SPI write 9,196 and 9,308 ps, status, `irq_n` and MISO 2,720 and 1,705 ps, pause 7,998 and 8,071 ps (grade 8, grade 7). The tables of the interface document are now those of the release runs; `make io-budget` passed against the document, and `make io-budget-bad` failed on all three bad inputs with their own messages.
+
+## Release 1.3
+
+`make io-budget` on the seed 1 runs of both grades at commit 68c87bf (netlist `8e805551...`, the release 1.3 netlist, `runs/release-1.3.md`) failed with `FAIL doc/interface.rst does not hold the tables of this run`, because the document held the tables of release 1.2. Every margin was positive. Commit cd2bef6 copies the generated tables into the document, and the check then passes on the same runs. The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch links 359 and 335 ps, `sw1_data[7]` 209 and 185 ps (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,578 and 2,231 ps, SPI write 9,206 and 9,333 ps, status, `irq_n` and MISO 2,256 and 1,456 ps, pause 9,052 and 8,791 ps. `make io-budget-bad` on the same runs failed on all three bad inputs with their own messages.
+
+Not run: the other seeds. No margin was measured on a board.
