@@ -28,7 +28,7 @@ Release 1.3 is commit 04265c6. It adds the express class: an express bit per T-C
 | Planted faults, models, curves | pass | `make mutation-all` caught all 25 live rows; `make model` passed in 6 min 19 s with every cut at 32 to 130 s of its 300 s and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | met: receivers, cell manager, shared buffer; not met: core pipeline, egress tx_clk, egress core_clk on seeds 3 and 4, admission on seed 1 (known issues 2 and 3) | `runs/release-1.3.md`, section Units alone on grade 7 |
 
-CI has not yet been run on the commits after 68c87bf; CI of 2ed596f, whose checks are those of the release apart from the admission model tests and the document check, passed 163 targets in 16 min 57 s. The known issues below are open in the release.
+CI of 0a3e60a, whose checks are those of the release apart from the document check that now also builds the test and model documents, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine: 163 passed, 0 failed, no known failure, 9 min 14 s. The known issues below are open in the release.
 
 ## Release 1.2 (history)
 
@@ -115,7 +115,7 @@ bash .ci/run
 
 `.ci/run` installs the Debian packages it uses (docutils among them, and from PyPI for another Python on the PATH that lacks it), checks that the tools of the machine image are present and runs `python3 tests/run_checks.py`. That script makes every lint and test target of the Makefile, `CHECK_JOBS` at a time (every core by default), building the prerequisites that several targets share once first. It prints `PASS` or `FAIL` for each target and the slowest targets, and ends with `N passed, N failed`. A target listed in `tests/known_failures.txt` is run and reported as a known failure, and an unexpected pass of such a target, a listed name that is no check, a missing target and a time-out each fail the run. `make test` makes the same targets without the summary.
 
-A run of `.ci/run` at commit f7f3dfa, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=5`, beside the release place and route and the broken-copy runs (a load of about 20 on 15 cores), took 31 min 25 s and ended with `107 passed, 0 failed` and no known failure. Its slowest targets were the planted faults (768 s) and the top-level testbench build (760 s). At commit 52012a9 on a less loaded machine it took 18 min 18 s, and at release 1.1 7 min 59 s for 95 targets. The netlist smoke test stays outside CI: from an empty build it took 17 min 33 s (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), which would end CI at 18 to 21 minutes against the aim of twenty.
+A run of `.ci/run` at commit 0a3e60a (the release 1.3 record), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine, took 9 min 14 s and ended with `163 passed, 0 failed` and no known failure; its slowest targets were the top-level testbench build (295 s), the planted faults (249 s) and synthesis (227 s). A run of `.ci/run` at commit f7f3dfa, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=5`, beside the release place and route and the broken-copy runs (a load of about 20 on 15 cores), took 31 min 25 s and ended with `107 passed, 0 failed` and no known failure. Its slowest targets were the planted faults (768 s) and the top-level testbench build (760 s). At commit 52012a9 on a less loaded machine it took 18 min 18 s, and at release 1.1 7 min 59 s for 95 targets. The netlist smoke test stays outside CI: from an empty build it took 17 min 33 s (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), which would end CI at 18 to 21 minutes against the aim of twenty.
 
 What CI runs:
 
@@ -196,7 +196,7 @@ Each item is open in release 1.3. The record of the run or test that shows it is
 14. The first initialization of the classifier after configuration relies on its context RAM holding zero, as the configured device does; a four-state run with unknown memories fails (`runs/four-state-top.md`).
 15. The distance between a sweep visit and a fragment cannot be seen at the ports, so the DR-27 cases would not notice if a change of the forced-visit pattern stopped covering every distance. The statistics testbench sends no OVERSIZE drop on the egress stream, which never carries one. The core unit case `cut_oversize` checks OVERRUN at the 9,216-byte device maximum only, since the core model has no maximum per T-CONT. The DR-32 row gives the longest acknowledge as 12 cycles, counted another way than the 8 to 11 cycles of the `dr32` case.
 16. A flush request of egress that fell without a core reset would leak the cells of a frame already popped. The reset controller always follows a flush with a core reset, so this cannot happen in the design, and the specification states it. A free of one link also waits behind a later pop of that link that reached the cell manager's request register first, which costs latency only.
-17. Synthesis merges the four identical flush flops of each receive device into one, and that shared flop of device 1 into the classifier's header selection is the worst core_clk path on two grade 7 seeds of `runs/g7-margin.md`. The port engines tell the head mark 0xFFF from a cell by its two top bits, which holds because cells never exceed 0xBFF; an assertion checks it in simulation only. The receive FIFOs' split Gray decode relies on synthesis not folding the two halves back into one chain, which only the placed runs show.
+17. Each port engine keeps a flush flop of its own only because the flop's input holds a term of its own engine (held clear while the engine is quiet), and only the flop count of the core pipeline (6,166) shows that synthesis kept it; with identical inputs synthesis merged the four flops of a receive device into one, whose fan-out was the worst core_clk path on two grade 7 seeds of `runs/g7-margin.md` and on core seeds of `runs/core-ooc-g7.md`. The port engines tell the head mark 0xFFF from a cell by its two top bits, which holds because cells never exceed 0xBFF; an assertion checks it in simulation only. The receive FIFOs' split Gray decode relies on synthesis not folding the two halves back into one chain, which only the placed runs show.
 18. The egress link-fill testbench repeats about 20 lines of the egress unit testbench's link receiver and the cell manager testbench's port setup, and the broken-copy runners of the cell manager and the egress share the shape of their loop; they were left as they are. Two of the egress broken copies (`round_skip_off`, `fitting_head_passed`) match lines of the scheduler by text, so a rewrite of those lines breaks them.
 19. The receive training is checked in simulation with a simplified eye: jitter on the data edges only (up to 450 ps either way, standing for the pin window, the duty cycle and the jitter together), an IDDRX2F model without a setup and hold window, and taps within 112 to 500 ps of an edge, about 15 per edge, excluded from the map compare. The skews of `eye_scan` were chosen with a model outside the repository, and the two-tap centering check rests on them and on the fixed seeds. `eye_skewed_out` assumes that the port never reaches SYNC by chance with a pair on the bit edge. The DR-35 check takes the header FIFO peak of the whole run (bound 8) under light traffic. In `eye_during_traffic` 23 of 176 counters are bounded by the clock-loss window instead of exact. A receive reset, a core reset and a tap write to the other device during a sweep run at the pins in CI (`eye_reset_rx`, `eye_reset_core`, `eye_other_device`), with every edge of `irq_n` counted for bits 10 and 11; a board reset during a sweep does not, and is left to the receiver unit testbench `tb_rx_training`. The other scenarios keep the clock placement of release 1.1, which samples 275 and 725 ps into the bit and is right only because they run without jitter. With `+rx_budget=1` they run with the jitter and skew that the receive budget at the preset allows and the clock at mid-bit, and all 44 of them at commit 88d5db8 passed so, but CI runs them without it, because it makes them 2.4 times slower, and the three express scenarios added later were not run with it (`tests/top/README.rst`, Receive budget in the other scenarios). The broken copy `move_inverted` is caught by the DELAYF model's check of a MOVE given at an end of the range, before any check of the scenario. Planted faults M017 and M020 survive and are marked equivalent, M020 only against the specification (the engine starts one receive cycle later after a reset). The lane checker's unit test does not run on Icarus 13, which crashes on it, and the DELAYF model has a separate delay-line construct for Verilator and for Icarus. The tap engine's registered terms (the all-held compare, the goal, span and direction of each pair, the zero-count flags) are checked by simulation assertions where they are used, each seen to fire on a broken copy in `tb_rx_training`; the changed flags still trail a tap write by one or two cycles without an assertion, which only moves the batch a cycle later.
 20. The statistics unit is asked for 102.8 M slots/s against its 100 M/s in a drain of buffered express frames at up to 6.94 M frames/s on each link, and 115.3 M/s with a clear sweep, so core events wait in the drain; with a sweep during such a drain the payload FIFOs of 10-byte fragments overflow when the express hard limits total more than about 1,800 cells. These figures are arithmetic and were not simulated (`runs/express-counters.md`).

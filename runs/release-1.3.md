@@ -142,4 +142,4 @@ The full chip meets every clock on all eight runs of the release, tx_clk by 17 %
 
 ## CI
 
-CI has not yet been run on the release commit; CI of 2ed596f passed 163 targets in 16 min 57 s on a quiet machine.
+CI of 0a3e60a, the commit of this record, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, on a quiet machine after the runs above: 163 passed, 0 failed, no known failure, 9 min 14 s. Its checks are those of 04265c6 apart from the document check, which since 23b6885 also builds the test and model documents. The slowest targets were the top-level testbench build (295 s), the planted faults (249 s), synthesis (227 s) and the netlist elaboration (201 s).
