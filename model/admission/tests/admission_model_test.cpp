@@ -31,8 +31,8 @@ const uint16_t U[] = {0xE455, 0xDD17, 0xE30B, 0x161D, 0x3D27, 0x8475, 0x38AF, 0x
 const int CELLS = 3072;
 
 // register writes
-void set_tcont(Model& model, unsigned tcont, unsigned limit, unsigned profile) {
-  model.config().write(uint16_t(0x1800 + tcont), limit | (profile << 12));
+void set_tcont(Model& model, unsigned tcont, unsigned limit, unsigned profile, bool express = false) {
+  model.config().write(uint16_t(0x1800 + tcont), limit | (profile << 12) | (unsigned(express) << 28));
 }
 
 void set_color(Model& model, unsigned profile, unsigned color, unsigned min, unsigned max,
@@ -50,7 +50,7 @@ void set_reserve(Model& model, unsigned reserve) { model.config().write(0x0013, 
 void set_headroom(Model& model, unsigned headroom) { model.config().write(0x0016, headroom); }
 
 void set_express(Model& model, unsigned tcont, unsigned limit, unsigned profile) {
-  model.config().write(uint16_t(0x1800 + tcont), limit | (profile << 12) | (1u << 28));
+  set_tcont(model, tcont, limit, profile, true);
 }
 
 // Every color of the profile admits anything below 4,095 cells.
