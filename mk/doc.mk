@@ -7,14 +7,11 @@ DOC_CHECK    := $(DOC_BUILD)/rst.ok
 DOC_SELFTEST := $(DOC_BUILD)/rst_broken.ok
 
 $(DOC_CHECK): $(DOC_RST) $(DOC_OTHER)
-	@mkdir -p $(DOC_BUILD)/other
+	@mkdir -p $(DOC_BUILD)
 	test -n "$(DOC_RST)"
 	test -n "$(DOC_OTHER)"
-	for doc in $(DOC_RST); do \
-	  python3 -m docutils --halt=warning $$doc $(DOC_BUILD)/$$(basename $$doc .rst).html; \
-	done
-	for doc in $(DOC_OTHER); do \
-	  python3 -m docutils --halt=warning $$doc $(DOC_BUILD)/other/$$(echo $$doc | tr / _).html; \
+	for doc in $(DOC_RST) $(DOC_OTHER); do \
+	  python3 -m docutils --halt=warning $$doc $(DOC_BUILD)/$$(echo $${doc%.rst} | tr / _).html; \
 	done
 	@# every document is listed in the index
 	for doc in $(filter-out doc/index.rst,$(DOC_RST)); do \
