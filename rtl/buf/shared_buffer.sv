@@ -11,6 +11,7 @@ module shared_buffer
   import secded_pkg::*;
 (
   input  logic         core_clk,
+  input  logic         core_rst_n,
 
   input  logic         wr_en,
   input  buf_addr_t    wr_addr,
@@ -46,9 +47,11 @@ module shared_buffer
   logic [1:0] inject_armed = '0;
   wire  [1:0] inject_now   = inject_armed | (inject & ~inject_last);
 
+  // A flip that no write has taken yet is dropped by a core or board reset, so
+  // no write after the reset carries an error that nothing asked for.
   always_ff @(posedge core_clk) begin
     inject_last  <= inject;
-    inject_armed <= wr_en ? 2'b00 : inject_now;
+    inject_armed <= wr_en || !core_rst_n ? 2'b00 : inject_now;
   end
 
   function automatic code_t flip_mask(input logic [1:0] flip);

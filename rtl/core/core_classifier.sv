@@ -162,10 +162,10 @@ module core_classifier
   // selection
   logic        init_active, scan_active, scan_go;
   logic [10:0] init_ptr, scan_ptr;
-  logic [2:0]  force_count;
+  logic [7:0]  force_count;
   logic        force_pending;
   logic [7:0]  room, hdr_waiting, hdr_eligible, hdr_req, hdr_grant, i_port_mask, a_port_mask, recent_ports;
-  logic [7:0]  popped_last;
+  logic [7:0]  popped_last, owed, prefer;
   logic        event_room, hold, running;
   logic        visit_conflict, cfg_conflict, i_cancel;
   logic [4:0]  evt_level;
@@ -216,6 +216,26 @@ module core_classifier
 
   assign recent_ports = i_port_mask | a_port_mask | popped_last;
 
+  // A waiting header that an operation of another kind on its own port holds back
+  // is owed the next turn of its port, and the arbiter's pointer is held on it
+  // until it is taken. Without that, a periodic visit or access can fall into step
+  // with the round robin and keep one port out of the selection for good.
+  logic       a_other;
+  logic [7:0] other_recent, served;
+
+  assign other_recent = (i_is_hdr ? '0 : i_port_mask) | (a_other ? a_port_mask : '0);
+  assign served       = i_valid && i_is_hdr ? i_grant : '0;
+  assign prefer       = owed & ~(owed - 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      a_other <= 1'b0;
+      owed    <= '0;
+    end else begin
+      a_other <= !i_is_hdr;
+      owed    <= hdr_waiting & ~served & (owed | other_recent);
+    end
+
   always_comb
     for (int p = 0; p < PORTS; p++) begin
       hdr_waiting[p]  = hdr_ready[p] && room[p] && !device_blocked[p / 4];
@@ -234,6 +254,7 @@ module core_classifier
     .clk, .rst_n,
     .req   (hdr_req),
     .take  (select_hdr),
+    .prefer(prefer),
     .grant (hdr_grant),
     .index ()
   );
@@ -249,9 +270,10 @@ module core_classifier
                         room[scan_ptr[10:8]] && (force_pending || !(running && |hdr_waiting));
   assign select_hdr   = !init_active && !select_cfg && !select_visit && running && |hdr_req;
 
-  // A sweep lap starts at context 0 and ends at 2,047. It runs in idle slots, and
-  // every eighth cycle a visit is owed that takes the next slot free of a conflict,
-  // so a lap finishes within about 16,400 cycles while its ports' queues have room.
+  // A sweep lap starts at context 0 and ends at 2,047. It runs in slots that no
+  // header wants, and after 256 cycles without a visit one is owed that takes the
+  // next slot free of a conflict, so a lap ends even while headers wait in every
+  // cycle and takes no more than one header slot in 256 from them.
   assign scan_start = !scan_active && !init_active && (|sweep_pending || tick_pending);
 
   // Visits also yield to a register access of their port. Without that, the
@@ -286,10 +308,11 @@ module core_classifier
         scan_ptr    <= '0;
         if (tick_pending) now <= now + 1'b1;
       end
-      if (scan_active) force_count <= force_count + 1'b1;
+      if (select_visit || !scan_active) force_count <= '0;
+      else                              force_count <= force_count + 1'b1;
       if (select_visit)
         force_pending <= 1'b0;
-      else if (scan_active && force_count == 0)
+      else if (&force_count)
         force_pending <= 1'b1;
       if (select_visit) begin
         scan_ptr <= scan_ptr + 1'b1;

@@ -17,6 +17,7 @@ module core_grant #(
     .clk, .rst_n,
     .req   (req & ~grant & {N{allow}}),
     .take  (1'b1),
+    .prefer('0),
     .grant (pick),
     .index ()
   );

@@ -2,6 +2,8 @@
 // entry's decision where one is due, loads the context's write state, then takes the
 // granted cells from the free list while it merges the payload into whole buffer
 // words. It ends the entry with a commit, an abort or a store of the write state.
+// The write state of the next entry is read while this one runs, and a store waits
+// in a register of its own, so an entry of another context costs no RAM round trip.
 // In flush mode it pops no payload and aborts every frame it touches.
 module core_port_engine
   import olt_pkg::*;
@@ -79,9 +81,9 @@ module core_port_engine
 
   // control
   engine_state_t state;
-  logic          cache_valid, ws_rd_pending, flushed, cells_clear;
+  logic          cache_valid, flushed, cells_clear;
   logic          store_pending, stat_second_valid, dec_taken, cut_seen;
-  logic          flush_seen, write_on, skip_on, acc_clear;
+  logic          flush_seen, write_on, skip_on, acc_clear, acc_load;
 
   // entry and decision
   core_entry_t   cur;
@@ -260,10 +262,25 @@ module core_port_engine
   assign run_done = state == S_RUN && (payload_done || flushing) && alloc_left == 0 && !wr_req &&
                     !(word_pending && !flushing && !cut_seen) &&
                     !(tail_owed && !flushing);
+  // The store of the finished entry moves into the store register, which the
+  // RAM grant empties, so the next entry need not wait for that grant.
+  logic         store_full, store_take;
+  logic [7:0]   store_ctx;
+  write_state_t store_word;
+
+  assign store_take  = state == S_FINISH && store_pending && (!store_full || ws_wr_grant);
   assign finish_done = state == S_FINISH && !(afree_req && !afree_grant) && !(enq_req && !enq_grant) &&
-                       !(store_pending && !ws_wr_grant) && !(stat_req && !(stat_grant && !stat_second_valid));
+                       !(store_pending && !store_take) && !(stat_req && !(stat_grant && !stat_second_valid));
 
   logic state_in_hand;
+
+  // Write state read ahead. At most one read is outstanding, for the entry in
+  // S_DEC or, once that entry is planned, for the queue head behind it. Its word
+  // waits in a register of its own until that entry is planned.
+  logic         fetch_busy, fetch_have, fetch_launch, fetch_own, fetch_ahead, ahead;
+  logic [7:0]   fetch_ctx, ahead_ctx;
+  write_state_t fetch_word;
+  cell_t        loaded_head, loaded_tail;
 
   assign entry_pop = (state == S_IDLE || finish_done) && entry_valid;
   assign dec_pop   = state == S_DEC && cur.needs_dec && !dec_taken && dec_valid;
@@ -275,11 +292,13 @@ module core_port_engine
   verdict_t    plan_verdict;
   cell_count_t plan_cells;
   cell_t       plan_head, plan_tail;
-  assign plan         = state == S_DEC && (!cur.needs_dec || dec_taken) && (state_in_hand || ws_rd_done);
+  assign plan         = state == S_DEC && (!cur.needs_dec || dec_taken) && (state_in_hand || fetch_have || ws_rd_done);
   assign plan_verdict = cur.needs_dec ? verdict : VRD_ADMIT;
   assign plan_cells   = cur.needs_dec ? dec_cells : '0;
-  assign plan_head    = ws_rd_done ? ws_rd_data.head : head;
-  assign plan_tail    = ws_rd_done ? ws_rd_data.tail : tail;
+  assign loaded_head  = ws_rd_done ? ws_rd_data.head : fetch_word.head;
+  assign loaded_tail  = ws_rd_done ? ws_rd_data.tail : fetch_word.tail;
+  assign plan_head    = state_in_hand ? head : loaded_head;
+  assign plan_tail    = state_in_hand ? tail : loaded_tail;
 
   // Cells run from 0 to 3,071 (0xBFF), so the two top bits alone tell the mark
   // 0xFFF from a cell. The plan reads the head straight from the write-state
@@ -288,17 +307,24 @@ module core_port_engine
   assign plan_marked  = &plan_head[11:10];
   assign plan_writes  = cur.action == ACT_APPEND && plan_verdict == VRD_ADMIT && (cur.first || !plan_marked);
 
-  // The next entry's write state is asked for in the cycle the entry is popped,
-  // judged from the queue head a cycle earlier. The head changes only by that pop
-  // or by filling an empty queue, which leaves the judgement false. The address
-  // is taken in the grant cycle, when cur already holds the entry.
-  logic next_needs_state, next_hit, prefetch;
+  // Whether the queue head needs a write-state read is judged as the cache will
+  // stand once the entry in hand is planned: an append or an abort leaves its own
+  // context there, any other entry leaves the cache as it is, and a last fragment
+  // empties it. The judgement waits a cycle in a flop and is dropped at a pop,
+  // because the head then moves on. A read of a context whose store still waits in
+  // the store register is held until the RAM has taken the store.
+  logic next_needs_state, next_hit, next_hit_after, cur_keeps_ctx;
   assign next_needs_state = (entry_head.action == ACT_APPEND && !entry_head.first) || entry_head.action == ACT_ABORT;
   assign next_hit         = cache_valid && (state == S_IDLE || !cur.last) && cache_ctx == entry_head.ctx_lo;
-  logic rd_want;
-  assign rd_want   = (state == S_DEC && !state_in_hand && !ws_rd_pending) || (finish_done && prefetch);
-  assign ws_rd_ctx = cur.ctx_lo;
-  assign quiet     = state == S_IDLE && !entry_valid;
+  assign cur_keeps_ctx    = cur.action == ACT_APPEND || cur.action == ACT_ABORT;
+  assign next_hit_after   = !cur.last && (cur_keeps_ctx ? cur.ctx_lo == entry_head.ctx_lo :
+                                                          cache_valid && cache_ctx == entry_head.ctx_lo);
+
+  assign fetch_own    = state == S_DEC && !state_in_hand && !fetch_busy && !(store_full && store_ctx == cur.ctx_lo);
+  assign fetch_ahead  = state inside {S_RUN, S_FINISH} && ahead && !fetch_busy && !(store_full && store_ctx == ahead_ctx);
+  assign fetch_launch = fetch_own || fetch_ahead;
+  assign ws_rd_ctx    = fetch_ctx;
+  assign quiet        = state == S_IDLE && !entry_valid;
 
   // Decide the statistics, frees and commit of the entry once its payload is done.
   // A frame that is still alive when the device flush reaches it, or whose fragment
@@ -401,7 +427,8 @@ module core_port_engine
       ws_rd_req <= 1'b0;
       fl_req    <= 1'b0;
     end else begin
-      ws_rd_req <= rd_want && !ws_rd_grant;
+      if (fetch_launch)     ws_rd_req <= 1'b1;
+      else if (ws_rd_grant) ws_rd_req <= 1'b0;
       fl_req    <= fl_want && !fl_grant;
     end
 
@@ -410,7 +437,11 @@ module core_port_engine
     if (!rst_n) begin
       state             <= S_IDLE;
       cache_valid       <= 1'b0;
-      ws_rd_pending     <= 1'b0;
+      fetch_busy        <= 1'b0;
+      fetch_have        <= 1'b0;
+      ahead             <= 1'b0;
+      store_full        <= 1'b0;
+      acc_load          <= 1'b0;
       flushed           <= 1'b0;
       cells_clear       <= 1'b0;
       wr_req            <= 1'b0;
@@ -421,7 +452,6 @@ module core_port_engine
       stat_second_valid <= 1'b0;
       store_pending     <= 1'b0;
       dec_taken         <= 1'b0;
-      prefetch          <= 1'b0;
       cut_seen          <= 1'b0;
       flush_seen        <= 1'b0;
       write_on          <= 1'b0;
@@ -430,7 +460,17 @@ module core_port_engine
       acc_clear         <= 1'b0;
     end else begin
       cells_clear <= 1'b0;
-      prefetch    <= state inside {S_RUN, S_FINISH} && entry_valid && next_needs_state && !next_hit;
+      ahead       <= state inside {S_DEC, S_RUN, S_FINISH} && !entry_pop && entry_valid &&
+                     next_needs_state && !next_hit_after;
+      acc_load    <= plan && !state_in_hand;
+
+      if (fetch_launch)    fetch_busy <= 1'b1;
+      else if (plan)       fetch_busy <= 1'b0;
+      if (plan)            fetch_have <= 1'b0;
+      else if (ws_rd_done) fetch_have <= 1'b1;
+
+      if (store_take)       store_full <= 1'b1;
+      else if (ws_wr_grant) store_full <= 1'b0;
 
       // A full word waits in the merge register until its write is granted, and its
       // request is raised as soon as its cell is in hand. The merge itself never
@@ -461,7 +501,6 @@ module core_port_engine
 
       // whether the entry needs no write state or finds it cached, judged at its pop
       if (entry_pop) state_in_hand <= !next_needs_state || next_hit;
-      else if (ws_rd_done) state_in_hand <= 1'b1;
       acc_clear <= entry_pop && entry_head.action == ACT_APPEND && entry_head.first;
       if (plan)                                    write_on <= plan_writes && !flush_seen;
       else if (run_done || flushing || cut_seen)   write_on <= 1'b0;
@@ -481,14 +520,9 @@ module core_port_engine
         // the decision and the write state are awaited together
         S_DEC: begin
           if (dec_pop) dec_taken <= 1'b1;
-          if (ws_rd_grant) ws_rd_pending <= 1'b1;
-          if (ws_rd_done) begin
-            ws_rd_pending <= 1'b0;
-            cache_valid   <= 1'b1;
-          end
           if (plan) begin
             flushed <= flush_seen;
-            if (cur.action == ACT_APPEND && cur.first) cache_valid <= 1'b1;
+            if (!state_in_hand || (cur.action == ACT_APPEND && cur.first)) cache_valid <= 1'b1;
             state <= S_RUN;
           end
         end
@@ -508,7 +542,7 @@ module core_port_engine
         S_FINISH: begin
           if (afree_grant) afree_req <= 1'b0;
           if (enq_grant)   enq_req <= 1'b0;
-          if (ws_wr_grant) store_pending <= 1'b0;
+          if (store_take)  store_pending <= 1'b0;
           if (stat_grant) begin
             stat_req          <= stat_second_valid;
             stat_second_valid <= 1'b0;
@@ -552,10 +586,10 @@ module core_port_engine
           dec_reason <= dec_head.reason;
           dec_cells  <= cur.needs_dec ? dec_head.cells : '0;
         end
-        if (ws_rd_done) begin
+        if (plan && !state_in_hand) begin
           cache_ctx <= cur.ctx_lo;
-          head      <= ws_rd_data.head;
-          tail      <= ws_rd_data.tail;
+          head      <= loaded_head;
+          tail      <= loaded_tail;
         end
 
         if (plan) begin
@@ -659,6 +693,15 @@ module core_port_engine
     // valid from the cycle after the pop, before the run starts
     frame_bytes <= cur.bytes_before + frame_len_t'(cur.length);
 
+    // read ahead and store registers
+    ahead_ctx <= entry_head.ctx_lo;
+    if (fetch_launch) fetch_ctx  <= fetch_own ? cur.ctx_lo : ahead_ctx;
+    if (ws_rd_done)   fetch_word <= ws_rd_data;
+    if (store_take) begin
+      store_ctx  <= cur.ctx_lo;
+      store_word <= '{head: mark_head ? CELL_MARK : head, tail: tail, residual: acc[15:1]};
+    end
+
     // Merge register. A merge, a written word, the clear of a first fragment and
     // the load of a context's residual never meet in one cycle, so the order only
     // puts the merge enable nearest the flops. A written word leaves only the
@@ -668,7 +711,7 @@ module core_port_engine
       if (merge_valid && merge_enable[j]) acc[j] <= merge_bytes[j % 4];
       else if (wr_grant)                  acc[j] <= j >= 13 && keeps_overflow[j - 13] ? overflow[j - 13] : 8'h00;
       else if (acc_clear)                 acc[j] <= 8'h00;
-      else if (ws_rd_done)                acc[j] <= j == 0 ? 8'h00 : ws_rd_data.residual[8 * j - 1 -: 8];
+      else if (acc_load)                  acc[j] <= j == 0 ? 8'h00 : fetch_word.residual[8 * j - 1 -: 8];
 
     for (int k = 0; k < 3; k++)
       if (take_word && overflow_enable[k]) overflow[k] <= rotated[(k + 1) % 4];
@@ -684,9 +727,9 @@ module core_port_engine
   assign afree_tail  = free_tail;
   assign afree_count = free_count;
   assign afree_tcont = {PORT, cur.tcont};
-  assign ws_wr_req   = store_pending;
-  assign ws_wr_ctx   = cur.ctx_lo;
-  assign ws_wr_data  = '{head: head, tail: tail, residual: acc[15:1]};
+  assign ws_wr_req   = store_full;
+  assign ws_wr_ctx   = store_ctx;
+  assign ws_wr_data  = store_word;
 
   always_comb begin
     enq_desc          = '0;
@@ -706,6 +749,9 @@ module core_port_engine
     if (state == S_DEC)
       assert (state_in_hand == (!needs_state || cache_hit))
         else $error("port %0d: write state judged %0d at the pop", PORT, state_in_hand);
+    if (state == S_DEC && fetch_busy)
+      assert (!state_in_hand && fetch_ctx == cur.ctx_lo)
+        else $error("port %0d: write state read for context %h held for entry of %h", PORT, fetch_ctx, cur.ctx_lo);
     if (state == S_RUN)
       assert (!fill[4]) else $error("port %0d: fill %0d between words", PORT, fill);
     if (state == S_RUN)

@@ -1,6 +1,7 @@
 // Round-robin pick among requesters. The pointer follows the last winner a cycle
 // late, which keeps the pick to one carry chain; callers never ask for the same
-// winner in the cycle after it was taken.
+// winner in the cycle after it was taken. A caller can hold the pointer on one
+// requester, which then wins as soon as it asks.
 module core_rr_arbiter #(
   parameter int  N = 8,
   localparam int IW = $clog2(N)
@@ -9,6 +10,7 @@ module core_rr_arbiter #(
   input  logic          rst_n,
   input  logic [N-1:0]  req,
   input  logic          take,      // the pick is used this cycle
+  input  logic [N-1:0]  prefer,    // one-hot or zero, from flops
   output logic [N-1:0]  grant,     // one-hot pick, zero when nothing requests
   output logic [IW-1:0] index
 );
@@ -36,7 +38,8 @@ module core_rr_arbiter #(
       last <= '0;
       mask <= '0;
     end else begin
-      if (take && |req) last <= grant;
+      if (|prefer)           last <= {prefer[0], prefer[N-1:1]};
+      else if (take && |req) last <= grant;
       mask <= ~((last << 1) - 1'b1);
     end
 

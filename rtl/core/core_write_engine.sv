@@ -60,7 +60,7 @@ module core_write_engine
   logic [7:0]               ws_rd_req, ws_rd_grant, ws_rd_done, ws_wr_req, ws_wr_grant;
   logic [7:0][7:0]          ws_rd_ctx, ws_wr_ctx;
   write_state_t [7:0]       ws_wr_data;
-  write_state_t             ws_rd_data;
+  write_state_t [1:0]       ws_rd_data;
   logic [7:0]               fl_req, fl_grant, link_open;
   cell_t [7:0]              link_tail;
   logic [7:0]               wr_req, wr_grant;
@@ -128,7 +128,7 @@ module core_write_engine
       .ws_rd_ctx   (ws_rd_ctx[p]),
       .ws_rd_grant (ws_rd_grant[p]),
       .ws_rd_done  (ws_rd_done[p]),
-      .ws_rd_data  (ws_rd_data),
+      .ws_rd_data  (ws_rd_data[p / 4]),
       .ws_wr_req   (ws_wr_req[p]),
       .ws_wr_ctx   (ws_wr_ctx[p]),
       .ws_wr_data  (ws_wr_data[p]),
@@ -166,59 +166,70 @@ module core_write_engine
   // wide muxes does not meet timing. Every request arrives from a flop of its port
   // engine, and the grant follows one cycle after it.
 
-  // Write-state RAM. Its output is registered once more before it fans out to the
-  // engines, because the block RAM's own output delay leaves no room for logic.
-  // Data returns two cycles after the grant.
+  // Write-state RAM, one of 1,024 x 144 per device, so that its four port engines
+  // can each read and store a context per fragment of 10 bytes at 1 Gb/s with
+  // half of the RAM's ports to spare. Its output is registered once more before
+  // it fans out to the engines, because the block RAM's own output delay leaves
+  // no room for logic. Data returns two cycles after the grant.
   // A context is read and written only by its own port engine, whose read follows
   // its store by two cycles or more, so the RAM leaves a collision undefined. A
   // read-first RAM would delay the write and compare it with the granted read
   // address behind the grant multiplexer, which did not fit the cycle.
-  logic         rd_issue, rd_answer, ws_we;
-  logic [7:0]   rd_answer_grant;
-  write_state_t ws_rd_raw;
-  logic [10:0]  rd_addr, ws_waddr;
-  write_state_t ws_wdata;
+  for (genvar d = 0; d < 2; d++) begin : state_bank
+    logic         rd_issue, rd_answer, ws_we;
+    logic [3:0]   rd_answer_grant, bank_rd_grant, bank_wr_grant;
+    write_state_t ws_rd_raw, ws_wdata;
+    logic [9:0]   rd_addr, ws_waddr;
 
-  core_grant #(.N(8)) rd_grant (.clk, .rst_n, .req(ws_rd_req), .allow(1'b1), .grant(ws_rd_grant));
-  core_grant #(.N(8)) wr_grant_arbiter (.clk, .rst_n, .req(ws_wr_req), .allow(1'b1), .grant(ws_wr_grant));
+    core_grant #(.N(4)) rd_arbiter   (.clk, .rst_n, .req(ws_rd_req[4*d +: 4]), .allow(1'b1), .grant(bank_rd_grant));
+    core_grant #(.N(4)) wr_arbiter (.clk, .rst_n, .req(ws_wr_req[4*d +: 4]), .allow(1'b1), .grant(bank_wr_grant));
 
-  assign rd_issue = |ws_rd_grant;
-  assign ws_we    = |ws_wr_grant;
+    assign ws_rd_grant[4*d +: 4] = bank_rd_grant;
+    assign ws_wr_grant[4*d +: 4] = bank_wr_grant;
+    assign rd_issue = |bank_rd_grant;
+    assign ws_we    = |bank_wr_grant;
 
-  always_comb begin
-    rd_addr  = '0;
-    ws_waddr = '0;
-    ws_wdata = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (ws_rd_grant[p]) rd_addr  = rd_addr  | {3'(p), ws_rd_ctx[p]};
-      if (ws_wr_grant[p]) ws_waddr = ws_waddr | {3'(p), ws_wr_ctx[p]};
-      if (ws_wr_grant[p]) ws_wdata = ws_wdata | ws_wr_data[p];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      rd_answer  <= 1'b0;
-      ws_rd_done <= '0;
-    end else begin
-      rd_answer  <= rd_issue;
-      ws_rd_done <= rd_answer ? rd_answer_grant : '0;
+    always_comb begin
+      rd_addr  = '0;
+      ws_waddr = '0;
+      ws_wdata = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (bank_rd_grant[k]) rd_addr  = rd_addr  | {2'(k), ws_rd_ctx[4*d + k]};
+        if (bank_wr_grant[k]) ws_waddr = ws_waddr | {2'(k), ws_wr_ctx[4*d + k]};
+        if (bank_wr_grant[k]) ws_wdata = ws_wdata | ws_wr_data[4*d + k];
+      end
     end
 
-  always_ff @(posedge clk) begin
-    rd_answer_grant <= ws_rd_grant;
-    ws_rd_data      <= ws_rd_raw;
-  end
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        rd_answer               <= 1'b0;
+        ws_rd_done[4*d +: 4]    <= '0;
+      end else begin
+        rd_answer               <= rd_issue;
+        ws_rd_done[4*d +: 4]    <= rd_answer ? rd_answer_grant : '0;
+      end
 
-  ram_sdp_nocheck #(.WIDTH($bits(write_state_t)), .DEPTH(CONTEXTS)) write_state_ram (
-    .clk,
-    .we    (ws_we),
-    .waddr (ws_waddr),
-    .wdata (ws_wdata),
-    .re    (rd_issue),
-    .raddr (rd_addr),
-    .rdata (ws_rd_raw)
-  );
+    always_ff @(posedge clk) begin
+      rd_answer_grant <= bank_rd_grant;
+      ws_rd_data[d]   <= ws_rd_raw;
+    end
+
+    ram_sdp_nocheck #(.WIDTH($bits(write_state_t)), .DEPTH(CONTEXTS / 2)) write_state_ram (
+      .clk,
+      .we    (ws_we),
+      .waddr (ws_waddr),
+      .wdata (ws_wdata),
+      .re    (rd_issue),
+      .raddr (rd_addr),
+      .rdata (ws_rd_raw)
+    );
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      assert (!(rd_issue && ws_we && rd_addr == ws_waddr))
+        else $error("write state %h of device %0d read in the cycle of its write", rd_addr, d);
+`endif
+  end
 
   // free list, a cell goes to the granted port if one is offered, linked behind its tail
   logic [7:0] fl_pick;
@@ -355,7 +366,6 @@ module core_write_engine
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     assert (!(dec_valid && dec_full[dec.port])) else $error("decision queue overflow on port %0d", dec.port);
-    assert (!(rd_issue && ws_we && rd_addr == ws_waddr)) else $error("write state %h read in the cycle of its write", rd_addr);
   end
 `endif
 

@@ -367,6 +367,7 @@ module marettimo_top
 
   shared_buffer buffer (
     .core_clk,
+    .core_rst_n,
     .wr_en           (buf_wr_en),
     .wr_addr         (buf_wr_addr),
     .wr_data         (buf_wr_data),

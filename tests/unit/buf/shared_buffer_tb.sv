@@ -8,6 +8,7 @@ module shared_buffer_tb;
   localparam int MIN_HITS     = 40;
 
   logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
   logic         wr_en = 1'b0;
   buf_addr_t    wr_addr = '0;
   logic [127:0] wr_data = '0;
