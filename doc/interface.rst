@@ -136,9 +136,10 @@ status[3]      E17   1     LVCMOS33  out  none          both switch links traine
 =============  ====  ====  ========  ===  ============  ===============================================
 
 Every input on this list is asynchronous to the design and passes a two-flop
-synchronizer in core_clk (pause also in tx_clk). The status pins and
-``irq_n`` change on core_clk and are low while ``reset_n`` is low, except
-``irq_n``, which is then high.
+synchronizer in core_clk (pause also in tx_clk). The status pins, ``irq_n``
+and ``spi_miso`` change on core_clk and are low while ``reset_n`` is low,
+except ``irq_n``, which is then high. ``spi_miso`` is low because the register
+bus holds its output register at zero.
 
 SPI register bus
 ----------------
@@ -204,7 +205,9 @@ that.
   setup time (both assumed figures) that is 47.6 ns, which must fit in half a
   period. Reads therefore run at 10.5 MHz at most, and we state 10 MHz, which
   leaves 2.4 ns on grade 7 and 3.7 ns on grade 8 in that run. The routes change
-  from run to run, so the margin is taken again from each release run.
+  from run to run, so the margin is taken again from each release run. The
+  10 MHz limit of reads holds from the last address bit to the end of the
+  frame, and the command and address bits may run at up to 20 MHz.
 * The access of a read starts after the last address bit and must end before
   the falling edge that ends the turnaround, 8.5 SCLK periods later. At
   10 MHz that is 85 core cycles, against at most 67 for an access that runs

@@ -683,10 +683,13 @@ first, in order with the fragment that found it. The epoch of a port advances:
 After a core reset every epoch is zero and the reason is CORE_RESET.
 
 Each advance also requests a sweep. A sweep lap visits every context from 0 to
-2,047 in slots that no fragment uses, and takes every eighth slot by force, so
-a lap ends within about 16,400 cycles (164 us) while the fragment queues have
-room. A visit waits while its port's queue is full, so a lap can pause on a
-port whose queue does not drain until the clock monitor flushes it. A visit to
+2,047 in slots in which no header waits. After 256 cycles without a visit it
+takes the next slot by force, so a lap takes at most one slot in 256 from the
+headers and ends within 2,048 x 256 cycles (5.2 ms) even if headers wait in
+every cycle. Inside the traffic contract at least a quarter of the cycles of
+any 125 us bring no header, so a lap ends within about 250 us. A visit waits
+while its port's queue is full, so a lap can pause on a port whose queue does
+not drain until the clock monitor flushes it. A visit to
 a stale context stores the current
 epoch, sets DISCARD and, if a frame was active, aborts it. The sweep only
 cleans up: a fragment that reaches a stale context first handles it the same
@@ -703,9 +706,9 @@ The same laps age the contexts. Every AGE_TICK core cycles (reset 100,000,
 fragment stores the time as the context's stamp. A visit aborts an ACTIVE
 context whose age (time - stamp) exceeds AGE_LIMIT (reset 20) with reason
 AGEING and leaves it DISCARD. With the reset values a frame that stalls is
-aborted between 20 and 21.2 ms after its last fragment (21 ticks, and a lap of
-at most 164 us). Ticks that arrive while a lap runs merge into one, so
-AGE_TICK should not be set below 16,384.
+aborted between 20 and 21.25 ms after its last fragment inside the traffic
+contract (21 ticks, and a lap of at most about 250 us). Ticks that arrive while
+a lap runs merge into one, so AGE_TICK should not be set below 25,000.
 
 Remap
 ~~~~~
@@ -929,11 +932,12 @@ When an entry's decision admits cells, the engine takes exactly that many cells
 from the free list and links them to the frame's chain at once. A chain
 therefore always holds exactly the cells that admission counted, and an abort
 or a departure frees the whole chain and reports its length. The engine keeps
-the write state of each context in a 2,048 x 144 RAM, head[143:132],
-tail[131:120] and up to 15 residual bytes in residual[119:0] (byte 0 in
-119:112, unused bytes zero). It caches one context per port, merges the
-residual with the new payload and writes whole 16-byte words. The tail word and
-the residual count follow from the frame bytes, so they are not stored. A frame
+the write state of each context, head[143:132], tail[131:120] and up to 15
+residual bytes in residual[119:0] (byte 0 in 119:112, unused bytes zero), in
+one 1,024 x 144 RAM per receive device, which its four ports share. It caches
+one context per port, merges the residual with the new payload and writes
+whole 16-byte words. The tail word and the residual count follow from the
+frame bytes, so they are not stored. A frame
 that admission dropped, or that was aborted, has the reserved head cell 0xFFF,
 so its later fragments are discarded without another event. A grant that
 arrives for such a frame (possible after a device flush) is taken and freed as
@@ -942,6 +946,16 @@ a chain of its own, to keep admission's count right.
 At the end fragment the engine writes the frame descriptor and enqueues the
 frame. The Port-ID in the descriptor is the full Port-ID of the end fragment,
 which matched the context table at its lookup.
+
+Fragments of one port may alternate between contexts, so each fragment can
+need a read and a store of the write state. A 1 Gb/s burst of 10-byte
+fragments brings one every 8 core cycles on each port. While an entry runs,
+the engine reads the write state of the entry behind it in the queue, if that
+entry needs one, and keeps the word until the entry is planned. The store of a
+finished entry waits in a register of its own until the RAM takes it, and the
+next entry starts at once. A read of a context whose store still waits is held
+until the RAM has taken the store. With one RAM per device the four ports of
+a device need at most half of its read and write cycles in such a burst.
 
 Cut fragments
 ~~~~~~~~~~~~~
@@ -1959,16 +1973,16 @@ Admission event slots              75 M/s less one sweep slot in 64 cycles      
 Average sweep period               512 T-CONTs x 64 adm cycles                      437 us
 Admission event FIFO               pointer round trip of up to 93 ns at one event   11 entries of 16
                                    per core cycle, plus one held by a slot
-Classifier operations              8 ports x 9.4 M fragments/s (10-byte             75 M/s of 87.5 M/s
+Classifier operations              8 ports x 9.4 M fragments/s (10-byte             75 M/s of 99.6 M/s
                                    fragments at 750 Mb/s), against 100 M/s less     while a sweep lap
-                                   one slot in eight for a sweep                    runs
+                                   at most one slot in 256 for a sweep              runs
 Decision latency                   classify 90 ns plus decide 220 ns (below)        about 0.3 us
 Fragment queue fill                0.3 us x 12.5 M fragments/s per port in a        4 entries of the
                                    1 Gb/s burst                                     limit of 8
 Header FIFO fill, steady           the classifier keeps up at 750 Mb/s              a few entries
-Header FIFO fill, worst burst      10-byte fragments at 1 Gb/s on all ports for     147 entries of 512
-                                   93.75 us during a sweep lap: 100 M/s in against  (payload FIFO 294
-                                   87.5 M/s out                                     words of 512)
+Header FIFO fill, worst burst      10-byte fragments at 1 Gb/s on all ports for     5 entries of 512
+                                   93.75 us during a sweep lap: 100 M/s in against  (payload FIFO 10
+                                   99.6 M/s out, 37 records over eight ports        words of 512)
 Statistics slots, worst fragments  one event per fragment, a second slot per        75 M/s of 100 M/s
                                    OVERSIZE DROP and per express FORWARD, at most
                                    one slot per 10 link bytes of a port (below)
@@ -2163,7 +2177,7 @@ Unit                   Memories                                                 
 Port receivers         8 x (header FIFO 512 x 36, payload FIFO 512 x 36)          16
 Classifier             context state 2,048 x 36, context table 2,048 x 18,        7
                        maximum frame length 512 x 16
-Write engine           write state 2,048 x 144                                    16
+Write engine           write state 2 x 1,024 x 144                                16
 Admission              T-CONT table copy 512 x 16, T-CONT state 512 x 40,         5
                        freed mirror 512 x 16, drop bits 2,048 x 1
 Shared buffer          12 x 1K x 144                                              96
@@ -2334,6 +2348,17 @@ Classifier
   flops a cycle late. Before, the visits of a lap kept their port recent for
   up to 256 cycles, and an access to that port outlasted the 64-cycle time-out
   of the register bus.
+* A sweep visit waits while any header is ready, even one that its port's
+  last selection holds back for a cycle or two (design review table, DR-20).
+  A counter of the cycles since the last visit owes one after 256, and the
+  owed visit takes the next slot free of a conflict.
+* A port whose header waits while a sweep visit, an initialization step or a
+  register access of its own port is in stage I or A is owed its next turn. The
+  arbiter's pointer is held on the lowest owed port from a flop until its
+  header is taken, so the port is selected in the first cycle it is eligible,
+  at most four cycles after the operation that held it. Otherwise an
+  operation that repeats with the period of the round robin keeps one port out
+  of the selection for as long as it repeats.
 * Window of a table write (cycles of core_clk, with no device flush and with
   the port's fragment queue and the event FIFO below their limits). The write
   is selected 1 to 4 cycles after ``cfg_req`` (up to 3 cycles of waiting for
@@ -2343,8 +2368,8 @@ Classifier
   header record is first seen at the read side of its header FIFO (ready
   flop, selection, stages I, A, B), or up to 13 cycles later while the
   selection serves its own port's last pop (3), the seven other ports in
-  round-robin order (7), a register access (1) and two forced sweep visits
-  (2), so 5 to 18 cycles.
+  round-robin order (7), a register access (1) and two sweep visits (2), so
+  5 to 18 cycles.
 * ``oldest[p]`` is the epoch seen at the visit of context {p, 0x00} in the last
   complete lap. The abort reason of a stale context is the port's last
   advance: RESYNC or CLOCK_LOSS, or CORE_RESET if none since reset.
@@ -2371,16 +2396,27 @@ Write engine
   depends on grants returning from the write engine, so these two grants come
   two cycles after the want. The store of the write state, the buffer write and
   the enqueue, abort and statistics requests are already flops of the engine.
-* Each context is read and written in the write-state RAM only by its own port
-  engine, and the engine asks for a read two cycles after its store at the
-  earliest. The RAM therefore leaves a read in the cycle of a write to the
-  same word undefined, and a simulation assertion checks that this never
+* Each write-state RAM serves the four port engines of one receive device,
+  with a read arbiter and a store arbiter of its own. Each context is read and
+  written only by its own port engine. A store waits in the engine's store
+  register until its grant, and the engine asks for a read of the same context
+  only from the cycle after that grant, so the read follows the store by three
+  cycles or more. The RAM therefore leaves a read in the cycle of a write to
+  the same word undefined, and a simulation assertion checks that this never
   happens. A read-first RAM would delay the write by a cycle and compare the
   granted read address with it, which was the worst path of the unit alone.
+* An engine has at most one read outstanding. It is asked for in S_DEC for the
+  entry in hand, or, once that entry is planned, for the queue head, judged a
+  cycle earlier from the head and from the cache as it stands after the entry
+  in hand: an append or an abort leaves its own context cached, any other
+  entry leaves the cache as it is, and a last fragment empties it. The word
+  waits in the engine's read register. Whether an entry needs a read is
+  judged again at its pop in the same way, and a simulation assertion checks
+  that an outstanding read always belongs to the entry in S_DEC.
 * An entry is planned in the cycle in which it stops waiting, from the write
-  state read in that cycle. Its decision must have been taken at least one
-  cycle earlier. Whether an entry needs a write-state read is judged at its
-  pop from the queue head and the cached context.
+  state in the read register or read in that cycle. Its residual is loaded
+  into the merge register a cycle later, before its first word reaches it. Its
+  decision must have been taken at least one cycle earlier.
 * The flush mode reaches each port engine through a flop, a cycle after the
   classifier enters or leaves it. The flop is held clear while its engine is
   idle with an empty queue, when nothing reads it, so that synthesis keeps one
@@ -2419,18 +2455,18 @@ Write engine
   register within a cycle of a take, because the write grant of a completed
   word follows its registered request by a cycle and the store or tail word
   waits for the registered end of the payload. The stage therefore adds no
-  cycle to any path (the ``latency`` case still measures 13 cycles from the
-  decision to the enqueue, and the rate case 0.800 fragments per cycle).
+  cycle to any path (the ``latency`` case measures 13 cycles from the decision
+  to the enqueue).
 * The enqueue, abort and statistics outputs each have a queue of 16 words.
   Every small FIFO of the core takes its empty and full flags from its read
   and write pointers, which carry a wrap bit, so a push or a pop only enables
   the pointers and never reaches a carry chain.
 * A port engine may pop up to two payload words of its head entry while it
-  waits for the decision. With 5-byte fragments that all miss the write-state
-  cache the engine serves 0.80 fragments per cycle, against 0.75 needed (unit
-  testbench, rate case), one fragment every 10 cycles on each port. The
-  registered write-state read costs a cycle per fragment here, and planning
-  an entry in the cycle it stops waiting gives that cycle back.
+  waits for the decision. With 5-byte fragments of four contexts interleaved
+  on every port, so that every fragment misses the write-state cache, the
+  eight engines take 0.988 fragments per cycle in the unit testbench's rate
+  case, as fast as the classifier selects them, against one per cycle in a
+  1 Gb/s burst of 10-byte fragments and 0.75 at 750 Mb/s.
 * A payload word with the cut flag ends the writing of its fragment. The flag
   is taken as the word is popped into the skid, and the merge stops a cycle
   later, so at most one more word goes into a frame that is being aborted.
