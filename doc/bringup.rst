@@ -67,7 +67,7 @@ controller releases the domains in this order:
 
 Software waits for ``status[0]``, or for IRQ_STATUS bit 7 with mask bit 7 set,
 before it writes any table. A read of ID (0x0000) returns 0x4F4C5431 and
-VERSION (0x0001) 0x00010300 as soon as step 1 is done.
+VERSION (0x0001) 0x00010400 as soon as step 1 is done.
 
 Link training
 -------------
@@ -337,7 +337,7 @@ an unknown GEM port, and every T-CONT has a limit of 0, which drops every frame
 with reason TCONT_LIMIT. Software writes the tables in this order:
 
 1. Global settings, if the reset values do not suit: ALIGN_DWELL (0x0010),
-   AGE_TICK (0x0011, at least 16,384), AGE_LIMIT (0x0012) and RESERVE (0x0013,
+   AGE_TICK (0x0011, at least 25,000), AGE_LIMIT (0x0012) and RESERVE (0x0013,
    64 cells after configuration). Then IRQ_MASK (0x0006).
 2. WRED profiles, eight words per profile at 0x1A00 + 8p: the minimum and
    maximum of each color, the averaging weight W, and the slope S of each
@@ -417,7 +417,7 @@ Address    Data        Meaning
 
 VERSION (0x0001) reads 0x00010100 or later in a design that has the table
 (0x00010200 with the receive delay training, 0x00010300 with the express
-class), and 0x00010000 in release 1.0,
+class, 0x00010400 from release 1.4), and 0x00010000 in release 1.0,
 so software can tell them apart.
 
 Changes in operation

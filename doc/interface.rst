@@ -253,7 +253,7 @@ Global registers
 Address  Name              Bits     Access  Reset       Contents
 =======  ================  =======  ======  ==========  ========================================================
 0x0000   ID                31:0     RO      0x4F4C5431
-0x0001   VERSION           31:0     RO      0x00010300
+0x0001   VERSION           31:0     RO      0x00010400
 0x0002   RESET_CTRL        0        RW      0           rx_a: hold receive device A in reset
 \        \                 1        RW      0           rx_b: hold receive device B in reset
 \        \                 2        RW      0           tx0: hold link 0 in reset
@@ -302,8 +302,10 @@ with the new mask and length. The pulse and the RESET_CTRL levels are ORed. A
 read of RESET_PULSE returns the last value written. What each reset does is
 given in the specification, section Resets.
 
-VERSION reads 0x00010300 from release 1.3 on, the first release with the
-express class. Release 1.2, the first with the receive delay training, read
+VERSION reads 0x00010400 from release 1.4 on, which keeps the sweep visits
+and the write-state reads from holding back the fragments of small-fragment
+bursts and clears a pending ECC_INJECT flip at a reset. Release 1.3, the first
+with the express class, read 0x00010300. Release 1.2, the first with the receive delay training, read
 0x00010200. Release 1.1, the first with the maximum frame length
 table and the T-CONT oversize counters, read 0x00010100, and release 1.0
 0x00010000.
@@ -320,7 +322,8 @@ RESERVE to at least the headroom.
 ECC_INJECT flips data bit 0 (bit 0 set, one error per half) or data bits 1:0
 (bit 1 set, two errors per half) of both 64-bit halves of the next word
 written to the buffer. The reader then corrects the word or ends the frame as
-bad.
+bad. A board reset or a core reset drops a flip that no write has
+taken yet.
 
 ALIGN_DWELL must cover two headers of the longest fragment, so that the right
 candidate reaches SYNC within its dwell. With fragments of up to 4,095 payload
@@ -797,8 +800,8 @@ resource. Where the RTL settles no order, the entry says so.
        runs to its end word.
    * - Ageing tick during a sweep lap
      - Ticks that arrive during a lap merge into one, so ages count laps
-       started by a tick. Keep AGE_TICK at 16,384 or more, the length of a
-       lap under full load.
+       started by a tick. Keep AGE_TICK at 25,000 or more, the length of a
+       lap inside the traffic contract.
 
 Window of a maximum frame length write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

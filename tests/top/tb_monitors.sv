@@ -60,19 +60,25 @@ module tb_adm_loop_monitor
   input logic   rst_n,
   input logic   accept,
   input logic   sweep_issue,
-  input tcont_t sweep_tcont
+  input tcont_t sweep_tcont,
+  input logic   init_done
 );
 
   import "DPI-C" function void tb_adm_sweep_after(input int tcont, input longint events, input longint time_ps);
 
   longint accepted = 0;
+  logic   init_seen = 1'b0;
 
+  // adm cycle 0 of the average sweep, for the time between it and STATUS.init_done
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       accepted = 0;
+      init_seen = 1'b0;
     end else begin
       if (sweep_issue) tb_adm_sweep_after(int'(sweep_tcont), accepted, $time);
       if (accept) accepted++;
+      if (init_done && !init_seen) $display("tb_top: adm cycle 0 at %0d ns", $time / 1000);
+      init_seen = init_done;
     end
 
 endmodule
@@ -232,7 +238,7 @@ bind admission tb_adm_monitor adm_monitor (
 `endif
 
 `ifdef TB_BIND_ADMISSION
-bind admission_loop tb_adm_loop_monitor adm_loop_monitor (.clk, .rst_n, .accept, .sweep_issue, .sweep_tcont);
+bind admission_loop tb_adm_loop_monitor adm_loop_monitor (.clk, .rst_n, .accept, .sweep_issue, .sweep_tcont, .init_done);
 `endif
 
 `ifdef TB_BIND_CELL_MANAGER
@@ -258,3 +264,45 @@ bind statistics tb_stats_port_monitor stats_port_monitor (
 bind shared_buffer tb_buffer_monitor buffer_monitor (.core_clk, .wr_en, .rd_en);
 
 bind async_fifo tb_fifo_monitor #(.AW(AW)) fifo_monitor (.wr_clk, .wr_rst_n, .wr_en, .wr_full, .wr_level);
+
+// rise of STATUS.init_done, for the time of adm cycle 0 against it
+module tb_start_monitor (
+  input logic core_clk,
+  input logic datapath_start
+);
+
+  logic started = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (datapath_start && !started) $display("tb_top: STATUS.init_done rises at %0d ns", $time / 1000);
+    started = datapath_start;
+  end
+
+endmodule
+
+bind reset_ctrl tb_start_monitor start_monitor (.core_clk, .datapath_start);
+
+// longest sweep lap of the run, for the lap length the specification gives
+module tb_lap_monitor (
+  input logic clk,
+  input logic scan_active
+);
+
+  longint started = 0, longest = 0;
+  int     laps = 0;
+  logic   active = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_active && !active) started = $time;
+    if (!scan_active && active) begin
+      laps++;
+      if ($time - started > longest) longest = $time - started;
+    end
+    active = scan_active;
+  end
+
+  final $display("tb_top: %0d sweep laps, longest %0d ns", laps, longest / 1000);
+
+endmodule
+
+bind core_classifier tb_lap_monitor lap_monitor (.clk, .scan_active);
