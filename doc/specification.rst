@@ -683,11 +683,11 @@ first, in order with the fragment that found it. The epoch of a port advances:
 After a core reset every epoch is zero and the reason is CORE_RESET.
 
 Each advance also requests a sweep. A sweep lap visits every context from 0 to
-2,047 in slots in which no header waits. After 256 cycles without a visit it
-takes the next slot by force, so a lap takes at most one slot in 256 from the
-headers and ends within 2,048 x 256 cycles (5.2 ms) even if headers wait in
-every cycle. Inside the traffic contract at least a quarter of the cycles of
-any 125 us bring no header, so a lap ends within about 250 us. A visit waits
+2,047 in slots in which no header waits. After 1,024 cycles without a visit
+it takes the next slot by force, so a lap takes at most one slot in 1,025 from
+the headers and ends within 2,048 x 1,025 cycles (21 ms) even if headers wait
+in every cycle. Inside the traffic contract at least a quarter of the cycles
+of any 125 us bring no header, so a lap ends within about 250 us. A visit waits
 while its port's queue is full, so a lap can pause on a port whose queue does
 not drain until the clock monitor flushes it. A visit to
 a stale context stores the current
@@ -705,10 +705,12 @@ The same laps age the contexts. Every AGE_TICK core cycles (reset 100,000,
 1 ms) a tick requests a lap, and the lap increments an 8-bit time. Each
 fragment stores the time as the context's stamp. A visit aborts an ACTIVE
 context whose age (time - stamp) exceeds AGE_LIMIT (reset 20) with reason
-AGEING and leaves it DISCARD. With the reset values a frame that stalls is
-aborted between 20 and 21.25 ms after its last fragment inside the traffic
-contract (21 ticks, and a lap of at most about 250 us). Ticks that arrive while
-a lap runs merge into one, so AGE_TICK should not be set below 25,000.
+AGEING and leaves it DISCARD. A tick that comes while a lap runs waits for
+that lap, and the visit of the context comes within the next one, so with the
+reset values a frame that stalls is aborted between 20 ms less a lap and 21 ms
+plus two laps after its last fragment, 19.75 to 21.5 ms inside the traffic
+contract. Ticks that arrive while a lap runs merge into one, so AGE_TICK
+should not be set below 25,000.
 
 Remap
 ~~~~~
@@ -1973,16 +1975,17 @@ Admission event slots              75 M/s less one sweep slot in 64 cycles      
 Average sweep period               512 T-CONTs x 64 adm cycles                      437 us
 Admission event FIFO               pointer round trip of up to 93 ns at one event   11 entries of 16
                                    per core cycle, plus one held by a slot
-Classifier operations              8 ports x 9.4 M fragments/s (10-byte             75 M/s of 99.6 M/s
+Classifier operations              8 ports x 9.4 M fragments/s (10-byte             75 M/s of 99.9 M/s
                                    fragments at 750 Mb/s), against 100 M/s less     while a sweep lap
-                                   at most one slot in 256 for a sweep              runs
+                                   at most one slot in 1,025 for a sweep            runs
 Decision latency                   classify 90 ns plus decide 220 ns (below)        about 0.3 us
 Fragment queue fill                0.3 us x 12.5 M fragments/s per port in a        4 entries of the
                                    1 Gb/s burst                                     limit of 8
 Header FIFO fill, steady           the classifier keeps up at 750 Mb/s              a few entries
-Header FIFO fill, worst burst      10-byte fragments at 1 Gb/s on all ports for     5 entries of 512
-                                   93.75 us during a sweep lap: 100 M/s in against  (payload FIFO 10
-                                   99.6 M/s out, 37 records over eight ports        words of 512)
+Header FIFO fill, worst burst      10-byte fragments at 1 Gb/s on all ports for     3 entries of 512,
+                                   93.75 us during a sweep lap: 100 M/s in against  10 with register
+                                   99.9 M/s out, 9 records over eight ports; a      writes (payload
+                                   register write every 1.6 us takes 59 slots more  FIFO 20 words)
 Statistics slots, worst fragments  one event per fragment, a second slot per        75 M/s of 100 M/s
                                    OVERSIZE DROP and per express FORWARD, at most
                                    one slot per 10 link bytes of a port (below)
@@ -2350,15 +2353,17 @@ Classifier
   of the register bus.
 * A sweep visit waits while any header is ready, even one that its port's
   last selection holds back for a cycle or two (design review table, DR-20).
-  A counter of the cycles since the last visit owes one after 256, and the
+  A counter of the cycles since the last visit owes one after 1,024, and the
   owed visit takes the next slot free of a conflict.
-* A port whose header waits while a sweep visit, an initialization step or a
-  register access of its own port is in stage I or A is owed its next turn. The
-  arbiter's pointer is held on the lowest owed port from a flop until its
-  header is taken, so the port is selected in the first cycle it is eligible,
-  at most four cycles after the operation that held it. Otherwise an
-  operation that repeats with the period of the round robin keeps one port out
-  of the selection for as long as it repeats.
+* The header arbiter is a round robin. A port loses its turn when the round
+  robin would pick it among the waiting headers but a sweep visit, an
+  initialization step or a register access of its own port, in stage I or A,
+  holds it back, and another port is selected. The port is then owed a turn.
+  From a flop the lowest owed port is granted out of turn in the first cycle it
+  is eligible, and that grant leaves the round robin's pointer where it was.
+  A slot that such an operation takes therefore delays every port by about one
+  eighth of a slot, as a free slot would, and no operation that repeats with
+  the period of the round robin can keep one port out of the selection.
 * Window of a table write (cycles of core_clk, with no device flush and with
   the port's fragment queue and the event FIFO below their limits). The write
   is selected 1 to 4 cycles after ``cfg_req`` (up to 3 cycles of waiting for

@@ -162,7 +162,7 @@ module core_classifier
   // selection
   logic        init_active, scan_active, scan_go;
   logic [10:0] init_ptr, scan_ptr;
-  logic [7:0]  force_count;
+  logic [9:0]  force_count;
   logic        force_pending;
   logic [7:0]  room, hdr_waiting, hdr_eligible, hdr_req, hdr_grant, i_port_mask, a_port_mask, recent_ports;
   logic [7:0]  popped_last, owed, prefer;
@@ -216,16 +216,21 @@ module core_classifier
 
   assign recent_ports = i_port_mask | a_port_mask | popped_last;
 
-  // A waiting header that an operation of another kind on its own port holds back
-  // is owed the next turn of its port, and the arbiter's pointer is held on it
-  // until it is taken. Without that, a periodic visit or access can fall into step
-  // with the round robin and keep one port out of the selection for good.
-  logic       a_other;
-  logic [7:0] other_recent, served;
+  // A port whose turn comes while an operation of another kind on its own port
+  // holds back its header has lost that turn, and it is owed one. The arbiter
+  // grants an owed port out of turn as soon as it can take the grant and leaves
+  // its pointer where it was, so the slot that the operation took is spread over
+  // all ports. Without that, a periodic visit or access can fall into step with
+  // the round robin and keep one port out of the selection for as long as it
+  // repeats.
+  logic       a_other, prefer_hit;
+  logic [7:0] other_recent, served, hdr_turn, lost_turn;
 
   assign other_recent = (i_is_hdr ? '0 : i_port_mask) | (a_other ? a_port_mask : '0);
   assign served       = i_valid && i_is_hdr ? i_grant : '0;
   assign prefer       = owed & ~(owed - 1'b1);
+  assign prefer_hit   = |(hdr_req & prefer);
+  assign lost_turn    = select_hdr && !prefer_hit ? hdr_turn & ~hdr_eligible & other_recent : '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -233,7 +238,7 @@ module core_classifier
       owed    <= '0;
     end else begin
       a_other <= !i_is_hdr;
-      owed    <= hdr_waiting & ~served & (owed | other_recent);
+      owed    <= hdr_waiting & ~served & (owed | lost_turn);
     end
 
   always_comb
@@ -255,6 +260,8 @@ module core_classifier
     .req   (hdr_req),
     .take  (select_hdr),
     .prefer(prefer),
+    .want  (hdr_waiting),
+    .turn  (hdr_turn),
     .grant (hdr_grant),
     .index ()
   );
@@ -271,9 +278,9 @@ module core_classifier
   assign select_hdr   = !init_active && !select_cfg && !select_visit && running && |hdr_req;
 
   // A sweep lap starts at context 0 and ends at 2,047. It runs in slots that no
-  // header wants, and after 256 cycles without a visit one is owed that takes the
-  // next slot free of a conflict, so a lap ends even while headers wait in every
-  // cycle and takes no more than one header slot in 256 from them.
+  // header wants, and after 1,024 cycles without a visit one is owed that takes
+  // the next slot free of a conflict, so a lap ends even while headers wait in
+  // every cycle and takes no more than one header slot in 1,025 from them.
   assign scan_start = !scan_active && !init_active && (|sweep_pending || tick_pending);
 
   // Visits also yield to a register access of their port. Without that, the

@@ -18,7 +18,9 @@ module core_grant #(
     .req   (req & ~grant & {N{allow}}),
     .take  (1'b1),
     .prefer('0),
+    .want  ('0),
     .grant (pick),
+    .turn  (),
     .index ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
