@@ -5,6 +5,8 @@ package tb_shared;
   longint buffer_writes = 0, buffer_reads = 0, core_cycles = 0;
   int     free_cells = -1;
   int     fifo_overflows = 0;
+  // peak write-side level of every async_fifo, by instance name
+  int     fifo_peak [string];
   // DR-5 probe: first enqueue and first done of one queue since the probe was cleared
   longint enq_cycle [512];
   longint done_cycle [512];
@@ -209,11 +211,17 @@ module tb_fifo_monitor #(
 
   import "DPI-C" function void tb_note_error(input string text);
 
-  int peak = 0;
+  int    peak = 0;
+  string name;
+
+  initial name = $sformatf("%m");
 
   always @(posedge wr_clk)
     if (wr_rst_n) begin
-      if (int'(wr_level) > peak) peak = int'(wr_level);
+      if (int'(wr_level) > peak) begin
+        peak = int'(wr_level);
+        tb_shared::fifo_peak[name] = peak;
+      end
       if (wr_en && wr_full) begin
         tb_shared::fifo_overflows++;
         tb_note_error($sformatf("FIFO overflow in %m"));
