@@ -380,6 +380,15 @@ std::map<std::pair<unsigned, unsigned>, unsigned> adm_drops_by_tcont;  // (T-CON
 
 int64_t now_ps = 0;
 
+// First-byte bound with the link idle, counted at the pins. The MAC model
+// takes a byte at the start of its 8 ns slot, so the last bit of a fragment
+// ends one slot later. The switch receiver hands a word on at the sample of
+// its fourth bit, 500 ps after a clock edge that sits half a bit into the
+// bit, so the word's first bit started 7.5 ns earlier.
+int64_t idle_bound_ps = 0;
+constexpr int64_t MAC_LAST_BIT_END_PS = 8000;
+constexpr int64_t LINK_FIRST_BIT_PS = 7500;
+
 // Every admission event per context with its decision, in event order. The
 // reference walks them alongside the fragments of the context.
 struct AdmRecord {
@@ -624,6 +633,8 @@ void tb_port_event(int kind, int port_mask, long long start_ps, long long before
 }
 
 void tb_adm_check(int on) { adm_model_check = on != 0; }
+
+void tb_idle_latency_bound(long long bound_ps) { idle_bound_ps = bound_ps; }
 
 // A counter read at the end of the run, by the address of its low word
 void tb_counter_value(int address, long long value) {
@@ -1940,6 +1951,69 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
     if (!fr.commit_possible) dropped++;
 
   if (delivered == 0) fail("no frame left the design");
+
+  // A frame meets its link idle when, at the end of its last fragment, no
+  // other frame of the link is on the wire or has arrived whole and waits.
+  // Every frame is then taken from the end of its last fragment (its header
+  // word, if it never arrived matched) to the end of its END word.
+  if (idle_bound_ps > 0) {
+    struct Held {
+      int link;
+      int64_t from_ps, to_ps;
+    };
+    std::vector<Held> held;
+    for (size_t i = 0; i < received.size(); i++) {
+      const LinkFrame& lf = received[i];
+      int id = received_frame[i];
+      held.push_back({lf.link, id >= 0 ? frames[id].last_in_ps : lf.header_ps, lf.end_ps});
+    }
+    for (const CutFrame& cf : cut_frames) held.push_back({cf.link, cf.header_ps, cf.cut_ps});
+    unsigned idle_frames = 0, over = 0;
+    int64_t worst = -1;
+    int worst_id = -1;
+    size_t worst_index = 0;
+    for (size_t i = 0; i < received.size(); i++) {
+      int id = received_frame[i];
+      if (id < 0 || frames[id].drop_possible) continue;
+      const LinkFrame& lf = received[i];
+      int64_t in_ps = frames[id].last_in_ps;
+      bool idle = true;
+      for (size_t j = 0; j < held.size() && idle; j++)
+        if (j != i && held[j].link == lf.link && held[j].from_ps <= in_ps && held[j].to_ps > in_ps) idle = false;
+      if (!idle) continue;
+      idle_frames++;
+      int64_t latency = (lf.header_ps - LINK_FIRST_BIT_PS) - (in_ps + MAC_LAST_BIT_END_PS);
+
+      // frames that arrived later and left the link first
+      unsigned ahead = 0, ahead_bytes = 0;
+      for (const LinkFrame& other : received)
+        if (other.link == lf.link && other.header_ps > in_ps && other.header_ps < lf.header_ps) {
+          ahead++;
+          ahead_bytes += 4 * ((other.length + 3) / 4) + 8;
+        }
+      if (latency > idle_bound_ps && ++over <= 20)
+        fail("frame %d (port %u, Port-ID %03x, %u bytes) met link %d idle and left %.3f us after its last "
+             "fragment, bound %.3f us (last bit in at %.3f us, %u later frames of %u link bytes left ahead)",
+             id, frames[id].port, frames[id].port_id, frames[id].bytes, lf.link, latency / 1e6,
+             idle_bound_ps / 1e6, (in_ps + MAC_LAST_BIT_END_PS) / 1e6, ahead, ahead_bytes);
+      if (latency > worst) {
+        worst = latency;
+        worst_id = id;
+        worst_index = i;
+      }
+    }
+    if (idle_frames == 0) {
+      fail("no frame met its link idle, so the first-byte bound was not checked");
+    } else {
+      const Frame& fr = frames[worst_id];
+      std::printf("%s: first byte with the link idle, %u of %u frames delivered, %u over %.3f us, worst "
+                  "%.3f us: frame %d, port %u, Port-ID %03x, %u bytes, link %d, last bit in at %.3f us, "
+                  "header out at %.3f us\n",
+                  scenario, idle_frames, delivered, over, idle_bound_ps / 1e6, worst / 1e6, worst_id, fr.port,
+                  fr.port_id, fr.bytes, received[worst_index].link, (fr.last_in_ps + MAC_LAST_BIT_END_PS) / 1e6,
+                  (received[worst_index].header_ps - LINK_FIRST_BIT_PS) / 1e6);
+    }
+  }
   for (const Frame& fr : frames)
     if (fr.cut_on_wire && fr.received) fail("frame %u was cut by TRAIN and arrived as well", fr.id);
   check_max_order(scenario);
@@ -2268,6 +2342,7 @@ extern "C" void tb_selftest_clear() {
   adm_by_ctx.clear();
   adm_open.clear();
   adm_attached = false;
+  idle_bound_ps = 0;
 }
 
 // Fragments of one port in a time range, for debugging a run
