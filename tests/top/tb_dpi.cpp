@@ -1968,9 +1968,9 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
       held.push_back({lf.link, id >= 0 ? frames[id].last_in_ps : lf.header_ps, lf.end_ps});
     }
     for (const CutFrame& cf : cut_frames) held.push_back({cf.link, cf.header_ps, cf.cut_ps});
-    unsigned idle_frames = 0, over = 0;
-    int64_t worst = -1;
-    int worst_id = -1;
+    unsigned idle_frames = 0, over = 0, alone_frames = 0;
+    int64_t worst = -1, worst_alone = -1;
+    int worst_id = -1, worst_alone_id = -1;
     size_t worst_index = 0;
     for (size_t i = 0; i < received.size(); i++) {
       int id = received_frame[i];
@@ -2001,6 +2001,13 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
         worst_id = id;
         worst_index = i;
       }
+      if (ahead == 0) {
+        alone_frames++;
+        if (latency > worst_alone) {
+          worst_alone = latency;
+          worst_alone_id = id;
+        }
+      }
     }
     if (idle_frames == 0) {
       fail("no frame met its link idle, so the first-byte bound was not checked");
@@ -2012,6 +2019,11 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
                   scenario, idle_frames, delivered, over, idle_bound_ps / 1e6, worst / 1e6, worst_id, fr.port,
                   fr.port_id, fr.bytes, received[worst_index].link, (fr.last_in_ps + MAC_LAST_BIT_END_PS) / 1e6,
                   (received[worst_index].header_ps - LINK_FIRST_BIT_PS) / 1e6);
+      // the same without the frames that a later frame overtook on the link
+      if (alone_frames > 0)
+        std::printf("%s: first byte with the link idle and no later frame ahead, %u frames, worst %.3f us: "
+                    "frame %d\n",
+                    scenario, alone_frames, worst_alone / 1e6, worst_alone_id);
     }
   }
   for (const Frame& fr : frames)
