@@ -1030,6 +1030,8 @@ void test_rate() {
   while (busy() && limit--) b.step();
   double rate = double(fragments) / double(b.cycle - begin);
   std::printf("rate: %ld fragments in %ld cycles, %.3f per cycle\n", fragments, long(b.cycle - begin), rate);
+  std::printf("rate: aggregate %.1f M fragments/s at the 100 MHz core clock, %.2f M/s per port\n", rate * 100.0,
+              rate * 100.0 / PORTS);
   CHECK(rate >= 0.75, "(rate) %.3f fragments per cycle", rate);
   b.drain();
   CHECK(b.frames_committed == PORTS * 4 * 5, "(rate) %ld frames committed", b.frames_committed);
