@@ -1,5 +1,6 @@
 // Self-checking testbench of core_pipeline with admission and cell manager stubs
 #include "Vcore_pipeline.h"
+#include "Vcore_pipeline___024root.h"
 #include "verilated.h"
 
 #include <algorithm>
@@ -1038,6 +1039,158 @@ void test_rate() {
   b.final_checks("rate");
 }
 
+// A 1 Gb/s burst on all eight ports for 93.75 us (the traffic contract's 750 Mb/s
+// over 125 us), 10-byte fragments (5 payload bytes) every 8 cycles, four contexts
+// in turn on every port (A B C D A ...) and frames of 20 fragments. A context's
+// last frame ends with the burst at its 13th fragment (65 bytes), so every frame
+// is committed. Each record's wait runs from the cycle it is placed in its header
+// FIFO, where the core sees it at once, to its pop.
+constexpr int BURST_CYCLES = 9375;
+constexpr int BURST_SPACING = 8;
+constexpr int BURST_CONTEXTS = 4;
+constexpr int BURST_FRAME = 20;
+constexpr int WRITE_PERIOD = 160;   // one SPI word every 1.6 us
+constexpr int WRITE_ACK_MAX = 16;
+
+struct BurstFigures {
+  long peak[PORTS] = {}, wait[PORTS] = {};
+  long visits = 0, writes = 0, ack_worst = 0;
+};
+
+BurstFigures burst_run(const char* name, uint32_t age_tick, int write_port) {
+  Bench b(35);
+  b.reset();
+  b.latency_min = 20;
+  b.latency_max = 40;
+  auto pid_of = [](int p, int k) { return 0x700 + p * 16 + k; };
+  for (int p = 0; p < PORTS; p++)
+    for (int k = 0; k < BURST_CONTEXTS; k++) {
+      b.configure(ctx_of(p, pid_of(p, k)), {true, 7, k, 0});
+      prime(b, p, pid_of(p, k));
+    }
+  b.drain();
+
+  // The counter is past age_tick when it is lowered, so the first tick comes at
+  // once and a lap is under way when the burst starts.
+  b.top->age_tick = age_tick;
+  b.run(50);
+
+  // A lap shows at no port, so its visits are counted from the scan pointer.
+  auto scan_ptr = [&]() { return int(b.top->rootp->core_pipeline__DOT__classifier__DOT__scan_ptr); };
+
+  BurstFigures fig;
+  const int per_port = (BURST_CYCLES + BURST_SPACING - 1) / BURST_SPACING;
+  const int per_context = per_port / BURST_CONTEXTS;
+  const int write_ctx = write_port >= 0 ? ctx_of(write_port, pid_of(write_port, 0)) : 0;
+  const Config write_cfg{true, 7, 0, 0};
+  std::deque<uint64_t> placed[PORTS];
+  int sent[PORTS] = {};
+  uint64_t request = 0;
+  uint64_t begin = b.cycle;
+  while (true) {
+    uint64_t t = b.cycle - begin;
+    bool queued = false;
+    for (int p = 0; p < PORTS; p++) queued = queued || !b.port[p].hdr.empty();
+    if (t >= uint64_t(BURST_CYCLES) && !queued) break;
+    if (t > uint64_t(4 * BURST_CYCLES)) {
+      CHECK(false, "(%s) records still queued %ld cycles after the burst", name, long(t) - BURST_CYCLES);
+      break;
+    }
+
+    // fragments
+    if (t < uint64_t(BURST_CYCLES) && t % BURST_SPACING == 0)
+      for (int p = 0; p < PORTS; p++) {
+        int n = sent[p]++;
+        int k = n % BURST_CONTEXTS, i = n / BURST_CONTEXTS;
+        bool end = i % BURST_FRAME == BURST_FRAME - 1 || i == per_context - 1;
+        b.place(p, frag(pid_of(p, k), end, 5, b.rng));
+        placed[p].push_back(b.cycle);
+      }
+
+    // the same word again, so no frame is touched
+    if (write_port >= 0 && t < uint64_t(BURST_CYCLES) && t % WRITE_PERIOD == 0) {
+      CHECK(!b.cfg_busy, "(%s) write %ld still unacknowledged after %d cycles", name, fig.writes, WRITE_PERIOD);
+      if (!b.cfg_busy) {
+        b.cfg_start(true, 0x1000 + write_ctx, Bench::config_word(write_cfg));
+        b.model.remap(write_ctx, write_cfg);
+        request = b.cycle;
+        fig.writes++;
+      }
+    }
+
+    std::size_t level[PORTS];
+    for (int p = 0; p < PORTS; p++) {
+      level[p] = b.port[p].hdr.size();
+      fig.peak[p] = std::max(fig.peak[p], long(level[p]));
+    }
+    int acks = b.cfg_acks, ptr = scan_ptr();
+    uint64_t now = b.cycle;
+    b.step();
+    for (int p = 0; p < PORTS; p++)
+      if (b.port[p].hdr.size() < level[p]) {
+        fig.wait[p] = std::max(fig.wait[p], long(now - placed[p].front()));
+        placed[p].pop_front();
+      }
+    if (b.cfg_acks != acks) fig.ack_worst = std::max(fig.ack_worst, long(b.cfg_ack_cycle - request));
+    if (t < uint64_t(BURST_CYCLES) && scan_ptr() != ptr) fig.visits++;
+  }
+  for (int p = 0; p < PORTS; p++) CHECK(sent[p] == per_port, "(%s) port %d sent %d fragments", name, p, sent[p]);
+  if (b.cfg_busy) fig.ack_worst = std::max(fig.ack_worst, long(b.cycle - request));
+  if (b.cfg_busy) b.run(200);
+  CHECK(!b.cfg_busy, "(%s) last register write never acknowledged", name);
+  b.drain();
+  CHECK(b.frames_committed == PORTS * BURST_CONTEXTS * ((per_context + BURST_FRAME - 1) / BURST_FRAME),
+        "(%s) %ld frames committed", name, b.frames_committed);
+
+  std::printf("%s: header FIFO peak per port", name);
+  for (int p = 0; p < PORTS; p++) std::printf(" %ld", fig.peak[p]);
+  std::printf(", worst wait per port");
+  for (int p = 0; p < PORTS; p++) std::printf(" %ld", fig.wait[p]);
+  std::printf(" cycles, %ld lap visits in the burst", fig.visits);
+  if (write_port >= 0)
+    std::printf(", %ld writes to port %d, worst acknowledge %ld cycles", fig.writes, write_port, fig.ack_worst);
+  std::printf("\n");
+  b.final_checks(name);
+  return fig;
+}
+
+long burst_peak(const BurstFigures& fig) { return *std::max_element(fig.peak, fig.peak + PORTS); }
+long burst_wait(const BurstFigures& fig) { return *std::max_element(fig.wait, fig.wait + PORTS); }
+
+// no lap: 8 records in every 8 cycles against one selection per cycle
+void test_burst_fair() {
+  BurstFigures fig = burst_run("burst_fair", 100000000, -1);
+  CHECK(fig.visits == 0, "(burst_fair) %ld lap visits in the burst", fig.visits);
+  CHECK(burst_peak(fig) <= 3, "(burst_fair) header FIFO peak %ld records, bound 3", burst_peak(fig));
+  CHECK(burst_wait(fig) <= 12, "(burst_fair) wait %ld cycles, bound 12", burst_wait(fig));
+}
+
+// Laps through the burst take forced visits only, one slot in 1,025, about 9.
+void test_burst_fair_lap() {
+  BurstFigures fig = burst_run("burst_fair_lap", 3000, -1);
+  CHECK(fig.visits >= BURST_CYCLES / 1025, "(burst_fair_lap) %ld lap visits in the burst", fig.visits);
+  CHECK(burst_peak(fig) <= 4, "(burst_fair_lap) header FIFO peak %ld records, bound 4", burst_peak(fig));
+  CHECK(burst_wait(fig) <= 30, "(burst_fair_lap) wait %ld cycles, bound 30", burst_wait(fig));
+}
+
+// Each write takes a slot from its own port, and the turn rule must spread the
+// 59 slots over all eight ports.
+void test_burst_fair_writes() {
+  for (int port : {0, 7}) {
+    std::string name = "burst_fair_writes_port" + std::to_string(port);
+    BurstFigures fig = burst_run(name.c_str(), 3000, port);
+    long low = *std::min_element(fig.peak, fig.peak + PORTS);
+    CHECK(fig.visits >= BURST_CYCLES / 1025, "(%s) %ld lap visits in the burst", name.c_str(), fig.visits);
+    CHECK(fig.writes == (BURST_CYCLES + WRITE_PERIOD - 1) / WRITE_PERIOD, "(%s) %ld writes", name.c_str(), fig.writes);
+    CHECK(burst_peak(fig) <= 12, "(%s) header FIFO peak %ld records, bound 12", name.c_str(), burst_peak(fig));
+    CHECK(burst_peak(fig) - low <= 3, "(%s) header FIFO peaks from %ld to %ld records, bound 3 apart", name.c_str(),
+          low, burst_peak(fig));
+    CHECK(burst_wait(fig) <= 100, "(%s) wait %ld cycles, bound 100", name.c_str(), burst_wait(fig));
+    CHECK(fig.ack_worst <= WRITE_ACK_MAX, "(%s) write acknowledged %ld cycles after its request, bound %d",
+          name.c_str(), fig.ack_worst, WRITE_ACK_MAX);
+  }
+}
+
 // fragments cut by a full payload FIFO: each aborts its frame with OVERRUN, whether
 // the cut is in a first, middle or end fragment, with or without the resync record
 // that the receiver writes behind it
@@ -1515,6 +1668,9 @@ int main(int argc, char** argv) {
   if (want("epoch")) test_epoch_window();
   if (want("reset")) test_core_reset();
   if (want("rate")) test_rate();
+  if (want("burst_fair")) test_burst_fair();
+  if (want("burst_fair_lap")) test_burst_fair_lap();
+  if (want("burst_fair_writes")) test_burst_fair_writes();
   if (want("latency")) test_latency();
   if (want("dr27") || want("dr27_write")) test_dr27_write();
   if (want("dr27") || want("dr27_stale")) test_dr27_stale();
