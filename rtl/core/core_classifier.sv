@@ -600,6 +600,7 @@ module core_classifier
   logic        e_checked, e_over_device, e_over_minimum, oversize;
   max_entry_t  e_max;
   frame_len_t  e_bytes_after;
+  logic [7:0]  e_cells_after, e_cells_held;
 
   // The block RAM's output delay leaves no room for the compare behind it, so
   // the maximum is registered first and compared in stage E.
@@ -616,6 +617,8 @@ module core_classifier
     e_runt_later  <= d_runt_later;
     e_remapped    <= d_remapped;
     e_bytes_after <= d_bytes_after;
+    e_cells_after <= 8'(cells_of(d_bytes_after));
+    e_cells_held  <= 8'(cells_of(d_cur.bytes));
     e_short       <= d_short;
     e_op      <= d_op;
     e_port    <= d_port;
@@ -795,9 +798,12 @@ module core_classifier
     end
 
   // stage F: cells added, entry and event
-  logic        f_push, f_event;
+  // The cells a fragment adds are counted in stage E, so that the entry's
+  // needs_dec leaves stage F through one gate on its way to the fragment queues
+  // across the die.
+  logic        f_push, f_event, f_adds_cell;
   core_entry_t f_entry;
-  frame_len_t  f_bytes_after;
+  logic [6:0]  f_cells_first, f_cells_later;
 
   always_ff @(posedge clk) begin
     f_op          <= e_op;
@@ -806,7 +812,9 @@ module core_classifier
     f_state       <= next_state;
     f_config      <= e_op == OP_MAX_RD ? ctx_config_t'(e_max.value) : e_cur_cfg;
     f_entry       <= next_entry;
-    f_bytes_after <= e_bytes_after;
+    f_cells_first <= 7'(e_cells_after);
+    f_cells_later <= 7'(e_cells_after - e_cells_held);
+    f_adds_cell   <= e_cells_after != e_cells_held;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -820,14 +828,12 @@ module core_classifier
       f_event <= e_valid && next_event;
     end
 
-  logic [7:0] cells_before, cells_after;
   logic [6:0] cells_added;
   logic       needs_dec;
 
-  assign cells_before = 8'(cells_of(f_entry.bytes_before));
-  assign cells_after  = 8'(cells_of(f_bytes_after));
-  assign cells_added  = 7'(cells_after - cells_before);
-  assign needs_dec    = f_event && (f_entry.first || cells_after != cells_before);
+  // a first fragment holds no cells before it, a later one those of the frame so far
+  assign cells_added = f_entry.first ? f_cells_first : f_cells_later;
+  assign needs_dec   = f_event && (f_entry.first || f_adds_cell);
 
   always_comb begin
     entry           = f_entry;
