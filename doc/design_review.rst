@@ -8,7 +8,10 @@ second reading of the plan against the requirements, in which nothing was run.
 Rows DR-15 to DR-20 come from reading the RTL and from unit and top-level testbench results, DR-21 from the crossing check of a routed run, DR-22 from the full-length rate runs, DR-23 from the I/O timing budget, DR-24 and DR-25 from the ownership model of the fix of DR-22, DR-26 from the egress link-fill testbench, DR-27 to DR-31 from the review of the maximum frame length and the scheduler change before their RTL was written, DR-32 from the maximum frame length work, and DR-33 to DR-37 from the review of the receive delay training before its RTL was written.
 DR-38 comes from the egress link-fill testbench with mixed frame lengths, and
 DR-39 to DR-43 from the review of the express class before its RTL was
-written. A later fault gets a new row.
+written. DR-44 to DR-46 come from top-level runs at the pins, DR-47 to DR-50
+from the review of their fixes, in which the reviewer also ran a probe of the
+core alone, and DR-51 from the top-level scenarios of the fixes. A later fault
+gets a new row.
 
 .. list-table::
    :header-rows: 1
@@ -626,3 +629,99 @@ written. A later fault gets a new row.
      - Egress link-fill cases of class changes both ways during a round and
        during a missed lap, with the shares over the long window; the
        top-level scenario ``express_class_change``.
+   * - DR-44
+     - All eight ports send 5-byte fragments back to back at 1 Gb/s for
+       93.75 us in every 125 us. While a sweep lap visits the contexts of
+       port 0 with a forced visit in every eighth cycle, the header round
+       robin falls into step with the visits, port 0 is held back by its
+       own visit whenever its turn comes, and no header of port 0 is taken
+       for the whole visit window. Its payload FIFO fills, a header finds
+       no room, and the port resyncs and loses every partial frame.
+     - high
+     - A visit is forced only after 1,024 cycles without one, so a lap
+       takes at most one header slot in 1,025. A port that loses its turn
+       to an operation of its own port is owed one and is granted out of
+       turn (DR-47).
+     - Top-level scenario ``lap_burst_min`` (laps every 164 us inside the
+       bursts, no port may leave SYNC); core unit case ``burst_fair_lap``
+       (header FIFO peak 3, a record waits at most 19 cycles).
+   * - DR-45
+     - Each port interleaves the 5 to 9-byte fragments of three or four GEM
+       ports at the traffic contract. A port engine needs about 10 core
+       cycles for a fragment of another context (the write-state read, the
+       merge and the store grant one after the other), against one every 8
+       cycles in a 1 Gb/s burst, so records wait in the header FIFOs (149 to
+       176 entries) and first bytes leave 2.0 to 4.2 us after the last
+       fragment with the link idle.
+     - high
+     - The engine reads the write state of the next entry while one runs and
+       keeps it in a register, a store waits in a register of its own, and
+       each receive device has its own write-state RAM of 1,024 x 144, so
+       its four engines need at most half of its cycles.
+     - Top-level scenarios ``latency_interleave``, ``latency_interleave_lap``
+       and ``latency_min_frag``; core unit cases ``rate`` (0.988 fragments a
+       cycle, 0.800 before) and ``burst_fair``.
+   * - DR-46
+     - ECC_INJECT is written while no buffer word is written, and the board
+       reset follows. The pending flip survives the reset, so the first word
+       written after it is flipped, and a frame leaves bad or IRQ_STATUS
+       shows a corrected error that nothing asked for.
+     - medium
+     - A core or board reset drops a flip that no write has taken.
+     - Top-level scenarios ``ecc_inject_board_reset`` (2) and
+       ``ecc_inject_board_reset_1`` (1).
+   * - DR-47
+     - The first fix of DR-44 held the round robin's pointer on the owed
+       port until it was served, so the round restarted there and every slot
+       that an access took was charged to the ports behind it. With a context
+       table write every 160 cycles (the highest SPI rate) during a burst of
+       10-byte fragments on every port, port 7's header FIFO reached 64
+       records and a record waited 5.06 us.
+     - high
+     - The owed port is granted out of turn and the pointer stays where it
+       was, and a port is owed a turn only when the round robin would have
+       picked it.
+     - Core unit cases ``burst_fair_writes`` with the writes on port 0 and
+       on port 7 (10 records on every port, 78 cycles at most).
+   * - DR-48
+     - The worst-burst row of the sizes gave 5 header records per port from
+       37 lost slots spread evenly. The first fix left 8 on one port.
+     - low
+     - The row gives the figures of the unit cases: 3 records with a lap,
+       10 with register writes every 1.6 us.
+     - Core unit cases ``burst_fair_lap`` and ``burst_fair_writes``.
+   * - DR-49
+     - A forced visit follows the last visit by at least 1,025 cycles, and a
+       tick that comes during a lap waits for it, so the lap and ageing
+       bounds of the first text (2,048 x 1,024 cycles, 20 to 21.25 ms) were
+       short.
+     - low
+     - The specification gives 2,048 x 1,025 cycles and an abort between
+       20 ms less a lap and 21 ms plus two laps.
+     - Read from the RTL; no test measures the ageing bound at a lap.
+   * - DR-50
+     - With the held pointer of DR-47, a record reached the head of its
+       header FIFO and waited up to 25 to 27 cycles for its pop, beyond the
+       5 to 18 cycles on which the window of a maximum frame length write
+       rests.
+     - medium
+     - The fix of DR-47. The window's own conditions (no backlog in the
+       header FIFO, queues below their limits) are stated with it.
+     - No committed test. A probe run of the burst with writes every 160
+       cycles on the mended core popped every record within 10 cycles of
+       reaching the head of its FIFO; the probe is not in the repository.
+   * - DR-51
+     - A frame's 5-byte last fragment adds a cell, so its commit waits about
+       0.3 us for the decision. Frames of other T-CONTs of the link that end
+       0 to 80 ns later and add no cell are committed and sent first, and
+       DRR serves the frames that join the list meanwhile in its order. The
+       first byte then leaves 2.563 us after the last fragment although the
+       link was idle when it arrived.
+     - medium
+     - None. Committing frames of different ports in the order of their last
+       fragments would need an order across the port engines and the cell
+       manager. The specification states the case, and frames that no later
+       frame overtakes leave within 1.491 us.
+     - Top-level scenario ``latency_min_frag`` seed 87, listed as a known
+       failure.
+

@@ -821,7 +821,9 @@ the old value, and one from 9 cycles after it the new value, because the
 write is selected 1 to 4 cycles after ``cfg_req``. A fragment reads the table
 5 to 18 cycles after its header record shows at the read side of its header
 FIFO, depending on how long the port selection serves other operations first.
-With the times from the pins below, W1 = 181 + 180 - 50 - 50 = 261 ns and
+The window holds while no record of the port waits ahead of the fragment's in
+its header FIFO, its fragment queue and the event FIFO are below their limits,
+and no device flush runs. With the times from the pins below, W1 = 181 + 180 - 50 - 50 = 261 ns and
 W2 = 70 + 90 - 153 - 50 - 40 = -83 ns, the 40 ns being the five header bytes.
 
 =====================================================  ===============  ============

@@ -808,7 +808,12 @@ each update is a sweep slot that is kept free of events, so the schedule does
 not depend on the load.
 
 We count adm cycles from 0 at the first cycle after the initialization sweep.
-Cycle 64k + 63 is the slot of T-CONT k mod 512. Stage A takes no event in a
+Admission's sweep is the shortest of the three after a reset, so adm cycle 0
+comes 13.8 us before STATUS.init_done rises (13.81 to 13.82 us after the board
+reset and after each core reset of the register scenarios and ``resets`` at
+commit 5e9bc1a, printed by the testbench as ``adm cycle 0`` and ``STATUS.init_done
+rises``). Software that reads init_done set can place adm cycle 0 from that read,
+within its own polling period. Cycle 64k + 63 is the slot of T-CONT k mod 512. Stage A takes no event in a
 slot, even with events waiting, and a register access that is due in a slot
 is performed in a later cycle. Each T-CONT is therefore updated exactly every
 32,768 adm cycles (437 us). For example, T-CONT 0 is swept in cycles 63 and
@@ -2086,17 +2091,18 @@ First-byte latency
 ~~~~~~~~~~~~~~~~~~
 
 Without congestion and with its egress link idle, a frame's first byte must
-leave within 2 us of its last fragment reaching the pins. We count from the
-end of a 10-byte last fragment that needs an event (it adds a cell), which is
-the slowest case, because classification and the decision then start only 5
-bytes before the payload ends. The cycle counts come from the RTL where it
-exists, and for egress from the registered requests and answers, the read
-command queue and ``egress_fifo``. Estimates are marked. Each ``async_fifo``
-crossing counts the write, two synchronizer flops, the RAM read and the fabric
-register behind it, and an ``egress_fifo`` crossing one cycle more for its
-empty flag and one for its hold register. The top-level testbench measured a worst
-first byte of 1.05 us after the last fragment with the link idle in the
-full-rate scenario (``dr1_full_rate``, commit edd4adf).
+leave within 2 us of its last fragment reaching the pins. The time is counted
+from the last bit of the frame's last fragment at the MAC pins to the first
+bit of its HEADER word at the switch pins. The link is idle when it sends no
+frame and none of its frames waits when the last fragment arrives. The table
+counts the path of a 10-byte last fragment that needs an event (it adds a
+cell), which is the slowest case, because classification and the decision
+then start only 5 bytes before the payload ends. The cycle counts come from the
+RTL where it exists, and for egress from the registered requests and answers,
+the read command queue and ``egress_fifo``. Estimates are marked. Each
+``async_fifo`` crossing counts the write, two synchronizer flops, the RAM read
+and the fabric register behind it, and an ``egress_fifo`` crossing one cycle
+more for its empty flag and one for its hold register.
 
 =========  ==============================================================  ==============  ========
 Stage      Path                                                            Cycles          Time
@@ -2136,10 +2142,35 @@ That leaves about 0.88 us for waits that the table does not count. The
 classifier serves eight ports in turn (up to 7 cycles), the two readers share
 the buffer read port, events from other ports may be ahead in admission, and
 the cell manager serves six requesters in turn.
-The top-level scenario ``dr1_full_rate`` checks the 2 us bound at full rate,
-and its last reported run kept the first byte below 1 us with the link idle.
-An earlier run left 3.05 us after a sweep held a port's header FIFO (design
-review table, DR-20), so a sweep visit now waits for any ready header.
+
+Inside the traffic contract the fragments ahead of the last one can wait as
+well. In a 1 Gb/s burst of 10-byte fragments on every port the classifier
+takes a header in every cycle, and each port engine keeps up with its port
+even when every fragment belongs to another context than the one before. A
+sweep lap takes at most one slot in 1,025, and a register access to a
+classifier table one slot, which the turn rule spreads over the ports. In the
+burst cases of the core unit testbench a header record waits at most 10 cycles
+from its FIFO write without a lap, 19 with one, and 78 with a context table
+write every 1.6 us, the highest SPI write rate (``burst_fair``,
+``burst_fair_lap``, ``burst_fair_writes``).
+
+The idle link does not keep out frames of other T-CONTs that end just after
+the frame. A frame whose last fragment adds no cell needs no decision and is
+committed about 0.3 us sooner, so such a frame that ends up to about 0.3 us
+later can be committed first. Once the link sends it, more frames can join the
+link's active list before the frame's own queue, and DRR serves them in its
+order, so their link time (0.5 bytes per ns) adds to the first byte. Frames
+that no later frame left ahead of met the bound with 1.491 us at most in the
+top-level scenarios ``latency_interleave``, ``latency_interleave_lap`` and
+``latency_min_frag`` (seeds 81 to 83 and 86 to 93, commit 009001a), and
+``dr1_full_rate`` measured 1.331 us from the moment its link was free. With
+later frames ahead the bound is missed. In seed 87 of ``latency_min_frag`` a
+195-byte frame whose 5-byte last fragment added a cell left 2.563 us after it,
+behind three frames of 150 to 190 bytes of other ports that ended 0 to 80 ns
+after it and added no cell (556 link bytes); 9 of those 27 runs have such a
+frame, 1 to 3 of the 112 to 187 frames checked in each. An earlier run left
+3.05 us after a sweep held a port's header FIFO (design review table, DR-20),
+so a sweep visit waits for any ready header.
 
 Express latency
 ~~~~~~~~~~~~~~~

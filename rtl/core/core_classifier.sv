@@ -362,14 +362,15 @@ module core_classifier
   // The pop leaves a register in stage A, because the header FIFOs sit at the
   // left edge and a gate in front of that route did not fit the cycle. The port
   // then stays recent through stage B, while its FIFO head still shows the
-  // record just taken.
+  // record just taken. That wait is taken from the stage A port mask, which is
+  // the pop, so no flop that placement pulls to the FIFOs enters the selection.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       hdr_pop     <= '0;
       popped_last <= '0;
     end else begin
       hdr_pop     <= i_valid && i_is_hdr && !i_cancel ? i_grant : '0;
-      popped_last <= hdr_pop;
+      popped_last <= a_other ? '0 : a_port_mask;
     end
 
   // one-hot pick of the popped record
