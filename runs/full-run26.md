@@ -14,7 +14,7 @@ Hold is met and the crossing check passes on all eight runs (3,951 paths, none o
 
 ## Cause
 
-On grade 7 seeds 1, 2 and 3 the worst core_clk path starts at a flop that the netlist names after the read enable of a receive header FIFO of MAC B: `popped_last`, which was loaded from the pop register `hdr_pop`, and placement put both beside the FIFOs at the left edge that `hdr_pop` drives. From there the route into the classifier's selection (recent ports, eligible headers, the selection of stage I) is 3.2 to 3.4 ns:
+On grade 7 seeds 1 and 3 the worst core_clk path starts at a flop whose D input is the read enable of a receive header FIFO of MAC B. The netlist names it after that read enable, and the only such flop in the RTL is `popped_last`, loaded from the pop register `hdr_pop`; placement put both beside the FIFOs at the left edge that `hdr_pop` drives. On seed 2 the worst path starts at another flop named after the same read enable, which we did not identify. From there the route into the classifier's selection (recent ports, eligible headers, the selection of stage I) is 3.2 to 3.4 ns:
 
 ```
 clk-to-q  0.46  0.46  Source rx_b.g_port[1].hdr_fifo.rd_en_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
