@@ -1042,22 +1042,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 3,578
-     - 2,231
+     - 3,309
+     - 2,401
    * - SPI write at 20 MHz
-     - 9,206
-     - 9,333
+     - 9,253
+     - 9,255
    * - Status, irq_n, MISO outputs
-     - 2,256
-     - 1,456
+     - 2,284
+     - 1,458
    * - Pause inputs
-     - 9,052
-     - 8,791
+     - 8,606
+     - 8,331
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
+Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 8
    :header-rows: 1
@@ -1098,7 +1098,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 172.98 MHz against 125 MHz
+     - routed report: rx_a_clk 179.08 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -1130,7 +1130,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 172.98 MHz against 125 MHz
+     - routed report: rx_a_clk 179.08 MHz against 125 MHz
    * - Margin
      - **407**
      - sum of the rows above
@@ -1177,7 +1177,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 187.16 MHz against 125 MHz
+     - routed report: rx_b_clk 170.50 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -1206,7 +1206,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 187.16 MHz against 125 MHz
+     - routed report: rx_b_clk 170.50 MHz against 125 MHz
    * - Margin
      - **425**
      - sum of the rows above
@@ -1244,7 +1244,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 154.44 MHz against 125 MHz
+     - routed report: tx_clk 169.69 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1282,7 +1282,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 154.44 MHz against 125 MHz
+     - routed report: tx_clk 169.69 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1320,7 +1320,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 154.44 MHz against 125 MHz
+     - routed report: tx_clk 169.69 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1339,7 +1339,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,872
+     - -2,594
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1348,7 +1348,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -2,992
+     - -3,539
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1360,7 +1360,7 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **3,578**
+     - **3,309**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1380,13 +1380,13 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -294
-     - routed report: MOSI 2627 ps, SCLK 2872 ps; Trellis input buffer spread
+     - -247
+     - routed report: MOSI 2792 ps, SCLK 2594 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,206**
+     - **9,253**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1403,13 +1403,13 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -395
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,156
-     - routed report: status[0] 4,695, status[1] 4,587, status[2] 5,156, status[3] 2,367, irq_n 4,470, spi_miso 2,992
+     - -5,128
+     - routed report: status[0] 4,183, status[1] 4,321, status[2] 5,128, status[3] 2,517, irq_n 4,134, spi_miso 3,539
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **2,256**
+     - **2,284**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1426,8 +1426,8 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -668
-     - routed report: 2,742 to 3,410
+     - -1,114
+     - routed report: 3,228 to 4,342
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1435,13 +1435,13 @@ Run: grade 8, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **9,052**
+     - **8,606**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
+Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 7
    :header-rows: 1
@@ -1482,7 +1482,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 162.34 MHz against 125 MHz
+     - routed report: rx_a_clk 166.81 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1514,7 +1514,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 162.34 MHz against 125 MHz
+     - routed report: rx_a_clk 166.81 MHz against 125 MHz
    * - Margin
      - **375**
      - sum of the rows above
@@ -1561,7 +1561,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 151.26 MHz against 125 MHz
+     - routed report: rx_b_clk 140.23 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1590,7 +1590,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 151.26 MHz against 125 MHz
+     - routed report: rx_b_clk 140.23 MHz against 125 MHz
    * - Margin
      - **393**
      - sum of the rows above
@@ -1628,7 +1628,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 158.96 MHz against 125 MHz
+     - routed report: tx_clk 150.51 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1666,7 +1666,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 158.96 MHz against 125 MHz
+     - routed report: tx_clk 150.51 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1704,7 +1704,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 158.96 MHz against 125 MHz
+     - routed report: tx_clk 150.51 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1723,7 +1723,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,285
+     - -2,872
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1732,7 +1732,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -3,536
+     - -3,779
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1744,7 +1744,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,231**
+     - **2,401**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1764,13 +1764,13 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -167
-     - routed report: MOSI 3217 ps, SCLK 3285 ps; Trellis input buffer spread
+     - -245
+     - routed report: MOSI 2726 ps, SCLK 2872 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,333**
+     - **9,255**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1787,13 +1787,13 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -460
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,651
-     - routed report: status[0] 5,373, status[1] 5,377, status[2] 5,651, status[3] 2,594, irq_n 4,862, spi_miso 3,536
+     - -5,649
+     - routed report: status[0] 5,048, status[1] 5,105, status[2] 5,649, status[3] 3,085, irq_n 4,362, spi_miso 3,779
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **1,456**
+     - **1,458**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1810,8 +1810,8 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -842
-     - routed report: 4,161 to 5,003
+     - -1,302
+     - routed report: 3,366 to 4,668
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1819,7 +1819,7 @@ Run: grade 7, seed 1, netlist 8e805551b2ae (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **8,791**
+     - **8,331**
      - sum of the rows above
 
 .. End of the generated budget tables.
