@@ -21,8 +21,8 @@ Hold is met and the crossing check passes on all eight runs (3,955 paths, none o
 |---|---|---|
 | g7_s1 | statistics and commit arbiters of the write engine into port 4's entry pop and the enable of its statistics event | 1.71 ns, 8.08 ns |
 | g7_s2 | a flop beside write engine port 5 (named after its entry pop) into the classifier's header selection, 3.38 ns for the first route | 2.46 ns, 7.68 ns |
-| g7_s3 | the same start and end as seed 2 | 2.4 ns, about 7.6 ns |
-| g7_s4 | the classifier's header grant into write engine port 3's entry pop | |
-| g8_s1 | the classifier's header grant into its round robin's pointer | |
+| g7_s3 | the same start and end as seed 2, 3.11 ns for the first route | 2.46 ns, 7.46 ns |
+| g7_s4 | the classifier's header grant into write engine port 3's entry pop, 3.35 ns for the first route | 2.25 ns, 7.53 ns |
+| g8_s1 | the classifier's header grant into its round robin's pointer, 3.16 ns for the first route | 2.00 ns, 6.97 ns |
 
-The paths of runs 25 and 26 are gone. What limits grade 7 now are routes of 7.6 to 8.1 ns between the write engine and the classifier. On seeds 2 and 3 the first flop sits beside a port engine and feeds the classifier's selection, which has the look of the queue level flop `room`, whose input is the fragment queue's pointers; we did not confirm it from the netlist. A further register there would move a queue limit that the specification derives, so it was left for a later release (README, known issues). The placement of grade 7 seed 1 is `full-run27.png`.
+The paths of runs 25 and 26 are gone. What limits grade 7 now are routes of 7.5 to 8.1 ns between the write engine and the classifier. On seeds 2 and 3 the first flop sits beside a port engine and feeds the classifier's selection, which has the look of the queue level flop `room`, whose input is the fragment queue's pointers; we did not confirm it from the netlist. A further register there would move a queue limit that the specification derives, so it was left for a later release (README, known issues). The placement of grade 7 seed 1 is `full-run27.png`.
