@@ -4,7 +4,38 @@ Marettimo is the upstream traffic-manager FPGA of a GPON OLT line card. Two PON 
 
 The design is described in `doc/specification.rst`, the pins and registers in `doc/interface.rst`, and the faults found in the plan and the design with their fixes in `doc/design_review.rst`.
 
-## Release 1.3
+## Release 1.4
+
+Release 1.4 is commit e932114. It fixes three faults of release 1.3 that the top-level scenarios `lap_burst_min`, `latency_interleave`, `latency_interleave_lap`, `latency_min_frag` and `ecc_inject_board_reset` show at the pins (design review rows DR-44 to DR-46), with the faults found in their fixes (DR-47 to DR-51):
+
+- A sweep visit is forced only after 1,024 cycles without one (every eighth cycle before), and a port that loses its round-robin turn to an operation of its own port is granted out of turn without moving the pointer, so no periodic visit or register access can keep a port's headers waiting. In a 93.75 us burst of 10-byte fragments on every port with a lap running, a port's header FIFO peaks at 3 records (299 in release 1.3), and at 10 on every port with a context table write every 1.6 us.
+- Each port engine reads the write state of the next entry while one runs and stores through a register of its own, and each receive device has a write-state RAM of its own (16 EBRs, as before), so the engines keep up with one fragment of another context per core cycle over all ports (0.988 in the unit rate case, 0.800 in release 1.3).
+- A board or core reset drops an ECC_INJECT flip that no buffer write has taken.
+
+VERSION reads 0x00010400. The specification also gives the first-byte instants and the idle link, the lap and ageing bounds, and the time of adm cycle 0 against STATUS.init_done; the interface gives the SPI read timing of the command and address bits and `spi_miso` during the board reset. Its RTL is that of commit ace733d, whose `make release-all` is full run 27 (`runs/full-run27.md`), and the sign-off runs were made on commit da93493, whose RTL, tests and build files are those of the release (`runs/release-1.4.md`).
+
+| Target | State | Figure |
+|---|---|---|
+| Grade 8, every clock and hold, committed seed and one other | met | every clock met on all four seeds; core_clk 111.42 MHz on seed 1 (11.4 %), 123.59, 111.32 and 121.52 MHz on seeds 2 to 4 |
+| Grade 7, every clock and hold, committed seed and one other | met | every clock met on seeds 1, 3 and 4; core_clk 102.21 MHz on seed 1 (2.2 %, the least margin of its clocks), 100.79 and 102.30 MHz on seeds 3 and 4; seed 2 misses core_clk at 98.63 MHz (known issue 1) |
+| Clock crossings bounded in the routed delays | met | 3,955 crossing paths, no failure, on all eight runs |
+| Bitstreams reproduce | met | `make release-all` from a clean checkout of ace733d and `make release` from a clean checkout of e932114: the same netlist (`f84248cf...`) and the same seed 1 bitstreams (g8_s1 `dd72d2fb...`, g7_s1 `33805f1f...`) |
+| First byte within 2 us with the link idle | met for frames that no later frame overtakes; not met with later frames of other T-CONTs ahead | 1.491 us worst over 27 runs of the three latency scenarios for the frames that no later frame left ahead of, 1.331 us in `dr1_full_rate` from the moment the link is free; 2.563 us in `latency_min_frag` seed 87 behind three frames that ended up to 80 ns later, and 1 to 3 frames over 2 us in 9 of those 27 runs (known issue 22) |
+| No frame lost in bursts of minimum fragments during a sweep lap | met | `lap_burst_min`: header FIFO peaks of 1 or 2 records, payload FIFO peaks of 10 to 12 words, no port leaves SYNC |
+| Pause buffering, about 260 us of 6 Gb/s | met for 1,518-byte frames; not met for small frames | 260 us of 1,518-byte frames; 143 us of 65-byte frames (known issue 23) |
+| A reset clears a pending ECC_INJECT flip | met | `ecc_inject_board_reset` and `ecc_inject_board_reset_1` |
+| 6 Gb/s in, drain at the link rate | met | all nine rate runs pass with the figures of release 1.3: drains of 7.93 Gb/s (1,518-byte frames, with the quanta never written, and with express traffic mixed in), 6.84 Gb/s (65-byte frames) and 7.86 Gb/s (mixed lengths on 64 queues per link) |
+| Express latency | met | `express_latency_1518` worst 14.690 us against 20 us, `express_latency_9216` 44.546 us against the 47.2 us bound, as in release 1.3 |
+| Link fill | met | egress RTL unchanged since release 1.3; the egress link-fill testbench is in CI |
+| I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive at the preset 300 and 200 ps (grade 8), 268 and 168 ps (grade 7); trained 407 and 425 ps, 375 and 393 ps; switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]`); SPI read at 10 MHz 3,309 and 2,401 ps; tables of the interface document from the seed 1 runs of full run 27 |
+| Line coverage, netlist smoke test, four-state run, long set | pass | 98.5 % (2,339 of 2,375 line points); `short_interleave` on the netlist; no unknown control output after reset; all 17 long scenarios |
+| Broken copies of `make tb-regs-bad` | 31 of 31 | at da93493 every copy failed with the message of its own check |
+| Planted faults, models, curves | pass | `make mutation-all` caught all 29 live rows, five of them drawn from the lines changed for release 1.4 (M032 marked equivalent); `make model` passed in 5 min 35 s with the state counts of release 1.3 and every broken copy failing; `make curves` wrote the committed figures unchanged |
+| Units alone, grade 7 | core pipeline not met, shared buffer met; the other units keep the RTL and figures of release 1.3 (known issues 2 and 3) | core pipeline 123.03, 116.00, 118.71 and 120.95 MHz against 133 (110.47 to 115.61 in release 1.3); shared buffer 160.41 to 161.79 MHz |
+
+The known issues below are open in the release.
+
+## Release 1.3 (history)
 
 Release 1.3 is commit 04265c6. It adds the express class: an express bit per T-CONT (bit 28 of the T-CONT word) and EXPRESS_HEADROOM (0x0016), strict service of express queues ahead of DRR on each link, the admission rules of the headroom, and express forwarded counters (global counters 52 and 53), in the specification, the interface, both models and the RTL, with design review rows DR-39 to DR-43. VERSION reads 0x00010300. It also takes the grade 7 fixes of full run 24 (the express take and the DRR lap logic from flops, the cell manager's list write, the buffer's single-error lookup), register reads of the T-CONT table ahead of the quantum reads, and the units-alone changes of the receivers, the core pipeline and the transmitter. Its RTL, constraints, flow and top-level and unit tests are those of commit 68c87bf, on which the sign-off runs were made; it adds the I/O budget tables of the release runs to the interface document, the admission model's tests and planted faults of the express rules, and the records of the planted-fault and model runs. `make release` and `make release-all` build it from a clean checkout (`runs/release-1.3.md`).
 
@@ -28,7 +59,7 @@ Release 1.3 is commit 04265c6. It adds the express class: an express bit per T-C
 | Planted faults, models, curves | pass | `make mutation-all` caught all 25 live rows; `make model` passed in 6 min 19 s with every cut at 32 to 130 s of its 300 s and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | met: receivers, cell manager, shared buffer; not met: core pipeline, egress tx_clk, egress core_clk on seeds 3 and 4, admission on seed 1 (known issues 2 and 3) | `runs/release-1.3.md`, section Units alone on grade 7 |
 
-CI of 0a3e60a, whose checks are those of the release apart from the document check that now also builds the test and model documents, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine: 163 passed, 0 failed, no known failure, 9 min 14 s. The known issues below are open in the release.
+CI of 0a3e60a, whose checks are those of the release apart from the document check that now also builds the test and model documents, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine: 163 passed, 0 failed, no known failure, 9 min 14 s. Release 1.4 fixes the faults of design review rows DR-44 to DR-46 that release 1.3 has (a sweep lap can starve a port in a burst of minimum fragments, small fragments of several GEM ports can miss the 2 us first byte, and an ECC_INJECT flip survives a reset).
 
 ## Release 1.2 (history)
 
@@ -124,8 +155,8 @@ What CI runs:
 | Lint | Verilator `-Wall` per unit and through the whole top level, the pinout database check, the document build of `doc/` and of the test and model documents (`tests/`, `model/`) |
 | Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline and its reset test, egress with its one-queue drain bound, the egress link-fill testbench with the real cell manager (45 cases of one or mixed frame lengths, five express cases, the same 44 cases with a light express queue, register reads of the T-CONT table, the 1:24 share over a long window, two bad builds and 18 broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes, the lane checker of the receive delay training (DR-34) |
 | Admission model | 51 unit tests written from the specification, with 29 planted faults that they must catch, and a short run of the curve generator |
-| Top-level testbench | the 53 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (six of them sweep and train the receive delays, three exercise the express class), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 33 cases and planted faults |
-| Planted faults | every live row of `tests/mutation/faults.tsv` (27 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1, six from those of the receive delay training and six from those of the express class; M017 and M020 are marked equivalent), each of which a project check must catch; `make mutation-all` at 68c87bf caught all 25 live rows |
+| Top-level testbench | the 60 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (six of them sweep and train the receive delays, three exercise the express class, seven the sweep, small-fragment latency and ECC_INJECT fixes of release 1.4, among them the listed known failure `latency_min_frag` seed 87), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 33 cases and planted faults |
+| Planted faults | every live row of `tests/mutation/faults.tsv` (32 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1, six from those of the receive delay training, six from those of the express class and five from those of release 1.4; M017, M020 and M032 are marked equivalent), each of which a project check must catch; `make mutation-all` at da93493 caught all 29 live rows |
 | Implementation | synthesis of the whole design with `synth_ecp5`, the pinout check on the synthesized top, nextpnr packing onto the device with the committed LPF, and the crossing check on a small two-clock design that must pass and three bad inputs that must fail, a check that the netlist build of the top-level testbench names only what the synthesized netlist keeps (the RTL build of the same files must fail it), and a Verilator elaboration of that netlist build (`build/signoff/netlist/elab.ok`, about 4 minutes, without compiling or running it) |
 
 Full-size runs are make targets outside CI:
@@ -133,71 +164,77 @@ Full-size runs are make targets outside CI:
 | Target | Run |
 |---|---|
 | `make release` | from a clean checkout, both grades on the committed seed (seed 1) with reports, crossing check and bitstream, and the release record `build/release/record.md` (commit, tools, netlist and bitstream sha256, every clock, hold, crossings, utilization); it fails if a released run misses |
-| `make release-all` | the same for all four seeds of both grades, eight runs side by side (21 min 36 s at release 1.3 beside other runs, 42 min 25 s at release 1.2) |
+| `make release-all` | the same for all four seeds of both grades, eight runs side by side (24 min 10 s at release 1.4 and 21 min 36 s at release 1.3 beside other runs, 42 min 25 s at release 1.2) |
 | `make pack` | synthesis, place and route on grade 8 with the committed seed, reports, crossing check, placement picture and bitstream (about 25 minutes alone) |
 | `make -j4 pnr-full`, `make -j4 pnr-grade7` | the committed seed and three others on grade 8, and on grade 7 |
 | `make io-budget` | the I/O timing budgets of `doc/interface.rst` from the Trellis timing data and the routed runs of the committed seed, which it checks against the document; each receive interface has a budget at the preset and a trained one |
 | `make io-budget-bad` | the budget script on three bad inputs made from the same runs (a receive pair with a DELAYG, a pair without its tap figure, a drift that makes the trained budgets negative), each of which must fail with its own message |
 | `make pinout-check` | the pinout stub placed and routed on grades 8 and 7 |
-| `make model` | both Murphi models with rumur, from the Debian package `rumur`, which `.ci/run` does not install (6 min 19 s with `-j3` at release 1.3: six ownership cuts of 32 to 130 s, the admission loop, seven broken copies) |
+| `make model` | both Murphi models with rumur, from the Debian package `rumur`, which `.ci/run` does not install (5 min 35 s with `-j3` at release 1.4, 6 min 19 s at release 1.3: six ownership cuts of 32 to 130 s, the admission loop, seven broken copies) |
 | `make curves` | admission drop curves and load runs into `doc/figures/`, with a load run that has a share of oversize frames beside the same load without them and one with an express T-CONT beside normal traffic that fills the buffer; the plots need the Python package matplotlib, which `.ci/run` does not install |
 | `make tb-top-long` | the 17 longer top-level scenarios of `tests/cases/top/long.txt`, the express latency runs and their before runs among them |
 | `make tb-rates` | full-length rate runs at the pins (`tests/cases/top/rates.txt`, nine scenarios, `rate_drain_default_quantum`, `rate_pause_reset`, `rate_drain_mixed_default_quantum` and `rate_drain_express` among them) with the buffer slot monitor, a read monitor that charges every buffer read to a word of its frame, and the peak fill of every FIFO |
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 31 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); at 68c87bf, the RTL of release 1.3, all 31 failed with the message of their own check (`runs/release-1.3.md`, `tests/top/README_regs.rst`) |
+| `make tb-regs-bad` | 31 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); at da93493, the RTL of release 1.4, all 31 failed with the message of their own check (`runs/release-1.4.md`, `tests/top/README_regs.rst`) |
 | `make cellmgr-copies` | eight broken copies of the cell manager against the directed cases of the ownership model (about 5 minutes on one core) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |
 
 ## Status
 
-The figures below come from the commits and runs named in each row. Targets are those of the requirements and are not eased; a unit alone is aimed at about a third faster than its clock, which the full device takes back. Runs named "the release" were made on 68c87bf, whose RTL, tests and build files are those of release 1.3 (`runs/release-1.3.md`).
+The figures below come from the commits and runs named in each row. Targets are those of the requirements and are not eased; a unit alone is aimed at about a third faster than its clock, which the full device takes back. Runs named "the release" were made on da93493, whose RTL, tests and build files are those of release 1.4 (`runs/release-1.4.md`).
 
 | Item | State | Evidence |
 |---|---|---|
 | Pinout | fixed, every port placed with its I/O standard, accepted by nextpnr on grade 8 and grade 7 | `runs/pinout-acceptance.md`, `make pinout-check` |
-| Murphi models | ownership protocol with the pop at take, the free after the reads, the cell manager holding a link's free behind its pop, the express list, class changes, the paused laps' and express heads' requests and the headroom rule, in six cuts of 0.45 to 1.24 M states, each 32 to 130 s at the release (load average 5 to 9) and 42 to 138 s at a load average of 12 to 35, no error, and broken copies (among them `no_headroom`, `headroom_of_one`, `late_turn_read` and `frozen_pending`) that fail; admission loop 10.8 M states in 81 s; both cut down to stay under five minutes (what each leaves out is in its document) | `model/murphi/*.md`, `runs/release-1.3.md` |
+| Murphi models | ownership protocol with the pop at take, the free after the reads, the cell manager holding a link's free behind its pop, the express list, class changes, the paused laps' and express heads' requests and the headroom rule, in six cuts of 0.45 to 1.24 M states, each 32 to 103 s at the release 1.4 run (32 to 130 s at release 1.3, load average 5 to 9, and 42 to 138 s at a load average of 12 to 35), no error, and broken copies (among them `no_headroom`, `headroom_of_one`, `late_turn_read` and `frozen_pending`) that fail; admission loop 10.8 M states in 81 s at release 1.3 and 90 s at release 1.4; both cut down to stay under five minutes (what each leaves out is in its document) | `model/murphi/*.md`, `runs/release-1.3.md` |
 | Bit-exact admission model | 51 unit tests written from the specification pass and catch all 29 planted faults (16 of the tests and 22 of the faults for the express class); drop curves and load runs generated with the reserved sweep slot, and a load run with an express T-CONT beside normal traffic that fills the buffer (`express_fill`); `make curves` at the release passes and writes the committed figures unchanged | `model/admission/tests/`, `doc/figures/` |
-| Main path RTL | every unit at full size: 8 receivers with the receive delay training, classifier and write engine with 2,048 contexts, admission for 512 T-CONTs with the express headroom, 12-bank buffer with SECDED, cell manager for 3,072 cells and 512 queues, two egress links with an active list and an express list each, statistics, SPI register bus with the tap registers, sweep control and eye maps, clocking and resets | `rtl/` |
-| Top-level testbench | 53 CI scenarios at the pins (37 in `tests/cases/top/ci.txt`, six of them for the receive delay training and three for the express class, and 16 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 17 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize and express counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a MAC model with a skew per pair, seeded jitter, an idle-only mode per port and the receive budget's eye as an option (`+rx_budget=1`), and a prediction of every eye map; a self-test of the reference | `tests/top/README.rst`, `tests/cases/top/` |
+| Main path RTL | every unit at full size: 8 receivers with the receive delay training, classifier and write engine with 2,048 contexts (one write-state RAM per receive device, the next entry's write state read ahead, stores through a register), admission for 512 T-CONTs with the express headroom, 12-bank buffer with SECDED, cell manager for 3,072 cells and 512 queues, two egress links with an active list and an express list each, statistics, SPI register bus with the tap registers, sweep control and eye maps, clocking and resets | `rtl/` |
+| Top-level testbench | 60 CI scenarios at the pins (44 in `tests/cases/top/ci.txt`, six of them for the receive delay training, three for the express class and seven for the sweep, small-fragment latency and ECC_INJECT faults of release 1.4, one of which, `latency_min_frag` seed 87, is a listed known failure; and 16 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 17 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize and express counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a first-byte check at the pins with the link idle; a MAC model with a skew per pair, seeded jitter, an idle-only mode per port and the receive budget's eye as an option (`+rx_budget=1`), and a prediction of every eye map; a self-test of the reference | `tests/top/README.rst`, `tests/cases/top/` |
 | Egress link fill | all 45 cases of one or mixed frame lengths with their release 1.2 figures (every link 100 % busy in the 41 cases of one frame length, 97.83 to 99.72 % in the three mixed cases at the quantum after configuration), the five express cases at 98.83 to 100 %, the 44 cases with a light express queue at 95 % or more, the register read cases (longest answer 3 cycles); the 1:24 byte share holds over 1,000,000 words (3.97 %, bound 4.00 +- 0.04) | `tests/unit/egress/README_rates.rst`, `runs/egress-express.md`, `runs/egress-mixed-fill.md` |
-| Units alone, grade 7 | at the release, seeds 1 to 4: receivers met (rx_clk 171.38 to 181.36 MHz against 166, core_clk 138.27 to 142.37 against 133); cell manager met (138.20 to 146.97 MHz); shared buffer met (158.76 to 161.55 MHz); egress core_clk met on seeds 1 and 2 (134.68, 140.27 MHz), missed on 3 and 4 (129.65, 131.01); egress tx_clk not met (151.63 to 161.45 MHz against 166); core pipeline not met (107.67 to 115.61 MHz against 133); admission met on seeds 2 to 4 (102.61 to 107.45 MHz), missed on seed 1 (98.81 against 100) | `runs/release-1.3.md`, known issues 2 and 3 |
-| Full chip, grade 8 | met on all four seeds at the release: core_clk 106.48, 117.41, 119.66 and 121.14 MHz, tx_clk 150.67 to 184.33, adm_clk 107.23 to 114.73, rx_a_clk 168.58 to 195.12, rx_b_clk 176.34 to 187.16 MHz; no hold violation; 43,211 LUT4, 32,640 FF, 189 EBR, 1 DSP, 49 I/O | `runs/release-1.3.md`, `runs/full-run24.md` |
-| Full chip, grade 7 | met on all four seeds at the release: core_clk 106.83, 108.97, 106.87 and 108.47 MHz, tx_clk 146.22 to 159.03, adm_clk 93.39 to 99.99, rx_a_clk 161.66 to 164.23, rx_b_clk 151.26 to 164.20 MHz; no hold violation | `runs/release-1.3.md`, `runs/full-run24.md` |
-| Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,951 paths, no failure, on all eight runs of the release | `runs/release-1.3.md`, `runs/crossing-check-arrival.md` |
-| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked. The tables of the interface document come from the seed 1 runs of the release: receive margins at the preset of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), trained margins of 407 and 425 ps (grade 8) and 375 and 393 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.58 and 2.23 ns; every LVDS margin rests on assumed figures (known issue 9) | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
-| Rates at the pins | at the release: eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34 (first byte 1.034 us with the link idle), the drain of 1,518-byte frames after a pause at 7.93 Gb/s (63.0 % of read slots), the same with the quanta never written and with express and normal traffic mixed at 7.93 Gb/s, the drain of 65-byte frames at 6.84 Gb/s with every quantum at 1,536 bytes, the mixed 65 and 1,518-byte drain on 64 queues per link with the quanta never written at 7.86 Gb/s, `rate_pause_reset` and `dr8_rates` | `runs/release-1.3.md` |
-| Long top-level scenarios | all 17 of `tests/cases/top/long.txt` pass at the release, `eye_scan_bringup`, `maxlen_full_rate` and the four express latency runs among them | `runs/release-1.3.md` |
-| Line coverage | 98.4 % (2,302 of 2,340 line points) over the CI, register and coverage scenarios with two long ones, at the release (`make coverage-top`) | `runs/release-1.3.md`, `runs/coverage.md` |
-| Netlist smoke test | `short_interleave` passes on the synthesized netlist of the release; CI elaborates the netlist build and checks that it names only what the netlist keeps | `runs/release-1.3.md`, `runs/netlist-smoke.md` |
-| Four-state run of the top level | no unknown value on any pin or on the watched internal signals after the reset sequence, at the release | `runs/release-1.3.md`, `runs/four-state-top.md` |
+| Units alone, grade 7 | at the release RTL, seeds 1 to 4: core pipeline not met (123.03, 116.00, 118.71 and 120.95 MHz against 133), shared buffer met (160.41 to 161.79 MHz). The receivers, cell manager, egress and admission keep the RTL of release 1.3 and its figures: receivers met (rx_clk 171.38 to 181.36 MHz against 166, core_clk 138.27 to 142.37 against 133), cell manager met (138.20 to 146.97 MHz), egress core_clk met on seeds 1 and 2 (134.68, 140.27 MHz) and missed on 3 and 4 (129.65, 131.01), egress tx_clk not met (151.63 to 161.45 MHz against 166), admission met on seeds 2 to 4 (102.61 to 107.45 MHz) and missed on seed 1 (98.81 against 100) | `runs/release-1.4.md`, `runs/release-1.3.md`, known issues 2 and 3 |
+| Full chip, grade 8 | met on all four seeds of full run 27 (the release RTL): core_clk 111.42, 123.59, 111.32 and 121.52 MHz, tx_clk 158.38 to 181.03, adm_clk 111.54 to 125.50, rx_a_clk 179.08 to 199.84, rx_b_clk 154.01 to 185.67 MHz; no hold violation; 44,055 LUT4, 35,334 FF, 189 EBR, 1 DSP, 49 I/O | `runs/full-run27.md`, `runs/release-1.4.md` |
+| Full chip, grade 7 | met on seeds 1, 3 and 4 of full run 27: core_clk 102.21, 100.79 and 102.30 MHz; seed 2 misses core_clk at 98.63 MHz; tx_clk 144.47 to 156.45, adm_clk 100.16 to 106.71, rx_a_clk 164.99 to 169.15, rx_b_clk 140.23 to 150.72 MHz; no hold violation (known issue 1) | `runs/full-run27.md`, `runs/release-1.4.md` |
+| Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,955 paths, no failure, on all eight runs of full run 27 | `runs/full-run27.md`, `runs/crossing-check-arrival.md` |
+| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked. The tables of the interface document come from the seed 1 runs of full run 27: receive margins at the preset of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), trained margins of 407 and 425 ps (grade 8) and 375 and 393 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.31 and 2.40 ns; every LVDS margin rests on assumed figures (known issue 9) | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
+| Rates at the pins | at the release: eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34 (first byte 1.034 us from the moment the link is free), the drain of 1,518-byte frames after a pause at 7.93 Gb/s (63.0 % of read slots), the same with the quanta never written and with express and normal traffic mixed at 7.93 Gb/s, the drain of 65-byte frames at 6.84 Gb/s with every quantum at 1,536 bytes, the mixed 65 and 1,518-byte drain on 64 queues per link with the quanta never written at 7.86 Gb/s, `rate_pause_reset` and `dr8_rates`; small interleaved fragments at the contract in `latency_interleave`, `latency_interleave_lap` and `latency_min_frag` (known issue 22) | `runs/release-1.4.md`, `runs/sweep-write-state.md` |
+| Long top-level scenarios | all 17 of `tests/cases/top/long.txt` pass at the release, `eye_scan_bringup`, `maxlen_full_rate` and the four express latency runs among them | `runs/release-1.4.md` |
+| Line coverage | 98.5 % (2,339 of 2,375 line points) over the CI, register and coverage scenarios with two long ones, at the release (`make coverage-top`) | `runs/release-1.4.md`, `runs/coverage.md` |
+| Netlist smoke test | `short_interleave` passes on the synthesized netlist of the release (testbench build 724 s, run 124 s); CI elaborates the netlist build and checks that it names only what the netlist keeps | `runs/release-1.4.md`, `runs/netlist-smoke.md` |
+| Four-state run of the top level | no unknown value on any pin or on the watched internal signals after the reset sequence, at the release | `runs/release-1.4.md`, `runs/four-state-top.md` |
 | Per-T-CONT maximum frame length | in the specification, interface and RTL: the 512-entry table at 0x1C00, the check against the T-CONT latched at the first fragment, the precedence of OVERRUN and CLOCK_LOSS over a queued OVERSIZE, and the oversize counters at 0x2000. Top-level scenarios `maxlen_basic`, `maxlen_races`, `maxlen_midframe` and `collide_maxlen` in CI and `maxlen_full_rate` in the long set, classifier cases for DR-27 and statistics cases for DR-30, four broken copies in `make tb-regs-bad`. Growth against release 1.0: context unit (classifier and write engine) +0.7 % LUT4, +0.9 % FF, +1 EBR of 22; statistics +2.2 % LUT4, +3.2 % FF, +1 EBR of 16; the classifier alone grows from 6 to 7 EBRs (known issue 8) | `runs/maxlen-growth.md`, `tests/top/README.rst` |
 | Express class | in the specification, interface, both models and the RTL (DR-39 to DR-43): express latency 14.690 us worst against 20 us with 1,518-byte normal frames and 44.546 us against the 47.2 us bound with 9,216-byte ones; no express frame dropped for lack of buffer in `express_headroom`; four express copies in `make tb-regs-bad`; planted faults M023 to M028 drawn from the changed lines | `doc/design_review.rst`, `tests/top/README.rst`, `runs/egress-express.md`, `runs/egress-express-take.md`, `runs/express-counters.md` |
 
 ## Known issues
 
-Each item is open in release 1.3. The record of the run or test that shows it is named.
+Each item is open in release 1.4. The record of the run or test that shows it is named.
 
-1. Every clock meets on all eight runs of release 1.3, but the committed seed keeps 6.5 % of core_clk margin on grade 8 (106.48 MHz, 119.15 MHz in release 1.2) and 6.8 % on grade 7 (106.83 MHz). The worst paths are routes of 7 to 8 ns across the die with one to four LUT levels: the egress take flop `taken`, which synthesis shares with the pop request flop, into the packer's reservation sums and the cell manager's `done_full`, the classifier's `f_entry` into a write engine fragment queue, and the store arbiter into the write-state RAM address (`runs/full-run24.md`). adm_clk reaches 93.39 to 99.99 MHz against 75 on grade 7, against 100.87 to 103.10 MHz in release 1.2.
-2. The core pipeline alone reaches 110.47, 115.39, 115.61 and 107.67 MHz on grade 7 against the 133 MHz aim (seeds 1 to 4 at 68c87bf, `runs/release-1.3.md`). Four steps, each removing the worst path of the step before (the read-first bypass of the write-state RAM, one flush flop per engine, the entry register loaded without the empty test, the header port encoded a stage later), moved the figures only by placement, between 104.95 and 120.25 MHz (`runs/core-ooc-g7.md`). No single path limits the unit: every worst path has 6.1 to 7.8 ns of routing between parts placed 20 to 35 columns apart. It is 9,994 LUT4 against the 4,500 of the requirements' estimate for the context unit. A placement region for each port engine left the static placer's legaliser running for over 9 minutes on all four seeds, so the regions were taken out (`runs/full-run11.md`).
+1. Every clock meets on the committed seed of both grades, all four grade 8 seeds and grade 7 seeds 3 and 4, but grade 7 seed 2 misses core_clk at 98.63 MHz, and the committed seed keeps only 2.2 % of grade 7 core_clk margin (102.21 MHz, 106.83 MHz in release 1.3) and 11.4 % on grade 8 (111.42 MHz). The write state read ahead and stored through registers adds about 2,700 flip-flops and moves the placement. Full runs 25 and 26 missed the committed seed on grade 7, by the classifier's cell count in stage F and by a copy of the pop register beside the receive FIFOs, and both paths were taken out (`runs/full-run25.md`, `runs/full-run26.md`). The worst grade 7 paths of run 27 are routes of 7.5 to 8.1 ns between the write engine and the classifier: on seeds 2 and 3 from a flop beside a port engine into the classifier's header selection, which looks like the queue level flop `room` but was not confirmed from the netlist, and on seed 1 from the write engine's statistics and commit arbiters into a port engine's entry pop (`runs/full-run27.md`). A further register on the queue level would change the queue limit that the specification derives, so it was not tried. adm_clk reaches 100.16 to 106.71 MHz against 75 on grade 7.
+2. The core pipeline alone reaches 123.03, 116.00, 118.71 and 120.95 MHz on grade 7 against the 133 MHz aim (seeds 1 to 4 at the release RTL, `runs/release-1.4.md`; 110.47, 115.39, 115.61 and 107.67 MHz in release 1.3). Four steps before release 1.3, each removing the worst path of the step before, moved the figures only by placement, between 104.95 and 120.25 MHz (`runs/core-ooc-g7.md`). No single path limits the unit: every worst path has 6 to 8 ns of routing between parts placed 20 to 35 columns apart. It is about 10,000 LUT4 against the 4,500 of the requirements' estimate for the context unit. A placement region for each port engine left the static placer's legaliser running for over 9 minutes on all four seeds, so the regions were taken out (`runs/full-run11.md`).
 3. Egress alone misses 166 MHz of tx_clk on all four seeds (151.63 to 161.45 MHz) and 133 MHz of core_clk on seeds 3 and 4 (129.65 and 131.01 MHz), at 68c87bf. On three seeds the tx_clk limit is the clock-to-output of an egress FIFO block RAM without its output register (4.85 to 5.05 ns) into `hold_q`. The transmitter's look-ahead decode (7149122) took its own paths off the list but cannot move that one. A copy with the FIFO RAMs instantiated and their output registers on met 166 MHz on all four seeds out of context (166.53 to 182.98 MHz) and was not adopted, because it needs a DP16KD simulation model with the output register, the primitive declared in every synthesis script and instance names that the floorplan still matches (`runs/egress-tx-g7.md`). Admission alone misses 100 MHz on seed 1 (98.81 MHz, seeds 2 to 4 at 102.61 to 107.45 MHz), on the average recurrence from `admit` into `w_avg_step` with 7.25 ns of routing (`runs/ooc-admission.md`). The full chip meets tx_clk by 17 % or more and adm_clk by 24 % or more on every grade 7 run.
 4. A DRR list entry reaches the read-ahead register five cycles after its write (the write is registered once, and a read takes three cycles), which matters only with few queues on a link (specification, Read-ahead and list writes). The links ask for the quantum in cycles that no load follows. Register reads of the T-CONT table now go ahead of those requests (longest answer 3 cycles in `make egress-rates-reads`), but link 1's quantum reads still give way to link 0's, and how long they wait was not measured; the link-fill figures hold with it.
 5. `collide_events` reaches back-to-back events of one T-CONT and one context only in a window of one or two adm cycles: a T-CONT write, swept in 60 steps of 2 ns across an event pair, holds admission's intake, and 10 of the 60 steps close the pair. A change of SPI, register bus, receive or admission latency can move the window out of the sweep, and the scenario then fails rather than passes (`tests/top/README_regs.rst`).
 6. The top-level testbench's own slot figures (`rate_phase` and `slot_report`) count buffer reads when they are issued and frames when they leave, so a window that starts at a pause release includes the refill of the egress FIFOs (`runs/read-slots.md`). The rate summary splits the two, the testbench figures do not.
 7. The line coverage run and the netlist smoke test are outside CI. The smoke test's testbench build took 688 s and its run 136 s in the sign-off of release 1.3, which would end CI above the aim of twenty minutes, so it stays a release target. CI elaborates the netlist build of the top-level testbench with Verilator (`build/signoff/netlist/elab.ok`) but does not compile its C++ or run it. The netlist runs one scenario, without the register, maximum frame length, receive training, express or coverage scenarios, `dr19_overrun` or any check bound to a unit port. The rate monitors and several bound checks bind to internal names of `egress_link`, `egress_tx` and the cell manager, and the training scenarios read the DELAYF model's tap and the FIFO monitor by name. At the pins no scenario reaches two express-class points of `egress_link.sv`: a queue that turned normal while it still held a frame, and a turn answer kept while an express activation took the list's write port (`runs/release-1.3.md`, section Coverage).
 8. The design uses 189 of the 208 EBRs, as the plan expects with the express class, against 152 in the requirements' estimate (specification, Block RAMs): admission 5, egress 15 for the head frames kept in the active and express lists, the cell manager 16 for the last cells and the head descriptors, and one for the eye maps of the register bus. The maximum frame length adds one EBR to the classifier, which grows from 6 to 7, a sixth and above the tenth allowed per unit. The table is read at a T-CONT address in a stage after the context RAMs, which are full, so it needs a block RAM of its own. Counted as the context unit with the write engine, the growth is 1 EBR of 22 (4.5 %), and LUT4 and flip-flops grow by under 1 % (`runs/maxlen-growth.md`). The receive delay training grows the receivers by 30 % in LUT4 and flip-flops (4,474 to 5,826 LUT4, 3,654 to 4,743 FF for one device), about 1,460 LUT4 per port receiver against the requirements' 1,400; the RX_TAP crossing alone takes 256 flops per device (`runs/ooc-rx-training.md`).
-9. The I/O timing budgets rest on assumed figures: 25 ps per DELAYF tap with 20 % spread, 100 ps of bridge delay left after the 18 extra taps of MAC B, 150 ps of edge-clock skew between banks 2 and 3, the grade 8 pin figures scaled to grade 7 by the ratio of the Trellis delays, and the board, MAC and switch figures of the budget tables. The datasheet figures were taken as a technical note quotes them, because the search tool did not have the datasheet itself. No margin was measured on a board. Every row of the trained receive budget is assumed as well: the predicted eye (1,100 ps on grade 8, 1,036 ps on grade 7), a centre error of two taps at up to 30 ps a tap, half a tap of rounding and a drift of 2.5 ps per added tap, which has no source. A scratch model of the centering rule (not committed), with two taps near each edge passing by chance, put the centre up to 74 ps beyond rounding off, above the 60 ps that the budget allows, and on a device whose maps show no matching edges the centre can be about 200 ps off for a wide eye; the bring-up rule reports those pairs. The budget tables of the interface document come from the seed 1 runs of both grades of the release netlist (commit 68c87bf, netlist `8e805551...`, `runs/release-1.3.md`, section I/O budgets); its receive and switch link margins equal those of release 1.2 and of the training RTL's first runs (commit 4781e4c). `make io-budget` does not fail when a receive clock misses its rate, and `make io-budget-bad` needs routed runs, so both are outside CI (`runs/io-budget.md`).
+9. The I/O timing budgets rest on assumed figures: 25 ps per DELAYF tap with 20 % spread, 100 ps of bridge delay left after the 18 extra taps of MAC B, 150 ps of edge-clock skew between banks 2 and 3, the grade 8 pin figures scaled to grade 7 by the ratio of the Trellis delays, and the board, MAC and switch figures of the budget tables. The datasheet figures were taken as a technical note quotes them, because the search tool did not have the datasheet itself. No margin was measured on a board. Every row of the trained receive budget is assumed as well: the predicted eye (1,100 ps on grade 8, 1,036 ps on grade 7), a centre error of two taps at up to 30 ps a tap, half a tap of rounding and a drift of 2.5 ps per added tap, which has no source. A scratch model of the centering rule (not committed), with two taps near each edge passing by chance, put the centre up to 74 ps beyond rounding off, above the 60 ps that the budget allows, and on a device whose maps show no matching edges the centre can be about 200 ps off for a wide eye; the bring-up rule reports those pairs. The budget tables of the interface document come from the seed 1 runs of both grades of full run 27 (commit ace733d, netlist `f84248cf...`, the release 1.4 RTL, `runs/io-budget.md`, section Release 1.4); its receive and switch link margins equal those of releases 1.2 and 1.3. `make io-budget` does not fail when a receive clock misses its rate, and `make io-budget-bad` needs routed runs, so both are outside CI (`runs/io-budget.md`).
 10. The top-level reference is looser than the specification in a few places: frames discarded from the egress FIFO at a tx reset are bounded 0 to 1 each, a cut in a frame's first data word names no frame, the bytes of a frame cut near a core reset are not compared, a frame marked bad within -2 to +20 us of a tx reset is excused as cut, and the training length after a cut is not checked. `reset_tx_wire` needs a frame of 1,000 bytes or more within 100 us. A double-bit ECC injection outside a reset window cannot be checked by the reference, and several bound checks and monitors name internal signals, so renaming them breaks the testbench build. The statistics event check at the unit ports was never seen to fail on a realistic broken copy, because both of its sources are cleared by the same reset as the statistics unit (`tests/top/README_regs.rst`). The reference bounds counters 52 and 53 (express frames forwarded) within 2 us of a class write instead of counting them exactly. The coverage scenario `pll_lock_loss` relies on the lock-loss and relock timing of the simulation PLL model, not on device data.
 11. The reference places a fragment near a maximum frame length write by the order rule (no later fragment of a T-CONT on an older value than an earlier one) only when its frame left, or when nothing but OVERSIZE could have dropped it, and takes the others both ways. In `collide_maxlen` only one fragment falls in each write's window, so the order check can fail only in the self-test. The window W1 assumes no backlog in the port's header FIFO, and the header-to-classifier time behind it was measured at one phase; `collide_maxlen_phase` moves only MAC A against core_clk. The OVERRUN, CLOCK_LOSS and NO_BUFFER outcomes of `maxlen_races` are exact only in the scenario's own counter reads, since the reference bounds them inside event windows (`tests/top/README.rst`).
 12. Frames queued at a core reset stay counted as committed and are never counted as dropped or forwarded (DR-17, stated in the specification and checked by `dr17_queued`).
 13. The Murphi models are cut down. The ownership model checks one port and one link in six cuts, four of them with one T-CONT in the normal class; the express cut has one T-CONT whose class changes, and the two-queue cut an express-capable T-CONT and a normal one with the pause and the headroom rule, so the headroom is checked with one express T-CONT of one context only. Three cuts take the answers and the reader's free in one step. With one link it cannot show that one link's waiting pop does not hold back the other link's free, which only the cell manager's unit copies check, and it leaves out the DRR deficits and laps and the cycle timing of the express class (`model/murphi/ownership.md`, with the full list). In the release run (`make -j3 model` at 68c87bf, load average 5 to 9) the cuts took 32 to 130 s of their 300 s, and at a load average of 12 to 35 they took 42 to 138 s; the document estimates a time-out at a load average of about 37. The admission loop model leaves out decision-FIFO back-pressure, configuration writes and resets (`model/murphi/admission_loop.md`). The admission model's tests were written from the specification, but the model is a header-only file, so its code was visible through the API. `make model` needs the Debian package rumur and `make curves` the Python package matplotlib; `.ci/run` installs neither, because neither target is in CI.
 14. The first initialization of the classifier after configuration relies on its context RAM holding zero, as the configured device does; a four-state run with unknown memories fails (`runs/four-state-top.md`).
-15. The distance between a sweep visit and a fragment cannot be seen at the ports, so the DR-27 cases would not notice if a change of the forced-visit pattern stopped covering every distance. The statistics testbench sends no OVERSIZE drop on the egress stream, which never carries one. The core unit case `cut_oversize` checks OVERRUN at the 9,216-byte device maximum only, since the core model has no maximum per T-CONT. The DR-32 row gives the longest acknowledge as 12 cycles, counted another way than the 8 to 11 cycles of the `dr32` case.
+15. The distance between a sweep visit and a fragment cannot be seen at the ports, so the DR-27 cases would not notice if a change of the forced-visit pattern stopped covering every distance. Release 1.4 forces a visit only after 1,024 cycles without one, so the visits of these cases are now mostly unforced; the cases pass, but whether they still reach every distance was not examined. The statistics testbench sends no OVERSIZE drop on the egress stream, which never carries one. The core unit case `cut_oversize` checks OVERRUN at the 9,216-byte device maximum only, since the core model has no maximum per T-CONT. The DR-32 row gives the longest acknowledge as 12 cycles, counted another way than the 8 to 11 cycles of the `dr32` case.
 16. A flush request of egress that fell without a core reset would leak the cells of a frame already popped. The reset controller always follows a flush with a core reset, so this cannot happen in the design, and the specification states it. A free of one link also waits behind a later pop of that link that reached the cell manager's request register first, which costs latency only.
 17. Each port engine keeps a flush flop of its own only because the flop's input holds a term of its own engine (held clear while the engine is quiet), and only the flop count of the core pipeline (6,166) shows that synthesis kept it; with identical inputs synthesis merged the four flops of a receive device into one, whose fan-out was the worst core_clk path on two grade 7 seeds of `runs/g7-margin.md` and on core seeds of `runs/core-ooc-g7.md`. The port engines tell the head mark 0xFFF from a cell by its two top bits, which holds because cells never exceed 0xBFF; an assertion checks it in simulation only. The receive FIFOs' split Gray decode relies on synthesis not folding the two halves back into one chain, which only the placed runs show.
 18. The egress link-fill testbench repeats about 20 lines of the egress unit testbench's link receiver and the cell manager testbench's port setup, and the broken-copy runners of the cell manager and the egress share the shape of their loop; they were left as they are. Two of the egress broken copies (`round_skip_off`, `fitting_head_passed`) match lines of the scheduler by text, so a rewrite of those lines breaks them.
 19. The receive training is checked in simulation with a simplified eye: jitter on the data edges only (up to 450 ps either way, standing for the pin window, the duty cycle and the jitter together), an IDDRX2F model without a setup and hold window, and taps within 112 to 500 ps of an edge, about 15 per edge, excluded from the map compare. The skews of `eye_scan` were chosen with a model outside the repository, and the two-tap centering check rests on them and on the fixed seeds. `eye_skewed_out` assumes that the port never reaches SYNC by chance with a pair on the bit edge. The DR-35 check takes the header FIFO peak of the whole run (bound 8) under light traffic. In `eye_during_traffic` 23 of 176 counters are bounded by the clock-loss window instead of exact. A receive reset, a core reset and a tap write to the other device during a sweep run at the pins in CI (`eye_reset_rx`, `eye_reset_core`, `eye_other_device`), with every edge of `irq_n` counted for bits 10 and 11; a board reset during a sweep does not, and is left to the receiver unit testbench `tb_rx_training`. The other scenarios keep the clock placement of release 1.1, which samples 275 and 725 ps into the bit and is right only because they run without jitter. With `+rx_budget=1` they run with the jitter and skew that the receive budget at the preset allows and the clock at mid-bit, and all 44 of them at commit 88d5db8 passed so, but CI runs them without it, because it makes them 2.4 times slower, and the three express scenarios added later were not run with it (`tests/top/README.rst`, Receive budget in the other scenarios). The broken copy `move_inverted` is caught by the DELAYF model's check of a MOVE given at an end of the range, before any check of the scenario. Planted faults M017 and M020 survive and are marked equivalent, M020 only against the specification (the engine starts one receive cycle later after a reset). The lane checker's unit test does not run on Icarus 13, which crashes on it, and the DELAYF model has a separate delay-line construct for Verilator and for Icarus. The tap engine's registered terms (the all-held compare, the goal, span and direction of each pair, the zero-count flags) are checked by simulation assertions where they are used, each seen to fire on a broken copy in `tb_rx_training`; the changed flags still trail a tap write by one or two cycles without an assertion, which only moves the batch a cycle later.
 20. The statistics unit is asked for 102.8 M slots/s against its 100 M/s in a drain of buffered express frames at up to 6.94 M frames/s on each link, and 115.3 M/s with a clear sweep, so core events wait in the drain; with a sweep during such a drain the payload FIFOs of 10-byte fragments overflow when the express hard limits total more than about 1,800 cells. These figures are arithmetic and were not simulated (`runs/express-counters.md`).
 21. The broken copies of the express rules in the statistics unit and in admission were built and run by hand, each into its unit testbench, and are not make targets (`runs/express-counters.md`, `runs/ooc-admission.md`, section Express class). Two faults planted in the transmitter's word selects (a cut END entry sent as its word, data words sent during a flush) pass the egress unit testbench; a one-off equality proof with Yosys found both, and it is not a make target either (`runs/egress-tx-g7.md`).
+22. The 2 us first byte is met for frames that no later frame overtakes on their link (1.491 us worst over 27 runs of `latency_interleave`, `latency_interleave_lap` and `latency_min_frag`, seeds 81 to 83 and 86 to 93, at commit 009001a, whose RTL differs from the release only by the retiming of full runs 25 and 26). It is missed when frames of other T-CONTs of the link that end just after the frame are committed first: a last fragment that adds a cell waits about 0.3 us for its decision, one that adds none does not, and DRR then serves the frames that joined the list in its own order. In 9 of the 27 runs 1 to 3 frames left 2.027 to 2.563 us after their last fragment, each behind 2 or 3 such frames of 300 to 556 link bytes. Seed 87 of `latency_min_frag` (2.563 us) is in CI as a listed known failure (design review table, DR-51; specification, First-byte latency). Committing the frames of different ports in the order of their last fragments would need an order across the port engines and the cell manager, which was not attempted.
+23. The requirements' 192 KB holds about 260 us of full-rate upstream while the switch pauses. That holds for 1,518-byte frames (24 cells each, 260 us at 6 Gb/s) but not for small frames: cells of 64 bytes are filled per frame, so a 65-byte frame takes two cells and the buffer holds 1,536 such frames, 143 us of 65-byte frames at 6 Gb/s (specification, Sizes and margins). A pause of more than about 143 us of 65-byte frames at 6 Gb/s therefore drops frames with RESERVE or NO_BUFFER. Meeting it would need cells shared by frames, which the per-frame chains and the cell ownership rules do not allow; it was not attempted.
+24. The first byte at the pins was not measured with register writes during a 1 Gb/s burst of 10-byte fragments on every port. The core unit case `burst_fair_writes` shows the header waits then: with a context table write every 1.6 us, the highest SPI write rate, a record waits up to 78 cycles from its FIFO write to its pop, against 19 with a lap alone, which would add about 0.6 us to the first byte. The window of a maximum frame length write rests on header records that reach the head of their FIFO being popped within 16 cycles (design review table, DR-50), and no committed test checks that; a probe of the review, not committed, saw 10 at most on the release RTL. The burst cases read the lap visits from an internal signal of the classifier.
+25. The latency scenarios check the first byte of the frames that meet their link idle, 112 to 190 of 1,600 in a run, and print the header and payload FIFO peaks without checking them. That no lap runs in the bursts of `latency_interleave` and `latency_min_frag` rests on AGE_TICK written to its maximum, and the testbench prints the number of laps and the longest without checking either. The first-byte offsets of the pins (8 ns and 7.5 ns) assume the MAC model without its eye option and no ppm offset. `maxlen_full_rate` runs at 750 Mb/s straight into a 1 Gb/s burst, which is outside the traffic contract; it passes and was left as it is.
+26. A stress probe of the core alone with device flushes at full rate, written for the review of the release 1.4 fixes and not committed, disagreed with its own reference on 3 of 4 seeds on the first fix and on 2 of 3 seeds on the release 1.3 RTL. It was not traced, so whether the probe's flush model or the RTL is at fault is not known.
+

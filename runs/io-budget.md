@@ -141,3 +141,9 @@ The release 1.2 runs (commit 9f9c87f, `runs/release-1.2.md`) keep every receive 
 `make io-budget` on the seed 1 runs of both grades at commit 68c87bf (netlist `8e805551...`, the release 1.3 netlist, `runs/release-1.3.md`) failed with `FAIL doc/interface.rst does not hold the tables of this run`, because the document held the tables of release 1.2. Every margin was positive. Commit cd2bef6 copies the generated tables into the document, and the check then passes on the same runs. The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch links 359 and 335 ps, `sw1_data[7]` 209 and 185 ps (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,578 and 2,231 ps, SPI write 9,206 and 9,333 ps, status, `irq_n` and MISO 2,256 and 1,456 ps, pause 9,052 and 8,791 ps. `make io-budget-bad` on the same runs failed on all three bad inputs with their own messages.
 
 Not run: the other seeds. No margin was measured on a board.
+
+## Release 1.4
+
+`make io-budget` on the seed 1 runs of both grades of full run 27 (commit ace733d, netlist `f84248cf...`, the RTL of release 1.4) failed with `FAIL doc/interface.rst does not hold the tables of this run`, because the document held the tables of release 1.3. Every margin was positive. Commit 1c4140a copies the generated tables into the document, and the check then passes on the same runs. The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch links 359 and 335 ps, `sw1_data[7]` 209 and 185 ps (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,309 and 2,401 ps, SPI write 9,253 and 9,255 ps, status, `irq_n` and MISO 2,284 and 1,458 ps, pause 8,606 and 8,331 ps. `make io-budget-bad` on the same runs failed on all three bad inputs with their own messages.
+
+Not run: the other seeds. No margin was measured on a board.
