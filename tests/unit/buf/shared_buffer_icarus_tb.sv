@@ -5,6 +5,7 @@ module shared_buffer_icarus_tb;
   localparam logic [127:0] PATTERN = 128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210;
 
   logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
   logic         wr_en = 1'b0;
   buf_addr_t    wr_addr = '0;
   logic [127:0] wr_data = '0;
