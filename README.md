@@ -6,20 +6,20 @@ The design is described in `doc/specification.rst`, the pins and registers in `d
 
 ## Release 1.4
 
-Release 1.4 is commit e932114. It fixes three faults of release 1.3 that the top-level scenarios `lap_burst_min`, `latency_interleave`, `latency_interleave_lap`, `latency_min_frag` and `ecc_inject_board_reset` show at the pins (design review rows DR-44 to DR-46), with the faults found in their fixes (DR-47 to DR-51):
+Release 1.4 is commit 2a0072f. It fixes three faults of release 1.3 that the top-level scenarios `lap_burst_min`, `latency_interleave`, `latency_interleave_lap`, `latency_min_frag` and `ecc_inject_board_reset` show at the pins (design review rows DR-44 to DR-46), with the faults found in their fixes (DR-47 to DR-51):
 
 - A sweep visit is forced only after 1,024 cycles without one (every eighth cycle before), and a port that loses its round-robin turn to an operation of its own port is granted out of turn without moving the pointer, so no periodic visit or register access can keep a port's headers waiting. In a 93.75 us burst of 10-byte fragments on every port with a lap running, a port's header FIFO peaks at 3 records (299 in release 1.3), and at 10 on every port with a context table write every 1.6 us.
 - Each port engine reads the write state of the next entry while one runs and stores through a register of its own, and each receive device has a write-state RAM of its own (16 EBRs, as before), so the engines keep up with one fragment of another context per core cycle over all ports (0.988 in the unit rate case, 0.800 in release 1.3).
 - A board or core reset drops an ECC_INJECT flip that no buffer write has taken.
 
-VERSION reads 0x00010400. The specification also gives the first-byte instants and the idle link, the lap and ageing bounds, and the time of adm cycle 0 against STATUS.init_done; the interface gives the SPI read timing of the command and address bits and `spi_miso` during the board reset. Its RTL is that of commit ace733d, whose `make release-all` is full run 27 (`runs/full-run27.md`), and the sign-off runs were made on commit da93493, whose RTL, tests and build files are those of the release (`runs/release-1.4.md`).
+VERSION reads 0x00010400. The specification also gives the first-byte instants and the idle link, the lap and ageing bounds, and the time of adm cycle 0 against STATUS.init_done; the interface gives the SPI read timing of the command and address bits and `spi_miso` during the board reset. Its RTL gives the netlist of commit ace733d, whose `make release-all` is full run 27 (`runs/full-run27.md`); 2a0072f adds only a lint waiver comment to the shared buffer and the new reset port to its Icarus testbench, which CI of af55808 found missing. The sign-off runs were made on commit da93493, whose RTL, tests and build files are those of the release apart from those two lines (`runs/release-1.4.md`).
 
 | Target | State | Figure |
 |---|---|---|
 | Grade 8, every clock and hold, committed seed and one other | met | every clock met on all four seeds; core_clk 111.42 MHz on seed 1 (11.4 %), 123.59, 111.32 and 121.52 MHz on seeds 2 to 4 |
 | Grade 7, every clock and hold, committed seed and one other | met | every clock met on seeds 1, 3 and 4; core_clk 102.21 MHz on seed 1 (2.2 %, the least margin of its clocks), 100.79 and 102.30 MHz on seeds 3 and 4; seed 2 misses core_clk at 98.63 MHz (known issue 1) |
 | Clock crossings bounded in the routed delays | met | 3,955 crossing paths, no failure, on all eight runs |
-| Bitstreams reproduce | met | `make release-all` from a clean checkout of ace733d and `make release` from a clean checkout of e932114: the same netlist (`f84248cf...`) and the same seed 1 bitstreams (g8_s1 `dd72d2fb...`, g7_s1 `33805f1f...`) |
+| Bitstreams reproduce | met | `make release-all` from a clean checkout of ace733d and `make release` from clean checkouts of e932114 and of 2a0072f: the same netlist (`f84248cf...`) and the same seed 1 bitstreams (g8_s1 `dd72d2fb...`, g7_s1 `33805f1f...`) |
 | First byte within 2 us with the link idle | met for frames that no later frame overtakes; not met with later frames of other T-CONTs ahead | 1.491 us worst over 27 runs of the three latency scenarios for the frames that no later frame left ahead of, 1.331 us in `dr1_full_rate` from the moment the link is free; 2.563 us in `latency_min_frag` seed 87 behind three frames that ended up to 80 ns later, and 1 to 3 frames over 2 us in 9 of those 27 runs (known issue 22) |
 | No frame lost in bursts of minimum fragments during a sweep lap | met | `lap_burst_min`: header FIFO peaks of 1 or 2 records, payload FIFO peaks of 10 to 12 words, no port leaves SYNC |
 | Pause buffering, about 260 us of 6 Gb/s | met for 1,518-byte frames; not met for small frames | 260 us of 1,518-byte frames; 143 us of 65-byte frames (known issue 23) |
@@ -33,7 +33,7 @@ VERSION reads 0x00010400. The specification also gives the first-byte instants a
 | Planted faults, models, curves | pass | `make mutation-all` caught all 29 live rows, five of them drawn from the lines changed for release 1.4 (M032 marked equivalent); `make model` passed in 5 min 35 s with the state counts of release 1.3 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | core pipeline not met, shared buffer met; the other units keep the RTL and figures of release 1.3 (known issues 2 and 3) | core pipeline 123.03, 116.00, 118.71 and 120.95 MHz against 133 (110.47 to 115.61 in release 1.3); shared buffer 160.41 to 161.79 MHz |
 
-The known issues below are open in the release.
+CI of 2a0072f from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, beside `make release`: 169 passed, 0 failed, one listed known failure (`latency_min_frag` seed 87), 11 min 0 s. The known issues below are open in the release.
 
 ## Release 1.3 (history)
 
@@ -146,7 +146,7 @@ bash .ci/run
 
 `.ci/run` installs the Debian packages it uses (docutils among them, and from PyPI for another Python on the PATH that lacks it), checks that the tools of the machine image are present and runs `python3 tests/run_checks.py`. That script makes every lint and test target of the Makefile, `CHECK_JOBS` at a time (every core by default), building the prerequisites that several targets share once first. It prints `PASS` or `FAIL` for each target and the slowest targets, and ends with `N passed, N failed`. A target listed in `tests/known_failures.txt` is run and reported as a known failure, and an unexpected pass of such a target, a listed name that is no check, a missing target and a time-out each fail the run. `make test` makes the same targets without the summary.
 
-A run of `.ci/run` at commit 0a3e60a (the release 1.3 record), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine, took 9 min 14 s and ended with `163 passed, 0 failed` and no known failure; its slowest targets were the top-level testbench build (295 s), the planted faults (249 s) and synthesis (227 s). A run of `.ci/run` at commit f7f3dfa, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=5`, beside the release place and route and the broken-copy runs (a load of about 20 on 15 cores), took 31 min 25 s and ended with `107 passed, 0 failed` and no known failure. Its slowest targets were the planted faults (768 s) and the top-level testbench build (760 s). At commit 52012a9 on a less loaded machine it took 18 min 18 s, and at release 1.1 7 min 59 s for 95 targets. The netlist smoke test stays outside CI: from an empty build it took 17 min 33 s (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), which would end CI at 18 to 21 minutes against the aim of twenty.
+A run of `.ci/run` at commit 2a0072f (release 1.4), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, took 11 min 0 s and ended with `169 passed, 0 failed` and the one listed known failure; its slowest targets were the top-level testbench build (389 s), the planted faults (336 s) and synthesis (266 s). A run of `.ci/run` at commit 0a3e60a (the release 1.3 record), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine, took 9 min 14 s and ended with `163 passed, 0 failed` and no known failure; its slowest targets were the top-level testbench build (295 s), the planted faults (249 s) and synthesis (227 s). A run of `.ci/run` at commit f7f3dfa, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=5`, beside the release place and route and the broken-copy runs (a load of about 20 on 15 cores), took 31 min 25 s and ended with `107 passed, 0 failed` and no known failure. Its slowest targets were the planted faults (768 s) and the top-level testbench build (760 s). At commit 52012a9 on a less loaded machine it took 18 min 18 s, and at release 1.1 7 min 59 s for 95 targets. The netlist smoke test stays outside CI: from an empty build it took 17 min 33 s (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), which would end CI at 18 to 21 minutes against the aim of twenty.
 
 What CI runs:
 

@@ -1,6 +1,6 @@
 # Release 1.4
 
-Release 1.4 is commit e932114. It fixes the faults of design review rows DR-44 to DR-46 (a sweep lap that starves a port in a burst of minimum fragments, port engines too slow for small fragments of several GEM ports, an ECC_INJECT flip kept through a reset) with the faults found in their fixes, DR-47 to DR-51. The write state of the next entry is read ahead, stores go through a register, each receive device has its own write-state RAM, a sweep visit is forced only after 1,024 cycles without one, a port that loses its turn to an operation of its own port is granted out of turn without moving the round robin's pointer, and a reset drops a pending flip. VERSION reads 0x00010400. The RTL, constraints and flow of e932114 are those of commit ace733d, whose `make release-all` is full run 27, and its tests and build files are those of commit da93493, on which the sign-off runs were made; the commits between change documents and run records only. The committed seed is seed 1 (`PNR_SEED` in `mk/top.mk`). The place and route, the sign-off set and the broken copies were run in clean detached checkouts with empty build folders; the planted faults, the models, the curves and the units alone were run in the working tree at the commit named, which held no change to the files they use. All ran on one machine of 15 cores beside the other runs named.
+Release 1.4 is commit 2a0072f. It fixes the faults of design review rows DR-44 to DR-46 (a sweep lap that starves a port in a burst of minimum fragments, port engines too slow for small fragments of several GEM ports, an ECC_INJECT flip kept through a reset) with the faults found in their fixes, DR-47 to DR-51. The write state of the next entry is read ahead, stores go through a register, each receive device has its own write-state RAM, a sweep visit is forced only after 1,024 cycles without one, a port that loses its turn to an operation of its own port is granted out of turn without moving the round robin's pointer, and a reset drops a pending flip. VERSION reads 0x00010400. The RTL, constraints and flow of 2a0072f synthesize to the netlist of commit ace733d, whose `make release-all` is full run 27, and its tests and build files are those of commit da93493, on which the sign-off runs were made. The commits between change documents and run records, except 2a0072f, which adds a Verilator lint waiver as comments at the ends of two lines of the shared buffer and drives the buffer's new `core_rst_n` port in its Icarus testbench; CI of af55808 failed on both (section CI). Synthesis of 2a0072f gave the netlist sha256 `f84248cf...` again. The committed seed is seed 1 (`PNR_SEED` in `mk/top.mk`). The place and route, the sign-off set and the broken copies were run in clean detached checkouts with empty build folders; the planted faults, the models, the curves and the units alone were run in the working tree at the commit named, which held no change to the files they use. All ran on one machine of 15 cores beside the other runs named.
 
 ## Place and route
 
@@ -36,7 +36,7 @@ Release 1.4 is commit e932114. It fixes the faults of design review rows DR-44 t
 
 Every clock and hold is met on the committed seed of both grades, on all four grade 8 seeds and on grade 7 seeds 3 and 4, and the crossing check passes on every run (3,955 paths, none over). Grade 7 seed 2 misses core_clk at 98.63 MHz, so it has no bitstream. On the committed seed the least margin is grade 7 core_clk at 2.2 % (102.21 MHz, 6.8 % in release 1.3) and grade 8 core_clk at 11.4 % (111.42 MHz, 6.5 %). The worst paths are in `runs/full-run27.md`, and the placement of grade 7 seed 1 is `full-run27.png`, the same file as `build/top/flow/g7_s1/placement.png` of this run.
 
-A second build, `make release` in a clean checkout of the release commit e932114 with an empty build folder (both seed 1 runs, 26 min 4 s beside the sign-off runs and the broken copies), gave the same netlist sha256 (`f84248cf...`) and the same two seed 1 bitstreams (g8_s1 `dd72d2fb...`, g7_s1 `33805f1f...`) with the same figure on every clock ("released runs: g8_s1, g7_s1; all met").
+A second build, `make release` in a clean checkout of e932114 with an empty build folder (both seed 1 runs, 26 min 4 s beside the sign-off runs and the broken copies), gave the same netlist sha256 (`f84248cf...`) and the same two seed 1 bitstreams (g8_s1 `dd72d2fb...`, g7_s1 `33805f1f...`) with the same figure on every clock ("released runs: g8_s1, g7_s1; all met").
 
 | Item | sha256 |
 |---|---|
@@ -91,3 +91,10 @@ The release changes the RTL of the core pipeline (classifier and write engine) a
 | shared buffer | 133 | 160.75 | 160.41 | 161.79 | 161.60 | 161.55, 160.36, 159.92, 158.76 | met |
 
 The core pipeline was also placed at 6ca1ebf, before the stage A change of `popped_last`: 118.64, 114.68, 116.25 and 119.25 MHz.
+
+## CI
+
+CI of af55808, the first record of this release on e932114, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, beside the broken copies: 167 passed, 2 failed, one known failure. The top-level lint failed on Verilator's SYNCASYNCNET warning for the synchronous clear of the pending ECC flip by `core_rst_n`, and `build/buf/icarus.ok` failed because the buffer's Icarus testbench did not drive the new `core_rst_n` port. Neither had been run on the fix before. Commit 2a0072f waives the warning with comments at the ends of two lines and adds the port, and its synthesized netlist has the same sha256.
+
+CI of 2a0072f, the release commit, the same way beside `make release`: 169 passed, 0 failed, one known failure (`build/tbtop/latency_min_frag-87.ok`, as listed), 11 min 0 s. The slowest targets were the top-level testbench build (389 s), the planted faults (336 s), synthesis (266 s) and the netlist elaboration (228 s).
+
