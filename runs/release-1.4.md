@@ -38,6 +38,8 @@ Every clock and hold is met on the committed seed of both grades, on all four gr
 
 A second build, `make release` in a clean checkout of e932114 with an empty build folder (both seed 1 runs, 26 min 4 s beside the sign-off runs and the broken copies), gave the same netlist sha256 (`f84248cf...`) and the same two seed 1 bitstreams (g8_s1 `dd72d2fb...`, g7_s1 `33805f1f...`) with the same figure on every clock ("released runs: g8_s1, g7_s1; all met").
 
+`make release` in a clean checkout of the release commit 2a0072f (both seed 1 runs, 25 min 15 s beside its CI) gave the same netlist sha256 and the same two seed 1 bitstreams, with the same figure on every clock ("released runs: g8_s1, g7_s1; all met").
+
 | Item | sha256 |
 |---|---|
 | netlist `build/top/flow/synth/marettimo.json` | `f84248cf1f8299d5c503708c8e3b9cd3572d85d2686f89b6f09a13989a774286` |
