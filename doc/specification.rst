@@ -811,9 +811,10 @@ We count adm cycles from 0 at the first cycle after the initialization sweep.
 Admission's sweep is the shortest of the three after a reset, so adm cycle 0
 comes 13.8 us before STATUS.init_done rises (13.81 to 13.82 us over the 72
 board and core resets of the CI and register scenarios at commit ace733d,
-printed by the testbench as ``adm cycle 0`` and ``STATUS.init_done rises``). Software that reads init_done set can place adm cycle 0 from that read,
-within its own polling period. Cycle 64k + 63 is the slot of T-CONT k mod 512. Stage A takes no event in a
-slot, even with events waiting, and a register access that is due in a slot
+printed by the testbench as ``adm cycle 0`` and ``STATUS.init_done rises``).
+Software that reads init_done set can place adm cycle 0 from that read, within
+its own polling period. Cycle 64k + 63 is the slot of T-CONT k mod 512. Stage
+A takes no event in a slot, even with events waiting, and a register access that is due in a slot
 is performed in a later cycle. Each T-CONT is therefore updated exactly every
 32,768 adm cycles (437 us). For example, T-CONT 0 is swept in cycles 63 and
 32,831, and T-CONT 5 in cycle 383. A sweep update is ordered with the events
