@@ -125,6 +125,9 @@ core to adm, freed counts   FIFO 16 x 41           Gray pointers
 core and adm, registers     toggle handshake       data held in core_clk until the answer returns
 core to tx, frames          egress FIFO 512 x 72   Gray pointers
 tx to core, statistics      FIFO 16 x 34           Gray pointers
+core to rx, core time      7 flops, two stages    Gray count, one bit changes per core cycle, so a
+                                                   sample is the count of one of two neighbouring
+                                                   cycles
 core to rx, ALIGN_DWELL     16 flops, two stages   a value is taken only when seen equal twice
 rx to core, activity        ``sync_bit``           a toggle every 2 rx cycles, only its edges count
 core to rx, RX_TAP and      flops, two stages      a value is taken only when seen equal twice, and
@@ -424,13 +427,16 @@ Field         Bits    Meaning
 kind          35:34   0 fragment, 1 resync
 hec           33:32   header bit errors corrected, 0 to 2
 port_id       31:20   GEM Port-ID
-pti           19:17   payload type, pti[0] set on the end fragment of a frame
-spare         16:12   zero
+stamp         19:13   core time of the record write, low 7 bits of the core cycle count
+last          12      PTI bit 0, set on the end fragment of a frame
 length        11:0    payload bytes (PLI), 1 to 4,095
 ============  ======  ==========================================================
 
 Idle frames (header all zero after descrambling) and frames with PLI of zero
-are dropped in the receiver and never reach the FIFO.
+are dropped in the receiver and never reach the FIFO. PTI bits 2 and 1 are not
+carried. The stamp is the count of a 7-bit Gray counter of core cycles that
+each receive device samples through two flops, so records of both devices are
+stamped on one time base, within a core cycle (see Commit order).
 
 Payload FIFO word
 ~~~~~~~~~~~~~~~~~
@@ -954,6 +960,41 @@ At the end fragment the engine writes the frame descriptor and enqueues the
 frame. The Port-ID in the descriptor is the full Port-ID of the end fragment,
 which matched the context table at its lookup.
 
+Commit order
+~~~~~~~~~~~~
+
+Frames are enqueued in the order in which their last fragments reached the
+core, across all ports. Without that rule a last fragment that adds a cell,
+and so waits about 0.3 us for its decision, would be enqueued after the frame
+of another port whose last fragment ended up to that much later and needed
+none. Egress would then send the later frame first.
+
+The classifier works out the end time of every fragment, the core cycle in
+which its last byte reaches the core. That is the record's stamp, placed in
+the 128 core cycles before the classifier reads the record, plus 0.8 cycles
+per payload byte (length x 205 / 256), because a port delivers one byte per
+8 ns. The write engine keeps the end times of each port's end fragments that
+can still commit, those with the append action, in a queue of 16 beside the
+fragment queue. When the port engine has finished such an entry, with its
+enqueue or without one, the entry waits in the port's commit queue of 16. The
+head of a commit queue asks for the enqueue port only while no other port
+holds an end fragment with an earlier end time, or with the same end time
+and a lower port number. A finished entry without an enqueue leaves its
+queues as soon as it reaches the head. The port engine goes on with its next
+entries meanwhile, and an enqueue into an empty commit queue asks in its own
+cycle, so an idle port loses no cycle.
+
+An enqueue thus waits only for ends that came before it, at most for the
+older frame's decision and payload. End times are compared modulo 2^14
+cycles, which holds while every end still held lies within 81 us of the
+others. The fragment queue holds at most 15 entries and the longest fragment
+takes 33 us. The stamp places the end to within a core cycle on each device,
+so two last fragments that reach the pins of different MAC devices within
+about 10 ns of each other can be enqueued in either order. A record that
+waited more than 128 core cycles in its header FIFO, which the classifier's
+own rate rules out without congestion, gets an end time 1.28 us late, so
+frames that ended up to 1.28 us after it can be enqueued before it.
+
 Fragments of one port may alternate between contexts, so each fragment can
 need a read and a store of the write state. A 1 Gb/s burst of 10-byte
 fragments brings one every 8 core cycles on each port. While an entry runs,
@@ -1266,8 +1307,9 @@ entries) the queue joins, or whose express list if the express bit is set
 bytes), a lap bit, the pass mark with its quantum and need (see Passes) and,
 once known, its head frame: head cell, last cell and the descriptor fields
 that the fit, the reader and the packer use (color, source port, Port-ID and
-length). That is 103 bits, three EBRs per link. A queue joins at its
-activation with a deficit of zero and no head frame.
+length) and the first mark (see below). That is 104 bits, three EBRs per
+link. A queue joins at its activation with a deficit of zero and no head
+frame.
 
 The scheduler takes the queue at the head of the list, reads the quantum (in
 units of 64 bytes, 0 counts as 1) and adds it to the deficit. If the entry
@@ -1280,6 +1322,20 @@ further head request. A head frame that does not fit ends the round, and the
 queue goes to the back of the list with its deficit and its head frame. A
 queue alone on its link gets its rounds back to back instead. A pop answer of
 empty takes the queue off the list, and its deficit is dropped.
+
+A queue that joins while its link holds no other queue is marked first. The
+active list and the express list are then empty, and no queue is in a visit,
+in the pending register or in the express front, turn or join registers. At
+its first visit the marked queue takes its head frame whatever its deficit
+and quantum, because the deficit is set to the frame's length instead of
+growing a quantum at a time, so the take leaves it zero. No express frame is
+taken before that take. A frame that finds its link idle therefore leaves
+ahead of every frame that joins the link after it, whatever its length and
+quantum. For example, at a quantum of 1,536 bytes a queue whose 1,600-byte
+head found the link idle is not sent behind a queue that joined two cycles
+later with a 1,024-byte head. The mark gives the queue no credit beyond its
+head frame, so the DRR shares over a busy period are those of DRR. A queue
+marked while its link is paused loses the mark at the peek of its paused lap.
 
 A taken frame that leaves less than 64 bytes of deficit ends its queue's
 round, since no frame is shorter. Unless the queue is alone, it then waits in
@@ -1598,7 +1654,10 @@ cycle does the turn register keep it for a cycle.
 DRR takes nothing while the express side of the link holds any queue, with
 or without a known head: from the cycle in which an express activation
 reaches the link until one cycle after the list, the register in front of
-it, the front, turn and join registers are all empty. The hold is a flop,
+it, the front, turn and join registers are all empty. The one exception is a
+normal queue marked first (see Scheduling): from its activation until its
+first visit takes its head frame or ends, the express front neither asks
+nor takes, and DRR is not held. The hold is a flop,
 set from the activation a cycle ahead and from the other registers of the
 cycle before. A DRR take that is due then waits exactly as for a busy slot,
 while the passes, paused laps, read-ahead and pending register go on. The
@@ -1614,8 +1673,9 @@ is asked for in the cycle after that answer, taken in the cycle after its own
 head answer, and the pending queue goes back to the active list meanwhile.
 
 Normal frames that leave ahead of an express frame were all taken before the
-express queue joined its list: the frames in the egress FIFO, the frame in
-the reader and the frame in the reader slot. A DRR visit that finds its queue
+express queue joined its list, or were the head of a queue marked first
+before it joined: the frames in the egress FIFO, the frame in the reader and
+the frame in the reader slot. A DRR visit that finds its queue
 turned express takes nothing itself. Express frames of queues ahead in the
 express list leave first as well.
 

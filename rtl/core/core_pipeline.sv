@@ -60,12 +60,28 @@ module core_pipeline
   output logic [31:0]     cfg_rdata,
 
   input  logic [31:0]     age_tick,
-  input  logic [6:0]      age_limit
+  input  logic [6:0]      age_limit,
+
+  output logic [6:0]      time_gray
 );
+
+  // Core time in cycles. Its low bits go to both receive devices in Gray code
+  // from a flop, and stamp every header record.
+  logic [13:0] core_time;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      core_time <= '0;
+      time_gray <= '0;
+    end else begin
+      core_time <= core_time + 1'b1;
+      time_gray <= core_time[6:0] ^ (core_time[6:0] >> 1);
+    end
 
   logic            entry_push;
   port_t           entry_port;
   core_entry_t     entry;
+  logic [13:0]     entry_end;
   logic [7:0][4:0] entry_level;
   logic [1:0]      flush_mode;
   logic [7:0]      port_quiet;
@@ -74,17 +90,17 @@ module core_pipeline
     .clk (core_clk), .rst_n (core_rst_n),
     .start, .init_done,
     .hdr_valid, .hdr_pop, .hdr_data,
-    .entry_push, .entry_port, .entry, .entry_level,
+    .entry_push, .entry_port, .entry, .entry_end, .entry_level,
     .evt_valid, .evt_ready, .evt,
     .dev_flush_req, .dev_flush_ack, .flush_mode, .port_quiet,
     .cfg_req, .cfg_we, .cfg_addr, .cfg_wdata, .cfg_ack, .cfg_rdata,
-    .age_tick, .age_limit
+    .age_tick, .age_limit, .core_time
   );
 
   core_write_engine write_engine (
     .clk (core_clk), .rst_n (core_rst_n),
     .flush_mode, .port_quiet,
-    .entry_push, .entry_port, .entry, .entry_level,
+    .entry_push, .entry_port, .entry, .entry_end, .entry_level,
     .dec_valid, .dec_ready, .dec,
     .pay_valid, .pay_pop, .pay_data,
     .fl_valid, .fl_cell, .fl_pop, .link_wr, .link_from, .link_to,

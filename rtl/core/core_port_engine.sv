@@ -56,6 +56,7 @@ module core_port_engine
   output cell_t         enq_tail,
   output descriptor_t   enq_desc,
   input  logic          enq_grant,
+  output logic          end_skip,
 
   output logic          afree_req,
   output cell_t         afree_head,
@@ -325,6 +326,9 @@ module core_port_engine
   assign fetch_launch = fetch_own || fetch_ahead;
   assign ws_rd_ctx    = fetch_ctx;
   assign quiet        = state == S_IDLE && !entry_valid;
+  // an end fragment that may have committed, finished without a commit
+  logic commit_made;
+  assign end_skip     = finish_done && cur.action == ACT_APPEND && cur.last && !commit_made;
 
   // Decide the statistics, frees and commit of the entry once its payload is done.
   // A frame that is still alive when the device flush reaches it, or whose fragment
@@ -447,6 +451,7 @@ module core_port_engine
       wr_req            <= 1'b0;
       word_pending      <= 1'b0;
       enq_req           <= 1'b0;
+      commit_made       <= 1'b0;
       afree_req         <= 1'b0;
       stat_req          <= 1'b0;
       stat_second_valid <= 1'b0;
@@ -533,6 +538,7 @@ module core_port_engine
             state             <= S_FINISH;
             afree_req         <= finish_free;
             enq_req           <= finish_enq;
+            commit_made       <= finish_enq;
             store_pending     <= finish_store;
             stat_req          <= finish_stat;
             stat_second_valid <= finish_second;

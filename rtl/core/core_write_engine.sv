@@ -13,6 +13,7 @@ module core_write_engine
   input  logic            entry_push,
   input  port_t           entry_port,
   input  core_entry_t     entry,
+  input  logic [13:0]     entry_end,
   output logic [7:0][4:0] entry_level,
 
   input  logic            dec_valid,
@@ -67,12 +68,29 @@ module core_write_engine
   buf_addr_t [7:0]          wr_addr;
   logic [7:0][127:0]        wr_data;
   logic [7:0]               enq_req, enq_grant, afree_req, afree_grant, stat_req, stat_grant;
+  logic [7:0]               end_skip, end_empty, end_full, order_hold;
+  logic [7:0][13:0]         end_head;
+  logic [7:0]               commit_req, commit_pop, commit_empty;
   tcont_t [7:0]             enq_queue_p, afree_tcont_p;
   cell_t [7:0]              enq_head_p, enq_tail_p, afree_head_p, afree_tail_p;
   descriptor_t [7:0]        enq_desc_p;
   logic [7:0][7:0]          afree_count_p;
   stat_event_t [7:0]        stat_ev_p;
   logic [7:0]               dec_full;
+
+  // A finished end fragment waits in its port's commit queue, with its
+  // enqueue or as a skip, until every older end of the other ports is done,
+  // so the port engine goes on with the next entries meanwhile. The queue
+  // holds at most the port's pending ends, which the end time queue bounds.
+  typedef struct packed {
+    logic        commit;
+    tcont_t      queue_index;
+    cell_t       head;
+    cell_t       tail;
+    descriptor_t desc;
+  } commit_t;
+
+  commit_t [7:0] commit_head;
 
   // Decisions never wait. A port has at most QUEUE_DEPTH events outstanding (its
   // queue is held below QUEUE_LIMIT plus the entry in hand), so its queue of
@@ -112,6 +130,45 @@ module core_write_engine
     );
     assign dec_has[p] = !dec_empty;
 
+    // end times of the port's end fragments that may still commit, in order
+    /* verilator lint_off UNUSEDSIGNAL */  // bounded like the fragment queue
+    logic [4:0] end_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    core_small_fifo #(.WIDTH(14), .DEPTH(QUEUE_DEPTH)) end_fifo (
+      .clk, .rst_n,
+      .clear     (1'b0),
+      .push      (entry_push && entry_port == port_t'(p) && entry.action == ACT_APPEND && entry.last),
+      .push_data (entry_end),
+      .pop       (commit_pop[p]),
+      .head      (end_head[p]),
+      .empty     (end_empty[p]),
+      .full      (end_full[p]),
+      .level     (end_level)
+    );
+
+    /* verilator lint_off UNUSEDSIGNAL */  // never fuller than the end time queue
+    logic       commit_full;
+    logic [4:0] commit_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    core_small_fifo #(.WIDTH($bits(commit_t)), .DEPTH(QUEUE_DEPTH)) commit_fifo (
+      .clk, .rst_n,
+      .clear     (1'b0),
+      .push      (enq_req[p] || end_skip[p]),
+      .push_data (end_skip[p] ? '0 : {1'b1, enq_queue_p[p], enq_head_p[p], enq_tail_p[p], enq_desc_p[p]}),
+      .pop       (commit_pop[p]),
+      .head      (commit_head[p]),
+      .empty     (commit_empty[p]),
+      .full      (commit_full),
+      .level     (commit_level)
+    );
+
+    // An enqueue into an empty queue asks in its push cycle, and the grant of
+    // the next cycle finds it at the head.
+    assign commit_req[p] = commit_empty[p] ? enq_req[p] : commit_head[p].commit;
+    assign commit_pop[p] = !commit_empty[p] && (!commit_head[p].commit || enq_grant[p]);
+
     core_port_engine #(.PORT(port_t'(p))) engine (
       .clk, .rst_n,
       .flush       (flush_mode[p / 4]),
@@ -147,7 +204,8 @@ module core_write_engine
       .enq_head    (enq_head_p[p]),
       .enq_tail    (enq_tail_p[p]),
       .enq_desc    (enq_desc_p[p]),
-      .enq_grant   (enq_grant[p]),
+      .enq_grant   (enq_req[p]),
+      .end_skip    (end_skip[p]),
       .afree_req   (afree_req[p]),
       .afree_head  (afree_head_p[p]),
       .afree_tail  (afree_tail_p[p]),
@@ -313,7 +371,38 @@ module core_write_engine
       stat_allow  <= stat_level <= 5'd12;
     end
 
-  core_grant #(.N(8)) enq_arbiter (.clk, .rst_n, .req(enq_req), .allow(enq_allow), .grant(enq_grant));
+  // Commit order
+  // A frame is enqueued only when no other port holds an end fragment that
+  // reached the core before its own (the lower port first on a tie), so
+  // frames join their queues in the order their last fragments arrived,
+  // whatever each waited for. End times are compared modulo 2^14 cycles,
+  // which holds while every pending end lies within 81 us of the others.
+  logic [7:0][7:0] older;   // older[p][q]: port p's oldest end came before port q's
+  /* verilator lint_off UNUSEDSIGNAL */  // the sign is the compare
+  logic [13:0]     end_gap;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    older   = '0;
+    end_gap = '0;
+    for (int p = 0; p < PORTS; p++)
+      for (int q = p + 1; q < PORTS; q++) begin
+        end_gap     = end_head[q] - end_head[p];
+        older[p][q] = !end_gap[13];
+        older[q][p] = end_gap[13];
+      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) order_hold <= '0;
+    else
+      for (int q = 0; q < PORTS; q++) begin
+        order_hold[q] <= 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (p != q && !end_empty[p] && older[p][q]) order_hold[q] <= 1'b1;
+      end
+
+  core_grant #(.N(8)) enq_arbiter (.clk, .rst_n, .req(commit_req & ~order_hold), .allow(enq_allow), .grant(enq_grant));
   core_grant #(.N(8)) afree_arbiter (.clk, .rst_n, .req(afree_req), .allow(afree_allow), .grant(afree_grant));
   core_grant #(.N(8)) stat_arbiter (.clk, .rst_n, .req(stat_req), .allow(stat_allow), .grant(stat_grant));
 
@@ -322,7 +411,7 @@ module core_write_engine
     afree_in = '0;
     stat_in  = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (enq_grant[p])   enq_in   = enq_in   | {enq_queue_p[p], enq_head_p[p], enq_tail_p[p], enq_desc_p[p]};
+      if (enq_grant[p])   enq_in   = enq_in   | enq_word_t'(commit_head[p][$bits(enq_word_t)-1:0]);
       if (afree_grant[p]) afree_in = afree_in | {afree_head_p[p], afree_tail_p[p], afree_count_p[p], afree_tcont_p[p]};
       if (stat_grant[p])  stat_in  = stat_in  | stat_ev_p[p];
     end
@@ -367,6 +456,21 @@ module core_write_engine
   always_ff @(posedge clk) begin
     assert (!(dec_valid && dec_full[dec.port])) else $error("decision queue overflow on port %0d", dec.port);
   end
+
+  // An enqueue waits only for ends that came before it, so a wait is bounded by
+  // the older frame's own decision and payload.
+  int unsigned order_wait [PORTS];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++) begin
+      order_wait[p] <= (commit_req[p] && order_hold[p]) ? order_wait[p] + 1 : 0;
+      assert (order_wait[p] < 4096) else $error("port %0d enqueue held by the commit order for 4,096 cycles", p);
+      assert (!(entry_push && entry_port == port_t'(p) && entry.action == ACT_APPEND && entry.last &&
+                end_full[p] && !commit_pop[p]))
+        else $error("end time queue overflow on port %0d", p);
+      assert (!((enq_req[p] || end_skip[p]) && end_empty[p]))
+        else $error("port %0d finished an end fragment with no end time queued", p);
+    end
 `endif
 
 endmodule

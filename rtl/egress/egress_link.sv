@@ -117,9 +117,11 @@ module egress_link
   // one more quantum of pass_quantum, the quantum of the last visit (in units
   // of 64 bytes), so the next lap passes the entry over. need: what the head
   // lacks, floor((length - deficit - 1) / 64), kept with the pass mark.
+  // first: the queue joined a link that held no other queue.
   typedef struct packed {
     tcont_t                  tcont;
     logic [DEFICIT_BITS-1:0] deficit;
+    logic                    first;
     logic                    known;
     logic                    lap;
     logic                    pass;
@@ -195,6 +197,14 @@ module egress_link
   logic                    normal_join_valid, normal_join_write, normal_join_next;
   tcont_t                  normal_join_queue;
 
+  // First visit
+  // A queue that joins while the link holds no other queue takes its head at
+  // its first visit whatever its deficit, and no express frame is taken
+  // before it, so a frame that found its link idle is not passed by frames
+  // that joined after it. The mark costs the queue what the head frame
+  // leaves of its last quantum, because the deficit is set to the length.
+  logic                    join_alone, visit_first, first_held;
+
   // Paused laps
   // While the link is trained and paused, the scheduler goes round the list
   // without adding a quantum. A queue that joined without a known head is
@@ -219,14 +229,14 @@ module egress_link
   // chooses between the requeue and the pass.
   always_comb begin
     if (act_push)
-      list_entry = '{tcont: act_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0, need: '0,
-                     head: '0};
+      list_entry = '{tcont: act_queue, deficit: '0, first: join_alone, known: 1'b0, lap: !lap_now, pass: 1'b0,
+                     pass_quantum: '0, need: '0, head: '0};
     else if (pend_ready)
-      list_entry = '{tcont: pend_queue, deficit: pend_deficit, known: 1'b1, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
-                     need: '0, head: pend_head};
+      list_entry = '{tcont: pend_queue, deficit: pend_deficit, first: 1'b0, known: 1'b1, lap: !lap_now, pass: 1'b0,
+                     pass_quantum: '0, need: '0, head: pend_head};
     else if (list_taken)
-      list_entry = '{tcont: normal_join_queue, deficit: '0, known: 1'b0, lap: !lap_now, pass: 1'b0, pass_quantum: '0,
-                     need: '0, head: '0};
+      list_entry = '{tcont: normal_join_queue, deficit: '0, first: 1'b0, known: 1'b0, lap: !lap_now, pass: 1'b0,
+                     pass_quantum: '0, need: '0, head: '0};
     else if (requeue_write)
       list_entry = requeue_entry;
     else
@@ -299,7 +309,7 @@ module egress_link
 
   // With a queue in the express front register only an express frame can be
   // taken, because DRR is held, so that flop picks the frame of the take.
-  wire    take_express = express_front_valid;
+  wire    take_express = express_front_valid && !first_held;
   wire    head_t take_frame = take_express ? express_front.head : job;
   wire    tcont_t take_queue = take_express ? express_front.tcont : queue;
 
@@ -360,6 +370,11 @@ module egress_link
   wire lone = list_empty && !list_we && !ahead_pending && spare_count == 2'd0 && !ahead_valid && !act_push &&
               !pend_valid && !normal_join_valid;
 
+  // A marked queue is kept at its first visit as a lone one is, and its
+  // deficit then jumps to the head's length instead of growing a quantum at
+  // a time.
+  wire keep_visit = lone || visit_first;
+
   // A frame that leaves less than a minimum frame of deficit ends its queue's
   // round. Unless the queue is alone, it then waits in the pending register
   // for its pop answer, and the scheduler goes on to the next queue.
@@ -396,8 +411,8 @@ module egress_link
   // known from the list that does not fit the quantum as it is added goes
   // back in the next cycle (S_RELOAD), in which the next queue of the same
   // lap is loaded as well, so a visit that sends nothing takes four cycles.
-  wire requeue_add = fit_at_add && !quantum_fit && !lone && !flush;
-  wire requeue_now = decide && !fits_q && !lone;
+  wire requeue_add = fit_at_add && !quantum_fit && !keep_visit && !flush;
+  wire requeue_now = decide && !fits_q && !keep_visit;
   assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !list_taken;
 
   // Laps
@@ -503,7 +518,7 @@ module egress_link
   // the open request is answered. Express requests go first: a DRR head
   // request waits while the express front can ask or take, and in the answer
   // cycle of an express pop, whose queue may be at the front in the next.
-  wire express_owns  = express_front_valid && (!express_front.known || link_ready_q);
+  wire express_owns  = express_front_valid && (!express_front.known || link_ready_q) && !first_held;
   wire express_claim = express_owns || (hd_ack && request_express && request_pop);
   wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready_q || peek_only) && !flush &&
                      !express_claim;
@@ -579,14 +594,14 @@ module egress_link
         else if (peek_only)            sched_next = head_known && !settling ? S_REQUEUE : S_WAIT;
         else if (requeue_add)          sched_next = S_RELOAD;
         else if (decide) begin
-          if (!fits_q && lone)         sched_next = S_TOP_UP;
+          if (!fits_q && keep_visit)   sched_next = S_TOP_UP;
           else if (!fits_q)            sched_next = requeue_write ? (next_here ? S_LOAD : S_IDLE) : S_REQUEUE;
           else if (visit_take)         sched_next = to_pending ? S_IDLE : S_WAIT;
           else                         sched_next = S_JOB;
         end
       S_TOP_UP:
         if (fits_valid && fits_q)     sched_next = S_JOB;
-        else if (fits_valid && !lone) sched_next = S_REQUEUE;
+        else if (fits_valid && !keep_visit) sched_next = S_REQUEUE;
       S_REQUEUE:
         if (requeue_write) sched_next = next_here ? S_LOAD : S_IDLE;
       S_RELOAD:
@@ -677,7 +692,7 @@ module egress_link
 
   // A lone queue whose round ends starts its next round while its pop is
   // answered, so the new head can be taken as soon as the answer is in.
-  wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && lone;
+  wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && keep_visit;
   // The visit registers follow list_q in every cycle of S_LOAD, and in
   // S_RELOAD once the queue before is written back, whether or not the load
   // goes ahead, because nothing reads them there and load_now is too late
@@ -752,8 +767,10 @@ module egress_link
     // The table word is registered beside the link before the adder uses it,
     // because the table sits in the middle of the die.
     if (quantum_late) quantum_q <= (quantum == 12'd0) ? 12'd1 : quantum;
-    if ((quantum_add && !peek_only) || top_up || round_restart)
+    if ((quantum_add && !peek_only) || (top_up && !visit_first) || round_restart)
       deficit <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
+    if (top_up && visit_first)
+      deficit <= DEFICIT_BITS'(job.length);
     if (bonus_add)
       deficit <= deficit + DEFICIT_BITS'({bonus_units, 6'd0});
     if (answer_here) job <= head_of(hd_cell, hd_last, hd_desc);
@@ -803,7 +820,7 @@ module egress_link
   assign requeue_pass = quantum_q[11:8] == 4'd0 && deficit[DEFICIT_BITS-1:14] == '0 &&
                         pass_limit >= $signed({1'b0, deficit[13:0]});
 
-  assign requeue_entry = '{tcont: queue, deficit: deficit, known: 1'b1, lap: !lap_now, pass: requeue_pass,
+  assign requeue_entry = '{tcont: queue, deficit: deficit, first: 1'b0, known: 1'b1, lap: !lap_now, pass: requeue_pass,
                            pass_quantum: quantum_q[7:0], need: need_less_one, head: job};
 
   // m changes only at a turn, which always takes the entry in list_q.
@@ -917,6 +934,30 @@ module egress_link
       pend_ready <= answer_pend ? !hd_empty : pend_ready && act_push;
       pend_gone  <= answer_pend && hd_empty;
       list_taken <= act_next || (answer_pend ? !hd_empty : pend_ready && act_push) || normal_join_next;
+    end
+
+  // A visit stands for its queue in every state from the load to the take or
+  // the write back, and the list for every queue from the write to the load.
+  wire visiting  = sched_state inside {S_HEAD, S_WAIT, S_TOP_UP, S_REQUEUE, S_RELOAD, S_JOB};
+  wire no_normal = list_empty && !list_we && !ahead_pending && spare_count == 2'd0 && !ahead_valid && !visiting &&
+                   !pend_valid && !normal_join_valid;
+
+  assign join_alone = no_normal && !express_hold && !express_push;
+
+  wire first_done = visit_first && (visit_take || requeue_write || sched_state == S_IDLE);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      visit_first <= 1'b0;
+      first_held  <= 1'b0;
+    end else begin
+      if (load_now)        visit_first <= list_q.first;
+      else if (first_done) visit_first <= 1'b0;
+
+      // The hold also ends whenever the scheduler is found empty, so a flush
+      // that empties the list can never leave express frames held.
+      if (act_push && join_alone)                           first_held <= 1'b1;
+      else if (first_done || flush || (no_normal && !act_push)) first_held <= 1'b0;
     end
 
   always_ff @(posedge core_clk) begin
@@ -1150,17 +1191,18 @@ module egress_link
   wire take_room = (!slot_valid || read_state == R_IDLE) && link_run && !request_open &&
                    cmd_count + 3'(taken) < 3'(CMD_DEPTH) && room_ok;
 
-  assign visit_take = (sched_state == S_JOB || direct_take) && take_room && pend_free && !express_hold;
+  assign visit_take = (sched_state == S_JOB || direct_take) && take_room && pend_free && (!express_hold || first_held);
 
   // An express take does not wait for the pending register, only for its own
   // turn register, which the pop answer of the turn before empties.
   assign express_ready = express_front_valid && express_front.known;
-  assign express_take  = express_ready && !express_turn_valid && take_room;
-  assign express_peek  = express_front_valid && !express_front.known && link_trained_q && !request_open && !flush;
+  assign express_take  = express_ready && !express_turn_valid && take_room && !first_held;
+  assign express_peek  = express_front_valid && !express_front.known && link_trained_q && !request_open && !flush &&
+                         !first_held;
 
   // The front register is valid only while DRR is held, so the hold picks
   // the class of the take.
-  assign job_take = take_room && (express_hold ? express_ready && !express_turn_valid :
+  assign job_take = take_room && (express_hold && !first_held ? express_ready && !express_turn_valid :
                                                  (sched_state == S_JOB || direct_take) && pend_free);
 
   // Reader slot
@@ -1680,7 +1722,7 @@ module egress_link
       assert (list_taken == (act_push || pend_ready || normal_join_valid))
         else $error("list port flag %0d with activation %0d, ready pending queue %0d and joining queue %0d", list_taken,
                     act_push, pend_ready, normal_join_valid);
-      assert (!(visit_take && express_front_valid))
+      assert (!(visit_take && express_front_valid && !first_held))
         else $error("DRR take with queue %0d at the express front", express_front.tcont);
     end
 

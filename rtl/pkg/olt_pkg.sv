@@ -41,8 +41,8 @@ package olt_pkg;
     hdr_kind_t   kind;      // 35:34
     logic [1:0]  hec;       // 33:32  bit errors corrected in the header, 0 to 2
     logic [11:0] port_id;   // 31:20
-    logic [2:0]  pti;       // 19:17  pti[0] marks the end fragment of a frame
-    logic [4:0]  spare;     // 16:12  zero
+    logic [6:0]  stamp;     // 19:13  core cycle of the record write, low bits
+    logic        last;      // 12     PTI bit 0, the end fragment of a frame
     logic [11:0] length;    // 11:0   payload bytes (PLI), 1 to 4095
   } hdr_rec_t;
 

@@ -28,6 +28,7 @@ module rx_device
   output logic [7:0]          delay_direction,
 
   input  logic                core_clk,
+  input  logic [6:0]          time_gray,
   input  logic                fifo_rd_rst_n,
   output logic [3:0]          hdr_valid,
   input  logic [3:0]          hdr_pop,
@@ -151,6 +152,18 @@ module rx_device
     );
   end
 
+  // Core time, a Gray count of core_clk cycles. Each sample is the count of
+  // one of two neighbouring cycles, so the records are stamped within a core
+  // cycle of each other on both devices.
+  (* async_reg = "true" *) logic [6:0] time_gray_meta, time_gray_sync;
+  logic [6:0] time_now;
+
+  always_ff @(posedge rx_clk) begin
+    time_gray_meta <= time_gray;
+    time_gray_sync <= time_gray_meta;
+    for (int i = 0; i < 7; i++) time_now[i] <= ^(time_gray_sync >> i);
+  end
+
   // ports
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic       hdr_wr, pay_wr;
@@ -172,6 +185,7 @@ module rx_device
       .in_sync     (port_sync[p]),
       .hold        (hold[p]),
       .hold_ack    (hold_ack[p]),
+      .stamp       (time_now),
       .hdr_wr      (hdr_wr),
       .hdr_rec     (hdr_rec),
       .hdr_level   (hdr_level),

@@ -17,6 +17,7 @@ module rx_port
   input  logic        hold,           // tap move or sweep of a pair of this port
   output logic        hold_ack,
 
+  input  logic [6:0]  stamp,          // core time, low bits
   output logic        hdr_wr,
   output hdr_rec_t    hdr_rec,
   input  logic [9:0]  hdr_level,
@@ -106,7 +107,9 @@ module rx_port
   logic        take_presync, take_sync, send_presync, send_sync;
   logic [12:0] count_load;
   logic [1:0]  errors;
+  /* verilator lint_off UNUSEDSIGNAL */  // PTI bits 2:1 are not carried
   logic [26:0] info;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  line_byte;
   logic [10:0] words;
   logic [9:0]  hdr_used, pay_used, pay_spare;
@@ -215,7 +218,7 @@ module rx_port
 
   hdr_rec_t fragment_rec, resync_rec;
 
-  assign fragment_rec = {HDR_FRAGMENT, errors, info[14:3], info[2:0], 5'd0, pli};
+  assign fragment_rec = {HDR_FRAGMENT, errors, info[14:3], stamp, info[0], pli};
   assign resync_rec   = {HDR_RESYNC, 34'd0};
 
   // The counters run in every state and are loaded where they matter: the

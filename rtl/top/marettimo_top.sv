@@ -128,6 +128,7 @@ module marettimo_top
   logic [7:0]      port_sync;
   logic [7:0]      hdr_valid, hdr_pop, pay_valid, pay_pop;
   hdr_rec_t [7:0]  hdr_data;
+  logic [6:0]      time_gray;
   pay_word_t [7:0] pay_data;
 
   // delay training between the register bus and each device
@@ -144,6 +145,7 @@ module marettimo_top
     .align_dwell,
     .port_sync    (port_sync[3:0]),
     .core_clk,
+    .time_gray,
     .fifo_rd_rst_n(fifo_rd_rst_n[0]),
     .hdr_valid    (hdr_valid[3:0]),
     .hdr_pop      (hdr_pop[3:0]),
@@ -172,6 +174,7 @@ module marettimo_top
     .align_dwell,
     .port_sync    (port_sync[7:4]),
     .core_clk,
+    .time_gray,
     .fifo_rd_rst_n(fifo_rd_rst_n[1]),
     .hdr_valid    (hdr_valid[7:4]),
     .hdr_pop      (hdr_pop[7:4]),
@@ -269,7 +272,8 @@ module marettimo_top
     .cfg_ack      (cfg_ack[0]),
     .cfg_rdata    (cfg_rdata[0]),
     .age_tick,
-    .age_limit
+    .age_limit,
+    .time_gray
   );
 
   // admission

@@ -332,9 +332,12 @@ struct Bench {
     model.rule.abort_pct = rule.abort_pct = abort_pct;
   }
 
-  static uint64_t header_word(const Fragment& f) {
+  // The record carries the core time of its write, as the receivers stamp it.
+  uint64_t header_word(const Fragment& f) {
+    uint32_t gray = top->time_gray, stamp = 0;
+    for (int i = 0; i < 7; i++) stamp |= ((__builtin_popcount(gray >> i) & 1) << i);
     if (f.resync) return uint64_t(1) << 34;
-    return (uint64_t(f.pid & 0xFFF) << 20) | (uint64_t(f.end ? 1 : 0) << 17) | uint64_t(f.data.size() & 0xFFF);
+    return (uint64_t(f.pid & 0xFFF) << 20) | (uint64_t(stamp) << 13) | (uint64_t(f.end ? 1 : 0) << 12) | uint64_t(f.data.size() & 0xFFF);
   }
 
   static std::vector<uint64_t> payload_words(const Fragment& f) {

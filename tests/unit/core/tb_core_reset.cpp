@@ -105,8 +105,11 @@ struct Bench {
     decisions.clear();
   }
 
-  static uint64_t header_word(const Fragment& f) {
-    return (uint64_t(f.pid & 0xFFF) << 20) | (uint64_t(f.end ? 1 : 0) << 17) | uint64_t(f.length & 0xFFF);
+  // The record carries the core time of its write, as the receivers stamp it.
+  uint64_t header_word(const Fragment& f) {
+    uint32_t gray = top->time_gray, stamp = 0;
+    for (int i = 0; i < 7; i++) stamp |= ((__builtin_popcount(gray >> i) & 1) << i);
+    return (uint64_t(f.pid & 0xFFF) << 20) | (uint64_t(stamp) << 13) | (uint64_t(f.end ? 1 : 0) << 12) | uint64_t(f.length & 0xFFF);
   }
 
   void place(int p, const Fragment& f) {

@@ -164,8 +164,7 @@ struct Port {
 
   bool header_matches(uint64_t rec, const Fragment& f) {
     return (rec >> 34 & 3) == 0 && (rec >> 32 & 3) == uint64_t(f.errors) &&
-           (rec >> 20 & 0xfff) == f.port_id && (rec >> 17 & 7) == f.pti &&
-           (rec >> 12 & 0x1f) == 0 && (rec & 0xfff) == f.pli;
+           (rec >> 20 & 0xfff) == f.port_id && (rec >> 12 & 1) == (f.pti & 1) && (rec & 0xfff) == f.pli;
   }
 
   // 0 payload matches, 1 cut and padded with zero words, 2 wrong.
@@ -411,6 +410,7 @@ int main(int argc, char** argv) {
 
       // after the rising edge: take what the pops of this edge removed
       ++core_cycle;
+      dut->time_gray = (core_cycle ^ (core_cycle >> 1)) & 0x7F;
       uint8_t hdr_pop = 0, pay_pop = 0;
       for (int p = 0; p < PORTS; ++p) {
         uint32_t chance = pop_chance(p);

@@ -14,7 +14,7 @@ module tb_rx_four_state;
 
   rx_device dut (
     .rx_clk, .rx_rst_n, .lane_bits, .fifo_wr_rst_n, .align_dwell(16'd100), .port_sync,
-    .core_clk, .fifo_rd_rst_n, .hdr_valid, .hdr_pop(4'hf), .hdr_data,
+    .core_clk, .time_gray(7'd0), .fifo_rd_rst_n, .hdr_valid, .hdr_pop(4'hf), .hdr_data,
     .pay_valid, .pay_pop(4'hf), .pay_data,
     .rx_tap('0), .sweep_mask(8'd0), .sweep_dwell(16'd0), .sweep_toggle(1'b0), .result_toggle,
     .result_bits, .result_ack_toggle(1'b0), .sweep_end_toggle, .delay_loadn, .delay_move, .delay_direction

@@ -53,7 +53,7 @@ module tb_rx_training;
     .rx_clk, .rx_rst_n, .lane_bits, .fifo_wr_rst_n(fifo_rst_n), .align_dwell(16'd2000), .port_sync,
     .rx_tap, .sweep_mask, .sweep_dwell, .sweep_toggle, .result_toggle, .result_bits,
     .result_ack_toggle, .sweep_end_toggle, .delay_loadn(loadn), .delay_move(move),
-    .delay_direction(direction), .core_clk, .fifo_rd_rst_n(fifo_rst_n), .hdr_valid,
+    .delay_direction(direction), .core_clk, .time_gray(7'd0), .fifo_rd_rst_n(fifo_rst_n), .hdr_valid,
     .hdr_pop(4'hF), .hdr_data, .pay_valid, .pay_pop(4'hF), .pay_data
   );
 
