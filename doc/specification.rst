@@ -2200,8 +2200,9 @@ overlaps the first word's write. Neither lengthens this path.
 
 That leaves about 0.88 us for waits that the table does not count. The
 classifier serves eight ports in turn (up to 7 cycles), the two readers share
-the buffer read port, events from other ports may be ahead in admission, and
-the cell manager serves six requesters in turn.
+the buffer read port, events from other ports may be ahead in admission, an
+enqueue waits for the frames of other ports that ended before it, and the
+cell manager serves six requesters in turn.
 
 Inside the traffic contract the fragments ahead of the last one can wait as
 well. In a 1 Gb/s burst of 10-byte fragments on every port the classifier
@@ -2214,23 +2215,13 @@ from its FIFO write without a lap, 19 with one, and 78 with a context table
 write every 1.6 us, the highest SPI write rate (``burst_fair``,
 ``burst_fair_lap``, ``burst_fair_writes``).
 
-The idle link does not keep out frames of other T-CONTs that end just after
-the frame. A frame whose last fragment adds no cell needs no decision and is
-committed about 0.3 us sooner, so such a frame that ends up to about 0.3 us
-later can be committed first. Once the link sends it, more frames can join the
-link's active list before the frame's own queue, and DRR serves them in its
-order, so their link time (0.5 bytes per ns) adds to the first byte. Frames
-that no later frame left ahead of met the bound with 1.491 us at most in the
-top-level scenarios ``latency_interleave``, ``latency_interleave_lap`` and
-``latency_min_frag`` (seeds 81 to 83 and 86 to 93, commit 009001a), and
-``dr1_full_rate`` measured 1.331 us from the moment its link was free. With
-later frames ahead the bound is missed. In seed 87 of ``latency_min_frag`` a
-195-byte frame whose 5-byte last fragment added a cell left 2.563 us after it,
-behind three frames of 150 to 190 bytes of other ports that ended 0 to 80 ns
-after it and added no cell (556 link bytes); 9 of those 27 runs have such a
-frame, 1 to 3 of the 112 to 187 frames checked in each. An earlier run left
-3.05 us after a sweep held a port's header FIFO (design review table, DR-20),
-so a sweep visit waits for any ready header.
+Frames of the link that end after the frame cannot go ahead of it. Frames
+are enqueued in the order in which their last fragments reached the core
+(see Write engine, Commit order), and a queue that joins a link that holds no
+other queue takes its head frame at its first visit, ahead of the queues and
+express frames that join after it (see Egress, Scheduling). A frame that ends
+later can still go first when its last fragment reaches the pins of the other
+MAC device within about 10 ns, the resolution of the stamps. FIRST_BYTE_FIGURES
 
 Express latency
 ~~~~~~~~~~~~~~~
