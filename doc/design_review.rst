@@ -10,8 +10,8 @@ DR-38 comes from the egress link-fill testbench with mixed frame lengths, and
 DR-39 to DR-43 from the review of the express class before its RTL was
 written. DR-44 to DR-46 come from top-level runs at the pins, DR-47 to DR-50
 from the review of their fixes, in which the reviewer also ran a probe of the
-core alone, and DR-51 from the top-level scenarios of the fixes. A later fault
-gets a new row.
+core alone, DR-51 from the top-level scenarios of the fixes, and DR-52 from
+top-level runs of two frames on an idle link. A later fault gets a new row.
 
 .. list-table::
    :header-rows: 1
@@ -717,11 +717,25 @@ gets a new row.
        DRR serves the frames that join the list meanwhile in its order. The
        first byte then leaves 2.563 us after the last fragment although the
        link was idle when it arrived.
-     - medium
-     - None. Committing frames of different ports in the order of their last
-       fragments would need an order across the port engines and the cell
-       manager. The specification states the case, and frames that no later
-       frame overtakes leave within 1.491 us.
-     - Top-level scenario ``latency_min_frag`` seed 87, listed as a known
-       failure.
-
+     - high
+     - Every header record carries a core-time stamp, the classifier works
+       out each fragment's end time, and a frame is enqueued only when no
+       other port holds an end fragment that came before it. Finished end
+       fragments wait in a commit queue per port, so the port engines do not
+       stall.
+     - Top-level scenarios ``latency_min_frag`` seed 87 (DR51_FIG) and
+       ``first_byte_order_a``; core unit cases of the commit order.
+   * - DR-52
+     - Two queues of link 0 at quantum 24 (1,536 bytes). Port 4's
+       1,600-byte frame is enqueued on an idle link 20 ns before port 0's
+       1,024-byte frame. Its queue joins with a deficit of zero, its head
+       does not fit one quantum, and the round ends with the queue behind
+       port 0's, which joined meanwhile and whose head fits. Port 0's frame
+       is sent first, and port 4's first byte leaves 2.920 us after its last
+       fragment (3.224 us at the quantum after configuration).
+     - high
+     - A queue that joins a link that holds no other queue is marked first.
+       Its first visit takes its head whatever its deficit, which is set to
+       the head's length, and no express frame is taken before it.
+     - Top-level scenarios ``first_byte_order_b`` and
+       ``first_byte_order_b_q0``; egress unit cases of the first visit.

@@ -201,8 +201,7 @@ module egress_link
   // A queue that joins while the link holds no other queue takes its head at
   // its first visit whatever its deficit, and no express frame is taken
   // before it, so a frame that found its link idle is not passed by frames
-  // that joined after it. The mark costs the queue what the head frame
-  // leaves of its last quantum, because the deficit is set to the length.
+  // that joined after it. A head longer than the deficit leaves it zero.
   logic                    join_alone, visit_first, first_held;
 
   // Paused laps
@@ -370,15 +369,11 @@ module egress_link
   wire lone = list_empty && !list_we && !ahead_pending && spare_count == 2'd0 && !ahead_valid && !act_push &&
               !pend_valid && !normal_join_valid;
 
-  // A marked queue is kept at its first visit as a lone one is, and its
-  // deficit then jumps to the head's length instead of growing a quantum at
-  // a time.
-  wire keep_visit = lone || visit_first;
-
   // A frame that leaves less than a minimum frame of deficit ends its queue's
   // round. Unless the queue is alone, it then waits in the pending register
   // for its pop answer, and the scheduler goes on to the next queue.
-  wire [DEFICIT_BITS-1:0] deficit_after = deficit - DEFICIT_BITS'(job.length);
+  logic                   first_short;
+  wire [DEFICIT_BITS-1:0] deficit_after = first_short ? '0 : deficit - DEFICIT_BITS'(job.length);
   wire to_pending = short_after_q && !lone;
 
   wire pend_drop = pend_gone;
@@ -411,8 +406,8 @@ module egress_link
   // known from the list that does not fit the quantum as it is added goes
   // back in the next cycle (S_RELOAD), in which the next queue of the same
   // lap is loaded as well, so a visit that sends nothing takes four cycles.
-  wire requeue_add = fit_at_add && !quantum_fit && !keep_visit && !flush;
-  wire requeue_now = decide && !fits_q && !keep_visit;
+  wire requeue_add = fit_at_add && !quantum_fit && !lone && !flush;
+  wire requeue_now = decide && !fits_q && !lone;
   assign requeue_write = (sched_state == S_REQUEUE || sched_state == S_RELOAD || requeue_now) && !list_taken;
 
   // Laps
@@ -594,14 +589,14 @@ module egress_link
         else if (peek_only)            sched_next = head_known && !settling ? S_REQUEUE : S_WAIT;
         else if (requeue_add)          sched_next = S_RELOAD;
         else if (decide) begin
-          if (!fits_q && keep_visit)   sched_next = S_TOP_UP;
+          if (!fits_q && lone)         sched_next = S_TOP_UP;
           else if (!fits_q)            sched_next = requeue_write ? (next_here ? S_LOAD : S_IDLE) : S_REQUEUE;
           else if (visit_take)         sched_next = to_pending ? S_IDLE : S_WAIT;
           else                         sched_next = S_JOB;
         end
       S_TOP_UP:
         if (fits_valid && fits_q)     sched_next = S_JOB;
-        else if (fits_valid && !keep_visit) sched_next = S_REQUEUE;
+        else if (fits_valid && !lone) sched_next = S_REQUEUE;
       S_REQUEUE:
         if (requeue_write) sched_next = next_here ? S_LOAD : S_IDLE;
       S_RELOAD:
@@ -692,7 +687,7 @@ module egress_link
 
   // A lone queue whose round ends starts its next round while its pop is
   // answered, so the new head can be taken as soon as the answer is in.
-  wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && keep_visit;
+  wire top_up        = sched_state == S_TOP_UP && fits_valid && !fits_q && lone;
   // The visit registers follow list_q in every cycle of S_LOAD, and in
   // S_RELOAD once the queue before is written back, whether or not the load
   // goes ahead, because nothing reads them there and load_now is too late
@@ -726,9 +721,15 @@ module egress_link
   wire short_answer = deficit - 20'(hd_desc.length) < 20'(MIN_FRAME_BYTES);
   wire short_job    = deficit - 20'(job.length) < 20'(MIN_FRAME_BYTES);
 
+  // A queue marked first fits at its first visit, and a head that its
+  // deficit does not cover leaves it zero.
+  wire fits_now  = fit_at_add ? quantum_fit : answer_here ? fits_answer : fits_job;
+  wire short_now = fit_at_add ? !quantum_long : answer_here ? short_answer : short_job;
+
   always_ff @(posedge core_clk) begin
-    fits_q        <= fit_at_add ? quantum_fit : answer_here ? fits_answer : fits_job;
-    short_after_q <= fit_at_add ? !quantum_long : answer_here ? short_answer : short_job;
+    fits_q        <= fits_now || visit_first;
+    short_after_q <= short_now || (visit_first && !fits_now);
+    first_short   <= visit_first && !fits_now;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -767,10 +768,8 @@ module egress_link
     // The table word is registered beside the link before the adder uses it,
     // because the table sits in the middle of the die.
     if (quantum_late) quantum_q <= (quantum == 12'd0) ? 12'd1 : quantum;
-    if ((quantum_add && !peek_only) || (top_up && !visit_first) || round_restart)
+    if ((quantum_add && !peek_only) || top_up || round_restart)
       deficit <= deficit + DEFICIT_BITS'({quantum_q, 6'd0});
-    if (top_up && visit_first)
-      deficit <= DEFICIT_BITS'(job.length);
     if (bonus_add)
       deficit <= deficit + DEFICIT_BITS'({bonus_units, 6'd0});
     if (answer_here) job <= head_of(hd_cell, hd_last, hd_desc);
