@@ -18,15 +18,35 @@ $(EGRESS_SYNTH): $(RTL_PKG) $(RTL_COMMON) $(EGRESS_RTL)
 	  -p "read_slang $(RTL_PKG) $(RTL_COMMON) $(EGRESS_RTL); synth_ecp5 -top egress; stat"
 	touch $@
 
-# The testbench prints "N passed, N failed"; a missing pass line fails the target.
-$(EGRESS_TEST): $(RTL_PKG) $(RTL_COMMON) $(EGRESS_RTL) tests/unit/egress/tb_egress.sv
+EGRESS_BIN := $(EGRESS_DIR)/obj/Vtb_egress
+
+$(EGRESS_BIN): $(RTL_PKG) $(RTL_COMMON) $(EGRESS_RTL) tests/unit/egress/tb_egress.sv
 	@mkdir -p $(EGRESS_DIR)/obj
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY --MAKEFLAGS OPT_FAST=-O0 \
 	  -Mdir $(EGRESS_DIR)/obj --top-module tb_egress \
 	  $(RTL_PKG) $(RTL_COMMON) $(EGRESS_RTL) tests/unit/egress/tb_egress.sv > $(EGRESS_DIR)/build.log
-	$(EGRESS_DIR)/obj/Vtb_egress | tee $(EGRESS_DIR)/test.log
+
+# The testbench prints "N passed, N failed"; a missing pass line fails the target.
+$(EGRESS_TEST): $(EGRESS_BIN)
+	$(EGRESS_BIN) | tee $(EGRESS_DIR)/test.log
 	grep -qx "egress: 1 passed, 0 failed" $(EGRESS_DIR)/test.log
 	touch $@
+
+# Directed cases of tests/cases/egress/unit.txt, one run and one target each,
+# so that a case that fails can be listed alone
+EGRESS_CASE_LIST  := tests/cases/egress/unit.txt
+EGRESS_CASE_NAMES := $(shell awk '!/^\#/ && NF { print $$1 }' $(EGRESS_CASE_LIST))
+EGRESS_CASES      := $(EGRESS_CASE_NAMES:%=$(EGRESS_DIR)/cases/%.ok)
+
+$(EGRESS_DIR)/cases/%.ok: $(EGRESS_BIN) $(EGRESS_CASE_LIST)
+	@mkdir -p $(dir $@)
+	grep -qx "$*" $(EGRESS_CASE_LIST)
+	timeout 600 $(EGRESS_BIN) +case=$* | tee $(EGRESS_DIR)/cases/$*.log
+	grep -qx "egress $*: 1 passed, 0 failed" $(EGRESS_DIR)/cases/$*.log
+	touch $@
+
+.PHONY: egress-cases
+egress-cases: $(EGRESS_CASES)
 
 # 65-byte frames from one queue per link at 90 % of the link words, with
 # quanta of 1, 24 and 4,095, from the same run
@@ -57,7 +77,7 @@ $(ODDR_TEST): $(ODDR_MODEL) $(ODDR_TB)
 	touch $@
 
 LINT_TARGETS += $(EGRESS_LINT)
-TEST_TARGETS += $(EGRESS_TEST) $(EGRESS_DRAIN) $(EGRESS_SYNTH) $(ODDR_TEST)
+TEST_TARGETS += $(EGRESS_TEST) $(EGRESS_DRAIN) $(EGRESS_SYNTH) $(ODDR_TEST) $(EGRESS_CASES)
 
 # Out-of-context place and route on grade 7, outside CI
 .PHONY: ooc-egress

@@ -67,6 +67,9 @@ module tb_egress;
   int     frame_next  [MAX_FRAMES];
   bit     frame_popped [MAX_FRAMES];
   int     header_count [MAX_FRAMES];
+  longint frame_pop_cycle [MAX_FRAMES];
+  longint frame_read_cycle [MAX_FRAMES];
+  time    frame_header_time [MAX_FRAMES];
   int     next_id = 1;
 
   int     queue_head  [TCONTS];
@@ -79,6 +82,13 @@ module tb_egress;
   int           bad_address = -1;
 
   cell_t  free_cells [$];
+  int     cell_frame [CELLS];
+
+  // Core cycle of the current edge, taken from the time so that every block
+  // of the edge sees the same figure
+  function automatic longint now_cycle();
+    return longint'($time / 10);
+  endfunction
 
   function automatic logic [7:0] payload_byte(input int id, input int k);
     return 8'((id * 13 + k) & 255);
@@ -90,6 +100,11 @@ module tb_egress;
   int act_fifo [$];
   bit pop_open [TCONTS];
   bit act_held [TCONTS];
+
+  longint queue_act_cycle [TCONTS];
+
+  always @(posedge core_clk)
+    if (act_valid) queue_act_cycle[act_queue] = now_cycle();
 
   always @(posedge core_clk) begin
     act_valid <= 1'b0;
@@ -114,7 +129,13 @@ module tb_egress;
     frame_rx[id]    = 0;
     frame_next[id]  = 0;
     frame_popped[id] = 1'b0;
-    for (int c = 0; c < ncells; c++) frame_cell[id][c] = free_cells.pop_front();
+    frame_pop_cycle[id]   = -1;
+    frame_read_cycle[id]  = -1;
+    frame_header_time[id] = 0;
+    for (int c = 0; c < ncells; c++) begin
+      frame_cell[id][c] = free_cells.pop_front();
+      cell_frame[frame_cell[id][c]] = id;
+    end
     for (int c = 0; c + 1 < ncells; c++) next_ptr[frame_cell[id][c]] = frame_cell[id][c+1];
     for (int w = 0; w < ncells * 4; w++) begin
       logic [127:0] word;
@@ -148,6 +169,12 @@ module tb_egress;
   cell_t  nx_c [2];
   int     popped_frames [2][$];
   bit     exact = $test$plusargs("exact");
+
+  // First head request of each queue since the mark was cleared, with the
+  // cycles its answer was late by, and the pops of each link
+  longint first_peek_cycle [TCONTS];
+  int     first_peek_late [TCONTS];
+  int     link_pops [2];
 
   function automatic int late(input int spread);
     return exact ? 0 : int'($urandom % spread);
@@ -186,6 +213,8 @@ module tb_egress;
           if (hd_pop_last[l] != frame_cell[id][frame_cells[id]-1])
             fail($sformatf("link %0d pop of frame %0d names last cell %0d", l, id, hd_pop_last[l]));
           frame_popped[id] = 1'b1;
+          frame_pop_cycle[id] = now_cycle();
+          link_pops[l]++;
           popped_frames[l].push_back(id);
           queue_head[q] = frame_next[id];
           queue_count[q]--;
@@ -194,9 +223,15 @@ module tb_egress;
           pop_open[q]     = 1'b1;
           hd_timer[l]     = 7 + late(3);
         end else begin
+          int extra;
+          extra = late(3);
           hd_was_empty[l] = 1'b0;
           hd_next_id[l]   = queue_head[q];
-          hd_timer[l]     = 4 + late(3);
+          hd_timer[l]     = 4 + extra;
+          if (first_peek_cycle[q] < 0) begin
+            first_peek_cycle[q] = now_cycle();
+            first_peek_late[q]  = extra;
+          end
         end
       end else if (hd_timer[l] != 0) begin
         hd_timer[l] = hd_timer[l] - 1;
@@ -257,6 +292,11 @@ module tb_egress;
   logic [RD_LATENCY-1:0][127:0] pipe_data;
 
   always @(posedge core_clk) begin
+    if (buf_rd_en) begin
+      int id;
+      id = cell_frame[buf_rd_addr[13:2]];
+      if (id > 0 && frame_read_cycle[id] < 0) frame_read_cycle[id] = now_cycle();
+    end
     pipe_valid <= {pipe_valid[RD_LATENCY-2:0], buf_rd_en};
     pipe_tag   <= {pipe_tag[RD_LATENCY-2:0], buf_rd_tag};
     pipe_data  <= {pipe_data[RD_LATENCY-2:0],
@@ -329,6 +369,7 @@ module tb_egress;
             rx_id = int'(w[25:14]);
             headers_seen[l]++;
             header_time = $time;
+            if (rx_id > 0 && rx_id < MAX_FRAMES) frame_header_time[rx_id] = $time;
             if (pause_pin[l] && $time - pause_time[l] > 80)
               fail($sformatf("link %0d started frame %0d while paused", l, rx_id));
             if (rx_id <= 0 || rx_id >= next_id || frame_len[rx_id] != int'(w[13:0]) ||
@@ -431,10 +472,10 @@ module tb_egress;
     rdata = cfg_rdata;
   endtask
 
-  task automatic set_tcont(input int q, input int link, input int quantum);
+  task automatic set_tcont(input int q, input int link, input int quantum, input bit express = 1'b0);
     logic [31:0] unused;
     queue_link[q] = link;
-    cfg_access(1'b1, 16'h1800 + q, {4'd0, 12'(quantum), 1'(link), 3'd2, 12'd300}, unused);
+    cfg_access(1'b1, 16'h1800 + q, {3'd0, express, 12'(quantum), 1'(link), 3'd2, 12'd300}, unused);
   endtask
 
   task automatic wait_idle(input int limit_us);
@@ -475,6 +516,236 @@ module tb_egress;
                real'(busy_words[l]) * 32.0 / 24000.0, 2400.0 / real'(takes[l]), shortest_take[l]);
   endtask
 
+  // Directed cases, one per run (+case=NAME)
+  // Queue A joins an idle link 0, and queue B, or the express queue E, joins
+  // the same link some cycles later. Every case starts and ends with link 0
+  // idle and link 1 unused.
+  localparam int QUEUE_A = 60;
+  localparam int QUEUE_B = 61;
+  localparam int QUEUE_E = 62;
+
+  // Activation to the pop of the first take on an idle link. The Schedule
+  // row of the first-byte budget counts 15 core cycles to the registered head
+  // answer, where the head is taken, with the head answer at 5 cycles. An
+  // ordinary take of a head that fits comes 2 cycles later than the row
+  // (case first_take_idle), and a first visit must cost no more, so we allow
+  // 17 cycles to the take and 18 to its pop. The first read follows the take
+  // within the 3 cycles of the Read row. A head answer that the cell manager
+  // model makes late adds its own cycles to both.
+  localparam int POP_BOUND  = 18;
+  localparam int READ_BOUND = 20;
+
+  string case_name = "";
+
+  task automatic wait_received(input string label, input int first, input int last);
+    bit all;
+    for (int t = 0; t < 40000; t++) begin
+      all = 1;
+      for (int id = first; id <= last; id++) if (frame_rx[id] == 0) all = 0;
+      if (all && popped_frames[0].size() == 0 && act_fifo.size() == 0) break;
+      @(negedge core_clk);
+    end
+    for (int id = first; id <= last; id++)
+      if (frame_rx[id] != 1) fail($sformatf("%s: frame %0d of queue %0d not received", label, id, frame_queue[id]));
+    repeat (200) @(negedge core_clk);
+  endtask
+
+  // The first frame must be popped, started by the reader and sent ahead of
+  // the second.
+  task automatic taken_before(input string label, input int first, input int second);
+    if (frame_pop_cycle[first] < 0 || frame_pop_cycle[second] < 0) begin
+      fail($sformatf("%s: frame %0d or %0d never popped", label, first, second));
+      return;
+    end
+    if (frame_pop_cycle[first] >= frame_pop_cycle[second]) begin
+      fail($sformatf("%s: frame %0d of queue %0d popped at cycle %0d, after frame %0d of queue %0d at cycle %0d", label,
+                     first, frame_queue[first], frame_pop_cycle[first], second, frame_queue[second],
+                     frame_pop_cycle[second]));
+    end
+    if (frame_read_cycle[first] >= frame_read_cycle[second]) begin
+      fail($sformatf("%s: reader starts frame %0d of queue %0d at cycle %0d, after frame %0d of queue %0d at cycle %0d",
+                     label, first, frame_queue[first], frame_read_cycle[first], second, frame_queue[second],
+                     frame_read_cycle[second]));
+    end
+    if (frame_header_time[first] >= frame_header_time[second]) begin
+      fail($sformatf("%s: header of frame %0d of queue %0d leaves after that of frame %0d of queue %0d", label, first,
+                     frame_queue[first], second, frame_queue[second]));
+    end
+  endtask
+
+  // A with a head of length_a and a second frame of second_a bytes behind it
+  // (none if 0), then B or E with one frame of length_b (none if 0), offset
+  // cycles later
+  task automatic pair_case(input int quantum, input int length_a, input int second_a, input int length_b,
+                           input bit express, input int offset, input bit check_second);
+    string  label, other;
+    int     a, a2, b, queue_b, mark;
+    longint act_a, pop_bound, read_bound;
+
+    label   = length_b > 0 ? $sformatf("%s offset %0d", case_name, offset) :
+                             $sformatf("%s quantum %0d, %0d bytes", case_name, quantum, length_a);
+    queue_b = express ? QUEUE_E : QUEUE_B;
+    mark    = errors;
+    set_tcont(QUEUE_A, 0, quantum);
+    set_tcont(queue_b, 0, quantum, express);
+    queue_act_cycle[QUEUE_A]  = -1;
+    queue_act_cycle[queue_b]  = -1;
+    first_peek_cycle[QUEUE_A] = -1;
+    first_peek_cycle[queue_b] = -1;
+
+    @(negedge core_clk);
+    a = next_id;
+    enqueue(QUEUE_A, length_a);
+    a2 = 0;
+    if (second_a > 0) begin
+      a2 = next_id;
+      enqueue(QUEUE_A, second_a);
+    end
+    b = 0;
+    if (length_b > 0) begin
+      repeat (offset) @(negedge core_clk);
+      b = next_id;
+      enqueue(queue_b, length_b);
+    end
+    wait_received(label, a, next_id - 1);
+    act_a = queue_act_cycle[QUEUE_A];
+    if (act_a < 0) fail($sformatf("%s: queue %0d never activated", label, QUEUE_A));
+
+    // Order, with the stimulus checked first
+    other = "";
+    if (b != 0) begin
+      if (queue_act_cycle[queue_b] - act_a != offset)
+        fail($sformatf("%s: activations at cycles %0d and %0d", label, act_a, queue_act_cycle[queue_b]));
+      taken_before(label, a, b);
+      if (check_second && a2 != 0 && frame_pop_cycle[a2] < frame_pop_cycle[b])
+        fail($sformatf("%s: second frame %0d of queue %0d popped at cycle %0d, ahead of frame %0d of queue %0d at %0d",
+                       label, a2, QUEUE_A, frame_pop_cycle[a2], b, queue_b, frame_pop_cycle[b]));
+      other = $sformatf("; %s (%0d bytes) activated %0d cycles after A, popped %0d", express ? "E" : "B", length_b,
+                        queue_act_cycle[queue_b] - act_a, frame_pop_cycle[b] - act_a);
+    end
+
+    // Time to the take
+    pop_bound  = POP_BOUND + first_peek_late[QUEUE_A];
+    read_bound = READ_BOUND + first_peek_late[QUEUE_A];
+    if (frame_pop_cycle[a] - act_a > pop_bound)
+      fail($sformatf("%s: frame %0d of queue %0d popped %0d cycles after its activation, bound %0d", label, a, QUEUE_A,
+                     frame_pop_cycle[a] - act_a, pop_bound));
+    if (frame_read_cycle[a] - act_a > read_bound)
+      fail($sformatf("%s: first read of frame %0d of queue %0d %0d cycles after its activation, bound %0d", label, a,
+                     QUEUE_A, frame_read_cycle[a] - act_a, read_bound));
+
+    $display("%t %s: A (%0d bytes) activated at cycle %0d, popped %0d cycles later (bound %0d), first read %0d (bound %0d)%s; %s",
+             $time, label, length_a, act_a, frame_pop_cycle[a] - act_a, pop_bound, frame_read_cycle[a] - act_a,
+             read_bound, other, errors == mark ? "pass" : "FAIL");
+  endtask
+
+  // Queue A backlogged with 256-byte frames at quantum 24, six frames a
+  // round, and B joins with a 1,600-byte head a few cycles after a pop of A.
+  // B's first visit cannot take its head, so A must get a whole round between
+  // B's head request and B's pop.
+  task automatic busy_case(input int offset);
+    string  label;
+    int     first, b, mark, pops, between;
+    longint peek;
+
+    label = $sformatf("%s offset %0d", case_name, offset);
+    mark  = errors;
+    set_tcont(QUEUE_A, 0, 24);
+    set_tcont(QUEUE_B, 0, 24);
+    first_peek_cycle[QUEUE_B] = -1;
+
+    @(negedge core_clk);
+    first = next_id;
+    for (int i = 0; i < 40; i++) enqueue(QUEUE_A, 256);
+    for (int t = 0; t < 2000 && frame_pop_cycle[first + 3] < 0; t++) @(negedge core_clk);
+    pops = link_pops[0];
+    for (int t = 0; t < 2000 && link_pops[0] == pops; t++) @(negedge core_clk);
+    if (link_pops[0] == pops) fail($sformatf("%s: queue %0d not served", label, QUEUE_A));
+    repeat (offset) @(negedge core_clk);
+    b = next_id;
+    enqueue(QUEUE_B, 1600);
+    wait_received(label, first, b);
+
+    peek    = first_peek_cycle[QUEUE_B];
+    between = 0;
+    for (int id = first; id < b; id++)
+      if (frame_pop_cycle[id] > peek && frame_pop_cycle[id] < frame_pop_cycle[b]) between++;
+    if (peek < 0 || peek > frame_pop_cycle[b])
+      fail($sformatf("%s: no head request of queue %0d before its pop", label, QUEUE_B));
+    else if (between < 6)
+      fail($sformatf("%s: %0d frames of queue %0d popped between the head request of queue %0d at cycle %0d and its pop at %0d, a round of 6 due",
+                     label, between, QUEUE_A, QUEUE_B, peek, frame_pop_cycle[b]));
+    $display("%t %s: B activated at cycle %0d, head request at %0d, popped at %0d, %0d frames of A popped in between; %s",
+             $time, label, queue_act_cycle[QUEUE_B], peek, frame_pop_cycle[b], between, errors == mark ? "pass" : "FAIL");
+  endtask
+
+  // A and then B join link 0 while it is paused. Nothing is taken during the
+  // pause, and A's first visit there is a peek, so after the release DRR
+  // takes B's head, which fits its quantum, ahead of A's, which does not.
+  task automatic paused_case(input int delay);
+    string  label;
+    int     a, b, mark, pops;
+    longint release_cycle;
+
+    label = $sformatf("%s delay %0d", case_name, delay);
+    mark  = errors;
+    set_tcont(QUEUE_A, 0, 24);
+    set_tcont(QUEUE_B, 0, 24);
+    first_peek_cycle[QUEUE_A] = -1;
+    first_peek_cycle[QUEUE_B] = -1;
+
+    @(negedge core_clk);
+    pause_pin[0] <= 1'b1;
+    pause_time[0] = $time;
+    pops = link_pops[0];
+    repeat (delay) @(negedge core_clk);
+    a = next_id;
+    enqueue(QUEUE_A, 1600);
+    repeat (300) @(negedge core_clk);
+    b = next_id;
+    enqueue(QUEUE_B, 1024);
+    repeat (300) @(negedge core_clk);
+    if (link_pops[0] != pops) fail($sformatf("%s: %0d frames popped during the pause", label, link_pops[0] - pops));
+    release_cycle = now_cycle();
+    pause_pin[0] <= 1'b0;
+    wait_received(label, a, b);
+
+    if (frame_pop_cycle[a] <= release_cycle)
+      fail($sformatf("%s: frame %0d of queue %0d popped at cycle %0d, before the release at %0d", label, a, QUEUE_A,
+                     frame_pop_cycle[a], release_cycle));
+    taken_before(label, b, a);
+    $display("%t %s: A activated at cycle %0d, head asked for at %0d, B activated at %0d, head asked for at %0d, released at %0d, B popped %0d and A %0d cycles after the release; %s",
+             $time, label, queue_act_cycle[QUEUE_A], first_peek_cycle[QUEUE_A], queue_act_cycle[QUEUE_B],
+             first_peek_cycle[QUEUE_B], release_cycle, frame_pop_cycle[b] - release_cycle,
+             frame_pop_cycle[a] - release_cycle, errors == mark ? "pass" : "FAIL");
+  endtask
+
+  int offsets [4] = '{1, 2, 5, 10};
+
+  task automatic run_case();
+    $display("%t case %s", $time, case_name);
+    case (case_name)
+      "first_visit_q24":
+        foreach (offsets[k]) pair_case(24, 1600, 64, 1024, 1'b0, offsets[k], offsets[k] <= 5);
+      "first_visit_q0":
+        foreach (offsets[k]) pair_case(0, 1600, 0, 1024, 1'b0, offsets[k], 1'b0);
+      "first_visit_9216_q0":
+        foreach (offsets[k]) pair_case(0, MAX_FRAME_BYTES, 0, 1024, 1'b0, offsets[k], 1'b0);
+      "first_visit_express":
+        foreach (offsets[k]) if (offsets[k] <= 5) pair_case(24, 1600, 0, 1024, 1'b1, offsets[k], 1'b0);
+      "first_take_idle":
+        repeat (3) begin
+          pair_case(24, 1024, 0, 0, 1'b0, 0, 1'b0);
+          pair_case(0, 64, 0, 0, 1'b0, 0, 1'b0);
+        end
+      "first_visit_busy":
+        for (int offset = 0; offset < 10; offset += 3) busy_case(offset);
+      "first_visit_paused":
+        foreach (offsets[k]) paused_case(10 * offsets[k]);
+      default: fail($sformatf("no case %s", case_name));
+    endcase
+  endtask
+
   int lone_quanta [3] = '{1, 24, 4095};
 
   initial begin
@@ -483,8 +754,10 @@ module tb_egress;
 
     for (int c = 0; c < CELLS; c++) free_cells.push_back(cell_t'((c * 7) % CELLS));
     for (int q = 0; q < TCONTS; q++) begin
-      queue_count[q] = 0;
-      queue_link[q]  = 0;
+      queue_count[q]      = 0;
+      queue_link[q]       = 0;
+      queue_act_cycle[q]  = -1;
+      first_peek_cycle[q] = -1;
     end
 
     // Reset and training
@@ -508,6 +781,14 @@ module tb_egress;
     set_tcont(130, 1, 0);
     cfg_access(1'b0, 16'h1815, 'x, rdata);
     if (rdata != {4'd0, 12'd12, 1'b0, 3'd2, 12'd300}) fail($sformatf("T-CONT word read back %h", rdata));
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      run_case();
+      if (dut.link[0].tx_side.underflow || dut.link[1].tx_side.underflow) fail("egress FIFO underflow");
+      if (errors == 0) $display("egress %s: 1 passed, 0 failed", case_name);
+      else             $display("egress %s: 0 passed, 1 failed (%0d errors)", case_name, errors);
+      $finish;
+    end
 
     // Mixed traffic on both links
     $display("%t mixed traffic", $time);
