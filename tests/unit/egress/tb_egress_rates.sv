@@ -130,6 +130,7 @@ module tb_egress_rates;
   bit     changes_class [TCONTS];
   int     idle_bound = -1;
   bit     share_subset = 0;
+  bit     idle_start = 0;
 
   function automatic void parse_list(input string text, ref int values [$]);
     int value = 0;
@@ -236,6 +237,8 @@ module tb_egress_rates;
         add_special(0, 0, FEED_BACKLOG, 65, 65, 16);
         share_subset = 1;
       end
+      "idle":
+        idle_start = 1;
       default: $fatal(1, "case %s: scenario %s", case_name, scenario);
     endcase
   endtask
@@ -649,7 +652,10 @@ module tb_egress_rates;
   int     normal_pops [2];
   longint last_pop_answer [2];
   longint act_cycle [TCONTS];
+  longint first_act_cycle [TCONTS];
   bit     peeked [TCONTS];
+  int     first_pop [2];
+  longint first_pop_cycle [2];
 
   // A changed queue takes no extra rounds. Between two takes of a backlogged
   // normal queue r, r got k quanta with k Q_r < L + Q_r (its deficit after a
@@ -821,6 +827,7 @@ module tb_egress_rates;
   function automatic void on_activation(input tcont_t q);
     int l = queue_link[q];
     act_cycle[q] = cycle;
+    if (first_act_cycle[q] < 0) first_act_cycle[q] = cycle;
     if (!special[q]) return;
     queue_class[q]  = word_class[q];
     move_pending[q] = 0;
@@ -871,6 +878,10 @@ module tb_egress_rates;
                            frame_cell[id][frame_cells[id] - 1]));
           // The free may reach the cell manager before the pop is answered.
           if (id != 0) begin
+            if (first_pop[l] == 0) begin
+              first_pop[l]       = id;
+              first_pop_cycle[l] = cycle;
+            end
             frame_state[id] = F_POPPED;
             popped[l].push_back(id);
             on_pop(l, q, id);
@@ -1697,6 +1708,7 @@ module tb_egress_rates;
       frd_last[q]        = 0;
       answered_frame[q]  = 0;
       emptied_cycle[q]   = -1;
+      first_act_cycle[q] = -1;
     end
     for (int l = 0; l < 2; l++) begin
       answer_min[0][l] = 1000;
@@ -1738,7 +1750,13 @@ module tb_egress_rates;
       for (int l = 0; l < 2; l++)
         for (int j = 0; j < specials_on[l]; j++) feed_want[special_queue[l][j]] = scenario == "drain" ? DRAIN_FRAMES : 3;
 
-    // Backlog while both links are paused, then the drain
+    // Backlog while both links are paused, then the drain. An idle start
+    // releases both links first, so that the first frames join idle links.
+    if (idle_start) begin
+      released = 1;
+      pause_pin <= 2'b00;
+      wait_core(20);
+    end
     writer_on = 1;
     for (int t = 0; t < 200000 && !(writer_blocked && enq_pending.size() == 0 && enq_current == 0); t++) wait_core(1);
     if (!writer_blocked) fail("backlog not built");
@@ -1816,6 +1834,20 @@ module tb_egress_rates;
 `endif
     emptied = 0;
     for (int q = 0; q < TCONTS; q++) if (in_case[q] && emptied_in_window[q]) emptied++;
+    if (idle_start)
+      for (int l = 0; l < 2; l++) begin
+        if (queues_on[l] == 0) continue;
+        if (first_pop[l] == 0) begin
+          fail($sformatf("link %0d popped no frame", l));
+          continue;
+        end
+        text = "";
+        for (int i = 0; i < queues_on[l]; i++)
+          text = {text, $sformatf(", queue %0d (quantum %0d) activated at cycle %0d", link_queue[l][i],
+                                  queue_quantum[link_queue[l][i]], first_act_cycle[link_queue[l][i]])};
+        $display("%s link %0d: first frame popped from queue %0d at cycle %0d%s", case_name, l,
+                 frame_queue[first_pop[l]], first_pop_cycle[l], text);
+      end
     $display("%s queues that ran empty in the window: %0d", case_name, emptied);
 
     text = "";
