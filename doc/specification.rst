@@ -125,9 +125,9 @@ core to adm, freed counts   FIFO 16 x 41           Gray pointers
 core and adm, registers     toggle handshake       data held in core_clk until the answer returns
 core to tx, frames          egress FIFO 512 x 72   Gray pointers
 tx to core, statistics      FIFO 16 x 34           Gray pointers
-core to rx, core time      7 flops, two stages    Gray count, one bit changes per core cycle, so a
+core to rx, core time       7 flops, two stages    Gray count, one bit changes per core cycle, so a
                                                    sample is the count of one of two neighbouring
-                                                   cycles
+                                                   cycles, which the estimate absorbs
 core to rx, ALIGN_DWELL     16 flops, two stages   a value is taken only when seen equal twice
 rx to core, activity        ``sync_bit``           a toggle every 2 rx cycles, only its edges count
 core to rx, RX_TAP and      flops, two stages      a value is taken only when seen equal twice, and
@@ -424,8 +424,8 @@ overflow).
 ============  ======  ==========================================================
 Field         Bits    Meaning
 ============  ======  ==========================================================
-kind          35:34   0 fragment, 1 resync
-hec           33:32   header bit errors corrected, 0 to 2
+kind          35      0 fragment, 1 resync
+fraction      34:32   fifths of a core cycle beyond the stamp, 0 to 4
 port_id       31:20   GEM Port-ID
 stamp         19:13   core time of the record write, low 7 bits of the core cycle count
 last          12      PTI bit 0, set on the end fragment of a frame
@@ -433,10 +433,19 @@ length        11:0    payload bytes (PLI), 1 to 4,095
 ============  ======  ==========================================================
 
 Idle frames (header all zero after descrambling) and frames with PLI of zero
-are dropped in the receiver and never reach the FIFO. PTI bits 2 and 1 are not
-carried. The stamp is the count of a 7-bit Gray counter of core cycles that
-each receive device samples through two flops, so records of both devices are
-stamped on one time base, within a core cycle (see Commit order).
+are dropped in the receiver and never reach the FIFO. PTI bits 2 and 1 and
+the count of corrected header bits are not carried. A resync record is zero
+apart from its kind.
+
+Each receive device samples a 7-bit Gray count of core cycles through two
+flops in every receive cycle. A receive cycle is 0.8 core cycles, so the
+count steps in four samples of five, and where it steps places the core
+edges to a fifth of a cycle (2 ns). The device keeps an estimate that adds
+0.8 cycles in every receive cycle and is set back onto the sampled count
+whenever the two disagree, to a fraction of 0 when the count ran ahead and 4
+when it lagged. After five receive cycles the estimate lies within 2 ns
+below the time of the sample, at any ppm offset of the MAC clock, and the
+records of both devices are stamped on one time base (see Commit order).
 
 Payload FIFO word
 ~~~~~~~~~~~~~~~~~
@@ -969,11 +978,11 @@ and so waits about 0.3 us for its decision, would be enqueued after the frame
 of another port whose last fragment ended up to that much later and needed
 none. Egress would then send the later frame first.
 
-The classifier works out the end time of every fragment, the core cycle in
-which its last byte reaches the core. That is the record's stamp, placed in
-the 128 core cycles before the classifier reads the record, plus 0.8 cycles
-per payload byte (length x 205 / 256), because a port delivers one byte per
-8 ns. The write engine keeps the end times of each port's end fragments that
+The classifier works out the end time of every fragment, in fifths of a
+core cycle, when its last byte reaches the core. That is the record's stamp
+and fraction, with the stamp placed in the 128 core cycles before the
+classifier reads the record, plus four fifths per payload byte, because a
+port delivers one byte per 8 ns. The write engine keeps the end times of each port's end fragments that
 can still commit, those with the append action, in a queue of 16 beside the
 fragment queue. When the port engine has finished such an entry, with its
 enqueue or without one, the entry waits in the port's commit queue of 16. The
@@ -985,12 +994,13 @@ entries meanwhile, and an enqueue into an empty commit queue asks in its own
 cycle, so an idle port loses no cycle.
 
 An enqueue thus waits only for ends that came before it, at most for the
-older frame's decision and payload. End times are compared modulo 2^14
-cycles, which holds while every end still held lies within 81 us of the
+older frame's decision and payload. End times are compared modulo 2^17
+fifths, which holds while every end still held lies within 131 us of the
 others. The fragment queue holds at most 15 entries and the longest fragment
-takes 33 us. The stamp places the end to within a core cycle on each device,
-so two last fragments that reach the pins of different MAC devices within
-about 10 ns of each other can be enqueued in either order. A record that
+takes 33 us. The stamp places a record within 2 ns, and a port's latency
+from the pins to its record depends on its lane alignment by up to three
+bits (6 ns), so two last fragments that reach the pins of different ports
+within 8 ns of each other can be enqueued in either order. A record that
 waited more than 128 core cycles in its header FIFO, which the classifier's
 own rate rules out without congestion, gets an end time 1.28 us late, so
 frames that ended up to 1.28 us after it can be enqueued before it.
@@ -2220,8 +2230,8 @@ are enqueued in the order in which their last fragments reached the core
 (see Write engine, Commit order), and a queue that joins a link that holds no
 other queue takes its head frame at its first visit, ahead of the queues and
 express frames that join after it (see Egress, Scheduling). A frame that ends
-later can still go first when its last fragment reaches the pins of the other
-MAC device within about 10 ns, the resolution of the stamps. FIRST_BYTE_FIGURES
+later can still go first when its last fragment reaches the pins of another
+port within 8 ns, the resolution of the stamps. FIRST_BYTE_FIGURES
 
 Express latency
 ~~~~~~~~~~~~~~~
@@ -2334,8 +2344,8 @@ Receivers
 * HUNT accepts any header without error (zero syndrome and even parity), idle
   headers included. PRESYNC needs the header PLI + 5 bytes on to be without
   error, else it hunts from there. The header that completes PRESYNC is
-  forwarded with hec 0. In SYNC up to two errors are corrected, and an error
-  in the parity bit counts as one.
+  forwarded. In SYNC up to two errors are corrected, and an error in the
+  parity bit counts as one.
 * A header that finds no room in its FIFOs sends the port to HUNT with a
   resync record, instead of dropping only the fragment, because the core
   cannot tell which frame lost it. The room check uses

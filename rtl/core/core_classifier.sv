@@ -22,7 +22,7 @@ module core_classifier
   output logic              entry_push,
   output port_t             entry_port,
   output core_entry_t       entry,
-  output logic [13:0]       entry_end,
+  output logic [16:0]       entry_end,
   input  logic [7:0][4:0]   entry_level,
 
   output logic              evt_valid,
@@ -45,7 +45,8 @@ module core_classifier
 
   input  logic [31:0]       age_tick,
   input  logic [6:0]        age_limit,
-  input  logic [13:0]       core_time
+  input  logic [6:0]        core_time,
+  input  logic [16:0]       core_fifths
 );
 
   typedef enum logic [2:0] {
@@ -376,7 +377,6 @@ module core_classifier
     end
 
   // one-hot pick of the popped record
-  /* verilator lint_off UNUSEDSIGNAL */  // HEC count
   hdr_rec_t popped;
   /* verilator lint_on UNUSEDSIGNAL */
   always_comb begin
@@ -392,6 +392,7 @@ module core_classifier
   logic [3:0]  a_pid_hi;
   logic [4:0]  a_key;
   logic [6:0]  a_stamp;
+  logic [2:0]  a_fraction;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) a_valid <= 1'b0;
@@ -401,7 +402,8 @@ module core_classifier
     a_port   <= i_port;
     a_len    <= popped.length;
     a_last   <= popped.last;
-    a_stamp  <= popped.stamp;
+    a_stamp    <= popped.stamp;
+    a_fraction <= popped.fraction;
     a_pid_hi <= popped.port_id[11:8];
     a_key    <= {cfg_pending_data.valid, cfg_pending_data.pid_hi};
     if (i_is_hdr) begin
@@ -493,23 +495,28 @@ module core_classifier
     b_has_ctx <= a_has_ctx;
   end
 
-  // End time of a fragment, the core cycle in which its last byte reaches the
-  // core: the record's stamp, placed in the last 128 cycles, plus 0.8 cycles
-  // per byte at 1 Gb/s (205 / 256, 0.1 % fast). A record that waited longer
-  // than 128 cycles comes out up to 1.28 us late, which can only let frames
-  // that ended after it commit first.
-  logic [13:0] b_origin, c_origin, d_end, e_end, f_end;
-  logic [18:0] b_len_high, b_len_low;
-  logic [11:0] c_len_time;
+  // End time of a fragment in fifths of a core cycle (2 ns), when its last
+  // byte reaches the core: the record's stamp, placed in the last 128
+  // cycles, plus four fifths per byte at 1 Gb/s. A record that waited longer
+  // than 128 cycles comes out 1.28 us late, which can only let frames that
+  // ended after it commit first.
+  logic [6:0]  b_age;
+  logic [9:0]  c_back;
+  logic [11:0] b_len_end, c_len_end, d_len_end;
+  logic [16:0] b_now, c_now, d_start, e_end, f_end;
+  logic [2:0]  b_fraction;
 
   always_ff @(posedge clk) begin
-    b_origin   <= {core_time[13:7] - 7'(a_stamp > core_time[6:0]), a_stamp};
-    b_len_high <= (19'(a_len) << 7) + (19'(a_len) << 6);
-    b_len_low  <= (19'(a_len) << 3) + (19'(a_len) << 2) + 19'(a_len);
-    c_origin   <= b_origin;
-    c_len_time <= 12'((b_len_high + b_len_low) >> 8);
-    d_end      <= c_origin + 14'(c_len_time);
-    e_end      <= d_end;
+    b_age      <= core_time - a_stamp;
+    b_now      <= core_fifths;
+    b_fraction <= a_fraction;
+    b_len_end  <= a_len;
+    c_back     <= (10'(b_age) << 2) + 10'(b_age);
+    c_now      <= b_now + 17'(b_fraction);
+    c_len_end  <= b_len_end;
+    d_start    <= c_now - 17'(c_back);
+    d_len_end  <= c_len_end;
+    e_end      <= d_start + (17'(d_len_end) << 2);
     f_end      <= e_end;
   end
 

@@ -17,6 +17,7 @@ module core_pipeline
 
   input  logic [1:0]      dev_flush_req,
   output logic [1:0]      dev_flush_ack,
+  input  logic [1:0]      device_quiet,
 
   output logic            evt_valid,
   input  logic            evt_ready,
@@ -65,23 +66,27 @@ module core_pipeline
   output logic [6:0]      time_gray
 );
 
-  // Core time in cycles. Its low bits go to both receive devices in Gray code
-  // from a flop, and stamp every header record.
-  logic [13:0] core_time;
+  // Core time in cycles, which goes to both receive devices in Gray code from
+  // a flop and stamps every header record, and in fifths of a cycle, in
+  // which the classifier works out end times.
+  logic [6:0]  core_time;
+  logic [16:0] core_fifths;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      core_time <= '0;
-      time_gray <= '0;
+      core_time   <= '0;
+      core_fifths <= '0;
+      time_gray   <= '0;
     end else begin
-      core_time <= core_time + 1'b1;
-      time_gray <= core_time[6:0] ^ (core_time[6:0] >> 1);
+      core_time   <= core_time + 1'b1;
+      core_fifths <= core_fifths + 17'd5;
+      time_gray   <= core_time ^ (core_time >> 1);
     end
 
   logic            entry_push;
   port_t           entry_port;
   core_entry_t     entry;
-  logic [13:0]     entry_end;
+  logic [16:0]     entry_end;
   logic [7:0][4:0] entry_level;
   logic [1:0]      flush_mode;
   logic [7:0]      port_quiet;
@@ -94,13 +99,14 @@ module core_pipeline
     .evt_valid, .evt_ready, .evt,
     .dev_flush_req, .dev_flush_ack, .flush_mode, .port_quiet,
     .cfg_req, .cfg_we, .cfg_addr, .cfg_wdata, .cfg_ack, .cfg_rdata,
-    .age_tick, .age_limit, .core_time
+    .age_tick, .age_limit, .core_time, .core_fifths
   );
 
   core_write_engine write_engine (
     .clk (core_clk), .rst_n (core_rst_n),
     .flush_mode, .port_quiet,
     .entry_push, .entry_port, .entry, .entry_end, .entry_level,
+    .core_fifths, .device_out (dev_flush_req | device_quiet),
     .dec_valid, .dec_ready, .dec,
     .pay_valid, .pay_pop, .pay_data,
     .fl_valid, .fl_cell, .fl_pop, .link_wr, .link_from, .link_to,

@@ -12,6 +12,12 @@ package core_pkg;
   localparam int EVENT_DEPTH = 16;
   localparam int EVENT_LIMIT = EVENT_DEPTH - 8;
 
+  // Cycles from a fragment's end to its entry in the write engine: the
+  // header crossing (5), the header FIFO wait in a burst with a sweep lap
+  // (19) and the classifier (7), with a fragment of 5 bytes ending 4 cycles
+  // after its header.
+  localparam int ORDER_WAIT = 32;
+
   // head cell of a frame that is dropped or aborted, no real cell has this number
   localparam cell_t CELL_MARK = 12'hFFF;
 

@@ -56,6 +56,7 @@ module core_port_engine
   output cell_t         enq_tail,
   output descriptor_t   enq_desc,
   input  logic          enq_grant,
+  input  logic          commit_room,
   output logic          end_skip,
 
   output logic          afree_req,
@@ -270,8 +271,14 @@ module core_port_engine
   write_state_t store_word;
 
   assign store_take  = state == S_FINISH && store_pending && (!store_full || ws_wr_grant);
+  // An end fragment that may have committed and finishes without a commit
+  // leaves a skip in the commit queue, which must have room for it.
+  logic commit_made;
+  wire  skip_owed = cur.action == ACT_APPEND && cur.last && !commit_made;
+
   assign finish_done = state == S_FINISH && !(afree_req && !afree_grant) && !(enq_req && !enq_grant) &&
-                       !(store_pending && !store_take) && !(stat_req && !(stat_grant && !stat_second_valid));
+                       !(store_pending && !store_take) && !(stat_req && !(stat_grant && !stat_second_valid)) &&
+                       !(skip_owed && !commit_room);
 
   logic state_in_hand;
 
@@ -326,9 +333,7 @@ module core_port_engine
   assign fetch_launch = fetch_own || fetch_ahead;
   assign ws_rd_ctx    = fetch_ctx;
   assign quiet        = state == S_IDLE && !entry_valid;
-  // an end fragment that may have committed, finished without a commit
-  logic commit_made;
-  assign end_skip     = finish_done && cur.action == ACT_APPEND && cur.last && !commit_made;
+  assign end_skip     = finish_done && skip_owed;
 
   // Decide the statistics, frees and commit of the entry once its payload is done.
   // A frame that is still alive when the device flush reaches it, or whose fragment

@@ -13,7 +13,9 @@ module core_write_engine
   input  logic            entry_push,
   input  port_t           entry_port,
   input  core_entry_t     entry,
-  input  logic [13:0]     entry_end,
+  input  logic [16:0]     entry_end,
+  input  logic [16:0]     core_fifths,
+  input  logic [1:0]      device_out,
   output logic [7:0][4:0] entry_level,
 
   input  logic            dec_valid,
@@ -69,8 +71,8 @@ module core_write_engine
   logic [7:0][127:0]        wr_data;
   logic [7:0]               enq_req, enq_grant, afree_req, afree_grant, stat_req, stat_grant;
   logic [7:0]               end_skip, end_empty, end_full, order_hold;
-  logic [7:0][13:0]         end_head;
-  logic [7:0]               commit_req, commit_pop, commit_empty;
+  logic [7:0][16:0]         end_head;
+  logic [7:0]               commit_req, commit_pop, commit_empty, commit_room, commit_aged;
   tcont_t [7:0]             enq_queue_p, afree_tcont_p;
   cell_t [7:0]              enq_head_p, enq_tail_p, afree_head_p, afree_tail_p;
   descriptor_t [7:0]        enq_desc_p;
@@ -80,8 +82,8 @@ module core_write_engine
 
   // A finished end fragment waits in its port's commit queue, with its
   // enqueue or as a skip, until every older end of the other ports is done,
-  // so the port engine goes on with the next entries meanwhile. The queue
-  // holds at most the port's pending ends, which the end time queue bounds.
+  // so the port engine goes on with the next entries meanwhile. The engine
+  // finishes such an entry only while the queue has room.
   typedef struct packed {
     logic        commit;
     tcont_t      queue_index;
@@ -130,12 +132,14 @@ module core_write_engine
     );
     assign dec_has[p] = !dec_empty;
 
-    // end times of the port's end fragments that may still commit, in order
-    /* verilator lint_off UNUSEDSIGNAL */  // bounded like the fragment queue
-    logic [4:0] end_level;
+    // End times of the port's end fragments that may still commit, in order.
+    // They are held in the fragment queue, the engine and the commit queue,
+    // 15, 1 and 14 at most, and up to two more are on their way.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0] end_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    core_small_fifo #(.WIDTH(14), .DEPTH(QUEUE_DEPTH)) end_fifo (
+    core_small_fifo #(.WIDTH(17), .DEPTH(2 * QUEUE_DEPTH)) end_fifo (
       .clk, .rst_n,
       .clear     (1'b0),
       .push      (entry_push && entry_port == port_t'(p) && entry.action == ACT_APPEND && entry.last),
@@ -147,15 +151,30 @@ module core_write_engine
       .level     (end_level)
     );
 
-    /* verilator lint_off UNUSEDSIGNAL */  // never fuller than the end time queue
+    /* verilator lint_off UNUSEDSIGNAL */  // kept at 14 by the room flag
     logic       commit_full;
-    logic [4:0] commit_level;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [4:0] commit_level;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) commit_room[p] <= 1'b0;
+      else        commit_room[p] <= commit_level <= 5'd12;
+
+    // An end may commit only once every end fragment of the other ports that
+    // came before it has left the classifier, which takes at most ORDER_WAIT
+    // cycles from its end without congestion.
+    /* verilator lint_off UNUSEDSIGNAL */  // the sign is the compare
+    wire [16:0] end_age = core_fifths - end_head[p] - 17'(5 * ORDER_WAIT);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) commit_aged[p] <= 1'b0;
+      else        commit_aged[p] <= !end_age[16];
 
     core_small_fifo #(.WIDTH($bits(commit_t)), .DEPTH(QUEUE_DEPTH)) commit_fifo (
       .clk, .rst_n,
       .clear     (1'b0),
-      .push      (enq_req[p] || end_skip[p]),
+      .push      ((enq_req[p] && commit_room[p]) || end_skip[p]),
       .push_data (end_skip[p] ? '0 : {1'b1, enq_queue_p[p], enq_head_p[p], enq_tail_p[p], enq_desc_p[p]}),
       .pop       (commit_pop[p]),
       .head      (commit_head[p]),
@@ -166,7 +185,7 @@ module core_write_engine
 
     // An enqueue into an empty queue asks in its push cycle, and the grant of
     // the next cycle finds it at the head.
-    assign commit_req[p] = commit_empty[p] ? enq_req[p] : commit_head[p].commit;
+    assign commit_req[p] = commit_empty[p] ? enq_req[p] && commit_room[p] : commit_head[p].commit;
     assign commit_pop[p] = !commit_empty[p] && (!commit_head[p].commit || enq_grant[p]);
 
     core_port_engine #(.PORT(port_t'(p))) engine (
@@ -204,7 +223,8 @@ module core_write_engine
       .enq_head    (enq_head_p[p]),
       .enq_tail    (enq_tail_p[p]),
       .enq_desc    (enq_desc_p[p]),
-      .enq_grant   (enq_req[p]),
+      .enq_grant   (enq_req[p] && commit_room[p]),
+      .commit_room (commit_room[p]),
       .end_skip    (end_skip[p]),
       .afree_req   (afree_req[p]),
       .afree_head  (afree_head_p[p]),
@@ -375,11 +395,12 @@ module core_write_engine
   // A frame is enqueued only when no other port holds an end fragment that
   // reached the core before its own (the lower port first on a tie), so
   // frames join their queues in the order their last fragments arrived,
-  // whatever each waited for. End times are compared modulo 2^14 cycles,
-  // which holds while every pending end lies within 81 us of the others.
+  // whatever each waited for. End times, in fifths of a core cycle, are
+  // compared modulo 2^17, which holds while every pending end lies within
+  // 131 us of the others.
   logic [7:0][7:0] older;   // older[p][q]: port p's oldest end came before port q's
   /* verilator lint_off UNUSEDSIGNAL */  // the sign is the compare
-  logic [13:0]     end_gap;
+  logic [16:0]     end_gap;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
@@ -388,10 +409,18 @@ module core_write_engine
     for (int p = 0; p < PORTS; p++)
       for (int q = p + 1; q < PORTS; q++) begin
         end_gap     = end_head[q] - end_head[p];
-        older[p][q] = !end_gap[13];
-        older[q][p] = end_gap[13];
+        older[p][q] = !end_gap[16];
+        older[q][p] = end_gap[16];
       end
   end
+
+  // A device that is down or whose clock has stopped holds nobody: its cut
+  // frames are aborted anyway, and its finished ones may follow later ends.
+  logic [1:0] device_out_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) device_out_q <= '0;
+    else        device_out_q <= device_out;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) order_hold <= '0;
@@ -399,10 +428,11 @@ module core_write_engine
       for (int q = 0; q < PORTS; q++) begin
         order_hold[q] <= 1'b0;
         for (int p = 0; p < PORTS; p++)
-          if (p != q && !end_empty[p] && older[p][q]) order_hold[q] <= 1'b1;
+          if (p != q && !end_empty[p] && !device_out_q[p / 4] && older[p][q]) order_hold[q] <= 1'b1;
       end
 
-  core_grant #(.N(8)) enq_arbiter (.clk, .rst_n, .req(commit_req & ~order_hold), .allow(enq_allow), .grant(enq_grant));
+  core_grant #(.N(8)) enq_arbiter (.clk, .rst_n, .req(commit_req & commit_aged & ~order_hold), .allow(enq_allow),
+                                   .grant(enq_grant));
   core_grant #(.N(8)) afree_arbiter (.clk, .rst_n, .req(afree_req), .allow(afree_allow), .grant(afree_grant));
   core_grant #(.N(8)) stat_arbiter (.clk, .rst_n, .req(stat_req), .allow(stat_allow), .grant(stat_grant));
 

@@ -941,9 +941,7 @@ module egress_link
   wire no_normal = list_empty && !list_we && !ahead_pending && spare_count == 2'd0 && !ahead_valid && !visiting &&
                    !pend_valid && !normal_join_valid;
 
-  assign join_alone = no_normal && !express_hold && !express_push;
-
-  wire first_done = visit_first && (visit_take || requeue_write || sched_state == S_IDLE);
+  wire first_done = visit_first && (visit_take || requeue_write || sched_state == S_IDLE || pause_mode);
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -955,8 +953,8 @@ module egress_link
 
       // The hold also ends whenever the scheduler is found empty, so a flush
       // that empties the list can never leave express frames held.
-      if (act_push && join_alone)                           first_held <= 1'b1;
-      else if (first_done || flush || (no_normal && !act_push)) first_held <= 1'b0;
+      if (act_push && join_alone)                                          first_held <= 1'b1;
+      else if (first_done || flush || pause_mode || (no_normal && !act_push)) first_held <= 1'b0;
     end
 
   always_ff @(posedge core_clk) begin
@@ -1179,6 +1177,12 @@ module egress_link
       fifo_level_q <= fifo_level;
       room_ok      <= 11'(fifo_level_q) + reserved <= (taken ? 11'(ROOM_LIMIT - 2) : 11'(ROOM_LIMIT));
     end
+
+  // The mark is given only on an idle link, with the reader, the slot and
+  // the egress FIFO empty as well, so an express frame waits behind at most
+  // the marked head and a paused link drops it.
+  assign join_alone = no_normal && !express_hold && !express_push && read_state == R_IDLE && !slot_valid &&
+                      fifo_level_q == '0 && !pause_mode;
 
   // A head that fits the deficit is taken at once when the reader slot is
   // free or emptied in that cycle, otherwise from S_JOB, and only while no

@@ -32,14 +32,14 @@ package olt_pkg;
   localparam color_t COLOR_RED    = 2'd2;   // 3 is treated as red
 
   // receiver to core, header FIFO record (36 bits)
-  typedef enum logic [1:0] {
-    HDR_FRAGMENT = 2'd0,
-    HDR_RESYNC   = 2'd1   // the port may have lost fragments since the previous record
+  typedef enum logic {
+    HDR_FRAGMENT = 1'b0,
+    HDR_RESYNC   = 1'b1   // the port may have lost fragments since the previous record
   } hdr_kind_t;
 
   typedef struct packed {
-    hdr_kind_t   kind;      // 35:34
-    logic [1:0]  hec;       // 33:32  bit errors corrected in the header, 0 to 2
+    hdr_kind_t   kind;      // 35
+    logic [2:0]  fraction;  // 34:32  fifths of a core cycle beyond the stamp, 0 to 4
     logic [11:0] port_id;   // 31:20
     logic [6:0]  stamp;     // 19:13  core cycle of the record write, low bits
     logic        last;      // 12     PTI bit 0, the end fragment of a frame

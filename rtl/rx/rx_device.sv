@@ -152,17 +152,36 @@ module rx_device
     );
   end
 
-  // Core time, a Gray count of core_clk cycles. Each sample is the count of
-  // one of two neighbouring cycles, so the records are stamped within a core
-  // cycle of each other on both devices.
+  // Core time, a Gray count of core_clk cycles, sampled every receive cycle.
+  // A receive cycle is 0.8 core cycles, so the count steps in four of every
+  // five samples, and where it steps places the core edge within a fifth of
+  // a cycle. The estimate adds 0.8 each cycle and is pulled back onto the
+  // sampled count whenever the two disagree, which keeps it within 2 ns
+  // below the sample's own time after five cycles, at any ppm offset of the
+  // MAC clock.
   (* async_reg = "true" *) logic [6:0] time_gray_meta, time_gray_sync;
-  logic [6:0] time_now;
+  logic [6:0] time_seen, time_count, time_step;
+  logic [2:0] time_fraction, fraction_step;
 
   always_ff @(posedge rx_clk) begin
     time_gray_meta <= time_gray;
     time_gray_sync <= time_gray_meta;
-    for (int i = 0; i < 7; i++) time_now[i] <= ^(time_gray_sync >> i);
+    for (int i = 0; i < 7; i++) time_seen[i] <= ^(time_gray_sync >> i);
   end
+
+  always_comb begin
+    time_step     = time_fraction >= 3'd1 ? time_count + 7'd1 : time_count;
+    fraction_step = time_fraction >= 3'd1 ? time_fraction - 3'd1 : 3'd4;
+  end
+
+  always_ff @(posedge rx_clk)
+    if (time_step == time_seen) begin
+      time_count    <= time_step;
+      time_fraction <= fraction_step;
+    end else begin
+      time_count    <= time_seen;
+      time_fraction <= time_step == time_seen + 7'd1 ? 3'd4 : 3'd0;
+    end
 
   // ports
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -185,7 +204,8 @@ module rx_device
       .in_sync     (port_sync[p]),
       .hold        (hold[p]),
       .hold_ack    (hold_ack[p]),
-      .stamp       (time_now),
+      .stamp       (time_count),
+      .fraction    (time_fraction),
       .hdr_wr      (hdr_wr),
       .hdr_rec     (hdr_rec),
       .hdr_level   (hdr_level),

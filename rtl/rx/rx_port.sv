@@ -18,6 +18,7 @@ module rx_port
   output logic        hold_ack,
 
   input  logic [6:0]  stamp,          // core time, low bits
+  input  logic [2:0]  fraction,       // and fifths of a core cycle
   output logic        hdr_wr,
   output hdr_rec_t    hdr_rec,
   input  logic [9:0]  hdr_level,
@@ -69,7 +70,9 @@ module rx_port
 
   // header check at every byte offset
   logic        dec_clean, dec_correctable;
+  /* verilator lint_off UNUSEDSIGNAL */  // the core takes no count of corrections
   logic [1:0]  dec_errors;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [26:0] dec_info;
   logic [7:0]  dec_byte;
 
@@ -86,7 +89,6 @@ module rx_port
 
   // framer input stages
   logic        hit_clean, hit_correctable, hit_length;
-  logic [1:0]  hit_errors;
   logic [26:0] hit_info;
   logic [7:0]  hit_byte;
   logic [10:0] hit_words;
@@ -96,7 +98,6 @@ module rx_port
   always_ff @(posedge clk) begin
     hit_clean       <= dec_clean;
     hit_correctable <= dec_correctable;
-    hit_errors      <= dec_errors;
     hit_info        <= dec_info;
     hit_byte        <= dec_byte;
     hit_words       <= 11'((13'(dec_pli) + 13'd3) >> 2);
@@ -106,7 +107,6 @@ module rx_port
   logic        good_clean, good_correctable, single_byte;
   logic        take_presync, take_sync, send_presync, send_sync;
   logic [12:0] count_load;
-  logic [1:0]  errors;
   /* verilator lint_off UNUSEDSIGNAL */  // PTI bits 2:1 are not carried
   logic [26:0] info;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -131,7 +131,6 @@ module rx_port
   always_ff @(posedge clk) begin
     good_clean       <= hit_clean;
     good_correctable <= hit_correctable;
-    errors           <= hit_errors;
     info             <= hit_info;
     line_byte        <= hit_byte;
     words            <= hit_words;
@@ -218,8 +217,8 @@ module rx_port
 
   hdr_rec_t fragment_rec, resync_rec;
 
-  assign fragment_rec = {HDR_FRAGMENT, errors, info[14:3], stamp, info[0], pli};
-  assign resync_rec   = {HDR_RESYNC, 34'd0};
+  assign fragment_rec = {HDR_FRAGMENT, fraction, info[14:3], stamp, info[0], pli};
+  assign resync_rec   = {HDR_RESYNC, 35'd0};
 
   // The counters run in every state and are loaded where they matter: the
   // header position on each header found, the dwell on every new candidate

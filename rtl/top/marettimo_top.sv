@@ -89,7 +89,7 @@ module marettimo_top
   logic [4:0]  reset_level, pulse_mask;
   logic        pulse_write;
   logic [15:0] pulse_length;
-  logic [1:0]  dev_flush_req, dev_flush_ack, rx_rst_n, fifo_wr_rst_n, fifo_rd_rst_n, rx_clock_ok;
+  logic [1:0]  dev_flush_req, dev_flush_ack, rx_rst_n, fifo_wr_rst_n, fifo_rd_rst_n, rx_clock_ok, rx_quiet;
   logic [1:0]  tx_rst_n, tx_flush_req, tx_flush_ack;
   logic        core_rst_n, adm_rst_n, datapath_start;
   logic        core_init_done, cells_init_done, adm_init_done;
@@ -112,6 +112,7 @@ module marettimo_top
     .rx_eclk_stop,
     .rx_div_reset,
     .rx_clock_ok,
+    .rx_quiet,
     .tx_eclk_stop,
     .tx_div_reset,
     .tx_rst_n,
@@ -235,6 +236,7 @@ module marettimo_top
     .pay_data,
     .dev_flush_req,
     .dev_flush_ack,
+    .device_quiet (rx_quiet),
     .evt_valid,
     .evt_ready,
     .evt,

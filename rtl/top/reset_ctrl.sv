@@ -31,6 +31,7 @@ module reset_ctrl #(
   output logic [1:0]      rx_eclk_stop,
   output logic [1:0]      rx_div_reset,
   output logic [1:0]      rx_clock_ok,
+  output logic [1:0]      rx_quiet,
 
   // transmit
   output logic            tx_eclk_stop,
@@ -154,6 +155,7 @@ module reset_ctrl #(
       .eclk_stop    (rx_eclk_stop[d]),
       .div_reset    (rx_div_reset[d]),
       .clock_ok     (rx_clock_ok[d]),
+      .quiet        (rx_quiet[d]),
       .down         (device_down[d])
     );
   end

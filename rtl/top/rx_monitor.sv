@@ -9,7 +9,8 @@ module rx_monitor #(
   parameter int LOSS_CYCLES   = 64,
   parameter int STEP_CYCLES   = 8,
   parameter int RUN_EDGES     = 16,
-  parameter int FLUSH_TIMEOUT = 65536
+  parameter int FLUSH_TIMEOUT = 65536,
+  parameter int QUIET_CYCLES  = 8
 ) (
   input  logic core_clk,
   input  logic rst_n,
@@ -24,6 +25,7 @@ module rx_monitor #(
   output logic eclk_stop,
   output logic div_reset,
   output logic clock_ok,
+  output logic quiet,           // no activity edge for QUIET_CYCLES
   output logic down             // device held with its FIFOs in reset
 );
 
@@ -73,6 +75,7 @@ module rx_monitor #(
     end
 
   assign clock_ok = stable && !lost;
+  assign quiet    = gap >= GAP_W'(QUIET_CYCLES);
 
   // Request, core hold and the flush acknowledge are registered beside the
   // sequencer, because they come from the reset controller and the classifier

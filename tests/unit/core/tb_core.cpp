@@ -336,7 +336,7 @@ struct Bench {
   uint64_t header_word(const Fragment& f) {
     uint32_t gray = top->time_gray, stamp = 0;
     for (int i = 0; i < 7; i++) stamp |= ((__builtin_popcount(gray >> i) & 1) << i);
-    if (f.resync) return uint64_t(1) << 34;
+    if (f.resync) return uint64_t(1) << 35;
     return (uint64_t(f.pid & 0xFFF) << 20) | (uint64_t(stamp) << 13) | (uint64_t(f.end ? 1 : 0) << 12) | uint64_t(f.data.size() & 0xFFF);
   }
 
@@ -1311,14 +1311,16 @@ void test_cut_oversize() {
 
 // Cycles of the last fragment's path through an idle core, as counted in the
 // first-byte latency of the specification: header pop to event, and decision to
-// enqueue. The decision arrives 4 cycles after the event.
+// enqueue. The decision arrives 22 cycles after the event, as admission's does,
+// so the enqueue waits for the decision and not for the commit order's minimum
+// age of the end.
 constexpr int CLASSIFY_CYCLES = 6;
 constexpr int COMMIT_CYCLES = 13;
 
 void test_latency() {
   Bench b(25);
   b.reset();
-  b.latency_min = b.latency_max = 4;
+  b.latency_min = b.latency_max = 22;
   const int p = 3, pid = 0x2C7;
   b.configure(ctx_of(p, pid), {true, 2, 4, 0});
   prime(b, p, pid);

@@ -163,7 +163,7 @@ struct Port {
   }
 
   bool header_matches(uint64_t rec, const Fragment& f) {
-    return (rec >> 34 & 3) == 0 && (rec >> 32 & 3) == uint64_t(f.errors) &&
+    return (rec >> 35 & 1) == 0 && (rec >> 32 & 7) <= 4 &&
            (rec >> 20 & 0xfff) == f.port_id && (rec >> 12 & 1) == (f.pti & 1) && (rec & 0xfff) == f.pli;
   }
 
@@ -195,9 +195,9 @@ struct Port {
   void check() {
     while (!headers.empty()) {
       uint64_t rec = headers.front();
-      uint32_t kind = rec >> 34 & 3;
+      uint32_t kind = rec >> 35 & 1;
       if (kind == 1) {
-        CHECK(rec == (1ull << 34), "port %d: resync record %09llx\n", index, (unsigned long long)rec);
+        CHECK(rec == (1ull << 35), "port %d: resync record %09llx\n", index, (unsigned long long)rec);
         if (expect_resync) {
           ++triple_resyncs;
           triple_index = next;
@@ -424,7 +424,7 @@ int main(int argc, char** argv) {
         }
         if ((dut->pay_valid >> p & 1) && core_rng() % 100 < chance) {
           pay_pop |= 1 << p;
-          bool resync_at_head = head_valid && !head_popped && (head >> 34 & 3) == 1;
+          bool resync_at_head = head_valid && !head_popped && (head >> 35 & 1) == 1;
           ports[p].words.push_back({field36(dut->pay_data, p), ports[p].headers_popped, resync_at_head});
         }
         ports[p].check();

@@ -95,7 +95,7 @@ module tb_rx_training;
 
   always @(posedge core_clk)
     for (int p = 0; p < 4; p++)
-      if (hdr_valid[p] && hdr_data[p][35:34] == 2'd1) resyncs[p]++;
+      if (hdr_valid[p] && hdr_data[p].kind == HDR_RESYNC) resyncs[p]++;
 
   function automatic int tap_of(input int k);
     case (k)
