@@ -124,6 +124,8 @@ struct PortGen {
   int presync_flip = -1;         // idle frame after such a header that gets one bit error
   int idle_flip = -1;            // idle frames to go until that one
   unsigned burst_limit = 32;
+  int64_t release_ps = -1;       // hold ends at the first unit from this time
+  int64_t unit_start_ps = -1;    // first byte slot of the unit being sent
 } gen[PORTS];
 
 void start_unit(unsigned p) {
@@ -386,6 +388,7 @@ int64_t now_ps = 0;
 // its fourth bit, 500 ps after a clock edge that sits half a bit into the
 // bit, so the word's first bit started 7.5 ns earlier.
 int64_t idle_bound_ps = 0;
+int idle_expected = -1;  // frames that must meet their link idle, any number when negative
 constexpr int64_t MAC_LAST_BIT_END_PS = 8000;
 constexpr int64_t LINK_FIRST_BIT_PS = 7500;
 
@@ -507,6 +510,12 @@ void tb_port_setup(int port, int rate_permille, int frag_min, int frag_max, int 
 
 void tb_port_hold(int port, int hold) { gen[port].hold = hold != 0; }
 
+// A held port starts its next frame with the first unit that begins at or
+// after time_ps. Units begin every 5 bytes while the port sends idle frames.
+void tb_port_release_at(int port, long long time_ps) { gen[port].release_ps = time_ps; }
+long long tb_port_unit_start_ps(int port) { return gen[port].unit_start_ps; }
+int tb_port_unit_bytes(int port) { return int(gen[port].out.size()); }
+
 int tb_port_busy(int port) {
   const PortGen& g = gen[port];
   return int(g.pending.size() + g.active.size()) + (g.current >= 0 && g.out_pos < g.out.size() ? 1 : 0);
@@ -595,7 +604,14 @@ int tb_port_byte(int port, long long time_ps) {
   PortGen& g = gen[port];
   now_ps = std::max<int64_t>(now_ps, time_ps);
   g.tokens = std::min(g.tokens + g.rate_permille / 1000.0, double(g.burst_limit));
-  if (g.out_pos >= g.out.size()) start_unit(port);
+  if (g.out_pos >= g.out.size()) {
+    if (g.release_ps >= 0 && time_ps >= g.release_ps) {
+      g.hold = false;
+      g.release_ps = -1;
+    }
+    start_unit(port);
+    g.unit_start_ps = time_ps;
+  }
   if (g.current >= 0) {
     Fragment& fg = fragments[g.current];
     if (g.out_pos == 0) {
@@ -635,6 +651,7 @@ void tb_port_event(int kind, int port_mask, long long start_ps, long long before
 void tb_adm_check(int on) { adm_model_check = on != 0; }
 
 void tb_idle_latency_bound(long long bound_ps) { idle_bound_ps = bound_ps; }
+void tb_idle_latency_frames(int count) { idle_expected = count; }
 
 // A counter read at the end of the run, by the address of its low word
 void tb_counter_value(int address, long long value) {
@@ -1028,6 +1045,15 @@ long long tb_frame_out_ps(int frame) {
 int tb_frame_out_link(int frame) {
   auto it = frame_out.find(unsigned(frame));
   return it == frame_out.end() ? -1 : it->second.first;
+}
+
+// From the last bit of the frame's last fragment at the MAC pins to the
+// first bit of its HEADER word at the switch pins, as the idle-link check
+// counts it, or -1 before the frame has left.
+long long tb_frame_first_byte_ps(int frame) {
+  auto it = frame_out.find(unsigned(frame));
+  if (it == frame_out.end() || frames[frame].last_in_ps < 0) return -1;
+  return (it->second.second - LINK_FIRST_BIT_PS) - (frames[frame].last_in_ps + MAC_LAST_BIT_END_PS);
 }
 
 // Link bytes (HEADER, DATA and END words) of the frames that ended on a link
@@ -2009,6 +2035,8 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
         }
       }
     }
+    if (idle_expected >= 0 && idle_frames != unsigned(idle_expected))
+      fail("%u frames met their link idle, the scenario expects %d", idle_frames, idle_expected);
     if (idle_frames == 0) {
       fail("no frame met its link idle, so the first-byte bound was not checked");
     } else {
@@ -2355,6 +2383,7 @@ extern "C" void tb_selftest_clear() {
   adm_open.clear();
   adm_attached = false;
   idle_bound_ps = 0;
+  idle_expected = -1;
 }
 
 // Fragments of one port in a time range, for debugging a run

@@ -72,6 +72,20 @@ module tb_mac #(
     running = 1'b1;
   endtask
 
+  // Moves every later edge by shift_ps, later when positive, by running
+  // step_ppm off its own rate for as long as that takes. The shift lands to
+  // within a fraction of a picosecond, because the rate changes per half bit.
+  task automatic slew(input real shift_ps, input real step_ppm);
+    real base = ppm;
+    real period, moved;
+    if (shift_ps == 0.0 || step_ppm <= 0.0) return;
+    ppm = shift_ps > 0.0 ? base - step_ppm : base + step_ppm;
+    period = bit_ps();
+    moved = period - 2000.0 / (1.0 + base * 1.0e-6);
+    #(longint'(shift_ps / moved * period));
+    ppm = base;
+  endtask
+
   function automatic bit eye_model();
     if (base_ps != 0 || jitter_ps != 0) return 1'b1;
     foreach (skew_ps[k])
