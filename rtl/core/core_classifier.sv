@@ -23,7 +23,7 @@ module core_classifier
   output port_t             entry_port,
   output core_entry_t       entry,
   output logic [16:0]       entry_end,
-  input  logic [7:0][4:0]   entry_level,
+  input  logic [7:0]        entry_room,
 
   output logic              evt_valid,
   input  logic              evt_ready,
@@ -197,7 +197,7 @@ module core_classifier
       hdr_ready  <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        room[p]      <= entry_level[p] < 5'(QUEUE_LIMIT);
+        room[p]      <= entry_room[p];
         hdr_ready[p] <= hdr_valid[p] && !(hdr_data[p].kind == HDR_RESYNC && !resync_ok[p]);
       end
       event_room <= evt_level < 5'(EVENT_LIMIT);

@@ -87,7 +87,7 @@ module core_pipeline
   port_t           entry_port;
   core_entry_t     entry;
   logic [16:0]     entry_end;
-  logic [7:0][4:0] entry_level;
+  logic [7:0]      entry_room;
   logic [1:0]      flush_mode;
   logic [7:0]      port_quiet;
 
@@ -95,7 +95,7 @@ module core_pipeline
     .clk (core_clk), .rst_n (core_rst_n),
     .start, .init_done,
     .hdr_valid, .hdr_pop, .hdr_data,
-    .entry_push, .entry_port, .entry, .entry_end, .entry_level,
+    .entry_push, .entry_port, .entry, .entry_end, .entry_room,
     .evt_valid, .evt_ready, .evt,
     .dev_flush_req, .dev_flush_ack, .flush_mode, .port_quiet,
     .cfg_req, .cfg_we, .cfg_addr, .cfg_wdata, .cfg_ack, .cfg_rdata,
@@ -105,7 +105,7 @@ module core_pipeline
   core_write_engine write_engine (
     .clk (core_clk), .rst_n (core_rst_n),
     .flush_mode, .port_quiet,
-    .entry_push, .entry_port, .entry, .entry_end, .entry_level,
+    .entry_push, .entry_port, .entry, .entry_end, .entry_room,
     .core_fifths, .device_out (dev_flush_req | device_quiet),
     .dec_valid, .dec_ready, .dec,
     .pay_valid, .pay_pop, .pay_data,

@@ -2,13 +2,14 @@
 package core_pkg;
   import olt_pkg::*;
 
-  // The classifier selects for a queue only below its limit, because it samples
-  // the level a cycle early and eight of its operations can be in flight by then.
-  // A queue then holds at most 15 entries, and with the entry in hand a port has
-  // at most 16 decisions outstanding, which its decision queue of the same depth
+  // The classifier selects for a queue only below its limit, because the room
+  // flag reaches it through two flops, one beside the queue and one beside the
+  // selection, and nine of its operations can be in flight by then. A queue
+  // then holds at most 15 entries, and with the entry in hand a port has at
+  // most 16 decisions outstanding, which its decision queue of the same depth
   // takes.
   localparam int QUEUE_DEPTH = 16;
-  localparam int QUEUE_LIMIT = QUEUE_DEPTH - 8;
+  localparam int QUEUE_LIMIT = QUEUE_DEPTH - 9;
   localparam int EVENT_DEPTH = 16;
   localparam int EVENT_LIMIT = EVENT_DEPTH - 8;
 

@@ -16,7 +16,7 @@ module core_write_engine
   input  logic [16:0]     entry_end,
   input  logic [16:0]     core_fifths,
   input  logic [1:0]      device_out,
-  output logic [7:0][4:0] entry_level,
+  output logic [7:0]      entry_room,
 
   input  logic            dec_valid,
   output logic            dec_ready,
@@ -84,12 +84,15 @@ module core_write_engine
   // enqueue or as a skip, until every older end of the other ports is done,
   // so the port engine goes on with the next entries meanwhile. The engine
   // finishes such an entry only while the queue has room.
+  // The port, the spare bits and the bad flag follow from the queue.
   typedef struct packed {
     logic        commit;
-    tcont_t      queue_index;
+    logic [5:0]  tcont;
     cell_t       head;
     cell_t       tail;
-    descriptor_t desc;
+    color_t      color;
+    logic [11:0] port_id;
+    frame_len_t  length;
   } commit_t;
 
   commit_t [7:0] commit_head;
@@ -105,6 +108,13 @@ module core_write_engine
     logic entry_full;
     logic [4:0] dec_level;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [4:0] entry_level;
+
+    // The room flag leaves from a flop beside the queue, because the
+    // classifier's selection sits across the die from some port engines.
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) entry_room[p] <= 1'b0;
+      else        entry_room[p] <= entry_level < 5'(QUEUE_LIMIT);
 
     core_small_fifo #(.WIDTH($bits(core_entry_t)), .DEPTH(QUEUE_DEPTH)) entry_fifo (
       .clk, .rst_n,
@@ -115,7 +125,7 @@ module core_write_engine
       .head      (entry_head[p]),
       .empty     (entry_empty),
       .full      (entry_full),
-      .level     (entry_level[p])
+      .level     (entry_level)
     );
     assign entry_valid[p] = !entry_empty;
 
@@ -175,7 +185,8 @@ module core_write_engine
       .clk, .rst_n,
       .clear     (1'b0),
       .push      ((enq_req[p] && commit_room[p]) || end_skip[p]),
-      .push_data (end_skip[p] ? '0 : {1'b1, enq_queue_p[p], enq_head_p[p], enq_tail_p[p], enq_desc_p[p]}),
+      .push_data (end_skip[p] ? '0 : {1'b1, enq_queue_p[p][5:0], enq_head_p[p], enq_tail_p[p], enq_desc_p[p].color,
+                                      enq_desc_p[p].port_id, enq_desc_p[p].length}),
       .pop       (commit_pop[p]),
       .head      (commit_head[p]),
       .empty     (commit_empty[p]),
@@ -441,7 +452,9 @@ module core_write_engine
     afree_in = '0;
     stat_in  = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (enq_grant[p])   enq_in   = enq_in   | enq_word_t'(commit_head[p][$bits(enq_word_t)-1:0]);
+      if (enq_grant[p])   enq_in   = enq_in   | {port_t'(p), commit_head[p].tcont, commit_head[p].head,
+                                                   commit_head[p].tail, 5'd0, commit_head[p].color, port_t'(p),
+                                                   commit_head[p].port_id, commit_head[p].length};
       if (afree_grant[p]) afree_in = afree_in | {afree_head_p[p], afree_tail_p[p], afree_count_p[p], afree_tcont_p[p]};
       if (stat_grant[p])  stat_in  = stat_in  | stat_ev_p[p];
     end
