@@ -10,8 +10,10 @@ DR-38 comes from the egress link-fill testbench with mixed frame lengths, and
 DR-39 to DR-43 from the review of the express class before its RTL was
 written. DR-44 to DR-46 come from top-level runs at the pins, DR-47 to DR-50
 from the review of their fixes, in which the reviewer also ran a probe of the
-core alone, DR-51 from the top-level scenarios of the fixes, and DR-52 from
-top-level runs of two frames on an idle link. A later fault gets a new row.
+core alone, DR-51 from the top-level scenarios of the fixes, DR-52 from
+top-level runs of two frames on an idle link, and DR-53 to DR-58 from the
+review of the fixes of DR-51 and DR-52, in which the reviewer also ran cases
+on a copy of the core unit testbench. A later fault gets a new row.
 
 .. list-table::
    :header-rows: 1
@@ -739,3 +741,77 @@ top-level runs of two frames on an idle link. A later fault gets a new row.
        the head's length, and no express frame is taken before it.
      - Top-level scenarios ``first_byte_order_b`` and
        ``first_byte_order_b_q0``; egress unit cases of the first visit.
+   * - DR-53
+     - An end fragment that is still in its header FIFO or in the
+       classifier holds nobody, so a frame of another port that ended later
+       can be enqueued first. In a burst of 10-byte fragments on every port,
+       with port phases staggered by 3 cycles, 572 pairs of the 94 us burst
+       were enqueued 1 to 7 cycles out of order, and 142 by 8 cycles with
+       the ports in step. A frame that ended 70 ns later can go first.
+     - high
+     - An end commits only once it is 32 core cycles old, the time an end
+       fragment of another port that ended before it needs to reach the end
+       time queue.
+     - Core unit cases of the commit order, and the burst cases
+       ``burst_fair``, ``burst_fair_lap`` and ``burst_fair_writes`` with
+       their figures unchanged.
+   * - DR-54
+     - End times as 205 / 256 cycles per byte are 3 cycles late at 4,095
+       bytes and up to 0.8 cycles early at 6 bytes, and the stamp of whole
+       core cycles adds up to a cycle across the two devices. A frame with a
+       6-byte last fragment ending 20 ns after one with a 4,095-byte last
+       fragment is taken as the earlier one.
+     - medium
+     - Each receive device keeps a vernier estimate of the core count to a
+       fifth of a cycle, the record carries the fraction, and end times are
+       5 x start + 4 x length fifths, exact.
+     - Top-level scenarios ``latency_end_cell``, ``latency_long_head`` and
+       ``latency_long_head_default_quantum`` at end offsets of 10 to 150 ns.
+   * - DR-55
+     - MAC A's clock stops during a 100-byte end fragment while ports 4 to 7
+       send 65-byte frames. Port 0's end stays queued until its engine runs
+       in flush mode, which waited 1,888 cycles for epoch room after four
+       earlier flushes, and every later end of MAC B is held. Four frames of
+       B were committed instead of about 70, the end time queues of ports 4
+       to 7 reached 18 of 16 entries, and the overflow corrupted queues of
+       the untouched device.
+     - high
+     - The ports of a device whose flush is requested or whose clock has
+       been quiet for 8 cycles hold nobody. A port engine finishes an end
+       fragment only while its commit queue has room, and the end time queue
+       holds 32, so neither queue can overflow.
+     - The reviewer's case is not a committed test. The top-level reset and
+       clock-loss scenarios pass, a core unit case flushes the device of an
+       older end while a later frame waits, and simulation assertions check
+       both queues.
+   * - DR-56
+     - The scheduler empties while the egress FIFO, the reader and the slot
+       still hold frames. A normal queue joins and is marked first, and an
+       express queue joins a cycle later, so three normal frames are ahead
+       of the express frame instead of two: 65.6 us with 9,216-byte frames
+       against the 47.2 us bound.
+     - medium
+     - The mark is given only with the reader, the slot and the egress FIFO
+       empty and the link unpaused, as the specification's idle link is, so
+       an express frame waits behind at most the marked head.
+     - Egress unit case ``first_visit_express``; top-level scenarios
+       ``express_latency_1518`` and ``express_latency_9216``.
+   * - DR-57
+     - The switch pauses the link while a marked queue waits in its visit
+       for the slot. The mark holds the express frames through the pause,
+       and at the release the marked head leaves before queued express
+       frames.
+     - low
+     - A pause drops the mark.
+     - Egress unit case ``first_visit_paused``.
+   * - DR-58
+     - Each port primes 128 contexts with 60-byte first fragments and then
+       sends 128 back-to-back 10-byte end fragments that each add a cell,
+       inside the traffic contract. The events of all ports come at 100 M/s
+       against admission's 75 M/s, header records wait up to 939 cycles, and
+       their stamps, unwrapped in 128 cycles, come out up to 9 us late.
+     - low
+     - None in the stamp. That load is congestion, under which the bound
+       does not apply, and the specification states the late stamp. The
+       admission event bound of the budget does not hold for this pattern.
+     - Listed in the README's known issues; no test.

@@ -253,7 +253,7 @@ Global registers
 Address  Name              Bits     Access  Reset       Contents
 =======  ================  =======  ======  ==========  ========================================================
 0x0000   ID                31:0     RO      0x4F4C5431
-0x0001   VERSION           31:0     RO      0x00010400
+0x0001   VERSION           31:0     RO      0x00010500
 0x0002   RESET_CTRL        0        RW      0           rx_a: hold receive device A in reset
 \        \                 1        RW      0           rx_b: hold receive device B in reset
 \        \                 2        RW      0           tx0: hold link 0 in reset
@@ -302,9 +302,11 @@ with the new mask and length. The pulse and the RESET_CTRL levels are ORed. A
 read of RESET_PULSE returns the last value written. What each reset does is
 given in the specification, section Resets.
 
-VERSION reads 0x00010400 from release 1.4 on, which keeps the sweep visits
-and the write-state reads from holding back the fragments of small-fragment
-bursts and clears a pending ECC_INJECT flip at a reset. Release 1.3, the first
+VERSION reads 0x00010500 from release 1.5 on, in which a frame that finds its
+link idle is not passed by a frame that ended after it. Release 1.4 read
+0x00010400, which keeps the sweep visits and the write-state reads from
+holding back the fragments of small-fragment bursts and clears a pending
+ECC_INJECT flip at a reset. Release 1.3, the first
 with the express class, read 0x00010300. Release 1.2, the first with the receive delay training, read
 0x00010200. Release 1.1, the first with the maximum frame length
 table and the T-CONT oversize counters, read 0x00010100, and release 1.0
@@ -708,6 +710,15 @@ resource. Where the RTL settles no order, the entry says so.
        and DRR's passes and read-ahead go on, so neither class stops. DRR
        takes nothing from the activation on until the express side is
        empty again.
+   * - Last fragments of two frames of one link that end close together at
+       the MAC pins
+     - A frame that finds its link idle leaves ahead of every frame of the
+       link whose last fragment ends 8 ns or more after its own, whether
+       either needed an admission decision and whatever their lengths,
+       quanta and classes. Within 8 ns the order is free: a record is
+       stamped to 2 ns, and a port's latency from the pins depends on its
+       lane alignment by up to 6 ns. Frames that find their link busy leave
+       in the order of DRR and the express class.
    * - Express frames queued at a pause (egress)
      - Nothing is taken while the link is paused. The express heads are asked
        for during the pause, and after the release every queued express frame

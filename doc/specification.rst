@@ -946,9 +946,9 @@ fragment's action (append, discard, unknown, abort, drop), its length, flags
 and the frame bytes ahead of it. An entry that waits for a decision is matched
 in order with the decisions of its port, which come back in event order and
 carry their port. The classifier selects a port only while its queue holds
-fewer than 8 entries, so a queue never holds more than 15 entries and a port
-never has more than 16 decisions outstanding, which its decision queue of 16
-holds.
+fewer than 7 entries, seen through a flop beside the queue and one beside the
+selection, so a queue never holds more than 15 entries and a port never has
+more than 16 decisions outstanding, which its decision queue of 16 holds.
 
 When an entry's decision admits cells, the engine takes exactly that many cells
 from the free list and links them to the frame's chain at once. A chain
@@ -983,18 +983,33 @@ core cycle, when its last byte reaches the core. That is the record's stamp
 and fraction, with the stamp placed in the 128 core cycles before the
 classifier reads the record, plus four fifths per payload byte, because a
 port delivers one byte per 8 ns. The write engine keeps the end times of each port's end fragments that
-can still commit, those with the append action, in a queue of 16 beside the
+can still commit, those with the append action, in a queue of 32 beside the
 fragment queue. When the port engine has finished such an entry, with its
 enqueue or without one, the entry waits in the port's commit queue of 16. The
-head of a commit queue asks for the enqueue port only while no other port
-holds an end fragment with an earlier end time, or with the same end time
-and a lower port number. A finished entry without an enqueue leaves its
-queues as soon as it reaches the head. The port engine goes on with its next
-entries meanwhile, and an enqueue into an empty commit queue asks in its own
-cycle, so an idle port loses no cycle.
+head of a commit queue asks for the enqueue port only when both hold:
 
-An enqueue thus waits only for ends that came before it, at most for the
-older frame's decision and payload. End times are compared modulo 2^17
+* its end is at least ORDER_WAIT (32) core cycles old, the time an end
+  fragment of another port that ended before it takes to reach the end time
+  queue (the header crossing, a header FIFO wait of up to 19 cycles in a
+  burst with a sweep lap, and the classifier), and
+* no other port holds an end fragment with an earlier end time, or with the
+  same end time and a lower port number.
+
+A finished entry without an enqueue leaves its queues as soon as it reaches
+the head. The port engine goes on with its next entries meanwhile, and an
+enqueue into an empty commit queue asks in its own cycle. A port engine
+finishes an end fragment only while its commit queue holds at most 12
+entries, so neither queue can overflow: the end time queue holds at most the
+fragment queue's 15, the entry in hand, 14 in the commit queue and two on
+their way. The ports of a receive device whose flush is requested, or whose
+clock has given no activity edge for 8 core cycles, hold no other port,
+because their cut frames are aborted anyway and their finished frames may
+follow later ends.
+
+An enqueue thus waits 32 cycles after its own end and otherwise only for ends
+that came before it, at most for the older frame's decision and payload. The
+slowest path of the first-byte budget, a last fragment that needs a decision,
+reaches its enqueue later than that anyway. End times are compared modulo 2^17
 fifths, which holds while every end still held lies within 131 us of the
 others. The fragment queue holds at most 15 entries and the longest fragment
 takes 33 us. The stamp places a record within 2 ns, and a port's latency
@@ -2398,9 +2413,10 @@ Classifier
   undefined, so synthesis adds no bypass behind their read address. Only the
   state RAM meets that case, and stage B replaces its word. A simulation
   assertion checks that the context table never does.
-* Queue and event levels are compared a cycle early, so a port is selected
-  only while its queue holds fewer than 8 of 16 entries and the event FIFO
-  fewer than 8 of 16.
+* The queue room is compared beside the queue and registered again beside the
+  selection, two cycles early, so a port is selected only while its queue
+  holds fewer than 7 of 16 entries. The event level is compared a cycle
+  early, and the event FIFO must hold fewer than 8 of 16.
 * The stages are select, I, table read (A), RAM register (B), compare and
   maximum length read (C), maximum register (D), length compare, decide and
   state write (E), then push of the entry and the event (F). ``hdr_pop``
