@@ -79,7 +79,12 @@ struct Fragment {
   bool end = false;
   std::vector<uint8_t> data;
   int cut = -1;   // payload word from which the receiver pads with zero words
+  uint64_t placed = 0, popped = 0;   // cycles of the header's write and pop
 };
+
+// The core cycle in which the last byte of a fragment placed at `placed` reaches
+// the core, at 0.8 cycles per byte.
+uint64_t end_time(const Fragment& f) { return f.placed + f.data.size() * 205 / 256; }
 
 // Decisions of the admission stub, a pure function of each context's event sequence
 struct AdmissionRule {
@@ -88,11 +93,19 @@ struct AdmissionRule {
   int abort_pct = 0;
   std::map<int, bool> drop_bit;
   std::map<int, int> count;
+  std::map<int, std::deque<std::pair<int, int>>> forced;
 
   struct Decision { int verdict, reason, cells; };
 
   Decision decide(int ctx, bool first, int cells) {
     int n = count[ctx]++;
+    auto& next = forced[ctx];
+    if (!next.empty()) {
+      auto [verdict, reason] = next.front();
+      next.pop_front();
+      drop_bit[ctx] = true;
+      return {verdict, reason, 0};
+    }
     uint64_t h = mix(seed ^ (uint64_t(ctx) << 32) ^ uint64_t(n)) % 100;
     if (first) {
       drop_bit[ctx] = int(h) < drop_pct;
@@ -116,6 +129,7 @@ struct ExpectedCommit {
   int ctx, port_id, color;
   std::vector<uint8_t> data;
   bool uncertain = false;
+  uint64_t end = 0, placed = 0, popped = 0;   // of the end fragment
 };
 
 // Reference reassembly, driven by the fragments in the order the core pops them
@@ -175,7 +189,7 @@ struct Model {
       if (!x.live) stat(STK_DROP, d.reason);
       x.mode = ACTIVE;
       overrun(f, x);
-      if (f.end) finish(port, c, f.pid);
+      if (f.end) finish(port, c, f);
       return;
     }
     int after = x.bytes + len;
@@ -205,7 +219,7 @@ struct Model {
     overrun(f, x);
     x.bytes = after;
     x.data.insert(x.data.end(), f.data.begin(), f.data.end());
-    if (f.end) finish(port, c, f.pid);
+    if (f.end) finish(port, c, f);
   }
 
   // a cut fragment aborts a live frame, the context goes on discarding to the end fragment
@@ -215,10 +229,10 @@ struct Model {
     x.live = false;
   }
 
-  void finish(int port, int c, int pid) {
+  void finish(int port, int c, const Fragment& f) {
     Context& x = ctx[c];
     if (x.live) {
-      commits[port * 64 + x.tcont].push_back({c, pid, x.color, x.data, false});
+      commits[port * 64 + x.tcont].push_back({c, f.pid, x.color, x.data, false, end_time(f), f.placed, f.popped});
       stat(STK_COMMIT, 0);
     }
     x.mode = IDLE;
@@ -264,6 +278,8 @@ struct Bench {
     std::deque<uint64_t> pay;
     std::vector<uint64_t> streaming;
     std::size_t stream_pos = 0;
+    std::deque<std::pair<uint64_t, uint64_t>> paced;   // payload words at the line rate, with their cycles
+    uint64_t line_free = 0;
   } port[PORTS];
   int start_pct = 100, word_pct = 100;
 
@@ -283,6 +299,8 @@ struct Bench {
   long cells_popped = 0, cells_freed = 0, cells_committed = 0, frames_committed = 0;
   int fl_valid_pct = 100, enq_ready_pct = 100, afree_ready_pct = 100, stat_ready_pct = 100;
   std::map<int, std::vector<int>> commit_log;   // queue -> ctx in commit order
+  struct Enqueue { uint64_t cycle; int port, ctx; uint64_t end, placed, popped; };
+  std::vector<Enqueue> enqueues;   // every matched commit, in enqueue order
 
   // buffer
   std::vector<std::array<uint8_t, 16>> buffer = std::vector<std::array<uint8_t, 16>>(CELLS * 4);
@@ -304,6 +322,12 @@ struct Bench {
   std::vector<StatRecord> stat_log;
   bool defer_port[PORTS] = {};
   std::vector<std::pair<int, Fragment>> deferred;
+
+  // what the commit order cases need
+  struct Transfer { uint64_t cycle; int port; };
+  std::vector<Transfer> decision_log;
+  uint64_t flush_ack_cycle = 0;
+  uint64_t time_offset = 0;
 
   explicit Bench(uint64_t seed) : rng(seed) {
     top = new Vcore_pipeline;
@@ -332,6 +356,12 @@ struct Bench {
     model.rule.abort_pct = rule.abort_pct = abort_pct;
   }
 
+  // the next decision for the context, in place of the rule's
+  void force_decision(int ctx, int verdict, int reason) {
+    rule.forced[ctx].push_back({verdict, reason});
+    model.rule.forced[ctx].push_back({verdict, reason});
+  }
+
   // The record carries the core time of its write, as the receivers stamp it.
   uint64_t header_word(const Fragment& f) {
     uint32_t gray = top->time_gray, stamp = 0;
@@ -355,28 +385,49 @@ struct Bench {
     return words;
   }
 
-  // header goes in at once, payload follows word by word
+  // The header goes in at once and the payload follows word by word, often
+  // faster than the line. A header waits until the bytes ahead of it would
+  // have passed at the line rate, with its own 5 bytes, so that the ends of a
+  // port's fragments come in order as at the pins.
   void feed_ports() {
     for (int p = 0; p < PORTS; p++) {
       Port& x = port[p];
       if (flush_req[p / 4]) continue;
       if (x.stream_pos < x.streaming.size()) {
         if (x.pay.size() < 512 && chance(word_pct)) x.pay.push_back(x.streaming[x.stream_pos++]);
-      } else if (!x.pending.empty() && x.hdr.size() < 512 && chance(start_pct)) {
+      } else if (!x.pending.empty() && x.hdr.size() < 512 && cycle >= x.line_free && chance(start_pct)) {
         Fragment f = x.pending.front();
         x.pending.pop_front();
+        f.placed = cycle;
+        x.line_free = f.resync ? cycle : end_time(f) + 4;
         x.hdr.push_back({header_word(f), f});
         x.streaming = f.resync ? std::vector<uint64_t>() : payload_words(f);
         x.stream_pos = 0;
+      }
+      while (!x.paced.empty() && x.paced.front().first <= cycle && x.pay.size() < 512) {
+        x.pay.push_back(x.paced.front().second);
+        x.paced.pop_front();
       }
     }
   }
 
   // a fragment placed straight into both FIFOs
-  void place(int p, const Fragment& f) {
+  void place(int p, Fragment f) {
+    f.placed = cycle;
     port[p].hdr.push_back({header_word(f), f});
     if (!f.resync)
       for (uint64_t w : payload_words(f)) port[p].pay.push_back(w);
+  }
+
+  // The header goes in now and each payload word when its last byte has
+  // arrived at the line rate, the first `words` of them only (a stopped clock).
+  void send(int p, Fragment f, int words = -1) {
+    f.placed = cycle;
+    port[p].hdr.push_back({header_word(f), f});
+    std::vector<uint64_t> all = payload_words(f);
+    int n = int(f.data.size());
+    for (int k = 0; k < int(all.size()) && (words < 0 || k < words); k++)
+      port[p].paced.push_back({cycle + uint64_t(std::min(4 * k + 4, n)) * 205 / 256, all[k]});
   }
 
   void drive() {
@@ -473,6 +524,7 @@ struct Bench {
       }
       CHECK(bad == 0, "commit queue %d Port-ID %03x: %d of %d bytes wrong", queue, port_id, bad, length);
       commit_log[queue].push_back(e.ctx);
+      enqueues.push_back({cycle, queue / 64, e.ctx, e.end, e.placed, e.popped});
     }
     cells_committed += long(chain.size());
     frames_committed++;
@@ -516,8 +568,10 @@ struct Bench {
       if ((hdr_pop >> p) & 1) {
         CHECK(!port[p].hdr.empty(), "header pop on empty FIFO %d", p);
         if (!port[p].hdr.empty()) {
-          if (defer_port[p]) deferred.push_back({p, port[p].hdr.front().second});
-          else model.fragment(p, port[p].hdr.front().second);
+          Fragment f = port[p].hdr.front().second;
+          f.popped = cycle;
+          if (defer_port[p]) deferred.push_back({p, f});
+          else model.fragment(p, f);
           port[p].hdr.pop_front();
         }
         port_pop_cycle[p] = cycle;
@@ -532,6 +586,7 @@ struct Bench {
     if (dec) last_dec_cycle = cycle;
     if (enq) last_enq_cycle = cycle;
     if (evt) on_event(evt_word);
+    if (dec) decision_log.push_back({cycle, decisions.front().port});
     if (dec) decisions.pop_front();
     if (fl) {
       CHECK(!free_list.empty(), "fl_pop with an empty free list");
@@ -600,7 +655,11 @@ struct Bench {
     port[0].hdr.clear();
     run(3);
     top->start = 1;
+    time_offset = cycle - design_time();
   }
+
+  // the design's 14-bit core time, read only to count wraps of the end times
+  uint64_t design_time() { return top->rootp->core_pipeline__DOT__core_time; }
 
   // the request goes out with the next step
   void cfg_start(bool we, int addr, uint32_t wdata) {
@@ -633,7 +692,7 @@ struct Bench {
 
   bool idle() {
     for (int p = 0; p < PORTS; p++)
-      if (!port[p].pending.empty() || !port[p].hdr.empty() || !port[p].pay.empty() ||
+      if (!port[p].pending.empty() || !port[p].hdr.empty() || !port[p].pay.empty() || !port[p].paced.empty() ||
           port[p].stream_pos < port[p].streaming.size())
         return false;
     if (!decisions.empty() || top->evt_valid || top->enq_valid || top->afree_valid || top->stat_valid)
@@ -674,10 +733,12 @@ struct Bench {
     int limit = 100000;
     while (!((top->dev_flush_ack >> d) & 1) && limit--) step();
     CHECK((top->dev_flush_ack >> d) & 1, "dev_flush_ack %d never rose", d);
+    flush_ack_cycle = cycle;
     // the monitor resets the FIFOs of the device
     for (int p = 4 * d; p < 4 * d + 4; p++) {
       port[p].hdr.clear();
       port[p].pay.clear();
+      port[p].paced.clear();
       port[p].streaming.clear();
       port[p].stream_pos = 0;
     }
@@ -966,6 +1027,7 @@ void test_core_reset() {
   for (auto& x : b.port) {
     x.hdr.clear();
     x.pay.clear();
+    x.paced.clear();
     x.streaming.clear();
     x.stream_pos = 0;
   }
