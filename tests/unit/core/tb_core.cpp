@@ -1635,6 +1635,280 @@ void test_dr32() {
   b.final_checks("dr32");
 }
 
+// Commit order. Port 4 (MAC B) and port 0 (MAC A) each have a frame open, and
+// their end fragments are sent at the line rate so that the ends, by the
+// record's stamp and 0.8 cycles per byte, lie a chosen distance apart.
+constexpr int ORDER_PID0 = 0x0B1, ORDER_PID4 = 0x4B2;
+constexpr int ORDER_LATENCY = 30;
+
+// A frame whose end is complete waits at the head of its commit queue. The
+// older end leaves its queue with its own grant, and then the hold and the
+// grant of the waiting frame are each taken from a flop, so the two enqueues
+// are three cycles apart. One cycle is spare.
+constexpr int ORDER_GAP = 4;
+
+struct OrderTrial { long end4, end0, dec4, enq4, enq0; };
+
+long enqueue_at(const Bench& b, int port, std::size_t from) {
+  for (std::size_t i = from; i < b.enqueues.size(); i++)
+    if (b.enqueues[i].port == port) return long(b.enqueues[i].cycle);
+  return -1;
+}
+
+long decision_at(const Bench& b, int port, uint64_t from) {
+  for (const auto& d : b.decision_log)
+    if (d.cycle >= from && d.port == port) return long(d.cycle);
+  return -1;
+}
+
+void order_setup(Bench& b) {
+  b.reset();
+  b.latency_min = b.latency_max = ORDER_LATENCY;
+  b.configure(ctx_of(0, ORDER_PID0), {true, 0, 3, 0});
+  b.configure(ctx_of(4, ORDER_PID4), {true, 4, 3, 1});
+  prime(b, 0, ORDER_PID0);
+  prime(b, 4, ORDER_PID4);
+  b.drain();
+}
+
+void order_firsts(Bench& b, int bytes4, int bytes0) {
+  if (bytes4 > 0) b.send(4, frag(ORDER_PID4, false, bytes4, b.rng));
+  if (bytes0 > 0) b.send(0, frag(ORDER_PID0, false, bytes0, b.rng));
+  b.drain();
+}
+
+// the two end fragments, port 0's ending `d` cycles after port 4's
+OrderTrial order_ends(Bench& b, const Fragment& last4, const Fragment& last0, int d) {
+  long time4 = long(last4.data.size() * 205 / 256), time0 = long(last0.data.size() * 205 / 256);
+  long lead = time4 + d - time0;
+  std::size_t mark = b.enqueues.size();
+  uint64_t from = b.cycle;
+  uint64_t t4 = b.cycle + uint64_t(std::max(0L, -lead)), t0 = t4 + lead;
+  while (b.cycle <= std::max(t0, t4)) {
+    if (b.cycle == t4) {
+      b.send(4, last4);
+      if (last4.cut >= 0) b.place(4, resync_record());
+    }
+    if (b.cycle == t0) b.send(0, last0);
+    b.step();
+  }
+  b.drain();
+  long end4 = long(t4) + time4;
+  return {end4, long(t0) + time0, decision_at(b, 4, from), enqueue_at(b, 4, mark), enqueue_at(b, 0, mark)};
+}
+
+// cycles from a cycle of the trial to port 4's end, or none
+std::string since(long cycle, long end4) { return cycle < 0 ? "none" : std::to_string(cycle - end4); }
+
+// Port 0's 20-byte end fragment alone: cycles from its end to its enqueue.
+long order_reference(Bench& b) {
+  order_firsts(b, 0, 100);
+  std::size_t mark = b.enqueues.size();
+  Fragment last = frag(ORDER_PID0, true, 20, b.rng);
+  long end = long(b.cycle + last.data.size() * 205 / 256);
+  b.send(0, last);
+  b.drain();
+  long enq = enqueue_at(b, 0, mark);
+  CHECK(enq >= 0, "(order) reference frame of port 0 not enqueued");
+  return enq - end;
+}
+
+// Port 4's 5-byte end fragment adds the frame's second cell and waits 30
+// cycles for its decision. Port 0's 20-byte end fragment adds none and ends d
+// cycles later, so it would be enqueued first without the order. Port 4's own
+// enqueue must take no longer from its decision than in case latency, which
+// has the same frame. On a tie the lower port goes first, and a port 0 end
+// that is not later waits for nothing.
+void test_order_decision() {
+  Bench b(41);
+  order_setup(b);
+  const int distances[] = {1, 2, 5, 10, 20, 0, -1};
+  for (int d : distances) {
+    order_firsts(b, 60, 100);
+    Fragment last4 = frag(ORDER_PID4, true, 5, b.rng);
+    Fragment last0 = frag(ORDER_PID0, true, 20, b.rng);
+    OrderTrial t = order_ends(b, last4, last0, d);
+    std::printf("order_decision: port 0 ends %+d cycles after port 4; from port 4's end: decision %s, "
+                "enqueue of port 4 %s, of port 0 %s\n",
+                d, since(t.dec4, t.end4).c_str(), since(t.enq4, t.end4).c_str(), since(t.enq0, t.end4).c_str());
+    CHECK(t.enq4 >= 0 && t.enq0 >= 0 && t.dec4 >= 0, "(order_decision) %+d: enqueues %ld and %ld, decision %ld", d,
+          t.enq4, t.enq0, t.dec4);
+    if (t.enq4 < 0 || t.enq0 < 0 || t.dec4 < 0) continue;
+    if (d > 0) {
+      CHECK(t.enq4 < t.enq0, "(order_decision) %+d: port 0 enqueued %ld cycles before port 4", d, t.enq4 - t.enq0);
+      CHECK(t.enq0 - t.enq4 <= ORDER_GAP, "(order_decision) %+d: port 0 enqueued %ld cycles after port 4, bound %d", d,
+            t.enq0 - t.enq4, ORDER_GAP);
+      CHECK(t.enq4 - t.dec4 <= COMMIT_CYCLES, "(order_decision) %+d: port 4 enqueued %ld cycles after its decision, "
+            "bound %d", d, t.enq4 - t.dec4, COMMIT_CYCLES);
+    } else {
+      CHECK(t.enq0 < t.dec4, "(order_decision) %+d: port 0 enqueued %ld cycles after port 4's decision", d,
+            t.enq0 - t.dec4);
+    }
+  }
+  CHECK(b.frames_committed == 2 * long(std::size(distances)), "(order_decision) %ld frames committed",
+        b.frames_committed);
+  b.final_checks("order_decision");
+}
+
+// Port 4's 1,500-byte end fragment reaches the core first, but its end lies
+// 1,200 cycles ahead. Port 0's 20-byte end fragment follows 10 cycles later,
+// ends long before it and needs no decision, so it must be enqueued as soon as
+// when it is alone (two cycles spare for the write port and free list that
+// port 4 shares) and before port 4's end.
+void test_order_no_false_hold() {
+  Bench b(42);
+  order_setup(b);
+  long alone = order_reference(b);
+
+  order_firsts(b, 60, 100);
+  std::size_t mark = b.enqueues.size();
+  uint64_t from = b.cycle;
+  Fragment last4 = frag(ORDER_PID4, true, 1500, b.rng);
+  long end4 = long(b.cycle + last4.data.size() * 205 / 256);
+  b.send(4, last4);
+  b.run(10);
+  Fragment last0 = frag(ORDER_PID0, true, 20, b.rng);
+  long end0 = long(b.cycle + last0.data.size() * 205 / 256);
+  b.send(0, last0);
+  b.drain();
+  long enq0 = enqueue_at(b, 0, mark), enq4 = enqueue_at(b, 4, mark), dec4 = decision_at(b, 4, from);
+  std::printf("order_no_false_hold: port 0 enqueued %ld cycles after its end (%ld alone), %ld cycles before port 4's "
+              "end; port 4 decided %ld and enqueued %ld cycles after its end\n",
+              enq0 - end0, alone, end4 - enq0, dec4 - end4, enq4 - end4);
+  CHECK(enq0 >= 0 && enq4 >= 0, "(order_no_false_hold) enqueues %ld and %ld", enq0, enq4);
+  if (enq0 >= 0) {
+    CHECK(enq0 - end0 <= alone + 2, "(order_no_false_hold) port 0 enqueued %ld cycles after its end, %ld alone",
+          enq0 - end0, alone);
+    CHECK(enq0 < end4, "(order_no_false_hold) port 0 enqueued %ld cycles after port 4's end", enq0 - end4);
+  }
+  CHECK(b.frames_committed == 3, "(order_no_false_hold) %ld frames committed", b.frames_committed);
+  b.final_checks("order_no_false_hold");
+}
+
+// Port 4's older end fragment belongs to a frame that is never committed:
+// aborted with NO_BUFFER at its decision, cut by the payload FIFO, dropped at
+// its first fragment, or dropped as a frame of one fragment (with a decision
+// latency of 60 cycles, so that it comes after both ends). Port 0's end, 5
+// cycles later, waits until port 4's entry has finished, which is not before
+// port 4's decision. The entry sends its drop or discard count as it
+// finishes, and port 0 must follow within ORDER_GAP of it. A RUNT end is
+// dropped by the classifier, so port 0 never waits for it.
+void test_order_abort() {
+  Bench b(43);
+  order_setup(b);
+  long alone = order_reference(b);
+  const int c4 = ctx_of(4, ORDER_PID4);
+  const char* names[] = {"no_buffer", "cut", "dropped_first", "one_fragment_dropped", "runt"};
+  const int kinds[] = {STK_DROP, STK_DROP, STK_DISCARD, STK_DROP, STK_DROP};
+  const int reasons[] = {RSN_NO_BUFFER, RSN_OVERRUN, 0, RSN_WRED_RANDOM, RSN_RUNT};
+  for (int v = 0; v < 5; v++) {
+    uint64_t from = b.cycle;
+    long committed = b.frames_committed;
+    Fragment last4;
+    b.latency_min = b.latency_max = v == 3 ? 2 * ORDER_LATENCY : ORDER_LATENCY;
+    if (v == 0) {
+      order_firsts(b, 60, 100);
+      b.force_decision(c4, VRD_ABORT, RSN_NO_BUFFER);
+      last4 = frag(ORDER_PID4, true, 5, b.rng);
+    } else if (v == 1) {
+      order_firsts(b, 60, 100);
+      last4 = cut_frag(ORDER_PID4, true, 5, 1, b.rng);
+    } else if (v == 2) {
+      b.force_decision(c4, VRD_DROP, RSN_WRED_RANDOM);
+      order_firsts(b, 60, 100);
+      last4 = frag(ORDER_PID4, true, 5, b.rng);
+    } else if (v == 3) {
+      b.force_decision(c4, VRD_DROP, RSN_WRED_RANDOM);
+      order_firsts(b, 0, 100);
+      last4 = frag(ORDER_PID4, true, 70, b.rng);
+    } else {
+      order_firsts(b, 0, 100);
+      last4 = frag(ORDER_PID4, true, 30, b.rng);
+    }
+    OrderTrial t = order_ends(b, last4, frag(ORDER_PID0, true, 20, b.rng), 5);
+
+    // the resync record behind the cut leaves port 4's contexts stale
+    if (v == 1) {
+      prime(b, 4, ORDER_PID4);
+      b.drain();
+    }
+    long count = stat_cycle(b, kinds[v], reasons[v], c4, from);
+    long finished = count < 0 ? -1 : long(from) + count;
+    std::printf("order_abort %s: from port 4's end: decision %s, its count %s, enqueue of port 4 %s, of port 0 %s "
+                "(%ld after its end, %ld alone)\n",
+                names[v], since(t.dec4, t.end4).c_str(), since(finished, t.end4).c_str(), since(t.enq4, t.end4).c_str(),
+                since(t.enq0, t.end4).c_str(), t.enq0 - t.end0, alone);
+    CHECK(finished >= 0, "(order_abort %s) no count of port 4's frame", names[v]);
+    CHECK(t.enq4 < 0, "(order_abort %s) port 4's frame enqueued", names[v]);
+    CHECK(t.enq0 >= 0, "(order_abort %s) port 0's frame never enqueued", names[v]);
+    CHECK(b.frames_committed == committed + 1, "(order_abort %s) %ld frames committed", names[v],
+          b.frames_committed - committed);
+    if (t.enq0 < 0 || finished < 0) continue;
+    if (v < 4) {
+      CHECK(t.dec4 >= 0 && t.enq0 > t.dec4, "(order_abort %s) port 0 enqueued %ld cycles after port 4's decision",
+            names[v], t.enq0 - t.dec4);
+      CHECK(t.enq0 - finished <= ORDER_GAP,
+            "(order_abort %s) port 0 enqueued %ld cycles after port 4's count, bound %d", names[v],
+            t.enq0 - finished, ORDER_GAP);
+    } else {
+      CHECK(t.dec4 < 0, "(order_abort runt) port 4 sent an event");
+      CHECK(t.enq0 - t.end0 <= alone + 2, "(order_abort runt) port 0 enqueued %ld cycles after its end, %ld alone",
+            t.enq0 - t.end0, alone);
+    }
+  }
+  CHECK(b.stat_count(STK_DROP, RSN_NO_BUFFER) == 1 && b.stat_count(STK_DROP, RSN_OVERRUN) == 1 &&
+        b.stat_count(STK_DROP, RSN_WRED_RANDOM) == 2 && b.stat_count(STK_DROP, RSN_RUNT) >= 1,
+        "(order_abort) drops: NO_BUFFER %ld, OVERRUN %ld, WRED_RANDOM %ld", b.stat_count(STK_DROP, RSN_NO_BUFFER),
+        b.stat_count(STK_DROP, RSN_OVERRUN), b.stat_count(STK_DROP, RSN_WRED_RANDOM));
+  b.final_checks("order_abort");
+}
+
+// MAC B's clock stops 10 words into port 4's 200-byte end fragment, whose
+// decision has come back. Port 0's end fragment ends 10 cycles after port 4's
+// would have and waits for it. Port 4's frame is aborted by the device flush,
+// and port 0's frame follows as soon as port 4's entry has finished, which is
+// by the flush acknowledge.
+void test_order_flush() {
+  Bench b(44);
+  order_setup(b);
+  order_firsts(b, 60, 100);
+  std::size_t mark = b.enqueues.size();
+  uint64_t from = b.cycle;
+  Fragment last4 = frag(ORDER_PID4, true, 200, b.rng), last0 = frag(ORDER_PID0, true, 20, b.rng);
+  long end4 = long(b.cycle + last4.data.size() * 205 / 256);
+  b.send(4, last4, 10);
+  long end0 = end4 + 10;
+  while (long(b.cycle + last0.data.size() * 205 / 256) < end0) b.step();
+  b.send(0, last0);
+
+  // well past the clock monitor's 64 cycles
+  while (long(b.cycle) < end0 + 200) b.step();
+  long early = enqueue_at(b, 0, mark);
+  CHECK(early < 0, "(order_flush) port 0 enqueued %ld cycles after port 4's end, before the flush", early - end4);
+  long drops = b.stat_count(STK_DROP, RSN_CLOCK_LOSS);
+  long flush_at = long(b.cycle);
+  b.flush_device(1);
+  b.drain();
+  long enq0 = enqueue_at(b, 0, mark), dec4 = decision_at(b, 4, from);
+  std::printf("order_flush: from port 4's end: decision %ld, flush %ld, acknowledge %ld, enqueue of port 0 %s, "
+              "of port 4 %s\n",
+              dec4 - end4, flush_at - end4, long(b.flush_ack_cycle) - end4, since(enq0, end4).c_str(),
+              since(enqueue_at(b, 4, mark), end4).c_str());
+  CHECK(dec4 >= 0 && dec4 < flush_at, "(order_flush) port 4's decision at %ld, flush at %ld", dec4 - end4,
+        flush_at - end4);
+  CHECK(enq0 >= 0, "(order_flush) port 0's frame never enqueued");
+  if (enq0 >= 0) {
+    CHECK(enq0 >= flush_at, "(order_flush) port 0 enqueued %ld cycles before the flush", flush_at - enq0);
+    CHECK(enq0 <= long(b.flush_ack_cycle) + ORDER_GAP, "(order_flush) port 0 enqueued %ld cycles after the "
+          "acknowledge, bound %d", enq0 - long(b.flush_ack_cycle), ORDER_GAP);
+  }
+  CHECK(enqueue_at(b, 4, mark) < 0, "(order_flush) port 4's frame enqueued");
+  CHECK(b.stat_count(STK_DROP, RSN_CLOCK_LOSS) == drops + 1, "(order_flush) %ld CLOCK_LOSS drops",
+        b.stat_count(STK_DROP, RSN_CLOCK_LOSS) - drops);
+  CHECK(b.frames_committed == 1, "(order_flush) %ld frames committed", b.frames_committed);
+  b.final_checks("order_flush");
+}
+
 // random interleaved frames on all ports against the reference reassembly
 void test_random(uint64_t seed, int frames_per_port, bool with_flush, int cuts_per_mille = 0) {
   Bench b(seed);
@@ -1751,6 +2025,10 @@ int main(int argc, char** argv) {
     test_random(23, 500, false);
   }
   if (want("flush")) test_random(22, 400, true);
+  if (want("order") || want("order_decision")) test_order_decision();
+  if (want("order") || want("order_no_false_hold")) test_order_no_false_hold();
+  if (want("order") || want("order_abort")) test_order_abort();
+  if (want("order") || want("order_flush")) test_order_flush();
   if (errors) {
     std::printf("FAIL: %d errors\n", errors);
     return 1;
