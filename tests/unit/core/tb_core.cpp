@@ -1909,6 +1909,63 @@ void test_order_flush() {
   b.final_checks("order_flush");
 }
 
+// Every two frames of different ports whose ends lie 2 cycles or more apart
+// must be enqueued in end order. A pair is left out when one of its end
+// records waited more than STAMP_WINDOW cycles in its header FIFO, because the
+// 7-bit stamp then places its end 128 cycles late. It is also left out when
+// the classifier read the earlier end's record less than READ_MARGIN cycles
+// before the other frame's enqueue, because the write engine did not hold
+// that end yet. The entry leaves the classifier with its event, 6 cycles after
+// the header pop (case latency), and the end queue, the hold, the enqueue
+// grant and the output queue take a cycle each. No cycle is spare: with 9,
+// one pair of the second random run fails.
+constexpr uint64_t STAMP_WINDOW = 120;
+constexpr uint64_t READ_MARGIN = 10;
+
+void check_commit_order(const Bench& b, const char* name) {
+  const auto& log = b.enqueues;
+  auto late = [&](const Bench::Enqueue& e) { return e.popped - e.placed > STAMP_WINDOW; };
+  auto wrap = [&](const Bench::Enqueue& e) { return (e.end - b.time_offset) >> 14; };
+  long pairs = 0, near = 0, across = 0, wrong = 0, unread = 0, unread_after = 0, unread_gap = 0, waited = 0;
+  for (const auto& e : log) waited += late(e);
+  for (std::size_t i = 0; i < log.size(); i++) {
+    if (late(log[i])) continue;
+    for (std::size_t j = i + 1; j < log.size(); j++) {
+      const auto& first = log[i];
+      const auto& second = log[j];
+      if (first.port == second.port || late(second)) continue;
+      long gap = long(second.end) - long(first.end);
+      if (gap > -2 && gap < 2) continue;
+      if (gap <= -2 && second.popped + READ_MARGIN > first.cycle) {
+        unread++;
+        unread_after += second.popped >= first.cycle;
+        unread_gap = std::max(unread_gap, -gap);
+        continue;
+      }
+      pairs++;
+
+      // pairs close enough to be compared, whose 14-bit end times wrap between them
+      if (gap > -8192 && gap < 8192) {
+        near++;
+        across += wrap(first) != wrap(second);
+      }
+      if (gap <= -2 && ++wrong <= 5)
+        std::printf("%s: port %d's frame ending at %ld enqueued at %ld, ahead of port %d's ending %ld cycles earlier "
+                    "(read at %ld, enqueued at %ld)\n", name, first.port, long(first.end), long(first.cycle),
+                    second.port, -gap, long(second.popped), long(second.cycle));
+    }
+  }
+  long span = log.empty() ? 0 : long(log.back().end - log.front().end);
+  std::printf("%s: commit order of %ld pairs of frames checked over %zu frames, %ld out of order; %ld pairs less "
+              "than 8,192 cycles apart, %ld of them across a wrap of the 14-bit end time (%ld wraps)\n",
+              name, pairs, log.size(), wrong, near, across, span >> 14);
+  std::printf("%s: left out %ld frames whose record waited over %ld cycles, and %ld pairs whose earlier end was read "
+              "less than %ld cycles before the other's enqueue (%ld after it), up to %ld cycles earlier\n",
+              name, waited, long(STAMP_WINDOW), unread, long(READ_MARGIN), unread_after, unread_gap);
+  CHECK(wrong == 0, "(%s) %ld of %ld pairs enqueued against their end order", name, wrong, pairs);
+  CHECK(pairs > 0, "(%s) no pair of frames checked for the commit order", name);
+}
+
 // random interleaved frames on all ports against the reference reassembly
 void test_random(uint64_t seed, int frames_per_port, bool with_flush, int cuts_per_mille = 0) {
   Bench b(seed);
@@ -1989,7 +2046,9 @@ void test_random(uint64_t seed, int frames_per_port, bool with_flush, int cuts_p
   std::printf("%d device flushes, statistics:", flushes);
   for (auto& [key, n] : b.stats) std::printf(" %d/%d %ld", key.first, key.second, n);
   std::printf("\n");
-  b.final_checks(with_flush ? "random_flush" : cuts_per_mille ? "random_cut" : "random");
+  const char* name = with_flush ? "random_flush" : cuts_per_mille ? "random_cut" : "random";
+  check_commit_order(b, name);
+  b.final_checks(name);
 }
 
 }  // namespace
