@@ -79,7 +79,12 @@ struct Fragment {
   bool end = false;
   std::vector<uint8_t> data;
   int cut = -1;   // payload word from which the receiver pads with zero words
+  uint64_t placed = 0, popped = 0;   // cycles of the header's write and pop
 };
+
+// The core cycle in which the last byte of a fragment placed at `placed` reaches
+// the core, at 0.8 cycles per byte.
+uint64_t end_time(const Fragment& f) { return f.placed + f.data.size() * 205 / 256; }
 
 // Decisions of the admission stub, a pure function of each context's event sequence
 struct AdmissionRule {
@@ -88,11 +93,19 @@ struct AdmissionRule {
   int abort_pct = 0;
   std::map<int, bool> drop_bit;
   std::map<int, int> count;
+  std::map<int, std::deque<std::pair<int, int>>> forced;
 
   struct Decision { int verdict, reason, cells; };
 
   Decision decide(int ctx, bool first, int cells) {
     int n = count[ctx]++;
+    auto& next = forced[ctx];
+    if (!next.empty()) {
+      auto [verdict, reason] = next.front();
+      next.pop_front();
+      drop_bit[ctx] = true;
+      return {verdict, reason, 0};
+    }
     uint64_t h = mix(seed ^ (uint64_t(ctx) << 32) ^ uint64_t(n)) % 100;
     if (first) {
       drop_bit[ctx] = int(h) < drop_pct;
@@ -116,6 +129,7 @@ struct ExpectedCommit {
   int ctx, port_id, color;
   std::vector<uint8_t> data;
   bool uncertain = false;
+  uint64_t end = 0, placed = 0, popped = 0;   // of the end fragment
 };
 
 // Reference reassembly, driven by the fragments in the order the core pops them
@@ -175,7 +189,7 @@ struct Model {
       if (!x.live) stat(STK_DROP, d.reason);
       x.mode = ACTIVE;
       overrun(f, x);
-      if (f.end) finish(port, c, f.pid);
+      if (f.end) finish(port, c, f);
       return;
     }
     int after = x.bytes + len;
@@ -205,7 +219,7 @@ struct Model {
     overrun(f, x);
     x.bytes = after;
     x.data.insert(x.data.end(), f.data.begin(), f.data.end());
-    if (f.end) finish(port, c, f.pid);
+    if (f.end) finish(port, c, f);
   }
 
   // a cut fragment aborts a live frame, the context goes on discarding to the end fragment
@@ -215,10 +229,10 @@ struct Model {
     x.live = false;
   }
 
-  void finish(int port, int c, int pid) {
+  void finish(int port, int c, const Fragment& f) {
     Context& x = ctx[c];
     if (x.live) {
-      commits[port * 64 + x.tcont].push_back({c, pid, x.color, x.data, false});
+      commits[port * 64 + x.tcont].push_back({c, f.pid, x.color, x.data, false, end_time(f), f.placed, f.popped});
       stat(STK_COMMIT, 0);
     }
     x.mode = IDLE;
@@ -264,6 +278,8 @@ struct Bench {
     std::deque<uint64_t> pay;
     std::vector<uint64_t> streaming;
     std::size_t stream_pos = 0;
+    std::deque<std::pair<uint64_t, uint64_t>> paced;   // payload words at the line rate, with their cycles
+    uint64_t line_free = 0;
   } port[PORTS];
   int start_pct = 100, word_pct = 100;
 
@@ -283,6 +299,8 @@ struct Bench {
   long cells_popped = 0, cells_freed = 0, cells_committed = 0, frames_committed = 0;
   int fl_valid_pct = 100, enq_ready_pct = 100, afree_ready_pct = 100, stat_ready_pct = 100;
   std::map<int, std::vector<int>> commit_log;   // queue -> ctx in commit order
+  struct Enqueue { uint64_t cycle; int port, ctx; uint64_t end, placed, popped; };
+  std::vector<Enqueue> enqueues;   // every matched commit, in enqueue order
 
   // buffer
   std::vector<std::array<uint8_t, 16>> buffer = std::vector<std::array<uint8_t, 16>>(CELLS * 4);
@@ -304,6 +322,12 @@ struct Bench {
   std::vector<StatRecord> stat_log;
   bool defer_port[PORTS] = {};
   std::vector<std::pair<int, Fragment>> deferred;
+
+  // what the commit order cases need
+  struct Transfer { uint64_t cycle; int port; };
+  std::vector<Transfer> decision_log;
+  uint64_t flush_ack_cycle = 0;
+  uint64_t time_offset = 0;
 
   explicit Bench(uint64_t seed) : rng(seed) {
     top = new Vcore_pipeline;
@@ -332,6 +356,12 @@ struct Bench {
     model.rule.abort_pct = rule.abort_pct = abort_pct;
   }
 
+  // the next decision for the context, in place of the rule's
+  void force_decision(int ctx, int verdict, int reason) {
+    rule.forced[ctx].push_back({verdict, reason});
+    model.rule.forced[ctx].push_back({verdict, reason});
+  }
+
   // The record carries the core time of its write, as the receivers stamp it.
   uint64_t header_word(const Fragment& f) {
     uint32_t gray = top->time_gray, stamp = 0;
@@ -355,28 +385,49 @@ struct Bench {
     return words;
   }
 
-  // header goes in at once, payload follows word by word
+  // The header goes in at once and the payload follows word by word, often
+  // faster than the line. A header waits until the bytes ahead of it would
+  // have passed at the line rate, with its own 5 bytes, so that the ends of a
+  // port's fragments come in order as at the pins.
   void feed_ports() {
     for (int p = 0; p < PORTS; p++) {
       Port& x = port[p];
       if (flush_req[p / 4]) continue;
       if (x.stream_pos < x.streaming.size()) {
         if (x.pay.size() < 512 && chance(word_pct)) x.pay.push_back(x.streaming[x.stream_pos++]);
-      } else if (!x.pending.empty() && x.hdr.size() < 512 && chance(start_pct)) {
+      } else if (!x.pending.empty() && x.hdr.size() < 512 && cycle >= x.line_free && chance(start_pct)) {
         Fragment f = x.pending.front();
         x.pending.pop_front();
+        f.placed = cycle;
+        x.line_free = f.resync ? cycle : end_time(f) + 4;
         x.hdr.push_back({header_word(f), f});
         x.streaming = f.resync ? std::vector<uint64_t>() : payload_words(f);
         x.stream_pos = 0;
+      }
+      while (!x.paced.empty() && x.paced.front().first <= cycle && x.pay.size() < 512) {
+        x.pay.push_back(x.paced.front().second);
+        x.paced.pop_front();
       }
     }
   }
 
   // a fragment placed straight into both FIFOs
-  void place(int p, const Fragment& f) {
+  void place(int p, Fragment f) {
+    f.placed = cycle;
     port[p].hdr.push_back({header_word(f), f});
     if (!f.resync)
       for (uint64_t w : payload_words(f)) port[p].pay.push_back(w);
+  }
+
+  // The header goes in now and each payload word when its last byte has
+  // arrived at the line rate, the first `words` of them only (a stopped clock).
+  void send(int p, Fragment f, int words = -1) {
+    f.placed = cycle;
+    port[p].hdr.push_back({header_word(f), f});
+    std::vector<uint64_t> all = payload_words(f);
+    int n = int(f.data.size());
+    for (int k = 0; k < int(all.size()) && (words < 0 || k < words); k++)
+      port[p].paced.push_back({cycle + uint64_t(std::min(4 * k + 4, n)) * 205 / 256, all[k]});
   }
 
   void drive() {
@@ -473,6 +524,7 @@ struct Bench {
       }
       CHECK(bad == 0, "commit queue %d Port-ID %03x: %d of %d bytes wrong", queue, port_id, bad, length);
       commit_log[queue].push_back(e.ctx);
+      enqueues.push_back({cycle, queue / 64, e.ctx, e.end, e.placed, e.popped});
     }
     cells_committed += long(chain.size());
     frames_committed++;
@@ -516,8 +568,10 @@ struct Bench {
       if ((hdr_pop >> p) & 1) {
         CHECK(!port[p].hdr.empty(), "header pop on empty FIFO %d", p);
         if (!port[p].hdr.empty()) {
-          if (defer_port[p]) deferred.push_back({p, port[p].hdr.front().second});
-          else model.fragment(p, port[p].hdr.front().second);
+          Fragment f = port[p].hdr.front().second;
+          f.popped = cycle;
+          if (defer_port[p]) deferred.push_back({p, f});
+          else model.fragment(p, f);
           port[p].hdr.pop_front();
         }
         port_pop_cycle[p] = cycle;
@@ -532,6 +586,7 @@ struct Bench {
     if (dec) last_dec_cycle = cycle;
     if (enq) last_enq_cycle = cycle;
     if (evt) on_event(evt_word);
+    if (dec) decision_log.push_back({cycle, decisions.front().port});
     if (dec) decisions.pop_front();
     if (fl) {
       CHECK(!free_list.empty(), "fl_pop with an empty free list");
@@ -600,7 +655,11 @@ struct Bench {
     port[0].hdr.clear();
     run(3);
     top->start = 1;
+    time_offset = cycle - design_time();
   }
+
+  // the design's 14-bit core time, read only to count wraps of the end times
+  uint64_t design_time() { return top->rootp->core_pipeline__DOT__core_time; }
 
   // the request goes out with the next step
   void cfg_start(bool we, int addr, uint32_t wdata) {
@@ -633,7 +692,7 @@ struct Bench {
 
   bool idle() {
     for (int p = 0; p < PORTS; p++)
-      if (!port[p].pending.empty() || !port[p].hdr.empty() || !port[p].pay.empty() ||
+      if (!port[p].pending.empty() || !port[p].hdr.empty() || !port[p].pay.empty() || !port[p].paced.empty() ||
           port[p].stream_pos < port[p].streaming.size())
         return false;
     if (!decisions.empty() || top->evt_valid || top->enq_valid || top->afree_valid || top->stat_valid)
@@ -674,10 +733,12 @@ struct Bench {
     int limit = 100000;
     while (!((top->dev_flush_ack >> d) & 1) && limit--) step();
     CHECK((top->dev_flush_ack >> d) & 1, "dev_flush_ack %d never rose", d);
+    flush_ack_cycle = cycle;
     // the monitor resets the FIFOs of the device
     for (int p = 4 * d; p < 4 * d + 4; p++) {
       port[p].hdr.clear();
       port[p].pay.clear();
+      port[p].paced.clear();
       port[p].streaming.clear();
       port[p].stream_pos = 0;
     }
@@ -966,6 +1027,7 @@ void test_core_reset() {
   for (auto& x : b.port) {
     x.hdr.clear();
     x.pay.clear();
+    x.paced.clear();
     x.streaming.clear();
     x.stream_pos = 0;
   }
@@ -1575,6 +1637,337 @@ void test_dr32() {
   b.final_checks("dr32");
 }
 
+// Commit order. Port 4 (MAC B) and port 0 (MAC A) each have a frame open, and
+// their end fragments are sent at the line rate so that the ends, by the
+// record's stamp and 0.8 cycles per byte, lie a chosen distance apart.
+constexpr int ORDER_PID0 = 0x0B1, ORDER_PID4 = 0x4B2;
+constexpr int ORDER_LATENCY = 30;
+
+// A frame whose end is complete waits at the head of its commit queue. The
+// older end leaves its queue with its own grant, and then the hold and the
+// grant of the waiting frame are each taken from a flop, so the two enqueues
+// are three cycles apart. One cycle is spare.
+constexpr int ORDER_GAP = 4;
+
+struct OrderTrial { long end4, end0, dec4, enq4, enq0; };
+
+long enqueue_at(const Bench& b, int port, std::size_t from) {
+  for (std::size_t i = from; i < b.enqueues.size(); i++)
+    if (b.enqueues[i].port == port) return long(b.enqueues[i].cycle);
+  return -1;
+}
+
+long decision_at(const Bench& b, int port, uint64_t from) {
+  for (const auto& d : b.decision_log)
+    if (d.cycle >= from && d.port == port) return long(d.cycle);
+  return -1;
+}
+
+void order_setup(Bench& b) {
+  b.reset();
+  b.latency_min = b.latency_max = ORDER_LATENCY;
+  b.configure(ctx_of(0, ORDER_PID0), {true, 0, 3, 0});
+  b.configure(ctx_of(4, ORDER_PID4), {true, 4, 3, 1});
+  prime(b, 0, ORDER_PID0);
+  prime(b, 4, ORDER_PID4);
+  b.drain();
+}
+
+void order_firsts(Bench& b, int bytes4, int bytes0) {
+  if (bytes4 > 0) b.send(4, frag(ORDER_PID4, false, bytes4, b.rng));
+  if (bytes0 > 0) b.send(0, frag(ORDER_PID0, false, bytes0, b.rng));
+  b.drain();
+}
+
+// the two end fragments, port 0's ending `d` cycles after port 4's
+OrderTrial order_ends(Bench& b, const Fragment& last4, const Fragment& last0, int d) {
+  long time4 = long(last4.data.size() * 205 / 256), time0 = long(last0.data.size() * 205 / 256);
+  long lead = time4 + d - time0;
+  std::size_t mark = b.enqueues.size();
+  uint64_t from = b.cycle;
+  uint64_t t4 = b.cycle + uint64_t(std::max(0L, -lead)), t0 = t4 + lead;
+  while (b.cycle <= std::max(t0, t4)) {
+    if (b.cycle == t4) {
+      b.send(4, last4);
+      if (last4.cut >= 0) b.place(4, resync_record());
+    }
+    if (b.cycle == t0) b.send(0, last0);
+    b.step();
+  }
+  b.drain();
+  long end4 = long(t4) + time4;
+  return {end4, long(t0) + time0, decision_at(b, 4, from), enqueue_at(b, 4, mark), enqueue_at(b, 0, mark)};
+}
+
+// cycles from a cycle of the trial to port 4's end, or none
+std::string since(long cycle, long end4) { return cycle < 0 ? "none" : std::to_string(cycle - end4); }
+
+// Port 0's 20-byte end fragment alone: cycles from its end to its enqueue.
+long order_reference(Bench& b) {
+  order_firsts(b, 0, 100);
+  std::size_t mark = b.enqueues.size();
+  Fragment last = frag(ORDER_PID0, true, 20, b.rng);
+  long end = long(b.cycle + last.data.size() * 205 / 256);
+  b.send(0, last);
+  b.drain();
+  long enq = enqueue_at(b, 0, mark);
+  CHECK(enq >= 0, "(order) reference frame of port 0 not enqueued");
+  return enq - end;
+}
+
+// Port 4's 5-byte end fragment adds the frame's second cell and waits 30
+// cycles for its decision. Port 0's 20-byte end fragment adds none and ends d
+// cycles later, so it would be enqueued first without the order. Port 4's own
+// enqueue must take no longer from its decision than in case latency, which
+// has the same frame. On a tie the lower port goes first, and a port 0 end
+// that is not later waits for nothing.
+void test_order_decision() {
+  Bench b(41);
+  order_setup(b);
+  const int distances[] = {1, 2, 5, 10, 20, 0, -1};
+  for (int d : distances) {
+    order_firsts(b, 60, 100);
+    Fragment last4 = frag(ORDER_PID4, true, 5, b.rng);
+    Fragment last0 = frag(ORDER_PID0, true, 20, b.rng);
+    OrderTrial t = order_ends(b, last4, last0, d);
+    std::printf("order_decision: port 0 ends %+d cycles after port 4; from port 4's end: decision %s, "
+                "enqueue of port 4 %s, of port 0 %s\n",
+                d, since(t.dec4, t.end4).c_str(), since(t.enq4, t.end4).c_str(), since(t.enq0, t.end4).c_str());
+    CHECK(t.enq4 >= 0 && t.enq0 >= 0 && t.dec4 >= 0, "(order_decision) %+d: enqueues %ld and %ld, decision %ld", d,
+          t.enq4, t.enq0, t.dec4);
+    if (t.enq4 < 0 || t.enq0 < 0 || t.dec4 < 0) continue;
+    if (d > 0) {
+      CHECK(t.enq4 < t.enq0, "(order_decision) %+d: port 0 enqueued %ld cycles before port 4", d, t.enq4 - t.enq0);
+      CHECK(t.enq0 - t.enq4 <= ORDER_GAP, "(order_decision) %+d: port 0 enqueued %ld cycles after port 4, bound %d", d,
+            t.enq0 - t.enq4, ORDER_GAP);
+      CHECK(t.enq4 - t.dec4 <= COMMIT_CYCLES, "(order_decision) %+d: port 4 enqueued %ld cycles after its decision, "
+            "bound %d", d, t.enq4 - t.dec4, COMMIT_CYCLES);
+    } else {
+      CHECK(t.enq0 < t.dec4, "(order_decision) %+d: port 0 enqueued %ld cycles after port 4's decision", d,
+            t.enq0 - t.dec4);
+    }
+  }
+  CHECK(b.frames_committed == 2 * long(std::size(distances)), "(order_decision) %ld frames committed",
+        b.frames_committed);
+  b.final_checks("order_decision");
+}
+
+// Port 4's 1,500-byte end fragment reaches the core first, but its end lies
+// 1,200 cycles ahead. Port 0's 20-byte end fragment follows 10 cycles later,
+// ends long before it and needs no decision, so it must be enqueued as soon as
+// when it is alone (two cycles spare for the write port and free list that
+// port 4 shares) and before port 4's end.
+void test_order_no_false_hold() {
+  Bench b(42);
+  order_setup(b);
+  long alone = order_reference(b);
+
+  order_firsts(b, 60, 100);
+  std::size_t mark = b.enqueues.size();
+  uint64_t from = b.cycle;
+  Fragment last4 = frag(ORDER_PID4, true, 1500, b.rng);
+  long end4 = long(b.cycle + last4.data.size() * 205 / 256);
+  b.send(4, last4);
+  b.run(10);
+  Fragment last0 = frag(ORDER_PID0, true, 20, b.rng);
+  long end0 = long(b.cycle + last0.data.size() * 205 / 256);
+  b.send(0, last0);
+  b.drain();
+  long enq0 = enqueue_at(b, 0, mark), enq4 = enqueue_at(b, 4, mark), dec4 = decision_at(b, 4, from);
+  std::printf("order_no_false_hold: port 0 enqueued %ld cycles after its end (%ld alone), %ld cycles before port 4's "
+              "end; port 4 decided %ld and enqueued %ld cycles after its end\n",
+              enq0 - end0, alone, end4 - enq0, dec4 - end4, enq4 - end4);
+  CHECK(enq0 >= 0 && enq4 >= 0, "(order_no_false_hold) enqueues %ld and %ld", enq0, enq4);
+  if (enq0 >= 0) {
+    CHECK(enq0 - end0 <= alone + 2, "(order_no_false_hold) port 0 enqueued %ld cycles after its end, %ld alone",
+          enq0 - end0, alone);
+    CHECK(enq0 < end4, "(order_no_false_hold) port 0 enqueued %ld cycles after port 4's end", enq0 - end4);
+  }
+  CHECK(b.frames_committed == 3, "(order_no_false_hold) %ld frames committed", b.frames_committed);
+  b.final_checks("order_no_false_hold");
+}
+
+// Port 4's older end fragment belongs to a frame that is never committed:
+// aborted with NO_BUFFER at its decision, cut by the payload FIFO, dropped at
+// its first fragment, or dropped as a frame of one fragment (with a decision
+// latency of 60 cycles, so that it comes after both ends). Port 0's end, 5
+// cycles later, waits until port 4's entry has finished, which is not before
+// port 4's decision. The entry sends its drop or discard count as it
+// finishes, and port 0 must follow within ORDER_GAP of it. A RUNT end is
+// dropped by the classifier, so port 0 never waits for it.
+void test_order_abort() {
+  Bench b(43);
+  order_setup(b);
+  long alone = order_reference(b);
+  const int c4 = ctx_of(4, ORDER_PID4);
+  const char* names[] = {"no_buffer", "cut", "dropped_first", "one_fragment_dropped", "runt"};
+  const int kinds[] = {STK_DROP, STK_DROP, STK_DISCARD, STK_DROP, STK_DROP};
+  const int reasons[] = {RSN_NO_BUFFER, RSN_OVERRUN, 0, RSN_WRED_RANDOM, RSN_RUNT};
+  for (int v = 0; v < 5; v++) {
+    uint64_t from = b.cycle;
+    long committed = b.frames_committed;
+    Fragment last4;
+    b.latency_min = b.latency_max = v == 3 ? 2 * ORDER_LATENCY : ORDER_LATENCY;
+    if (v == 0) {
+      order_firsts(b, 60, 100);
+      b.force_decision(c4, VRD_ABORT, RSN_NO_BUFFER);
+      last4 = frag(ORDER_PID4, true, 5, b.rng);
+    } else if (v == 1) {
+      order_firsts(b, 60, 100);
+      last4 = cut_frag(ORDER_PID4, true, 5, 1, b.rng);
+    } else if (v == 2) {
+      b.force_decision(c4, VRD_DROP, RSN_WRED_RANDOM);
+      order_firsts(b, 60, 100);
+      last4 = frag(ORDER_PID4, true, 5, b.rng);
+    } else if (v == 3) {
+      b.force_decision(c4, VRD_DROP, RSN_WRED_RANDOM);
+      order_firsts(b, 0, 100);
+      last4 = frag(ORDER_PID4, true, 70, b.rng);
+    } else {
+      order_firsts(b, 0, 100);
+      last4 = frag(ORDER_PID4, true, 30, b.rng);
+    }
+    OrderTrial t = order_ends(b, last4, frag(ORDER_PID0, true, 20, b.rng), 5);
+
+    // the resync record behind the cut leaves port 4's contexts stale
+    if (v == 1) {
+      prime(b, 4, ORDER_PID4);
+      b.drain();
+    }
+    long count = stat_cycle(b, kinds[v], reasons[v], c4, from);
+    long finished = count < 0 ? -1 : long(from) + count;
+    std::printf("order_abort %s: from port 4's end: decision %s, its count %s, enqueue of port 4 %s, of port 0 %s "
+                "(%ld after its end, %ld alone)\n",
+                names[v], since(t.dec4, t.end4).c_str(), since(finished, t.end4).c_str(), since(t.enq4, t.end4).c_str(),
+                since(t.enq0, t.end4).c_str(), t.enq0 - t.end0, alone);
+    CHECK(finished >= 0, "(order_abort %s) no count of port 4's frame", names[v]);
+    CHECK(t.enq4 < 0, "(order_abort %s) port 4's frame enqueued", names[v]);
+    CHECK(t.enq0 >= 0, "(order_abort %s) port 0's frame never enqueued", names[v]);
+    CHECK(b.frames_committed == committed + 1, "(order_abort %s) %ld frames committed", names[v],
+          b.frames_committed - committed);
+    if (t.enq0 < 0 || finished < 0) continue;
+    if (v < 4) {
+      CHECK(t.dec4 >= 0 && t.enq0 > t.dec4, "(order_abort %s) port 0 enqueued %ld cycles after port 4's decision",
+            names[v], t.enq0 - t.dec4);
+      CHECK(t.enq0 - finished <= ORDER_GAP,
+            "(order_abort %s) port 0 enqueued %ld cycles after port 4's count, bound %d", names[v],
+            t.enq0 - finished, ORDER_GAP);
+    } else {
+      CHECK(t.dec4 < 0, "(order_abort runt) port 4 sent an event");
+      CHECK(t.enq0 - t.end0 <= alone + 2, "(order_abort runt) port 0 enqueued %ld cycles after its end, %ld alone",
+            t.enq0 - t.end0, alone);
+    }
+  }
+  CHECK(b.stat_count(STK_DROP, RSN_NO_BUFFER) == 1 && b.stat_count(STK_DROP, RSN_OVERRUN) == 1 &&
+        b.stat_count(STK_DROP, RSN_WRED_RANDOM) == 2 && b.stat_count(STK_DROP, RSN_RUNT) >= 1,
+        "(order_abort) drops: NO_BUFFER %ld, OVERRUN %ld, WRED_RANDOM %ld", b.stat_count(STK_DROP, RSN_NO_BUFFER),
+        b.stat_count(STK_DROP, RSN_OVERRUN), b.stat_count(STK_DROP, RSN_WRED_RANDOM));
+  b.final_checks("order_abort");
+}
+
+// MAC B's clock stops 10 words into port 4's 200-byte end fragment, whose
+// decision has come back. Port 0's end fragment ends 10 cycles after port 4's
+// would have and waits for it. Port 4's frame is aborted by the device flush,
+// and port 0's frame follows as soon as port 4's entry has finished, which is
+// by the flush acknowledge.
+void test_order_flush() {
+  Bench b(44);
+  order_setup(b);
+  order_firsts(b, 60, 100);
+  std::size_t mark = b.enqueues.size();
+  uint64_t from = b.cycle;
+  Fragment last4 = frag(ORDER_PID4, true, 200, b.rng), last0 = frag(ORDER_PID0, true, 20, b.rng);
+  long end4 = long(b.cycle + last4.data.size() * 205 / 256);
+  b.send(4, last4, 10);
+  long end0 = end4 + 10;
+  while (long(b.cycle + last0.data.size() * 205 / 256) < end0) b.step();
+  b.send(0, last0);
+
+  // well past the clock monitor's 64 cycles
+  while (long(b.cycle) < end0 + 200) b.step();
+  long early = enqueue_at(b, 0, mark);
+  CHECK(early < 0, "(order_flush) port 0 enqueued %ld cycles after port 4's end, before the flush", early - end4);
+  long drops = b.stat_count(STK_DROP, RSN_CLOCK_LOSS);
+  long flush_at = long(b.cycle);
+  b.flush_device(1);
+  b.drain();
+  long enq0 = enqueue_at(b, 0, mark), dec4 = decision_at(b, 4, from);
+  std::printf("order_flush: from port 4's end: decision %ld, flush %ld, acknowledge %ld, enqueue of port 0 %s, "
+              "of port 4 %s\n",
+              dec4 - end4, flush_at - end4, long(b.flush_ack_cycle) - end4, since(enq0, end4).c_str(),
+              since(enqueue_at(b, 4, mark), end4).c_str());
+  CHECK(dec4 >= 0 && dec4 < flush_at, "(order_flush) port 4's decision at %ld, flush at %ld", dec4 - end4,
+        flush_at - end4);
+  CHECK(enq0 >= 0, "(order_flush) port 0's frame never enqueued");
+  if (enq0 >= 0) {
+    CHECK(enq0 >= flush_at, "(order_flush) port 0 enqueued %ld cycles before the flush", flush_at - enq0);
+    CHECK(enq0 <= long(b.flush_ack_cycle) + ORDER_GAP, "(order_flush) port 0 enqueued %ld cycles after the "
+          "acknowledge, bound %d", enq0 - long(b.flush_ack_cycle), ORDER_GAP);
+  }
+  CHECK(enqueue_at(b, 4, mark) < 0, "(order_flush) port 4's frame enqueued");
+  CHECK(b.stat_count(STK_DROP, RSN_CLOCK_LOSS) == drops + 1, "(order_flush) %ld CLOCK_LOSS drops",
+        b.stat_count(STK_DROP, RSN_CLOCK_LOSS) - drops);
+  CHECK(b.frames_committed == 1, "(order_flush) %ld frames committed", b.frames_committed);
+  b.final_checks("order_flush");
+}
+
+// Every two frames of different ports whose ends lie 2 cycles or more apart
+// must be enqueued in end order. A pair is left out when one of its end
+// records waited more than STAMP_WINDOW cycles in its header FIFO, because the
+// 7-bit stamp then places its end 128 cycles late. It is also left out when
+// the classifier read the earlier end's record less than READ_MARGIN cycles
+// before the other frame's enqueue, because the write engine did not hold
+// that end yet. The entry leaves the classifier with its event, 6 cycles after
+// the header pop (case latency), and the end queue, the hold, the enqueue
+// grant and the output queue take a cycle each. No cycle is spare: with 9,
+// one pair of the second random run fails.
+constexpr uint64_t STAMP_WINDOW = 120;
+constexpr uint64_t READ_MARGIN = 10;
+
+void check_commit_order(const Bench& b, const char* name) {
+  const auto& log = b.enqueues;
+  auto late = [&](const Bench::Enqueue& e) { return e.popped - e.placed > STAMP_WINDOW; };
+  auto wrap = [&](const Bench::Enqueue& e) { return (e.end - b.time_offset) >> 14; };
+  long pairs = 0, near = 0, across = 0, wrong = 0, unread = 0, unread_after = 0, unread_gap = 0, waited = 0;
+  for (const auto& e : log) waited += late(e);
+  for (std::size_t i = 0; i < log.size(); i++) {
+    if (late(log[i])) continue;
+    for (std::size_t j = i + 1; j < log.size(); j++) {
+      const auto& first = log[i];
+      const auto& second = log[j];
+      if (first.port == second.port || late(second)) continue;
+      long gap = long(second.end) - long(first.end);
+      if (gap > -2 && gap < 2) continue;
+      if (gap <= -2 && second.popped + READ_MARGIN > first.cycle) {
+        unread++;
+        unread_after += second.popped >= first.cycle;
+        unread_gap = std::max(unread_gap, -gap);
+        continue;
+      }
+      pairs++;
+
+      // pairs close enough to be compared, whose 14-bit end times wrap between them
+      if (gap > -8192 && gap < 8192) {
+        near++;
+        across += wrap(first) != wrap(second);
+      }
+      if (gap <= -2 && ++wrong <= 5)
+        std::printf("%s: port %d's frame ending at %ld enqueued at %ld, ahead of port %d's ending %ld cycles earlier "
+                    "(read at %ld, enqueued at %ld)\n", name, first.port, long(first.end), long(first.cycle),
+                    second.port, -gap, long(second.popped), long(second.cycle));
+    }
+  }
+  long span = log.empty() ? 0 : long(log.back().end - log.front().end);
+  std::printf("%s: commit order of %ld pairs of frames checked over %zu frames, %ld out of order; %ld pairs less "
+              "than 8,192 cycles apart, %ld of them across a wrap of the 14-bit end time (%ld wraps)\n",
+              name, pairs, log.size(), wrong, near, across, span >> 14);
+  std::printf("%s: left out %ld frames whose record waited over %ld cycles, and %ld pairs whose earlier end was read "
+              "less than %ld cycles before the other's enqueue (%ld after it), up to %ld cycles earlier\n",
+              name, waited, long(STAMP_WINDOW), unread, long(READ_MARGIN), unread_after, unread_gap);
+  CHECK(wrong == 0, "(%s) %ld of %ld pairs enqueued against their end order", name, wrong, pairs);
+  CHECK(pairs > 0, "(%s) no pair of frames checked for the commit order", name);
+}
+
 // random interleaved frames on all ports against the reference reassembly
 void test_random(uint64_t seed, int frames_per_port, bool with_flush, int cuts_per_mille = 0) {
   Bench b(seed);
@@ -1655,7 +2048,9 @@ void test_random(uint64_t seed, int frames_per_port, bool with_flush, int cuts_p
   std::printf("%d device flushes, statistics:", flushes);
   for (auto& [key, n] : b.stats) std::printf(" %d/%d %ld", key.first, key.second, n);
   std::printf("\n");
-  b.final_checks(with_flush ? "random_flush" : cuts_per_mille ? "random_cut" : "random");
+  const char* name = with_flush ? "random_flush" : cuts_per_mille ? "random_cut" : "random";
+  check_commit_order(b, name);
+  b.final_checks(name);
 }
 
 }  // namespace
@@ -1691,6 +2086,10 @@ int main(int argc, char** argv) {
     test_random(23, 500, false);
   }
   if (want("flush")) test_random(22, 400, true);
+  if (want("order") || want("order_decision")) test_order_decision();
+  if (want("order") || want("order_no_false_hold")) test_order_no_false_hold();
+  if (want("order") || want("order_abort")) test_order_abort();
+  if (want("order") || want("order_flush")) test_order_flush();
   if (errors) {
     std::printf("FAIL: %d errors\n", errors);
     return 1;
