@@ -442,8 +442,17 @@ module core_write_engine
           if (p != q && !end_empty[p] && !device_out_q[p / 4] && older[p][q]) order_hold[q] <= 1'b1;
       end
 
-  core_grant #(.N(8)) enq_arbiter (.clk, .rst_n, .req(commit_req & commit_aged & ~order_hold), .allow(enq_allow),
-                                   .grant(enq_grant));
+  // The age and order flags of a queue are registered from its head, so in
+  // the cycle after a pop they still describe the entry that left. A queue
+  // therefore does not ask in that cycle.
+  logic [7:0] commit_popped;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) commit_popped <= '0;
+    else        commit_popped <= commit_pop;
+
+  core_grant #(.N(8)) enq_arbiter (.clk, .rst_n, .req(commit_req & commit_aged & ~order_hold & ~commit_popped),
+                                   .allow(enq_allow), .grant(enq_grant));
   core_grant #(.N(8)) afree_arbiter (.clk, .rst_n, .req(afree_req), .allow(afree_allow), .grant(afree_grant));
   core_grant #(.N(8)) stat_arbiter (.clk, .rst_n, .req(stat_req), .allow(stat_allow), .grant(stat_grant));
 

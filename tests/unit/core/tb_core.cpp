@@ -84,7 +84,7 @@ struct Fragment {
 
 // The core cycle in which the last byte of a fragment placed at `placed` reaches
 // the core, at 0.8 cycles per byte.
-uint64_t end_time(const Fragment& f) { return f.placed + f.data.size() * 205 / 256; }
+uint64_t end_time(const Fragment& f) { return f.placed + f.data.size() * 4 / 5; }
 
 // Decisions of the admission stub, a pure function of each context's event sequence
 struct AdmissionRule {
@@ -427,7 +427,7 @@ struct Bench {
     std::vector<uint64_t> all = payload_words(f);
     int n = int(f.data.size());
     for (int k = 0; k < int(all.size()) && (words < 0 || k < words); k++)
-      port[p].paced.push_back({cycle + uint64_t(std::min(4 * k + 4, n)) * 205 / 256, all[k]});
+      port[p].paced.push_back({cycle + uint64_t(std::min(4 * k + 4, n)) * 4 / 5, all[k]});
   }
 
   void drive() {
@@ -658,8 +658,9 @@ struct Bench {
     time_offset = cycle - design_time();
   }
 
-  // the design's 14-bit core time, read only to count wraps of the end times
-  uint64_t design_time() { return top->rootp->core_pipeline__DOT__core_time; }
+  // the design's core time in cycles from its fifths, read only to count wraps
+  // of the end times, before the 17-bit count of fifths first wraps
+  uint64_t design_time() { return top->rootp->core_pipeline__DOT__core_fifths / 5; }
 
   // the request goes out with the next step
   void cfg_start(bool we, int addr, uint32_t wdata) {
@@ -1649,6 +1650,10 @@ constexpr int ORDER_LATENCY = 30;
 // are three cycles apart. One cycle is spare.
 constexpr int ORDER_GAP = 4;
 
+// An end is enqueued ORDER_WAIT (32) cycles after it at the earliest, and the
+// age flag and the enqueue grant each add a flop.
+constexpr int ORDER_AGE = 34;
+
 struct OrderTrial { long end4, end0, dec4, enq4, enq0; };
 
 long enqueue_at(const Bench& b, int port, std::size_t from) {
@@ -1681,7 +1686,7 @@ void order_firsts(Bench& b, int bytes4, int bytes0) {
 
 // the two end fragments, port 0's ending `d` cycles after port 4's
 OrderTrial order_ends(Bench& b, const Fragment& last4, const Fragment& last0, int d) {
-  long time4 = long(last4.data.size() * 205 / 256), time0 = long(last0.data.size() * 205 / 256);
+  long time4 = long(last4.data.size() * 4 / 5), time0 = long(last0.data.size() * 4 / 5);
   long lead = time4 + d - time0;
   std::size_t mark = b.enqueues.size();
   uint64_t from = b.cycle;
@@ -1707,7 +1712,7 @@ long order_reference(Bench& b) {
   order_firsts(b, 0, 100);
   std::size_t mark = b.enqueues.size();
   Fragment last = frag(ORDER_PID0, true, 20, b.rng);
-  long end = long(b.cycle + last.data.size() * 205 / 256);
+  long end = long(b.cycle + last.data.size() * 4 / 5);
   b.send(0, last);
   b.drain();
   long enq = enqueue_at(b, 0, mark);
@@ -1738,8 +1743,9 @@ void test_order_decision() {
     if (t.enq4 < 0 || t.enq0 < 0 || t.dec4 < 0) continue;
     if (d > 0) {
       CHECK(t.enq4 < t.enq0, "(order_decision) %+d: port 0 enqueued %ld cycles before port 4", d, t.enq4 - t.enq0);
-      CHECK(t.enq0 - t.enq4 <= ORDER_GAP, "(order_decision) %+d: port 0 enqueued %ld cycles after port 4, bound %d", d,
-            t.enq0 - t.enq4, ORDER_GAP);
+      long bound0 = std::max(t.enq4 + ORDER_GAP, t.end0 + ORDER_AGE);
+      CHECK(t.enq0 <= bound0, "(order_decision) %+d: port 0 enqueued %ld cycles after port 4, bound %ld", d,
+            t.enq0 - t.enq4, bound0 - t.enq4);
       CHECK(t.enq4 - t.dec4 <= COMMIT_CYCLES, "(order_decision) %+d: port 4 enqueued %ld cycles after its decision, "
             "bound %d", d, t.enq4 - t.dec4, COMMIT_CYCLES);
     } else {
@@ -1766,11 +1772,11 @@ void test_order_no_false_hold() {
   std::size_t mark = b.enqueues.size();
   uint64_t from = b.cycle;
   Fragment last4 = frag(ORDER_PID4, true, 1500, b.rng);
-  long end4 = long(b.cycle + last4.data.size() * 205 / 256);
+  long end4 = long(b.cycle + last4.data.size() * 4 / 5);
   b.send(4, last4);
   b.run(10);
   Fragment last0 = frag(ORDER_PID0, true, 20, b.rng);
-  long end0 = long(b.cycle + last0.data.size() * 205 / 256);
+  long end0 = long(b.cycle + last0.data.size() * 4 / 5);
   b.send(0, last0);
   b.drain();
   long enq0 = enqueue_at(b, 0, mark), enq4 = enqueue_at(b, 4, mark), dec4 = decision_at(b, 4, from);
@@ -1877,10 +1883,10 @@ void test_order_flush() {
   std::size_t mark = b.enqueues.size();
   uint64_t from = b.cycle;
   Fragment last4 = frag(ORDER_PID4, true, 200, b.rng), last0 = frag(ORDER_PID0, true, 20, b.rng);
-  long end4 = long(b.cycle + last4.data.size() * 205 / 256);
+  long end4 = long(b.cycle + last4.data.size() * 4 / 5);
   b.send(4, last4, 10);
   long end0 = end4 + 10;
-  while (long(b.cycle + last0.data.size() * 205 / 256) < end0) b.step();
+  while (long(b.cycle + last0.data.size() * 4 / 5) < end0) b.step();
   b.send(0, last0);
 
   // well past the clock monitor's 64 cycles
@@ -1927,7 +1933,7 @@ constexpr uint64_t READ_MARGIN = 10;
 void check_commit_order(const Bench& b, const char* name) {
   const auto& log = b.enqueues;
   auto late = [&](const Bench::Enqueue& e) { return e.popped - e.placed > STAMP_WINDOW; };
-  auto wrap = [&](const Bench::Enqueue& e) { return (e.end - b.time_offset) >> 14; };
+  auto wrap = [&](const Bench::Enqueue& e) { return ((e.end - b.time_offset) * 5) >> 17; };
   long pairs = 0, near = 0, across = 0, wrong = 0, unread = 0, unread_after = 0, unread_gap = 0, waited = 0;
   for (const auto& e : log) waited += late(e);
   for (std::size_t i = 0; i < log.size(); i++) {
@@ -1946,8 +1952,8 @@ void check_commit_order(const Bench& b, const char* name) {
       }
       pairs++;
 
-      // pairs close enough to be compared, whose 14-bit end times wrap between them
-      if (gap > -8192 && gap < 8192) {
+      // pairs close enough to be compared, whose 17-bit end times in fifths wrap between them
+      if (gap > -13107 && gap < 13107) {
         near++;
         across += wrap(first) != wrap(second);
       }
@@ -1959,8 +1965,8 @@ void check_commit_order(const Bench& b, const char* name) {
   }
   long span = log.empty() ? 0 : long(log.back().end - log.front().end);
   std::printf("%s: commit order of %ld pairs of frames checked over %zu frames, %ld out of order; %ld pairs less "
-              "than 8,192 cycles apart, %ld of them across a wrap of the 14-bit end time (%ld wraps)\n",
-              name, pairs, log.size(), wrong, near, across, span >> 14);
+              "than 13,107 cycles apart, %ld of them across a wrap of the 17-bit end time (%ld wraps)\n",
+              name, pairs, log.size(), wrong, near, across, (span * 5) >> 17);
   std::printf("%s: left out %ld frames whose record waited over %ld cycles, and %ld pairs whose earlier end was read "
               "less than %ld cycles before the other's enqueue (%ld after it), up to %ld cycles earlier\n",
               name, waited, long(STAMP_WINDOW), unread, long(READ_MARGIN), unread_after, unread_gap);
