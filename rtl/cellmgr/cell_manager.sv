@@ -108,8 +108,11 @@ module cell_manager
   logic [2:0]           pf_count;
 
   // init sweep
-  logic        link_wr_r;
-  cell_t       link_from_r, link_to_r;
+  // A link write passes two registers here, because the placer keeps the
+  // first beside the write engine's free-list arbiter, and the route across
+  // the die then needs a cycle of its own before the stall of stage C.
+  logic        link_wr_in, link_wr_r;
+  cell_t       link_from_in, link_to_in, link_from_r, link_to_r;
   logic        init_busy;
   logic [11:0] init_index;
   wire         init_step = init_busy && !link_wr_r;
@@ -165,6 +168,7 @@ module cell_manager
       done_full    <= '0;
       head_pending <= '0;
       nx_pending   <= '0;
+      link_wr_in   <= 1'b0;
       link_wr_r    <= 1'b0;
     end else begin
       enq_full  <= enq_full ? !take[SRC_ENQ] : enq_valid && init_done;
@@ -174,7 +178,8 @@ module cell_manager
         head_pending[l] <= head_pending[l] ? !take[int'(SRC_HEAD0) + l] : hd_req[l] && init_done;
         nx_pending[l]   <= nx_pending[l] ? !(nx_issue && nx_link == 1'(l)) : nx_req[l] && init_done;
       end
-      link_wr_r <= link_wr;
+      link_wr_in <= link_wr;
+      link_wr_r  <= link_wr_in;
     end
 
   always_ff @(posedge core_clk) begin
@@ -204,8 +209,10 @@ module cell_manager
       end
       if (!nx_pending[l])   nx_cell_r[l]    <= nx_cell[l];
     end
-    link_from_r <= link_from;
-    link_to_r   <= link_to;
+    link_from_in <= link_from;
+    link_to_in   <= link_to;
+    link_from_r  <= link_from_in;
+    link_to_r    <= link_to_in;
   end
 
   // A link's free waits while a pop of that link waits in its request

@@ -73,6 +73,11 @@ module core_write_engine
   logic [7:0]               end_skip, end_empty, end_full, order_hold;
   logic [7:0][16:0]         end_head;
   logic [7:0]               commit_req, commit_pop, commit_empty, commit_room, commit_aged;
+
+  // ends at or before this time are old enough to commit
+  logic [16:0]              order_line;
+
+  always_ff @(posedge clk) order_line <= core_fifths - 17'(5 * ORDER_WAIT - 5);
   tcont_t [7:0]             enq_queue_p, afree_tcont_p;
   cell_t [7:0]              enq_head_p, enq_tail_p, afree_head_p, afree_tail_p;
   descriptor_t [7:0]        enq_desc_p;
@@ -174,7 +179,7 @@ module core_write_engine
     // came before it has left the classifier, which takes at most ORDER_WAIT
     // cycles from its end without congestion.
     /* verilator lint_off UNUSEDSIGNAL */  // the sign is the compare
-    wire [16:0] end_age = core_fifths - end_head[p] - 17'(5 * ORDER_WAIT);
+    wire [16:0] end_age = order_line - end_head[p];
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk or negedge rst_n)

@@ -202,7 +202,14 @@ module egress_link
   // its first visit whatever its deficit, and no express frame is taken
   // before it, so a frame that found its link idle is not passed by frames
   // that joined after it. A head longer than the deficit leaves it zero.
-  logic                    join_alone, visit_first, first_held;
+  // Queues that join within FIRST_WINDOW cycles of such a queue are marked as
+  // well, because the commit order cannot tell apart frames that end within
+  // its resolution, and the frame that found the link idle may be the second.
+  localparam int FIRST_WINDOW = 8;
+
+  logic                    join_alone, join_marked, visit_first, first_held;
+  logic [3:0]              first_window;
+  logic [4:0]              first_count;
 
   // Paused laps
   // While the link is trained and paused, the scheduler goes round the list
@@ -228,7 +235,7 @@ module egress_link
   // chooses between the requeue and the pass.
   always_comb begin
     if (act_push)
-      list_entry = '{tcont: act_queue, deficit: '0, first: join_alone, known: 1'b0, lap: !lap_now, pass: 1'b0,
+      list_entry = '{tcont: act_queue, deficit: '0, first: join_marked, known: 1'b0, lap: !lap_now, pass: 1'b0,
                      pass_quantum: '0, need: '0, head: '0};
     else if (pend_ready)
       list_entry = '{tcont: pend_queue, deficit: pend_deficit, first: 1'b0, known: 1'b1, lap: !lap_now, pass: 1'b0,
@@ -943,18 +950,26 @@ module egress_link
 
   wire first_done = visit_first && (visit_take || requeue_write || sched_state == S_IDLE || pause_mode);
 
+  // The hold also ends whenever the scheduler is found empty, so a flush
+  // that empties the list can never leave express frames held.
+  wire       first_clear = flush || pause_mode || (no_normal && !act_push);
+  wire [4:0] count_next  = first_count + 5'(act_push && join_marked) - 5'(first_done && first_count != '0);
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      visit_first <= 1'b0;
-      first_held  <= 1'b0;
+      visit_first  <= 1'b0;
+      first_held   <= 1'b0;
+      first_count  <= '0;
+      first_window <= '0;
     end else begin
       if (load_now)        visit_first <= list_q.first;
       else if (first_done) visit_first <= 1'b0;
 
-      // The hold also ends whenever the scheduler is found empty, so a flush
-      // that empties the list can never leave express frames held.
-      if (act_push && join_alone)                                          first_held <= 1'b1;
-      else if (first_done || flush || pause_mode || (no_normal && !act_push)) first_held <= 1'b0;
+      first_count <= first_clear ? '0 : count_next;
+      first_held  <= !first_clear && count_next != '0;
+      if (first_clear)                first_window <= '0;
+      else if (act_push && join_alone) first_window <= 4'(FIRST_WINDOW);
+      else if (first_window != '0)    first_window <= first_window - 4'd1;
     end
 
   always_ff @(posedge core_clk) begin
@@ -1183,6 +1198,7 @@ module egress_link
   // the marked head and a paused link drops it.
   assign join_alone = no_normal && !express_hold && !express_push && read_state == R_IDLE && !slot_valid &&
                       fifo_level_q == '0 && !pause_mode;
+  assign join_marked = join_alone || (first_window != '0 && first_held && !pause_mode);
 
   // A head that fits the deficit is taken at once when the reader slot is
   // free or emptied in that cycle, otherwise from S_JOB, and only while no

@@ -2012,11 +2012,20 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
 
       // frames that arrived later and left the link first
       unsigned ahead = 0, ahead_bytes = 0;
-      for (const LinkFrame& other : received)
+      std::string ahead_list;
+      for (size_t k = 0; k < received.size(); k++) {
+        const LinkFrame& other = received[k];
         if (other.link == lf.link && other.header_ps > in_ps && other.header_ps < lf.header_ps) {
           ahead++;
           ahead_bytes += 4 * ((other.length + 3) / 4) + 8;
+          int other_id = received_frame[k];
+          if (other_id >= 0 && ahead <= 4)
+            ahead_list += " " + std::to_string(other_id) + " (port " + std::to_string(frames[other_id].port) +
+                          ", last bit in " + std::to_string((frames[other_id].last_in_ps - in_ps) / 1000) + " ns after)";
         }
+      }
+      if (latency > idle_bound_ps && over < 20 && !ahead_list.empty())
+        std::printf("%s: frames ahead of frame %d:%s\n", scenario, id, ahead_list.c_str());
       if (latency > idle_bound_ps && ++over <= 20)
         fail("frame %d (port %u, Port-ID %03x, %u bytes) met link %d idle and left %.3f us after its last "
              "fragment, bound %.3f us (last bit in at %.3f us, %u later frames of %u link bytes left ahead)",
