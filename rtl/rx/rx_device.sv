@@ -155,33 +155,31 @@ module rx_device
   // Core time, a Gray count of core_clk cycles, sampled every receive cycle.
   // A receive cycle is 0.8 core cycles, so the count steps in four of every
   // five samples, and where it steps places the core edge within a fifth of
-  // a cycle. The estimate adds 0.8 each cycle and is pulled back onto the
-  // sampled count whenever the two disagree, which keeps it within 2 ns
-  // below the sample's own time after five cycles, at any ppm offset of the
-  // MAC clock.
+  // a cycle. The fraction counts down by a fifth each cycle and predicts a
+  // step whenever it is not zero. A step that comes unpredicted sets it to
+  // 0, a predicted one that does not come to 4. After five cycles the count
+  // and fraction lie within 2 ns below the sample's own time, at any ppm
+  // offset of the MAC clock. A sample steps by one at most, so its low bit
+  // tells whether it stepped.
   (* async_reg = "true" *) logic [6:0] time_gray_meta, time_gray_sync;
-  logic [6:0] time_seen, time_count, time_step;
-  logic [2:0] time_fraction, fraction_step;
+  logic [6:0] time_seen, time_count;
+  logic       seen_last;
+  logic [2:0] time_fraction;
 
   always_ff @(posedge rx_clk) begin
     time_gray_meta <= time_gray;
     time_gray_sync <= time_gray_meta;
     for (int i = 0; i < 7; i++) time_seen[i] <= ^(time_gray_sync >> i);
+    seen_last  <= time_seen[0];
+    time_count <= time_seen;
   end
 
-  always_comb begin
-    time_step     = time_fraction >= 3'd1 ? time_count + 7'd1 : time_count;
-    fraction_step = time_fraction >= 3'd1 ? time_fraction - 3'd1 : 3'd4;
-  end
+  wire time_stepped = time_seen[0] != seen_last;
+  wire step_due     = time_fraction != 3'd0;
 
   always_ff @(posedge rx_clk)
-    if (time_step == time_seen) begin
-      time_count    <= time_step;
-      time_fraction <= fraction_step;
-    end else begin
-      time_count    <= time_seen;
-      time_fraction <= time_step == time_seen + 7'd1 ? 3'd4 : 3'd0;
-    end
+    if (time_stepped == step_due) time_fraction <= step_due ? time_fraction - 3'd1 : 3'd4;
+    else                          time_fraction <= time_stepped ? 3'd0 : 3'd4;
 
   // ports
   for (genvar p = 0; p < 4; p++) begin : g_port
