@@ -440,12 +440,13 @@ apart from its kind.
 Each receive device samples a 7-bit Gray count of core cycles through two
 flops in every receive cycle. A receive cycle is 0.8 core cycles, so the
 count steps in four samples of five, and where it steps places the core
-edges to a fifth of a cycle (2 ns). The device keeps an estimate that adds
-0.8 cycles in every receive cycle and is set back onto the sampled count
-whenever the two disagree, to a fraction of 0 when the count ran ahead and 4
-when it lagged. After five receive cycles the estimate lies within 2 ns
-below the time of the sample, at any ppm offset of the MAC clock, and the
-records of both devices are stamped on one time base (see Commit order).
+edges to a fifth of a cycle (2 ns). The fraction counts down by one each
+receive cycle and predicts a step of the count whenever it is not zero. A
+step that was not predicted sets it to 0, and a predicted step that does not
+come sets it to 4. After five receive cycles the count and fraction lie
+within 2 ns below the time of the sample, at any ppm offset of the MAC
+clock, and the records of both devices are stamped on one time base (see
+Commit order).
 
 Payload FIFO word
 ~~~~~~~~~~~~~~~~~
@@ -1348,19 +1349,24 @@ queue goes to the back of the list with its deficit and its head frame. A
 queue alone on its link gets its rounds back to back instead. A pop answer of
 empty takes the queue off the list, and its deficit is dropped.
 
-A queue that joins while its link holds no other queue is marked first. The
-active list and the express list are then empty, and no queue is in a visit,
-in the pending register or in the express front, turn or join registers. At
-its first visit the marked queue takes its head frame whatever its deficit
-and quantum, because the deficit is set to the frame's length instead of
-growing a quantum at a time, so the take leaves it zero. No express frame is
-taken before that take. A frame that finds its link idle therefore leaves
-ahead of every frame that joins the link after it, whatever its length and
-quantum. For example, at a quantum of 1,536 bytes a queue whose 1,600-byte
-head found the link idle is not sent behind a queue that joined two cycles
-later with a 1,024-byte head. The mark gives the queue no credit beyond its
-head frame, so the DRR shares over a busy period are those of DRR. A queue
-marked while its link is paused loses the mark at the peek of its paused lap.
+A queue that joins while its link is idle is marked first. The active list
+and the express list are then empty, no queue is in a visit, in the pending
+register or in the express front, turn or join registers, the reader and its
+slot are empty, the egress FIFO is empty and the link is not paused. One
+more queue that joins in the 8 cycles after such a queue, while that queue
+has not yet taken its head, is marked as well, because frames that end
+within the commit order's resolution may be enqueued in either order, and
+the frame that found the link idle may be the second. At its first visit a marked
+queue takes its head frame whatever its deficit and quantum: the head counts
+as fitting, and a head longer than the deficit leaves the deficit zero.
+Until every marked queue has taken its head, no express frame is taken. A
+frame that finds its link idle therefore leaves ahead of every frame that
+joins the link after it, whatever its length and quantum. For example, at a
+quantum of 1,536 bytes a queue whose 1,600-byte head found the link idle is
+not sent behind a queue that joined two cycles later with a 1,024-byte head.
+The mark gives the queue no credit beyond its head frame, and a mark needs
+an idle link, so the DRR shares over a busy period are those of DRR. A pause
+drops every mark.
 
 A taken frame that leaves less than 64 bytes of deficit ends its queue's
 round, since no frame is shorter. Unless the queue is alone, it then waits in
@@ -1680,9 +1686,9 @@ DRR takes nothing while the express side of the link holds any queue, with
 or without a known head: from the cycle in which an express activation
 reaches the link until one cycle after the list, the register in front of
 it, the front, turn and join registers are all empty. The one exception is a
-normal queue marked first (see Scheduling): from its activation until its
-first visit takes its head frame or ends, the express front neither asks
-nor takes, and DRR is not held. The hold is a flop,
+normal queue marked first (see Scheduling): from its activation until every
+marked queue's first visit has taken its head frame or ended, the express
+front neither asks nor takes, and DRR is not held. The hold is a flop,
 set from the activation a cycle ahead and from the other registers of the
 cycle before. A DRR take that is due then waits exactly as for a busy slot,
 while the passes, paused laps, read-ahead and pending register go on. The
@@ -1698,9 +1704,11 @@ is asked for in the cycle after that answer, taken in the cycle after its own
 head answer, and the pending queue goes back to the active list meanwhile.
 
 Normal frames that leave ahead of an express frame were all taken before the
-express queue joined its list, or were the head of a queue marked first
-before it joined: the frames in the egress FIFO, the frame in the reader and
-the frame in the reader slot. A DRR visit that finds its queue
+express queue joined its list: the frames in the egress FIFO, the frame in
+the reader and the frame in the reader slot. A queue is marked first only on
+an idle link, so when marked heads go first, the FIFO, the reader and the
+slot were empty, and the two marked heads at most take the places of the
+frame in the reader and the frame in the slot. A DRR visit that finds its queue
 turned express takes nothing itself. Express frames of queues ahead in the
 express list leave first as well.
 

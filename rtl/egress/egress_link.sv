@@ -202,9 +202,10 @@ module egress_link
   // its first visit whatever its deficit, and no express frame is taken
   // before it, so a frame that found its link idle is not passed by frames
   // that joined after it. A head longer than the deficit leaves it zero.
-  // Queues that join within FIRST_WINDOW cycles of such a queue are marked as
-  // well, because the commit order cannot tell apart frames that end within
-  // its resolution, and the frame that found the link idle may be the second.
+  // One queue that joins within FIRST_WINDOW cycles of such a queue is marked
+  // as well, because the commit order cannot tell apart frames that end
+  // within its resolution, and the frame that found the link idle may be the
+  // second. Two marked heads ahead of an express frame keep its bound.
   localparam int FIRST_WINDOW = 8;
 
   logic                    join_alone, join_marked, visit_first, first_held;
@@ -1198,7 +1199,7 @@ module egress_link
   // the marked head and a paused link drops it.
   assign join_alone = no_normal && !express_hold && !express_push && read_state == R_IDLE && !slot_valid &&
                       fifo_level_q == '0 && !pause_mode;
-  assign join_marked = join_alone || (first_window != '0 && first_held && !pause_mode);
+  assign join_marked = join_alone || (first_window != '0 && first_count == 5'd1 && !pause_mode);
 
   // A head that fits the deficit is taken at once when the reader slot is
   // free or emptied in that cycle, otherwise from S_JOB, and only while no
