@@ -379,6 +379,24 @@ task automatic close_pair(input int first_port, input int later_port, input int 
   end
 endtask
 
+// Lane offsets of ports 0 and 1 as aligned. With bit_late, port 1 must sit
+// one bit from port 0 in both lanes, or its pairs did not reach the receiver
+// one bit late.
+task automatic close_lane_offsets(input bit bit_late);
+  logic [5:0] candidate [2];
+  candidate[0] = dut.rx_a.g_port[0].port.candidate;
+  candidate[1] = dut.rx_a.g_port[1].port.candidate;
+  $display("%s: lane offsets %0d and %0d on port 0, %0d and %0d on port 1, nibble skews %0d and %0d", scenario,
+           candidate[0][1:0], candidate[0][3:2], candidate[1][1:0], candidate[1][3:2], candidate[0][5:4],
+           candidate[1][5:4]);
+  if (!bit_late) return;
+  for (int lane = 0; lane < 2; lane++)
+    if (2'(candidate[1][2 * lane +: 2] - candidate[0][2 * lane +: 2]) inside {2'd0, 2'd2})
+      tb_note_error($sformatf("%s: lane %0d of port 1 is not one bit from port 0", scenario, lane));
+  if (candidate[1][5:4] != candidate[0][5:4])
+    tb_note_error($sformatf("%s: ports 0 and 1 aligned with different nibble skews", scenario));
+endtask
+
 // Ports 0 and 4 in both orders at every offset and phase, and ports 0 and 1
 // at 8 ns. With bit_late, port 1's two pairs are one bit late at the pins,
 // and ports 0 and 1 end 10 ns apart. T-CONTs 0 and 256 and port 1's T-CONT 65
@@ -403,6 +421,7 @@ task automatic run_latency_close(input bit bit_late);
   wait_sent(50 * US);
   hold_all(1'b1);
   #(1 * US);
+  close_lane_offsets(bit_late);
 
   if (bit_late) begin
     for (int k = 0; k < CLOSE_PHASES; k++) close_pair(0, 1, 10, k);
