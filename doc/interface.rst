@@ -1053,22 +1053,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 3,309
-     - 2,401
+     - 3,881
+     - 1,527
    * - SPI write at 20 MHz
-     - 9,253
-     - 9,255
+     - 9,422
+     - 8,921
    * - Status, irq_n, MISO outputs
-     - 2,284
-     - 1,458
+     - 2,385
+     - 1,398
    * - Pause inputs
-     - 8,606
-     - 8,331
+     - 8,592
+     - 8,672
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
+Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 8
    :header-rows: 1
@@ -1109,7 +1109,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 179.08 MHz against 125 MHz
+     - routed report: rx_a_clk 185.53 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -1141,7 +1141,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 179.08 MHz against 125 MHz
+     - routed report: rx_a_clk 185.53 MHz against 125 MHz
    * - Margin
      - **407**
      - sum of the rows above
@@ -1188,7 +1188,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 170.50 MHz against 125 MHz
+     - routed report: rx_b_clk 183.49 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -1217,7 +1217,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 170.50 MHz against 125 MHz
+     - routed report: rx_b_clk 183.49 MHz against 125 MHz
    * - Margin
      - **425**
      - sum of the rows above
@@ -1255,7 +1255,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 169.69 MHz against 125 MHz
+     - routed report: tx_clk 161.11 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1293,7 +1293,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 169.69 MHz against 125 MHz
+     - routed report: tx_clk 161.11 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1331,7 +1331,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 169.69 MHz against 125 MHz
+     - routed report: tx_clk 161.11 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1350,7 +1350,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,594
+     - -2,598
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1359,7 +1359,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -3,539
+     - -2,963
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1371,7 +1371,7 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **3,309**
+     - **3,881**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1391,13 +1391,13 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -247
-     - routed report: MOSI 2792 ps, SCLK 2594 ps; Trellis input buffer spread
+     - -78
+     - routed report: MOSI 2569 ps, SCLK 2598 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,253**
+     - **9,422**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1414,13 +1414,13 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,128
-     - routed report: status[0] 4,183, status[1] 4,321, status[2] 5,128, status[3] 2,517, irq_n 4,134, spi_miso 3,539
+     - -5,027
+     - routed report: status[0] 4,815, status[1] 4,428, status[2] 5,027, status[3] 3,166, irq_n 4,339, spi_miso 2,963
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **2,284**
+     - **2,385**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1437,8 +1437,8 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,114
-     - routed report: 3,228 to 4,342
+     - -1,128
+     - routed report: 3,436 to 4,564
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1446,13 +1446,13 @@ Run: grade 8, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **8,606**
+     - **8,592**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
+Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 7
    :header-rows: 1
@@ -1493,7 +1493,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 166.81 MHz against 125 MHz
+     - routed report: rx_a_clk 169.55 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1525,7 +1525,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 166.81 MHz against 125 MHz
+     - routed report: rx_a_clk 169.55 MHz against 125 MHz
    * - Margin
      - **375**
      - sum of the rows above
@@ -1572,7 +1572,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 140.23 MHz against 125 MHz
+     - routed report: rx_b_clk 160.03 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1601,7 +1601,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 140.23 MHz against 125 MHz
+     - routed report: rx_b_clk 160.03 MHz against 125 MHz
    * - Margin
      - **393**
      - sum of the rows above
@@ -1639,7 +1639,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 150.51 MHz against 125 MHz
+     - routed report: tx_clk 144.18 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1677,7 +1677,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 150.51 MHz against 125 MHz
+     - routed report: tx_clk 144.18 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1715,7 +1715,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 150.51 MHz against 125 MHz
+     - routed report: tx_clk 144.18 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1734,7 +1734,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,872
+     - -3,169
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1743,7 +1743,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -3,779
+     - -4,356
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1755,7 +1755,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **2,401**
+     - **1,527**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1775,13 +1775,13 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -245
-     - routed report: MOSI 2726 ps, SCLK 2872 ps; Trellis input buffer spread
+     - -579
+     - routed report: MOSI 2689 ps, SCLK 3169 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,255**
+     - **8,921**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1798,13 +1798,13 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,649
-     - routed report: status[0] 5,048, status[1] 5,105, status[2] 5,649, status[3] 3,085, irq_n 4,362, spi_miso 3,779
+     - -5,709
+     - routed report: status[0] 5,118, status[1] 5,087, status[2] 5,709, status[3] 3,049, irq_n 4,621, spi_miso 4,356
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **1,458**
+     - **1,398**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1821,8 +1821,8 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,302
-     - routed report: 3,366 to 4,668
+     - -961
+     - routed report: 3,027 to 3,988
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1830,7 +1830,7 @@ Run: grade 7, seed 1, netlist f84248cf1f82 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **8,331**
+     - **8,672**
      - sum of the rows above
 
 .. End of the generated budget tables.
