@@ -996,6 +996,11 @@ head of a commit queue asks for the enqueue port only when both hold:
 * no other port holds an end fragment with an earlier end time, or with the
   same end time and a lower port number.
 
+A context table write every 1.6 us during a burst of 10-byte fragments on
+every port, the highest SPI write rate, makes a record wait up to 78 cycles
+(see First-byte latency), longer than ORDER_WAIT, so the order then holds
+only for ends about 0.5 us or more apart.
+
 A finished entry without an enqueue leaves its queues as soon as it reaches
 the head. The port engine goes on with its next entries meanwhile, and an
 enqueue into an empty commit queue asks in its own cycle. A port engine
@@ -2254,7 +2259,16 @@ are enqueued in the order in which their last fragments reached the core
 other queue takes its head frame at its first visit, ahead of the queues and
 express frames that join after it (see Egress, Scheduling). A frame that ends
 later can still go first when its last fragment reaches the pins of another
-port within 8 ns, the resolution of the stamps. FIRST_BYTE_FIGURES
+port within 8 ns, the resolution of the stamps, and then the frame that
+leaves second waits for the other's link time. Over 28 runs of the top-level
+scenarios ``latency_interleave``, ``latency_interleave_lap`` and
+``latency_min_frag`` (seeds 81 to 83 and 86 to 93, commit d276db1), 4,271
+frames met their link idle and the worst first byte was 1.859 us. The 4,197
+of them that no later frame left ahead of left within 1.123 us. In
+``latency_end_cell``, ``latency_long_head``, its run at the quantum after
+configuration and ``latency_close_ends``, whose frames end 8 to 150 ns apart,
+the frame that ended first left first in every pair, within 0.930 to
+1.006 us.
 
 Express latency
 ~~~~~~~~~~~~~~~
