@@ -2267,7 +2267,7 @@ frames met their link idle and the worst first byte was 1.859 us. The 4,197
 of them that no later frame left ahead of left within 1.123 us. In
 ``latency_end_cell``, ``latency_long_head``, its run at the quantum after
 configuration and ``latency_close_ends``, whose frames end 8 to 150 ns apart,
-the frame that ended first left first in every pair, within 0.930 to
+the frame that ended first left first in every pair, within 0.920 to
 1.006 us.
 
 Express latency
