@@ -4,7 +4,36 @@ Marettimo is the upstream traffic-manager FPGA of a GPON OLT line card. Two PON 
 
 The design is described in `doc/specification.rst`, the pins and registers in `doc/interface.rst`, and the faults found in the plan and the design with their fixes in `doc/design_review.rst`.
 
-## Release 1.4
+## Release 1.5
+
+Release 1.5 is commit RELCOMMIT. It keeps a frame that finds its switch link idle from being passed by a frame that ends after it, which broke the 2 us first byte in release 1.4 in two ways (design review rows DR-51 and DR-52, with the faults found in the review of the fixes, DR-53 to DR-58):
+
+- Frames are enqueued in the order their last fragments reached the core, across all ports. Each header record carries a core-time stamp to 2 ns, the classifier works out the end of every fragment, and an enqueue waits until its end is 32 cycles old and no other port holds an end fragment that came before it. Finished end fragments wait in a commit queue per port, so the port engines never stall on the order, and a receive device that is down or whose clock has stopped holds nobody. A last fragment that waits about 0.3 us for its decision is therefore no longer passed by a frame of another port that ended later and needed none.
+- A queue that joins an idle link is marked and takes its head frame at its first visit whatever its deficit and quantum, ahead of the queues and express frames that join after it; one more queue that joins within 8 cycles is marked as well, for frames that end within the order's resolution of 8 ns.
+
+VERSION reads 0x00010500. Its RTL is that of commit d276db1, whose `make release-all` is full run 30 (`runs/full-run30.md`), and the sign-off runs were made on d276db1 as well (`runs/release-1.5.md`). The commits between change documents, run records, the planted-fault table and the top-level testbench's report of the frames ahead of a late frame.
+
+| Target | State | Figure |
+|---|---|---|
+| First byte within 2 us with the link idle | met | 4,271 frames met their link idle over 28 runs of `latency_interleave`, `latency_interleave_lap` and `latency_min_frag` (seeds 81 to 83 and 86 to 93), none over 2 us, worst 1.859 us, and 1.123 us for the 4,197 that no later frame left ahead of (2.563 us in release 1.4); in `latency_end_cell`, `latency_long_head` and `latency_long_head_default_quantum` the frame that found the link idle left first at every end offset from 10 to 150 ns (0.920 to 1.001 us, 2.845 to 3.225 us before), and in `latency_close_ends` and `latency_close_ends_bit_late` the earlier frame left first in all 50 pairs 8 to 12 ns apart (0.980 to 1.006 us); `rate_fragments` 1.042 and 1.010 us |
+| Grade 8, every clock and hold, committed seed and one other | met | every clock met on all four seeds of full run 30; core_clk 118.57 MHz on seed 1 (18.6 %), 112.44, 115.51 and 111.97 MHz on seeds 2 to 4 |
+| Grade 7, every clock and hold, committed seed and one other | not met | core_clk misses on all four seeds of full run 30: 95.68 MHz on seed 1, 98.24, 98.19 and 98.18 MHz on seeds 2 to 4; every other clock and hold met (known issue 1) |
+| Clock crossings bounded in the routed delays | met | 3,961 crossing paths, no failure, on all eight runs, the new core-time crossing into both receive devices among them |
+| Bitstreams | grade 8 only | `make release-all` of d276db1 wrote the grade 8 bitstreams (g8_s1 `28c0fa02...`); no grade 7 bitstream, since every grade 7 run misses core_clk; netlist `fb9baddd...` |
+| No frame lost in bursts of minimum fragments during a sweep lap | met | `lap_burst_min` passes; the burst cases of the core unit testbench keep their figures (header records wait at most 10, 19 and 78 cycles) |
+| Pause buffering, about 260 us of 6 Gb/s | met for 1,518-byte frames; not met for small frames | 260 us of 1,518-byte frames; 143 us of 65-byte frames (known issue 23) |
+| 6 Gb/s in, drain at the link rate | met | all nine rate runs pass with the drains of release 1.4: 7.93 Gb/s (1,518-byte frames, with the quanta never written, and with express traffic mixed in), 6.84 Gb/s (65-byte frames), 7.86 Gb/s (mixed lengths on 64 queues per link); `dr8_rates` 6.51 Gb/s after the pause and 6.75 Gb/s in the burst |
+| Express latency | met | `express_latency_1518` worst 14.690 us against 20 us, `express_latency_9216` 44.546 us against the 47.2 us bound, as in release 1.4 |
+| Link fill and DRR shares | met | every egress link-fill case with its release 1.4 figure, the 1:24 share over 1,000,000 words also from an idle start (3.97 %), and the first-visit cases of the egress unit testbench |
+| I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive at the preset 300 and 200 ps (grade 8), 268 and 168 ps (grade 7); trained 407, 425, 375 and 393 ps; switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]`); SPI read at 10 MHz 3,881 and 1,527 ps; tables of the interface document from the seed 1 runs of full run 30 |
+| Line coverage, netlist smoke test, four-state run, long set | pass | 98.4 % (2,395 of 2,433 line points); `short_interleave` on the netlist; no unknown control output after reset; all 17 long scenarios |
+| Broken copies of `make tb-regs-bad` | REGSBAD | at d276db1 |
+| Planted faults, models, curves | pass | `make mutation-all` caught all 34 live rows, six of them drawn from the lines changed for release 1.5 (M037 marked equivalent); `make model` with the state counts of release 1.4 and every broken copy failing; `make curves` wrote the committed figures unchanged |
+| Units alone, grade 7 | core pipeline and egress not met; receivers and cell manager met (known issues 2 and 3) | core pipeline 116.54, 110.85, 111.23 and 107.64 MHz against 133; egress core_clk 113.24 and 116.88 MHz, tx_clk 154.77 and 160.26 MHz (seeds 1 and 2); receivers rx_clk 175.99 to 190.48 and core_clk 135.08 to 140.29 MHz; cell manager 145.31 and 139.18 MHz |
+
+CIFIGURE The known issues below are open in the release.
+
+## Release 1.4 (history)
 
 Release 1.4 is commit 2a0072f. It fixes three faults of release 1.3 that the top-level scenarios `lap_burst_min`, `latency_interleave`, `latency_interleave_lap`, `latency_min_frag` and `ecc_inject_board_reset` show at the pins (design review rows DR-44 to DR-46), with the faults found in their fixes (DR-47 to DR-51):
 
@@ -153,10 +182,10 @@ What CI runs:
 | Check | Targets |
 |---|---|
 | Lint | Verilator `-Wall` per unit and through the whole top level, the pinout database check, the document build of `doc/` and of the test and model documents (`tests/`, `model/`) |
-| Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline and its reset test, egress with its one-queue drain bound, the egress link-fill testbench with the real cell manager (45 cases of one or mixed frame lengths, five express cases, the same 44 cases with a light express queue, register reads of the T-CONT table, the 1:24 share over a long window, two bad builds and 18 broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes, the lane checker of the receive delay training (DR-34) |
+| Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline (with the commit order cases and random runs that check the enqueue order of every pair of frames) and its reset test, egress with its one-queue drain bound, the first-visit cases of the egress unit testbench, the egress link-fill testbench with the real cell manager (45 cases of one or mixed frame lengths, five express cases, the same 44 cases with a light express queue, register reads of the T-CONT table, the 1:24 share over a long window, two bad builds and 18 broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes, the lane checker of the receive delay training (DR-34) |
 | Admission model | 51 unit tests written from the specification, with 29 planted faults that they must catch, and a short run of the curve generator |
-| Top-level testbench | the 60 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (six of them sweep and train the receive delays, three exercise the express class, seven the sweep, small-fragment latency and ECC_INJECT fixes of release 1.4, among them the listed known failure `latency_min_frag` seed 87), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 33 cases and planted faults |
-| Planted faults | every live row of `tests/mutation/faults.tsv` (32 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1, six from those of the receive delay training, six from those of the express class and five from those of release 1.4; M017, M020 and M032 are marked equivalent), each of which a project check must catch; `make mutation-all` at da93493 caught all 29 live rows |
+| Top-level testbench | the 65 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (six of them sweep and train the receive delays, three exercise the express class, seven the sweep, small-fragment latency and ECC_INJECT fixes of release 1.4, five the order of frames that end close together), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 33 cases and planted faults |
+| Planted faults | every live row of `tests/mutation/faults.tsv` (38 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1, six from those of the receive delay training, six from those of the express class, five from those of release 1.4 and six from those of release 1.5; M017, M020, M032 and M037 are marked equivalent, and M035 and M036 left the table because the logic of their lines was deleted before the release), each of which a project check must catch; `make mutation-all` at the release caught all 34 live rows |
 | Implementation | synthesis of the whole design with `synth_ecp5`, the pinout check on the synthesized top, nextpnr packing onto the device with the committed LPF, and the crossing check on a small two-clock design that must pass and three bad inputs that must fail, a check that the netlist build of the top-level testbench names only what the synthesized netlist keeps (the RTL build of the same files must fail it), and a Verilator elaboration of that netlist build (`build/signoff/netlist/elab.ok`, about 4 minutes, without compiling or running it) |
 
 Full-size runs are make targets outside CI:
@@ -164,13 +193,13 @@ Full-size runs are make targets outside CI:
 | Target | Run |
 |---|---|
 | `make release` | from a clean checkout, both grades on the committed seed (seed 1) with reports, crossing check and bitstream, and the release record `build/release/record.md` (commit, tools, netlist and bitstream sha256, every clock, hold, crossings, utilization); it fails if a released run misses |
-| `make release-all` | the same for all four seeds of both grades, eight runs side by side (24 min 10 s at release 1.4 and 21 min 36 s at release 1.3 beside other runs, 42 min 25 s at release 1.2) |
+| `make release-all` | the same for all four seeds of both grades, eight runs side by side (29 min 9 s at release 1.5 and 24 min 10 s at release 1.4 and 21 min 36 s at release 1.3 beside other runs, 42 min 25 s at release 1.2) |
 | `make pack` | synthesis, place and route on grade 8 with the committed seed, reports, crossing check, placement picture and bitstream (about 25 minutes alone) |
 | `make -j4 pnr-full`, `make -j4 pnr-grade7` | the committed seed and three others on grade 8, and on grade 7 |
 | `make io-budget` | the I/O timing budgets of `doc/interface.rst` from the Trellis timing data and the routed runs of the committed seed, which it checks against the document; each receive interface has a budget at the preset and a trained one |
 | `make io-budget-bad` | the budget script on three bad inputs made from the same runs (a receive pair with a DELAYG, a pair without its tap figure, a drift that makes the trained budgets negative), each of which must fail with its own message |
 | `make pinout-check` | the pinout stub placed and routed on grades 8 and 7 |
-| `make model` | both Murphi models with rumur, from the Debian package `rumur`, which `.ci/run` does not install (5 min 35 s with `-j3` at release 1.4, 6 min 19 s at release 1.3: six ownership cuts of 32 to 130 s, the admission loop, seven broken copies) |
+| `make model` | both Murphi models with rumur, from the Debian package `rumur`, which `.ci/run` does not install (7 min 25 s with `-j2` beside other runs at release 1.5, 5 min 35 s with `-j3` at release 1.4, 6 min 19 s at release 1.3: six ownership cuts of 32 to 130 s, the admission loop, seven broken copies) |
 | `make curves` | admission drop curves and load runs into `doc/figures/`, with a load run that has a share of oversize frames beside the same load without them and one with an express T-CONT beside normal traffic that fills the buffer; the plots need the Python package matplotlib, which `.ci/run` does not install |
 | `make tb-top-long` | the 17 longer top-level scenarios of `tests/cases/top/long.txt`, the express latency runs and their before runs among them |
 | `make tb-rates` | full-length rate runs at the pins (`tests/cases/top/rates.txt`, nine scenarios, `rate_drain_default_quantum`, `rate_pause_reset`, `rate_drain_mixed_default_quantum` and `rate_drain_express` among them) with the buffer slot monitor, a read monitor that charges every buffer read to a word of its frame, and the peak fill of every FIFO |
@@ -184,7 +213,7 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The figures below come from the commits and runs named in each row. Targets are those of the requirements and are not eased; a unit alone is aimed at about a third faster than its clock, which the full device takes back. Runs named "the release" were made on da93493, whose RTL, tests and build files are those of release 1.4 (`runs/release-1.4.md`).
+The figures below come from the commits and runs named in each row. Targets are those of the requirements and are not eased; a unit alone is aimed at about a third faster than its clock, which the full device takes back. Runs named "the release" were made on d276db1, whose RTL, tests and build files are those of release 1.5 (`runs/release-1.5.md`).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -192,28 +221,28 @@ The figures below come from the commits and runs named in each row. Targets are 
 | Murphi models | ownership protocol with the pop at take, the free after the reads, the cell manager holding a link's free behind its pop, the express list, class changes, the paused laps' and express heads' requests and the headroom rule, in six cuts of 0.45 to 1.24 M states, each 32 to 103 s at the release 1.4 run (32 to 130 s at release 1.3, load average 5 to 9, and 42 to 138 s at a load average of 12 to 35), no error, and broken copies (among them `no_headroom`, `headroom_of_one`, `late_turn_read` and `frozen_pending`) that fail; admission loop 10.8 M states in 81 s at release 1.3 and 90 s at release 1.4; both cut down to stay under five minutes (what each leaves out is in its document) | `model/murphi/*.md`, `runs/release-1.3.md` |
 | Bit-exact admission model | 51 unit tests written from the specification pass and catch all 29 planted faults (16 of the tests and 22 of the faults for the express class); drop curves and load runs generated with the reserved sweep slot, and a load run with an express T-CONT beside normal traffic that fills the buffer (`express_fill`); `make curves` at the release passes and writes the committed figures unchanged | `model/admission/tests/`, `doc/figures/` |
 | Main path RTL | every unit at full size: 8 receivers with the receive delay training, classifier and write engine with 2,048 contexts (one write-state RAM per receive device, the next entry's write state read ahead, stores through a register), admission for 512 T-CONTs with the express headroom, 12-bank buffer with SECDED, cell manager for 3,072 cells and 512 queues, two egress links with an active list and an express list each, statistics, SPI register bus with the tap registers, sweep control and eye maps, clocking and resets | `rtl/` |
-| Top-level testbench | 60 CI scenarios at the pins (44 in `tests/cases/top/ci.txt`, six of them for the receive delay training, three for the express class and seven for the sweep, small-fragment latency and ECC_INJECT faults of release 1.4, one of which, `latency_min_frag` seed 87, is a listed known failure; and 16 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 17 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize and express counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a first-byte check at the pins with the link idle; a MAC model with a skew per pair, seeded jitter, an idle-only mode per port and the receive budget's eye as an option (`+rx_budget=1`), and a prediction of every eye map; a self-test of the reference | `tests/top/README.rst`, `tests/cases/top/` |
+| Top-level testbench | 65 CI scenarios at the pins (49 in `tests/cases/top/ci.txt`, six of them for the receive delay training, three for the express class, seven for the sweep, small-fragment latency and ECC_INJECT faults of release 1.4 and five for the order of frames that end close together; and 16 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 17 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize and express counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a first-byte check at the pins over every frame that meets its link idle, which names the frames ahead of one over the bound; a MAC model with a skew per pair, seeded jitter, an idle-only mode per port, the receive budget's eye as an option (`+rx_budget=1`), and ports released and clocks slewed to place ends to the picosecond; a prediction of every eye map; a self-test of the reference | `tests/top/README.rst`, `tests/cases/top/` |
 | Egress link fill | all 45 cases of one or mixed frame lengths with their release 1.2 figures (every link 100 % busy in the 41 cases of one frame length, 97.83 to 99.72 % in the three mixed cases at the quantum after configuration), the five express cases at 98.83 to 100 %, the 44 cases with a light express queue at 95 % or more, the register read cases (longest answer 3 cycles); the 1:24 byte share holds over 1,000,000 words (3.97 %, bound 4.00 +- 0.04) | `tests/unit/egress/README_rates.rst`, `runs/egress-express.md`, `runs/egress-mixed-fill.md` |
-| Units alone, grade 7 | at the release RTL, seeds 1 to 4: core pipeline not met (123.03, 116.00, 118.71 and 120.95 MHz against 133), shared buffer met (160.41 to 161.79 MHz). The receivers, cell manager, egress and admission keep the RTL of release 1.3 and its figures: receivers met (rx_clk 171.38 to 181.36 MHz against 166, core_clk 138.27 to 142.37 against 133), cell manager met (138.20 to 146.97 MHz), egress core_clk met on seeds 1 and 2 (134.68, 140.27 MHz) and missed on 3 and 4 (129.65, 131.01), egress tx_clk not met (151.63 to 161.45 MHz against 166), admission met on seeds 2 to 4 (102.61 to 107.45 MHz) and missed on seed 1 (98.81 against 100) | `runs/release-1.4.md`, `runs/release-1.3.md`, known issues 2 and 3 |
-| Full chip, grade 8 | met on all four seeds of full run 27 (the release RTL): core_clk 111.42, 123.59, 111.32 and 121.52 MHz, tx_clk 158.38 to 181.03, adm_clk 111.54 to 125.50, rx_a_clk 179.08 to 199.84, rx_b_clk 154.01 to 185.67 MHz; no hold violation; 44,055 LUT4, 35,334 FF, 189 EBR, 1 DSP, 49 I/O | `runs/full-run27.md`, `runs/release-1.4.md` |
-| Full chip, grade 7 | met on seeds 1, 3 and 4 of full run 27: core_clk 102.21, 100.79 and 102.30 MHz; seed 2 misses core_clk at 98.63 MHz; tx_clk 144.47 to 156.45, adm_clk 100.16 to 106.71, rx_a_clk 164.99 to 169.15, rx_b_clk 140.23 to 150.72 MHz; no hold violation (known issue 1) | `runs/full-run27.md`, `runs/release-1.4.md` |
-| Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,955 paths, no failure, on all eight runs of full run 27 | `runs/full-run27.md`, `runs/crossing-check-arrival.md` |
-| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked. The tables of the interface document come from the seed 1 runs of full run 27: receive margins at the preset of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), trained margins of 407 and 425 ps (grade 8) and 375 and 393 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.31 and 2.40 ns; every LVDS margin rests on assumed figures (known issue 9) | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
-| Rates at the pins | at the release: eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34 (first byte 1.034 us from the moment the link is free), the drain of 1,518-byte frames after a pause at 7.93 Gb/s (63.0 % of read slots), the same with the quanta never written and with express and normal traffic mixed at 7.93 Gb/s, the drain of 65-byte frames at 6.84 Gb/s with every quantum at 1,536 bytes, the mixed 65 and 1,518-byte drain on 64 queues per link with the quanta never written at 7.86 Gb/s, `rate_pause_reset` and `dr8_rates`; small interleaved fragments at the contract in `latency_interleave`, `latency_interleave_lap` and `latency_min_frag` (known issue 22) | `runs/release-1.4.md`, `runs/sweep-write-state.md` |
-| Long top-level scenarios | all 17 of `tests/cases/top/long.txt` pass at the release, `eye_scan_bringup`, `maxlen_full_rate` and the four express latency runs among them | `runs/release-1.4.md` |
-| Line coverage | 98.5 % (2,339 of 2,375 line points) over the CI, register and coverage scenarios with two long ones, at the release (`make coverage-top`) | `runs/release-1.4.md`, `runs/coverage.md` |
-| Netlist smoke test | `short_interleave` passes on the synthesized netlist of the release (testbench build 724 s, run 124 s); CI elaborates the netlist build and checks that it names only what the netlist keeps | `runs/release-1.4.md`, `runs/netlist-smoke.md` |
-| Four-state run of the top level | no unknown value on any pin or on the watched internal signals after the reset sequence, at the release | `runs/release-1.4.md`, `runs/four-state-top.md` |
+| Units alone, grade 7 | at the release RTL: core pipeline not met (116.54, 110.85, 111.23 and 107.64 MHz against 133, seeds 1 to 4), egress not met (core_clk 113.24 and 116.88 MHz against 133, tx_clk 154.77 and 160.26 against 166, seeds 1 and 2), receivers met (rx_clk 175.99 to 190.48 MHz against 166, core_clk 135.08 to 140.29, seeds 1 to 4), cell manager met (145.31 and 139.18 MHz, seeds 1 and 2). The shared buffer and admission keep the RTL of release 1.4 and its figures: buffer met (160.41 to 161.79 MHz), admission met on seeds 2 to 4 (102.61 to 107.45 MHz) and missed on seed 1 (98.81 against 100) | `runs/release-1.5.md`, `runs/release-1.4.md`, known issues 2 and 3 |
+| Full chip, grade 8 | met on all four seeds of full run 30 (the release RTL): core_clk 118.57, 112.44, 115.51 and 111.97 MHz, tx_clk 153.96 to 161.11, adm_clk 102.18 to 114.81, rx_a_clk 176.37 to 185.53, rx_b_clk 169.09 to 183.49 MHz; no hold violation; 47,705 LUT4, 35,790 FF, 189 EBR, 1 DSP, 49 I/O | `runs/full-run30.md`, `runs/release-1.5.md` |
+| Full chip, grade 7 | not met: core_clk misses on all four seeds of full run 30 (95.68, 98.24, 98.19 and 98.18 MHz); tx_clk 131.60 to 144.18, adm_clk 90.25 to 98.67, rx_a_clk 150.94 to 169.55, rx_b_clk 147.30 to 160.03 MHz; no hold violation (known issue 1) | `runs/full-run30.md`, `runs/full-run28.md`, `runs/full-run29.md` |
+| Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,961 paths, no failure, on all eight runs of full run 30, the Gray core-time count into both receive devices among them | `runs/full-run30.md`, `runs/crossing-check-arrival.md` |
+| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked. The tables of the interface document come from the seed 1 runs of full run 30: receive margins at the preset of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), trained margins of 407 and 425 ps (grade 8) and 375 and 393 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.88 and 1.53 ns; every LVDS margin rests on assumed figures (known issue 9); the grade 7 run misses core_clk, which the pin budgets do not use | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
+| Rates at the pins | at the release: eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34 (first byte 1.042 and 1.010 us with the link idle), the drain of 1,518-byte frames after a pause at 7.93 Gb/s (63.0 % of read slots), the same with the quanta never written and with express and normal traffic mixed at 7.93 Gb/s, the drain of 65-byte frames at 6.84 Gb/s with every quantum at 1,536 bytes, the mixed 65 and 1,518-byte drain on 64 queues per link with the quanta never written at 7.86 Gb/s, `rate_pause_reset` and `dr8_rates`; small interleaved fragments at the contract in `latency_interleave`, `latency_interleave_lap` and `latency_min_frag` | `runs/release-1.5.md` |
+| Long top-level scenarios | all 17 of `tests/cases/top/long.txt` pass at the release, `eye_scan_bringup`, `maxlen_full_rate` and the four express latency runs among them | `runs/release-1.5.md` |
+| Line coverage | 98.4 % (2,395 of 2,433 line points) over the CI, register and coverage scenarios with two long ones, at the release (`make coverage-top`) | `runs/release-1.5.md`, `runs/coverage.md` |
+| Netlist smoke test | `short_interleave` passes on the synthesized netlist of the release; CI elaborates the netlist build and checks that it names only what the netlist keeps | `runs/release-1.5.md`, `runs/netlist-smoke.md` |
+| Four-state run of the top level | no unknown value on any pin or on the watched internal signals after the reset sequence, at the release | `runs/release-1.5.md`, `runs/four-state-top.md` |
 | Per-T-CONT maximum frame length | in the specification, interface and RTL: the 512-entry table at 0x1C00, the check against the T-CONT latched at the first fragment, the precedence of OVERRUN and CLOCK_LOSS over a queued OVERSIZE, and the oversize counters at 0x2000. Top-level scenarios `maxlen_basic`, `maxlen_races`, `maxlen_midframe` and `collide_maxlen` in CI and `maxlen_full_rate` in the long set, classifier cases for DR-27 and statistics cases for DR-30, four broken copies in `make tb-regs-bad`. Growth against release 1.0: context unit (classifier and write engine) +0.7 % LUT4, +0.9 % FF, +1 EBR of 22; statistics +2.2 % LUT4, +3.2 % FF, +1 EBR of 16; the classifier alone grows from 6 to 7 EBRs (known issue 8) | `runs/maxlen-growth.md`, `tests/top/README.rst` |
 | Express class | in the specification, interface, both models and the RTL (DR-39 to DR-43): express latency 14.690 us worst against 20 us with 1,518-byte normal frames and 44.546 us against the 47.2 us bound with 9,216-byte ones; no express frame dropped for lack of buffer in `express_headroom`; four express copies in `make tb-regs-bad`; planted faults M023 to M028 drawn from the changed lines | `doc/design_review.rst`, `tests/top/README.rst`, `runs/egress-express.md`, `runs/egress-express-take.md`, `runs/express-counters.md` |
 
 ## Known issues
 
-Each item is open in release 1.4. The record of the run or test that shows it is named.
+Each item is open in release 1.5. The record of the run or test that shows it is named.
 
-1. Every clock meets on the committed seed of both grades, all four grade 8 seeds and grade 7 seeds 3 and 4, but grade 7 seed 2 misses core_clk at 98.63 MHz, and the committed seed keeps only 2.2 % of grade 7 core_clk margin (102.21 MHz, 106.83 MHz in release 1.3) and 11.4 % on grade 8 (111.42 MHz). The write state read ahead and stored through registers adds about 2,700 flip-flops and moves the placement. Full runs 25 and 26 missed the committed seed on grade 7, by the classifier's cell count in stage F and by a copy of the pop register beside the receive FIFOs, and both paths were taken out (`runs/full-run25.md`, `runs/full-run26.md`). The worst grade 7 paths of run 27 are routes of 7.5 to 8.1 ns between the write engine and the classifier: on seeds 2 and 3 from a flop beside a port engine into the classifier's header selection, which looks like the queue level flop `room` but was not confirmed from the netlist, and on seed 1 from the write engine's statistics and commit arbiters into a port engine's entry pop (`runs/full-run27.md`). A further register on the queue level would change the queue limit that the specification derives, so it was not tried. adm_clk reaches 100.16 to 106.71 MHz against 75 on grade 7.
-2. The core pipeline alone reaches 123.03, 116.00, 118.71 and 120.95 MHz on grade 7 against the 133 MHz aim (seeds 1 to 4 at the release RTL, `runs/release-1.4.md`; 110.47, 115.39, 115.61 and 107.67 MHz in release 1.3). Four steps before release 1.3, each removing the worst path of the step before, moved the figures only by placement, between 104.95 and 120.25 MHz (`runs/core-ooc-g7.md`). No single path limits the unit: every worst path has 6 to 8 ns of routing between parts placed 20 to 35 columns apart. It is about 10,000 LUT4 against the 4,500 of the requirements' estimate for the context unit. A placement region for each port engine left the static placer's legaliser running for over 9 minutes on all four seeds, so the regions were taken out (`runs/full-run11.md`).
-3. Egress alone misses 166 MHz of tx_clk on all four seeds (151.63 to 161.45 MHz) and 133 MHz of core_clk on seeds 3 and 4 (129.65 and 131.01 MHz), at 68c87bf. On three seeds the tx_clk limit is the clock-to-output of an egress FIFO block RAM without its output register (4.85 to 5.05 ns) into `hold_q`. The transmitter's look-ahead decode (7149122) took its own paths off the list but cannot move that one. A copy with the FIFO RAMs instantiated and their output registers on met 166 MHz on all four seeds out of context (166.53 to 182.98 MHz) and was not adopted, because it needs a DP16KD simulation model with the output register, the primitive declared in every synthesis script and instance names that the floorplan still matches (`runs/egress-tx-g7.md`). Admission alone misses 100 MHz on seed 1 (98.81 MHz, seeds 2 to 4 at 102.61 to 107.45 MHz), on the average recurrence from `admit` into `w_avg_step` with 7.25 ns of routing (`runs/ooc-admission.md`). The full chip meets tx_clk by 17 % or more and adm_clk by 24 % or more on every grade 7 run.
+1. Grade 7 core_clk is not met: full run 30, the release RTL, misses on all four seeds (95.68, 98.24, 98.19 and 98.18 MHz), while every other clock of grade 7 and every clock of grade 8 meets on all seeds (core_clk 111.97 to 118.57 MHz on grade 8). The commit order adds about 3,650 LUT4 (8.3 %) to the write engine, and the core spreads further across the die. Three runs, each with the fix of the worst paths of the run before, moved the misses between places: run 28 on the classifier's room flop (84.22 to 96.67 MHz), fixed by a flop beside each fragment queue; run 29 on the cell manager's link write and the receive core-time estimate (93.75 and 99.88 MHz on seeds 1 and 3, 104.52 and 106.34 MHz on seeds 2 and 4), fixed by a second register and a tracker of three flops; run 30 on the egress take that the first mark's express gating lengthens (seed 1), the cell manager's link write, whose second register the placer keeps beside the write engine (seed 2), and the classifier's header selection (seeds 3 and 4), each with 7.5 to 8.4 ns of routing (`runs/full-run28.md`, `runs/full-run29.md`, `runs/full-run30.md`). The best figure of the release RTL is 98.24 MHz (seed 2). Release 1.4 met grade 7 on three seeds with 2.2 % of margin on the committed one. Smaller commit and end time queues, a tree instead of the 28 pairwise end compares, a registered first-mark hold and a floorplan region for the cell manager's link write were not tried. There is no grade 7 bitstream in this release.
+2. The core pipeline alone reaches 116.54, 110.85, 111.23 and 107.64 MHz on grade 7 against the 133 MHz aim (seeds 1 to 4 at the release RTL, `runs/release-1.5.md`; 123.03 to 116.00 in release 1.4, 110.47 to 115.61 in release 1.3). Four steps before release 1.3, each removing the worst path of the step before, moved the figures only by placement, between 104.95 and 120.25 MHz (`runs/core-ooc-g7.md`). No single path limits the unit: every worst path has 6 to 8 ns of routing between parts placed 20 to 35 columns apart. It is about 12,000 LUT4 against the 4,500 of the requirements' estimate for the context unit. A placement region for each port engine left the static placer's legaliser running for over 9 minutes on all four seeds, so the regions were taken out (`runs/full-run11.md`).
+3. Egress alone misses both aims at the release RTL: core_clk 113.24 and 116.88 MHz against 133 and tx_clk 154.77 and 160.26 MHz against 166 (seeds 1 and 2, `runs/release-1.5.md`; core_clk 134.68 and 140.27 MHz on the same seeds in release 1.3). The core_clk paths end in the express list's join and turn logic, which the first mark's hold now gates. On three seeds of release 1.3 the tx_clk limit was the clock-to-output of an egress FIFO block RAM without its output register (4.85 to 5.05 ns) into `hold_q`; a copy with the FIFO RAMs instantiated and their output registers on met 166 MHz on all four seeds out of context (166.53 to 182.98 MHz) and was not adopted, because it needs a DP16KD simulation model with the output register, the primitive declared in every synthesis script and instance names that the floorplan still matches (`runs/egress-tx-g7.md`). Admission alone misses 100 MHz on seed 1 (98.81 MHz, seeds 2 to 4 at 102.61 to 107.45 MHz), on the average recurrence from `admit` into `w_avg_step` with 7.25 ns of routing (`runs/ooc-admission.md`).
 4. A DRR list entry reaches the read-ahead register five cycles after its write (the write is registered once, and a read takes three cycles), which matters only with few queues on a link (specification, Read-ahead and list writes). The links ask for the quantum in cycles that no load follows. Register reads of the T-CONT table now go ahead of those requests (longest answer 3 cycles in `make egress-rates-reads`), but link 1's quantum reads still give way to link 0's, and how long they wait was not measured; the link-fill figures hold with it.
 5. `collide_events` reaches back-to-back events of one T-CONT and one context only in a window of one or two adm cycles: a T-CONT write, swept in 60 steps of 2 ns across an event pair, holds admission's intake, and 10 of the 60 steps close the pair. A change of SPI, register bus, receive or admission latency can move the window out of the sweep, and the scenario then fails rather than passes (`tests/top/README_regs.rst`).
 6. The top-level testbench's own slot figures (`rate_phase` and `slot_report`) count buffer reads when they are issued and frames when they leave, so a window that starts at a pause release includes the refill of the egress FIFOs (`runs/read-slots.md`). The rate summary splits the two, the testbench figures do not.
@@ -232,9 +261,11 @@ Each item is open in release 1.4. The record of the run or test that shows it is
 19. The receive training is checked in simulation with a simplified eye: jitter on the data edges only (up to 450 ps either way, standing for the pin window, the duty cycle and the jitter together), an IDDRX2F model without a setup and hold window, and taps within 112 to 500 ps of an edge, about 15 per edge, excluded from the map compare. The skews of `eye_scan` were chosen with a model outside the repository, and the two-tap centering check rests on them and on the fixed seeds. `eye_skewed_out` assumes that the port never reaches SYNC by chance with a pair on the bit edge. The DR-35 check takes the header FIFO peak of the whole run (bound 8) under light traffic. In `eye_during_traffic` 23 of 176 counters are bounded by the clock-loss window instead of exact. A receive reset, a core reset and a tap write to the other device during a sweep run at the pins in CI (`eye_reset_rx`, `eye_reset_core`, `eye_other_device`), with every edge of `irq_n` counted for bits 10 and 11; a board reset during a sweep does not, and is left to the receiver unit testbench `tb_rx_training`. The other scenarios keep the clock placement of release 1.1, which samples 275 and 725 ps into the bit and is right only because they run without jitter. With `+rx_budget=1` they run with the jitter and skew that the receive budget at the preset allows and the clock at mid-bit, and all 44 of them at commit 88d5db8 passed so, but CI runs them without it, because it makes them 2.4 times slower, and the three express scenarios added later were not run with it (`tests/top/README.rst`, Receive budget in the other scenarios). The broken copy `move_inverted` is caught by the DELAYF model's check of a MOVE given at an end of the range, before any check of the scenario. Planted faults M017 and M020 survive and are marked equivalent, M020 only against the specification (the engine starts one receive cycle later after a reset). The lane checker's unit test does not run on Icarus 13, which crashes on it, and the DELAYF model has a separate delay-line construct for Verilator and for Icarus. The tap engine's registered terms (the all-held compare, the goal, span and direction of each pair, the zero-count flags) are checked by simulation assertions where they are used, each seen to fire on a broken copy in `tb_rx_training`; the changed flags still trail a tap write by one or two cycles without an assertion, which only moves the batch a cycle later.
 20. The statistics unit is asked for 102.8 M slots/s against its 100 M/s in a drain of buffered express frames at up to 6.94 M frames/s on each link, and 115.3 M/s with a clear sweep, so core events wait in the drain; with a sweep during such a drain the payload FIFOs of 10-byte fragments overflow when the express hard limits total more than about 1,800 cells. These figures are arithmetic and were not simulated (`runs/express-counters.md`).
 21. The broken copies of the express rules in the statistics unit and in admission were built and run by hand, each into its unit testbench, and are not make targets (`runs/express-counters.md`, `runs/ooc-admission.md`, section Express class). Two faults planted in the transmitter's word selects (a cut END entry sent as its word, data words sent during a flush) pass the egress unit testbench; a one-off equality proof with Yosys found both, and it is not a make target either (`runs/egress-tx-g7.md`).
-22. The 2 us first byte is met for frames that no later frame overtakes on their link (1.491 us worst over 27 runs of `latency_interleave`, `latency_interleave_lap` and `latency_min_frag`, seeds 81 to 83 and 86 to 93, at commit 009001a, whose RTL differs from the release only by the retiming of full runs 25 and 26). It is missed when frames of other T-CONTs of the link that end just after the frame are committed first: a last fragment that adds a cell waits about 0.3 us for its decision, one that adds none does not, and DRR then serves the frames that joined the list in its own order. In 9 of the 27 runs 1 to 3 frames left 2.027 to 2.563 us after their last fragment, each behind 2 or 3 such frames of 300 to 556 link bytes. Seed 87 of `latency_min_frag` (2.563 us) is in CI as a listed known failure (design review table, DR-51; specification, First-byte latency). Committing the frames of different ports in the order of their last fragments would need an order across the port engines and the cell manager, which was not attempted.
+22. Two frames of one link whose last fragments end within 8 ns of each other at the pins of different ports are enqueued in either order: a record is stamped to 2 ns and a port's latency from the pins depends on its lane alignment by up to 6 ns. The frame that leaves second then waits for the other's link time, so it can pass 2 us when the other frame is long; one more queue that joins within 8 cycles is marked so that no later frame goes between them. In the 28 latency runs 74 of 4,271 frames that met their link idle had a frame of the link ahead that ended after them, the worst at 1.859 us; the testbench names such frames only when one passes the bound, so whether each of the 74 ended within 8 ns was not checked. The order also needs every earlier end fragment to reach the write engine within ORDER_WAIT (32 cycles) of its end: with a context table write every 1.6 us during a burst of 10-byte fragments a record waits up to 78 cycles, and frames that end up to about 0.5 us apart can then be enqueued out of order (specification, Commit order). A record that waits more than 128 cycles in its header FIFO gets a stamp 1.28 us late. A burst inside the traffic contract that primes 128 contexts per port and then sends their end fragments back to back offers admission 100 M events/s against its 75 M/s, and records then wait up to 939 cycles (design review table, DR-58); that is congestion, for which the bound does not hold, and the budget's event rate of the plan does not hold for the pattern.
 23. The requirements' 192 KB holds about 260 us of full-rate upstream while the switch pauses. That holds for 1,518-byte frames (24 cells each, 260 us at 6 Gb/s) but not for small frames: cells of 64 bytes are filled per frame, so a 65-byte frame takes two cells and the buffer holds 1,536 such frames, 143 us of 65-byte frames at 6 Gb/s (specification, Sizes and margins). A pause of more than about 143 us of 65-byte frames at 6 Gb/s therefore drops frames with RESERVE or NO_BUFFER. Meeting it would need cells shared by frames, which the per-frame chains and the cell ownership rules do not allow; it was not attempted.
 24. The first byte at the pins was not measured with register writes during a 1 Gb/s burst of 10-byte fragments on every port. The core unit case `burst_fair_writes` shows the header waits then: with a context table write every 1.6 us, the highest SPI write rate, a record waits up to 78 cycles from its FIFO write to its pop, against 19 with a lap alone, which would add about 0.6 us to the first byte. The window of a maximum frame length write rests on header records that reach the head of their FIFO being popped within 16 cycles (design review table, DR-50), and no committed test checks that; a probe of the review, not committed, saw 10 at most on the release RTL. The burst cases read the lap visits from an internal signal of the classifier.
 25. The latency scenarios check the first byte of the frames that meet their link idle, 112 to 190 of 1,600 in a run, and print the header and payload FIFO peaks without checking them. That no lap runs in the bursts of `latency_interleave` and `latency_min_frag` rests on AGE_TICK written to its maximum, and the testbench prints the number of laps and the longest without checking either. The first-byte offsets of the pins (8 ns and 7.5 ns) assume the MAC model without its eye option and no ppm offset. `maxlen_full_rate` runs at 750 Mb/s straight into a 1 Gb/s burst, which is outside the traffic contract; it passes and was left as it is.
 26. A stress probe of the core alone with device flushes at full rate, written for the review of the release 1.4 fixes and not committed, disagreed with its own reference on 3 of 4 seeds on the first fix and on 2 of 3 seeds on the release 1.3 RTL. It was not traced, so whether the probe's flush model or the RTL is at fault is not known.
+27. `make core-mutants`, outside CI, fails: the search line of its fault 7 stopped matching the RTL at commit 6ca1ebf, and its fault 1 (the forwarding of `cur` removed) survives the core unit testbench, also with the testbench of commit 4ac8b29. Both were found while the commit order cases were written and were not traced.
+28. Some parts of the commit order and the first mark have no test of their own. A device is left out of the order after 8 core cycles without an activity edge; the core unit testbench has no clock monitor, so its flush case leaves the device out only from the flush request, and the top-level clock-loss scenarios pass without checking when. The review's case of a delayed flush after four quick ones (DR-55) is not a committed test. The mark of a second queue within 8 cycles is reached by `latency_min_frag` at the pins but has no egress unit case, and the egress first-visit cases time the take against the path of an ordinary take (18 to 20 cycles), not against the specification. The core unit cases model the end time as the specification gives it, with exact stamps, so the 2 ns sampling of the receive devices is checked only at the pins, by `latency_close_ends`, at one seed.
 

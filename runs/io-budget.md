@@ -147,3 +147,9 @@ Not run: the other seeds. No margin was measured on a board.
 `make io-budget` on the seed 1 runs of both grades of full run 27 (commit ace733d, netlist `f84248cf...`, the RTL of release 1.4) failed with `FAIL doc/interface.rst does not hold the tables of this run`, because the document held the tables of release 1.3. Every margin was positive. Commit 1c4140a copies the generated tables into the document, and the check then passes on the same runs. The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch links 359 and 335 ps, `sw1_data[7]` 209 and 185 ps (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,309 and 2,401 ps, SPI write 9,253 and 9,255 ps, status, `irq_n` and MISO 2,284 and 1,458 ps, pause 8,606 and 8,331 ps. `make io-budget-bad` on the same runs failed on all three bad inputs with their own messages.
 
 Not run: the other seeds. No margin was measured on a board.
+
+## Release 1.5
+
+`make io-budget` on the seed 1 runs of both grades of full run 30 (commit d276db1, netlist `fb9baddd...`, the RTL of release 1.5) failed with `FAIL doc/interface.rst does not hold the tables of this run`, because the document held the tables of release 1.4. Every margin was positive. The generated tables were copied into the document, and the check then passes on the same runs. The grade 7 run misses core_clk (95.68 MHz), which no pin budget uses. The receive and switch link margins are unchanged: preset 300 and 268 ps (MAC A), 200 and 168 ps (MAC B), trained 407 and 375 ps (MAC A), 425 and 393 ps (MAC B), switch links 359 and 335 ps, `sw1_data[7]` 209 and 185 ps (grade 8, grade 7). The board pin rows moved with their routes: SPI read 3,881 and 1,527 ps, SPI write 9,422 and 8,921 ps, status, `irq_n` and MISO 2,385 and 1,398 ps, pause 8,592 and 8,672 ps. `make io-budget-bad` on the same runs failed on all three bad inputs with their own messages.
+
+Not run: the other seeds. No margin was measured on a board.
