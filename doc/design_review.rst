@@ -725,8 +725,9 @@ on a copy of the core unit testbench. A later fault gets a new row.
        other port holds an end fragment that came before it. Finished end
        fragments wait in a commit queue per port, so the port engines do not
        stall.
-     - Top-level scenarios ``latency_min_frag`` seed 87 (DR51_FIG) and
-       ``first_byte_order_a``; core unit cases of the commit order.
+     - Top-level scenarios ``latency_min_frag`` seed 87 (1.627 us),
+       ``latency_end_cell`` and ``latency_close_ends``; core unit cases of
+       the commit order and its check of every pair in the random runs.
    * - DR-52
      - Two queues of link 0 at quantum 24 (1,536 bytes). Port 4's
        1,600-byte frame is enqueued on an idle link 20 ns before port 0's
@@ -739,8 +740,9 @@ on a copy of the core unit testbench. A later fault gets a new row.
      - A queue that joins a link that holds no other queue is marked first.
        Its first visit takes its head whatever its deficit, which is set to
        the head's length, and no express frame is taken before it.
-     - Top-level scenarios ``first_byte_order_b`` and
-       ``first_byte_order_b_q0``; egress unit cases of the first visit.
+     - Top-level scenarios ``latency_long_head`` and
+       ``latency_long_head_default_quantum``; egress unit cases of the first
+       visit.
    * - DR-53
      - An end fragment that is still in its header FIFO or in the
        classifier holds nobody, so a frame of another port that ended later
@@ -752,7 +754,9 @@ on a copy of the core unit testbench. A later fault gets a new row.
      - An end commits only once it is 32 core cycles old, the time an end
        fragment of another port that ended before it needs to reach the end
        time queue.
-     - Core unit cases of the commit order, and the burst cases
+     - The random runs of the core unit testbench, which check the enqueue
+       order of every pair of frames (they found an age flag one cycle
+       stale after a pop, fixed before the release), and the burst cases
        ``burst_fair``, ``burst_fair_lap`` and ``burst_fair_writes`` with
        their figures unchanged.
    * - DR-54
@@ -803,7 +807,9 @@ on a copy of the core unit testbench. A later fault gets a new row.
        frames.
      - low
      - A pause drops the mark.
-     - Egress unit case ``first_visit_paused``.
+     - Egress unit case ``first_visit_paused`` checks that nothing is taken
+       during a pause and no mark survives it for a queue that joined in
+       it; a pause that starts during a marked visit has no test.
    * - DR-58
      - Each port primes 128 contexts with 60-byte first fragments and then
        sends 128 back-to-back 10-byte end fragments that each add a cell,
