@@ -6,12 +6,12 @@ The design is described in `doc/specification.rst`, the pins and registers in `d
 
 ## Release 1.5
 
-Release 1.5 is commit RELCOMMIT. It keeps a frame that finds its switch link idle from being passed by a frame that ends after it, which broke the 2 us first byte in release 1.4 in two ways (design review rows DR-51 and DR-52, with the faults found in the review of the fixes, DR-53 to DR-58):
+Release 1.5 is commit d276db1, the RTL, constraints, flow and tests on which every run below was made; the commits after it add the records, the figures of the specification, interface and test documents, the I/O budget tables and the planted-fault table and results. It keeps a frame that finds its switch link idle from being passed by a frame that ends after it, which broke the 2 us first byte in release 1.4 in two ways (design review rows DR-51 and DR-52, with the faults found in the review of the fixes, DR-53 to DR-58):
 
 - Frames are enqueued in the order their last fragments reached the core, across all ports. Each header record carries a core-time stamp to 2 ns, the classifier works out the end of every fragment, and an enqueue waits until its end is 32 cycles old and no other port holds an end fragment that came before it. Finished end fragments wait in a commit queue per port, so the port engines never stall on the order, and a receive device that is down or whose clock has stopped holds nobody. A last fragment that waits about 0.3 us for its decision is therefore no longer passed by a frame of another port that ended later and needed none.
 - A queue that joins an idle link is marked and takes its head frame at its first visit whatever its deficit and quantum, ahead of the queues and express frames that join after it; one more queue that joins within 8 cycles is marked as well, for frames that end within the order's resolution of 8 ns.
 
-VERSION reads 0x00010500. Its RTL is that of commit d276db1, whose `make release-all` is full run 30 (`runs/full-run30.md`), and the sign-off runs were made on d276db1 as well (`runs/release-1.5.md`). The commits between change documents, run records, the planted-fault table and the top-level testbench's report of the frames ahead of a late frame.
+VERSION reads 0x00010500. Its `make release-all` is full run 30 (`runs/full-run30.md`), and the sign-off runs are in `runs/release-1.5.md`.
 
 | Target | State | Figure |
 |---|---|---|

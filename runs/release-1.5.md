@@ -1,6 +1,6 @@
 # Release 1.5
 
-Release 1.5 is commit RELCOMMIT. It keeps a frame that finds its switch link idle from being passed by a frame that ends after it, the faults of design review rows DR-51 and DR-52, with the faults that the review of the fixes found, DR-53 to DR-58. Frames are enqueued in the order their last fragments reached the core: each header record carries a core-time stamp to 2 ns, the classifier works out each fragment's end, and an enqueue waits until its end is 32 cycles old and no other port holds an end fragment that came before it. A queue that joins an idle link takes its head at its first visit whatever its deficit, ahead of the queues and express frames that join after it, and one more queue that joins within 8 cycles is marked as well. VERSION reads 0x00010500. The RTL, constraints, flow and tests of the release are those of commit d276db1, on which every run below was made; the commits after it change documents, run records, the planted-fault table and results, and the top-level testbench's report of the frames ahead of a late frame. The place and route, the sign-off set and the broken copies ran in clean detached checkouts with empty build folders, the planted faults, the models, the curves and the units alone in the working tree at commits whose RTL and tests are those of d276db1. All ran on one machine of 15 cores beside each other.
+Release 1.5 is commit d276db1, the RTL, constraints, flow and tests on which every run below was made; the commits after it add the records, the figures of the specification, interface and test documents, the I/O budget tables and the planted-fault table and results. It keeps a frame that finds its switch link idle from being passed by a frame that ends after it, the faults of design review rows DR-51 and DR-52, with the faults that the review of the fixes found, DR-53 to DR-58. Frames are enqueued in the order their last fragments reached the core: each header record carries a core-time stamp to 2 ns, the classifier works out each fragment's end, and an enqueue waits until its end is 32 cycles old and no other port holds an end fragment that came before it. A queue that joins an idle link takes its head at its first visit whatever its deficit, ahead of the queues and express frames that join after it, and one more queue that joins within 8 cycles is marked as well. VERSION reads 0x00010500. The place and route, the sign-off set and the broken copies ran in clean detached checkouts with empty build folders, the planted faults, the models, the curves and the units alone in the working tree at commits whose RTL and tests are those of d276db1. All ran on one machine of 15 cores beside each other.
 
 ## Place and route
 
