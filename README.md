@@ -31,7 +31,7 @@ VERSION reads 0x00010500. Its `make release-all` is full run 30 (`runs/full-run3
 | Planted faults, models, curves | pass | `make mutation-all` caught all 34 live rows, six of them drawn from the lines changed for release 1.5 (M037 marked equivalent); `make model` with the state counts of release 1.4 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | core pipeline and egress not met; receivers and cell manager met (known issues 2 and 3) | core pipeline 116.54, 110.85, 111.23 and 107.64 MHz against 133; egress core_clk 113.24 and 116.88 MHz, tx_clk 154.77 and 160.26 MHz (seeds 1 and 2); receivers rx_clk 175.99 to 190.48 and core_clk 135.08 to 140.29 MHz; cell manager 145.31 and 139.18 MHz |
 
-CIFIGURE The known issues below are open in the release.
+CI of 64349ba, whose checks are those of the release, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10`, beside the broken copies: 182 passed, 0 failed, no known failure, 12 min 28 s. The known issues below are open in the release.
 
 ## Release 1.4 (history)
 
@@ -175,7 +175,7 @@ bash .ci/run
 
 `.ci/run` installs the Debian packages it uses (docutils among them, and from PyPI for another Python on the PATH that lacks it), checks that the tools of the machine image are present and runs `python3 tests/run_checks.py`. That script makes every lint and test target of the Makefile, `CHECK_JOBS` at a time (every core by default), building the prerequisites that several targets share once first. It prints `PASS` or `FAIL` for each target and the slowest targets, and ends with `N passed, N failed`. A target listed in `tests/known_failures.txt` is run and reported as a known failure, and an unexpected pass of such a target, a listed name that is no check, a missing target and a time-out each fail the run. `make test` makes the same targets without the summary.
 
-A run of `.ci/run` at commit 2a0072f (release 1.4), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, took 11 min 0 s and ended with `169 passed, 0 failed` and the one listed known failure; its slowest targets were the top-level testbench build (389 s), the planted faults (336 s) and synthesis (266 s). A run of `.ci/run` at commit 0a3e60a (the release 1.3 record), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine, took 9 min 14 s and ended with `163 passed, 0 failed` and no known failure; its slowest targets were the top-level testbench build (295 s), the planted faults (249 s) and synthesis (227 s). A run of `.ci/run` at commit f7f3dfa, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=5`, beside the release place and route and the broken-copy runs (a load of about 20 on 15 cores), took 31 min 25 s and ended with `107 passed, 0 failed` and no known failure. Its slowest targets were the planted faults (768 s) and the top-level testbench build (760 s). At commit 52012a9 on a less loaded machine it took 18 min 18 s, and at release 1.1 7 min 59 s for 95 targets. The netlist smoke test stays outside CI: from an empty build it took 17 min 33 s (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), which would end CI at 18 to 21 minutes against the aim of twenty.
+A run of `.ci/run` at commit 64349ba (the release 1.5 record, with the checks of the release), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10` beside the broken copies, took 12 min 28 s and ended with `182 passed, 0 failed` and no known failure; its slowest targets were the planted faults (428 s), the top-level testbench build (400 s) and synthesis (287 s). A run of `.ci/run` at commit 2a0072f (release 1.4), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, took 11 min 0 s and ended with `169 passed, 0 failed` and the one listed known failure; its slowest targets were the top-level testbench build (389 s), the planted faults (336 s) and synthesis (266 s). A run of `.ci/run` at commit 0a3e60a (the release 1.3 record), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine, took 9 min 14 s and ended with `163 passed, 0 failed` and no known failure; its slowest targets were the top-level testbench build (295 s), the planted faults (249 s) and synthesis (227 s). A run of `.ci/run` at commit f7f3dfa, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=5`, beside the release place and route and the broken-copy runs (a load of about 20 on 15 cores), took 31 min 25 s and ended with `107 passed, 0 failed` and no known failure. Its slowest targets were the planted faults (768 s) and the top-level testbench build (760 s). At commit 52012a9 on a less loaded machine it took 18 min 18 s, and at release 1.1 7 min 59 s for 95 targets. The netlist smoke test stays outside CI: from an empty build it took 17 min 33 s (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), which would end CI at 18 to 21 minutes against the aim of twenty.
 
 What CI runs:
 

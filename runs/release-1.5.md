@@ -88,4 +88,4 @@ REGSBADTEXT
 
 ## CI
 
-CIRECORD
+CI of 64349ba, whose checks are those of the release (its later commits change documents and records only), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10`, beside the broken copies: 182 passed, 0 failed, no known failure, 12 min 28 s. The slowest targets were the planted faults (428 s), the top-level testbench build (400 s), synthesis (287 s) and the netlist elaboration (232 s).
