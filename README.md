@@ -27,7 +27,7 @@ VERSION reads 0x00010500. Its `make release-all` is full run 30 (`runs/full-run3
 | Link fill and DRR shares | met | every egress link-fill case with its release 1.4 figure, the 1:24 share over 1,000,000 words also from an idle start (3.97 %), and the first-visit cases of the egress unit testbench |
 | I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive at the preset 300 and 200 ps (grade 8), 268 and 168 ps (grade 7); trained 407, 425, 375 and 393 ps; switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]`); SPI read at 10 MHz 3,881 and 1,527 ps; tables of the interface document from the seed 1 runs of full run 30 |
 | Line coverage, netlist smoke test, four-state run, long set | pass | 98.4 % (2,395 of 2,433 line points); `short_interleave` on the netlist; no unknown control output after reset; all 17 long scenarios |
-| Broken copies of `make tb-regs-bad` | REGSBAD | at d276db1 |
+| Broken copies of `make tb-regs-bad` | 31 of 31 | at d276db1 every copy failed with the message of its own check |
 | Planted faults, models, curves | pass | `make mutation-all` caught all 34 live rows, six of them drawn from the lines changed for release 1.5 (M037 marked equivalent); `make model` with the state counts of release 1.4 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | core pipeline and egress not met; receivers and cell manager met (known issues 2 and 3) | core pipeline 116.54, 110.85, 111.23 and 107.64 MHz against 133; egress core_clk 113.24 and 116.88 MHz, tx_clk 154.77 and 160.26 MHz (seeds 1 and 2); receivers rx_clk 175.99 to 190.48 and core_clk 135.08 to 140.29 MHz; cell manager 145.31 and 139.18 MHz |
 
@@ -206,7 +206,7 @@ Full-size runs are make targets outside CI:
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 31 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); at da93493, the RTL of release 1.4, all 31 failed with the message of their own check (`runs/release-1.4.md`, `tests/top/README_regs.rst`) |
+| `make tb-regs-bad` | 31 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); at d276db1, the RTL of release 1.5, all 31 failed with the message of their own check (`runs/release-1.5.md`, `tests/top/README_regs.rst`) |
 | `make cellmgr-copies` | eight broken copies of the cell manager against the directed cases of the ownership model (about 5 minutes on one core) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |

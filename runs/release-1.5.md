@@ -67,7 +67,7 @@ The 24 runs of `latency_interleave`, `latency_interleave_lap` and `latency_min_f
 
 ## Broken copies, planted faults and models
 
-REGSBADTEXT
+`make tb-regs-bad` at d276db1: all 31 broken copies failed with the message of their own check (the make rule fails a copy whose scenario passes or whose log lacks the copy's message), three copies at a time in one clean checkout, 119 min 14 s beside the other runs. Every expression of `tests/cases/top/regs_bad_copies.txt` still changes its file on the release RTL, checked before the run.
 
 `make mutation-all` (three copies at a time, 7 min 33 s beside the other runs): all 34 live rows caught, M017, M020, M032 and M037 skipped as equivalent (`tests/mutation/results.tsv`). Five rows were first drawn with seed 41 from the lines changed since e62fbfb, before the RTL was final, and run alone: M034 and M038 were caught; M035 and M036 were reported gone, because the 14-bit origin of the end time and the `keep_visit` term of the first visit had been deleted, so they left the table; M037, the reset of `visit_first`, survived and is marked equivalent, because the flop clears itself in the first cycle after a reset, before any load. M039 to M041 were drawn with seed 43 in their place, and M039 to M041 and M034, M038 were caught when run alone.
 
