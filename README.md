@@ -24,11 +24,11 @@ VERSION reads 0x00010500. Its `make release-all` is full run 30 (`runs/full-run3
 | Pause buffering, about 260 us of 6 Gb/s | met for 1,518-byte frames; not met for small frames | 260 us of 1,518-byte frames; 143 us of 65-byte frames (known issue 23) |
 | 6 Gb/s in, drain at the link rate | met | all nine rate runs pass with the drains of release 1.4: 7.93 Gb/s (1,518-byte frames, with the quanta never written, and with express traffic mixed in), 6.84 Gb/s (65-byte frames), 7.86 Gb/s (mixed lengths on 64 queues per link); `dr8_rates` 6.51 Gb/s after the pause and 6.75 Gb/s in the burst |
 | Express latency | met | `express_latency_1518` worst 14.690 us against 20 us, `express_latency_9216` 44.546 us against the 47.2 us bound, as in release 1.4 |
-| Link fill and DRR shares | met | every egress link-fill case with its release 1.4 figure, the 1:24 share over 1,000,000 words also from an idle start (3.97 %), and the first-visit cases of the egress unit testbench |
+| Link fill and DRR shares | met | every egress link-fill case within its bound (the figures were not compared with release 1.4 case by case), the 1:24 share over 1,000,000 words also from an idle start (3.97 %), and the first-visit cases of the egress unit testbench |
 | I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive at the preset 300 and 200 ps (grade 8), 268 and 168 ps (grade 7); trained 407, 425, 375 and 393 ps; switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]`); SPI read at 10 MHz 3,881 and 1,527 ps; tables of the interface document from the seed 1 runs of full run 30 |
 | Line coverage, netlist smoke test, four-state run, long set | pass | 98.4 % (2,395 of 2,433 line points); `short_interleave` on the netlist; no unknown control output after reset; all 17 long scenarios |
 | Broken copies of `make tb-regs-bad` | 31 of 31 | at d276db1 every copy failed with the message of its own check |
-| Planted faults, models, curves | pass | `make mutation-all` caught all 34 live rows, six of them drawn from the lines changed for release 1.5 (M037 marked equivalent); `make model` with the state counts of release 1.4 and every broken copy failing; `make curves` wrote the committed figures unchanged |
+| Planted faults, models, curves | pass | `make mutation-all` caught all 34 live rows, five of them drawn from the lines changed for release 1.5 (M037, drawn with them, is marked equivalent); `make model` with the state counts of release 1.4 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | core pipeline and egress not met; receivers and cell manager met (known issues 2 and 3) | core pipeline 116.54, 110.85, 111.23 and 107.64 MHz against 133; egress core_clk 113.24 and 116.88 MHz, tx_clk 154.77 and 160.26 MHz (seeds 1 and 2); receivers rx_clk 175.99 to 190.48 and core_clk 135.08 to 140.29 MHz; cell manager 145.31 and 139.18 MHz |
 
 CI of 64349ba, whose checks are those of the release, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10`, beside the broken copies: 182 passed, 0 failed, no known failure, 12 min 28 s. The known issues below are open in the release.
