@@ -1,6 +1,7 @@
 // The cell manager owns every cell that is not in a frame under construction.
-// Free cells sit in a linked list through the next-pointer RAM, with a few of
-// them prefetched for the write engine. Every request is registered on arrival,
+// Free cells sit in two linked lists through the next-pointer RAM, refilled in
+// turn into a prefetch for the write engine, so one cell leaves per cycle.
+// Every request is registered on arrival,
 // and a round-robin arbiter picks one into a grant register, from which it
 // enters a three-stage pipeline on the queue table and freed counters (read,
 // register the RAM data, modify and write) with forwarding, so an enqueue can
@@ -18,6 +19,7 @@ module cell_manager
 
   output logic                  fl_valid,
   output cell_t                 fl_cell,
+  output logic                  fl_fill,
   input  logic                  fl_pop,
   output logic [11:0]           free_cells,
 
@@ -97,11 +99,12 @@ module cell_manager
   localparam logic [2:0] SRC_DONE0 = 3'd2;
   localparam logic [2:0] SRC_HEAD0 = 3'd4;
 
-  // free list and prefetch state
-  cell_t       fl_head, fl_tail;
-  logic [11:0] fl_count, fl_count_less;
-  logic        fl_one, fl_many, fl_any;
-  logic        fl_pending;
+  // free lists and prefetch state
+  cell_t [1:0]       fl_head, fl_tail;
+  logic [1:0][11:0]  fl_count, fl_count_less;
+  logic [1:0]        fl_one, fl_many, fl_any, fl_pending;
+  logic              splice_to_one;
+  cell_t             refill_cell;
 
   cell_t [PF_DEPTH-1:0] pf_cell;
   logic [PF_DEPTH-1:0]  pf_valid;
@@ -110,8 +113,10 @@ module cell_manager
   // init sweep
   // A link write passes two registers here, because the placer keeps the
   // first beside the write engine's free-list arbiter, and the route across
-  // the die then needs a cycle of its own before the stall of stage C.
-  logic        link_wr_in, link_wr_r;
+  // the die then needs a cycle of its own before the stall of stage C. The
+  // stall takes a copy of the second register without a reset, so synthesis
+  // keeps it apart from the one that steers the RAM write port.
+  logic        link_wr_in, link_wr_r, link_wr_stall;
   cell_t       link_from_in, link_to_in, link_from_r, link_to_r;
   logic        init_busy;
   logic [11:0] init_index;
@@ -209,8 +214,9 @@ module cell_manager
       end
       if (!nx_pending[l])   nx_cell_r[l]    <= nx_cell[l];
     end
-    link_from_in <= link_from;
-    link_to_in   <= link_to;
+    link_wr_stall <= link_wr_in;
+    link_from_in  <= link_from;
+    link_to_in    <= link_to;
     link_from_r  <= link_from_in;
     link_to_r    <= link_to_in;
   end
@@ -300,26 +306,34 @@ module cell_manager
   end
 
   // stage A: the granted register issues its reads
-  // A refill owns the next-pointer read port in its cycle, so a pop waits.
-  logic   b_valid, b_advance;
-  logic   c_valid, c_complete, c_frees;
-  logic   refill_issue;
+  logic       b_valid, b_advance;
+  logic       c_valid, c_complete, c_frees;
+  logic       refill_issue, refill_list;
+  logic [1:0] refill;
 
-  assign accept = granted_valid && (!b_valid || b_advance) && !(granted.op == OP_POP && refill_issue);
+  assign accept = granted_valid && (!b_valid || b_advance);
 
   // memories
   // Every RAM is a ram_sdp_nocheck, whose read of a word written at the same
   // edge is undefined. The pipeline forwards around each such collision, so
   // Yosys needs no bypass logic behind the EBR outputs.
   logic        next_we, next_re;
-  cell_t       next_waddr, next_wdata, next_raddr, next_rdata;
+  cell_t       next_waddr, next_wdata, next_raddr, next_rdata, fill_rdata;
 
   // Next pointers in three slices of 3,072 x 4, one EBR each, so the read data
-  // needs no depth multiplexer.
+  // needs no depth multiplexer. The refills read a copy of their own, written
+  // with every next-pointer write, so pops and chain walks never wait for them.
   for (genvar slice = 0; slice < 3; slice++) begin : next_ram
     ram_sdp_nocheck #(.WIDTH(4), .DEPTH(CELLS)) slice_ram (
       .clk(core_clk), .we(next_we), .waddr(next_waddr), .wdata(next_wdata[4*slice +: 4]),
       .re(next_re), .raddr(next_raddr), .rdata(next_rdata[4*slice +: 4])
+    );
+  end
+
+  for (genvar slice = 0; slice < 3; slice++) begin : fill_ram
+    ram_sdp_nocheck #(.WIDTH(4), .DEPTH(CELLS)) slice_ram (
+      .clk(core_clk), .we(next_we), .waddr(next_waddr), .wdata(next_wdata[4*slice +: 4]),
+      .re(refill_issue), .raddr(refill_cell), .rdata(fill_rdata[4*slice +: 4])
     );
   end
 
@@ -380,12 +394,12 @@ module cell_manager
   assign freed_re    = accept && granted.op == OP_FREE;
   assign freed_raddr = granted.tcont;
 
-  // next-pointer read port: refill, then a pop, then chain walks
+  // next-pointer read port: a pop, then chain walks
   // A pop in the grant register reads next[last] in every cycle until it is
   // accepted, so the port choice does not wait for the stall decision.
   logic       nx_last_link;
   wire        pop_granted  = granted_valid && granted.op == OP_POP;
-  wire        read_for_pop = pop_granted && !refill_issue;
+  wire        read_for_pop = pop_granted;
 
   always_comb begin
     nx_link = 1'b0;
@@ -393,16 +407,11 @@ module cell_manager
     else if (nx_pending[nx_last_link]) nx_link = nx_last_link;
   end
 
-  assign nx_issue = !read_for_pop && !refill_issue && (nx_pending != '0);
-
-  // The refill decision comes last and selects only between two words.
-  cell_t walk_or_pop_addr;
-
-  assign walk_or_pop_addr = pop_granted ? granted.tail : nx_cell_r[nx_link];
+  assign nx_issue = !read_for_pop && (nx_pending != '0);
 
   always_comb begin
-    next_re    = read_for_pop || refill_issue || nx_issue;
-    next_raddr = refill_issue ? fl_head : walk_or_pop_addr;
+    next_re    = read_for_pop || nx_issue;
+    next_raddr = pop_granted ? granted.tail : nx_cell_r[nx_link];
   end
 
   // Every next-pointer read is registered here, for walks and pops alike.
@@ -605,14 +614,25 @@ module cell_manager
   end
 
   // free list refill
-  assign      c_frees      = c_op == OP_FREE;
+  // A list whose refill read is in flight waits a cycle, so the refills take
+  // the two lists in turn. A freed chain joins the shorter list, as judged a
+  // cycle earlier, to keep both lists able to refill.
+  assign c_frees = c_op == OP_FREE;
+
+  wire [1:0] refill_ok = fl_any & ~fl_pending;
+
+  assign refill_issue = !init_busy && !pf_valid[PF_DEPTH-1] && refill_ok != '0;
+  assign refill_list  = !refill_ok[0];
+  assign refill       = {refill_issue && refill_list, refill_issue && !refill_list};
+  assign refill_cell  = fl_head[refill_list];
+
   // fl_one and fl_many mirror fl_count, so the empty test needs no subtraction,
   // and fl_any is their OR in a flop of its own for the refill decision.
   // A freed chain always holds at least one cell.
-  wire        list_left    = fl_many || (fl_one && !refill_issue);
-  wire        splice_empty = c_complete && c_frees && !list_left;
-
-  assign refill_issue = !init_busy && !fl_pending && fl_any && !pf_valid[PF_DEPTH-1];
+  wire [1:0] splice       = {2{c_complete && c_frees}} & {splice_to_one, !splice_to_one};
+  wire [1:0] list_left    = fl_many | (fl_one & ~refill);
+  wire [1:0] splice_empty = splice & ~list_left;
+  wire       splice_left  = splice_to_one ? list_left[1] : list_left[0];
 
   // stage C work
   // Only an enqueue link can meet a later pop's read of next[last]. A splice
@@ -645,7 +665,7 @@ module cell_manager
           c_head_moves     = 1'b1;
         end
       end
-      OP_FREE: c_next_addr = fl_tail;
+      OP_FREE: c_next_addr = fl_tail[splice_to_one];
       default: ;
     endcase
   end
@@ -655,12 +675,12 @@ module cell_manager
   // waits while the second freed-update register is full.
   logic frd_spare_valid;
 
-  assign c_complete = c_valid && !((c_op == OP_ENQ || c_frees) && link_wr_r) && !(c_frees && frd_spare_valid);
+  assign c_complete = c_valid && !((c_op == OP_ENQ || c_frees) && link_wr_stall) && !(c_frees && frd_spare_valid);
 
   // next-pointer write port, link_wr first
   // The enqueue link bypasses c_complete. It only differs in a link write
   // cycle, which writes anyway, and C is empty during the init sweep.
-  assign next_we = link_wr_r || init_busy || c_link_write || (c_complete && c_frees && list_left);
+  assign next_we = link_wr_r || init_busy || c_link_write || (c_complete && c_frees && splice_left);
 
   always_comb begin
     next_waddr = link_from_r;
@@ -668,7 +688,7 @@ module cell_manager
     if (!link_wr_r) begin
       if (init_busy) begin
         next_waddr = init_index;
-        next_wdata = init_index + 1'b1;
+        next_wdata = init_index + 12'd2;
       end else begin
         next_waddr = c_next_addr;
         next_wdata = c_next_data;
@@ -765,58 +785,63 @@ module cell_manager
     desc_bank_q     <= desc_rdata;
   end
 
-  // free list length
+  // free list lengths
   // Every sum that the next length can take is formed from flops, and the
   // refill and the free only choose among them, because both decisions come
   // late in the cycle. fl_count_less is fl_count - 1 at all times.
-  wire [11:0] count_with_free       = fl_count + 12'(c_count);
-  wire [11:0] count_with_free_less  = fl_count + 12'(c_count_less);
-  wire [11:0] count_with_free_less2 = fl_count_less + 12'(c_count_less);
-  wire [11:0] count_less2           = fl_count_less - 1'b1;
-
-  logic fl_one_next, fl_many_next;
-
-  always_comb
-    if (c_complete && c_frees) begin
-      fl_one_next  = !list_left && c_count == 8'd1;
-      fl_many_next = list_left || c_count > 8'd1;
-    end else begin
-      fl_one_next  = refill_issue ? fl_count == 12'd2 : fl_one;
-      fl_many_next = fl_count > 12'd2 || (fl_count == 12'd2 && !refill_issue);
-    end
-
-  // free list update
-  // A refill that takes the last listed cell reads a stale pointer. When a
-  // chain is spliced into the empty list in that cycle or the next, its head
-  // wins and the returning read is dropped.
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      fl_head    <= '0;
-      fl_tail    <= cell_t'(CELLS - 1);
-      fl_count   <= 12'(CELLS);
-      fl_count_less <= 12'(CELLS - 1);
-      fl_one     <= 1'b0;
-      fl_many    <= 1'b1;
-      fl_any     <= 1'b1;
-      fl_pending <= 1'b0;
-    end else begin
-      fl_pending <= refill_issue && !splice_empty;
-      if (splice_empty)
-        fl_head <= c_head;
-      else if (fl_pending && fl_any)
-        fl_head <= next_rdata;
-      if (c_complete && c_frees) begin
-        fl_tail       <= c_tail;
-        fl_count      <= refill_issue ? count_with_free_less : count_with_free;
-        fl_count_less <= refill_issue ? count_with_free_less2 : count_with_free_less;
+    if (!core_rst_n) splice_to_one <= 1'b0;
+    else             splice_to_one <= fl_count[1] < fl_count[0];
+
+  for (genvar l = 0; l < 2; l++) begin : free_list
+    wire [11:0] count_with_free       = fl_count[l] + 12'(c_count);
+    wire [11:0] count_with_free_less  = fl_count[l] + 12'(c_count_less);
+    wire [11:0] count_with_free_less2 = fl_count_less[l] + 12'(c_count_less);
+    wire [11:0] count_less2           = fl_count_less[l] - 1'b1;
+
+    logic one_next, many_next;
+
+    always_comb
+      if (splice[l]) begin
+        one_next  = !list_left[l] && c_count == 8'd1;
+        many_next = list_left[l] || c_count > 8'd1;
       end else begin
-        fl_count      <= refill_issue ? fl_count_less : fl_count;
-        fl_count_less <= refill_issue ? count_less2 : fl_count_less;
+        one_next  = refill[l] ? fl_count[l] == 12'd2 : fl_one[l];
+        many_next = fl_count[l] > 12'd2 || (fl_count[l] == 12'd2 && !refill[l]);
       end
-      fl_one  <= fl_one_next;
-      fl_many <= fl_many_next;
-      fl_any  <= fl_one_next || fl_many_next;
-    end
+
+    // A refill that takes the last listed cell reads a stale pointer. When a
+    // chain is spliced into the empty list in that cycle or the next, its
+    // head wins and the returning read is dropped.
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) begin
+        fl_head[l]       <= cell_t'(l);
+        fl_tail[l]       <= cell_t'(CELLS - 2 + l);
+        fl_count[l]      <= 12'(CELLS / 2);
+        fl_count_less[l] <= 12'(CELLS / 2 - 1);
+        fl_one[l]        <= 1'b0;
+        fl_many[l]       <= 1'b1;
+        fl_any[l]        <= 1'b1;
+        fl_pending[l]    <= 1'b0;
+      end else begin
+        fl_pending[l] <= refill[l] && !splice_empty[l];
+        if (splice_empty[l])
+          fl_head[l] <= c_head;
+        else if (fl_pending[l] && fl_any[l])
+          fl_head[l] <= fill_rdata;
+        if (splice[l]) begin
+          fl_tail[l]       <= c_tail;
+          fl_count[l]      <= refill[l] ? count_with_free_less : count_with_free;
+          fl_count_less[l] <= refill[l] ? count_with_free_less2 : count_with_free_less;
+        end else begin
+          fl_count[l]      <= refill[l] ? fl_count_less[l] : fl_count[l];
+          fl_count_less[l] <= refill[l] ? count_less2 : fl_count_less[l];
+        end
+        fl_one[l]  <= one_next;
+        fl_many[l] <= many_next;
+        fl_any[l]  <= one_next || many_next;
+      end
+  end
 
   // prefetch, a shift register with the oldest cell in slot 0
   // fl_pop only selects between two values formed from flops, so the pop
@@ -838,12 +863,18 @@ module cell_manager
     for (int i = 0; i < PF_DEPTH; i++) begin
       logic above;
       above = i + 1 < PF_DEPTH ? pf_valid[(i + 1) % PF_DEPTH] : 1'b0;
-      if (fl_pop) pf_cell[i] <= above ? pf_cell[(i + 1) % PF_DEPTH] : fl_head;
-      else        pf_cell[i] <= pf_valid[i] ? pf_cell[i] : fl_head;
+      if (fl_pop) pf_cell[i] <= above ? pf_cell[(i + 1) % PF_DEPTH] : refill_cell;
+      else        pf_cell[i] <= pf_valid[i] ? pf_cell[i] : refill_cell;
     end
 
   assign fl_valid = pf_valid[0];
   assign fl_cell  = pf_cell[0];
+
+  // Each cell is announced a cycle after it enters the prefetch, and the
+  // write engine grants only cells it has been told of.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) fl_fill <= 1'b0;
+    else             fl_fill <= refill_issue;
 
   always_comb begin
     pf_count = '0;
@@ -852,7 +883,7 @@ module cell_manager
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) free_cells <= '0;
-    else             free_cells <= fl_count + 12'(pf_count);
+    else             free_cells <= fl_count[0] + fl_count[1] + 12'(pf_count);
 
   // freed-count updates, an output register and a spare behind it
   count16_t      total_freed;

@@ -27,6 +27,7 @@ module core_pipeline
   input  adm_decision_t   dec,
 
   input  logic            fl_valid,
+  input  logic            fl_fill,
   input  cell_t           fl_cell,
   output logic            fl_pop,
   output logic            link_wr,
@@ -109,7 +110,7 @@ module core_pipeline
     .core_fifths, .device_out (dev_flush_req | device_quiet),
     .dec_valid, .dec_ready, .dec,
     .pay_valid, .pay_pop, .pay_data,
-    .fl_valid, .fl_cell, .fl_pop, .link_wr, .link_from, .link_to,
+    .fl_valid, .fl_fill, .fl_cell, .fl_pop, .link_wr, .link_from, .link_to,
     .enq_valid, .enq_ready, .enq_queue, .enq_head, .enq_tail, .enq_desc,
     .afree_valid, .afree_ready, .afree_head, .afree_tail, .afree_count, .afree_tcont,
     .buf_wr_en, .buf_wr_addr, .buf_wr_data,

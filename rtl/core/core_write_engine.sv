@@ -27,6 +27,7 @@ module core_write_engine
   input  pay_word_t [7:0] pay_data,
 
   input  logic            fl_valid,
+  input  logic            fl_fill,
   input  cell_t           fl_cell,
   output logic            fl_pop,
   output logic            link_wr,
@@ -325,21 +326,32 @@ module core_write_engine
 `endif
   end
 
-  // free list, a cell goes to the granted port if one is offered, linked behind its tail
-  logic [7:0] fl_pick;
-  core_grant #(.N(8)) fl_arbiter (.clk, .rst_n, .req(fl_req), .allow(1'b1), .grant(fl_pick));
-  assign fl_pop   = fl_valid && |fl_pick;
-  assign fl_grant = fl_valid ? fl_pick : '0;
+  // free list, each grant takes a cell and links it behind the port's tail
+  // The cells announced by fl_fill and not yet granted are counted here, and a
+  // port is picked only while one of them is left for the grant cycle. A pick
+  // without a cell would be spent, and a port could fall into step with the
+  // empty cycles and get no cell while the others are served.
+  logic [2:0] fl_stock;
+  logic       fl_allow;
+
+  assign fl_allow = fl_stock > 3'd1 || (fl_stock == 3'd1 && !fl_pop);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) fl_stock <= '0;
+    else        fl_stock <= fl_stock + 3'(fl_fill) - 3'(fl_pop);
+
+  core_grant #(.N(8)) fl_arbiter (.clk, .rst_n, .req(fl_req), .allow(fl_allow), .grant(fl_grant));
+  assign fl_pop = |fl_grant;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) link_wr <= 1'b0;
-    else        link_wr <= fl_pop && |(fl_pick & link_open);
+    else        link_wr <= |(fl_grant & link_open);
 
   cell_t link_from_in;
   always_comb begin
     link_from_in = '0;
     for (int p = 0; p < PORTS; p++)
-      if (fl_pick[p]) link_from_in = link_from_in | link_tail[p];
+      if (fl_grant[p]) link_from_in = link_from_in | link_tail[p];
   end
 
   always_ff @(posedge clk) begin
@@ -512,6 +524,7 @@ module core_write_engine
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     assert (!(dec_valid && dec_full[dec.port])) else $error("decision queue overflow on port %0d", dec.port);
+    assert (!(fl_pop && !fl_valid)) else $error("free list granted with no cell in the prefetch");
   end
 
   // An enqueue waits only for ends that came before it, so a wait is bounded by

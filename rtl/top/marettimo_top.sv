@@ -207,7 +207,7 @@ module marettimo_top
   logic          evt_valid, evt_ready, dec_valid, dec_ready;
   adm_event_t    evt;
   adm_decision_t dec;
-  logic          fl_valid, fl_pop, link_wr;
+  logic          fl_valid, fl_fill, fl_pop, link_wr;
   cell_t         fl_cell, link_from, link_to;
   logic          enq_valid, enq_ready, afree_valid, afree_ready;
   tcont_t        enq_queue, afree_tcont;
@@ -244,6 +244,7 @@ module marettimo_top
     .dec_ready,
     .dec,
     .fl_valid,
+    .fl_fill,
     .fl_cell,
     .fl_pop,
     .link_wr,
@@ -321,6 +322,7 @@ module marettimo_top
     .core_rst_n,
     .init_done  (cells_init_done),
     .fl_valid,
+    .fl_fill,
     .fl_cell,
     .fl_pop,
     .free_cells,

@@ -7,7 +7,7 @@ module cell_manager_tb;
   always #5 clk = !clk;
 
   logic                 init_done;
-  logic                 fl_valid;
+  logic                 fl_valid, fl_fill;
   cell_t                fl_cell;
   logic                 fl_pop = 1'b0;
   logic [11:0]          free_cells;

@@ -293,7 +293,8 @@ struct Bench {
   long cells_granted = 0;
 
   // cell manager stub
-  std::deque<int> free_list;
+  std::deque<int> free_list, prefetch;
+  bool fill_announce = false;
   std::vector<int> next_cell = std::vector<int>(CELLS, -1);
   std::vector<uint8_t> owned = std::vector<uint8_t>(CELLS, 0);
   long cells_popped = 0, cells_freed = 0, cells_committed = 0, frames_committed = 0;
@@ -346,6 +347,8 @@ struct Bench {
     for (int i = 0; i < CELLS; i++) cells[i] = i;
     std::shuffle(cells.begin(), cells.end(), rng);
     free_list.assign(cells.begin(), cells.end());
+    prefetch.clear();
+    fill_announce = false;
     std::fill(owned.begin(), owned.end(), 0);
     std::fill(written.begin(), written.end(), 0);
     decisions.clear();
@@ -443,9 +446,10 @@ struct Bench {
     top->dec_valid = dv;
     top->dec = dv ? decisions.front().word : 0;
     top->evt_ready = chance(evt_ready_pct);
-    bool fv = !free_list.empty() && chance(fl_valid_pct);
-    top->fl_valid = fv;
-    top->fl_cell = fv ? free_list.front() : 0;
+    // prefetch of four cells, each announced in the cycle after it enters
+    top->fl_valid = !prefetch.empty();
+    top->fl_cell = prefetch.empty() ? 0 : prefetch.front();
+    top->fl_fill = fill_announce;
     top->enq_ready = chance(enq_ready_pct);
     top->afree_ready = chance(afree_ready_pct);
     top->stat_ready = chance(stat_ready_pct);
@@ -589,12 +593,25 @@ struct Bench {
     if (dec) decision_log.push_back({cycle, decisions.front().port});
     if (dec) decisions.pop_front();
     if (fl) {
-      CHECK(!free_list.empty(), "fl_pop with an empty free list");
-      int c = free_list.front();
+      CHECK(!prefetch.empty(), "fl_pop with an empty prefetch");
+      if (!prefetch.empty()) {
+        int c = prefetch.front();
+        prefetch.pop_front();
+        owned[c] = 1;
+        next_cell[c] = -1;
+        cells_popped++;
+      }
+    }
+    // The cell manager empties its prefetch in a core reset, as the write engine its count.
+    if (!top->core_rst_n)
+      while (!prefetch.empty()) {
+        free_list.push_front(prefetch.back());
+        prefetch.pop_back();
+      }
+    fill_announce = top->core_rst_n && prefetch.size() < 4 && !free_list.empty() && chance(fl_valid_pct);
+    if (fill_announce) {
+      prefetch.push_back(free_list.front());
       free_list.pop_front();
-      owned[c] = 1;
-      next_cell[c] = -1;
-      cells_popped++;
     }
     if (link) {
       CHECK(owned[link_from] && owned[link_to], "link %d -> %d on unowned cells", link_from, link_to);
@@ -769,7 +786,8 @@ struct Bench {
     CHECK(cells_granted == cells_freed + cells_committed,
           "%s: %ld cells granted, %ld freed by abort, %ld committed", name, cells_granted, cells_freed, cells_committed);
     CHECK(cells_popped == cells_granted, "%s: %ld cells popped, %ld granted", name, cells_popped, cells_granted);
-    CHECK(int(free_list.size()) == CELLS, "%s: free list holds %zu cells", name, free_list.size());
+    CHECK(int(free_list.size() + prefetch.size()) == CELLS, "%s: free list and prefetch hold %zu cells", name,
+          free_list.size() + prefetch.size());
     if (model.exact) {
       for (auto& [key, n] : model.stats)
         CHECK(stat_count(key.first, key.second) == n, "%s: statistics kind %d reason %d: %ld, expected %ld", name,

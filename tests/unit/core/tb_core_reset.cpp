@@ -70,7 +70,8 @@ struct Bench {
   std::deque<Pending> decisions;
 
   // cell manager: cells come back only by a reset, which relinks them all
-  std::deque<int> free_list;
+  std::deque<int> free_list, prefetch;
+  bool fill_announce = false;
 
   // what the ports did
   std::vector<Stat> stats;
@@ -102,6 +103,8 @@ struct Bench {
   void relink() {
     free_list.clear();
     for (int i = 0; i < CELLS; i++) free_list.push_back(i);
+    prefetch.clear();
+    fill_announce = false;
     decisions.clear();
   }
 
@@ -140,8 +143,10 @@ struct Bench {
     top->dec_valid = dv;
     top->dec = dv ? decisions.front().word : 0;
     top->evt_ready = 1;
-    top->fl_valid = !free_list.empty();
-    top->fl_cell = free_list.empty() ? 0 : free_list.front();
+    // prefetch of four cells, each announced in the cycle after it enters
+    top->fl_valid = !prefetch.empty();
+    top->fl_cell = prefetch.empty() ? 0 : prefetch.front();
+    top->fl_fill = fill_announce;
     top->enq_ready = 1;
     top->afree_ready = 1;
     top->stat_ready = 1;
@@ -208,7 +213,18 @@ struct Bench {
       decisions.push_back({due, word});
     }
     if (dec) decisions.pop_front();
-    if (fl && !free_list.empty()) free_list.pop_front();
+    if (fl && !prefetch.empty()) prefetch.pop_front();
+    // The cell manager empties its prefetch in a core reset, as the write engine its count.
+    if (!top->core_rst_n)
+      while (!prefetch.empty()) {
+        free_list.push_front(prefetch.back());
+        prefetch.pop_back();
+      }
+    fill_announce = top->core_rst_n && prefetch.size() < 4 && !free_list.empty();
+    if (fill_announce) {
+      prefetch.push_back(free_list.front());
+      free_list.pop_front();
+    }
     if (enq) commits.push_back({enq_queue, int((enq_desc >> 14) & 0xFFF), int(enq_desc & 0x3FFF)});
     if (stat) stats.push_back({int((stat_ev >> 31) & 7), int((stat_ev >> 20) & 0x7FF), int((stat_ev >> 14) & 0xF), cycle});
     if (ack) {
