@@ -244,11 +244,30 @@ module core_classifier
       owed    <= hdr_waiting & ~served & (owed | lost_turn);
     end
 
+  // The eligibility of a header is formed a cycle ahead from everything but
+  // the pick in stage I and the device flags, so the loop from one pick to
+  // the next passes one gate before the arbiter.
+  logic [7:0] hdr_base;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) hdr_base <= '0;
+    else
+      for (int p = 0; p < PORTS; p++)
+        hdr_base[p] <= hdr_valid[p] && !(hdr_data[p].kind == HDR_RESYNC && !resync_ok[p]) && entry_room[p] &&
+                       !(i_valid && !i_cancel && i_port_mask[p]) && !(!a_other && a_port_mask[p]);
+
   always_comb
     for (int p = 0; p < PORTS; p++) begin
       hdr_waiting[p]  = hdr_ready[p] && room[p] && !device_blocked[p / 4];
-      hdr_eligible[p] = hdr_waiting[p] && !recent_ports[p];
+      hdr_eligible[p] = hdr_base[p] && !i_port_mask[p] && !device_blocked[p / 4];
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n)
+      assert (hdr_eligible == (hdr_waiting & ~recent_ports))
+        else $error("header eligibility %b against %b", hdr_eligible, hdr_waiting & ~recent_ports);
+`endif
 
   // The arbiter picks among the eligible headers whether or not the pipeline is
   // running, and the pick is taken only when it is, so the event room flop stays
@@ -378,7 +397,6 @@ module core_classifier
 
   // one-hot pick of the popped record
   hdr_rec_t popped;
-  /* verilator lint_on UNUSEDSIGNAL */
   always_comb begin
     popped = '0;
     for (int p = 0; p < PORTS; p++)
@@ -502,7 +520,6 @@ module core_classifier
   // ended after it commit first.
   logic [6:0]  b_age;
   logic [9:0]  c_back;
-  logic [11:0] b_len_end, c_len_end, d_len_end;
   logic [16:0] b_now, c_now, d_start, e_end, f_end;
   logic [2:0]  b_fraction;
 
@@ -510,13 +527,10 @@ module core_classifier
     b_age      <= core_time - a_stamp;
     b_now      <= core_fifths;
     b_fraction <= a_fraction;
-    b_len_end  <= a_len;
     c_back     <= (10'(b_age) << 2) + 10'(b_age);
     c_now      <= b_now + 17'(b_fraction);
-    c_len_end  <= b_len_end;
     d_start    <= c_now - 17'(c_back);
-    d_len_end  <= c_len_end;
-    e_end      <= d_start + (17'(d_len_end) << 2);
+    e_end      <= d_start + (17'(d_len) << 2);
     f_end      <= e_end;
   end
 

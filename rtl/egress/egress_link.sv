@@ -210,7 +210,7 @@ module egress_link
 
   logic                    join_alone, join_marked, visit_first, first_held;
   logic [3:0]              first_window;
-  logic [4:0]              first_count;
+  logic [1:0]              first_count;
 
   // Paused laps
   // While the link is trained and paused, the scheduler goes round the list
@@ -522,6 +522,10 @@ module egress_link
   // request waits while the express front can ask or take, and in the answer
   // cycle of an express pop, whose queue may be at the front in the next.
   wire express_owns  = express_front_valid && (!express_front.known || link_ready_q) && !first_held;
+  // The pop strobe has no reset, so synthesis keeps it apart from the take
+  // flag of the command queue, and each is placed beside its own loads.
+  always_ff @(posedge core_clk) hd_pop <= job_take;
+
   wire express_claim = express_owns || (hd_ack && request_express && request_pop);
   wire peek_issue  = sched_state == S_HEAD && (!request_open || hd_ack) && (link_ready_q || peek_only) && !flush &&
                      !express_claim;
@@ -529,14 +533,12 @@ module egress_link
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       hd_req          <= 1'b0;
-      hd_pop          <= 1'b0;
       request_open    <= 1'b0;
       request_pending <= 1'b0;
       request_pop     <= 1'b0;
       request_express <= 1'b0;
     end else begin
       hd_req       <= peek_issue || express_peek || job_take;
-      hd_pop       <= job_take;
       request_open <= peek_issue || express_peek || job_take || (request_open && !hd_ack);
       if (job_take) begin
         request_pending <= to_pending && visit_take;
@@ -954,7 +956,18 @@ module egress_link
   // The hold also ends whenever the scheduler is found empty, so a flush
   // that empties the list can never leave express frames held.
   wire       first_clear = flush || pause_mode || (no_normal && !act_push);
-  wire [4:0] count_next  = first_count + 5'(act_push && join_marked) - 5'(first_done && first_count != '0);
+  wire       first_add   = act_push && join_marked;
+  wire       first_drop  = first_done && first_count != '0;
+
+  // two marked heads at most, counted in gates rather than a carry chain
+  logic [1:0] count_next;
+
+  always_comb
+    case ({first_add, first_drop})
+      2'b10:   count_next = {first_count[0], first_count == 2'd0};
+      2'b01:   count_next = {1'b0, first_count[1]};
+      default: count_next = first_count;
+    endcase
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -1199,7 +1212,7 @@ module egress_link
   // the marked head and a paused link drops it.
   assign join_alone = no_normal && !express_hold && !express_push && read_state == R_IDLE && !slot_valid &&
                       fifo_level_q == '0 && !pause_mode;
-  assign join_marked = join_alone || (first_window != '0 && first_count == 5'd1 && !pause_mode);
+  assign join_marked = join_alone || (first_window != '0 && first_count == 2'd1 && !pause_mode);
 
   // A head that fits the deficit is taken at once when the reader slot is
   // free or emptied in that cycle, otherwise from S_JOB, and only while no
@@ -1208,8 +1221,10 @@ module egress_link
   wire pend_free   = !pend_valid || pend_write || pend_drop;
   wire direct_take = decide && fits_q;
 
-  wire take_room = (!slot_valid || read_state == R_IDLE) && link_run && !request_open &&
-                   cmd_count + 3'(taken) < 3'(CMD_DEPTH) && room_ok;
+  // cmd_count + taken < CMD_DEPTH, written out for a depth of four
+  wire cmd_space = !cmd_count[2] && !(taken && cmd_count[1:0] == 2'b11);
+
+  wire take_room = (!slot_valid || read_state == R_IDLE) && link_run && !request_open && cmd_space && room_ok;
 
   assign visit_take = (sched_state == S_JOB || direct_take) && take_room && pend_free && (!express_hold || first_held);
 
@@ -1744,7 +1759,13 @@ module egress_link
                     act_push, pend_ready, normal_join_valid);
       assert (!(visit_take && express_front_valid && !first_held))
         else $error("DRR take with queue %0d at the express front", express_front.tcont);
+      assert (!(first_add && !first_drop && first_count == 2'd2 && !first_clear))
+        else $error("a third queue marked for its first visit");
     end
+
+  if (CMD_DEPTH != 4) begin : depth_check
+    $error("cmd_space is written out for a command queue of four");
+  end
 
   // The lap registers follow the decisions they were written out from.
   always_ff @(posedge core_clk or negedge core_rst_n)
