@@ -715,10 +715,15 @@ resource. Where the RTL settles no order, the entry says so.
      - A frame that finds its link idle leaves ahead of every frame of the
        link whose last fragment ends 8 ns or more after its own, whether
        either needed an admission decision and whatever their lengths,
-       quanta and classes. Within 8 ns the order is free: a record is
-       stamped to 2 ns, and a port's latency from the pins depends on its
-       lane alignment by up to 6 ns. Frames that find their link busy leave
-       in the order of DRR and the express class.
+       quanta and classes, while every end fragment reaches the write
+       engine within 32 core cycles of its end. With a context table write
+       every 1.6 us during a burst of 10-byte fragments on every port, the
+       highest SPI write rate, the order holds for ends about 0.5 us or more
+       apart, and under congestion of admission (specification, section
+       Traffic contract) it is free. Within 8 ns the order is
+       free: a record is stamped to 2 ns, and a port's latency from the pins
+       depends on its lane alignment by up to 6 ns. Frames that find their
+       link busy leave in the order of DRR and the express class.
    * - Express frames queued at a pause (egress)
      - Nothing is taken while the link is paused. The express heads are asked
        for during the pause, and after the release every queued express frame

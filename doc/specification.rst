@@ -233,7 +233,10 @@ their headers and averaged over any 125 us, with bursts at the raw 1 Gb/s, and
 no fragment shorter than 10 bytes (5 payload bytes). A burst at 1 Gb/s can
 therefore last at most 93.75 us in any 125 us window. The rates and the
 latency of this document hold inside the contract. Outside it the design
-stays consistent but may lose frames. Shorter fragments are accepted, and a
+stays consistent but may lose frames. The first-byte bound holds while the
+fragments that need an admission decision come at no more than 73.8 M a
+second in all. A burst inside the contract that needs more, such as 10-byte
+fragments that each add a cell on every port, is congestion of admission. Shorter fragments are accepted, and a
 port whose FIFOs fill drops the fragment that finds no room, returns to HUNT
 and aborts every partial frame of the port with reason RESYNC.
 
@@ -954,7 +957,11 @@ more than 16 decisions outstanding, which its decision queue of 16 holds.
 When an entry's decision admits cells, the engine takes exactly that many cells
 from the free list and links them to the frame's chain at once. A chain
 therefore always holds exactly the cells that admission counted, and an abort
-or a departure frees the whole chain and reports its length. The engine keeps
+or a departure frees the whole chain and reports its length. The free list is
+granted to one port at a time in round robin, and only while a cell that the
+cell manager has announced is left for the grant cycle. A pick made without a
+cell would be spent, and a port could then fall into step with the cycles
+without a cell and get none while the other ports are served. The engine keeps
 the write state of each context, head[143:132], tail[131:120] and up to 15
 residual bytes in residual[119:0] (byte 0 in 119:112, unused bytes zero), in
 one 1,024 x 144 RAM per receive device, which its four ports share. It caches
@@ -1024,7 +1031,9 @@ bits (6 ns), so two last fragments that reach the pins of different ports
 within 8 ns of each other can be enqueued in either order. A record that
 waited more than 128 core cycles in its header FIFO, which the classifier's
 own rate rules out without congestion, gets an end time 1.28 us late, so
-frames that ended up to 1.28 us after it can be enqueued before it.
+frames that ended up to 1.28 us after it can be enqueued before it. Under
+congestion of admission (see Traffic contract) records wait that long, and
+the order is then free.
 
 Fragments of one port may alternate between contexts, so each fragment can
 need a read and a store of the write state. A 1 Gb/s burst of 10-byte
@@ -1211,8 +1220,9 @@ Cell manager
 ------------
 
 The cell manager owns every cell that is not in a frame under construction.
-It holds one next pointer per cell (3,072 x 12), the free list linked through
-those pointers with four cells prefetched for the write engine, the frame
+It holds one next pointer per cell (3,072 x 12) and a copy of them for the
+free-list refills, two free lists linked through those pointers with four
+cells prefetched for the write engine, the frame
 table (3,072 x 48, indexed by the head cell) with each frame's descriptor and
 last cell, the queue table with the head, tail and frame count of each of the
 512 T-CONT queues, a copy of the descriptor and last cell of every queue's
@@ -1308,19 +1318,33 @@ all sources together.
 
 Link writes from the write engine are registered too, and they then have the
 next-pointer write port first, so an enqueue or a free waits in the cycle
-after every link write. A pop waits while a refill of the prefetch uses the
-next-pointer read port. Every free sends the new absolute pair of freed counts
-to admission after the chain is back in the free list. A splice that finds the
-list empty, counting a refill that takes the last cell in the same cycle,
-makes the chain's head the list head and drops the refill's returning read.
-After a reset the initialization sweep links all 3,072 cells into the free
-list, one per cycle (next[i] = i + 1, head 0, tail 3,071), and clears the
-queue table and the freed counts. Until it ends every ready output is low and
-head, pop and next-pointer requests are ignored.
+after every link write. Every free sends the new absolute pair of freed counts
+to admission after the chain is back in the free list.
+
+The free cells are kept in two lists, so that the prefetch can take one cell
+per cycle. A refill moves the head of a list into the prefetch and reads the
+next pointer of that cell, which becomes the list's head a cycle later. That
+read goes to a copy of the next pointers that serves the refills alone and is
+written with every next-pointer write, so pops and chain walks never wait for
+a refill. A list whose read is in flight waits a cycle, so the refills take
+the two lists in turn and give 100 M cells/s while both hold cells, and 50 M/s
+while only one does. A freed chain is spliced whole at the tail of the list
+that was shorter in the cycle before. A splice that finds its list empty,
+counting a refill that takes the last cell in the same cycle, makes the
+chain's head the list head and drops the refill's returning read. Each cell
+is announced to the write engine by ``fl_fill`` in the cycle after it enters
+the prefetch, and the write engine grants only cells announced to it.
+
+After a reset the initialization sweep writes every next pointer, one per
+cycle, linking the even cells into one list and the odd cells into the other
+(next[i] = i + 2, heads 0 and 1, tails 3,070 and 3,071, 1,536 cells each), and
+clears the queue table and the freed counts. Until it ends every ready output
+is low and head, pop and next-pointer requests are ignored.
 
 The frame table costs 9 EBRs, three banks of 1,024 x 48 with three 1,024 x 18
 EBRs each, where the descriptors alone took 6, and the head copy 2 in place of
-1. The last cells thus add 4 EBRs, and the cell manager takes 16.
+1. The last cells thus add 4 EBRs and the refill copy of the next pointers 3,
+and the cell manager takes 19.
 
 Egress
 ------
@@ -2070,11 +2094,16 @@ Write slots in a 1 Gb/s burst on   the same frames, 14.3 M/s x 5                
 every port
 Read slots at 8 Gb/s out           65-byte frames, 76 link bytes, 13.2 M/s x 5      66 % of 100 M/s
 Same for 73-byte frames            5 writes per 78 bytes in, 5 reads per 84 out     48 % and 60 %
-Admission events                   at most one per frame and one per cell:          23 M/s of 75 M/s,
-                                   10.9 M frames/s (64-byte frames) plus            30 M/s in a burst
-                                   11.7 M cells/s (750 MB/s of payload)
-Admission event slots              75 M/s less one sweep slot in 64 cycles          73.8 M/s, 31 % used,
-                                                                                    41 % in a burst
+Admission events                   one per first fragment and one per later         37.5 M/s sustained,
+                                   fragment that adds a cell; at most one per       100 M/s for up to
+                                   20 link bytes sustained (10-byte frames of       41 us in a burst
+                                   two 5-byte fragments), 4.69 M/s per port; in
+                                   a burst one per 10-byte fragment, 12.5 M/s
+                                   per port, for at most 512 in a row (below)
+Admission event slots              75 M/s less one sweep slot in 64 cycles          73.8 M/s, 51 % used
+                                                                                    sustained
+Free-list cells                    at most one per admission event plus one per     100 M/s from both
+                                   64 payload bytes of a long fragment              lists
 Average sweep period               512 T-CONTs x 64 adm cycles                      437 us
 Admission event FIFO               pointer round trip of up to 93 ns at one event   11 entries of 16
                                    per core cycle, plus one held by a slot
@@ -2100,7 +2129,20 @@ Alignment search                   48 x (31 + 16,384) x 8 ns                    
 
 The 260 us of the requirements holds for full-size frames only. Cells are
 filled per frame, so small frames hold less, and the table gives the worst
-small-frame figure beside it. Frames under 64 bytes are dropped as runts, and
+small-frame figure beside it.
+
+Cells are filled per frame, so a later fragment of 5 payload bytes adds a cell
+and needs a decision whenever it takes its frame past a multiple of 64 bytes.
+A context primed to 60 bytes thus takes two 10-byte fragments in a row that
+each need a decision: an end fragment that takes the frame to 65 bytes, then
+the first fragment of the next frame. Each of the 256 contexts of a port can
+do that once before it needs 55 more bytes, so a port can send at most 512
+such fragments in a row, 41 us at 1 Gb/s, at 12.5 M events/s. Sustained, the
+most decisions per link byte come from 10-byte frames in two 5-byte
+fragments, whose first fragment needs a decision and whose end fragment drops
+the runt, one per 20 link bytes. Five ports in such a burst need 62.5 M
+events/s, which the slots carry; six or more need more than the 73.8 M/s of
+the slots, which is congestion of admission (see Traffic contract). Frames under 64 bytes are dropped as runts, and
 the rates are given for fragments of at least 10 bytes.
 
 A fragment that passes its T-CONT's maximum sends no admission event, so the
@@ -2161,9 +2203,10 @@ share of cycles that events lose to the sweep (1 / N). We keep N = 64. The perio
 the one the load runs of the bit-exact model use, and in their pause case it
 brings the mean average of the silent T-CONTs down to 194 cells against 474
 without a sweep. The event slots left are 63/64 x 75 M/s = 73.8 M/s, so the
-plan's 23 M/s sustained and 30 M/s in a burst use 31 % and 41 % of them. Any N
-of 2 or more would carry the burst (1 - 1/N >= 0.4), and a smaller N than 64
-would only shorten the period at the cost of event slots.
+37.5 M/s sustained of the budget use 51 % of them. A burst of decisions on six
+or more ports needs more than the 75 M/s of admission's clock whatever N is,
+and a smaller N than 64 would only shorten the period at the cost of event
+slots.
 
 No FIFO of the event path can overflow, because the admission event FIFO
 takes a write only while ``evt_ready`` is high, and the classifier stops
@@ -2177,10 +2220,13 @@ in flight, and a slot holds back one more, so 11 entries keep the FIFO from
 throttling an event stream up to the 73.8 M/s of the slots. The FIFO keeps
 its 16 entries, and the saturation case of the admission testbench, with the
 core side offering an event in every core cycle, takes an event in every adm
-cycle that is not a slot. Because the slots leave more than twice the burst
-rate, admission does not hold back the classifier at the plan's rates, and
-the header FIFO fills of the budget table, which follow from the classifier's
-own rate, stand. The decision FIFO and the freed-count FIFO are not changed by
+cycle that is not a slot. Up to 73.8 M events/s admission does not hold back
+the classifier, and the header FIFO fills of the budget table, which follow
+from the classifier's own rate, stand. A burst that needs more is congestion
+of admission. The classifier then stops at its event limit and the header
+FIFOs take the difference, at most (100 - 73.8) M/s x 41 us, about 1,070
+records over eight ports or 134 per port of their 512, with two payload words
+each. The decision FIFO and the freed-count FIFO are not changed by
 the slots, because a slot makes no decision and the mirror is written in every
 cycle. An event that meets a slot waits one adm cycle (13.3 ns), which the
 latency budget below absorbs.
@@ -2766,10 +2812,11 @@ Cell manager
   ``link_wr``, ``link_from`` and ``link_to`` are registered, and the write
   lands one cycle after the request.
 * Next-pointer writes go to the registered link write first, then the
-  initialization sweep, then stage C. Reads go to the refill first, then a
-  pop in the grant register, then chain walks alternating between the links.
-  A pop in the grant register reads ``next[last]`` at ``hd_pop_last`` in
-  every cycle without a refill and is accepted only in such a cycle.
+  initialization sweep, then stage C, and every write goes to both copies.
+  Reads of the main copy go to a pop in the grant register first, then to
+  chain walks alternating between the links. A pop in the grant register
+  reads ``next[last]`` at ``hd_pop_last`` in every cycle until it is
+  accepted. The refill copy is read by the refills alone.
 * An enqueue or a free waits in stage C in the cycle after every ``link_wr``
   cycle, and a free waits while the spare freed-count register is full.
   Head requests and pops never wait there.
@@ -2779,16 +2826,22 @@ Cell manager
   pop's ``hd_ack`` never share a cycle, while a head answer of one link may
   share a cycle with a pop answer of the other. A freed-count update is
   sent after the splice edge and held until ``frd_ready``, with one more
-  waiting behind it. ``free_cells`` counts the list and the prefetch and lags
-  one cycle.
-* The free list length is kept twice, as ``fl_count`` and as ``fl_count``
+  waiting behind it. ``free_cells`` counts both lists and the prefetch and
+  lags one cycle.
+* The length of each list is kept twice, as ``fl_count`` and as ``fl_count``
   less one, and every sum that the next length can take (a free with or
   without a refill, a refill alone) is formed from flops. The refill and the
   completion of a free only choose among them, because both are decided late
   in the cycle.
 * The prefetch is a shift register of four cells with the oldest in slot 0,
-  so ``fl_valid`` and ``fl_cell`` are flops. The free list refills it at most
-  one cell every other cycle (50 M cells/s).
+  so ``fl_valid`` and ``fl_cell`` are flops. A refill takes the first list
+  whose read is not in flight, so with both lists holding cells it takes
+  them in turn, one cell per cycle (100 M cells/s). ``fl_fill`` is a flop of
+  the refill, high in the cycle after the cell enters the prefetch.
+* The write engine counts the cells announced by ``fl_fill`` and not yet
+  granted, and its free-list arbiter picks only while two are left, or one
+  with no grant in the cycle, so the prefetch always holds a cell in the
+  grant cycle. A simulation check flags a grant with ``fl_valid`` low.
 * A head request or pop on an empty queue returns garbage, flagged only by a
   simulation check, and so is a pop whose ``hd_pop_last`` is not the last
   cell of the head frame. ``hd_empty`` is 0 in a head answer. ``hd_cell``,
@@ -2996,7 +3049,10 @@ clock, so it checks the protocol and two read-then-write hazards: a pop that
 reads the queue entry and ``next[last]`` when it is accepted and writes the
 entry later while an enqueue links ``next[tail]``, and a free-list refill that
 reads ``next[head]`` and loads the new head later while a splice appends a
-chain. Any answer latency of the RTL is one of its interleavings. The DRR
+chain. Any answer latency of the RTL is one of its interleavings. The model
+keeps one free list. Each of the RTL's two lists follows its rules on its
+own, and which list a chain joins or a refill takes from moves no cell
+between owners, so the model leaves that choice out. The DRR
 deficits, laps and passes are not modelled, and whether a head fits is a free
 choice at every visit, so the model covers every order of takes and round ends
 that DRR can give and checks nothing about shares.
