@@ -67,7 +67,7 @@ controller releases the domains in this order:
 
 Software waits for ``status[0]``, or for IRQ_STATUS bit 7 with mask bit 7 set,
 before it writes any table. A read of ID (0x0000) returns 0x4F4C5431 and
-VERSION (0x0001) 0x00010500 as soon as step 1 is done.
+VERSION (0x0001) 0x00010600 as soon as step 1 is done.
 
 Link training
 -------------
@@ -417,7 +417,8 @@ Address    Data        Meaning
 
 VERSION (0x0001) reads 0x00010100 or later in a design that has the table
 (0x00010200 with the receive delay training, 0x00010300 with the express
-class, 0x00010400 from release 1.4, 0x00010500 from release 1.5), and
+class, 0x00010400 from release 1.4, 0x00010500 from release 1.5,
+0x00010600 from release 1.6), and
 0x00010000 in release 1.0,
 so software can tell them apart.
 

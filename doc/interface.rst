@@ -253,7 +253,7 @@ Global registers
 Address  Name              Bits     Access  Reset       Contents
 =======  ================  =======  ======  ==========  ========================================================
 0x0000   ID                31:0     RO      0x4F4C5431
-0x0001   VERSION           31:0     RO      0x00010500
+0x0001   VERSION           31:0     RO      0x00010600
 0x0002   RESET_CTRL        0        RW      0           rx_a: hold receive device A in reset
 \        \                 1        RW      0           rx_b: hold receive device B in reset
 \        \                 2        RW      0           tx0: hold link 0 in reset
@@ -302,8 +302,10 @@ with the new mask and length. The pulse and the RESET_CTRL levels are ORed. A
 read of RESET_PULSE returns the last value written. What each reset does is
 given in the specification, section Resets.
 
-VERSION reads 0x00010500 from release 1.5 on, in which a frame that finds its
-link idle is not passed by a frame that ended after it. Release 1.4 read
+VERSION reads 0x00010600 from release 1.6 on, whose free list gives one cell
+per cycle and grants a port only with a cell for it. Release 1.5 read
+0x00010500, in which a frame that finds its link idle is not passed by a
+frame that ended after it. Release 1.4 read
 0x00010400, which keeps the sweep visits and the write-state reads from
 holding back the fragments of small-fragment bursts and clears a pending
 ECC_INJECT flip at a reset. Release 1.3, the first

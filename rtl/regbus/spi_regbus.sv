@@ -5,7 +5,7 @@
 // when both have answered. Only the board reset reaches this module.
 module spi_regbus #(
   parameter int          TIMEOUT = 64,
-  parameter logic [31:0] VERSION = 32'h0001_0500
+  parameter logic [31:0] VERSION = 32'h0001_0600
 ) (
   input  logic             core_clk,
   input  logic             sys_rst_n,

@@ -180,7 +180,7 @@ task automatic check_board_reset();
 
   // reset values
   expect_read(32'h0000, 32'h4F4C_5431, '1, "ID");
-  expect_read(32'h0001, 32'h0001_0500, '1, "VERSION");
+  expect_read(32'h0001, 32'h0001_0600, '1, "VERSION");
   expect_read(32'h0002, 0, '1, "RESET_CTRL reset value");
   expect_read(32'h0003, 0, '1, "RESET_PULSE reset value");
   expect_read(32'h0006, 0, '1, "IRQ_MASK reset value");
@@ -245,7 +245,7 @@ task automatic check_globals();
   reg_write(32'h0000, 0);
   expect_read(32'h0000, 32'h4F4C_5431, '1, "ID after a write");
   reg_write(32'h0001, 0);
-  expect_read(32'h0001, 32'h0001_0500, '1, "VERSION after a write");
+  expect_read(32'h0001, 32'h0001_0600, '1, "VERSION after a write");
   reg_write(32'h0004, 0);
   expect_read(32'h0004, 32'h0000_7FFF, 32'hFFFF_FFFF, "STATUS with every port in SYNC and both links trained");
   reg_write(32'h0014, 0);
