@@ -102,7 +102,7 @@ module cell_manager
   // free lists and prefetch state
   cell_t [1:0]       fl_head, fl_tail;
   logic [1:0][11:0]  fl_count, fl_count_less;
-  logic [1:0]        fl_one, fl_many, fl_any, fl_pending;
+  logic [1:0]        fl_one, fl_any, fl_pending;
   logic              splice_to_one;
   cell_t             refill_cell;
 
@@ -330,9 +330,24 @@ module cell_manager
     );
   end
 
+  // The refill copy takes every write a cycle late, from flops, because its
+  // EBRs land wherever the placer finds room. The refill rule below keeps a
+  // refill from reading a pointer before its late write.
+  logic  fill_we;
+  cell_t fill_waddr, fill_wdata;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) fill_we <= 1'b0;
+    else             fill_we <= next_we;
+
+  always_ff @(posedge core_clk) begin
+    fill_waddr <= next_waddr;
+    fill_wdata <= next_wdata;
+  end
+
   for (genvar slice = 0; slice < 3; slice++) begin : fill_ram
     ram_sdp_nocheck #(.WIDTH(4), .DEPTH(CELLS)) slice_ram (
-      .clk(core_clk), .we(next_we), .waddr(next_waddr), .wdata(next_wdata[4*slice +: 4]),
+      .clk(core_clk), .we(fill_we), .waddr(fill_waddr), .wdata(fill_wdata[4*slice +: 4]),
       .re(refill_issue), .raddr(refill_cell), .rdata(fill_rdata[4*slice +: 4])
     );
   end
@@ -617,22 +632,33 @@ module cell_manager
   // A list whose refill read is in flight waits a cycle, so the refills take
   // the two lists in turn. A freed chain joins the shorter list, as judged a
   // cycle earlier, to keep both lists able to refill.
+  // A list is not refilled while a free in stage C may splice into it with
+  // its last cell at the head, nor in the cycle after a splice into it, while
+  // the refill copy takes the new pointer. So a splice into a list that holds
+  // cells always writes next[tail], and the write enable needs neither the
+  // refill nor the stall of stage C.
   assign c_frees = c_op == OP_FREE;
 
-  wire [1:0] refill_ok = fl_any & ~fl_pending;
+  logic [1:0] splice_late;
+  wire  [1:0] target    = {splice_to_one, !splice_to_one};
+  wire  [1:0] refill_ok = fl_any & ~fl_pending & ~splice_late & ~({2{c_valid && c_frees}} & target & fl_one);
 
   assign refill_issue = !init_busy && !pf_valid[PF_DEPTH-1] && refill_ok != '0;
   assign refill_list  = !refill_ok[0];
   assign refill       = {refill_issue && refill_list, refill_issue && !refill_list};
   assign refill_cell  = fl_head[refill_list];
 
-  // fl_one and fl_many mirror fl_count, so the empty test needs no subtraction,
-  // and fl_any is their OR in a flop of its own for the refill decision.
+  // fl_one and fl_any mirror fl_count, so the empty test needs no
+  // subtraction.
   // A freed chain always holds at least one cell.
-  wire [1:0] splice       = {2{c_complete && c_frees}} & {splice_to_one, !splice_to_one};
-  wire [1:0] list_left    = fl_many | (fl_one & ~refill);
+  wire [1:0] splice       = {2{c_complete && c_frees}} & target;
+  wire [1:0] list_left    = fl_any;
   wire [1:0] splice_empty = splice & ~list_left;
-  wire       splice_left  = splice_to_one ? list_left[1] : list_left[0];
+  wire       splice_left  = splice_to_one ? fl_any[1] : fl_any[0];
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) splice_late <= '0;
+    else             splice_late <= splice;
 
   // stage C work
   // Only an enqueue link can meet a later pop's read of next[last]. A splice
@@ -680,7 +706,9 @@ module cell_manager
   // next-pointer write port, link_wr first
   // The enqueue link bypasses c_complete. It only differs in a link write
   // cycle, which writes anyway, and C is empty during the init sweep.
-  assign next_we = link_wr_r || init_busy || c_link_write || (c_complete && c_frees && splice_left);
+  // A free stalled by a link write may enable the write too, since the link
+  // write has the port in that cycle.
+  assign next_we = link_wr_r || init_busy || c_link_write || (c_valid && c_frees && !frd_spare_valid && splice_left);
 
   always_comb begin
     next_waddr = link_from_r;
@@ -820,7 +848,6 @@ module cell_manager
         fl_count[l]      <= 12'(CELLS / 2);
         fl_count_less[l] <= 12'(CELLS / 2 - 1);
         fl_one[l]        <= 1'b0;
-        fl_many[l]       <= 1'b1;
         fl_any[l]        <= 1'b1;
         fl_pending[l]    <= 1'b0;
       end else begin
@@ -838,7 +865,6 @@ module cell_manager
           fl_count_less[l] <= refill[l] ? count_less2 : fl_count_less[l];
         end
         fl_one[l]  <= one_next;
-        fl_many[l] <= many_next;
         fl_any[l]  <= one_next || many_next;
       end
   end

@@ -191,8 +191,8 @@ module core_write_engine
       .clk, .rst_n,
       .clear     (1'b0),
       .push      ((enq_req[p] && commit_room[p]) || end_skip[p]),
-      .push_data (end_skip[p] ? '0 : {1'b1, enq_queue_p[p][5:0], enq_head_p[p], enq_tail_p[p], enq_desc_p[p].color,
-                                      enq_desc_p[p].port_id, enq_desc_p[p].length}),
+      .push_data ({!end_skip[p], enq_queue_p[p][5:0], enq_head_p[p], enq_tail_p[p], enq_desc_p[p].color,
+                   enq_desc_p[p].port_id, enq_desc_p[p].length}),
       .pop       (commit_pop[p]),
       .head      (commit_head[p]),
       .empty     (commit_empty[p]),
@@ -331,17 +331,27 @@ module core_write_engine
   // port is picked only while one of them is left for the grant cycle. A pick
   // without a cell would be spent, and a port could fall into step with the
   // empty cycles and get no cell while the others are served.
+  // The allow flag and the pop are flops formed a cycle ahead. Whether the
+  // arbiter picks is known from its requests, without its carry chains, so
+  // the pick loop holds only the request mask.
   logic [2:0] fl_stock;
   logic       fl_allow;
 
-  assign fl_allow = fl_stock > 3'd1 || (fl_stock == 3'd1 && !fl_pop);
+  wire        fl_picks   = fl_allow && |(fl_req & ~fl_grant);
+  wire  [2:0] stock_next = fl_stock + 3'(fl_fill) - 3'(fl_pop);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) fl_stock <= '0;
-    else        fl_stock <= fl_stock + 3'(fl_fill) - 3'(fl_pop);
+    if (!rst_n) begin
+      fl_stock <= '0;
+      fl_allow <= 1'b0;
+      fl_pop   <= 1'b0;
+    end else begin
+      fl_stock <= stock_next;
+      fl_allow <= stock_next > 3'd1 || (stock_next == 3'd1 && !fl_picks);
+      fl_pop   <= fl_picks;
+    end
 
   core_grant #(.N(8)) fl_arbiter (.clk, .rst_n, .req(fl_req), .allow(fl_allow), .grant(fl_grant));
-  assign fl_pop = |fl_grant;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) link_wr <= 1'b0;
@@ -525,6 +535,7 @@ module core_write_engine
   always_ff @(posedge clk) begin
     assert (!(dec_valid && dec_full[dec.port])) else $error("decision queue overflow on port %0d", dec.port);
     assert (!(fl_pop && !fl_valid)) else $error("free list granted with no cell in the prefetch");
+    assert (fl_pop == |fl_grant) else $error("free-list pop flag %0d against grant %b", fl_pop, fl_grant);
   end
 
   // An enqueue waits only for ends that came before it, so a wait is bounded by
