@@ -74,11 +74,19 @@ module cell_manager_tb;
   localparam int HEAD_LATENCY = 5;
   localparam int POP_LATENCY  = 8;
   localparam int NEXT_LATENCY = 3;
-  localparam longint CYCLE_LIMIT = 1_000_000;
+  localparam longint CYCLE_LIMIT = 4_000_000;
 
   longint enq_fired_at, act_seen_at;
   longint head_sent_at[2], head_seen_at[2], next_sent_at[2], next_seen_at[2];
   longint pop_sent_at[2], pop_seen_at[2];
+
+  // prefetch announcements, counted as the write engine counts them
+  int     announced;
+  longint fills_since_reset, pops_since_reset;
+  longint fill_times[$];
+  longint fill_at[CELLS], pop_at[CELLS];
+  longint afree_fired_at, done_fired_at[2];
+  bit     frd_always;
 
   function automatic void fail(string message);
     errors++;
@@ -360,6 +368,33 @@ module cell_manager_tb;
     frd_word  = frd;
 
     if (enq_fire) enq_fired_at = cycles;
+    if (free_fire) afree_fired_at = cycles;
+    for (int l = 0; l < 2; l++) if (done_fire[l]) done_fired_at[l] = cycles;
+
+    // A cell must sit in the prefetch exactly while one is announced and not
+    // yet popped, because the write engine grants from that count alone.
+    if (!rst_n) begin
+      announced = 0;
+      fills_since_reset = 0;
+      pops_since_reset = 0;
+      fill_times.delete();
+    end else begin
+      if (fl_fill) begin
+        announced++;
+        fills_since_reset++;
+        fill_times.push_back(cycles);
+      end
+      if (fl_valid != (announced > 0))
+        fail($sformatf("fl_valid %0b with %0d cells announced and not popped", fl_valid, announced));
+      if (announced > 4) fail($sformatf("%0d cells announced and not popped, the prefetch holds 4", announced));
+      if (fl_pop) begin
+        if (fill_times.size() == 0) fail($sformatf("pop of cell %0d, which was never announced", fl_cell));
+        else fill_at[fl_cell] = fill_times.pop_front();
+        pop_at[fl_cell] = cycles;
+        pops_since_reset++;
+        if (announced > 0) announced--;
+      end
+    end
 
     @(posedge clk);
     #1;
@@ -403,7 +438,7 @@ module cell_manager_tb;
     hd_req  = '0;
     hd_pop  = '0;
     nx_req  = '0;
-    frd_ready = $urandom_range(0, 3) != 0;
+    frd_ready = $urandom_range(0, 3) != 0 || frd_always;
     if (writer_on) writer_step();
     for (int l = 0; l < 2; l++)
       if (reader_on[l]) reader_step(l);
@@ -882,6 +917,656 @@ module cell_manager_tb;
     end
   endtask
 
+  // free list cases
+  // Every run starts with a reset, so the lists hold the even and the odd
+  // cells in order (next[i] = i + 2). All runs share one loop around cycle().
+  typedef enum { LIST_RATE, LIST_ONE, LIST_SPLICE, LIST_FILL, LIST_RESET } list_kind_t;
+  typedef enum { S_RESET, S_INIT, S_TAKE, S_REST, S_LINK, S_FREE, S_SETTLE, S_RUN, S_HOLD, S_DRAIN, S_DONE }
+    list_phase_t;
+
+  localparam int RATE_WINDOW  = 3000;
+  localparam int RATE_START   = 8;
+  localparam int ONE_CHAIN    = 250;
+  localparam int ONE_SECOND   = 100;
+  localparam int ONE_SPLICE_AT = 120;
+  localparam int SPLICE_TAKE  = 2991;
+  localparam int SPLICE_LEFT  = 6;
+  localparam int FILL_CYCLES  = 20000;
+
+  string       list_names[4] = '{"free_list_rate", "free_list_one_list", "free_list_splice", "free_list_fill"};
+  list_kind_t  list_kind;
+  list_phase_t list_phase;
+  int          list_time, phase_time, take_target, rest_cycles;
+  Frame        list_pool;
+
+  // chains to relink and to free, with the path of each free (0 abort free,
+  // 1 and 2 the free of link 0 and 1)
+  Frame        link_queue[$];
+  int          link_index;
+  Frame        free_queue[$];
+  int          free_path[$];
+  bit          free_sent;
+
+  // pop order of a run, and the order check of the lists after the reset
+  int          run_pops[$];
+  bit          order_live;
+  int          order_next[2], order_last, order_errors, first_parity;
+
+  // free_cells against the pops, to find each splice
+  bit          splice_watch;
+  int          last_free_cells;
+  bit          pop_history[2];
+  longint      splice_cycle[$];
+  int          splice_size[$];
+
+  // the gate of the write engine: pick while two announced cells are left, or
+  // one and no pop in the cycle, and pop in the cycle after the pick
+  bit          gate_pick;
+
+  function automatic void forget_all();
+    if (unreported_count != 0 || enq_frame != null || free_frame != null || done_valid != '0)
+      fail("reset with requests in flight");
+    foreach (held[i]) held[i] = 1'b0;
+    held_count = 0;
+    foreach (freed_expect[t]) begin
+      freed_expect[t] = '0;
+      freed_seen[t]   = '0;
+    end
+    total_expect = '0;
+    total_seen   = '0;
+    list_pool = new;
+    list_pool.queue = 9'd7;
+    gate_pick = 1'b0;
+  endfunction
+
+  function automatic Frame chain_from_pool(int n, tcont_t q);
+    Frame f = new;
+    f.queue = q;
+    repeat (n) begin
+      int i = int'($urandom_range(0, list_pool.cells.size() - 1));
+      f.cells.push_back(list_pool.cells[i]);
+      list_pool.cells.delete(i);
+    end
+    return f;
+  endfunction
+
+  function automatic void note_pop(cell_t c);
+    run_pops.push_back(int'(c));
+    if (!order_live) return;
+    if (run_pops.size() == 1) first_parity = int'(c[0]);
+    if (int'(c) != order_next[c[0]] || (order_last >= 0 && order_last == int'(c[0]))) order_errors++;
+    order_next[c[0]] += 2;
+    order_last = int'(c[0]);
+  endfunction
+
+  function automatic void take_plain();
+    fl_pop = 1'b1;
+    take_cell(fl_cell);
+    list_pool.cells.push_back(fl_cell);
+    note_pop(fl_cell);
+  endfunction
+
+  function automatic void send_free(Frame f, int path);
+    if (path == 0) offer_free(f);
+    else start_free(path - 1, f);
+  endfunction
+
+  function automatic bit free_idle(int path);
+    return path == 0 ? free_frame == null : !done_valid[path - 1];
+  endfunction
+
+  // run parameters
+  int          splice_list, splice_length, splice_path, splice_target;
+  longint      run_start, y_offered_at;
+  int          run_origin;
+  Frame        chain_z, chain_z2, chain_y, chain_a, chain_b;
+  bit          y_sent, b_sent;
+  int          a_popped;
+
+  // figures kept across runs
+  int          rate_low, rate_pops;
+  int          refill_offset[2] = '{-1, -1};
+  int          free_delay[2] = '{-1, -1};
+  localparam int REL_SPAN = 32;
+  int          splice_hits[2][2][2][2 * REL_SPAN];
+  int          splice_runs;
+  int          fill_low, fill_empty_lists, fill_empty_runs, fill_frees, fill_pops;
+  bit          fill_was_empty;
+  int          fill_present_before;
+  Frame        fill_open;
+  int          fill_target;
+  Frame        fill_ready[$];
+
+  function automatic void plan_list(list_kind_t kind, int p1, int p2, int p3, int p4);
+    list_kind  = kind;
+    list_phase = S_RESET;
+    phase_time = 0;
+    list_time  = 0;
+    splice_list   = p1;
+    splice_length = p2;
+    splice_path   = p3;
+    splice_target = p4;
+    // Y is offered so that its splice lands p4 cycles after the refill of the
+    // last cell of its list, once the first run of each kind has measured both
+    if (kind == LIST_SPLICE) begin
+      int offset = refill_offset[p1] >= 0 ? refill_offset[p1] : p1 == 0 ? 92 : 78;
+      int delay  = free_delay[p3] >= 0 ? free_delay[p3] : 5;
+      splice_target = offset + p4 - delay;
+      if (splice_target < 1) splice_target = 1;
+    end
+    link_queue.delete();
+    free_queue.delete();
+    free_path.delete();
+    run_pops.delete();
+    splice_cycle.delete();
+    splice_size.delete();
+    splice_watch = 1'b0;
+    order_live   = 1'b1;
+    order_next   = '{0, 1};
+    order_last   = -1;
+    order_errors = 0;
+    y_sent = 1'b0;
+    b_sent = 1'b0;
+    a_popped = 0;
+    frd_always = kind == LIST_SPLICE || kind == LIST_ONE;
+    case (kind)
+      LIST_RATE:   case_label = "free_list_rate";
+      LIST_ONE:    case_label = "free_list_one_list";
+      LIST_SPLICE: case_label = $sformatf("free_list_splice %0s list, %0d-cell chain by %0s, aimed %0d",
+                                          p1 == 0 ? "first" : "second", p2,
+                                          p3 == 0 ? "abort free" : "link 0", p4);
+      LIST_FILL:   case_label = "free_list_fill";
+      default:     case_label = "free_list_reset";
+    endcase
+  endfunction
+
+  // one cycle of a free-list run, before cycle()
+  function automatic void list_step();
+    bit popped = 1'b0;
+    phase_time++;
+
+    if (splice_watch) begin
+      int delta = int'(free_cells) - last_free_cells + int'(pop_history[1]);
+      if (delta != 0) begin
+        splice_cycle.push_back(cycles - 2);
+        splice_size.push_back(delta);
+      end
+    end
+    last_free_cells = int'(free_cells);
+    pop_history[1]  = pop_history[0];
+
+    case (list_phase)
+      S_RESET: begin
+        if (phase_time == 1) forget_all();
+        rst_n = phase_time > 3;
+        if (rst_n) begin
+          list_phase = S_INIT;
+          phase_time = 0;
+        end
+      end
+
+      S_INIT:
+        if (init_done) begin
+          if (free_cells != 12'(CELLS)) fail($sformatf("free_cells %0d after the init sweep", free_cells));
+          phase_time = 0;
+          case (list_kind)
+            LIST_RATE: begin
+              list_phase = S_RUN;
+              run_start  = cycles;
+              run_origin = run_pops.size();
+            end
+            LIST_ONE: begin
+              list_phase  = S_TAKE;
+              take_target = CELLS;
+            end
+            LIST_SPLICE: begin
+              list_phase  = S_TAKE;
+              take_target = SPLICE_TAKE;
+            end
+            LIST_FILL: begin
+              list_phase = S_RUN;
+              run_start  = cycles;
+              run_origin = run_pops.size();
+              order_live = 1'b0;
+              fill_open = new;
+              fill_open.queue = 9'd7;
+              fill_target = 1;
+              fill_ready.delete();
+            end
+            default: list_phase = S_DONE;
+          endcase
+        end
+
+      S_TAKE:
+        if (held_count == take_target) begin
+          list_phase  = S_REST;
+          phase_time  = 0;
+          rest_cycles = 12;
+          order_live  = 1'b0;
+        end else if (fl_valid) begin
+          take_plain();
+          popped = 1'b1;
+        end
+
+      // The prefetch fills again, and the lists stop moving.
+      S_REST:
+        if (phase_time == rest_cycles) begin
+          if (free_cells != 12'(CELLS - held_count))
+            fail($sformatf("free_cells %0d with %0d cells free", free_cells, CELLS - held_count));
+          if (list_kind == LIST_ONE) begin
+            chain_a = chain_from_pool(ONE_CHAIN, 9'd7);
+            chain_b = chain_from_pool(ONE_SECOND, 9'd8);
+            link_queue = '{chain_a, chain_b};
+            free_queue = '{chain_a};
+            free_path  = '{0};
+          end else begin
+            // Z joins the first list, which is one cell shorter. Z2 then joins
+            // the second, so the first list runs out first.
+            chain_z = chain_from_pool(8, 9'd7);
+            link_queue = '{chain_z};
+            free_queue = '{chain_z};
+            free_path  = '{0};
+            if (splice_list == 0) begin
+              chain_z2 = chain_from_pool(16, 9'd8);
+              link_queue.push_back(chain_z2);
+              free_queue.push_back(chain_z2);
+              free_path.push_back(0);
+            end
+            chain_y = chain_from_pool(splice_length, 9'd9);
+            link_queue.push_back(chain_y);
+          end
+          list_phase   = S_LINK;
+          link_index   = 1;
+          splice_watch = 1'b1;
+        end
+
+      S_LINK:
+        if (link_queue.size() == 0) begin
+          list_phase = S_FREE;
+          free_sent  = 1'b0;
+        end else if (link_index >= link_queue[0].cells.size()) begin
+          void'(link_queue.pop_front());
+          link_index = 1;
+        end else begin
+          link_wr   = 1'b1;
+          link_from = link_queue[0].cells[link_index - 1];
+          link_to   = link_queue[0].cells[link_index];
+          link_index++;
+        end
+
+      S_FREE: begin
+        if (list_kind == LIST_FILL && gate_pick) begin
+          if (!fl_valid) fail("pop under the announcement count with fl_valid low");
+          else begin
+            take_plain();
+            popped = 1'b1;
+          end
+          gate_pick = 1'b0;
+        end
+        if (free_queue.size() == 0) begin
+          list_phase = S_SETTLE;
+          phase_time = 0;
+        end else if (!free_sent) begin
+          if (free_idle(free_path[0])) begin
+            send_free(free_queue[0], free_path[0]);
+            free_sent = 1'b1;
+          end
+        end else if (free_idle(free_path[0])) begin
+          void'(free_queue.pop_front());
+          void'(free_path.pop_front());
+          free_sent = 1'b0;
+        end
+      end
+
+      S_SETTLE:
+        if (phase_time >= 10 && unreported_count == 0) begin
+          if (free_cells != 12'(CELLS - held_count))
+            fail($sformatf("free_cells %0d with %0d cells free", free_cells, CELLS - held_count));
+          phase_time = 0;
+          if (list_kind == LIST_FILL) list_phase = S_DRAIN;
+          else begin
+            list_phase = S_RUN;
+            run_start  = cycles;
+            run_origin = run_pops.size();
+          end
+        end
+
+      S_RUN: begin
+        list_time = int'(cycles - run_start);
+        case (list_kind)
+          LIST_RATE:
+            if (fl_valid) begin
+              take_plain();
+              popped = 1'b1;
+              if (list_time < RATE_START + RATE_WINDOW && list_time >= RATE_START) rate_pops++;
+            end else if (list_time < RATE_START + RATE_WINDOW && list_time >= RATE_START) begin
+              rate_low++;
+            end
+          LIST_ONE: begin
+            if (fl_valid) begin
+              take_plain();
+              popped = 1'b1;
+            end
+            if (!b_sent && a_popped >= ONE_SPLICE_AT) begin
+              start_free(1, chain_b);
+              b_sent = 1'b1;
+            end
+          end
+          LIST_SPLICE: begin
+            if (fl_valid) begin
+              take_plain();
+              popped = 1'b1;
+            end
+            if (!y_sent && list_time == splice_target) begin
+              send_free(chain_y, splice_path);
+              y_offered_at = cycles;
+              y_sent = 1'b1;
+            end
+          end
+          default: fill_step(popped);
+        endcase
+        if (list_kind == LIST_ONE && popped)
+          foreach (chain_a.cells[i]) if (chain_a.cells[i] == fl_cell) a_popped++;
+        if (list_kind == LIST_FILL) begin
+          if (list_time >= FILL_CYCLES) begin
+            if (fill_open.cells.size() > 0) fill_ready.push_back(fill_open);
+            foreach (fill_ready[i]) begin
+              free_queue.push_back(fill_ready[i]);
+              free_path.push_back(int'($urandom_range(0, 2)));
+            end
+            fill_ready.delete();
+            list_phase = S_FREE;
+            free_sent  = 1'b0;
+          end
+        end else if (held_count == (list_kind == LIST_SPLICE ? CELLS - SPLICE_LEFT : CELLS)) begin
+          list_phase = S_HOLD;
+          phase_time = 0;
+        end
+      end
+
+      S_HOLD:
+        if (phase_time == 10) begin
+          if (free_cells != 12'(CELLS - held_count))
+            fail($sformatf("free_cells %0d with %0d cells free", free_cells, CELLS - held_count));
+          list_phase = list_kind == LIST_SPLICE ? S_DRAIN : S_DONE;
+          phase_time = 0;
+        end
+
+      S_DRAIN:
+        if (held_count == CELLS) begin
+          if (phase_time > 3) begin
+            if (free_cells != '0) fail($sformatf("free_cells %0d with every cell taken", free_cells));
+            list_phase = S_DONE;
+          end
+        end else begin
+          phase_time = 0;
+          if (list_kind == LIST_FILL) begin
+            if (gate_pick) begin
+              if (!fl_valid) fail("pop under the announcement count with fl_valid low");
+              else begin
+                take_plain();
+                popped = 1'b1;
+              end
+            end
+            gate_pick = announced > 1 || (announced == 1 && !popped);
+          end else if (fl_valid) begin
+            take_plain();
+            popped = 1'b1;
+          end
+        end
+
+      default: ;
+    endcase
+    pop_history[0] = popped;
+  endfunction
+
+  // random pops under the write engine's gate, linked into chains, and frees
+  // of those chains, so that both lists run empty and refill again and again
+  function automatic void fill_step(inout bit popped);
+    int free_now = CELLS - held_count;
+    int want_percent = held_count < CELLS - 40 ? 95 : 80;
+    int free_percent = free_now < 4 ? 30 : free_now < 12 ? 6 : 1;
+    int present = announced + int'(fl_fill);
+
+    if (!fl_valid && list_time > RATE_START) fill_low++;
+    if (int'(free_cells) == fill_present_before) begin
+      fill_empty_lists++;
+      if (!fill_was_empty) fill_empty_runs++;
+    end
+    fill_was_empty = int'(free_cells) == fill_present_before;
+    fill_present_before = present;
+
+    if (gate_pick) begin
+      if (!fl_valid) fail("pop under the announcement count with fl_valid low");
+      else begin
+        pop_into(fill_open);
+        run_pops.push_back(int'(fl_cell));
+        popped = 1'b1;
+        fill_pops++;
+        if (fill_open.cells.size() >= fill_target) begin
+          fill_ready.push_back(fill_open);
+          fill_open = new;
+          fill_open.queue = tcont_t'(7 + $urandom_range(0, 2));
+          fill_target = $urandom_range(0, 9) == 0 ? int'($urandom_range(9, 60)) : int'($urandom_range(1, 8));
+        end
+      end
+    end
+    gate_pick = $urandom_range(0, 99) < want_percent && (announced > 1 || (announced == 1 && !popped));
+
+    // an open chain goes out as it is when nothing else can be freed
+    if (fill_ready.size() == 0 && free_now < 4 && fill_open.cells.size() > 0 && !popped) begin
+      fill_ready.push_back(fill_open);
+      fill_open = new;
+      fill_open.queue = 9'd7;
+    end
+    if (fill_ready.size() > 0 && $urandom_range(0, 99) < free_percent) begin
+      int path = int'($urandom_range(0, 2));
+      if (free_idle(path)) begin
+        send_free(fill_ready.pop_front(), path);
+        fill_frees++;
+      end
+    end
+  endfunction
+
+  // checks and figures at the end of a run
+  function automatic void list_checks();
+    if (list_kind != LIST_RESET) begin
+      if (held_count != CELLS) fail($sformatf("%0d cells came out, expected %0d", held_count, CELLS));
+      if (announced != 0) fail($sformatf("%0d cells announced and never popped", announced));
+      if (fills_since_reset != pops_since_reset)
+        fail($sformatf("%0d fl_fill pulses, %0d cells entered the prefetch and left it", fills_since_reset,
+                       pops_since_reset));
+      if (order_errors != 0)
+        fail($sformatf("%0d cells out of turn or out of list order after the reset", order_errors));
+    end
+    case (list_kind)
+      LIST_RATE: begin
+        if (rate_low != 0 || rate_pops != RATE_WINDOW)
+          fail($sformatf("%0d cells in %0d cycles, fl_valid low in %0d", rate_pops, RATE_WINDOW, rate_low));
+        $display("free_list_rate: %0d cells in cycles %0d to %0d after the init sweep, fl_valid low in %0d, all %0d cells out after %0d cycles, first cell %0s",
+                 rate_pops, RATE_START, RATE_START + RATE_WINDOW - 1, rate_low, CELLS, run_pops.size() == CELLS ?
+                 pop_at[run_pops[CELLS - 1]] - run_start + 1 : -1, first_parity == 0 ? "even" : "odd");
+      end
+      LIST_ONE:    one_list_checks();
+      LIST_SPLICE: splice_checks();
+      LIST_FILL:
+        $display("free_list_fill: %0d pops and %0d frees in %0d cycles, fl_valid low in %0d, both lists empty %0d times for %0d cycles in all, %0d fl_fill pulses",
+                 fill_pops, fill_frees, FILL_CYCLES, fill_low, fill_empty_runs, fill_empty_lists, fills_since_reset);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic int position(int c);
+    for (int i = run_origin; i < run_pops.size(); i++) if (run_pops[i] == c) return i;
+    return -1;
+  endfunction
+
+  // cycles between consecutive pops of cells first to last of the list
+  function automatic void gaps(Frame f, int first, int last, output int shortest, output int longest);
+    shortest = 1000;
+    longest  = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      int gap = int'(pop_at[f.cells[i]] - pop_at[f.cells[i - 1]]);
+      if (gap < shortest) shortest = gap;
+      if (gap > longest) longest = gap;
+    end
+  endfunction
+
+  function automatic void one_list_checks();
+    int a_pos[$], b_pos[$];
+    int shortest, longest, tail_short, tail_long, low = 0, turns = 0, both_from, both_to;
+    bit from_a[int];
+
+    // every chain leaves whole and in its own order
+    foreach (chain_a.cells[i]) a_pos.push_back(position(chain_a.cells[i]));
+    foreach (chain_b.cells[i]) b_pos.push_back(position(chain_b.cells[i]));
+    for (int i = 1; i < a_pos.size(); i++)
+      if (a_pos[i] <= a_pos[i - 1]) fail($sformatf("cell %0d of the first chain out of order", i));
+    for (int i = 1; i < b_pos.size(); i++)
+      if (b_pos[i] <= b_pos[i - 1]) fail($sformatf("cell %0d of the second chain out of order", i));
+
+    if (splice_size.size() != 2 || splice_size[0] != ONE_CHAIN || splice_size[1] != ONE_SECOND)
+      fail($sformatf("%0d splices seen in free_cells, expected chains of %0d and %0d cells", splice_size.size(),
+                     ONE_CHAIN, ONE_SECOND));
+
+    // one list: one cell every other cycle
+    gaps(chain_a, 10, 110, shortest, longest);
+    if (shortest != 2 || longest != 2)
+      fail($sformatf("one list: %0d to %0d cycles between cells, expected 2", shortest, longest));
+
+    // both lists: one cell a cycle, from the lists in turn
+    foreach (chain_a.cells[i]) from_a[int'(chain_a.cells[i])] = 1'b1;
+    both_from = b_pos[5];
+    both_to   = b_pos[80];
+    for (int i = both_from + 1; i <= both_to; i++)
+      if (from_a.exists(run_pops[i]) == from_a.exists(run_pops[i - 1])) turns++;
+    low = int'(pop_at[run_pops[both_to]] - pop_at[run_pops[both_from]]) - (both_to - both_from);
+    if (low != 0 || turns != 0)
+      fail($sformatf("both lists: %0d cycles without a cell and %0d cells out of turn", low, turns));
+
+    // the first chain alone again once the second has run out
+    gaps(chain_a, ONE_CHAIN - 10, ONE_CHAIN - 1, tail_short, tail_long);
+    if (a_pos[ONE_CHAIN - 10] < b_pos[ONE_SECOND - 1])
+      fail("the first chain does not outlast the second by 10 cells");
+    if (tail_short != 2 || tail_long != 2)
+      fail($sformatf("one list again: %0d to %0d cycles between cells, expected 2", tail_short, tail_long));
+
+    $display("free_list_one_list: one list %0d to %0d cycles a cell (cells 10 to 110), both lists %0d cells in %0d cycles, one list again %0d to %0d cycles a cell",
+             shortest, longest, both_to - both_from, int'(pop_at[run_pops[both_to]] - pop_at[run_pops[both_from]]),
+             tail_short, tail_long);
+  endfunction
+
+  // Y must join the list that runs out, and when its splice meets the refill
+  // of that list's last cell no cell may be lost or handed out twice
+  function automatic void splice_checks();
+    int expect_sizes[$];
+    int list_first = first_parity, list_of[int], rank_of[int], last_rank[2] = '{-1, -1};
+    int out_of_order = 0, other_last, relative;
+    cell_t own_last;
+    longint refill, splice, accepted;
+
+    expect_sizes = '{8};
+    if (splice_list == 0) expect_sizes.push_back(16);
+    expect_sizes.push_back(splice_length);
+    if (splice_size.size() != expect_sizes.size()) begin
+      fail($sformatf("%0d splices seen in free_cells, expected %0d", splice_size.size(), expect_sizes.size()));
+      return;
+    end
+    foreach (expect_sizes[i])
+      if (splice_size[i] != expect_sizes[i])
+        fail($sformatf("splice %0d added %0d cells to free_cells, expected %0d", i, splice_size[i], expect_sizes[i]));
+
+    // list of every cell: the even and odd cells left after the take, then
+    // the chains in the order of their splices
+    foreach (chain_z.cells[i]) begin
+      list_of[int'(chain_z.cells[i])] = 0;
+      rank_of[int'(chain_z.cells[i])] = CELLS + i;
+    end
+    if (splice_list == 0)
+      foreach (chain_z2.cells[i]) begin
+        list_of[int'(chain_z2.cells[i])] = 1;
+        rank_of[int'(chain_z2.cells[i])] = CELLS + i;
+      end
+    foreach (chain_y.cells[i]) begin
+      list_of[int'(chain_y.cells[i])] = splice_list;
+      rank_of[int'(chain_y.cells[i])] = 2 * CELLS + i;
+    end
+    for (int i = SPLICE_TAKE + 4; i < run_pops.size(); i++) begin
+      int c = run_pops[i];
+      int l = list_of.exists(c) ? list_of[c] : int'(c % 2 != list_first);
+      int r = rank_of.exists(c) ? rank_of[c] : c;
+      if (r <= last_rank[l]) out_of_order++;
+      last_rank[l] = r;
+    end
+    if (out_of_order != 0) fail($sformatf("%0d cells out of list order", out_of_order));
+
+    // the refill that takes the last cell of Y's list, and Y's splice
+    if (splice_list == 0) begin
+      own_last   = chain_z.cells[$];
+      other_last = int'(chain_z2.cells[$]);
+    end else begin
+      own_last   = cell_t'(CELLS - 2 + (1 - list_first));
+      other_last = int'(chain_z.cells[$]);
+    end
+    refill   = fill_at[own_last] - 1;
+    splice   = splice_cycle[splice_cycle.size() - 1];
+    accepted = splice_path == 0 ? afree_fired_at : done_fired_at[0];
+    relative = int'(splice - refill);
+    if (accepted != y_offered_at) fail("Y was not accepted in the cycle it was offered");
+    if (relative <= 3 && pop_at[chain_y.cells[0]] > pop_at[other_last])
+      fail($sformatf("Y spliced %0d cycles from the refill of the last cell of its list left after the other list",
+                     relative));
+
+    if (refill_offset[splice_list] < 0) refill_offset[splice_list] = int'(refill - run_start);
+    if (free_delay[splice_path] < 0) free_delay[splice_path] = int'(splice - accepted);
+    if (relative > -REL_SPAN && relative < REL_SPAN)
+      splice_hits[splice_list][splice_path][splice_length == 1 ? 0 : 1][relative + REL_SPAN]++;
+    splice_runs++;
+  endfunction
+
+  list_kind_t  list_queue_kind[$];
+  int          list_queue_arg[$][4];
+
+  function automatic void add_list_run(list_kind_t kind, int p1 = 0, int p2 = 0, int p3 = 0, int p4 = 0);
+    int arg[4] = '{p1, p2, p3, p4};
+    list_queue_kind.push_back(kind);
+    list_queue_arg.push_back(arg);
+  endfunction
+
+  // Every kind of splice needs a hit in the cycle of the refill that takes the
+  // last cell of its list and in the cycle after it.
+  function automatic void splice_summary();
+    for (int l = 0; l < 2; l++)
+      for (int path = 0; path < 2; path++)
+        for (int size = 0; size < 2; size++) begin
+          int low = REL_SPAN, high = -REL_SPAN, runs = 0;
+          for (int r = 0; r < 2 * REL_SPAN; r++)
+            if (splice_hits[l][path][size][r] != 0) begin
+              runs += splice_hits[l][path][size][r];
+              if (r - REL_SPAN < low) low = r - REL_SPAN;
+              if (r - REL_SPAN > high) high = r - REL_SPAN;
+            end
+          $display("free_list_splice: %0s list (%0s cells), %0d-cell chain by %0s: %0d runs, splice %0d to %0d cycles from the refill of the list's last cell",
+                   l == 0 ? "first" : "second", (first_parity == 0) == (l == 0) ? "even" : "odd", size == 0 ? 1 : 3,
+                   path == 0 ? "abort free" : "link free", runs, low, high);
+          if (splice_hits[l][path][size][REL_SPAN] == 0 || splice_hits[l][path][size][REL_SPAN + 1] == 0)
+            fail($sformatf("no %s-list splice in the cycle of the refill of its last cell or in the cycle after",
+                           l == 0 ? "first" : "second"));
+        end
+  endfunction
+
+  task automatic list_run(list_kind_t kind, int p1, int p2, int p3, int p4);
+    int guard = 0;
+    plan_list(kind, p1, p2, p3, p4);
+    while (list_phase != S_DONE && guard < 60000) begin
+      list_step();
+      cycle();
+      guard++;
+    end
+    if (list_phase != S_DONE) fail($sformatf("stuck in phase %s", list_phase.name()));
+    list_checks();
+  endtask
+
   task automatic final_check();
     int drained = 0;
     int quiet = 0;
@@ -961,6 +1646,26 @@ module cell_manager_tb;
       $display("free_before_pop: %0d frees raised before the pop answer, %0d reached the pipeline ahead of the pop",
                free_early_runs, watch_overtakes);
     $display("directed cases done at cycle %0d", cycles);
+
+    if (selected(list_names[LIST_RATE])) add_list_run(LIST_RATE);
+    if (selected(list_names[LIST_ONE])) add_list_run(LIST_ONE);
+    if (selected(list_names[LIST_SPLICE]))
+      for (int l = 0; l < 2; l++)
+        for (int path = 0; path < 2; path++)
+          for (int size = 0; size < 2; size++)
+            for (int aim = -8; aim <= 5; aim++) add_list_run(LIST_SPLICE, l, size == 0 ? 1 : 3, path, aim);
+    if (selected(list_names[LIST_FILL])) add_list_run(LIST_FILL);
+    if (list_queue_kind.size() != 0) add_list_run(LIST_RESET);
+    foreach (list_queue_kind[i])
+      list_run(list_queue_kind[i], list_queue_arg[i][0], list_queue_arg[i][1], list_queue_arg[i][2],
+               list_queue_arg[i][3]);
+    if (splice_runs != 0) begin
+      $display("free_list_splice: the last cell of the first list refilled %0d cycles into the run, of the second %0d, splice %0d cycles after an abort free and %0d after a link free",
+               refill_offset[0], refill_offset[1], free_delay[0], free_delay[1]);
+      splice_summary();
+    end
+    frd_always = 1'b0;
+    if (list_queue_kind.size() != 0) $display("free list runs done at cycle %0d", cycles);
     directed = 1'b0;
     watch_on = 1'b0;
     if (only_case != "") begin
