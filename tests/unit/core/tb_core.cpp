@@ -299,6 +299,7 @@ struct Bench {
   std::vector<uint8_t> owned = std::vector<uint8_t>(CELLS, 0);
   long cells_popped = 0, cells_freed = 0, cells_committed = 0, frames_committed = 0;
   int fl_valid_pct = 100, enq_ready_pct = 100, afree_ready_pct = 100, stat_ready_pct = 100;
+  int fill_period = 1;   // a cell may enter the prefetch only in every fill_period-th cycle
   std::map<int, std::vector<int>> commit_log;   // queue -> ctx in commit order
   struct Enqueue { uint64_t cycle; int port, ctx; uint64_t end, placed, popped; };
   std::vector<Enqueue> enqueues;   // every matched commit, in enqueue order
@@ -325,8 +326,14 @@ struct Bench {
   std::vector<std::pair<int, Fragment>> deferred;
 
   // what the commit order cases need
-  struct Transfer { uint64_t cycle; int port; };
+  struct Transfer { uint64_t cycle; int port; int cells = 0; };
   std::vector<Transfer> decision_log;
+
+  // every cell taken, with the port whose frame it joined, known from its
+  // commit or its abort free
+  struct Grant { uint64_t cycle; int cell; int port; };
+  std::vector<Grant> grant_log;
+  std::vector<long> last_grant = std::vector<long>(CELLS, -1);
   uint64_t flush_ack_cycle = 0;
   uint64_t time_offset = 0;
 
@@ -449,7 +456,10 @@ struct Bench {
     // prefetch of four cells, each announced in the cycle after it enters
     top->fl_valid = !prefetch.empty();
     top->fl_cell = prefetch.empty() ? 0 : prefetch.front();
+    // left out when built against a write engine from before fl_fill
+#ifndef CORE_WITHOUT_FL_FILL
     top->fl_fill = fill_announce;
+#endif
     top->enq_ready = chance(enq_ready_pct);
     top->afree_ready = chance(afree_ready_pct);
     top->stat_ready = chance(stat_ready_pct);
@@ -532,7 +542,13 @@ struct Bench {
     }
     cells_committed += long(chain.size());
     frames_committed++;
+    attribute(chain, queue / 64);
     release(chain);
+  }
+
+  void attribute(const std::vector<int>& chain, int p) {
+    for (int c : chain)
+      if (last_grant[c] >= 0) grant_log[last_grant[c]].port = p;
   }
 
   void step() {
@@ -554,6 +570,7 @@ struct Bench {
     uint64_t enq_desc = top->enq_desc;
     bool afree = top->afree_valid && top->afree_ready;
     int afree_head = top->afree_head, afree_tail = top->afree_tail, afree_count = top->afree_count;
+    int afree_tcont = top->afree_tcont;
     bool wr = top->buf_wr_en;
     int wr_addr = top->buf_wr_addr;
     std::array<uint8_t, 16> wr_bytes;
@@ -590,7 +607,10 @@ struct Bench {
     if (dec) last_dec_cycle = cycle;
     if (enq) last_enq_cycle = cycle;
     if (evt) on_event(evt_word);
-    if (dec) decision_log.push_back({cycle, decisions.front().port});
+    if (dec) {
+      uint16_t w = decisions.front().word;
+      decision_log.push_back({cycle, decisions.front().port, ((w >> 11) & 3) == VRD_ADMIT ? int(w & 0x7F) : 0});
+    }
     if (dec) decisions.pop_front();
     if (fl) {
       CHECK(!prefetch.empty(), "fl_pop with an empty prefetch");
@@ -600,6 +620,8 @@ struct Bench {
         owned[c] = 1;
         next_cell[c] = -1;
         cells_popped++;
+        last_grant[c] = long(grant_log.size());
+        grant_log.push_back({cycle, c, -1});
       }
     }
     // The cell manager empties its prefetch in a core reset, as the write engine its count.
@@ -608,7 +630,8 @@ struct Bench {
         free_list.push_front(prefetch.back());
         prefetch.pop_back();
       }
-    fill_announce = top->core_rst_n && prefetch.size() < 4 && !free_list.empty() && chance(fl_valid_pct);
+    fill_announce = top->core_rst_n && prefetch.size() < 4 && !free_list.empty() && cycle % fill_period == 0 &&
+                    chance(fl_valid_pct);
     if (fill_announce) {
       prefetch.push_back(free_list.front());
       free_list.pop_front();
@@ -626,6 +649,7 @@ struct Bench {
       CHECK(afree_count > 0, "abort free of zero cells");
       std::vector<int> chain = walk(afree_head, afree_tail, afree_count, "abort");
       cells_freed += afree_count;
+      attribute(chain, afree_tcont / 64);
       release(chain);
     }
     if (enq) on_commit(enq_queue, enq_head, enq_tail, enq_desc);
@@ -1272,6 +1296,122 @@ void test_burst_fair_writes() {
     CHECK(burst_wait(fig) <= 100, "(%s) wait %ld cycles, bound 100", name.c_str(), burst_wait(fig));
     CHECK(fig.ack_worst <= WRITE_ACK_MAX, "(%s) write acknowledged %ld cycles after its request, bound %d",
           name.c_str(), fig.ack_worst, WRITE_ACK_MAX);
+  }
+}
+
+// Ports that ask for cells faster than the prefetch is filled. Each sends a
+// 10-byte first fragment (5 payload bytes) every 8 cycles, on one context after
+// another, and every decision admits one cell, so five ports ask for 0.625 cells
+// a cycle against about 0.5 announced. A grant is matched to its port by the
+// commit of its frame, and to the port's decisions in order. From a decision to
+// the grant of its last cell, the other ports may take at most 8 cells for each
+// cell that the port takes in that time.
+constexpr int FAIR_CONTEXTS = 160;
+constexpr int FAIR_SPACING = 8;
+constexpr int FAIR_OTHERS_PER_CELL = 8;
+
+void fair_grant_run(const char* name, const std::vector<int>& ports, int fill_period, int fill_pct) {
+  Bench b(41);
+  b.reset();
+  auto pid_of = [](int k) { return 0x800 | k; };
+  for (int p : ports)
+    for (int k = 0; k < FAIR_CONTEXTS; k++) {
+      b.configure(ctx_of(p, pid_of(k)), {true, 8, k % 64, 0});
+      prime(b, p, pid_of(k));
+    }
+  b.drain();
+
+  // first fragments at the line rate
+  const long total = long(ports.size()) * FAIR_CONTEXTS;
+  std::size_t grants_before = b.grant_log.size(), decisions_before = b.decision_log.size();
+  b.fill_period = fill_period;
+  b.fl_valid_pct = fill_pct;
+  uint64_t begin = b.cycle;
+  int sent = 0, limit = 40 * FAIR_CONTEXTS * FAIR_SPACING;
+  while (long(b.grant_log.size() - grants_before) < total && limit--) {
+    if (sent < FAIR_CONTEXTS && (b.cycle - begin) % FAIR_SPACING == 0) {
+      for (int p : ports) b.place(p, frag(pid_of(sent), false, 5, b.rng));
+      sent++;
+    }
+    b.step();
+  }
+  uint64_t end = b.cycle;
+  long granted = long(b.grant_log.size() - grants_before);
+  CHECK(granted == total, "(%s) %ld of %ld cells granted after %ld cycles", name, granted, total, long(end - begin));
+
+  // end fragments of 59 bytes close every frame at 64 bytes without another cell
+  b.fill_period = 1;
+  b.fl_valid_pct = 100;
+  for (int k = 0; k < FAIR_CONTEXTS; k++)
+    for (int p : ports) b.place(p, frag(pid_of(k), true, 59, b.rng));
+  b.drain();
+
+  // grants of each port, and how many went to other ports meanwhile
+  std::vector<Bench::Grant> grants(b.grant_log.begin() + long(grants_before),
+                                   b.grant_log.begin() + long(grants_before + granted));
+  std::vector<long> own[PORTS];
+  std::vector<std::vector<long>> before(PORTS, std::vector<long>(grants.size() + 1, 0));
+  for (std::size_t i = 0; i < grants.size(); i++) {
+    int p = grants[i].port;
+    CHECK(p >= 0 && p < PORTS, "(%s) cell %d granted in cycle %ld joined no frame", name, grants[i].cell,
+          long(grants[i].cycle));
+    for (int q = 0; q < PORTS; q++) before[q][i + 1] = before[q][i] + (q == p);
+    if (p >= 0 && p < PORTS) own[p].push_back(long(i));
+  }
+
+  long wait[PORTS] = {}, others_worst[PORTS] = {};
+  double ratio_worst[PORTS] = {};
+  int over = 0;
+  for (int p : ports) {
+    std::size_t next = 0;
+    for (std::size_t d = decisions_before; d < b.decision_log.size(); d++) {
+      const auto& dec = b.decision_log[d];
+      if (dec.port != p || dec.cells == 0) continue;
+      next += std::size_t(dec.cells);
+      if (next > own[p].size()) {
+        CHECK(false, "(%s) port %d: decision in cycle %ld never got its cells", name, p, long(dec.cycle));
+        wait[p] = std::max(wait[p], long(end - dec.cycle));
+        break;
+      }
+      long last = own[p][next - 1];
+      long first = long(std::lower_bound(grants.begin(), grants.end(), dec.cycle,
+                                         [](const Bench::Grant& g, uint64_t c) { return g.cycle < c; }) -
+                        grants.begin());
+      long mine = before[p][last + 1] - before[p][first];
+      long others = (last + 1 - first) - mine;
+      double ratio = mine > 0 ? double(others) / double(mine) : double(others);
+      wait[p] = std::max(wait[p], long(grants[last].cycle - dec.cycle));
+      others_worst[p] = std::max(others_worst[p], others);
+      ratio_worst[p] = std::max(ratio_worst[p], ratio);
+      if (others > long(FAIR_OTHERS_PER_CELL) * mine) over++;
+    }
+  }
+
+  std::printf("%s: %ld cells to %zu ports in %ld cycles (%.3f a cycle), cells per port", name, granted,
+              ports.size(), long(end - begin), double(granted) / double(end - begin));
+  for (int p : ports) std::printf(" %zu", own[p].size());
+  std::printf("\n%s: worst wait per port from a decision to its last cell", name);
+  for (int p : ports) std::printf(" %ld", wait[p]);
+  std::printf(" cycles, most grants to other ports in that time");
+  for (int p : ports) std::printf(" %ld", others_worst[p]);
+  std::printf(", most per cell of the port");
+  for (int p : ports) std::printf(" %.2f", ratio_worst[p]);
+  std::printf("\n");
+  CHECK(over == 0, "(%s) %d decisions saw more than %d grants to other ports per cell of their port", name, over,
+        FAIR_OTHERS_PER_CELL);
+  CHECK(b.frames_committed == total, "(%s) %ld frames committed", name, b.frames_committed);
+  b.final_checks(name);
+}
+
+// Five ports, then all eight, each with a cell announced every other cycle and
+// then in each cycle with a chance of one half. With an even number of ports
+// asking, a grant that may be spent on a cycle without a cell lets every other
+// port fall into step with the empty cycles.
+void test_fair_grant() {
+  for (const std::vector<int>& ports : {std::vector<int>{0, 1, 3, 4, 6}, std::vector<int>{0, 1, 2, 3, 4, 5, 6, 7}}) {
+    std::string tag = " " + std::to_string(ports.size()) + " ports";
+    fair_grant_run(("fair_grant_alternate" + tag).c_str(), ports, 2, 100);
+    fair_grant_run(("fair_grant_random" + tag).c_str(), ports, 1, 50);
   }
 }
 
@@ -2095,6 +2235,7 @@ int main(int argc, char** argv) {
   if (want("burst_fair")) test_burst_fair();
   if (want("burst_fair_lap")) test_burst_fair_lap();
   if (want("burst_fair_writes")) test_burst_fair_writes();
+  if (want("fair_grant")) test_fair_grant();
   if (want("latency")) test_latency();
   if (want("dr27") || want("dr27_write")) test_dr27_write();
   if (want("dr27") || want("dr27_stale")) test_dr27_stale();
