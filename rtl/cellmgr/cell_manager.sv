@@ -644,7 +644,15 @@ module cell_manager
   wire  [1:0] refill_ok = fl_any & ~fl_pending & ~splice_late & ~({2{c_valid && c_frees}} & target & fl_one);
 
   assign refill_issue = !init_busy && !pf_valid[PF_DEPTH-1] && refill_ok != '0;
-  assign refill_list  = !refill_ok[0];
+  // When both lists can refill they take turns, so sparse refills do not
+  // empty one list and leave the other to refill alone at half the rate.
+  logic refill_turn;
+
+  assign refill_list  = refill_ok == 2'b11 ? refill_turn : !refill_ok[0];
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)       refill_turn <= 1'b0;
+    else if (refill_issue) refill_turn <= !refill_list;
   assign refill       = {refill_issue && refill_list, refill_issue && !refill_list};
   assign refill_cell  = fl_head[refill_list];
 

@@ -334,21 +334,27 @@ module core_write_engine
   // The allow flag and the pop are flops formed a cycle ahead. Whether the
   // arbiter picks is known from its requests, without its carry chains, so
   // the pick loop holds only the request mask.
+  // At most three grants follow one another. Every grant after a frame's
+  // first cell is a link write, which has the next-pointer write port
+  // first, so the gap leaves the cell manager's enqueues and frees a write
+  // cycle in four at least.
   logic [2:0] fl_stock;
-  logic       fl_allow;
+  logic       fl_allow, fl_pop_prev;
 
   wire        fl_picks   = fl_allow && |(fl_req & ~fl_grant);
   wire  [2:0] stock_next = fl_stock + 3'(fl_fill) - 3'(fl_pop);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fl_stock <= '0;
-      fl_allow <= 1'b0;
-      fl_pop   <= 1'b0;
+      fl_stock    <= '0;
+      fl_allow    <= 1'b0;
+      fl_pop      <= 1'b0;
+      fl_pop_prev <= 1'b0;
     end else begin
-      fl_stock <= stock_next;
-      fl_allow <= stock_next > 3'd1 || (stock_next == 3'd1 && !fl_picks);
-      fl_pop   <= fl_picks;
+      fl_stock    <= stock_next;
+      fl_allow    <= (stock_next > 3'd1 || (stock_next == 3'd1 && !fl_picks)) && !(fl_picks && fl_pop && fl_pop_prev);
+      fl_pop      <= fl_picks;
+      fl_pop_prev <= fl_pop;
     end
 
   core_grant #(.N(8)) fl_arbiter (.clk, .rst_n, .req(fl_req), .allow(fl_allow), .grant(fl_grant));
