@@ -1324,16 +1324,24 @@ to admission after the chain is back in the free list.
 The free cells are kept in two lists, so that the prefetch can take one cell
 per cycle. A refill moves the head of a list into the prefetch and reads the
 next pointer of that cell, which becomes the list's head a cycle later. That
-read goes to a copy of the next pointers that serves the refills alone and is
-written with every next-pointer write, so pops and chain walks never wait for
-a refill. A list whose read is in flight waits a cycle, so the refills take
-the two lists in turn and give 100 M cells/s while both hold cells, and 50 M/s
-while only one does. A freed chain is spliced whole at the tail of the list
-that was shorter in the cycle before. A splice that finds its list empty,
-counting a refill that takes the last cell in the same cycle, makes the
-chain's head the list head and drops the refill's returning read. Each cell
-is announced to the write engine by ``fl_fill`` in the cycle after it enters
-the prefetch, and the write engine grants only cells announced to it.
+read goes to a copy of the next pointers that serves the refills alone and
+takes every next-pointer write a cycle late, so pops and chain walks never
+wait for a refill. A list whose read is in flight waits a cycle, and when both
+lists can refill they take turns, so the refills give 100 M cells/s while both
+hold cells and 50 M/s while only one does. A freed chain is spliced whole at
+the tail of the list that was shorter in the cycle before.
+
+A list is not refilled while a free in stage C would splice into it with one
+cell left, nor in the cycle after any splice into it, so no refill reads a
+pointer before the late write of the copy lands, and a splice into a list
+that holds cells always writes the next pointer of its tail. A splice into an
+empty list makes the chain's head the list head. If a refill took the list's
+last cell in the cycle before, its returning read is dropped. Each cell is
+announced to the write engine by ``fl_fill`` in the cycle after it enters the
+prefetch, and the write engine grants only cells announced to it, at most
+three in a row (75 M cells/s). Every grant after a frame's first cell is a link
+write, which has the next-pointer write port first, so the gap gives the
+enqueues and frees of stage C a write cycle in four at least.
 
 After a reset the initialization sweep writes every next pointer, one per
 cycle, linking the even cells into one list and the odd cells into the other
@@ -2095,15 +2103,16 @@ every port
 Read slots at 8 Gb/s out           65-byte frames, 76 link bytes, 13.2 M/s x 5      66 % of 100 M/s
 Same for 73-byte frames            5 writes per 78 bytes in, 5 reads per 84 out     48 % and 60 %
 Admission events                   one per first fragment and one per later         37.5 M/s sustained,
-                                   fragment that adds a cell; at most one per       100 M/s for up to
-                                   20 link bytes sustained (10-byte frames of       41 us in a burst
-                                   two 5-byte fragments), 4.69 M/s per port; in
-                                   a burst one per 10-byte fragment, 12.5 M/s
+                                   fragment that adds a cell; at most one per       53.9 M/s over a
+                                   20 link bytes sustained (10-byte frames of       125 us window,
+                                   two 5-byte fragments), 4.69 M/s per port; in     100 M/s for up to
+                                   a burst one per 10-byte fragment, 12.5 M/s       41 us in a burst
                                    per port, for at most 512 in a row (below)
 Admission event slots              75 M/s less one sweep slot in 64 cycles          73.8 M/s, 51 % used
                                                                                     sustained
-Free-list cells                    at most one per admission event plus one per     100 M/s from both
-                                   64 payload bytes of a long fragment              lists
+Free-list cells                    at most one per admission event plus one per     75 M/s granted,
+                                   64 payload bytes of a long fragment; three       100 M/s refilled
+                                   grants in four cycles at most                    from both lists
 Average sweep period               512 T-CONTs x 64 adm cycles                      437 us
 Admission event FIFO               pointer round trip of up to 93 ns at one event   11 entries of 16
                                    per core cycle, plus one held by a slot
@@ -2142,7 +2151,10 @@ most decisions per link byte come from 10-byte frames in two 5-byte
 fragments, whose first fragment needs a decision and whose end fragment drops
 the runt, one per 20 link bytes. Five ports in such a burst need 62.5 M
 events/s, which the slots carry; six or more need more than the 73.8 M/s of
-the slots, which is congestion of admission (see Traffic contract). Frames under 64 bytes are dropped as runts, and
+the slots, which is congestion of admission (see Traffic contract). Over one
+125 us window of the contract a port sends at most 11,719 link bytes, so
+such a run of 512 and 330 more decisions at one per 20 bytes, 842 in all:
+6.74 M/s per port and 53.9 M/s on eight ports, 73 % of the slots. Frames under 64 bytes are dropped as runts, and
 the rates are given for fragments of at least 10 bytes.
 
 A fragment that passes its T-CONT's maximum sends no admission event, so the
@@ -2224,9 +2236,11 @@ cycle that is not a slot. Up to 73.8 M events/s admission does not hold back
 the classifier, and the header FIFO fills of the budget table, which follow
 from the classifier's own rate, stand. A burst that needs more is congestion
 of admission. The classifier then stops at its event limit and the header
-FIFOs take the difference, at most (100 - 73.8) M/s x 41 us, about 1,070
-records over eight ports or 134 per port of their 512, with two payload words
-each. The decision FIFO and the freed-count FIFO are not changed by
+FIFOs take the difference: (100 - 73.8) M/s x 41 us, about 1,070 records
+over eight ports, are left when the run ends, and while they drain at 73.8
+M/s for 14.5 us the burst can bring about 380 more. The peak is about 1,455
+records, 182 per port of their 512, with two payload words each (364 of the
+payload FIFO's 512). The decision FIFO and the freed-count FIFO are not changed by
 the slots, because a slot makes no decision and the mirror is written in every
 cycle. An event that meets a slot waits one adm cycle (13.3 ns), which the
 latency budget below absorbs.
@@ -2359,24 +2373,27 @@ Write engine           write state 2 x 1,024 x 144                              
 Admission              T-CONT table copy 512 x 16, T-CONT state 512 x 40,         5
                        freed mirror 512 x 16, drop bits 2,048 x 1
 Shared buffer          12 x 1K x 144                                              96
-Cell manager           next pointers 3,072 x 12, descriptors with last cells      16
-                       3,072 x 48, queue table 512 x 36, head descriptors with
-                       last cells 512 x 48, freed counts 512 x 16
+Cell manager           next pointers 2 x 3,072 x 12, descriptors with last        19
+                       cells 3,072 x 48, queue table 512 x 36, head
+                       descriptors with last cells 512 x 48, freed counts
+                       512 x 16
 Egress                 T-CONT table 512 x 32, 2 active lists 512 x 103,           15
                        2 express lists 512 x 65, 2 egress FIFOs 512 x 72
 Statistics             context counters 2,048 x 4 x 36, oversize counters         17
                        512 x 36
 Register bus           receive eye maps 256 x 8                                   1
-Total                                                                             189
+Total                                                                             192
 =====================  =========================================================  ====
 
-That is 189 of the 208 EBRs of the device, against 152 in the estimate of the
+That is 192 of the 208 EBRs of the device, against 152 in the estimate of the
 requirements. The contexts take 23 instead of 8, mostly for the 15 residual
 bytes per context in the write state, and one for the maximum frame length of
-each T-CONT. The cell manager takes 16 instead of 4,
+each T-CONT. The cell manager takes 19 instead of 4,
 for the descriptor side table with each frame's last cell (9) and the head
 descriptors with their last cells (2), which let egress pop a frame when it
-takes it (design review table, DR-22). Admission takes 5 instead of 2, for its
+takes it (design review table, DR-22), and the refill copy of the next
+pointers (3), which lets the free list give more than one cell every other
+cycle. Admission takes 5 instead of 2, for its
 own copy of the T-CONT table and the drop bits. Egress takes 15 instead of 4,
 because each active list entry keeps the queue's head frame (3 EBRs a link)
 and so does each express list entry (2 EBRs a link, design review table,
@@ -2819,7 +2836,9 @@ Cell manager
   accepted. The refill copy is read by the refills alone.
 * An enqueue or a free waits in stage C in the cycle after every ``link_wr``
   cycle, and a free waits while the spare freed-count register is full.
-  Head requests and pops never wait there.
+  Head requests and pops never wait there for themselves, but they wait
+  behind an enqueue or free that does. The write engine makes at most three
+  link writes in a row, so each such wait lasts three cycles at most.
 * Operations from different sources take effect in pipeline order. An
   activation and a pop answer both leave four cycles after their operation
   completes stage C, a head answer one cycle after, so ``act_valid`` and a
@@ -2834,14 +2853,15 @@ Cell manager
   completion of a free only choose among them, because both are decided late
   in the cycle.
 * The prefetch is a shift register of four cells with the oldest in slot 0,
-  so ``fl_valid`` and ``fl_cell`` are flops. A refill takes the first list
-  whose read is not in flight, so with both lists holding cells it takes
-  them in turn, one cell per cycle (100 M cells/s). ``fl_fill`` is a flop of
-  the refill, high in the cycle after the cell enters the prefetch.
+  so ``fl_valid`` and ``fl_cell`` are flops. A refill takes the list that
+  can refill, or the one whose turn it is when both can. ``fl_fill`` is a
+  flop of the refill, high in the cycle after the cell enters the prefetch.
 * The write engine counts the cells announced by ``fl_fill`` and not yet
   granted, and its free-list arbiter picks only while two are left, or one
-  with no grant in the cycle, so the prefetch always holds a cell in the
-  grant cycle. A simulation check flags a grant with ``fl_valid`` low.
+  with no grant in the cycle, and never for a fourth grant in a row, so the
+  prefetch always holds a cell in the grant cycle. The allow and pop flags
+  are flops formed a cycle ahead. A simulation check flags a grant with
+  ``fl_valid`` low.
 * A head request or pop on an empty queue returns garbage, flagged only by a
   simulation check, and so is a pop whose ``hd_pop_last`` is not the last
   cell of the head frame. ``hd_empty`` is 0 in a head answer. ``hd_cell``,
