@@ -13,7 +13,11 @@ from the review of their fixes, in which the reviewer also ran a probe of the
 core alone, DR-51 from the top-level scenarios of the fixes, DR-52 from
 top-level runs of two frames on an idle link, and DR-53 to DR-58 from the
 review of the fixes of DR-51 and DR-52, in which the reviewer also ran cases
-on a copy of the core unit testbench. A later fault gets a new row.
+on a copy of the core unit testbench. DR-59 comes from top-level runs of a
+burst of fragments that each add a cell, and DR-60 to DR-66 from the review
+of its fix, in which the reviewer ran probes of the cell manager and the core
+alone and out-of-context runs of the cell manager. A later fault gets a new
+row.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +36,9 @@ on a copy of the core unit testbench. A later fault gets a new row.
        budget.
      - high
      - Only first fragments and fragments that add a cell are admission
-       events, at most 23 M/s (30 M/s in a burst). Every other fragment takes
-       its frame's standing decision through the per-port fragment queue.
+       events, at most 37.5 M/s sustained and 53.9 M/s over a 125 us window
+       (specification, Sizes and margins). Every other fragment takes its
+       frame's standing decision through the per-port fragment queue.
      - Top-level scenario ``dr1_full_rate``: 10-byte fragments on all ports,
        MAC clocks 200 ppm fast, one uncorrectable header, no FIFO overflow,
        first byte out within 2 us.
@@ -817,7 +822,96 @@ on a copy of the core unit testbench. A later fault gets a new row.
        against admission's 75 M/s, header records wait up to 939 cycles, and
        their stamps, unwrapped in 128 cycles, come out up to 9 us late.
      - low
-     - None in the stamp. That load is congestion, under which the bound
-       does not apply, and the specification states the late stamp. The
-       admission event bound of the budget does not hold for this pattern.
+     - None in the stamp. The specification's traffic contract counts a
+       load that needs more decisions than the 73.8 M/s of admission's slots
+       as congestion of admission, and its commit order states the late
+       stamp. The admission event row of the budget now counts one event per
+       fragment that starts a frame or adds a cell.
      - Listed in the README's known issues; no test.
+   * - DR-59
+     - Ports 0 to 4 each prime 128 contexts with 60-byte first fragments,
+       then send 5-byte fragments at 1 Gb/s that each take a frame to 65
+       bytes and add a cell, 62.5 M decisions/s in all, under the slots. A
+       frame that ends in the burst on an idle link leaves 2.2 to 11.0 us
+       after its last fragment. The free-list arbiter picks a port in every
+       cycle and the grant is masked by the prefetch's valid flag, so a pick
+       made without a cell is spent, and port 0 falls into step with the
+       empty cycles: 190 picks without a cell in 500 cycles while the other
+       ports take 249 cells. The free list gives 50 M cells/s, less than the
+       burst needs.
+     - high
+     - Two free lists refilled in turn from a copy of the next pointers of
+       their own (100 M cells/s), every cell announced to the write engine
+       by ``fl_fill``, and a free-list pick only while an announced cell is
+       left for the grant cycle.
+     - Top-level scenarios ``latency_cell_burst`` (CI) and
+       ``latency_cell_burst_256`` (long set); core unit case ``fair_grant``
+       (eight ports fail on the old RTL); cell manager unit cases
+       ``free_list_rate``, ``free_list_one_list``, ``free_list_fill``.
+   * - DR-60
+     - Eight ports start first fragments of 1,024 bytes or more within a few
+       cycles. With grants at one per cycle the write engine makes 145 to 168
+       link writes in a row, which have the next-pointer write port first,
+       so an enqueue or free in stage C of the cell manager waits for the
+       whole run and the operations behind it with it: an activation after
+       60, 124 and 508 cycles for runs of 64, 128 and 512 link writes (8
+       cycles before the change), a head answer after up to 503 cycles.
+     - high
+     - The write engine grants the free list at most three times in a row
+       (75 M cells/s), so stage C gets the write port one cycle in four at
+       least.
+     - Core unit case ``long_fragment_grants``; cell manager unit case
+       ``link_write_run``.
+   * - DR-61
+     - A lone port is granted a cell every third cycle at most. Refills
+       preferred the first list whenever both could refill, so after 1,536
+       sparse draws from reset the first list is empty and the second holds
+       1,532 cells, frees join the first list as the shorter one, and greedy
+       pops then get 50.8 M cells/s.
+     - medium
+     - The lists take turns whenever both can refill.
+     - Cell manager unit case ``free_list_sparse``.
+   * - DR-62
+     - All eight ports prime their 256 contexts to 60 bytes and send 10-byte
+       end and first fragments at 1 Gb/s, 100 M decisions/s for 41 us
+       against the 73.8 M/s of the slots. A frame that ends at the end of
+       that run waits behind 134 records of its port and leaves about 15.6 us
+       after its last fragment.
+     - high
+     - None in the design. The traffic contract of the specification counts
+       a load that needs more than 73.8 M decisions/s as congestion of
+       admission, for which the first-byte bound is not claimed, and five
+       ports in such a burst (62.5 M/s) are inside it (DR-59).
+     - Listed in the README's known issues; no test at eight ports.
+   * - DR-63
+     - The budget gave a header FIFO backlog of about 1,070 records for the
+       burst of DR-62, but the burst goes on while they drain, so the peak is
+       about 1,455 (182 per port, 364 payload words). Over a 125 us window a
+       port can send 842 decisions, 53.9 M/s on eight ports, not the 37.5
+       M/s of the long-run mean.
+     - low
+     - Both figures corrected in the specification, Sizes and margins.
+     - Arithmetic only.
+   * - DR-64
+     - The refill copy adds 3 EBRs, but the Block RAMs table still gave 16
+       for the cell manager and 189 in all.
+     - low
+     - 19 and 192 in the table and the README.
+     - Yosys statistics of full run 32.
+   * - DR-65
+     - The directed splice cases of the cell manager testbench no longer
+       reach the race of a splice with the refill of a list's last cell:
+       the second chain joins the empty list, which has no refill, and the
+       refill rule now rules out the same cycle.
+     - medium
+     - The splice case checks that a splice lands in the cycle after the
+       refill of each list's last cell and never in the same cycle.
+     - Cell manager unit case ``free_list_splice``.
+   * - DR-66
+     - The cell manager alone on grade 7 falls from 145.31 and 139.18 MHz to
+       129.35 and 125.61 MHz on seeds 1 and 2, because the next-pointer
+       write enable now reaches six EBRs (7.96 ns, 6.33 ns of it routing).
+     - medium
+     - The refill copy takes each write a cycle late from flops, with the
+       refill rule of DR-65.
+     - ``flow/ooc_cellmgr.sh`` on grade 7 and full run 32.
