@@ -1329,7 +1329,10 @@ takes every next-pointer write a cycle late, so pops and chain walks never
 wait for a refill. A list whose read is in flight waits a cycle, and when both
 lists can refill they take turns, so the refills give 100 M cells/s while both
 hold cells and 50 M/s while only one does. A freed chain is spliced whole at
-the tail of the list that was shorter in the cycle before.
+the tail of the list whose registered length was the smaller in the cycle
+before (the first list on a tie). A splice moves the list's head and tail at
+once and is added to its length a cycle later, in the cycle in which the list
+cannot refill.
 
 A list is not refilled while a free in stage C would splice into it with one
 cell left, nor in the cycle after any splice into it, so no refill reads a
@@ -2845,8 +2848,8 @@ Cell manager
   pop's ``hd_ack`` never share a cycle, while a head answer of one link may
   share a cycle with a pop answer of the other. A freed-count update is
   sent after the splice edge and held until ``frd_ready``, with one more
-  waiting behind it. ``free_cells`` counts both lists and the prefetch and
-  lags one cycle.
+  waiting behind it. ``free_cells`` counts both lists and the prefetch. It
+  lags a refill by one cycle and a splice by two.
 * The length of each list is kept twice, as ``fl_count`` and as ``fl_count``
   less one, and every sum that the next length can take (a free with or
   without a refill, a refill alone) is formed from flops. The refill and the

@@ -656,17 +656,27 @@ module cell_manager
   assign refill       = {refill_issue && refill_list, refill_issue && !refill_list};
   assign refill_cell  = fl_head[refill_list];
 
-  // fl_one and fl_any mirror fl_count, so the empty test needs no
-  // subtraction.
-  // A freed chain always holds at least one cell.
+  // A splice moves the list's head and tail at once, but its cells join the
+  // length a cycle later from registers, in the cycle in which the list
+  // cannot refill anyway, so the length and its flags never wait for the
+  // stall of stage C. A list holds cells when its length says so or a splice
+  // into it is still to be counted. A freed chain always holds at least one
+  // cell.
+  logic [7:0] splice_count, splice_count_less;
+
   wire [1:0] splice       = {2{c_complete && c_frees}} & target;
-  wire [1:0] list_left    = fl_any;
+  wire [1:0] list_left    = fl_any | splice_late;
   wire [1:0] splice_empty = splice & ~list_left;
-  wire       splice_left  = splice_to_one ? fl_any[1] : fl_any[0];
+  wire       splice_left  = splice_to_one ? list_left[1] : list_left[0];
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) splice_late <= '0;
     else             splice_late <= splice;
+
+  always_ff @(posedge core_clk) begin
+    splice_count      <= c_count;
+    splice_count_less <= c_count_less;
+  end
 
   // stage C work
   // Only an enqueue link can meet a later pop's read of next[last]. A splice
@@ -830,25 +840,26 @@ module cell_manager
     else             splice_to_one <= fl_count[1] < fl_count[0];
 
   for (genvar l = 0; l < 2; l++) begin : free_list
-    wire [11:0] count_with_free       = fl_count[l] + 12'(c_count);
-    wire [11:0] count_with_free_less  = fl_count[l] + 12'(c_count_less);
-    wire [11:0] count_with_free_less2 = fl_count_less[l] + 12'(c_count_less);
-    wire [11:0] count_less2           = fl_count_less[l] - 1'b1;
+    wire [11:0] count_with_free      = fl_count[l] + 12'(splice_count);
+    wire [11:0] count_with_free_less = fl_count[l] + 12'(splice_count_less);
+    wire [11:0] count_less2          = fl_count_less[l] - 1'b1;
 
-    logic one_next, many_next;
+    // fl_one and fl_any mirror fl_count, so the empty test needs no
+    // subtraction. A list never refills in the cycle its splice is counted.
+    logic one_next, any_next;
 
     always_comb
-      if (splice[l]) begin
-        one_next  = !list_left[l] && c_count == 8'd1;
-        many_next = list_left[l] || c_count > 8'd1;
+      if (splice_late[l]) begin
+        one_next = !fl_any[l] && splice_count == 8'd1;
+        any_next = 1'b1;
       end else begin
-        one_next  = refill[l] ? fl_count[l] == 12'd2 : fl_one[l];
-        many_next = fl_count[l] > 12'd2 || (fl_count[l] == 12'd2 && !refill[l]);
+        one_next = refill[l] ? fl_count[l] == 12'd2 : fl_one[l];
+        any_next = fl_count[l] > 12'd1 || (fl_count[l] == 12'd1 && !refill[l]);
       end
 
     // A refill that takes the last listed cell reads a stale pointer. When a
-    // chain is spliced into the empty list in that cycle or the next, its
-    // head wins and the returning read is dropped.
+    // chain is spliced into the empty list in the next cycle, its head wins
+    // and the returning read is dropped.
     always_ff @(posedge core_clk or negedge core_rst_n)
       if (!core_rst_n) begin
         fl_head[l]       <= cell_t'(l);
@@ -864,16 +875,16 @@ module cell_manager
           fl_head[l] <= c_head;
         else if (fl_pending[l] && fl_any[l])
           fl_head[l] <= fill_rdata;
-        if (splice[l]) begin
-          fl_tail[l]       <= c_tail;
-          fl_count[l]      <= refill[l] ? count_with_free_less : count_with_free;
-          fl_count_less[l] <= refill[l] ? count_with_free_less2 : count_with_free_less;
+        if (splice[l]) fl_tail[l] <= c_tail;
+        if (splice_late[l]) begin
+          fl_count[l]      <= count_with_free;
+          fl_count_less[l] <= count_with_free_less;
         end else begin
           fl_count[l]      <= refill[l] ? fl_count_less[l] : fl_count[l];
           fl_count_less[l] <= refill[l] ? count_less2 : fl_count_less[l];
         end
-        fl_one[l]  <= one_next;
-        fl_any[l]  <= one_next || many_next;
+        fl_one[l] <= one_next;
+        fl_any[l] <= any_next;
       end
   end
 
