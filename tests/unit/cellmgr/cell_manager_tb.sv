@@ -1412,6 +1412,32 @@ module cell_manager_tb;
     end
   endfunction
 
+  // No list may refill in the cycle after a splice into it, because the
+  // refill copy takes the splice's pointer write a cycle late. The refill of
+  // a cell is the cycle before its fl_fill pulse, and the runs that call this
+  // know the list of every cell and of every splice.
+  int known_list[int];
+  int splice_into[$];
+  int refill_splices, refill_next_after[4];
+
+  function automatic void check_refills_after_splices();
+    foreach (splice_into[k]) begin
+      longint next_refill = -1;
+      int gap;
+      if (k >= splice_cycle.size()) break;
+      refill_splices++;
+      foreach (known_list[c])
+        if (known_list[c] == splice_into[k] && fill_at[c] - 1 > splice_cycle[k] &&
+            (next_refill < 0 || fill_at[c] - 1 < next_refill))
+          next_refill = fill_at[c] - 1;
+      if (next_refill < 0) continue;
+      gap = int'(next_refill - splice_cycle[k]);
+      refill_next_after[gap < 3 ? gap : 3]++;
+      if (gap == 1)
+        fail($sformatf("list of splice %0d refilled in cycle %0d, the cycle after the splice", k, next_refill));
+    end
+  endfunction
+
   function automatic void one_list_checks();
     int a_pos[$], b_pos[$];
     int shortest, longest, tail_short, tail_long, low = 0, turns = 0, both_from, both_to;
@@ -1428,6 +1454,12 @@ module cell_manager_tb;
     if (splice_size.size() != 2 || splice_size[0] != ONE_CHAIN || splice_size[1] != ONE_SECOND)
       fail($sformatf("%0d splices seen in free_cells, expected chains of %0d and %0d cells", splice_size.size(),
                      ONE_CHAIN, ONE_SECOND));
+
+    known_list.delete();
+    foreach (chain_a.cells[i]) known_list[int'(chain_a.cells[i])] = 0;
+    foreach (chain_b.cells[i]) known_list[int'(chain_b.cells[i])] = 1;
+    splice_into = '{0, 1};
+    check_refills_after_splices();
 
     // one list: one cell every other cycle
     gaps(chain_a, 10, 110, shortest, longest);
@@ -1500,6 +1532,13 @@ module cell_manager_tb;
     end
     if (out_of_order != 0) fail($sformatf("%0d cells out of list order", out_of_order));
 
+    known_list.delete();
+    for (int c = 0; c < CELLS; c++) known_list[c] = list_of.exists(c) ? list_of[c] : int'(c % 2 != list_first);
+    splice_into = '{0};
+    if (splice_list == 0) splice_into.push_back(1);
+    splice_into.push_back(splice_list);
+    check_refills_after_splices();
+
     // the refill that takes the last cell of Y's list, and Y's splice
     if (splice_list == 0) begin
       own_last   = chain_z.cells[$];
@@ -1533,26 +1572,36 @@ module cell_manager_tb;
     list_queue_arg.push_back(arg);
   endfunction
 
-  // Every kind of splice needs a hit in the cycle of the refill that takes the
-  // last cell of its list and in the cycle after it.
+  // Every kind of splice needs a hit in the cycle after the refill that takes
+  // the last cell of its list, when the list is empty with the read in
+  // flight. A hit in the cycle of that refill is a fault, because the list
+  // must not refill while a free in stage C would splice into its last cell.
   function automatic void splice_summary();
+    int same_cycle = 0;
+    case_label = "free_list_splice";
     for (int l = 0; l < 2; l++)
       for (int path = 0; path < 2; path++)
         for (int size = 0; size < 2; size++) begin
           int low = REL_SPAN, high = -REL_SPAN, runs = 0;
+          string spread = "";
           for (int r = 0; r < 2 * REL_SPAN; r++)
             if (splice_hits[l][path][size][r] != 0) begin
               runs += splice_hits[l][path][size][r];
               if (r - REL_SPAN < low) low = r - REL_SPAN;
               if (r - REL_SPAN > high) high = r - REL_SPAN;
+              spread = {spread, $sformatf(" %0d:%0d", r - REL_SPAN, splice_hits[l][path][size][r])};
             end
-          $display("free_list_splice: %0s list (%0s cells), %0d-cell chain by %0s: %0d runs, splice %0d to %0d cycles from the refill of the list's last cell",
+          $display("free_list_splice: %0s list (%0s cells), %0d-cell chain by %0s: %0d runs, splice %0d to %0d cycles from the refill of the list's last cell, runs at each offset%0s",
                    l == 0 ? "first" : "second", (first_parity == 0) == (l == 0) ? "even" : "odd", size == 0 ? 1 : 3,
-                   path == 0 ? "abort free" : "link free", runs, low, high);
-          if (splice_hits[l][path][size][REL_SPAN] == 0 || splice_hits[l][path][size][REL_SPAN + 1] == 0)
-            fail($sformatf("no %s-list splice in the cycle of the refill of its last cell or in the cycle after",
-                           l == 0 ? "first" : "second"));
+                   path == 0 ? "abort free" : "link free", runs, low, high, spread);
+          same_cycle += splice_hits[l][path][size][REL_SPAN];
+          if (splice_hits[l][path][size][REL_SPAN + 1] == 0)
+            fail($sformatf("no %0s-list splice of a %0d-cell chain by %0s in the cycle after the refill of the list's last cell",
+                           l == 0 ? "first" : "second", size == 0 ? 1 : 3, path == 0 ? "abort free" : "link free"));
         end
+    $display("free_list_splice: %0d splices in the cycle of the refill of their list's last cell", same_cycle);
+    if (same_cycle != 0)
+      fail($sformatf("%0d splices in the cycle of the refill of their list's last cell", same_cycle));
   endfunction
 
   task automatic list_run(list_kind_t kind, int p1, int p2, int p3, int p4);
@@ -1659,6 +1708,9 @@ module cell_manager_tb;
     foreach (list_queue_kind[i])
       list_run(list_queue_kind[i], list_queue_arg[i][0], list_queue_arg[i][1], list_queue_arg[i][2],
                list_queue_arg[i][3]);
+    if (refill_splices != 0)
+      $display("free lists: %0d splices of free_list_one_list and free_list_splice checked, the next refill of the list came 2 cycles after the splice in %0d, 3 or more in %0d, 1 in %0d",
+               refill_splices, refill_next_after[2], refill_next_after[3], refill_next_after[1]);
     if (splice_runs != 0) begin
       $display("free_list_splice: the last cell of the first list refilled %0d cycles into the run, of the second %0d, splice %0d cycles after an abort free and %0d after a link free",
                refill_offset[0], refill_offset[1], free_delay[0], free_delay[1]);
