@@ -920,7 +920,7 @@ module cell_manager_tb;
   // free list cases
   // Every run starts with a reset, so the lists hold the even and the odd
   // cells in order (next[i] = i + 2). All runs share one loop around cycle().
-  typedef enum { LIST_RATE, LIST_ONE, LIST_SPLICE, LIST_FILL, LIST_RESET } list_kind_t;
+  typedef enum { LIST_RATE, LIST_ONE, LIST_SPLICE, LIST_FILL, LIST_SPARSE, LIST_RESET } list_kind_t;
   typedef enum { S_RESET, S_INIT, S_TAKE, S_REST, S_LINK, S_FREE, S_SETTLE, S_RUN, S_HOLD, S_DRAIN, S_DONE }
     list_phase_t;
 
@@ -933,7 +933,8 @@ module cell_manager_tb;
   localparam int SPLICE_LEFT  = 6;
   localparam int FILL_CYCLES  = 20000;
 
-  string       list_names[4] = '{"free_list_rate", "free_list_one_list", "free_list_splice", "free_list_fill"};
+  string       list_names[5] = '{"free_list_rate", "free_list_one_list", "free_list_splice", "free_list_fill",
+                                 "free_list_sparse"};
   list_kind_t  list_kind;
   list_phase_t list_phase;
   int          list_time, phase_time, take_target, rest_cycles;
@@ -1076,6 +1077,7 @@ module cell_manager_tb;
                                           p1 == 0 ? "first" : "second", p2,
                                           p3 == 0 ? "abort free" : "link 0", p4);
       LIST_FILL:   case_label = "free_list_fill";
+      LIST_SPARSE: case_label = "free_list_sparse";
       default:     case_label = "free_list_reset";
     endcase
   endfunction
@@ -1132,6 +1134,15 @@ module cell_manager_tb;
               fill_open.queue = 9'd7;
               fill_target = 1;
               fill_ready.delete();
+            end
+            LIST_SPARSE: begin
+              list_phase = S_RUN;
+              run_start  = cycles;
+              run_origin = run_pops.size();
+              sparse_draws = 0;
+              sparse_wait  = 0;
+              greedy_from  = -1;
+              greedy_pops  = 0;
             end
             default: list_phase = S_DONE;
           endcase
@@ -1263,7 +1274,8 @@ module cell_manager_tb;
               y_sent = 1'b1;
             end
           end
-          default: fill_step(popped);
+          LIST_SPARSE: sparse_step(popped);
+          default:     fill_step(popped);
         endcase
         if (list_kind == LIST_ONE && popped)
           foreach (chain_a.cells[i]) if (chain_a.cells[i] == fl_cell) a_popped++;
@@ -1278,7 +1290,8 @@ module cell_manager_tb;
             list_phase = S_FREE;
             free_sent  = 1'b0;
           end
-        end else if (held_count == (list_kind == LIST_SPLICE ? CELLS - SPLICE_LEFT : CELLS)) begin
+        end else if (list_kind != LIST_SPARSE &&
+                     held_count == (list_kind == LIST_SPLICE ? CELLS - SPLICE_LEFT : CELLS)) begin
           list_phase = S_HOLD;
           phase_time = 0;
         end
@@ -1368,6 +1381,66 @@ module cell_manager_tb;
     end
   endfunction
 
+  // sparse draws, one every 3 to 5 cycles, then greedy pops
+  localparam int SPARSE_DRAWS  = 1600;
+  localparam int GREEDY_CYCLES = 400;
+  localparam int GREEDY_LEAST  = 380;
+  localparam int SPARSE_SPREAD = 1;
+
+  int     sparse_draws, sparse_wait, greedy_pops, greedy_low;
+  longint greedy_from, fills_at_greedy, fills_after_greedy;
+
+  function automatic void sparse_step(inout bit popped);
+    if (greedy_from < 0) begin
+      if (sparse_wait > 0) begin
+        sparse_wait--;
+      end else if (fl_valid) begin
+        take_plain();
+        popped = 1'b1;
+        sparse_draws++;
+        sparse_wait = int'($urandom_range(2, 4));
+        if (sparse_draws == SPARSE_DRAWS) begin
+          greedy_from     = cycles + 1;
+          fills_at_greedy = fills_since_reset;
+        end
+      end
+    end else if (cycles < greedy_from + GREEDY_CYCLES) begin
+      if (fl_valid) begin
+        take_plain();
+        popped = 1'b1;
+        greedy_pops++;
+      end else begin
+        greedy_low++;
+      end
+    end else begin
+      fills_after_greedy = fills_since_reset;
+      list_phase = S_DRAIN;
+      phase_time = 0;
+    end
+  endfunction
+
+  // The prefetch hands cells out in refill order, and until the first free
+  // the parity of a cell names its list.
+  function automatic void sparse_checks();
+    int refilled[2] = '{0, 0}, spread = 0, at_greedy[2], at_end[2];
+    for (int i = run_origin; i < run_pops.size() && i - run_origin < fills_after_greedy; i++) begin
+      refilled[run_pops[i] % 2]++;
+      if (refilled[0] - refilled[1] > spread) spread = refilled[0] - refilled[1];
+      if (refilled[1] - refilled[0] > spread) spread = refilled[1] - refilled[0];
+      if (i - run_origin + 1 == fills_at_greedy) at_greedy = '{CELLS / 2 - refilled[0], CELLS / 2 - refilled[1]};
+    end
+    at_end = '{CELLS / 2 - refilled[0], CELLS / 2 - refilled[1]};
+    $display("free_list_sparse: %0d draws 3 to 5 cycles apart, then %0d cells in %0d greedy cycles (%.3f a cycle), fl_valid low in %0d",
+             sparse_draws, greedy_pops, GREEDY_CYCLES, real'(greedy_pops) / GREEDY_CYCLES, greedy_low);
+    $display("free_list_sparse: even and odd lists hold %0d and %0d cells when the greedy pops start, %0d and %0d after them, lengths at most %0d apart after any refill",
+             at_greedy[0], at_greedy[1], at_end[0], at_end[1], spread);
+    if (greedy_pops < GREEDY_LEAST)
+      fail($sformatf("%0d cells in %0d greedy cycles, expected at least %0d", greedy_pops, GREEDY_CYCLES,
+                     GREEDY_LEAST));
+    if (spread > SPARSE_SPREAD)
+      fail($sformatf("list lengths %0d apart after a refill, expected at most %0d", spread, SPARSE_SPREAD));
+  endfunction
+
   // checks and figures at the end of a run
   function automatic void list_checks();
     if (list_kind != LIST_RESET) begin
@@ -1389,6 +1462,7 @@ module cell_manager_tb;
       end
       LIST_ONE:    one_list_checks();
       LIST_SPLICE: splice_checks();
+      LIST_SPARSE: sparse_checks();
       LIST_FILL:
         $display("free_list_fill: %0d pops and %0d frees in %0d cycles, fl_valid low in %0d, both lists empty %0d times for %0d cycles in all, %0d fl_fill pulses",
                  fill_pops, fill_frees, FILL_CYCLES, fill_low, fill_empty_runs, fill_empty_lists, fills_since_reset);
@@ -1704,6 +1778,7 @@ module cell_manager_tb;
           for (int size = 0; size < 2; size++)
             for (int aim = -8; aim <= 5; aim++) add_list_run(LIST_SPLICE, l, size == 0 ? 1 : 3, path, aim);
     if (selected(list_names[LIST_FILL])) add_list_run(LIST_FILL);
+    if (selected(list_names[LIST_SPARSE])) add_list_run(LIST_SPARSE);
     if (list_queue_kind.size() != 0) add_list_run(LIST_RESET);
     foreach (list_queue_kind[i])
       list_run(list_queue_kind[i], list_queue_arg[i][0], list_queue_arg[i][1], list_queue_arg[i][2],
