@@ -920,7 +920,7 @@ module cell_manager_tb;
   // free list cases
   // Every run starts with a reset, so the lists hold the even and the odd
   // cells in order (next[i] = i + 2). All runs share one loop around cycle().
-  typedef enum { LIST_RATE, LIST_ONE, LIST_SPLICE, LIST_FILL, LIST_SPARSE, LIST_RESET } list_kind_t;
+  typedef enum { LIST_RATE, LIST_ONE, LIST_SPLICE, LIST_FILL, LIST_SPARSE, LIST_LINK, LIST_RESET } list_kind_t;
   typedef enum { S_RESET, S_INIT, S_TAKE, S_REST, S_LINK, S_FREE, S_SETTLE, S_RUN, S_HOLD, S_DRAIN, S_DONE }
     list_phase_t;
 
@@ -933,8 +933,8 @@ module cell_manager_tb;
   localparam int SPLICE_LEFT  = 6;
   localparam int FILL_CYCLES  = 20000;
 
-  string       list_names[5] = '{"free_list_rate", "free_list_one_list", "free_list_splice", "free_list_fill",
-                                 "free_list_sparse"};
+  string       list_names[6] = '{"free_list_rate", "free_list_one_list", "free_list_splice", "free_list_fill",
+                                 "free_list_sparse", "link_write_run"};
   list_kind_t  list_kind;
   list_phase_t list_phase;
   int          list_time, phase_time, take_target, rest_cycles;
@@ -975,6 +975,15 @@ module cell_manager_tb;
     end
     total_expect = '0;
     total_seen   = '0;
+    foreach (queued[t]) begin
+      queued[t].delete();
+      active[t] = 1'b0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      reader_state[l] = R_IDLE;
+      reader_next[l]  = null;
+      reader_frame[l] = null;
+    end
     list_pool = new;
     list_pool.queue = 9'd7;
     gate_pick = 1'b0;
@@ -1069,7 +1078,7 @@ module cell_manager_tb;
     y_sent = 1'b0;
     b_sent = 1'b0;
     a_popped = 0;
-    frd_always = kind == LIST_SPLICE || kind == LIST_ONE;
+    frd_always = kind == LIST_SPLICE || kind == LIST_ONE || kind == LIST_LINK;
     case (kind)
       LIST_RATE:   case_label = "free_list_rate";
       LIST_ONE:    case_label = "free_list_one_list";
@@ -1078,6 +1087,7 @@ module cell_manager_tb;
                                           p3 == 0 ? "abort free" : "link 0", p4);
       LIST_FILL:   case_label = "free_list_fill";
       LIST_SPARSE: case_label = "free_list_sparse";
+      LIST_LINK:   case_label = "link_write_run";
       default:     case_label = "free_list_reset";
     endcase
   endfunction
@@ -1143,6 +1153,13 @@ module cell_manager_tb;
               sparse_wait  = 0;
               greedy_from  = -1;
               greedy_pops  = 0;
+            end
+            LIST_LINK: begin
+              list_phase = S_RUN;
+              run_start  = cycles;
+              run_origin = run_pops.size();
+              order_live = 1'b0;
+              plan_link_run();
             end
             default: list_phase = S_DONE;
           endcase
@@ -1275,6 +1292,7 @@ module cell_manager_tb;
             end
           end
           LIST_SPARSE: sparse_step(popped);
+          LIST_LINK:   link_step(popped);
           default:     fill_step(popped);
         endcase
         if (list_kind == LIST_ONE && popped)
@@ -1290,7 +1308,7 @@ module cell_manager_tb;
             list_phase = S_FREE;
             free_sent  = 1'b0;
           end
-        end else if (list_kind != LIST_SPARSE &&
+        end else if (list_kind != LIST_SPARSE && list_kind != LIST_LINK &&
                      held_count == (list_kind == LIST_SPLICE ? CELLS - SPLICE_LEFT : CELLS)) begin
           list_phase = S_HOLD;
           phase_time = 0;
@@ -1441,6 +1459,293 @@ module cell_manager_tb;
       fail($sformatf("list lengths %0d apart after a refill, expected at most %0d", spread, SPARSE_SPREAD));
   endfunction
 
+  // link_write_run
+  // Each round presents an enqueue, an abort free, a link free, a head
+  // request and a pop while link_wr is high in three cycles of four. The
+  // last round meets link_wr in every cycle.
+  localparam int LINK_ROUNDS   = 10;
+  localparam int ROUND_CYCLES  = 40;
+  localparam int LINK_CYCLES   = LINK_ROUNDS * ROUND_CYCLES;
+  localparam int FLOOD_CYCLES  = 200;
+  localparam int FLOOD_ROUND   = LINK_ROUNDS;
+  localparam int LINK_STREAK   = 3;
+  localparam int REQUESTS      = 5;
+  localparam int REQ_ENQUEUE = 0, REQ_ABORT_FREE = 1, REQ_LINK_FREE = 2, REQ_HEAD = 3, REQ_POP = 4;
+  localparam tcont_t HEAD_QUEUE = 9'd400, POP_QUEUE = 9'd401, ABORT_TCONT = 9'd402;
+  localparam int ENQ_QUEUE = 410;
+
+  typedef enum { W_BUILD, W_ENQ, W_ACTIVE, W_IDLE, W_RUN, W_FLOOD, W_END } link_phase_t;
+
+  string       answer_names[REQUESTS] = '{"activation", "abort free splice", "link free splice", "head answer",
+                                          "pop answer"};
+  link_phase_t link_phase;
+  Frame        link_scratch, head_frame, idle_chain;
+  Frame        enq_frames[$], abort_chains[$];
+  Frame        link_build[$], link_enq[$];
+  int          link_build_size[$];
+  Frame        popped_frame[2];
+  int          link_scratch_at, idle_step, link_round, splice_seen;
+  longint      link_from_cycle, idle_sent;
+  int          idle_splice[2];
+  longint      request_sent[REQUESTS];
+  int          answer_wait[REQUESTS], answer_worst[REQUESTS], answer_bound[REQUESTS], answer_at_bound[REQUESTS];
+  int          flood_wait[REQUESTS];
+
+  function automatic void plan_link_run();
+    link_phase = W_BUILD;
+    link_scratch = new;
+    link_scratch.queue = ABORT_TCONT;
+    head_frame = new;
+    head_frame.queue = HEAD_QUEUE;
+    idle_chain = new;
+    idle_chain.queue = ABORT_TCONT;
+    enq_frames.delete();
+    abort_chains.delete();
+    link_build = '{link_scratch, head_frame, idle_chain};
+    link_build_size = '{4, 1, 1};
+    link_enq = '{head_frame};
+    // two pops before the rounds, one in each round
+    for (int i = 0; i < LINK_ROUNDS + 3; i++) begin
+      Frame f = new;
+      f.queue = POP_QUEUE;
+      link_build.push_back(f);
+      link_build_size.push_back(1);
+      link_enq.push_back(f);
+    end
+    for (int r = 0; r <= FLOOD_ROUND; r++) begin
+      Frame e = new, x = new;
+      e.queue = tcont_t'(ENQ_QUEUE + r);
+      x.queue = ABORT_TCONT;
+      enq_frames.push_back(e);
+      abort_chains.push_back(x);
+      link_build.push_back(e);
+      link_build.push_back(x);
+      link_build_size.push_back(2);
+      link_build_size.push_back(2);
+    end
+    answer_worst = '{default: -1};
+    answer_at_bound = '{default: 0};
+    flood_wait = '{default: -1};
+  endfunction
+
+  // The link writes relink the scratch chain to itself, so they change nothing.
+  function automatic void scratch_link();
+    link_wr   = 1'b1;
+    link_from = link_scratch.cells[link_scratch_at];
+    link_to   = link_scratch.cells[link_scratch_at + 1];
+    link_scratch_at = (link_scratch_at + 1) % (link_scratch.cells.size() - 1);
+  endfunction
+
+  function automatic int round_link(int r);
+    return r % 2;
+  endfunction
+
+  // cycle of the run in which request k of round r is presented, one a cycle
+  // in rounds 8 and 9
+  function automatic int request_time(int r, int k);
+    if (r == FLOOD_ROUND) return 8;
+    return r * ROUND_CYCLES + 6 + r % 4 + (r >= 8 ? k : 0);
+  endfunction
+
+  function automatic void present_request(int r, int k);
+    int pop_link = round_link(r), other = 1 - round_link(r);
+    request_sent[k] = cycles;
+    case (k)
+      REQ_ENQUEUE:   offer_enq(enq_frames[r]);
+      REQ_ABORT_FREE: offer_free(abort_chains[r]);
+      REQ_LINK_FREE: begin
+        start_free(other, popped_frame[other]);
+        popped_frame[other] = null;
+      end
+      REQ_HEAD:  start_peek(other, HEAD_QUEUE);
+      default: begin
+        reader_queue[pop_link] = POP_QUEUE;
+        reader_next[pop_link]  = queued[POP_QUEUE][0];
+        issue_pop(pop_link);
+        popped_frame[pop_link] = reader_frame[pop_link];
+      end
+    endcase
+  endfunction
+
+  // Answer times of round r so far, -1 while an answer is missing. The two
+  // frees are told apart by their sizes, two cells and one.
+  function automatic int collect_round(int r);
+    int pop_link = round_link(r), other = 1 - round_link(r), unmatched = 0;
+    tcont_t q = tcont_t'(ENQ_QUEUE + r);
+    answer_wait = '{default: -1};
+    if (act_count[q] != 0) answer_wait[REQ_ENQUEUE] = int'(act_last_at[q] - request_sent[REQ_ENQUEUE]);
+    if (reader_state[other] != R_HEAD) answer_wait[REQ_HEAD] = int'(head_seen_at[other] - head_sent_at[other]);
+    if (reader_state[pop_link] != R_POP) answer_wait[REQ_POP] = int'(pop_seen_at[pop_link] - pop_sent_at[pop_link]);
+    for (int i = splice_seen; i < splice_size.size(); i++) begin
+      if (splice_size[i] == abort_chains[r].cells.size() && answer_wait[REQ_ABORT_FREE] < 0)
+        answer_wait[REQ_ABORT_FREE] = int'(splice_cycle[i] - request_sent[REQ_ABORT_FREE]);
+      else if (splice_size[i] == 1 && answer_wait[REQ_LINK_FREE] < 0)
+        answer_wait[REQ_LINK_FREE] = int'(splice_cycle[i] - request_sent[REQ_LINK_FREE]);
+      else
+        unmatched++;
+    end
+    return unmatched;
+  endfunction
+
+  function automatic bit round_answered();
+    foreach (answer_wait[k]) if (answer_wait[k] < 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void close_round(int r);
+    int idle[REQUESTS] = '{ACT_LATENCY, idle_splice[0], idle_splice[1], HEAD_LATENCY, POP_LATENCY};
+    int unmatched = collect_round(r);
+    if (unmatched != 0) fail($sformatf("round %0d: %0d splices match no free of the round", r, unmatched));
+    if (r != FLOOD_ROUND)
+      $display("link_write_run: round %0d, requests %0s from cycle %0d of the run, cycles to the activation %0d, abort free splice %0d, link free splice %0d, head answer %0d, pop answer %0d",
+               r, r >= 8 ? "one a cycle" : "together", request_time(r, 0), answer_wait[0], answer_wait[1],
+               answer_wait[2], answer_wait[3], answer_wait[4]);
+    splice_seen = splice_size.size();
+    if (afree_fired_at != request_sent[REQ_ABORT_FREE] || enq_fired_at != request_sent[REQ_ENQUEUE] ||
+        done_fired_at[1 - round_link(r)] != request_sent[REQ_LINK_FREE])
+      fail($sformatf("round %0d: a request was not accepted in the cycle it was presented", r));
+    for (int k = 0; k < REQUESTS; k++) begin
+      // Every other request of the round may go first, and each enqueue or
+      // free waits in stage C for up to three link writes.
+      answer_bound[k] = idle[k] + (REQUESTS - 1) + LINK_STREAK * 3;
+      if (r == FLOOD_ROUND) begin
+        flood_wait[k] = answer_wait[k];
+      end else if (answer_wait[k] < 0) begin
+        fail($sformatf("round %0d: no %0s within %0d cycles", r, answer_names[k], ROUND_CYCLES - 6 - r % 4));
+      end else begin
+        if (answer_wait[k] > answer_worst[k]) answer_worst[k] = answer_wait[k];
+        if (answer_wait[k] == answer_bound[k]) answer_at_bound[k]++;
+        if (answer_wait[k] > answer_bound[k])
+          fail($sformatf("round %0d: %0s after %0d cycles, bound %0d", r, answer_names[k], answer_wait[k],
+                         answer_bound[k]));
+      end
+    end
+  endfunction
+
+  function automatic void link_step(inout bit popped);
+    int t;
+    case (link_phase)
+      W_BUILD:
+        if (link_build.size() == 0) begin
+          link_phase = W_ENQ;
+        end else begin
+          if (fl_valid) begin
+            pop_into(link_build[0]);
+            popped = 1'b1;
+          end
+          if (link_build[0].cells.size() == link_build_size[0]) begin
+            link_build[0].desc = make_desc(link_build[0]);
+            void'(link_build.pop_front());
+            void'(link_build_size.pop_front());
+          end
+        end
+
+      W_ENQ:
+        if (link_enq.size() == 0) link_phase = W_ACTIVE;
+        else if (enq_frame == null) offer_enq(link_enq.pop_front());
+
+      W_ACTIVE:
+        if (enq_frame == null && active[HEAD_QUEUE] && active[POP_QUEUE]) begin
+          link_phase   = W_IDLE;
+          idle_step    = 0;
+          splice_watch = 1'b1;
+          splice_seen  = splice_size.size();
+        end
+
+      // idle splice times of a link free and an abort free, the bases of the bounds
+      W_IDLE:
+        case (idle_step)
+          0: begin
+            reader_queue[0] = POP_QUEUE;
+            reader_next[0]  = queued[POP_QUEUE][0];
+            issue_pop(0);
+            idle_step = 1;
+          end
+          1:
+            if (reader_state[0] != R_POP) begin
+              start_free(0, reader_frame[0]);
+              idle_sent = cycles;
+              idle_step = 2;
+            end
+          2:
+            if (splice_size.size() > splice_seen) begin
+              idle_splice[1] = int'(splice_cycle[splice_seen] - idle_sent);
+              splice_seen++;
+              offer_free(idle_chain);
+              idle_sent = cycles;
+              idle_step = 3;
+            end
+          3:
+            if (splice_size.size() > splice_seen) begin
+              idle_splice[0] = int'(splice_cycle[splice_seen] - idle_sent);
+              splice_seen++;
+              reader_queue[1] = POP_QUEUE;
+              reader_next[1]  = queued[POP_QUEUE][0];
+              issue_pop(1);
+              popped_frame[1] = reader_frame[1];
+              idle_step = 4;
+            end
+          default:
+            if (reader_state[1] != R_POP && unreported_count == 0) begin
+              link_phase      = W_RUN;
+              link_from_cycle = cycles;
+              link_round      = 0;
+              link_scratch_at = 0;
+            end
+        endcase
+
+      W_RUN: begin
+        t = int'(cycles - link_from_cycle);
+        if (t % 4 != 3) scratch_link();
+        for (int k = 0; k < REQUESTS; k++) if (t == request_time(link_round, k)) present_request(link_round, k);
+        if (t == (link_round + 1) * ROUND_CYCLES - 1) begin
+          close_round(link_round);
+          link_round++;
+        end
+        if (t == LINK_CYCLES - 1) begin
+          link_phase      = W_FLOOD;
+          link_from_cycle = cycles + 1;
+        end
+      end
+
+      // link_wr in every cycle, then quiet until every answer is in
+      W_FLOOD: begin
+        t = int'(cycles - link_from_cycle);
+        if (t < FLOOD_CYCLES) scratch_link();
+        for (int k = 0; k < REQUESTS; k++) if (t == request_time(FLOOD_ROUND, k)) present_request(FLOOD_ROUND, k);
+        if (t > request_time(FLOOD_ROUND, 0)) void'(collect_round(FLOOD_ROUND));
+        if (t == FLOOD_CYCLES + 100 || (t > request_time(FLOOD_ROUND, 0) && round_answered())) begin
+          close_round(FLOOD_ROUND);
+          link_phase = W_END;
+        end
+      end
+
+      W_END:
+        if (unreported_count == 0 && done_valid == '0 && free_frame == null && enq_frame == null) begin
+          list_phase = S_DRAIN;
+          phase_time = 0;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void link_checks();
+    string worst = "", flood = "";
+    for (int k = 0; k < REQUESTS; k++) begin
+      worst = {worst, $sformatf("%0s%0s %0d (bound %0d, reached in %0d rounds)", k == 0 ? "" : ", ", answer_names[k],
+                                answer_worst[k], answer_bound[k], answer_at_bound[k])};
+      flood = {flood, $sformatf("%0s%0s %0s", k == 0 ? "" : ", ", answer_names[k],
+                                flood_wait[k] < 0 ? "none" : $sformatf("%0d", flood_wait[k]))};
+    end
+    $display("link_write_run: idle splice %0d cycles after an abort free and %0d after a link free",
+             idle_splice[0], idle_splice[1]);
+    $display("link_write_run: link_wr high unless the cycle of the run is 3 mod 4 for %0d cycles, %0d rounds, worst cycles to the answer: %0s",
+             LINK_CYCLES, LINK_ROUNDS, worst);
+    $display("link_write_run: link_wr in every cycle for %0d cycles, requests presented in its cycle %0d, cycles to the answer: %0s (not checked)",
+             FLOOD_CYCLES, request_time(FLOOD_ROUND, 0), flood);
+    if (link_phase != W_END) fail($sformatf("link run stopped in %0s", link_phase.name()));
+  endfunction
+
   // checks and figures at the end of a run
   function automatic void list_checks();
     if (list_kind != LIST_RESET) begin
@@ -1463,6 +1768,7 @@ module cell_manager_tb;
       LIST_ONE:    one_list_checks();
       LIST_SPLICE: splice_checks();
       LIST_SPARSE: sparse_checks();
+      LIST_LINK:   link_checks();
       LIST_FILL:
         $display("free_list_fill: %0d pops and %0d frees in %0d cycles, fl_valid low in %0d, both lists empty %0d times for %0d cycles in all, %0d fl_fill pulses",
                  fill_pops, fill_frees, FILL_CYCLES, fill_low, fill_empty_runs, fill_empty_lists, fills_since_reset);
@@ -1779,6 +2085,7 @@ module cell_manager_tb;
             for (int aim = -8; aim <= 5; aim++) add_list_run(LIST_SPLICE, l, size == 0 ? 1 : 3, path, aim);
     if (selected(list_names[LIST_FILL])) add_list_run(LIST_FILL);
     if (selected(list_names[LIST_SPARSE])) add_list_run(LIST_SPARSE);
+    if (selected(list_names[LIST_LINK])) add_list_run(LIST_LINK);
     if (list_queue_kind.size() != 0) add_list_run(LIST_RESET);
     foreach (list_queue_kind[i])
       list_run(list_queue_kind[i], list_queue_arg[i][0], list_queue_arg[i][1], list_queue_arg[i][2],
