@@ -334,6 +334,7 @@ struct Bench {
   struct Grant { uint64_t cycle; int cell; int port; };
   std::vector<Grant> grant_log;
   std::vector<long> last_grant = std::vector<long>(CELLS, -1);
+  std::vector<uint64_t> link_log;
   uint64_t flush_ack_cycle = 0;
   uint64_t time_offset = 0;
 
@@ -639,6 +640,7 @@ struct Bench {
     if (link) {
       CHECK(owned[link_from] && owned[link_to], "link %d -> %d on unowned cells", link_from, link_to);
       next_cell[link_from] = link_to;
+      link_log.push_back(cycle);
     }
     if (wr) {
       CHECK(owned[wr_addr >> 2], "buffer write to unowned cell %d", wr_addr >> 2);
@@ -1413,6 +1415,70 @@ void test_fair_grant() {
     fair_grant_run(("fair_grant_alternate" + tag).c_str(), ports, 2, 100);
     fair_grant_run(("fair_grant_random" + tag).c_str(), ports, 1, 50);
   }
+}
+
+// Eight ports start a long first fragment within eight cycles, every decision
+// admits all its cells and the stub announces a cell in every cycle, so the
+// ports together could take a cell in every cycle. The write engine grants the
+// free list at most three times in a row, which leaves the cell manager a
+// cycle without a link write in every four.
+constexpr int LONG_FIRST_BYTES = 1536;
+constexpr int GRANT_STREAK = 3;
+
+long longest_streak(const std::vector<uint64_t>& cycles, std::size_t from) {
+  long longest = 0, streak = 0;
+  for (std::size_t i = from; i < cycles.size(); i++) {
+    streak = i > from && cycles[i] == cycles[i - 1] + 1 ? streak + 1 : 1;
+    longest = std::max(longest, streak);
+  }
+  return longest;
+}
+
+void test_long_fragment_grants() {
+  const char* name = "long_fragment_grants";
+  Bench b(44);
+  b.reset();
+  auto pid_of = [](int p) { return 0xA40 | p; };
+  for (int p = 0; p < PORTS; p++) {
+    b.configure(ctx_of(p, pid_of(p)), {true, 0xA, p, 0});
+    prime(b, p, pid_of(p));
+  }
+  b.drain();
+
+  std::size_t grants_before = b.grant_log.size(), links_before = b.link_log.size();
+  const long total = long(PORTS) * cells_for(LONG_FIRST_BYTES);
+  uint64_t begin = b.cycle;
+  for (int p = 0; p < PORTS; p++) {
+    b.place(p, frag(pid_of(p), false, LONG_FIRST_BYTES, b.rng));
+    b.step();
+  }
+  int limit = 20000;
+  while (long(b.grant_log.size() - grants_before) < total && limit--) b.step();
+  long granted = long(b.grant_log.size() - grants_before);
+  CHECK(granted == total, "(%s) %ld of %ld cells granted after %ld cycles", name, granted, total,
+        long(b.cycle - begin));
+  uint64_t first = granted > 0 ? b.grant_log[grants_before].cycle : 0;
+  uint64_t last = granted > 0 ? b.grant_log.back().cycle : 0;
+
+  // end fragments of 40 bytes, one more cell each
+  for (int p = 0; p < PORTS; p++) b.place(p, frag(pid_of(p), true, 40, b.rng));
+  b.drain();
+
+  std::vector<uint64_t> grant_cycles;
+  for (std::size_t i = grants_before; i < b.grant_log.size(); i++) grant_cycles.push_back(b.grant_log[i].cycle);
+  long pop_streak = longest_streak(grant_cycles, 0);
+  long link_streak = longest_streak(b.link_log, links_before);
+  std::printf("%s: %ld cells of the first fragments granted in cycles %ld to %ld after the first header (%.3f a cycle), "
+              "longest run of fl_pop %ld cycles and of link_wr %ld cycles over the case (%zu grants, %zu link writes)\n",
+              name, granted, long(first - begin), long(last - begin),
+              granted > 0 ? double(granted) / double(last - first + 1) : 0.0, pop_streak, link_streak,
+              grant_cycles.size(), b.link_log.size() - links_before);
+  CHECK(pop_streak <= GRANT_STREAK, "(%s) fl_pop high in %ld cycles in a row, at most %d allowed", name, pop_streak,
+        GRANT_STREAK);
+  CHECK(link_streak <= GRANT_STREAK, "(%s) link_wr high in %ld cycles in a row, at most %d allowed", name,
+        link_streak, GRANT_STREAK);
+  CHECK(b.frames_committed == PORTS, "(%s) %ld frames committed", name, b.frames_committed);
+  b.final_checks(name);
 }
 
 // fragments cut by a full payload FIFO: each aborts its frame with OVERRUN, whether
@@ -2236,6 +2302,7 @@ int main(int argc, char** argv) {
   if (want("burst_fair_lap")) test_burst_fair_lap();
   if (want("burst_fair_writes")) test_burst_fair_writes();
   if (want("fair_grant")) test_fair_grant();
+  if (want("long_fragment_grants")) test_long_fragment_grants();
   if (want("latency")) test_latency();
   if (want("dr27") || want("dr27_write")) test_dr27_write();
   if (want("dr27") || want("dr27_stale")) test_dr27_stale();
