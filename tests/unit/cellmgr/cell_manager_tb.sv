@@ -947,6 +947,7 @@ module cell_manager_tb;
   Frame        free_queue[$];
   int          free_path[$];
   bit          free_sent;
+  int          free_splices;
 
   // pop order of a run, and the order check of the lists after the reset
   int          run_pops[$];
@@ -1097,10 +1098,11 @@ module cell_manager_tb;
     bit popped = 1'b0;
     phase_time++;
 
+    // free_cells shows a pop two cycles after it and a splice three
     if (splice_watch) begin
       int delta = int'(free_cells) - last_free_cells + int'(pop_history[1]);
       if (delta != 0) begin
-        splice_cycle.push_back(cycles - 2);
+        splice_cycle.push_back(cycles - 3);
         splice_size.push_back(delta);
       end
     end
@@ -1238,8 +1240,12 @@ module cell_manager_tb;
           if (free_idle(free_path[0])) begin
             send_free(free_queue[0], free_path[0]);
             free_sent = 1'b1;
+            free_splices = splice_size.size();
           end
-        end else if (free_idle(free_path[0])) begin
+        // A splice joins its list's length a cycle late, so the next chain
+        // waits until free_cells shows this one, or it would see the lengths
+        // from before and could join the same list.
+        end else if (free_idle(free_path[0]) && (!splice_watch || splice_size.size() > free_splices)) begin
           void'(free_queue.pop_front());
           void'(free_path.pop_front());
           free_sent = 1'b0;
@@ -1798,9 +1804,21 @@ module cell_manager_tb;
   // know the list of every cell and of every splice.
   int known_list[int];
   int splice_into[$];
-  int refill_splices, refill_next_after[4];
+  int refill_splices, refill_next_after[4], refill_pairs;
 
   function automatic void check_refills_after_splices();
+    bit refilled_at[2][longint];
+
+    // A list whose read is in flight waits a cycle, so a list never refills
+    // in two cycles in a row. This also catches a chain that joined another
+    // list than the one the run expects.
+    foreach (known_list[c]) refilled_at[known_list[c]][fill_at[c] - 1] = 1'b1;
+    foreach (known_list[c])
+      if (refilled_at[known_list[c]].exists(fill_at[c] - 2)) begin
+        refill_pairs++;
+        fail($sformatf("cell %0d refilled in cycle %0d, a cycle after another cell of its list", c, fill_at[c] - 1));
+      end
+
     foreach (splice_into[k]) begin
       longint next_refill = -1;
       int gap;
@@ -2091,8 +2109,8 @@ module cell_manager_tb;
       list_run(list_queue_kind[i], list_queue_arg[i][0], list_queue_arg[i][1], list_queue_arg[i][2],
                list_queue_arg[i][3]);
     if (refill_splices != 0)
-      $display("free lists: %0d splices of free_list_one_list and free_list_splice checked, the next refill of the list came 2 cycles after the splice in %0d, 3 or more in %0d, 1 in %0d",
-               refill_splices, refill_next_after[2], refill_next_after[3], refill_next_after[1]);
+      $display("free lists: %0d splices of free_list_one_list and free_list_splice checked, the next refill of the list came 2 cycles after the splice in %0d, 3 or more in %0d, 1 in %0d, and %0d refills came a cycle after one of the same list",
+               refill_splices, refill_next_after[2], refill_next_after[3], refill_next_after[1], refill_pairs);
     if (splice_runs != 0) begin
       $display("free_list_splice: the last cell of the first list refilled %0d cycles into the run, of the second %0d, splice %0d cycles after an abort free and %0d after a link free",
                refill_offset[0], refill_offset[1], free_delay[0], free_delay[1]);
