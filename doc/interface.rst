@@ -1060,22 +1060,22 @@ figure).
      - 209
      - 185
    * - SPI read at 10 MHz
-     - 3,881
-     - 1,527
+     - 3,764
+     - 2,123
    * - SPI write at 20 MHz
-     - 9,422
-     - 8,921
+     - 9,173
+     - 9,332
    * - Status, irq_n, MISO outputs
-     - 2,385
-     - 1,398
+     - 2,483
+     - 1,886
    * - Pause inputs
-     - 8,592
-     - 8,672
+     - 8,522
+     - 7,505
 
 Grade 8
 ~~~~~~~~
 
-Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
+Run: grade 8, seed 1, netlist 35b755eb074b (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 8
    :header-rows: 1
@@ -1116,7 +1116,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 185.53 MHz against 125 MHz
+     - routed report: rx_a_clk 186.22 MHz against 125 MHz
    * - Margin
      - **300**
      - sum of the rows above
@@ -1148,7 +1148,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 185.53 MHz against 125 MHz
+     - routed report: rx_a_clk 186.22 MHz against 125 MHz
    * - Margin
      - **407**
      - sum of the rows above
@@ -1195,7 +1195,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 183.49 MHz against 125 MHz
+     - routed report: rx_b_clk 174.61 MHz against 125 MHz
    * - Margin
      - **200**
      - sum of the rows above
@@ -1224,7 +1224,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 183.49 MHz against 125 MHz
+     - routed report: rx_b_clk 174.61 MHz against 125 MHz
    * - Margin
      - **425**
      - sum of the rows above
@@ -1262,7 +1262,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 161.11 MHz against 125 MHz
+     - routed report: tx_clk 166.53 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1300,7 +1300,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 161.11 MHz against 125 MHz
+     - routed report: tx_clk 166.53 MHz against 125 MHz
    * - Margin
      - **359**
      - sum of the rows above
@@ -1338,7 +1338,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 161.11 MHz against 125 MHz
+     - routed report: tx_clk 166.53 MHz against 125 MHz
    * - Margin
      - **209**
      - sum of the rows above
@@ -1357,7 +1357,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -970
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -2,598
+     - -2,723
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1366,7 +1366,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - MISO route to its pad
-     - -2,963
+     - -2,955
      - routed report
    * - MISO output buffer, 8 mA
      - -2,193
@@ -1378,7 +1378,7 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **3,881**
+     - **3,764**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 8
@@ -1398,13 +1398,13 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -78
-     - routed report: MOSI 2569 ps, SCLK 2598 ps; Trellis input buffer spread
+     - -327
+     - routed report: MOSI 2445 ps, SCLK 2723 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **9,422**
+     - **9,173**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 8
@@ -1421,13 +1421,13 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -395
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,027
-     - routed report: status[0] 4,815, status[1] 4,428, status[2] 5,027, status[3] 3,166, irq_n 4,339, spi_miso 2,963
+     - -4,929
+     - routed report: status[0] 4,422, status[1] 4,226, status[2] 4,929, status[3] 2,504, irq_n 3,835, spi_miso 2,955
    * - Output buffer, 8 mA
      - -2,193
      - Trellis timing data
    * - Margin
-     - **2,385**
+     - **2,483**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 8
@@ -1444,8 +1444,8 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -1,128
-     - routed report: 3,436 to 4,564
+     - -1,198
+     - routed report: 3,206 to 4,404
    * - Input buffer spread
      - -49
      - Trellis timing data, LVCMOS33
@@ -1453,13 +1453,13 @@ Run: grade 8, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -231
      - Trellis timing data
    * - Margin
-     - **8,592**
+     - **8,522**
      - sum of the rows above
 
 Grade 7
 ~~~~~~~~
 
-Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
+Run: grade 7, seed 1, netlist 35b755eb074b (first digits of its sha256).
 
 .. list-table:: MAC A receive at the preset, grade 7
    :header-rows: 1
@@ -1500,7 +1500,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 169.55 MHz against 125 MHz
+     - routed report: rx_a_clk 156.05 MHz against 125 MHz
    * - Margin
      - **268**
      - sum of the rows above
@@ -1532,7 +1532,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 250 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_a_clk 169.55 MHz against 125 MHz
+     - routed report: rx_a_clk 156.05 MHz against 125 MHz
    * - Margin
      - **375**
      - sum of the rows above
@@ -1579,7 +1579,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 100 ps peak to peak not common to both
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 160.03 MHz against 125 MHz
+     - routed report: rx_b_clk 147.71 MHz against 125 MHz
    * - Margin
      - **168**
      - sum of the rows above
@@ -1608,7 +1608,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: 2.5 ps a tap over temperature and supply after training; 350 ps of skew in taps of 20 ps, the centre error and the rounding
    * - IDDRX2F outputs into the fabric
      - timed
-     - routed report: rx_b_clk 160.03 MHz against 125 MHz
+     - routed report: rx_b_clk 147.71 MHz against 125 MHz
    * - Margin
      - **393**
      - sum of the rows above
@@ -1646,7 +1646,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 144.18 MHz against 125 MHz
+     - routed report: tx_clk 157.83 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1684,7 +1684,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 144.18 MHz against 125 MHz
+     - routed report: tx_clk 157.83 MHz against 125 MHz
    * - Margin
      - **335**
      - sum of the rows above
@@ -1722,7 +1722,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - assumed: what the switch must hold
    * - Fabric into the ODDRX2F
      - timed
-     - routed report: tx_clk 144.18 MHz against 125 MHz
+     - routed report: tx_clk 157.83 MHz against 125 MHz
    * - Margin
      - **185**
      - sum of the rows above
@@ -1741,7 +1741,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -1,055
      - Trellis timing data, LVCMOS33
    * - SCLK route to its synchronizer
-     - -3,169
+     - -3,174
      - routed report
    * - Synchronizer, edge detect and shift register
      - -30,000
@@ -1750,7 +1750,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - MISO route to its pad
-     - -4,356
+     - -3,755
      - routed report
    * - MISO output buffer, 8 mA
      - -2,433
@@ -1762,7 +1762,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -5,000
      - assumed
    * - Margin
-     - **1,527**
+     - **2,123**
      - sum of the rows above
 
 .. list-table:: SPI write, grade 7
@@ -1782,13 +1782,13 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -10,000
      - RTL: one core_clk period
    * - MOSI against SCLK, routes and input buffers
-     - -579
-     - routed report: MOSI 2689 ps, SCLK 3169 ps; Trellis input buffer spread
+     - -168
+     - routed report: MOSI 3243 ps, SCLK 3174 ps; Trellis input buffer spread
    * - Board skew, SCLK to MOSI
      - -500
      - assumed
    * - Margin
-     - **8,921**
+     - **9,332**
      - sum of the rows above
 
 .. list-table:: Status, interrupt and MISO outputs, grade 7
@@ -1805,13 +1805,13 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -460
      - Trellis timing data
    * - Worst route to a pad (status[2])
-     - -5,709
-     - routed report: status[0] 5,118, status[1] 5,087, status[2] 5,709, status[3] 3,049, irq_n 4,621, spi_miso 4,356
+     - -5,221
+     - routed report: status[0] 4,897, status[1] 4,839, status[2] 5,221, status[3] 2,550, irq_n 4,590, spi_miso 3,755
    * - Output buffer, 8 mA
      - -2,433
      - Trellis timing data
    * - Margin
-     - **1,398**
+     - **1,886**
      - sum of the rows above
 
 .. list-table:: Pause inputs, grade 7
@@ -1828,8 +1828,8 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -10,000
      - specification, section Clocks
    * - Route spread to the three synchronizers of a link
-     - -961
-     - routed report: 3,027 to 3,988
+     - -2,128
+     - routed report: 3,639 to 5,767
    * - Input buffer spread
      - -99
      - Trellis timing data, LVCMOS33
@@ -1837,7 +1837,7 @@ Run: grade 7, seed 1, netlist fb9baddde1d1 (first digits of its sha256).
      - -268
      - Trellis timing data
    * - Margin
-     - **8,672**
+     - **7,505**
      - sum of the rows above
 
 .. End of the generated budget tables.

@@ -247,12 +247,12 @@ Each item is open in release 1.5. The record of the run or test that shows it is
 5. `collide_events` reaches back-to-back events of one T-CONT and one context only in a window of one or two adm cycles: a T-CONT write, swept in 60 steps of 2 ns across an event pair, holds admission's intake, and 10 of the 60 steps close the pair. A change of SPI, register bus, receive or admission latency can move the window out of the sweep, and the scenario then fails rather than passes (`tests/top/README_regs.rst`).
 6. The top-level testbench's own slot figures (`rate_phase` and `slot_report`) count buffer reads when they are issued and frames when they leave, so a window that starts at a pause release includes the refill of the egress FIFOs (`runs/read-slots.md`). The rate summary splits the two, the testbench figures do not.
 7. The line coverage run and the netlist smoke test are outside CI. The smoke test's testbench build took 688 s and its run 136 s in the sign-off of release 1.3, which would end CI above the aim of twenty minutes, so it stays a release target. CI elaborates the netlist build of the top-level testbench with Verilator (`build/signoff/netlist/elab.ok`) but does not compile its C++ or run it. The netlist runs one scenario, without the register, maximum frame length, receive training, express or coverage scenarios, `dr19_overrun` or any check bound to a unit port. The rate monitors and several bound checks bind to internal names of `egress_link`, `egress_tx` and the cell manager, and the training scenarios read the DELAYF model's tap and the FIFO monitor by name. At the pins no scenario reaches two express-class points of `egress_link.sv`: a queue that turned normal while it still held a frame, and a turn answer kept while an express activation took the list's write port (`runs/release-1.3.md`, section Coverage).
-8. The design uses 189 of the 208 EBRs, as the plan expects with the express class, against 152 in the requirements' estimate (specification, Block RAMs): admission 5, egress 15 for the head frames kept in the active and express lists, the cell manager 16 for the last cells and the head descriptors, and one for the eye maps of the register bus. The maximum frame length adds one EBR to the classifier, which grows from 6 to 7, a sixth and above the tenth allowed per unit. The table is read at a T-CONT address in a stage after the context RAMs, which are full, so it needs a block RAM of its own. Counted as the context unit with the write engine, the growth is 1 EBR of 22 (4.5 %), and LUT4 and flip-flops grow by under 1 % (`runs/maxlen-growth.md`). The receive delay training grows the receivers by 30 % in LUT4 and flip-flops (4,474 to 5,826 LUT4, 3,654 to 4,743 FF for one device), about 1,460 LUT4 per port receiver against the requirements' 1,400; the RX_TAP crossing alone takes 256 flops per device (`runs/ooc-rx-training.md`).
+8. The design uses 192 of the 208 EBRs, as the plan expects with the express class, against 152 in the requirements' estimate (specification, Block RAMs): admission 5, egress 15 for the head frames kept in the active and express lists, the cell manager 19 for the last cells, the head descriptors and the refill copy of the next pointers, and one for the eye maps of the register bus. The maximum frame length adds one EBR to the classifier, which grows from 6 to 7, a sixth and above the tenth allowed per unit. The table is read at a T-CONT address in a stage after the context RAMs, which are full, so it needs a block RAM of its own. Counted as the context unit with the write engine, the growth is 1 EBR of 22 (4.5 %), and LUT4 and flip-flops grow by under 1 % (`runs/maxlen-growth.md`). The receive delay training grows the receivers by 30 % in LUT4 and flip-flops (4,474 to 5,826 LUT4, 3,654 to 4,743 FF for one device), about 1,460 LUT4 per port receiver against the requirements' 1,400; the RX_TAP crossing alone takes 256 flops per device (`runs/ooc-rx-training.md`).
 9. The I/O timing budgets rest on assumed figures: 25 ps per DELAYF tap with 20 % spread, 100 ps of bridge delay left after the 18 extra taps of MAC B, 150 ps of edge-clock skew between banks 2 and 3, the grade 8 pin figures scaled to grade 7 by the ratio of the Trellis delays, and the board, MAC and switch figures of the budget tables. The datasheet figures were taken as a technical note quotes them, because the search tool did not have the datasheet itself. No margin was measured on a board. Every row of the trained receive budget is assumed as well: the predicted eye (1,100 ps on grade 8, 1,036 ps on grade 7), a centre error of two taps at up to 30 ps a tap, half a tap of rounding and a drift of 2.5 ps per added tap, which has no source. A scratch model of the centering rule (not committed), with two taps near each edge passing by chance, put the centre up to 74 ps beyond rounding off, above the 60 ps that the budget allows, and on a device whose maps show no matching edges the centre can be about 200 ps off for a wide eye; the bring-up rule reports those pairs. The budget tables of the interface document come from the seed 1 runs of both grades of full run 27 (commit ace733d, netlist `f84248cf...`, the release 1.4 RTL, `runs/io-budget.md`, section Release 1.4); its receive and switch link margins equal those of releases 1.2 and 1.3. `make io-budget` does not fail when a receive clock misses its rate, and `make io-budget-bad` needs routed runs, so both are outside CI (`runs/io-budget.md`).
 10. The top-level reference is looser than the specification in a few places: frames discarded from the egress FIFO at a tx reset are bounded 0 to 1 each, a cut in a frame's first data word names no frame, the bytes of a frame cut near a core reset are not compared, a frame marked bad within -2 to +20 us of a tx reset is excused as cut, and the training length after a cut is not checked. `reset_tx_wire` needs a frame of 1,000 bytes or more within 100 us. A double-bit ECC injection outside a reset window cannot be checked by the reference, and several bound checks and monitors name internal signals, so renaming them breaks the testbench build. The statistics event check at the unit ports was never seen to fail on a realistic broken copy, because both of its sources are cleared by the same reset as the statistics unit (`tests/top/README_regs.rst`). The reference bounds counters 52 and 53 (express frames forwarded) within 2 us of a class write instead of counting them exactly. The coverage scenario `pll_lock_loss` relies on the lock-loss and relock timing of the simulation PLL model, not on device data.
 11. The reference places a fragment near a maximum frame length write by the order rule (no later fragment of a T-CONT on an older value than an earlier one) only when its frame left, or when nothing but OVERSIZE could have dropped it, and takes the others both ways. In `collide_maxlen` only one fragment falls in each write's window, so the order check can fail only in the self-test. The window W1 assumes no backlog in the port's header FIFO, and the header-to-classifier time behind it was measured at one phase; `collide_maxlen_phase` moves only MAC A against core_clk. The OVERRUN, CLOCK_LOSS and NO_BUFFER outcomes of `maxlen_races` are exact only in the scenario's own counter reads, since the reference bounds them inside event windows (`tests/top/README.rst`).
 12. Frames queued at a core reset stay counted as committed and are never counted as dropped or forwarded (DR-17, stated in the specification and checked by `dr17_queued`).
-13. The Murphi models are cut down. The ownership model checks one port and one link in six cuts, four of them with one T-CONT in the normal class; the express cut has one T-CONT whose class changes, and the two-queue cut an express-capable T-CONT and a normal one with the pause and the headroom rule, so the headroom is checked with one express T-CONT of one context only. Three cuts take the answers and the reader's free in one step. With one link it cannot show that one link's waiting pop does not hold back the other link's free, which only the cell manager's unit copies check, and it leaves out the DRR deficits and laps and the cycle timing of the express class (`model/murphi/ownership.md`, with the full list). In the release run (`make -j3 model` at 68c87bf, load average 5 to 9) the cuts took 32 to 130 s of their 300 s, and at a load average of 12 to 35 they took 42 to 138 s; the document estimates a time-out at a load average of about 37. The admission loop model leaves out decision-FIFO back-pressure, configuration writes and resets (`model/murphi/admission_loop.md`). The admission model's tests were written from the specification, but the model is a header-only file, so its code was visible through the API. `make model` needs the Debian package rumur and `make curves` the Python package matplotlib; `.ci/run` installs neither, because neither target is in CI.
+13. The Murphi models are cut down. The ownership model checks one port and one link in six cuts, four of them with one T-CONT in the normal class; the express cut has one T-CONT whose class changes, and the two-queue cut an express-capable T-CONT and a normal one with the pause and the headroom rule, so the headroom is checked with one express T-CONT of one context only. Three cuts take the answers and the reader's free in one step. With one link it cannot show that one link's waiting pop does not hold back the other link's free, which only the cell manager's unit copies check, and it leaves out the DRR deficits and laps and the cycle timing of the express class (`model/murphi/ownership.md`, with the full list). In the release run (`make -j3 model` at 68c87bf, load average 5 to 9) the cuts took 32 to 130 s of their 300 s, and at a load average of 12 to 35 they took 42 to 138 s; the document estimates a time-out at a load average of about 37. The ownership model keeps one free list, so the two lists of the RTL, their refill rule and their turns are checked only by the cell manager's unit cases. The admission loop model leaves out decision-FIFO back-pressure, configuration writes and resets (`model/murphi/admission_loop.md`). The admission model's tests were written from the specification, but the model is a header-only file, so its code was visible through the API. `make model` needs the Debian package rumur and `make curves` the Python package matplotlib; `.ci/run` installs neither, because neither target is in CI.
 14. The first initialization of the classifier after configuration relies on its context RAM holding zero, as the configured device does; a four-state run with unknown memories fails (`runs/four-state-top.md`).
 15. The distance between a sweep visit and a fragment cannot be seen at the ports, so the DR-27 cases would not notice if a change of the forced-visit pattern stopped covering every distance. Release 1.4 forces a visit only after 1,024 cycles without one, so the visits of these cases are now mostly unforced; the cases pass, but whether they still reach every distance was not examined. The statistics testbench sends no OVERSIZE drop on the egress stream, which never carries one. The core unit case `cut_oversize` checks OVERRUN at the 9,216-byte device maximum only, since the core model has no maximum per T-CONT. The DR-32 row gives the longest acknowledge as 12 cycles, counted another way than the 8 to 11 cycles of the `dr32` case.
 16. A flush request of egress that fell without a core reset would leak the cells of a frame already popped. The reset controller always follows a flush with a core reset, so this cannot happen in the design, and the specification states it. A free of one link also waits behind a later pop of that link that reached the cell manager's request register first, which costs latency only.
@@ -261,7 +261,7 @@ Each item is open in release 1.5. The record of the run or test that shows it is
 19. The receive training is checked in simulation with a simplified eye: jitter on the data edges only (up to 450 ps either way, standing for the pin window, the duty cycle and the jitter together), an IDDRX2F model without a setup and hold window, and taps within 112 to 500 ps of an edge, about 15 per edge, excluded from the map compare. The skews of `eye_scan` were chosen with a model outside the repository, and the two-tap centering check rests on them and on the fixed seeds. `eye_skewed_out` assumes that the port never reaches SYNC by chance with a pair on the bit edge. The DR-35 check takes the header FIFO peak of the whole run (bound 8) under light traffic. In `eye_during_traffic` 23 of 176 counters are bounded by the clock-loss window instead of exact. A receive reset, a core reset and a tap write to the other device during a sweep run at the pins in CI (`eye_reset_rx`, `eye_reset_core`, `eye_other_device`), with every edge of `irq_n` counted for bits 10 and 11; a board reset during a sweep does not, and is left to the receiver unit testbench `tb_rx_training`. The other scenarios keep the clock placement of release 1.1, which samples 275 and 725 ps into the bit and is right only because they run without jitter. With `+rx_budget=1` they run with the jitter and skew that the receive budget at the preset allows and the clock at mid-bit, and all 44 of them at commit 88d5db8 passed so, but CI runs them without it, because it makes them 2.4 times slower, and the three express scenarios added later were not run with it (`tests/top/README.rst`, Receive budget in the other scenarios). The broken copy `move_inverted` is caught by the DELAYF model's check of a MOVE given at an end of the range, before any check of the scenario. Planted faults M017 and M020 survive and are marked equivalent, M020 only against the specification (the engine starts one receive cycle later after a reset). The lane checker's unit test does not run on Icarus 13, which crashes on it, and the DELAYF model has a separate delay-line construct for Verilator and for Icarus. The tap engine's registered terms (the all-held compare, the goal, span and direction of each pair, the zero-count flags) are checked by simulation assertions where they are used, each seen to fire on a broken copy in `tb_rx_training`; the changed flags still trail a tap write by one or two cycles without an assertion, which only moves the batch a cycle later.
 20. The statistics unit is asked for 102.8 M slots/s against its 100 M/s in a drain of buffered express frames at up to 6.94 M frames/s on each link, and 115.3 M/s with a clear sweep, so core events wait in the drain; with a sweep during such a drain the payload FIFOs of 10-byte fragments overflow when the express hard limits total more than about 1,800 cells. These figures are arithmetic and were not simulated (`runs/express-counters.md`).
 21. The broken copies of the express rules in the statistics unit and in admission were built and run by hand, each into its unit testbench, and are not make targets (`runs/express-counters.md`, `runs/ooc-admission.md`, section Express class). Two faults planted in the transmitter's word selects (a cut END entry sent as its word, data words sent during a flush) pass the egress unit testbench; a one-off equality proof with Yosys found both, and it is not a make target either (`runs/egress-tx-g7.md`).
-22. Two frames of one link whose last fragments end within 8 ns of each other at the pins of different ports are enqueued in either order: a record is stamped to 2 ns and a port's latency from the pins depends on its lane alignment by up to 6 ns. The frame that leaves second then waits for the other's link time, so it can pass 2 us when the other frame is long; one more queue that joins within 8 cycles is marked so that no later frame goes between them. In the 28 latency runs 74 of 4,271 frames that met their link idle had a frame of the link ahead that ended after them, the worst at 1.859 us; the testbench names such frames only when one passes the bound, so whether each of the 74 ended within 8 ns was not checked. The order also needs every earlier end fragment to reach the write engine within ORDER_WAIT (32 cycles) of its end: with a context table write every 1.6 us during a burst of 10-byte fragments a record waits up to 78 cycles, and frames that end up to about 0.5 us apart can then be enqueued out of order (specification, Commit order). A record that waits more than 128 cycles in its header FIFO gets a stamp 1.28 us late. A burst inside the traffic contract that primes 128 contexts per port and then sends their end fragments back to back offers admission 100 M events/s against its 75 M/s, and records then wait up to 939 cycles (design review table, DR-58); that is congestion, for which the bound does not hold, and the budget's event rate of the plan does not hold for the pattern.
+22. Two frames of one link whose last fragments end within 8 ns of each other at the pins of different ports are enqueued in either order: a record is stamped to 2 ns and a port's latency from the pins depends on its lane alignment by up to 6 ns. The frame that leaves second then waits for the other's link time, so it can pass 2 us when the other frame is long; one more queue that joins within 8 cycles is marked so that no later frame goes between them. In the 28 latency runs 74 of 4,271 frames that met their link idle had a frame of the link ahead that ended after them, the worst at 1.859 us; the testbench names such frames only when one passes the bound, so whether each of the 74 ended within 8 ns was not checked. The order also needs every earlier end fragment to reach the write engine within ORDER_WAIT (32 cycles) of its end: with a context table write every 1.6 us during a burst of 10-byte fragments a record waits up to 78 cycles, and frames that end up to about 0.5 us apart can then be enqueued out of order (specification, Commit order). A record that waits more than 128 cycles in its header FIFO gets a stamp 1.28 us late. A burst inside the traffic contract can need more admission decisions than the 73.8 M/s of the slots, which the specification's traffic contract calls congestion of admission; neither the first byte nor the order is claimed under it. With 128 contexts per port primed and their end fragments sent back to back on all eight ports, records wait up to 939 cycles (DR-58), and with all 256 contexts of every port primed a frame that ends at the end of the run would leave about 15.6 us after its last fragment (DR-62, arithmetic of the review, not run).
 23. The requirements' 192 KB holds about 260 us of full-rate upstream while the switch pauses. That holds for 1,518-byte frames (24 cells each, 260 us at 6 Gb/s) but not for small frames: cells of 64 bytes are filled per frame, so a 65-byte frame takes two cells and the buffer holds 1,536 such frames, 143 us of 65-byte frames at 6 Gb/s (specification, Sizes and margins). A pause of more than about 143 us of 65-byte frames at 6 Gb/s therefore drops frames with RESERVE or NO_BUFFER. Meeting it would need cells shared by frames, which the per-frame chains and the cell ownership rules do not allow; it was not attempted.
 24. The first byte at the pins was not measured with register writes during a 1 Gb/s burst of 10-byte fragments on every port. The core unit case `burst_fair_writes` shows the header waits then: with a context table write every 1.6 us, the highest SPI write rate, a record waits up to 78 cycles from its FIFO write to its pop, against 19 with a lap alone, which would add about 0.6 us to the first byte. The window of a maximum frame length write rests on header records that reach the head of their FIFO being popped within 16 cycles (design review table, DR-50), and no committed test checks that; a probe of the review, not committed, saw 10 at most on the release RTL. The burst cases read the lap visits from an internal signal of the classifier.
 25. The latency scenarios check the first byte of the frames that meet their link idle, 112 to 190 of 1,600 in a run, and print the header and payload FIFO peaks without checking them. That no lap runs in the bursts of `latency_interleave` and `latency_min_frag` rests on AGE_TICK written to its maximum, and the testbench prints the number of laps and the longest without checking either. The first-byte offsets of the pins (8 ns and 7.5 ns) assume the MAC model without its eye option and no ppm offset. `maxlen_full_rate` runs at 750 Mb/s straight into a 1 Gb/s burst, which is outside the traffic contract; it passes and was left as it is.
