@@ -126,6 +126,7 @@ struct PortGen {
   unsigned burst_limit = 32;
   int64_t release_ps = -1;       // hold ends at the first unit from this time
   int64_t unit_start_ps = -1;    // first byte slot of the unit being sent
+  bool in_turn = false;          // new frames first, then the started ones in the order they last sent
 } gen[PORTS];
 
 void start_unit(unsigned p) {
@@ -144,7 +145,12 @@ void start_unit(unsigned p) {
                      std::find(busy_ids.begin(), busy_ids.end(), frames[g.pending.front()].port_id) ==
                          busy_ids.end();
     bool want_first = g.inject_bits && g.inject_first_only;
-    if (g.force_end && !g.active.empty())
+    if (g.in_turn) {
+      if (can_start)
+        choice = int(g.pending.front());
+      else if (!g.active.empty())
+        choice = int(g.active.front());
+    } else if (g.force_end && !g.active.empty())
       choice = int(g.active[rng.below(g.active.size())]);
     else if (can_start && (g.active.empty() || want_first || rng.below(2)))
       choice = int(g.pending.front());
@@ -196,10 +202,11 @@ void start_unit(unsigned p) {
   for (int i = 4; i >= 0; i--) g.out.push_back(uint8_t(header >> (8 * i)));
   for (unsigned i = 0; i < size; i++) g.out.push_back(frame_byte(fr.id, fr.sent + i));
   fr.sent += size;
-  if (end) {
+  if (end || g.in_turn) g.active.erase(std::find(g.active.begin(), g.active.end(), fr.id));
+  if (end)
     fr.finished = true;
-    g.active.erase(std::find(g.active.begin(), g.active.end(), fr.id));
-  }
+  else if (g.in_turn)
+    g.active.push_back(fr.id);
   g.current = int(fragments.size());
   fragments.push_back(fg);
   g.tokens -= g.out.size();
@@ -389,6 +396,7 @@ int64_t now_ps = 0;
 // bit, so the word's first bit started 7.5 ns earlier.
 int64_t idle_bound_ps = 0;
 int idle_expected = -1;  // frames that must meet their link idle, any number when negative
+std::set<unsigned> idle_required;  // frames that the scenario needs checked by the idle-link bound
 constexpr int64_t MAC_LAST_BIT_END_PS = 8000;
 constexpr int64_t LINK_FIRST_BIT_PS = 7500;
 
@@ -509,6 +517,11 @@ void tb_port_setup(int port, int rate_permille, int frag_min, int frag_max, int 
 }
 
 void tb_port_hold(int port, int hold) { gen[port].hold = hold != 0; }
+
+// Fragments in a fixed order: every frame waiting starts while the
+// interleave allows, and then the started frames send one fragment each in
+// turn, in the order they started.
+void tb_port_in_turn(int port, int on) { gen[port].in_turn = on != 0; }
 
 // A held port starts its next frame with the first unit that begins at or
 // after time_ps. Units begin every 5 bytes while the port sends idle frames.
@@ -652,6 +665,7 @@ void tb_adm_check(int on) { adm_model_check = on != 0; }
 
 void tb_idle_latency_bound(long long bound_ps) { idle_bound_ps = bound_ps; }
 void tb_idle_latency_frames(int count) { idle_expected = count; }
+void tb_idle_latency_require(int frame) { idle_required.insert(unsigned(frame)); }
 
 // A counter read at the end of the run, by the address of its low word
 void tb_counter_value(int address, long long value) {
@@ -2008,6 +2022,7 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
         if (j != i && held[j].link == lf.link && held[j].from_ps <= in_ps && held[j].to_ps > in_ps) idle = false;
       if (!idle) continue;
       idle_frames++;
+      idle_required.erase(unsigned(id));
       int64_t latency = (lf.header_ps - LINK_FIRST_BIT_PS) - (in_ps + MAC_LAST_BIT_END_PS);
 
       // frames that arrived later and left the link first
@@ -2046,6 +2061,9 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
     }
     if (idle_expected >= 0 && idle_frames != unsigned(idle_expected))
       fail("%u frames met their link idle, the scenario expects %d", idle_frames, idle_expected);
+    for (unsigned id : idle_required)
+      fail("frame %u (port %u, Port-ID %03x) was not checked with the link idle, which the scenario needs", id,
+           frames[id].port, frames[id].port_id);
     if (idle_frames == 0) {
       fail("no frame met its link idle, so the first-byte bound was not checked");
     } else {
@@ -2062,6 +2080,8 @@ extern "C" int tb_finish(const char* scenario, long long latency_limit_ps) {
                     "frame %d\n",
                     scenario, alone_frames, worst_alone / 1e6, worst_alone_id);
     }
+  } else if (!idle_required.empty()) {
+    fail("%zu frames must meet their link idle, but no first-byte bound is set", idle_required.size());
   }
   for (const Frame& fr : frames)
     if (fr.cut_on_wire && fr.received) fail("frame %u was cut by TRAIN and arrived as well", fr.id);
@@ -2393,6 +2413,7 @@ extern "C" void tb_selftest_clear() {
   adm_attached = false;
   idle_bound_ps = 0;
   idle_expected = -1;
+  idle_required.clear();
 }
 
 // Fragments of one port in a time range, for debugging a run
