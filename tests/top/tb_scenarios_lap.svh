@@ -62,10 +62,11 @@ task automatic contract_period();
   #(BURST_OFF_PS);
 endtask
 
-// peak fill of the header and payload FIFO of every port over the run
-task automatic report_rx_fifo_peaks(input string what);
+// peak fill of the header and payload FIFO of every port over the run, or
+// of the first ports alone where the others never receive
+task automatic report_rx_fifo_peaks(input string what, input int ports = 8);
   string line = "";
-  for (int p = 0; p < 8; p++) begin
+  for (int p = 0; p < ports; p++) begin
     int peak [2];
     for (int f = 0; f < 2; f++) begin
       string name = $sformatf("tb_top.dut.%s.g_port[%0d].%s.fifo_monitor", p < 4 ? "rx_a" : "rx_b", p % 4,

@@ -1371,6 +1371,11 @@ module tb_top;
   `include "tb_scenarios_order.svh"
 `endif
 
+  // first byte of a frame that ends in a run of cell-adding fragments
+`ifndef TB_NETLIST
+  `include "tb_scenarios_burst.svh"
+`endif
+
   // Receive budget at the preset on every pair (+rx_budget=1). The grade 7
   // pin window (352 ps), the duty cycle (80 ps) and the jitter (50 ps) become
   // jitter on every data edge, and the MAC clock placement (200 ps), the board
