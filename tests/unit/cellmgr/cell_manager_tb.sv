@@ -920,7 +920,7 @@ module cell_manager_tb;
   // free list cases
   // Every run starts with a reset, so the lists hold the even and the odd
   // cells in order (next[i] = i + 2). All runs share one loop around cycle().
-  typedef enum { LIST_RATE, LIST_ONE, LIST_SPLICE, LIST_FILL, LIST_RESET } list_kind_t;
+  typedef enum { LIST_RATE, LIST_ONE, LIST_SPLICE, LIST_FILL, LIST_SPARSE, LIST_LINK, LIST_RESET } list_kind_t;
   typedef enum { S_RESET, S_INIT, S_TAKE, S_REST, S_LINK, S_FREE, S_SETTLE, S_RUN, S_HOLD, S_DRAIN, S_DONE }
     list_phase_t;
 
@@ -933,7 +933,8 @@ module cell_manager_tb;
   localparam int SPLICE_LEFT  = 6;
   localparam int FILL_CYCLES  = 20000;
 
-  string       list_names[4] = '{"free_list_rate", "free_list_one_list", "free_list_splice", "free_list_fill"};
+  string       list_names[6] = '{"free_list_rate", "free_list_one_list", "free_list_splice", "free_list_fill",
+                                 "free_list_sparse", "link_write_run"};
   list_kind_t  list_kind;
   list_phase_t list_phase;
   int          list_time, phase_time, take_target, rest_cycles;
@@ -946,6 +947,7 @@ module cell_manager_tb;
   Frame        free_queue[$];
   int          free_path[$];
   bit          free_sent;
+  int          free_splices;
 
   // pop order of a run, and the order check of the lists after the reset
   int          run_pops[$];
@@ -974,6 +976,15 @@ module cell_manager_tb;
     end
     total_expect = '0;
     total_seen   = '0;
+    foreach (queued[t]) begin
+      queued[t].delete();
+      active[t] = 1'b0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      reader_state[l] = R_IDLE;
+      reader_next[l]  = null;
+      reader_frame[l] = null;
+    end
     list_pool = new;
     list_pool.queue = 9'd7;
     gate_pick = 1'b0;
@@ -1068,7 +1079,7 @@ module cell_manager_tb;
     y_sent = 1'b0;
     b_sent = 1'b0;
     a_popped = 0;
-    frd_always = kind == LIST_SPLICE || kind == LIST_ONE;
+    frd_always = kind == LIST_SPLICE || kind == LIST_ONE || kind == LIST_LINK;
     case (kind)
       LIST_RATE:   case_label = "free_list_rate";
       LIST_ONE:    case_label = "free_list_one_list";
@@ -1076,6 +1087,8 @@ module cell_manager_tb;
                                           p1 == 0 ? "first" : "second", p2,
                                           p3 == 0 ? "abort free" : "link 0", p4);
       LIST_FILL:   case_label = "free_list_fill";
+      LIST_SPARSE: case_label = "free_list_sparse";
+      LIST_LINK:   case_label = "link_write_run";
       default:     case_label = "free_list_reset";
     endcase
   endfunction
@@ -1085,10 +1098,11 @@ module cell_manager_tb;
     bit popped = 1'b0;
     phase_time++;
 
+    // free_cells shows a pop two cycles after it and a splice three
     if (splice_watch) begin
       int delta = int'(free_cells) - last_free_cells + int'(pop_history[1]);
       if (delta != 0) begin
-        splice_cycle.push_back(cycles - 2);
+        splice_cycle.push_back(cycles - 3);
         splice_size.push_back(delta);
       end
     end
@@ -1132,6 +1146,22 @@ module cell_manager_tb;
               fill_open.queue = 9'd7;
               fill_target = 1;
               fill_ready.delete();
+            end
+            LIST_SPARSE: begin
+              list_phase = S_RUN;
+              run_start  = cycles;
+              run_origin = run_pops.size();
+              sparse_draws = 0;
+              sparse_wait  = 0;
+              greedy_from  = -1;
+              greedy_pops  = 0;
+            end
+            LIST_LINK: begin
+              list_phase = S_RUN;
+              run_start  = cycles;
+              run_origin = run_pops.size();
+              order_live = 1'b0;
+              plan_link_run();
             end
             default: list_phase = S_DONE;
           endcase
@@ -1210,8 +1240,12 @@ module cell_manager_tb;
           if (free_idle(free_path[0])) begin
             send_free(free_queue[0], free_path[0]);
             free_sent = 1'b1;
+            free_splices = splice_size.size();
           end
-        end else if (free_idle(free_path[0])) begin
+        // A splice joins its list's length a cycle late, so the next chain
+        // waits until free_cells shows this one, or it would see the lengths
+        // from before and could join the same list.
+        end else if (free_idle(free_path[0]) && (!splice_watch || splice_size.size() > free_splices)) begin
           void'(free_queue.pop_front());
           void'(free_path.pop_front());
           free_sent = 1'b0;
@@ -1263,7 +1297,9 @@ module cell_manager_tb;
               y_sent = 1'b1;
             end
           end
-          default: fill_step(popped);
+          LIST_SPARSE: sparse_step(popped);
+          LIST_LINK:   link_step(popped);
+          default:     fill_step(popped);
         endcase
         if (list_kind == LIST_ONE && popped)
           foreach (chain_a.cells[i]) if (chain_a.cells[i] == fl_cell) a_popped++;
@@ -1278,7 +1314,8 @@ module cell_manager_tb;
             list_phase = S_FREE;
             free_sent  = 1'b0;
           end
-        end else if (held_count == (list_kind == LIST_SPLICE ? CELLS - SPLICE_LEFT : CELLS)) begin
+        end else if (list_kind != LIST_SPARSE && list_kind != LIST_LINK &&
+                     held_count == (list_kind == LIST_SPLICE ? CELLS - SPLICE_LEFT : CELLS)) begin
           list_phase = S_HOLD;
           phase_time = 0;
         end
@@ -1368,6 +1405,353 @@ module cell_manager_tb;
     end
   endfunction
 
+  // sparse draws, one every 3 to 5 cycles, then greedy pops
+  localparam int SPARSE_DRAWS  = 1600;
+  localparam int GREEDY_CYCLES = 400;
+  localparam int GREEDY_LEAST  = 380;
+  localparam int SPARSE_SPREAD = 1;
+
+  int     sparse_draws, sparse_wait, greedy_pops, greedy_low;
+  longint greedy_from, fills_at_greedy, fills_after_greedy;
+
+  function automatic void sparse_step(inout bit popped);
+    if (greedy_from < 0) begin
+      if (sparse_wait > 0) begin
+        sparse_wait--;
+      end else if (fl_valid) begin
+        take_plain();
+        popped = 1'b1;
+        sparse_draws++;
+        sparse_wait = int'($urandom_range(2, 4));
+        if (sparse_draws == SPARSE_DRAWS) begin
+          greedy_from     = cycles + 1;
+          fills_at_greedy = fills_since_reset;
+        end
+      end
+    end else if (cycles < greedy_from + GREEDY_CYCLES) begin
+      if (fl_valid) begin
+        take_plain();
+        popped = 1'b1;
+        greedy_pops++;
+      end else begin
+        greedy_low++;
+      end
+    end else begin
+      fills_after_greedy = fills_since_reset;
+      list_phase = S_DRAIN;
+      phase_time = 0;
+    end
+  endfunction
+
+  // The prefetch hands cells out in refill order, and until the first free
+  // the parity of a cell names its list.
+  function automatic void sparse_checks();
+    int refilled[2] = '{0, 0}, spread = 0, at_greedy[2], at_end[2];
+    for (int i = run_origin; i < run_pops.size() && i - run_origin < fills_after_greedy; i++) begin
+      refilled[run_pops[i] % 2]++;
+      if (refilled[0] - refilled[1] > spread) spread = refilled[0] - refilled[1];
+      if (refilled[1] - refilled[0] > spread) spread = refilled[1] - refilled[0];
+      if (i - run_origin + 1 == fills_at_greedy) at_greedy = '{CELLS / 2 - refilled[0], CELLS / 2 - refilled[1]};
+    end
+    at_end = '{CELLS / 2 - refilled[0], CELLS / 2 - refilled[1]};
+    $display("free_list_sparse: %0d draws 3 to 5 cycles apart, then %0d cells in %0d greedy cycles (%.3f a cycle), fl_valid low in %0d",
+             sparse_draws, greedy_pops, GREEDY_CYCLES, real'(greedy_pops) / GREEDY_CYCLES, greedy_low);
+    $display("free_list_sparse: even and odd lists hold %0d and %0d cells when the greedy pops start, %0d and %0d after them, lengths at most %0d apart after any refill",
+             at_greedy[0], at_greedy[1], at_end[0], at_end[1], spread);
+    if (greedy_pops < GREEDY_LEAST)
+      fail($sformatf("%0d cells in %0d greedy cycles, expected at least %0d", greedy_pops, GREEDY_CYCLES,
+                     GREEDY_LEAST));
+    if (spread > SPARSE_SPREAD)
+      fail($sformatf("list lengths %0d apart after a refill, expected at most %0d", spread, SPARSE_SPREAD));
+  endfunction
+
+  // link_write_run
+  // Each round presents an enqueue, an abort free, a link free, a head
+  // request and a pop while link_wr is high in three cycles of four. The
+  // last round meets link_wr in every cycle.
+  localparam int LINK_ROUNDS   = 10;
+  localparam int ROUND_CYCLES  = 40;
+  localparam int LINK_CYCLES   = LINK_ROUNDS * ROUND_CYCLES;
+  localparam int FLOOD_CYCLES  = 200;
+  localparam int FLOOD_ROUND   = LINK_ROUNDS;
+  localparam int LINK_STREAK   = 3;
+  localparam int REQUESTS      = 5;
+  localparam int REQ_ENQUEUE = 0, REQ_ABORT_FREE = 1, REQ_LINK_FREE = 2, REQ_HEAD = 3, REQ_POP = 4;
+  localparam tcont_t HEAD_QUEUE = 9'd400, POP_QUEUE = 9'd401, ABORT_TCONT = 9'd402;
+  localparam int ENQ_QUEUE = 410;
+
+  typedef enum { W_BUILD, W_ENQ, W_ACTIVE, W_IDLE, W_RUN, W_FLOOD, W_END } link_phase_t;
+
+  string       answer_names[REQUESTS] = '{"activation", "abort free splice", "link free splice", "head answer",
+                                          "pop answer"};
+  link_phase_t link_phase;
+  Frame        link_scratch, head_frame, idle_chain;
+  Frame        enq_frames[$], abort_chains[$];
+  Frame        link_build[$], link_enq[$];
+  int          link_build_size[$];
+  Frame        popped_frame[2];
+  int          link_scratch_at, idle_step, link_round, splice_seen;
+  longint      link_from_cycle, idle_sent;
+  int          idle_splice[2];
+  longint      request_sent[REQUESTS];
+  int          answer_wait[REQUESTS], answer_worst[REQUESTS], answer_bound[REQUESTS], answer_at_bound[REQUESTS];
+  int          flood_wait[REQUESTS];
+
+  function automatic void plan_link_run();
+    link_phase = W_BUILD;
+    link_scratch = new;
+    link_scratch.queue = ABORT_TCONT;
+    head_frame = new;
+    head_frame.queue = HEAD_QUEUE;
+    idle_chain = new;
+    idle_chain.queue = ABORT_TCONT;
+    enq_frames.delete();
+    abort_chains.delete();
+    link_build = '{link_scratch, head_frame, idle_chain};
+    link_build_size = '{4, 1, 1};
+    link_enq = '{head_frame};
+    // two pops before the rounds, one in each round
+    for (int i = 0; i < LINK_ROUNDS + 3; i++) begin
+      Frame f = new;
+      f.queue = POP_QUEUE;
+      link_build.push_back(f);
+      link_build_size.push_back(1);
+      link_enq.push_back(f);
+    end
+    for (int r = 0; r <= FLOOD_ROUND; r++) begin
+      Frame e = new, x = new;
+      e.queue = tcont_t'(ENQ_QUEUE + r);
+      x.queue = ABORT_TCONT;
+      enq_frames.push_back(e);
+      abort_chains.push_back(x);
+      link_build.push_back(e);
+      link_build.push_back(x);
+      link_build_size.push_back(2);
+      link_build_size.push_back(2);
+    end
+    answer_worst = '{default: -1};
+    answer_at_bound = '{default: 0};
+    flood_wait = '{default: -1};
+  endfunction
+
+  // The link writes relink the scratch chain to itself, so they change nothing.
+  function automatic void scratch_link();
+    link_wr   = 1'b1;
+    link_from = link_scratch.cells[link_scratch_at];
+    link_to   = link_scratch.cells[link_scratch_at + 1];
+    link_scratch_at = (link_scratch_at + 1) % (link_scratch.cells.size() - 1);
+  endfunction
+
+  function automatic int round_link(int r);
+    return r % 2;
+  endfunction
+
+  // cycle of the run in which request k of round r is presented, one a cycle
+  // in rounds 8 and 9
+  function automatic int request_time(int r, int k);
+    if (r == FLOOD_ROUND) return 8;
+    return r * ROUND_CYCLES + 6 + r % 4 + (r >= 8 ? k : 0);
+  endfunction
+
+  function automatic void present_request(int r, int k);
+    int pop_link = round_link(r), other = 1 - round_link(r);
+    request_sent[k] = cycles;
+    case (k)
+      REQ_ENQUEUE:   offer_enq(enq_frames[r]);
+      REQ_ABORT_FREE: offer_free(abort_chains[r]);
+      REQ_LINK_FREE: begin
+        start_free(other, popped_frame[other]);
+        popped_frame[other] = null;
+      end
+      REQ_HEAD:  start_peek(other, HEAD_QUEUE);
+      default: begin
+        reader_queue[pop_link] = POP_QUEUE;
+        reader_next[pop_link]  = queued[POP_QUEUE][0];
+        issue_pop(pop_link);
+        popped_frame[pop_link] = reader_frame[pop_link];
+      end
+    endcase
+  endfunction
+
+  // Answer times of round r so far, -1 while an answer is missing. The two
+  // frees are told apart by their sizes, two cells and one.
+  function automatic int collect_round(int r);
+    int pop_link = round_link(r), other = 1 - round_link(r), unmatched = 0;
+    tcont_t q = tcont_t'(ENQ_QUEUE + r);
+    answer_wait = '{default: -1};
+    if (act_count[q] != 0) answer_wait[REQ_ENQUEUE] = int'(act_last_at[q] - request_sent[REQ_ENQUEUE]);
+    if (reader_state[other] != R_HEAD) answer_wait[REQ_HEAD] = int'(head_seen_at[other] - head_sent_at[other]);
+    if (reader_state[pop_link] != R_POP) answer_wait[REQ_POP] = int'(pop_seen_at[pop_link] - pop_sent_at[pop_link]);
+    for (int i = splice_seen; i < splice_size.size(); i++) begin
+      if (splice_size[i] == abort_chains[r].cells.size() && answer_wait[REQ_ABORT_FREE] < 0)
+        answer_wait[REQ_ABORT_FREE] = int'(splice_cycle[i] - request_sent[REQ_ABORT_FREE]);
+      else if (splice_size[i] == 1 && answer_wait[REQ_LINK_FREE] < 0)
+        answer_wait[REQ_LINK_FREE] = int'(splice_cycle[i] - request_sent[REQ_LINK_FREE]);
+      else
+        unmatched++;
+    end
+    return unmatched;
+  endfunction
+
+  function automatic bit round_answered();
+    foreach (answer_wait[k]) if (answer_wait[k] < 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void close_round(int r);
+    int idle[REQUESTS] = '{ACT_LATENCY, idle_splice[0], idle_splice[1], HEAD_LATENCY, POP_LATENCY};
+    int unmatched = collect_round(r);
+    if (unmatched != 0) fail($sformatf("round %0d: %0d splices match no free of the round", r, unmatched));
+    if (r != FLOOD_ROUND)
+      $display("link_write_run: round %0d, requests %0s from cycle %0d of the run, cycles to the activation %0d, abort free splice %0d, link free splice %0d, head answer %0d, pop answer %0d",
+               r, r >= 8 ? "one a cycle" : "together", request_time(r, 0), answer_wait[0], answer_wait[1],
+               answer_wait[2], answer_wait[3], answer_wait[4]);
+    splice_seen = splice_size.size();
+    if (afree_fired_at != request_sent[REQ_ABORT_FREE] || enq_fired_at != request_sent[REQ_ENQUEUE] ||
+        done_fired_at[1 - round_link(r)] != request_sent[REQ_LINK_FREE])
+      fail($sformatf("round %0d: a request was not accepted in the cycle it was presented", r));
+    for (int k = 0; k < REQUESTS; k++) begin
+      // Every other request of the round may go first, and each enqueue or
+      // free waits in stage C for up to three link writes.
+      answer_bound[k] = idle[k] + (REQUESTS - 1) + LINK_STREAK * 3;
+      if (r == FLOOD_ROUND) begin
+        flood_wait[k] = answer_wait[k];
+      end else if (answer_wait[k] < 0) begin
+        fail($sformatf("round %0d: no %0s within %0d cycles", r, answer_names[k], ROUND_CYCLES - 6 - r % 4));
+      end else begin
+        if (answer_wait[k] > answer_worst[k]) answer_worst[k] = answer_wait[k];
+        if (answer_wait[k] == answer_bound[k]) answer_at_bound[k]++;
+        if (answer_wait[k] > answer_bound[k])
+          fail($sformatf("round %0d: %0s after %0d cycles, bound %0d", r, answer_names[k], answer_wait[k],
+                         answer_bound[k]));
+      end
+    end
+  endfunction
+
+  function automatic void link_step(inout bit popped);
+    int t;
+    case (link_phase)
+      W_BUILD:
+        if (link_build.size() == 0) begin
+          link_phase = W_ENQ;
+        end else begin
+          if (fl_valid) begin
+            pop_into(link_build[0]);
+            popped = 1'b1;
+          end
+          if (link_build[0].cells.size() == link_build_size[0]) begin
+            link_build[0].desc = make_desc(link_build[0]);
+            void'(link_build.pop_front());
+            void'(link_build_size.pop_front());
+          end
+        end
+
+      W_ENQ:
+        if (link_enq.size() == 0) link_phase = W_ACTIVE;
+        else if (enq_frame == null) offer_enq(link_enq.pop_front());
+
+      W_ACTIVE:
+        if (enq_frame == null && active[HEAD_QUEUE] && active[POP_QUEUE]) begin
+          link_phase   = W_IDLE;
+          idle_step    = 0;
+          splice_watch = 1'b1;
+          splice_seen  = splice_size.size();
+        end
+
+      // idle splice times of a link free and an abort free, the bases of the bounds
+      W_IDLE:
+        case (idle_step)
+          0: begin
+            reader_queue[0] = POP_QUEUE;
+            reader_next[0]  = queued[POP_QUEUE][0];
+            issue_pop(0);
+            idle_step = 1;
+          end
+          1:
+            if (reader_state[0] != R_POP) begin
+              start_free(0, reader_frame[0]);
+              idle_sent = cycles;
+              idle_step = 2;
+            end
+          2:
+            if (splice_size.size() > splice_seen) begin
+              idle_splice[1] = int'(splice_cycle[splice_seen] - idle_sent);
+              splice_seen++;
+              offer_free(idle_chain);
+              idle_sent = cycles;
+              idle_step = 3;
+            end
+          3:
+            if (splice_size.size() > splice_seen) begin
+              idle_splice[0] = int'(splice_cycle[splice_seen] - idle_sent);
+              splice_seen++;
+              reader_queue[1] = POP_QUEUE;
+              reader_next[1]  = queued[POP_QUEUE][0];
+              issue_pop(1);
+              popped_frame[1] = reader_frame[1];
+              idle_step = 4;
+            end
+          default:
+            if (reader_state[1] != R_POP && unreported_count == 0) begin
+              link_phase      = W_RUN;
+              link_from_cycle = cycles;
+              link_round      = 0;
+              link_scratch_at = 0;
+            end
+        endcase
+
+      W_RUN: begin
+        t = int'(cycles - link_from_cycle);
+        if (t % 4 != 3) scratch_link();
+        for (int k = 0; k < REQUESTS; k++) if (t == request_time(link_round, k)) present_request(link_round, k);
+        if (t == (link_round + 1) * ROUND_CYCLES - 1) begin
+          close_round(link_round);
+          link_round++;
+        end
+        if (t == LINK_CYCLES - 1) begin
+          link_phase      = W_FLOOD;
+          link_from_cycle = cycles + 1;
+        end
+      end
+
+      // link_wr in every cycle, then quiet until every answer is in
+      W_FLOOD: begin
+        t = int'(cycles - link_from_cycle);
+        if (t < FLOOD_CYCLES) scratch_link();
+        for (int k = 0; k < REQUESTS; k++) if (t == request_time(FLOOD_ROUND, k)) present_request(FLOOD_ROUND, k);
+        if (t > request_time(FLOOD_ROUND, 0)) void'(collect_round(FLOOD_ROUND));
+        if (t == FLOOD_CYCLES + 100 || (t > request_time(FLOOD_ROUND, 0) && round_answered())) begin
+          close_round(FLOOD_ROUND);
+          link_phase = W_END;
+        end
+      end
+
+      W_END:
+        if (unreported_count == 0 && done_valid == '0 && free_frame == null && enq_frame == null) begin
+          list_phase = S_DRAIN;
+          phase_time = 0;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void link_checks();
+    string worst = "", flood = "";
+    for (int k = 0; k < REQUESTS; k++) begin
+      worst = {worst, $sformatf("%0s%0s %0d (bound %0d, reached in %0d rounds)", k == 0 ? "" : ", ", answer_names[k],
+                                answer_worst[k], answer_bound[k], answer_at_bound[k])};
+      flood = {flood, $sformatf("%0s%0s %0s", k == 0 ? "" : ", ", answer_names[k],
+                                flood_wait[k] < 0 ? "none" : $sformatf("%0d", flood_wait[k]))};
+    end
+    $display("link_write_run: idle splice %0d cycles after an abort free and %0d after a link free",
+             idle_splice[0], idle_splice[1]);
+    $display("link_write_run: link_wr high unless the cycle of the run is 3 mod 4 for %0d cycles, %0d rounds, worst cycles to the answer: %0s",
+             LINK_CYCLES, LINK_ROUNDS, worst);
+    $display("link_write_run: link_wr in every cycle for %0d cycles, requests presented in its cycle %0d, cycles to the answer: %0s (not checked)",
+             FLOOD_CYCLES, request_time(FLOOD_ROUND, 0), flood);
+    if (link_phase != W_END) fail($sformatf("link run stopped in %0s", link_phase.name()));
+  endfunction
+
   // checks and figures at the end of a run
   function automatic void list_checks();
     if (list_kind != LIST_RESET) begin
@@ -1389,6 +1773,8 @@ module cell_manager_tb;
       end
       LIST_ONE:    one_list_checks();
       LIST_SPLICE: splice_checks();
+      LIST_SPARSE: sparse_checks();
+      LIST_LINK:   link_checks();
       LIST_FILL:
         $display("free_list_fill: %0d pops and %0d frees in %0d cycles, fl_valid low in %0d, both lists empty %0d times for %0d cycles in all, %0d fl_fill pulses",
                  fill_pops, fill_frees, FILL_CYCLES, fill_low, fill_empty_runs, fill_empty_lists, fills_since_reset);
@@ -1412,6 +1798,44 @@ module cell_manager_tb;
     end
   endfunction
 
+  // No list may refill in the cycle after a splice into it, because the
+  // refill copy takes the splice's pointer write a cycle late. The refill of
+  // a cell is the cycle before its fl_fill pulse, and the runs that call this
+  // know the list of every cell and of every splice.
+  int known_list[int];
+  int splice_into[$];
+  int refill_splices, refill_next_after[4], refill_pairs;
+
+  function automatic void check_refills_after_splices();
+    bit refilled_at[2][longint];
+
+    // A list whose read is in flight waits a cycle, so a list never refills
+    // in two cycles in a row. This also catches a chain that joined another
+    // list than the one the run expects.
+    foreach (known_list[c]) refilled_at[known_list[c]][fill_at[c] - 1] = 1'b1;
+    foreach (known_list[c])
+      if (refilled_at[known_list[c]].exists(fill_at[c] - 2)) begin
+        refill_pairs++;
+        fail($sformatf("cell %0d refilled in cycle %0d, a cycle after another cell of its list", c, fill_at[c] - 1));
+      end
+
+    foreach (splice_into[k]) begin
+      longint next_refill = -1;
+      int gap;
+      if (k >= splice_cycle.size()) break;
+      refill_splices++;
+      foreach (known_list[c])
+        if (known_list[c] == splice_into[k] && fill_at[c] - 1 > splice_cycle[k] &&
+            (next_refill < 0 || fill_at[c] - 1 < next_refill))
+          next_refill = fill_at[c] - 1;
+      if (next_refill < 0) continue;
+      gap = int'(next_refill - splice_cycle[k]);
+      refill_next_after[gap < 3 ? gap : 3]++;
+      if (gap == 1)
+        fail($sformatf("list of splice %0d refilled in cycle %0d, the cycle after the splice", k, next_refill));
+    end
+  endfunction
+
   function automatic void one_list_checks();
     int a_pos[$], b_pos[$];
     int shortest, longest, tail_short, tail_long, low = 0, turns = 0, both_from, both_to;
@@ -1428,6 +1852,12 @@ module cell_manager_tb;
     if (splice_size.size() != 2 || splice_size[0] != ONE_CHAIN || splice_size[1] != ONE_SECOND)
       fail($sformatf("%0d splices seen in free_cells, expected chains of %0d and %0d cells", splice_size.size(),
                      ONE_CHAIN, ONE_SECOND));
+
+    known_list.delete();
+    foreach (chain_a.cells[i]) known_list[int'(chain_a.cells[i])] = 0;
+    foreach (chain_b.cells[i]) known_list[int'(chain_b.cells[i])] = 1;
+    splice_into = '{0, 1};
+    check_refills_after_splices();
 
     // one list: one cell every other cycle
     gaps(chain_a, 10, 110, shortest, longest);
@@ -1500,6 +1930,13 @@ module cell_manager_tb;
     end
     if (out_of_order != 0) fail($sformatf("%0d cells out of list order", out_of_order));
 
+    known_list.delete();
+    for (int c = 0; c < CELLS; c++) known_list[c] = list_of.exists(c) ? list_of[c] : int'(c % 2 != list_first);
+    splice_into = '{0};
+    if (splice_list == 0) splice_into.push_back(1);
+    splice_into.push_back(splice_list);
+    check_refills_after_splices();
+
     // the refill that takes the last cell of Y's list, and Y's splice
     if (splice_list == 0) begin
       own_last   = chain_z.cells[$];
@@ -1533,26 +1970,36 @@ module cell_manager_tb;
     list_queue_arg.push_back(arg);
   endfunction
 
-  // Every kind of splice needs a hit in the cycle of the refill that takes the
-  // last cell of its list and in the cycle after it.
+  // Every kind of splice needs a hit in the cycle after the refill that takes
+  // the last cell of its list, when the list is empty with the read in
+  // flight. A hit in the cycle of that refill is a fault, because the list
+  // must not refill while a free in stage C would splice into its last cell.
   function automatic void splice_summary();
+    int same_cycle = 0;
+    case_label = "free_list_splice";
     for (int l = 0; l < 2; l++)
       for (int path = 0; path < 2; path++)
         for (int size = 0; size < 2; size++) begin
           int low = REL_SPAN, high = -REL_SPAN, runs = 0;
+          string spread = "";
           for (int r = 0; r < 2 * REL_SPAN; r++)
             if (splice_hits[l][path][size][r] != 0) begin
               runs += splice_hits[l][path][size][r];
               if (r - REL_SPAN < low) low = r - REL_SPAN;
               if (r - REL_SPAN > high) high = r - REL_SPAN;
+              spread = {spread, $sformatf(" %0d:%0d", r - REL_SPAN, splice_hits[l][path][size][r])};
             end
-          $display("free_list_splice: %0s list (%0s cells), %0d-cell chain by %0s: %0d runs, splice %0d to %0d cycles from the refill of the list's last cell",
+          $display("free_list_splice: %0s list (%0s cells), %0d-cell chain by %0s: %0d runs, splice %0d to %0d cycles from the refill of the list's last cell, runs at each offset%0s",
                    l == 0 ? "first" : "second", (first_parity == 0) == (l == 0) ? "even" : "odd", size == 0 ? 1 : 3,
-                   path == 0 ? "abort free" : "link free", runs, low, high);
-          if (splice_hits[l][path][size][REL_SPAN] == 0 || splice_hits[l][path][size][REL_SPAN + 1] == 0)
-            fail($sformatf("no %s-list splice in the cycle of the refill of its last cell or in the cycle after",
-                           l == 0 ? "first" : "second"));
+                   path == 0 ? "abort free" : "link free", runs, low, high, spread);
+          same_cycle += splice_hits[l][path][size][REL_SPAN];
+          if (splice_hits[l][path][size][REL_SPAN + 1] == 0)
+            fail($sformatf("no %0s-list splice of a %0d-cell chain by %0s in the cycle after the refill of the list's last cell",
+                           l == 0 ? "first" : "second", size == 0 ? 1 : 3, path == 0 ? "abort free" : "link free"));
         end
+    $display("free_list_splice: %0d splices in the cycle of the refill of their list's last cell", same_cycle);
+    if (same_cycle != 0)
+      fail($sformatf("%0d splices in the cycle of the refill of their list's last cell", same_cycle));
   endfunction
 
   task automatic list_run(list_kind_t kind, int p1, int p2, int p3, int p4);
@@ -1655,10 +2102,15 @@ module cell_manager_tb;
           for (int size = 0; size < 2; size++)
             for (int aim = -8; aim <= 5; aim++) add_list_run(LIST_SPLICE, l, size == 0 ? 1 : 3, path, aim);
     if (selected(list_names[LIST_FILL])) add_list_run(LIST_FILL);
+    if (selected(list_names[LIST_SPARSE])) add_list_run(LIST_SPARSE);
+    if (selected(list_names[LIST_LINK])) add_list_run(LIST_LINK);
     if (list_queue_kind.size() != 0) add_list_run(LIST_RESET);
     foreach (list_queue_kind[i])
       list_run(list_queue_kind[i], list_queue_arg[i][0], list_queue_arg[i][1], list_queue_arg[i][2],
                list_queue_arg[i][3]);
+    if (refill_splices != 0)
+      $display("free lists: %0d splices of free_list_one_list and free_list_splice checked, the next refill of the list came 2 cycles after the splice in %0d, 3 or more in %0d, 1 in %0d, and %0d refills came a cycle after one of the same list",
+               refill_splices, refill_next_after[2], refill_next_after[3], refill_next_after[1], refill_pairs);
     if (splice_runs != 0) begin
       $display("free_list_splice: the last cell of the first list refilled %0d cycles into the run, of the second %0d, splice %0d cycles after an abort free and %0d after a link free",
                refill_offset[0], refill_offset[1], free_delay[0], free_delay[1]);
