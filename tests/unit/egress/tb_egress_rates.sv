@@ -42,7 +42,7 @@ module tb_egress_rates;
   logic              cfg_req = 1'b0, cfg_we = 1'b0, cfg_ack;
   logic [15:0]       cfg_addr = '0;
   logic [31:0]       cfg_wdata = '0, cfg_rdata;
-  logic              fl_valid, fl_pop;
+  logic              fl_valid, fl_fill, fl_pop;
   cell_t             fl_cell;
   logic [11:0]       free_cells;
   logic              link_wr = 1'b0;
