@@ -342,8 +342,9 @@ module tb_egress_rates;
     end
   endfunction
 
-  // Write engine side: cells from the prefetch one at a time, each linked
-  // behind the chain in the cycle after its pop, then the enqueue
+  // Write engine side: cells from the prefetch one at a time, at most three
+  // in a row, each linked behind the chain in the cycle after its pop, then
+  // the enqueue
   bit     writer_on = 0;
   bit     writer_blocked = 0;
   int     build_id = 0;
@@ -362,7 +363,12 @@ module tb_egress_rates;
   int     held_ids [$];
   longint held_at [$];
 
-  assign fl_pop = fl_valid && want_cell;
+  // The write engine grants the free list at most three times in a row.
+  int     pop_run = 0;
+
+  assign fl_pop = fl_valid && want_cell && pop_run < 3;
+
+  always @(posedge core_clk) pop_run <= fl_pop ? pop_run + 1 : 0;
 
   function automatic int pick_length();
     return lengths[$urandom_range(0, lengths.size() - 1)];

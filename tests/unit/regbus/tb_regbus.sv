@@ -171,7 +171,7 @@ module tb_regbus;
 
     // Global registers
     expect_read(16'h0000, STATUS_VALID, 32'h4F4C5431);
-    expect_read(16'h0001, STATUS_VALID, 32'h0001_0500);
+    expect_read(16'h0001, STATUS_VALID, 32'h0001_0600);
     expect_read(16'h0010, STATUS_VALID, 32'd16384);
     expect_read(16'h0011, STATUS_VALID, 32'd100000);
     expect_read(16'h0012, STATUS_VALID, 32'd20);
