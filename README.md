@@ -4,7 +4,31 @@ Marettimo is the upstream traffic-manager FPGA of a GPON OLT line card. Two PON 
 
 The design is described in `doc/specification.rst`, the pins and registers in `doc/interface.rst`, and the faults found in the plan and the design with their fixes in `doc/design_review.rst`.
 
-## Release 1.5
+## Release 1.6
+
+Release 1.6 has the RTL, constraints and flow of commit 05b8d26, on which full run 33 was made (`runs/full-run33.md`); the commits after it up to @@RELCOMMIT@@ add the unit and top-level tests of the change, the records, the I/O budget tables and the documents. It mends two faults of release 1.5 (design review rows DR-59 to DR-66):
+
+- A burst of 5-byte fragments that each add a cell left a frame that found its link idle up to 11 us behind its last fragment, inside the traffic contract and under admission's event slots. The write engine's free-list arbiter spent a pick in every cycle without a cell, so one port could fall into step with the empty cycles and get no cell, and the free list gave 50 M cells/s. The cell manager now keeps two free lists refilled in turn from a copy of the next pointers (100 M cells/s), announces every cell to the write engine, which grants only announced cells and at most three in a row (75 M cells/s, so the enqueues and frees of the cell manager keep a write cycle in four), and the lists take turns whenever both can refill.
+- Grade 7 core_clk, missed on every seed of release 1.5, is met on all four seeds. Runs 31 to 33 took the paths of each run off the lists: the classifier's header eligibility formed a cycle ahead, the egress first mark counted in gates, the pop strobe and a stall copy kept apart from their twins, the refill copy written a cycle late from flops, the free-list allow and pop flags formed a cycle ahead, and a splice counted into its list's length a cycle late.
+
+The specification now counts one admission event per fragment that starts a frame or adds a cell (37.5 M/s sustained, 53.9 M/s over a 125 us window, up to 100 M/s for 41 us in a burst), states in its traffic contract that the first-byte bound holds while the fragments that need a decision come at no more than 73.8 M a second, and the interface gives the limits of the order of close ends. VERSION reads 0x00010600.
+
+| Target | State | Figure |
+|---|---|---|
+| First byte within 2 us with the link idle | met | in `latency_cell_burst` (seeds 120 and 124 in CI, 96 in the long set) and `latency_cell_burst_256` (seed 130) the frames that end in the burst leave 1.035 to 1.099 us after their last fragment (8.459 to 20.451 us on release 1.5), with header FIFO peaks of one record; @@LATENCY@@ |
+| Grade 8, every clock and hold, committed seed and one other | met | every clock met on all four seeds of full run 33; core_clk 119.05 MHz on seed 1 (19.0 %), 114.72, 113.47 and 113.62 MHz on seeds 2 to 4 |
+| Grade 7, every clock and hold, committed seed and one other | met | every clock met on all four seeds of full run 33; core_clk 101.47 MHz on seed 1 (1.5 %, the least margin of its clocks), 104.91, 100.25 and 104.46 MHz on seeds 2 to 4 (95.68 to 98.24 MHz in release 1.5, known issue 1) |
+| Clock crossings bounded in the routed delays | met | 3,963 crossing paths, no failure, on all eight runs |
+| Bitstreams | both grades | `make release-all` of 05b8d26 wrote all eight bitstreams (g8_s1 `4d54ef18...`, g7_s1 `8f75c090...`); netlist `35b755eb...`; @@REPRO@@ |
+| Free list | met | 100 M cells/s refilled while both lists hold cells (`free_list_rate`), 400 cells in 400 greedy cycles after 1,600 sparse draws (`free_list_sparse`, 203 on the first fix), no more than three grants in a row with eight long fragments starting together (`long_fragment_grants`, 173 on the first fix), every port granted within 8 grants of the others per cell (`fair_grant`) |
+| Pause buffering, about 260 us of 6 Gb/s | met for 1,518-byte frames; not met for small frames | 260 us of 1,518-byte frames; 143 us of 65-byte frames (known issue 23) |
+@@SIGNOFF_ROWS@@
+| I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive at the preset 300 and 200 ps (grade 8), 268 and 168 ps (grade 7); trained 407, 425, 375 and 393 ps; switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]`); SPI read at 10 MHz 3,764 and 2,123 ps; tables of the interface document from the seed 1 runs of full run 33; `make io-budget-bad` fails on all three bad inputs |
+| Units alone, grade 7 | cell manager met on seed 1; core pipeline, egress and the cell manager on seed 2 not met (known issues 2 and 3) | @@OOC@@ |
+
+@@CI@@ The known issues below are open in the release.
+
+## Release 1.5 (history)
 
 Release 1.5 is commit d276db1, the RTL, constraints, flow and tests on which every run below was made; the commits after it add the records, the figures of the specification, interface and test documents, the I/O budget tables and the planted-fault table and results. It keeps a frame that finds its switch link idle from being passed by a frame that ends after it, which broke the 2 us first byte in release 1.4 in two ways (design review rows DR-51 and DR-52, with the faults found in the review of the fixes, DR-53 to DR-58):
 
@@ -182,9 +206,9 @@ What CI runs:
 | Check | Targets |
 |---|---|
 | Lint | Verilator `-Wall` per unit and through the whole top level, the pinout database check, the document build of `doc/` and of the test and model documents (`tests/`, `model/`) |
-| Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline (with the commit order cases and random runs that check the enqueue order of every pair of frames) and its reset test, egress with its one-queue drain bound, the first-visit cases of the egress unit testbench, the egress link-fill testbench with the real cell manager (45 cases of one or mixed frame lengths, five express cases, the same 44 cases with a light express queue, register reads of the T-CONT table, the 1:24 share over a long window, two bad builds and 18 broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes, the lane checker of the receive delay training (DR-34) |
+| Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the free-list cases of the two lists, their splices and turns and the answer times under link writes, the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline (with the free-list grant cases `fair_grant` and `long_fragment_grants`, the commit order cases and random runs that check the enqueue order of every pair of frames) and its reset test, egress with its one-queue drain bound, the first-visit cases of the egress unit testbench, the egress link-fill testbench with the real cell manager (45 cases of one or mixed frame lengths, five express cases, the same 44 cases with a light express queue, register reads of the T-CONT table, the 1:24 share over a long window, two bad builds and 18 broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes, the lane checker of the receive delay training (DR-34) |
 | Admission model | 51 unit tests written from the specification, with 29 planted faults that they must catch, and a short run of the curve generator |
-| Top-level testbench | the 65 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (six of them sweep and train the receive delays, three exercise the express class, seven the sweep, small-fragment latency and ECC_INJECT fixes of release 1.4, five the order of frames that end close together), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 33 cases and planted faults |
+| Top-level testbench | the 67 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (six of them sweep and train the receive delays, three exercise the express class, seven the sweep, small-fragment latency and ECC_INJECT fixes of release 1.4, five the order of frames that end close together, two a burst of fragments that each add a cell, about 7 minutes each), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 33 cases and planted faults |
 | Planted faults | every live row of `tests/mutation/faults.tsv` (38 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1, six from those of the receive delay training, six from those of the express class, five from those of release 1.4 and six from those of release 1.5; M017, M020, M032 and M037 are marked equivalent, and M035 and M036 left the table because the logic of their lines was deleted before the release), each of which a project check must catch; `make mutation-all` at the release caught all 34 live rows |
 | Implementation | synthesis of the whole design with `synth_ecp5`, the pinout check on the synthesized top, nextpnr packing onto the device with the committed LPF, and the crossing check on a small two-clock design that must pass and three bad inputs that must fail, a check that the netlist build of the top-level testbench names only what the synthesized netlist keeps (the RTL build of the same files must fail it), and a Verilator elaboration of that netlist build (`build/signoff/netlist/elab.ok`, about 4 minutes, without compiling or running it) |
 
@@ -193,7 +217,7 @@ Full-size runs are make targets outside CI:
 | Target | Run |
 |---|---|
 | `make release` | from a clean checkout, both grades on the committed seed (seed 1) with reports, crossing check and bitstream, and the release record `build/release/record.md` (commit, tools, netlist and bitstream sha256, every clock, hold, crossings, utilization); it fails if a released run misses |
-| `make release-all` | the same for all four seeds of both grades, eight runs side by side (29 min 9 s at release 1.5 and 24 min 10 s at release 1.4 and 21 min 36 s at release 1.3 beside other runs, 42 min 25 s at release 1.2) |
+| `make release-all` | the same for all four seeds of both grades, eight runs side by side (38 min 8 s at release 1.6 beside the broken copies, 29 min 9 s at release 1.5 and 24 min 10 s at release 1.4 and 21 min 36 s at release 1.3 beside other runs, 42 min 25 s at release 1.2) |
 | `make pack` | synthesis, place and route on grade 8 with the committed seed, reports, crossing check, placement picture and bitstream (about 25 minutes alone) |
 | `make -j4 pnr-full`, `make -j4 pnr-grade7` | the committed seed and three others on grade 8, and on grade 7 |
 | `make io-budget` | the I/O timing budgets of `doc/interface.rst` from the Trellis timing data and the routed runs of the committed seed, which it checks against the document; each receive interface has a budget at the preset and a trained one |
@@ -201,7 +225,7 @@ Full-size runs are make targets outside CI:
 | `make pinout-check` | the pinout stub placed and routed on grades 8 and 7 |
 | `make model` | both Murphi models with rumur, from the Debian package `rumur`, which `.ci/run` does not install (7 min 25 s with `-j2` beside other runs at release 1.5, 5 min 35 s with `-j3` at release 1.4, 6 min 19 s at release 1.3: six ownership cuts of 32 to 130 s, the admission loop, seven broken copies) |
 | `make curves` | admission drop curves and load runs into `doc/figures/`, with a load run that has a share of oversize frames beside the same load without them and one with an express T-CONT beside normal traffic that fills the buffer; the plots need the Python package matplotlib, which `.ci/run` does not install |
-| `make tb-top-long` | the 17 longer top-level scenarios of `tests/cases/top/long.txt`, the express latency runs and their before runs among them |
+| `make tb-top-long` | the 19 longer top-level scenarios of `tests/cases/top/long.txt`, the express latency runs and their before runs and the burst of fragments that each add a cell over 256 GEM ports among them |
 | `make tb-rates` | full-length rate runs at the pins (`tests/cases/top/rates.txt`, nine scenarios, `rate_drain_default_quantum`, `rate_pause_reset`, `rate_drain_mixed_default_quantum` and `rate_drain_express` among them) with the buffer slot monitor, a read monitor that charges every buffer read to a word of its frame, and the peak fill of every FIFO |
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
@@ -213,7 +237,7 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The figures below come from the commits and runs named in each row. Targets are those of the requirements and are not eased; a unit alone is aimed at about a third faster than its clock, which the full device takes back. Runs named "the release" were made on d276db1, whose RTL, tests and build files are those of release 1.5 (`runs/release-1.5.md`).
+The figures below come from the commits and runs named in each row. Targets are those of the requirements and are not eased; a unit alone is aimed at about a third faster than its clock, which the full device takes back. Runs named "the release" were made on 05b8d26, whose RTL, constraints and flow are those of release 1.6, or on later commits with the same RTL, as each record says (`runs/release-1.6.md`).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -221,13 +245,13 @@ The figures below come from the commits and runs named in each row. Targets are 
 | Murphi models | ownership protocol with the pop at take, the free after the reads, the cell manager holding a link's free behind its pop, the express list, class changes, the paused laps' and express heads' requests and the headroom rule, in six cuts of 0.45 to 1.24 M states, each 32 to 103 s at the release 1.4 run (32 to 130 s at release 1.3, load average 5 to 9, and 42 to 138 s at a load average of 12 to 35), no error, and broken copies (among them `no_headroom`, `headroom_of_one`, `late_turn_read` and `frozen_pending`) that fail; admission loop 10.8 M states in 81 s at release 1.3 and 90 s at release 1.4; both cut down to stay under five minutes (what each leaves out is in its document) | `model/murphi/*.md`, `runs/release-1.3.md` |
 | Bit-exact admission model | 51 unit tests written from the specification pass and catch all 29 planted faults (16 of the tests and 22 of the faults for the express class); drop curves and load runs generated with the reserved sweep slot, and a load run with an express T-CONT beside normal traffic that fills the buffer (`express_fill`); `make curves` at the release passes and writes the committed figures unchanged | `model/admission/tests/`, `doc/figures/` |
 | Main path RTL | every unit at full size: 8 receivers with the receive delay training, classifier and write engine with 2,048 contexts (one write-state RAM per receive device, the next entry's write state read ahead, stores through a register), admission for 512 T-CONTs with the express headroom, 12-bank buffer with SECDED, cell manager for 3,072 cells and 512 queues, two egress links with an active list and an express list each, statistics, SPI register bus with the tap registers, sweep control and eye maps, clocking and resets | `rtl/` |
-| Top-level testbench | 65 CI scenarios at the pins (49 in `tests/cases/top/ci.txt`, six of them for the receive delay training, three for the express class, seven for the sweep, small-fragment latency and ECC_INJECT faults of release 1.4 and five for the order of frames that end close together; and 16 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 17 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize and express counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a first-byte check at the pins over every frame that meets its link idle, which names the frames ahead of one over the bound; a MAC model with a skew per pair, seeded jitter, an idle-only mode per port, the receive budget's eye as an option (`+rx_budget=1`), and ports released and clocks slewed to place ends to the picosecond; a prediction of every eye map; a self-test of the reference | `tests/top/README.rst`, `tests/cases/top/` |
+| Top-level testbench | 67 CI scenarios at the pins (51 in `tests/cases/top/ci.txt`, six of them for the receive delay training, three for the express class, seven for the sweep, small-fragment latency and ECC_INJECT faults of release 1.4, five for the order of frames that end close together and two for a burst of fragments that each add a cell; and 16 register, collision, reset, DR-14 and maximum frame length scenarios in `tests/cases/top/regs.txt`) and 19 long ones, every admission decision checked against the bit-exact model, every statistics counter (the oversize and express counters included) read and compared at the end, bound checks at the unit ports in reset, and the cell accounting invariant; a first-byte check at the pins over every frame that meets its link idle, which names the frames ahead of one over the bound; a MAC model with a skew per pair, seeded jitter, an idle-only mode per port, the receive budget's eye as an option (`+rx_budget=1`), and ports released and clocks slewed to place ends to the picosecond; a prediction of every eye map; a self-test of the reference | `tests/top/README.rst`, `tests/cases/top/` |
 | Egress link fill | all 45 cases of one or mixed frame lengths with their release 1.2 figures (every link 100 % busy in the 41 cases of one frame length, 97.83 to 99.72 % in the three mixed cases at the quantum after configuration), the five express cases at 98.83 to 100 %, the 44 cases with a light express queue at 95 % or more, the register read cases (longest answer 3 cycles); the 1:24 byte share holds over 1,000,000 words (3.97 %, bound 4.00 +- 0.04) | `tests/unit/egress/README_rates.rst`, `runs/egress-express.md`, `runs/egress-mixed-fill.md` |
-| Units alone, grade 7 | at the release RTL: core pipeline not met (116.54, 110.85, 111.23 and 107.64 MHz against 133, seeds 1 to 4), egress not met (core_clk 113.24 and 116.88 MHz against 133, tx_clk 154.77 and 160.26 against 166, seeds 1 and 2), receivers met (rx_clk 175.99 to 190.48 MHz against 166, core_clk 135.08 to 140.29, seeds 1 to 4), cell manager met (145.31 and 139.18 MHz, seeds 1 and 2). The shared buffer and admission keep the RTL of release 1.4 and its figures: buffer met (160.41 to 161.79 MHz), admission met on seeds 2 to 4 (102.61 to 107.45 MHz) and missed on seed 1 (98.81 against 100) | `runs/release-1.5.md`, `runs/release-1.4.md`, known issues 2 and 3 |
-| Full chip, grade 8 | met on all four seeds of full run 30 (the release RTL): core_clk 118.57, 112.44, 115.51 and 111.97 MHz, tx_clk 153.96 to 161.11, adm_clk 102.18 to 114.81, rx_a_clk 176.37 to 185.53, rx_b_clk 169.09 to 183.49 MHz; no hold violation; 47,705 LUT4, 35,790 FF, 189 EBR, 1 DSP, 49 I/O | `runs/full-run30.md`, `runs/release-1.5.md` |
-| Full chip, grade 7 | not met: core_clk misses on all four seeds of full run 30 (95.68, 98.24, 98.19 and 98.18 MHz); tx_clk 131.60 to 144.18, adm_clk 90.25 to 98.67, rx_a_clk 150.94 to 169.55, rx_b_clk 147.30 to 160.03 MHz; no hold violation (known issue 1) | `runs/full-run30.md`, `runs/full-run28.md`, `runs/full-run29.md` |
-| Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,961 paths, no failure, on all eight runs of full run 30, the Gray core-time count into both receive devices among them | `runs/full-run30.md`, `runs/crossing-check-arrival.md` |
-| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked. The tables of the interface document come from the seed 1 runs of full run 30: receive margins at the preset of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), trained margins of 407 and 425 ps (grade 8) and 375 and 393 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.88 and 1.53 ns; every LVDS margin rests on assumed figures (known issue 9); the grade 7 run misses core_clk, which the pin budgets do not use | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
+| Units alone, grade 7 | at the release RTL: core pipeline not met (115.67, 118.12, 113.39 and 115.43 MHz against 133, seeds 1 to 4), egress not met (core_clk 124.61 and 125.77 MHz against 133, tx_clk 159.24 and 155.62 against 166, seeds 1 and 2), cell manager met on seed 1 (146.13 MHz) and not on seed 2 (132.47 MHz). The receivers keep the RTL of release 1.5 and its figures (rx_clk 175.99 to 190.48 MHz against 166, core_clk 135.08 to 140.29), the shared buffer and admission those of release 1.4: buffer met (160.41 to 161.79 MHz), admission met on seeds 2 to 4 (102.61 to 107.45 MHz) and missed on seed 1 (98.81 against 100) | `runs/release-1.6.md`, `runs/release-1.5.md`, `runs/release-1.4.md`, known issues 2 and 3 |
+| Full chip, grade 8 | met on all four seeds of full run 33 (the release RTL): core_clk 119.05, 114.72, 113.47 and 113.62 MHz, tx_clk 166.53 to 173.94, adm_clk 107.61 to 120.86, rx_a_clk 182.32 to 193.09, rx_b_clk 174.61 to 177.43 MHz; no hold violation; 47,341 LUT4, 35,897 FF, 192 EBR, 1 DSP, 49 I/O | `runs/full-run33.md`, `runs/release-1.6.md` |
+| Full chip, grade 7 | met on all four seeds of full run 33: core_clk 101.47, 104.91, 100.25 and 104.46 MHz, tx_clk 136.67 to 157.83, adm_clk 98.66 to 102.20, rx_a_clk 156.05 to 164.66, rx_b_clk 147.71 to 158.93 MHz; no hold violation (known issue 1 on the margin) | `runs/full-run33.md`, `runs/full-run31.md`, `runs/full-run32.md` |
+| Clock crossings | every crossing of the routed design matched to a rule of `constraints/crossings.txt` and within its bound, checked in every full-chip run against nextpnr's arrival time at each crossing sink: 3,963 paths, no failure, on all eight runs of full run 33 | `runs/full-run33.md`, `runs/crossing-check-arrival.md` |
+| I/O timing budgets | every pin interface budgeted on both grades, with every assumed figure marked. The tables of the interface document come from the seed 1 runs of full run 33: receive margins at the preset of 300 and 200 ps (MAC A and MAC B, grade 8) and 268 and 168 ps (grade 7), trained margins of 407 and 425 ps (grade 8) and 375 and 393 ps (grade 7), switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]` in bank 3), SPI read at 10 MHz 3.76 and 2.12 ns; every LVDS margin rests on assumed figures (known issue 9) | `doc/interface.rst` (I/O timing budgets), `runs/io-budget.md`, `make io-budget` |
 | Rates at the pins | at the release: eight ports at 750 Mb/s with 1 Gb/s bursts pass on seeds 31 and 34 (first byte 1.042 and 1.010 us with the link idle), the drain of 1,518-byte frames after a pause at 7.93 Gb/s (63.0 % of read slots), the same with the quanta never written and with express and normal traffic mixed at 7.93 Gb/s, the drain of 65-byte frames at 6.84 Gb/s with every quantum at 1,536 bytes, the mixed 65 and 1,518-byte drain on 64 queues per link with the quanta never written at 7.86 Gb/s, `rate_pause_reset` and `dr8_rates`; small interleaved fragments at the contract in `latency_interleave`, `latency_interleave_lap` and `latency_min_frag` | `runs/release-1.5.md` |
 | Long top-level scenarios | all 17 of `tests/cases/top/long.txt` pass at the release, `eye_scan_bringup`, `maxlen_full_rate` and the four express latency runs among them | `runs/release-1.5.md` |
 | Line coverage | 98.4 % (2,395 of 2,433 line points) over the CI, register and coverage scenarios with two long ones, at the release (`make coverage-top`) | `runs/release-1.5.md`, `runs/coverage.md` |
@@ -238,11 +262,11 @@ The figures below come from the commits and runs named in each row. Targets are 
 
 ## Known issues
 
-Each item is open in release 1.5. The record of the run or test that shows it is named.
+Each item is open in release 1.6. The record of the run or test that shows it is named.
 
-1. Grade 7 core_clk is not met: full run 30, the release RTL, misses on all four seeds (95.68, 98.24, 98.19 and 98.18 MHz), while every other clock of grade 7 and every clock of grade 8 meets on all seeds (core_clk 111.97 to 118.57 MHz on grade 8). The commit order adds about 3,650 LUT4 (8.3 %) to the write engine, and the core spreads further across the die. Three runs, each with the fix of the worst paths of the run before, moved the misses between places: run 28 on the classifier's room flop (84.22 to 96.67 MHz), fixed by a flop beside each fragment queue; run 29 on the cell manager's link write and the receive core-time estimate (93.75 and 99.88 MHz on seeds 1 and 3, 104.52 and 106.34 MHz on seeds 2 and 4), fixed by a second register and a tracker of three flops; run 30 on the egress take that the first mark's express gating lengthens (seed 1), the cell manager's link write, whose second register the placer keeps beside the write engine (seed 2), and the classifier's header selection (seeds 3 and 4), each with 7.5 to 8.4 ns of routing (`runs/full-run28.md`, `runs/full-run29.md`, `runs/full-run30.md`). The best figure of the release RTL is 98.24 MHz (seed 2). Release 1.4 met grade 7 on three seeds with 2.2 % of margin on the committed one. Smaller commit and end time queues, a tree instead of the 28 pairwise end compares, a registered first-mark hold and a floorplan region for the cell manager's link write were not tried. There is no grade 7 bitstream in this release.
-2. The core pipeline alone reaches 116.54, 110.85, 111.23 and 107.64 MHz on grade 7 against the 133 MHz aim (seeds 1 to 4 at the release RTL, `runs/release-1.5.md`; 123.03 to 116.00 in release 1.4, 110.47 to 115.61 in release 1.3). Four steps before release 1.3, each removing the worst path of the step before, moved the figures only by placement, between 104.95 and 120.25 MHz (`runs/core-ooc-g7.md`). No single path limits the unit: every worst path has 6 to 8 ns of routing between parts placed 20 to 35 columns apart. It is about 12,000 LUT4 against the 4,500 of the requirements' estimate for the context unit. A placement region for each port engine left the static placer's legaliser running for over 9 minutes on all four seeds, so the regions were taken out (`runs/full-run11.md`).
-3. Egress alone misses both aims at the release RTL: core_clk 113.24 and 116.88 MHz against 133 and tx_clk 154.77 and 160.26 MHz against 166 (seeds 1 and 2, `runs/release-1.5.md`; core_clk 134.68 and 140.27 MHz on the same seeds in release 1.3). The core_clk paths end in the express list's join and turn logic, which the first mark's hold now gates. On three seeds of release 1.3 the tx_clk limit was the clock-to-output of an egress FIFO block RAM without its output register (4.85 to 5.05 ns) into `hold_q`; a copy with the FIFO RAMs instantiated and their output registers on met 166 MHz on all four seeds out of context (166.53 to 182.98 MHz) and was not adopted, because it needs a DP16KD simulation model with the output register, the primitive declared in every synthesis script and instance names that the floorplan still matches (`runs/egress-tx-g7.md`). Admission alone misses 100 MHz on seed 1 (98.81 MHz, seeds 2 to 4 at 102.61 to 107.45 MHz), on the average recurrence from `admit` into `w_avg_step` with 7.25 ns of routing (`runs/ooc-admission.md`).
+1. Grade 7 core_clk is met with a thin margin: 101.47 MHz on the committed seed (1.5 %), 100.25 MHz on seed 3 (0.25 %), 104.91 and 104.46 MHz on seeds 2 and 4 (`runs/full-run33.md`). The worst endpoints are the classifier's stage B enables, port 0's end-time queue push and the free-list lengths of the cell manager, the densest group, whose enables still follow the refill decision. A change of the core units may cost the margin and should be placed and routed on grade 7 first.
+2. The core pipeline alone reaches 115.67, 118.12, 113.39 and 115.43 MHz on grade 7 against the 133 MHz aim (seeds 1 to 4 at the release RTL, `runs/release-1.6.md`; 116.54 to 107.64 in release 1.5, 123.03 to 116.00 in release 1.4). Four steps before release 1.3, each removing the worst path of the step before, moved the figures only by placement, between 104.95 and 120.25 MHz (`runs/core-ooc-g7.md`). No single path limits the unit: every worst path has 6 to 8 ns of routing between parts placed 20 to 35 columns apart. It is about 12,000 LUT4 against the 4,500 of the requirements' estimate for the context unit. A placement region for each port engine left the static placer's legaliser running for over 9 minutes on all four seeds, so the regions were taken out (`runs/full-run11.md`).
+3. Egress alone misses both aims at the release RTL: core_clk 124.61 and 125.77 MHz against 133 and tx_clk 159.24 and 155.62 MHz against 166 (seeds 1 and 2, `runs/release-1.6.md`; core_clk 113.24 and 116.88 MHz in release 1.5, 134.68 and 140.27 MHz in release 1.3). The cell manager alone meets 133 MHz on seed 1 (146.13 MHz) and misses it on seed 2 (132.47 MHz), where its aim was met in release 1.5 (145.31 and 139.18 MHz); it gained the second free list, the refill copy and the refill rule. The core_clk paths end in the express list's join and turn logic, which the first mark's hold now gates. On three seeds of release 1.3 the tx_clk limit was the clock-to-output of an egress FIFO block RAM without its output register (4.85 to 5.05 ns) into `hold_q`; a copy with the FIFO RAMs instantiated and their output registers on met 166 MHz on all four seeds out of context (166.53 to 182.98 MHz) and was not adopted, because it needs a DP16KD simulation model with the output register, the primitive declared in every synthesis script and instance names that the floorplan still matches (`runs/egress-tx-g7.md`). Admission alone misses 100 MHz on seed 1 (98.81 MHz, seeds 2 to 4 at 102.61 to 107.45 MHz), on the average recurrence from `admit` into `w_avg_step` with 7.25 ns of routing (`runs/ooc-admission.md`).
 4. A DRR list entry reaches the read-ahead register five cycles after its write (the write is registered once, and a read takes three cycles), which matters only with few queues on a link (specification, Read-ahead and list writes). The links ask for the quantum in cycles that no load follows. Register reads of the T-CONT table now go ahead of those requests (longest answer 3 cycles in `make egress-rates-reads`), but link 1's quantum reads still give way to link 0's, and how long they wait was not measured; the link-fill figures hold with it.
 5. `collide_events` reaches back-to-back events of one T-CONT and one context only in a window of one or two adm cycles: a T-CONT write, swept in 60 steps of 2 ns across an event pair, holds admission's intake, and 10 of the 60 steps close the pair. A change of SPI, register bus, receive or admission latency can move the window out of the sweep, and the scenario then fails rather than passes (`tests/top/README_regs.rst`).
 6. The top-level testbench's own slot figures (`rate_phase` and `slot_report`) count buffer reads when they are issued and frames when they leave, so a window that starts at a pause release includes the refill of the egress FIFOs (`runs/read-slots.md`). The rate summary splits the two, the testbench figures do not.
