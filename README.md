@@ -6,7 +6,7 @@ The design is described in `doc/specification.rst`, the pins and registers in `d
 
 ## Release 1.6
 
-Release 1.6 has the RTL, constraints and flow of commit 05b8d26, on which full run 33 was made (`runs/full-run33.md`); the commits after it up to @@RELCOMMIT@@ add the unit and top-level tests of the change, the records, the I/O budget tables and the documents. It mends two faults of release 1.5 (design review rows DR-59 to DR-66):
+Release 1.6 is commit 026da0d. Its RTL, constraints and flow are those of commit 05b8d26, on which full run 33 was made (`runs/full-run33.md`); the commits between add the unit and top-level tests of the change, the I/O budget tables and the documents, and the commits after 026da0d add records and documents only. It mends two faults of release 1.5 (design review rows DR-59 to DR-66):
 
 - A burst of 5-byte fragments that each add a cell left a frame that found its link idle up to 11 us behind its last fragment, inside the traffic contract and under admission's event slots. The write engine's free-list arbiter spent a pick in every cycle without a cell, so one port could fall into step with the empty cycles and get no cell, and the free list gave 50 M cells/s. The cell manager now keeps two free lists refilled in turn from a copy of the next pointers (100 M cells/s), announces every cell to the write engine, which grants only announced cells and at most three in a row (75 M cells/s, so the enqueues and frees of the cell manager keep a write cycle in four), and the lists take turns whenever both can refill.
 - Grade 7 core_clk, missed on every seed of release 1.5, is met on all four seeds. Runs 31 to 33 took the paths of each run off the lists: the classifier's header eligibility formed a cycle ahead, the egress first mark counted in gates, the pop strobe and a stall copy kept apart from their twins, the refill copy written a cycle late from flops, the free-list allow and pop flags formed a cycle ahead, and a splice counted into its list's length a cycle late.
@@ -15,16 +15,20 @@ The specification now counts one admission event per fragment that starts a fram
 
 | Target | State | Figure |
 |---|---|---|
-| First byte within 2 us with the link idle | met | in `latency_cell_burst` (seeds 120 and 124 in CI, 96 in the long set) and `latency_cell_burst_256` (seed 130) the frames that end in the burst leave 1.035 to 1.099 us after their last fragment (8.459 to 20.451 us on release 1.5), with header FIFO peaks of one record; @@LATENCY@@ |
+| First byte within 2 us with the link idle | met | in `latency_cell_burst` (seeds 120 and 124 in CI, 96 in the long set) and `latency_cell_burst_256` (seed 130) the frames that end in the burst leave 1.035 to 1.099 us after their last fragment (8.459 to 20.451 us on release 1.5), with header FIFO peaks of one record; 3,608 frames met their link idle over the 24 runs of `latency_interleave`, `latency_interleave_lap` and `latency_min_frag` on seeds 86 to 93, none over 2 us, worst 1.859 us, and 1.123 us for the 3,550 that no later frame left ahead of; `rate_fragments` 1.034 and 1.010 us |
 | Grade 8, every clock and hold, committed seed and one other | met | every clock met on all four seeds of full run 33; core_clk 119.05 MHz on seed 1 (19.0 %), 114.72, 113.47 and 113.62 MHz on seeds 2 to 4 |
 | Grade 7, every clock and hold, committed seed and one other | met | every clock met on all four seeds of full run 33; core_clk 101.47 MHz on seed 1 (1.5 %, the least margin of its clocks), 104.91, 100.25 and 104.46 MHz on seeds 2 to 4 (95.68 to 98.24 MHz in release 1.5, known issue 1) |
 | Clock crossings bounded in the routed delays | met | 3,963 crossing paths, no failure, on all eight runs |
 | Bitstreams | both grades | `make release-all` of 05b8d26 wrote all eight bitstreams (g8_s1 `4d54ef18...`, g7_s1 `8f75c090...`); netlist `35b755eb...`; @@REPRO@@ |
 | Free list | met | 100 M cells/s refilled while both lists hold cells (`free_list_rate`), 400 cells in 400 greedy cycles after 1,600 sparse draws (`free_list_sparse`, 203 on the first fix), no more than three grants in a row with eight long fragments starting together (`long_fragment_grants`, 173 on the first fix), every port granted within 8 grants of the others per cell (`fair_grant`) |
 | Pause buffering, about 260 us of 6 Gb/s | met for 1,518-byte frames; not met for small frames | 260 us of 1,518-byte frames; 143 us of 65-byte frames (known issue 23) |
-@@SIGNOFF_ROWS@@
+| 6 Gb/s in, drain at the link rate | met | all nine rate runs pass with the drains of release 1.5: 7.93 Gb/s (1,518-byte frames, with the quanta never written, and with express traffic mixed in), 6.84 Gb/s (65-byte frames), 7.86 Gb/s (mixed lengths on 64 queues per link); `dr8_rates` 6.46 Gb/s after the pause (6.51 in release 1.5) and 6.75 Gb/s in the burst |
+| Express latency | met | `express_latency_1518` worst 14.690 us against 20 us, `express_latency_9216` 44.546 us against the 47.2 us bound, as in release 1.5 |
+| Line coverage, netlist smoke test, four-state run, long set | pass | 98.5 % (2,425 of 2,463 line points; the write engine 75 of 75, the cell manager 276 of 278); `short_interleave` on the netlist; no unknown control output after reset; all 17 long scenarios of 05b8d26, and the two burst runs that the long set now adds |
+| Broken copies of `make tb-regs-bad` | @@REGSBAD_STATE@@ | @@REGSBAD@@ |
+| Planted faults, models, curves | pass | `make mutation-all` caught all 38 live rows, M042 to M046 drawn from the lines changed for release 1.6; `make model` with the state counts of release 1.5 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive at the preset 300 and 200 ps (grade 8), 268 and 168 ps (grade 7); trained 407, 425, 375 and 393 ps; switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]`); SPI read at 10 MHz 3,764 and 2,123 ps; tables of the interface document from the seed 1 runs of full run 33; `make io-budget-bad` fails on all three bad inputs |
-| Units alone, grade 7 | cell manager met on seed 1; core pipeline, egress and the cell manager on seed 2 not met (known issues 2 and 3) | @@OOC@@ |
+| Units alone, grade 7 | cell manager met on seed 1; core pipeline, egress and the cell manager on seed 2 not met (known issues 2 and 3) | core pipeline 115.67, 118.12, 113.39 and 115.43 MHz against 133; egress core_clk 124.61 and 125.77 MHz, tx_clk 159.24 and 155.62 MHz (seeds 1 and 2); cell manager 146.13 and 132.47 MHz; the receivers, the buffer and admission keep their RTL and were not run |
 
 @@CI@@ The known issues below are open in the release.
 
@@ -209,7 +213,7 @@ What CI runs:
 | Unit testbenches | receiver (HEC decoder, device, primitive models, four-state run), common FIFO against a behavioural model, admission against the bit-exact model, shared buffer, cell manager (with the free-list cases of the two lists, their splices and turns and the answer times under link writes, the three directed cases of the ownership model and its port-depth check on the netlist), core pipeline (with the free-list grant cases `fair_grant` and `long_fragment_grants`, the commit order cases and random runs that check the enqueue order of every pair of frames) and its reset test, egress with its one-queue drain bound, the first-visit cases of the egress unit testbench, the egress link-fill testbench with the real cell manager (45 cases of one or mixed frame lengths, five express cases, the same 44 cases with a light express queue, register reads of the T-CONT table, the 1:24 share over a long window, two bad builds and 18 broken copies of the egress RTL), register bus, statistics, reset controller, gearboxes, the lane checker of the receive delay training (DR-34) |
 | Admission model | 51 unit tests written from the specification, with 29 planted faults that they must catch, and a short run of the curve generator |
 | Top-level testbench | the 67 scenarios of `tests/cases/top/ci.txt` and `tests/cases/top/regs.txt` at the pins (six of them sweep and train the receive delays, three exercise the express class, seven the sweep, small-fragment latency and ECC_INJECT fixes of release 1.4, five the order of frames that end close together, two a burst of fragments that each add a cell, about 7 minutes each), built at -O2, every statistics counter read and compared at the end of each, and a self-test of the reference with 33 cases and planted faults |
-| Planted faults | every live row of `tests/mutation/faults.tsv` (38 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1, six from those of the receive delay training, six from those of the express class, five from those of release 1.4 and six from those of release 1.5; M017, M020, M032 and M037 are marked equivalent, and M035 and M036 left the table because the logic of their lines was deleted before the release), each of which a project check must catch; `make mutation-all` at the release caught all 34 live rows |
+| Planted faults | every live row of `tests/mutation/faults.tsv` (42 rows, two in the constraints and one in a flow script, four drawn from the lines changed for release 1.1, six from those of the receive delay training, six from those of the express class, five from those of release 1.4, five from those of release 1.5 and five from those of release 1.6; M017, M020, M032 and M037 are marked equivalent, M035 and M036 left the table because the logic of their lines was deleted before release 1.5, and M040 because the length chain of its line was deleted in release 1.6), each of which a project check must catch; `make mutation-all` at the release caught all 38 live rows |
 | Implementation | synthesis of the whole design with `synth_ecp5`, the pinout check on the synthesized top, nextpnr packing onto the device with the committed LPF, and the crossing check on a small two-clock design that must pass and three bad inputs that must fail, a check that the netlist build of the top-level testbench names only what the synthesized netlist keeps (the RTL build of the same files must fail it), and a Verilator elaboration of that netlist build (`build/signoff/netlist/elab.ok`, about 4 minutes, without compiling or running it) |
 
 Full-size runs are make targets outside CI:
@@ -292,4 +296,6 @@ Each item is open in release 1.6. The record of the run or test that shows it is
 26. A stress probe of the core alone with device flushes at full rate, written for the review of the release 1.4 fixes and not committed, disagreed with its own reference on 3 of 4 seeds on the first fix and on 2 of 3 seeds on the release 1.3 RTL. It was not traced, so whether the probe's flush model or the RTL is at fault is not known.
 27. `make core-mutants`, outside CI, fails: the search line of its fault 7 stopped matching the RTL at commit 6ca1ebf, and its fault 1 (the forwarding of `cur` removed) survives the core unit testbench, also with the testbench of commit 4ac8b29. Both were found while the commit order cases were written and were not traced.
 28. Some parts of the commit order and the first mark have no test of their own. A device is left out of the order after 8 core cycles without an activity edge; the core unit testbench has no clock monitor, so its flush case leaves the device out only from the flush request, and the top-level clock-loss scenarios pass without checking when. The review's case of a delayed flush after four quick ones (DR-55) is not a committed test. The mark of a second queue within 8 cycles is reached by `latency_min_frag` at the pins but has no egress unit case, and the egress first-visit cases time the take against the path of an ordinary take (18 to 20 cycles), not against the specification. The core unit cases model the end time as the specification gives it, with exact stamps, so the 2 ns sampling of the receive devices is checked only at the pins, by `latency_close_ends`, at one seed.
+29. The free list's limit of three grants in a row is what keeps the egress readers fed when every port starts long fragments together. Before the link-fill testbench's stand-in write engine took the limit, it popped a cell in every cycle: the cell manager's stage C then waited behind a link write in every cycle, a pop held in its grant register kept the readers' chain walks waiting up to 22 cycles, one link filled 93.83 % of its words (`all256_mixed_q0`, bound 95 %) and `share_1518_1_24_idle` sent one frame with wrong bytes and a bad END. Why the frame left bad was not traced; the limit is checked only from the write engine's ports (`long_fragment_grants`). The refill rule (no refill while a free in stage C would splice into a list with one cell left, nor in the cycle after a splice into it) is checked at the cell manager's ports only in `free_list_one_list` and `free_list_splice`, and its stage C half only through the absence of same-cycle races. The rule puts stage C on the refill copy's read address, the worst path of the cell manager alone on seed 2 (132.47 MHz against 133).
+30. `latency_cell_burst` takes about 7 minutes a run, most of it the end-of-run counter reads of 649 contexts, and checks two or three frames with the link idle per run, with sweep laps running. Verilator 5.046 pushed onto the wrong queue of an array of queues indexed by a loop variable in a first version of the scenario, which now uses one flat queue; the other scenarios were not searched for that pattern beyond `tb_check_queues.sv`.
 
