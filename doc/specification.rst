@@ -2331,7 +2331,12 @@ of them that no later frame left ahead of left within 1.123 us. In
 ``latency_end_cell``, ``latency_long_head``, its run at the quantum after
 configuration and ``latency_close_ends``, whose frames end 8 to 150 ns apart,
 the frame that ended first left first in every pair, within 0.920 to
-1.006 us.
+1.006 us. On the RTL of commit 05b8d26 the 24 runs of seeds 86 to 93 gave
+3,608 such frames and the same worst figures, and in ``latency_cell_burst``
+and ``latency_cell_burst_256``, where five ports send 5-byte fragments that
+each add a cell at 62.5 M decisions/s, the frames that end in the burst
+left within 1.035 to 1.099 us (8.459 to 20.451 us before the free list was
+mended).
 
 Express latency
 ~~~~~~~~~~~~~~~

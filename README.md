@@ -19,18 +19,18 @@ The specification now counts one admission event per fragment that starts a fram
 | Grade 8, every clock and hold, committed seed and one other | met | every clock met on all four seeds of full run 33; core_clk 119.05 MHz on seed 1 (19.0 %), 114.72, 113.47 and 113.62 MHz on seeds 2 to 4 |
 | Grade 7, every clock and hold, committed seed and one other | met | every clock met on all four seeds of full run 33; core_clk 101.47 MHz on seed 1 (1.5 %, the least margin of its clocks), 104.91, 100.25 and 104.46 MHz on seeds 2 to 4 (95.68 to 98.24 MHz in release 1.5, known issue 1) |
 | Clock crossings bounded in the routed delays | met | 3,963 crossing paths, no failure, on all eight runs |
-| Bitstreams | both grades | `make release-all` of 05b8d26 wrote all eight bitstreams (g8_s1 `4d54ef18...`, g7_s1 `8f75c090...`); netlist `35b755eb...`; @@REPRO@@ |
+| Bitstreams | both grades | `make release-all` of 05b8d26 wrote all eight bitstreams (g8_s1 `4d54ef18...`, g7_s1 `8f75c090...`); netlist `35b755eb...`; a second `make release` from a clean checkout of 13ab5ab gave the same netlist and the same seed 1 bitstreams |
 | Free list | met | 100 M cells/s refilled while both lists hold cells (`free_list_rate`), 400 cells in 400 greedy cycles after 1,600 sparse draws (`free_list_sparse`, 203 on the first fix), no more than three grants in a row with eight long fragments starting together (`long_fragment_grants`, 173 on the first fix), every port granted within 8 grants of the others per cell (`fair_grant`) |
 | Pause buffering, about 260 us of 6 Gb/s | met for 1,518-byte frames; not met for small frames | 260 us of 1,518-byte frames; 143 us of 65-byte frames (known issue 23) |
 | 6 Gb/s in, drain at the link rate | met | all nine rate runs pass with the drains of release 1.5: 7.93 Gb/s (1,518-byte frames, with the quanta never written, and with express traffic mixed in), 6.84 Gb/s (65-byte frames), 7.86 Gb/s (mixed lengths on 64 queues per link); `dr8_rates` 6.46 Gb/s after the pause (6.51 in release 1.5) and 6.75 Gb/s in the burst |
 | Express latency | met | `express_latency_1518` worst 14.690 us against 20 us, `express_latency_9216` 44.546 us against the 47.2 us bound, as in release 1.5 |
 | Line coverage, netlist smoke test, four-state run, long set | pass | 98.5 % (2,425 of 2,463 line points; the write engine 75 of 75, the cell manager 276 of 278); `short_interleave` on the netlist; no unknown control output after reset; all 17 long scenarios of 05b8d26, and the two burst runs that the long set now adds |
-| Broken copies of `make tb-regs-bad` | @@REGSBAD_STATE@@ | @@REGSBAD@@ |
+| Broken copies of `make tb-regs-bad` | 31 of 31 | at 05b8d26 every copy failed with the message of its own check |
 | Planted faults, models, curves | pass | `make mutation-all` caught all 38 live rows, M042 to M046 drawn from the lines changed for release 1.6; `make model` with the state counts of release 1.5 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | I/O timing budgets, both grades | positive on every interface, with assumed figures marked | receive at the preset 300 and 200 ps (grade 8), 268 and 168 ps (grade 7); trained 407, 425, 375 and 393 ps; switch links 359 and 335 ps (209 and 185 ps for `sw1_data[7]`); SPI read at 10 MHz 3,764 and 2,123 ps; tables of the interface document from the seed 1 runs of full run 33; `make io-budget-bad` fails on all three bad inputs |
 | Units alone, grade 7 | cell manager met on seed 1; core pipeline, egress and the cell manager on seed 2 not met (known issues 2 and 3) | core pipeline 115.67, 118.12, 113.39 and 115.43 MHz against 133; egress core_clk 124.61 and 125.77 MHz, tx_clk 159.24 and 155.62 MHz (seeds 1 and 2); cell manager 146.13 and 132.47 MHz; the receivers, the buffer and admission keep their RTL and were not run |
 
-@@CI@@ The known issues below are open in the release.
+CI of 7c4b179, whose checks are those of the release (its later commits change records and documents only), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10`: 184 passed, 0 failed, no known failure, 19 min 2 s. The slowest targets were the planted faults (547 s), the top-level testbench build (441 s), the two `latency_cell_burst` runs (399 and 393 s) and synthesis (339 s). The known issues below are open in the release.
 
 ## Release 1.5 (history)
 
@@ -203,7 +203,7 @@ bash .ci/run
 
 `.ci/run` installs the Debian packages it uses (docutils among them, and from PyPI for another Python on the PATH that lacks it), checks that the tools of the machine image are present and runs `python3 tests/run_checks.py`. That script makes every lint and test target of the Makefile, `CHECK_JOBS` at a time (every core by default), building the prerequisites that several targets share once first. It prints `PASS` or `FAIL` for each target and the slowest targets, and ends with `N passed, N failed`. A target listed in `tests/known_failures.txt` is run and reported as a known failure, and an unexpected pass of such a target, a listed name that is no check, a missing target and a time-out each fail the run. `make test` makes the same targets without the summary.
 
-A run of `.ci/run` at commit 64349ba (the release 1.5 record, with the checks of the release), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10` beside the broken copies, took 12 min 28 s and ended with `182 passed, 0 failed` and no known failure; its slowest targets were the planted faults (428 s), the top-level testbench build (400 s) and synthesis (287 s). A run of `.ci/run` at commit 2a0072f (release 1.4), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, took 11 min 0 s and ended with `169 passed, 0 failed` and the one listed known failure; its slowest targets were the top-level testbench build (389 s), the planted faults (336 s) and synthesis (266 s). A run of `.ci/run` at commit 0a3e60a (the release 1.3 record), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12` on a quiet machine, took 9 min 14 s and ended with `163 passed, 0 failed` and no known failure; its slowest targets were the top-level testbench build (295 s), the planted faults (249 s) and synthesis (227 s). A run of `.ci/run` at commit f7f3dfa, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=5`, beside the release place and route and the broken-copy runs (a load of about 20 on 15 cores), took 31 min 25 s and ended with `107 passed, 0 failed` and no known failure. Its slowest targets were the planted faults (768 s) and the top-level testbench build (760 s). At commit 52012a9 on a less loaded machine it took 18 min 18 s, and at release 1.1 7 min 59 s for 95 targets. The netlist smoke test stays outside CI: from an empty build it took 17 min 33 s (synthesis 249 s, C++ build 666 s on two jobs, run 129 s), which would end CI at 18 to 21 minutes against the aim of twenty.
+A run of `.ci/run` at commit 7c4b179 (a release 1.6 record, with the checks of the release), from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10`, took 19 min 2 s and ended with `184 passed, 0 failed` and no known failure; its slowest targets were the planted faults (547 s), the top-level testbench build (441 s), the two runs of `latency_cell_burst` (399 and 393 s) and synthesis (339 s).
 
 What CI runs:
 
@@ -234,7 +234,7 @@ Full-size runs are make targets outside CI:
 | `make coverage-top` | line coverage of the top-level CI, register and coverage scenarios with two long ones, per RTL file (`make coverage` without the long ones) |
 | `make netlist-smoke` | the short top-level scenario on the synthesized netlist (about 15 minutes) |
 | `make four-state-top` | a four-state Icarus run of the whole top level after reset |
-| `make tb-regs-bad` | 31 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); at d276db1, the RTL of release 1.5, all 31 failed with the message of their own check (`runs/release-1.5.md`, `tests/top/README_regs.rst`) |
+| `make tb-regs-bad` | 31 broken copies of the RTL, each built into its own testbench and run on one scenario, which must fail with the message of the check that catches it (`tests/cases/top/regs_bad_copies.txt`); at 05b8d26, the RTL of release 1.6, all 31 failed with the message of their own check (`runs/release-1.6.md`, `tests/top/README_regs.rst`) |
 | `make cellmgr-copies` | eight broken copies of the cell manager against the directed cases of the ownership model (about 5 minutes on one core) |
 | `make ooc-admission`, `make buf-ooc`, `make rx-ooc`, `make core-ooc`, `make ooc-cellmgr`, `make ooc-egress` | units alone, out of context on grade 7 |
 | `make mutation-all`, `make core-mutants` | every planted-fault row, and the core's own list of planted faults |
