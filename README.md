@@ -59,7 +59,7 @@ VERSION reads 0x00010500. Its `make release-all` is full run 30 (`runs/full-run3
 | Planted faults, models, curves | pass | `make mutation-all` caught all 34 live rows, five of them drawn from the lines changed for release 1.5 (M037, drawn with them, is marked equivalent); `make model` with the state counts of release 1.4 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | core pipeline and egress not met; receivers and cell manager met (known issues 2 and 3) | core pipeline 116.54, 110.85, 111.23 and 107.64 MHz against 133; egress core_clk 113.24 and 116.88 MHz, tx_clk 154.77 and 160.26 MHz (seeds 1 and 2); receivers rx_clk 175.99 to 190.48 and core_clk 135.08 to 140.29 MHz; cell manager 145.31 and 139.18 MHz |
 
-CI of 64349ba, whose checks are those of the release, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10`, beside the broken copies: 182 passed, 0 failed, no known failure, 12 min 28 s. The known issues of that release are in its record.
+CI of 64349ba, whose checks are those of the release, from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=10`, beside the broken copies: 182 passed, 0 failed, no known failure, 12 min 28 s. Its known issues were listed in the README of that release.
 
 ## Release 1.4 (history)
 
@@ -90,7 +90,7 @@ VERSION reads 0x00010400. The specification also gives the first-byte instants a
 | Planted faults, models, curves | pass | `make mutation-all` caught all 29 live rows, five of them drawn from the lines changed for release 1.4 (M032 marked equivalent); `make model` passed in 5 min 35 s with the state counts of release 1.3 and every broken copy failing; `make curves` wrote the committed figures unchanged |
 | Units alone, grade 7 | core pipeline not met, shared buffer met; the other units keep the RTL and figures of release 1.3 (known issues 2 and 3) | core pipeline 123.03, 116.00, 118.71 and 120.95 MHz against 133 (110.47 to 115.61 in release 1.3); shared buffer 160.41 to 161.79 MHz |
 
-CI of 2a0072f from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, beside `make release`: 169 passed, 0 failed, one listed known failure (`latency_min_frag` seed 87), 11 min 0 s. The known issues of that release are in its record.
+CI of 2a0072f from a fresh clone with an empty HOME, only the system directories on PATH and `CHECK_JOBS=12`, beside `make release`: 169 passed, 0 failed, one listed known failure (`latency_min_frag` seed 87), 11 min 0 s. Its known issues were listed in the README of that release.
 
 ## Release 1.3 (history)
 
